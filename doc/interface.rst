@@ -323,9 +323,16 @@ SRAM port (ingress arbiter and read scheduler to SRAM controller *d*)
    ``rd_ready``, ``rd_address[19:0]``, ``rd_rows[4:0]`` (1 to 16 words at
    consecutive addresses), ``rd_tag[1:0]`` (attachment port). Returns:
    ``ret_valid``, ``ret_data[31:0]``, ``ret_tag[1:0]``, ``ret_parity_error``
-   in read order, and ``marker_return`` pulsing once per marker in write
-   order. The return FIFO always has room for every word that the read queue
-   holds, so ``ret_valid`` has no ready.
+   and ``ret_ready`` in read order, and ``marker_return`` pulsing once per
+   marker in write order. A controller takes a read command only when its
+   return FIFO has room for all of it, so reads never wait for room.
+
+Row return (read path to egress readers)
+   ``row_valid``, ``row_port[1:0]``, ``row_data[95:0]`` and
+   ``row_parity_error``, with no ready. The read path takes one word from
+   each device's return FIFO to form a row. An egress reader requests a
+   burst only when it has room for all of its rows, so a row is never
+   refused and one port never holds back another.
 
 Host register bus (SPI slave to register decoder)
    ``reg_request``, ``reg_write``, ``reg_address[23:0]``,

@@ -1,0 +1,35 @@
+// Clock divider, flop based
+
+module pwe_clock_divider #(
+  parameter int DIVIDE = 20
+) (
+  input  logic clk,
+  input  logic rst_n,
+  output logic divided_clk,
+  output logic divided_enable,
+  output logic divided_wave
+);
+
+  localparam int CW = $clog2(DIVIDE);
+
+  logic [CW-1:0] count;
+  logic          phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      phase <= 1'b0;
+    end else if (count == CW'(DIVIDE / 2 - 1)) begin
+      count <= '0;
+      phase <= ~phase;
+    end else begin
+      count <= count + 1'b1;
+    end
+  end
+
+  // logic behind the divider runs on the divided clock itself
+  assign divided_clk    = phase;
+  assign divided_enable = 1'b1;
+  assign divided_wave   = phase;
+
+endmodule

@@ -1,0 +1,39 @@
+// Clock divider, clock enable
+
+module pwe_clock_divider #(
+  parameter int DIVIDE = 20
+) (
+  input  logic clk,
+  input  logic rst_n,
+  output logic divided_clk,
+  output logic divided_enable,
+  output logic divided_wave
+);
+
+  localparam int CW = $clog2(DIVIDE);
+
+  logic [CW-1:0] count;
+  logic          phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count          <= '0;
+      phase          <= 1'b0;
+      divided_enable <= 1'b0;
+    end else begin
+      divided_enable <= 1'b0;
+      if (count == CW'(DIVIDE / 2 - 1)) begin
+        count <= '0;
+        phase <= ~phase;
+        divided_enable <= ~phase;
+      end else begin
+        count <= count + 1'b1;
+      end
+    end
+  end
+
+  // logic behind the divider runs on clk, enabled once per divided rising edge
+  assign divided_clk  = clk;
+  assign divided_wave = phase;
+
+endmodule

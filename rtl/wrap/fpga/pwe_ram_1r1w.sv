@@ -1,0 +1,28 @@
+// Two-port RAM, block RAM
+
+module pwe_ram_1r1w #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             write_enable,
+  input  logic [AW-1:0]    write_address,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             read_enable,
+  input  logic [AW-1:0]    read_address,
+  output logic [WIDTH-1:0] read_data
+);
+
+  (* syn_ramstyle = "block_ram" *)
+  logic [WIDTH-1:0] cells [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (write_enable) cells[write_address] <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) read_data <= cells[read_address];
+  end
+
+endmodule
