@@ -1,0 +1,92 @@
+# Pseudowire termination subsystem
+
+export BUILD ?= build
+PYTHON ?= python3
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
+
+.PHONY: all ci lint test-model test-unit test-short test-full synth pack pnr pnr-seeds \
+        bitstream ooc model netlist-smoke xcheck coverage pins release clean
+
+all: ci
+
+# checks run by CI
+ci: pins lint test-model test-unit test-short synth pack
+
+pins:
+	$(PYTHON) flow/pins.py --check
+
+lint:
+	$(PYTHON) scripts/lint.py
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+test-unit:
+	$(PYTHON) scripts/run_unit_tests.py
+
+test-short:
+	tb/run_cases.sh short
+
+test-full:
+	tb/run_cases.sh full
+
+# FPGA flow
+$(BUILD)/synth/pwe_fpga_top.json: FORCE
+	mkdir -p $(BUILD)/synth
+	$(PYTHON) scripts/stage.py synth $@ rtl/files_fpga.f flow/synth.tcl flow/ecp5_io_cells.sv -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+
+synth: $(BUILD)/synth/pwe_fpga_top.json
+
+pack: synth
+	mkdir -p $(BUILD)/pack
+	$(NEXTPNR) --json $(BUILD)/synth/pwe_fpga_top.json --lpf flow/pwe.lpf --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log
+	$(PYTHON) scripts/check_pack.py $(BUILD)/pack/nextpnr.log
+
+$(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config: FORCE synth
+	mkdir -p $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) scripts/stage.py pnr-seed$(SEED) $@ $(BUILD)/synth/pwe_fpga_top.json flow/pwe.lpf -- \
+	  $(NEXTPNR) --json $(BUILD)/synth/pwe_fpga_top.json --lpf flow/pwe.lpf --seed $(SEED) \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --textcfg $@ \
+	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
+	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+
+pnr: $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config
+	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr/seed$(SEED)
+
+pnr-seeds: synth
+	$(MAKE) -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
+	$(PYTHON) scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
+
+pnr-seed-%:
+	$(MAKE) pnr SEED=$*
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.bit
+
+ooc:
+	$(PYTHON) scripts/run_ooc.py
+
+# verification outside CI
+model:
+	$(MAKE) -C formal/murphi
+
+netlist-smoke: synth
+	tb/smoke_netlist.sh
+
+xcheck:
+	tb/xcheck.sh
+
+coverage:
+	tb/coverage.sh
+
+# every result from committed files, from an empty build folder
+release: ci model ooc pnr-seeds bitstream test-full netlist-smoke xcheck coverage
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

@@ -1,0 +1,20 @@
+# Synthesis of pwe_fpga_top
+yosys -import
+
+set build $::env(BUILD)
+set files {}
+set list [open rtl/files_fpga.f]
+foreach line [split [read $list] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && [string index $line 0] ne "#"} { lappend files $line }
+}
+close $list
+
+# read the design with the device's primitives as black boxes
+read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v flow/ecp5_io_cells.sv {*}$files --top pwe_fpga_top
+
+# map to the device
+synth_ecp5 -nowidelut -top pwe_fpga_top -json $build/synth/pwe_fpga_top.json
+
+# report
+tee -o $build/synth/utilization.txt stat
