@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, and the cases below were found by working concrete traffic, rates, depths
+and clocks through it. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. A row whose
+test has not passed yet is also listed in the README's known issues.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Window full was declared only when distance 15 was present. With
+       128-byte frames at line rate and sequence 100 lost, 116 is allocated
+       before 115 commits and is dropped, and with 100 and 101 lost the
+       window never fills, so about 155 packets are dropped before the loss
+       wait of 101 expires.
+     - serious
+     - An arrival 16 to 31 ahead is a window-full arrival. It reserves its
+       slot one lap ahead and skips the missing heads when it commits good.
+       A following arrival that needs the same window move is held until
+       the reservation is decided.
+     - case ``r1_loss_line_rate``, model tests ``test_r1_*``
+   * - R2
+     - A release chain could overrun the release queue of a port that a
+       second context also uses, losing releases or stalling the engine.
+     - serious
+     - Per-port release credits in the engine, spent per release, returned
+       by the egress reader. A chain stops at zero credit.
+     - case ``r2_backlog``, model test ``test_r2_*``, release queue
+       overflow assertion
+   * - R3
+     - A loss-wait expiry skipped a head that was still filling, so a late
+       long frame was released one lap later and the real packet of that
+       slot was dropped as a duplicate.
+     - serious
+     - A filling head is not missing. Skips stop at a filling slot.
+     - case ``r3_filling_head``, model test ``test_r3_*``
+   * - R4
+     - Re-enabling a context with slots in flight mixed two payloads in one
+       slot.
+     - serious
+     - A disabled context drains and can be enabled only when all 16 slots
+       are empty. ``CTX_STATUS`` shows it.
+     - case ``r4_disable_enable``, model test ``test_r4_*``
+   * - R5
+     - A slot still being read was counted as a duplicate, and sequence 0
+       on a sequenced context could take a slot.
+     - serious
+     - A reading slot holds the arrival and then drops it as out of window.
+       Sequence 0 on a sequenced context is a sequence error.
+     - case ``r5_paused_port``, model test ``test_r5_*``
+   * - R6
+     - Return frames took sequence numbers and were dropped later at the
+       network queue, so the far end saw gaps.
+     - serious
+     - Admission before numbering, for a maximum encapsulated frame.
+       The return direction is not built yet.
+     - not covered yet, listed in the README
+   * - R7
+     - Crossings bounded by the destination period let Gray pointer bits
+       arrive out of order.
+     - serious
+     - Every pointer bit and handshake path is bounded by the shorter of
+       the two periods.
+     - crossing report of every place and route run (``runs/``)
+   * - R8
+     - A phased capture clock could not share an I/O cell with the data
+       output and tristate registers.
+     - serious
+     - Every SRAM I/O register is on the sram clock, and only the forwarded
+       clock uses the phased PLL output.
+     - place and route of the full top level, I/O cell count in ``runs/``
+   * - R9
+     - RGMII receive was called edge aligned, which samples on the next
+       transition.
+     - serious
+     - Centred capture, transmit edge aligned with the PHY delaying TXC.
+     - RGMII budget, PHY model at minimum setup and hold
+   * - R10
+     - Slot-sized reads let the fourth reader wait 2.48 us behind three
+       long frames, breaking the 5 us latency.
+     - serious
+     - Bursts of at most 16 rows served round robin.
+     - case ``r10_four_port_latency``, full-length latency figure
+   * - R11
+     - The encapsulator's block RAMs could not hold a direct VLAN map.
+     - minor
+     - About 3 block RAMs per encapsulator are booked. Not built yet.
+     - utilization of the full place and route
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A frame with a bad FCS whose corrupt sequence reads 24 ahead skipped
+       nine heads at allocation, and the good packets behind them were then
+       dropped as late. A corrupt first packet set a wrong expected
+       sequence.
+     - serious
+     - Allocation only reserves. Window-full skips, the first expected
+       sequence and resynchronization apply at a good commit and are
+       discarded on an abort.
+     - case ``s1_bad_fcs_window``, model test ``test_s1_*``
+   * - S2
+     - An aborted packet on an unsequenced context left an empty head, so
+       the packets behind it waited for the loss wait and were then passed
+       by a newer packet in the same slot.
+     - serious
+     - On an unsequenced context the head steps over an empty slot at once,
+       without a skip count.
+     - case ``s2_unsequenced_abort``, model test ``test_s2_*``
+   * - S3
+     - A transmit reset in mid-frame left the frame's words blocking the
+       shared read return and sent a fragment with a good FCS afterwards.
+     - serious
+     - Readers request a burst only with room for it, so the row return
+       never waits. During a transmit reset the reader discards the frame
+       to its end, frees the slot and counts it.
+     - release unit test, case ``reset_tx_port``
+   * - S4
+     - A return frame admitted before its FCS was known took a sequence
+       number and was then dropped, and two ports could both pass a room
+       check for one frame.
+     - serious
+     - To be settled with the return direction: reserve room at admission
+       and number a frame only once its FCS is good. Not built yet.
+     - not covered yet, listed in the README
+   * - S5
+     - RGMII receive data without input delay misses hold, because the
+       receive clock reaches the IDDRX1F through its buffer and the primary
+       clock network.
+     - serious
+     - Every receive data and control pin passes a DELAYG in
+       ``SCLK_CENTERED`` mode, which matches the clock insertion.
+     - RGMII budget
+   * - S6
+     - With one loss-wait start per context, the wait of a second gap was
+       timed from the first gap's start, or restarted late.
+     - serious
+     - Each slot keeps its commit time. A new gap's wait starts at the
+       commit time of the first present slot behind it, loaded by a
+       follow-on event.
+     - case ``s6_second_gap``, model test ``test_s6_*``
