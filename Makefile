@@ -6,13 +6,13 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 
-.PHONY: all ci lint test-model test-unit test-short test-full synth pack pnr pnr-seeds \
+.PHONY: mutants all ci lint test-model test-unit test-short test-full synth pack pnr pnr-seeds \
         bitstream ooc model netlist-smoke xcheck coverage pins release clean
 
 all: ci
 
 # checks run by CI
-ci: pins lint test-model test-unit test-short synth pack
+ci: pins lint test-model test-unit test-short synth pack mutants
 
 pins:
 	$(PYTHON) flow/pins.py --check
@@ -31,6 +31,9 @@ test-short:
 
 test-full:
 	tb/run_cases.sh full
+
+mutants:
+	$(PYTHON) scripts/mutants.py run
 
 # FPGA flow
 $(BUILD)/synth/pwe_fpga_top.json: FORCE

@@ -1,0 +1,537 @@
+#!/usr/bin/env python3
+# Traffic generator for the top-level testbench
+
+import argparse
+import os
+import random
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from pwe_model import constants as c  # noqa: E402
+from pwe_model.build import CaseBuilder  # noqa: E402
+from pwe_model.case import run_records, write_expect  # noqa: E402
+from pwe_model.records import parse_stimulus_text  # noqa: E402
+
+US = 1000
+ATTEMPTS = 6
+
+
+# traffic helpers
+
+def start_after(builder, time):
+    for port in range(c.NET_PORTS):
+        builder.wait(port, time)
+
+
+def send(builder, port, context, sequences, payload=100, first_gap=3 * US, **options):
+    """send sequences back to back, pausing after the first so it commits alone"""
+    times = []
+    for index, sequence in enumerate(sequences):
+        times.append(builder.pw(port, context, sequence, payload, **options))
+        if index == 0 and first_gap:
+            builder.wait(port, builder.free(port) + first_gap)
+    return times
+
+
+def finish(builder, margin=40 * US):
+    builder.end(builder.last_in + margin)
+
+
+def shuffle_window(rng, sequences, reach):
+    order = list(sequences)
+    for index in range(1, len(order) - 1):
+        if rng.random() < 0.25:
+            other = min(len(order) - 1, index + rng.randint(1, reach))
+            order[index], order[other] = order[other], order[index]
+    return order
+
+
+def wrap(sequence):
+    return (sequence - 1) % c.SEQUENCE_SPAN + 1
+
+
+# random traffic cases
+
+def case_reorder(builder, rng):
+    builder.setup()
+    contexts = []
+    for index in range(4):
+        context = 16 * index + rng.randrange(16)
+        builder.context(context, port=index % 4, jitter=rng.choice([0, 0, 2, 5]),
+                        loss=rng.choice([20, 30, 60]))
+        contexts.append(context)
+    start_after(builder, builder.host_free + US)
+    late = []
+    for round_index in range(3):
+        for index, context in enumerate(contexts):
+            port = (index + round_index) % c.NET_PORTS
+            base = 1 + 40 * round_index
+            sequences = list(range(base, base + 30))
+            lost = set(rng.sample(sequences[3:-3], 2))
+            order = [s for s in shuffle_window(rng, sequences, 3) if s not in lost or s == base]
+            if rng.random() < 0.5:
+                order.insert(rng.randrange(5, len(order)), order[rng.randrange(2, 4)])
+            send(builder, port, context, order, rng.choice([64, 100, 200]),
+                 first_gap=3 * US if round_index == 0 else 0)
+            late.append((port, context, min(lost)))
+        for port in range(c.NET_PORTS):
+            builder.wait(port, builder.free(port) + 120 * US)
+    for port, context, sequence in late:
+        builder.pw(port, context, sequence, 80)
+    finish(builder, 100 * US)
+
+
+def case_sequence_wrap(builder, rng):
+    builder.setup()
+    builder.context(3, port=2, loss=20)
+    builder.context(4, port=2, cw=False, sequenced=False)
+    start_after(builder, builder.host_free + US)
+    sequences = [wrap(s) for s in range(65528, 65528 + 24)]
+    order = shuffle_window(rng, sequences, 2)
+    send(builder, 0, 3, order, 90)
+    builder.pw(0, 3, 0, 90)
+    builder.pw(0, 3, wrap(65530), 90)
+    builder.wait(0, builder.free(0) + 10 * US)
+    send(builder, 0, 3, [wrap(s) for s in range(65552, 65560)], 90, first_gap=0)
+    finish(builder)
+
+
+def case_unsequenced(builder, rng):
+    builder.setup()
+    builder.context(20, port=3, sequenced=False, cw=True, jitter=3)
+    builder.context(21, port=3, sequenced=False, cw=False)
+    start_after(builder, builder.host_free + US)
+    for index in range(40):
+        context = 20 if index % 3 else 21
+        sequence = rng.choice([0, 7, 65535, rng.randrange(1, 65536)])
+        builder.pw(1, context, sequence, rng.choice([20, 64, 300]), cw=(context == 20),
+                   badfcs=(index == 17), rxer=(index == 25))
+    builder.wait(1, builder.free(1) + 25 * US)
+    finish(builder)
+
+
+def case_min_absorb(builder, rng):
+    builder.setup()
+    for port in range(c.NET_PORTS):
+        builder.context(40 + port, port=port, loss=50)
+    start_after(builder, builder.host_free + US)
+    for port in range(c.NET_PORTS):
+        send(builder, port, 40 + port, range(1, 1 + 50), 38, first_gap=4 * US)
+    finish(builder)
+
+
+def case_min_drop(builder, rng):
+    builder.setup()
+    builder.context(50, port=0, loss=100)
+    builder.context(51, port=1, loss=100)
+    effect = builder.write(c.REG_PORT_PAUSE, 1 << 4, builder.host_free)
+    start_after(builder, effect + US)
+    send(builder, 0, 50, range(1, 18), 60, first_gap=3 * US)
+    builder.wait(0, builder.free(0) + 6 * US)
+    builder.pw(0, 51, 1, 38)
+    builder.wait(0, builder.free(0) + 3 * US)
+    builder.pw(0, 50, 18, 38)
+    builder.pw(0, 50, 19, 38)
+    burst = 44 + rng.randrange(3)
+    send(builder, 0, 51, range(2, 2 + burst), 38, first_gap=0)
+    resume = builder.free(0) + 30 * US
+    builder.write(c.REG_PORT_PAUSE, 0, resume)
+    builder.wait(0, resume + 10 * US)
+    finish(builder, 60 * US)
+
+
+def case_mac_errors(builder, rng):
+    builder.setup()
+    builder.context(60, port=1, loss=40)
+    start_after(builder, builder.host_free + US)
+    send(builder, 2, 60, [1, 2], 100)
+    builder.pw(2, 60, 3, 100, badfcs=True)
+    builder.pw(2, 60, 3, 100)
+    builder.pw(2, 60, 4, 100, rxer=True)
+    builder.pw(2, 60, 4, 100)
+    builder.pw(2, 60, 5, 1600 - 22)
+    builder.pw(2, 60, 5, 100)
+    builder.pw(2, 60, 6, 10)
+    builder.pw(2, 60, 6, 100)
+    builder.pw(2, 60, 7, 1548)
+    builder.pw(2, 60, 7, 100)
+    builder.pw(2, 60, 8, 40, length_field=10)
+    builder.pw(2, 60, 8, 40, length_field=50)
+    builder.pw(2, 60, 9, 60, length_field=2)
+    builder.pw(2, 60, 9, 60, length_field=40)
+    builder.pw(2, 60, 10, 100, first_nibble=1)
+    builder.pw(2, 60, 10, 100, fragment=2)
+    send(builder, 2, 60, range(10, 20), 100, first_gap=0)
+    finish(builder)
+
+
+def case_classifier(builder, rng):
+    builder.setup(tunnels=(0x300, 0x301))
+    builder.context(70, port=0, loss=40)
+    start_after(builder, builder.host_free + US)
+    send(builder, 3, 70, [1, 2], 100)
+    builder.pw(3, 70, 3, 100, destination=bytes.fromhex("02000000ffff"))
+    builder.pw(3, 70, 3, 100, ethertype=0x0800)
+    builder.pw(3, 70, 3, 100, labels=[3])
+    builder.pw(3, 70, 3, 100, labels=[0x200])
+    builder.pw(3, 70, 3, 100, labels=[0, 2, 0x300, 0x301])
+    builder.pw(3, 70, 3, 100, labels=[0x300], vlan=0x0123)
+    builder.pw(3, 70, 4, 100, labels=[0, 2, 0x301])
+    builder.pw(3, 70, 5, 100, labels=[2])
+    builder.pw(3, 70, 6, 100, labels=[c.CONTEXTS + 0x1000 + 5])
+    frame = builder.pw_frame(3, 70, 6, 100)
+    broken = bytearray(frame)
+    broken[14 + 2] |= 0x01
+    builder.net(3, bytes(frame[:14]) + bytes.fromhex("00300100") + bytes(frame[14:]))
+    builder.net(3, bytes(broken))
+    builder.pw(3, 71, 1, 100)
+    builder.pw(3, 70, 6, 100)
+    send(builder, 3, 70, range(7, 12), 100, first_gap=0)
+    finish(builder)
+
+
+def case_late(builder, rng):
+    builder.setup()
+    builder.context(80, port=2, loss=20)
+    builder.context(81, port=3, loss=20, jitter=4)
+    start_after(builder, builder.host_free + US)
+    for context, port in ((80, 0), (81, 1)):
+        send(builder, port, context, [1, 2, 3], 120)
+        send(builder, port, context, [5, 6, 7], 120, first_gap=0)
+        builder.wait(port, builder.free(port) + 8 * US)
+        builder.pw(port, context, 4, 120)
+        send(builder, port, context, [8, 10, 11, 12], 120, first_gap=0)
+        builder.wait(port, builder.free(port) + 45 * US)
+        builder.pw(port, context, 9, 120)
+        builder.pw(port, context, 12, 120)
+        send(builder, port, context, [13, 14, 15], 120, first_gap=0)
+    finish(builder)
+
+
+def case_host_config(builder, rng):
+    builder.setup()
+    builder.context(90, port=0, jitter=0, loss=30)
+    start_after(builder, builder.host_free + US)
+    send(builder, 1, 90, range(1, 9), 100)
+    effect = builder.context(90, port=3, jitter=6, loss=30, time=builder.free(1) + 10 * US)
+    start_after(builder, effect + US)
+    send(builder, 1, 90, range(9, 17), 100, first_gap=0)
+    effect = builder.write(c.REG_CONTEXT + 16 * 90, 0, builder.free(1) + 20 * US)
+    builder.read(c.REG_CONTEXT + 16 * 90 + 12, effect + 5 * US)
+    effect = builder.context(90, sequenced=False, cw=True, port=2, time=builder.host_free + US)
+    start_after(builder, effect + US)
+    send(builder, 1, 90, [3, 3, 0, 7], 100, first_gap=0)
+    builder.wait(1, builder.free(1) + 10 * US)
+    finish(builder)
+
+
+# review cases
+
+def case_r1(builder, rng):
+    builder.setup()
+    builder.context(100, port=0, loss=5000)
+    builder.context(101, port=1, loss=5000)
+    start_after(builder, builder.host_free + US)
+    send(builder, 0, 100, [s for s in range(90, 150) if s != 100], 98)
+    send(builder, 1, 101, [s for s in range(90, 150) if s not in (100, 101)], 98)
+    finish(builder)
+
+
+def case_r2(builder, rng):
+    builder.setup()
+    builder.context(110, port=2, loss=3000)
+    builder.context(111, port=2, loss=3000)
+    builder.context(112, port=3, loss=3000)
+    start_after(builder, builder.host_free + US)
+    payload = 200
+    wire = (8 + payload + 4 + 12) * c.BYTE_NS
+    period = 2 * wire / 1.02
+    base = builder.free(0)
+    for port in (0, 1, 2):
+        builder.wait(port, base)
+    send(builder, 0, 110, [1], payload)
+    send(builder, 2, 111, [1], payload)
+    send(builder, 3, 112, [1], payload)
+    start = max(builder.free(0), builder.free(2)) + 2 * US
+    sequence = 2
+    hole = 30
+    late = None
+    for index in range(110):
+        port = index % 2
+        when = start + index * period / 2
+        if sequence == hole:
+            late = sequence
+        else:
+            builder.pw(port, 110, sequence, payload, time=max(when, builder.free(port)))
+        sequence += 1
+        if index == 26:
+            builder.pw(port ^ 1, 110, late, payload, time=max(when + period / 4, builder.free(port ^ 1)))
+        if index % 9 == 4:
+            builder.pw(2, 111, 2 + index // 9, payload, time=max(when, builder.free(2)))
+        if index % 6 == 0:
+            builder.pw(3, 112, 2 + index // 6, payload, time=max(when, builder.free(3)))
+    finish(builder, 60 * US)
+
+
+def case_r3(builder, rng):
+    builder.setup()
+    builder.context(120, port=1, loss=12)
+    start_after(builder, builder.host_free + US)
+    send(builder, 2, 120, [98, 99], 100)
+    start, last_in = send(builder, 2, 120, range(101, 106), 100, first_gap=0)[0]
+    builder.pw(2, 120, 100, 1514 - 22, time=last_in + 2 * US)
+    send(builder, 2, 120, range(106, 122), 100, first_gap=0)
+    finish(builder)
+
+
+def case_r4(builder, rng):
+    builder.setup()
+    builder.context(9, port=0, loss=30, jitter=20)
+    start_after(builder, builder.host_free + US)
+    send(builder, 1, 9, range(1, 6), 100)
+    start, last_in = builder.pw(1, 9, 6, 1514 - 22)
+    disable = builder.write(c.REG_CONTEXT + 16 * 9, 0, start + 1 * US)
+    builder.write(c.REG_CONTEXT + 16 * 9, 1 | 1 << 1 | 1 << 2, disable + 5 * US)
+    builder.read(c.REG_CONTEXT + 16 * 9 + 12, builder.host_free)
+    builder.wait(1, builder.host_free + US)
+    builder.pw(1, 9, 7, 100)
+    enable = builder.context(9, port=2, jitter=0, loss=30, time=builder.free(1) + 60 * US)
+    start_after(builder, enable + US)
+    send(builder, 1, 9, range(500, 510), 100)
+    finish(builder)
+
+
+def case_r5(builder, rng):
+    builder.setup()
+    builder.context(130, port=1, loss=200)
+    builder.context(131, port=2, sequenced=False)
+    builder.context(132, port=2, loss=50)
+    effect = builder.write(c.REG_PORT_PAUSE, 1 << 5, builder.host_free)
+    start_after(builder, effect + US)
+    send(builder, 0, 130, range(1, 18), 100)
+    builder.wait(0, builder.free(0) + 4 * US)
+    builder.pw(0, 130, 18 + 8, 100)
+    builder.wait(0, builder.free(0) + 20 * US)
+    builder.pw(0, 130, 18, 100)
+    builder.wait(0, builder.free(0) + 20 * US)
+    resume = builder.write(c.REG_PORT_PAUSE, 0, builder.free(0))
+    builder.wait(0, resume + 10 * US)
+    send(builder, 0, 130, range(19, 26), 100, first_gap=0)
+    send(builder, 3, 131, [0, 5, 0], 80)
+    send(builder, 3, 132, [1, 0, 2], 80)
+    finish(builder, 60 * US)
+
+
+def case_r10(builder, rng):
+    builder.setup()
+    for port in range(c.NET_PORTS):
+        builder.context(140 + port, port=port, loss=100)
+    start_after(builder, builder.host_free + US)
+    for port in range(c.NET_PORTS):
+        send(builder, port, 140 + port, [1, 2], 100)
+    together = max(builder.free(port) for port in range(c.NET_PORTS)) + 10 * US
+    for port in range(c.NET_PORTS):
+        builder.pw(port, 140 + port, 3, 1514 - 22, time=together)
+    finish(builder)
+
+
+def case_badfcs_window(builder, rng):
+    builder.setup()
+    builder.context(150, port=3, loss=200)
+    start_after(builder, builder.host_free + US)
+    send(builder, 0, 150, [1, 2, 3], 100)
+    builder.pw(0, 150, 3 + 20, 100, badfcs=True)
+    builder.pw(0, 150, 3 + 40000, 100, badfcs=True)
+    builder.wait(0, builder.free(0) + 5 * US)
+    send(builder, 0, 150, range(4, 30), 100, first_gap=0)
+    finish(builder)
+
+
+def case_unsequenced_abort(builder, rng):
+    builder.setup()
+    builder.context(160, port=0, sequenced=False, cw=False)
+    start_after(builder, builder.host_free + US)
+    for index in range(12):
+        builder.pw(1, 160, 0, 200, cw=False, badfcs=(index == 3), rxer=(index == 7))
+    finish(builder)
+
+
+def case_second_gap(builder, rng):
+    builder.setup()
+    builder.context(170, port=1, loss=40)
+    start_after(builder, builder.host_free + US)
+    send(builder, 2, 170, [8, 9], 100)
+    first = builder.pw(2, 170, 11, 100)[1]
+    builder.pw(2, 170, 13, 100, time=first + 20 * US)
+    builder.pw(2, 170, 12, 100, time=first + 70 * US)
+    builder.pw(2, 170, 14, 100)
+    finish(builder, 80 * US)
+
+
+# resets
+
+def background(builder, contexts, until, step=6 * US):
+    sequence = {context: 1 for context, _ in contexts}
+    first = True
+    time = max(builder.free(port) for _, port in contexts)
+    while time < until:
+        for context, port in contexts:
+            builder.pw(port, context, sequence[context], 100, time=max(time, builder.free(port)))
+            sequence[context] += 1
+        time += 4 * US if first else step
+        first = False
+
+
+def reset_case(domain):
+    def build(builder, rng):
+        builder.setup()
+        others = [(180 + port, port) for port in range(c.NET_PORTS)]
+        for context, port in others:
+            builder.context(context, port=port, loss=50)
+        start_after(builder, builder.host_free + US)
+        begin = builder.host_free + 20 * US
+        if domain[0] == "rx" and domain[1] < c.NET_PORTS:
+            others = [(context, port) for context, port in others if port != domain[1]]
+        background(builder, others, begin + 60 * US)
+        if domain[0] == "rx":
+            bit = 1 << domain[1]
+        elif domain[0] == "tx":
+            bit = 1 << (8 + domain[1])
+        else:
+            bit = 1 << 16
+        assert_time = builder.write(c.REG_PORT_RESET, bit, begin)
+        release = builder.write(c.REG_PORT_RESET, 0, assert_time + 20 * US)
+        if domain[0] == "rx" and domain[1] < c.NET_PORTS:
+            port = domain[1]
+            builder.pw(port, 180 + port, 1, 100, time=assert_time + 8 * US)
+            builder.pw(port, 180 + port, 1, 100, time=release + c.RESET_END_MAX_NS + 300)
+            builder.pw(port, 180 + port, 2, 100, time=builder.free(port) + 3 * US)
+        builder.read(c.REG_PORT_STATUS, release)
+        builder.read(c.REG_ID, builder.host_free)
+        finish(builder, 40 * US)
+    return build
+
+
+def case_clock_stop(builder, rng):
+    builder.setup()
+    for port in range(c.NET_PORTS):
+        builder.context(190 + port, port=port, loss=50)
+    start_after(builder, builder.host_free + US)
+    background(builder, [(190 + port, port) for port in (0, 2, 3)], builder.free(0) + 300 * US,
+               step=20 * US)
+    send(builder, 1, 191, [1, 2], 200)
+    start, last_in = builder.pw(1, 191, 3, 1000)
+    stop = start + 4 * US
+    duration = 30 * US
+    builder.raw(stop, f"clock_stop {stop:.0f} 1 {duration:.0f}")
+    builder.wait(1, stop + duration + 40 * US)
+    builder.pw(1, 191, 4, 200)
+    builder.wait(1, stop + duration + 160 * US)
+    send(builder, 1, 191, range(4, 10), 200, first_gap=0)
+    builder.raw(stop + 10, f"drift {stop + 10:.0f} 2 80")
+    finish(builder, 60 * US)
+
+
+SHORT = {
+    "reorder_a": case_reorder,
+    "reorder_b": case_reorder,
+    "reorder_c": case_reorder,
+    "sequence_wrap": case_sequence_wrap,
+    "unsequenced": case_unsequenced,
+    "min_burst_absorb": case_min_absorb,
+    "min_burst_drop": case_min_drop,
+    "mac_errors": case_mac_errors,
+    "classifier_drops": case_classifier,
+    "late_arrivals": case_late,
+    "host_config": case_host_config,
+    "r1_line_rate_loss": case_r1,
+    "r2_port_overload": case_r2,
+    "r3_late_head_expiry": case_r3,
+    "r4_disable_enable": case_r4,
+    "r5_pause_sequence_zero": case_r5,
+    "r10_latency": case_r10,
+    "badfcs_window_fill": case_badfcs_window,
+    "unsequenced_abort": case_unsequenced_abort,
+    "second_gap_loss_wait": case_second_gap,
+    "clock_stop_mid_frame": case_clock_stop,
+}
+for _mac in range(c.MAC_PORTS):
+    SHORT[f"reset_rx{_mac}"] = reset_case(("rx", _mac))
+    SHORT[f"reset_tx{_mac}"] = reset_case(("tx", _mac))
+SHORT["reset_usb"] = reset_case(("usb", 0))
+
+
+def case_full(builder, rng, count=1000000):
+    builder.setup()
+    for port in range(c.NET_PORTS):
+        builder.context(200 + port, port=port, loss=100)
+    start = builder.host_free + 2 * US
+    wire = (8 + 128 + 12) * c.BYTE_NS
+    for port in range(c.NET_PORTS):
+        builder.raw(start, f"stream {start:.0f} {port} {count} 128 {200 + port} 1")
+    builder.end(start + count * wire + 200 * US)
+
+
+# writing
+
+def write_case(directory, name, build, seed, check, digest=False):
+    case_seed = f"{seed}:{name}"
+    for attempt in range(ATTEMPTS):
+        rng = random.Random(f"{case_seed}:{attempt}")
+        builder = CaseBuilder()
+        build(builder, rng)
+        header = [f"generator: scripts/gen_cases.py seed {seed} case {name} attempt {attempt}"]
+        text = builder.text(header)
+        records = parse_stimulus_text(text)
+        outcome = run_records(records, check=check, keep_frames=not digest)
+        if outcome.valid:
+            break
+        print(f"gen_cases: {name} attempt {attempt} rejected: {outcome.problems()[0]}")
+    else:
+        for problem in outcome.problems():
+            print(f"gen_cases: {name}: {problem}")
+        raise SystemExit(f"gen_cases: {name} has no unambiguous variant in {ATTEMPTS} attempts")
+    folder = os.path.join(directory, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stimulus.txt"), "w") as handle:
+        handle.write(text)
+    write_expect(os.path.join(folder, "expect.txt"), outcome,
+                 [f"pwe_model from stimulus.txt, written by scripts/gen_cases.py seed {seed}"])
+    frames = sum(len(frames) for frames in outcome.frames.values())
+    frames += sum(count for count, _ in outcome.result.digests.values())
+    return len(records), frames
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write test cases with their expected results")
+    parser.add_argument("--config", choices=("short", "full"), default="short")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    parser.add_argument("--count", type=int, default=1000000, help="packets per port, full only")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    if arguments.config == "short":
+        cases = SHORT
+        check = True
+    else:
+        cases = {"full_line_rate": lambda builder, rng: case_full(builder, rng, arguments.count)}
+        check = False
+    names = arguments.only or list(cases)
+    for name in names:
+        if name not in cases:
+            raise SystemExit(f"gen_cases: no case {name}")
+        case_started = time.time()
+        records, frames = write_case(arguments.out, name, cases[name], arguments.seed, check,
+                                     digest=arguments.config == "full")
+        print(f"gen_cases: {name}: {records} records, {frames} frames out, "
+              f"{time.time() - case_started:.1f} s")
+    print(f"gen_cases: wrote {len(names)} cases to {arguments.out} in {time.time() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
