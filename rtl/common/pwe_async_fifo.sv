@@ -36,8 +36,12 @@ module pwe_async_fifo #(
   logic [PW-1:0] read_pointer, read_gray, write_gray_sync, write_seen;
   logic          write_accept, fetch, data_valid;
 
-  // write side
-  assign read_seen    = from_gray(read_gray_sync);
+  // write side, the decoded read pointer is registered to keep the decode off the full path
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) read_seen <= '0;
+    else              read_seen <= from_gray(read_gray_sync);
+  end
+
   assign write_free   = PW'(2 ** DEPTH_LOG2) - (write_pointer - read_seen);
   assign write_ready  = write_free != '0;
   assign write_accept = write_valid && write_ready;
@@ -73,7 +77,11 @@ module pwe_async_fifo #(
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync)
   );
 
-  assign write_seen = from_gray(write_gray_sync);
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) write_seen <= '0;
+    else             write_seen <= from_gray(write_gray_sync);
+  end
+
   assign fetch      = (write_seen != read_pointer) && (!data_valid || read_ready);
   assign read_valid = data_valid;
   assign read_count = (write_seen - read_pointer) + PW'(data_valid);

@@ -1,0 +1,343 @@
+// Gigabit receive MAC and bridge FIFO
+
+module pwe_rx_port
+  import pwe_pkg::*;
+  import pwe_mac_pkg::*;
+#(
+  parameter int FIFO_DEPTH_LOG2 = 10
+) (
+  input  logic        clk_rx,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        port_reset_request,
+
+  input  logic [7:0]  rx_data,
+  input  logic        rx_dv,
+  input  logic        rx_er,
+
+  output logic        rxw_valid,
+  input  logic        rxw_ready,
+  output logic [31:0] rxw_data,
+  output logic        rxw_last,
+  output logic [1:0]  rxw_bytes,
+  output logic        rxw_error,
+
+  output logic        clock_present,
+  output logic        port_in_reset,
+  output logic        clock_lost,
+  output logic [31:0] counters [6]
+);
+
+  localparam int PW          = FIFO_DEPTH_LOG2 + 1;
+  localparam int FRAME_WORDS = MAX_FRAME_BYTES / 4;
+  localparam int MIN_FRAME   = 64;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  typedef enum logic [2:0] {
+    RX_WAIT,
+    RX_IDLE,
+    RX_PREAMBLE,
+    RX_DATA,
+    RX_DROP
+  } rx_state_e;
+
+  // port reset
+  // The core holds the port until it has seen the receive side enter reset,
+  // so that a short request still resets both domains and both FIFO sides.
+  // Both resets are also sampled as data, to report the reset state.
+  /* verilator lint_off SYNCASYNCNET */
+  logic port_enable, rst_rx_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rx_released;
+
+  pwe_rx_clock_supervisor supervisor (
+    .clk_rx        (clk_rx),
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clock_present (clock_present),
+    .clock_lost    (clock_lost)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) port_enable <= 1'b0;
+    else port_enable <= !port_reset_request && clock_present && (port_enable || !rx_released);
+  end
+
+  pwe_reset_sync rx_reset (
+    .clk(clk_rx), .rst_n_in(port_enable), .rst_n_out(rst_rx_n)
+  );
+
+  pwe_bit_sync rx_reset_to_core (
+    .clk(clk_core), .rst_n(rst_core_n), .d(rst_rx_n), .q(rx_released)
+  );
+
+  assign port_in_reset = !port_enable || !rx_released;
+
+  // register the line
+  logic [7:0] line_data;
+  logic       line_dv, line_er;
+
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      line_data <= '0;
+      line_dv   <= 1'b0;
+      line_er   <= 1'b0;
+    end else begin
+      line_data <= rx_data;
+      line_dv   <= rx_dv;
+      line_er   <= rx_er;
+    end
+  end
+
+  // receive state
+  rx_state_e   rx_state;
+  logic [31:0] crc;
+  logic [10:0] frame_bytes, kept_bytes;
+  logic        line_error;
+  logic [31:0] tail;
+  logic [2:0]  tail_count;
+  logic [31:0] part_word, full_word;
+  logic [1:0]  part_count;
+  logic        full_valid;
+  logic        room, drop_event;
+  logic        fifo_write_valid;
+  logic [35:0] fifo_write_data;
+  logic [PW-1:0] write_free;
+  logic        emit;
+  logic [7:0]  emit_byte;
+  logic        length_error, fcs_error;
+  logic [31:0] end_data;
+  logic [1:0]  end_bytes;
+
+  // pass a byte on once four newer bytes have arrived, to strip the FCS
+  assign emit      = rx_state == RX_DATA && line_dv && tail_count == 3'd4 &&
+                     kept_bytes != 11'(MAX_FRAME_BYTES);
+  assign emit_byte = tail[31:24];
+
+  // judge the frame at its end
+  assign length_error = frame_bytes < 11'(MIN_FRAME) || frame_bytes > 11'(MAX_FRAME_BYTES) || line_error;
+  assign fcs_error    = crc != CRC_RESIDUE;
+
+  always_comb begin
+    if (part_count != 2'd0) begin
+      end_data  = part_word;
+      end_bytes = part_count - 2'd1;
+    end else if (full_valid) begin
+      end_data  = full_word;
+      end_bytes = 2'd3;
+    end else begin
+      end_data  = '0;
+      end_bytes = 2'd0;
+    end
+
+    // An errored frame carries its error class in place of its last bytes,
+    // because the FIFO word has no spare bit for it. Bit 0 set means a
+    // length or RX_ER error, clear means a bad FCS.
+    if (length_error || fcs_error) end_data = {31'd0, length_error};
+  end
+
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      rx_state         <= RX_WAIT;
+      crc              <= '1;
+      frame_bytes      <= '0;
+      kept_bytes       <= '0;
+      line_error       <= 1'b0;
+      tail             <= '0;
+      tail_count       <= '0;
+      part_word        <= '0;
+      part_count       <= '0;
+      full_word        <= '0;
+      full_valid       <= 1'b0;
+      drop_event       <= 1'b0;
+      fifo_write_valid <= 1'b0;
+      fifo_write_data  <= '0;
+      room             <= 1'b0;
+    end else begin
+      drop_event       <= 1'b0;
+      fifo_write_valid <= 1'b0;
+      room             <= write_free >= PW'(FRAME_WORDS);
+
+      case (rx_state)
+        // wait for a gap after reset or a dropped frame
+        RX_WAIT, RX_DROP: begin
+          if (!line_dv) rx_state <= RX_IDLE;
+        end
+
+        RX_IDLE: begin
+          line_error <= line_er;
+          if (line_dv) rx_state <= line_data == 8'h55 ? RX_PREAMBLE : RX_DROP;
+        end
+
+        // admit the frame at its SFD
+        RX_PREAMBLE: begin
+          line_error <= line_error | line_er;
+          if (!line_dv) begin
+            rx_state <= RX_IDLE;
+          end else if (line_data == 8'hD5) begin
+            crc         <= '1;
+            frame_bytes <= '0;
+            kept_bytes  <= '0;
+            tail_count  <= '0;
+            part_word   <= '0;
+            part_count  <= '0;
+            full_valid  <= 1'b0;
+            if (room) begin
+              rx_state <= RX_DATA;
+            end else begin
+              rx_state   <= RX_DROP;
+              drop_event <= 1'b1;
+            end
+          end else if (line_data != 8'h55) begin
+            rx_state <= RX_DROP;
+          end
+        end
+
+        RX_DATA: begin
+          if (line_dv) begin
+            crc        <= crc_step(crc, line_data);
+            line_error <= line_error | line_er;
+            tail       <= {tail[23:0], line_data};
+            if (frame_bytes != '1)    frame_bytes <= frame_bytes + 1'b1;
+            if (tail_count != 3'd4) tail_count  <= tail_count + 1'b1;
+
+            // pack bytes, holding back each full word until the next byte
+            if (emit) begin
+              kept_bytes <= kept_bytes + 1'b1;
+              part_count <= part_count + 1'b1;
+              part_word[{~part_count, 3'b000} +: 8] <= emit_byte;
+              if (part_count == 2'd3) begin
+                full_word  <= {part_word[31:8], emit_byte};
+                full_valid <= 1'b1;
+                part_word  <= '0;
+              end
+              if (part_count == 2'd0 && full_valid) begin
+                full_valid       <= 1'b0;
+                fifo_write_valid <= 1'b1;
+                fifo_write_data  <= {1'b0, 1'b0, 2'd3, full_word};
+              end
+            end
+          end else begin
+            rx_state         <= RX_IDLE;
+            fifo_write_valid <= 1'b1;
+            fifo_write_data  <= {1'b1, length_error || fcs_error, end_bytes, end_data};
+          end
+        end
+
+        default: rx_state <= RX_WAIT;
+      endcase
+    end
+  end
+
+  // bridge FIFO
+  // Admission leaves room for a whole frame, so writes never see it full.
+  logic        fifo_read_valid, fifo_read_ready;
+  logic [35:0] fifo_read_data;
+  logic        unused_write_ready;
+  logic [PW-1:0] unused_read_count;
+
+  pwe_async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) fifo (
+    .write_clk   (clk_rx),
+    .write_rst_n (rst_rx_n),
+    .write_valid (fifo_write_valid),
+    .write_ready (unused_write_ready),
+    .write_data  (fifo_write_data),
+    .write_free  (write_free),
+    .read_clk    (clk_core),
+    .read_rst_n  (port_enable),
+    .read_valid  (fifo_read_valid),
+    .read_ready  (fifo_read_ready),
+    .read_data   (fifo_read_data),
+    .read_count  (unused_read_count)
+  );
+
+  // pace the drop events for the pulse synchronizer
+  logic [3:0] drops_pending, pace;
+  logic       drop_send, drop_pulse, drop_seen;
+
+  assign drop_send = drops_pending != '0 && pace == '0;
+
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      drops_pending <= '0;
+      pace          <= '0;
+      drop_pulse    <= 1'b0;
+    end else begin
+      pace       <= pace + 1'b1;
+      drop_pulse <= drop_send;
+      if (drop_event && (drops_pending != '1 || drop_send)) begin
+        if (!drop_send) drops_pending <= drops_pending + 1'b1;
+      end else if (drop_send) begin
+        drops_pending <= drops_pending - 1'b1;
+      end
+    end
+  end
+
+  pwe_pulse_sync drop_to_core (
+    .source_clk   (clk_rx),
+    .source_rst_n (rst_rx_n),
+    .source_pulse (drop_pulse),
+    .dest_clk     (clk_core),
+    .dest_rst_n   (port_enable),
+    .dest_pulse   (drop_seen)
+  );
+
+  // word stream, with an error word to close a frame cut by a reset
+  logic        in_frame, abort_pending, take;
+  logic [10:0] frame_length;
+
+  always_comb begin
+    if (abort_pending) begin
+      rxw_valid       = 1'b1;
+      rxw_data        = '0;
+      rxw_last        = 1'b1;
+      rxw_bytes       = 2'd3;
+      rxw_error       = 1'b1;
+      fifo_read_ready = 1'b0;
+    end else begin
+      rxw_valid       = fifo_read_valid && !port_in_reset;
+      {rxw_last, rxw_error, rxw_bytes, rxw_data} = fifo_read_data;
+      fifo_read_ready = rxw_ready && !port_in_reset;
+    end
+  end
+
+  assign take = rxw_valid && rxw_ready;
+
+  // count frames as the core takes them
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_frame      <= 1'b0;
+      abort_pending <= 1'b0;
+      frame_length  <= '0;
+      for (int i = 0; i < 6; i++) counters[i] <= '0;
+    end else begin
+      if (take) begin
+        if (abort_pending) begin
+          abort_pending <= 1'b0;
+          in_frame      <= 1'b0;
+          frame_length  <= '0;
+          counters[5]   <= counters[5] + 1'b1;
+        end else if (rxw_last) begin
+          in_frame     <= 1'b0;
+          frame_length <= '0;
+          if (!rxw_error) begin
+            counters[0] <= counters[0] + 1'b1;
+            counters[1] <= counters[1] + 32'(frame_length) + 32'(rxw_bytes) + 32'd5;
+          end else if (rxw_data[0]) begin
+            counters[3] <= counters[3] + 1'b1;
+          end else begin
+            counters[2] <= counters[2] + 1'b1;
+          end
+        end else begin
+          in_frame     <= 1'b1;
+          frame_length <= frame_length + 11'd4;
+        end
+      end else if (!port_enable && in_frame) begin
+        abort_pending <= 1'b1;
+      end
+
+      if (drop_seen) counters[4] <= counters[4] + 1'b1;
+    end
+  end
+
+endmodule
