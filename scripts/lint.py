@@ -21,9 +21,7 @@ def main():
     failed = 0
     for title, file_list, top in TARGETS:
         files = read_list(file_list)
-        command = ["verilator", "--lint-only", "-Wall", "flow/lint.vlt"]
-        if top == "pwe_fpga_top":
-            command += ["flow/ecp5_cells_lint.sv"]
+        command = ["verilator", "--lint-only", "-Wall", "flow/lint.vlt", "flow/ecp5_cells_lint.sv"]
         command += files + ["--top-module", top]
         print(f"lint: {title}", flush=True)
         result = subprocess.run(command, capture_output=True, text=True)

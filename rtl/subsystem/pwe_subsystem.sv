@@ -1,0 +1,509 @@
+// Pseudowire termination subsystem
+
+module pwe_subsystem
+  import pwe_pkg::*;
+(
+  input  logic                 clk_core,
+  input  logic                 clk_sram,
+  input  logic                 clk_tx,
+  input  logic [7:0]           clk_rx,
+  input  logic                 clk_usb,
+  input  logic                 rst_por_n,
+  input  logic                 scan_enable,
+
+  input  logic [7:0][7:0]      rx_data,
+  input  logic [7:0]           rx_dv,
+  input  logic [7:0]           rx_er,
+  output logic [7:0][7:0]      tx_data,
+  output logic [7:0]           tx_en,
+  output logic [7:0]           tx_er,
+
+  output logic [2:0]           sram_ce_n,
+  output logic [2:0]           sram_we_n,
+  output logic [2:0]           sram_adv_ld,
+  output logic [2:0]           sram_oe_n,
+  output logic [2:0][3:0]      sram_bw_n,
+  output logic [2:0][19:0]     sram_addr,
+  output logic [2:0][35:0]     sram_dq_out,
+  output logic [2:0]           sram_dq_oe,
+  input  logic [2:0][35:0]     sram_dq_in,
+
+  output logic [1:0]           mdc,
+  output logic [1:0]           mdio_out,
+  output logic [1:0]           mdio_oe,
+  input  logic [1:0]           mdio_in,
+  output logic [1:0]           phy_rst_n,
+
+  input  logic                 spi_sck,
+  input  logic                 spi_cs_n,
+  input  logic                 spi_mosi,
+  output logic                 spi_miso,
+  output logic                 spi_miso_oe,
+  output logic                 host_irq_n,
+
+  input  logic [7:0]           usb_data_in,
+  output logic [7:0]           usb_data_out,
+  output logic                 usb_data_oe,
+  input  logic                 usb_rxf_n,
+  input  logic                 usb_txe_n,
+  output logic                 usb_rd_n,
+  output logic                 usb_wr_n,
+  output logic                 usb_oe_n,
+  output logic                 usb_siwu_n
+);
+
+  // core and SRAM reset group
+  logic rst_core_n, rst_sram_n;
+
+  pwe_reset_sync core_reset (.clk(clk_core), .rst_n_in(rst_por_n), .rst_n_out(rst_core_n));
+  pwe_reset_sync sram_reset (.clk(clk_sram), .rst_n_in(rst_por_n), .rst_n_out(rst_sram_n));
+
+  // timebase
+  logic              tick;
+  logic [TIME_W-1:0] now;
+
+  pwe_timebase timebase (.clk(clk_core), .rst_n(rst_core_n), .tick(tick), .now(now));
+
+  // host registers
+  logic [19:0]             label_base;
+  logic [3:0]              tunnel_label_valid;
+  logic [3:0][19:0]        tunnel_label;
+  logic [16:0]             port_reset;
+  logic [24:0]             port_status;
+  logic [MAC_PORTS-1:0]    port_pause;
+  logic [NET_PORTS-1:0][47:0] port_mac;
+  logic [MAC_PORTS-1:0]    clock_lost;
+  logic                    parity_error;
+
+  logic [MAC_PORTS*10-1:0][31:0] mac_counters;
+  logic [NET_PORTS*14-1:0][31:0] classifier_counters;
+
+  logic                    cfg_write_valid, cfg_write_ready;
+  logic [CTX_W-1:0]        cfg_write_ctx;
+  ctx_config_t             cfg_write_data;
+  logic                    ctx_write, ctx_write_control_word;
+  logic [CTX_W-1:0]        ctx_write_ctx;
+  logic                    status_request_valid, status_request_ready;
+  logic [CTX_W-1:0]        status_request_ctx;
+  logic                    status_response_valid;
+  logic [31:0]             status_response_data;
+  logic                    ctx_count_valid;
+  ctx_count_t              ctx_count;
+  logic [ATT_PORTS-1:0][4:0] credits;
+
+  pwe_host host (
+    .clk_core               (clk_core),
+    .rst_n                  (rst_core_n),
+    .spi_sck                (spi_sck),
+    .spi_cs_n               (spi_cs_n),
+    .spi_mosi               (spi_mosi),
+    .spi_miso               (spi_miso),
+    .spi_miso_oe            (spi_miso_oe),
+    .host_irq_n             (host_irq_n),
+    .now                    (now),
+    .clock_lost             (clock_lost),
+    .parity_error           (parity_error),
+    .label_base             (label_base),
+    .tunnel_label_valid     (tunnel_label_valid),
+    .tunnel_label           (tunnel_label),
+    .port_reset             (port_reset),
+    .port_status            (port_status),
+    .port_pause             (port_pause),
+    .credits                (credits),
+    .port_mac               (port_mac),
+    .mac_counters           (mac_counters),
+    .classifier_counters    (classifier_counters),
+    .cfg_write_valid        (cfg_write_valid),
+    .cfg_write_ready        (cfg_write_ready),
+    .cfg_write_ctx          (cfg_write_ctx),
+    .cfg_write_data         (cfg_write_data),
+    .ctx_write              (ctx_write),
+    .ctx_write_ctx          (ctx_write_ctx),
+    .ctx_write_control_word (ctx_write_control_word),
+    .status_request_valid   (status_request_valid),
+    .status_request_ready   (status_request_ready),
+    .status_request_ctx     (status_request_ctx),
+    .status_response_valid  (status_response_valid),
+    .status_response_data   (status_response_data),
+    .ctx_count_valid        (ctx_count_valid),
+    .ctx_count              (ctx_count),
+    .mdc                    (mdc),
+    .mdio_out               (mdio_out),
+    .mdio_oe                (mdio_oe),
+    .mdio_in                (mdio_in),
+    .phy_reset_n            (phy_rst_n)
+  );
+
+  // receive ports, 0 to 3 network, 4 to 7 attachment
+  logic [MAC_PORTS-1:0]       rxw_valid, rxw_ready, rxw_last, rxw_error;
+  logic [MAC_PORTS-1:0][31:0] rxw_data;
+  logic [MAC_PORTS-1:0][1:0]  rxw_bytes;
+  logic [MAC_PORTS-1:0]       rx_clock_present, rx_port_in_reset;
+  logic [31:0]                rx_counters [MAC_PORTS][6];
+
+  for (genvar m = 0; m < MAC_PORTS; m++) begin : rx_port
+    pwe_rx_port #(.FIFO_DEPTH_LOG2(m < NET_PORTS ? 11 : 10)) port (
+      .clk_rx             (clk_rx[m]),
+      .clk_core           (clk_core),
+      .rst_core_n         (rst_core_n),
+      .port_reset_request (port_reset[m]),
+      .rx_data            (rx_data[m]),
+      .rx_dv              (rx_dv[m]),
+      .rx_er              (rx_er[m]),
+      .rxw_valid          (rxw_valid[m]),
+      .rxw_ready          (rxw_ready[m]),
+      .rxw_data           (rxw_data[m]),
+      .rxw_last           (rxw_last[m]),
+      .rxw_bytes          (rxw_bytes[m]),
+      .rxw_error          (rxw_error[m]),
+      .clock_present      (rx_clock_present[m]),
+      .port_in_reset      (rx_port_in_reset[m]),
+      .clock_lost         (clock_lost[m]),
+      .counters           (rx_counters[m])
+    );
+  end
+
+  // drain attachment receive traffic until the return direction is built
+  assign rxw_ready[MAC_PORTS-1:NET_PORTS] = '1;
+
+  // transmit ports
+  logic [MAC_PORTS-1:0]       txw_valid, txw_ready, txw_last, txw_error;
+  logic [MAC_PORTS-1:0][31:0] txw_data;
+  logic [MAC_PORTS-1:0][1:0]  txw_bytes;
+  logic [MAC_PORTS-1:0]       tx_port_reset;
+  logic [31:0]                tx_counters [MAC_PORTS][3];
+  logic [MAC_PORTS-1:0][31:0] tx_reset_discards;
+
+  for (genvar m = 0; m < MAC_PORTS; m++) begin : tx_port
+    pwe_tx_port #(.FIFO_DEPTH_LOG2(10)) port (
+      .clk_tx             (clk_tx),
+      .clk_core           (clk_core),
+      .rst_core_n         (rst_core_n),
+      .port_reset_request (port_reset[8 + m]),
+      .pause              (port_pause[m]),
+      .txw_valid          (txw_valid[m]),
+      .txw_ready          (txw_ready[m]),
+      .txw_data           (txw_data[m]),
+      .txw_last           (txw_last[m]),
+      .txw_bytes          (txw_bytes[m]),
+      .txw_error          (txw_error[m]),
+      .tx_port_reset      (tx_port_reset[m]),
+      .tx_data            (tx_data[m]),
+      .tx_en              (tx_en[m]),
+      .tx_er              (tx_er[m]),
+      .counters           (tx_counters[m])
+    );
+  end
+
+  // hold network transmit idle until the return direction is built
+  assign txw_valid[NET_PORTS-1:0] = '0;
+  assign txw_data[NET_PORTS-1:0]  = '0;
+  assign txw_last[NET_PORTS-1:0]  = '0;
+  assign txw_bytes[NET_PORTS-1:0] = '0;
+  assign txw_error[NET_PORTS-1:0] = '0;
+  assign tx_reset_discards[NET_PORTS-1:0] = '0;
+
+  // gather port counters and status
+  for (genvar m = 0; m < MAC_PORTS; m++) begin : port_counters
+    for (genvar n = 0; n < 6; n++) begin : rx
+      assign mac_counters[m * 10 + n] = rx_counters[m][n];
+    end
+    for (genvar n = 0; n < 3; n++) begin : tx
+      assign mac_counters[m * 10 + 6 + n] = tx_counters[m][n];
+    end
+    assign mac_counters[m * 10 + 9] = tx_reset_discards[m];
+  end
+
+  logic rst_usb_n;
+  assign port_status = {~rst_usb_n, tx_port_reset, rx_port_in_reset, rx_clock_present};
+
+  // classifiers, one per network port
+  logic [NET_PORTS-1:0] alloc_req_valid, alloc_req_ready, alloc_final, alloc_rsp_valid;
+  alloc_req_t           alloc_req [NET_PORTS];
+  alloc_rsp_t           alloc_rsp [NET_PORTS];
+  logic [NET_PORTS-1:0] ing_valid, ing_ready;
+  ingress_t [NET_PORTS-1:0] ing;
+  logic [31:0]          classifier_counter_set [NET_PORTS][14];
+  logic [19:0]          tunnel_label_array [4];
+
+  for (genvar i = 0; i < 4; i++) begin : tunnel
+    assign tunnel_label_array[i] = tunnel_label[i];
+  end
+
+  for (genvar p = 0; p < NET_PORTS; p++) begin : classifier
+    pwe_classifier walk (
+      .clk_core               (clk_core),
+      .rst_n                  (rst_core_n),
+      .port_mac               (port_mac[p]),
+      .label_base             (label_base),
+      .tunnel_label_valid     (tunnel_label_valid),
+      .tunnel_label           (tunnel_label_array),
+      .ctx_write              (ctx_write),
+      .ctx_write_ctx          (ctx_write_ctx),
+      .ctx_write_control_word (ctx_write_control_word),
+      .rxw_valid              (rxw_valid[p]),
+      .rxw_ready              (rxw_ready[p]),
+      .rxw_data               (rxw_data[p]),
+      .rxw_last               (rxw_last[p]),
+      .rxw_bytes              (rxw_bytes[p]),
+      .rxw_error              (rxw_error[p]),
+      .alloc_req_valid        (alloc_req_valid[p]),
+      .alloc_req_ready        (alloc_req_ready[p]),
+      .alloc_req              (alloc_req[p]),
+      .alloc_final            (alloc_final[p]),
+      .alloc_rsp_valid        (alloc_rsp_valid[p]),
+      .alloc_rsp              (alloc_rsp[p]),
+      .ing_valid              (ing_valid[p]),
+      .ing_ready              (ing_ready[p]),
+      .ing                    (ing[p]),
+      .counters               (classifier_counter_set[p])
+    );
+
+    for (genvar n = 0; n < 14; n++) begin : counters
+      assign classifier_counters[p * 14 + n] = classifier_counter_set[p][n];
+    end
+  end
+
+  // payload memory path
+  logic [SRAM_DEVICES-1:0]              wr_valid, wr_ready, wr_marker, marker_return;
+  logic [SRAM_DEVICES-1:0][SRAM_AW-1:0] wr_address, rd_address;
+  logic [SRAM_DEVICES-1:0][31:0]        wr_data, ret_data;
+  logic [SRAM_DEVICES-1:0]              rd_valid, rd_ready, ret_valid, ret_ready, ret_parity_error;
+  logic [SRAM_DEVICES-1:0][4:0]         rd_rows;
+  logic [SRAM_DEVICES-1:0][PORT_W-1:0]  rd_tag, ret_tag;
+  logic [SRAM_DEVICES-1:0]              sram_parity_error;
+  logic                                 commit_valid, commit_ready;
+  commit_t                              commit;
+
+  pwe_ingress_path ingress (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing           (ing),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_marker     (wr_marker),
+    .wr_address    (wr_address),
+    .wr_data       (wr_data),
+    .marker_return (marker_return),
+    .commit_valid  (commit_valid),
+    .commit_ready  (commit_ready),
+    .commit        (commit)
+  );
+
+  for (genvar d = 0; d < SRAM_DEVICES; d++) begin : sram
+    pwe_sram_ctrl controller (
+      .clk_core           (clk_core),
+      .rst_core_n         (rst_core_n),
+      .wr_valid           (wr_valid[d]),
+      .wr_ready           (wr_ready[d]),
+      .wr_marker          (wr_marker[d]),
+      .wr_address         (wr_address[d]),
+      .wr_data            (wr_data[d]),
+      .rd_valid           (rd_valid[d]),
+      .rd_ready           (rd_ready[d]),
+      .rd_address         (rd_address[d]),
+      .rd_rows            (rd_rows[d]),
+      .rd_tag             (rd_tag[d]),
+      .ret_valid          (ret_valid[d]),
+      .ret_ready          (ret_ready[d]),
+      .ret_data           (ret_data[d]),
+      .ret_tag            (ret_tag[d]),
+      .ret_parity_error   (ret_parity_error[d]),
+      .marker_return      (marker_return[d]),
+      .parity_error_pulse (sram_parity_error[d]),
+      .clk_sram           (clk_sram),
+      .rst_sram_n         (rst_sram_n),
+      .sram_ce_n          (sram_ce_n[d]),
+      .sram_we_n          (sram_we_n[d]),
+      .sram_adv_ld        (sram_adv_ld[d]),
+      .sram_oe_n          (sram_oe_n[d]),
+      .sram_bw_n          (sram_bw_n[d]),
+      .sram_addr          (sram_addr[d]),
+      .sram_dq_out        (sram_dq_out[d]),
+      .sram_dq_oe         (sram_dq_oe[d]),
+      .sram_dq_in         (sram_dq_in[d])
+    );
+  end
+
+  logic [ATT_PORTS-1:0]              req_valid, req_ready;
+  logic [ATT_PORTS-1:0][SRAM_AW-1:0] req_address;
+  logic [ATT_PORTS-1:0][4:0]         req_rows;
+  logic                              row_valid, row_parity_error;
+  logic [PORT_W-1:0]                 row_port;
+  logic [95:0]                       row_data;
+
+  pwe_read_path read (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_address      (req_address),
+    .req_rows         (req_rows),
+    .rd_valid         (rd_valid),
+    .rd_ready         (rd_ready),
+    .rd_address       (rd_address),
+    .rd_rows          (rd_rows),
+    .rd_tag           (rd_tag),
+    .ret_valid        (ret_valid),
+    .ret_ready        (ret_ready),
+    .ret_data         (ret_data),
+    .ret_tag          (ret_tag),
+    .ret_parity_error (ret_parity_error),
+    .row_valid        (row_valid),
+    .row_port         (row_port),
+    .row_data         (row_data),
+    .row_parity_error (row_parity_error)
+  );
+
+  // sequence engine
+  logic                 scan_req_valid, scan_req_ready;
+  scan_req_t            scan_req;
+  logic [ATT_PORTS-1:0] read_done_valid, read_done_ready;
+  read_done_t           read_done [ATT_PORTS];
+  logic [ATT_PORTS-1:0] release_push, credit_return, credit_available;
+  release_t             release_data;
+  logic                 shadow_write;
+  logic [CTX_W-1:0]     shadow_ctx;
+  timer_shadow_t        shadow_data;
+
+  pwe_engine engine (
+    .clk                   (clk_core),
+    .rst_n                 (rst_core_n),
+    .now                   (now),
+    .alloc_req_valid       (alloc_req_valid),
+    .alloc_req_ready       (alloc_req_ready),
+    .alloc_req             (alloc_req),
+    .alloc_final           (alloc_final),
+    .alloc_rsp_valid       (alloc_rsp_valid),
+    .alloc_rsp             (alloc_rsp),
+    .commit_valid          (commit_valid),
+    .commit_ready          (commit_ready),
+    .commit                (commit),
+    .scan_req_valid        (scan_req_valid),
+    .scan_req_ready        (scan_req_ready),
+    .scan_req              (scan_req),
+    .read_done_valid       (read_done_valid),
+    .read_done_ready       (read_done_ready),
+    .read_done             (read_done),
+    .release_push          (release_push),
+    .release_data          (release_data),
+    .credit_return         (credit_return),
+    .credit_available      (credit_available),
+    .credits               (credits),
+    .shadow_write          (shadow_write),
+    .shadow_ctx            (shadow_ctx),
+    .shadow_data           (shadow_data),
+    .cfg_write_valid       (cfg_write_valid),
+    .cfg_write_ready       (cfg_write_ready),
+    .cfg_write_ctx         (cfg_write_ctx),
+    .cfg_write_data        (cfg_write_data),
+    .status_request_valid  (status_request_valid),
+    .status_request_ready  (status_request_ready),
+    .status_request_ctx    (status_request_ctx),
+    .status_response_valid (status_response_valid),
+    .status_response_data  (status_response_data),
+    .ctx_count_valid       (ctx_count_valid),
+    .ctx_count             (ctx_count)
+  );
+
+  // release scanners
+  logic [3:0] scanner_valid, scanner_ready;
+  scan_req_t [3:0] scanner_req;
+
+  for (genvar s = 0; s < 4; s++) begin : scanner
+    pwe_scanner #(.INDEX(s)) sweep (
+      .clk              (clk_core),
+      .rst_n            (rst_core_n),
+      .now              (now),
+      .credit_available (credit_available),
+      .shadow_write     (shadow_write),
+      .shadow_ctx       (shadow_ctx),
+      .shadow_data      (shadow_data),
+      .scan_req_valid   (scanner_valid[s]),
+      .scan_req_ready   (scanner_ready[s]),
+      .scan_req         (scanner_req[s])
+    );
+  end
+
+  pwe_scan_arbiter #(.INPUTS(4)) scan_arbiter (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .in_valid  (scanner_valid),
+    .in_ready  (scanner_ready),
+    .in_req    (scanner_req),
+    .out_valid (scan_req_valid),
+    .out_ready (scan_req_ready),
+    .out_req   (scan_req)
+  );
+
+  // release queues and egress readers, one per attachment port
+  logic [ATT_PORTS-1:0] reader_parity_error;
+
+  for (genvar a = 0; a < ATT_PORTS; a++) begin : egress
+    logic     queue_valid, queue_ready;
+    release_t queue_data;
+
+    pwe_release_queue queue (
+      .clk           (clk_core),
+      .rst_n         (rst_core_n),
+      .release_push  (release_push[a]),
+      .release_data  (release_data),
+      .pop_valid     (queue_valid),
+      .pop_ready     (queue_ready),
+      .pop_data      (queue_data),
+      .credit_return (credit_return[a])
+    );
+
+    pwe_egress_reader #(.PORT(a)) reader (
+      .clk               (clk_core),
+      .rst_n             (rst_core_n),
+      .release_valid     (queue_valid),
+      .release_ready     (queue_ready),
+      .release_data      (queue_data),
+      .req_valid         (req_valid[a]),
+      .req_ready         (req_ready[a]),
+      .req_address       (req_address[a]),
+      .req_rows          (req_rows[a]),
+      .row_valid         (row_valid),
+      .row_port          (row_port),
+      .row_data          (row_data),
+      .row_parity_error  (row_parity_error),
+      .txw_valid         (txw_valid[NET_PORTS + a]),
+      .txw_ready         (txw_ready[NET_PORTS + a]),
+      .txw_data          (txw_data[NET_PORTS + a]),
+      .txw_last          (txw_last[NET_PORTS + a]),
+      .txw_bytes         (txw_bytes[NET_PORTS + a]),
+      .txw_error         (txw_error[NET_PORTS + a]),
+      .tx_port_reset     (tx_port_reset[NET_PORTS + a]),
+      .read_done_valid   (read_done_valid[a]),
+      .read_done_ready   (read_done_ready[a]),
+      .read_done         (read_done[a]),
+      .parity_error      (reader_parity_error[a]),
+      .tx_reset_discards (tx_reset_discards[NET_PORTS + a])
+    );
+  end
+
+  // parity errors seen on the core side
+  assign parity_error = |reader_parity_error;
+
+  // bridge domain, idle until trace capture is built
+  pwe_reset_sync usb_reset (
+    .clk(clk_usb), .rst_n_in(rst_por_n & ~port_reset[16]), .rst_n_out(rst_usb_n)
+  );
+
+  assign usb_data_out = '0;
+  assign usb_data_oe  = 1'b0;
+  assign usb_rd_n     = 1'b1;
+  assign usb_wr_n     = 1'b1;
+  assign usb_oe_n     = 1'b1;
+  assign usb_siwu_n   = 1'b1;
+
+  logic unused;
+  assign unused = ^{tick, scan_enable, usb_data_in, usb_rxf_n, usb_txe_n, sram_parity_error,
+                    rxw_valid[MAC_PORTS-1:NET_PORTS], rxw_data[MAC_PORTS-1:NET_PORTS],
+                    rxw_last[MAC_PORTS-1:NET_PORTS], rxw_bytes[MAC_PORTS-1:NET_PORTS],
+                    rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0]};
+
+endmodule
