@@ -293,6 +293,11 @@ Allocation (classifier to engine), types ``alloc_req_t`` and ``alloc_rsp_t``
    ``ALLOC_RETRY`` asks the classifier to repeat the request after 16 cycles.
    A request with ``alloc_final`` set never gets ``ALLOC_RETRY``.
 
+Verdict (classifier to engine), type ``verdict_t``
+   ``verdict_valid``, ``verdict_ready`` and ``verdict``, one per frame that
+   the engine dropped at allocation, at the frame end, with the outcome and
+   whether the frame's FCS and length were good.
+
 Commit (ingress path to engine), type ``commit_t``
    One per accepted packet, in the order of the packet ends, once all three
    devices have returned the packet's marker.

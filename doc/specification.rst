@@ -43,23 +43,26 @@ and checks, in order:
    2 (explicit null) and the four ``TUNNEL_LABEL`` entries are popped. Any
    other label from 0 to 15 is a reserved label and drops the frame. A label
    in the range ``LABEL_BASE`` to ``LABEL_BASE`` + 511 is the pseudowire
-   label and selects context label - ``LABEL_BASE``. Any other label drops
-   the frame as unknown. The pseudowire label must carry the bottom-of-stack
-   bit, and a fifth label drops the frame as a stack error. TTL is ignored.
+   label and selects context label - ``LABEL_BASE``. ``LABEL_BASE`` must lie
+   between 16 and 2\ :sup:`20` - 512, and the range never wraps. Any other
+   label drops the frame as unknown. The pseudowire label must carry the
+   bottom-of-stack bit. A fifth label, or a bottom of stack reached without
+   a pseudowire label, drops the frame as a stack error. TTL is ignored.
 5. If the context has ``control word`` set, the next word is the control
-   word. Its first nibble must be 0 and its fragment bits must be 00. A
-   non-zero length field *L* gives the payload length as *L* - 4, and *L* -
-   4 must not exceed the bytes that follow. The sequence number is bits 15
-   to 0. Without a control word the sequence number is 0.
+   word. Its first nibble must be 0, its fragment bits must be 00, and a
+   non-zero length field *L* must be at least 18. A non-zero *L* gives the
+   payload length as *L* - 4. The sequence number is bits 15 to 0. Without
+   a control word the sequence number is 0.
 6. The payload, the Ethernet frame carried by the pseudowire without its
    FCS, must be 14 to 1,536 bytes long.
 
 Every check that fails drops the frame and counts it once, under the first
 reason found. Checks 1 to 5 are decided before the payload is written, so
-such a frame never reaches the engine. The length check and the MAC's error
-flag are known only at the frame end, so such a packet has already been
-allocated a slot. It then ends with its good flag low, and the engine
-aborts it.
+such a frame never reaches the engine. Four checks are known only at the
+frame end, after the packet has been allocated a slot: the MAC's error flag,
+a payload over 1,536 bytes, a payload under 14 bytes, and a length field
+larger than the bytes that follow. They are taken in that order, and the
+packet ends with its good flag low, so the engine aborts it.
 
 Every header before the payload is a whole number of 32-bit words plus the
 14 bytes of the Ethernet header, so the payload always starts at byte 2 of a
@@ -82,6 +85,17 @@ robin over the four classifiers, one row per cycle. After a packet's last
 row, a marker enters every write queue. Each controller returns a marker
 once every earlier write of its queue has been issued to the pins, and the
 packet's commit or abort reaches the engine when all three markers are back.
+
+Egress
+~~~~~~
+
+A release entry names a context, a slot and a payload length. The egress
+reader of the attachment port reads the slot in bursts of at most 16 rows,
+only when its buffer has room for the whole burst, and the four readers are
+served round robin by burst. The reader writes the payload to its transmit
+FIFO one 32-bit word per cycle. The transmit MAC starts a frame once the
+whole frame or 64 words of it are in its FIFO, pads it to 60 bytes and
+appends the FCS. A read done frees the slot when the last row is back.
 
 Sequencing
 ----------
@@ -146,7 +160,7 @@ packet aborts. A frame with a bad FCS therefore changes no sequence state.
    * - *d* 0 to 15, slot filling or present, lap bit clear
      - dropped, duplicate
    * - *d* 0 to 15, slot filling with lap bit set
-     - dropped, late, because that reservation moves *E* past it when it commits
+     - held until that reservation commits or aborts
    * - *d* 0 to 15, slot reading
      - held, see below, then out of window
    * - *d* 16 to 31, another lap reservation of the context pending
@@ -165,10 +179,22 @@ packet aborts. A frame with a bad FCS therefore changes no sequence state.
 A held arrival is answered ``ALLOC_RETRY``. Its classifier repeats the
 request every 16 cycles and keeps its payload in the receive FIFO. After 16
 µs it repeats the request as final, and a final request is decided by the
-table with every hold read as a drop. The hold covers the two cases where
-the slot will free itself within a few microseconds at line rate: a slot
-still being read after a release chain, and a lap reservation whose commit
-will move the window.
+table with every hold read as a drop. The hold covers the cases where the
+slot will free itself within a few microseconds at line rate: a slot still
+being read after a release chain, and a lap reservation whose commit will
+move the window.
+
+A final request that is dropped sets the context's hold-failed flag, and the
+next read done of the context clears it. While the flag is set, every hold
+of the context is answered at once as the drop it would become. Without
+this, a context whose attachment port is paused would hold its network port
+for 16 µs per arrival and starve every other context on that port.
+
+A drop decided at allocation is not yet known to be a good frame. The
+classifier drains the frame and sends the engine its verdict at the frame
+end. The context's drop counter and its bad run change only for a verdict
+with a good FCS, so a bad frame changes no sequence state and no context
+counter.
 
 On commit good:
 
@@ -191,8 +217,8 @@ as out of window. When it
 commits good, *E* takes its sequence and the context is synchronized. When
 it aborts, the context stays unsynchronized.
 
-A late or out-of-window drop while all 16 slots are empty adds one to the
-bad run, any other allocation outcome clears it. When the bad run reaches a
+A late or out-of-window drop of a good frame while all 16 slots are empty
+adds one to the bad run, and any reservation clears it. When the bad run reaches a
 non-zero ``resync threshold``, the context becomes unsynchronized. Its next
 arrival is handled as a first packet, and its good commit is counted as a
 resynchronization.
@@ -208,7 +234,9 @@ reading, pushes a release entry, spends a credit and advances *E* and *H*.
 The engine then puts a follow-on release event for the same context into its
 own pipeline, so a context can release a run of packets without waiting for
 the scanner. The chain ends when the new head is not present and due, or the
-port has no credit left.
+port has no credit left. A commit that makes the head present and due
+starts such a chain too, so an in-sequence packet with a jitter delay of 0
+does not wait for a sweep.
 
 Each scanner owns 128 contexts (context *c* belongs to scanner *c* mod 4)
 and reads the timer shadow of two of them per cycle, so a sweep takes 64
@@ -216,21 +244,21 @@ cycles. A due present head becomes a release request and an expired loss
 wait a skip request, each only while the attachment port has a credit. The
 engine checks every request against its own state, so a stale request does
 nothing. A head that became due stays due for the scanner until the shadow
-shows another head, even after the 20-bit timer wraps.
+shows another head, even after the 20-bit timer wraps. The engine writes a
+context's shadow whenever the head moves, the head slot's state or commit
+time changes, the loss wait is armed or disarmed, or the configuration
+changes.
 
 Loss wait
 ~~~~~~~~~
 
 A missing head with a present slot behind it starts its loss wait. The wait
 starts at the commit time of the first present slot after the head in
-sequence order. It is armed:
-
-- when a packet behind a missing, unarmed head commits, with that commit's
-  time, or
-- when a release, skip or abort leaves a missing head with a present slot
-  behind it, with a follow-on event that reads that slot's commit time.
-
-Once armed, the start stays until the head moves. The wait has expired when
+sequence order. Whenever an event leaves the head missing and unarmed with a
+present slot behind it, a follow-on event reads that slot's commit time and
+arms the wait. The events are a commit, an abort, a release, a skip, a lap
+commit and a read done of the head slot. Once armed, the start stays until
+the head moves, and every move disarms it. The wait has expired when
 the time since the start is greater than ``loss wait``. A skip request then
 skips every missing head up to the first slot that is filling, present or
 reading, counts each sequence passed, and re-arms or chains as above.

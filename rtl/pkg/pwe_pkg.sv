@@ -93,6 +93,13 @@ package pwe_pkg;
     logic [SLOT_W-1:0] slot;
   } alloc_rsp_t;
 
+  // end of a frame that the engine dropped at allocation
+  typedef struct packed {
+    logic [CTX_W-1:0]  ctx;
+    alloc_outcome_e    outcome;
+    logic              good;
+  } verdict_t;
+
   // end of a packet after its markers are back
   typedef struct packed {
     logic [CTX_W-1:0]  ctx;
