@@ -161,3 +161,98 @@ Second review
        commit time of the first present slot behind it, loaded by a
        follow-on event.
      - case ``s6_second_gap``, model test ``test_s6_*``
+
+Review of the changed plan
+--------------------------
+
+The specification changed the architecture in several places (a 32-bit word
+stream into the classifiers, a 96-bit row path into the SRAMs, reservations
+decided at commit, holds). It was reviewed again in the same way, from the
+requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - A 1,518-byte in-sequence frame with a jitter delay took about 5.7 µs
+       beyond the delay: 1.0 µs of timer rounding, a 1.28 µs sweep and
+       2.56 µs to fill a 128-word transmit threshold.
+     - serious
+     - Transmit threshold of 64 words, and a commit that makes the head due
+       starts a release chain without waiting for the sweep.
+     - case ``r10_four_port_latency``, full-length latency figure
+   * - V2
+     - With the attachment port of context X paused, every X arrival on a
+       reading slot held its network port for 16 µs, and the other
+       contexts of that port lost most of their frames at the FIFO.
+     - serious
+     - A dropped final request sets a hold-failed flag, cleared by the next
+       read done, and holds of that context are dropped at once meanwhile.
+     - case ``r5_paused_port``
+   * - V3
+     - After a lap commit left a reading slot at the head, its read done
+       made the head missing with no event to arm the loss wait, and the
+       packet behind it was never released.
+     - serious
+     - A read done of the head slot arms the wait through a follow-on event.
+     - Murphi context model, engine unit test
+   * - V4
+     - A commit of the head slot changed none of the listed shadow fields,
+       so the scanner never saw the present head.
+     - serious
+     - The shadow is written on every change of the head slot's state or
+       commit time.
+     - engine unit test, every top-level case
+   * - V5
+     - A bad-FCS frame whose corrupt sequence read as late counted as late
+       and could trigger resynchronization.
+     - serious
+     - Drops at allocation are confirmed by a frame-end verdict, and only a
+       good verdict changes the bad run and the context counters.
+     - case ``s1_bad_fcs_window``
+   * - V6
+     - MISO changed 40 to 60 ns after the falling SCK edge, too late for a
+       10 MHz host.
+     - serious
+     - MISO changes after the rising edge on which the host sampled.
+     - host unit test at 10 MHz, top-level SPI reads
+   * - V7
+     - A reordered in-window packet landing on a lap-reserved slot was
+       dropped as late, and then lost when the lap packet aborted.
+     - minor
+     - The arrival is held until the lap reservation is decided.
+     - model test, engine unit test
+   * - V8
+     - The loss-wait start after a lap commit could be read as the lap
+       packet's commit time or the first present slot's.
+     - minor
+     - The start is always the commit time of the first present slot after
+       the head, loaded by a follow-on event.
+     - case ``s6_second_gap``
+   * - V9
+     - A control-word length larger than the frame can only be seen at the
+       frame end, after allocation, and a length of 1 to 3 gave a negative
+       payload.
+     - minor
+     - A length under 18 is a control word error at the header. A length
+       beyond the frame aborts the packet at its end under counter 7.
+     - classifier unit test
+   * - V10
+     - A label base near the top of the label space made the mapping of
+       small labels depend on wrap-around.
+     - minor
+     - The base must lie between 16 and 2\ :sup:`20` - 512.
+     - classifier unit test
+   * - V11
+     - Two frame-end reasons, or a stack ending on a popped label, had no
+       stated counter.
+     - minor
+     - Frame-end order is MAC error, oversize, undersize, length field. A
+       stack without a pseudowire label is a stack error.
+     - classifier unit test
