@@ -3,7 +3,7 @@
 module pwe_bit_sync #(
   parameter int WIDTH  = 1,
   parameter int STAGES = 2,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int RESET_VALUE = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,7 +15,7 @@ module pwe_bit_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < STAGES; i++) chain[i] <= RESET_VALUE;
+      for (int i = 0; i < STAGES; i++) chain[i] <= WIDTH'(RESET_VALUE);
     end else begin
       chain[0] <= d;
       for (int i = 1; i < STAGES; i++) chain[i] <= chain[i-1];
