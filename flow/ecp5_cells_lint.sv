@@ -42,3 +42,8 @@ endmodule
 
 module IFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
 endmodule
+
+module BB (input I, T, output O, inout B);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule

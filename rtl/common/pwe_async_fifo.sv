@@ -28,7 +28,8 @@ module pwe_async_fifo #(
   function automatic logic [PW-1:0] from_gray(logic [PW-1:0] value);
     logic [PW-1:0] result;
     result[PW-1] = value[PW-1];
-    for (int i = PW - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int position = PW - 2; position >= 0; position--)
+      result[position] = result[position+1] ^ value[position];
     return result;
   endfunction
 

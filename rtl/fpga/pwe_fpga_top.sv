@@ -55,6 +55,7 @@ module pwe_fpga_top #(
 
   logic       clk_core, clk_sram, clk_tx, clk_sram_out, pll_lock;
   logic [7:0] clk_rx;
+  logic [2:0] pll_unused;
 
   // PLL, 25 MHz in, 750 MHz VCO
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "150",
@@ -108,9 +109,9 @@ module pwe_fpga_top #(
     .CLKOS2       (clk_core),
     .CLKOS3       (clk_sram_out),
     .LOCK         (pll_lock),
-    .INTLOCK      (),
-    .REFCLK       (),
-    .CLKINTFB     ()
+    .INTLOCK      (pll_unused[0]),
+    .REFCLK       (pll_unused[1]),
+    .CLKINTFB     (pll_unused[2])
   );
 
   logic rst_por_n;
@@ -194,12 +195,12 @@ module pwe_fpga_top #(
   logic [2:0]        sram_dq_oe_core;
 
   for (genvar d = 0; d < 3; d++) begin : sram_io
-    logic [29:0] command_core, command_pins;
+    logic [27:0] command_core, command_pins;
 
     assign command_core = {sram_addr_core[d], sram_bw_n_core[d], sram_oe_n_core[d],
                            sram_adv_ld_core[d], sram_we_n_core[d], sram_ce_n_core[d]};
 
-    for (genvar bit_index = 0; bit_index < 30; bit_index++) begin : command
+    for (genvar bit_index = 0; bit_index < 28; bit_index++) begin : command
       OFS1P3DX #(.GSR("DISABLED")) register (
         .SCLK(clk_sram), .SP(1'b1), .CD(1'b0),
         .D(command_core[bit_index]), .Q(command_pins[bit_index])

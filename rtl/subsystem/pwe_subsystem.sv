@@ -73,7 +73,7 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0]    port_pause;
   logic [NET_PORTS-1:0][47:0] port_mac;
   logic [MAC_PORTS-1:0]    clock_lost;
-  logic                    parity_error;
+  logic                    parity_fault;
 
   logic [MAC_PORTS*10-1:0][31:0] mac_counters;
   logic [NET_PORTS*14-1:0][31:0] classifier_counters;
@@ -102,7 +102,7 @@ module pwe_subsystem
     .host_irq_n             (host_irq_n),
     .now                    (now),
     .clock_lost             (clock_lost),
-    .parity_error           (parity_error),
+    .parity_error           (parity_fault),
     .label_base             (label_base),
     .tunnel_label_valid     (tunnel_label_valid),
     .tunnel_label           (tunnel_label),
@@ -358,6 +358,14 @@ module pwe_subsystem
   );
 
   // sequence engine
+  logic [NET_PORTS-1:0] verdict_valid, verdict_ready;
+  verdict_t             verdict [NET_PORTS];
+
+  // no verdicts until the classifiers send them
+  assign verdict_valid = '0;
+  for (genvar p = 0; p < NET_PORTS; p++) begin : no_verdict
+    assign verdict[p] = '0;
+  end
   logic                 scan_req_valid, scan_req_ready;
   scan_req_t            scan_req;
   logic [ATT_PORTS-1:0] read_done_valid, read_done_ready;
@@ -378,6 +386,9 @@ module pwe_subsystem
     .alloc_final           (alloc_final),
     .alloc_rsp_valid       (alloc_rsp_valid),
     .alloc_rsp             (alloc_rsp),
+    .verdict_valid         (verdict_valid),
+    .verdict_ready         (verdict_ready),
+    .verdict               (verdict),
     .commit_valid          (commit_valid),
     .commit_ready          (commit_ready),
     .commit                (commit),
@@ -486,7 +497,7 @@ module pwe_subsystem
   end
 
   // parity errors seen on the core side
-  assign parity_error = |reader_parity_error;
+  assign parity_fault = |reader_parity_error;
 
   // bridge domain, idle until trace capture is built
   pwe_reset_sync usb_reset (
@@ -504,6 +515,6 @@ module pwe_subsystem
   assign unused = ^{tick, scan_enable, usb_data_in, usb_rxf_n, usb_txe_n, sram_parity_error,
                     rxw_valid[MAC_PORTS-1:NET_PORTS], rxw_data[MAC_PORTS-1:NET_PORTS],
                     rxw_last[MAC_PORTS-1:NET_PORTS], rxw_bytes[MAC_PORTS-1:NET_PORTS],
-                    rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0]};
+                    rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0], verdict_ready};
 
 endmodule
