@@ -11,8 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pwe_model import constants as c  # noqa: E402
-from pwe_model.build import CaseBuilder  # noqa: E402
-from pwe_model.case import run_records, write_expect  # noqa: E402
+from pwe_model.build import CaseBuilder, config_word  # noqa: E402
+from pwe_model.case import run_records, run_streams, write_expect  # noqa: E402
 from pwe_model.records import parse_stimulus_text  # noqa: E402
 
 US = 1000
@@ -36,7 +36,12 @@ def send(builder, port, context, sequences, payload=100, first_gap=3 * US, **opt
     return times
 
 
-def finish(builder, margin=40 * US):
+def settle(builder, port, gap=4 * US):
+    """leave room for the previous frame to commit before a related one arrives"""
+    builder.wait(port, builder.free(port) + gap)
+
+
+def finish(builder, margin=100 * US):
     builder.end(builder.last_in + margin)
 
 
@@ -60,7 +65,7 @@ def case_reorder(builder, rng):
     contexts = []
     for index in range(4):
         context = 16 * index + rng.randrange(16)
-        builder.context(context, port=index % 4, jitter=rng.choice([0, 0, 2, 5]),
+        builder.context(context, port=index % 4, jitter=rng.choice([3, 5]),
                         loss=rng.choice([20, 30, 60]))
         contexts.append(context)
     start_after(builder, builder.host_free + US)
@@ -70,15 +75,19 @@ def case_reorder(builder, rng):
             port = (index + round_index) % c.NET_PORTS
             base = 1 + 40 * round_index
             sequences = list(range(base, base + 30))
-            lost = set(rng.sample(sequences[3:-3], 2))
-            order = [s for s in shuffle_window(rng, sequences, 3) if s not in lost or s == base]
-            if rng.random() < 0.5:
-                order.insert(rng.randrange(5, len(order)), order[rng.randrange(2, 4)])
-            send(builder, port, context, order, rng.choice([64, 100, 200]),
-                 first_gap=3 * US if round_index == 0 else 0)
-            late.append((port, context, min(lost)))
+            lost = set(rng.sample(sequences[3:-3], rng.randrange(3)))
+            order = [s for s in shuffle_window(rng, sequences, 1) if s not in lost]
+            copies = set(rng.sample(order[3:], 2))
+            payload = rng.choice([64, 100, 200])
+            for position, sequence in enumerate(order):
+                builder.pw(port, context, sequence, payload)
+                if position == 0 and round_index == 0:
+                    settle(builder, port)
+                if sequence in copies:
+                    builder.pw(port, context, sequence, payload)
+            late += [(port, context, sequence) for sequence in sorted(lost)[:1]]
         for port in range(c.NET_PORTS):
-            builder.wait(port, builder.free(port) + 120 * US)
+            builder.wait(port, builder.free(port) + 100 * US)
     for port, context, sequence in late:
         builder.pw(port, context, sequence, 80)
     finish(builder, 100 * US)
@@ -140,7 +149,7 @@ def case_min_drop(builder, rng):
     resume = builder.free(0) + 30 * US
     builder.write(c.REG_PORT_PAUSE, 0, resume)
     builder.wait(0, resume + 10 * US)
-    finish(builder, 60 * US)
+    finish(builder, 150 * US)
 
 
 def case_mac_errors(builder, rng):
@@ -148,23 +157,29 @@ def case_mac_errors(builder, rng):
     builder.context(60, port=1, loss=40)
     start_after(builder, builder.host_free + US)
     send(builder, 2, 60, [1, 2], 100)
-    builder.pw(2, 60, 3, 100, badfcs=True)
-    builder.pw(2, 60, 3, 100)
-    builder.pw(2, 60, 4, 100, rxer=True)
-    builder.pw(2, 60, 4, 100)
-    builder.pw(2, 60, 5, 1600 - 22)
-    builder.pw(2, 60, 5, 100)
-    builder.pw(2, 60, 6, 10)
-    builder.pw(2, 60, 6, 100)
-    builder.pw(2, 60, 7, 1548)
-    builder.pw(2, 60, 7, 100)
-    builder.pw(2, 60, 8, 40, length_field=10)
-    builder.pw(2, 60, 8, 40, length_field=50)
-    builder.pw(2, 60, 9, 60, length_field=2)
-    builder.pw(2, 60, 9, 60, length_field=40)
-    builder.pw(2, 60, 10, 100, first_nibble=1)
-    builder.pw(2, 60, 10, 100, fragment=2)
-    send(builder, 2, 60, range(10, 20), 100, first_gap=0)
+    errors = [
+        (3, 100, {"badfcs": True}),
+        (4, 100, {"rxer": True}),
+        (5, 1600 - 22, {}),
+        (6, 10, {}),
+        (7, 1548, {}),
+        (8, 40, {"length_field": 10}),
+        (9, 60, {"length_field": 2}),
+        (10, 100, {"first_nibble": 1}),
+        (10, 100, {"fragment": 2}),
+    ]
+    for sequence, payload, options in errors:
+        settle(builder, 2)
+        builder.pw(2, 60, sequence, payload, **options)
+        settle(builder, 2)
+        if sequence == 8:
+            builder.pw(2, 60, sequence, 40, length_field=50)
+        elif sequence == 9:
+            builder.pw(2, 60, sequence, 60, length_field=40)
+        else:
+            builder.pw(2, 60, sequence, 100)
+    settle(builder, 2)
+    send(builder, 2, 60, range(11, 20), 100, first_gap=0)
     finish(builder)
 
 
@@ -173,23 +188,28 @@ def case_classifier(builder, rng):
     builder.context(70, port=0, loss=40)
     start_after(builder, builder.host_free + US)
     send(builder, 3, 70, [1, 2], 100)
+    settle(builder, 3)
     builder.pw(3, 70, 3, 100, destination=bytes.fromhex("02000000ffff"))
     builder.pw(3, 70, 3, 100, ethertype=0x0800)
     builder.pw(3, 70, 3, 100, labels=[3])
     builder.pw(3, 70, 3, 100, labels=[0x200])
     builder.pw(3, 70, 3, 100, labels=[0, 2, 0x300, 0x301])
-    builder.pw(3, 70, 3, 100, labels=[0x300], vlan=0x0123)
-    builder.pw(3, 70, 4, 100, labels=[0, 2, 0x301])
-    builder.pw(3, 70, 5, 100, labels=[2])
-    builder.pw(3, 70, 6, 100, labels=[c.CONTEXTS + 0x1000 + 5])
-    frame = builder.pw_frame(3, 70, 6, 100)
+    frame = builder.pw_frame(3, 70, 3, 100)
+    builder.net(3, frame[:14] + bytes.fromhex("00300100") + frame[14:])
     broken = bytearray(frame)
-    broken[14 + 2] |= 0x01
-    builder.net(3, bytes(frame[:14]) + bytes.fromhex("00300100") + bytes(frame[14:]))
-    builder.net(3, bytes(broken))
+    broken[14 + 2] &= 0xFE
+    builder.net(3, bytes(broken) + bytes(4))
     builder.pw(3, 71, 1, 100)
-    builder.pw(3, 70, 6, 100)
-    send(builder, 3, 70, range(7, 12), 100, first_gap=0)
+    builder.pw(3, 70, 3, 100, labels=[c.CONTEXTS + 0x1000 + 5])
+    builder.pw(3, 70, 3, 100, labels=[0x300], vlan=0x0123)
+    settle(builder, 3)
+    builder.pw(3, 70, 4, 100, labels=[0, 2, 0x301])
+    settle(builder, 3)
+    builder.pw(3, 70, 5, 100, labels=[2])
+    settle(builder, 3)
+    builder.pw(3, 70, 5, 100, labels=[0x301])
+    settle(builder, 3)
+    send(builder, 3, 70, range(6, 12), 100, first_gap=0)
     finish(builder)
 
 
@@ -219,7 +239,10 @@ def case_host_config(builder, rng):
     effect = builder.context(90, port=3, jitter=6, loss=30, time=builder.free(1) + 10 * US)
     start_after(builder, effect + US)
     send(builder, 1, 90, range(9, 17), 100, first_gap=0)
-    effect = builder.write(c.REG_CONTEXT + 16 * 90, 0, builder.free(1) + 20 * US)
+    effect = builder.write(c.REG_CONTEXT + 16 * 90, config_word(enable=False, port=3),
+                           builder.free(1) + 20 * US)
+    effect = builder.write(c.REG_CONTEXT + 16 * 90, config_word(enable=False, sequenced=False,
+                                                                port=3), effect + 30 * US)
     builder.read(c.REG_CONTEXT + 16 * 90 + 12, effect + 5 * US)
     effect = builder.context(90, sequenced=False, cw=True, port=2, time=builder.host_free + US)
     start_after(builder, effect + US)
@@ -257,7 +280,7 @@ def case_r2(builder, rng):
     send(builder, 3, 112, [1], payload)
     start = max(builder.free(0), builder.free(2)) + 2 * US
     sequence = 2
-    hole = 30
+    hole = 20
     late = None
     for index in range(110):
         port = index % 2
@@ -281,8 +304,8 @@ def case_r3(builder, rng):
     builder.context(120, port=1, loss=12)
     start_after(builder, builder.host_free + US)
     send(builder, 2, 120, [98, 99], 100)
-    start, last_in = send(builder, 2, 120, range(101, 106), 100, first_gap=0)[0]
-    builder.pw(2, 120, 100, 1514 - 22, time=last_in + 2 * US)
+    last_in = send(builder, 2, 120, range(101, 106), 100, first_gap=0)[-1][1]
+    builder.pw(2, 120, 100, 1514 - 22, time=last_in + 3 * US)
     send(builder, 2, 120, range(106, 122), 100, first_gap=0)
     finish(builder)
 
@@ -293,12 +316,12 @@ def case_r4(builder, rng):
     start_after(builder, builder.host_free + US)
     send(builder, 1, 9, range(1, 6), 100)
     start, last_in = builder.pw(1, 9, 6, 1514 - 22)
-    disable = builder.write(c.REG_CONTEXT + 16 * 9, 0, start + 1 * US)
-    builder.write(c.REG_CONTEXT + 16 * 9, 1 | 1 << 1 | 1 << 2, disable + 5 * US)
-    builder.read(c.REG_CONTEXT + 16 * 9 + 12, builder.host_free)
+    disable = builder.write(c.REG_CONTEXT + 16 * 9, config_word(enable=False), start + 1 * US)
+    builder.write(c.REG_CONTEXT + 16 * 9, config_word(), disable + 5 * US)
     builder.wait(1, builder.host_free + US)
     builder.pw(1, 9, 7, 100)
-    enable = builder.context(9, port=2, jitter=0, loss=30, time=builder.free(1) + 60 * US)
+    drained = builder.read(c.REG_CONTEXT + 16 * 9 + 12, builder.free(1) + 50 * US)
+    enable = builder.context(9, port=2, jitter=0, loss=30, time=drained + 2 * US)
     start_after(builder, enable + US)
     send(builder, 1, 9, range(500, 510), 100)
     finish(builder)
@@ -319,7 +342,7 @@ def case_r5(builder, rng):
     builder.wait(0, builder.free(0) + 20 * US)
     resume = builder.write(c.REG_PORT_PAUSE, 0, builder.free(0))
     builder.wait(0, resume + 10 * US)
-    send(builder, 0, 130, range(19, 26), 100, first_gap=0)
+    send(builder, 0, 130, range(18, 26), 100, first_gap=0)
     send(builder, 3, 131, [0, 5, 0], 80)
     send(builder, 3, 132, [1, 0, 2], 80)
     finish(builder, 60 * US)
@@ -343,6 +366,7 @@ def case_badfcs_window(builder, rng):
     builder.context(150, port=3, loss=200)
     start_after(builder, builder.host_free + US)
     send(builder, 0, 150, [1, 2, 3], 100)
+    settle(builder, 0)
     builder.pw(0, 150, 3 + 20, 100, badfcs=True)
     builder.pw(0, 150, 3 + 40000, 100, badfcs=True)
     builder.wait(0, builder.free(0) + 5 * US)
@@ -388,27 +412,34 @@ def background(builder, contexts, until, step=6 * US):
 def reset_case(domain):
     def build(builder, rng):
         builder.setup()
-        others = [(180 + port, port) for port in range(c.NET_PORTS)]
-        for context, port in others:
+        contexts = [(180 + port, port) for port in range(c.NET_PORTS)]
+        for context, port in contexts:
             builder.context(context, port=port, loss=50)
         start_after(builder, builder.host_free + US)
         begin = builder.host_free + 20 * US
-        if domain[0] == "rx" and domain[1] < c.NET_PORTS:
-            others = [(context, port) for context, port in others if port != domain[1]]
+        kind, mac = domain
+        quiet = None
+        if kind == "rx" and mac < c.NET_PORTS:
+            quiet = mac
+        elif kind == "tx" and mac >= c.NET_PORTS:
+            quiet = mac - c.NET_PORTS
+        others = [(context, port) for context, port in contexts if port != quiet]
+        if quiet is not None:
+            send(builder, quiet, 180 + quiet, [1, 2], 100)
         background(builder, others, begin + 60 * US)
-        if domain[0] == "rx":
-            bit = 1 << domain[1]
-        elif domain[0] == "tx":
-            bit = 1 << (8 + domain[1])
-        else:
-            bit = 1 << 16
+        bit = {"rx": 1 << mac, "tx": 1 << (8 + mac), "usb": 1 << 16}[kind]
         assert_time = builder.write(c.REG_PORT_RESET, bit, begin)
         release = builder.write(c.REG_PORT_RESET, 0, assert_time + 20 * US)
-        if domain[0] == "rx" and domain[1] < c.NET_PORTS:
-            port = domain[1]
-            builder.pw(port, 180 + port, 1, 100, time=assert_time + 8 * US)
-            builder.pw(port, 180 + port, 1, 100, time=release + c.RESET_END_MAX_NS + 300)
-            builder.pw(port, 180 + port, 2, 100, time=builder.free(port) + 3 * US)
+        if quiet is not None:
+            builder.pw(quiet, 180 + quiet, 3, 100, time=assert_time + 8 * US)
+            retry = 3 if kind == "rx" else 4
+            if kind == "rx":
+                after = release + c.RESET_END_MAX_NS + 300
+            else:
+                after = release + 100
+            builder.pw(quiet, 180 + quiet, retry, 100, time=after)
+            settle(builder, quiet)
+            send(builder, quiet, 180 + quiet, [retry + 1, retry + 2], 100, first_gap=0)
         builder.read(c.REG_PORT_STATUS, release)
         builder.read(c.REG_ID, builder.host_free)
         finish(builder, 40 * US)
@@ -486,7 +517,10 @@ def write_case(directory, name, build, seed, check, digest=False):
         header = [f"generator: scripts/gen_cases.py seed {seed} case {name} attempt {attempt}"]
         text = builder.text(header)
         records = parse_stimulus_text(text)
-        outcome = run_records(records, check=check, keep_frames=not digest)
+        if digest:
+            outcome = run_streams(records)
+        else:
+            outcome = run_records(records, check=check)
         if outcome.valid:
             break
         print(f"gen_cases: {name} attempt {attempt} rejected: {outcome.problems()[0]}")

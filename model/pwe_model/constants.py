@@ -1,0 +1,141 @@
+# Model constants
+
+# sizes
+NET_PORTS = 4
+ATT_PORTS = 4
+MAC_PORTS = 8
+CONTEXTS = 512
+SLOTS = 16
+SLOT_BYTES = 1536
+RELEASE_CREDITS = 16
+MAX_FRAME_BYTES = 1600
+MIN_FRAME_BYTES = 64
+MIN_PAYLOAD_BYTES = 14
+SEQUENCE_SPAN = 65535
+TIME_MASK = (1 << 20) - 1
+
+# wire timing
+BYTE_NS = 8
+PREAMBLE_BYTES = 8
+FCS_BYTES = 4
+GAP_BYTES = 12
+CORE_CYCLE_NS = 20
+TICK_NS = 1000
+SWEEP_NS = 64 * CORE_CYCLE_NS
+
+# Bounds of the latencies the RTL may take, in ns. Every event time of the
+# model is drawn inside these bounds. The nominal run takes the middle, and
+# the corner runs of the ambiguity check take the ends and random points.
+ALLOC_MIN_NS = 100        # header end to allocation decision
+ALLOC_MAX_NS = 1000
+COMMIT_MIN_NS = 200       # last byte in to commit in the engine
+COMMIT_MAX_NS = 2000
+READ_MIN_NS = 100         # release to read completion, idle port
+READ_MAX_NS = 2000
+HOST_MIN_NS = 0           # last SPI bit of a write to its effect
+HOST_MAX_NS = 200
+CLOCK_LOSS_MIN_NS = 2000  # last receive clock edge to port reset
+CLOCK_LOSS_MAX_NS = 2100
+CLOCK_BACK_MIN_NS = 100000  # clock back to port release
+CLOCK_BACK_MAX_NS = 102000
+RESET_END_MIN_NS = 0      # PORT_RESET cleared to port accepting
+RESET_END_MAX_NS = 200
+
+BOUNDS = {
+    "alloc": (ALLOC_MIN_NS, ALLOC_MAX_NS),
+    "commit": (COMMIT_MIN_NS, COMMIT_MAX_NS),
+    "read": (READ_MIN_NS, READ_MAX_NS),
+    "host": (HOST_MIN_NS, HOST_MAX_NS),
+    "clock_loss": (CLOCK_LOSS_MIN_NS, CLOCK_LOSS_MAX_NS),
+    "clock_back": (CLOCK_BACK_MIN_NS, CLOCK_BACK_MAX_NS),
+    "reset_end": (RESET_END_MIN_NS, RESET_END_MAX_NS),
+}
+
+# classifier and engine rates
+FIFO_READ_NS_PER_BYTE = 5                  # one 32-bit word per core cycle
+RETRY_PERIOD_NS = 16 * CORE_CYCLE_NS + 2 * CORE_CYCLE_NS
+HOLD_LIMIT_NS = 16000
+ENGINE_STEP_NS = CORE_CYCLE_NS
+
+# Receive FIFO depth per MAC. The interface does not fix it yet, so the
+# value is the model's assumption of two block RAMs of 2 KiB.
+RX_FIFO_BYTES = 4096
+
+# host SPI at 10 MHz
+SPI_BIT_NS = 100
+SPI_GAP_NS = 400
+SPI_WRITE_BITS = 64
+SPI_READ_BITS = 72
+SPI_READ_SAMPLE_BITS = 40
+
+# register map
+REG_ID = 0x000000
+REG_VERSION = 0x000004
+REG_TIME = 0x000008
+REG_IRQ_STATUS = 0x000010
+REG_IRQ_ENABLE = 0x000014
+REG_LABEL_BASE = 0x000020
+REG_TUNNEL_LABEL = 0x000030
+REG_PORT_RESET = 0x000040
+REG_PORT_STATUS = 0x000044
+REG_ENGINE_STATUS = 0x000048
+REG_PORT_PAUSE = 0x00004C
+REG_MDIO_COMMAND = 0x000050
+REG_MDIO_READ_DATA = 0x000054
+REG_PHY_RESET = 0x000058
+REG_PORT_MAC = 0x000100
+REG_MAC_COUNTERS = 0x001000
+REG_CLASS_COUNTERS = 0x002000
+REG_CONTEXT = 0x010000
+REG_CONTEXT_COUNTERS = 0x020000
+
+ID_VALUE = 0x50574531
+VERSION_VALUE = 1
+CTX_CONFIG_MASK = 0xFF37
+
+# MAC counters
+MAC_RX_GOOD = 0
+MAC_RX_BYTES = 1
+MAC_RX_BAD_FCS = 2
+MAC_RX_FORMAT = 3
+MAC_RX_FIFO_DROP = 4
+MAC_RX_RESET_ABORT = 5
+MAC_TX_FRAMES = 6
+MAC_TX_BYTES = 7
+MAC_TX_BAD = 8
+MAC_TX_RESET_DISCARD = 9
+MAC_COUNTERS = 10
+
+# classifier counters
+CLS_SEEN = 0
+CLS_ACCEPTED = 1
+CLS_DESTINATION = 2
+CLS_ETHERTYPE = 3
+CLS_RESERVED = 4
+CLS_UNKNOWN = 5
+CLS_STACK = 6
+CLS_CONTROL_WORD = 7
+CLS_SHORT = 8
+CLS_LONG = 9
+CLS_DISABLED = 10
+CLS_ENGINE_DROP = 11
+CLS_RX_ERROR = 12
+CLS_RETRIED = 13
+CLS_COUNTERS = 14
+
+# context counters
+CTX_ACCEPTED = 0
+CTX_RELEASED = 1
+CTX_DUPLICATE = 2
+CTX_LATE = 3
+CTX_OUT_OF_WINDOW = 4
+CTX_SEQUENCE_ERROR = 5
+CTX_SKIPPED = 6
+CTX_RESYNC = 7
+CTX_COUNTERS = 8
+
+# slot states
+EMPTY = 0
+FILLING = 1
+PRESENT = 2
+READING = 3

@@ -1,0 +1,212 @@
+# Test case file records
+
+from dataclasses import dataclass, field
+
+
+class RecordError(Exception):
+    pass
+
+
+def parse_number(text):
+    try:
+        if text.lower().startswith("0x"):
+            return int(text, 16)
+        return int(text, 10)
+    except ValueError:
+        raise RecordError(f"not a number: {text!r}") from None
+
+
+def parse_time(text):
+    try:
+        value = float(text)
+    except ValueError:
+        raise RecordError(f"not a time: {text!r}") from None
+    if value < 0:
+        raise RecordError(f"negative time: {text!r}")
+    return value
+
+
+def parse_bytes(text):
+    if len(text) % 2:
+        raise RecordError("frame bytes of odd length")
+    try:
+        return bytes.fromhex(text)
+    except ValueError:
+        raise RecordError("frame bytes are not hexadecimal") from None
+
+
+def format_time(value):
+    if value == int(value):
+        return str(int(value))
+    return f"{value:.3f}"
+
+
+@dataclass
+class Record:
+    kind: str
+    line: int
+    time: float = 0.0
+    port: int = 0
+    address: int = 0
+    data: int = 0
+    frame: bytes = b""
+    badfcs: bool = False
+    rxer: bool = False
+    duration: float = 0.0
+    ppm: float = 0.0
+    count: int = 0
+    length: int = 0
+    context_first: int = 0
+    context_count: int = 0
+
+
+STIMULUS_FIELDS = {
+    "write": (4, 4), "read": (3, 3), "net": (4, 6), "att": (4, 6),
+    "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 7),
+}
+
+
+def parse_stimulus_line(text, number):
+    fields = text.split(" ")
+    kind = fields[0]
+    if kind not in STIMULUS_FIELDS:
+        raise RecordError(f"line {number}: unknown record {kind!r}")
+    low, high = STIMULUS_FIELDS[kind]
+    if not low <= len(fields) <= high:
+        raise RecordError(f"line {number}: {kind} takes {low - 1} to {high - 1} fields")
+    record = Record(kind, number, parse_time(fields[1]))
+    try:
+        if kind == "write":
+            record.address = parse_number(fields[2])
+            record.data = parse_number(fields[3])
+        elif kind == "read":
+            record.address = parse_number(fields[2])
+        elif kind in ("net", "att"):
+            record.port = parse_number(fields[2])
+            record.frame = parse_bytes(fields[3])
+            for flag in fields[4:]:
+                if flag == "badfcs":
+                    record.badfcs = True
+                elif flag == "rxer":
+                    record.rxer = True
+                else:
+                    raise RecordError(f"unknown flag {flag!r}")
+            if not 0 <= record.port < 4:
+                raise RecordError("port out of range")
+        elif kind == "clock_stop":
+            record.port = parse_number(fields[2])
+            record.duration = parse_time(fields[3])
+            if not 0 <= record.port < 8:
+                raise RecordError("MAC out of range")
+        elif kind == "drift":
+            record.port = parse_number(fields[2])
+            record.ppm = float(fields[3])
+            if not 0 <= record.port < 8:
+                raise RecordError("MAC out of range")
+        elif kind == "stream":
+            record.port = parse_number(fields[2])
+            record.count = parse_number(fields[3])
+            record.length = parse_number(fields[4])
+            record.context_first = parse_number(fields[5])
+            record.context_count = parse_number(fields[6])
+            if not 0 <= record.port < 4:
+                raise RecordError("port out of range")
+            if not 64 <= record.length <= 1600 or record.count < 0:
+                raise RecordError("stream length or count out of range")
+            if record.context_count < 1 or record.context_first + record.context_count > 512:
+                raise RecordError("stream contexts out of range")
+    except (RecordError, ValueError) as error:
+        raise RecordError(f"line {number}: {error}") from None
+    return record
+
+
+def read_lines(path):
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.rstrip("\n").rstrip("\r")
+            if not text.strip() or text.startswith("#"):
+                continue
+            yield number, text
+
+
+def read_stimulus(path):
+    return [parse_stimulus_line(text, number) for number, text in read_lines(path)]
+
+
+def parse_stimulus_text(text):
+    records = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if line.strip() and not line.startswith("#"):
+            records.append(parse_stimulus_line(line, number))
+    return records
+
+
+@dataclass
+class Expect:
+    frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
+    digests: dict = field(default_factory=dict)
+    counters: list = field(default_factory=list)
+    reads: list = field(default_factory=list)
+    latency_limit: float = None
+
+
+def read_expect(path):
+    expect = Expect()
+    for number, text in read_lines(path):
+        fields = text.split(" ")
+        kind = fields[0]
+        try:
+            if kind == "att_frame" and len(fields) == 4:
+                last_in = None if fields[3] == "-" else parse_time(fields[3])
+                expect.frames[parse_number(fields[1])].append((parse_bytes(fields[2]), last_in))
+            elif kind == "att_digest" and len(fields) == 4:
+                expect.digests[parse_number(fields[1])] = (parse_number(fields[2]), fields[3])
+            elif kind == "counter" and len(fields) == 3:
+                expect.counters.append((parse_number(fields[1]), parse_number(fields[2])))
+            elif kind == "read" and len(fields) == 3:
+                expect.reads.append((parse_number(fields[1]), parse_number(fields[2])))
+            elif kind == "latency_limit" and len(fields) == 2:
+                expect.latency_limit = parse_time(fields[1])
+            elif kind == "net_frame":
+                raise RecordError("net_frame is not expected while the return direction is not built")
+            else:
+                raise RecordError(f"unparsable record {text[:60]!r}")
+        except (RecordError, KeyError) as error:
+            raise RecordError(f"{path}:{number}: {error}") from None
+    return expect
+
+
+@dataclass
+class Observed:
+    frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
+    net_frames: list = field(default_factory=list)
+    counters: dict = field(default_factory=dict)
+    reads: list = field(default_factory=list)
+    errors: list = field(default_factory=list)
+
+
+def read_observed(path):
+    observed = Observed()
+    for number, text in read_lines(path):
+        fields = text.split(" ")
+        kind = fields[0]
+        try:
+            if kind == "att_frame" and len(fields) == 5:
+                port = parse_number(fields[1])
+                if fields[4] not in ("0", "1"):
+                    raise RecordError("FCS_OK must be 0 or 1")
+                observed.frames[port].append(
+                    (parse_time(fields[2]), parse_bytes(fields[3]), fields[4] == "1", number))
+            elif kind == "net_frame" and len(fields) == 5:
+                observed.net_frames.append((parse_number(fields[1]), number))
+            elif kind == "counter" and len(fields) == 3:
+                observed.counters[parse_number(fields[1])] = parse_number(fields[2])
+            elif kind == "read" and len(fields) == 4:
+                observed.reads.append((parse_number(fields[2]), parse_number(fields[3]), number))
+            elif kind == "error" and len(fields) >= 2:
+                observed.errors.append((" ".join(fields[1:]), number))
+            else:
+                raise RecordError(f"unparsable record {text[:60]!r}")
+        except (RecordError, KeyError) as error:
+            raise RecordError(f"{path}:{number}: {error}") from None
+    return observed

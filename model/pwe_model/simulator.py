@@ -1,0 +1,1098 @@
+# Event model of the network direction
+
+import hashlib
+import heapq
+import math
+from collections import deque
+
+from . import constants as c
+from .frames import end_reason, frame_ns, mac_bytes, stream_frame, walk_header
+from .records import RecordError
+from .timing import Timing
+
+ACCEPT = "accept"
+DUPLICATE = "duplicate"
+LATE = "late"
+OUT_OF_WINDOW = "out of window"
+SEQUENCE_ERROR = "sequence error"
+DISABLED = "disabled"
+RETRY = "retry"
+
+DROP_COUNTER = {
+    DUPLICATE: c.CTX_DUPLICATE,
+    LATE: c.CTX_LATE,
+    OUT_OF_WINDOW: c.CTX_OUT_OF_WINDOW,
+    SEQUENCE_ERROR: c.CTX_SEQUENCE_ERROR,
+}
+
+
+class ModelError(Exception):
+    pass
+
+
+class Packet:
+    __slots__ = ("ident", "line", "port", "start", "frame", "badfcs", "rxer", "last_in",
+                 "end", "cut", "stored", "mac_error", "walk", "context", "slot", "sequence",
+                 "first_retry", "good", "length",
+                 "payload", "commit_time", "release_time", "disposition", "lap", "drain_from")
+
+    def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False):
+        self.ident = ident
+        self.line = line
+        self.port = port
+        self.start = start
+        self.frame = frame
+        self.badfcs = badfcs
+        self.rxer = rxer
+        self.last_in = start + (c.PREAMBLE_BYTES + len(frame) + c.FCS_BYTES) * c.BYTE_NS
+        self.end = self.last_in
+        self.cut = False
+        self.stored = min(len(frame), c.MAX_FRAME_BYTES)
+        self.walk = None
+        self.context = None
+        self.slot = None
+        self.first_retry = None
+        self.good = False
+        self.length = 0
+        self.payload = b""
+        self.disposition = None
+        self.lap = False
+        self.drain_from = None
+        self.mac_error = False
+
+    @property
+    def sfd(self):
+        return self.start + c.PREAMBLE_BYTES * c.BYTE_NS
+
+    def arrived(self, count):
+        """time by which the first count bytes are in"""
+        return self.start + (c.PREAMBLE_BYTES + count) * c.BYTE_NS
+
+
+class Context:
+    def __init__(self, index):
+        self.index = index
+        self.config = 0
+        self.timers = 0
+        self.ret = 0
+        self.enabled = False
+        self.configured = False
+        self.expected = 0
+        self.head = 0
+        self.tail = 0
+        self.state = [c.EMPTY] * c.SLOTS
+        self.lap = [False] * c.SLOTS
+        self.packet = [None] * c.SLOTS
+        self.commit_time = [0.0] * c.SLOTS
+        self.synchronized = False
+        self.first_pending = None
+        self.first_sequence = 0
+        self.lap_pending = False
+        self.loss_armed = False
+        self.loss_start = 0.0
+        self.bad_run = 0
+        self.resync_armed = False
+        self.counters = [0] * c.CTX_COUNTERS
+        self.scan_generation = 0
+
+    @property
+    def sequenced(self):
+        return bool(self.config >> 1 & 1)
+
+    @property
+    def control_word(self):
+        return bool(self.config >> 2 & 1)
+
+    @property
+    def port(self):
+        return self.config >> 4 & 3
+
+    @property
+    def resync_threshold(self):
+        return self.config >> 8 & 0xFF
+
+    @property
+    def jitter(self):
+        return self.timers & 0xFFFF
+
+    @property
+    def loss_wait(self):
+        return self.timers >> 16 & 0xFFFF
+
+    def all_empty(self):
+        return all(state == c.EMPTY for state in self.state)
+
+    def slot_at(self, distance):
+        return (self.head + distance) % c.SLOTS
+
+    def status(self):
+        drained = self.all_empty()
+        return (int(self.enabled) | int(drained) << 1 | int(self.synchronized) << 2
+                | self.head << 4 | (self.expected & 0xFFFF) << 16)
+
+
+def next_sequence(sequence, step=1):
+    return (sequence - 1 + step) % c.SEQUENCE_SPAN + 1
+
+
+def distance(sequence, expected):
+    if sequence >= expected:
+        return sequence - expected
+    return sequence - expected + c.SEQUENCE_SPAN
+
+
+class Transmit:
+    def __init__(self, port):
+        self.port = port
+        self.queue = deque()
+        self.held = None
+        self.taking = False
+        self.last_start = 0.0
+        self.free = 0.0
+        self.on_wire_until = 0.0
+
+
+class Receive:
+    def __init__(self, mac):
+        self.mac = mac
+        self.fifo = deque()
+        self.busy = None
+        self.free = 0.0
+        self.drained = 0.0
+        self.waiting_walk = deque()
+        self.reset_until = None
+        self.register_reset = False
+        self.clock_lost = False
+        self.clock_stopped = False
+        self.sources = []
+
+
+class Result:
+    def __init__(self):
+        self.frames = {port: [] for port in range(c.ATT_PORTS)}
+        self.digests = {}
+        self.counters = []
+        self.reads = []
+        self.dispositions = {}
+        self.unsupported = []
+        self.latency_limit = None
+        self.last_activity = 0.0
+        self.end = None
+
+
+class Simulator:
+    def __init__(self, records, timing=None, keep_frames=True, trace=None):
+        self.records = records
+        self.timing = timing or Timing()
+        self.keep_frames = keep_frames
+        self.trace = trace
+        self.queue = []
+        self.order = 0
+        self.now = 0.0
+        self.contexts = [Context(index) for index in range(c.CONTEXTS)]
+        self.mac_counters = [[0] * c.MAC_COUNTERS for _ in range(c.MAC_PORTS)]
+        self.class_counters = [[0] * c.CLS_COUNTERS for _ in range(c.NET_PORTS)]
+        self.credits = [c.RELEASE_CREDITS] * c.ATT_PORTS
+        self.waiting = [set() for _ in range(c.ATT_PORTS)]
+        self.transmit = [Transmit(port) for port in range(c.ATT_PORTS)]
+        self.receive = [Receive(mac) for mac in range(c.MAC_PORTS)]
+        self.registers = {c.REG_PHY_RESET: 3}
+        self.irq_status = 0
+        self.last_commit = 0.0
+        self.result = Result()
+        self.hashes = {}
+        self.hash_counts = {}
+
+    # event queue
+
+    def at(self, time, action, *arguments):
+        self.order += 1
+        heapq.heappush(self.queue, (time, self.order, action, arguments))
+
+    def unsupported(self, text):
+        self.result.unsupported.append(f"{self.now:.0f} ns: {text}")
+
+    def log(self, text):
+        if self.trace:
+            self.trace(f"{self.now:10.1f} {text}")
+
+    # tick arithmetic
+
+    def tick(self, time):
+        return int(math.floor((time + self.timing.tick_phase) / c.TICK_NS))
+
+    def tick_start(self, tick):
+        return tick * c.TICK_NS - self.timing.tick_phase
+
+    def elapsed_ticks(self, now, since):
+        return (self.tick(now) - self.tick(since)) & c.TIME_MASK
+
+    # setup
+
+    def prepare(self):
+        host_free = 0.0
+        label_base = 0
+        mac_high = [0] * c.NET_PORTS
+        mac_low = [0] * c.NET_PORTS
+        ends = [record for record in self.records if record.kind == "end"]
+        if len(ends) != 1:
+            raise ModelError("the stimulus needs exactly one end record")
+        self.result.end = ends[0].time
+        for record in self.records:
+            if record.kind in ("write", "read"):
+                start = max(record.time, host_free)
+                bits = c.SPI_WRITE_BITS if record.kind == "write" else c.SPI_READ_BITS
+                host_free = start + bits * c.SPI_BIT_NS + c.SPI_GAP_NS
+                if record.kind == "write":
+                    effect = start + bits * c.SPI_BIT_NS + self.timing.draw("host")
+                    self.at(effect, self.host_write, record.address, record.data)
+                    if record.address == c.REG_LABEL_BASE:
+                        label_base = record.data & 0xFFFFF
+                    for port in range(c.NET_PORTS):
+                        if record.address == c.REG_PORT_MAC + 16 * port:
+                            mac_high[port] = record.data
+                        if record.address == c.REG_PORT_MAC + 16 * port + 4:
+                            mac_low[port] = record.data
+                else:
+                    sample = start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + self.timing.draw("host")
+                    self.result.reads.append([record.address, None])
+                    self.at(sample, self.host_read, len(self.result.reads) - 1, record.address)
+                self.result.last_activity = max(self.result.last_activity, host_free)
+            elif record.kind == "net":
+                packet = Packet(f"L{record.line}", record.line, record.port, record.time,
+                                record.frame, record.badfcs, record.rxer)
+                self.receive[record.port].sources.append(iter([packet]))
+            elif record.kind == "stream":
+                destination = mac_bytes(mac_high[record.port], mac_low[record.port])
+                self.receive[record.port].sources.append(
+                    self.stream_packets(record, destination, label_base))
+            elif record.kind == "att":
+                self.unsupported(f"line {record.line}: att frames need the return direction, "
+                                 "which the model does not build")
+            elif record.kind == "clock_stop":
+                self.at(record.time, self.clock_stop, record.port, record.duration)
+            elif record.kind == "drift":
+                pass
+        for port in range(c.NET_PORTS):
+            sources = self.receive[port].sources
+            merged = heapq.merge(*sources, key=lambda packet: packet.start) if sources else iter(())
+            self.receive[port].sources = merged
+            self.next_frame(port, None)
+
+    def stream_packets(self, record, destination, label_base):
+        wire = (c.PREAMBLE_BYTES + record.length + c.GAP_BYTES) * c.BYTE_NS
+        for index in range(record.count):
+            context = record.context_first + index % record.context_count
+            sequence = (index // record.context_count) % c.SEQUENCE_SPAN + 1
+            frame = stream_frame(destination, label_base, record.port, context, sequence,
+                                 record.length)
+            yield Packet(f"L{record.line}#{index}", record.line, record.port,
+                         record.time + index * wire, frame)
+
+    def next_frame(self, port, previous):
+        packet = next(self.receive[port].sources, None)
+        if packet is None:
+            return
+        if previous is not None:
+            earliest = previous.last_in + c.GAP_BYTES * c.BYTE_NS
+            if packet.start < earliest - 1e-6:
+                raise ModelError(f"line {packet.line}: frame on port {port} starts at "
+                                 f"{packet.start:.0f} ns, before the gap after line "
+                                 f"{previous.line} ends at {earliest:.0f} ns")
+        self.at(packet.sfd, self.frame_start, packet)
+
+    # run
+
+    def run(self):
+        self.prepare()
+        while self.queue:
+            time, _, action, arguments = heapq.heappop(self.queue)
+            self.now = time
+            action(*arguments)
+        self.finish()
+        return self.result
+
+    def activity(self, time):
+        if time > self.result.last_activity:
+            self.result.last_activity = time
+
+    # host registers
+
+    def host_write(self, address, data):
+        self.log(f"write {address:#08x} {data:#010x}")
+        data &= 0xFFFFFFFF
+        if c.REG_CONTEXT <= address < c.REG_CONTEXT + 16 * c.CONTEXTS:
+            context = self.contexts[(address - c.REG_CONTEXT) // 16]
+            offset = (address - c.REG_CONTEXT) % 16
+            context.configured = True
+            if offset == 0:
+                self.write_config(context, data & c.CTX_CONFIG_MASK)
+            elif offset == 4:
+                context.timers = data
+                self.schedule_scan(context)
+            elif offset == 8:
+                context.ret = data
+            return
+        if address == c.REG_IRQ_STATUS:
+            self.irq_status &= ~data
+            return
+        if address in (c.REG_ID, c.REG_VERSION, c.REG_TIME, c.REG_PORT_STATUS,
+                       c.REG_ENGINE_STATUS, c.REG_MDIO_READ_DATA):
+            return
+        if address == c.REG_MDIO_COMMAND:
+            self.unsupported("MDIO commands are not modelled")
+            return
+        old = self.registers.get(address, 0)
+        self.registers[address] = data
+        if address == c.REG_PORT_RESET:
+            self.port_reset_write(old, data)
+        elif address == c.REG_PORT_PAUSE:
+            for port in range(c.ATT_PORTS):
+                if old >> (4 + port) & 1 and not data >> (4 + port) & 1:
+                    self.try_start(port)
+
+    def register_value(self, address):
+        if address == c.REG_ID:
+            return c.ID_VALUE
+        if address == c.REG_VERSION:
+            return c.VERSION_VALUE
+        if address in (c.REG_TIME, c.REG_MDIO_COMMAND, c.REG_MDIO_READ_DATA):
+            return None
+        if address == c.REG_IRQ_STATUS:
+            return self.irq_status
+        if address == c.REG_PORT_STATUS:
+            return self.port_status()
+        if address == c.REG_ENGINE_STATUS:
+            return sum(credit << (8 * port) for port, credit in enumerate(self.credits))
+        if address == c.REG_LABEL_BASE:
+            return self.registers.get(address, 0) & 0xFFFFF
+        if c.REG_TUNNEL_LABEL <= address < c.REG_TUNNEL_LABEL + 16:
+            return self.registers.get(address, 0) & 0x800FFFFF
+        if address == c.REG_PORT_RESET:
+            return self.registers.get(address, 0) & 0x1FFFF
+        if address in (c.REG_PORT_PAUSE, c.REG_IRQ_ENABLE):
+            return self.registers.get(address, 0) & (0xFF if address == c.REG_PORT_PAUSE else 0x3FF)
+        if address == c.REG_PHY_RESET:
+            return self.registers.get(address, 0) & 3
+        if c.REG_PORT_MAC <= address < c.REG_PORT_MAC + 16 * c.NET_PORTS:
+            offset = (address - c.REG_PORT_MAC) % 16
+            if offset == 0:
+                return self.registers.get(address, 0) & 0xFFFF
+            if offset == 4:
+                return self.registers.get(address, 0)
+            return 0
+        if c.REG_MAC_COUNTERS <= address < c.REG_MAC_COUNTERS + 64 * c.MAC_PORTS:
+            mac, offset = divmod(address - c.REG_MAC_COUNTERS, 64)
+            index = offset // 4
+            return self.mac_counters[mac][index] & 0xFFFFFFFF if index < c.MAC_COUNTERS else 0
+        if c.REG_CLASS_COUNTERS <= address < c.REG_CLASS_COUNTERS + 64 * c.NET_PORTS:
+            port, offset = divmod(address - c.REG_CLASS_COUNTERS, 64)
+            index = offset // 4
+            return self.class_counters[port][index] & 0xFFFFFFFF if index < c.CLS_COUNTERS else 0
+        if c.REG_CONTEXT <= address < c.REG_CONTEXT + 16 * c.CONTEXTS:
+            context = self.contexts[(address - c.REG_CONTEXT) // 16]
+            offset = (address - c.REG_CONTEXT) % 16
+            if offset == 0:
+                return (context.config & ~1) | int(context.enabled)
+            if offset == 4:
+                return context.timers
+            if offset == 8:
+                return context.ret
+            return context.status()
+        if c.REG_CONTEXT_COUNTERS <= address < c.REG_CONTEXT_COUNTERS + 32 * c.CONTEXTS:
+            index, offset = divmod(address - c.REG_CONTEXT_COUNTERS, 32)
+            return self.contexts[index].counters[offset // 4] & 0xFFFFFFFF
+        return 0
+
+    def host_read(self, index, address):
+        value = self.register_value(address)
+        if value is None:
+            self.unsupported(f"read of {address:#08x} has no predictable value")
+        self.result.reads[index][1] = value
+
+    def port_status(self):
+        value = 0
+        for mac, receive in enumerate(self.receive):
+            if not receive.clock_stopped:
+                value |= 1 << mac
+            if self.rx_in_reset(mac):
+                value |= 1 << (8 + mac)
+        resets = self.registers.get(c.REG_PORT_RESET, 0)
+        value |= (resets >> 8 & 0xFF) << 16
+        value |= (resets >> 16 & 1) << 24
+        return value
+
+    # receive resets and clocks
+
+    def rx_in_reset(self, mac):
+        receive = self.receive[mac]
+        return receive.register_reset or receive.clock_lost or (
+            receive.reset_until is not None and self.now < receive.reset_until)
+
+    def port_reset_write(self, old, new):
+        for mac in range(c.MAC_PORTS):
+            bit = 1 << mac
+            receive = self.receive[mac]
+            if new & bit and not old & bit:
+                was = self.rx_in_reset(mac)
+                receive.register_reset = True
+                if not was:
+                    self.rx_reset(mac)
+            elif old & bit and not new & bit:
+                receive.register_reset = False
+                if not receive.clock_lost:
+                    receive.reset_until = self.now + self.timing.draw("reset_end")
+        for port in range(c.ATT_PORTS):
+            bit = 1 << (8 + 4 + port)
+            if new & bit and not old & bit:
+                transmit = self.transmit[port]
+                if transmit.on_wire_until > self.now:
+                    self.unsupported(f"transmit reset of attachment port {port} cuts a frame "
+                                     "on the wire")
+            elif old & bit and not new & bit:
+                self.try_start(port)
+
+    def rx_reset(self, mac):
+        """flush a receive port, ending the frame that the core is reading"""
+        if mac >= c.NET_PORTS:
+            return
+        receive = self.receive[mac]
+        for packet in list(receive.fifo):
+            if packet.cut or packet.last_in > self.now:
+                if not packet.cut:
+                    packet.cut = True
+                    packet.stored = min(packet.stored, int((self.now - packet.sfd) / c.BYTE_NS))
+                packet.end = self.now
+                packet.mac_error = True
+                self.mac_counters[mac][c.MAC_RX_RESET_ABORT] += 1
+            else:
+                self.unsupported(f"receive reset of port {mac} flushes {packet.ident}, "
+                                 "which the core has not started or has fully received")
+
+    def clock_stop(self, mac, duration):
+        receive = self.receive[mac]
+        receive.clock_stopped = True
+        loss = self.now + self.timing.draw("clock_loss")
+        if duration * 1.0 < c.CLOCK_LOSS_MAX_NS + 500:
+            self.unsupported(f"clock stop of MAC {mac} shorter than the supervisor's detection")
+        back = self.now + duration
+        self.at(loss, self.clock_lost, mac)
+        self.at(back, self.clock_back, mac, back + self.timing.draw("clock_back"))
+        for packet in list(receive.fifo):
+            if packet.sfd <= self.now < packet.last_in:
+                if self.now < packet.arrived(60):
+                    self.unsupported(f"clock stop cuts the header of {packet.ident}")
+                packet.cut = True
+                packet.mac_error = True
+                packet.stored = min(packet.stored, int((self.now - packet.sfd) / c.BYTE_NS))
+                packet.end = loss
+
+    def clock_lost(self, mac):
+        receive = self.receive[mac]
+        self.irq_status |= 1 << mac
+        was = self.rx_in_reset(mac)
+        receive.clock_lost = True
+        if not was:
+            self.rx_reset(mac)
+
+    def clock_back(self, mac, release):
+        receive = self.receive[mac]
+        receive.clock_stopped = False
+        self.at(release, self.clock_release, mac)
+
+    def clock_release(self, mac):
+        receive = self.receive[mac]
+        receive.clock_lost = False
+        receive.reset_until = None
+        self.activity(self.now)
+
+    # receive MAC and FIFO
+
+    def fifo_level(self, receive):
+        level = 0
+        for packet in receive.fifo:
+            written = min(packet.stored, max(0.0, (self.now - packet.sfd) / c.BYTE_NS))
+            read = 0.0
+            if packet.drain_from is not None and self.now > packet.drain_from:
+                read = min(written, (self.now - packet.drain_from) / c.FIFO_READ_NS_PER_BYTE)
+            level += 4 * math.ceil(written / 4) - 4 * math.floor(read / 4)
+        return level
+
+    def frame_start(self, packet):
+        port = packet.port
+        receive = self.receive[port]
+        self.next_frame(port, packet)
+        self.activity(packet.last_in)
+        if receive.clock_stopped or self.rx_in_reset(port):
+            self.set_disposition(packet, "ignored in reset")
+            return
+        if self.fifo_level(receive) > c.RX_FIFO_BYTES - c.MAX_FRAME_BYTES:
+            self.mac_counters[port][c.MAC_RX_FIFO_DROP] += 1
+            self.set_disposition(packet, "fifo drop")
+            self.log(f"{packet.ident} dropped at the receive FIFO of port {port}")
+            return
+        n = len(packet.frame) + c.FCS_BYTES
+        packet.mac_error = packet.rxer or n < c.MIN_FRAME_BYTES or n > c.MAX_FRAME_BYTES or packet.badfcs
+        receive.fifo.append(packet)
+        receive.waiting_walk.append(packet)
+        self.at(packet.last_in, self.frame_end, packet)
+        self.classifier_next(port)
+
+    def frame_end(self, packet):
+        if packet.cut:
+            return
+        counters = self.mac_counters[packet.port]
+        n = len(packet.frame) + c.FCS_BYTES
+        if packet.rxer or n < c.MIN_FRAME_BYTES or n > c.MAX_FRAME_BYTES:
+            counters[c.MAC_RX_FORMAT] += 1
+        elif packet.badfcs:
+            counters[c.MAC_RX_BAD_FCS] += 1
+        else:
+            counters[c.MAC_RX_GOOD] += 1
+            counters[c.MAC_RX_BYTES] += n
+
+    # classifier
+
+    def classifier_next(self, port):
+        """start the header walk of the next frame once the previous one is resolved"""
+        receive = self.receive[port]
+        if receive.busy is not None or not receive.waiting_walk:
+            return
+        packet = receive.waiting_walk.popleft()
+        receive.busy = packet
+        self.at(max(self.now, packet.sfd, receive.free), self.classifier_walk, packet)
+
+    def port_mac(self, port):
+        return mac_bytes(self.registers.get(c.REG_PORT_MAC + 16 * port, 0),
+                         self.registers.get(c.REG_PORT_MAC + 16 * port + 4, 0))
+
+    def classifier_walk(self, packet):
+        port = packet.port
+        tunnels = set()
+        for index in range(4):
+            entry = self.registers.get(c.REG_TUNNEL_LABEL + 4 * index, 0)
+            if entry >> 31 & 1:
+                tunnels.add(entry & 0xFFFFF)
+        label_base = self.registers.get(c.REG_LABEL_BASE, 0) & 0xFFFFF
+        walk = walk_header(packet.frame[:packet.stored], self.port_mac(port), label_base, tunnels,
+                           lambda index: self.contexts[index].control_word)
+        packet.walk = walk
+        self.class_counters[port][c.CLS_SEEN] += 1
+        if walk.reason is not None or walk.truncated:
+            reason = c.CLS_RX_ERROR if walk.reason is None else walk.reason
+            self.class_counters[port][reason] += 1
+            self.set_disposition(packet, f"classifier {reason}")
+            self.resolved(packet, max(self.now, packet.arrived(min(packet.stored, 38))))
+            return
+        packet.context = walk.context
+        packet.sequence = walk.sequence
+        header_in = max(packet.arrived(walk.header), self.now)
+        self.at(header_in + self.timing.draw("alloc"), self.allocation, packet, False)
+
+    def set_disposition(self, packet, text):
+        packet.disposition = text
+        if self.keep_frames:
+            self.result.dispositions[packet.ident] = text
+
+    def allocation(self, packet, final):
+        port = packet.port
+        outcome = self.allocate(packet, final)
+        self.log(f"{packet.ident} ctx {packet.context} seq {packet.sequence} alloc "
+                 f"{outcome}{' final' if final else ''}")
+        if outcome == RETRY:
+            if packet.first_retry is None:
+                packet.first_retry = self.now
+                self.class_counters[port][c.CLS_RETRIED] += 1
+            retry = self.now + c.RETRY_PERIOD_NS
+            limit = packet.first_retry + c.HOLD_LIMIT_NS
+            if retry >= limit:
+                self.at(limit, self.allocation, packet, True)
+            else:
+                self.at(retry, self.allocation, packet, False)
+            return
+        packet.good = outcome == ACCEPT
+        if outcome == DISABLED:
+            self.class_counters[port][c.CLS_DISABLED] += 1
+        elif outcome != ACCEPT:
+            self.class_counters[port][c.CLS_ENGINE_DROP] += 1
+        if outcome != ACCEPT:
+            self.set_disposition(packet, outcome)
+        self.resolved(packet, self.now)
+
+    def resolved(self, packet, time):
+        """the frame's allocation is decided, so its payload can drain"""
+        receive = self.receive[packet.port]
+        receive.busy = None
+        receive.free = time + c.CORE_CYCLE_NS
+        packet.drain_from = max(time, receive.drained)
+        done = max(packet.end, packet.drain_from + packet.stored * c.FIFO_READ_NS_PER_BYTE)
+        receive.drained = done
+        self.at(done, self.packet_end, packet)
+        self.classifier_next(packet.port)
+
+    def packet_end(self, packet):
+        if packet.cut and self.now < packet.end:
+            self.at(packet.end, self.packet_end, packet)
+            return
+        receive = self.receive[packet.port]
+        if receive.fifo and receive.fifo[0] is packet:
+            receive.fifo.popleft()
+        if packet.good:
+            packet.good = False
+            reason, length = end_reason(packet.walk, packet.stored, packet.mac_error)
+            port = packet.port
+            if reason is None:
+                packet.good = True
+                packet.length = length
+                header = packet.walk.header
+                packet.payload = packet.frame[header:header + length]
+                self.class_counters[port][c.CLS_ACCEPTED] += 1
+            else:
+                self.class_counters[port][reason] += 1
+                self.set_disposition(packet, f"abort {reason}")
+            commit = max(self.now + self.timing.draw("commit"), self.last_commit)
+            self.last_commit = commit
+            self.at(commit, self.commit, packet)
+        packet.frame = b""
+
+    # engine: allocation
+
+    def allocate(self, packet, final):
+        context = self.contexts[packet.context]
+        if not context.enabled:
+            return DISABLED
+        if context.sequenced:
+            outcome = self.allocate_sequenced(context, packet)
+        else:
+            outcome = self.allocate_unsequenced(context, packet)
+        if outcome == RETRY and final:
+            outcome = OUT_OF_WINDOW
+        if outcome in (LATE, OUT_OF_WINDOW) and context.all_empty():
+            context.bad_run += 1
+            threshold = context.resync_threshold
+            if threshold and context.bad_run >= threshold and context.synchronized:
+                context.synchronized = False
+                context.resync_armed = True
+                context.loss_armed = False
+                context.bad_run = 0
+                self.log(f"ctx {context.index} resynchronizes")
+        elif outcome != RETRY:
+            context.bad_run = 0
+        if outcome in DROP_COUNTER:
+            context.counters[DROP_COUNTER[outcome]] += 1
+        return outcome
+
+    def reserve(self, context, slot, packet, lap=False):
+        context.state[slot] = c.FILLING
+        context.lap[slot] = lap
+        context.packet[slot] = packet
+        packet.slot = slot
+        packet.lap = lap
+
+    def allocate_sequenced(self, context, packet):
+        sequence = packet.sequence
+        if sequence == 0:
+            return SEQUENCE_ERROR
+        if not context.synchronized:
+            if context.first_pending is not None:
+                return RETRY
+            if context.state[context.head] != c.EMPTY:
+                return RETRY
+            context.first_pending = context.head
+            context.first_sequence = sequence
+            self.reserve(context, context.head, packet)
+            return ACCEPT
+        d = distance(sequence, context.expected)
+        if d < c.SLOTS:
+            slot = context.slot_at(d)
+            state = context.state[slot]
+            if state == c.EMPTY:
+                self.reserve(context, slot, packet)
+                return ACCEPT
+            if state == c.READING:
+                return RETRY
+            if state == c.FILLING and context.lap[slot]:
+                return LATE
+            return DUPLICATE
+        if d < 2 * c.SLOTS:
+            if context.lap_pending:
+                return RETRY
+            states = [context.state[context.slot_at(k)] for k in range(d - c.SLOTS + 1)]
+            if all(state == c.EMPTY for state in states):
+                context.lap_pending = True
+                self.reserve(context, context.slot_at(d), packet, lap=True)
+                return ACCEPT
+            # Every state but empty frees itself within microseconds (a filling
+            # slot commits, a present head is released, a reading slot is read),
+            # so the arrival is held rather than dropped as the table's last row says.
+            return RETRY
+        if d <= 32767:
+            return OUT_OF_WINDOW
+        return LATE
+
+    def allocate_unsequenced(self, context, packet):
+        slot = context.tail
+        state = context.state[slot]
+        if state == c.EMPTY:
+            self.reserve(context, slot, packet)
+            context.tail = (slot + 1) % c.SLOTS
+            return ACCEPT
+        if state == c.READING:
+            return RETRY
+        return OUT_OF_WINDOW
+
+    # engine: commit
+
+    def commit(self, packet):
+        context = self.contexts[packet.context]
+        slot = packet.slot
+        if context.state[slot] != c.FILLING or context.packet[slot] is not packet:
+            raise ModelError(f"{packet.ident}: commit to a slot that is not filling")
+        context.packet[slot] = None
+        if context.lap[slot]:
+            context.lap_pending = False
+        lap = context.lap[slot]
+        context.lap[slot] = False
+        self.log(f"{packet.ident} ctx {context.index} slot {slot} commit "
+                 f"{'good' if packet.good else 'abort'}")
+        if not packet.good:
+            context.state[slot] = c.EMPTY
+            if context.first_pending == slot:
+                context.first_pending = None
+            if not context.sequenced:
+                self.step_head(context)
+            else:
+                self.arm_after_move(context)
+            self.drain(context)
+            self.schedule_scan(context)
+            return
+        if not context.sequenced:
+            self.make_present(context, slot, packet)
+        elif context.first_pending == slot:
+            context.first_pending = None
+            context.expected = context.first_sequence
+            context.synchronized = True
+            self.make_present(context, slot, packet)
+            if context.resync_armed:
+                context.resync_armed = False
+                context.counters[c.CTX_RESYNC] += 1
+        elif lap:
+            k = (slot - context.head) % c.SLOTS
+            if all(context.state[context.slot_at(j)] == c.EMPTY for j in range(k)):
+                context.counters[c.CTX_SKIPPED] += k + 1
+                self.advance(context, k + 1)
+                self.make_present(context, slot, packet)
+                context.loss_armed = False
+                self.arm_after_move(context)
+                self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
+            else:
+                context.state[slot] = c.EMPTY
+                context.counters[c.CTX_OUT_OF_WINDOW] += 1
+                self.set_disposition(packet, "out of window at commit")
+                self.arm_after_move(context)
+        else:
+            self.make_present(context, slot, packet)
+            head_missing = context.state[context.head] == c.EMPTY
+            if head_missing and not context.loss_armed and context.synchronized:
+                context.loss_armed = True
+                context.loss_start = self.now
+        self.drain(context)
+        self.schedule_scan(context)
+
+    def make_present(self, context, slot, packet):
+        context.state[slot] = c.PRESENT
+        context.packet[slot] = packet
+        context.commit_time[slot] = self.now
+        packet.commit_time = self.now
+        context.counters[c.CTX_ACCEPTED] += 1
+        self.set_disposition(packet, "present")
+
+    def advance(self, context, count):
+        context.head = (context.head + count) % c.SLOTS
+        if context.sequenced:
+            context.expected = next_sequence(context.expected, count)
+
+    def step_head(self, context):
+        for _ in range(c.SLOTS):
+            if context.state[context.head] != c.EMPTY or context.head == context.tail:
+                break
+            context.head = (context.head + 1) % c.SLOTS
+
+    def arm_after_move(self, context):
+        """arm the loss wait of a missing head from the first present slot behind it"""
+        if not context.sequenced or not context.synchronized:
+            return
+        if context.state[context.head] != c.EMPTY:
+            context.loss_armed = False
+            return
+        if context.loss_armed:
+            return
+        for d in range(1, c.SLOTS):
+            slot = context.slot_at(d)
+            if context.state[slot] == c.PRESENT:
+                context.loss_armed = True
+                context.loss_start = context.commit_time[slot]
+                return
+
+    # engine: release and skip
+
+    def due(self, context, slot):
+        if context.jitter == 0:
+            return True
+        return self.elapsed_ticks(self.now, context.commit_time[slot]) > context.jitter
+
+    def expired(self, context):
+        return self.elapsed_ticks(self.now, context.loss_start) > context.loss_wait
+
+    def try_release(self, context):
+        slot = context.head
+        if context.state[slot] != c.PRESENT or not self.due(context, slot):
+            return False
+        port = context.port
+        if self.credits[port] == 0:
+            return False
+        packet = context.packet[slot]
+        context.state[slot] = c.READING
+        self.credits[port] -= 1
+        context.counters[c.CTX_RELEASED] += 1
+        packet.release_time = self.now
+        self.set_disposition(packet, "released")
+        self.log(f"{packet.ident} ctx {context.index} slot {slot} released to port {port}")
+        transmit = self.transmit[port]
+        idle = not transmit.queue and transmit.held is None and transmit.free <= self.now
+        if context.jitter == 0:
+            due = context.commit_time[slot]
+        else:
+            due = self.tick_start(self.tick(context.commit_time[slot]) + context.jitter + 1)
+        prompt = (idle and self.now - due <= c.SWEEP_NS + 4 * c.CORE_CYCLE_NS
+                  and packet.commit_time - packet.last_in <= c.COMMIT_MAX_NS + c.TICK_NS)
+        transmit.queue.append((packet, context.index, slot, self.now, context.jitter, prompt))
+        self.advance(context, 1)
+        if not context.sequenced:
+            self.step_head(context)
+        context.loss_armed = False
+        self.arm_after_move(context)
+        self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
+        self.port_kick(port)
+        return True
+
+    def try_skip(self, context):
+        if not (context.sequenced and context.synchronized and context.loss_armed):
+            return False
+        if context.state[context.head] != c.EMPTY or not self.expired(context):
+            return False
+        skipped = 0
+        while context.state[context.head] == c.EMPTY and skipped < c.SLOTS:
+            self.advance(context, 1)
+            skipped += 1
+        context.counters[c.CTX_SKIPPED] += skipped
+        self.log(f"ctx {context.index} loss wait expired, skipped {skipped}")
+        context.loss_armed = False
+        self.arm_after_move(context)
+        self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
+        return True
+
+    def follow_on(self, index):
+        context = self.contexts[index]
+        self.try_release(context)
+        self.schedule_scan(context)
+
+    def drain(self, context):
+        """skip missing heads of a disabled context at once"""
+        if context.enabled or not context.sequenced or not context.synchronized:
+            return
+        moved = 0
+        while context.state[context.head] == c.EMPTY and moved < c.SLOTS:
+            behind = [context.state[context.slot_at(d)] for d in range(1, c.SLOTS)]
+            if not any(state in (c.FILLING, c.PRESENT) for state in behind):
+                break
+            self.advance(context, 1)
+            moved += 1
+        if moved:
+            context.counters[c.CTX_SKIPPED] += moved
+            context.loss_armed = False
+            self.arm_after_move(context)
+            self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
+
+    def write_config(self, context, value):
+        enable = value & 1
+        if enable and not context.enabled:
+            if context.all_empty() and context.first_pending is None:
+                context.enabled = True
+                context.synchronized = False
+                context.first_pending = None
+                context.lap_pending = False
+                context.loss_armed = False
+                context.bad_run = 0
+                context.resync_armed = False
+                context.tail = context.head
+            else:
+                self.log(f"ctx {context.index} enable refused, not drained")
+        elif not enable and context.enabled:
+            context.enabled = False
+        if (value ^ context.config) & 0x6 and not context.all_empty():
+            self.unsupported(f"context {context.index} changes sequenced or control word "
+                             "with slots in use")
+        context.config = value & ~1
+        self.drain(context)
+        self.schedule_scan(context)
+
+    # scanners
+
+    def visit_time(self, index, earliest):
+        offset = self.timing.scan_phase[index % 4] + (index // 8) * c.CORE_CYCLE_NS
+        k = math.ceil((earliest - offset) / c.SWEEP_NS - 1e-9)
+        return offset + k * c.SWEEP_NS
+
+    def action_time(self, context):
+        slot = context.head
+        if context.sequenced and not context.synchronized:
+            return None
+        state = context.state[slot]
+        if state == c.PRESENT:
+            if context.jitter == 0:
+                return context.commit_time[slot]
+            return self.tick_start(self.tick(context.commit_time[slot]) + context.jitter + 1)
+        if state == c.EMPTY and context.sequenced and context.loss_armed:
+            return self.tick_start(self.tick(context.loss_start) + context.loss_wait + 1)
+        return None
+
+    def schedule_scan(self, context):
+        context.scan_generation += 1
+        when = self.action_time(context)
+        if when is None:
+            return
+        visit = self.visit_time(context.index, max(when, self.now))
+        self.at(visit, self.scan_visit, context.index, context.scan_generation)
+
+    def scan_visit(self, index, generation):
+        context = self.contexts[index]
+        if generation != context.scan_generation:
+            return
+        when = self.action_time(context)
+        if when is None:
+            return
+        if when > self.now:
+            self.schedule_scan(context)
+            return
+        port = context.port
+        if self.credits[port] == 0:
+            self.waiting[port].add(index)
+            return
+        self.at(self.now + 2 * c.CORE_CYCLE_NS, self.scan_request, index)
+
+    def scan_request(self, index):
+        context = self.contexts[index]
+        if not self.try_release(context) and not self.try_skip(context):
+            pass
+        self.schedule_scan(context)
+
+    # attachment ports
+
+    def port_kick(self, port):
+        transmit = self.transmit[port]
+        if transmit.held is not None or transmit.taking or not transmit.queue:
+            return
+        transmit.taking = True
+        entry = transmit.queue[0]
+        self.at(max(self.now, entry[3], transmit.last_start), self.take, port)
+
+    def take(self, port):
+        transmit = self.transmit[port]
+        transmit.taking = False
+        entry = transmit.queue.popleft()
+        transmit.held = entry
+        self.credits[port] += 1
+        for index in sorted(self.waiting[port]):
+            self.schedule_scan(self.contexts[index])
+        self.waiting[port].clear()
+        packet, index, slot, released = entry[:4]
+        done = max(released + self.timing.draw("read"), self.now + c.READ_MIN_NS)
+        self.at(done, self.read_done, port, index, slot, packet)
+
+    def read_done(self, port, index, slot, packet):
+        context = self.contexts[index]
+        if context.state[slot] != c.READING or context.packet[slot] is not packet:
+            raise ModelError(f"{packet.ident}: read done on a slot that is not reading")
+        context.state[slot] = c.EMPTY
+        context.packet[slot] = None
+        self.arm_after_move(context)
+        self.schedule_scan(context)
+        self.try_start(port)
+
+    def try_start(self, port):
+        transmit = self.transmit[port]
+        entry = transmit.held
+        if entry is None:
+            return
+        packet = entry[0]
+        if self.contexts[entry[1]].packet[entry[2]] is packet:
+            return
+        if self.registers.get(c.REG_PORT_PAUSE, 0) >> (4 + port) & 1:
+            return
+        if self.now < transmit.free:
+            self.at(transmit.free, self.try_start, port)
+            return
+        transmit.held = None
+        transmit.last_start = self.now
+        mac = 4 + port
+        if self.registers.get(c.REG_PORT_RESET, 0) >> (8 + mac) & 1:
+            self.mac_counters[mac][c.MAC_TX_RESET_DISCARD] += 1
+            self.set_disposition(packet, "discarded by transmit reset")
+            transmit.free = self.now
+        else:
+            data = packet.payload + bytes(max(0, 60 - len(packet.payload)))
+            wire = frame_ns(len(data))
+            transmit.free = self.now + wire
+            transmit.on_wire_until = self.now + wire - c.GAP_BYTES * c.BYTE_NS
+            self.mac_counters[mac][c.MAC_TX_FRAMES] += 1
+            self.mac_counters[mac][c.MAC_TX_BYTES] += len(data) + c.FCS_BYTES
+            self.set_disposition(packet, f"sent on port {port}")
+            first_out = self.now + c.PREAMBLE_BYTES * c.BYTE_NS
+            self.activity(transmit.free)
+            if self.keep_frames:
+                prompt = entry[5] and self.now - entry[3] <= c.READ_MAX_NS + c.CORE_CYCLE_NS
+                self.result.frames[port].append(
+                    (data, packet.last_in, packet.ident, entry[1], entry[4], first_out, prompt))
+            else:
+                digest = self.hashes.setdefault(port, hashlib.sha256())
+                digest.update(data.hex().encode() + b"\n")
+                self.hash_counts[port] = self.hash_counts.get(port, 0) + 1
+        packet.payload = b""
+        self.port_kick(port)
+
+    # results
+
+    def finish(self):
+        for port, transmit in enumerate(self.transmit):
+            if transmit.queue or transmit.held is not None:
+                self.unsupported(f"attachment port {port} still holds released packets at the end")
+        for context in self.contexts:
+            if any(state in (c.FILLING, c.READING) for state in context.state):
+                self.unsupported(f"context {context.index} has slots in flight at the end")
+        if self.result.last_activity > self.result.end:
+            self.unsupported(f"traffic runs until {self.result.last_activity:.0f} ns, "
+                             f"after the end at {self.result.end:.0f} ns")
+        self.now = self.result.end
+        addresses = []
+        for mac in range(c.MAC_PORTS):
+            addresses += [c.REG_MAC_COUNTERS + 64 * mac + 4 * n for n in range(c.MAC_COUNTERS)]
+        for port in range(c.NET_PORTS):
+            addresses += [c.REG_CLASS_COUNTERS + 64 * port + 4 * n for n in range(c.CLS_COUNTERS)]
+        for context in self.contexts:
+            if context.configured:
+                base = c.REG_CONTEXT_COUNTERS + 32 * context.index
+                addresses += [base + 4 * n for n in range(c.CTX_COUNTERS)]
+                if context.sequenced:
+                    addresses.append(c.REG_CONTEXT + 16 * context.index + 12)
+        addresses += [c.REG_ENGINE_STATUS, c.REG_PORT_STATUS, c.REG_IRQ_STATUS]
+        self.result.counters = [(address, self.register_value(address)) for address in addresses]
+        for port, digest in self.hashes.items():
+            self.result.digests[port] = (self.hash_counts[port], digest.hexdigest())
+
+
+def simulate(records, timing=None, keep_frames=True, trace=None):
+    try:
+        return Simulator(records, timing, keep_frames, trace).run()
+    except RecordError as error:
+        raise ModelError(str(error)) from None

@@ -1,0 +1,64 @@
+# Latency draws for nominal and corner runs
+
+import random
+
+from . import constants as c
+
+
+class Timing:
+    """Draws every latency of one run.
+
+    choice maps a latency kind to "mid", "min", "max" or "random". Kinds not
+    named take mid.
+    """
+
+    def __init__(self, name="nominal", choice=None, seed=None, tick_phase=0.0,
+                 scan_phase=(0.0, 0.0, 0.0, 0.0)):
+        self.name = name
+        self.choice = dict(choice or {})
+        self.random = random.Random(seed)
+        self.tick_phase = tick_phase
+        self.scan_phase = tuple(scan_phase)
+
+    def draw(self, kind):
+        low, high = c.BOUNDS[kind]
+        how = self.choice.get(kind, "mid")
+        if how == "min":
+            return low
+        if how == "max":
+            return high
+        if how == "random":
+            pick = self.random.random()
+            if pick < 0.2:
+                return low
+            if pick > 0.8:
+                return high
+            return self.random.uniform(low, high)
+        return (low + high) / 2
+
+
+KINDS = ("alloc", "commit", "read", "host", "clock_loss", "clock_back", "reset_end")
+
+
+def corners(random_runs=6, seed=1):
+    """nominal first, then the corner runs of the ambiguity check"""
+    runs = [Timing()]
+    runs.append(Timing("all min", {k: "min" for k in KINDS}))
+    runs.append(Timing("all max", {k: "max" for k in KINDS}, tick_phase=999.0,
+                       scan_phase=(1270.0,) * 4))
+    for kind in ("alloc", "commit", "read", "host"):
+        runs.append(Timing(f"{kind} min", {kind: "min"}))
+        runs.append(Timing(f"{kind} max", {kind: "max"}))
+    runs.append(Timing("alloc min commit max", {"alloc": "min", "commit": "max"}))
+    runs.append(Timing("alloc max commit min", {"alloc": "max", "commit": "min"}))
+    runs.append(Timing("commit max read min", {"commit": "max", "read": "min"},
+                       tick_phase=500.0, scan_phase=(640.0,) * 4))
+    runs.append(Timing("commit min read max", {"commit": "min", "read": "max"},
+                       tick_phase=250.0, scan_phase=(320.0, 960.0, 0.0, 1200.0)))
+    picker = random.Random(seed)
+    for index in range(random_runs):
+        runs.append(Timing(f"random {index}", {k: "random" for k in KINDS},
+                           seed=picker.randrange(1 << 30),
+                           tick_phase=picker.uniform(0, c.TICK_NS),
+                           scan_phase=tuple(picker.uniform(0, c.SWEEP_NS) for _ in range(4))))
+    return runs

@@ -1,0 +1,155 @@
+# Failing cases of the architecture reviews
+
+import os
+import random
+import sys
+
+import pytest
+
+from conftest import ROOT, US, Run, settle, start
+from pwe_model import constants as c
+from pwe_model.build import CaseBuilder, config_word
+
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import gen_cases  # noqa: E402
+
+
+def directed(name):
+    builder = CaseBuilder()
+    gen_cases.SHORT[name](builder, random.Random(f"1:{name}:0"))
+    run = Run(builder, check=True)
+    assert run.outcome.valid, run.outcome.problems()
+    return run
+
+
+def test_r1_single_and_double_loss_at_line_rate():
+    run = directed("r1_line_rate_loss")
+    assert run.sequences(0, 100) == [s for s in range(90, 150) if s != 100]
+    assert run.sequences(1, 101) == [s for s in range(90, 150) if s not in (100, 101)]
+    for context, lost in ((100, 1), (101, 2)):
+        assert run.context(context, c.CTX_SKIPPED) == lost
+        assert run.context(context, c.CTX_OUT_OF_WINDOW) == 0
+        assert run.context(context, c.CTX_DUPLICATE) == 0
+
+
+def test_r2_overloaded_port_leaks_no_slot():
+    run = directed("r2_port_overload")
+    sent = run.sequences(2, 110)
+    assert sent == sorted(sent) and len(sent) == run.context(110, c.CTX_ACCEPTED)
+    assert run.context(110, c.CTX_OUT_OF_WINDOW) == 0
+    assert run.sequences(2, 111) == list(range(1, 1 + run.context(111, c.CTX_ACCEPTED)))
+    assert run.values[c.REG_ENGINE_STATUS] == 0x10101010
+    for context in (110, 111, 112):
+        assert run.status(context) & 2, "slots left in use"
+    assert all(frame.checked for frame in run.outcome.frames[3])
+
+
+def test_r3_filling_head_is_not_skipped():
+    run = directed("r3_late_head_expiry")
+    assert run.sequences(1) == list(range(98, 122))
+    assert run.context(120, c.CTX_SKIPPED) == 0
+    assert run.context(120, c.CTX_DUPLICATE) == 0
+
+
+def test_r4_enable_waits_for_the_drain():
+    run = directed("r4_disable_enable")
+    assert run.sequences(0) == list(range(1, 7))
+    assert run.sequences(2) == list(range(500, 510))
+    assert run.classifier(1, c.CLS_DISABLED) == 1
+    address, value = run.result.reads[0]
+    assert value & 0x7 == 0x6, "disabled, drained and still synchronized"
+
+
+def test_r5_reading_slot_is_not_a_duplicate():
+    run = directed("r5_pause_sequence_zero")
+    assert run.context(130, c.CTX_DUPLICATE) == 0
+    assert run.context(130, c.CTX_OUT_OF_WINDOW) == 2
+    assert run.sequences(1) == list(range(1, 26))
+    assert run.context(132, c.CTX_SEQUENCE_ERROR) == 1
+    assert run.context(131, c.CTX_SEQUENCE_ERROR) == 0
+    assert run.sequences(2, 131) == [0, 5, 0]
+
+
+@pytest.mark.xfail(reason="the return direction is not built in the model", strict=True)
+def test_r6_refused_return_frames_take_no_sequence():
+    builder = CaseBuilder()
+    builder.setup()
+    builder.context(140, port=0)
+    start(builder)
+    builder.raw(builder.free(0), f"att {builder.free(0):.0f} 0 {bytes(60).hex()}")
+    builder.end(builder.last_in + 50 * US)
+    run = Run(builder)
+    assert run.outcome.valid, run.outcome.problems()
+
+
+def test_r10_four_heads_end_together():
+    run = directed("r10_latency")
+    for port in range(c.ATT_PORTS):
+        frame = run.outcome.frames[port][-1]
+        assert len(frame.data) == 1514 - 22
+        assert frame.checked
+        assert frame.first_out - frame.last_in <= 5000
+
+
+def test_bad_fcs_frame_that_would_fill_the_window():
+    run = directed("badfcs_window_fill")
+    assert run.context(150, c.CTX_SKIPPED) == 0
+    assert run.context(150, c.CTX_OUT_OF_WINDOW) == 0
+    assert run.context(150, c.CTX_LATE) == 1
+    assert run.classifier(0, c.CLS_RX_ERROR) == 1
+    assert run.sequences(3) == list(range(1, 30))
+
+
+def test_aborted_packet_on_an_unsequenced_context():
+    run = directed("unsequenced_abort")
+    assert len(run.outcome.frames[0]) == 10
+    assert run.classifier(1, c.CLS_RX_ERROR) == 2
+    assert run.context(160, c.CTX_ACCEPTED) == 10
+
+
+def test_second_gap_is_timed_from_its_first_present_slot():
+    run = directed("second_gap_loss_wait")
+    assert run.sequences(1) == [8, 9, 11, 13, 14]
+    assert run.context(170, c.CTX_SKIPPED) == 2
+    assert run.context(170, c.CTX_LATE) == 1
+
+
+def test_unsequenced_abort_by_hand(builder):
+    builder.context(20, port=1, sequenced=False)
+    start(builder)
+    builder.pw(0, 20, 0, 300)
+    builder.pw(0, 20, 0, 300, rxer=True)
+    builder.pw(0, 20, 0, 300)
+    builder.end(builder.last_in + 40 * US)
+    run = Run(builder, check=True)
+    assert run.outcome.valid, run.outcome.problems()
+    assert len(run.outcome.frames[1]) == 2
+    assert run.context(20, c.CTX_ACCEPTED) == 2
+    assert run.context(20, c.CTX_OUT_OF_WINDOW) == 0
+
+
+def test_sequence_zero_on_a_sequenced_context(builder):
+    builder.context(21, port=1)
+    start(builder)
+    builder.pw(0, 21, 0, 100)
+    settle(builder, 0)
+    builder.pw(0, 21, 4, 100)
+    builder.end(builder.last_in + 40 * US)
+    run = Run(builder, check=True)
+    assert run.context(21, c.CTX_SEQUENCE_ERROR) == 1
+    assert run.sequences(1) == [4]
+
+
+def test_disable_drops_new_arrivals(builder):
+    builder.context(22, port=1, jitter=50)
+    start(builder)
+    builder.pw(0, 22, 1, 100)
+    effect = builder.write(c.REG_CONTEXT + 16 * 22, config_word(enable=False, port=1),
+                           builder.free(0) + 5 * US)
+    builder.wait(0, effect + US)
+    builder.pw(0, 22, 2, 100)
+    builder.end(builder.last_in + 80 * US)
+    run = Run(builder, check=True)
+    assert run.outcome.valid, run.outcome.problems()
+    assert run.sequences(1) == [1]
+    assert run.classifier(0, c.CLS_DISABLED) == 1
