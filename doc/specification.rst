@@ -59,10 +59,12 @@ and checks, in order:
 Every check that fails drops the frame and counts it once, under the first
 reason found. Checks 1 to 5 are decided before the payload is written, so
 such a frame never reaches the engine. Four checks are known only at the
-frame end, after the packet has been allocated a slot: the MAC's error flag,
-a payload over 1,536 bytes, a payload under 14 bytes, and a length field
-larger than the bytes that follow. They are taken in that order, and the
-packet ends with its good flag low, so the engine aborts it.
+frame end, after the packet has been allocated a slot: the MAC's error flag
+(a frame cut short inside its header counts here too), a length field
+larger than the bytes that follow, a payload over 1,536 bytes and a payload
+under 14 bytes. They are taken in that order, and the packet ends with its
+good flag low, so the engine aborts it. A payload shorter than 60 bytes is
+padded with zeros on the attachment port.
 
 Every header before the payload is a whole number of 32-bit words plus the
 14 bytes of the Ethernet header, so the payload always starts at byte 2 of a
@@ -169,8 +171,8 @@ packet aborts. A frame with a bad FCS therefore changes no sequence state.
      - reserved with the lap bit, slot filling
    * - *d* 16 to 31, a slot at distances 0 to *d* - 16 reading
      - held, then out of window
-   * - *d* 16 to 31, otherwise
-     - dropped, out of window
+   * - *d* 16 to 31, a slot at distances 0 to *d* - 16 filling or present
+     - held, then out of window
    * - *d* 32 to 32,767
      - dropped, out of window
    * - *d* 32,768 to 65,534
@@ -218,7 +220,8 @@ commits good, *E* takes its sequence and the context is synchronized. When
 it aborts, the context stays unsynchronized.
 
 A late or out-of-window drop of a good frame while all 16 slots are empty
-adds one to the bad run, and any reservation clears it. When the bad run reaches a
+adds one to the bad run. A reservation, or any other good verdict, clears
+it, and a retry leaves it unchanged. When the bad run reaches a
 non-zero ``resync threshold``, the context becomes unsynchronized. Its next
 arrival is handled as a first packet, and its good commit is counted as a
 resynchronization.
@@ -274,17 +277,28 @@ loss wait. *H* never rests on an empty slot while a later slot is in use. It
 steps over an aborted slot at once, without counting, so an aborted packet
 neither stalls nor reorders the traffic behind it.
 
+Release order across contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Packets of one context leave in sequence order. Packets of different
+contexts on one attachment port leave in the order of their releases, and
+that order is free where the contexts' release windows overlap, because it
+depends on the sweep position.
+
 Disable and enable
 ~~~~~~~~~~~~~~~~~~
 
 Clearing ``enable`` drops every new arrival at once, counted by the
 classifier as context disabled. The context then drains: filling packets
-complete, missing heads are skipped at once and counted, and present heads
-are released when due. Setting ``enable`` again takes effect only when all
-16 slots are empty, which ``CTX_STATUS`` shows as drained. A write that sets
-``enable`` before then leaves the context disabled. An enabled context
-starts unsynchronized. Writes of the other configuration fields take effect
-for the next event of the context.
+complete, a missing head with a filling or present slot behind it is
+skipped at once and counted, and present heads are released when due.
+Setting ``enable`` again takes effect only when all 16 slots are empty,
+which ``CTX_STATUS`` shows as drained. A write that sets ``enable`` before
+then leaves the context disabled but stores the other fields. An enabled
+context starts unsynchronized, keeps *E* and *H*, and sets *T* to *H*.
+Writes of the timers, the attachment port and the resync threshold take
+effect for the next event of the context. ``sequenced`` and ``control
+word`` must be changed only while the context is disabled and drained.
 
 Clocks and resets
 -----------------
@@ -325,10 +339,10 @@ FIFOs with Gray-coded pointers or in a request and acknowledge handshake.
      - everything, including all context state and every port
    * - receive port *m*
      - ``rst_por_n``, ``PORT_RESET[m]``, loss of ``clk_rx[m]``
-     - the MAC and its FIFO are flushed. A frame the core is reading is ended with its error flag and aborted. The FIFO accepts nothing until the reset has ended in both clock domains
+     - the MAC and its FIFO are flushed. A frame the core is reading is ended with its error flag, aborted and counted in MAC counter 5. Frames on the wire during the reset, and complete frames flushed before the core read them, are not counted. The FIFO accepts nothing until the reset has ended in both clock domains
    * - transmit port *m*
      - ``rst_por_n``, ``PORT_RESET[8 + m]``
-     - the MAC and its FIFO are flushed, ``txw_ready`` is low, and the egress reader discards the rest of its current frame, frees its slot and counts it. The next frame starts clean at the start of a frame
+     - the MAC and its FIFO are flushed, ``txw_ready`` is low, and the egress reader discards the rest of its current frame, frees its slot and counts it in MAC counter 9. Later releases wait in the release queue until the reset ends, and the next frame starts clean. A frame already on the wire is cut
    * - usb
      - ``rst_por_n``, ``PORT_RESET[16]``
      - the bridge interface and its FIFO pointers

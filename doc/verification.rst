@@ -37,6 +37,8 @@ Times are nanoseconds of simulation time after the testbench has released
      - receive clock of MAC stops at T for DURATION nanoseconds, ending any frame in progress
    * - ``drift T MAC PPM``
      - receive clock of MAC runs PPM parts per million fast (negative slow) from T
+   * - ``stream T PORT COUNT LENGTH CONTEXT_FIRST CONTEXT_COUNT``
+     - COUNT frames of LENGTH bytes including the FCS into network port PORT at line rate, frame *k* starting at T + *k* (LENGTH + 20) x 8 ns, cycling through CONTEXT_COUNT contexts from CONTEXT_FIRST. The frame bytes are given in ``model/README.rst``
    * - ``end T``
      - the testbench reads the counters listed in ``expect.txt``, writes them to ``observed.txt`` and stops, no earlier than T
 
@@ -57,6 +59,10 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - next frame expected on attachment port PORT, whose network frame's last byte was in at LAST_IN, or ``-`` if its latency is not checked
    * - ``net_frame PORT BYTES``
      - next frame expected on network port PORT
+   * - ``att_digest PORT COUNT SHA256``
+     - in place of ``att_frame`` records for a stream, the count and SHA-256 of the frames expected on PORT
+   * - ``read ADDRESS VALUE``
+     - expected result of the next ``read`` record, in file order
    * - ``counter ADDRESS VALUE``
      - register read at the end and its value
    * - ``latency_limit NS``
