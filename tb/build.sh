@@ -1,0 +1,73 @@
+#!/bin/sh
+# Testbench build
+# usage: tb/build.sh OUTDIR FILELIST [TOP] [VERILATOR_OPTION...]
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$1
+list=$2
+top=${3:-pwe_fpga_top}
+shift 2
+[ $# -gt 0 ] && shift
+cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}/cells_sim.v
+
+# check the inputs
+if [ ! -f "$list" ]; then
+  echo "build: file list $list not found" >&2
+  exit 1
+fi
+if [ ! -f "$cells" ]; then
+  echo "build: yosys ECP5 simulation cells $cells not found" >&2
+  exit 1
+fi
+
+# collect design files, paths relative to the repository root
+design=""
+missing=0
+while IFS= read -r line || [ -n "$line" ]; do
+  line=$(echo "$line" | sed 's/#.*//; s/^[ \t]*//; s/[ \t]*$//')
+  [ -z "$line" ] && continue
+  case "$line" in
+    +*|-*) design="$design $line"; continue ;;
+    /*) path=$line ;;
+    *) path=$root/$line ;;
+  esac
+  if [ ! -f "$path" ]; then
+    echo "build: $path from $list not found" >&2
+    missing=1
+  fi
+  design="$design $path"
+done < "$list"
+[ $missing -eq 0 ] || exit 1
+if [ -z "$design" ]; then
+  echo "build: $list lists no files" >&2
+  exit 1
+fi
+
+bench="$root/tb/tb_pkg.sv $root/tb/primitives/ecp5_pll.sv $root/tb/primitives/ecp5_ddr.sv
+  $root/tb/primitives/ecp5_io.sv $root/tb/models/rgmii_phy.sv $root/tb/models/sram_nobl.sv
+  $root/tb/models/spi_host.sv $root/tb/models/usb_fifo_bridge.sv $root/tb/tb_top.sv"
+
+# skip the build when nothing changed
+mkdir -p "$out"
+stamp="$out/obj/tb_top"
+echo "$top $design $* $bench" > "$out/sources.new"
+if [ -x "$stamp" ] && cmp -s "$out/sources.new" "$out/sources.txt" &&
+   [ -z "$(find $design $bench "$list" -newer "$stamp" 2>/dev/null | head -n 1)" ]; then
+  echo "build: $stamp is up to date"
+  exit 0
+fi
+mv "$out/sources.new" "$out/sources.txt"
+
+echo "build: verilating tb_top around $top from $list"
+if ! verilator --binary --timing -j 0 --build-jobs "$(nproc)" \
+    --timescale-override 1ns/1fs --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_top +define+PWE_TOP=$top +define+NO_INCLUDES \
+    -I"$(dirname "$cells")" --Mdir "$out/obj" -o tb_top "$@" \
+    "$cells" $design $bench > "$out/build.log" 2>&1; then
+  grep -E '%Error' "$out/build.log" | head -n 20 >&2
+  echo "build: failed, see $out/build.log" >&2
+  rm -f "$stamp"
+  exit 1
+fi
+echo "build: done, $(grep -c '%Warning' "$out/build.log" || true) warnings in $out/build.log"

@@ -1,0 +1,308 @@
+// RGMII PHY model
+
+module rgmii_phy #(
+  parameter bit  NETWORK = 1'b1,
+  parameter int  PORT = 0,
+  parameter real START_PHASE = 0.0
+) (
+  output logic       rxc,
+  output logic       rx_ctl,
+  output logic [3:0] rxd,
+  input  logic       txc,
+  input  logic       tx_ctl,
+  input  logic [3:0] txd
+);
+
+  import tb_pkg::*;
+
+  // Timing of RGMII v2.0 with internal delay in the PHY, all assumed.
+  // Receive data is valid only 1.0 ns either side of each RXC edge. The PHY
+  // samples transmit data 2.0 ns after each TXC edge and needs it stable
+  // 1.0 ns either side of that point.
+  localparam realtime RX_SETUP = 1.0;
+  localparam realtime RX_HOLD = 1.0;
+  localparam realtime TX_CLOCK_DELAY = 2.0;
+  localparam realtime TX_SETUP = 1.0;
+  localparam realtime TX_HOLD = 1.0;
+  localparam realtime NOMINAL_HALF = 4.0;
+
+  // Assumed TXC duty cycle limits, 45 to 55 percent.
+  localparam realtime TX_HALF_MIN = 3.6;
+  localparam realtime TX_HALF_MAX = 4.4;
+
+  localparam int MIN_GAP_BYTES = 12;
+
+  string name = $sformatf("%s_phy%0d", side_name(NETWORK), PORT);
+
+  // receive frames waiting for the wire
+  realtime     queue_start [$];
+  string       queue_hex [$];
+  bit          queue_bad_fcs [$];
+  bit          queue_rx_error [$];
+
+  // receive clock state
+  real         ppm = 0.0;
+  bit          stop_pending = 1'b0;
+  realtime     stop_duration = 0.0;
+  bit          sending = 1'b0;
+  longint      frames_sent = 0;
+  longint      frames_cut = 0;
+  longint      frames_dropped = 0;
+
+  // transmit decoder state
+  byte unsigned tx_bytes [$];
+  bit          tx_active = 1'b0;
+  realtime     tx_byte_time [$];
+  realtime     tx_last_change = -100.0;
+  realtime     tx_last_sample = -100.0;
+  realtime     txc_last_rise = -100.0;
+  realtime     txc_last_fall = -100.0;
+  logic [3:0]  tx_low_nibble;
+  logic        tx_enable;
+  realtime     tx_rise_time;
+  int          tx_idle_bytes = MIN_GAP_BYTES;
+  bit          tx_seen_frame = 1'b0;
+  longint      frames_received = 0;
+
+  // queue a frame, times relative to the start of the run
+  function automatic void queue_frame(realtime start, string hex, bit bad_fcs, bit rx_error);
+    queue_start.push_back(start);
+    queue_hex.push_back(hex);
+    queue_bad_fcs.push_back(bad_fcs);
+    queue_rx_error.push_back(rx_error);
+  endfunction
+
+  function automatic void set_ppm(real value);
+    ppm = value;
+    note(name, $sformatf("receive clock now %0.1f ppm", value));
+  endfunction
+
+  function automatic void stop_clock(realtime duration);
+    stop_pending = 1'b1;
+    stop_duration = duration;
+  endfunction
+
+  function automatic bit busy();
+    return sending || queue_start.size() > 0 || tx_active;
+  endfunction
+
+  // build the line symbols of the next frame
+  function automatic void load_frame(ref byte unsigned symbols[$], output int error_index);
+    byte unsigned data [$];
+    logic [31:0] fcs;
+    string hex = queue_hex.pop_front();
+    bit bad_fcs = queue_bad_fcs.pop_front();
+    bit rx_error = queue_rx_error.pop_front();
+    void'(queue_start.pop_front());
+    if (!hex_to_bytes(hex, data)) error(name, "stimulus frame is not hexadecimal");
+    fcs = crc32(data, data.size());
+    if (bad_fcs) fcs = ~fcs;
+    symbols.delete();
+    repeat (7) symbols.push_back(8'h55);
+    symbols.push_back(8'hd5);
+    foreach (data[i]) symbols.push_back(data[i]);
+    for (int i = 0; i < 4; i++) symbols.push_back(fcs[8*i +: 8]);
+    error_index = rx_error ? 8 + data.size() / 2 : -1;
+    frame_in(NETWORK, PORT, now_ns(), symbols.size());
+  endfunction
+
+  // Drive the receive pins. Each pass of the loop makes one RXC edge, puts
+  // the nibble for it on the pins RX_SETUP before and removes it RX_HOLD after.
+  initial begin : receive
+    realtime      edge_time;
+    byte unsigned symbols [$];
+    int           position = 0;
+    int           error_index = -1;
+    int           idle_bytes = MIN_GAP_BYTES;
+    byte unsigned current = 8'h00;
+    bit           data_valid = 1'b0;
+    bit           data_error = 1'b0;
+    realtime      stop_start;
+    realtime      stop_end;
+
+    rxc = 1'b0;
+    rx_ctl = 1'b0;
+    rxd = 4'h0;
+    edge_time = NOMINAL_HALF + START_PHASE;
+    forever begin
+
+      // stop the clock low, cutting the frame on the symbols
+      if (stop_pending && rxc == 1'b0 && started) begin
+        stop_pending = 1'b0;
+        stop_start = now_ns();
+        stop_end = stop_start + stop_duration;
+        if (sending) begin
+          frames_cut++;
+          note(name, "receive clock stopped inside a frame");
+        end else begin
+          note(name, "receive clock stopped");
+        end
+        sending = 1'b0;
+        symbols.delete();
+        rx_ctl = 1'b0;
+        rxd = unknown4();
+        #(stop_duration);
+        while (queue_start.size() > 0 && queue_start[0] < stop_end) begin
+          string hex;
+          hex = queue_hex.pop_front();
+          void'(queue_start.pop_front());
+          void'(queue_bad_fcs.pop_front());
+          void'(queue_rx_error.pop_front());
+          frames_dropped++;
+          note(name, $sformatf("frame of %0d bytes lost while the clock was stopped", hex.len() / 2));
+        end
+        note(name, "receive clock running again");
+        idle_bytes = MIN_GAP_BYTES;
+        edge_time = $realtime + NOMINAL_HALF;
+      end
+
+      // choose the byte of this cycle
+      if (rxc == 1'b0) begin
+        if (!sending && started && idle_bytes >= MIN_GAP_BYTES && queue_start.size() > 0 &&
+            queue_start[0] + time_zero <= edge_time) begin
+          load_frame(symbols, error_index);
+          position = 0;
+          sending = 1'b1;
+        end
+        if (sending) begin
+          current = symbols[position];
+          data_valid = 1'b1;
+          data_error = position == error_index;
+          position++;
+          if (position == symbols.size()) begin
+            sending = 1'b0;
+            frames_sent++;
+            idle_bytes = 0;
+          end
+        end else begin
+          current = 8'h00;
+          data_valid = 1'b0;
+          data_error = 1'b0;
+          if (idle_bytes < MIN_GAP_BYTES) idle_bytes++;
+        end
+      end
+
+      // put the nibble on the pins, make the edge, then leave the pins undefined
+      #(edge_time - RX_SETUP - $realtime);
+      if (rxc == 1'b0) begin
+        rxd = current[3:0];
+        rx_ctl = data_valid;
+      end else begin
+        rxd = current[7:4];
+        rx_ctl = data_valid ^ data_error;
+      end
+      #(edge_time - $realtime);
+      rxc = ~rxc;
+      #(RX_HOLD);
+      rxd = unknown4();
+      rx_ctl = unknown4() > 4'd7;
+      edge_time = edge_time + NOMINAL_HALF / (1.0 + ppm * 1.0e-6);
+    end
+  end
+
+  // check the transmit clock
+  always @(posedge txc) begin
+    realtime low_time;
+    low_time = $realtime - txc_last_fall;
+    if (started && pll_locked && txc_last_fall > time_zero &&
+        (low_time < TX_HALF_MIN || low_time > TX_HALF_MAX))
+      error(name, $sformatf("TXC low for %0.3f ns", low_time));
+    txc_last_rise = $realtime;
+  end
+
+  always @(negedge txc) begin
+    realtime high_time;
+    high_time = $realtime - txc_last_rise;
+    if (started && pll_locked && txc_last_rise > time_zero &&
+        (high_time < TX_HALF_MIN || high_time > TX_HALF_MAX))
+      error(name, $sformatf("TXC high for %0.3f ns", high_time));
+    txc_last_fall = $realtime;
+  end
+
+  // check hold against the last sampling point
+  always @(tx_ctl or txd) begin
+    if (started && $realtime - tx_last_sample < TX_HOLD)
+      error(name, $sformatf("TXD or TX_CTL changed %0.3f ns after the sampling point",
+                            $realtime - tx_last_sample));
+    tx_last_change = $realtime;
+  end
+
+  function automatic void check_setup();
+    if (started && $realtime - tx_last_change < TX_SETUP)
+      error(name, $sformatf("TXD or TX_CTL changed %0.3f ns before the sampling point",
+                            $realtime - tx_last_change));
+    if (started && (^{tx_ctl, txd} === 1'bx))
+      error(name, "TXD or TX_CTL unknown at the sampling point");
+    tx_last_sample = $realtime;
+  endfunction
+
+  // sample on both edges of the delayed clock
+  always @(posedge txc) begin
+    #(TX_CLOCK_DELAY);
+    check_setup();
+    tx_low_nibble = txd;
+    tx_enable = tx_ctl;
+    tx_rise_time = $realtime - TX_CLOCK_DELAY;
+  end
+
+  always @(negedge txc) begin
+    #(TX_CLOCK_DELAY);
+    check_setup();
+    if (started) transmit_byte({txd, tx_low_nibble}, tx_enable, tx_enable ^ tx_ctl, tx_rise_time);
+  end
+
+  function automatic void transmit_byte(byte unsigned value, bit enable, bit tx_error,
+                                        realtime edge_time);
+    if (enable) begin
+      if (!tx_active) begin
+        if (tx_seen_frame && tx_idle_bytes < MIN_GAP_BYTES)
+          error(name, $sformatf("interframe gap of %0d bytes", tx_idle_bytes));
+        tx_active = 1'b1;
+        tx_bytes.delete();
+        tx_byte_time.delete();
+      end
+      if (tx_error) error(name, "TX_ER asserted inside a frame");
+      tx_bytes.push_back(value);
+      tx_byte_time.push_back(edge_time);
+    end else begin
+      if (tx_error) error(name, "TX_ER asserted between frames");
+      if (tx_active) begin
+        tx_active = 1'b0;
+        tx_seen_frame = 1'b1;
+        tx_idle_bytes = 0;
+        decode_frame();
+      end
+      if (tx_idle_bytes < MIN_GAP_BYTES) tx_idle_bytes++;
+    end
+  endfunction
+
+  // check preamble, start delimiter and FCS, then record the frame
+  function automatic void decode_frame();
+    int preamble = 0;
+    int length;
+    byte unsigned data [$];
+    logic [31:0] fcs;
+    logic [31:0] received;
+    bit fcs_ok;
+    while (preamble < tx_bytes.size() && tx_bytes[preamble] == 8'h55) preamble++;
+    if (preamble != 7)
+      error(name, $sformatf("preamble of %0d bytes", preamble));
+    if (preamble >= tx_bytes.size() || tx_bytes[preamble] != 8'hd5) begin
+      error(name, "no start frame delimiter");
+      return;
+    end
+    for (int i = preamble + 1; i < tx_bytes.size(); i++) data.push_back(tx_bytes[i]);
+    if (data.size() < 64) begin
+      error(name, $sformatf("frame of %0d bytes is shorter than 64", data.size()));
+      if (data.size() < 5) return;
+    end
+    length = data.size() - 4;
+    fcs = crc32(data, length);
+    received = {data[length + 3], data[length + 2], data[length + 1], data[length]};
+    fcs_ok = fcs == received;
+    frames_received++;
+    frame_out(NETWORK, PORT, tx_byte_time[preamble + 1] - time_zero, bytes_to_hex(data, length),
+              length, fcs_ok);
+  endfunction
+
+endmodule

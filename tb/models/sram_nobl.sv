@@ -1,0 +1,290 @@
+// Pipelined no-bus-latency SRAM model, 1M x 36
+
+module sram_nobl #(
+  parameter int DEVICE = 0
+) (
+  input  logic        clk,
+  input  logic        ce_n,
+  input  logic        we_n,
+  input  logic        adv_ld,
+  input  logic        oe_n,
+  input  logic [3:0]  bw_n,
+  input  logic [19:0] a,
+  inout  wire  [35:0] dq
+);
+
+  import tb_pkg::*;
+
+  // Datasheet figures of a 36 Mbit NoBL part, all assumed.
+  localparam realtime T_SETUP = 1.5;
+  localparam realtime T_HOLD = 0.5;
+  localparam realtime T_CO = 3.0;
+  localparam realtime T_DOH = 1.3;
+  localparam realtime T_CLZ = 1.3;
+  localparam realtime T_CHZ = 3.0;
+  localparam realtime T_OELZ = 0.5;
+  localparam realtime T_OEHZ = 3.0;
+  localparam realtime T_CYCLE_MIN = 6.0;
+  localparam realtime T_HIGH_MIN = 2.2;
+  localparam realtime T_LOW_MIN = 2.2;
+
+  // Look at the bus a little after a change of the own drive, so that the
+  // net has settled in every simulator.
+  localparam realtime SETTLE = 0.001;
+
+  typedef enum logic [1:0] {IDLE, READ, WRITE} command_e;
+
+  string name = $sformatf("sram%0d", DEVICE);
+
+  logic [35:0] memory [int unsigned];
+
+  // pipeline of commands, stage 1 taken at the last edge, stage 2 the one before
+  command_e    stage1_command = IDLE;
+  logic [19:0] stage1_address;
+  logic [3:0]  stage1_bytes;
+  command_e    stage2_command = IDLE;
+  logic [19:0] stage2_address;
+  logic [3:0]  stage2_bytes;
+  command_e    last_loaded = IDLE;
+
+  // output driver
+  logic        drive_enable = 1'b0;
+  logic        output_enable = 1'b0;
+  logic [35:0] drive_data;
+  int          drive_token = 0;
+  int          oe_token = 0;
+  wire         driving = drive_enable && output_enable;
+
+  assign dq = driving ? drive_data : 36'bz;
+
+  // An undriven bit reads as 0 in Verilator, so a pull-up there makes the idle
+  // bus all ones. No word with even byte parity is all ones, so any word the
+  // FPGA drives still shows. The pull is lost when DQ is a slice of a wider
+  // net, and the testbench top must then pull the net itself.
+`ifdef VERILATOR
+  for (genvar i = 0; i < 36; i++) begin : keeper
+    pullup (dq[i]);
+  end
+  wire         bus_driven = dq !== {36{1'b1}};
+`else
+  wire         bus_driven = dq !== {36{1'bz}};
+`endif
+
+  // timing check state
+  realtime     last_rise = -100.0;
+  realtime     last_fall = -100.0;
+  realtime     control_change = -100.0;
+  realtime     address_change = -100.0;
+  realtime     data_change = -100.0;
+  bit          address_used = 1'b0;
+  bit          data_used = 1'b0;
+  longint      reads = 0;
+  longint      writes = 0;
+
+  function automatic bit checking();
+    return started;
+  endfunction
+
+  // direct access for tests
+  function automatic logic [35:0] peek(int unsigned address);
+    return memory.exists(address) ? memory[address] : unknown36();
+  endfunction
+
+  function automatic void poke(int unsigned address, logic [35:0] value);
+    memory[address] = value;
+  endfunction
+
+  // clock period and pulse widths
+  always @(posedge clk) begin
+    if (checking() && last_rise > 0.0 && $realtime - last_rise < T_CYCLE_MIN)
+      error(name, $sformatf("clock cycle of %0.3f ns", $realtime - last_rise));
+    if (checking() && last_fall > 0.0 && $realtime - last_fall < T_LOW_MIN)
+      error(name, $sformatf("clock low for %0.3f ns", $realtime - last_fall));
+    last_rise = $realtime;
+  end
+
+  always @(negedge clk) begin
+    if (checking() && last_rise > 0.0 && $realtime - last_rise < T_HIGH_MIN)
+      error(name, $sformatf("clock high for %0.3f ns", $realtime - last_rise));
+    last_fall = $realtime;
+  end
+
+  // hold checks on the synchronous inputs
+  always @(ce_n or we_n or adv_ld) begin
+    if (checking() && $realtime - last_rise < T_HOLD)
+      error(name, $sformatf("control hold of %0.3f ns", $realtime - last_rise));
+    control_change = $realtime;
+  end
+
+  always @(a or bw_n) begin
+    if (checking() && address_used && $realtime - last_rise < T_HOLD)
+      error(name, $sformatf("address or byte write hold of %0.3f ns", $realtime - last_rise));
+    address_change = $realtime;
+  end
+
+  always @(dq) begin
+    if (!driving) begin
+      if (checking() && data_used && $realtime - last_rise < T_HOLD)
+        error(name, $sformatf("write data hold of %0.3f ns", $realtime - last_rise));
+      data_change = $realtime;
+    end
+  end
+
+  // turn the driver on or off, checking that nobody else drives
+  task automatic turn_on(string cause);
+    if (output_enable && bus_driven)
+      error(name, $sformatf("bus contention, DQ driven by the FPGA when %s turns the SRAM on",
+                            cause));
+  endtask
+
+  // a second driver shows as a value other than the own
+  function automatic void check_value();
+    if (driving && checking() && dq !== drive_data)
+      error(name, "bus contention, DQ differs from the read data being driven");
+  endfunction
+
+  task automatic check_released(string cause);
+    #(SETTLE);
+    if (!driving && bus_driven)
+      error(name, $sformatf("bus contention, DQ driven by the FPGA before %s turned the SRAM off",
+                            cause));
+  endtask
+
+  // OE_n acts at once, with its own delays
+  task automatic oe_change(bit asserted);
+    int token;
+    oe_token++;
+    token = oe_token;
+    fork
+      if (asserted) begin
+        #(T_OELZ);
+        if (token == oe_token && !output_enable) begin
+          if (drive_enable && checking() && bus_driven)
+            error(name, "bus contention, DQ driven by the FPGA when OE_n turns the SRAM on");
+          output_enable = 1'b1;
+        end
+      end else begin
+        #(T_OEHZ);
+        if (token == oe_token && output_enable) begin
+          bit was_driving = driving;
+          output_enable = 1'b0;
+          if (was_driving && checking()) check_released("OE_n");
+        end
+      end
+    join_none
+  endtask
+
+  always @(oe_n) oe_change(oe_n === 1'b0);
+
+  // catch an OE_n that is low from the start and never changes
+  initial #(SETTLE) if (oe_n === 1'b0) output_enable = 1'b1;
+
+  // take a command at each rising edge
+  always @(posedge clk) take_command();
+
+  task automatic take_command();
+    command_e    command = IDLE;
+    logic [19:0] address = a;
+    logic [3:0]  bytes = bw_n;
+
+    // setup of everything taken at this edge
+    if (checking() && $realtime - control_change < T_SETUP)
+      error(name, $sformatf("control setup of %0.3f ns", $realtime - control_change));
+    if (checking() && ^{ce_n, we_n, adv_ld} === 1'bx)
+      error(name, "control unknown at a clock edge");
+
+    // decode the command
+    if (adv_ld === 1'b0) begin
+      if (ce_n === 1'b0) command = we_n ? READ : WRITE;
+    end else if (adv_ld === 1'b1) begin
+      if (last_loaded != IDLE && checking())
+        error(name, "ADV/LD high continues a burst, which is not used");
+    end
+    if (adv_ld === 1'b0) last_loaded = command;
+    address_used = command != IDLE;
+    if (command != IDLE && checking()) begin
+      if ($realtime - address_change < T_SETUP)
+        error(name, $sformatf("address or byte write setup of %0.3f ns",
+                              $realtime - address_change));
+      if (^{a, bw_n} === 1'bx) error(name, "address or byte write unknown");
+    end
+    if (command == READ) reads++;
+
+    check_value();
+
+    // take write data of the command two edges back
+    data_used = stage2_command == WRITE;
+    if (stage2_command == WRITE) write_word(stage2_address, stage2_bytes);
+
+    // read data of the command one edge back goes out after this edge
+    if (stage1_command == READ) start_read(stage1_address);
+    if (stage2_command == READ) end_read(stage1_command == READ);
+
+    stage2_command = stage1_command;
+    stage2_address = stage1_address;
+    stage2_bytes = stage1_bytes;
+    stage1_command = command;
+    stage1_address = address;
+    stage1_bytes = bytes;
+  endtask
+
+  task automatic write_word(logic [19:0] address, logic [3:0] bytes);
+    logic [35:0] word = memory.exists(address) ? memory[address] : unknown36();
+    if (checking()) begin
+      if ($realtime - data_change < T_SETUP)
+        error(name, $sformatf("write data setup of %0.3f ns", $realtime - data_change));
+      if (driving)
+        error(name, "write data sampled while the SRAM drives DQ");
+      else if (!bus_driven)
+        error(name, $sformatf("write to 0x%05x with DQ not driven", address));
+    end
+    for (int i = 0; i < 4; i++)
+      if (!bytes[i]) begin
+        word[8*i +: 8] = dq[8*i +: 8];
+        word[32 + i] = dq[32 + i];
+      end
+    memory[address] = word;
+    writes++;
+  endtask
+
+  task automatic start_read(logic [19:0] address);
+    logic [35:0] value = peek(address);
+    drive_token++;
+    fork
+      begin
+        int token = drive_token;
+        #(T_CLZ);
+        if (!drive_enable) begin
+          if (checking()) turn_on("a read");
+          drive_data = unknown36();
+          drive_enable = 1'b1;
+        end
+        #(T_CO - T_CLZ);
+        if (token == drive_token) begin
+          drive_data = value;
+          #(SETTLE);
+          check_value();
+        end
+      end
+    join_none
+  endtask
+
+  task automatic end_read(bit read_follows);
+    fork
+      begin
+        int token = drive_token;
+        #(T_DOH);
+        drive_data = unknown36();
+        if (!read_follows) begin
+          #(T_CHZ - T_DOH);
+          if (token == drive_token) begin
+            bit was_driving = driving;
+            drive_enable = 1'b0;
+            if (was_driving && checking()) check_released("the end of a read");
+          end
+        end
+      end
+    join_none
+  endtask
+
+endmodule

@@ -1,0 +1,71 @@
+// ECP5 DDR I/O register models
+
+module IDDRX1F (
+  input  D,
+  input  SCLK,
+  input  RST,
+  output reg Q0,
+  output reg Q1
+);
+
+  reg rising;
+  reg falling;
+
+  // capture on both edges
+  always @(posedge SCLK or posedge RST)
+    if (RST) rising <= 1'b0;
+    else     rising <= D;
+
+  always @(negedge SCLK or posedge RST)
+    if (RST) falling <= 1'b0;
+    else     falling <= D;
+
+  // Present a rising sample and the falling sample after it together at the
+  // next rising edge, so Q0 holds the earlier half of the pair.
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin
+      Q0 <= 1'b0;
+      Q1 <= 1'b0;
+    end else begin
+      Q0 <= rising;
+      Q1 <= falling;
+    end
+
+endmodule
+
+module ODDRX1F (
+  input  SCLK,
+  input  RST,
+  input  D0,
+  input  D1,
+  output Q
+);
+
+  reg first;
+  reg second;
+
+  // register both halves on the rising edge
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin
+      first  <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first  <= D0;
+      second <= D1;
+    end
+
+  assign Q = SCLK ? first : second;
+
+endmodule
+
+// Input delay. The clock-tree insertion that SCLK_CENTERED matches is not
+// modelled on the clock path, so the data delay is left out here too.
+module DELAYG #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  output Z
+);
+  assign Z = A;
+endmodule

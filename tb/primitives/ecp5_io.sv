@@ -1,0 +1,102 @@
+// ECP5 I/O buffer and I/O register models
+
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+
+module IB (
+  input  I,
+  output O
+);
+  assign O = I;
+endmodule
+
+module OB (
+  input  I,
+  output O
+);
+  assign O = I;
+endmodule
+
+module OBZ (
+  input  I,
+  input  T,
+  output O
+);
+  assign O = T ? 1'bz : I;
+endmodule
+
+// One body for the eight flavours. A register starts at its set or reset
+// value because the global set and reset initializes it after configuration.
+module ecp5_io_register #(
+  parameter bit SET = 1'b0,
+  parameter bit ASYNC = 1'b1
+) (
+  input      clock,
+  input      enable,
+  input      force_value,
+  input      d,
+  output reg q
+);
+
+  initial q = SET;
+
+  generate
+    if (ASYNC) begin : async
+      always @(posedge clock or posedge force_value)
+        if (force_value) q <= SET;
+        else if (enable) q <= d;
+    end else begin : sync
+      always @(posedge clock)
+        if (force_value) q <= SET;
+        else if (enable) q <= d;
+    end
+  endgenerate
+
+endmodule
+
+module IFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b0), .ASYNC(1'b1)) register (
+    .clock(SCLK), .enable(SP), .force_value(CD), .d(D), .q(Q));
+endmodule
+
+module IFS1P3BX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b1), .ASYNC(1'b1)) register (
+    .clock(SCLK), .enable(SP), .force_value(PD), .d(D), .q(Q));
+endmodule
+
+module IFS1P3IX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b0), .ASYNC(1'b0)) register (
+    .clock(SCLK), .enable(SP), .force_value(CD), .d(D), .q(Q));
+endmodule
+
+module IFS1P3JX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b1), .ASYNC(1'b0)) register (
+    .clock(SCLK), .enable(SP), .force_value(PD), .d(D), .q(Q));
+endmodule
+
+module OFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b0), .ASYNC(1'b1)) register (
+    .clock(SCLK), .enable(SP), .force_value(CD), .d(D), .q(Q));
+endmodule
+
+module OFS1P3BX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b1), .ASYNC(1'b1)) register (
+    .clock(SCLK), .enable(SP), .force_value(PD), .d(D), .q(Q));
+endmodule
+
+module OFS1P3IX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b0), .ASYNC(1'b0)) register (
+    .clock(SCLK), .enable(SP), .force_value(CD), .d(D), .q(Q));
+endmodule
+
+module OFS1P3JX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
+  ecp5_io_register #(.SET(1'b1), .ASYNC(1'b0)) register (
+    .clock(SCLK), .enable(SP), .force_value(PD), .d(D), .q(Q));
+endmodule

@@ -1,0 +1,81 @@
+#!/bin/sh
+# Run one test case through the top-level testbench
+# usage: tb/run_case.sh [-l FILELIST] [-t TOP] [-c CASE_DIR] [-n] CASE [SIMULATOR_ARGUMENT...]
+#   -l  file list, rtl/files_fpga.f unless given (rtl/files_asic.f builds the ASIC side)
+#   -t  top-level module, pwe_fpga_top unless given
+#   -c  folder of the case files, tests/cases/CASE unless given
+#   -n  leave out scripts/check_case.py, for self-tests that check on their own
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+list=$root/rtl/files_fpga.f
+top=pwe_fpga_top
+case_dir=""
+check=1
+while getopts "l:t:c:n" option; do
+  case $option in
+    l) list=$OPTARG ;;
+    t) top=$OPTARG ;;
+    c) case_dir=$OPTARG ;;
+    n) check=0 ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+if [ $# -lt 1 ]; then
+  echo "run_case: no case given" >&2
+  exit 2
+fi
+case_name=$1
+shift
+[ -n "$case_dir" ] || case_dir=$root/tests/cases/$case_name
+if [ ! -f "$case_dir/stimulus.txt" ] || [ ! -f "$case_dir/expect.txt" ]; then
+  echo "run_case: $case_dir has no stimulus.txt and expect.txt" >&2
+  exit 1
+fi
+
+# build once per file list and top
+build=$root/build/testbench/$(basename "$list" .f)-$top
+"$root/tb/build.sh" "$build" "$list" "$top"
+
+# run the case
+out=$build/cases/$case_name
+mkdir -p "$out"
+observed=$out/observed.txt
+rm -f "$observed"
+echo "run_case: running $case_name, log in $out/sim.log"
+status=0
+"$build/obj/tb_top" +case_dir="$case_dir" +observed="$observed" \
+  +verilator+seed+1 +verilator+rand+reset+2 "$@" > "$out/sim.log" 2>&1 || status=$?
+grep -E 'testbench:|progress:|watchdog|error' "$out/sim.log" | head -n 40 || true
+sed -n '/^Port /,$p' "$out/sim.log" | grep -v '^- ' || true
+if [ $status -ne 0 ] || ! grep -q 'testbench: run complete' "$out/sim.log"; then
+  echo "run_case: FAIL, simulation ended with status $status" >&2
+  exit 1
+fi
+if [ ! -s "$observed" ]; then
+  echo "run_case: FAIL, no $observed" >&2
+  exit 1
+fi
+errors=$(grep -c '^error ' "$observed" || true)
+echo "run_case: $errors error records from the pin models"
+
+# compare against the model
+if [ $check -eq 0 ]; then
+  [ "$errors" -eq 0 ] || { echo "run_case: FAIL" >&2; exit 1; }
+  echo "run_case: simulation passed, checker left out"
+  exit 0
+fi
+if [ ! -f "$root/scripts/check_case.py" ]; then
+  echo "run_case: FAIL, scripts/check_case.py not found" >&2
+  exit 1
+fi
+echo "run_case: checking $case_name"
+if ! python3 "$root/scripts/check_case.py" "$case_name" "$observed"; then
+  echo "run_case: FAIL, $case_name does not match the model" >&2
+  exit 1
+fi
+if [ "$errors" -ne 0 ]; then
+  echo "run_case: FAIL, the checker passed but the pin models reported errors" >&2
+  exit 1
+fi
+echo "run_case: PASS $case_name"

@@ -1,0 +1,84 @@
+#!/bin/sh
+# Self-tests of the testbench models and harness
+# usage: tb/selftest/run_selftests.sh
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/testbench/selftest
+mkdir -p "$out"
+failed=0
+
+verilate() {
+  target=$1
+  shift
+  echo "selftest: building $target"
+  verilator --binary --timing -j 0 --timescale-override 1ns/1fs --x-assign unique \
+    --x-initial unique -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/$target" -o sim "$@" \
+    > "$out/$target.build.log" 2>&1 || { echo "selftest: $target does not build"; return 1; }
+}
+
+# record one result, PASS when the run's status matches the wanted one
+result() {
+  if { [ "$2" = pass ] && [ "$3" -eq 0 ]; } || { [ "$2" = fail ] && [ "$3" -ne 0 ]; }; then
+    echo "selftest: PASS $1 (run status $3, wanted $2)"
+  else
+    echo "selftest: FAIL $1 (run status $3, wanted $2)"
+    failed=1
+  fi
+}
+
+# SRAM model against a driver with planted faults
+if verilate sram_check --top-module sram_check_tb "$root/tb/tb_pkg.sv" \
+    "$root/tb/models/sram_nobl.sv" "$root/tb/selftest/sram_check_tb.sv"; then
+  (cd "$out" && ./sram_check/sim +verilator+rand+reset+2 > sram_check.log 2>&1)
+  result "sram checks" pass $?
+  grep 'selftest' "$out/sram_check.log"
+else
+  failed=1
+fi
+
+# PHY model looped into itself, centred and then skewed
+for delay in 2.0 0.5; do
+  name=phy_loop_$delay
+  if verilate "$name" --top-module phy_loop_tb -GDATA_DELAY=$delay "$root/tb/tb_pkg.sv" \
+      "$root/tb/models/rgmii_phy.sv" "$root/tb/selftest/phy_loop_tb.sv"; then
+    (cd "$out" && "./$name/sim" > "$name.log" 2>&1)
+    result "phy loop with data delay $delay ns" pass $?
+    grep -E 'selftest' "$out/$name.log"
+  else
+    failed=1
+  fi
+done
+
+# harness around the stand-in top level
+python3 "$root/tb/selftest/make_case.py" "$out/loopback_case"
+for turnaround in 2 0; do
+  name=loopback_$turnaround
+  if "$root/tb/build.sh" "$out/$name" "$root/tb/selftest/loopback.f" loopback_top \
+      +define+LOOPBACK_TURNAROUND=$turnaround; then
+    "$out/$name/obj/tb_top" +case_dir="$out/loopback_case" +observed="$out/$name.observed.txt" \
+      +verilator+rand+reset+2 > "$out/$name.log" 2>&1
+    status=$?
+    grep -q 'testbench: run complete' "$out/$name.log" || status=1
+    errors=$(grep -c '^error ' "$out/$name.observed.txt" || true)
+    echo "selftest: $name gave $errors error records"
+    if [ "$turnaround" = 2 ]; then
+      # compare with the reference, frame times included
+      if [ "$errors" -ne 0 ] || ! diff "$out/loopback_case/reference.txt" "$out/$name.observed.txt"; then
+        status=1
+      fi
+      result "loopback against its reference" pass $status
+    else
+      grep -m 2 '^error' "$out/$name.observed.txt"
+      [ "$errors" -ne 0 ] && status=1
+      result "loopback with a read running into a write" fail $status
+    fi
+  else
+    failed=1
+  fi
+done
+
+if [ $failed -ne 0 ]; then
+  echo "selftest: FAIL"
+  exit 1
+fi
+echo "selftest: all passed"

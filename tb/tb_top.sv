@@ -1,0 +1,381 @@
+// Top-level testbench
+
+`ifndef PWE_TOP
+`define PWE_TOP pwe_fpga_top
+`endif
+
+module tb_top;
+
+  import tb_pkg::*;
+
+  // Board figures, assumed: an exact 25 MHz reference and a 2 us board reset.
+  localparam realtime REF_HALF_PERIOD = 20.0;
+  localparam realtime RESET_TIME = 2000.0;
+
+  // pins of the top level
+  logic            clk_ref = 1'b0;
+  logic            rst_n = 1'b0;
+  wire [3:0]       net_rxc, net_rx_ctl, net_txc, net_tx_ctl;
+  wire [3:0][3:0]  net_rxd, net_txd;
+  wire [3:0]       att_rxc, att_rx_ctl, att_txc, att_tx_ctl;
+  wire [3:0][3:0]  att_rxd, att_txd;
+  wire [2:0]       sram_clk, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n;
+  wire [2:0][3:0]  sram_bw_n;
+  wire [2:0][19:0] sram_a;
+  wire [2:0][35:0] sram_dq;
+  wire             net_mdc, net_mdio, net_phy_rst_n;
+  wire             att_mdc, att_mdio, att_phy_rst_n;
+  wire             spi_sck, spi_cs_n, spi_mosi, spi_miso, host_irq_n;
+  wire             usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  wire [7:0]       usb_data;
+
+  // board pull-ups on the management data lines
+  pullup (net_mdio);
+  pullup (att_mdio);
+
+  // The pin models see a driver by the pull in Verilator, and a pull inside
+  // a model is lost on a slice of a net, so the nets are pulled here.
+`ifdef VERILATOR
+  for (genvar i = 0; i < 108; i++) begin : sram_keeper
+    pullup (sram_dq[i / 36][i % 36]);
+  end
+  for (genvar i = 0; i < 8; i++) begin : usb_keeper
+    pullup (usb_data[i]);
+  end
+  pulldown (spi_miso);
+`endif
+
+  `PWE_TOP dut (
+    .clk_ref(clk_ref), .rst_n(rst_n),
+    .net_rxc(net_rxc), .net_rx_ctl(net_rx_ctl), .net_rxd(net_rxd),
+    .net_txc(net_txc), .net_tx_ctl(net_tx_ctl), .net_txd(net_txd),
+    .att_rxc(att_rxc), .att_rx_ctl(att_rx_ctl), .att_rxd(att_rxd),
+    .att_txc(att_txc), .att_tx_ctl(att_tx_ctl), .att_txd(att_txd),
+    .sram_clk(sram_clk), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n),
+    .sram_adv_ld(sram_adv_ld), .sram_oe_n(sram_oe_n), .sram_bw_n(sram_bw_n),
+    .sram_a(sram_a), .sram_dq(sram_dq),
+    .net_mdc(net_mdc), .net_mdio(net_mdio), .net_phy_rst_n(net_phy_rst_n),
+    .att_mdc(att_mdc), .att_mdio(att_mdio), .att_phy_rst_n(att_phy_rst_n),
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .host_irq_n(host_irq_n),
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
+  );
+
+  // stimulus, per MAC 0 to 3 network and 4 to 7 attachment
+  realtime frame_time [8][$];
+  string   frame_hex [8][$];
+  bit      frame_bad_fcs [8][$];
+  bit      frame_rx_error [8][$];
+  realtime clock_time [8][$];
+  bit      clock_is_stop [8][$];
+  real     clock_value [8][$];
+  bit      mac_done [8];
+
+  bit      host_is_read [$];
+  realtime host_time [$];
+  longint  host_address [$];
+  longint  host_data [$];
+  longint  counter_address [$];
+
+  realtime end_time = -1.0;
+  bit      stimulus_loaded = 1'b0;
+  bit      end_reached = 1'b0;
+  bit      host_done = 1'b0;
+  string   case_dir;
+  string   observed_path;
+  int      stimulus_faults = 0;
+
+  // models on the pins
+  for (genvar p = 0; p < 4; p++) begin : net
+    rgmii_phy #(.NETWORK(1'b1), .PORT(p), .START_PHASE(0.37 * p)) phy (
+      .rxc(net_rxc[p]), .rx_ctl(net_rx_ctl[p]), .rxd(net_rxd[p]),
+      .txc(net_txc[p]), .tx_ctl(net_tx_ctl[p]), .txd(net_txd[p]));
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : att
+    rgmii_phy #(.NETWORK(1'b0), .PORT(p), .START_PHASE(1.61 + 0.29 * p)) phy (
+      .rxc(att_rxc[p]), .rx_ctl(att_rx_ctl[p]), .rxd(att_rxd[p]),
+      .txc(att_txc[p]), .tx_ctl(att_tx_ctl[p]), .txd(att_txd[p]));
+  end
+
+  for (genvar d = 0; d < 3; d++) begin : sram
+    sram_nobl #(.DEVICE(d)) device (
+      .clk(sram_clk[d]), .ce_n(sram_ce_n[d]), .we_n(sram_we_n[d]), .adv_ld(sram_adv_ld[d]),
+      .oe_n(sram_oe_n[d]), .bw_n(sram_bw_n[d]), .a(sram_a[d]), .dq(sram_dq[d]));
+  end
+
+  spi_host host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  usb_fifo_bridge bridge (
+    .clkout(usb_clk), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
+    .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n));
+
+  // reference clock
+  always #(REF_HALF_PERIOD) clk_ref = ~clk_ref;
+
+  // read the test case
+  function automatic void stimulus_fault(string file, int line_number, string text);
+    stimulus_faults++;
+    error("testbench", $sformatf("%s line %0d: %s", file, line_number, text));
+  endfunction
+
+  function automatic void load_stimulus(string path);
+    int      fd = $fopen(path, "r");
+    string   line;
+    string   fields [$];
+    int      line_number = 0;
+    longint  number;
+    longint  value;
+    if (fd == 0) begin
+      stimulus_fault(path, 0, "cannot be opened");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      split(line, fields);
+      if (fields.size() == 0 || fields[0].getc(0) == "#") continue;
+      if (fields.size() < 2 || !parse_number(fields[1], number)) begin
+        stimulus_fault(path, line_number, "record without a time");
+        continue;
+      end
+      case (fields[0])
+        "write", "read": begin
+          bit is_read = fields[0] == "read";
+          if (fields.size() != (is_read ? 3 : 4) || !parse_number(fields[2], value)) begin
+            stimulus_fault(path, line_number, "bad host record");
+            continue;
+          end
+          host_is_read.push_back(is_read);
+          host_time.push_back(real'(number));
+          host_address.push_back(value);
+          if (is_read) host_data.push_back(0);
+          else if (!parse_number(fields[3], value)) stimulus_fault(path, line_number, "bad data");
+          else host_data.push_back(value);
+        end
+        "net", "att": begin
+          int  mac;
+          bit  bad_fcs = 1'b0;
+          bit  rx_error = 1'b0;
+          if (fields.size() < 4 || !parse_number(fields[2], value) || value < 0 || value > 3) begin
+            stimulus_fault(path, line_number, "bad frame record");
+            continue;
+          end
+          mac = int'(value) + (fields[0] == "att" ? 4 : 0);
+          for (int i = 4; i < fields.size(); i++) begin
+            if (fields[i] == "badfcs") bad_fcs = 1'b1;
+            else if (fields[i] == "rxer") rx_error = 1'b1;
+            else stimulus_fault(path, line_number, {"unknown frame flag ", fields[i]});
+          end
+          frame_time[mac].push_back(real'(number));
+          frame_hex[mac].push_back(fields[3]);
+          frame_bad_fcs[mac].push_back(bad_fcs);
+          frame_rx_error[mac].push_back(rx_error);
+        end
+        "clock_stop", "drift": begin
+          if (fields.size() != 4 || !parse_number(fields[2], value) || value < 0 || value > 7) begin
+            stimulus_fault(path, line_number, "bad clock record");
+            continue;
+          end
+          clock_time[value].push_back(real'(number));
+          clock_is_stop[value].push_back(fields[0] == "clock_stop");
+          clock_value[value].push_back(fields[3].atoreal());
+        end
+        "end": end_time = real'(number);
+        "stream": stimulus_fault(path, line_number,
+                                 "stream records are not supported until their frame bytes are defined");
+        default: stimulus_fault(path, line_number, {"unknown record ", fields[0]});
+      endcase
+    end
+    $fclose(fd);
+    if (end_time < 0.0) stimulus_fault(path, line_number, "no end record");
+  endfunction
+
+  function automatic void load_expect(string path);
+    int      fd = $fopen(path, "r");
+    string   line;
+    string   fields [$];
+    int      line_number = 0;
+    longint  value;
+    longint  port;
+    if (fd == 0) begin
+      stimulus_fault(path, 0, "cannot be opened");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      split(line, fields);
+      if (fields.size() == 0 || fields[0].getc(0) == "#") continue;
+      case (fields[0])
+        "counter":
+          if (fields.size() == 3 && parse_number(fields[1], value)) counter_address.push_back(value);
+          else stimulus_fault(path, line_number, "bad counter record");
+        "att_frame":
+          if (fields.size() == 4 && parse_number(fields[1], port) && port >= 0 && port < 4) begin
+            if (fields[3] == "-") expected_last_in[port].push_back(-1);
+            else if (parse_number(fields[3], value)) expected_last_in[port].push_back(value);
+            else stimulus_fault(path, line_number, "bad LAST_IN");
+          end else begin
+            stimulus_fault(path, line_number, "bad att_frame record");
+          end
+        "latency_limit":
+          if (fields.size() == 2 && parse_number(fields[1], value)) latency_limit = real'(value);
+          else stimulus_fault(path, line_number, "bad latency_limit record");
+        "net_frame": ;
+        default: stimulus_fault(path, line_number, {"unknown record ", fields[0]});
+      endcase
+    end
+    $fclose(fd);
+  endfunction
+
+  // clock events and frames of one MAC
+  for (genvar m = 0; m < 8; m++) begin : mac
+    initial begin
+      wait (stimulus_loaded);
+      for (int i = 0; i < frame_time[m].size(); i++) begin
+        if (m < 4) net[m % 4].phy.queue_frame(frame_time[m][i], frame_hex[m][i],
+                                              frame_bad_fcs[m][i], frame_rx_error[m][i]);
+        else       att[m % 4].phy.queue_frame(frame_time[m][i], frame_hex[m][i],
+                                              frame_bad_fcs[m][i], frame_rx_error[m][i]);
+      end
+      wait (started);
+      for (int i = 0; i < clock_time[m].size(); i++) begin
+        if (time_zero + clock_time[m][i] > $realtime) #(time_zero + clock_time[m][i] - $realtime);
+        if (m < 4) begin
+          if (clock_is_stop[m][i]) net[m % 4].phy.stop_clock(clock_value[m][i]);
+          else net[m % 4].phy.set_ppm(clock_value[m][i]);
+        end else begin
+          if (clock_is_stop[m][i]) att[m % 4].phy.stop_clock(clock_value[m][i]);
+          else att[m % 4].phy.set_ppm(clock_value[m][i]);
+        end
+      end
+      wait (end_reached);
+      if (m < 4) while (net[m % 4].phy.busy()) #(100.0);
+      else       while (att[m % 4].phy.busy()) #(100.0);
+      mac_done[m] = 1'b1;
+    end
+  end
+
+  // host accesses in file order
+  initial begin : host_accesses
+    logic [31:0] data;
+    wait (started);
+    for (int i = 0; i < host_time.size(); i++) begin
+      if (time_zero + host_time[i] > $realtime) #(time_zero + host_time[i] - $realtime);
+      if (host_is_read[i]) begin
+        host.read(24'(host_address[i]), data);
+        if (observed_fd != 0)
+          $fdisplay(observed_fd, "read %0d 0x%06x 0x%08x", longint'(host_time[i]),
+                    host_address[i], data);
+        $display("[%0.3f ns] host: read 0x%06x = 0x%08x", now_ns(), host_address[i], data);
+      end else begin
+        host.write(24'(host_address[i]), 32'(host_data[i]));
+        $display("[%0.3f ns] host: write 0x%06x = 0x%08x", now_ns(), host_address[i],
+                 host_data[i]);
+      end
+    end
+    host_done = 1'b1;
+  end
+
+  // progress report
+  initial begin : progress
+    realtime interval = 100000.0;
+    string   text;
+    if ($value$plusargs("progress_ns=%s", text)) interval = text.atoreal();
+    wait (started);
+    forever begin
+      longint frames_in;
+      longint frames_out;
+      #(interval);
+      frames_in = 0;
+      frames_out = 0;
+      for (int side = 0; side < 2; side++)
+        for (int port = 0; port < 4; port++) begin
+          frames_in += in_frames[side][port];
+          frames_out += out_frames[side][port];
+        end
+      $display("[%0.3f ns] progress: %0d frames in, %0d frames out, %0d errors", now_ns(),
+               frames_in, frames_out, error_count);
+    end
+  end
+
+  // end the run with an error record if it gets stuck
+  initial begin : watchdog
+    realtime margin = 2000000.0;
+    string   text;
+    if ($value$plusargs("watchdog_ns=%s", text)) margin = text.atoreal();
+    wait (stimulus_loaded);
+    #(RESET_TIME + 1000000.0);
+    if (!started) begin
+      error("watchdog", "PLL model did not lock within 1 ms of reset");
+      finish_run(1);
+    end
+    #(time_zero + end_time + margin - $realtime);
+    error("watchdog", $sformatf("run not finished %0.0f ns after its end time", margin));
+    finish_run(1);
+  end
+
+  function automatic void finish_run(bit stuck);
+    if (host.accesses > 0)
+      $display("testbench: %0d host accesses, MISO stable %0.1f ns before a sampling edge at least",
+               host.accesses, host.miso_margin);
+    $display("testbench: %0d errors", error_count);
+    report_rates();
+    if (observed_fd != 0) $fclose(observed_fd);
+    observed_fd = 0;
+    if (stuck) $fatal(1, "testbench: run ended by the watchdog");
+    $display("testbench: run complete");
+    $finish;
+  endfunction
+
+  // main sequence
+  initial begin : main
+    logic [31:0] data;
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = ".";
+    if (!$value$plusargs("observed=%s", observed_path)) observed_path = "observed.txt";
+    if ($test$plusargs("quiet")) print_latency = 1'b0;
+    observed_fd = $fopen(observed_path, "w");
+    if (observed_fd == 0) $fatal(1, "testbench: cannot write %s", observed_path);
+    $display("testbench: case %s, observed %s", case_dir, observed_path);
+
+    load_stimulus({case_dir, "/stimulus.txt"});
+    load_expect({case_dir, "/expect.txt"});
+    if (stimulus_faults > 0) begin
+      $display("testbench: %0d faults in the case files", stimulus_faults);
+      if (observed_fd != 0) $fclose(observed_fd);
+      $fatal(1, "testbench: case files rejected");
+    end
+    $display("testbench: %0d host accesses, %0d counters, end at %0.0f ns", host_time.size(),
+             counter_address.size(), end_time);
+    stimulus_loaded = 1'b1;
+
+    // reset, then wait for lock
+    rst_n = 1'b0;
+    #(RESET_TIME);
+    rst_n = 1'b1;
+    $display("[%0.3f ns] testbench: reset released", $realtime);
+    wait (pll_locked);
+    time_zero = $realtime;
+    started = 1'b1;
+    $display("[%0.3f ns] testbench: PLL locked, case time starts", $realtime);
+
+    // run to the end record with every model idle
+    #(end_time);
+    end_reached = 1'b1;
+    wait (host_done);
+    for (int m = 0; m < 8; m++) wait (mac_done[m]);
+    $display("[%0.3f ns] testbench: traffic done, reading %0d counters", now_ns(),
+             counter_address.size());
+
+    // read the counters of the expectation
+    foreach (counter_address[i]) begin
+      host.read(24'(counter_address[i]), data);
+      if (observed_fd != 0) $fdisplay(observed_fd, "counter 0x%06x %0d", counter_address[i], data);
+    end
+    $display("testbench: SRAM accesses read/write %0d/%0d, %0d/%0d, %0d/%0d",
+             sram[0].device.reads, sram[0].device.writes, sram[1].device.reads,
+             sram[1].device.writes, sram[2].device.reads, sram[2].device.writes);
+    finish_run(0);
+  end
+
+endmodule

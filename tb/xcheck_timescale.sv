@@ -1,0 +1,3 @@
+// Time unit of the four-state run
+
+`timescale 1ns/1fs
