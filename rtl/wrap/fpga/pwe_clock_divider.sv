@@ -17,23 +17,19 @@ module pwe_clock_divider #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count          <= '0;
-      phase          <= 1'b0;
-      divided_enable <= 1'b0;
+      count <= '0;
+      phase <= 1'b0;
+    end else if (count == CW'(DIVIDE / 2 - 1)) begin
+      count <= '0;
+      phase <= ~phase;
     end else begin
-      divided_enable <= 1'b0;
-      if (count == CW'(DIVIDE / 2 - 1)) begin
-        count <= '0;
-        phase <= ~phase;
-        divided_enable <= ~phase;
-      end else begin
-        count <= count + 1'b1;
-      end
+      count <= count + 1'b1;
     end
   end
 
-  // logic behind the divider runs on clk, enabled once per divided rising edge
-  assign divided_clk  = clk;
+  // enable the edge at which the divided wave rises, as the divided clock would
+  assign divided_enable = (count == CW'(DIVIDE / 2 - 1)) && !phase;
+  assign divided_clk    = clk;
   assign divided_wave = phase;
 
 endmodule

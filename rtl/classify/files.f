@@ -1,0 +1,1 @@
+rtl/classify/pwe_classifier.sv

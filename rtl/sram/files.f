@@ -1,0 +1,4 @@
+rtl/sram/pwe_sram_fifo.sv
+rtl/sram/pwe_sram_ctrl.sv
+rtl/sram/pwe_ingress_path.sv
+rtl/sram/pwe_read_path.sv

@@ -1,0 +1,412 @@
+// SRAM controller
+
+module pwe_sram_ctrl
+  import pwe_pkg::*;
+#(
+  parameter int WRITE_BATCH = 32,
+  parameter int READ_BATCH  = 32
+) (
+  input  logic                clk_core,
+  input  logic                rst_core_n,
+
+  input  logic                wr_valid,
+  output logic                wr_ready,
+  input  logic                wr_marker,
+  input  logic [SRAM_AW-1:0]  wr_address,
+  input  logic [31:0]         wr_data,
+
+  input  logic                rd_valid,
+  output logic                rd_ready,
+  input  logic [SRAM_AW-1:0]  rd_address,
+  input  logic [4:0]          rd_rows,
+  input  logic [PORT_W-1:0]   rd_tag,
+
+  output logic                ret_valid,
+  input  logic                ret_ready,
+  output logic [31:0]         ret_data,
+  output logic [PORT_W-1:0]   ret_tag,
+  output logic                ret_parity_error,
+
+  output logic                marker_return,
+  output logic                parity_error_pulse,
+
+  input  logic                clk_sram,
+  input  logic                rst_sram_n,
+
+  output logic                sram_ce_n,
+  output logic                sram_we_n,
+  output logic                sram_adv_ld,
+  output logic                sram_oe_n,
+  output logic [3:0]          sram_bw_n,
+  output logic [SRAM_AW-1:0]  sram_addr,
+  output logic [SRAM_DW-1:0]  sram_dq_out,
+  output logic                sram_dq_oe,
+  input  logic [SRAM_DW-1:0]  sram_dq_in
+);
+
+  localparam int WRITE_W     = 1 + SRAM_AW + 32;
+  localparam int COMMAND_W   = SRAM_AW + 5 + PORT_W;
+  localparam int RETURN_W    = PORT_W + 1 + 32;
+  localparam int RETURN_LOG2 = 9;
+  localparam int MARKER_W    = 5;
+  localparam int BATCH_W     = $clog2(WRITE_BATCH > READ_BATCH ? WRITE_BATCH : READ_BATCH) + 1;
+
+  // Keep room for three commands of the largest row count and one word,
+  // because a command is reserved a cycle after it is taken, the room figure
+  // is a cycle older still, and the free count lags its last write.
+  localparam int RETURN_MARGIN = 96;
+
+  function automatic logic [MARKER_W-1:0] to_gray(logic [MARKER_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [MARKER_W-1:0] from_gray(logic [MARKER_W-1:0] value);
+    logic [MARKER_W-1:0] result;
+    result[MARKER_W-1] = value[MARKER_W-1];
+    for (int i = MARKER_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // hold the core ports until the sram side runs
+  logic sram_running, sram_running_core, core_running;
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) sram_running <= 1'b0;
+    else             sram_running <= 1'b1;
+  end
+
+  pwe_bit_sync sram_running_sync (
+    .clk(clk_core), .rst_n(rst_core_n), .d(sram_running), .q(sram_running_core)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_running <= 1'b0;
+    else             core_running <= sram_running_core;
+  end
+
+  // write queue
+  logic                 write_fifo_ready, write_head_valid, write_head_pop;
+  logic [WRITE_W-1:0]   write_head;
+  logic [9:0]           write_free_unused;
+
+  assign wr_ready = write_fifo_ready && core_running;
+
+  pwe_sram_fifo #(.WIDTH(WRITE_W), .DEPTH_LOG2(9)) write_fifo (
+    .write_clk   (clk_core),
+    .write_rst_n (rst_core_n),
+    .write_valid (wr_valid && core_running),
+    .write_ready (write_fifo_ready),
+    .write_data  ({wr_marker, wr_address, wr_data}),
+    .write_free  (write_free_unused),
+    .read_clk    (clk_sram),
+    .read_rst_n  (rst_sram_n),
+    .read_valid  (write_head_valid),
+    .read_ready  (write_head_pop),
+    .read_data   (write_head)
+  );
+
+  // read command queue
+  logic                 command_fifo_ready, command_valid, command_pop;
+  logic [COMMAND_W-1:0] command;
+  logic [5:0]           command_free_unused;
+
+  assign rd_ready = command_fifo_ready && core_running;
+
+  pwe_sram_fifo #(.WIDTH(COMMAND_W), .DEPTH_LOG2(5)) command_fifo (
+    .write_clk   (clk_core),
+    .write_rst_n (rst_core_n),
+    .write_valid (rd_valid && core_running),
+    .write_ready (command_fifo_ready),
+    .write_data  ({rd_address, rd_rows, rd_tag}),
+    .write_free  (command_free_unused),
+    .read_clk    (clk_sram),
+    .read_rst_n  (rst_sram_n),
+    .read_valid  (command_valid),
+    .read_ready  (command_pop),
+    .read_data   (command)
+  );
+
+  // stage the next write or marker
+  logic               stage_valid, stage_marker;
+  logic [SRAM_AW-1:0] stage_address;
+  logic [31:0]        stage_data;
+  logic               marker_room;
+  logic               issue_write, issue_read, marker_done, stage_free;
+
+  assign marker_done    = stage_valid && stage_marker && marker_room;
+  assign stage_free     = !stage_valid || issue_write || marker_done;
+  assign write_head_pop = write_head_valid && stage_free;
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      stage_valid   <= 1'b0;
+      stage_marker  <= 1'b0;
+      stage_address <= '0;
+      stage_data    <= '0;
+    end else if (write_head_pop) begin
+      stage_valid <= 1'b1;
+      {stage_marker, stage_address, stage_data} <= write_head;
+    end else if (stage_free) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  // next read command
+  logic                 next_valid, next_take;
+  logic [COMMAND_W-1:0] next_command;
+  logic [4:0]           next_rows;
+  logic                 burst_active, burst_fresh, burst_last, burst_taken, return_room;
+  logic [SRAM_AW-1:0]   burst_address;
+  logic [4:0]           burst_remaining;
+  logic [PORT_W-1:0]    burst_tag;
+
+  // Hold the command in a register before it becomes the burst, because
+  // the block RAM has no output register and leaves no time for logic.
+  assign next_rows   = next_command[PORT_W +: 5];
+  assign next_take   = next_valid && return_room &&
+                       (!burst_active || (issue_read && burst_last));
+  assign command_pop = command_valid && (!next_valid || next_take);
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      next_valid   <= 1'b0;
+      next_command <= '0;
+    end else if (command_pop) begin
+      next_valid   <= 1'b1;
+      next_command <= command;
+    end else if (next_take) begin
+      next_valid   <= 1'b0;
+    end
+  end
+
+  // step through the burst, drop a command of no rows
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      burst_active    <= 1'b0;
+      burst_fresh     <= 1'b0;
+      burst_last      <= 1'b0;
+      burst_address   <= '0;
+      burst_remaining <= '0;
+      burst_tag       <= '0;
+    end else if (next_take) begin
+      {burst_address, burst_remaining, burst_tag} <= next_command;
+      burst_active <= next_rows != 5'd0;
+      burst_last   <= next_rows == 5'd1;
+      burst_fresh  <= 1'b1;
+    end else if (issue_read) begin
+      burst_address   <= burst_address + 1'b1;
+      burst_remaining <= burst_remaining - 1'b1;
+      burst_active    <= !burst_last;
+      burst_last      <= burst_remaining == 5'd2;
+      burst_fresh     <= 1'b0;
+    end
+  end
+
+  // choose the direction
+  logic               mode_read;
+  logic [BATCH_W-1:0] batch_count, batch_next;
+  logic               write_waiting, write_backlog, write_limit, read_limit;
+  logic               read_waiting, to_read, to_write;
+
+  assign write_waiting = stage_valid && !stage_marker;
+  assign write_backlog = stage_valid || write_head_valid;
+  assign read_waiting  = burst_active;
+
+  assign issue_write = !mode_read && write_waiting && !(read_waiting && write_limit);
+  assign to_read     = !mode_read && read_waiting && (!write_backlog || write_limit);
+
+  assign issue_read  = mode_read && read_waiting &&
+                       !(burst_fresh && write_waiting && read_limit);
+  assign to_write    = mode_read && write_waiting &&
+                       (!read_waiting || (burst_fresh && read_limit));
+
+  always_comb begin
+    batch_next = batch_count;
+    if (to_read || to_write)                                   batch_next = '0;
+    else if ((issue_write || issue_read) && batch_count != '1) batch_next = batch_count + 1'b1;
+  end
+
+  // The cycle of a direction change never carries an access, so every
+  // change leaves one idle cycle on the bus.
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      mode_read   <= 1'b0;
+      batch_count <= '0;
+      write_limit <= 1'b0;
+      read_limit  <= 1'b0;
+    end else begin
+      if (to_read || to_write) mode_read <= to_read;
+      batch_count <= batch_next;
+      write_limit <= batch_next >= BATCH_W'(WRITE_BATCH);
+      read_limit  <= batch_next >= BATCH_W'(READ_BATCH);
+    end
+  end
+
+  // register the command
+  logic [1:0]         write_data_valid;
+  logic [31:0]        write_data [2];
+  logic [4:0]         read_track;
+  logic [PORT_W-1:0]  read_tag [5];
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      sram_ce_n   <= 1'b1;
+      sram_we_n   <= 1'b1;
+      sram_adv_ld <= 1'b0;
+      sram_bw_n   <= 4'hF;
+      sram_addr   <= '0;
+    end else begin
+      sram_ce_n <= !(issue_write || issue_read);
+      sram_we_n <= !issue_write;
+      sram_bw_n <= 4'h0;
+      if (issue_write)     sram_addr <= stage_address;
+      else if (issue_read) sram_addr <= burst_address;
+    end
+  end
+
+  // drive write data two cycles after its command
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      write_data_valid <= '0;
+      write_data[0]    <= '0;
+      write_data[1]    <= '0;
+      sram_dq_oe       <= 1'b0;
+      sram_dq_out      <= '0;
+    end else begin
+      write_data_valid <= {write_data_valid[0], issue_write};
+      if (issue_write)         write_data[0] <= stage_data;
+      if (write_data_valid[0]) write_data[1] <= write_data[0];
+      sram_dq_oe <= write_data_valid[1];
+      if (write_data_valid[1]) sram_dq_out <= add_parity(write_data[1]);
+    end
+  end
+
+  // Drive the output enable low from one to two cycles after a read
+  // command, which covers the data cycle at the pins with a cycle of lead
+  // for the device's output enable time.
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      read_track <= '0;
+      sram_oe_n  <= 1'b1;
+      for (int i = 0; i < 5; i++) read_tag[i] <= '0;
+    end else begin
+      read_track  <= {read_track[3:0], issue_read};
+      read_tag[0] <= burst_tag;
+      for (int i = 1; i < 5; i++) read_tag[i] <= read_tag[i-1];
+      sram_oe_n   <= !(read_track[0] || read_track[1]);
+    end
+  end
+
+  // capture read data and check its parity
+  logic                capture_valid, return_write;
+  logic [PORT_W-1:0]   capture_tag;
+  logic [SRAM_DW-1:0]  capture_data;
+  logic [RETURN_W-1:0] return_word;
+  logic                return_fifo_ready_unused;
+  logic [RETURN_LOG2:0] return_free;
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      capture_valid <= 1'b0;
+      capture_tag   <= '0;
+      capture_data  <= '0;
+      return_write  <= 1'b0;
+      return_word   <= '0;
+    end else begin
+      capture_valid <= read_track[4];
+      capture_tag   <= read_tag[4];
+      capture_data  <= sram_dq_in;
+      return_write  <= capture_valid;
+      return_word   <= {capture_tag, parity_error(capture_data), capture_data[31:0]};
+    end
+  end
+
+  // reserve return space per command
+  logic [RETURN_LOG2:0] reserved, reserved_next;
+
+  assign reserved_next = reserved
+                       + (burst_taken ? (RETURN_LOG2 + 1)'(burst_remaining) : '0)
+                       - (return_write ? (RETURN_LOG2 + 1)'(1) : '0);
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      burst_taken <= 1'b0;
+      reserved    <= '0;
+      return_room <= 1'b0;
+    end else begin
+      burst_taken <= next_take;
+      reserved    <= reserved_next;
+      return_room <= (return_free - reserved) >= (RETURN_LOG2 + 1)'(RETURN_MARGIN);
+    end
+  end
+
+  // return queue
+  logic ret_parity_flag;
+
+  pwe_sram_fifo #(.WIDTH(RETURN_W), .DEPTH_LOG2(RETURN_LOG2)) return_fifo (
+    .write_clk   (clk_sram),
+    .write_rst_n (rst_sram_n),
+    .write_valid (return_write),
+    .write_ready (return_fifo_ready_unused),
+    .write_data  (return_word),
+    .write_free  (return_free),
+    .read_clk    (clk_core),
+    .read_rst_n  (rst_core_n),
+    .read_valid  (ret_valid),
+    .read_ready  (ret_ready),
+    .read_data   ({ret_tag, ret_parity_flag, ret_data})
+  );
+
+  assign ret_parity_error = ret_parity_flag;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) parity_error_pulse <= 1'b0;
+    else             parity_error_pulse <= ret_valid && ret_ready && ret_parity_flag;
+  end
+
+  // Markers cross as a Gray count with its own acknowledge count, a FIFO
+  // without data. A marker waits in the stage while the count is nearly
+  // full, because the room figure is one cycle old.
+  logic [MARKER_W-1:0] marker_count, marker_gray, marker_acked;
+  logic [MARKER_W-1:0] seen_gray_sram, marker_gray_core;
+  logic [MARKER_W-1:0] marker_seen, marker_seen_gray;
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      marker_count <= '0;
+      marker_gray  <= '0;
+      marker_room  <= 1'b0;
+    end else begin
+      if (marker_done) begin
+        marker_count <= marker_count + 1'b1;
+        marker_gray  <= to_gray(marker_count + 1'b1);
+      end
+      marker_room <= (marker_count - marker_acked) < MARKER_W'(2 ** MARKER_W - 2);
+    end
+  end
+
+  pwe_bit_sync #(.WIDTH(MARKER_W)) marker_ack_sync (
+    .clk(clk_sram), .rst_n(rst_sram_n), .d(marker_seen_gray), .q(seen_gray_sram)
+  );
+
+  assign marker_acked = from_gray(seen_gray_sram);
+
+  pwe_bit_sync #(.WIDTH(MARKER_W)) marker_sync (
+    .clk(clk_core), .rst_n(rst_core_n), .d(marker_gray), .q(marker_gray_core)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      marker_seen      <= '0;
+      marker_seen_gray <= '0;
+      marker_return    <= 1'b0;
+    end else begin
+      marker_return <= from_gray(marker_gray_core) != marker_seen;
+      if (from_gray(marker_gray_core) != marker_seen) begin
+        marker_seen      <= marker_seen + 1'b1;
+        marker_seen_gray <= to_gray(marker_seen + 1'b1);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,106 @@
+// Dual-clock FIFO with registered flags
+
+module pwe_sram_fifo #(
+  parameter int WIDTH      = 36,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                  write_clk,
+  input  logic                  write_rst_n,
+  input  logic                  write_valid,
+  output logic                  write_ready,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic [DEPTH_LOG2:0]   write_free,
+
+  input  logic                  read_clk,
+  input  logic                  read_rst_n,
+  output logic                  read_valid,
+  input  logic                  read_ready,
+  output logic [WIDTH-1:0]      read_data
+);
+
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(logic [PW-1:0] value);
+    logic [PW-1:0] result;
+    result[PW-1] = value[PW-1];
+    for (int i = PW - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [PW-1:0] write_pointer, write_gray, read_gray_sync, read_seen;
+  logic [PW-1:0] read_pointer, read_pointer_next, read_gray, write_gray_sync, write_seen;
+  logic          write_accept, fetch, data_valid, filled;
+
+  // Every flag is registered from the synchronized pointers, so the FIFO
+  // adds one gate to the RAM enables. The free count is one cycle old and
+  // write_ready keeps one entry in hand to cover the write of that cycle.
+  assign write_ready  = write_free[DEPTH_LOG2:1] != '0;
+  assign write_accept = write_valid && write_ready;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+      read_seen     <= '0;
+      write_free    <= '0;
+    end else begin
+      if (write_accept) begin
+        write_pointer <= write_pointer + 1'b1;
+        write_gray    <= to_gray(write_pointer + 1'b1);
+      end
+      read_seen  <= from_gray(read_gray_sync);
+      write_free <= PW'(2 ** DEPTH_LOG2) - (write_pointer - read_seen);
+    end
+  end
+
+  pwe_bit_sync #(.WIDTH(PW)) read_gray_to_write (
+    .clk(write_clk), .rst_n(write_rst_n), .d(read_gray), .q(read_gray_sync)
+  );
+
+  // storage
+  pwe_ram_1r1w_2c #(.WIDTH(WIDTH), .DEPTH(2 ** DEPTH_LOG2)) storage (
+    .write_clk     (write_clk),
+    .write_enable  (write_accept),
+    .write_address (write_pointer[DEPTH_LOG2-1:0]),
+    .write_data    (write_data),
+    .read_clk      (read_clk),
+    .read_enable   (fetch),
+    .read_address  (read_pointer[DEPTH_LOG2-1:0]),
+    .read_data     (read_data)
+  );
+
+  // read side, the RAM output register is the head of the FIFO
+  pwe_bit_sync #(.WIDTH(PW)) write_gray_to_read (
+    .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync)
+  );
+
+  assign fetch      = filled && (!data_valid || read_ready);
+  assign read_valid = data_valid;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer      <= '0;
+      read_pointer_next <= PW'(1);
+      read_gray         <= '0;
+      write_seen        <= '0;
+      filled            <= 1'b0;
+      data_valid        <= 1'b0;
+    end else begin
+      write_seen <= from_gray(write_gray_sync);
+      filled     <= fetch ? write_seen != read_pointer_next : write_seen != read_pointer;
+      if (fetch) begin
+        read_pointer      <= read_pointer_next;
+        read_pointer_next <= read_pointer_next + 1'b1;
+        read_gray         <= to_gray(read_pointer_next);
+        data_valid        <= 1'b1;
+      end else if (read_ready) begin
+        data_valid        <= 1'b0;
+      end
+    end
+  end
+
+endmodule

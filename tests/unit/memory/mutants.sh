@@ -1,0 +1,63 @@
+#!/bin/sh
+# Planted faults that the unit tests must catch
+set -eu
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${BUILD:-$root/build/memory}/mutants
+mkdir -p "$out"
+
+passed=0
+failed=0
+mutant() {
+  name=$1; file=$2; before=$3; after=$4
+  dir=$out/$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl/sram"
+  cp "$root"/rtl/sram/*.sv "$dir/rtl/sram/"
+
+  # plant the fault, a fault that does not apply counts as missed
+  if ! python3 - "$dir/rtl/sram/$file" "$before" "$after" <<'PY'
+import sys
+path, before, after = sys.argv[1:4]
+text = open(path).read()
+if text.count(before) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(before, after))
+PY
+  then
+    echo "mutants: $name does not apply to $file"
+    failed=$((failed + 1))
+    return
+  fi
+
+  echo "mutants: $name"
+  if QUICK=1 RTL_DIR="$dir/rtl/sram" BUILD="$dir" "$root/tests/unit/memory/run.sh" > "$dir/run.log" 2>&1; then
+    echo "mutants: $name was not caught"
+    failed=$((failed + 1))
+  else
+    grep -m 3 -E "error at|FAIL" "$dir/unit/seed1.log" | sed 's/^/mutants:   /' || true
+    echo "mutants: $name caught"
+    passed=$((passed + 1))
+  fi
+}
+
+mutant no_turnaround pwe_sram_ctrl.sv \
+  "assign issue_read  = mode_read && read_waiting &&" \
+  "assign issue_read  = (mode_read || to_read) && read_waiting &&"
+mutant early_write_data pwe_sram_ctrl.sv \
+  "sram_dq_oe <= write_data_valid[1];" \
+  "sram_dq_oe <= write_data_valid[0];"
+mutant no_parity_check pwe_sram_ctrl.sv \
+  "parity_error(capture_data)" \
+  "1'b0"
+mutant no_return_room pwe_sram_ctrl.sv \
+  "return_room <= (return_free - reserved) >= (RETURN_LOG2 + 1)'(RETURN_MARGIN);" \
+  "return_room <= 1'b1;"
+mutant commit_without_markers pwe_ingress_path.sv \
+  "assign commit_valid = pending_valid && (&marker_seen);" \
+  "assign commit_valid = pending_valid;"
+mutant fifo_one_short pwe_sram_fifo.sv \
+  "assign write_ready  = write_free[DEPTH_LOG2:1] != '0;" \
+  "assign write_ready  = write_free != '0;"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,48 @@
+#!/bin/sh
+# Unit tests of the payload memory path
+set -eu
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/memory
+out=${BUILD:-$root/build/memory}/unit
+rtl_dir=${RTL_DIR:-$root/rtl/sram}
+mkdir -p "$out"
+
+sources="$root/rtl/pkg/pwe_pkg.sv $(sed "s|^|$root/|" "$root/rtl/files_common.f" | grep -v pwe_pkg.sv)
+  $root/rtl/wrap/asic/pwe_ram_1r1w.sv $root/rtl/wrap/asic/pwe_ram_1r1w_2c.sv
+  $(sed "s|^rtl/sram|$rtl_dir|" "$root/rtl/sram/files.f")
+  $here/sram_model.sv $here/tb_memory.sv"
+
+echo "run: building the testbench"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_memory \
+  -Mdir "$out/obj" -o tb_memory $sources > "$out/build.log" 2>&1 || {
+  echo "run: build failed, see $out/build.log"; echo "0 passed, 1 failed"; exit 1; }
+
+passed=0
+failed=0
+run_case() {
+  name=$1; shift
+  echo "run: $name"
+  if "$out/obj/tb_memory" "$@" > "$out/$name.log" 2>&1; then :; fi
+  grep -E "^tb: (PASS|FAIL|load|  device|  [0-9]|  longest|  first|seed|random|reset)" "$out/$name.log" || true
+  result=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/$name.log" | tail -n 1)
+  if [ -z "$result" ]; then
+    echo "run: $name ended without a result"
+    failed=$((failed + 1))
+    return
+  fi
+  passed=$((passed + $(echo "$result" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$result" | cut -d' ' -f3)))
+}
+
+run_case seed1 +seed=1 +verilator+seed+1
+if [ "${QUICK:-0}" = 1 ]; then
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+run_case seed2 +seed=2 +verilator+seed+2 +core_period=19.37 +sram_period=6.581
+run_case seed3 +seed=3 +verilator+seed+3 +core_period=20.61 +sram_period=6.917
+run_case slow_sram +seed=4 +verilator+seed+4 +core_period=20.0 +sram_period=13.1 +no_load
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
