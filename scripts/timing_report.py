@@ -45,10 +45,30 @@ def read_run(folder):
     for name, (achieved, target) in clocks.items():
         if achieved < target:
             problems.append(f"{folder}: clock {name} reaches {achieved:.1f} MHz against {target:.1f} MHz")
+    crossings_path = os.path.join(folder, "crossings.txt")
+    crossings = 0
+    if not os.path.exists(crossings_path):
+        problems.append(f"{folder}: no crossing report")
+    else:
+        lines = open(crossings_path).read().splitlines()
+        summary = [line for line in lines if line.startswith("# crossings")]
+        if not summary:
+            problems.append(f"{folder}: crossing report has no summary line")
+        for line in lines:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) < 8:
+                problems.append(f"{folder}: unparsed crossing line: {line}")
+            elif fields[4] != "met":
+                problems.append(f"{folder}: crossing {fields[0]} to {fields[1]} {fields[5]} -> {fields[6]}: "
+                                f"{fields[2]} ns against {fields[3]} ns, {fields[4]}")
+            else:
+                crossings += 1
     holds = [int(count) for count in HOLD.findall(log)]
     if holds and holds[-1] > 0:
         problems.append(f"{folder}: {holds[-1]} hold violations")
-    return {"clocks": clocks, "holds": holds[-1] if holds else 0}, problems
+    return {"clocks": clocks, "holds": holds[-1] if holds else 0, "crossings": crossings}, problems
 
 
 def main():
@@ -65,6 +85,7 @@ def main():
                 state = "met" if achieved >= target else "MISSED"
                 print(f"  {name:28s} {achieved:8.2f} MHz  target {target:7.2f} MHz  {state}")
             print(f"  hold violations: {result['holds']}")
+            print(f"  crossing paths within the shorter period: {result['crossings']}")
         for problem in problems:
             print(f"  fail: {problem}")
         verdicts.append(not problems)
