@@ -30,6 +30,9 @@ module pwe_classifier
   input  logic             alloc_req_ready,
   output alloc_req_t       alloc_req,
   output logic             alloc_final,
+  output logic             verdict_valid,
+  input  logic             verdict_ready,
+  output verdict_t         verdict,
   input  logic             alloc_rsp_valid,
   input  alloc_rsp_t       alloc_rsp,
 
@@ -62,9 +65,10 @@ module pwe_classifier
   localparam int MIN_PAYLOAD   = 14;
   localparam int MAX_LABELS    = 4;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     CLEAR, DA_HIGH, DA_LOW, SOURCE, TYPE, VLAN_TYPE, LABEL, CONTROL,
-    REQUEST, RESPONSE, HOLD, PAYLOAD, TAIL, PACKET_END, DRAIN
+    REQUEST, RESPONSE, HOLD, PAYLOAD, TAIL, PACKET_END, DRAIN,
+    DROP, VERDICT
   } state_e;
 
   state_e state;
@@ -88,6 +92,7 @@ module pwe_classifier
   logic [7:0]         row_count;
   logic [63:0]        partial_row;
   logic [COUNTERS-1:0] count_event;
+  alloc_outcome_e     drop_outcome;
 
   // context table clear after reset
   logic [CTX_W-1:0]   clear_address;
@@ -138,7 +143,7 @@ module pwe_classifier
   logic control_bad;
 
   assign control_bad = !upper_complete || aligned[31:28] != 4'd0 || aligned[23:22] != 2'd0
-                     || (aligned[21:16] != 6'd0 && aligned[21:16] < 6'd4);
+                     || (aligned[21:16] != 6'd0 && aligned[21:16] < 6'd18);
 
   // decide the header step for the word taken
   logic        walk_drop;
@@ -284,7 +289,7 @@ module pwe_classifier
   // ready depends on registers only, so a full output register stalls the word that completes a row
   always_comb begin
     case (state)
-      DA_HIGH, DA_LOW, SOURCE, TYPE, VLAN_TYPE, LABEL, DRAIN: rxw_ready = 1'b1;
+      DA_HIGH, DA_LOW, SOURCE, TYPE, VLAN_TYPE, LABEL, DRAIN, DROP: rxw_ready = 1'b1;
       CONTROL: rxw_ready = has_control_word && !frame_done;
       PAYLOAD: rxw_ready = !(position == 2'd2 && ing_valid && !rows_full);
       default: rxw_ready = 1'b0;
@@ -295,6 +300,11 @@ module pwe_classifier
   assign alloc_req.ctx   = ctx;
   assign alloc_req.seq   = seq;
   assign alloc_final     = final_request;
+
+  assign verdict_valid   = state == VERDICT;
+  assign verdict.ctx     = ctx;
+  assign verdict.outcome = drop_outcome;
+  assign verdict.good    = end_good;
 
   // walk, allocate and stream
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -322,6 +332,7 @@ module pwe_classifier
       row_count          <= '0;
       partial_row        <= '0;
       count_event        <= '0;
+      drop_outcome       <= ALLOC_ACCEPT;
       ing_valid          <= 1'b0;
       ing                <= '0;
     end else begin
@@ -421,15 +432,11 @@ module pwe_classifier
                 hold_count <= '0;
                 state      <= HOLD;
               end
-              ALLOC_DISABLED: begin
-                count_event[CNT_DISABLED] <= 1'b1;
-                if (frame_done) state <= DA_HIGH;
-                else state <= DRAIN;
-              end
+              // count a drop only once the frame end shows whether it was good
               default: begin
-                count_event[CNT_ENGINE] <= 1'b1;
-                if (frame_done) state <= DA_HIGH;
-                else state <= DRAIN;
+                drop_outcome <= alloc_rsp.outcome;
+                if (frame_done) state <= VERDICT;
+                else state <= DROP;
               end
             endcase
           end
@@ -470,6 +477,23 @@ module pwe_classifier
 
         DRAIN: begin
           if (take && rxw_last) state <= DA_HIGH;
+        end
+
+        DROP: begin
+          if (take) begin
+            payload_bytes <= ({1'b0, payload_bytes} + (LEN_W + 1)'(word_bytes)) > (LEN_W + 1)'(2 ** LEN_W - 1)
+                           ? '1 : payload_bytes + LEN_W'(word_bytes);
+            if (rxw_last) state <= VERDICT;
+          end
+        end
+
+        VERDICT: begin
+          if (verdict_ready) begin
+            if (!end_good)                          count_event[end_reason] <= 1'b1;
+            else if (drop_outcome == ALLOC_DISABLED) count_event[CNT_DISABLED] <= 1'b1;
+            else                                    count_event[CNT_ENGINE] <= 1'b1;
+            state <= DA_HIGH;
+          end
         end
 
         default: state <= DA_HIGH;

@@ -219,6 +219,8 @@ module pwe_subsystem
 
   // classifiers, one per network port
   logic [NET_PORTS-1:0] alloc_req_valid, alloc_req_ready, alloc_final, alloc_rsp_valid;
+  logic [NET_PORTS-1:0] verdict_valid, verdict_ready;
+  verdict_t             verdict [NET_PORTS];
   alloc_req_t           alloc_req [NET_PORTS];
   alloc_rsp_t           alloc_rsp [NET_PORTS];
   logic [NET_PORTS-1:0] ing_valid, ing_ready;
@@ -251,6 +253,9 @@ module pwe_subsystem
       .alloc_req_ready        (alloc_req_ready[p]),
       .alloc_req              (alloc_req[p]),
       .alloc_final            (alloc_final[p]),
+      .verdict_valid          (verdict_valid[p]),
+      .verdict_ready          (verdict_ready[p]),
+      .verdict                (verdict[p]),
       .alloc_rsp_valid        (alloc_rsp_valid[p]),
       .alloc_rsp              (alloc_rsp[p]),
       .ing_valid              (ing_valid[p]),
@@ -358,14 +363,6 @@ module pwe_subsystem
   );
 
   // sequence engine
-  logic [NET_PORTS-1:0] verdict_valid, verdict_ready;
-  verdict_t             verdict [NET_PORTS];
-
-  // no verdicts until the classifiers send them
-  assign verdict_valid = '0;
-  for (genvar p = 0; p < NET_PORTS; p++) begin : no_verdict
-    assign verdict[p] = '0;
-  end
   logic                 scan_req_valid, scan_req_ready;
   scan_req_t            scan_req;
   logic [ATT_PORTS-1:0] read_done_valid, read_done_ready;
@@ -515,6 +512,6 @@ module pwe_subsystem
   assign unused = ^{tick, scan_enable, usb_data_in, usb_rxf_n, usb_txe_n, sram_parity_error,
                     rxw_valid[MAC_PORTS-1:NET_PORTS], rxw_data[MAC_PORTS-1:NET_PORTS],
                     rxw_last[MAC_PORTS-1:NET_PORTS], rxw_bytes[MAC_PORTS-1:NET_PORTS],
-                    rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0], verdict_ready};
+                    rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0]};
 
 endmodule

@@ -81,7 +81,7 @@ def walk(cfg, frame):
         return ("drop", CONTROL_WORD)
     word = int.from_bytes(frame[pos:pos + 4], "big")
     length = word >> 16 & 0x3f
-    if word >> 28 or word >> 22 & 3 or 0 < length < 4:
+    if word >> 28 or word >> 22 & 3 or 0 < length < 18:
         return ("drop", CONTROL_WORD)
     return ("alloc", ctx, word & 0xffff, pos + 4, length)
 
@@ -147,13 +147,12 @@ class Case:
         self.allocs.append(f"{ctx} {seq} {retries} {int(hold)} {outcome} {slot}")
         if retries or hold:
             self.counters[RETRIED] += 1
-        if outcome == DISABLED:
-            self.counters[CTX_DISABLED] += 1
-            return CTX_DISABLED
-        if outcome != ACCEPT:
-            self.counters[ENGINE] += 1
-            return ENGINE
         rows, good, length, reason = finish(data, error, start, length_field)
+        if outcome != ACCEPT:
+            drop = CTX_DISABLED if outcome == DISABLED else ENGINE
+            reason = drop if good else reason
+            self.counters[reason] += 1
+            return reason
         for r, row in enumerate(rows):
             self.expect.append(f"row {ctx << 11 | slot << 7 | r:05x} {row.hex()}")
         self.expect.append(f"end {ctx} {slot} {int(good)} {length}")

@@ -32,6 +32,13 @@ module tb_classifier;
   logic             alloc_req_ready = 1'b0;
   alloc_req_t       alloc_req;
   logic             alloc_final;
+  logic             verdict_valid;
+  logic             verdict_ready;
+  verdict_t         verdict;
+
+  // take verdicts with random stalls
+  initial verdict_ready = 1'b0;
+  always @(posedge clk_core) verdict_ready <= $urandom_range(0, 3) != 0;
   logic             alloc_rsp_valid = 1'b0;
   alloc_rsp_t       alloc_rsp = '0;
   logic             ing_valid;
