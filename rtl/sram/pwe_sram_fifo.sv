@@ -20,11 +20,11 @@ module pwe_sram_fifo #(
 
   localparam int PW = DEPTH_LOG2 + 1;
 
-  function automatic logic [PW-1:0] to_gray(logic [PW-1:0] value);
+  function automatic logic [PW-1:0] gray_encode(logic [PW-1:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [PW-1:0] from_gray(logic [PW-1:0] value);
+  function automatic logic [PW-1:0] gray_decode(logic [PW-1:0] value);
     logic [PW-1:0] result;
     result[PW-1] = value[PW-1];
     for (int i = PW - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
@@ -50,9 +50,9 @@ module pwe_sram_fifo #(
     end else begin
       if (write_accept) begin
         write_pointer <= write_pointer + 1'b1;
-        write_gray    <= to_gray(write_pointer + 1'b1);
+        write_gray    <= gray_encode(write_pointer + 1'b1);
       end
-      read_seen  <= from_gray(read_gray_sync);
+      read_seen  <= gray_decode(read_gray_sync);
       write_free <= PW'(2 ** DEPTH_LOG2) - (write_pointer - read_seen);
     end
   end
@@ -90,12 +90,12 @@ module pwe_sram_fifo #(
       filled            <= 1'b0;
       data_valid        <= 1'b0;
     end else begin
-      write_seen <= from_gray(write_gray_sync);
+      write_seen <= gray_decode(write_gray_sync);
       filled     <= fetch ? write_seen != read_pointer_next : write_seen != read_pointer;
       if (fetch) begin
         read_pointer      <= read_pointer_next;
         read_pointer_next <= read_pointer_next + 1'b1;
-        read_gray         <= to_gray(read_pointer_next);
+        read_gray         <= gray_encode(read_pointer_next);
         data_valid        <= 1'b1;
       end else if (read_ready) begin
         data_valid        <= 1'b0;
