@@ -93,5 +93,6 @@ for target in $targets; do
   esac
 done
 
-if [ $status -eq 0 ]; then echo "run: all passed"; else echo "run: FAILED"; fi
+# count the run as one test, its own lines give the detail
+if [ $status -eq 0 ]; then echo "run: all passed"; echo "1 passed, 0 failed"; else echo "run: FAILED"; echo "0 passed, 1 failed"; fi
 exit $status

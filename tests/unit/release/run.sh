@@ -38,5 +38,6 @@ for test in tb_scanner tb_release_queue tb_reader tb_readers4; do
   fi
 done
 
-if [ "$status" -eq 0 ]; then echo "run.sh: all tests passed"; else echo "run.sh: FAILED"; fi
+# count the run as one test, its own lines give the detail
+if [ "$status" -eq 0 ]; then echo "run.sh: all tests passed"; echo "1 passed, 0 failed"; else echo "run.sh: FAILED"; echo "0 passed, 1 failed"; fi
 exit "$status"

@@ -1,0 +1,1260 @@
+// Sequence engine testbench
+
+`timescale 1ns / 1ps
+
+module tb_engine;
+  import pwe_pkg::*;
+  import pwe_engine_pkg::context_word_t;
+  import pwe_engine_pkg::descriptor_t;
+  import engine_reference::*;
+
+  // Events are decided two cycles after the engine takes them, at the time
+  // seen one cycle after it takes them
+  localparam int DECIDE_DELAY = 2;
+  localparam int QUEUE_ENTRIES = 16;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  // Engine ports
+
+  logic [TIME_W-1:0]         now = '0;
+  logic [3:0]                alloc_req_valid = '0, alloc_final = '0;
+  logic [3:0]                alloc_req_ready;
+  alloc_req_t                alloc_req [4];
+  logic [3:0]                alloc_rsp_valid;
+  alloc_rsp_t                alloc_rsp [4];
+  logic [3:0]                verdict_valid = '0;
+  logic [3:0]                verdict_ready;
+  verdict_t                  verdict [4];
+  logic                      commit_valid = 1'b0;
+  logic                      commit_ready;
+  commit_t                   commit = '0;
+  logic                      scan_req_valid = 1'b0;
+  logic                      scan_req_ready;
+  scan_req_t                 scan_req = '0;
+  logic [3:0]                read_done_valid = '0;
+  logic [3:0]                read_done_ready;
+  read_done_t                read_done [4];
+  logic [3:0]                release_push;
+  release_t                  release_data;
+  logic [3:0]                credit_return = '0;
+  logic [3:0]                credit_available;
+  logic [3:0][4:0]           credits;
+  logic                      shadow_write;
+  logic [8:0]                shadow_ctx;
+  timer_shadow_t             shadow_data;
+  logic                      cfg_write_valid = 1'b0;
+  logic                      cfg_write_ready;
+  logic [8:0]                cfg_write_ctx = '0;
+  ctx_config_t               cfg_write_data = '0;
+  logic                      status_request_valid = 1'b0;
+  logic                      status_request_ready;
+  logic [8:0]                status_request_ctx = '0;
+  logic                      status_response_valid;
+  logic [31:0]               status_response_data;
+  logic                      ctx_count_valid;
+  ctx_count_t                ctx_count;
+
+  pwe_engine dut (.*);
+
+  // Test bookkeeping
+
+  int    errors;
+  string first_error;
+  int    tests_passed = 0;
+  int    tests_failed = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    if (errors == 0) first_error = text;
+    errors++;
+    if (errors <= 8) $display("  error at cycle %0d: %s", cycle, text);
+  endfunction
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Time base, a tick every few cycles to keep waits short
+
+  int tick_cycles = 4;
+  int tick_count = 0;
+
+  always @(negedge clk) begin
+    if (tick_count + 1 >= tick_cycles) begin
+      tick_count = 0;
+      now = now + 1'b1;
+    end else begin
+      tick_count++;
+    end
+  end
+
+  // Stimulus settings of a test
+
+  int  max_retries = 50;
+  int  retry_min = 14, retry_max = 16;
+  int  verdict_delay_max = 6;
+  int  commit_latency_min = 4, commit_latency_max = 20;
+  int  commit_stall = 2;
+  int  reader_take_max = 6;
+  int  reader_read_min = 2, reader_read_max = 20;
+  bit  scan_noise = 1'b1;
+  bit  paused [4] = '{default: 1'b0};
+  int  active [$];
+
+  // Classifiers
+
+  typedef struct {
+    int ctx;
+    int sequence_number;
+    bit good;
+    int length;
+    int payload;
+    int delay;
+  } arrival_t;
+
+  typedef struct {
+    int     ctx;
+    int     slot;
+    bit     good;
+    int     length;
+    longint due;
+  } packet_end_t;
+
+  arrival_t    arrivals [4][$];
+  bit          classifier_busy [4] = '{default: 1'b0};
+  packet_end_t packet_ends [$];
+  bit          commit_busy = 1'b0;
+  int          slot_sequence [CONTEXTS][SLOTS];
+  int          released [CONTEXTS][$];
+  int          retry_answers [CONTEXTS];
+  alloc_outcome_e last_outcome [CONTEXTS];
+  int          outcome_count [CONTEXTS][8];
+
+  task automatic send_verdict(int i, int ctx, alloc_outcome_e outcome, bit good);
+    @(negedge clk);
+    verdict_valid[i] = 1'b1;
+    verdict[i] = '{ctx: CTX_W'(ctx), outcome: outcome, good: good};
+    do @(posedge clk); while (!verdict_ready[i]);
+    @(negedge clk);
+    verdict_valid[i] = 1'b0;
+  endtask
+
+  task automatic classifier(int i);
+    arrival_t   a;
+    alloc_rsp_t answer;
+    int         retries;
+    bit         last_try;
+    forever begin
+      @(negedge clk);
+      if (!rst_n || arrivals[i].size() == 0) continue;
+      a = arrivals[i].pop_front();
+      classifier_busy[i] = 1'b1;
+      repeat (a.delay) @(negedge clk);
+      retries = 0;
+      last_try = 1'b0;
+      forever begin
+        alloc_req_valid[i] = 1'b1;
+        alloc_req[i] = '{ctx: CTX_W'(a.ctx), seq: SEQ_W'(a.sequence_number)};
+        alloc_final[i] = last_try;
+        do @(posedge clk); while (!alloc_req_ready[i]);
+        @(negedge clk);
+        alloc_req_valid[i] = 1'b0;
+        do @(posedge clk); while (!alloc_rsp_valid[i]);
+        answer = alloc_rsp[i];
+        @(negedge clk);
+        outcome_count[a.ctx][answer.outcome]++;
+        last_outcome[a.ctx] = answer.outcome;
+        if (answer.outcome == ALLOC_RETRY) begin
+          if (last_try) fail($sformatf("final request of context %0d answered with a retry", a.ctx));
+          retry_answers[a.ctx]++;
+          retries++;
+          last_try = retries >= max_retries;
+          repeat ($urandom_range(retry_max, retry_min)) @(negedge clk);
+          continue;
+        end
+        if (answer.outcome == ALLOC_ACCEPT) begin
+          slot_sequence[a.ctx][answer.slot] = a.sequence_number;
+          repeat (a.payload) @(negedge clk);
+          packet_ends.push_back('{ctx: a.ctx, slot: answer.slot, good: a.good, length: a.length,
+                                  due: cycle + $urandom_range(commit_latency_max, commit_latency_min)});
+        end else begin
+          repeat ($urandom_range(verdict_delay_max, 0)) @(negedge clk);
+          send_verdict(i, a.ctx, answer.outcome, a.good);
+        end
+        break;
+      end
+      classifier_busy[i] = 1'b0;
+    end
+  endtask
+
+  // Commits in packet end order
+
+  task automatic committer();
+    packet_end_t p;
+    forever begin
+      @(negedge clk);
+      if (!rst_n || packet_ends.size() == 0 || packet_ends[0].due > cycle) continue;
+      commit_busy = 1'b1;
+      repeat ($urandom_range(commit_stall, 0)) @(negedge clk);
+      p = packet_ends.pop_front();
+      commit_valid = 1'b1;
+      commit = '{ctx: CTX_W'(p.ctx), slot: SLOT_W'(p.slot), good: p.good, length: LEN_W'(p.length)};
+      do @(posedge clk); while (!commit_ready);
+      @(negedge clk);
+      commit_valid = 1'b0;
+      commit_busy = 1'b0;
+    end
+  endtask
+
+  // Egress readers, one entry at a time
+
+  release_t reader_queue [4][$];
+  bit       reader_busy [4] = '{default: 1'b0};
+
+  task automatic reader(int p);
+    release_t entry;
+    forever begin
+      @(negedge clk);
+      if (!rst_n || paused[p] || reader_queue[p].size() == 0) continue;
+      reader_busy[p] = 1'b1;
+      repeat ($urandom_range(reader_take_max, 0)) @(negedge clk);
+      while (paused[p]) @(negedge clk);
+      entry = reader_queue[p].pop_front();
+      credit_return[p] = 1'b1;
+      @(negedge clk);
+      credit_return[p] = 1'b0;
+      repeat ($urandom_range(reader_read_max, reader_read_min)) @(negedge clk);
+      while (paused[p]) @(negedge clk);
+      read_done_valid[p] = 1'b1;
+      read_done[p] = '{ctx: entry.ctx, slot: entry.slot};
+      do @(posedge clk); while (!read_done_ready[p]);
+      @(negedge clk);
+      read_done_valid[p] = 1'b0;
+      reader_busy[p] = 1'b0;
+    end
+  endtask
+
+  // Scanner, from the shadows the engine wrote, with stale and repeated hints
+
+  timer_shadow_t shadow_table [CONTEXTS];
+  bit            shadow_known [CONTEXTS];
+  int            scan_pointer = 0;
+
+  function automatic bit shadow_wants(int c);
+    timer_shadow_t s;
+    bit due_now, expired_now;
+    if (!shadow_known[c]) return 1'b0;
+    s = shadow_table[c];
+    due_now = s.head_present &&
+              (s.jitter_delay == 0 || TIME_W'(now - s.head_commit_time) > TIME_W'(s.jitter_delay));
+    expired_now = s.loss_armed && TIME_W'(now - s.loss_start) > TIME_W'(s.loss_wait);
+    return (due_now || expired_now) && credit_available[s.att_port];
+  endfunction
+
+  task automatic send_scan(int c, bit skip);
+    scan_req_valid = 1'b1;
+    scan_req = '{ctx: CTX_W'(c), skip: skip};
+    do @(posedge clk); while (!scan_req_ready);
+    @(negedge clk);
+    scan_req_valid = 1'b0;
+  endtask
+
+  task automatic scanner();
+    int c;
+    forever begin
+      @(negedge clk);
+      if (!rst_n || active.size() == 0) continue;
+      if (scan_noise && $urandom_range(11, 0) == 0) begin
+        c = active[$urandom_range(active.size() - 1, 0)];
+        send_scan(c, 1'($urandom_range(1, 0)));
+        if ($urandom_range(1, 0) == 0) send_scan(c, 1'($urandom_range(1, 0)));
+        continue;
+      end
+      scan_pointer = (scan_pointer + 1) % active.size();
+      c = active[scan_pointer];
+      if (shadow_wants(c)) send_scan(c, !shadow_table[c].head_present);
+    end
+  endtask
+
+  // Host
+
+  task automatic host_config(int c, bit enable, bit sequenced, int port, int jitter, int loss_wait,
+                             int threshold = 0);
+    @(negedge clk);
+    cfg_write_valid = 1'b1;
+    cfg_write_ctx = CTX_W'(c);
+    cfg_write_data = '{enable: enable, sequenced: sequenced, control_word: 1'b1,
+                       att_port: PORT_W'(port), resync_threshold: 8'(threshold),
+                       jitter_delay: 16'(jitter), loss_wait: 16'(loss_wait)};
+    do @(posedge clk); while (!cfg_write_ready);
+    @(negedge clk);
+    cfg_write_valid = 1'b0;
+  endtask
+
+  task automatic host_status(int c, output logic [31:0] value);
+    @(negedge clk);
+    status_request_valid = 1'b1;
+    status_request_ctx = CTX_W'(c);
+    do @(posedge clk); while (!status_request_ready);
+    @(negedge clk);
+    status_request_valid = 1'b0;
+    do @(posedge clk); while (!status_response_valid);
+    value = status_response_data;
+  endtask
+
+  // Taken events, in the engine's order, applied to the reference at the decide stage
+
+  typedef struct {
+    bit     valid;
+    event_t e;
+  } taken_t;
+
+  taken_t   taken [DECIDE_DELAY];
+  typedef struct {
+    int             source;
+    alloc_outcome_e outcome;
+    int             slot;
+  } expected_rsp_t;
+  expected_rsp_t expected_rsp [4][$];
+  typedef struct {
+    int       port;
+    release_t entry;
+  } expected_release_t;
+  expected_release_t expected_release [$];
+  typedef struct packed {
+    logic [CTX_W-1:0]              ctx;
+    logic [CTX_COUNTERS-1:0][15:0] increment;
+  } expected_count_t;
+  expected_count_t expected_count [$];
+  logic [31:0]   expected_status [$];
+  int            follow_queue [$][2];
+  int            counted [CONTEXTS][CTX_COUNTERS];
+  int            queue_fill [4];
+  longint        last_activity = 0;
+  logic [TIME_W-1:0] event_time;
+
+  function automatic event_t blank_event(event_kind_e kind);
+    event_t e;
+    e.kind          = kind;
+    e.ctx           = 0;
+    e.slot          = 0;
+    e.sequence_number      = 0;
+    e.final_request = 0;
+    e.good          = 0;
+    e.length        = 0;
+    e.outcome       = ALLOC_ACCEPT;
+    e.source        = 0;
+    e.setting       = '0;
+    return e;
+  endfunction
+
+  function automatic void take(ref int found, ref event_t chosen, input event_t e);
+    found++;
+    chosen = e;
+  endfunction
+
+  // Check the arbitration order among the external sources
+  function automatic void check_order(event_kind_e kind);
+    if (kind == EVENT_FOLLOW_ON) return;
+    if (kind > EVENT_READ_DONE && read_done_valid != 0) fail("an event passed a read done");
+    if (kind > EVENT_COMMIT && commit_valid) fail("an event passed a commit");
+    if (kind > EVENT_VERDICT && verdict_valid != 0) fail("an event passed a verdict");
+    if (kind > EVENT_ALLOCATE && kind != EVENT_FOLLOW_ON && alloc_req_valid != 0)
+      fail("an event passed an allocation");
+  endfunction
+
+  always @(posedge clk) begin
+    event_t e, chosen;
+    int     found;
+    effect_t x;
+
+    if (!rst_n) begin
+      for (int k = 0; k < DECIDE_DELAY; k++) taken[k].valid = 1'b0;
+    end else begin
+      // Take at most one event
+      found = 0;
+      chosen = blank_event(EVENT_STATUS);
+      for (int i = 0; i < 4; i++) begin
+        if (read_done_valid[i] && read_done_ready[i]) begin
+          e = blank_event(EVENT_READ_DONE);
+          e.ctx = read_done[i].ctx;
+          e.slot = read_done[i].slot;
+          take(found, chosen, e);
+        end
+        if (verdict_valid[i] && verdict_ready[i]) begin
+          e = blank_event(EVENT_VERDICT);
+          e.ctx = verdict[i].ctx;
+          e.outcome = verdict[i].outcome;
+          e.good = verdict[i].good;
+          take(found, chosen, e);
+        end
+        if (alloc_req_valid[i] && alloc_req_ready[i]) begin
+          e = blank_event(EVENT_ALLOCATE);
+          e.ctx = alloc_req[i].ctx;
+          e.sequence_number = alloc_req[i].seq;
+          e.final_request = alloc_final[i];
+          e.source = i;
+          take(found, chosen, e);
+        end
+      end
+      if (commit_valid && commit_ready) begin
+        e = blank_event(EVENT_COMMIT);
+        e.ctx = commit.ctx;
+        e.slot = commit.slot;
+        e.good = commit.good;
+        e.length = commit.length;
+        take(found, chosen, e);
+      end
+      if (dut.follow_issue) begin
+        e = blank_event(EVENT_FOLLOW_ON);
+        e.ctx = dut.follow_head.ctx;
+        e.slot = dut.follow_head.slot;
+        take(found, chosen, e);
+      end
+      if (scan_req_valid && scan_req_ready) begin
+        e = blank_event(EVENT_SCAN);
+        e.ctx = scan_req.ctx;
+        take(found, chosen, e);
+      end
+      if (cfg_write_valid && cfg_write_ready) begin
+        e = blank_event(EVENT_CONFIG);
+        e.ctx = cfg_write_ctx;
+        e.setting = cfg_write_data;
+        take(found, chosen, e);
+      end
+      if (status_request_valid && status_request_ready) begin
+        e = blank_event(EVENT_STATUS);
+        e.ctx = status_request_ctx;
+        take(found, chosen, e);
+      end
+      if (found > 1) fail($sformatf("the engine took %0d events in one cycle", found));
+      if (found != 0) begin
+        check_order(chosen.kind);
+        last_activity = cycle;
+      end
+
+      // Decide the oldest event in the reference
+      if (taken[DECIDE_DELAY - 1].valid) begin
+        e = taken[DECIDE_DELAY - 1].e;
+        if (e.kind == EVENT_FOLLOW_ON) begin
+          if (follow_queue.size() == 0) begin
+            fail($sformatf("follow-on of context %0d slot %0d was never planned", e.ctx, e.slot));
+          end else begin
+            if (follow_queue[0][0] != e.ctx || follow_queue[0][1] != e.slot)
+              fail($sformatf("follow-on of context %0d slot %0d, expected context %0d slot %0d",
+                             e.ctx, e.slot, follow_queue[0][0], follow_queue[0][1]));
+            void'(follow_queue.pop_front());
+          end
+        end
+        x = engine_reference::apply(e, int'(event_time));
+        if (x.response) expected_rsp[x.source].push_back('{source: x.source, outcome: x.outcome, slot: x.slot});
+        if (x.push) expected_release.push_back('{port: x.port, entry: x.entry});
+        if (x.count) expected_count.push_back('{ctx: CTX_W'(e.ctx), increment: x.increment});
+        if (x.status) expected_status.push_back(x.status_data);
+        if (x.follow) follow_queue.push_back('{x.follow_ctx, x.follow_slot});
+        if (engine_reference::protocol_errors != 0) begin
+          fail($sformatf("reference: %s", engine_reference::last_error));
+          engine_reference::protocol_errors = 0;
+        end
+      end
+      event_time = now;
+      for (int k = DECIDE_DELAY - 1; k > 0; k--) taken[k] = taken[k - 1];
+      taken[0].valid = found != 0;
+      taken[0].e = chosen;
+
+      // Credits taken by readers
+      for (int p = 0; p < 4; p++) begin
+        if (credit_return[p]) begin
+          engine_reference::credit_return(p);
+          queue_fill[p]--;
+        end
+      end
+
+      // Compare every output with the reference
+      for (int i = 0; i < 4; i++) begin
+        if (alloc_rsp_valid[i]) begin
+          last_activity = cycle;
+          if (expected_rsp[i].size() == 0) begin
+            fail($sformatf("unexpected allocation answer on classifier %0d", i));
+          end else begin
+            expected_rsp_t want;
+            want = expected_rsp[i].pop_front();
+            if (alloc_rsp[i].outcome != want.outcome ||
+                (want.outcome == ALLOC_ACCEPT && int'(alloc_rsp[i].slot) != want.slot))
+              fail($sformatf("classifier %0d answer %s slot %0d, expected %s slot %0d", i,
+                             alloc_rsp[i].outcome.name(), alloc_rsp[i].slot, want.outcome.name(), want.slot));
+          end
+        end
+      end
+
+      if (release_push != 0) begin
+        last_activity = cycle;
+        if (!$onehot(release_push)) fail("release pushed to more than one port");
+        for (int p = 0; p < 4; p++) begin
+          if (release_push[p]) begin
+            if (queue_fill[p] >= QUEUE_ENTRIES)
+              fail($sformatf("release pushed to port %0d without a credit", p));
+            queue_fill[p]++;
+            reader_queue[p].push_back(release_data);
+            released[release_data.ctx].push_back(slot_sequence[release_data.ctx][release_data.slot]);
+            if (expected_release.size() == 0) begin
+              fail("unexpected release");
+            end else begin
+              expected_release_t want;
+              want = expected_release.pop_front();
+              if (want.port != p || want.entry != release_data)
+                fail($sformatf("release port %0d ctx %0d slot %0d length %0d, expected port %0d ctx %0d slot %0d length %0d",
+                               p, release_data.ctx, release_data.slot, release_data.length,
+                               want.port, want.entry.ctx, want.entry.slot, want.entry.length));
+            end
+          end
+        end
+      end
+
+      if (ctx_count_valid) begin
+        last_activity = cycle;
+        for (int n = 0; n < CTX_COUNTERS; n++) counted[ctx_count.ctx][n] += int'(ctx_count.inc[n]);
+        if (expected_count.size() == 0) begin
+          fail($sformatf("unexpected counter entry of context %0d", ctx_count.ctx));
+        end else begin
+          expected_count_t want;
+          bit same;
+          want = expected_count.pop_front();
+          same = want.ctx == ctx_count.ctx;
+          for (int n = 0; n < CTX_COUNTERS; n++) if (want.increment[n] != 16'(ctx_count.inc[n])) same = 0;
+          if (!same)
+            fail($sformatf("counter entry ctx %0d %p, expected ctx %0d %p", ctx_count.ctx, ctx_count.inc,
+                           want.ctx, want.increment));
+        end
+      end
+
+      if (status_response_valid) begin
+        if (expected_status.size() == 0) fail("unexpected status response");
+        else if (expected_status[0] != status_response_data)
+          fail($sformatf("status 0x%08x, expected 0x%08x", status_response_data, expected_status[0]));
+        if (expected_status.size() != 0) void'(expected_status.pop_front());
+      end
+
+      if (shadow_write) begin
+        shadow_table[shadow_ctx] = shadow_data;
+        shadow_known[shadow_ctx] = 1'b1;
+      end
+    end
+  end
+
+  // Waits
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic bit stimulus_idle();
+    for (int i = 0; i < 4; i++) if (arrivals[i].size() != 0 || classifier_busy[i] || verdict_valid[i]) return 0;
+    return packet_ends.size() == 0 && !commit_busy;
+  endfunction
+
+  task automatic wait_stimulus();
+    while (!stimulus_idle()) @(negedge clk);
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_quiet(int quiet = 150, int limit = 200000);
+    longint start;
+    bit      noise;
+    start = cycle;
+    noise = scan_noise;
+    scan_noise = 1'b0;
+    forever begin
+      bit idle;
+      @(negedge clk);
+      idle = stimulus_idle();
+      for (int p = 0; p < 4; p++)
+        if (reader_queue[p].size() != 0 || reader_busy[p] || paused[p]) idle = 0;
+      if (idle && cycle - last_activity > quiet) break;
+      if (cycle - start > limit) begin
+        fail("the engine did not settle");
+        break;
+      end
+    end
+    scan_noise = noise;
+  endtask
+
+  // Queue arrivals
+
+  function automatic void arrive(int i, int c, int number, bit good = 1'b1, int payload = 8,
+                                 int delay = 0, int length = 0);
+    arrivals[i].push_back('{ctx: c, sequence_number: number, good: good,
+                            length: length != 0 ? length : 64 + (number % 900),
+                            payload: payload, delay: delay});
+  endfunction
+
+  function automatic void stream(int i, int c, int first, int last, int payload = 8, int lost [$] = {});
+    for (int q = first; q <= last; q++) begin
+      bit skip;
+      skip = 1'b0;
+      foreach (lost[k]) if (lost[k] == q) skip = 1'b1;
+      if (!skip) arrive(i, c, q, 1'b1, payload);
+    end
+  endfunction
+
+  // Reset the engine and every model
+
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    engine_reference::reset();
+    for (int i = 0; i < 4; i++) begin
+      arrivals[i].delete();
+      expected_rsp[i].delete();
+      reader_queue[i].delete();
+      queue_fill[i] = 0;
+      paused[i] = 1'b0;
+    end
+    packet_ends.delete();
+    expected_release.delete();
+    expected_count.delete();
+    expected_status.delete();
+    follow_queue.delete();
+    active.delete();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      released[c].delete();
+      shadow_known[c] = 1'b0;
+      retry_answers[c] = 0;
+      for (int n = 0; n < CTX_COUNTERS; n++) counted[c][n] = 0;
+      for (int n = 0; n < 8; n++) outcome_count[c][n] = 0;
+    end
+    max_retries = 50;
+    retry_min = 14;
+    retry_max = 16;
+    commit_latency_min = 4;
+    commit_latency_max = 20;
+    commit_stall = 2;
+    reader_take_max = 6;
+    reader_read_min = 2;
+    reader_read_max = 20;
+    scan_noise = 1'b1;
+    tick_cycles = 4;
+    errors = 0;
+    first_error = "";
+    wait_cycles(3);
+    rst_n = 1'b1;
+  endtask
+
+  // Compare the engine's context table with the reference
+
+  task automatic check_contexts();
+    foreach (active[k]) begin
+      int c;
+      context_word_t w;
+      timer_shadow_t s;
+      c = active[k];
+      w = context_word_t'(dut.context_ram.cells[c]);
+      if (w.enabled != engine_reference::contexts[c].enabled || w.sequenced != engine_reference::contexts[c].sequenced || int'(w.att_port) != engine_reference::contexts[c].port ||
+          int'(w.resync_threshold) != engine_reference::contexts[c].threshold || int'(w.jitter_delay) != engine_reference::contexts[c].jitter ||
+          int'(w.loss_wait) != engine_reference::contexts[c].loss_wait)
+        fail($sformatf("context %0d configuration differs", c));
+      if (int'(w.expected) != engine_reference::contexts[c].expected || int'(w.head) != engine_reference::contexts[c].head || int'(w.tail) != engine_reference::contexts[c].tail)
+        fail($sformatf("context %0d E %0d H %0d T %0d, expected E %0d H %0d T %0d", c, w.expected,
+                       w.head, w.tail, engine_reference::contexts[c].expected, engine_reference::contexts[c].head, engine_reference::contexts[c].tail));
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        descriptor_t d;
+        d = descriptor_t'(dut.descriptor_ram.cells[c * SLOTS + slot]);
+        if (w.state[slot] != engine_reference::contexts[c].state[slot])
+          fail($sformatf("context %0d slot %0d state %0d, expected %0d", c, slot, w.state[slot], engine_reference::contexts[c].state[slot]));
+        if ((w.lap[slot] && w.state[slot] == SLOT_FILLING) != (engine_reference::contexts[c].lap[slot] && engine_reference::contexts[c].state[slot] == SLOT_FILLING))
+          fail($sformatf("context %0d slot %0d lap bit differs", c, slot));
+        if (engine_reference::contexts[c].state[slot] == SLOT_PRESENT &&
+            (int'(d.length) != engine_reference::contexts[c].length[slot] || int'(d.commit_time) != engine_reference::contexts[c].commit_time[slot]))
+          fail($sformatf("context %0d slot %0d descriptor %0d/%0d, expected %0d/%0d", c, slot,
+                         d.length, d.commit_time, engine_reference::contexts[c].length[slot], engine_reference::contexts[c].commit_time[slot]));
+      end
+      if (w.synchronized != engine_reference::contexts[c].synchronized || w.first_pending != engine_reference::contexts[c].first_pending ||
+          (engine_reference::contexts[c].first_pending && int'(w.first_sequence) != engine_reference::contexts[c].first_sequence))
+        fail($sformatf("context %0d synchronization differs", c));
+      if (w.loss_armed != engine_reference::contexts[c].loss_armed || (engine_reference::contexts[c].loss_armed && int'(w.loss_start) != engine_reference::contexts[c].loss_start))
+        fail($sformatf("context %0d loss wait %0d/%0d, expected %0d/%0d", c, w.loss_armed, w.loss_start,
+                       engine_reference::contexts[c].loss_armed, engine_reference::contexts[c].loss_start));
+      if (int'(w.bad_run) != engine_reference::contexts[c].bad_run || w.hold_failed != engine_reference::contexts[c].hold_failed || w.resync_armed != engine_reference::contexts[c].resync_armed)
+        fail($sformatf("context %0d bad run %0d hold failed %0d resync %0d, expected %0d %0d %0d", c,
+                       w.bad_run, w.hold_failed, w.resync_armed, engine_reference::contexts[c].bad_run, engine_reference::contexts[c].hold_failed, engine_reference::contexts[c].resync_armed));
+
+      // The last shadow must show the settled head
+      s = shadow_table[c];
+      if (!shadow_known[c]) begin
+        fail($sformatf("context %0d has no shadow", c));
+      end else begin
+        bit present;
+        present = engine_reference::contexts[c].state[engine_reference::contexts[c].head] == SLOT_PRESENT;
+        if (s.head_present != present || (present && int'(s.head_commit_time) != engine_reference::contexts[c].commit_time[engine_reference::contexts[c].head]) ||
+            s.loss_armed != engine_reference::contexts[c].loss_armed || (engine_reference::contexts[c].loss_armed && int'(s.loss_start) != engine_reference::contexts[c].loss_start) ||
+            int'(s.jitter_delay) != engine_reference::contexts[c].jitter || int'(s.loss_wait) != engine_reference::contexts[c].loss_wait || int'(s.att_port) != engine_reference::contexts[c].port)
+          fail($sformatf("context %0d shadow %p does not match its head", c, s));
+      end
+    end
+  endtask
+
+  task automatic finish_test(string name);
+    logic [31:0] value;
+    wait_quiet();
+    foreach (active[k]) host_status(active[k], value);
+    wait_quiet(40);
+    check_contexts();
+    for (int i = 0; i < 4; i++) if (expected_rsp[i].size() != 0) fail("an allocation was never answered");
+    if (expected_release.size() != 0) fail("a release was never pushed");
+    if (expected_count.size() != 0) fail("a counter entry was never sent");
+    if (expected_status.size() != 0) fail("a status request was never answered");
+    if (follow_queue.size() != 0) fail("a follow-on event was never issued");
+    for (int p = 0; p < 4; p++) begin
+      if (int'(credits[p]) != RELEASE_CREDITS || !credit_available[p])
+        fail($sformatf("port %0d ends with %0d credits", p, credits[p]));
+    end
+    if (errors == 0) begin
+      tests_passed++;
+      $display("pass %s", name);
+    end else begin
+      tests_failed++;
+      $display("FAIL %s: %0d errors, first: %s", name, errors, first_error);
+    end
+  endtask
+
+  // Scenario checks
+
+  function automatic void expect_counts(int c, int accepted, int released_count, int skipped,
+                                        int duplicate = 0, int late = 0, int out_of_window = 0,
+                                        int sequence_error = 0, int resync = 0);
+    int want [CTX_COUNTERS];
+    want = '{accepted, released_count, duplicate, late, out_of_window, sequence_error, skipped, resync};
+    for (int n = 0; n < CTX_COUNTERS; n++) begin
+      if (counted[c][n] != want[n])
+        fail($sformatf("context %0d counter %0d is %0d, expected %0d", c, n,
+                       counted[c][n], want[n]));
+    end
+  endfunction
+
+  // Every sequence is released or skipped, and only a window-full
+  // arrival that finds the new head still present is dropped.
+  function automatic void expect_window_moves(int c, int sent, int lost);
+    int dropped;
+    dropped = counted[c][CTX_CNT_OUT_OF_WINDOW];
+    if (dropped != 0) $display("  context %0d: %0d window-full arrivals dropped at a present head", c, dropped);
+    expect_counts(c, sent - lost - dropped, sent - lost - dropped, lost + dropped, 0, 0, dropped);
+    for (int k = 1; k < released[c].size(); k++)
+      if (released[c][k] <= released[c][k - 1]) fail($sformatf("context %0d released out of order", c));
+  endfunction
+
+  function automatic void expect_released(int c, int want [$]);
+    if (released[c] != want) fail($sformatf("context %0d released %p, expected %p", c, released[c], want));
+  endfunction
+
+  function automatic void range_list(ref int list [$], input int first, input int last, input int lost [$] = {});
+    for (int q = first; q <= last; q++) begin
+      bit skip;
+      skip = 1'b0;
+      foreach (lost[k]) if (lost[k] == q) skip = 1'b1;
+      if (!skip) list.push_back(q);
+    end
+  endfunction
+
+  task automatic expect_status(int c, bit enabled, bit drained, bit synchronized);
+    logic [31:0] value;
+    host_status(c, value);
+    if (value[0] != enabled || value[1] != drained || value[2] != synchronized)
+      fail($sformatf("context %0d status 0x%08x, expected enabled %0d drained %0d synchronized %0d",
+                     c, value, enabled, drained, synchronized));
+  endtask
+
+  // Directed tests
+
+  task automatic test_in_order();
+    int want [$];
+    restart();
+    active = '{5};
+    host_config(5, 1, 1, 0, 0, 50);
+    for (int q = 1; q <= 40; q++) arrive(q % 4, 5, q);
+    wait_stimulus();
+    finish_test("in_order");
+  endtask
+
+  task automatic test_in_order_serial();
+    int want [$];
+    restart();
+    active = '{5};
+    host_config(5, 1, 1, 0, 0, 50);
+    stream(0, 5, 1, 40);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 40);
+    expect_released(5, want);
+    expect_counts(5, 40, 40, 0);
+    finish_test("in_order_serial");
+  endtask
+
+  // Single and double loss at line rate with a long loss wait
+  task automatic test_r1_loss();
+    int want [$];
+    restart();
+    active = '{9, 10};
+    commit_latency_min = 30;
+    commit_latency_max = 40;
+    host_config(9, 1, 1, 1, 0, 60000);
+    host_config(10, 1, 1, 2, 0, 60000);
+    stream(0, 9, 1, 80, 20, '{30});
+    stream(1, 10, 1, 80, 20, '{40, 41});
+    wait_stimulus();
+    wait_quiet();
+    expect_window_moves(9, 80, 1);
+    expect_window_moves(10, 80, 2);
+    finish_test("r1_loss_line_rate");
+  endtask
+
+  // An arrival 18 ahead while a slot behind the gap is in use
+  task automatic test_window_full();
+    int want [$];
+    restart();
+    active = '{11};
+    host_config(11, 1, 1, 1, 0, 60000);
+    stream(0, 11, 1, 25, 4, '{10});
+    wait_stimulus();
+    arrive(0, 11, 28);
+    arrive(0, 11, 26);
+    wait_stimulus();
+    stream(0, 11, 27, 35);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 35, '{10});
+    expect_released(11, want);
+    expect_counts(11, 34, 34, 1, 0, 0, 1);
+    finish_test("window_full");
+  endtask
+
+  // A backlog on one port with a second context on that port
+  task automatic test_r2_backlog();
+    int want [$];
+    restart();
+    active = '{12, 13, 14};
+    max_retries = 60;
+    retry_min = 8;
+    retry_max = 12;
+    host_config(12, 1, 1, 2, 0, 60000);
+    host_config(13, 1, 1, 2, 0, 60000);
+    host_config(14, 1, 1, 3, 0, 60000);
+    paused[2] = 1'b1;
+    stream(0, 12, 1, 40, 2);
+    stream(1, 13, 1, 12, 2);
+    stream(2, 14, 1, 30, 2);
+    wait_cycles(400);
+    if (int'(credits[2]) != 0) fail($sformatf("port 2 has %0d credits under the backlog", credits[2]));
+    paused[2] = 1'b0;
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 40);
+    expect_released(12, want);
+    want.delete();
+    range_list(want, 1, 12);
+    expect_released(13, want);
+    want.delete();
+    range_list(want, 1, 30);
+    expect_released(14, want);
+    finish_test("r2_backlog");
+  endtask
+
+  // The late head is still filling when its loss wait expires
+  task automatic test_r3_filling_head();
+    int want [$];
+    restart();
+    active = '{15};
+    host_config(15, 1, 1, 0, 0, 60);
+    stream(0, 15, 1, 12, 0, '{6});
+    wait_stimulus();
+    arrive(1, 15, 6, 1'b1, 400);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 12);
+    expect_released(15, want);
+    expect_counts(15, 12, 12, 0);
+    finish_test("r3_filling_head");
+  endtask
+
+  // Disable with slots in flight, refused enable, drain, enable
+  task automatic test_r4_disable_enable();
+    int want [$];
+    restart();
+    active = '{20};
+    host_config(20, 1, 1, 1, 0, 60000);
+    paused[1] = 1'b1;
+    stream(0, 20, 1, 10, 4, '{7});
+    wait_stimulus();
+    arrive(1, 20, 11, 1'b1, 300);
+    wait_cycles(20);
+    host_config(20, 0, 1, 1, 3, 60000);
+    arrive(2, 20, 12);
+    wait_cycles(40);
+    expect_status(20, 0, 0, 1);
+    host_config(20, 1, 1, 1, 0, 60000);
+    expect_status(20, 0, 0, 1);
+    paused[1] = 1'b0;
+    wait_stimulus();
+    wait_quiet();
+    expect_status(20, 0, 1, 1);
+    host_config(20, 1, 1, 1, 0, 60000);
+    expect_status(20, 1, 1, 0);
+    stream(0, 20, 100, 105);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 11, '{7});
+    range_list(want, 100, 105);
+    expect_released(20, want);
+    expect_counts(20, 16, 16, 1);
+    if (outcome_count[20][ALLOC_DISABLED] != 1) fail("the arrival while disabled was not refused");
+    finish_test("r4_disable_enable");
+  endtask
+
+  // Reading slots hold arrivals, the hold-failed flag, sequence 0
+  task automatic test_r5_reading_hold();
+    restart();
+    active = '{30, 31};
+    max_retries = 3;
+    host_config(30, 1, 1, 2, 0, 60000);
+    host_config(31, 1, 0, 3, 0, 60000);
+    paused[2] = 1'b1;
+    stream(0, 30, 1, 4);
+    wait_stimulus();
+    retry_answers[30] = 0;
+    arrive(0, 30, 17);
+    wait_stimulus();
+    if (retry_answers[30] != 3 || last_outcome[30] != ALLOC_OUT_OF_WINDOW)
+      fail($sformatf("hold on a reading slot gave %0d retries and %s", retry_answers[30], last_outcome[30].name()));
+    arrive(0, 30, 18);
+    wait_stimulus();
+    if (retry_answers[30] != 3 || last_outcome[30] != ALLOC_OUT_OF_WINDOW)
+      fail("a hold with the hold-failed flag set was not dropped at once");
+    arrive(0, 30, 0);
+    wait_stimulus();
+    if (last_outcome[30] != ALLOC_SEQUENCE_ERROR) fail("sequence 0 was not a sequence error");
+    paused[2] = 1'b0;
+    wait_quiet();
+    arrive(0, 30, 5);
+    arrive(1, 31, 0);
+    arrive(1, 31, 0);
+    arrive(1, 31, 7);
+    wait_stimulus();
+    wait_quiet();
+    expect_counts(30, 5, 5, 0, 0, 0, 2, 1);
+    expect_counts(31, 3, 3, 0);
+    finish_test("r5_reading_hold");
+  endtask
+
+  // Bad frames change no sequence state
+  task automatic test_bad_fcs_window();
+    int want [$];
+    restart();
+    active = '{40, 41};
+    host_config(40, 1, 1, 0, 0, 60000, 2);
+    host_config(41, 1, 1, 0, 0, 60000);
+    stream(0, 40, 1, 3);
+    wait_stimulus();
+    arrive(0, 40, 28, 1'b0);
+    arrive(0, 40, 1, 1'b0);
+    arrive(0, 40, 2, 1'b0);
+    arrive(0, 40, 3, 1'b0);
+    wait_stimulus();
+    stream(0, 40, 4, 10);
+    arrive(1, 41, 500, 1'b0);
+    wait_stimulus();
+    stream(1, 41, 1, 3);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 10);
+    expect_released(40, want);
+    expect_counts(40, 10, 10, 0);
+    want.delete();
+    range_list(want, 1, 3);
+    expect_released(41, want);
+    expect_counts(41, 3, 3, 0);
+    wait_quiet();
+    expect_status(40, 1, 1, 1);
+    finish_test("s1_bad_fcs_window");
+  endtask
+
+  // An aborted packet of an unsequenced context neither stalls nor reorders
+  task automatic test_unsequenced_abort();
+    int want [$];
+    restart();
+    active = '{50};
+    host_config(50, 1, 0, 0, 6, 60000);
+    for (int q = 1; q <= 20; q++) arrive(0, 50, q, !(q == 3 || q == 9 || q == 10 || q == 20), 2);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 20, '{3, 9, 10, 20});
+    expect_released(50, want);
+    expect_counts(50, 16, 16, 0);
+    finish_test("s2_unsequenced_abort");
+  endtask
+
+  // The second gap waits from the first present slot behind it
+  task automatic test_second_gap();
+    int want [$];
+    restart();
+    active = '{60};
+    host_config(60, 1, 1, 0, 0, 30);
+    stream(0, 60, 1, 8, 2, '{4});
+    arrive(0, 60, 10, 1'b1, 2, 200);
+    stream(0, 60, 11, 12, 2);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 12, '{4, 9});
+    expect_released(60, want);
+    expect_counts(60, 10, 10, 2);
+    finish_test("s6_second_gap");
+  endtask
+
+  // A lap commit leaves a reading head, whose read done arms the wait
+  task automatic test_reading_head();
+    int want [$];
+    restart();
+    active = '{70};
+    host_config(70, 1, 1, 3, 0, 10);
+    paused[3] = 1'b1;
+    stream(0, 70, 1, 3);
+    wait_stimulus();
+    arrive(0, 70, 32);
+    wait_stimulus();
+    wait_cycles(60);
+    paused[3] = 1'b0;
+    wait_quiet();
+    want = '{1, 2, 3, 32};
+    expect_released(70, want);
+    expect_counts(70, 4, 4, 28);
+    finish_test("v3_read_done_reading_head");
+  endtask
+
+  // A read done of a reading head with a present slot right behind it
+  task automatic test_reading_head_present();
+    int want [$];
+    restart();
+    active = '{71};
+    host_config(71, 1, 1, 3, 0, 10);
+    stream(0, 71, 1, 3);
+    wait_quiet();
+    paused[3] = 1'b1;
+    arrive(0, 71, 4);
+    wait_stimulus();
+    arrive(0, 71, 35);
+    wait_stimulus();
+    arrive(0, 71, 21);
+    wait_stimulus();
+    wait_cycles(40);
+    paused[3] = 1'b0;
+    wait_quiet();
+    want = '{1, 2, 3, 4, 21, 35};
+    expect_released(71, want);
+    expect_counts(71, 6, 6, 29);
+    finish_test("reading_head_present_behind");
+  endtask
+
+  // Sequence wrap and a late arrival across it, with the timer wrapping too
+  task automatic test_wrap();
+    int want [$];
+    restart();
+    now = 20'hFFFC0;
+    active = '{80};
+    host_config(80, 1, 1, 0, 5, 60000);
+    stream(0, 80, 65530, 65535, 2);
+    stream(0, 80, 1, 5, 2);
+    wait_stimulus();
+    arrive(0, 80, 65533);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 65530, 65535);
+    range_list(want, 1, 5);
+    expect_released(80, want);
+    expect_counts(80, 11, 11, 0, 0, 1);
+    finish_test("sequence_wrap");
+  endtask
+
+  // Back-to-back events of one context through every forwarding path
+  task automatic test_forwarding();
+    restart();
+    active = '{90, 91};
+    commit_latency_min = 0;
+    commit_latency_max = 1;
+    commit_stall = 0;
+    reader_take_max = 0;
+    reader_read_min = 0;
+    reader_read_max = 1;
+    retry_min = 0;
+    retry_max = 2;
+    host_config(90, 1, 1, 0, 0, 3);
+    host_config(91, 1, 0, 0, 0, 3);
+    for (int q = 1; q <= 64; q++) begin
+      arrive(q % 4, 90, q == 30 ? 31 : q, q != 17, 0);
+      if (q % 5 == 0) arrive(q % 4, 91, q, q % 7 != 0, 0);
+    end
+    wait_stimulus();
+    finish_test("forwarding_back_to_back");
+  endtask
+
+  // An arrival on a lap-reserved slot waits for the lap commit
+  task automatic test_lap_hold();
+    restart();
+    active = '{95};
+    max_retries = 80;
+    retry_min = 8;
+    retry_max = 10;
+    host_config(95, 1, 1, 0, 0, 20);
+    stream(0, 95, 1, 3);
+    wait_stimulus();
+    arrive(0, 95, 20, 1'b1, 200);
+    arrive(1, 95, 4, 1'b1, 2, 20);
+    wait_stimulus();
+    wait_quiet();
+    if (retry_answers[95] == 0) fail("the arrival on a lap slot was not held");
+    expect_counts(95, 4, 4, 16, 0, 1);
+    finish_test("v7_lap_slot_hold");
+  endtask
+
+  // Resynchronization after a run of late packets while empty
+  task automatic test_resync();
+    int want [$];
+    restart();
+    active = '{100};
+    host_config(100, 1, 1, 0, 0, 60000, 3);
+    stream(0, 100, 1000, 1004);
+    wait_quiet();
+    stream(0, 100, 10, 12);
+    wait_stimulus();
+    stream(0, 100, 13, 15);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1000, 1004);
+    range_list(want, 13, 15);
+    expect_released(100, want);
+    expect_counts(100, 8, 8, 0, 0, 3, 0, 0, 1);
+    finish_test("resynchronization");
+  endtask
+
+  // Random traffic
+
+  task automatic test_random(int contexts, int packets, int retries, string name);
+    int next [CONTEXTS];
+    bit mode [CONTEXTS];
+    restart();
+    max_retries = retries;
+    for (int k = 0; k < contexts; k++) begin
+      int c;
+      c = 3 * k + 7;
+      active.push_back(c);
+      next[c] = $urandom_range(65535, 1);
+      mode[c] = $urandom_range(5, 0) != 0;
+      host_config(c, 1, mode[c], $urandom_range(3, 0), $urandom_range(1, 0) ? 0 : $urandom_range(12, 1),
+                  $urandom_range(40, 4), $urandom_range(3, 0));
+    end
+    for (int n = 0; n < packets; n++) begin
+      int c, q, pick;
+      c = active[$urandom_range(contexts - 1, 0)];
+      pick = $urandom_range(99, 0);
+      if (pick < 6) begin
+        q = next[c];
+        next[c] = (next[c] % 65535) + 1;
+      end else if (pick < 10) begin
+        q = (next[c] + 65535 - $urandom_range(20, 1) - 1) % 65535 + 1;
+      end else if (pick < 13) begin
+        q = (next[c] + $urandom_range(40, 1) - 1) % 65535 + 1;
+      end else if (pick < 14) begin
+        q = 0;
+      end else if (pick < 24) begin
+        q = (next[c] % 65535) + 1;
+        arrive($urandom_range(3, 0), c, q, $urandom_range(19, 0) != 0, $urandom_range(20, 0), $urandom_range(10, 0));
+        q = next[c];
+        next[c] = (next[c] + 1) % 65535 + 1;
+      end else begin
+        q = next[c];
+        next[c] = (next[c] % 65535) + 1;
+        if (pick < 27) continue;
+      end
+      arrive($urandom_range(3, 0), c, q, $urandom_range(19, 0) != 0, $urandom_range(20, 0), $urandom_range(4, 0));
+      if ($urandom_range(150, 0) == 0) begin
+        int p;
+        p = $urandom_range(3, 0);
+        fork
+          begin
+            paused[p] = 1'b1;
+            repeat ($urandom_range(300, 50)) @(negedge clk);
+            paused[p] = 1'b0;
+          end
+        join_none
+      end
+      if ($urandom_range(200, 0) == 0) begin
+        int d;
+        d = active[$urandom_range(contexts - 1, 0)];
+        host_config(d, $urandom_range(2, 0) != 0, mode[d], $urandom_range(3, 0), $urandom_range(6, 0),
+                    $urandom_range(30, 4), $urandom_range(2, 0));
+      end
+      if (n % 16 == 15) wait_cycles($urandom_range(40, 0));
+    end
+    wait_stimulus();
+    for (int p = 0; p < 4; p++) while (paused[p]) @(negedge clk);
+    foreach (active[k]) host_config(active[k], 1, mode[active[k]], 0, 0, 4);
+    finish_test(name);
+  endtask
+
+  // Watchdog
+
+  initial begin
+    #400ms;
+    $display("FAIL watchdog");
+    $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
+    $finish;
+  end
+
+  string only = "";
+
+  function automatic bit selected(string name);
+    return only == "" || only == name;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", only));
+    for (int i = 0; i < 4; i++) begin
+      alloc_req[i] = '0;
+      verdict[i] = '0;
+      read_done[i] = '0;
+    end
+    fork
+      classifier(0);
+      classifier(1);
+      classifier(2);
+      classifier(3);
+      committer();
+      reader(0);
+      reader(1);
+      reader(2);
+      reader(3);
+      scanner();
+    join_none
+
+    if (selected("in_order")) test_in_order();
+    if (selected("in_order_serial")) test_in_order_serial();
+    if (selected("r1_loss")) test_r1_loss();
+    if (selected("window_full")) test_window_full();
+    if (selected("r2_backlog")) test_r2_backlog();
+    if (selected("r3_filling_head")) test_r3_filling_head();
+    if (selected("r4_disable_enable")) test_r4_disable_enable();
+    if (selected("r5_reading_hold")) test_r5_reading_hold();
+    if (selected("bad_fcs_window")) test_bad_fcs_window();
+    if (selected("unsequenced_abort")) test_unsequenced_abort();
+    if (selected("second_gap")) test_second_gap();
+    if (selected("reading_head")) test_reading_head();
+    if (selected("reading_head_present")) test_reading_head_present();
+    if (selected("wrap")) test_wrap();
+    if (selected("forwarding")) test_forwarding();
+    if (selected("lap_hold")) test_lap_hold();
+    if (selected("resync")) test_resync();
+    if (selected("random")) test_random(4, 600, 4, "random_few_contexts");
+    if (selected("random")) test_random(16, 1500, 50, "random_many_contexts");
+    $display("%0d passed, %0d failed", tests_passed, tests_failed);
+    $finish;
+  end
+
+endmodule
