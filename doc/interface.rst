@@ -272,19 +272,32 @@ Receive word stream (MAC bridge to classifier)
    core was reading it. The first word after reset or after a last word
    starts a frame.
 
+   On a last word with ``rxw_error`` set, ``rxw_data`` carries the error
+   class in place of the frame's last bytes. Bit 0 is set for a length error
+   or RX_ER and clear for a bad FCS, and bits 31 to 1 are zero. A frame with
+   both errors shows a length error. The word that closes a frame cut by a
+   port reset is all zero, and the MAC counts that frame in counter 5 only.
+
 Transmit word stream (egress reader to MAC bridge)
    ``txw_valid``, ``txw_ready``, ``txw_data[31:0]``, ``txw_last``,
    ``txw_bytes[1:0]`` and ``txw_error``. A frame starts at the destination
    address. The MAC adds preamble, pads to 60 bytes and appends the FCS. A
-   frame ending with ``txw_error`` leaves with an inverted FCS. While the
-   transmit port is in reset, ``txw_ready`` is low and ``tx_port_reset`` is
-   high, and the writer discards the rest of its current frame.
+   frame ending with ``txw_error`` leaves with an inverted FCS. The egress
+   reader sets ``txw_error`` on a frame's last word if any row of the frame
+   had a parity error. While the transmit port is in reset, ``txw_ready`` is
+   low and ``tx_port_reset`` is high. The egress reader then drops the frame
+   in progress (one of which at least one word has been transferred), frees
+   its slot and counts it in MAC counter 9. A frame with no word transferred
+   yet, and every later release, waits until the reset has ended.
 
 Ingress row stream (classifier to ingress arbiter), type ``ingress_t``
    One 96-bit row of payload per transfer, with its device word address
    (context, slot, row), or a packet end (``last`` set, ``row`` unused) with
    the context, slot, good flag and payload length. Rows of a packet come in
-   row order, and its end follows its last row.
+   row order, and its end follows its last row. The rows cover every payload
+   byte received, up to row 127, including padding that follows a payload
+   shorter than its frame. Bytes of the last row past the end of the frame
+   are zero.
 
 Allocation (classifier to engine), types ``alloc_req_t`` and ``alloc_rsp_t``
    ``alloc_req_valid``, ``alloc_req_ready``, ``alloc_req``, ``alloc_final``
@@ -296,7 +309,10 @@ Allocation (classifier to engine), types ``alloc_req_t`` and ``alloc_rsp_t``
 Verdict (classifier to engine), type ``verdict_t``
    ``verdict_valid``, ``verdict_ready`` and ``verdict``, one per frame that
    the engine dropped at allocation, at the frame end, with the outcome and
-   whether the frame's FCS and length were good.
+   whether the frame's FCS and length were good. The classifier counts such
+   a drop only when it sends the verdict, under the drop reason (10 or 11)
+   for a good frame and under the frame-end reason (12, 7, 8 or 9) for a bad
+   one.
 
 Commit (ingress path to engine), type ``commit_t``
    One per accepted packet, in the order of the packet ends, once all three
@@ -330,20 +346,63 @@ SRAM port (ingress arbiter and read scheduler to SRAM controller *d*)
    ``ret_valid``, ``ret_data[31:0]``, ``ret_tag[1:0]``, ``ret_parity_error``
    and ``ret_ready`` in read order, and ``marker_return`` pulsing once per
    marker in write order. A controller takes a read command only when its
-   return FIFO has room for all of it, so reads never wait for room.
+   return FIFO has room for all of it, so reads never wait for room. A read
+   command of 0 rows is dropped and returns nothing.
 
 Row return (read path to egress readers)
    ``row_valid``, ``row_port[1:0]``, ``row_data[95:0]`` and
    ``row_parity_error``, with no ready. The read path takes one word from
    each device's return FIFO to form a row. An egress reader requests a
    burst only when it has room for all of its rows, so a row is never
-   refused and one port never holds back another.
+   refused and one port never holds back another. A row whose three words
+   carry different tags is flagged with ``row_parity_error``, as a row with a
+   parity error is.
 
 Host register bus (SPI slave to register decoder)
    ``reg_request``, ``reg_write``, ``reg_address[23:0]``,
    ``reg_write_data[31:0]``, ``reg_ack``, ``reg_read_data[31:0]``. A request
    is held until its ``reg_ack``. Units with a slow register (context state,
-   context counters) acknowledge later than one cycle.
+   context counters) acknowledge later than one cycle. The SPI slave drops a
+   request that meets one still open, so every register, ``CTX_STATUS``
+   included, must answer within the dummy byte of a read frame (8 SCK
+   periods, about 36 core cycles at 10 MHz).
+
+Requests that meet
+------------------
+
+The engine takes at most one event per cycle. When several are offered in
+one cycle it takes them in this order: read done, commit, verdict,
+allocation, follow-on event, scanner request and host write. Allocation
+requests of the four classifiers are served round robin.
+
+.. list-table:: Requests on one address or resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two network ports deliver packets of one context in the same cycle
+     - The order is free. The sequencing rules decide each packet by its
+       sequence number, so the outcome depends only on the round-robin
+       order of the allocations.
+   * - an arrival and a release request on one context in the same cycle
+     - The allocation is decided first, and the release sees its
+       reservation.
+   * - a host write to a context with packets in flight
+     - A set ``enable`` is held off until the context has drained. New
+       timers, attachment port and resync threshold take effect for the next
+       event of the context. ``sequenced`` and ``control word`` must be
+       changed only while the context is disabled and drained.
+   * - a context counter read during an increment of that counter
+     - The read includes every increment presented up to and including the
+       first cycle of its request (see Register map).
+   * - a read and a write of one SRAM address
+     - Cannot happen for one slot. A slot is read only after its commit
+       markers are back, and it is freed for a new packet only after its
+       last read word is back.
+   * - two scanners and a release chain competing for one port's credit
+     - The engine spends credits in event order. A request that finds no
+       credit does nothing, and the scanners request only while
+       ``credit_available`` is set for the port.
 
 SPI frame
 ---------
@@ -373,8 +432,13 @@ synchronizers. A frame starts when ``spi_cs_n`` falls.
 
 The address steps by 4 after every word, for as long as ``spi_cs_n`` stays
 low. A write takes effect when its fourth byte has been received. A frame
-with another command byte is ignored to its end. MISO is driven from the
-falling edge of ``spi_sck`` after the eighth bit of the dummy byte.
+with another command byte is ignored to its end.
+
+MISO is driven from the eighth rising ``spi_sck`` edge of the dummy byte
+until ``spi_cs_n`` rises. Each bit steps 40 to 60 ns after a rising
+``spi_sck`` edge, because the core sees the edge through its synchronizer,
+and the host samples it on the next rising edge. This works at 10 MHz with
+the margins given in the Budgets guide (SPI).
 
 Register map
 ------------
@@ -485,7 +549,7 @@ Register map
    * - 0
      - frames seen
    * - 1
-     - frames handed to the engine and accepted
+     - packets accepted by the engine that ended good
    * - 2
      - dropped, destination address not the port's
    * - 3
@@ -505,11 +569,18 @@ Register map
    * - 10
      - dropped, context disabled
    * - 11
-     - dropped by the engine (duplicate, late, out of window, sequence error)
+     - dropped by the engine (duplicate, late, out of window, sequence error), frame good
    * - 12
      - dropped, receive error flagged by the MAC
    * - 13
      - packets that waited for an allocation retry
+
+Every frame seen is counted once in counters 1 to 12, so counter 0 equals
+counter 1 plus counters 2 to 12, and counter 13 counts retries on top. A
+frame cut short inside its header counts under the check it was at
+(destination 2, EtherType 3, label stack 6, control word 7). At the frame
+end the reasons are taken in the order MAC error (12), length field (7),
+payload under 14 bytes (8) and payload over 1,536 bytes (9).
 
 .. list-table:: Context registers, ``0x010000`` + 16 *c*
    :header-rows: 1
@@ -556,5 +627,24 @@ Register map
      - skipped sequences
    * - 7
      - resynchronizations
+
+A context counter read includes the increments of every ``ctx_count``
+entry presented up to and including the first cycle of its register
+request, and of no later entry.
+
+``CTX_CONFIG`` reads back what was last written, also while a set
+``enable`` is held off until the context has drained. ``CTX_STATUS[0]``
+shows whether the context is enabled.
+
+After a core reset the host clears the context registers and counters in
+512 core cycles (10.24 µs). Reads of ``CTX_CONFIG``, ``CTX_TIMERS``,
+``CTX_RETURN`` and the context counters return 0 meanwhile. Writes to the
+context registers and reads of ``CTX_STATUS`` wait until the clear has
+ended, which is longer than a dummy byte, so you should wait 10.24 µs after
+reset before you write a context register or read ``CTX_STATUS``.
+
+A write to ``MDIO_COMMAND`` while it reads as busy is ignored, its other
+fields included. Both MDC pins run at 2.5 MHz at all times, and MDIO is
+driven only on the bus that bit 28 of the command selects.
 
 Unlisted addresses read as zero, and writes to them are ignored.

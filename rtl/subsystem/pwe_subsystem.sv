@@ -214,8 +214,13 @@ module pwe_subsystem
     assign mac_counters[m * 10 + 9] = tx_reset_discards[m];
   end
 
-  logic rst_usb_n;
-  assign port_status = {~rst_usb_n, tx_port_reset, rx_port_in_reset, rx_clock_present};
+  logic rst_usb_n, usb_in_reset;
+  assign port_status = {usb_in_reset, tx_port_reset, rx_port_in_reset, rx_clock_present};
+
+  // bring the bridge domain's reset state into the core domain
+  pwe_bit_sync usb_reset_state (
+    .clk(clk_core), .rst_n(rst_core_n), .d(~rst_usb_n), .q(usb_in_reset)
+  );
 
   // classifiers, one per network port
   logic [NET_PORTS-1:0] alloc_req_valid, alloc_req_ready, alloc_final, alloc_rsp_valid;

@@ -1,0 +1,745 @@
+Budgets
+=======
+
+This guide derives the rates, depths, margins and resources of the
+subsystem from its line rates and clocks, and gives the timing budget of
+every external interface. A datasheet figure that no cited document gives is
+marked assumed and must be replaced by the value of the chosen part. A figure
+from a run names the run. Where no run exists yet, the text says so.
+
+Traffic
+-------
+
+A frame of *n* bytes occupies its port for *n* + 20 byte times of 8 ns,
+counting the preamble, the start delimiter and the minimum gap. The core runs
+at 50 MHz, so a frame time is also given in core cycles.
+
+.. list-table:: Frame rates at 1 Gb/s
+   :header-rows: 1
+
+   * - Frame
+     - Byte times
+     - Frame time
+     - Per port
+     - Four ports
+     - Core cycles per frame
+   * - 64 bytes
+     - 84
+     - 0.672 µs
+     - 1.488 M/s
+     - 5.95 M/s
+     - 33.6
+   * - 128 bytes
+     - 148
+     - 1.184 µs
+     - 0.845 M/s
+     - 3.38 M/s
+     - 59.2
+   * - 1,518 bytes
+     - 1,538
+     - 12.304 µs
+     - 81.3 k/s
+     - 325 k/s
+     - 615.2
+
+Line rate is required for frames of 128 bytes and up. Minimum frames come in
+bursts, which the receive FIFOs absorb or drop whole with a count (see
+`Receive FIFOs`_).
+
+Receive words
+~~~~~~~~~~~~~
+
+The receive MAC writes one 32-bit word for every four bytes of the frame
+without its FCS, at most one word per 32 ns (31.25 M words/s). The core reads
+one word per cycle, 50 M words/s, which is 1.6 times the line rate.
+
+.. list-table:: Receive words per port
+   :header-rows: 1
+
+   * - Frame
+     - Words
+     - Average rate
+     - Share of the core read rate
+     - Classifier cycles at *L* = 4
+   * - 64 bytes
+     - 15
+     - 22.3 M/s
+     - 45 %
+     - 22 of 33.6
+   * - 128 bytes
+     - 31
+     - 26.2 M/s
+     - 52 %
+     - 38 of 59.2
+   * - 1,518 bytes
+     - 379
+     - 30.8 M/s
+     - 62 %
+     - 385 of 615.2
+
+The classifier needs the words of a frame plus 3 + *L* cycles, where *L* is
+the allocation response time (Classifier guide, Rate). It keeps up with
+minimum frames while *L* stays at 14 cycles or less.
+
+Ingress row path
+~~~~~~~~~~~~~~~~
+
+The ingress arbiter takes one entry per core cycle from the four classifiers,
+either a 96-bit row or a packet end. The worst case is the shortest header,
+an Ethernet header, one pseudowire label and a control word (22 bytes), which
+leaves a payload of *n* - 26 bytes.
+
+.. list-table:: Ingress row path, four ports at line rate
+   :header-rows: 1
+
+   * - Frame
+     - Payload
+     - Rows
+     - Entries
+     - Load
+   * - 64 bytes
+     - 38 bytes
+     - 4
+     - 5
+     - 60 %
+   * - 128 bytes
+     - 102 bytes
+     - 9
+     - 10
+     - 68 %
+   * - 1,518 bytes
+     - 1,492 bytes
+     - 125
+     - 126
+     - 82 %
+
+A row waits at most three cycles in the round robin, and the classifier
+stalls its word stream meanwhile. Because it reads 1.6 times faster than the
+line, the stall costs no frame.
+
+Sequence engine
+~~~~~~~~~~~~~~~
+
+The engine takes one event per core cycle. An accepted packet costs four
+events (allocation, commit, release and read done), and a release chain or a
+loss-wait arming adds a follow-on event. The table counts four and five
+events per packet. Allocation retries, verdicts of dropped frames, stale
+scanner requests and host writes use the remaining cycles.
+
+.. list-table:: Engine events, four ports at line rate
+   :header-rows: 1
+
+   * - Frame
+     - Packets
+     - Four events per packet
+     - Five events per packet
+   * - 64 bytes
+     - 5.95 M/s
+     - 48 %
+     - 60 %
+   * - 128 bytes
+     - 3.38 M/s
+     - 27 %
+     - 34 %
+   * - 1,518 bytes
+     - 325 k/s
+     - 2.6 %
+     - 3.3 %
+
+The engine is being written. These loads and the latency steps below are
+the budget it must meet.
+
+Payload memory
+~~~~~~~~~~~~~~
+
+Each device makes 150 M accesses per second. A packet of *r* rows costs *r*
+writes and *r* reads in every device. The controller batches writes and reads
+(at most 32 of each before it changes direction while the other is waiting),
+leaves one idle cycle at every change of direction and reads bursts of at
+most 16 rows. The bound below counts one change of direction for every read
+burst and one back, as derived in the Payload memory path guide (Bandwidth),
+for frames with two labels and a control word. The measured load comes from
+the load tests of the memory unit testbench (``tests/unit/memory/run.sh``).
+
+.. list-table:: Load per device against the 70 % limit
+   :header-rows: 1
+
+   * - Frame
+     - Rows
+     - Writes
+     - Reads
+     - Bound
+     - Measured
+   * - 128 bytes
+     - 9
+     - 20.3 %
+     - 20.3 %
+     - 47.3 %
+     - 42.8 %
+   * - 1,375 bytes (worst size)
+     - 113
+     - 27.0 %
+     - 27.0 %
+     - 58.1 %
+     -
+   * - 1,518 bytes
+     - 124
+     - 26.9 %
+     - 26.9 %
+     - 57.4 %
+     - 55.7 %
+
+The worst size lies between 128 and 1,518 bytes, at 1,375 bytes, with 58.1 %.
+With the shortest header a 1,518-byte frame has 125 rows, which adds 0.2 %.
+Every case stays below 70 %.
+
+The idle cycle at a change of direction is what makes the bus turn around
+safely. Both drivers own the pin cycle *n* + 3 of their command, and φ is the
+delay of the forwarded clock at the device after the clock of the I/O
+registers. The FPGA output enable time tON (0 ns) and disable time tOFF
+(4.5 ns) are assumed, and so are the SRAM figures tCHZ (3.0 ns) and tCLZ
+(1.0 ns).
+
+.. list-table:: Turnaround margin at 150 MHz
+   :header-rows: 1
+
+   * - Change
+     - Margin without board flight
+     - Margin at the worse end
+     - Worst at the chosen phase
+   * - read to write
+     - 6.67 + tON - φ - tCHZ = 3.67 - φ
+     - 3.17 - φ (FPGA pins)
+     - 1.50 ns
+   * - write to read
+     - 6.67 + φ + tCLZ - tOFF = 3.17 + φ
+     - 2.67 + φ (SRAM pins)
+     - 2.34 ns
+
+At the worse end the driver that lets go is 0.5 ns of board flight away. At
+the chosen phase (see `SRAM`_) φ lies between -0.33 and 1.67 ns. Without the
+idle cycle both margins are negative.
+
+Receive FIFOs
+~~~~~~~~~~~~~
+
+A receive MAC admits a frame at its start delimiter only if its FIFO has 400
+free words, room for a frame of 1,600 bytes. Otherwise it drops the whole
+frame and counts it in MAC counter 4. A FIFO therefore refuses frames only
+once it holds more than its depth less 400 words.
+
+.. list-table:: Receive FIFO depth
+   :header-rows: 1
+
+   * - Port
+     - Depth
+     - Backlog before a refusal
+     - 64-byte frames
+     - Time at line rate with no reads
+   * - network
+     - 2,048 words (4 DP16KD)
+     - 1,648 words
+     - 109
+     - 73 µs
+   * - attachment
+     - 1,024 words (2 DP16KD)
+     - 624 words
+     - 41
+     - 28 µs
+
+A held allocation stops the classifier for at most 16 µs before its final
+request. In that time at most 500 words arrive (one per 32 ns), on top of the
+held frame (at most 400 words), so a network FIFO holds at most 900 words and
+admits every frame through one hold. The classifier then drains the backlog
+at 50 M words/s against at most 31.25 M words/s coming in. The hold-failed
+flag of the specification keeps one context from holding its port again
+before a read done. Attachment words are taken at once until the return
+direction is built.
+
+Transmit start and egress reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO holds 1,024 words (2 DP16KD). The MAC starts a frame once
+the whole frame or 64 words of it are in the FIFO. A 128-byte frame (98-byte
+payload, 25 words) therefore starts when complete, and a 1,518-byte frame
+(1,488-byte payload, 372 words) after 64 words.
+
+The egress reader writes one word per core cycle (50 M words/s) against the
+31.25 M words/s that the MAC sends, and its row buffer of 64 rows lets it
+keep four bursts in flight. After the start, 64 words last 2.05 µs on the
+line, and one burst of 16 rows (48 words, 1.54 µs of line) returns within
+0.80 µs (latency steps 5 to 7 below). The MAC therefore never runs dry at line
+rate. A frame that does run dry leaves with an inverted FCS and is counted
+in MAC counter 8.
+
+The read path forms one row per core cycle, 4.8 Gb/s shared by the four
+readers. Four ports at line rate need 41.7 M words/s per device, 28 % of its
+cycles, which the bandwidth table above already counts.
+
+Release credits
+~~~~~~~~~~~~~~~
+
+Each attachment port has 16 release credits, the depth of its release queue.
+The engine spends one per release and stops a chain at zero, and the queue
+returns one for every entry that the egress reader takes. Sixteen credits
+cover one whole window of a context, so a single chain can release all 16
+slots. Sixteen packets from 128-byte frames take about 16 µs on the attachment port. The reader takes an
+entry whenever its own queue of eight packets has room, so credits never
+limit a port at line rate. ``ENGINE_STATUS`` shows the free credits.
+
+Latency
+~~~~~~~
+
+The requirement is 5 µs from the last byte in to the first byte out, beyond
+the context's jitter delay, for an in-sequence packet whose attachment port is
+idle. The steps below are upper bounds with the other three attachment ports
+busy. Frames carry two labels and a control word (payload of *n* - 30 bytes).
+
+.. list-table:: Latency, last byte in to first byte out
+   :header-rows: 1
+
+   * - Step
+     - 128 bytes
+     - 1,518 bytes
+   * - 1. receive MAC, end word into the FIFO (5 rx cycles)
+     - 0.04 µs
+     - 0.04 µs
+   * - 2. FIFO crossing, last row and packet end through the ingress arbiter (10 core cycles)
+     - 0.20 µs
+     - 0.20 µs
+   * - 3. last words to the three devices behind one read batch, markers back
+     - 0.50 µs
+     - 0.50 µs
+   * - 4. commit in the engine, chained release into the release queue (12 core cycles)
+     - 0.24 µs
+     - 0.24 µs
+   * - 5. release queue to egress reader, read command into the controllers
+     - 0.10 µs
+     - 0.10 µs
+   * - 6. wait behind three bursts and one write batch (82 sram cycles)
+     - 0.55 µs
+     - 0.55 µs
+   * - 7. NoBL pipeline, capture, return crossing, row join
+     - 0.15 µs
+     - 0.15 µs
+   * - 8. transmit FIFO fill (25 words, or 64 words)
+     - 0.50 µs
+     - 1.28 µs
+   * - 9. start decision crossing, preamble, line pipeline
+     - 0.16 µs
+     - 0.13 µs
+   * - Total, jitter delay 0
+     - 2.44 µs
+     - 3.19 µs
+   * - 10. timer rounding, jitter delay above 0 only
+     - 1.00 µs
+     - 1.00 µs
+   * - 11. scanner sweep and request, jitter delay above 0 only
+     - 1.34 µs
+     - 1.34 µs
+   * - Total, jitter delay above 0
+     - 4.78 µs
+     - 5.53 µs
+
+With a jitter delay of 0 the commit that makes the head due releases it at
+once, so no sweep and no rounding are paid. With a jitter delay above 0 the
+head becomes due only at the first 1 µs tick at which the time since its
+commit exceeds the delay, up to 1 µs late. The scanner then sees it within
+one sweep of 64 cycles (1.28 µs), and its request reaches the engine in 3
+cycles.
+
+Every case with a jitter delay of 0 meets 5 µs with at least 1.8 µs to spare.
+With a jitter delay, the 128-byte frame meets it with 0.22 µs to spare, but
+the 1,518-byte frame exceeds it by 0.53 µs when steps 3 and 6 both take their
+bounds. With no other reader active, steps 3, 6 and 7 shrink to about
+0.45 µs together, and the 1,518-byte frame takes about 4.8 µs. The four-port
+case (``r10_latency``) runs with a jitter delay of 0. The 1,518-byte case
+with a jitter delay is open until the release of a due head no longer waits
+for the whole-microsecond tick and the sweep. The full-length run will give
+the measured figure, to be filled from its record in ``runs/``.
+
+Resources
+~~~~~~~~~
+
+The figures below come from the out-of-context runs of each unit
+(``make ooc``, seed 1, clocks a third above their real frequency). LUT4 is
+the count of TRELLIS_COMB cells. The figures of the whole design are to be
+filled from the place and route record in ``runs/``.
+
+.. list-table:: Resources per unit against the plan
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - LUT4
+     - FF
+     - DP16KD
+     - Plan LUTs
+     - Plan RAMs
+   * - MAC receive
+     - 8
+     - 433 each
+     - 550 each
+     - 4 (network) or 2 (attachment) each
+     -
+     -
+   * - MAC transmit
+     - 8
+     - 299 each
+     - 439 each
+     - 2 each
+     -
+     -
+   * - MACs together
+     -
+     - 5,856
+     - 7,912
+     - 40
+     - 16,000
+     - 32
+   * - classifier
+     - 4
+     - 1,211 each
+     - 812 each
+     - 1 each
+     - 6,000
+     - 8
+   * - SRAM controller
+     - 3
+     - 588 each
+     - 704 each
+     - 4 each
+     -
+     -
+   * - ingress path
+     - 1
+     - 521
+     - 35
+     - 0
+     -
+     -
+   * - read path
+     - 1
+     - 198
+     - 115
+     - 0
+     -
+     -
+   * - memory path together
+     -
+     - 2,483
+     - 2,262
+     - 12
+     - 4,500
+     - 12
+   * - sequence engine
+     - 1
+     - being written
+     -
+     -
+     - 4,000
+     - 21
+   * - scanner
+     - 4
+     - 2,468 each
+     - 1,032 each
+     - 6 each
+     -
+     -
+   * - egress reader
+     - 4
+     - 724 each
+     - 135 each
+     - 3 each
+     -
+     -
+   * - release queue
+     - 4
+     - 39 each
+     - 12 each
+     - 1 each
+     -
+     -
+   * - release together
+     -
+     - 12,924
+     - 4,716
+     - 40
+     - 8,000
+     - 8
+   * - encapsulation
+     - 4
+     - not built
+     -
+     -
+     - 6,000
+     - 12
+   * - host bus and statistics
+     - 1
+     - 5,918
+     - 2,067
+     - 11
+     - 3,000
+     - 5
+   * - trace capture and bridge
+     - 1
+     - not built
+     -
+     -
+     - 2,500
+     - 32
+
+The units built so far take 32,025 LUT4, 20,205 FF and 107 DP16KD, against
+37,500 LUTs and 65 block RAMs planned for them. Logic as a whole is under
+the plan, although the host takes twice its estimate and the release unit
+62 % more. Block RAM is 42 over the plan, mostly in the scanners' timer shadows (24 against
+8), the egress readers' row buffers (12) and the 2,048-word network receive
+FIFOs (8 more). With the remaining units at their plan the design needs about
+45,500 of 83,640 LUTs and 172 of 208 block RAMs, against 130 booked. The
+scanner and host figures are the first place to recover block RAM.
+
+Pins
+~~~~
+
+The design uses 319 of the 365 package pins (352 outside the configuration
+bank): 96 for RGMII, 195 for the three SRAMs, 2 for the reference clock and
+reset, 6 for management, 5 for SPI and the interrupt and 15 for the USB
+bridge. The Pin and bank plan guide gives them by bank.
+
+External interfaces
+-------------------
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHYs add the receive clock delay, so data arrives centred on RXC with at
+least 1.0 ns of setup and 1.0 ns of hold at the pins on both edges. RXC
+enters on a PCLK pin and reaches the IDDRX1F cells through the primary clock
+network. Every data and control pin passes a DELAYG in ``SCLK_CENTERED``
+mode, which delays the data by the clock insertion, so the window at the pins
+is the window at the register.
+
+.. list-table:: RGMII receive at 125 MHz (4 ns per half period)
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - data valid around each RXC edge at the pins
+     - 1.0 ns
+     - 1.0 ns
+   * - ECP5 input requirement, DELAYG ``SCLK_CENTERED``, PCLK clock (assumed)
+     - 0.5 ns
+     - 0.5 ns
+   * - margin
+     - 0.5 ns
+     - 0.5 ns
+
+The testbench PHY model drives data with exactly the minimum setup and hold,
+but its DELAYG and clock tree have no delay, so only place and route with the
+datasheet figures can confirm this margin.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+Data, control and TXC are launched by ODDRX1F cells on the 125 MHz transmit
+clock, edge aligned, and the PHY delays TXC by 2.0 ns (assumed). The skew
+between TXC and any data pin is taken as 0.3 ns in the FPGA (assumed) and
+0.1 ns on the board (assumed).
+
+.. list-table:: RGMII transmit at 125 MHz
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - at the PHY, after its 2.0 ns clock delay
+     - 2.0 - 0.4 = 1.6 ns
+     - 4.0 - 2.0 - 0.4 = 1.6 ns
+   * - PHY requirement (assumed)
+     - 1.0 ns
+     - 1.0 ns
+   * - margin
+     - 0.6 ns
+     - 0.6 ns
+
+SRAM
+~~~~
+
+Every SRAM address, control, data output, output enable and data input
+register sits in its I/O cell on the 150 MHz sram clock (CLKOP). The clock of
+each device is forwarded through an ODDRX1F from the fourth PLL output
+(CLKOS3), whose phase is set by the top-level parameter ``SRAM_CLOCK_PHASE``
+in eighths of a VCO period (0.167 ns). Let *P* be the delay of CLKOS3 after
+CLKOP, taken between -3.33 and 3.33 ns, so a negative *P* is a lead. Both PLL
+outputs reach their I/O cells through the primary clock network and their
+insertion is taken as equal.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ECP5 output register clock to pin, LVCMOS25 (assumed)
+     - 1.5 to 3.5 ns
+   * - skew between the forwarded clock and any other pin of its device (assumed)
+     - 0.5 ns
+   * - ECP5 input register setup and hold at the pin (assumed)
+     - 0.5 ns, 0.5 ns
+   * - SRAM input setup tS and hold tH (assumed)
+     - 1.5 ns, 0.5 ns
+   * - SRAM clock to output tCO and output hold tDOH (assumed)
+     - 3.0 ns, 1.3 ns
+   * - board flight, each way (assumed)
+     - 0.5 ns
+
+A command leaves its I/O register at edge *n* + 1 and is taken by the device
+at the forwarded edge *n* + 2. The forwarded clock and the command pins leave
+through the same kind of I/O cell, so at the device that edge follows the
+command by one period plus *P*, within the skew. Read data leaves the device after its edge
+*n* + 3 and is captured by the FPGA at edge *n* + 4, so the forwarded clock
+and the data add their delays on the way back.
+
+.. list-table:: SRAM margins as a function of *P* (ns)
+   :header-rows: 1
+
+   * - Path
+     - Margin
+     - *P* = 0 (setting 0)
+     - *P* = -1.00 (setting 34)
+     - *P* = -2.33 (setting 26)
+   * - command and write data setup at the device
+     - 6.67 + *P* - 0.5 - 1.5 = 4.67 + *P*
+     - 4.67
+     - 3.67
+     - 2.33
+   * - command and write data hold at the device
+     - -*P* - 0.5 - 0.5 = -1.00 - *P*
+     - -1.00
+     - 0.00
+     - 1.33
+   * - read data setup at the FPGA
+     - 6.67 - *P* - 3.5 - 1.0 - 3.0 - 0.5 = -1.33 - *P*
+     - -1.33
+     - -0.33
+     - 1.00
+   * - read data hold at the FPGA
+     - *P* + 1.5 + 1.0 + 1.3 - 0.5 = 3.30 + *P*
+     - 3.30
+     - 2.30
+     - 0.97
+
+Every margin is at least zero for *P* from -3.30 to -1.33 ns. The budget picks
+``SRAM_CLOCK_PHASE`` = 26, a delay of 4.33 ns, which is a lead of 2.33 ns.
+That is the middle of the window and balances read setup against read hold,
+the two tightest paths. The top level then sets ``CLKOS3_CPHASE`` to 7 and
+``CLKOS3_FPHASE`` to 2. The SRAM self-test of the testbench assumes a lead of
+about 1.0 ns (setting 34), which leaves no write hold and a negative read
+setup with these figures. The committed default of 0 misses write hold and
+read setup, so you must build the board image with 26 until the datasheet
+figures of the chosen parts move the window. At setting 26, φ in the turnaround table lies between -0.33
+and 1.67 ns.
+
+SPI
+~~~
+
+The host bus is SPI mode 0 at up to 10 MHz (100 ns per bit). The core
+samples SCK, chip select and MOSI through one two-flop synchronizer on the
+50 MHz clock, and MISO steps 40 to 60 ns after each rising SCK edge at the
+register. The host samples MISO on the rising edge, so the bit it samples was
+set up after the previous rising edge. The SCK input path and the MISO output
+path together take 3 to 10 ns (assumed), the board 1 ns each way (assumed),
+and the host needs 10 ns of setup and 5 ns of hold (assumed).
+
+.. list-table:: SPI at 10 MHz
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Margin
+   * - MISO setup at the host
+     - 100 - 60 - 10 - 2 - 10
+     - 18 ns
+   * - MISO hold at the host
+     - 40 + 3 + 2 - 5
+     - 40 ns
+   * - MOSI hold after SCK rises (host changes it on the falling edge)
+     - 50 - 20 - 4
+     - 26 ns
+   * - SCK high or low time against one core period and settling (25 ns)
+     - 50 - 25
+     - 25 ns
+
+A register must answer within the dummy byte, 8 SCK periods (800 ns, about 36
+core cycles after synchronization), because the slave drops a request that
+meets one still open.
+
+USB bridge
+~~~~~~~~~~
+
+The bridge drives a 60 MHz clock (16.67 ns) into a bank 4 pin, which has no
+PCLK, so the clock reaches the clock network through general routing with an
+insertion delay *D* that only place and route gives. The bridge logic is idle
+until trace capture is built, and the budget below is what that design will
+have to meet. The bridge figures are those of a synchronous FIFO bridge, all
+assumed: outputs valid 1.0 to 7.15 ns after its clock edge, and 7.5 ns of
+setup and 0 ns of hold on its inputs. The ECP5 output takes 1.5 to 4.0 ns at
+LVCMOS33 (assumed), and board flight is 0.5 ns each way (assumed).
+
+.. list-table:: USB bridge at 60 MHz
+   :header-rows: 1
+
+   * - Path
+     - Margin
+     - Condition
+   * - strobes and data toward the bridge, setup
+     - 16.67 - 7.5 - 1.0 - *D* - 4.0 = 4.17 - *D*
+     - *D* at most 4.17 ns
+   * - strobes and data toward the bridge, hold
+     - 1.0 + *D* + 1.5
+     - always met
+   * - bridge outputs captured on the rising edge, hold
+     - 0.5 - *D*
+     - fails for any routed clock
+   * - bridge outputs captured on the falling edge, setup
+     - 0.68 + *D*
+     - always met
+   * - bridge outputs captured on the falling edge, hold
+     - 8.84 - *D*
+     - *D* at most 8.84 ns
+
+The bridge inputs must therefore be captured on the falling edge of
+``usb_clk`` (or delayed by more than *D*), and the outputs need a clock
+insertion of at most 4.17 ns. Neither is built, and the first place and
+route with the bridge will give *D*.
+
+MDIO
+~~~~
+
+MDC runs at 2.5 MHz (400 ns). The PHY samples MDIO on the rising MDC edge
+with 10 ns of setup and hold, and drives read data 0 to 300 ns after it. On
+the ASIC side the master runs on MDC itself and launches MDIO on the falling
+edge, which gives 200 ns of setup and hold less the skew between the two
+pins. On the FPGA side the master runs on the core clock with an enable at
+the core edge where the registered MDC wave rises, and the output register,
+clocked on the falling core edge, changes MDIO 10 ns after MDC rises.
+
+.. list-table:: MDIO at 2.5 MHz
+   :header-rows: 1
+
+   * - Path
+     - ASIC side
+     - FPGA side
+   * - MDIO setup at the PHY (10 ns needed)
+     - 190 ns
+     - 380 ns
+   * - MDIO hold at the PHY (10 ns needed)
+     - 190 ns
+     - 0 ns less the skew between the MDC and MDIO outputs
+   * - read data setup at the master (300 ns after MDC rises)
+     - 100 ns less the round trip
+     - 100 ns less the round trip
+
+The FPGA side does not meet the PHY hold. Its MDIO output must move to a
+core edge in the middle of the MDC high time, or to the falling MDC edge,
+before the management bus is used with real PHYs.

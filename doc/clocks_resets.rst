@@ -1,0 +1,335 @@
+Clocks and resets
+=================
+
+The subsystem runs on five kinds of clock: the 50 MHz core clock, the
+150 MHz SRAM clock, one 125 MHz transmit clock, eight 125 MHz receive clocks
+from the PHYs and the 60 MHz clock of the USB bridge. The first three come
+from one PLL. Every pair of clocks is treated as asynchronous, including two
+outputs of the PLL, because the timing analysis does not relate them. Each
+clock has its own reset, asserted asynchronously and released by a two-flop
+synchronizer on that clock.
+
+Clock plan
+----------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - ``clk_ref``
+     - 25 MHz
+     - board oscillator on the PLL input pin (bank 6)
+     - PLL only
+   * - ``clk_core``
+     - 50 MHz
+     - PLL output CLKOS2
+     - classifiers, engine, scanners, readers, host bus, core sides of every FIFO
+   * - ``clk_sram``
+     - 150 MHz
+     - PLL output CLKOP
+     - SRAM controllers and every SRAM I/O register
+   * - ``clk_sram_out``
+     - 150 MHz, phase set by ``SRAM_CLOCK_PHASE``
+     - PLL output CLKOS3
+     - the three ODDRX1F cells of the forwarded SRAM clocks only
+   * - ``clk_tx``
+     - 125 MHz
+     - PLL output CLKOS
+     - eight transmit MACs and their ODDRX1F cells
+   * - ``clk_rx[7:0]``
+     - 125 MHz ±100 ppm
+     - PHY receive clocks on PCLK pins
+     - eight receive MACs and their IDDRX1F cells
+   * - ``clk_usb``
+     - 60 MHz
+     - bridge clock on a bank 4 pin
+     - bridge interface (idle until trace capture is built)
+   * - ``mdc``
+     - 2.5 MHz
+     - clock divider from ``clk_core``
+     - MDIO master
+
+PLL
+~~~
+
+One EHXPLLL takes the 25 MHz reference without division and feeds back from
+CLKOP, so its VCO runs at 25 x 6 x 5 = 750 MHz. Every output divides the VCO,
+and a coarse phase of its divider minus one gives it zero phase against CLKOP.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``CLKI_DIV``, ``CLKFB_DIV``, ``FEEDBK_PATH``
+     - 1, 6, CLKOP
+   * - CLKOP (``clk_sram``)
+     - divider 5, ``CPHASE`` 4, 150 MHz
+   * - CLKOS (``clk_tx``)
+     - divider 6, ``CPHASE`` 5, 125 MHz
+   * - CLKOS2 (``clk_core``)
+     - divider 15, ``CPHASE`` 14, 50 MHz
+   * - CLKOS3 (``clk_sram_out``)
+     - divider 5, ``CPHASE`` 4 + ``SRAM_CLOCK_PHASE`` / 8, ``FPHASE`` ``SRAM_CLOCK_PHASE`` mod 8, 150 MHz
+
+``SRAM_CLOCK_PHASE`` delays CLKOS3 in eighths of a VCO period (0.167 ns), and
+40 steps make one SRAM period. The SRAM budget in the Budgets guide picks 26,
+a lead of 2.33 ns over CLKOP. The PLL lock output gates the board reset, so
+``rst_por_n`` of the subsystem is ``rst_n`` and lock together.
+
+Pin clocks
+~~~~~~~~~~
+
+Each receive clock enters on a PCLKT pin of its bank and drives the primary
+clock network directly, which the DELAYG cells of the receive data match
+(Budgets guide, RGMII receive). The USB bridge clock enters on a bank 4 pin,
+which has no PCLK, so it reaches the clock network through general routing.
+Its insertion delay is part of the bridge budget. With the three PLL clocks
+and the forwarded SRAM clock, 13 clocks use the primary network. The sites
+are listed in the Pin and bank plan guide.
+
+Management clock
+~~~~~~~~~~~~~~~~
+
+``pwe_clock_divider`` divides the core clock by 20 to give 2.5 MHz, and both
+management buses carry the same MDC at all times. The two sides of the
+wrapper differ as follows.
+
+.. list-table:: Clock divider wrapper
+   :header-rows: 1
+
+   * - Side
+     - Clock of the logic behind it
+     - MDC at the port
+   * - ASIC
+     - the divided clock, a flop output
+     - the divided clock itself
+   * - FPGA
+     - ``clk_core``, with an enable at the core edge where the divided wave rises
+     - the divided wave, a register on ``clk_core``
+
+On the FPGA side the MDIO master has no clock of its own, so its crossings to
+the core disappear, and the register that drives MDIO on the falling edge
+runs on the falling edge of the core clock.
+
+Resets
+------
+
+``rst_por_n`` resets every domain. The core and SRAM domains form one reset
+group, because the payload memory means nothing without the context state,
+and nothing resets either of them alone. Each receive port, each transmit
+port and the USB domain can also be reset alone, and no port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table:: Reset domains
+   :header-rows: 1
+
+   * - Domain
+     - Reset by
+     - Synchronization
+     - While in reset and after
+   * - core
+     - ``rst_por_n``
+     - ``pwe_reset_sync`` on ``clk_core``
+     - Every core unit starts empty. The classifiers clear their context table in 512 cycles with ``rxw_ready`` low. The host clears the context registers and counters in 512 cycles (10.24 µs). Reads of them return 0 meanwhile, and writes and ``CTX_STATUS`` reads wait for the end of the clear.
+   * - sram
+     - ``rst_por_n``
+     - ``pwe_reset_sync`` on ``clk_sram``
+     - The controllers hold ``wr_ready`` and ``rd_ready`` low until their sram side runs, seen through a two-flop synchronizer in the core.
+   * - receive port *m*
+     - ``rst_por_n``, ``PORT_RESET[m]``, loss of ``clk_rx[m]``
+     - The core register ``port_enable`` asserts the reset of the receive side asynchronously, and ``pwe_reset_sync`` on ``clk_rx[m]`` releases it. The core keeps ``port_enable`` low until it has seen the receive side in reset, so a short request still resets both sides.
+     - The MAC and both sides of its FIFO are flushed. ``rxw_valid`` stays low until both sides are out of reset. A frame the core was reading is closed with an error word and counted in MAC counter 5.
+   * - transmit port *m*
+     - ``rst_por_n``, ``PORT_RESET[8 + m]``
+     - as for a receive port, on ``clk_tx``
+     - The MAC and its FIFO are flushed and a frame on the wire is cut. ``txw_ready`` is low and ``tx_port_reset`` high until both sides are out of reset. The egress reader drops the frame in progress, and later releases wait.
+   * - usb
+     - ``rst_por_n``, ``PORT_RESET[16]``
+     - ``pwe_reset_sync`` on ``clk_usb``
+     - The bridge strobes stay high.
+   * - mdc (ASIC side only)
+     - ``rst_por_n``
+     - ``pwe_reset_sync`` on MDC, from the core reset
+     - The MDIO master is idle and MDIO is released.
+
+``PORT_STATUS`` shows the reset state of every port, and ``IRQ_STATUS`` bits
+7 to 0 flag a lost receive clock. The specification (Clocks and resets) gives
+what a reset of each domain does to the traffic and the counters.
+
+Receive clock supervisor
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each receive port divides its own clock by 32, which toggles an alive bit
+every 128 ns. The core samples that bit through a two-flop synchronizer. If
+it does not change for 2 µs (100 core cycles), the clock is declared lost,
+the port is held in reset and ``IRQ_STATUS[m]`` is set. The clock is declared
+present again after 100 µs (5,000 core cycles) of toggling with no gap over
+0.5 µs, and the port then leaves reset without any reset of the core, well
+within the 1 ms that the requirements allow. The divider has its own reset
+from the core, so it keeps running while its port is held in reset.
+
+Clock crossings
+---------------
+
+Multi-bit values cross only as Gray-coded pointers or counts, or as data that
+is held stable while a synchronized pulse or toggle announces it. The storage
+RAM of a dual-clock FIFO is written on one clock and read on the other, but a
+word is read only after its write pointer has crossed, so it needs no bound
+of its own. Every synchronizer has two flops. The routed delay of every
+pointer or count bit, and of announced data, must stay below the shorter of
+the two clock periods, so that two steps of a faster source can never
+arrive out of order.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - What, per instance
+     - Synchronization
+     - Bound
+   * - ``clk_rx[m]``
+     - ``clk_core``
+     - receive FIFO write pointer (12 bits network, 11 bits attachment)
+     - Gray pointer, two flops
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_rx[m]``
+     - receive FIFO read pointer
+     - Gray pointer, two flops
+     - 8 ns
+   * - ``clk_rx[m]``
+     - ``clk_core``
+     - frame dropped at admission (MAC counter 4)
+     - toggle pulse synchronizer, pulses at least 16 receive cycles apart
+     - 8 ns
+   * - ``clk_rx[m]``
+     - ``clk_core``
+     - clock-alive toggle of the supervisor
+     - two flops
+     - 8 ns
+   * - ``clk_rx[m]``
+     - ``clk_core``
+     - reset state of the receive side
+     - two flops
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_rx[m]``
+     - port reset request, supervisor divider reset
+     - asynchronous assert, two-flop release
+     - none, reset input
+   * - ``clk_core``
+     - ``clk_tx``
+     - transmit FIFO write pointer (11 bits)
+     - Gray pointer, two flops
+     - 8 ns
+   * - ``clk_tx``
+     - ``clk_core``
+     - transmit FIFO read pointer
+     - Gray pointer, two flops
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_tx``
+     - count of complete frames (11 bits), two core cycles behind the write pointer
+     - Gray count, two flops
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_tx``
+     - ``PORT_PAUSE[m]``, quasi-static
+     - two flops
+     - 8 ns
+   * - ``clk_tx``
+     - ``clk_core``
+     - reset state of the transmit side
+     - two flops
+     - 8 ns
+   * - ``clk_tx``
+     - ``clk_core``
+     - per-frame transmit report pulse
+     - toggle pulse synchronizer
+     - 8 ns
+   * - ``clk_tx``
+     - ``clk_core``
+     - per-frame transmit report (length, bad FCS), held for a frame time
+     - sampled on the report pulse
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_tx``
+     - port reset request
+     - asynchronous assert, two-flop release
+     - none, reset input
+   * - ``clk_core``
+     - ``clk_sram``
+     - write queue write pointer (10 bits), read command queue write pointer (6 bits), return queue read pointer (10 bits)
+     - Gray pointers, two flops
+     - 6.67 ns
+   * - ``clk_sram``
+     - ``clk_core``
+     - write queue read pointer, read command queue read pointer, return queue write pointer
+     - Gray pointers, two flops
+     - 6.67 ns
+   * - ``clk_sram``
+     - ``clk_core``
+     - returned commit markers (5 bits)
+     - Gray count, two flops
+     - 6.67 ns
+   * - ``clk_core``
+     - ``clk_sram``
+     - acknowledged commit markers (5 bits)
+     - Gray count, two flops
+     - 6.67 ns
+   * - ``clk_sram``
+     - ``clk_core``
+     - SRAM side out of reset
+     - two flops
+     - 6.67 ns
+   * - ``clk_usb``
+     - ``clk_core``
+     - USB domain in reset (``PORT_STATUS[24]``)
+     - none yet, read directly by the register bus
+     - 16.7 ns
+   * - ``clk_core``
+     - ``clk_usb``
+     - ``PORT_RESET[16]``
+     - asynchronous assert, two-flop release
+     - none, reset input
+   * - pins
+     - ``clk_core``
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - two flops
+     - none, asynchronous inputs
+   * - ``clk_core``
+     - ``mdc`` (ASIC side)
+     - MDIO start toggle, command fields held while busy
+     - two flops for the toggle
+     - 20 ns
+   * - ``mdc`` (ASIC side)
+     - ``clk_core``
+     - MDIO done toggle, read data held until the next command
+     - two flops for the toggle, data sampled on it
+     - 20 ns
+
+Each receive row applies to all eight receive ports, each transmit row to all
+eight transmit ports and each SRAM row to all three controllers. The two
+MDIO rows exist only on the ASIC side, because on the FPGA both ends run on
+``clk_core``. ``PORT_STATUS[24]`` comes straight from the USB reset
+synchronizer and has no synchronizer in the core yet. It must get one before
+the bridge is built, and until then a read of that bit can be metastable.
+
+Routed delay check
+~~~~~~~~~~~~~~~~~~
+
+``flow/crossings.py`` runs inside nextpnr after every place and route
+(``make pnr``). It lists every path from a flip-flop on one clock to the data
+input of a flip-flop on another, directly or through one LUT, with its routed
+delay and its bound, and writes them to ``crossings.txt`` in the seed's build
+folder. A path over its bound, or between clocks it does not know, is
+reported as a failure. Asynchronous reset inputs and RAM paths are not listed. A path
+that continues through a carry chain, such as the transmit report into its
+counters, is measured only up to its first LUT. The figures of each release
+are recorded with its place and route run in ``runs/``, to be filled from the
+first full place and route.
