@@ -37,6 +37,8 @@ def run_unit(unit, clocks, unit_list, build):
     files = read_list("rtl/files_common.f")
     files += [f"rtl/wrap/fpga/{name}" for name in
               ("pwe_ram_1r1w.sv", "pwe_ram_1r1w_2c.sv", "pwe_clock_gate.sv", "pwe_clock_divider.sv")]
+    if not os.path.exists(unit_list):
+        return unit, None, f"{unit_list} does not exist"
     files += read_list(unit_list)
     netlist = os.path.join(folder, f"{unit}.json")
     synth = subprocess.run(
