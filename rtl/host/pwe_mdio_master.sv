@@ -29,7 +29,7 @@ module pwe_mdio_master (
   localparam int SAMPLE_FIRST     = 49;
   localparam int DONE_SLOT        = 65;
 
-  logic mdio_clk, mdio_enable, mdio_wave, rst_mdio_n;
+  logic mdio_clk, mdio_enable, mdio_fall_enable, mdio_wave, rst_mdio_n;
 
   // Divide the core clock to 2.5 MHz
   pwe_clock_divider #(.DIVIDE(20)) divider (
@@ -37,6 +37,7 @@ module pwe_mdio_master (
     .rst_n          (rst_n),
     .divided_clk    (mdio_clk),
     .divided_enable (mdio_enable),
+    .divided_fall_enable (mdio_fall_enable),
     .divided_wave   (mdio_wave)
   );
 
@@ -142,14 +143,14 @@ module pwe_mdio_master (
     end
   end
 
-  // Launch MDIO on the falling MDC edge
+  // launch MDIO on the falling MDC edge
   // The PHY samples on the rising edge and needs 10 ns of hold, which a
   // launch from the same rising edge would not give on the ASIC side.
   always_ff @(negedge mdio_clk or negedge rst_mdio_n) begin
     if (!rst_mdio_n) begin
       mdio_out <= '1;
       mdio_oe  <= '0;
-    end else begin
+    end else if (mdio_fall_enable) begin
       mdio_out <= {2{out_bit}};
       mdio_oe  <= {oe_bit && frame_bus, oe_bit && !frame_bus};
     end

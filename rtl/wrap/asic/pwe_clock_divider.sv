@@ -7,6 +7,7 @@ module pwe_clock_divider #(
   input  logic rst_n,
   output logic divided_clk,
   output logic divided_enable,
+  output logic divided_fall_enable,
   output logic divided_wave
 );
 
@@ -29,7 +30,8 @@ module pwe_clock_divider #(
 
   // logic behind the divider runs on the divided clock itself
   assign divided_clk    = phase;
-  assign divided_enable = 1'b1;
+  assign divided_enable      = 1'b1;
+  assign divided_fall_enable = 1'b1;
   assign divided_wave   = phase;
 
 endmodule

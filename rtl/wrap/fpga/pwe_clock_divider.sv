@@ -7,6 +7,7 @@ module pwe_clock_divider #(
   input  logic rst_n,
   output logic divided_clk,
   output logic divided_enable,
+  output logic divided_fall_enable,
   output logic divided_wave
 );
 
@@ -14,6 +15,12 @@ module pwe_clock_divider #(
 
   logic [CW-1:0] count;
   logic          phase;
+
+  // mark the cycle after the divided wave falls, for logic on the falling edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) divided_fall_enable <= 1'b0;
+    else        divided_fall_enable <= (count == CW'(DIVIDE / 2 - 1)) && phase;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
