@@ -53,10 +53,9 @@ module pwe_subsystem
 );
 
   // core and SRAM reset group
-  logic rst_core_n, rst_sram_n;
+  logic rst_core_n;
 
   pwe_reset_sync core_reset (.clk(clk_core), .rst_n_in(rst_por_n), .rst_n_out(rst_core_n));
-  pwe_reset_sync sram_reset (.clk(clk_sram), .rst_n_in(rst_por_n), .rst_n_out(rst_sram_n));
 
   // timebase
   logic              tick;
@@ -303,6 +302,11 @@ module pwe_subsystem
   );
 
   for (genvar d = 0; d < SRAM_DEVICES; d++) begin : sram
+    logic rst_device_n;
+
+    // synchronize the release next to each controller, its reset reaches the I/O edge
+    pwe_reset_sync device_reset (.clk(clk_sram), .rst_n_in(rst_por_n), .rst_n_out(rst_device_n));
+
     pwe_sram_ctrl controller (
       .clk_core           (clk_core),
       .rst_core_n         (rst_core_n),
@@ -324,7 +328,7 @@ module pwe_subsystem
       .marker_return      (marker_return[d]),
       .parity_error_pulse (sram_parity_error[d]),
       .clk_sram           (clk_sram),
-      .rst_sram_n         (rst_sram_n),
+      .rst_sram_n         (rst_device_n),
       .sram_ce_n          (sram_ce_n[d]),
       .sram_we_n          (sram_we_n[d]),
       .sram_adv_ld        (sram_adv_ld[d]),
