@@ -52,9 +52,9 @@ pack: synth
 $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config: FORCE synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	CROSSINGS_REPORT=$(BUILD)/pnr/seed$(SEED)/crossings.txt \
-	$(PYTHON) scripts/stage.py pnr-seed$(SEED) $@ $(BUILD)/synth/pwe_fpga_top.json flow/pwe.lpf flow/crossings.py -- \
+	$(PYTHON) scripts/stage.py pnr-seed$(SEED) $@ $(BUILD)/synth/pwe_fpga_top.json flow/pwe.lpf flow/post_route.py -- \
 	  $(NEXTPNR) --json $(BUILD)/synth/pwe_fpga_top.json --lpf flow/pwe.lpf --seed $(SEED) \
-	  --post-route flow/crossings.py \
+	  --post-route flow/post_route.py \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --textcfg $@ \
 	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log

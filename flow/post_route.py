@@ -1,8 +1,9 @@
-# Routed delay of every clock-domain crossing, run by nextpnr after routing
+# Crossing delays and placement, run by nextpnr after routing
 #
 # Lists every path from a flip-flop on one clock to a flip-flop data input on
 # another, directly or through one LUT, with its routed delay, and the bound
-# that applies: the shorter of the two clock periods.
+# that applies: the shorter of the two clock periods. Also writes the tile
+# of every cell for the placement picture.
 
 import os
 
@@ -89,6 +90,15 @@ def main():
                          f"{source} {destination} {through or '-'}\n")
         handle.write(f"# crossings {len(rows)} failures {failures}\n")
     print(f"crossings: {len(rows)} paths, {failures} failures, written to {output}")
+
+    # write cell placement by unit
+    placement = os.path.join(os.path.dirname(output) or ".", "placement.tsv")
+    with open(placement, "w") as handle:
+        for name, cell in ctx.cells:
+            if cell.bel is None:
+                continue
+            location = ctx.getBelLocation(cell.bel)
+            handle.write(f"{location.x}\t{location.y}\t{cell.type}\t{name}\n")
 
 
 main()
