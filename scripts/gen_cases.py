@@ -16,7 +16,7 @@ from pwe_model.case import run_records, run_streams, write_expect  # noqa: E402
 from pwe_model.records import parse_stimulus_text  # noqa: E402
 
 US = 1000
-ATTEMPTS = 6
+ATTEMPTS = 12
 
 
 # traffic helpers
@@ -134,22 +134,38 @@ def case_min_absorb(builder, rng):
 
 def case_min_drop(builder, rng):
     builder.setup()
-    builder.context(50, port=0, loss=100)
+    paused = [50, 52, 53, 54, 55]
+    for context in paused:
+        builder.context(context, port=0, loss=100)
     builder.context(51, port=1, loss=100)
+    builder.context(57, port=2, loss=100)
     effect = builder.write(c.REG_PORT_PAUSE, 1 << 4, builder.host_free)
     start_after(builder, effect + US)
-    send(builder, 0, 50, range(1, 18), 60, first_gap=3 * US)
-    builder.wait(0, builder.free(0) + 6 * US)
-    builder.pw(0, 51, 1, 38)
-    builder.wait(0, builder.free(0) + 3 * US)
+
+    # take every credit of the paused port, then fill the slots of its other contexts
+    send(builder, 1, 50, range(1, 18), 60, first_gap=3 * US)
+    start_after(builder, builder.free(1) + 5 * US)
+    for index, context in enumerate(paused[1:]):
+        send(builder, 2 + index % 2, context, range(1, 17), 60, first_gap=3 * US)
+    send(builder, 0, 51, [1], 100, first_gap=0)
+    send(builder, 0, 57, [1], 38, first_gap=0)
+
+    # Five holds stall port 0 for about 84 us. Long frames fill its FIFO past the
+    # admission room, so the minimum frames behind them are dropped whole, and
+    # the burst ends well before the stall does.
+    builder.wait(0, max(builder.free(port) for port in range(c.NET_PORTS)) + 10 * US)
     builder.pw(0, 50, 18, 38)
-    builder.pw(0, 50, 19, 38)
-    burst = 44 + rng.randrange(3)
-    send(builder, 0, 51, range(2, 2 + burst), 38, first_gap=0)
-    resume = builder.free(0) + 30 * US
+    for context in paused[1:]:
+        builder.pw(0, context, 17, 38)
+    send(builder, 0, 51, range(2, 7), 1492, first_gap=0)
+    burst = 14 + rng.randrange(6)
+    send(builder, 0, 57, range(2, 2 + burst), 38, first_gap=0)
+    builder.wait(0, builder.free(0) + 60 * US)
+    send(builder, 0, 57, range(2 + burst, 6 + burst), 38, first_gap=0)
+    resume = builder.free(0) + 40 * US
     builder.write(c.REG_PORT_PAUSE, 0, resume)
     builder.wait(0, resume + 10 * US)
-    finish(builder, 150 * US)
+    finish(builder, 250 * US)
 
 
 def case_mac_errors(builder, rng):
@@ -428,11 +444,20 @@ def reset_case(domain):
             send(builder, quiet, 180 + quiet, [1, 2], 100)
         background(builder, others, begin + 60 * US)
         bit = {"rx": 1 << mac, "tx": 1 << (8 + mac), "usb": 1 << 16}[kind]
+        held = quiet is not None and kind == "tx"
+        if held:
+            # hold frame 3 in the paused reader, so the reset discards it
+            pause = builder.write(c.REG_PORT_PAUSE, 1 << mac, builder.free(quiet) + 10 * US)
+            builder.pw(quiet, 180 + quiet, 3, 100, time=max(pause + US, builder.free(quiet)))
+            begin = max(begin, builder.free(quiet) + 8 * US)
         assert_time = builder.write(c.REG_PORT_RESET, bit, begin)
         release = builder.write(c.REG_PORT_RESET, 0, assert_time + 20 * US)
+        if held:
+            release = builder.write(c.REG_PORT_PAUSE, 0, release)
         if quiet is not None:
-            builder.pw(quiet, 180 + quiet, 3, 100, time=assert_time + 8 * US)
-            retry = 3 if kind == "rx" else 4
+            builder.pw(quiet, 180 + quiet, 3 if kind == "rx" else 4, 100,
+                       time=assert_time + 8 * US)
+            retry = 3 if kind == "rx" else 5
             if kind == "rx":
                 after = release + c.RESET_END_MAX_NS + 300
             else:

@@ -11,6 +11,9 @@ RELEASE_CREDITS = 16
 MAX_FRAME_BYTES = 1600
 MIN_FRAME_BYTES = 64
 MIN_PAYLOAD_BYTES = 14
+MIN_LENGTH_FIELD = 18
+LABEL_BASE_MIN = 16
+LABEL_BASE_MAX = (1 << 20) - 512
 SEQUENCE_SPAN = 65535
 TIME_MASK = (1 << 20) - 1
 
@@ -30,8 +33,8 @@ ALLOC_MIN_NS = 100        # header end to allocation decision
 ALLOC_MAX_NS = 1000
 COMMIT_MIN_NS = 200       # last byte in to commit in the engine
 COMMIT_MAX_NS = 2000
-READ_MIN_NS = 100         # release to read completion, idle port
-READ_MAX_NS = 2000
+READ_MIN_NS = 100         # release to the first row back, idle port
+READ_MAX_NS = 1000
 HOST_MIN_NS = 0           # last SPI bit of a write to its effect
 HOST_MAX_NS = 200
 CLOCK_LOSS_MIN_NS = 2000  # last receive clock edge to port reset
@@ -57,9 +60,14 @@ RETRY_PERIOD_NS = 16 * CORE_CYCLE_NS + 2 * CORE_CYCLE_NS
 HOLD_LIMIT_NS = 16000
 ENGINE_STEP_NS = CORE_CYCLE_NS
 
-# Receive FIFO depth per MAC. The interface does not fix it yet, so the
-# value is the model's assumption of two block RAMs of 2 KiB.
-RX_FIFO_BYTES = 4096
+# receive FIFO of a network port, 2,048 words, and its admission room
+RX_FIFO_BYTES = 8192
+RX_ADMIT_BYTES = 1600
+
+# egress reader and transmit MAC
+ROW_BYTES = 12
+READ_BUFFER_ROWS = 64
+TX_START_WORDS = 64
 
 # host SPI at 10 MHz
 SPI_BIT_NS = 100

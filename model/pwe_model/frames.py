@@ -130,6 +130,9 @@ def walk_header(frame, port_mac, label_base, tunnels, has_cw):
             return walk
         walk.cw_length = (word >> 16) & 0x3F
         walk.sequence = word & 0xFFFF
+        if 0 < walk.cw_length < c.MIN_LENGTH_FIELD:
+            walk.reason = c.CLS_CONTROL_WORD
+            return walk
     walk.header = offset
     return walk
 
@@ -140,13 +143,13 @@ def end_reason(walk, stored, mac_error):
         return c.CLS_RX_ERROR, 0
     available = stored - walk.header
     if walk.cw_length:
-        if walk.cw_length < 4 or walk.cw_length - 4 > available:
+        if walk.cw_length - 4 > available:
             return c.CLS_CONTROL_WORD, 0
         length = walk.cw_length - 4
     else:
         length = available
-    if length < c.MIN_PAYLOAD_BYTES:
-        return c.CLS_SHORT, length
     if length > c.SLOT_BYTES:
         return c.CLS_LONG, length
+    if length < c.MIN_PAYLOAD_BYTES:
+        return c.CLS_SHORT, length
     return None, length

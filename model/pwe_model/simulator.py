@@ -34,7 +34,8 @@ class Packet:
     __slots__ = ("ident", "line", "port", "start", "frame", "badfcs", "rxer", "last_in",
                  "end", "cut", "stored", "mac_error", "walk", "context", "slot", "sequence",
                  "first_retry", "good", "length",
-                 "payload", "commit_time", "release_time", "disposition", "lap", "drain_from")
+                 "payload", "commit_time", "release_time", "disposition", "lap", "drain_from",
+                 "drop", "started", "flushed")
 
     def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False):
         self.ident = ident
@@ -59,6 +60,9 @@ class Packet:
         self.lap = False
         self.drain_from = None
         self.mac_error = False
+        self.drop = None
+        self.started = False
+        self.flushed = False
 
     @property
     def sfd(self):
@@ -90,6 +94,7 @@ class Context:
         self.lap_pending = False
         self.loss_armed = False
         self.loss_start = 0.0
+        self.hold_failed = False
         self.bad_run = 0
         self.resync_armed = False
         self.counters = [0] * c.CTX_COUNTERS
@@ -141,6 +146,21 @@ def distance(sequence, expected):
     return sequence - expected + c.SEQUENCE_SPAN
 
 
+class Entry:
+    """release entry, and the frame its egress reader holds"""
+
+    __slots__ = ("packet", "context", "slot", "released", "jitter", "prompt", "ready")
+
+    def __init__(self, packet, context, slot, released, jitter, prompt):
+        self.packet = packet
+        self.context = context
+        self.slot = slot
+        self.released = released
+        self.jitter = jitter
+        self.prompt = prompt
+        self.ready = None
+
+
 class Transmit:
     def __init__(self, port):
         self.port = port
@@ -149,6 +169,7 @@ class Transmit:
         self.taking = False
         self.last_start = 0.0
         self.free = 0.0
+        self.read_free = 0.0
         self.on_wire_until = 0.0
 
 
@@ -342,6 +363,9 @@ class Simulator:
         if address == c.REG_MDIO_COMMAND:
             self.unsupported("MDIO commands are not modelled")
             return
+        if address == c.REG_LABEL_BASE and not (
+                c.LABEL_BASE_MIN <= data & 0xFFFFF <= c.LABEL_BASE_MAX):
+            self.unsupported(f"LABEL_BASE {data & 0xFFFFF:#x} is outside 16 to 2^20 - 512")
         old = self.registers.get(address, 0)
         self.registers[address] = data
         if address == c.REG_PORT_RESET:
@@ -445,12 +469,9 @@ class Simulator:
         for port in range(c.ATT_PORTS):
             bit = 1 << (8 + 4 + port)
             if new & bit and not old & bit:
-                transmit = self.transmit[port]
-                if transmit.on_wire_until > self.now:
-                    self.unsupported(f"transmit reset of attachment port {port} cuts a frame "
-                                     "on the wire")
+                self.tx_reset(port)
             elif old & bit and not new & bit:
-                self.try_start(port)
+                self.port_kick(port)
 
     def rx_reset(self, mac):
         """flush a receive port, ending the frame that the core is reading"""
@@ -458,16 +479,23 @@ class Simulator:
             return
         receive = self.receive[mac]
         for packet in list(receive.fifo):
-            if packet.cut or packet.last_in > self.now:
-                if not packet.cut:
-                    packet.cut = True
-                    packet.stored = min(packet.stored, int((self.now - packet.sfd) / c.BYTE_NS))
-                packet.end = self.now
+            arriving = packet.last_in > self.now and not packet.cut
+            if arriving:
+                packet.cut = True
+                packet.stored = min(packet.stored, int((self.now - packet.sfd) / c.BYTE_NS))
+            if packet.started:
+                # end the frame the core is reading with its error flag
+                packet.end = min(packet.end, self.now) if arriving else packet.end
                 packet.mac_error = True
                 self.mac_counters[mac][c.MAC_RX_RESET_ABORT] += 1
-            else:
-                self.unsupported(f"receive reset of port {mac} flushes {packet.ident}, "
-                                 "which the core has not started or has fully received")
+                continue
+
+            # flush a frame the core has not started, without a count
+            packet.flushed = True
+            receive.fifo.remove(packet)
+            if packet in receive.waiting_walk:
+                receive.waiting_walk.remove(packet)
+            self.set_disposition(packet, "flushed by receive reset")
 
     def clock_stop(self, mac, duration):
         receive = self.receive[mac]
@@ -526,7 +554,7 @@ class Simulator:
         if receive.clock_stopped or self.rx_in_reset(port):
             self.set_disposition(packet, "ignored in reset")
             return
-        if self.fifo_level(receive) > c.RX_FIFO_BYTES - c.MAX_FRAME_BYTES:
+        if c.RX_FIFO_BYTES - self.fifo_level(receive) < c.RX_ADMIT_BYTES:
             self.mac_counters[port][c.MAC_RX_FIFO_DROP] += 1
             self.set_disposition(packet, "fifo drop")
             self.log(f"{packet.ident} dropped at the receive FIFO of port {port}")
@@ -568,6 +596,12 @@ class Simulator:
 
     def classifier_walk(self, packet):
         port = packet.port
+        receive = self.receive[port]
+        if packet.flushed:
+            receive.busy = None
+            self.classifier_next(port)
+            return
+        packet.started = True
         tunnels = set()
         for index in range(4):
             entry = self.registers.get(c.REG_TUNNEL_LABEL + 4 * index, 0)
@@ -611,11 +645,8 @@ class Simulator:
                 self.at(retry, self.allocation, packet, False)
             return
         packet.good = outcome == ACCEPT
-        if outcome == DISABLED:
-            self.class_counters[port][c.CLS_DISABLED] += 1
-        elif outcome != ACCEPT:
-            self.class_counters[port][c.CLS_ENGINE_DROP] += 1
         if outcome != ACCEPT:
+            packet.drop = outcome
             self.set_disposition(packet, outcome)
         self.resolved(packet, self.now)
 
@@ -623,10 +654,10 @@ class Simulator:
         """the frame's allocation is decided, so its payload can drain"""
         receive = self.receive[packet.port]
         receive.busy = None
-        receive.free = time + c.CORE_CYCLE_NS
         packet.drain_from = max(time, receive.drained)
         done = max(packet.end, packet.drain_from + packet.stored * c.FIFO_READ_NS_PER_BYTE)
         receive.drained = done
+        receive.free = time + c.CORE_CYCLE_NS
         self.at(done, self.packet_end, packet)
         self.classifier_next(packet.port)
 
@@ -635,24 +666,32 @@ class Simulator:
             self.at(packet.end, self.packet_end, packet)
             return
         receive = self.receive[packet.port]
-        if receive.fifo and receive.fifo[0] is packet:
-            receive.fifo.popleft()
-        if packet.good:
-            packet.good = False
+        if packet in receive.fifo:
+            receive.fifo.remove(packet)
+        port = packet.port
+        if packet.walk is not None and packet.walk.reason is None and not packet.walk.truncated:
             reason, length = end_reason(packet.walk, packet.stored, packet.mac_error)
-            port = packet.port
-            if reason is None:
-                packet.good = True
-                packet.length = length
-                header = packet.walk.header
-                packet.payload = packet.frame[header:header + length]
-                self.class_counters[port][c.CLS_ACCEPTED] += 1
-            else:
+            if packet.good:
+                packet.good = reason is None
+                if reason is None:
+                    packet.length = length
+                    header = packet.walk.header
+                    packet.payload = packet.frame[header:header + length]
+                    self.class_counters[port][c.CLS_ACCEPTED] += 1
+                else:
+                    self.class_counters[port][reason] += 1
+                    self.set_disposition(packet, f"abort {reason}")
+                commit = max(self.now + self.timing.draw("commit"), self.last_commit)
+                self.last_commit = commit
+                self.at(commit, self.commit, packet)
+            elif reason is not None:
                 self.class_counters[port][reason] += 1
-                self.set_disposition(packet, f"abort {reason}")
-            commit = max(self.now + self.timing.draw("commit"), self.last_commit)
-            self.last_commit = commit
-            self.at(commit, self.commit, packet)
+                self.set_disposition(packet, f"{packet.drop}, frame end {reason}")
+            elif packet.drop == DISABLED:
+                self.class_counters[port][c.CLS_DISABLED] += 1
+            else:
+                self.class_counters[port][c.CLS_ENGINE_DROP] += 1
+                self.verdict(self.contexts[packet.context], packet.drop)
         packet.frame = b""
 
     # engine: allocation
@@ -660,13 +699,25 @@ class Simulator:
     def allocate(self, packet, final):
         context = self.contexts[packet.context]
         if not context.enabled:
-            return DISABLED
-        if context.sequenced:
+            outcome = DISABLED
+        elif context.sequenced:
             outcome = self.allocate_sequenced(context, packet)
         else:
             outcome = self.allocate_unsequenced(context, packet)
-        if outcome == RETRY and final:
+
+        # turn a hold into its drop
+        if outcome == RETRY and (final or context.hold_failed):
             outcome = OUT_OF_WINDOW
+        if final and outcome != ACCEPT and not context.hold_failed:
+            context.hold_failed = True
+            self.log(f"ctx {context.index} hold failed")
+        if outcome == ACCEPT:
+            context.bad_run = 0
+        return outcome
+
+    def verdict(self, context, outcome):
+        """frame-end verdict of a good frame that the engine dropped at allocation"""
+        context.counters[DROP_COUNTER[outcome]] += 1
         if outcome in (LATE, OUT_OF_WINDOW) and context.all_empty():
             context.bad_run += 1
             threshold = context.resync_threshold
@@ -676,11 +727,9 @@ class Simulator:
                 context.loss_armed = False
                 context.bad_run = 0
                 self.log(f"ctx {context.index} resynchronizes")
-        elif outcome != RETRY:
+                self.schedule_scan(context)
+        else:
             context.bad_run = 0
-        if outcome in DROP_COUNTER:
-            context.counters[DROP_COUNTER[outcome]] += 1
-        return outcome
 
     def reserve(self, context, slot, packet, lap=False):
         context.state[slot] = c.FILLING
@@ -712,7 +761,7 @@ class Simulator:
             if state == c.READING:
                 return RETRY
             if state == c.FILLING and context.lap[slot]:
-                return LATE
+                return RETRY
             return DUPLICATE
         if d < 2 * c.SLOTS:
             if context.lap_pending:
@@ -722,9 +771,6 @@ class Simulator:
                 context.lap_pending = True
                 self.reserve(context, context.slot_at(d), packet, lap=True)
                 return ACCEPT
-            # Every state but empty frees itself within microseconds (a filling
-            # slot commits, a present head is released, a reading slot is read),
-            # so the arrival is held rather than dropped as the table's last row says.
             return RETRY
         if d <= 32767:
             return OUT_OF_WINDOW
@@ -749,23 +795,24 @@ class Simulator:
         if context.state[slot] != c.FILLING or context.packet[slot] is not packet:
             raise ModelError(f"{packet.ident}: commit to a slot that is not filling")
         context.packet[slot] = None
-        if context.lap[slot]:
-            context.lap_pending = False
         lap = context.lap[slot]
+        if lap:
+            context.lap_pending = False
         context.lap[slot] = False
         self.log(f"{packet.ident} ctx {context.index} slot {slot} commit "
                  f"{'good' if packet.good else 'abort'}")
+
+        # abort
         if not packet.good:
             context.state[slot] = c.EMPTY
             if context.first_pending == slot:
                 context.first_pending = None
             if not context.sequenced:
                 self.step_head(context)
-            else:
-                self.arm_after_move(context)
-            self.drain(context)
-            self.schedule_scan(context)
+            self.after_event(context)
             return
+
+        # good commit
         if not context.sequenced:
             self.make_present(context, slot, packet)
         elif context.first_pending == slot:
@@ -782,21 +829,21 @@ class Simulator:
                 context.counters[c.CTX_SKIPPED] += k + 1
                 self.advance(context, k + 1)
                 self.make_present(context, slot, packet)
-                context.loss_armed = False
-                self.arm_after_move(context)
-                self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
             else:
                 context.state[slot] = c.EMPTY
                 context.counters[c.CTX_OUT_OF_WINDOW] += 1
                 self.set_disposition(packet, "out of window at commit")
-                self.arm_after_move(context)
         else:
             self.make_present(context, slot, packet)
-            head_missing = context.state[context.head] == c.EMPTY
-            if head_missing and not context.loss_armed and context.synchronized:
-                context.loss_armed = True
-                context.loss_start = self.now
+        self.after_event(context)
+
+    def after_event(self, context):
+        """arm the loss wait, drain, and chain a release of a due head"""
+        self.arm_loss_wait(context)
         self.drain(context)
+        head = context.head
+        if context.state[head] == c.PRESENT and self.due(context, head):
+            self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
         self.schedule_scan(context)
 
     def make_present(self, context, slot, packet):
@@ -809,6 +856,7 @@ class Simulator:
 
     def advance(self, context, count):
         context.head = (context.head + count) % c.SLOTS
+        context.loss_armed = False
         if context.sequenced:
             context.expected = next_sequence(context.expected, count)
 
@@ -818,20 +866,18 @@ class Simulator:
                 break
             context.head = (context.head + 1) % c.SLOTS
 
-    def arm_after_move(self, context):
-        """arm the loss wait of a missing head from the first present slot behind it"""
-        if not context.sequenced or not context.synchronized:
+    def arm_loss_wait(self, context):
+        """arm the wait of a missing head from the first present slot behind it"""
+        if not context.sequenced or not context.synchronized or context.loss_armed:
             return
         if context.state[context.head] != c.EMPTY:
-            context.loss_armed = False
-            return
-        if context.loss_armed:
             return
         for d in range(1, c.SLOTS):
             slot = context.slot_at(d)
             if context.state[slot] == c.PRESENT:
                 context.loss_armed = True
                 context.loss_start = context.commit_time[slot]
+                self.log(f"ctx {context.index} loss wait armed from slot {slot}")
                 return
 
     # engine: release and skip
@@ -850,6 +896,7 @@ class Simulator:
             return False
         port = context.port
         if self.credits[port] == 0:
+            self.waiting[port].add(context.index)
             return False
         packet = context.packet[slot]
         context.state[slot] = c.READING
@@ -866,12 +913,11 @@ class Simulator:
             due = self.tick_start(self.tick(context.commit_time[slot]) + context.jitter + 1)
         prompt = (idle and self.now - due <= c.SWEEP_NS + 4 * c.CORE_CYCLE_NS
                   and packet.commit_time - packet.last_in <= c.COMMIT_MAX_NS + c.TICK_NS)
-        transmit.queue.append((packet, context.index, slot, self.now, context.jitter, prompt))
+        transmit.queue.append(Entry(packet, context.index, slot, self.now, context.jitter, prompt))
         self.advance(context, 1)
         if not context.sequenced:
             self.step_head(context)
-        context.loss_armed = False
-        self.arm_after_move(context)
+        self.arm_loss_wait(context)
         self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
         self.port_kick(port)
         return True
@@ -887,13 +933,13 @@ class Simulator:
             skipped += 1
         context.counters[c.CTX_SKIPPED] += skipped
         self.log(f"ctx {context.index} loss wait expired, skipped {skipped}")
-        context.loss_armed = False
-        self.arm_after_move(context)
+        self.arm_loss_wait(context)
         self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
         return True
 
     def follow_on(self, index):
         context = self.contexts[index]
+        self.drain(context)
         self.try_release(context)
         self.schedule_scan(context)
 
@@ -910,19 +956,22 @@ class Simulator:
             moved += 1
         if moved:
             context.counters[c.CTX_SKIPPED] += moved
-            context.loss_armed = False
-            self.arm_after_move(context)
+            self.arm_loss_wait(context)
             self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
 
     def write_config(self, context, value):
         enable = value & 1
+        if (value ^ context.config) & 0x6 and (context.enabled or not context.all_empty()):
+            self.unsupported(f"context {context.index} changes sequenced or control word "
+                             "while enabled or with slots in use")
         if enable and not context.enabled:
-            if context.all_empty() and context.first_pending is None:
+            if context.all_empty():
                 context.enabled = True
                 context.synchronized = False
                 context.first_pending = None
                 context.lap_pending = False
                 context.loss_armed = False
+                context.hold_failed = False
                 context.bad_run = 0
                 context.resync_armed = False
                 context.tail = context.head
@@ -930,9 +979,6 @@ class Simulator:
                 self.log(f"ctx {context.index} enable refused, not drained")
         elif not enable and context.enabled:
             context.enabled = False
-        if (value ^ context.config) & 0x6 and not context.all_empty():
-            self.unsupported(f"context {context.index} changes sequenced or control word "
-                             "with slots in use")
         context.config = value & ~1
         self.drain(context)
         self.schedule_scan(context)
@@ -983,32 +1029,48 @@ class Simulator:
 
     def scan_request(self, index):
         context = self.contexts[index]
-        if not self.try_release(context) and not self.try_skip(context):
-            pass
+        if not self.try_release(context):
+            self.try_skip(context)
         self.schedule_scan(context)
 
     # attachment ports
+
+    def tx_in_reset(self, port):
+        return bool(self.registers.get(c.REG_PORT_RESET, 0) >> (8 + c.NET_PORTS + port) & 1)
 
     def port_kick(self, port):
         transmit = self.transmit[port]
         if transmit.held is not None or transmit.taking or not transmit.queue:
             return
+        if self.tx_in_reset(port):
+            return
         transmit.taking = True
         entry = transmit.queue[0]
-        self.at(max(self.now, entry[3], transmit.last_start), self.take, port)
+        self.at(max(self.now, entry.released, transmit.last_start), self.take, port)
 
     def take(self, port):
         transmit = self.transmit[port]
         transmit.taking = False
+        if self.tx_in_reset(port) or transmit.held is not None:
+            return
         entry = transmit.queue.popleft()
         transmit.held = entry
         self.credits[port] += 1
         for index in sorted(self.waiting[port]):
             self.schedule_scan(self.contexts[index])
         self.waiting[port].clear()
-        packet, index, slot, released = entry[:4]
-        done = max(released + self.timing.draw("read"), self.now + c.READ_MIN_NS)
-        self.at(done, self.read_done, port, index, slot, packet)
+
+        # first row back, threshold in the transmit FIFO, last row back
+        length = len(entry.packet.payload)
+        words = -(-length // 4)
+        rows = -(-length // c.ROW_BYTES)
+        begin = max(entry.released + self.timing.draw("read"), self.now + c.READ_MIN_NS)
+        entry.ready = begin + min(words, c.TX_START_WORDS) * c.CORE_CYCLE_NS
+        done = begin + max(0, rows - c.READ_BUFFER_ROWS) * 3 * c.CORE_CYCLE_NS
+        done = max(done, transmit.read_free + c.CORE_CYCLE_NS)
+        transmit.read_free = done
+        self.at(done, self.read_done, port, entry.context, entry.slot, entry.packet)
+        self.at(entry.ready, self.try_start, port)
 
     def read_done(self, port, index, slot, packet):
         context = self.contexts[index]
@@ -1016,48 +1078,55 @@ class Simulator:
             raise ModelError(f"{packet.ident}: read done on a slot that is not reading")
         context.state[slot] = c.EMPTY
         context.packet[slot] = None
-        self.arm_after_move(context)
+        context.hold_failed = False
+        self.arm_loss_wait(context)
         self.schedule_scan(context)
-        self.try_start(port)
+
+    def tx_reset(self, port):
+        """the reader drops the frame it holds, later releases wait"""
+        transmit = self.transmit[port]
+        if transmit.on_wire_until > self.now:
+            self.unsupported(f"transmit reset of attachment port {port} cuts a frame on the wire")
+        entry = transmit.held
+        if entry is None:
+            return
+        transmit.held = None
+        self.mac_counters[c.NET_PORTS + port][c.MAC_TX_RESET_DISCARD] += 1
+        self.set_disposition(entry.packet, "discarded by transmit reset")
+        entry.packet.payload = b""
 
     def try_start(self, port):
         transmit = self.transmit[port]
         entry = transmit.held
-        if entry is None:
+        if entry is None or self.now < entry.ready:
             return
-        packet = entry[0]
-        if self.contexts[entry[1]].packet[entry[2]] is packet:
-            return
-        if self.registers.get(c.REG_PORT_PAUSE, 0) >> (4 + port) & 1:
+        if self.registers.get(c.REG_PORT_PAUSE, 0) >> (c.NET_PORTS + port) & 1:
             return
         if self.now < transmit.free:
             self.at(transmit.free, self.try_start, port)
             return
         transmit.held = None
         transmit.last_start = self.now
-        mac = 4 + port
-        if self.registers.get(c.REG_PORT_RESET, 0) >> (8 + mac) & 1:
-            self.mac_counters[mac][c.MAC_TX_RESET_DISCARD] += 1
-            self.set_disposition(packet, "discarded by transmit reset")
-            transmit.free = self.now
+        packet = entry.packet
+        mac = c.NET_PORTS + port
+        data = packet.payload + bytes(max(0, 60 - len(packet.payload)))
+        wire = frame_ns(len(data))
+        transmit.free = self.now + wire
+        transmit.on_wire_until = self.now + wire - c.GAP_BYTES * c.BYTE_NS
+        self.mac_counters[mac][c.MAC_TX_FRAMES] += 1
+        self.mac_counters[mac][c.MAC_TX_BYTES] += len(data) + c.FCS_BYTES
+        self.set_disposition(packet, f"sent on port {port}")
+        first_out = self.now + c.PREAMBLE_BYTES * c.BYTE_NS
+        self.activity(transmit.free)
+        if self.keep_frames:
+            limit = c.READ_MAX_NS + c.TX_START_WORDS * c.CORE_CYCLE_NS + c.CORE_CYCLE_NS
+            prompt = entry.prompt and self.now - entry.released <= limit
+            self.result.frames[port].append(
+                (data, packet.last_in, packet.ident, entry.context, entry.jitter, first_out, prompt))
         else:
-            data = packet.payload + bytes(max(0, 60 - len(packet.payload)))
-            wire = frame_ns(len(data))
-            transmit.free = self.now + wire
-            transmit.on_wire_until = self.now + wire - c.GAP_BYTES * c.BYTE_NS
-            self.mac_counters[mac][c.MAC_TX_FRAMES] += 1
-            self.mac_counters[mac][c.MAC_TX_BYTES] += len(data) + c.FCS_BYTES
-            self.set_disposition(packet, f"sent on port {port}")
-            first_out = self.now + c.PREAMBLE_BYTES * c.BYTE_NS
-            self.activity(transmit.free)
-            if self.keep_frames:
-                prompt = entry[5] and self.now - entry[3] <= c.READ_MAX_NS + c.CORE_CYCLE_NS
-                self.result.frames[port].append(
-                    (data, packet.last_in, packet.ident, entry[1], entry[4], first_out, prompt))
-            else:
-                digest = self.hashes.setdefault(port, hashlib.sha256())
-                digest.update(data.hex().encode() + b"\n")
-                self.hash_counts[port] = self.hash_counts.get(port, 0) + 1
+            digest = self.hashes.setdefault(port, hashlib.sha256())
+            digest.update(data.hex().encode() + b"\n")
+            self.hash_counts[port] = self.hash_counts.get(port, 0) + 1
         packet.payload = b""
         self.port_kick(port)
 

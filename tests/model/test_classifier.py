@@ -74,8 +74,8 @@ def test_control_word_fields():
     (30, 40, None, 26),
     (44, 40, None, 40),
     (45, 40, c.CLS_CONTROL_WORD, 0),
-    (3, 40, c.CLS_CONTROL_WORD, 0),
-    (10, 40, c.CLS_SHORT, 6),
+    (18, 40, None, 14),
+    (63, 1600, None, 59),
     (0, 13, c.CLS_SHORT, 13),
     (0, 1537, c.CLS_LONG, 1537),
     (0, 1536, None, 1536),
@@ -83,6 +83,22 @@ def test_control_word_fields():
 def test_payload_length(length_field, payload, reason, length):
     result, frame = walk([BASE + 5], word=control_word(1, length=length_field), payload=payload)
     assert end_reason(result, len(frame), False) == (reason, length)
+
+
+@pytest.mark.parametrize("length_field", [1, 3, 10, 17])
+def test_short_length_field_is_a_header_error(length_field):
+    result, _ = walk([BASE + 5], word=control_word(1, length=length_field))
+    assert result.reason == c.CLS_CONTROL_WORD
+
+
+def test_frame_end_order():
+    long_field, frame = walk([BASE + 5], word=control_word(1, length=63), payload=40)
+    assert end_reason(long_field, len(frame), True) == (c.CLS_RX_ERROR, 0)
+    assert end_reason(long_field, len(frame), False) == (c.CLS_CONTROL_WORD, 0)
+    oversize, frame = walk([BASE + 5], payload=1537)
+    assert end_reason(oversize, len(frame), False) == (c.CLS_LONG, 1537)
+    undersize, frame = walk([BASE + 5], payload=13)
+    assert end_reason(undersize, len(frame), False) == (c.CLS_SHORT, 13)
 
 
 def test_mac_error_comes_first_at_the_end():

@@ -64,6 +64,7 @@ def test_r5_reading_slot_is_not_a_duplicate():
     run = directed("r5_pause_sequence_zero")
     assert run.context(130, c.CTX_DUPLICATE) == 0
     assert run.context(130, c.CTX_OUT_OF_WINDOW) == 2
+    assert run.classifier(0, c.CLS_RETRIED) == 1, "the second hold is dropped at once"
     assert run.sequences(1) == list(range(1, 26))
     assert run.context(132, c.CTX_SEQUENCE_ERROR) == 1
     assert run.context(131, c.CTX_SEQUENCE_ERROR) == 0
@@ -82,6 +83,17 @@ def test_r6_refused_return_frames_take_no_sequence():
     assert run.outcome.valid, run.outcome.problems()
 
 
+def test_minimum_burst_is_dropped_whole_behind_a_stall():
+    run = directed("min_burst_drop")
+    dropped = run.mac(0, c.MAC_RX_FIFO_DROP)
+    assert dropped >= 14
+    assert run.context(57, c.CTX_SKIPPED) == dropped
+    assert run.classifier(0, c.CLS_ENGINE_DROP) == 5
+    assert run.sequences(0, 50) == list(range(1, 18))
+    for context in (52, 53, 54, 55):
+        assert run.sequences(0, context) == list(range(1, 17))
+
+
 def test_r10_four_heads_end_together():
     run = directed("r10_latency")
     for port in range(c.ATT_PORTS):
@@ -95,8 +107,9 @@ def test_bad_fcs_frame_that_would_fill_the_window():
     run = directed("badfcs_window_fill")
     assert run.context(150, c.CTX_SKIPPED) == 0
     assert run.context(150, c.CTX_OUT_OF_WINDOW) == 0
-    assert run.context(150, c.CTX_LATE) == 1
-    assert run.classifier(0, c.CLS_RX_ERROR) == 1
+    assert run.context(150, c.CTX_LATE) == 0
+    assert run.classifier(0, c.CLS_RX_ERROR) == 2
+    assert run.classifier(0, c.CLS_ENGINE_DROP) == 0
     assert run.sequences(3) == list(range(1, 30))
 
 
@@ -153,3 +166,30 @@ def test_disable_drops_new_arrivals(builder):
     assert run.outcome.valid, run.outcome.problems()
     assert run.sequences(1) == [1]
     assert run.classifier(0, c.CLS_DISABLED) == 1
+
+
+def test_transmit_reset_discards_the_held_frame_and_later_releases_wait():
+    run = directed("reset_tx5")
+    assert run.mac(5, c.MAC_TX_RESET_DISCARD) == 1
+    assert run.sequences(1, 181) == [1, 2, 4, 5, 6, 7]
+    assert run.values[c.REG_ENGINE_STATUS] == 0x10101010
+
+
+def test_receive_reset_ends_the_frame_being_read(builder):
+    builder.context(15, port=0, loss=50)
+    start(builder)
+    builder.pw(1, 15, 1, 100)
+    settle(builder, 1)
+    begin, last_in = builder.pw(1, 15, 2, 1492)
+    effect = builder.write(c.REG_PORT_RESET, 1 << 1, begin + US)
+    assert effect < last_in - 2 * US
+    release = builder.write(c.REG_PORT_RESET, 0, effect + 10 * US)
+    builder.wait(1, release + US)
+    builder.pw(1, 15, 2, 100)
+    builder.end(builder.last_in + 40 * US)
+    run = Run(builder, check=True)
+    assert run.outcome.valid, run.outcome.problems()
+    assert run.mac(1, c.MAC_RX_RESET_ABORT) == 1
+    assert run.mac(1, c.MAC_RX_GOOD) == 2
+    assert run.classifier(1, c.CLS_RX_ERROR) == 1
+    assert run.sequences(0) == [1, 2]

@@ -197,5 +197,9 @@ def test_release_credits_are_all_returned(builder):
     builder.end(builder.last_in + 100 * US)
     run = Run(builder)
     assert run.values[c.REG_ENGINE_STATUS] == 0x10101010
-    assert run.sequences(1, 13) == list(range(1, 40))
-    assert run.sequences(1, 14) == list(range(1, 40))
+
+    # Two ports into one overload it, so a window-full arrival may be held and dropped.
+    for context in (13, 14):
+        sent = run.sequences(1, context)
+        assert sent == sorted(sent) and len(sent) == run.context(context, c.CTX_ACCEPTED)
+        assert len(sent) + run.context(context, c.CTX_OUT_OF_WINDOW) == 39
