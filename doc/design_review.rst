@@ -30,14 +30,14 @@ Architecture review
        slot one lap ahead and skips the missing heads when it commits good.
        A following arrival that needs the same window move is held until
        the reservation is decided.
-     - case ``r1_loss_line_rate``, model tests ``test_r1_*``
+     - case ``r1_line_rate_loss``, model tests in ``tests/model``
    * - R2
      - A release chain could overrun the release queue of a port that a
        second context also uses, losing releases or stalling the engine.
      - serious
      - Per-port release credits in the engine, spent per release, returned
        by the egress reader. A chain stops at zero credit.
-     - case ``r2_backlog``, model test ``test_r2_*``, release queue
+     - case ``r2_port_overload``, model tests, release queue
        overflow assertion
    * - R3
      - A loss-wait expiry skipped a head that was still filling, so a late
@@ -45,21 +45,21 @@ Architecture review
        slot was dropped as a duplicate.
      - serious
      - A filling head is not missing. Skips stop at a filling slot.
-     - case ``r3_filling_head``, model test ``test_r3_*``
+     - case ``r3_late_head_expiry``, model tests
    * - R4
      - Re-enabling a context with slots in flight mixed two payloads in one
        slot.
      - serious
      - A disabled context drains and can be enabled only when all 16 slots
        are empty. ``CTX_STATUS`` shows it.
-     - case ``r4_disable_enable``, model test ``test_r4_*``
+     - case ``r4_disable_enable``, model tests
    * - R5
      - A slot still being read was counted as a duplicate, and sequence 0
        on a sequenced context could take a slot.
      - serious
      - A reading slot holds the arrival and then drops it as out of window.
        Sequence 0 on a sequenced context is a sequence error.
-     - case ``r5_paused_port``, model test ``test_r5_*``
+     - case ``r5_pause_sequence_zero``, model tests
    * - R6
      - Return frames took sequence numbers and were dropped later at the
        network queue, so the far end saw gaps.
@@ -92,7 +92,7 @@ Architecture review
        long frames, breaking the 5 us latency.
      - serious
      - Bursts of at most 16 rows served round robin.
-     - case ``r10_four_port_latency``, full-length latency figure
+     - case ``r10_latency``, full-length latency figure
    * - R11
      - The encapsulator's block RAMs could not hold a direct VLAN map.
      - minor
@@ -120,7 +120,7 @@ Second review
      - Allocation only reserves. Window-full skips, the first expected
        sequence and resynchronization apply at a good commit and are
        discarded on an abort.
-     - case ``s1_bad_fcs_window``, model test ``test_s1_*``
+     - case ``badfcs_window_fill``, model tests
    * - S2
      - An aborted packet on an unsequenced context left an empty head, so
        the packets behind it waited for the loss wait and were then passed
@@ -128,7 +128,7 @@ Second review
      - serious
      - On an unsequenced context the head steps over an empty slot at once,
        without a skip count.
-     - case ``s2_unsequenced_abort``, model test ``test_s2_*``
+     - case ``unsequenced_abort``, model tests
    * - S3
      - A transmit reset in mid-frame left the frame's words blocking the
        shared read return and sent a fragment with a good FCS afterwards.
@@ -136,7 +136,7 @@ Second review
      - Readers request a burst only with room for it, so the row return
        never waits. During a transmit reset the reader discards the frame
        to its end, frees the slot and counts it.
-     - release unit test, case ``reset_tx_port``
+     - release unit test, cases ``reset_tx0`` to ``reset_tx7``
    * - S4
      - A return frame admitted before its FCS was known took a sequence
        number and was then dropped, and two ports could both pass a room
@@ -160,7 +160,7 @@ Second review
      - Each slot keeps its commit time. A new gap's wait starts at the
        commit time of the first present slot behind it, loaded by a
        follow-on event.
-     - case ``s6_second_gap``, model test ``test_s6_*``
+     - case ``second_gap_loss_wait``, model tests
 
 Review of the changed plan
 --------------------------
@@ -186,7 +186,7 @@ requirements and the specification alone.
      - serious
      - Transmit threshold of 64 words, and a commit that makes the head due
        starts a release chain without waiting for the sweep.
-     - case ``r10_four_port_latency``, full-length latency figure
+     - case ``r10_latency``, full-length latency figure
    * - V2
      - With the attachment port of context X paused, every X arrival on a
        reading slot held its network port for 16 µs, and the other
@@ -194,7 +194,7 @@ requirements and the specification alone.
      - serious
      - A dropped final request sets a hold-failed flag, cleared by the next
        read done, and holds of that context are dropped at once meanwhile.
-     - case ``r5_paused_port``
+     - case ``r5_pause_sequence_zero``
    * - V3
      - After a lap commit left a reading slot at the head, its read done
        made the head missing with no event to arm the loss wait, and the
@@ -215,7 +215,7 @@ requirements and the specification alone.
      - serious
      - Drops at allocation are confirmed by a frame-end verdict, and only a
        good verdict changes the bad run and the context counters.
-     - case ``s1_bad_fcs_window``
+     - case ``badfcs_window_fill``
    * - V6
      - MISO changed 40 to 60 ns after the falling SCK edge, too late for a
        10 MHz host.
@@ -234,7 +234,7 @@ requirements and the specification alone.
      - minor
      - The start is always the commit time of the first present slot after
        the head, loaded by a follow-on event.
-     - case ``s6_second_gap``
+     - case ``second_gap_loss_wait``
    * - V9
      - A control-word length larger than the frame can only be seen at the
        frame end, after allocation, and a length of 1 to 3 gave a negative
@@ -253,6 +253,6 @@ requirements and the specification alone.
      - Two frame-end reasons, or a stack ending on a popped label, had no
        stated counter.
      - minor
-     - Frame-end order is MAC error, oversize, undersize, length field. A
+     - Frame-end order is MAC error, length field, oversize, undersize. A
        stack without a pseudowire label is a stack error.
      - classifier unit test
