@@ -151,9 +151,17 @@ def run(arguments):
             missed += 1
             continue
         environment = dict(os.environ, BUILD=os.path.join(tree, "build"))
-        result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
-                                capture_output=True, text=True, timeout=arguments.timeout)
-        if result.returncode != 0:
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
+                                    capture_output=True, text=True, timeout=arguments.timeout,
+                                    start_new_session=True)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            # the check did not pass in its time, which is a failure of the check
+            subprocess.run(["pkill", "-f", tree])
+            print(f"mutants: {row['id']}: check timed out after {arguments.timeout} s")
+            status = 124
+        if status != 0:
             print(f"mutants: {row['id']}: caught by {row['check']}")
             caught += 1
         else:
@@ -171,7 +179,7 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("files", nargs="+")
     running = commands.add_parser("run")
-    running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--timeout", type=int, default=400)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
