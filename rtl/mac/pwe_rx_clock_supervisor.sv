@@ -59,10 +59,12 @@ module pwe_rx_clock_supervisor #(
   // declare the clock lost or back
   // A clock comes back only after STEADY_US without any gap longer than
   // half a microsecond, which is about four toggle periods.
+  // Start with the clock taken as present, so a port whose clock runs is
+  // usable right after reset. A clock that is missing then is lost 2 us later.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       steady        <= '0;
-      clock_present <= 1'b0;
+      clock_present <= 1'b1;
       clock_lost    <= 1'b0;
     end else begin
       clock_lost <= 1'b0;
