@@ -20,7 +20,7 @@ import subprocess
 import sys
 
 TABLE = "tests/mutants.tsv"
-FIELDS = ["id", "file", "line", "text", "operator", "check"]
+FIELDS = ["id", "file", "line", "text", "operator", "check", "note"]
 
 # fixed list of fault operators, each a pattern and its replacement
 OPERATORS = {
@@ -94,7 +94,7 @@ def draw(arguments):
         number, name = generator.choice(candidates)
         rows.append({"id": str(next_id), "file": path, "line": str(number),
                      "text": lines[number - 1], "operator": name,
-                     "check": check_for(path)})
+                     "check": check_for(path), "note": ""})
         print(f"mutants: drew {next_id}: {path}:{number} {name}")
         next_id += 1
     write_table(rows)
@@ -137,8 +137,12 @@ def run(arguments):
     build = os.environ.get("BUILD", "build")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
                              check=True).stdout.split()
-    caught = missed = 0
+    caught = missed = equivalent = 0
     for row in rows:
+        if (row.get("note") or "").startswith("equivalent"):
+            print(f"mutants: {row['id']}: listed as {row['note']}")
+            equivalent += 1
+            continue
         tree = os.path.abspath(os.path.join(build, "mutants", row["id"]))
         shutil.rmtree(tree, ignore_errors=True)
         for path in tracked:
@@ -167,6 +171,10 @@ def run(arguments):
         else:
             print(f"mutants: {row['id']}: MISSED by {row['check']}")
             missed += 1
+    print(f"mutants: {equivalent} rows listed as equivalent and not run")
+    if caught < 3:
+        print(f"mutants: only {caught} faults caught, at least three are needed")
+        missed += 1
     print(f"{caught} passed, {missed} failed")
     sys.exit(1 if missed else 0)
 

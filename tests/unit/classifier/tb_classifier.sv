@@ -178,12 +178,12 @@ module tb_classifier;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
-  // end a stuck run, 200,000 cycles with no word taken
+  // end a stuck run, 200,000 cycles with no word taken or 4,000,000 in all
   int idle_cycles = 0;
   always @(posedge clk_core) begin
     idle_cycles <= (rxw_valid && rxw_ready) || (ing_valid && ing_ready) ? 0 : idle_cycles + 1;
-    if (idle_cycles == 200000) begin
-      $display("tb_classifier: FAIL watchdog, no progress for 200000 cycles at cycle %0d", cycle);
+    if (idle_cycles == 200000 || cycle == 4000000) begin
+      $display("tb_classifier: FAIL watchdog, no progress for 200000 cycles or 4000000 cycles in all, at cycle %0d", cycle);
       $display("tb_classifier: 0 passed, 1 failed");
       $finish;
     end
