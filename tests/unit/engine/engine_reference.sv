@@ -325,8 +325,10 @@ package engine_reference;
       ALLOC_SEQUENCE_ERROR: x.increment[CTX_CNT_SEQUENCE_ERROR] = 1;
       default: return;
     endcase
-    if ((e.outcome == ALLOC_LATE || e.outcome == ALLOC_OUT_OF_WINDOW) &&
-        contexts[c].enabled && contexts[c].sequenced && all_empty(c)) begin
+    if (!contexts[c].enabled || !contexts[c].sequenced) return;
+    if (!((e.outcome == ALLOC_LATE || e.outcome == ALLOC_OUT_OF_WINDOW) && all_empty(c))) begin
+      contexts[c].bad_run = 0;
+    end else begin
       if (contexts[c].bad_run < 255) contexts[c].bad_run++;
       if (contexts[c].threshold != 0 && contexts[c].bad_run >= contexts[c].threshold &&
           contexts[c].synchronized) begin
@@ -504,7 +506,8 @@ package engine_reference;
         for (int s = 0; s < SLOTS; s++) contexts[c].lap[s] = 0;
       end
     end else if (!e.setting.enable && contexts[c].enabled) begin
-      contexts[c].enabled = 0;
+      contexts[c].enabled    = 0;
+      contexts[c].loss_armed = 0;
     end
     follow_plan(c, x);
   endfunction

@@ -332,6 +332,7 @@ module tb_engine;
   int            counted [CONTEXTS][CTX_COUNTERS];
   int            queue_fill [4];
   longint        last_activity = 0;
+  int            reset_age = 0;
   logic [TIME_W-1:0] event_time;
 
   function automatic event_t blank_event(event_kind_e kind);
@@ -371,7 +372,15 @@ module tb_engine;
 
     if (!rst_n) begin
       for (int k = 0; k < DECIDE_DELAY; k++) taken[k].valid = 1'b0;
+      reset_age = 0;
     end else begin
+      // Check that nothing is taken while the table is cleared
+      reset_age++;
+      if (reset_age <= CONTEXTS &&
+          (alloc_req_ready != 0 || verdict_ready != 0 || read_done_ready != 0 || commit_ready ||
+           scan_req_ready || cfg_write_ready || status_request_ready || dut.follow_issue))
+        fail($sformatf("an event was taken %0d cycles after reset, during the table clear", reset_age));
+
       // Take at most one event
       found = 0;
       chosen = blank_event(EVENT_STATUS);
@@ -554,8 +563,18 @@ module tb_engine;
     return packet_ends.size() == 0 && !commit_busy;
   endfunction
 
-  task automatic wait_stimulus();
-    while (!stimulus_idle()) @(negedge clk);
+  // Stop the run if the stimulus hangs, because its drivers are then stuck
+  task automatic wait_stimulus(int limit = 400000);
+    longint start;
+    start = cycle;
+    while (!stimulus_idle()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        $display("FAIL stimulus stuck at cycle %0d, first error: %s", cycle, first_error);
+        $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
+        $finish;
+      end
+    end
     wait_cycles(12);
   endtask
 
@@ -643,56 +662,71 @@ module tb_engine;
 
   // Compare the engine's context table with the reference
 
+  `define EXPECTED engine_reference::contexts[c]
+
   task automatic check_contexts();
     foreach (active[k]) begin
-      int c;
+      int            c;
       context_word_t w;
       timer_shadow_t s;
+      bit            present;
       c = active[k];
       w = context_word_t'(dut.context_ram.cells[c]);
-      if (w.enabled != engine_reference::contexts[c].enabled || w.sequenced != engine_reference::contexts[c].sequenced || int'(w.att_port) != engine_reference::contexts[c].port ||
-          int'(w.resync_threshold) != engine_reference::contexts[c].threshold || int'(w.jitter_delay) != engine_reference::contexts[c].jitter ||
-          int'(w.loss_wait) != engine_reference::contexts[c].loss_wait)
+
+      if (w.enabled != `EXPECTED.enabled || w.sequenced != `EXPECTED.sequenced ||
+          int'(w.att_port) != `EXPECTED.port || int'(w.resync_threshold) != `EXPECTED.threshold ||
+          int'(w.jitter_delay) != `EXPECTED.jitter || int'(w.loss_wait) != `EXPECTED.loss_wait)
         fail($sformatf("context %0d configuration differs", c));
-      if (int'(w.expected) != engine_reference::contexts[c].expected || int'(w.head) != engine_reference::contexts[c].head || int'(w.tail) != engine_reference::contexts[c].tail)
-        fail($sformatf("context %0d E %0d H %0d T %0d, expected E %0d H %0d T %0d", c, w.expected,
-                       w.head, w.tail, engine_reference::contexts[c].expected, engine_reference::contexts[c].head, engine_reference::contexts[c].tail));
+      if (int'(w.expected) != `EXPECTED.expected || int'(w.head) != `EXPECTED.head ||
+          int'(w.tail) != `EXPECTED.tail)
+        fail($sformatf("context %0d E %0d H %0d T %0d, expected E %0d H %0d T %0d", c,
+                       w.expected, w.head, w.tail, `EXPECTED.expected, `EXPECTED.head, `EXPECTED.tail));
+
       for (int slot = 0; slot < SLOTS; slot++) begin
         descriptor_t d;
         d = descriptor_t'(dut.descriptor_ram.cells[c * SLOTS + slot]);
-        if (w.state[slot] != engine_reference::contexts[c].state[slot])
-          fail($sformatf("context %0d slot %0d state %0d, expected %0d", c, slot, w.state[slot], engine_reference::contexts[c].state[slot]));
-        if ((w.lap[slot] && w.state[slot] == SLOT_FILLING) != (engine_reference::contexts[c].lap[slot] && engine_reference::contexts[c].state[slot] == SLOT_FILLING))
+        if (w.state[slot] != `EXPECTED.state[slot])
+          fail($sformatf("context %0d slot %0d state %0d, expected %0d", c, slot, w.state[slot],
+                         `EXPECTED.state[slot]));
+        if ((w.lap[slot] && w.state[slot] == SLOT_FILLING) !=
+            (`EXPECTED.lap[slot] && `EXPECTED.state[slot] == SLOT_FILLING))
           fail($sformatf("context %0d slot %0d lap bit differs", c, slot));
-        if (engine_reference::contexts[c].state[slot] == SLOT_PRESENT &&
-            (int'(d.length) != engine_reference::contexts[c].length[slot] || int'(d.commit_time) != engine_reference::contexts[c].commit_time[slot]))
+        if (`EXPECTED.state[slot] == SLOT_PRESENT &&
+            (int'(d.length) != `EXPECTED.length[slot] || int'(d.commit_time) != `EXPECTED.commit_time[slot]))
           fail($sformatf("context %0d slot %0d descriptor %0d/%0d, expected %0d/%0d", c, slot,
-                         d.length, d.commit_time, engine_reference::contexts[c].length[slot], engine_reference::contexts[c].commit_time[slot]));
+                         d.length, d.commit_time, `EXPECTED.length[slot], `EXPECTED.commit_time[slot]));
       end
-      if (w.synchronized != engine_reference::contexts[c].synchronized || w.first_pending != engine_reference::contexts[c].first_pending ||
-          (engine_reference::contexts[c].first_pending && int'(w.first_sequence) != engine_reference::contexts[c].first_sequence))
-        fail($sformatf("context %0d synchronization differs", c));
-      if (w.loss_armed != engine_reference::contexts[c].loss_armed || (engine_reference::contexts[c].loss_armed && int'(w.loss_start) != engine_reference::contexts[c].loss_start))
-        fail($sformatf("context %0d loss wait %0d/%0d, expected %0d/%0d", c, w.loss_armed, w.loss_start,
-                       engine_reference::contexts[c].loss_armed, engine_reference::contexts[c].loss_start));
-      if (int'(w.bad_run) != engine_reference::contexts[c].bad_run || w.hold_failed != engine_reference::contexts[c].hold_failed || w.resync_armed != engine_reference::contexts[c].resync_armed)
-        fail($sformatf("context %0d bad run %0d hold failed %0d resync %0d, expected %0d %0d %0d", c,
-                       w.bad_run, w.hold_failed, w.resync_armed, engine_reference::contexts[c].bad_run, engine_reference::contexts[c].hold_failed, engine_reference::contexts[c].resync_armed));
 
-      // The last shadow must show the settled head
+      if (w.synchronized != `EXPECTED.synchronized || w.first_pending != `EXPECTED.first_pending ||
+          (`EXPECTED.first_pending && int'(w.first_sequence) != `EXPECTED.first_sequence))
+        fail($sformatf("context %0d synchronization differs", c));
+      if (w.loss_armed != `EXPECTED.loss_armed ||
+          (`EXPECTED.loss_armed && int'(w.loss_start) != `EXPECTED.loss_start))
+        fail($sformatf("context %0d loss wait %0d/%0d, expected %0d/%0d", c, w.loss_armed,
+                       w.loss_start, `EXPECTED.loss_armed, `EXPECTED.loss_start));
+      if (int'(w.bad_run) != `EXPECTED.bad_run || w.hold_failed != `EXPECTED.hold_failed ||
+          w.resync_armed != `EXPECTED.resync_armed)
+        fail($sformatf("context %0d bad run %0d hold failed %0d resync %0d, expected %0d %0d %0d", c,
+                       w.bad_run, w.hold_failed, w.resync_armed,
+                       `EXPECTED.bad_run, `EXPECTED.hold_failed, `EXPECTED.resync_armed));
+
+      // Check that the last shadow shows the settled head
       s = shadow_table[c];
+      present = `EXPECTED.state[`EXPECTED.head] == SLOT_PRESENT;
       if (!shadow_known[c]) begin
         fail($sformatf("context %0d has no shadow", c));
-      end else begin
-        bit present;
-        present = engine_reference::contexts[c].state[engine_reference::contexts[c].head] == SLOT_PRESENT;
-        if (s.head_present != present || (present && int'(s.head_commit_time) != engine_reference::contexts[c].commit_time[engine_reference::contexts[c].head]) ||
-            s.loss_armed != engine_reference::contexts[c].loss_armed || (engine_reference::contexts[c].loss_armed && int'(s.loss_start) != engine_reference::contexts[c].loss_start) ||
-            int'(s.jitter_delay) != engine_reference::contexts[c].jitter || int'(s.loss_wait) != engine_reference::contexts[c].loss_wait || int'(s.att_port) != engine_reference::contexts[c].port)
-          fail($sformatf("context %0d shadow %p does not match its head", c, s));
+      end else if (s.head_present != present ||
+                   (present && int'(s.head_commit_time) != `EXPECTED.commit_time[`EXPECTED.head]) ||
+                   s.loss_armed != (`EXPECTED.loss_armed && `EXPECTED.state[`EXPECTED.head] == SLOT_EMPTY) ||
+                   (s.loss_armed && int'(s.loss_start) != `EXPECTED.loss_start) ||
+                   int'(s.jitter_delay) != `EXPECTED.jitter || int'(s.loss_wait) != `EXPECTED.loss_wait ||
+                   int'(s.att_port) != `EXPECTED.port) begin
+        fail($sformatf("context %0d shadow %p does not match its head", c, s));
       end
     end
   endtask
+
+  `undef EXPECTED
 
   task automatic finish_test(string name);
     logic [31:0] value;
@@ -792,7 +826,6 @@ module tb_engine;
 
   // Single and double loss at line rate with a long loss wait
   task automatic test_r1_loss();
-    int want [$];
     restart();
     active = '{9, 10};
     commit_latency_min = 30;
@@ -802,6 +835,11 @@ module tb_engine;
     stream(0, 9, 1, 80, 20, '{30});
     stream(1, 10, 1, 80, 20, '{40, 41});
     wait_stimulus();
+    wait_quiet();
+
+    // Shorten the loss wait to release a tail held behind a dropped arrival
+    host_config(9, 1, 1, 1, 0, 1);
+    host_config(10, 1, 1, 2, 0, 1);
     wait_quiet();
     expect_window_moves(9, 80, 1);
     expect_window_moves(10, 80, 2);
@@ -1134,6 +1172,86 @@ module tb_engine;
     finish_test("resynchronization");
   endtask
 
+  // Protocol model cases
+
+  // An unsequenced head aborts while every slot is in use and T is on it
+  task automatic test_unsequenced_full_ring();
+    int want [$];
+    restart();
+    active = '{110};
+    host_config(110, 1, 0, 0, 50, 60000);
+    arrive(0, 110, 1, 1'b0, 400);
+    for (int q = 2; q <= 16; q++) arrive(1, 110, q, 1'b1, 2, q == 2 ? 10 : 0);
+    arrive(2, 110, 17, 1'b1, 2, 600);
+    wait_stimulus();
+
+    // Outwait the jitter delay of 200 cycles
+    wait_quiet(400);
+    range_list(want, 2, 17);
+    expect_released(110, want);
+    expect_counts(110, 16, 16, 0);
+    finish_test("murphi_unsequenced_full_ring");
+  endtask
+
+  // An unsequenced head must move to T once nothing is in use
+  task automatic test_unsequenced_empty_head();
+    int want [$];
+    restart();
+    active = '{111};
+    host_config(111, 1, 0, 1, 0, 60000);
+    arrive(0, 111, 1, 1'b0, 300);
+    arrive(1, 111, 2, 1'b0, 2, 10);
+    wait_stimulus();
+    paused[1] = 1'b1;
+    stream(1, 111, 3, 17, 2);
+    wait_stimulus();
+    paused[1] = 1'b0;
+    wait_quiet();
+    range_list(want, 3, 17);
+    expect_released(111, want);
+    expect_counts(111, 15, 15, 0);
+    finish_test("murphi_unsequenced_empty_head");
+  endtask
+
+  // A late head commits after its loss wait has expired
+  task automatic test_head_commit_clears_wait();
+    int want [$];
+    restart();
+    active = '{112};
+    host_config(112, 1, 1, 0, 0, 15);
+    arrive(0, 112, 20);
+    arrive(0, 112, 22);
+    wait_stimulus();
+    arrive(1, 112, 21, 1'b1, 200);
+    wait_stimulus();
+    wait_quiet();
+    want = '{20, 21, 22};
+    expect_released(112, want);
+    expect_counts(112, 3, 3, 0);
+    finish_test("murphi_head_commit_clears_wait");
+  endtask
+
+  // Disable while the loss wait is armed and the late head is filling
+  task automatic test_disable_with_armed_wait();
+    int want [$];
+    restart();
+    active = '{113};
+    host_config(113, 1, 1, 0, 0, 5000);
+    arrive(0, 113, 10);
+    arrive(0, 113, 12);
+    wait_stimulus();
+    arrive(1, 113, 11, 1'b0, 300);
+    wait_cycles(20);
+    host_config(113, 0, 1, 0, 0, 5000);
+    wait_stimulus();
+    wait_quiet();
+    want = '{10, 12};
+    expect_released(113, want);
+    expect_counts(113, 2, 2, 1);
+    expect_status(113, 0, 1, 1);
+    finish_test("murphi_disable_with_armed_wait");
+  endtask
+
   // Random traffic
 
   task automatic test_random(int contexts, int packets, int retries, string name);
@@ -1202,7 +1320,7 @@ module tb_engine;
   // Watchdog
 
   initial begin
-    #400ms;
+    #200ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
     $finish;
@@ -1251,6 +1369,10 @@ module tb_engine;
     if (selected("forwarding")) test_forwarding();
     if (selected("lap_hold")) test_lap_hold();
     if (selected("resync")) test_resync();
+    if (selected("murphi")) test_unsequenced_full_ring();
+    if (selected("murphi")) test_unsequenced_empty_head();
+    if (selected("murphi")) test_head_commit_clears_wait();
+    if (selected("murphi")) test_disable_with_armed_wait();
     if (selected("random")) test_random(4, 600, 4, "random_few_contexts");
     if (selected("random")) test_random(16, 1500, 50, "random_many_contexts");
     $display("%0d passed, %0d failed", tests_passed, tests_failed);

@@ -1,0 +1,2 @@
+rtl/engine/pwe_engine_pkg.sv
+rtl/engine/pwe_engine.sv

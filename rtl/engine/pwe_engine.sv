@@ -1,0 +1,916 @@
+// Sequence and slot engine
+
+module pwe_engine
+  import pwe_pkg::*;
+  import pwe_engine_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [TIME_W-1:0]             now,
+
+  input  logic [NET_PORTS-1:0]          alloc_req_valid,
+  output logic [NET_PORTS-1:0]          alloc_req_ready,
+  input  alloc_req_t                    alloc_req [NET_PORTS],
+  input  logic [NET_PORTS-1:0]          alloc_final,
+  output logic [NET_PORTS-1:0]          alloc_rsp_valid,
+  output alloc_rsp_t                    alloc_rsp [NET_PORTS],
+
+  input  logic [NET_PORTS-1:0]          verdict_valid,
+  output logic [NET_PORTS-1:0]          verdict_ready,
+  input  verdict_t                      verdict [NET_PORTS],
+
+  input  logic                          commit_valid,
+  output logic                          commit_ready,
+  input  commit_t                       commit,
+
+  input  logic                          scan_req_valid,
+  output logic                          scan_req_ready,
+  input  scan_req_t                     scan_req,
+
+  input  logic [ATT_PORTS-1:0]          read_done_valid,
+  output logic [ATT_PORTS-1:0]          read_done_ready,
+  input  read_done_t                    read_done [ATT_PORTS],
+
+  output logic [ATT_PORTS-1:0]          release_push,
+  output release_t                      release_data,
+  input  logic [ATT_PORTS-1:0]          credit_return,
+  output logic [ATT_PORTS-1:0]          credit_available,
+  output logic [ATT_PORTS-1:0][4:0]     credits,
+
+  output logic                          shadow_write,
+  output logic [CTX_W-1:0]              shadow_ctx,
+  output timer_shadow_t                 shadow_data,
+
+  input  logic                          cfg_write_valid,
+  output logic                          cfg_write_ready,
+  input  logic [CTX_W-1:0]              cfg_write_ctx,
+  input  ctx_config_t                   cfg_write_data,
+
+  input  logic                          status_request_valid,
+  output logic                          status_request_ready,
+  input  logic [CTX_W-1:0]              status_request_ctx,
+  output logic                          status_response_valid,
+  output logic [31:0]                   status_response_data,
+
+  output logic                          ctx_count_valid,
+  output ctx_count_t                    ctx_count
+);
+
+  localparam int WORD_W       = $bits(context_word_t);
+  localparam int DESCRIPTOR_W = $bits(descriptor_t);
+  localparam int FOLLOW_LOG2  = 2;
+  localparam int FOLLOW_DEPTH = 2 ** FOLLOW_LOG2;
+
+  // Index slots from the head
+
+  function automatic logic [SLOTS-1:0][1:0] rotate(logic [SLOTS-1:0][1:0] state,
+                                                   logic [SLOT_W-1:0] head);
+    return (2 * SLOTS)'({state, state} >> {head, 1'b0});
+  endfunction
+
+  function automatic logic [SLOTS-1:0] rotate_flags(logic [SLOTS-1:0] flags, logic [SLOT_W-1:0] head);
+    return SLOTS'({flags, flags} >> head);
+  endfunction
+
+  function automatic logic [SLOTS-1:0] decode(logic [SLOT_W-1:0] slot);
+    return SLOTS'(1) << slot;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] first_index(logic [SLOTS-1:0] flags);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) if (flags[i]) index = SLOT_W'(i);
+    return index;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] below(logic [SLOT_W-1:0] count);
+    return (SLOTS'(1) << count) - 1'b1;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] through(logic [SLOT_W-1:0] count);
+    return below(count) | (SLOTS'(1) << count);
+  endfunction
+
+  function automatic logic [SEQ_W-1:0] sequence_add(logic [SEQ_W-1:0] number,
+                                                     logic [SLOT_W:0] count);
+    logic [SEQ_W:0]   sum;
+    logic [SEQ_W-1:0] wrapped;
+    sum     = {1'b0, number} + (SEQ_W + 1)'(count);
+    wrapped = number + SEQ_W'(count) + 1'b1;
+    return sum[SEQ_W] ? wrapped : sum[SEQ_W-1:0];
+  endfunction
+
+  // Clear the table after reset
+
+  logic             clearing;
+  logic [CTX_W-1:0] clear_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing      <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == CTX_W'(CONTEXTS - 1)) clearing <= 1'b0;
+    end
+  end
+
+  // Queue follow-on events
+
+  logic                 follow_push, follow_issue, follow_valid, follow_room_unused;
+  follow_t              follow_plan, follow_head;
+  logic [FOLLOW_LOG2:0] follow_count;
+
+  // Room is reserved when an event is taken, so the write is never refused
+  pwe_sync_fifo #(
+    .WIDTH      ($bits(follow_t)),
+    .DEPTH_LOG2 (FOLLOW_LOG2)
+  ) follow_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (1'b0),
+    .write_valid (follow_push),
+    .write_ready (follow_room_unused),
+    .write_data  (follow_plan),
+    .read_valid  (follow_valid),
+    .read_ready  (follow_issue),
+    .read_data   (follow_head),
+    .count       (follow_count)
+  );
+
+  // Pick the next event, stage A
+
+  // The scanners' release or skip hint is not needed, because the engine
+  // acts on its own state.
+  logic scan_hint_unused;
+  assign scan_hint_unused = scan_req.skip;
+
+  event_t     event_a, event_b, event_c;
+  logic       valid_a, valid_b, valid_c, result_valid;
+  logic       room;
+  logic [1:0] allocation_turn;
+
+  // Take a new event only if its follow-on, and that of every event in
+  // flight, still fits in the queue.
+  assign room = !clearing &&
+                (follow_count + (FOLLOW_LOG2 + 1)'(valid_b) + (FOLLOW_LOG2 + 1)'(valid_c) +
+                 (FOLLOW_LOG2 + 1)'(result_valid)) < (FOLLOW_LOG2 + 1)'(FOLLOW_DEPTH);
+
+  logic [NET_PORTS-1:0] allocation_grant;
+  logic [1:0]           allocation_index, read_done_index, verdict_index;
+  logic                 pick_read_done, pick_commit, pick_verdict, pick_allocation, pick_follow;
+  logic                 pick_scan, pick_config, pick_status, hazard;
+  logic                 take_read_done, take_commit, take_verdict, take_allocation;
+  logic                 take_scan, take_config, take_status;
+
+  always_comb begin
+    allocation_index = allocation_turn;
+    for (int step = NET_PORTS - 1; step >= 0; step--) begin
+      if (alloc_req_valid[2'(allocation_turn + 2'(step))]) allocation_index = 2'(allocation_turn + 2'(step));
+    end
+    read_done_index = 2'(first_index(SLOTS'(read_done_valid)));
+    verdict_index   = 2'(first_index(SLOTS'(verdict_valid)));
+  end
+
+  always_comb begin
+    pick_read_done  = room && (read_done_valid != '0);
+    pick_commit     = room && !pick_read_done && commit_valid;
+    pick_verdict    = room && !pick_read_done && !commit_valid && (verdict_valid != '0);
+    pick_allocation = room && !pick_read_done && !commit_valid && (verdict_valid == '0) &&
+                      (alloc_req_valid != '0);
+    pick_follow     = !clearing && follow_valid && !pick_read_done && !pick_commit &&
+                      !pick_verdict && !pick_allocation;
+    pick_scan       = room && !follow_valid && (read_done_valid == '0) && !commit_valid &&
+                      (verdict_valid == '0) && (alloc_req_valid == '0) && scan_req_valid;
+    pick_config     = room && !follow_valid && (read_done_valid == '0) && !commit_valid &&
+                      (verdict_valid == '0) && (alloc_req_valid == '0) && !scan_req_valid &&
+                      cfg_write_valid;
+    pick_status     = room && !follow_valid && (read_done_valid == '0) && !commit_valid &&
+                      (verdict_valid == '0) && (alloc_req_valid == '0) && !scan_req_valid &&
+                      !cfg_write_valid && status_request_valid;
+  end
+
+  // Hold the winner for one cycle if the event just issued has its context,
+  // because stage B must see that event's result in a register.
+  assign hazard = valid_b && event_a.ctx == event_b.ctx;
+
+  always_comb begin
+    take_read_done  = pick_read_done && !hazard;
+    take_commit     = pick_commit && !hazard;
+    take_verdict    = pick_verdict && !hazard;
+    take_allocation = pick_allocation && !hazard;
+    follow_issue    = pick_follow && !hazard;
+    take_scan       = pick_scan && !hazard;
+    take_config     = pick_config && !hazard;
+    take_status     = pick_status && !hazard;
+  end
+
+  always_comb begin
+    allocation_grant = '0;
+    allocation_grant[allocation_index] = take_allocation;
+    read_done_ready = '0;
+    read_done_ready[read_done_index] = take_read_done;
+    verdict_ready = '0;
+    verdict_ready[verdict_index] = take_verdict;
+  end
+
+  assign alloc_req_ready      = allocation_grant;
+  assign commit_ready         = take_commit;
+  assign scan_req_ready       = take_scan;
+  assign cfg_write_ready      = take_config;
+  assign status_request_ready = take_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)               allocation_turn <= '0;
+    else if (take_allocation) allocation_turn <= allocation_index + 1'b1;
+  end
+
+  read_done_t chosen_read_done;
+  verdict_t   chosen_verdict;
+  alloc_req_t chosen_request;
+
+  assign chosen_read_done = read_done[read_done_index];
+  assign chosen_verdict   = verdict[verdict_index];
+  assign chosen_request   = alloc_req[allocation_index];
+
+  assign valid_a = take_read_done || take_commit || take_verdict || take_allocation ||
+                   follow_issue || take_scan || take_config || take_status;
+
+  always_comb begin
+    event_a = '0;
+    if (pick_read_done) begin
+      event_a.kind = EVENT_READ_DONE;
+      event_a.ctx  = chosen_read_done.ctx;
+      event_a.slot = chosen_read_done.slot;
+    end else if (pick_commit) begin
+      event_a.kind   = EVENT_COMMIT;
+      event_a.ctx    = commit.ctx;
+      event_a.slot   = commit.slot;
+      event_a.good   = commit.good;
+      event_a.length = commit.length;
+    end else if (pick_verdict) begin
+      event_a.kind    = EVENT_VERDICT;
+      event_a.ctx     = chosen_verdict.ctx;
+      event_a.outcome = chosen_verdict.outcome;
+      event_a.good    = chosen_verdict.good;
+    end else if (pick_allocation) begin
+      event_a.kind            = EVENT_ALLOCATE;
+      event_a.ctx             = chosen_request.ctx;
+      event_a.sequence_number = chosen_request.seq;
+      event_a.final_request   = alloc_final[allocation_index];
+      event_a.source          = allocation_index;
+    end else if (pick_follow) begin
+      event_a.kind = EVENT_FOLLOW_ON;
+      event_a.ctx  = follow_head.ctx;
+      event_a.slot = follow_head.slot;
+    end else if (pick_scan) begin
+      event_a.kind = EVENT_SCAN;
+      event_a.ctx  = scan_req.ctx;
+    end else if (pick_config) begin
+      event_a.kind    = EVENT_CONFIG;
+      event_a.ctx     = cfg_write_ctx;
+      event_a.setting = cfg_write_data;
+    end else begin
+      event_a.kind = EVENT_STATUS;
+      event_a.ctx  = status_request_ctx;
+    end
+  end
+
+  // Hold the context and descriptor tables
+
+  logic                          result_descriptor_write;
+  logic [CTX_W-1:0]              result_ctx;
+  context_word_t                 result_word;
+  logic [SLOT_W-1:0]             result_descriptor_slot;
+  descriptor_t                   result_descriptor;
+  logic [WORD_W-1:0]             ram_word;
+  logic [DESCRIPTOR_W-1:0]       ram_descriptor;
+
+  pwe_ram_1r1w #(
+    .WIDTH (WORD_W),
+    .DEPTH (CONTEXTS)
+  ) context_ram (
+    .clk           (clk),
+    .write_enable  (clearing || result_valid),
+    .write_address (clearing ? clear_address : result_ctx),
+    .write_data    (clearing ? WORD_W'(0) : WORD_W'(result_word)),
+    .read_enable   (1'b1),
+    .read_address  (event_a.ctx),
+    .read_data     (ram_word)
+  );
+
+  pwe_ram_1r1w #(
+    .WIDTH (DESCRIPTOR_W),
+    .DEPTH (CONTEXTS * SLOTS)
+  ) descriptor_ram (
+    .clk           (clk),
+    .write_enable  (result_descriptor_write),
+    .write_address ({result_ctx, result_descriptor_slot}),
+    .write_data    (result_descriptor),
+    .read_enable   (1'b1),
+    .read_address  ({event_a.ctx, event_a.slot}),
+    .read_data     (ram_descriptor)
+  );
+
+  // Read the tables, stage B
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_b <= 1'b0;
+      valid_c <= 1'b0;
+    end else begin
+      valid_b <= valid_a;
+      valid_c <= valid_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_b <= event_a;
+    event_c <= event_b;
+  end
+
+  // The RAM misses the writes of the two events decided just before this
+  // one, so take them from the result registers instead.
+  logic                 older_valid, older_descriptor_write;
+  logic [CTX_W-1:0]     older_ctx;
+  context_word_t        older_word;
+  logic [SLOT_W-1:0]    older_descriptor_slot;
+  descriptor_t          older_descriptor;
+
+  context_word_t        word_b;
+  descriptor_t          descriptor_b;
+
+  always_comb begin
+    if (result_valid && result_ctx == event_b.ctx)     word_b = result_word;
+    else if (older_valid && older_ctx == event_b.ctx)  word_b = older_word;
+    else                                               word_b = context_word_t'(ram_word);
+
+    if (result_descriptor_write && result_ctx == event_b.ctx && result_descriptor_slot == event_b.slot)
+      descriptor_b = result_descriptor;
+    else if (older_descriptor_write && older_ctx == event_b.ctx && older_descriptor_slot == event_b.slot)
+      descriptor_b = older_descriptor;
+    else
+      descriptor_b = descriptor_t'(ram_descriptor);
+  end
+
+  // Flag the slot states
+  logic [SLOTS-1:0][1:0] state_b;
+  logic [SLOTS-1:0]      lap_b, used_slot_b, present_slot_b, reading_slot_b, pending_slot_b;
+
+  assign state_b = word_b.state;
+  assign lap_b   = word_b.lap;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      used_slot_b[s]    = state_b[s] != SLOT_EMPTY;
+      present_slot_b[s] = state_b[s] == SLOT_PRESENT;
+      reading_slot_b[s] = state_b[s] == SLOT_READING;
+      pending_slot_b[s] = state_b[s] == SLOT_FILLING || state_b[s] == SLOT_PRESENT;
+    end
+  end
+
+  // Distance of an arrival from the expected sequence. Both candidates are
+  // formed at once and the borrow picks one, to keep a single carry chain.
+  logic [SEQ_W:0]    ahead_sum;
+  logic [SEQ_W-1:0]  behind_sum;
+
+  assign ahead_sum  = {1'b0, event_b.sequence_number} + {1'b0, ~word_b.expected} + 1'b1;
+  assign behind_sum = event_b.sequence_number + ~word_b.expected;
+
+  // Look up the window slot for both candidates here, from the low bits that
+  // leave the carry chain first, and pick one in stage C.
+  logic [SLOT_W-1:0] slot_ahead, slot_behind;
+
+  assign slot_ahead  = word_b.head + ahead_sum[SLOT_W-1:0];
+  assign slot_behind = word_b.head + behind_sum[SLOT_W-1:0];
+
+  // Register the table rows and what can be derived from them without a
+  // priority encoder, because the RAM output already takes a third of the
+  // cycle.
+  logic [TIME_W-1:0]     event_time, head_elapsed, loss_elapsed;
+  context_word_t         word;
+  descriptor_t           descriptor;
+  logic [SLOTS-1:0]      present_slot, used, present, reading, pending;
+  logic [1:0]            head_state;
+  logic [SLOTS-1:0]      head_select, event_select;
+  logic [SEQ_W-1:0]      distance;
+  logic [1:0]            state_ahead, state_behind;
+  logic [SLOTS-1:0]      select_ahead, select_behind, through_ahead, through_behind;
+  logic                  ahead, lap_ahead, lap_behind;
+  logic [SLOT_W-1:0]     event_offset;
+  logic                  all_empty;
+
+  always_ff @(posedge clk) begin
+    word           <= word_b;
+    descriptor     <= descriptor_b;
+    event_time     <= now;
+    head_elapsed   <= now - descriptor_b.commit_time;
+    loss_elapsed   <= now - word_b.loss_start;
+    present_slot   <= present_slot_b;
+    used           <= rotate_flags(used_slot_b, word_b.head);
+    present        <= rotate_flags(present_slot_b, word_b.head);
+    reading        <= rotate_flags(reading_slot_b, word_b.head);
+    pending        <= rotate_flags(pending_slot_b, word_b.head);
+    head_state     <= state_b[word_b.head];
+    all_empty      <= used_slot_b == '0;
+    distance       <= ahead_sum[SEQ_W] ? ahead_sum[SEQ_W-1:0] : behind_sum;
+    ahead          <= ahead_sum[SEQ_W];
+    state_ahead    <= state_b[slot_ahead];
+    state_behind   <= state_b[slot_behind];
+    lap_ahead      <= lap_b[slot_ahead];
+    lap_behind     <= lap_b[slot_behind];
+    select_ahead   <= decode(slot_ahead);
+    select_behind  <= decode(slot_behind);
+    through_ahead  <= through(ahead_sum[SLOT_W-1:0]);
+    through_behind <= through(behind_sum[SLOT_W-1:0]);
+    event_offset   <= event_b.slot - word_b.head;
+    head_select    <= decode(word_b.head);
+    event_select   <= decode(event_b.slot);
+  end
+
+  // Decide the event, stage C
+
+  logic [SLOTS-1:0]  window_select, window_through;
+  logic [SEQ_W-1:0]  expected_step, expected_skip, expected_lap;
+  logic [SLOT_W-1:0] first_used, first_present, unsequenced_head;
+  logic [1:0]        window_state;
+  logic              window_lap, head_empty, head_present, head_sequenced;
+  logic              due, expired, credit_ok, release_ok;
+
+  assign window_state     = ahead ? state_ahead : state_behind;
+  assign window_lap       = ahead ? lap_ahead : lap_behind;
+  assign window_through   = ahead ? through_ahead : through_behind;
+  assign window_select    = ahead ? select_ahead : select_behind;
+  assign head_empty       = !used[0];
+  assign head_present     = present[0];
+  assign head_sequenced   = !word.sequenced || word.synchronized;
+  assign first_used       = first_index(used);
+  assign first_present    = first_index({present[SLOTS-1:1], 1'b0});
+  assign unsequenced_head = (pending[SLOTS-1:1] != '0) ? word.head + first_index({pending[SLOTS-1:1], 1'b0})
+                                                       : word.tail;
+  assign expected_step    = sequence_add(word.expected, 1);
+  assign expected_skip    = sequence_add(word.expected, {1'b0, first_used});
+  assign expected_lap     = sequence_add(word.expected, {1'b0, event_offset} + 1'b1);
+  assign due              = word.jitter_delay == '0 || head_elapsed > TIME_W'(word.jitter_delay);
+  assign expired          = loss_elapsed > TIME_W'(word.loss_wait);
+  assign credit_ok        = credits[word.att_port] != '0;
+  assign release_ok       = head_present && head_sequenced && event_offset == '0 && due && credit_ok;
+
+  context_word_t next;
+
+  // Apply the event
+  alloc_outcome_e                         outcome;
+  logic [SLOT_W-1:0]                      answer_slot;
+  logic                                   release_valid, descriptor_write, head_moved, time_known;
+  logic                                   count_valid;
+  logic [CTX_COUNTERS-1:0][CTX_INC_W-1:0] increment;
+  follow_mode_e                           follow_mode;
+
+  always_comb begin
+    logic                  hold, accept, lap;
+    logic [SLOTS-1:0]      target, state_mask, lap_set, lap_clear;
+    logic [SLOTS-1:0][1:0] state_now, state_next;
+    slot_state_e           state_value;
+    logic [7:0]            run;
+
+    next             = word;
+    outcome          = ALLOC_OUT_OF_WINDOW;
+    answer_slot      = '0;
+    release_valid    = 1'b0;
+    descriptor_write = 1'b0;
+    head_moved       = 1'b0;
+    time_known       = 1'b0;
+    count_valid      = 1'b0;
+    increment        = '0;
+    follow_mode      = FOLLOW_NONE;
+    hold             = 1'b0;
+    accept           = 1'b0;
+    lap              = 1'b0;
+    target           = head_select;
+    run              = '0;
+    state_now        = word.state;
+    state_mask       = '0;
+    state_value      = SLOT_EMPTY;
+    lap_set          = '0;
+    lap_clear        = '0;
+
+    case (event_c.kind)
+      // reserve a slot or answer a drop
+      EVENT_ALLOCATE: begin
+        if (!word.enabled) begin
+          outcome = ALLOC_DISABLED;
+        end else if (!word.sequenced) begin
+          target = decode(word.tail);
+          case (slot_state_e'(state_now[word.tail]))
+            SLOT_EMPTY: begin
+              accept    = 1'b1;
+              next.tail = word.tail + 1'b1;
+            end
+            SLOT_READING: hold = 1'b1;
+            default: outcome = ALLOC_OUT_OF_WINDOW;
+          endcase
+        end else if (event_c.sequence_number == '0) begin
+          outcome = ALLOC_SEQUENCE_ERROR;
+        end else if (!word.synchronized) begin
+          if (word.first_pending || !head_empty) begin
+            hold = 1'b1;
+          end else begin
+            accept              = 1'b1;
+            next.first_pending  = 1'b1;
+            next.first_sequence = event_c.sequence_number;
+          end
+        end else if (distance[SEQ_W-1:SLOT_W] == '0) begin
+          target = window_select;
+          case (slot_state_e'(window_state))
+            SLOT_EMPTY:   accept = 1'b1;
+            SLOT_FILLING: if (window_lap) hold = 1'b1;
+                          else outcome = ALLOC_DUPLICATE;
+            SLOT_PRESENT: outcome = ALLOC_DUPLICATE;
+            default:      hold = 1'b1;
+          endcase
+        end else if (distance[SEQ_W-1:SLOT_W+1] == '0) begin
+          target = window_select;
+          if (word.lap != '0) begin
+            hold = 1'b1;
+          end else if ((used & window_through) == '0) begin
+            accept = 1'b1;
+            lap    = 1'b1;
+          end else if ((reading & window_through) != '0) begin
+            hold = 1'b1;
+          end
+        end else if (!distance[SEQ_W-1]) begin
+          outcome = ALLOC_OUT_OF_WINDOW;
+        end else begin
+          outcome = ALLOC_LATE;
+        end
+
+        if (hold && (event_c.final_request || word.hold_failed)) outcome = ALLOC_OUT_OF_WINDOW;
+        else if (hold)                                          outcome = ALLOC_RETRY;
+        if (accept) begin
+          outcome      = ALLOC_ACCEPT;
+          answer_slot  = first_index(target);
+          next.bad_run = '0;
+          state_mask   = target;
+          state_value  = SLOT_FILLING;
+          lap_set      = lap ? target : '0;
+        end
+        if (event_c.final_request && !accept) next.hold_failed = 1'b1;
+      end
+
+      // count a confirmed drop, and resynchronize after a bad run
+      EVENT_VERDICT: begin
+        if (event_c.good) begin
+          count_valid = 1'b1;
+          case (event_c.outcome)
+            ALLOC_DUPLICATE:      increment[CTX_CNT_DUPLICATE]      = CTX_INC_W'(1);
+            ALLOC_LATE:           increment[CTX_CNT_LATE]           = CTX_INC_W'(1);
+            ALLOC_OUT_OF_WINDOW:  increment[CTX_CNT_OUT_OF_WINDOW]  = CTX_INC_W'(1);
+            ALLOC_SEQUENCE_ERROR: increment[CTX_CNT_SEQUENCE_ERROR] = CTX_INC_W'(1);
+            default:              count_valid = 1'b0;
+          endcase
+        end
+        if (event_c.good && (event_c.outcome == ALLOC_LATE || event_c.outcome == ALLOC_OUT_OF_WINDOW) &&
+            word.enabled && word.sequenced && all_empty) begin
+          run = word.bad_run == 8'hFF ? 8'hFF : word.bad_run + 1'b1;
+          if (word.resync_threshold != '0 && run >= word.resync_threshold && word.synchronized) begin
+            next.synchronized = 1'b0;
+            next.resync_armed = 1'b1;
+            next.bad_run      = '0;
+            next.loss_armed   = 1'b0;
+          end else begin
+            next.bad_run = run;
+          end
+        end else if (count_valid && word.enabled && word.sequenced) begin
+          next.bad_run = '0;
+        end
+      end
+
+      // commit or abort a reservation
+      EVENT_COMMIT: begin
+        count_valid = event_c.good;
+        lap_clear   = event_select;
+        state_mask  = event_select;
+        if (!event_c.good) begin
+          state_value = SLOT_EMPTY;
+          if (word.sequenced && !word.synchronized && event_offset == '0) next.first_pending = 1'b0;
+          if (!word.sequenced && event_offset == '0) begin
+            next.head  = unsequenced_head;
+            head_moved = unsequenced_head != word.head;
+          end
+          follow_mode = FOLLOW_ANY;
+        end else if (word.sequenced && !word.synchronized) begin
+          next.expected      = word.first_sequence;
+          next.synchronized  = 1'b1;
+          next.first_pending = 1'b0;
+          next.loss_armed    = 1'b0;
+          next.resync_armed  = 1'b0;
+          state_value        = SLOT_PRESENT;
+          descriptor_write   = 1'b1;
+          time_known         = event_offset == '0;
+          increment[CTX_CNT_ACCEPTED] = CTX_INC_W'(1);
+          increment[CTX_CNT_RESYNC]   = CTX_INC_W'(word.resync_armed);
+          follow_mode        = FOLLOW_COMMIT;
+        end else if (word.sequenced && (word.lap & event_select) != '0) begin
+          // move the window for a lap reservation if nothing is in use before it
+          if ((used & below(event_offset)) == '0) begin
+            next.head       = event_c.slot + 1'b1;
+            next.expected   = expected_lap;
+            next.loss_armed = 1'b0;
+            state_value     = SLOT_PRESENT;
+            descriptor_write = 1'b1;
+            head_moved       = 1'b1;
+            increment[CTX_CNT_SKIPPED]  = CTX_INC_W'(event_offset) + 1'b1;
+            increment[CTX_CNT_ACCEPTED] = CTX_INC_W'(1);
+          end else begin
+            state_value = SLOT_EMPTY;
+            increment[CTX_CNT_OUT_OF_WINDOW] = CTX_INC_W'(1);
+          end
+          follow_mode = FOLLOW_ANY;
+        end else begin
+          state_value = SLOT_PRESENT;
+          if (event_offset == '0) next.loss_armed = 1'b0;
+          descriptor_write = 1'b1;
+          time_known       = event_offset == '0;
+          increment[CTX_CNT_ACCEPTED] = CTX_INC_W'(1);
+          follow_mode      = FOLLOW_COMMIT;
+        end
+      end
+
+      // free a slot that has been read
+      EVENT_READ_DONE: begin
+        state_mask       = event_select;
+        state_value      = SLOT_EMPTY;
+        next.hold_failed = 1'b0;
+        if (event_offset == '0) follow_mode = FOLLOW_ANY;
+      end
+
+      // release the head, arm the loss wait, or skip a draining head
+      EVENT_FOLLOW_ON: begin
+        if (head_present && head_sequenced && event_offset == '0) begin
+          if (release_ok) begin
+            release_valid   = 1'b1;
+            count_valid     = 1'b1;
+            next.loss_armed = 1'b0;
+            head_moved      = 1'b1;
+            follow_mode     = FOLLOW_ANY;
+            increment[CTX_CNT_RELEASED] = CTX_INC_W'(1);
+            state_mask      = head_select;
+            state_value     = SLOT_READING;
+            if (word.sequenced) begin
+              next.head     = word.head + 1'b1;
+              next.expected = expected_step;
+            end else begin
+              next.head     = unsequenced_head;
+            end
+          end else begin
+            time_known = 1'b1;
+          end
+        end else if (word.sequenced && word.synchronized && head_empty) begin
+          if (word.enabled) begin
+            if (!word.loss_armed && event_offset != '0 && (present_slot & event_select) != '0 &&
+                first_present == event_offset) begin
+              next.loss_armed = 1'b1;
+              next.loss_start = descriptor.commit_time;
+            end
+          end else if (event_offset == '0 && pending != '0) begin
+            next.head       = word.head + first_used;
+            next.expected   = expected_skip;
+            next.loss_armed = 1'b0;
+            head_moved      = 1'b1;
+            count_valid     = 1'b1;
+            follow_mode     = FOLLOW_ANY;
+            increment[CTX_CNT_SKIPPED] = CTX_INC_W'(first_used);
+          end
+        end
+      end
+
+      // check a scanner hint against the context
+      EVENT_SCAN: begin
+        if (head_present && head_sequenced) begin
+          follow_mode = FOLLOW_ANY;
+        end else if (word.sequenced && word.synchronized && word.loss_armed && head_empty && expired) begin
+          if (used != '0) begin
+            next.head       = word.head + first_used;
+            next.expected   = expected_skip;
+            next.loss_armed = 1'b0;
+            head_moved      = 1'b1;
+            count_valid     = 1'b1;
+            increment[CTX_CNT_SKIPPED] = CTX_INC_W'(first_used);
+          end
+          follow_mode = FOLLOW_ANY;
+        end
+      end
+
+      // configure, and enable only when drained
+      EVENT_CONFIG: begin
+        next.sequenced        = event_c.setting.sequenced;
+        next.att_port         = event_c.setting.att_port;
+        next.resync_threshold = event_c.setting.resync_threshold;
+        next.jitter_delay     = event_c.setting.jitter_delay;
+        next.loss_wait        = event_c.setting.loss_wait;
+        if (event_c.setting.enable && !word.enabled) begin
+          if (all_empty) begin
+            next.enabled       = 1'b1;
+            next.synchronized  = 1'b0;
+            next.first_pending = 1'b0;
+            next.loss_armed    = 1'b0;
+            next.bad_run       = '0;
+            next.resync_armed  = 1'b0;
+            next.hold_failed   = 1'b0;
+            next.tail          = word.head;
+            lap_clear          = '1;
+          end
+        end else if (!event_c.setting.enable) begin
+          next.enabled    = 1'b0;
+          next.loss_armed = 1'b0;
+        end
+        follow_mode = FOLLOW_ANY;
+      end
+
+      default: ;
+    endcase
+
+    for (int s = 0; s < SLOTS; s++) state_next[s] = state_mask[s] ? state_value : state_now[s];
+    next.state      = state_next;
+    next.lap        = (word.lap & ~lap_clear) | lap_set;
+    next.generation = word.generation ^ head_moved;
+  end
+
+  logic [31:0] status_value;
+
+  always_comb begin
+    status_value        = '0;
+    status_value[0]     = word.enabled;
+    status_value[1]     = all_empty;
+    status_value[2]     = word.synchronized;
+    status_value[7:4]   = word.head;
+    status_value[31:16] = word.expected;
+  end
+
+  // Register the result, stage R
+
+  logic                 result_answer, result_release, result_count, result_status, result_config;
+  logic [1:0]           result_source;
+  alloc_rsp_t           result_response;
+  logic [PORT_W-1:0]    result_port;
+  release_t             result_entry;
+  logic [CTX_COUNTERS-1:0][CTX_INC_W-1:0] result_increment;
+  logic [31:0]          result_status_value;
+  follow_mode_e         result_follow_mode;
+  logic [SLOT_W-1:0]    result_commit_slot;
+  logic                 result_head_moved, result_time_known;
+  logic [TIME_W-1:0]    result_known_time;
+  logic [1:0]           result_old_head_state;
+  logic                 result_old_armed;
+  logic [TIME_W-1:0]    result_old_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid            <= 1'b0;
+      result_descriptor_write <= 1'b0;
+      result_answer           <= 1'b0;
+      result_release          <= 1'b0;
+      result_count            <= 1'b0;
+      result_status           <= 1'b0;
+      older_valid             <= 1'b0;
+      older_descriptor_write  <= 1'b0;
+    end else begin
+      result_valid            <= valid_c;
+      result_descriptor_write <= valid_c && descriptor_write;
+      result_answer           <= valid_c && event_c.kind == EVENT_ALLOCATE;
+      result_release          <= valid_c && release_valid;
+      result_count            <= valid_c && count_valid;
+      result_status           <= valid_c && event_c.kind == EVENT_STATUS;
+      older_valid             <= result_valid;
+      older_descriptor_write  <= result_descriptor_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_ctx                 <= event_c.ctx;
+    result_word                <= next;
+    result_descriptor_slot     <= event_c.slot;
+    result_descriptor.length   <= event_c.length;
+    result_descriptor.commit_time <= event_time;
+    result_source              <= event_c.source;
+    result_response.outcome    <= outcome;
+    result_response.slot       <= answer_slot;
+    result_port                <= word.att_port;
+    result_entry.ctx           <= event_c.ctx;
+    result_entry.slot          <= word.head;
+    result_entry.length        <= descriptor.length;
+    result_increment           <= increment;
+    result_status_value        <= status_value;
+    result_config              <= event_c.kind == EVENT_CONFIG;
+    result_follow_mode         <= follow_mode;
+    result_commit_slot         <= event_c.slot;
+    result_head_moved          <= head_moved;
+    result_time_known          <= time_known;
+    result_known_time          <= event_c.kind == EVENT_COMMIT ? event_time : descriptor.commit_time;
+    result_old_head_state      <= head_state;
+    result_old_armed           <= word.loss_armed;
+    result_old_start           <= word.loss_start;
+    older_ctx                  <= result_ctx;
+    older_word                 <= result_word;
+    older_descriptor_slot      <= result_descriptor_slot;
+    older_descriptor           <= result_descriptor;
+  end
+
+  // Drive the outputs of the event
+
+  assign alloc_rsp_valid = result_answer ? NET_PORTS'(1) << result_source : '0;
+
+  always_comb begin
+    for (int i = 0; i < NET_PORTS; i++) alloc_rsp[i] = result_response;
+  end
+
+  assign release_push    = result_release ? ATT_PORTS'(1) << result_port : '0;
+  assign release_data    = result_entry;
+  assign ctx_count_valid = result_count;
+  assign ctx_count.ctx   = result_ctx;
+  assign ctx_count.inc   = result_increment;
+  assign status_response_valid = result_status;
+  assign status_response_data  = result_status_value;
+
+  // Count release credits
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < ATT_PORTS; p++) credits[p] <= 5'(RELEASE_CREDITS);
+    end else begin
+      for (int p = 0; p < ATT_PORTS; p++)
+        credits[p] <= credits[p] + 5'(credit_return[p]) -
+                      5'(valid_c && release_valid && word.att_port == PORT_W'(p));
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < ATT_PORTS; p++) credit_available[p] = credits[p] != '0;
+  end
+
+  // Plan the follow-on of the result
+
+  logic [SLOTS-1:0][1:0] result_relative;
+  logic [SLOTS-1:0]      result_present, result_pending;
+  logic                  plan_release, plan_arm, plan_drain, result_head_empty;
+
+  always_comb begin
+    result_relative = rotate(result_word.state, result_word.head);
+    for (int i = 0; i < SLOTS; i++) begin
+      result_present[i] = result_relative[i] == SLOT_PRESENT;
+      result_pending[i] = result_relative[i] == SLOT_FILLING || result_relative[i] == SLOT_PRESENT;
+    end
+    result_head_empty = result_relative[0] == SLOT_EMPTY;
+
+    plan_release = result_present[0] && (!result_word.sequenced || result_word.synchronized);
+    plan_arm     = result_word.sequenced && result_word.synchronized && result_word.enabled &&
+                   result_head_empty && !result_word.loss_armed && (result_present[SLOTS-1:1] != '0);
+    plan_drain   = result_word.sequenced && result_word.synchronized && !result_word.enabled &&
+                   result_head_empty && (result_pending != '0);
+
+    follow_plan.ctx  = result_ctx;
+    follow_plan.slot = plan_arm ? result_word.head + first_index({result_present[SLOTS-1:1], 1'b0})
+                                : result_word.head;
+
+    // Chain a plain commit only for a head that it made due at once
+    case (result_follow_mode)
+      FOLLOW_ANY:    follow_push = result_valid && (plan_release || plan_arm || plan_drain);
+      FOLLOW_COMMIT: follow_push = result_valid && (plan_arm || plan_drain ||
+                                   (plan_release && result_word.head == result_commit_slot &&
+                                    result_word.jitter_delay == '0));
+      default:       follow_push = 1'b0;
+    endcase
+  end
+
+  // Write the timer shadow
+
+  logic result_loss_changed, result_head_changed;
+
+  assign result_head_changed = result_relative[0] != result_old_head_state;
+  assign result_loss_changed = result_word.loss_armed != result_old_armed ||
+                               (result_word.loss_armed && result_word.loss_start != result_old_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) shadow_write <= 1'b0;
+    else        shadow_write <= result_valid && (result_config || result_head_moved || result_head_changed ||
+                                                 result_loss_changed || result_time_known);
+  end
+
+  // The head's commit time is in the descriptor table, so a shadow written
+  // without it shows no head, and the follow-on that every such write plans
+  // writes the head in full. The wait shows as armed only behind an empty
+  // head, so a filling head draws no skip requests.
+  always_ff @(posedge clk) begin
+    shadow_ctx                    <= result_ctx;
+    shadow_data.head_present      <= result_present[0] && result_time_known;
+    shadow_data.head_commit_time  <= result_known_time;
+    shadow_data.jitter_delay      <= result_word.jitter_delay;
+    shadow_data.loss_armed        <= result_word.loss_armed && result_head_empty;
+    shadow_data.loss_start        <= result_word.loss_start;
+    shadow_data.loss_wait         <= result_word.loss_wait;
+    shadow_data.att_port          <= result_word.att_port;
+    shadow_data.generation        <= result_word.generation;
+  end
+
+endmodule
