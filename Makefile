@@ -77,7 +77,7 @@ ooc:
 
 # verification outside CI
 model:
-	$(MAKE) -C formal/murphi
+	$(MAKE) -C formal/murphi model
 
 netlist-smoke: synth
 	tb/smoke_netlist.sh

@@ -300,6 +300,275 @@ Writes of the timers, the attachment port and the resync threshold take
 effect for the next event of the context. ``sequenced`` and ``control
 word`` must be changed only while the context is disabled and drained.
 
+Protocol models
+---------------
+
+The sequencing rules and the engine pipeline that carries them are checked
+by two Murphi models in ``formal/murphi``. You run both with ``make model``,
+which needs ``rumur`` and a C compiler and fails if either model reports an
+error, a deadlock or does not finish. Both models contain the same context
+rules, the decide step of every engine event, between the markers ``begin
+context rules`` and ``end context rules``. The make target refuses to run if
+the two copies differ, so a change to a rule must be made in both files.
+
+Context protocol model
+~~~~~~~~~~~~~~~~~~~~~~
+
+``context_protocol.m`` checks the rules at message level. Every engine event
+is applied at once, and the messages between the classifiers, the engine, the
+release queue, the egress reader, the scanner and the host interleave in any
+order. A message that the receiving state does not expect is an error. The
+model is shrunk in proportion to the real context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - slots per context
+     - 3
+     - 16
+   * - sequence space
+     - 1 to 13
+     - 1 to 65,535
+   * - window, lap reservation, out of window, late
+     - *d* 0 to 2, 3 to 5, 6, 7 to 12
+     - *d* 0 to 15, 16 to 31, 32 to 32,767, 32,768 to 65,534
+   * - contexts, attachment ports
+     - 1, 1
+     - 512, 4
+   * - release credits
+     - 2
+     - 16
+   * - classifiers, packets each from allocation to commit
+     - 2, 1
+     - 4, 1 or more
+   * - resync threshold
+     - 2
+     - configured
+
+It checks the following in every reachable state:
+
+- A filling slot has exactly one writer and a reading slot exactly one
+  holder among the release queue, the reader and its read done, so no slot
+  is written while it is read and none is lost.
+- The release queue never overflows and the credits add up to its depth.
+- Every released payload carries the sequence that the head had when it was
+  released (the classifier writes its sequence as the payload), and it is
+  read back unchanged by the reader.
+- Releases leave in increasing sequence order, and no release overtakes an
+  older packet that is still filling or present.
+- A loss wait is armed only in an enabled, synchronized context whose head is
+  empty or filling, with a present slot behind it.
+- Whenever a slot is in use, some event other than a new arrival or a host
+  write can still happen, so the context never waits for traffic to free it.
+
+Time is abstract. A jitter delay or a loss wait can pass at any moment after
+it starts, and the scanner can send a request from a view that has gone
+stale by the time the engine sees it. Arrivals are drawn at the distances
+that select different rows of the allocation table (every distance from 0 to
+5, one out of window, one late and sequence 0), and the sequence space is
+rotated after each event so that the expected sequence reads 1. The rules
+are invariant under that rotation. The model leaves out the per-context
+counters (the skipped count is not checked), the 20-bit timer wrap, more than
+one context on a port, a change of ``sequenced`` while the context is
+enabled, and livelock, since only states in which nothing can move are
+caught.
+
+Engine pipeline model
+~~~~~~~~~~~~~~~~~~~~~
+
+``engine_pipeline.m`` steps the engine one core clock at a time, with the
+context word table, the slot descriptor table, the credit count, the
+follow-on queue and every pipeline register. A reference copy of the context
+word and the descriptors is updated with the context rules at the decide
+stage. The model fails if the word or descriptor that reaches the decide
+stage differs from the reference, and it checks the same ownership, credit,
+data and order properties as the protocol model. It uses one context, one
+classifier with one allocation and one commit outstanding, one release
+credit, a jitter delay of 0 and sequenced operation only, and it lets at most
+one source raise a request between two clock edges. Because there is one
+context, the context number compare of the forwarding paths is not
+exercised.
+
+Run results
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+   * - ``context_protocol.m``
+     - 6,942,669
+     - 60,882,003
+     - 127 to 187 s
+   * - ``engine_pipeline.m``
+     - 9,793,581
+     - 52,803,996
+     - 286 s
+
+The run times were taken on a shared 15-thread host under a load of 30 to
+40, so expect much less on an idle machine. The make target allows each
+model 600 s before it fails.
+
+Each model was shown to fail on a planted fault and pass once it was
+removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Model
+     - Result
+   * - a lap commit advances *E* by *d* - 16 instead of *d* - 15
+     - protocol
+     - released payload is not the expected sequence
+   * - a read done of the head slot does not arm the loss wait
+     - protocol
+     - deadlock with a present slot behind a missing head
+   * - no forwarding from stage 3 to stage 2
+     - pipeline
+     - context word differs from the reference, two events back to back
+   * - no forwarding from the write register to stage 1
+     - pipeline
+     - context word differs from the reference, events three cycles apart
+
+Engine pipeline
+~~~~~~~~~~~~~~~
+
+The engine takes at most one event per cycle through four stages. Every
+event carries its context, and events that need a slot descriptor carry the
+slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0, arbitration
+     - Picks one event by priority: read done, commit, allocation, follow-on,
+       scanner request, host write. Addresses the context word RAM with the
+       context and, for a follow-on, the descriptor RAM with the context and
+       slot.
+   * - 1, read
+     - Takes the RAM data, or the newer word and descriptor from stage 3 or
+       the write register (below).
+   * - 2, decide
+     - Applies the context rules to the word, taking the word of stage 3
+       instead when stage 3 holds the same context. Reads and spends the
+       release credit of the port.
+   * - 3, write back
+     - Writes the context word and, for a good commit, the descriptor.
+       Pushes the release entry, returns the allocation response, puts a
+       follow-on into the follow-on queue, and writes the timer shadow and
+       the counter increments.
+
+The forwarding paths are chosen by context number, and for descriptors by
+context and slot. A newer source always wins over an older one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event ahead of the consumer
+     - Source
+     - Consumer
+   * - 1 cycle
+     - stage 3 register
+     - stage 2 decide input
+   * - 2 cycles
+     - stage 3 register
+     - stage 1 output register
+   * - 3 cycles
+     - write register, the word and descriptor written at the last edge
+     - stage 1 output register
+
+The write register is needed because a RAM read and a write of the same
+address at the same edge return the old data. If the RAM wrapper returns the
+new data instead, the path does no harm.
+
+The follow-on queue is 4 entries deep. Stage 0 grants an event other than a
+follow-on only while the queue's entries plus the valid events in stages 1
+to 3 plus one do not exceed 4, because every event can add one follow-on. A
+follow-on takes out as much as it can put in, so it is always granted when
+it wins arbitration. This is the only stall. Credit returns from the readers
+are added to the credit counts in the cycle they arrive and do not enter the
+pipeline.
+
+Only a follow-on releases a packet, because only a follow-on names the slot
+whose descriptor (length and commit time) the decide stage needs. A scanner
+release request therefore reads the context word and, if the head is
+present, issues a follow-on for the head slot. A follow-on names either the
+head, to be released if it is due and the port has a credit, or the first
+present slot behind an empty head, to arm the loss wait with that slot's
+commit time. At the decide stage the engine works out the target again from
+the current word, and a follow-on whose target no longer matches does
+nothing. The event that changed the target has issued its own follow-on. A
+follow-on is issued after a release, a skip, a scanner release request, a lap
+commit that moved the head, an abort or read done of the head slot, and a
+disable. A plain commit never issues one, because a commit that arms the loss
+wait uses its own time and the scanner releases a newly present head.
+
+Decisions on the sequencing rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models needed the following rules, which this guide did not state or
+stated in a way that fails. The first three were found as counterexamples,
+and each has a directed test sketch in ``tests/cases/murphi``.
+
+- An unsequenced context cannot tell a full ring from an empty one by *H* =
+  *T*. When slot *H* is empty, *H* steps forward while *H* differs from *T* or
+  any slot is filling or present. Stepping only while *H* differs from *T*
+  let a new arrival into the aborted head slot leave before 15 older packets
+  (``unsequenced_full_ring``). Stepping only while a later slot is in use
+  left *H* on an empty slot behind *T*, so the packet that wrapped round to
+  it left first (``unsequenced_empty_head``).
+- A read done that empties the head slot arms the loss wait in the same way
+  as a release, skip or abort. Without it, a lap commit that moves the head
+  onto a slot still being read leaves a present packet behind a missing head
+  with no wait armed, and that packet stays until the missing sequence
+  arrives (``read_done_arms_loss_wait``).
+- A loss wait that is armed stays armed while a late head fills, so an abort
+  of that head can be skipped as soon as the old wait has expired. A good
+  commit of the head clears the wait (``head_commit_clears_wait``), and so
+  does a disable, because a disabled context skips at once
+  (``disable_with_armed_wait``). The timer shadow shows the wait as armed
+  only while the head is empty, to keep the scanner from sending a skip
+  request on every sweep while the head fills.
+- The loss wait starts at the time of the event that armed it. A commit
+  behind an empty, unarmed head arms it with its own commit time, and a
+  follow-on arms it with the commit time of the first present slot behind
+  the head. A follow-on that finds the wait armed does nothing.
+- The rows of the allocation table are tried in the order listed. A final
+  request that would be held for another lap reservation is dropped as out
+  of window.
+- ``ALLOC_RETRY`` leaves the bad run unchanged. Every other outcome of an
+  enabled, sequenced context follows the bad run rule, so a sequence error
+  clears it. The drop that reaches the threshold makes the context
+  unsynchronized at once.
+- A disabled context skips missing heads only while a filling or present
+  slot lies behind the head, and it counts each sequence passed. It never
+  skips toward a slot that is only being read.
+- An allocation for a context whose enable is clear in the engine is
+  answered ``ALLOC_DISABLED``, also for a held request that retries after
+  the disable.
+- ``sequenced`` (and the attachment port) take effect when the context is
+  enabled from drained. Enabling sets *T* to *H*, clears the bad run and the
+  loss wait and leaves the context unsynchronized. A write that sets
+  ``enable`` on an enabled context changes nothing.
+- A lap reservation whose slot has become the head commits at distance 16,
+  so it skips one sequence.
+
+One rule remains open. The scanner keeps a head due after the 20-bit timer
+wraps, but the engine's own check, time since commit greater than the jitter
+delay modulo 2\ :sup:`20`, turns false again about 1.05 s after the commit.
+A head that waits that long for a credit would then be refused for up to
+its jitter delay after each wrap. The models treat a due head as due until it is released.
+The engine must do the same, for example by saturating the age of the head.
+
 Clocks and resets
 -----------------
 
