@@ -187,7 +187,7 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("files", nargs="+")
     running = commands.add_parser("run")
-    running.add_argument("--timeout", type=int, default=400)
+    running.add_argument("--timeout", type=int, default=240)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)

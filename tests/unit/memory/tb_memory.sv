@@ -550,6 +550,17 @@ module tb_memory;
     report({"load ", name}, e0, m0, finished);
   endtask
 
+  // end a stuck run, 100,000 core cycles with no commit and no row
+  int idle_cycles = 0;
+  always @(posedge clk_core) begin
+    idle_cycles <= (commit_valid && commit_ready) || row_valid ? 0 : idle_cycles + 1;
+    if (idle_cycles == 100000) begin
+      $display("tb: FAIL watchdog, no commit or row for 100000 core cycles");
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $finish;
+    end
+  end
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
