@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run every unit testbench and add up its closing counts."""
 
+import concurrent.futures
 import glob
 import re
 import subprocess
@@ -14,9 +15,11 @@ def main():
     if not scripts:
         sys.exit("unit tests: no run.sh found under tests/unit")
     passed = failed = 0
-    for script in scripts:
-        print(f"unit tests: running {script}", flush=True)
-        result = subprocess.run(["bash", script], capture_output=True, text=True)
+    print(f"unit tests: running {len(scripts)} scripts side by side", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(len(scripts)) as pool:
+        results = list(pool.map(
+            lambda script: subprocess.run(["bash", script], capture_output=True, text=True), scripts))
+    for script, result in zip(scripts, results):
         output = result.stdout + result.stderr
         matches = (CLOSING.match(line.strip()) for line in output.splitlines())
         counts = [match.groups() for match in matches if match]
