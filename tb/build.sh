@@ -8,14 +8,16 @@ list=$2
 top=${3:-pwe_fpga_top}
 shift 2
 [ $# -gt 0 ] && shift
-cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}/cells_sim.v
+library=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
+# The netlist run sets TB_CELLS empty and lists its cell models itself.
+cells=${TB_CELLS-$library/cells_sim.v}
 
 # check the inputs
 if [ ! -f "$list" ]; then
   echo "build: file list $list not found" >&2
   exit 1
 fi
-if [ ! -f "$cells" ]; then
+if [ -n "$cells" ] && [ ! -f "$cells" ]; then
   echo "build: yosys ECP5 simulation cells $cells not found" >&2
   exit 1
 fi
@@ -62,9 +64,9 @@ echo "build: verilating tb_top around $top from $list"
 if ! verilator --binary --timing -j 0 --build-jobs "$(nproc)" \
     --timescale-override 1ns/1fs --x-assign unique --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_top +define+PWE_TOP=$top +define+NO_INCLUDES \
-    -I"$(dirname "$cells")" --Mdir "$out/obj" -o tb_top "$@" \
-    "$cells" $design $bench > "$out/build.log" 2>&1; then
+    --top-module tb_top +define+PWE_TOP=$top +define+NO_INCLUDES +define+SRAM_CLOCK_PHASE=${SRAM_CLOCK_PHASE:-34} \
+    -I"$library" --Mdir "$out/obj" -o tb_top "$@" \
+    $cells $design $bench > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -n 20 >&2
   echo "build: failed, see $out/build.log" >&2
   rm -f "$stamp"

@@ -1,22 +1,28 @@
 #!/bin/sh
 # Run one test case through the top-level testbench
-# usage: tb/run_case.sh [-l FILELIST] [-t TOP] [-c CASE_DIR] [-n] CASE [SIMULATOR_ARGUMENT...]
+# usage: tb/run_case.sh [-l FILELIST] [-t TOP] [-c CASE_DIR] [-n] [-s] [-b BUILD] CASE [SIMULATOR_ARGUMENT...]
 #   -l  file list, rtl/files_fpga.f unless given (rtl/files_asic.f builds the ASIC side)
 #   -t  top-level module, pwe_fpga_top unless given
 #   -c  folder of the case files, tests/cases/CASE unless given
 #   -n  leave out scripts/check_case.py, for self-tests that check on their own
+#   -s  skip the build, which tb/run_cases.sh has done already
+#   -b  build folder, build/testbench/LIST-TOP unless given
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 list=$root/rtl/files_fpga.f
 top=pwe_fpga_top
 case_dir=""
 check=1
-while getopts "l:t:c:n" option; do
+build_first=1
+build=""
+while getopts "l:t:c:nsb:" option; do
   case $option in
     l) list=$OPTARG ;;
     t) top=$OPTARG ;;
     c) case_dir=$OPTARG ;;
     n) check=0 ;;
+    s) build_first=0 ;;
+    b) build=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -34,8 +40,13 @@ if [ ! -f "$case_dir/stimulus.txt" ] || [ ! -f "$case_dir/expect.txt" ]; then
 fi
 
 # build once per file list and top
-build=$root/build/testbench/$(basename "$list" .f)-$top
-"$root/tb/build.sh" "$build" "$list" "$top"
+[ -n "$build" ] || build=$root/build/testbench/$(basename "$list" .f)-$top
+if [ $build_first -eq 1 ]; then
+  "$root/tb/build.sh" "$build" "$list" "$top"
+elif [ ! -x "$build/obj/tb_top" ]; then
+  echo "run_case: FAIL, $build/obj/tb_top has not been built" >&2
+  exit 1
+fi
 
 # run the case
 out=$build/cases/$case_name
@@ -70,7 +81,7 @@ if [ ! -f "$root/scripts/check_case.py" ]; then
   exit 1
 fi
 echo "run_case: checking $case_name"
-if ! python3 "$root/scripts/check_case.py" "$case_name" "$observed"; then
+if ! python3 "$root/scripts/check_case.py" "$case_dir" "$observed"; then
   echo "run_case: FAIL, $case_name does not match the model" >&2
   exit 1
 fi

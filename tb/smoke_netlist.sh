@@ -1,39 +1,78 @@
 #!/bin/sh
 # Top-level testbench on the synthesized netlist
-# usage: tb/smoke_netlist.sh CASE [FILELIST [TOP]]
+# usage: tb/smoke_netlist.sh [-j JSON] [CASE]
+#   -j    netlist of make synth, build/synth/pwe_fpga_top.json unless given
+#   CASE  test case, host_config unless given
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-if [ $# -lt 1 ]; then
-  echo "smoke_netlist: no case given" >&2
-  exit 2
-fi
-case_name=$1
-list=${2:-$root/rtl/files_fpga.f}
-top=${3:-pwe_fpga_top}
+json=$root/build/synth/pwe_fpga_top.json
+while getopts "j:" option; do
+  case $option in
+    j) json=$OPTARG ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+case_name=${1:-host_config}
+top=pwe_fpga_top
+cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
 out=$root/build/testbench/netlist-$top
 mkdir -p "$out"
-if [ ! -f "$list" ]; then
-  echo "smoke_netlist: FAIL, file list $list not found" >&2
+if [ ! -f "$json" ]; then
+  echo "smoke_netlist: FAIL, $json not found, run make synth first" >&2
   exit 1
 fi
-files=""
-while IFS= read -r line || [ -n "$line" ]; do
-  line=$(echo "$line" | sed 's/#.*//; s/^[ \t]*//; s/[ \t]*$//')
-  [ -z "$line" ] && continue
-  case "$line" in
-    /*) files="$files $line" ;;
-    *) files="$files $root/$line" ;;
-  esac
-done < "$list"
 
-# synthesize with the clock and DDR primitives kept as black boxes
-echo "smoke_netlist: synthesizing $top"
-if ! yosys -q -l "$out/synth.log" -p "read_slang --top $top $root/tb/primitives/ecp5_blackbox.sv $files; synth_ecp5 -top $top; write_verilog -noattr $out/netlist.v" > /dev/null 2>&1; then
-  grep -iE 'error' "$out/synth.log" | head -n 10 >&2
-  echo "smoke_netlist: FAIL, synthesis failed, see $out/synth.log" >&2
+# Write the mapped netlist as Verilog, with the I/O buffers renamed to the
+# testbench's model.
+echo "smoke_netlist: writing $out/netlist.v from $json"
+if ! yosys -q -l "$out/write.log" -p "read_json $json; chtype -set ecp5_trellis_io t:TRELLIS_IO; write_verilog -noattr $out/netlist.v" \
+    > /dev/null 2>&1; then
+  grep -iE 'error' "$out/write.log" | head -n 10 >&2
+  echo "smoke_netlist: FAIL, yosys cannot read $json" >&2
   exit 1
 fi
-echo "$out/netlist.v" > "$out/netlist.f"
+printf '%s\n' "$cells/../simcells.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
+  "$root/tb/primitives/ecp5_bram.sv" "$out/netlist.v" > "$out/netlist.f"
 
-# run the case through the same testbench
-"$root/tb/run_case.sh" -l "$out/netlist.f" -t "$top" "$case_name"
+# every cell of the netlist needs a simulation model, from yosys or the testbench
+python3 - "$json" "$top" "$cells" "$root/tb/primitives" <<'EOF'
+import json
+import os
+import re
+import sys
+
+netlist, top, cells, primitives = sys.argv[1:]
+with open(netlist) as handle:
+    design = json.load(handle)
+modules = design["modules"]
+library = ("blackbox", "whitebox", "lib_whitebox")
+used = {}
+for name, module in modules.items():
+    if any(module.get("attributes", {}).get(kind) for kind in library):
+        continue
+    for cell in module.get("cells", {}).values():
+        used[cell["type"]] = used.get(cell["type"], 0) + 1
+defined = set(name for name, module in modules.items()
+              if not any(module.get("attributes", {}).get(kind) for kind in library))
+sources = [os.path.join(cells, name) for name in ("../simcells.v", "common_sim.vh", "ccu2c_sim.vh")]
+sources += [os.path.join(primitives, name)
+            for name in ("ecp5_pll.sv", "ecp5_ddr.sv", "ecp5_io.sv", "ecp5_bram.sv")]
+models = set()
+for path in sources:
+    text = open(path).read()
+    for match in re.finditer(r"^\s*(\(\*\s*blackbox\s*\*\)\s*)?module\s+([\\\w$]+)", text,
+                             re.MULTILINE):
+        if not match.group(1):
+            models.add(match.group(2).lstrip("\\"))
+missing = sorted(kind for kind in used if kind not in defined and kind not in models)
+print("smoke_netlist: cells " + ", ".join(f"{kind} {count}" for kind, count in sorted(used.items())
+                                          if kind not in defined))
+if missing:
+    print("smoke_netlist: FAIL, no simulation model of " +
+          ", ".join(f"{kind} ({used[kind]} cells)" for kind in missing))
+    sys.exit(1)
+EOF
+
+# run the case through the same testbench, with the cell models of the list
+TB_CELLS="" "$root/tb/run_case.sh" -l "$out/netlist.f" -t "$top" "$case_name"

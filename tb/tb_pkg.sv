@@ -34,6 +34,9 @@ package tb_pkg;
   longint  latency_over  = 0;
   bit      print_latency = 1'b1;
 
+  // ports checked by digest, whose frames are written but not printed
+  bit      digest_port [4];
+
   function automatic realtime now_ns();
     return $realtime - time_zero;
   endfunction
@@ -179,6 +182,50 @@ package tb_pkg;
     return 1'b1;
   endfunction
 
+  // Frame of a stream record, bytes destination address to the end of the
+  // payload, LENGTH counting the FCS too.
+  function automatic void stream_frame(input logic [47:0] destination, input int label_base,
+                                       input int port, input int context_index,
+                                       input int sequence_number, input int length,
+                                       ref byte unsigned data[$]);
+    logic [31:0] label_entry = {20'(label_base + context_index), 12'h140};
+    int payload_length = length - 4 - 22;
+    data.delete();
+    for (int i = 5; i >= 0; i--) data.push_back(destination[8*i +: 8]);
+    for (int i = 0; i < 5; i++) data.push_back(i == 0 ? 8'h02 : 8'h00);
+    data.push_back(8'(8'h10 + port));
+    data.push_back(8'h88);
+    data.push_back(8'h47);
+    for (int i = 3; i >= 0; i--) data.push_back(label_entry[8*i +: 8]);
+    data.push_back(8'h00);
+    data.push_back(8'h00);
+    data.push_back(8'(sequence_number >> 8));
+    data.push_back(8'(sequence_number));
+    for (int i = 0; i < payload_length; i++)
+      case (i)
+        0: data.push_back(8'(context_index >> 8));
+        1: data.push_back(8'(context_index));
+        2: data.push_back(8'(sequence_number >> 8));
+        3: data.push_back(8'(sequence_number));
+        default: data.push_back(8'(7 * i + sequence_number + context_index));
+      endcase
+  endfunction
+
+  // time in nanoseconds, decimal with an optional fraction
+  function automatic bit parse_time(string text, output realtime value);
+    int points = 0;
+    value = 0.0;
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      if (c == ".") points++;
+      else if (c < "0" || c > "9") return 1'b0;
+    end
+    if (points > 1 || text.getc(0) == "." || text.getc(text.len() - 1) == ".") return 1'b0;
+    value = text.atoreal();
+    return 1'b1;
+  endfunction
+
   // count a frame driven into a receive pin
   function automatic void frame_in(bit network, int port, realtime start, int symbol_count);
     int side = network ? 0 : 1;
@@ -202,7 +249,9 @@ package tb_pkg;
                 fcs_ok);
 
     // latency against the next expected attachment frame
-    if (!network) begin
+    if (!network && digest_port[port]) begin
+      // checked by digest only
+    end else if (!network) begin
       if (expected_last_in[port].size() == 0) begin
         if (print_latency)
           $display("[%0.3f ns] att%0d: frame of %0d bytes out, none expected", first_out, port,

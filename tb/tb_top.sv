@@ -45,7 +45,12 @@ module tb_top;
   pulldown (spi_miso);
 `endif
 
+  // The SRAM clock phase can be set for a diagnostic build.
+`ifdef SRAM_CLOCK_PHASE
+  `PWE_TOP #(.SRAM_CLOCK_PHASE(`SRAM_CLOCK_PHASE)) dut (
+`else
   `PWE_TOP dut (
+`endif
     .clk_ref(clk_ref), .rst_n(rst_n),
     .net_rxc(net_rxc), .net_rx_ctl(net_rx_ctl), .net_rxd(net_rxd),
     .net_txc(net_txc), .net_tx_ctl(net_tx_ctl), .net_txd(net_txd),
@@ -67,6 +72,23 @@ module tb_top;
   string   frame_hex [8][$];
   bit      frame_bad_fcs [8][$];
   bit      frame_rx_error [8][$];
+  int      frame_line [8][$];
+  bit      feed_done [8];
+
+  // stream records, with the addresses written before them in file order
+  realtime stream_time [$];
+  int      stream_port [$];
+  longint  stream_count [$];
+  int      stream_length [$];
+  int      stream_context_first [$];
+  int      stream_context_count [$];
+  longint  stream_destination [$];
+  int      stream_label_base [$];
+  int      stream_line [$];
+
+  // Frames go to a PHY model this long before their start time, so a stream
+  // never sits in memory as a whole.
+  localparam realtime FEED_LEAD = 2000.0;
   realtime clock_time [8][$];
   bit      clock_is_stop [8][$];
   real     clock_value [8][$];
@@ -77,6 +99,8 @@ module tb_top;
   longint  host_address [$];
   longint  host_data [$];
   longint  counter_address [$];
+  longint  expected_read_address [$];
+  longint  expected_read_value [$];
 
   realtime end_time = -1.0;
   bit      stimulus_loaded = 1'b0;
@@ -127,6 +151,10 @@ module tb_top;
     int      line_number = 0;
     longint  number;
     longint  value;
+    realtime start;
+    longint  label_base = 0;
+    longint  mac_high [4] = '{default: 0};
+    longint  mac_low [4] = '{default: 0};
     if (fd == 0) begin
       stimulus_fault(path, 0, "cannot be opened");
       return;
@@ -135,7 +163,7 @@ module tb_top;
       line_number++;
       split(line, fields);
       if (fields.size() == 0 || fields[0].getc(0) == "#") continue;
-      if (fields.size() < 2 || !parse_number(fields[1], number)) begin
+      if (fields.size() < 2 || !parse_time(fields[1], start)) begin
         stimulus_fault(path, line_number, "record without a time");
         continue;
       end
@@ -147,11 +175,24 @@ module tb_top;
             continue;
           end
           host_is_read.push_back(is_read);
-          host_time.push_back(real'(number));
+          host_time.push_back(start);
           host_address.push_back(value);
-          if (is_read) host_data.push_back(0);
-          else if (!parse_number(fields[3], value)) stimulus_fault(path, line_number, "bad data");
-          else host_data.push_back(value);
+          if (is_read) begin
+            host_data.push_back(0);
+            continue;
+          end
+          if (!parse_number(fields[3], number)) begin
+            stimulus_fault(path, line_number, "bad data");
+            continue;
+          end
+          host_data.push_back(number);
+
+          // note the addresses that stream frames are built from
+          if (value == 'h20) label_base = number & 'hfffff;
+          for (int port = 0; port < 4; port++) begin
+            if (value == 'h100 + 16 * port) mac_high[port] = number;
+            if (value == 'h104 + 16 * port) mac_low[port] = number;
+          end
         end
         "net", "att": begin
           int  mac;
@@ -167,23 +208,43 @@ module tb_top;
             else if (fields[i] == "rxer") rx_error = 1'b1;
             else stimulus_fault(path, line_number, {"unknown frame flag ", fields[i]});
           end
-          frame_time[mac].push_back(real'(number));
+          frame_time[mac].push_back(start);
           frame_hex[mac].push_back(fields[3]);
           frame_bad_fcs[mac].push_back(bad_fcs);
           frame_rx_error[mac].push_back(rx_error);
+          frame_line[mac].push_back(line_number);
         end
         "clock_stop", "drift": begin
           if (fields.size() != 4 || !parse_number(fields[2], value) || value < 0 || value > 7) begin
             stimulus_fault(path, line_number, "bad clock record");
             continue;
           end
-          clock_time[value].push_back(real'(number));
+          clock_time[value].push_back(start);
           clock_is_stop[value].push_back(fields[0] == "clock_stop");
           clock_value[value].push_back(fields[3].atoreal());
         end
-        "end": end_time = real'(number);
-        "stream": stimulus_fault(path, line_number,
-                                 "stream records are not supported until their frame bytes are defined");
+        "end": end_time = start;
+        "stream": begin
+          longint stream_fields [5];
+          bit     good = fields.size() == 7;
+          for (int i = 0; i < 5 && good; i++) good = parse_number(fields[i + 2], stream_fields[i]);
+          if (!good || stream_fields[0] < 0 || stream_fields[0] > 3 || stream_fields[1] < 0 ||
+              stream_fields[2] < 64 || stream_fields[2] > 1600 || stream_fields[4] < 1 ||
+              stream_fields[3] < 0 || stream_fields[3] + stream_fields[4] > 512) begin
+            stimulus_fault(path, line_number, "bad stream record");
+            continue;
+          end
+          stream_time.push_back(start);
+          stream_port.push_back(int'(stream_fields[0]));
+          stream_count.push_back(stream_fields[1]);
+          stream_length.push_back(int'(stream_fields[2]));
+          stream_context_first.push_back(int'(stream_fields[3]));
+          stream_context_count.push_back(int'(stream_fields[4]));
+          stream_destination.push_back({mac_high[stream_fields[0]][15:0],
+                                        mac_low[stream_fields[0]][31:0]});
+          stream_label_base.push_back(int'(label_base));
+          stream_line.push_back(line_number);
+        end
         default: stimulus_fault(path, line_number, {"unknown record ", fields[0]});
       endcase
     end
@@ -218,6 +279,20 @@ module tb_top;
           end else begin
             stimulus_fault(path, line_number, "bad att_frame record");
           end
+        "read":
+          if (fields.size() == 3 && parse_number(fields[1], value) &&
+              parse_number(fields[2], port)) begin
+            expected_read_address.push_back(value);
+            expected_read_value.push_back(port);
+          end else begin
+            stimulus_fault(path, line_number, "bad read record");
+          end
+        "att_digest":
+          if (fields.size() == 4 && parse_number(fields[1], port) && port >= 0 && port < 4 &&
+              parse_number(fields[2], value) && fields[3].len() == 64)
+            digest_port[port] = 1'b1;
+          else
+            stimulus_fault(path, line_number, "bad att_digest record");
         "latency_limit":
           if (fields.size() == 2 && parse_number(fields[1], value)) latency_limit = real'(value);
           else stimulus_fault(path, line_number, "bad latency_limit record");
@@ -228,16 +303,88 @@ module tb_top;
     $fclose(fd);
   endfunction
 
-  // clock events and frames of one MAC
+  // Frames of one MAC in order of start time, then of line in the case file,
+  // each handed to the PHY model shortly before it is due.
+  for (genvar m = 0; m < 8; m++) begin : feed
+    initial begin
+      int           order [$];
+      int           streams [$];
+      longint       stream_next [$];
+      int           file_next = 0;
+      byte unsigned data [$];
+      int           chosen;
+      realtime      chosen_time;
+      int           chosen_line;
+      realtime      start;
+      int           index;
+      longint       k;
+      wait (stimulus_loaded);
+
+      // sort the file frames, stable
+      for (int i = 0; i < frame_time[m].size(); i++) begin
+        index = order.size();
+        while (index > 0 && frame_time[m][order[index - 1]] > frame_time[m][i]) index--;
+        order.insert(index, i);
+      end
+      if (m < 4)
+        foreach (stream_port[i])
+          if (stream_port[i] == m) begin
+            streams.push_back(i);
+            stream_next.push_back(0);
+          end
+      wait (started);
+
+      forever begin
+        chosen = -1;
+        chosen_time = 0.0;
+        chosen_line = 0;
+        if (file_next < order.size()) begin
+          chosen_time = frame_time[m][order[file_next]];
+          chosen_line = frame_line[m][order[file_next]];
+          chosen = streams.size();
+        end
+        foreach (streams[j]) begin
+          index = streams[j];
+          start = stream_time[index] + stream_next[j] * (stream_length[index] + 20) * 8.0;
+          if (stream_next[j] < stream_count[index] &&
+              (chosen < 0 || start < chosen_time ||
+               (start == chosen_time && stream_line[index] < chosen_line))) begin
+            chosen = j;
+            chosen_time = start;
+            chosen_line = stream_line[index];
+          end
+        end
+        if (chosen < 0) break;
+        if (time_zero + chosen_time - FEED_LEAD > $realtime)
+          #(time_zero + chosen_time - FEED_LEAD - $realtime);
+
+        if (chosen == streams.size()) begin
+          index = order[file_next];
+          file_next++;
+          void'(hex_to_bytes(frame_hex[m][index], data));
+          if (m < 4) net[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
+                                                 frame_rx_error[m][index]);
+          else       att[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
+                                                 frame_rx_error[m][index]);
+        end else begin
+          index = streams[chosen];
+          k = stream_next[chosen];
+          stream_next[chosen] = k + 1;
+          stream_frame(48'(stream_destination[index]), stream_label_base[index], m,
+                       stream_context_first[index] + int'(k % stream_context_count[index]),
+                       int'((k / stream_context_count[index]) % 65535) + 1,
+                       stream_length[index], data);
+          net[m % 4].phy.queue_bytes(chosen_time, data, 1'b0, 1'b0);
+        end
+      end
+      feed_done[m] = 1'b1;
+    end
+  end
+
+  // clock events of one MAC
   for (genvar m = 0; m < 8; m++) begin : mac
     initial begin
       wait (stimulus_loaded);
-      for (int i = 0; i < frame_time[m].size(); i++) begin
-        if (m < 4) net[m % 4].phy.queue_frame(frame_time[m][i], frame_hex[m][i],
-                                              frame_bad_fcs[m][i], frame_rx_error[m][i]);
-        else       att[m % 4].phy.queue_frame(frame_time[m][i], frame_hex[m][i],
-                                              frame_bad_fcs[m][i], frame_rx_error[m][i]);
-      end
       wait (started);
       for (int i = 0; i < clock_time[m].size(); i++) begin
         if (time_zero + clock_time[m][i] > $realtime) #(time_zero + clock_time[m][i] - $realtime);
@@ -250,6 +397,7 @@ module tb_top;
         end
       end
       wait (end_reached);
+      wait (feed_done[m]);
       if (m < 4) while (net[m % 4].phy.busy()) #(100.0);
       else       while (att[m % 4].phy.busy()) #(100.0);
       mac_done[m] = 1'b1;
@@ -259,6 +407,7 @@ module tb_top;
   // host accesses in file order
   initial begin : host_accesses
     logic [31:0] data;
+    int          read_index = 0;
     wait (started);
     for (int i = 0; i < host_time.size(); i++) begin
       if (time_zero + host_time[i] > $realtime) #(time_zero + host_time[i] - $realtime);
@@ -267,7 +416,12 @@ module tb_top;
         if (observed_fd != 0)
           $fdisplay(observed_fd, "read %0d 0x%06x 0x%08x", longint'(host_time[i]),
                     host_address[i], data);
-        $display("[%0.3f ns] host: read 0x%06x = 0x%08x", now_ns(), host_address[i], data);
+        if (read_index < expected_read_value.size())
+          $display("[%0.3f ns] host: read 0x%06x = 0x%08x, expected 0x%08x", now_ns(),
+                   host_address[i], data, 32'(expected_read_value[read_index]));
+        else
+          $display("[%0.3f ns] host: read 0x%06x = 0x%08x", now_ns(), host_address[i], data);
+        read_index++;
       end else begin
         host.write(24'(host_address[i]), 32'(host_data[i]));
         $display("[%0.3f ns] host: write 0x%06x = 0x%08x", now_ns(), host_address[i],
@@ -330,7 +484,11 @@ module tb_top;
 
   // main sequence
   initial begin : main
-    logic [31:0] data;
+    logic [31:0] words [$];
+    int          first;
+    int          count;
+    realtime     settle = 200.0;
+    string       text;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = ".";
     if (!$value$plusargs("observed=%s", observed_path)) observed_path = "observed.txt";
     if ($test$plusargs("quiet")) print_latency = 1'b0;
@@ -354,7 +512,11 @@ module tb_top;
     #(RESET_TIME);
     rst_n = 1'b1;
     $display("[%0.3f ns] testbench: reset released", $realtime);
+    // Start case time a little after lock, once the core reset synchronizers
+    // have let go, because an SPI frame begun during reset is ignored.
+    if ($value$plusargs("settle_ns=%s", text)) settle = text.atoreal();
     wait (pll_locked);
+    #(settle);
     time_zero = $realtime;
     started = 1'b1;
     $display("[%0.3f ns] testbench: PLL locked, case time starts", $realtime);
@@ -367,10 +529,19 @@ module tb_top;
     $display("[%0.3f ns] testbench: traffic done, reading %0d counters", now_ns(),
              counter_address.size());
 
-    // read the counters of the expectation
-    foreach (counter_address[i]) begin
-      host.read(24'(counter_address[i]), data);
-      if (observed_fd != 0) $fdisplay(observed_fd, "counter 0x%06x %0d", counter_address[i], data);
+    // Read the counters of the expectation, runs of consecutive addresses in
+    // one SPI frame each, which halves the time the reads take.
+    first = 0;
+    while (first < counter_address.size()) begin
+      count = 1;
+      while (first + count < counter_address.size() &&
+             counter_address[first + count] == counter_address[first] + 4 * count)
+        count++;
+      host.read_burst(24'(counter_address[first]), count, words);
+      for (int i = 0; i < count; i++)
+        if (observed_fd != 0)
+          $fdisplay(observed_fd, "counter 0x%06x %0d", counter_address[first + i], words[i]);
+      first += count;
     end
     $display("testbench: SRAM accesses read/write %0d/%0d, %0d/%0d, %0d/%0d",
              sram[0].device.reads, sram[0].device.writes, sram[1].device.reads,

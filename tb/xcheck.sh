@@ -5,7 +5,6 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 list=${1:-$root/rtl/files_fpga.f}
 top=${2:-pwe_fpga_top}
-cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}/cells_sim.v
 out=$root/build/testbench/xcheck-$(basename "$list" .f)-$top
 mkdir -p "$out"
 
@@ -29,19 +28,35 @@ while IFS= read -r line || [ -n "$line" ]; do
   design="$design $path"
 done < "$list"
 
-echo "xcheck: compiling $top from $list with Icarus"
-if ! iverilog -g2012 -DXCHECK ${XCHECK_DEFINES:-} -DNO_INCLUDES -DPWE_TOP=$top -I"$(dirname "$cells")" \
-    -s xcheck_top -o "$out/xcheck.vvp" $root/tb/xcheck_timescale.sv "$cells" $root/tb/primitives/ecp5_pll.sv \
-    $root/tb/primitives/ecp5_ddr.sv $root/tb/primitives/ecp5_io.sv $design \
-    $root/tb/xcheck_top.sv > "$out/compile.log" 2>&1; then
+# Elaborate the RTL into plain Verilog, because Icarus cannot read the
+# design's SystemVerilog. Processes become multiplexers and flip-flops
+# without optimization, so an unknown select stays unknown as in the
+# hardware, and a register without a defined value shows as x.
+echo "xcheck: elaborating $top from $list with yosys"
+if ! yosys -q -l "$out/elaborate.log" -p "read_slang --top $top $root/tb/primitives/ecp5_blackbox.sv $design; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/elaborated.v" > /dev/null 2>&1; then
+  grep -iE 'error' "$out/elaborate.log" | head -n 10 >&2
+  echo "xcheck: FAIL, yosys cannot elaborate the design, see $out/elaborate.log" >&2
+  exit 1
+fi
+constant_x=$(grep -c "= [0-9]*'hx;" "$out/elaborated.v" || true)
+echo "xcheck: $constant_x signals elaborate to a constant x"
+grep "= [0-9]*'hx;" "$out/elaborated.v" | sed 's/^ *assign /xcheck:   /' | head -n 20
+
+echo "xcheck: compiling with Icarus"
+if ! iverilog -g2012 -DXCHECK ${XCHECK_DEFINES:-} -DPWE_TOP=$top -s xcheck_top \
+    -o "$out/xcheck.vvp" "$root/tb/xcheck_timescale.sv" "$root/tb/primitives/ecp5_pll.sv" \
+    "$root/tb/primitives/ecp5_ddr.sv" "$root/tb/primitives/ecp5_io.sv" "$out/elaborated.v" \
+    "$root/tb/xcheck_top.sv" > "$out/compile.log" 2>&1; then
   grep -v 'Static variable initialization' "$out/compile.log" | head -n 20 >&2
   echo "xcheck: FAIL, Icarus cannot compile the design, see $out/compile.log" >&2
   exit 1
 fi
 
 echo "xcheck: running"
-if ! vvp -n "$out/xcheck.vvp" | tee "$out/run.log"; then
+if ! vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1; then
+  grep 'xcheck' "$out/run.log" | head -n 30
   echo "xcheck: FAIL" >&2
   exit 1
 fi
+grep 'xcheck' "$out/run.log" | head -n 30
 grep -q 'xcheck: PASS' "$out/run.log" || { echo "xcheck: FAIL, no verdict" >&2; exit 1; }

@@ -59,19 +59,44 @@ module xcheck_top;
   always #(USB_HALF_PERIOD) usb_clk = ~usb_clk;
 
   // control outputs must be 0 or 1
-  wire [71:0] control = {net_txc, net_tx_ctl, att_txc, att_tx_ctl, sram_clk, sram_ce_n,
+  wire [51:0] control = {net_txc, net_tx_ctl, att_txc, att_tx_ctl, sram_clk, sram_ce_n,
                          sram_we_n, sram_adv_ld, sram_oe_n, sram_bw_n, net_mdc, net_phy_rst_n,
                          att_mdc, att_phy_rst_n, host_irq_n, usb_rd_n, usb_wr_n, usb_oe_n,
-                         usb_siwu_n, 17'h0};
+                         usb_siwu_n};
+
+  // pin name of a bit of control
+  function [8*24-1:0] control_name(input integer i);
+    begin
+      if (i >= 48)      control_name = "net_txc";
+      else if (i >= 44) control_name = "net_tx_ctl";
+      else if (i >= 40) control_name = "att_txc";
+      else if (i >= 36) control_name = "att_tx_ctl";
+      else if (i >= 33) control_name = "sram_clk";
+      else if (i >= 30) control_name = "sram_ce_n";
+      else if (i >= 27) control_name = "sram_we_n";
+      else if (i >= 24) control_name = "sram_adv_ld";
+      else if (i >= 21) control_name = "sram_oe_n";
+      else if (i >= 9)  control_name = "sram_bw_n";
+      else if (i == 8)  control_name = "net_mdc";
+      else if (i == 7)  control_name = "net_phy_rst_n";
+      else if (i == 6)  control_name = "att_mdc";
+      else if (i == 5)  control_name = "att_phy_rst_n";
+      else if (i == 4)  control_name = "host_irq_n";
+      else if (i == 3)  control_name = "usb_rd_n";
+      else if (i == 2)  control_name = "usb_wr_n";
+      else if (i == 1)  control_name = "usb_oe_n";
+      else              control_name = "usb_siwu_n";
+    end
+  endfunction
 
   task check_once;
     integer i;
     begin
-      for (i = 0; i < 72; i = i + 1)
+      for (i = 0; i < 52; i = i + 1)
         if (control[i] === 1'bx || control[i] === 1'bz) begin
           faults = faults + 1;
-          if (faults <= 20) $display("xcheck: error: control output bit %0d is %b at %0.3f ns", i,
-                                     control[i], $realtime);
+          if (faults <= 20) $display("xcheck: error: %0s (control bit %0d) is %b at %0.3f ns",
+                                     control_name(i), i, control[i], $realtime);
         end
       if (spi_miso !== 1'bz) begin
         faults = faults + 1;

@@ -1,8 +1,9 @@
 // Pseudowire termination FPGA top level
 
 module pwe_fpga_top #(
-  // SRAM clock phase in eighths of a VCO period (0.167 ns), see the SRAM budget
-  parameter int SRAM_CLOCK_PHASE = 0
+  // SRAM clock phase in eighths of a VCO period (0.167 ns), chosen by the SRAM budget.
+  // The testbench sets 34 because its I/O cell models have no delay.
+  parameter int SRAM_CLOCK_PHASE = 26
 ) (
   input  logic         clk_ref,
   input  logic         rst_n,

@@ -256,8 +256,9 @@ module pwe_sram_ctrl
       sram_bw_n   <= 4'hF;
       sram_addr   <= '0;
     end else begin
-      sram_ce_n <= !(issue_write || issue_read);
-      sram_we_n <= !issue_write;
+      sram_ce_n   <= !(issue_write || issue_read);
+      sram_we_n   <= !issue_write;
+      sram_adv_ld <= 1'b0;
       sram_bw_n <= 4'h0;
       if (issue_write)     sram_addr <= stage_address;
       else if (issue_read) sram_addr <= burst_address;

@@ -36,7 +36,7 @@ module rgmii_phy #(
 
   // receive frames waiting for the wire
   realtime     queue_start [$];
-  string       queue_hex [$];
+  byte unsigned queue_data [$][$];
   bit          queue_bad_fcs [$];
   bit          queue_rx_error [$];
 
@@ -44,6 +44,7 @@ module rgmii_phy #(
   real         ppm = 0.0;
   bit          stop_pending = 1'b0;
   realtime     stop_duration = 0.0;
+  realtime     drop_before = -1.0;
   bit          sending = 1'b0;
   longint      frames_sent = 0;
   longint      frames_cut = 0;
@@ -66,10 +67,21 @@ module rgmii_phy #(
 
   // queue a frame, times relative to the start of the run
   function automatic void queue_frame(realtime start, string hex, bit bad_fcs, bit rx_error);
+    byte unsigned data [$];
+    if (!hex_to_bytes(hex, data)) error(name, "stimulus frame is not hexadecimal");
+    queue_bytes(start, data, bad_fcs, rx_error);
+  endfunction
+
+  function automatic void queue_bytes(realtime start, byte unsigned data[$], bit bad_fcs,
+                                      bit rx_error);
     queue_start.push_back(start);
-    queue_hex.push_back(hex);
+    queue_data.push_back(data);
     queue_bad_fcs.push_back(bad_fcs);
     queue_rx_error.push_back(rx_error);
+  endfunction
+
+  function automatic int queued();
+    return queue_start.size();
   endfunction
 
   function automatic void set_ppm(real value);
@@ -88,13 +100,11 @@ module rgmii_phy #(
 
   // build the line symbols of the next frame
   function automatic void load_frame(ref byte unsigned symbols[$], output int error_index);
-    byte unsigned data [$];
+    byte unsigned data [$] = queue_data.pop_front();
     logic [31:0] fcs;
-    string hex = queue_hex.pop_front();
     bit bad_fcs = queue_bad_fcs.pop_front();
     bit rx_error = queue_rx_error.pop_front();
     void'(queue_start.pop_front());
-    if (!hex_to_bytes(hex, data)) error(name, "stimulus frame is not hexadecimal");
     fcs = crc32(data, data.size());
     if (bad_fcs) fcs = ~fcs;
     symbols.delete();
@@ -142,18 +152,21 @@ module rgmii_phy #(
         rx_ctl = 1'b0;
         rxd = unknown4();
         #(stop_duration);
-        while (queue_start.size() > 0 && queue_start[0] < stop_end) begin
-          string hex;
-          hex = queue_hex.pop_front();
-          void'(queue_start.pop_front());
-          void'(queue_bad_fcs.pop_front());
-          void'(queue_rx_error.pop_front());
-          frames_dropped++;
-          note(name, $sformatf("frame of %0d bytes lost while the clock was stopped", hex.len() / 2));
-        end
+        drop_before = stop_end;
         note(name, "receive clock running again");
         idle_bytes = MIN_GAP_BYTES;
         edge_time = $realtime + NOMINAL_HALF;
+      end
+
+      // drop frames due while the clock was stopped, also those queued later
+      while (queue_start.size() > 0 && queue_start[0] < drop_before) begin
+        frames_dropped++;
+        note(name, $sformatf("frame of %0d bytes lost while the clock was stopped",
+                             queue_data[0].size()));
+        void'(queue_start.pop_front());
+        void'(queue_data.pop_front());
+        void'(queue_bad_fcs.pop_front());
+        void'(queue_rx_error.pop_front());
       end
 
       // choose the byte of this cycle

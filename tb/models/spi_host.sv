@@ -110,4 +110,24 @@ module spi_host (
     end_frame();
   endtask
 
+  // consecutive words from one address, in one frame
+  task automatic read_burst(input logic [23:0] address, input int count,
+                            output logic [31:0] data[$]);
+    byte unsigned value;
+    logic [31:0]  word;
+    data.delete();
+    begin_frame(COMMAND_READ, address);
+    transfer(8'h00, value);
+    reading = 1'b1;
+    for (int w = 0; w < count; w++) begin
+      for (int i = 3; i >= 0; i--) begin
+        transfer(8'h00, value);
+        word[8*i +: 8] = value;
+      end
+      data.push_back(word);
+    end
+    reading = 1'b0;
+    end_frame();
+  endtask
+
 endmodule

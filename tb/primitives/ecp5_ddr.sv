@@ -1,6 +1,6 @@
 // ECP5 DDR I/O register models
 
-module IDDRX1F (
+module IDDRX1F #(parameter GSR = "ENABLED") (
   input  D,
   input  SCLK,
   input  RST,
@@ -33,7 +33,7 @@ module IDDRX1F (
 
 endmodule
 
-module ODDRX1F (
+module ODDRX1F #(parameter GSR = "ENABLED") (
   input  SCLK,
   input  RST,
   input  D0,

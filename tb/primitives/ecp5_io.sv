@@ -100,3 +100,26 @@ module OFS1P3JX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
   ecp5_io_register #(.SET(1'b1), .ASYNC(1'b0)) register (
     .clock(SCLK), .enable(SP), .force_value(PD), .d(D), .q(Q));
 endmodule
+
+// TRELLIS_IO for the netlist run. The yosys model compares T with z, which
+// is not simulated in a two-state run, so the netlist's cells are renamed to
+// this one.
+module ecp5_trellis_io #(parameter DIR = "INPUT") (
+  inout  B,
+  input  I,
+  input  T,
+  output O
+);
+  generate
+    if (DIR == "INPUT") begin : input_only
+      assign B = 1'bz;
+      assign O = B;
+    end else if (DIR == "OUTPUT") begin : output_only
+      assign B = T ? 1'bz : I;
+      assign O = 1'b0;
+    end else begin : both
+      assign B = T ? 1'bz : I;
+      assign O = B;
+    end
+  endgenerate
+endmodule

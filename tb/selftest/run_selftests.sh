@@ -36,6 +36,28 @@ else
   failed=1
 fi
 
+# block RAM model in the shapes yosys maps to, then with a planted fault
+for shape in 18:18:0 9:9:0 4:4:0 36:36:0 36:18:0 36:18:1; do
+  width=${shape%%:*}
+  rest=${shape#*:}
+  read_width=${rest%%:*}
+  plant=${rest#*:}
+  name=bram_${width}_${read_width}_$plant
+  if verilate "$name" --top-module bram_check_tb -GWIDTH=$width -GREAD_WIDTH=$read_width \
+      -GPLANT=$plant "$root/tb/primitives/ecp5_bram.sv" "$root/tb/selftest/bram_check_tb.sv"; then
+    (cd "$out" && "./$name/sim" > "$name.log" 2>&1)
+    status=$?
+    grep -h 'selftest' "$out/$name.log" | head -n 2
+    if [ "$plant" = 1 ]; then
+      result "block RAM $width to $read_width with a flipped bit" fail $status
+    else
+      result "block RAM $width to $read_width" pass $status
+    fi
+  else
+    failed=1
+  fi
+done
+
 # PHY model looped into itself, centred and then skewed
 for delay in 2.0 0.5; do
   name=phy_loop_$delay
@@ -55,8 +77,9 @@ for turnaround in 2 0; do
   name=loopback_$turnaround
   if "$root/tb/build.sh" "$out/$name" "$root/tb/selftest/loopback.f" loopback_top \
       +define+LOOPBACK_TURNAROUND=$turnaround; then
+    # The reference times count from lock, with no settling time.
     "$out/$name/obj/tb_top" +case_dir="$out/loopback_case" +observed="$out/$name.observed.txt" \
-      +verilator+rand+reset+2 > "$out/$name.log" 2>&1
+      +verilator+rand+reset+2 +settle_ns=0 > "$out/$name.log" 2>&1
     status=$?
     grep -q 'testbench: run complete' "$out/$name.log" || status=1
     errors=$(grep -c '^error ' "$out/$name.observed.txt" || true)
