@@ -10,6 +10,7 @@ the same file.
 """
 
 import argparse
+import concurrent.futures
 import csv
 import difflib
 import os
@@ -126,8 +127,34 @@ def plant(tree, row):
     lines[index] = mutated
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"mutants: {row['id']}: {row['file']}:{index + 1}: {mutated.strip()}")
     return None
+
+
+def run_row(row, tracked, build, timeout):
+    tree = os.path.abspath(os.path.join(build, "mutants", row["id"]))
+    shutil.rmtree(tree, ignore_errors=True)
+    for path in tracked:
+        target = os.path.join(tree, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    problem = plant(tree, row)
+    if problem:
+        return f"mutants: {row['id']}: cannot plant: {problem}", False
+    environment = dict(os.environ, BUILD=os.path.join(tree, "build"))
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
+                                capture_output=True, text=True, timeout=timeout,
+                                start_new_session=True)
+        status = result.returncode
+        note = ""
+    except subprocess.TimeoutExpired:
+        # the check did not pass in its time, which is a failure of the check
+        subprocess.run(["pkill", "-f", tree])
+        status = 124
+        note = f" (timed out after {timeout} s)"
+    if status != 0:
+        return f"mutants: {row['id']}: caught by {row['check']}{note}", True
+    return f"mutants: {row['id']}: MISSED by {row['check']}", False
 
 
 def run(arguments):
@@ -138,39 +165,20 @@ def run(arguments):
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True,
                              check=True).stdout.split()
     caught = missed = equivalent = 0
+    active = []
     for row in rows:
         if (row.get("note") or "").startswith("equivalent"):
             print(f"mutants: {row['id']}: listed as {row['note']}")
             equivalent += 1
-            continue
-        tree = os.path.abspath(os.path.join(build, "mutants", row["id"]))
-        shutil.rmtree(tree, ignore_errors=True)
-        for path in tracked:
-            target = os.path.join(tree, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(path, target)
-        problem = plant(tree, row)
-        if problem:
-            print(f"mutants: {row['id']}: cannot plant: {problem}")
-            missed += 1
-            continue
-        environment = dict(os.environ, BUILD=os.path.join(tree, "build"))
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
-                                    capture_output=True, text=True, timeout=arguments.timeout,
-                                    start_new_session=True)
-            status = result.returncode
-        except subprocess.TimeoutExpired:
-            # the check did not pass in its time, which is a failure of the check
-            subprocess.run(["pkill", "-f", tree])
-            print(f"mutants: {row['id']}: check timed out after {arguments.timeout} s")
-            status = 124
-        if status != 0:
-            print(f"mutants: {row['id']}: caught by {row['check']}")
-            caught += 1
         else:
-            print(f"mutants: {row['id']}: MISSED by {row['check']}")
-            missed += 1
+            active.append(row)
+    print(f"mutants: running {len(active)} planted faults side by side", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max(1, len(active))) as pool:
+        outcomes = list(pool.map(lambda row: run_row(row, tracked, build, arguments.timeout), active))
+    for message, was_caught in outcomes:
+        print(message)
+        caught += was_caught
+        missed += not was_caught
     print(f"mutants: {equivalent} rows listed as equivalent and not run")
     if caught < 3:
         print(f"mutants: only {caught} faults caught, at least three are needed")
