@@ -18,6 +18,10 @@ from pwe_model.records import parse_stimulus_text  # noqa: E402
 US = 1000
 ATTEMPTS = 12
 
+# A paused attachment port reads exactly four frames of 1,000 bytes
+PAUSED_PAYLOAD = 1000
+PAUSED_READ = 4
+
 
 # traffic helpers
 
@@ -132,18 +136,31 @@ def case_min_absorb(builder, rng):
     finish(builder)
 
 
+def fill_paused(builder, port, context, count, payload=60):
+    """send count frames to a paused attachment port, its first five of 1,000 bytes
+
+    The port reads four of them into its transmit FIFO and frees their slots,
+    and the fifth waits for room, whatever the exact room is. The frames
+    behind it stay in the release queue.
+    """
+    send(builder, port, context, range(1, PAUSED_READ + 2), PAUSED_PAYLOAD, first_gap=3 * US)
+    send(builder, port, context, range(PAUSED_READ + 2, count + 1), payload, first_gap=0)
+
+
 def case_min_drop(builder, rng):
     builder.setup()
     paused = [50, 52, 53, 54, 55]
-    for context in paused:
+    for context in paused + [56]:
         builder.context(context, port=0, loss=100)
     builder.context(51, port=1, loss=100)
     builder.context(57, port=2, loss=100)
     effect = builder.write(c.REG_PORT_PAUSE, 1 << 4, builder.host_free)
     start_after(builder, effect + US)
 
-    # take every credit of the paused port, then fill the slots of its other contexts
-    send(builder, 1, 50, range(1, 18), 60, first_gap=3 * US)
+    # take every credit of the paused port, the last with context 56, then
+    # fill the slots of its other contexts
+    fill_paused(builder, 1, 50, 16 + PAUSED_READ)
+    send(builder, 1, 56, [1], 60, first_gap=0)
     start_after(builder, builder.free(1) + 5 * US)
     for index, context in enumerate(paused[1:]):
         send(builder, 2 + index % 2, context, range(1, 17), 60, first_gap=3 * US)
@@ -154,7 +171,7 @@ def case_min_drop(builder, rng):
     # admission room, so the minimum frames behind them are dropped whole, and
     # the burst ends well before the stall does.
     builder.wait(0, max(builder.free(port) for port in range(c.NET_PORTS)) + 10 * US)
-    builder.pw(0, 50, 18, 38)
+    builder.pw(0, 50, 17 + PAUSED_READ, 38)
     for context in paused[1:]:
         builder.pw(0, context, 17, 38)
     send(builder, 0, 51, range(2, 7), 1492, first_gap=0)
@@ -350,15 +367,16 @@ def case_r5(builder, rng):
     builder.context(132, port=2, loss=50)
     effect = builder.write(c.REG_PORT_PAUSE, 1 << 5, builder.host_free)
     start_after(builder, effect + US)
-    send(builder, 0, 130, range(1, 18), 100)
+    head = 17 + PAUSED_READ
+    fill_paused(builder, 0, 130, head - 1, 100)
     builder.wait(0, builder.free(0) + 4 * US)
-    builder.pw(0, 130, 18 + 8, 100)
+    builder.pw(0, 130, head + 8, 100)
     builder.wait(0, builder.free(0) + 20 * US)
-    builder.pw(0, 130, 18, 100)
+    builder.pw(0, 130, head, 100)
     builder.wait(0, builder.free(0) + 20 * US)
     resume = builder.write(c.REG_PORT_PAUSE, 0, builder.free(0))
     builder.wait(0, resume + 10 * US)
-    send(builder, 0, 130, range(18, 26), 100, first_gap=0)
+    send(builder, 0, 130, range(head, head + 8), 100, first_gap=0)
     send(builder, 3, 131, [0, 5, 0], 80)
     send(builder, 3, 132, [1, 0, 2], 80)
     finish(builder, 60 * US)

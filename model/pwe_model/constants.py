@@ -44,6 +44,12 @@ CLOCK_BACK_MAX_NS = 102000
 RESET_END_MIN_NS = 0      # PORT_RESET cleared to port accepting
 RESET_END_MAX_NS = 200
 
+# Words of taken frames that an attachment port holds before the reader
+# stops: the transmit FIFO of 1,024 words, less a little pipeline slack, up
+# to that FIFO and a full row buffer of 64 rows.
+TX_HOLD_MIN_WORDS = 1016
+TX_HOLD_MAX_WORDS = 1024 + 64 * 3
+
 BOUNDS = {
     "alloc": (ALLOC_MIN_NS, ALLOC_MAX_NS),
     "commit": (COMMIT_MIN_NS, COMMIT_MAX_NS),
@@ -52,6 +58,7 @@ BOUNDS = {
     "clock_loss": (CLOCK_LOSS_MIN_NS, CLOCK_LOSS_MAX_NS),
     "clock_back": (CLOCK_BACK_MIN_NS, CLOCK_BACK_MAX_NS),
     "reset_end": (RESET_END_MIN_NS, RESET_END_MAX_NS),
+    "hold": (TX_HOLD_MIN_WORDS, TX_HOLD_MAX_WORDS),
 }
 
 # classifier and engine rates

@@ -18,6 +18,8 @@ SEQUENCE_ERROR = "sequence error"
 DISABLED = "disabled"
 RETRY = "retry"
 
+WORD_NS = 4 * c.BYTE_NS
+
 DROP_COUNTER = {
     DUPLICATE: c.CTX_DUPLICATE,
     LATE: c.CTX_LATE,
@@ -149,10 +151,11 @@ def distance(sequence, expected):
 class Entry:
     """release entry, and the frame its egress reader holds"""
 
-    __slots__ = ("packet", "context", "slot", "released", "jitter", "prompt", "ready")
+    __slots__ = ("packet", "context", "slot", "released", "jitter", "prompt", "ready", "words")
 
     def __init__(self, packet, context, slot, released, jitter, prompt):
         self.packet = packet
+        self.words = -(-len(packet.payload) // 4)
         self.context = context
         self.slot = slot
         self.released = released
@@ -162,15 +165,27 @@ class Entry:
 
 
 class Transmit:
-    def __init__(self, port):
+    def __init__(self, port, capacity):
         self.port = port
+        self.capacity = capacity
         self.queue = deque()
-        self.held = None
+        self.held = deque()
+        self.fetching = None
         self.taking = False
-        self.last_start = 0.0
+        self.next_take = 0.0
         self.free = 0.0
         self.read_free = 0.0
         self.on_wire_until = 0.0
+        self.wire_words = 0
+        self.wire_first = 0.0
+
+    def wire_remaining(self, time):
+        """words of the frame on the wire still in the transmit FIFO"""
+        sent = max(0.0, (time - self.wire_first) / WORD_NS)
+        return max(0.0, self.wire_words - sent)
+
+    def occupancy(self, time):
+        return sum(entry.words for entry in self.held) + self.wire_remaining(time)
 
 
 class Receive:
@@ -215,7 +230,8 @@ class Simulator:
         self.class_counters = [[0] * c.CLS_COUNTERS for _ in range(c.NET_PORTS)]
         self.credits = [c.RELEASE_CREDITS] * c.ATT_PORTS
         self.waiting = [set() for _ in range(c.ATT_PORTS)]
-        self.transmit = [Transmit(port) for port in range(c.ATT_PORTS)]
+        capacity = self.timing.draw("hold")
+        self.transmit = [Transmit(port, capacity) for port in range(c.ATT_PORTS)]
         self.receive = [Receive(mac) for mac in range(c.MAC_PORTS)]
         self.registers = {c.REG_PHY_RESET: 3}
         self.irq_status = 0
@@ -861,10 +877,14 @@ class Simulator:
             context.expected = next_sequence(context.expected, count)
 
     def step_head(self, context):
-        for _ in range(c.SLOTS):
-            if context.state[context.head] != c.EMPTY or context.head == context.tail:
-                break
-            context.head = (context.head + 1) % c.SLOTS
+        """move an unsequenced head over empty slots to the next slot in use, else to T"""
+        if context.state[context.head] != c.EMPTY:
+            return
+        for d in range(1, c.SLOTS):
+            if context.state[context.slot_at(d)] in (c.FILLING, c.PRESENT):
+                context.head = context.slot_at(d)
+                return
+        context.head = context.tail
 
     def arm_loss_wait(self, context):
         """arm the wait of a missing head from the first present slot behind it"""
@@ -906,7 +926,8 @@ class Simulator:
         self.set_disposition(packet, "released")
         self.log(f"{packet.ident} ctx {context.index} slot {slot} released to port {port}")
         transmit = self.transmit[port]
-        idle = not transmit.queue and transmit.held is None and transmit.free <= self.now
+        idle = (not transmit.queue and not transmit.held and transmit.fetching is None
+                and transmit.free <= self.now)
         if context.jitter == 0:
             due = context.commit_time[slot]
         else:
@@ -1040,37 +1061,55 @@ class Simulator:
 
     def port_kick(self, port):
         transmit = self.transmit[port]
-        if transmit.held is not None or transmit.taking or not transmit.queue:
+        if transmit.fetching is not None or transmit.taking or not transmit.queue:
             return
         if self.tx_in_reset(port):
             return
         transmit.taking = True
         entry = transmit.queue[0]
-        self.at(max(self.now, entry.released, transmit.last_start), self.take, port)
+        self.at(max(self.now, entry.released, transmit.next_take), self.take, port)
 
     def take(self, port):
         transmit = self.transmit[port]
         transmit.taking = False
-        if self.tx_in_reset(port) or transmit.held is not None:
+        if self.tx_in_reset(port) or transmit.fetching is not None:
             return
         entry = transmit.queue.popleft()
-        transmit.held = entry
+        transmit.fetching = entry
         self.credits[port] += 1
         for index in sorted(self.waiting[port]):
             self.schedule_scan(self.contexts[index])
         self.waiting[port].clear()
+        self.fetch(port)
+
+    def fetch(self, port):
+        """read the taken frame once the transmit FIFO and row buffer have room for it"""
+        transmit = self.transmit[port]
+        entry = transmit.fetching
+        if entry is None:
+            return
+        excess = transmit.occupancy(self.now) + entry.words - transmit.capacity
+        if excess > 1e-9:
+            # wait for the frame on the wire to drain, or for the next start
+            remaining = transmit.wire_remaining(self.now)
+            if remaining >= excess:
+                self.at(self.now + excess * WORD_NS, self.fetch, port)
+            return
+        transmit.fetching = None
+        transmit.held.append(entry)
 
         # first row back, threshold in the transmit FIFO, last row back
         length = len(entry.packet.payload)
-        words = -(-length // 4)
         rows = -(-length // c.ROW_BYTES)
         begin = max(entry.released + self.timing.draw("read"), self.now + c.READ_MIN_NS)
-        entry.ready = begin + min(words, c.TX_START_WORDS) * c.CORE_CYCLE_NS
+        entry.ready = begin + min(entry.words, c.TX_START_WORDS) * c.CORE_CYCLE_NS
         done = begin + max(0, rows - c.READ_BUFFER_ROWS) * 3 * c.CORE_CYCLE_NS
         done = max(done, transmit.read_free + c.CORE_CYCLE_NS)
         transmit.read_free = done
+        transmit.next_take = begin
         self.at(done, self.read_done, port, entry.context, entry.slot, entry.packet)
         self.at(entry.ready, self.try_start, port)
+        self.port_kick(port)
 
     def read_done(self, port, index, slot, packet):
         context = self.contexts[index]
@@ -1083,21 +1122,22 @@ class Simulator:
         self.schedule_scan(context)
 
     def tx_reset(self, port):
-        """the reader drops the frame it holds, later releases wait"""
+        """the reader drops the frames it holds, later releases wait"""
         transmit = self.transmit[port]
         if transmit.on_wire_until > self.now:
             self.unsupported(f"transmit reset of attachment port {port} cuts a frame on the wire")
-        entry = transmit.held
-        if entry is None:
-            return
-        transmit.held = None
-        self.mac_counters[c.NET_PORTS + port][c.MAC_TX_RESET_DISCARD] += 1
-        self.set_disposition(entry.packet, "discarded by transmit reset")
-        entry.packet.payload = b""
+        if transmit.fetching is not None and transmit.held:
+            self.unsupported(f"transmit reset of attachment port {port} meets a frame "
+                             "that waits for room in the transmit FIFO")
+        while transmit.held:
+            entry = transmit.held.popleft()
+            self.mac_counters[c.NET_PORTS + port][c.MAC_TX_RESET_DISCARD] += 1
+            self.set_disposition(entry.packet, "discarded by transmit reset")
+            entry.packet.payload = b""
 
     def try_start(self, port):
         transmit = self.transmit[port]
-        entry = transmit.held
+        entry = transmit.held[0] if transmit.held else None
         if entry is None or self.now < entry.ready:
             return
         if self.registers.get(c.REG_PORT_PAUSE, 0) >> (c.NET_PORTS + port) & 1:
@@ -1105,8 +1145,9 @@ class Simulator:
         if self.now < transmit.free:
             self.at(transmit.free, self.try_start, port)
             return
-        transmit.held = None
-        transmit.last_start = self.now
+        transmit.held.popleft()
+        transmit.wire_words = entry.words
+        transmit.wire_first = self.now + c.PREAMBLE_BYTES * c.BYTE_NS
         packet = entry.packet
         mac = c.NET_PORTS + port
         data = packet.payload + bytes(max(0, 60 - len(packet.payload)))
@@ -1128,13 +1169,16 @@ class Simulator:
             digest.update(data.hex().encode() + b"\n")
             self.hash_counts[port] = self.hash_counts.get(port, 0) + 1
         packet.payload = b""
+        if transmit.held:
+            self.at(max(transmit.free, transmit.held[0].ready), self.try_start, port)
+        self.fetch(port)
         self.port_kick(port)
 
     # results
 
     def finish(self):
         for port, transmit in enumerate(self.transmit):
-            if transmit.queue or transmit.held is not None:
+            if transmit.queue or transmit.held or transmit.fetching is not None:
                 self.unsupported(f"attachment port {port} still holds released packets at the end")
         for context in self.contexts:
             if any(state in (c.FILLING, c.READING) for state in context.state):

@@ -37,7 +37,7 @@ class Timing:
         return (low + high) / 2
 
 
-KINDS = ("alloc", "commit", "read", "host", "clock_loss", "clock_back", "reset_end")
+KINDS = ("alloc", "commit", "read", "host", "clock_loss", "clock_back", "reset_end", "hold")
 
 
 def corners(random_runs=6, seed=1):
@@ -46,7 +46,7 @@ def corners(random_runs=6, seed=1):
     runs.append(Timing("all min", {k: "min" for k in KINDS}))
     runs.append(Timing("all max", {k: "max" for k in KINDS}, tick_phase=999.0,
                        scan_phase=(1270.0,) * 4))
-    for kind in ("alloc", "commit", "read", "host"):
+    for kind in ("alloc", "commit", "read", "host", "hold"):
         runs.append(Timing(f"{kind} min", {kind: "min"}))
         runs.append(Timing(f"{kind} max", {kind: "max"}))
     runs.append(Timing("alloc min commit max", {"alloc": "min", "commit": "max"}))

@@ -356,7 +356,7 @@ module pwe_engine
 
   // Flag the slot states
   logic [SLOTS-1:0][1:0] state_b;
-  logic [SLOTS-1:0]      lap_b, used_slot_b, present_slot_b, reading_slot_b, pending_slot_b;
+  logic [SLOTS-1:0]      lap_b, used_slot_b, present_slot_b, pending_slot_b;
 
   assign state_b = word_b.state;
   assign lap_b   = word_b.lap;
@@ -365,7 +365,6 @@ module pwe_engine
     for (int s = 0; s < SLOTS; s++) begin
       used_slot_b[s]    = state_b[s] != SLOT_EMPTY;
       present_slot_b[s] = state_b[s] == SLOT_PRESENT;
-      reading_slot_b[s] = state_b[s] == SLOT_READING;
       pending_slot_b[s] = state_b[s] == SLOT_FILLING || state_b[s] == SLOT_PRESENT;
     end
   end
@@ -391,7 +390,7 @@ module pwe_engine
   logic [TIME_W-1:0]     event_time, head_elapsed, loss_elapsed;
   context_word_t         word;
   descriptor_t           descriptor;
-  logic [SLOTS-1:0]      present_slot, used, present, reading, pending;
+  logic [SLOTS-1:0]      present_slot, used, present, pending;
   logic [1:0]            head_state;
   logic [SLOTS-1:0]      head_select, event_select;
   logic [SEQ_W-1:0]      distance;
@@ -410,7 +409,6 @@ module pwe_engine
     present_slot   <= present_slot_b;
     used           <= rotate_flags(used_slot_b, word_b.head);
     present        <= rotate_flags(present_slot_b, word_b.head);
-    reading        <= rotate_flags(reading_slot_b, word_b.head);
     pending        <= rotate_flags(pending_slot_b, word_b.head);
     head_state     <= state_b[word_b.head];
     all_empty      <= used_slot_b == '0;
@@ -536,7 +534,7 @@ module pwe_engine
           end else if ((used & window_through) == '0) begin
             accept = 1'b1;
             lap    = 1'b1;
-          end else if ((reading & window_through) != '0) begin
+          end else begin
             hold = 1'b1;
           end
         end else if (!distance[SEQ_W-1]) begin

@@ -128,17 +128,19 @@ def test_v2_paused_port_does_not_stall_other_contexts(builder):
     builder.context(10, port=1, loss=200)
     builder.context(11, port=2, loss=200)
     start(builder)
-    for sequence in range(1, 18):
-        builder.pw(0, 10, sequence, 100)
+
+    # the paused port reads four frames of 1,000 bytes, the fifth waits for room
+    for sequence in range(1, 21):
+        builder.pw(0, 10, sequence, 1000 if sequence <= 5 else 100)
         if sequence == 1:
             settle(builder, 0)
     settle(builder, 0)
-    builder.pw(0, 10, 18, 100)
-    builder.pw(0, 10, 19, 100)
+    builder.pw(0, 10, 21, 100)
+    builder.pw(0, 10, 22, 100)
     builder.pw(0, 11, 1, 100)
     settle(builder, 0, 30 * US)
     builder.pw(0, 11, 2, 100)
-    builder.pw(0, 10, 20, 100)
+    builder.pw(0, 10, 23, 100)
     builder.pw(0, 11, 3, 100)
     builder.write(c.REG_PORT_PAUSE, 0, builder.free(0) + 10 * US)
     builder.end(builder.free(0) + 500 * US)
@@ -146,7 +148,7 @@ def test_v2_paused_port_does_not_stall_other_contexts(builder):
     assert run.outcome.valid, run.outcome.problems()
     assert run.classifier(0, c.CLS_RETRIED) == 1
     assert run.context(10, c.CTX_OUT_OF_WINDOW) == 3
-    assert run.sequences(1) == list(range(1, 18))
+    assert run.sequences(1) == list(range(1, 21))
     frames = run.outcome.frames[2]
     assert [frame.data[3] for frame in frames] == [1, 2, 3]
     assert frames[2].first_out - frames[2].last_in < 5 * US
@@ -370,3 +372,13 @@ def test_enable_waits_for_the_drain_and_keeps_the_head():
     engine.sim.write_config(engine.context, config_word(port=3))
     assert engine.context.enabled and not engine.context.synchronized
     assert engine.context.expected == 101 and engine.context.tail == engine.context.head == 1
+
+
+def test_unsequenced_head_abort_on_a_full_ring_moves_to_the_next_slot():
+    engine = Engine()
+    engine.context.config = config_word(port=1, sequenced=False) & ~1
+    packets = [engine.allocate(0)[1] for _ in range(c.SLOTS)]
+    assert engine.context.tail == engine.context.head == 0
+    engine.commit(packets[0], 1000.0, good=False)
+    assert engine.context.head == 1
+    assert engine.context.state[0] == c.EMPTY

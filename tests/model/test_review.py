@@ -65,7 +65,7 @@ def test_r5_reading_slot_is_not_a_duplicate():
     assert run.context(130, c.CTX_DUPLICATE) == 0
     assert run.context(130, c.CTX_OUT_OF_WINDOW) == 2
     assert run.classifier(0, c.CLS_RETRIED) == 1, "the second hold is dropped at once"
-    assert run.sequences(1) == list(range(1, 26))
+    assert run.sequences(1) == list(range(1, 29))
     assert run.context(132, c.CTX_SEQUENCE_ERROR) == 1
     assert run.context(131, c.CTX_SEQUENCE_ERROR) == 0
     assert run.sequences(2, 131) == [0, 5, 0]
@@ -89,7 +89,7 @@ def test_minimum_burst_is_dropped_whole_behind_a_stall():
     assert dropped >= 14
     assert run.context(57, c.CTX_SKIPPED) == dropped
     assert run.classifier(0, c.CLS_ENGINE_DROP) == 5
-    assert run.sequences(0, 50) == list(range(1, 18))
+    assert run.sequences(0, 50) == list(range(1, 17 + gen_cases.PAUSED_READ))
     for context in (52, 53, 54, 55):
         assert run.sequences(0, context) == list(range(1, 17))
 

@@ -228,7 +228,7 @@ package engine_reference;
 
   function automatic void allocate(event_t e, ref effect_t x);
     int c, d, k, s;
-    bit hold, reading;
+    bit hold;
     alloc_outcome_e outcome;
     c = e.ctx;
     hold = 0;
@@ -283,16 +283,12 @@ package engine_reference;
         end else begin
           bit empty;
           empty = 1;
-          reading = 0;
-          for (int i = 0; i <= k; i++) begin
-            if (contexts[c].state[slot_at(c, i)] != SLOT_EMPTY) empty = 0;
-            if (contexts[c].state[slot_at(c, i)] == SLOT_READING) reading = 1;
-          end
+          for (int i = 0; i <= k; i++) if (contexts[c].state[slot_at(c, i)] != SLOT_EMPTY) empty = 0;
           if (empty) begin
             s = slot_at(c, k);
             reserve(c, s, 1);
             outcome = ALLOC_ACCEPT;
-          end else if (reading) begin
+          end else begin
             hold = 1;
           end
         end

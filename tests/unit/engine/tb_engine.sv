@@ -846,17 +846,25 @@ module tb_engine;
     finish_test("r1_loss_line_rate");
   endtask
 
-  // An arrival 18 ahead while a slot behind the gap is in use
+  // An arrival 18 ahead while a slot behind the gap is in use is held
   task automatic test_window_full();
     int want [$];
     restart();
     active = '{11};
+    max_retries = 3;
     host_config(11, 1, 1, 1, 0, 60000);
     stream(0, 11, 1, 25, 4, '{10});
     wait_stimulus();
+    retry_answers[11] = 0;
     arrive(0, 11, 28);
+    wait_stimulus();
+    if (retry_answers[11] != 3 || last_outcome[11] != ALLOC_OUT_OF_WINDOW)
+      fail($sformatf("window-full arrival gave %0d retries and %s", retry_answers[11], last_outcome[11].name()));
+
+    // Let the read dones of the lap commit's chain clear the hold-failed flag
     arrive(0, 11, 26);
     wait_stimulus();
+    wait_quiet();
     stream(0, 11, 27, 35);
     wait_stimulus();
     wait_quiet();
