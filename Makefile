@@ -52,15 +52,17 @@ pack: synth
 $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config: FORCE synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	CROSSINGS_REPORT=$(BUILD)/pnr/seed$(SEED)/crossings.txt \
-	$(PYTHON) scripts/stage.py pnr-seed$(SEED) $@ $(BUILD)/synth/pwe_fpga_top.json flow/pwe.lpf flow/post_route.py -- \
+	$(PYTHON) scripts/stage.py pnr-seed$(SEED) $@ $(BUILD)/synth/pwe_fpga_top.json flow/pwe.lpf \
+	  flow/floorplan.py flow/post_route.py -- \
 	  $(NEXTPNR) --json $(BUILD)/synth/pwe_fpga_top.json --lpf flow/pwe.lpf --seed $(SEED) \
-	  --post-route flow/post_route.py \
+	  --pre-place flow/floorplan.py --post-route flow/post_route.py \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --textcfg $@ \
 	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
 pnr: $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config
 	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/placement.tsv $(BUILD)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: synth
 	$(MAKE) -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))

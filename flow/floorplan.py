@@ -1,0 +1,43 @@
+# Floorplan, run by nextpnr before placement
+#
+# Keeps each MAC and SRAM controller next to its pins: network MACs and
+# SRAM 0 on the left edge (banks 6 and 7), attachment MACs and SRAM 1 on the
+# right edge (banks 2 and 3), SRAM 2 along the top (banks 0 and 1). The core
+# logic between them is left free.
+
+REGIONS = {
+    "left": (1, 1, 34, 94),
+    "right": (92, 1, 125, 94),
+    "top": (10, 1, 100, 24),
+}
+
+RULES = [
+    ("subsystem.rx_port[0].", "left"), ("subsystem.rx_port[1].", "left"),
+    ("subsystem.rx_port[2].", "left"), ("subsystem.rx_port[3].", "left"),
+    ("subsystem.tx_port[0].", "left"), ("subsystem.tx_port[1].", "left"),
+    ("subsystem.tx_port[2].", "left"), ("subsystem.tx_port[3].", "left"),
+    ("subsystem.rx_port[4].", "right"), ("subsystem.rx_port[5].", "right"),
+    ("subsystem.rx_port[6].", "right"), ("subsystem.rx_port[7].", "right"),
+    ("subsystem.tx_port[4].", "right"), ("subsystem.tx_port[5].", "right"),
+    ("subsystem.tx_port[6].", "right"), ("subsystem.tx_port[7].", "right"),
+    ("subsystem.sram[0].", "left"),
+    ("subsystem.sram[1].", "right"),
+    ("subsystem.sram[2].", "top"),
+]
+
+MOVABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+for name, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+counts = {name: 0 for name in REGIONS}
+for name, cell in ctx.cells:
+    if cell.type not in MOVABLE or cell.bel is not None:
+        continue
+    for prefix, region in RULES:
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
+            break
+
+print("floorplan: " + ", ".join(f"{count} cells in {region}" for region, count in counts.items()))
