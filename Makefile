@@ -65,7 +65,7 @@ pnr: $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config
 	$(PYTHON) scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/placement.tsv $(BUILD)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: synth
-	$(MAKE) -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
+	-$(MAKE) -k -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
 	$(PYTHON) scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
 
 pnr-seed-%:
