@@ -1,8 +1,8 @@
 # Run 02: full design, seed 1
 
 The whole design with the real sequence engine was synthesized and placed
-and routed on seed 1, at commit 4c6f2c5 plus the SRAM controller's ADV/LD
-fix of the next commit (the run took the work tree of 09:10). Synthesis
+and routed on seed 1, with the RTL of commit 3d48121 (the SRAM controller's ADV/LD
+fix included). Synthesis
 took about 6 minutes and place and route about 30 minutes with `--placer
 static`, no floorplan.
 
