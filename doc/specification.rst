@@ -341,9 +341,12 @@ model is shrunk in proportion to the real context:
    * - release credits
      - 2
      - 16
-   * - classifiers, packets each from allocation to commit
+   * - classifiers, packets each from allocation to commit or verdict
      - 2, 1
      - 4, 1 or more
+   * - follow-on events waiting
+     - 1, the newest
+     - 4
    * - resync threshold
      - 2
      - configured
@@ -361,36 +364,52 @@ It checks the following in every reachable state:
   older packet that is still filling or present.
 - A loss wait is armed only in an enabled, synchronized context whose head is
   empty or filling, with a present slot behind it.
+- An unsynchronized context holds nothing but its first packet, and a
+  context has at most one lap reservation.
 - Whenever a slot is in use, some event other than a new arrival or a host
   write can still happen, so the context never waits for traffic to free it.
 
 Time is abstract. A jitter delay or a loss wait can pass at any moment after
-it starts, and the scanner can send a request from a view that has gone
-stale by the time the engine sees it. Arrivals are drawn at the distances
-that select different rows of the allocation table (every distance from 0 to
-5, one out of window, one late and sequence 0), and the sequence space is
-rotated after each event so that the expected sequence reads 1. The rules
-are invariant under that rotation. The model leaves out the per-context
-counters (the skipped count is not checked), the 20-bit timer wrap, more than
-one context on a port, a change of ``sequenced`` while the context is
-enabled, and livelock, since only states in which nothing can move are
-caught.
+it starts, each commit is made with a jitter delay of 0 or not, and the
+scanner can send a request from a view that has gone stale by the time the
+engine sees it. Arrivals are drawn at the distances that select different
+rows of the allocation table (every distance from 0 to 5, one out of window,
+one late and sequence 0), and the sequence space is rotated after each event
+so that the expected sequence reads 1. The rules are invariant under that
+rotation. A dropped frame ends with a good or a bad verdict. The verdict
+carries a late or a duplicate outcome, because the rules treat out of window
+like late and a sequence error like a duplicate. A drop of a disabled
+context sends no verdict, since the engine ignores it. A newer follow-on
+replaces one that is still waiting. This is safe because every follow-on is
+checked against the current word, and an event that changes its target
+issues its own. The model leaves out the per-context counters (the skipped
+count is not checked), the 20-bit timer wrap, more than one context on a
+port, a change of ``sequenced`` while the context is enabled, and livelock,
+since only states in which nothing can move are caught. The hold-failed flag
+only turns a hold into a drop, so a fault in it is not seen by these checks.
 
 Engine pipeline model
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``engine_pipeline.m`` steps the engine one core clock at a time, with the
-context word table, the slot descriptor table, the credit count, the
-follow-on queue and every pipeline register. A reference copy of the context
-word and the descriptors is updated with the context rules at the decide
-stage. The model fails if the word or descriptor that reaches the decide
-stage differs from the reference, and it checks the same ownership, credit,
-data and order properties as the protocol model. It uses one context, one
-classifier with one allocation and one commit outstanding, one release
-credit, a jitter delay of 0 and sequenced operation only, and it lets at most
-one source raise a request between two clock edges. Because there is one
-context, the context number compare of the forwarding paths is not
-exercised.
+context word table, the slot descriptor table, the credit count, the 4-entry
+follow-on queue, the result and older registers and every pipeline register
+of the engine below. A reference copy of the context word and the
+descriptors is updated with the context rules at stage C. The model fails if
+the word or descriptor that reaches stage C differs from the reference, and
+it checks the same ownership, credit, data and order properties as the
+protocol model, and that the follow-on queue never overflows.
+
+It uses one context, one classifier with one allocation, one commit and one
+verdict outstanding, one release credit, a jitter delay of 0 and a context
+that is enabled sequenced only, and it lets at most one source raise a
+request between two clock edges. Because there is one context, the hold at
+stage A applies after every issued event, so events issue at most every
+second cycle. The context number compare of the hold and of the forwarding
+paths is therefore not exercised, nor are two events of different contexts
+in consecutive cycles. Status requests, configuration fields other than
+``enable`` and ``sequenced``, the table clear after reset, counters and
+timer shadow contents are left out.
 
 Run results
 ~~~~~~~~~~~
@@ -403,19 +422,19 @@ Run results
      - Rules fired
      - Run time
    * - ``context_protocol.m``
-     - 6,942,669
-     - 60,882,003
-     - 127 to 187 s
+     - 10,449,282
+     - 92,607,369
+     - 129 to 166 s
    * - ``engine_pipeline.m``
-     - 9,793,581
-     - 52,803,996
-     - 286 s
+     - 6,808,311
+     - 28,494,771
+     - 51 to 59 s
 
-The run times were taken on a shared 15-thread host under a load of 30 to
-40, so expect much less on an idle machine. The make target allows each
-model 600 s before it fails.
+The run times were taken on a shared 15-thread host under a load of 10 to 50,
+so expect less on an idle machine. The make target allows each model 600 s
+before it fails.
 
-Each model was shown to fail on a planted fault and pass once it was
+Each model was run with a planted fault, and passed again once it was
 removed:
 
 .. list-table::
@@ -424,18 +443,33 @@ removed:
    * - Fault
      - Model
      - Result
-   * - a lap commit advances *E* by *d* - 16 instead of *d* - 15
+   * - an arrival at *d* 0 to 2 takes a filling slot with the lap bit
      - protocol
-     - released payload is not the expected sequence
-   * - a read done of the head slot does not arm the loss wait
+     - filling slot with two writers, 9 steps
+   * - a good late verdict resynchronizes while a slot is in use
      - protocol
-     - deadlock with a present slot behind a missing head
-   * - no forwarding from stage 3 to stage 2
+     - unsynchronized context holds more than its first packet, 21 steps
+   * - a commit behind an empty head issues no follow-on
+     - protocol
+     - deadlock with a present slot behind a missing head, 18 steps
+   * - a read done does not clear the hold-failed flag
+     - protocol
+     - no error, 11,578,422 states, because the flag only turns holds into drops
+   * - no hold at stage A for the context of stage B
      - pipeline
-     - context word differs from the reference, two events back to back
-   * - no forwarding from the write register to stage 1
+     - context word at stage C differs from the reference, 6 steps
+   * - no forwarding from the result register to stage B
      - pipeline
-     - context word differs from the reference, events three cycles apart
+     - context word at stage C differs from the reference, 5 steps
+   * - no forwarding from the older register to stage B
+     - pipeline
+     - context word at stage C differs from the reference, 6 steps
+   * - no descriptor forwarding from the result register to stage B
+     - pipeline
+     - descriptor at stage C was never written, 74 steps
+   * - stage A takes events without checking the follow-on queue room
+     - pipeline
+     - follow-on queue overflow, 45 steps
 
 Engine pipeline
 ~~~~~~~~~~~~~~~
@@ -449,26 +483,26 @@ slot.
 
    * - Stage
      - Work
-   * - 0, arbitration
-     - Picks one event by priority: read done, commit, allocation, follow-on,
-       scanner request, host write. Addresses the context word RAM with the
-       context and, for a follow-on, the descriptor RAM with the context and
-       slot.
-   * - 1, read
-     - Takes the RAM data, or the newer word and descriptor from stage 3 or
-       the write register (below).
-   * - 2, decide
-     - Applies the context rules to the word, taking the word of stage 3
-       instead when stage 3 holds the same context. Reads and spends the
-       release credit of the port.
-   * - 3, write back
-     - Writes the context word and, for a good commit, the descriptor.
-       Pushes the release entry, returns the allocation response, puts a
-       follow-on into the follow-on queue, and writes the timer shadow and
-       the counter increments.
+   * - A, pick
+     - Picks one event by priority: read done, commit, verdict, allocation,
+       follow-on, scanner request, configuration write, status request.
+       Addresses the context word RAM with the context and the descriptor
+       RAM with the context and slot.
+   * - B, read
+     - Takes the RAM data, or the newer word and descriptor from the result
+       or older register (below), and registers it with what can be derived
+       from it without a priority encoder.
+   * - C, decide
+     - Applies the context rules to the registers of stage B only. Reads and
+       spends the release credit of the port.
+   * - R, write back
+     - The result register writes the context word and, for a good commit,
+       the descriptor. Pushes the release entry, returns the allocation
+       response, puts a follow-on into the follow-on queue, and writes the
+       timer shadow and the counter increments.
 
-The forwarding paths are chosen by context number, and for descriptors by
-context and slot. A newer source always wins over an older one.
+Stage B takes the word by context number, and the descriptor by context and
+slot, from the newest source that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -477,40 +511,47 @@ context and slot. A newer source always wins over an older one.
      - Source
      - Consumer
    * - 1 cycle
-     - stage 3 register
-     - stage 2 decide input
+     - none
+     - the event is held at stage A instead
    * - 2 cycles
-     - stage 3 register
-     - stage 1 output register
+     - result register, in stage R
+     - stage B
    * - 3 cycles
-     - write register, the word and descriptor written at the last edge
-     - stage 1 output register
+     - older register, the word and descriptor written at the last edge
+     - stage B
 
-The write register is needed because a RAM read and a write of the same
-address at the same edge return the old data. If the RAM wrapper returns the
-new data instead, the path does no harm.
+There is no path into stage C. Instead, stage A holds its winner for one
+cycle when stage B holds an event of the same context, and nothing else is
+taken in that cycle. The older register is needed because a RAM read and a
+write of the same address at the same edge return the old data. If the RAM
+wrapper returns the new data instead, the path does no harm.
 
-The follow-on queue is 4 entries deep. Stage 0 grants an event other than a
-follow-on only while the queue's entries plus the valid events in stages 1
-to 3 plus one do not exceed 4, because every event can add one follow-on. A
-follow-on takes out as much as it can put in, so it is always granted when
-it wins arbitration. This is the only stall. Credit returns from the readers
-are added to the credit counts in the cycle they arrive and do not enter the
-pipeline.
+The follow-on queue is 4 entries deep. Stage A takes an event other than a
+follow-on only while the queue's entries plus the valid events in stages B,
+C and R plus one do not exceed 4, because every event can add one
+follow-on. A follow-on takes out as much as it can put in, so it is taken
+whenever it wins arbitration and no hold applies. The context hold and this
+room check are the only stalls. Credit returns from the readers are added
+to the credit counts at the next clock edge and do not enter the pipeline.
 
 Only a follow-on releases a packet, because only a follow-on names the slot
-whose descriptor (length and commit time) the decide stage needs. A scanner
-release request therefore reads the context word and, if the head is
-present, issues a follow-on for the head slot. A follow-on names either the
-head, to be released if it is due and the port has a credit, or the first
-present slot behind an empty head, to arm the loss wait with that slot's
-commit time. At the decide stage the engine works out the target again from
+whose descriptor (length and commit time) stage C needs. A scanner request
+reads the context word and, if the head is present, issues a follow-on for
+the head slot. If the head is missing and its wait armed and expired, it
+skips instead. A follow-on names the head, to be released if it is due and
+the port has a credit, or to be skipped in a disabled context, or it names
+the first present slot behind an empty head, to arm the loss wait with that
+slot's commit time. At stage C the engine works out the target again from
 the current word, and a follow-on whose target no longer matches does
-nothing. The event that changed the target has issued its own follow-on. A
-follow-on is issued after a release, a skip, a scanner release request, a lap
-commit that moved the head, an abort or read done of the head slot, and a
-disable. A plain commit never issues one, because a commit that arms the loss
-wait uses its own time and the scanner releases a newly present head.
+nothing. The event that changed the target has issued its own follow-on.
+
+A follow-on is planned from the written word after a release, a skip, a
+scanner request that found the head present, every abort, every lap commit,
+a read done of the head slot and every configuration write. A plain commit
+plans one only for a head that it made present and due with a jitter delay
+of 0, for the loss wait of a missing head, and for the drain of a disabled
+context. Allocations, verdicts, status requests and a follow-on that arms
+the wait or finds its head not due plan none.
 
 Decisions on the sequencing rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,27 +579,32 @@ and each has a directed test sketch in ``tests/cases/murphi``.
   (``disable_with_armed_wait``). The timer shadow shows the wait as armed
   only while the head is empty, to keep the scanner from sending a skip
   request on every sweep while the head fills.
-- The loss wait starts at the time of the event that armed it. A commit
-  behind an empty, unarmed head arms it with its own commit time, and a
-  follow-on arms it with the commit time of the first present slot behind
-  the head. A follow-on that finds the wait armed does nothing.
-- The rows of the allocation table are tried in the order listed. A final
-  request that would be held for another lap reservation is dropped as out
-  of window.
-- ``ALLOC_RETRY`` leaves the bad run unchanged. Every other outcome of an
-  enabled, sequenced context follows the bad run rule, so a sequence error
-  clears it. The drop that reaches the threshold makes the context
-  unsynchronized at once.
+- Every loss wait is armed by a follow-on, with the commit time of the first
+  present slot behind the head. A commit behind an empty, unarmed head
+  issues that follow-on. A follow-on that finds the wait armed does nothing.
+- The rows of the allocation table are tried in the order listed. Every
+  hold that is answered as a drop, for a final request or under the
+  hold-failed flag, is answered as out of window. A final request that is
+  dropped for any reason sets the flag, a read done of any slot of the
+  context clears it, and so does an enable.
+- The bad run changes only at a good verdict and at a reservation, which
+  clears it. A good late or out-of-window verdict while all slots are empty
+  adds one, and every other good verdict of a drop clears it. The verdict
+  that reaches the threshold makes a synchronized context unsynchronized at
+  once. An unsynchronized context counts as well, and the reservation of
+  its first packet clears the count.
 - A disabled context skips missing heads only while a filling or present
   slot lies behind the head, and it counts each sequence passed. It never
-  skips toward a slot that is only being read.
+  skips toward a slot that is only being read. The skip is made by a
+  follow-on of the head, which every event that can leave the head empty
+  issues.
 - An allocation for a context whose enable is clear in the engine is
   answered ``ALLOC_DISABLED``, also for a held request that retries after
   the disable.
 - ``sequenced`` (and the attachment port) take effect when the context is
-  enabled from drained. Enabling sets *T* to *H*, clears the bad run and the
-  loss wait and leaves the context unsynchronized. A write that sets
-  ``enable`` on an enabled context changes nothing.
+  enabled from drained. Enabling sets *T* to *H*, clears the bad run, the
+  hold-failed flag and the loss wait and leaves the context unsynchronized.
+  A write that sets ``enable`` on an enabled context changes nothing.
 - A lap reservation whose slot has become the head commits at distance 16,
   so it skips one sequence.
 

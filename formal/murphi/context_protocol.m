@@ -20,8 +20,8 @@ type
   slot_state_t: enum { EMPTY, FILLING, PRESENT, READING };
   outcome_t: enum { ACCEPT, DUPLICATE, LATE, OUT_OF_WINDOW, SEQUENCE_ERROR,
                     DISABLED, RETRY };
-  event_kind_t: enum { EV_READ_DONE, EV_COMMIT, EV_ALLOCATE, EV_FOLLOW_ON,
-                       EV_SCAN_RELEASE, EV_SCAN_SKIP, EV_DISABLE, EV_ENABLE };
+  event_kind_t: enum { EV_READ_DONE, EV_COMMIT, EV_VERDICT, EV_ALLOCATE,
+                       EV_FOLLOW_ON, EV_SCAN, EV_DISABLE, EV_ENABLE };
 
   slot_word_t: record
     state: slot_state_t;
@@ -41,6 +41,7 @@ type
     first_sequence: seq_t;
     loss_armed: boolean;
     bad_run: 0..RESYNC_THRESHOLD;
+    hold_failed: boolean;
     next_tag: seq_t;
   end;
 
@@ -50,6 +51,7 @@ type
     sequence: seq_t;
     final: boolean;
     good: boolean;
+    outcome: outcome_t;
     sequenced: boolean;
   end;
 
@@ -123,6 +125,10 @@ begin
     undefine w.loss_armed;
     undefine w.bad_run;
   endif;
+  if !w.enabled then
+    undefine w.bad_run;
+    undefine w.hold_failed;
+  endif;
 end;
 
 procedure clear_effect(var x: effect_t);
@@ -145,22 +151,18 @@ begin
   x.tag := tag;
 end;
 
--- skip missing heads, up to a slot in use
-procedure skip_missing(var w: context_word_t; stop_at_reading: boolean);
+-- skip missing heads, up to the first slot in use
+procedure skip_missing(var w: context_word_t);
 begin
   while w.slot[w.head].state = EMPTY &
-        exists k: slot_t do
-          w.slot[slot_add(w.head, k)].state = FILLING |
-          w.slot[slot_add(w.head, k)].state = PRESENT |
-          (stop_at_reading & w.slot[slot_add(w.head, k)].state = READING)
-        endexists do
+        exists k: slot_t do w.slot[k].state != EMPTY endexists do
     w.expected := seq_add(w.expected, 1);
     w.head := slot_add(w.head, 1);
   endwhile;
   w.loss_armed := false;
 end;
 
--- settle the head after it moved or emptied
+-- move an unsequenced head off an empty slot
 procedure settle(var w: context_word_t);
 begin
   if !w.sequenced then
@@ -171,12 +173,11 @@ begin
            endexists) do
       w.head := slot_add(w.head, 1);
     endwhile;
-  elsif w.synchronized & !w.enabled & w.slot[w.head].state = EMPTY then
-    skip_missing(w, false);
   endif;
 end;
 
--- follow-on target: the head to release, or the slot that arms the loss wait
+-- follow-on target: the head to release or drain, or the slot that arms the
+-- loss wait
 procedure plan_follow_on(w: context_word_t; var x: effect_t);
 var
   found: boolean;
@@ -187,8 +188,15 @@ begin
       x.follow := true;
       x.follow_slot := w.head;
     endif;
-  elsif w.sequenced & w.slot[w.head].state = EMPTY then
-    if w.synchronized & w.enabled & !w.loss_armed then
+  elsif w.sequenced & w.slot[w.head].state = EMPTY & w.synchronized then
+    if !w.enabled then
+      if exists k: slot_t do
+           w.slot[k].state = FILLING | w.slot[k].state = PRESENT
+         endexists then
+        x.follow := true;
+        x.follow_slot := w.head;
+      endif;
+    elsif !w.loss_armed then
       found := false;
       for k := 1 to SLOTS - 1 do
         if !found & w.slot[slot_add(w.head, k)].state = PRESENT then
@@ -207,9 +215,9 @@ var
   d: distance_t;
   k: distance_t;
   s: slot_t;
-  was_empty: boolean;
+  hold: boolean;
 begin
-  was_empty := all_empty(w);
+  hold := false;
   x.outcome := OUT_OF_WINDOW;
 
   if !w.enabled then
@@ -222,8 +230,8 @@ begin
       reserve(w, s, false, w.next_tag, x);
       w.next_tag := seq_add(w.next_tag, 1);
       w.tail := slot_add(s, 1);
-    elsif w.slot[s].state = READING & !final then
-      x.outcome := RETRY;
+    elsif w.slot[s].state = READING then
+      hold := true;
     endif;
 
   elsif q = 0 then
@@ -232,9 +240,7 @@ begin
   -- first packet
   elsif !w.synchronized then
     if w.first_pending then
-      if !final then
-        x.outcome := RETRY;
-      endif;
+      hold := true;
     else
       reserve(w, w.head, false, q, x);
       w.first_pending := true;
@@ -252,25 +258,21 @@ begin
         reserve(w, s, false, q, x);
       case FILLING:
         if w.slot[s].lap then
-          x.outcome := LATE;
+          hold := true;
         else
           x.outcome := DUPLICATE;
         endif;
       case PRESENT:
         x.outcome := DUPLICATE;
       case READING:
-        if !final then
-          x.outcome := RETRY;
-        endif;
+        hold := true;
       endswitch;
 
     -- one lap ahead, window full
     elsif d < 2 * SLOTS then
       k := d - SLOTS;
       if lap_pending(w) then
-        if !final then
-          x.outcome := RETRY;
-        endif;
+        hold := true;
       elsif forall i: slot_t do
               i > k | w.slot[slot_add(w.head, i)].state = EMPTY
             endforall then
@@ -278,9 +280,7 @@ begin
       elsif exists i: slot_t do
               i <= k & w.slot[slot_add(w.head, i)].state = READING
             endexists then
-        if !final then
-          x.outcome := RETRY;
-        endif;
+        hold := true;
       endif;
 
     elsif d >= LATE_FROM then
@@ -288,22 +288,37 @@ begin
     endif;
   endif;
 
-  -- bad run and resynchronization
-  if w.enabled & w.sequenced then
-    if (x.outcome = LATE | x.outcome = OUT_OF_WINDOW) & was_empty then
-      if w.bad_run + 1 >= RESYNC_THRESHOLD then
+  -- a hold after a failed final request is dropped at once
+  if hold & !final & !w.hold_failed then
+    x.outcome := RETRY;
+  endif;
+  if final & x.outcome != ACCEPT then
+    w.hold_failed := true;
+  endif;
+  if x.outcome = ACCEPT & w.sequenced then
+    w.bad_run := 0;
+  endif;
+end;
+
+-- frame-end verdict of a drop, the bad run counts only good frames
+procedure verdict(var w: context_word_t; e: event_t);
+begin
+  if e.good & w.enabled & w.sequenced then
+    if (e.outcome = LATE | e.outcome = OUT_OF_WINDOW) & all_empty(w) then
+      if w.bad_run + 1 >= RESYNC_THRESHOLD & w.synchronized then
         w.bad_run := 0;
         w.synchronized := false;
-      else
+        w.loss_armed := false;
+      elsif w.bad_run + 1 < RESYNC_THRESHOLD then
         w.bad_run := w.bad_run + 1;
       endif;
-    elsif x.outcome != RETRY then
+    else
       w.bad_run := 0;
     endif;
   endif;
 end;
 
-procedure commit(var w: context_word_t; s: slot_t; good: boolean;
+procedure commit(var w: context_word_t; s: slot_t; good: boolean; due: boolean;
                  var x: effect_t);
 var
   k: distance_t;
@@ -320,27 +335,11 @@ begin
     endif;
     if s = w.head then
       settle(w);
-      plan_follow_on(w, x);
     endif;
-
-  elsif !w.sequenced then
-    w.slot[s].state := PRESENT;
-    x.write_descriptor := true;
-
-  -- first packet sets the expected sequence
-  elsif !w.synchronized then
-    if !w.first_pending | s != w.head then
-      error "first commit not at the head";
-    endif;
-    w.expected := w.first_sequence;
-    w.synchronized := true;
-    w.first_pending := false;
-    w.slot[s].state := PRESENT;
-    x.write_descriptor := true;
-    x.restart := true;
+    plan_follow_on(w, x);
 
   -- lap reservation moves the window
-  elsif w.slot[s].lap then
+  elsif w.sequenced & w.synchronized & w.slot[s].lap then
     k := (s + SLOTS - w.head) % SLOTS;
     if forall i: slot_t do
          i >= k | w.slot[slot_add(w.head, i)].state = EMPTY
@@ -351,23 +350,32 @@ begin
       w.slot[s].lap := false;
       w.loss_armed := false;
       x.write_descriptor := true;
-      settle(w);
-      plan_follow_on(w, x);
     else
       w.slot[s].state := EMPTY;
       w.slot[s].lap := false;
       x.outcome := OUT_OF_WINDOW;
     endif;
+    plan_follow_on(w, x);
 
-  -- plain reservation, arms the wait of a missing head
+  -- plain reservation, chains only a head that it made due
   else
+    if w.sequenced & !w.synchronized then
+      if !w.first_pending | s != w.head then
+        error "first commit not at the head";
+      endif;
+      w.expected := w.first_sequence;
+      w.synchronized := true;
+      w.first_pending := false;
+      x.restart := true;
+    endif;
     w.slot[s].state := PRESENT;
     x.write_descriptor := true;
-    if s = w.head then
+    if w.sequenced & s = w.head then
       w.loss_armed := false;
-    elsif w.enabled & s != w.head & w.slot[w.head].state = EMPTY & !w.loss_armed then
-      w.loss_armed := true;
-      x.armed := true;
+    endif;
+    plan_follow_on(w, x);
+    if x.follow & w.slot[w.head].state = PRESENT & !(s = w.head & due) then
+      x.follow := false;
     endif;
   endif;
 end;
@@ -404,14 +412,18 @@ begin
   case EV_ALLOCATE:
     allocate(w, e.sequence, e.final, x);
 
+  case EV_VERDICT:
+    verdict(w, e);
+
   case EV_COMMIT:
-    commit(w, e.slot, e.good, x);
+    commit(w, e.slot, e.good, due, x);
 
   case EV_READ_DONE:
     if w.slot[e.slot].state != READING then
       error "read done of a slot that is not reading";
     endif;
     w.slot[e.slot].state := EMPTY;
+    w.hold_failed := false;
     if e.slot = w.head then
       settle(w);
       plan_follow_on(w, x);
@@ -422,34 +434,35 @@ begin
     clear_effect(plan);
     plan_follow_on(w, plan);
     if plan.follow & plan.follow_slot = e.slot then
-      if e.slot = w.head then
+      if e.slot != w.head then
+        w.loss_armed := true;
+        x.armed := true;
+      elsif w.slot[e.slot].state = PRESENT then
         if due & credit > 0 then
           release(w, credit, descriptor, x);
         endif;
       else
-        w.loss_armed := true;
-        x.armed := true;
+        skip_missing(w);
+        plan_follow_on(w, x);
       endif;
     endif;
 
-  case EV_SCAN_RELEASE:
-    plan_follow_on(w, x);
-
-  case EV_SCAN_SKIP:
-    if w.sequenced & w.synchronized & w.loss_armed & expired &
-       w.slot[w.head].state = EMPTY then
-      skip_missing(w, true);
-      settle(w);
+  -- the engine acts on its own state, not on the scanner's view
+  case EV_SCAN:
+    if w.slot[w.head].state = PRESENT then
+      plan_follow_on(w, x);
+    elsif w.sequenced & w.synchronized & w.loss_armed & expired &
+          w.slot[w.head].state = EMPTY then
+      skip_missing(w);
       plan_follow_on(w, x);
     endif;
 
-  -- a disabled context skips at once, so it never waits
+  -- a disabled context drains through its follow-ons
   case EV_DISABLE:
     w.enabled := false;
     if w.sequenced then
       w.loss_armed := false;
     endif;
-    settle(w);
     plan_follow_on(w, x);
 
   -- enable waits for the drain, a context starts unsynchronized
@@ -461,10 +474,12 @@ begin
       w.first_pending := false;
       w.loss_armed := false;
       w.bad_run := 0;
+      w.hold_failed := false;
       w.tail := w.head;
       w.next_tag := 1;
       x.restart := true;
     endif;
+    plan_follow_on(w, x);
   endswitch;
   tidy(w);
 end;
@@ -474,7 +489,7 @@ end;
 type
   classifier_t: 0..CLASSIFIERS-1;
   queue_index_t: 0..CREDITS-1;
-  classifier_phase_t: enum { IDLE, HELD, WRITING };
+  classifier_phase_t: enum { IDLE, HELD, WRITING, DRAINING };
   reader_phase_t: enum { READER_IDLE, READER_BUSY, READER_DONE };
 
   classifier_record_t: record
@@ -482,6 +497,7 @@ type
     sequence: seq_t;
     slot: slot_t;
     tag: seq_t;
+    outcome: outcome_t;
   end;
 
   commit_record_t: record
@@ -521,7 +537,6 @@ var
   follow_on_pending: boolean;
   follow_on_slot: slot_t;
   scan_pending: boolean;
-  scan_skip: boolean;
 
   last_released: seq_t;
 
@@ -550,6 +565,7 @@ begin
   e.sequence := 0;
   e.final := false;
   e.good := false;
+  e.outcome := ACCEPT;
   e.sequenced := false;
   return e;
 end;
@@ -630,7 +646,7 @@ begin
 end;
 
 -- apply one event to the context and deliver its effects
-procedure run(e: event_t; var x: effect_t);
+procedure run(e: event_t; now_due: boolean; var x: effect_t);
 var
   tag: seq_t;
 begin
@@ -638,7 +654,7 @@ begin
   if e.kind = EV_FOLLOW_ON & context.slot[e.slot].state = PRESENT then
     tag := descriptor[e.slot];
   endif;
-  decide(context, credit, e, tag, due[e.slot], loss_expired, x);
+  decide(context, credit, e, tag, now_due, loss_expired, x);
 
   -- release entry, checked for data and order
   if x.push then
@@ -674,7 +690,7 @@ begin
   endif;
   if x.write_descriptor then
     descriptor[e.slot] := e.sequence;
-    due[e.slot] := !JITTER;
+    due[e.slot] := now_due;
   endif;
   if x.armed | !(context.sequenced & context.loss_armed) then
     loss_expired := false;
@@ -731,7 +747,6 @@ begin
   follow_on_pending := false;
   undefine follow_on_slot;
   scan_pending := false;
-  undefine scan_skip;
   last_released := 0;
 end;
 
@@ -744,7 +759,7 @@ begin
   e := blank_event(EV_ALLOCATE);
   e.sequence := q;
   e.final := final;
-  run(e, x);
+  run(e, false, x);
   if x.outcome = RETRY & final then
     error "final request answered with a retry";
   endif;
@@ -756,6 +771,18 @@ begin
   elsif x.outcome = RETRY then
     classifier[c].phase := HELD;
     classifier[c].sequence := rotate(q, x.rotation);
+
+  -- The verdict treats late and out of window alike, and a duplicate and a
+  -- sequence error alike, so one of each pair stands for both.
+  elsif x.outcome != DISABLED then
+    classifier[c].phase := DRAINING;
+    if x.outcome = LATE then
+      classifier[c].outcome := OUT_OF_WINDOW;
+    elsif x.outcome = SEQUENCE_ERROR then
+      classifier[c].outcome := DUPLICATE;
+    else
+      classifier[c].outcome := x.outcome;
+    endif;
   else
     classifier[c].phase := IDLE;
   endif;
@@ -787,6 +814,24 @@ ruleset c: classifier_t do
     allocation(c, classifier[c].sequence, true);
   end;
 
+  -- frame end of a dropped frame
+  ruleset good: boolean do
+    rule "verdict"
+      classifier[c].phase = DRAINING
+    ==>
+    var
+      e: event_t;
+      x: effect_t;
+    begin
+      e := blank_event(EV_VERDICT);
+      e.outcome := classifier[c].outcome;
+      e.good := good;
+      undefine classifier[c];
+      classifier[c].phase := IDLE;
+      run(e, false, x);
+    end;
+  endruleset;
+
   ruleset good: boolean do
     rule "packet end"
       classifier[c].phase = WRITING & !packet_end[c].pending
@@ -809,31 +854,33 @@ ruleset c: classifier_t do
   endruleset;
 endruleset;
 
--- commits in packet end order
-rule "commit"
-  commit_count > 0
-==>
-var
-  c: classifier_t;
-  e: event_t;
-  x: effect_t;
-begin
-  c := commit_order[0];
-  e := blank_event(EV_COMMIT);
-  e.slot := packet_end[c].slot;
-  e.good := packet_end[c].good;
-  e.sequence := packet_end[c].tag;
-  run(e, x);
-  undefine packet_end[c];
-  packet_end[c].pending := false;
-  for i: classifier_t do
-    if i + 1 < commit_count then
-      commit_order[i] := commit_order[i + 1];
-    endif;
-  endfor;
-  commit_count := commit_count - 1;
-  undefine commit_order[commit_count];
-end;
+-- commits in packet end order, with a jitter delay of 0 or not
+ruleset zero: boolean do
+  rule "commit"
+    commit_count > 0 & (JITTER | zero)
+  ==>
+  var
+    c: classifier_t;
+    e: event_t;
+    x: effect_t;
+  begin
+    c := commit_order[0];
+    e := blank_event(EV_COMMIT);
+    e.slot := packet_end[c].slot;
+    e.good := packet_end[c].good;
+    e.sequence := packet_end[c].tag;
+    run(e, zero, x);
+    undefine packet_end[c];
+    packet_end[c].pending := false;
+    for i: classifier_t do
+      if i + 1 < commit_count then
+        commit_order[i] := commit_order[i + 1];
+      endif;
+    endfor;
+    commit_count := commit_count - 1;
+    undefine commit_order[commit_count];
+  end;
+endruleset;
 
 -- egress reader
 rule "reader takes entry"
@@ -871,7 +918,7 @@ var
 begin
   e := blank_event(EV_READ_DONE);
   e.slot := reader_entry.slot;
-  run(e, x);
+  run(e, false, x);
   reader_phase := READER_IDLE;
   undefine reader_entry;
 end;
@@ -899,7 +946,7 @@ begin
   e.slot := follow_on_slot;
   follow_on_pending := false;
   undefine follow_on_slot;
-  run(e, x);
+  run(e, due[e.slot], x);
 end;
 
 -- scanner, from a view that may be stale by the time the engine sees it
@@ -911,7 +958,6 @@ rule "scanner sees"
 ==>
 begin
   scan_pending := true;
-  scan_skip := context.slot[context.head].state != PRESENT;
 end;
 
 rule "scanner request"
@@ -921,14 +967,9 @@ var
   e: event_t;
   x: effect_t;
 begin
-  if scan_skip then
-    e := blank_event(EV_SCAN_SKIP);
-  else
-    e := blank_event(EV_SCAN_RELEASE);
-  endif;
+  e := blank_event(EV_SCAN);
   scan_pending := false;
-  undefine scan_skip;
-  run(e, x);
+  run(e, false, x);
 end;
 
 -- time
@@ -955,7 +996,7 @@ rule "disable"
 var
   x: effect_t;
 begin
-  run(blank_event(EV_DISABLE), x);
+  run(blank_event(EV_DISABLE), false, x);
 end;
 
 ruleset mode: boolean do
@@ -968,7 +1009,7 @@ ruleset mode: boolean do
   begin
     e := blank_event(EV_ENABLE);
     e.sequenced := mode;
-    run(e, x);
+    run(e, false, x);
   end;
 endruleset;
 

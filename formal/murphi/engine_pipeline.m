@@ -19,8 +19,8 @@ type
   slot_state_t: enum { EMPTY, FILLING, PRESENT, READING };
   outcome_t: enum { ACCEPT, DUPLICATE, LATE, OUT_OF_WINDOW, SEQUENCE_ERROR,
                     DISABLED, RETRY };
-  event_kind_t: enum { EV_READ_DONE, EV_COMMIT, EV_ALLOCATE, EV_FOLLOW_ON,
-                       EV_SCAN_RELEASE, EV_SCAN_SKIP, EV_DISABLE, EV_ENABLE };
+  event_kind_t: enum { EV_READ_DONE, EV_COMMIT, EV_VERDICT, EV_ALLOCATE,
+                       EV_FOLLOW_ON, EV_SCAN, EV_DISABLE, EV_ENABLE };
 
   slot_word_t: record
     state: slot_state_t;
@@ -40,6 +40,7 @@ type
     first_sequence: seq_t;
     loss_armed: boolean;
     bad_run: 0..RESYNC_THRESHOLD;
+    hold_failed: boolean;
     next_tag: seq_t;
   end;
 
@@ -49,6 +50,7 @@ type
     sequence: seq_t;
     final: boolean;
     good: boolean;
+    outcome: outcome_t;
     sequenced: boolean;
   end;
 
@@ -122,6 +124,10 @@ begin
     undefine w.loss_armed;
     undefine w.bad_run;
   endif;
+  if !w.enabled then
+    undefine w.bad_run;
+    undefine w.hold_failed;
+  endif;
 end;
 
 procedure clear_effect(var x: effect_t);
@@ -144,22 +150,18 @@ begin
   x.tag := tag;
 end;
 
--- skip missing heads, up to a slot in use
-procedure skip_missing(var w: context_word_t; stop_at_reading: boolean);
+-- skip missing heads, up to the first slot in use
+procedure skip_missing(var w: context_word_t);
 begin
   while w.slot[w.head].state = EMPTY &
-        exists k: slot_t do
-          w.slot[slot_add(w.head, k)].state = FILLING |
-          w.slot[slot_add(w.head, k)].state = PRESENT |
-          (stop_at_reading & w.slot[slot_add(w.head, k)].state = READING)
-        endexists do
+        exists k: slot_t do w.slot[k].state != EMPTY endexists do
     w.expected := seq_add(w.expected, 1);
     w.head := slot_add(w.head, 1);
   endwhile;
   w.loss_armed := false;
 end;
 
--- settle the head after it moved or emptied
+-- move an unsequenced head off an empty slot
 procedure settle(var w: context_word_t);
 begin
   if !w.sequenced then
@@ -170,12 +172,11 @@ begin
            endexists) do
       w.head := slot_add(w.head, 1);
     endwhile;
-  elsif w.synchronized & !w.enabled & w.slot[w.head].state = EMPTY then
-    skip_missing(w, false);
   endif;
 end;
 
--- follow-on target: the head to release, or the slot that arms the loss wait
+-- follow-on target: the head to release or drain, or the slot that arms the
+-- loss wait
 procedure plan_follow_on(w: context_word_t; var x: effect_t);
 var
   found: boolean;
@@ -186,8 +187,15 @@ begin
       x.follow := true;
       x.follow_slot := w.head;
     endif;
-  elsif w.sequenced & w.slot[w.head].state = EMPTY then
-    if w.synchronized & w.enabled & !w.loss_armed then
+  elsif w.sequenced & w.slot[w.head].state = EMPTY & w.synchronized then
+    if !w.enabled then
+      if exists k: slot_t do
+           w.slot[k].state = FILLING | w.slot[k].state = PRESENT
+         endexists then
+        x.follow := true;
+        x.follow_slot := w.head;
+      endif;
+    elsif !w.loss_armed then
       found := false;
       for k := 1 to SLOTS - 1 do
         if !found & w.slot[slot_add(w.head, k)].state = PRESENT then
@@ -206,9 +214,9 @@ var
   d: distance_t;
   k: distance_t;
   s: slot_t;
-  was_empty: boolean;
+  hold: boolean;
 begin
-  was_empty := all_empty(w);
+  hold := false;
   x.outcome := OUT_OF_WINDOW;
 
   if !w.enabled then
@@ -221,8 +229,8 @@ begin
       reserve(w, s, false, w.next_tag, x);
       w.next_tag := seq_add(w.next_tag, 1);
       w.tail := slot_add(s, 1);
-    elsif w.slot[s].state = READING & !final then
-      x.outcome := RETRY;
+    elsif w.slot[s].state = READING then
+      hold := true;
     endif;
 
   elsif q = 0 then
@@ -231,9 +239,7 @@ begin
   -- first packet
   elsif !w.synchronized then
     if w.first_pending then
-      if !final then
-        x.outcome := RETRY;
-      endif;
+      hold := true;
     else
       reserve(w, w.head, false, q, x);
       w.first_pending := true;
@@ -251,25 +257,21 @@ begin
         reserve(w, s, false, q, x);
       case FILLING:
         if w.slot[s].lap then
-          x.outcome := LATE;
+          hold := true;
         else
           x.outcome := DUPLICATE;
         endif;
       case PRESENT:
         x.outcome := DUPLICATE;
       case READING:
-        if !final then
-          x.outcome := RETRY;
-        endif;
+        hold := true;
       endswitch;
 
     -- one lap ahead, window full
     elsif d < 2 * SLOTS then
       k := d - SLOTS;
       if lap_pending(w) then
-        if !final then
-          x.outcome := RETRY;
-        endif;
+        hold := true;
       elsif forall i: slot_t do
               i > k | w.slot[slot_add(w.head, i)].state = EMPTY
             endforall then
@@ -277,9 +279,7 @@ begin
       elsif exists i: slot_t do
               i <= k & w.slot[slot_add(w.head, i)].state = READING
             endexists then
-        if !final then
-          x.outcome := RETRY;
-        endif;
+        hold := true;
       endif;
 
     elsif d >= LATE_FROM then
@@ -287,22 +287,37 @@ begin
     endif;
   endif;
 
-  -- bad run and resynchronization
-  if w.enabled & w.sequenced then
-    if (x.outcome = LATE | x.outcome = OUT_OF_WINDOW) & was_empty then
-      if w.bad_run + 1 >= RESYNC_THRESHOLD then
+  -- a hold after a failed final request is dropped at once
+  if hold & !final & !w.hold_failed then
+    x.outcome := RETRY;
+  endif;
+  if final & x.outcome != ACCEPT then
+    w.hold_failed := true;
+  endif;
+  if x.outcome = ACCEPT & w.sequenced then
+    w.bad_run := 0;
+  endif;
+end;
+
+-- frame-end verdict of a drop, the bad run counts only good frames
+procedure verdict(var w: context_word_t; e: event_t);
+begin
+  if e.good & w.enabled & w.sequenced then
+    if (e.outcome = LATE | e.outcome = OUT_OF_WINDOW) & all_empty(w) then
+      if w.bad_run + 1 >= RESYNC_THRESHOLD & w.synchronized then
         w.bad_run := 0;
         w.synchronized := false;
-      else
+        w.loss_armed := false;
+      elsif w.bad_run + 1 < RESYNC_THRESHOLD then
         w.bad_run := w.bad_run + 1;
       endif;
-    elsif x.outcome != RETRY then
+    else
       w.bad_run := 0;
     endif;
   endif;
 end;
 
-procedure commit(var w: context_word_t; s: slot_t; good: boolean;
+procedure commit(var w: context_word_t; s: slot_t; good: boolean; due: boolean;
                  var x: effect_t);
 var
   k: distance_t;
@@ -319,27 +334,11 @@ begin
     endif;
     if s = w.head then
       settle(w);
-      plan_follow_on(w, x);
     endif;
-
-  elsif !w.sequenced then
-    w.slot[s].state := PRESENT;
-    x.write_descriptor := true;
-
-  -- first packet sets the expected sequence
-  elsif !w.synchronized then
-    if !w.first_pending | s != w.head then
-      error "first commit not at the head";
-    endif;
-    w.expected := w.first_sequence;
-    w.synchronized := true;
-    w.first_pending := false;
-    w.slot[s].state := PRESENT;
-    x.write_descriptor := true;
-    x.restart := true;
+    plan_follow_on(w, x);
 
   -- lap reservation moves the window
-  elsif w.slot[s].lap then
+  elsif w.sequenced & w.synchronized & w.slot[s].lap then
     k := (s + SLOTS - w.head) % SLOTS;
     if forall i: slot_t do
          i >= k | w.slot[slot_add(w.head, i)].state = EMPTY
@@ -350,23 +349,32 @@ begin
       w.slot[s].lap := false;
       w.loss_armed := false;
       x.write_descriptor := true;
-      settle(w);
-      plan_follow_on(w, x);
     else
       w.slot[s].state := EMPTY;
       w.slot[s].lap := false;
       x.outcome := OUT_OF_WINDOW;
     endif;
+    plan_follow_on(w, x);
 
-  -- plain reservation, arms the wait of a missing head
+  -- plain reservation, chains only a head that it made due
   else
+    if w.sequenced & !w.synchronized then
+      if !w.first_pending | s != w.head then
+        error "first commit not at the head";
+      endif;
+      w.expected := w.first_sequence;
+      w.synchronized := true;
+      w.first_pending := false;
+      x.restart := true;
+    endif;
     w.slot[s].state := PRESENT;
     x.write_descriptor := true;
-    if s = w.head then
+    if w.sequenced & s = w.head then
       w.loss_armed := false;
-    elsif w.enabled & s != w.head & w.slot[w.head].state = EMPTY & !w.loss_armed then
-      w.loss_armed := true;
-      x.armed := true;
+    endif;
+    plan_follow_on(w, x);
+    if x.follow & w.slot[w.head].state = PRESENT & !(s = w.head & due) then
+      x.follow := false;
     endif;
   endif;
 end;
@@ -403,14 +411,18 @@ begin
   case EV_ALLOCATE:
     allocate(w, e.sequence, e.final, x);
 
+  case EV_VERDICT:
+    verdict(w, e);
+
   case EV_COMMIT:
-    commit(w, e.slot, e.good, x);
+    commit(w, e.slot, e.good, due, x);
 
   case EV_READ_DONE:
     if w.slot[e.slot].state != READING then
       error "read done of a slot that is not reading";
     endif;
     w.slot[e.slot].state := EMPTY;
+    w.hold_failed := false;
     if e.slot = w.head then
       settle(w);
       plan_follow_on(w, x);
@@ -421,34 +433,35 @@ begin
     clear_effect(plan);
     plan_follow_on(w, plan);
     if plan.follow & plan.follow_slot = e.slot then
-      if e.slot = w.head then
+      if e.slot != w.head then
+        w.loss_armed := true;
+        x.armed := true;
+      elsif w.slot[e.slot].state = PRESENT then
         if due & credit > 0 then
           release(w, credit, descriptor, x);
         endif;
       else
-        w.loss_armed := true;
-        x.armed := true;
+        skip_missing(w);
+        plan_follow_on(w, x);
       endif;
     endif;
 
-  case EV_SCAN_RELEASE:
-    plan_follow_on(w, x);
-
-  case EV_SCAN_SKIP:
-    if w.sequenced & w.synchronized & w.loss_armed & expired &
-       w.slot[w.head].state = EMPTY then
-      skip_missing(w, true);
-      settle(w);
+  -- the engine acts on its own state, not on the scanner's view
+  case EV_SCAN:
+    if w.slot[w.head].state = PRESENT then
+      plan_follow_on(w, x);
+    elsif w.sequenced & w.synchronized & w.loss_armed & expired &
+          w.slot[w.head].state = EMPTY then
+      skip_missing(w);
       plan_follow_on(w, x);
     endif;
 
-  -- a disabled context skips at once, so it never waits
+  -- a disabled context drains through its follow-ons
   case EV_DISABLE:
     w.enabled := false;
     if w.sequenced then
       w.loss_armed := false;
     endif;
-    settle(w);
     plan_follow_on(w, x);
 
   -- enable waits for the drain, a context starts unsynchronized
@@ -460,10 +473,12 @@ begin
       w.first_pending := false;
       w.loss_armed := false;
       w.bad_run := 0;
+      w.hold_failed := false;
       w.tail := w.head;
       w.next_tag := 1;
       x.restart := true;
     endif;
+    plan_follow_on(w, x);
   endswitch;
   tidy(w);
 end;
@@ -473,7 +488,8 @@ end;
 type
   queue_index_t: 0..CREDITS-1;
   follow_index_t: 0..FOLLOW_DEPTH-1;
-  classifier_phase_t: enum { IDLE, REQUEST, WAITING, HELD, WRITING };
+  classifier_phase_t: enum { IDLE, REQUEST, WAITING, HELD, WRITING, DRAINING,
+                              VERDICT };
   reader_phase_t: enum { READER_IDLE, READER_BUSY, READER_DONE };
   arrival_t: 0..2 * SLOTS + 3;
 
@@ -495,6 +511,7 @@ var
   table: context_word_t;
   descriptor: array [slot_t] of seq_t;
   credit: credit_t;
+  -- stages B, C and R, and the older register
   s1: stage_t;
   s2: stage_t;
   s3: stage_t;
@@ -512,12 +529,13 @@ var
   classifier_final: boolean;
   classifier_slot: slot_t;
   classifier_tag: seq_t;
+  classifier_outcome: outcome_t;
+  classifier_good: boolean;
   packet_end: boolean;
   packet_end_slot: slot_t;
   packet_end_good: boolean;
   packet_end_tag: seq_t;
   scan_offer: boolean;
-  scan_skip: boolean;
   host_offer: boolean;
   host_event: event_t;
 
@@ -541,6 +559,7 @@ begin
   e.sequence := 0;
   e.final := false;
   e.good := false;
+  e.outcome := ACCEPT;
   e.sequenced := false;
   return e;
 end;
@@ -648,13 +667,19 @@ begin
   return n;
 end;
 
--- stage 0, one event a cycle by priority
+-- stage A, one event a cycle by priority
 procedure arbitrate(var e: event_t; var granted: boolean);
 var
   room: boolean;
 begin
   granted := false;
   room := follow_count + in_flight() + 1 <= FOLLOW_DEPTH;
+
+  -- hold the winner while stage B has its context, there is one context
+  if s1.valid then
+    return;
+  endif;
+
   if room & reader_phase = READER_DONE then
     e := blank_event(EV_READ_DONE);
     e.slot := reader_entry.slot;
@@ -670,6 +695,14 @@ begin
     undefine packet_end_slot;
     undefine packet_end_good;
     undefine packet_end_tag;
+    granted := true;
+  elsif room & classifier_phase = VERDICT then
+    e := blank_event(EV_VERDICT);
+    e.outcome := classifier_outcome;
+    e.good := classifier_good;
+    classifier_phase := IDLE;
+    undefine classifier_outcome;
+    undefine classifier_good;
     granted := true;
   elsif room & classifier_phase = REQUEST then
     e := blank_event(EV_ALLOCATE);
@@ -689,13 +722,8 @@ begin
     undefine follow[follow_count];
     granted := true;
   elsif room & scan_offer then
-    if scan_skip then
-      e := blank_event(EV_SCAN_SKIP);
-    else
-      e := blank_event(EV_SCAN_RELEASE);
-    endif;
+    e := blank_event(EV_SCAN);
     scan_offer := false;
-    undefine scan_skip;
     granted := true;
   elsif room & host_offer then
     e := host_event;
@@ -705,7 +733,7 @@ begin
   endif;
 end;
 
--- stage 3 effects reach the sources and the release queue
+-- stage R effects reach the sources and the release queue
 procedure deliver(s: stage_t);
 var
   x: effect_t;
@@ -727,6 +755,18 @@ begin
       endif;
       classifier_phase := HELD;
       classifier_sequence := s.event.sequence;
+
+    -- The verdict treats late and out of window alike, and a duplicate and
+    -- a sequence error alike, so one of each pair stands for both.
+    elsif x.outcome != DISABLED then
+      classifier_phase := DRAINING;
+      if x.outcome = LATE then
+        classifier_outcome := OUT_OF_WINDOW;
+      elsif x.outcome = SEQUENCE_ERROR then
+        classifier_outcome := DUPLICATE;
+      else
+        classifier_outcome := x.outcome;
+      endif;
     else
       classifier_phase := IDLE;
     endif;
@@ -794,12 +834,13 @@ begin
   undefine classifier_final;
   undefine classifier_slot;
   undefine classifier_tag;
+  undefine classifier_outcome;
+  undefine classifier_good;
   packet_end := false;
   undefine packet_end_slot;
   undefine packet_end_good;
   undefine packet_end_tag;
   scan_offer := false;
-  undefine scan_skip;
   host_offer := false;
   undefine host_event;
   undefine payload;
@@ -829,24 +870,18 @@ begin
   clear_stage(next2);
   clear_stage(next3);
 
-  -- stage 2, decide on the word forwarded from stage 3
+  -- stage C, decide from the registers of stage B
   if s2.valid then
     word := s2.word;
-    if s3.valid then
-      word := s3.word;
-    endif;
     if word != reference then
       error "pipelined context word differs from the reference";
     endif;
     slot_descriptor := 0;
     if s2.event.kind = EV_FOLLOW_ON & word.slot[s2.event.slot].state = PRESENT then
-      if s3.valid & s3.effect.write_descriptor & s3.event.slot = s2.event.slot then
-        slot_descriptor := s3.event.sequence;
-      elsif isundefined(s2.descriptor) then
+      if isundefined(s2.descriptor) then
         error "pipelined descriptor was never written";
-      else
-        slot_descriptor := s2.descriptor;
       endif;
+      slot_descriptor := s2.descriptor;
       if slot_descriptor != reference_descriptor[s2.event.slot] then
         error "pipelined descriptor differs from the reference";
       endif;
@@ -878,13 +913,16 @@ begin
     undefine next3.effect.armed;
     undefine next3.effect.restart;
     undefine next3.effect.rotation;
+    if s2.event.kind != EV_ALLOCATE then
+      undefine next3.effect.outcome;
+    endif;
     if s2.event.kind != EV_ALLOCATE | x.outcome != ACCEPT then
       undefine next3.effect.slot;
       undefine next3.effect.tag;
     endif;
   endif;
 
-  -- stage 1, RAM data or the newer word from stage 3 or the write register
+  -- stage B, RAM data or the newer word from the result or older register
   if s1.valid then
     next2 := s1;
     if s3.valid then
@@ -900,7 +938,7 @@ begin
     endif;
   endif;
 
-  -- stage 0, the RAM read sees the table before this edge's write
+  -- stage A, the RAM read sees the table before this edge's write
   arbitrate(e, granted);
   if granted then
     next1.valid := true;
@@ -911,7 +949,7 @@ begin
     endif;
   endif;
 
-  -- stage 3, write back and effects
+  -- stage R, write back and effects
   if s3.valid then
     table := s3.word;
     if s3.effect.write_descriptor then
@@ -934,7 +972,7 @@ begin
   s2 := next2;
   s3 := next3;
   undefine s2.descriptor;
-  if s2.valid & s2.event.kind = EV_FOLLOW_ON then
+  if s2.valid & s2.event.kind = EV_FOLLOW_ON & !isundefined(next2.descriptor) then
     s2.descriptor := next2.descriptor;
   endif;
   undefine written.descriptor;
@@ -1011,6 +1049,17 @@ ruleset good: boolean do
   end;
 endruleset;
 
+ruleset good: boolean do
+  rule "verdict"
+    classifier_phase = DRAINING
+  ==>
+  begin
+    classifier_phase := VERDICT;
+    classifier_good := good;
+    tick();
+  end;
+endruleset;
+
 -- egress reader
 rule "reader takes entry"
   reader_phase = READER_IDLE & queue_count > 0
@@ -1047,9 +1096,11 @@ begin
   if credit = CREDITS then
     error "credit returned beyond the queue depth";
   endif;
-  credit := credit + 1;
   credit_returns := credit_returns - 1;
   tick();
+
+  -- add the credit at the edge, after stage C has read the count
+  credit := credit + 1;
 end;
 
 -- scanner, from the shadow of the last decided state
@@ -1061,7 +1112,6 @@ rule "scanner sees"
 ==>
 begin
   scan_offer := true;
-  scan_skip := reference.slot[reference.head].state != PRESENT;
   tick();
 end;
 
