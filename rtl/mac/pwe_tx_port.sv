@@ -18,6 +18,7 @@ module pwe_tx_port
   input  logic [1:0]  txw_bytes,
   input  logic        txw_error,
   output logic        tx_port_reset,
+  output logic        frame_sent,
 
   output logic [7:0]  tx_data,
   output logic        tx_en,
@@ -150,8 +151,7 @@ module pwe_tx_port
   logic [1:0]  a_fcs_index;
 
   // frame end report
-  logic [10:0] done_bytes;
-  logic        done_bad, done_pulse;
+  logic        done_pulse;
 
   // register the FIFO head
   // The block RAM output is slow, so the sequencer sees the head word only
@@ -199,8 +199,6 @@ module pwe_tx_port
       a_bad       <= 1'b0;
       a_byte      <= '0;
       a_fcs_index <= '0;
-      done_bytes  <= '0;
-      done_bad    <= 1'b0;
       done_pulse  <= 1'b0;
     end else begin
       a_en        <= 1'b0;
@@ -282,16 +280,15 @@ module pwe_tx_port
           a_fcs_index <= step[1:0];
           step        <= step + 1'b1;
           if (step == 4'd3) begin
-            state      <= TX_GAP;
-            step       <= '0;
-            done_bytes <= frame_bytes + 11'd4;
-            done_bad   <= bad_fcs;
-            done_pulse <= 1'b1;
+            state <= TX_GAP;
+            step  <= '0;
           end
         end
 
+        // report the frame as its last byte leaves the line
         TX_GAP: begin
-          step <= step + 1'b1;
+          done_pulse <= step == '0;
+          step       <= step + 1'b1;
           if (step == 4'(GAP_STEPS - 1)) state <= TX_IDLE;
         end
 
@@ -318,24 +315,43 @@ module pwe_tx_port
     end
   end
 
+  // report each frame end to the core
+  // The report is reset only with the core, so that a frame that ends just
+  // before a port reset still reaches the counters and the reader.
+  logic        rst_report_n;
+  logic [10:0] done_bytes;
+  logic        done_bad;
+
+  pwe_reset_sync report_reset (
+    .clk(clk_tx), .rst_n_in(rst_core_n), .rst_n_out(rst_report_n)
+  );
+
+  always_ff @(posedge clk_tx or negedge rst_report_n) begin
+    if (!rst_report_n) begin
+      done_bytes <= '0;
+      done_bad   <= 1'b0;
+    end else if (done_pulse) begin
+      done_bytes <= frame_bytes + 11'd4;
+      done_bad   <= bad_fcs;
+    end
+  end
+
   // count frames in the core
   // The end report is held for a whole frame time, far longer than the
   // pulse takes to cross, so the core samples it directly on the pulse.
-  logic done_seen;
-
   pwe_pulse_sync done_to_core (
     .source_clk   (clk_tx),
-    .source_rst_n (rst_tx_n),
+    .source_rst_n (rst_report_n),
     .source_pulse (done_pulse),
     .dest_clk     (clk_core),
-    .dest_rst_n   (port_enable),
-    .dest_pulse   (done_seen)
+    .dest_rst_n   (rst_core_n),
+    .dest_pulse   (frame_sent)
   );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int i = 0; i < 3; i++) counters[i] <= '0;
-    end else if (done_seen) begin
+    end else if (frame_sent) begin
       counters[0] <= counters[0] + 1'b1;
       counters[1] <= counters[1] + 32'(done_bytes);
       counters[2] <= counters[2] + 32'(done_bad);

@@ -31,6 +31,7 @@ module pwe_egress_reader
   output logic [1:0]          txw_bytes,
   output logic                txw_error,
   input  logic                tx_port_reset,
+  input  logic                tx_frame_sent,
 
   output logic                read_done_valid,
   input  logic                read_done_ready,
@@ -46,6 +47,7 @@ module pwe_egress_reader
   localparam int PACKETS      = 2 ** PACKETS_LOG2;
   localparam int ROW_BYTES    = 12;
   localparam int BURST_BYTES  = READ_BURST_ROWS * ROW_BYTES;
+  localparam int UNSENT_W     = 11;  // one frame per transmit FIFO word at most
 
   typedef struct packed {
     logic              parity_error;
@@ -72,8 +74,9 @@ module pwe_egress_reader
   read_done_t            done_entry;
   logic [PACKETS_LOG2:0] done_count;
 
-  // Take a packet only if its read_done is sure to find room
-  assign release_ready = !fetch_active && pending_ready && frame_ready &&
+  // Take a packet only if its read_done is sure to find room, and leave
+  // later releases in the queue during a transmit reset
+  assign release_ready = !fetch_active && !tx_port_reset && pending_ready && frame_ready &&
                          (pending_count + done_count < (PACKETS_LOG2 + 1)'(PACKETS));
 
   pwe_sync_fifo #(
@@ -274,10 +277,28 @@ module pwe_egress_reader
     end
   end
 
-  // count frames dropped by a transmit reset
+  // count frames lost to a transmit reset
+  // A frame is handed over with its first word and is lost unless the MAC
+  // reports it sent, so a frame whole in the MAC's FIFO counts as well as a
+  // frame cut here. The count is settled as the reset ends, because a report
+  // from just before the reset crosses in three cycles and the reset lasts
+  // longer.
+  logic [UNSENT_W-1:0] unsent;
+  logic                handed, reset_seen, settle;
+
+  assign handed = transfer && !out_started;
+  assign settle = reset_seen && !tx_port_reset;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)             tx_reset_discards <= '0;
-    else if (discard_start) tx_reset_discards <= tx_reset_discards + 1'b1;
+    if (!rst_n) begin
+      unsent            <= '0;
+      reset_seen        <= 1'b0;
+      tx_reset_discards <= '0;
+    end else begin
+      unsent     <= (settle ? '0 : unsent) + UNSENT_W'(handed) - UNSENT_W'(tx_frame_sent);
+      reset_seen <= tx_port_reset;
+      if (settle) tx_reset_discards <= tx_reset_discards + 32'(unsent);
+    end
   end
 
   // Room is reserved at request time, so these never stop a write

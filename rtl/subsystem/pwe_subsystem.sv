@@ -169,7 +169,7 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0]       txw_valid, txw_ready, txw_last, txw_error;
   logic [MAC_PORTS-1:0][31:0] txw_data;
   logic [MAC_PORTS-1:0][1:0]  txw_bytes;
-  logic [MAC_PORTS-1:0]       tx_port_reset;
+  logic [MAC_PORTS-1:0]       tx_port_reset, tx_frame_sent;
   logic [31:0]                tx_counters [MAC_PORTS][3];
   logic [MAC_PORTS-1:0][31:0] tx_reset_discards;
 
@@ -187,6 +187,7 @@ module pwe_subsystem
       .txw_bytes          (txw_bytes[m]),
       .txw_error          (txw_error[m]),
       .tx_port_reset      (tx_port_reset[m]),
+      .frame_sent         (tx_frame_sent[m]),
       .tx_data            (tx_data[m]),
       .tx_en              (tx_en[m]),
       .tx_er              (tx_er[m]),
@@ -494,6 +495,7 @@ module pwe_subsystem
       .txw_bytes         (txw_bytes[NET_PORTS + a]),
       .txw_error         (txw_error[NET_PORTS + a]),
       .tx_port_reset     (tx_port_reset[NET_PORTS + a]),
+      .tx_frame_sent     (tx_frame_sent[NET_PORTS + a]),
       .read_done_valid   (read_done_valid[a]),
       .read_done_ready   (read_done_ready[a]),
       .read_done         (read_done[a]),

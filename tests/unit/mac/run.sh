@@ -27,7 +27,7 @@ run() {
   fi
   echo "run.sh: running $name"
   "$out/$name/$name" +verilator+seed+$seed > "$out/$name.log" 2>&1
-  grep -E "phase|ERROR|passed|failed|dropped|back" "$out/$name.log" | sed "s/^/  /"
+  grep -E "phase|ERROR|passed|failed|dropped|back|cut at" "$out/$name.log" | sed "s/^/  /"
   result=$(grep -E "^[a-z_0-9]+: [0-9]+ passed, [0-9]+ failed" "$out/$name.log" | tail -n 1)
   if [ -z "$result" ]; then
     echo "run.sh: $name gave no result line"

@@ -94,7 +94,7 @@ module tb_mac;
   logic        txw_valid = 1'b0, txw_ready, txw_last = 1'b0, txw_error = 1'b0;
   logic [31:0] txw_data = '0;
   logic [1:0]  txw_bytes = '0;
-  logic        tx_port_reset;
+  logic        tx_port_reset, frame_sent;
   logic [7:0]  tx_data;
   logic        tx_en, tx_er;
   logic [31:0] tx_counters [3];
@@ -109,18 +109,22 @@ module tb_mac;
   pwe_tx_port #(.FIFO_DEPTH_LOG2(10)) tx_port (
     .clk_tx, .clk_core, .rst_core_n, .port_reset_request(tx_reset_request), .pause,
     .txw_valid, .txw_ready, .txw_data, .txw_last, .txw_bytes, .txw_error,
-    .tx_port_reset, .tx_data, .tx_en, .tx_er, .counters(tx_counters)
+    .tx_port_reset, .frame_sent, .tx_data, .tx_en, .tx_er, .counters(tx_counters)
   );
 
   // expected totals
   longint good_frames, good_bytes, fcs_errors, length_errors, drops, aborts;
-  longint sent_frames, sent_bytes, sent_inverted, cut_frames, lost_pulses;
+  longint sent_frames, sent_bytes, sent_inverted, cut_frames, lost_pulses, sent_reports;
   realtime last_activity;
 
   task automatic clear_totals();
     good_frames = 0; good_bytes = 0; fcs_errors = 0; length_errors = 0;
     drops = 0; aborts = 0; sent_frames = 0; sent_bytes = 0; sent_inverted = 0;
+    sent_reports = 0;
   endtask
+
+  // count the reports of frames sent, which the egress reader sees
+  always @(posedge clk_core) if (frame_sent) sent_reports++;
 
   // transmit writer, the egress reader's part
   Frame tx_to_send[$], tx_expected[$];
@@ -275,6 +279,9 @@ module tb_mac;
     end
   endfunction
 
+  // mark a frame cut when a reset, not the sequencer, ends it
+  always @(negedge tx_en) if (!tx_port.rst_tx_n) line_cut = 1'b1;
+
   always @(negedge clk_tx) begin
     if (tx_port_reset || !rst_core_n) gap_unchecked = 1'b1;
     if (tx_en) begin
@@ -287,13 +294,12 @@ module tb_mac;
         if (pause && $realtime - pause_since > 100.0) fail("frame started while paused");
         gap_unchecked = 1'b0;
       end
-      if (tx_port_reset) line_cut = 1'b1;
       line_bytes.push_back(tx_data);
       if (tx_er) fail("tx_er asserted");
     end else begin
       if (line_active) begin
         line_active = 1'b0;
-        if (line_cut || tx_port_reset || !rst_core_n) cut_frames++;
+        if (line_cut) cut_frames++;
         else check_line_frame(line_bytes);
         idle_cycles = 0;
       end
@@ -506,6 +512,7 @@ module tb_mac;
     if (tx_counters[0] != 32'(sent_frames)) fail($sformatf("frames sent %0d, expected %0d", tx_counters[0], sent_frames));
     if (tx_counters[1] != 32'(sent_bytes)) fail($sformatf("bytes sent %0d, expected %0d", tx_counters[1], sent_bytes));
     if (tx_counters[2] != 32'(sent_inverted)) fail($sformatf("inverted %0d, expected %0d", tx_counters[2], sent_inverted));
+    if (sent_reports != sent_frames) fail($sformatf("%0d frames reported sent, expected %0d", sent_reports, sent_frames));
     $display("[%t] counters rx %0d %0d %0d %0d %0d %0d, tx %0d %0d %0d", $time,
              rx_counters[0], rx_counters[1], rx_counters[2], rx_counters[3], rx_counters[4],
              rx_counters[5], tx_counters[0], tx_counters[1], tx_counters[2]);
@@ -525,7 +532,7 @@ module tb_mac;
     realtime stop_time, restart_time;
     byte unsigned data[$];
     Frame frame;
-    int lost_before, count;
+    int lost_before, count, cut_before;
 
     $timeformat(-9, 0, " ns", 12);
     clear_totals();
@@ -660,6 +667,50 @@ module tb_mac;
     writer_percent = 95;
     wait_quiet();
     check_counters();
+    end_phase();
+
+    begin_phase("transmit reset with whole frames waiting");
+    loop_on = 1'b0;
+    @(posedge clk_core) pause <= 1'b1;
+    pause_since = $realtime;
+    count = int'(sent_frames);
+    cut_before = int'(cut_frames);
+    send_random(3, 60, 300);
+    wait (tx_to_send.size() == 0 && write_frame == null);
+    #2000.0;
+    if (sent_reports != count) fail("a frame was reported while paused");
+    @(posedge clk_core) tx_reset_request <= 1'b1;
+    @(posedge clk_core) tx_reset_request <= 1'b0;
+    @(negedge tx_port_reset);
+    pause <= 1'b0;
+    wait_quiet();
+    if (sent_frames != count || sent_reports != count || cut_frames != cut_before)
+      fail("a frame flushed by the reset reached the line or was reported");
+    tx_expected = {};
+    send_random(3, 60, 300);
+    wait_quiet();
+    check_counters();
+    end_phase();
+
+    // Move the reset across the end of a frame. A frame whose last byte
+    // left is reported, and one cut is not.
+    begin_phase("transmit reset at a frame end");
+    tx_loose = 1'b1;
+    count = int'(cut_frames);
+    for (int i = 0; i < 48; i++) begin
+      frame = random_frame(100);
+      tx_to_send.push_back(frame);
+      @(posedge tx_en);
+      #(8.0 * (8 + 100 + 4) - 60.0 + 2.5 * i);
+      @(posedge clk_core) tx_reset_request <= 1'b1;
+      @(posedge clk_core) tx_reset_request <= 1'b0;
+      wait_quiet();
+      tx_expected = {};
+      check_counters();
+    end
+    if (cut_frames == count || cut_frames - count == 48) fail("the resets did not straddle the frame end");
+    $display("[%t] %0d of 48 frames cut at their end", $time, cut_frames - count);
+    tx_loose = 1'b0;
     end_phase();
 
     begin_phase("receive clock stop");

@@ -27,6 +27,8 @@ module reader_harness
   int push_percent    = 30;
   int length_mode     = 0;
   bit push_enable     = 1;
+  int mac_percent     = 20;
+  bit mac_hold        = 0;
   logic tx_port_reset = 1'b0;
 
   // results
@@ -39,6 +41,8 @@ module reader_harness
   int row_errors       = 0;
   int words_in_frame   = 0;
   int pushes           = 0;
+  int mac_frames       = 0;
+  int frames_reported  = 0;
   bit after_reset_checked = 0;
   bit after_reset_ok      = 0;
 
@@ -56,6 +60,7 @@ module reader_harness
   read_done_t  read_done;
   logic        parity_error;
   logic [31:0] tx_reset_discards;
+  logic        tx_frame_sent = 1'b0;
 
   pwe_release_queue queue (
     .clk           (clk),
@@ -89,6 +94,7 @@ module reader_harness
     .txw_bytes         (txw_bytes),
     .txw_error         (txw_error),
     .tx_port_reset     (tx_port_reset),
+    .tx_frame_sent     (tx_frame_sent),
     .read_done_valid   (read_done_valid),
     .read_done_ready   (read_done_ready),
     .read_done         (read_done),
@@ -178,6 +184,32 @@ module reader_harness
     read_done_ready = ($urandom_range(1, 100) <= done_percent);
   end
 
+  // MAC model
+  // Whole frames leave one at a time, each reported one to three cycles
+  // later as the report crosses from the transmit clock. A reset flushes the
+  // frames not yet sent, but a report already on its way still arrives.
+  int report_delays [$];
+  int mac_wait = 0;
+
+  task automatic send_frame(int delay);
+    mac_frames--;
+    report_delays.push_back(delay);
+    mac_wait = 3;
+  endtask
+
+  always @(negedge clk) begin
+    tx_frame_sent = 1'b0;
+    foreach (report_delays[i]) report_delays[i]--;
+    if (report_delays.size() > 0 && report_delays[0] <= 0) begin
+      void'(report_delays.pop_front());
+      tx_frame_sent = 1'b1;
+      frames_reported++;
+    end
+    if (mac_wait > 0) mac_wait--;
+    else if (!tx_port_reset && !mac_hold && mac_frames > 0 && $urandom_range(1, 100) <= mac_percent)
+      send_frame($urandom_range(1, 3));
+  end
+
   // Rows back to this port
   always @(posedge clk) begin
     if (row_valid && row_port == PORT_W'(PORT)) begin
@@ -203,11 +235,20 @@ module reader_harness
       failures++;
     end
 
-    // the MAC drops the partial frame
+    if (tx_port_reset && queue_valid && queue_ready) begin
+      $display("FAIL port %0d took a release during a transmit reset", PORT);
+      failures++;
+    end
+
+    // the MAC drops the partial frame and the whole frames not yet sent
     if (tx_port_reset && words_in_frame > 0) begin
       frames_discarded++;
       words_in_frame = 0;
       void'(frames.pop_front());
+    end
+    if (tx_port_reset) begin
+      frames_discarded += mac_frames;
+      mac_frames = 0;
     end
 
     if (reset_before && !tx_port_reset && !after_reset_checked) begin
@@ -252,6 +293,7 @@ module reader_harness
             failures++;
           end
           frames_done++;
+          mac_frames++;
           bytes_done += length;
           words_in_frame = 0;
           void'(frames.pop_front());
@@ -284,6 +326,10 @@ module reader_harness
     bad = 0;
     if (tx_reset_discards != 32'(frames_discarded)) begin
       $display("FAIL port %0d discard counter %0d, expected %0d", PORT, tx_reset_discards, frames_discarded);
+      bad++;
+    end
+    if (mac_frames != 0 || report_delays.size() != 0) begin
+      $display("FAIL port %0d MAC still holds %0d frames and %0d reports", PORT, mac_frames, report_delays.size());
       bad++;
     end
     if (parity_pulses != row_errors) begin

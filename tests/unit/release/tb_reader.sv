@@ -61,6 +61,8 @@ module tb_reader;
   endtask
 
   // Random transmit resets
+  // A real port holds its reset for at least five cycles, longer than a
+  // frame report takes to cross.
   bit random_resets = 0;
 
   initial begin
@@ -69,7 +71,7 @@ module tb_reader;
       if (random_resets) begin
         @(negedge clk);
         harness.tx_port_reset = 1'b1;
-        wait_cycles($urandom_range(1, 120));
+        wait_cycles($urandom_range(5, 120));
         @(negedge clk);
         harness.tx_port_reset = 1'b0;
       end
@@ -131,21 +133,63 @@ module tb_reader;
     throughput("full frames, latency 20 to 40 cycles", 20, 40);
     throughput("full frames, latency 50 to 60 cycles", 50, 60);
 
-    // Reset in mid-frame, then a transfer in the first cycle after it
+    // Reset in mid-frame with the next frame taken, then a transfer in the
+    // first cycle after it
     $display("tb_reader: transmit reset in mid-frame");
     begin
       int discarded;
-      wait (harness.words_in_frame >= 10);
+      harness.length_mode = 0;
+      wait (harness.words_in_frame >= 10 && harness.reader.frame_count >= 1);
       @(negedge clk);
-      discarded = harness.frames_discarded;
+      discarded = harness.frames_discarded + harness.mac_frames;
       harness.after_reset_checked = 0;
       harness.tx_port_reset = 1'b1;
       wait_cycles(400);
       @(negedge clk);
       harness.tx_port_reset = 1'b0;
       wait_cycles(3);
-      check("mid-frame reset drops one frame", harness.frames_discarded == discarded + 1);
+      check("mid-frame reset drops the frame and those waiting in the MAC",
+            harness.frames_discarded == discarded + 1 && harness.reader.tx_reset_discards == 32'(discarded + 1));
       check("transfer in the first cycle after the reset", harness.after_reset_checked && harness.after_reset_ok);
+    end
+
+    // Hold whole frames in the MAC, as a paused port does, then reset
+    $display("tb_reader: transmit reset with whole frames waiting in the MAC");
+    begin
+      int discarded;
+      harness.mac_hold = 1;
+      wait (harness.mac_frames >= 3 && harness.words_in_frame == 0);
+      @(negedge clk);
+      discarded = harness.frames_discarded;
+      harness.tx_port_reset = 1'b1;
+      wait_cycles(20);
+      @(negedge clk);
+      harness.tx_port_reset = 1'b0;
+      harness.mac_hold = 0;
+      wait_cycles(3);
+      check("reset counts every whole frame not yet sent",
+            harness.frames_discarded >= discarded + 3 && harness.reader.tx_reset_discards == 32'(harness.frames_discarded));
+    end
+
+    // A frame sent just before the reset is reported during it, and is not lost
+    $display("tb_reader: transmit reset while a frame report crosses");
+    begin
+      int discarded, reported;
+      harness.mac_hold = 1;
+      wait (harness.mac_frames >= 2 && harness.words_in_frame == 0);
+      @(negedge clk);
+      harness.send_frame(3);
+      discarded = harness.frames_discarded + harness.mac_frames;
+      reported = harness.frames_reported;
+      harness.tx_port_reset = 1'b1;
+      wait_cycles(5);
+      @(negedge clk);
+      harness.tx_port_reset = 1'b0;
+      harness.mac_hold = 0;
+      wait_cycles(3);
+      check("frame reported during the reset is not counted",
+            harness.frames_reported == reported + 1 && harness.frames_discarded == discarded &&
+            harness.reader.tx_reset_discards == 32'(discarded));
     end
 
     // Reset between frames drops nothing
