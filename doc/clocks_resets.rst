@@ -259,6 +259,11 @@ arrive out of order.
      - 8 ns
    * - ``clk_core``
      - ``clk_tx``
+     - core reset of the transmit report, which a port reset does not clear
+     - asynchronous assert, two-flop release
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_tx``
      - port reset request
      - asynchronous assert, two-flop release
      - none, reset input

@@ -286,9 +286,15 @@ Transmit word stream (egress reader to MAC bridge)
    reader sets ``txw_error`` on a frame's last word if any row of the frame
    had a parity error. While the transmit port is in reset, ``txw_ready`` is
    low and ``tx_port_reset`` is high. The egress reader then drops the frame
-   in progress (one of which at least one word has been transferred), frees
-   its slot and counts it in MAC counter 9. A frame with no word transferred
-   yet, and every later release, waits until the reset has ended.
+   in progress (one of which at least one word has been transferred) and
+   frees its slot. A frame with no word transferred yet, and every later
+   release, waits until the reset has ended. The transmit port pulses
+   ``frame_sent`` in the core domain once for every frame whose last byte
+   has left the line. Every frame that has handed at least one word to the
+   MAC is counted exactly once: in MAC counter 6 if it was sent before the
+   reset, otherwise in MAC counter 9, whether it was cut in the reader,
+   whole in the FIFO or cut on the wire. The reader adds the frames handed
+   over and not reported sent to counter 9 when the reset ends.
 
 Ingress row stream (classifier to ingress arbiter), type ``ingress_t``
    One 96-bit row of payload per transfer, with its device word address
