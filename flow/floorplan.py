@@ -1,9 +1,12 @@
 # Floorplan, run by nextpnr before placement
 #
-# Keeps each MAC and SRAM controller next to its pins: network MACs and
-# SRAM 0 on the left edge (banks 6 and 7), attachment MACs and SRAM 1 on the
-# right edge (banks 2 and 3), SRAM 2 along the top (banks 0 and 1). The core
-# logic between them is left free.
+# Keeps the block RAMs of each MAC and SRAM controller next to their pins:
+# network MACs and SRAM 0 on the left edge (banks 6 and 7), attachment MACs
+# and SRAM 1 on the right edge (banks 2 and 3), SRAM 2 along the top (banks
+# 0 and 1). Only the RAMs are bound, because logic cells are named after the
+# nets they drive, and binding by name pulled core logic into the edge
+# regions until the placer could not legalise them. The logic follows its
+# RAMs and pins.
 
 REGIONS = {
     "left": (1, 1, 34, 94),
@@ -25,7 +28,7 @@ RULES = [
     ("subsystem.sram[2].", "top"),
 ]
 
-MOVABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+MOVABLE = ("DP16KD",)
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
