@@ -295,7 +295,7 @@ arrive out of order.
    * - ``clk_usb``
      - ``clk_core``
      - USB domain in reset (``PORT_STATUS[24]``)
-     - none yet, read directly by the register bus
+     - two flops
      - 16.7 ns
    * - ``clk_core``
      - ``clk_usb``
@@ -321,9 +321,7 @@ arrive out of order.
 Each receive row applies to all eight receive ports, each transmit row to all
 eight transmit ports and each SRAM row to all three controllers. The two
 MDIO rows exist only on the ASIC side, because on the FPGA both ends run on
-``clk_core``. ``PORT_STATUS[24]`` comes straight from the USB reset
-synchronizer and has no synchronizer in the core yet. It must get one before
-the bridge is built, and until then a read of that bit can be metastable.
+``clk_core``.
 
 Routed delay check
 ~~~~~~~~~~~~~~~~~~

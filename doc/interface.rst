@@ -654,3 +654,480 @@ fields included. Both MDC pins run at 2.5 MHz at all times, and MDIO is
 driven only on the bus that bit 28 of the command selects.
 
 Unlisted addresses read as zero, and writes to them are ignored.
+
+Trace capture
+-------------
+
+The trace capture unit writes a record of every sequence engine event and
+of every frame end at the MACs into a buffer of 8,192 records, and you read
+the buffer through the USB bridge. A capture runs from an arm to a trigger,
+normally a sequence gap, and keeps a set number of records on either side of
+it.
+
+Record format
+~~~~~~~~~~~~~
+
+A record is 72 bits, sent over the bridge as 9 bytes with bits ``[71:64]``
+first, following the big-endian convention of the subsystem. At this size the
+8,192 records fill exactly the 32 block RAMs that the Budgets guide gives the
+unit.
+
+.. list-table:: Trace record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[71:68]``
+     - kind
+   * - ``[67:48]``
+     - time, microseconds, as ``TIME`` reads
+   * - ``[47:42]``
+     - cycle, the core cycle within that microsecond, 0 to 49
+   * - ``[41:33]``
+     - context
+   * - ``[32:29]``
+     - slot, or flags for a frame end
+   * - ``[28:13]``
+     - sequence
+   * - ``[12:11]``
+     - port
+   * - ``[10:0]``
+     - detail
+
+Time and cycle stamp the core cycle in which the event happened, so the
+stamp in core cycles is 50 x time + cycle, modulo 50 x 2\ :sup:`20`. The kind
+sets the meaning of the other fields, and a field that the table below does
+not name is zero. The sequence field of a commit, release or host write
+record is also zero while the context is unsequenced or unsynchronized.
+
+.. list-table:: Record kinds
+   :header-rows: 1
+
+   * - Kind
+     - Event
+     - Slot
+     - Sequence
+     - Port
+     - Detail
+   * - 1
+     - allocation answer, ``ALLOC_RETRY`` included
+     - the reserved slot when the outcome is accept
+     - arrival's sequence
+     - network port
+     - ``[2:0]`` outcome as ``alloc_outcome_e``, ``[3]`` final request
+   * - 2
+     - verdict
+     -
+     -
+     - network port
+     - ``[2:0]`` outcome, ``[3]`` frame good
+   * - 3
+     - commit good
+     - slot
+     - *E* after the commit
+     - attachment port
+     - payload length in bytes
+   * - 4
+     - commit abort
+     - slot
+     - *E* after the abort
+     - attachment port
+     - payload length in bytes
+   * - 5
+     - release
+     - slot
+     - sequence released
+     - attachment port
+     - payload length in bytes
+   * - 6
+     - skip
+     - head slot before the skip
+     - first sequence skipped
+     - attachment port
+     - number of sequences skipped, 1 to 16
+   * - 7
+     - read done
+     - slot
+     -
+     - attachment port
+     -
+   * - 8
+     - host write of ``CTX_CONFIG`` or ``CTX_TIMERS``
+     -
+     - *E* after the write
+     - attachment port after the write
+     - ``[0]`` set for ``CTX_TIMERS``, ``[1]`` enable as the engine holds it after the write
+   * - 9
+     - host trigger
+     -
+     -
+     -
+     - ``[0]`` set when the command came through the bridge
+   * - 10
+     - network receive frame end
+     - ``[0]`` ``rxw_error``, ``[1]`` length error or RX_ER, ``[2]`` frame closed by a port reset
+     -
+     - *m*
+     - bytes carried on the receive word stream, FCS excluded
+   * - 11
+     - attachment receive frame end
+     - as kind 10
+     -
+     - *m* - 4
+     - as kind 10
+   * - 12
+     - network transmit frame sent
+     - ``[0]`` inverted FCS
+     -
+     - *m*
+     - bytes from the destination address to the FCS, as MAC counter 7 counts them
+   * - 13
+     - attachment transmit frame sent
+     - as kind 12
+     -
+     - *m* - 4
+     - as kind 12
+
+Kinds 0, 14 and 15 are never written. The context field holds the event's
+context for kinds 1 to 8. An engine record is stamped in the cycle in which
+the engine writes the event back. A lap commit that skips sequences writes a
+skip record and then its commit good record, both with one stamp. A scanner
+request or follow-on event that neither releases nor skips writes no record,
+and neither does a status request. A receive frame end is stamped in the
+cycle in which its last word is transferred on the receive word stream, and
+a transmit frame end in the cycle in which ``frame_sent`` pulses.
+
+Buffer
+~~~~~~
+
+The core writes at most one record per cycle into the buffer. Records of
+one cycle are queued in a fixed order: the engine's records, the receive
+frame ends of MAC 0 to 7, the transmit frame ends of MAC 0 to 7 and a host
+trigger record. The queue holds 16 records. A record that finds it full is
+lost, counted in ``TRACE_LOST`` and not seen by the trigger. Stamps therefore
+never decrease along the buffer, apart from the wrap of the 20-bit time.
+Traffic at full line rate in the network direction gives six records per
+frame (allocation, commit, release, read done and two frame ends), about 20
+million records per second, so the buffer then spans about 0.4 ms.
+
+The buffer is written in the core domain and read in the usb domain. The
+write pointer crosses to the usb domain, and the read pointer back to the
+core, as 14-bit Gray pointers. The capture's first record, its trigger
+position and its state are held stable while a synchronized toggle announces
+them.
+
+Arm and trigger
+~~~~~~~~~~~~~~~
+
+.. list-table:: Capture states
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Buffer
+     - Readable through the bridge
+   * - idle
+     - 0
+     - empty, after a core reset
+     - nothing
+   * - armed
+     - 1
+     - a ring that keeps the last *P* records
+     - nothing
+   * - triggered
+     - 2
+     - records up to the trigger and the ones written after it
+     - every record written so far
+   * - stopped
+     - 3
+     - held until the next arm
+     - every record held
+
+An arm starts a new capture with the first record written after the arm
+takes effect, and drops every unread record of the capture before it.
+``TRACE_PRE`` and ``TRACE_POST`` are taken at the arm. *P* is the smaller of
+``TRACE_PRE`` and 8,191 - ``TRACE_POST``, so the records written after the
+trigger never overwrite those kept before it. While the capture is armed the
+write pointer wraps round the buffer, and records older than the last *P*
+are overwritten or dropped.
+
+The trigger is the first record, written while the capture is armed, that
+is a matching skip record or a host trigger record. A skip record matches
+when ``TRACE_TRIGGER[17]`` is set and either ``TRACE_TRIGGER[16]`` is set or
+its context equals ``TRACE_TRIGGER[8:0]``. A trigger command, from
+``TRACE_COMMAND`` or from the bridge, writes a host trigger record while the
+capture is armed and does nothing otherwise. The trigger record stands at
+position *P* of the capture, or at the number of records written before it
+if that is smaller, where the first record of the capture is position 0.
+The capture then takes ``TRACE_POST`` more records and stops. Records of
+later events are neither written nor counted.
+
+A disarm stops the capture at once. A triggered capture keeps what it holds.
+An armed capture that has not triggered keeps its last *P* records, with no
+trigger record, and you can read them. A disarm while the capture is idle or
+stopped does nothing. A capture is read in buffer order from its first
+record, and each record is sent once until a rewind command starts again at
+the first record.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Trace capture registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x000300``
+     - ``TRACE_COMMAND``
+     - WO, reads 0
+     - ``[0]`` arm, ``[1]`` disarm, ``[2]`` trigger, acting when written with 1. A write with more than one bit set is ignored
+   * - ``0x000304``
+     - ``TRACE_STATUS``
+     - RO
+     - ``[1:0]`` state, ``[2]`` arm pending, ``[3]`` trigger record held, ``[4]`` triggered by a host command, ``[29:16]`` records held, 0 to 8,192
+   * - ``0x000308``
+     - ``TRACE_TRIGGER``
+     - RW
+     - ``[8:0]`` context, ``[16]`` any context, ``[17]`` trigger on a skip, ``0x00030000`` after reset
+   * - ``0x00030C``
+     - ``TRACE_PRE``
+     - RW
+     - ``[12:0]`` records kept before the trigger, 4,095 after reset
+   * - ``0x000310``
+     - ``TRACE_POST``
+     - RW
+     - ``[12:0]`` records written after the trigger record, 4,096 after reset
+   * - ``0x000314``
+     - ``TRACE_MASK``
+     - RW
+     - ``[15:1]`` records of kind *k* are written while bit *k* is set, ``[0]`` reads 0, ``0x0000FFFE`` after reset
+   * - ``0x000318``
+     - ``TRACE_POSITION``
+     - RO
+     - ``[12:0]`` position of the trigger record, ``[29:16]`` records held and not yet read through the bridge
+   * - ``0x00031C``
+     - ``TRACE_WRITTEN``
+     - RO
+     - records written since the arm, overwritten ones included, 32 bits, wrapping
+   * - ``0x000320``
+     - ``TRACE_LOST``
+     - RO
+     - records lost at the queue since the arm, 32 bits, wrapping
+
+Bits that the table does not name read as zero, and so do the addresses
+from ``0x000324`` to ``0x00033F``. A masked record is neither written nor
+seen by the trigger. ``TRACE_TRIGGER`` and ``TRACE_MASK`` take effect for the
+next record, and ``TRACE_PRE`` and ``TRACE_POST`` at the next arm. A core
+reset leaves the capture idle and every register at its reset value. Until
+the unit is built, the whole block reads as zero and writes to it are
+ignored.
+
+Trace capture is not built yet, and until it is the bridge pins are held
+idle, with ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` high
+and ``usb_data`` not driven.
+
+USB bridge command protocol
+---------------------------
+
+The host PC reads the trace buffer through the synchronous FIFO bridge. It
+sends command bytes, and the design answers a read or status command with a
+response. The design takes one command at a time, in the order received, and
+each command takes effect before the next byte is read, so a status command
+sent after an arm always shows the new capture.
+
+Commands
+~~~~~~~~
+
+.. list-table:: Commands from the host PC
+   :header-rows: 1
+
+   * - Byte
+     - Command
+     - Bytes that follow
+     - Effect
+   * - ``0x52``
+     - read
+     - 2, record count *N*, most significant byte first
+     - a response with the smaller of *N* and the readable records, where an *N* of 0 asks for all of them
+   * - ``0x53``
+     - status
+     - none
+     - a response with no records
+   * - ``0x41``
+     - arm
+     - none
+     - as ``TRACE_COMMAND[0]``, no response
+   * - ``0x44``
+     - disarm
+     - none
+     - as ``TRACE_COMMAND[1]``, no response
+   * - ``0x54``
+     - trigger
+     - none
+     - as ``TRACE_COMMAND[2]``, no response
+   * - ``0x5A``
+     - rewind
+     - none
+     - the next read starts at the first record of the capture, no response
+
+Any other byte is ignored. The two count bytes of a read are taken as the
+count whatever their values. A reset of the usb domain (below) brings the
+host PC and the design back in step.
+
+Response
+~~~~~~~~
+
+A response is a 9-byte header followed by its records, each sent as given
+under Trace capture.
+
+.. list-table:: Response header
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``0xA5``
+   * - 1
+     - the command answered, ``0x52`` or ``0x53``
+   * - 2 and 3
+     - number of records that follow, 0 to 8,192, most significant byte first
+   * - 4
+     - ``[1:0]`` capture state, ``[2]`` trigger record held, ``[3]`` triggered by a host command, ``[4]`` records lost since the arm
+   * - 5 and 6
+     - records held and not yet read after this response
+   * - 7 and 8
+     - ``[12:0]`` position of the trigger record, 0 while none is held
+
+The count is fixed when the header is sent, and records written after that
+wait for the next read. A read that finds nothing to read, because the
+capture is idle, still armed or read to its end, gets a header with a count
+of 0 and nothing after it.
+
+Handshake
+~~~~~~~~~
+
+The bridge samples ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and, on a write,
+``usb_data`` at each rising edge of ``usb_clk``. It changes ``usb_rxf_n``,
+``usb_txe_n`` and, while it drives the bus, ``usb_data`` a short time after
+that edge. The design drives its outputs from registers on the rising edge
+and captures the bridge outputs on the falling edge, with the timing given in
+the Budgets guide (USB bridge). Below, cycle *n* runs from one rising edge to
+the next. What the design drives in cycle *n* is sampled at the edge that
+ends it, and a flag captured in cycle *n* shows the bridge as it was after the
+edge that began it.
+
+.. list-table:: Bridge handshake rules
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+   * - ``usb_oe_n``
+     - Low from the cycle before the first ``usb_rd_n`` of a command to the cycle of its last. Never low together with ``usb_wr_n``.
+   * - ``usb_rd_n``
+     - Low only in a cycle in which ``usb_oe_n`` is low and was low in the cycle before, and only if in the cycle before ``usb_rxf_n`` was captured low and ``usb_rd_n`` was high. The bridge hands over a byte at the edge that ends such a cycle, the byte that it has driven since the edge before, which the design captured on the falling edge between them.
+   * - ``usb_wr_n``
+     - Low only in a cycle in which ``usb_oe_n`` is high and ``usb_data`` carries the byte, and only if ``usb_txe_n`` was captured low in the cycle before. A response is sent one byte per cycle for as long as ``usb_txe_n`` stays low.
+   * - ``usb_data``
+     - Driven only in a cycle in which ``usb_oe_n`` is high and was high in the two cycles before, because the bridge keeps driving the bus after the first edge at which it samples ``usb_oe_n`` high.
+   * - ``usb_siwu_n``
+     - Always high. A short response leaves the bridge when the bridge's own latency timer expires.
+
+The design reads at most one byte every two cycles. It sees ``usb_rxf_n``
+one cycle late, and a byte it took at the edge before may have emptied the
+bridge, so it waits a cycle rather than hold ``usb_rd_n`` low against an
+empty bridge. It writes a byte every cycle, and a byte that meets a full
+bridge is offered again (see Requests at the bridge).
+
+.. list-table:: A status command and the start of its response, at the earliest
+   :header-rows: 1
+
+   * - Cycle
+     - ``usb_oe_n``
+     - ``usb_rd_n``
+     - ``usb_wr_n``
+     - ``usb_data``
+     - At the edge that ends the cycle
+   * - 0
+     - high
+     - high
+     - high
+     - not driven
+     - ``usb_rxf_n`` was captured low in this cycle
+   * - 1
+     - low
+     - high
+     - high
+     - not driven
+     -
+   * - 2
+     - low
+     - low
+     - high
+     - bridge, ``0x53``
+     - ``0x53`` is taken
+   * - 3 and 4
+     - high
+     - high
+     - high
+     - not driven by the design
+     -
+   * - 5
+     - high
+     - high
+     - low
+     - ``0xA5``
+     - header byte 0 is taken
+   * - 6
+     - high
+     - high
+     - low
+     - ``0x53``
+     - header byte 1 is taken
+
+Requests at the bridge
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Requests at the bridge and the capture
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a command byte arrives while a response is being sent
+     - The design does not read the bridge during a response. The byte waits in the bridge and is taken after the last byte of the response.
+   * - ``TRACE_COMMAND`` arms during a response
+     - The arm waits until the response has ended, shown by ``TRACE_STATUS[2]``, so that every record of one response comes from one capture.
+   * - ``TRACE_COMMAND`` disarms or triggers during a response
+     - It takes effect at once, and the response goes on unchanged.
+   * - a command from ``TRACE_COMMAND`` and one from the bridge reach the core in the same cycle
+     - The one from ``TRACE_COMMAND`` is taken first.
+   * - a read while the capture is still taking records after its trigger
+     - The read gets at most the records written before its header was sent.
+   * - ``usb_txe_n`` rises in the cycle before a write that the design has already driven
+     - The bridge takes no byte at that edge. The design knows it from the flag captured in that cycle and offers the byte again once ``usb_txe_n`` is low.
+   * - an arm while ``usb_clk`` is stopped
+     - An arm needs an answer from the usb domain, so it stays pending until you hold the usb domain in reset, which answers it at once.
+
+Reset
+~~~~~
+
+``rst_por_n`` and ``PORT_RESET[16]`` hold the usb domain in reset, and
+``PORT_STATUS[24]`` shows it. The reset drives ``usb_rd_n``, ``usb_wr_n``,
+``usb_oe_n`` and ``usb_siwu_n`` high and releases ``usb_data`` as soon as it
+is asserted, without waiting for ``usb_clk``. A strobe cut in this way may or
+may not have moved its byte. While the domain is in reset the design takes
+and sends nothing. A response under way ends without its remaining bytes, a
+command partly read is forgotten, and a waiting arm goes ahead. The read
+position returns to the first record of the capture. The capture itself
+runs on in the core domain, unchanged. Bytes already in the bridge stay there,
+so you should purge the bridge's buffers from the host PC while the domain is
+held in reset.
+
+The reset is released synchronously to ``usb_clk``. A byte that waits in the
+bridge at the release is taken as the first byte of a command, and
+``usb_oe_n`` goes low at the earliest in the second cycle after the release.
+
+The bridge logic is not built yet, and until it is ``usb_rd_n``,
+``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` are held high and ``usb_data``
+is not driven.

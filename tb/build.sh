@@ -52,7 +52,12 @@ bench="$root/tb/tb_pkg.sv $root/tb/primitives/ecp5_pll.sv $root/tb/primitives/ec
 # skip the build when nothing changed
 mkdir -p "$out"
 stamp="$out/obj/tb_top"
-echo "$top $design $* $bench" > "$out/sources.new"
+# The I/O cell models have no delay, so the RTL is built with the SRAM clock
+# leading by 1.0 ns (34 eighths); an empty SRAM_CLOCK_PHASE leaves the top's own.
+phase=""
+[ -n "${SRAM_CLOCK_PHASE-34}" ] && phase="+define+SRAM_CLOCK_PHASE=${SRAM_CLOCK_PHASE-34}"
+
+echo "$top $phase $design $* $bench" > "$out/sources.new"
 if [ -x "$stamp" ] && cmp -s "$out/sources.new" "$out/sources.txt" &&
    [ -z "$(find $design $bench "$list" -newer "$stamp" 2>/dev/null | head -n 1)" ]; then
   echo "build: $stamp is up to date"
@@ -64,7 +69,7 @@ echo "build: verilating tb_top around $top from $list"
 if ! verilator --binary --timing -j 0 --build-jobs "$(nproc)" \
     --timescale-override 1ns/1fs --x-assign unique --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_top +define+PWE_TOP=$top +define+NO_INCLUDES +define+SRAM_CLOCK_PHASE=${SRAM_CLOCK_PHASE:-34} \
+    --top-module tb_top +define+PWE_TOP=$top +define+NO_INCLUDES $phase \
     -I"$library" --Mdir "$out/obj" -o tb_top "$@" \
     $cells $design $bench > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -n 20 >&2

@@ -32,6 +32,11 @@ if ! yosys -q -l "$out/write.log" -p "read_json $json; chtype -set ecp5_trellis_
   echo "smoke_netlist: FAIL, yosys cannot read $json" >&2
   exit 1
 fi
+# Move the forwarded SRAM clock to the phase the delay-free I/O models need
+# (34 eighths, CLKOS3_CPHASE 8), as the RTL testbench does by parameter.
+sed -i "s/CLKOS3_CPHASE(32'd[0-9]*)/CLKOS3_CPHASE(32'd8)/; s/CLKOS3_FPHASE(32'd[0-9]*)/CLKOS3_FPHASE(32'd2)/" "$out/netlist.v"
+grep -q "CLKOS3_CPHASE(32'd8)" "$out/netlist.v" || { echo "smoke_netlist: FAIL, no SRAM clock phase found in the netlist" >&2; exit 1; }
+
 printf '%s\n' "$cells/../simcells.v" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
   "$root/tb/primitives/ecp5_bram.sv" "$out/netlist.v" > "$out/netlist.f"
 
@@ -75,4 +80,4 @@ if missing:
 EOF
 
 # run the case through the same testbench, with the cell models of the list
-TB_CELLS="" "$root/tb/run_case.sh" -l "$out/netlist.f" -t "$top" "$case_name"
+SRAM_CLOCK_PHASE="" TB_CELLS="" "$root/tb/run_case.sh" -l "$out/netlist.f" -t "$top" "$case_name"
