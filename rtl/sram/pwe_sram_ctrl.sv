@@ -259,7 +259,7 @@ module pwe_sram_ctrl
       sram_ce_n   <= !(issue_write || issue_read);
       sram_we_n   <= !issue_write;
       sram_adv_ld <= 1'b0;
-      sram_bw_n <= 4'h0;
+      sram_bw_n   <= 4'h0;
       if (issue_write)     sram_addr <= stage_address;
       else if (issue_read) sram_addr <= burst_address;
     end
@@ -269,17 +269,19 @@ module pwe_sram_ctrl
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
       write_data_valid <= '0;
-      write_data[0]    <= '0;
-      write_data[1]    <= '0;
       sram_dq_oe       <= 1'b0;
-      sram_dq_out      <= '0;
     end else begin
       write_data_valid <= {write_data_valid[0], issue_write};
-      if (issue_write)         write_data[0] <= stage_data;
-      if (write_data_valid[0]) write_data[1] <= write_data[0];
-      sram_dq_oe <= write_data_valid[1];
-      if (write_data_valid[1]) sram_dq_out <= add_parity(write_data[1]);
+      sram_dq_oe       <= write_data_valid[1];
     end
+  end
+
+  // The data registers have no reset, so the reset release does not have to
+  // reach the 36 registers at the I/O edge; the output enable guards them.
+  always_ff @(posedge clk_sram) begin
+    if (issue_write)         write_data[0] <= stage_data;
+    if (write_data_valid[0]) write_data[1] <= write_data[0];
+    if (write_data_valid[1]) sram_dq_out   <= add_parity(write_data[1]);
   end
 
   // Drive the output enable low from one to two cycles after a read

@@ -305,8 +305,12 @@ module pwe_subsystem
   for (genvar d = 0; d < SRAM_DEVICES; d++) begin : sram
     logic rst_device_n;
 
-    // synchronize the release next to each controller, its reset reaches the I/O edge
-    pwe_reset_sync device_reset (.clk(clk_sram), .rst_n_in(rst_por_n), .rst_n_out(rst_device_n));
+    // Synchronize the release next to each controller, its reset reaches the
+    // I/O edge. Each device gets a chain of its own length, so synthesis
+    // keeps three synchronizers instead of merging them into one.
+    pwe_reset_sync #(.STAGES(2 + d)) device_reset (
+      .clk(clk_sram), .rst_n_in(rst_por_n), .rst_n_out(rst_device_n)
+    );
 
     pwe_sram_ctrl controller (
       .clk_core           (clk_core),
