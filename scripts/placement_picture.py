@@ -7,16 +7,16 @@ import subprocess
 import sys
 
 UNITS = [
-    ("rx_port", "#1f77b4", "receive MACs"),
-    ("tx_port", "#17becf", "transmit MACs"),
-    ("classifier", "#2ca02c", "classifiers"),
+    ("rx_port[", "#1f77b4", "receive MACs"),
+    ("tx_port[", "#17becf", "transmit MACs"),
+    ("classifier[", "#2ca02c", "classifiers"),
     ("sram[", "#d62728", "SRAM controllers"),
-    ("ingress", "#ff7f0e", "ingress path"),
+    ("ingress.", "#ff7f0e", "ingress path"),
     ("read.", "#ffbb78", "read path"),
-    ("engine", "#9467bd", "sequence engine"),
-    ("scanner", "#8c564b", "scanners"),
-    ("egress", "#e377c2", "egress readers"),
-    ("host", "#bcbd22", "host"),
+    ("engine.", "#9467bd", "sequence engine"),
+    ("scanner[", "#8c564b", "scanners"),
+    ("egress[", "#e377c2", "egress readers"),
+    ("host.", "#bcbd22", "host"),
 ]
 
 
