@@ -122,4 +122,4 @@ named in `runs/`. What is not listed as met is open.
 18. The SPI MISO output enable is a combinational path from the chip-select pin.
 19. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons.
 20. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
-21. The netlist smoke test fails (`runs/06-release-checks.md`): after a context is moved to another attachment port and re-enabled, the synthesized netlist sends nothing on attachment ports 2 and 3 and drops four arrivals as disabled, while the RTL passes the same case. The cause, in the netlist, a primitive model or synthesis, was not found.
+21. The netlist smoke test fails (`runs/06-release-checks.md`). Probes localize it: in the synthesized netlist the egress reader of attachment port 3 takes one release and its SRAM read request is never granted by the read path, so no read done returns, the context never drains, a later re-enable is refused and the last four arrivals are dropped as disabled. The block RAM and distributed RAM models check out against yosys's mapping. Whether the reader's request or the read path's round-robin grant is mis-synthesized, or the RTL relies on an undefined value that the RTL simulation resolves kindly, was not settled.

@@ -25,6 +25,14 @@ attachment port 3 and later disables and enables it again, the frames
 released to attachment ports 2 and 3 never leave (MAC 6 and 7 transmit
 counters stay 0 while the context counters show 16 releases), and the last
 four arrivals are dropped as context disabled. The RTL passes the same case.
-Whether the netlist, one of the testbench's primitive models (block RAM,
-distributed RAM) or the synthesis of a construct is at fault was not found
-in this session. The build and run took 20 minutes.
+The build and run took 20 minutes. Probes in both simulations then showed
+that in the netlist the egress reader of attachment port 3 takes one
+release and its SRAM read request is never granted (`read.accept` never
+rises again), so no read done returns, the context never drains and the
+later re-enable is refused; the rest follows from that. The block RAM
+parameters and wiring of all four readers and transmit FIFOs are
+identical, and the testbench's DP16KD model matches yosys's block RAM
+mapping for the modes used. Whether the reader's request logic or the read
+path's round-robin grant is mis-synthesized, or the RTL relies on a value
+the RTL simulation resolves kindly, was not settled. Verilator 5.046
+aborts on `--trace-fst` of the netlist, so the probes were bound modules.
