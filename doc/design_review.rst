@@ -73,20 +73,20 @@ Architecture review
      - serious
      - Every pointer bit and handshake path is bounded by the shorter of
        the two periods.
-     - crossing report of every place and route run (``runs/``)
+     - crossing report of every place and route run, 648 paths within the shorter period in ``runs/02-full-pnr-seed1.md``
    * - R8
      - A phased capture clock could not share an I/O cell with the data
        output and tristate registers.
      - serious
      - Every SRAM I/O register is on the sram clock, and only the forwarded
        clock uses the phased PLL output.
-     - place and route of the full top level, I/O cell count in ``runs/``
+     - place and route of the full top level, 283 I/O logic cells packed in ``runs/02-full-pnr-seed1.md``
    * - R9
      - RGMII receive was called edge aligned, which samples on the next
        transition.
      - serious
      - Centred capture, transmit edge aligned with the PHY delaying TXC.
-     - RGMII budget, PHY model at minimum setup and hold
+     - RGMII budget in ``doc/budgets.rst``, PHY model driving the minimum setup and hold in every top-level case
    * - R10
      - Slot-sized reads let the fourth reader wait 2.48 us behind three
        long frames, breaking the 5 us latency.
