@@ -3,10 +3,10 @@
 # Keeps the block RAMs of each MAC and SRAM controller next to their pins:
 # network MACs and SRAM 0 on the left edge (banks 6 and 7), attachment MACs
 # and SRAM 1 on the right edge (banks 2 and 3), SRAM 2 along the top (banks
-# 0 and 1). Only the RAMs are bound, because logic cells are named after the
-# nets they drive, and binding by name pulled core logic into the edge
-# regions until the placer could not legalise them. The logic follows its
-# RAMs and pins.
+# 0 and 1). Only the RAMs and each controller's reset synchronizer are bound,
+# because logic cells are named after the nets they drive, and binding by
+# name pulled core logic into the edge regions until the placer could not
+# legalise them. The logic follows its RAMs and pins.
 
 REGIONS = {
     "left": (1, 1, 34, 94),
@@ -30,17 +30,45 @@ RULES = [
 
 MOVABLE = ("DP16KD",)
 
+# reset synchronizers whose release fans out to an edge unit, by output net
+SYNCHRONIZERS = [
+    ("subsystem.sram[0].rst_device_n", "left"),
+    ("subsystem.sram[1].rst_device_n", "right"),
+    ("subsystem.sram[2].rst_device_n", "top"),
+]
+
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 counts = {name: 0 for name in REGIONS}
 for name, cell in ctx.cells:
-    if cell.type not in MOVABLE or cell.bel is not None:
+    if cell.bel is not None:
+        continue
+    if cell.type not in MOVABLE:
         continue
     for prefix, region in RULES:
         if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             counts[region] += 1
             break
+
+# follow each synchronizer back from its output net, flip-flop by flip-flop
+nets = {}
+for name, net in ctx.nets:
+    nets[name] = net
+for net_name, region in SYNCHRONIZERS:
+    net = nets.get(net_name)
+    for stage in range(6):
+        if net is None or net.driver is None or net.driver.cell is None:
+            break
+        cell = net.driver.cell
+        if cell.type != "TRELLIS_FF" or cell.bel is not None:
+            break
+        ctx.constrainCellToRegion(cell.name, region)
+        counts[region] += 1
+        net = None
+        for entry in cell.ports:
+            if entry.first == "DI":
+                net = entry.second.net
 
 print("floorplan: " + ", ".join(f"{count} cells in {region}" for region, count in counts.items()))
