@@ -17,6 +17,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -141,15 +142,17 @@ def run_row(row, tracked, build, timeout):
     if problem:
         return f"mutants: {row['id']}: cannot plant: {problem}", False
     environment = dict(os.environ, BUILD=os.path.join(tree, "build"))
+    process = subprocess.Popen(row["check"], shell=True, cwd=tree, env=environment,
+                               stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                               start_new_session=True)
     try:
-        result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
-                                capture_output=True, text=True, timeout=timeout,
-                                start_new_session=True)
-        status = result.returncode
+        status = process.wait(timeout=timeout)
         note = ""
     except subprocess.TimeoutExpired:
-        # the check did not pass in its time, which is a failure of the check
-        subprocess.run(["pkill", "-f", tree])
+        # the check did not pass in its time, which is a failure of the check;
+        # end its whole process group, or a runaway simulation keeps writing
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
         status = 124
         note = f" (timed out after {timeout} s)"
     if status != 0:
