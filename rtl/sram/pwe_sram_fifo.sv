@@ -32,7 +32,8 @@ module pwe_sram_fifo #(
   endfunction
 
   logic [PW-1:0] write_pointer, write_gray, read_gray_sync, read_seen;
-  logic [PW-1:0] read_pointer, read_pointer_next, read_gray, write_gray_sync, write_seen;
+  logic [PW-1:0] read_pointer, read_pointer_next, read_gray, read_gray_next;
+  logic [PW-1:0] write_gray_sync, write_seen_gray;
   logic          write_accept, fetch, data_valid, filled;
 
   // Every flag is registered from the synchronized pointers, so the FIFO
@@ -74,6 +75,8 @@ module pwe_sram_fifo #(
   );
 
   // read side, the RAM output register is the head of the FIFO
+  // The fill test compares Gray codes, because a Gray decode maps to a
+  // chain of one LUT per bit, too slow for the SRAM clock.
   pwe_bit_sync #(.WIDTH(PW)) write_gray_to_read (
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync)
   );
@@ -86,16 +89,18 @@ module pwe_sram_fifo #(
       read_pointer      <= '0;
       read_pointer_next <= PW'(1);
       read_gray         <= '0;
-      write_seen        <= '0;
+      read_gray_next    <= gray_encode(PW'(1));
+      write_seen_gray   <= '0;
       filled            <= 1'b0;
       data_valid        <= 1'b0;
     end else begin
-      write_seen <= gray_decode(write_gray_sync);
-      filled     <= fetch ? write_seen != read_pointer_next : write_seen != read_pointer;
+      write_seen_gray <= write_gray_sync;
+      filled          <= fetch ? write_seen_gray != read_gray_next : write_seen_gray != read_gray;
       if (fetch) begin
         read_pointer      <= read_pointer_next;
         read_pointer_next <= read_pointer_next + 1'b1;
-        read_gray         <= gray_encode(read_pointer_next);
+        read_gray         <= read_gray_next;
+        read_gray_next    <= gray_encode(read_pointer_next + 1'b1);
         data_valid        <= 1'b1;
       end else if (read_ready) begin
         data_valid        <= 1'b0;
