@@ -358,6 +358,38 @@ with a jitter delay is open until the release of a due head no longer waits
 for the whole-microsecond tick and the sweep. The full-length run will give
 the measured figure, to be filled from its record in ``runs/``.
 
+Return direction
+~~~~~~~~~~~~~~~~
+
+An attachment frame of *n* bytes leaves its network port as *n* + *h*
+bytes, where the header *h* is 18 to 30 bytes (26 with a tunnel label and a
+control word, 30 with a tag as well). With *h* = 26 a 128-byte frame takes
+148 byte times in and 174 out, so a network port carries 85% of one
+attachment port at line rate. At 1,518 bytes it carries 98%. Whatever does
+not fit is refused at admission and counted in encapsulator counter 6.
+
+The encapsulator writes the network transmit FIFO at one 32-bit word per
+core cycle, 1.6 Gb/s against the 1 Gb/s at which the frame arrived, so its
+frame buffer empties faster than it fills. A 128-byte frame (124 bytes
+without FCS, 31 words) arrives in 59.2 core cycles and is written out in
+38 cycles for its header and payload words plus about 8 cycles for the
+grant, the room check and the sequence number. The wait for a network port
+granted to the other three encapsulators is at most three frames of 392
+words, 1,176 cycles (23.5 µs), in which 2.9 kB arrive. The frame buffer of
+1,024 words (4 kB) and the 4 kB receive FIFO of the attachment MAC hold
+that, so the receive FIFO drops frames only when several attachment ports
+overload one network port for longer.
+
+The return table (configuration and next sequence number of every context)
+is shared by the four encapsulators and the host. Each frame reads it once
+at its frame end and once at admission, and an access takes 2 cycles. With
+64-byte frames on all four ports that is 8 accesses, 16 cycles, in every
+33.6 cycles, so the table is at most 48% busy.
+
+The VLAN maps take 3 block RAMs per port (4,096 entries of 10 bits as three
+4K x 4 RAMs), the frame buffers 2 per port (1K x 36) and the return table 2
+(512 x 64 bits), 22 in all against the 12 planned.
+
 Resources
 ~~~~~~~~~
 

@@ -296,6 +296,16 @@ Transmit word stream (egress reader to MAC bridge)
    whole in the FIFO or cut on the wire. The reader adds the frames handed
    over and not reported sent to counter 9 when the reset ends.
 
+Network transmit word stream (encapsulators to network MAC bridge)
+   The transmit word stream above, written by one encapsulator at a time.
+   Each network MAC also gives ``tx_free``, the free words of its transmit
+   FIFO as the core side sees them, which is never more than the true
+   room.
+
+Attachment receive word stream (MAC bridge to encapsulator)
+   The receive word stream above, from attachment port *a* to its
+   encapsulator.
+
 Ingress row stream (classifier to ingress arbiter), type ``ingress_t``
    One 96-bit row of payload per transfer, with its device word address
    (context, slot, row), or a packet end (``last`` set, ``row`` unused) with
@@ -364,6 +374,14 @@ Row return (read path to egress readers)
    carry different tags is flagged with ``row_parity_error``, as a row with a
    parity error is.
 
+Return register port (register decoder to return unit)
+   ``return_request``, ``return_ack`` and ``return_read_data[31:0]``, with
+   ``reg_write``, ``reg_address`` and ``reg_write_data`` of the host
+   register bus held until the acknowledge. The decoder pulses
+   ``return_request`` for one cycle for ``RETURN_LABELS``, ``NEXT_HOP``,
+   the encapsulator counters, ``CTX_RETURN``, the return registers and the
+   VLAN maps, and the return unit answers every request within 24 cycles.
+
 Host register bus (SPI slave to register decoder)
    ``reg_request``, ``reg_write``, ``reg_address[23:0]``,
    ``reg_write_data[31:0]``, ``reg_ack``, ``reg_read_data[31:0]``. A request
@@ -409,6 +427,23 @@ requests of the four classifiers are served round robin.
      - The engine spends credits in event order. A request that finds no
        credit does nothing, and the scanners request only while
        ``credit_available`` is set for the port.
+   * - two encapsulators with frames for one network port
+     - The port is granted round robin by frame. Each encapsulator keeps
+       its own frames in arrival order, also across network ports.
+   * - frames of two attachment ports mapped to one context
+     - The order is free. Each frame takes the next number at its
+       admission, so the numbers follow the admission order.
+   * - a ``CTX_RETURN`` write while a frame of the context waits for its
+       network port
+     - The frame keeps the configuration read at its frame end. It takes
+       its number at admission, so an enable that restarts the context
+       gives it number 1.
+   * - a ``VLAN_MAP`` write and a frame end that looks up the same entry
+     - The order is free.
+   * - a ``RET_SEQUENCE`` read or write while a frame of the context is
+       admitted
+     - The order is free. A read returns the number before or after the
+       admission, and a write is applied before or after it.
 
 SPI frame
 ---------
@@ -480,6 +515,10 @@ Register map
      - ``LABEL_BASE``
      - RW
      - ``[19:0]`` first pseudowire label, context *c* has label base + *c*
+   * - ``0x000024``
+     - ``RETURN_LABELS``
+     - RW
+     - ``[7:0]`` TTL and ``[10:8]`` traffic class of every label pushed in the return direction, ``0x000000FF`` after reset
    * - ``0x000030`` + 4 *i*
      - ``TUNNEL_LABEL[i]``
      - RW
@@ -520,6 +559,14 @@ Register map
      - ``PORT_MAC_LOW[p]``
      - RW
      - address bytes 2 to 5
+   * - ``0x000108`` + 16 *p*
+     - ``NEXT_HOP_HIGH[p]``
+     - RW
+     - network port *p*, ``[15:0]`` next-hop address bytes 0 and 1, ``[27:16]`` VLAN ID, ``[31]`` tagged
+   * - ``0x00010C`` + 16 *p*
+     - ``NEXT_HOP_LOW[p]``
+     - RW
+     - next-hop address bytes 2 to 5
 
 .. list-table:: MAC counters, ``0x001000`` + 64 *m* + 4 *n*, read only, 32 bits, wrapping
    :header-rows: 1
@@ -588,6 +635,30 @@ frame cut short inside its header counts under the check it was at
 end the reasons are taken in the order MAC error (12), length field (7),
 payload under 14 bytes (8) and payload over 1,536 bytes (9).
 
+.. list-table:: Encapsulator counters, ``0x003000`` + 64 *a* + 4 *n*, read only, 32 bits, wrapping
+   :header-rows: 1
+
+   * - *n*
+     - Counter
+   * - 0
+     - frames seen
+   * - 1
+     - frames sent to the network port
+   * - 2
+     - dropped, error flagged by the MAC
+   * - 3
+     - dropped, payload longer than 1,536 bytes
+   * - 4
+     - dropped, no valid ``VLAN_MAP`` entry
+   * - 5
+     - dropped, context return disabled
+   * - 6
+     - refused, network transmit FIFO without room or in reset
+
+Every frame that attachment port *a* delivers is counted once in counters 1
+to 6, when the encapsulator decides it, so counter 0 equals the sum of
+counters 1 to 6 whenever no frame is waiting in the encapsulator.
+
 .. list-table:: Context registers, ``0x010000`` + 16 *c*
    :header-rows: 1
 
@@ -606,7 +677,7 @@ payload under 14 bytes (8) and payload over 1,536 bytes (9).
    * - 8
      - ``CTX_RETURN``
      - RW
-     - return direction, not used yet
+     - ``[19:0]`` pseudowire label sent, ``[21:20]`` network port, ``[24]`` return enable, ``[25]`` sequenced, ``[26]`` control word, ``[27]`` push a tunnel label
    * - 12
      - ``CTX_STATUS``
      - RO
@@ -638,16 +709,52 @@ A context counter read includes the increments of every ``ctx_count``
 entry presented up to and including the first cycle of its register
 request, and of no later entry.
 
+.. list-table:: Return registers, ``0x030000`` + 8 *c*
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0
+     - ``RET_TUNNEL``
+     - RW
+     - ``[19:0]`` tunnel label pushed when ``CTX_RETURN[27]`` is set
+   * - 4
+     - ``RET_SEQUENCE``
+     - RW
+     - ``[15:0]`` sequence number of the context's next admitted frame, a write of 0 sets 1
+
+.. list-table:: VLAN map, ``0x040000`` + 16384 *a* + 4 *v*
+   :header-rows: 1
+
+   * - Name
+     - Access
+     - Fields
+   * - ``VLAN_MAP[a][v]``
+     - RW
+     - ``[8:0]`` context of attachment port *a*'s frames with VLAN ID *v* (0 for untagged frames), ``[15]`` valid
+
+The return direction uses its own enable, ``sequenced`` and ``control word``
+bits in ``CTX_RETURN``, so the two directions of a pseudowire are
+configured apart. A write that sets ``CTX_RETURN`` enable in a context where
+it was clear sets ``RET_SEQUENCE`` to 1. A write of ``RET_SEQUENCE`` lets
+you restore a context's numbering, for example after moving it. Other
+fields take effect for the next frame that ends on the attachment port.
+
 ``CTX_CONFIG`` reads back what was last written, also while a set
 ``enable`` is held off until the context has drained. ``CTX_STATUS[0]``
 shows whether the context is enabled.
 
 After a core reset the host clears the context registers and counters in
 512 core cycles (10.24 µs). Reads of ``CTX_CONFIG``, ``CTX_TIMERS``,
-``CTX_RETURN`` and the context counters return 0 meanwhile. Writes to the
+``CTX_RETURN``, the return registers and the context counters return 0
+meanwhile. Writes to the
 context registers and reads of ``CTX_STATUS`` wait until the clear has
 ended, which is longer than a dummy byte, so you should wait 10.24 µs after
-reset before you write a context register or read ``CTX_STATUS``.
+reset before you write a context register or read ``CTX_STATUS``. The VLAN
+maps are cleared in 4,096 core cycles (81.92 µs). A ``VLAN_MAP`` write in
+that time is ignored, and a read returns 0.
 
 A write to ``MDIO_COMMAND`` while it reads as busy is ignored, its other
 fields included. Both MDC pins run at 2.5 MHz at all times, and MDIO is

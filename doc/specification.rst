@@ -99,6 +99,128 @@ FIFO one 32-bit word per cycle. The transmit MAC starts a frame once the
 whole frame or 64 words of it are in its FIFO, pads it to 60 bytes and
 appends the FCS. A read done frees the slot when the last row is back.
 
+Frames in the return direction
+-------------------------------
+
+Each attachment port has an encapsulator. It takes the frames of its
+receive MAC, maps each one to a pseudowire context by its outer VLAN, and
+hands it to the context's network port with an Ethernet header, one or two
+labels and a control word pushed in front. The frame is buffered whole
+before it is numbered, so only a frame that is good and admitted takes a
+sequence number, and the far end never sees a gap that this end made.
+
+Frame buffer and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The encapsulator writes every word of the receive word stream into a frame
+buffer of 1,024 words, a ring that holds two frames of the longest length
+that the MAC delivers (1,600 bytes). When the ring is full the encapsulator
+stops taking words, and the MAC's receive FIFO holds the rest. The frame's
+outer VLAN is taken from bytes 12 to 15. If they carry TPID ``0x8100``, the
+map index is the VLAN ID (bits 11 to 0 of the tag), otherwise it is 0, so
+untagged and priority-tagged frames share entry 0. The frame, tag included,
+is carried unchanged as the payload.
+
+At the frame end the encapsulator decides, in this order, and counts a
+dropped frame once under the first reason found:
+
+1. The MAC flagged the frame (bad FCS, length error, RX_ER, or cut by a port
+   reset).
+2. The payload, the frame without its FCS, is longer than 1,536 bytes, the
+   size of a slot at the far end.
+3. The ``VLAN_MAP`` entry of the map index is not valid.
+4. The context's ``CTX_RETURN`` enable is clear.
+
+A frame that passes is queued for its network port with the context's
+return configuration as it was read at the frame end. Frames shorter than
+60 bytes never pass, because the MAC flags them.
+
+Admission and numbering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each network port takes one encapsulated frame at a time. The four
+encapsulators ask for it round robin by frame, and an encapsulator sends
+its frames in the order they arrived. When an encapsulator is granted the
+port, it checks the room in the port's transmit FIFO. If the FIFO has room
+for the whole encapsulated frame and the transmit port is not in reset, the
+frame is admitted. It then takes the context's next sequence number and is
+written into the FIFO at one word per cycle. Otherwise the frame is refused,
+dropped whole and counted, and it takes no number. Because no other
+encapsulator writes the FIFO while the port is granted, an admitted frame
+always fits.
+
+The architecture reserves room for a maximum encapsulated frame at
+admission, because a frame streamed through would have to be numbered
+before its FCS and length were known. The encapsulator buffers the whole
+frame instead, so it admits against the frame's own length and numbers only
+a frame whose FCS is good.
+
+The next sequence number of a context is set to 1 when a write sets
+``CTX_RETURN`` enable in a context where it was clear, or to the value
+written to ``RET_SEQUENCE``, and it steps by one at every admitted frame,
+from 65,535 to 1. A context with ``sequenced``
+clear sends 0 in every control word and keeps its next number unchanged.
+
+The return direction adds 18 to 30 bytes to a frame. A network port
+therefore cannot carry a full attachment port of short frames. A 128-byte
+attachment frame (148 byte times with preamble and gap) leaves as a
+154-byte frame (174 byte times), so about 85% of an attachment port at line
+rate fits into one network port. The rest is refused at admission.
+
+Encapsulated frame
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Encapsulated frame on network port *n*, in transmit order
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 6
+     - destination address
+     - ``NEXT_HOP`` address of port *n*
+   * - 6
+     - source address
+     - ``PORT_MAC`` of port *n*
+   * - 4, only if ``NEXT_HOP`` tagged is set
+     - 802.1Q tag
+     - TPID ``0x8100``, priority 0, DEI 0, ``NEXT_HOP`` VLAN ID
+   * - 2
+     - EtherType
+     - ``0x8847``
+   * - 4, only if ``CTX_RETURN`` tunnel is set
+     - tunnel label entry
+     - ``RET_TUNNEL`` label, ``RETURN_LABELS`` traffic class, bottom of stack 0, ``RETURN_LABELS`` TTL
+   * - 4
+     - pseudowire label entry
+     - ``CTX_RETURN`` label, ``RETURN_LABELS`` traffic class, bottom of stack 1, ``RETURN_LABELS`` TTL
+   * - 4, only if ``CTX_RETURN`` control word is set
+     - control word
+     - first nibble 0, flags 0, fragment bits 00, length 0, sequence number
+   * - 60 to 1,536
+     - payload
+     - the attachment frame without its FCS
+
+The transmit MAC appends the FCS. The length field is always 0, because
+the control word and a payload of at least 60 bytes already make 64 bytes.
+Every header is 14 bytes plus whole words, so the payload starts at byte 2
+of a word, as it does in the network direction. The longest encapsulated
+frame is 1,566 bytes without its FCS.
+
+Resets
+~~~~~~
+
+A receive port reset ends the frame in progress with its error flag, and
+the encapsulator drops it as a MAC error. While network port *n*'s transmit
+port is in reset, every frame granted that port is refused. If the reset
+starts while an admitted frame is being written, the encapsulator discards
+the rest of the frame and counts it in MAC counter 9 of the port, as the
+egress reader does on an attachment port. That frame keeps its number, so
+the far end sees a gap, as it does for any frame lost on the wire. A core
+reset clears the return configuration and the sequence numbers in 512
+cycles (10.24 µs) and the VLAN maps in 4,096 cycles (81.92 µs). Frames that
+end meanwhile are dropped as having no map entry.
+
 Sequencing
 ----------
 
@@ -657,7 +779,7 @@ FIFOs with Gray-coded pointers or in a request and acknowledge handshake.
      - the MAC and its FIFO are flushed. A frame the core is reading is ended with its error flag, aborted and counted in MAC counter 5. Frames on the wire during the reset, and complete frames flushed before the core read them, are not counted. The FIFO accepts nothing until the reset has ended in both clock domains
    * - transmit port *m*
      - ``rst_por_n``, ``PORT_RESET[8 + m]``
-     - the MAC and its FIFO are flushed, ``txw_ready`` is low, and the egress reader discards the rest of its current frame, frees its slot and counts it in MAC counter 9. Later releases wait in the release queue until the reset ends, and the next frame starts clean. A frame already on the wire is cut
+     - the MAC and its FIFO are flushed, ``txw_ready`` is low, and the egress reader discards the rest of its current frame, frees its slot and counts it in MAC counter 9. Later releases wait in the release queue until the reset ends, and the next frame starts clean. On a network port the encapsulator discards the rest of its frame in the same way and refuses new frames until the reset ends. A frame already on the wire is cut
    * - usb
      - ``rst_por_n``, ``PORT_RESET[16]``
      - the bridge interface and its FIFO pointers
