@@ -9,6 +9,8 @@
 # regions until the placer could not legalise them. The logic follows its
 # RAMs and pins.
 
+import re
+
 REGIONS = {
     "left": (1, 1, 34, 94),
     "right": (92, 1, 125, 94),
@@ -31,16 +33,18 @@ RULES = [
 
 MOVABLE = ("DP16KD",)
 
-# reset synchronizers whose release fans out to an edge unit, by output net
-SYNCHRONIZERS = [
-    ("subsystem.sram[0].rst_device_n", "left"),
-    ("subsystem.sram[1].rst_device_n", "right"),
-    ("subsystem.sram[2].rst_device_n", "top"),
-]
+# reset synchronizers whose release fans out to an edge unit, by instance
+# and output net
+SYNCHRONIZERS = []
+for device, side in enumerate(("left", "right", "top")):
+    SYNCHRONIZERS.append((f"subsystem.sram[{device}].device_reset",
+                          f"subsystem.sram[{device}].rst_device_n", side))
 for port in range(8):
     side = "left" if port < 4 else "right"
-    SYNCHRONIZERS.append((f"subsystem.rx_port[{port}].port.rst_rx_n", side))
-    SYNCHRONIZERS.append((f"subsystem.tx_port[{port}].port.rst_tx_n", side))
+    SYNCHRONIZERS.append((f"subsystem.rx_port[{port}].port.rx_reset",
+                          f"subsystem.rx_port[{port}].port.rst_rx_n", side))
+    SYNCHRONIZERS.append((f"subsystem.tx_port[{port}].port.tx_reset",
+                          f"subsystem.tx_port[{port}].port.rst_tx_n", side))
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -57,27 +61,40 @@ for name, cell in ctx.cells:
             counts[region] += 1
             break
 
-# follow each synchronizer back from its output net, flip-flop by flip-flop
-# A listed net that is missing stops the run, so a renamed signal cannot
-# silently drop its binding.
+# bind each synchronizer's flip-flops
+# Stages are found by name (chain_TRELLIS_FF_Q, _DI and numbered copies),
+# as the driver of the output net where synthesis kept its name, and by
+# following D inputs back through flip-flops. A synchronizer with fewer than
+# two stages found stops the run, so a renamed or merged chain cannot
+# silently lose its binding.
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
 nets = {}
 for name, net in ctx.nets:
     nets[name] = net
-for net_name, region in SYNCHRONIZERS:
-    net = nets.get(net_name)
-    if net is None:
-        raise RuntimeError(f"floorplan: no net {net_name}")
-    for stage in range(6):
-        if net is None or net.driver is None or net.driver.cell is None:
-            break
-        cell = net.driver.cell
-        if cell.type != "TRELLIS_FF" or cell.bel is not None:
-            break
-        ctx.constrainCellToRegion(cell.name, region)
-        counts[region] += 1
-        net = None
+for instance, output, region in SYNCHRONIZERS:
+    stage_name = re.compile(re.escape(instance) + r"\.chain_TRELLIS_FF_(Q|DI)(_\d+)?$")
+    found = [cell for name, cell in cells.items() if stage_name.match(name)]
+    net = nets.get(output)
+    if net is not None and net.driver is not None and net.driver.cell is not None:
+        found.append(net.driver.cell)
+    stages = set()
+    while found:
+        cell = found.pop()
+        if cell.type != "TRELLIS_FF" or cell.name in stages or len(stages) >= 8:
+            continue
+        stages.add(cell.name)
         for entry in cell.ports:
-            if entry.first == "DI":
-                net = entry.second.net
+            if entry.first == "DI" and entry.second.net is not None:
+                driver = entry.second.net.driver
+                if driver is not None and driver.cell is not None:
+                    found.append(driver.cell)
+    if len(stages) < 2:
+        raise RuntimeError(f"floorplan: {len(stages)} stages found for {instance}")
+    for name in stages:
+        if cells[name].bel is None:
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
 
 print("floorplan: " + ", ".join(f"{count} cells in {region}" for region, count in counts.items()))

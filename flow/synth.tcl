@@ -14,7 +14,14 @@ close $list
 read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v flow/ecp5_io_cells.sv {*}$files --top pwe_fpga_top
 
 # map to the device
-synth_ecp5 -nowidelut -top pwe_fpga_top -json $build/synth/pwe_fpga_top.json
+# Keep the three SRAM reset synchronizers apart. They share their input, so
+# opt_merge would make one of them, and the floorplan binds each to its
+# controller's edge.
+synth_ecp5 -nowidelut -top pwe_fpga_top -run begin:coarse
+yosys proc
+yosys flatten
+yosys setattr -set keep 1 c:*device_reset*
+synth_ecp5 -nowidelut -top pwe_fpga_top -run coarse: -json $build/synth/pwe_fpga_top.json
 
 # report
 tee -o $build/synth/utilization.txt stat
