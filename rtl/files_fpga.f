@@ -31,5 +31,9 @@ rtl/host/pwe_context_registers.sv
 rtl/host/pwe_context_counters.sv
 rtl/host/pwe_mdio_master.sv
 rtl/host/pwe_host.sv
+rtl/trace/pwe_trace_pkg.sv
+rtl/trace/pwe_trace_capture.sv
+rtl/trace/pwe_trace_bridge.sv
+rtl/trace/pwe_trace.sv
 rtl/subsystem/pwe_subsystem.sv
 rtl/fpga/pwe_fpga_top.sv

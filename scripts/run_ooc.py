@@ -20,6 +20,7 @@ UNITS = [
     ("pwe_egress_reader", {"clk": 67}, "rtl/release/files.f"),
     ("pwe_release_queue", {"clk": 67}, "rtl/release/files.f"),
     ("pwe_host", {"clk_core": 67}, "rtl/host/files.f"),
+    ("pwe_trace", {"clk_core": 67, "clk_usb": 80}, "rtl/trace/files.f"),
 ]
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")

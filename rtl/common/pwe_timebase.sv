@@ -7,7 +7,8 @@ module pwe_timebase #(
   input  logic                  clk,
   input  logic                  rst_n,
   output logic                  tick,
-  output logic [TIME_WIDTH-1:0] now
+  output logic [TIME_WIDTH-1:0] now,
+  output logic [$clog2(CYCLES_PER_TICK)-1:0] cycle
 );
 
   localparam int CW = $clog2(CYCLES_PER_TICK);
@@ -30,5 +31,7 @@ module pwe_timebase #(
       end
     end
   end
+
+  assign cycle = count;
 
 endmodule

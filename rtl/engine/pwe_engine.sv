@@ -46,6 +46,7 @@ module pwe_engine
   output logic                          cfg_write_ready,
   input  logic [CTX_W-1:0]              cfg_write_ctx,
   input  ctx_config_t                   cfg_write_data,
+  input  logic                          cfg_write_timers,
 
   input  logic                          status_request_valid,
   output logic                          status_request_ready,
@@ -54,7 +55,10 @@ module pwe_engine
   output logic [31:0]                   status_response_data,
 
   output logic                          ctx_count_valid,
-  output ctx_count_t                    ctx_count
+  output ctx_count_t                    ctx_count,
+
+  output logic [1:0]                    trace_valid,
+  output trace_event_t                  trace_event [2]
 );
 
   localparam int WORD_W       = $bits(context_word_t);
@@ -254,6 +258,7 @@ module pwe_engine
       event_a.ctx     = chosen_verdict.ctx;
       event_a.outcome = chosen_verdict.outcome;
       event_a.good    = chosen_verdict.good;
+      event_a.source  = verdict_index;
     end else if (pick_allocation) begin
       event_a.kind            = EVENT_ALLOCATE;
       event_a.ctx             = chosen_request.ctx;
@@ -325,9 +330,13 @@ module pwe_engine
     end
   end
 
+  logic timers_b, timers_c;
+
   always_ff @(posedge clk) begin
-    event_b <= event_a;
-    event_c <= event_b;
+    event_b  <= event_a;
+    event_c  <= event_b;
+    timers_b <= cfg_write_timers;
+    timers_c <= timers_b;
   end
 
   // The RAM misses the writes of the two events decided just before this
@@ -735,6 +744,103 @@ module pwe_engine
     next.generation = word.generation ^ head_moved;
   end
 
+  // Describe the event for the trace
+
+  // The record is formed from the stage registers rather than from next and
+  // increment, because those end the longest paths of stage C.
+  trace_event_t     trace_first, trace_second;
+  logic [1:0]       trace_keep;
+  logic             lap_skip, scan_skip, drain_skip, config_synchronized;
+  logic [SEQ_W-1:0] commit_sequence;
+
+  assign lap_skip   = event_c.good && word.sequenced && word.synchronized && (word.lap & event_select) != '0 &&
+                      (used & below(event_offset)) == '0;
+  assign scan_skip  = word.sequenced && word.synchronized && word.loss_armed && head_empty && expired && used != '0;
+  assign drain_skip = word.sequenced && word.synchronized && !word.enabled && head_empty && event_offset == '0 &&
+                      pending != '0;
+
+  // the sequence of a commit or host write record reads 0 unless the context is sequenced and synchronized after it
+  always_comb begin
+    if (!word.sequenced)                         commit_sequence = '0;
+    else if (!word.synchronized)                 commit_sequence = event_c.good ? word.first_sequence : '0;
+    else if (lap_skip)                           commit_sequence = expected_lap;
+    else                                         commit_sequence = word.expected;
+  end
+
+  assign config_synchronized = word.synchronized && !(event_c.setting.enable && !word.enabled && all_empty);
+
+  always_comb begin
+    trace_event_t skip_record, commit_record;
+
+    skip_record   = '{kind: 4'd6, context_id: event_c.ctx, slot: word.head, sequence_number: word.expected,
+                      port: word.att_port, detail: LEN_W'(first_used)};
+    commit_record = '{kind: event_c.good ? 4'd3 : 4'd4, context_id: event_c.ctx, slot: event_c.slot,
+                      sequence_number: commit_sequence, port: word.att_port, detail: event_c.length};
+    trace_first   = '0;
+    trace_second  = '0;
+    trace_keep    = 2'b00;
+
+    case (event_c.kind)
+      EVENT_ALLOCATE: begin
+        trace_first = '{kind: 4'd1, context_id: event_c.ctx, slot: answer_slot,
+                        sequence_number: event_c.sequence_number, port: event_c.source,
+                        detail: LEN_W'({event_c.final_request, outcome})};
+        trace_keep  = 2'b01;
+      end
+
+      EVENT_VERDICT: begin
+        trace_first = '{kind: 4'd2, context_id: event_c.ctx, slot: '0, sequence_number: '0,
+                        port: event_c.source, detail: LEN_W'({event_c.good, event_c.outcome})};
+        trace_keep  = 2'b01;
+      end
+
+      // a lap commit that moves the window reports its skip first
+      EVENT_COMMIT: begin
+        if (lap_skip) begin
+          trace_first        = skip_record;
+          trace_first.detail = LEN_W'(event_offset) + 1'b1;
+          trace_second       = commit_record;
+          trace_keep         = 2'b11;
+        end else begin
+          trace_first        = commit_record;
+          trace_keep         = 2'b01;
+        end
+      end
+
+      EVENT_READ_DONE: begin
+        trace_first = '{kind: 4'd7, context_id: event_c.ctx, slot: event_c.slot, sequence_number: '0,
+                        port: word.att_port, detail: '0};
+        trace_keep  = 2'b01;
+      end
+
+      EVENT_FOLLOW_ON: begin
+        if (release_ok) begin
+          trace_first = '{kind: 4'd5, context_id: event_c.ctx, slot: word.head,
+                          sequence_number: word.sequenced ? word.expected : '0,
+                          port: word.att_port, detail: descriptor.length};
+          trace_keep  = 2'b01;
+        end else begin
+          trace_first = skip_record;
+          trace_keep  = {1'b0, drain_skip};
+        end
+      end
+
+      EVENT_SCAN: begin
+        trace_first = skip_record;
+        trace_keep  = {1'b0, scan_skip};
+      end
+
+      EVENT_CONFIG: begin
+        trace_first = '{kind: 4'd8, context_id: event_c.ctx, slot: '0,
+                        sequence_number: event_c.setting.sequenced && config_synchronized ? word.expected : '0,
+                        port: event_c.setting.att_port, detail: LEN_W'({next.enabled, timers_c})};
+        trace_keep  = 2'b01;
+      end
+
+      default: ;
+    endcase
+  end
+
   logic [31:0] status_value;
 
   always_comb begin
@@ -830,6 +936,17 @@ module pwe_engine
   assign ctx_count.inc   = result_increment;
   assign status_response_valid = result_status;
   assign status_response_data  = result_status_value;
+
+  // Register the trace records with the write-back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) trace_valid <= '0;
+    else        trace_valid <= valid_c ? trace_keep : 2'b00;
+  end
+
+  always_ff @(posedge clk) begin
+    trace_event[0] <= trace_first;
+    trace_event[1] <= trace_second;
+  end
 
   // Count release credits
 

@@ -18,6 +18,7 @@ module pwe_context_registers
   input  logic              cfg_write_ready,
   output logic [CTX_W-1:0]  cfg_write_ctx,
   output ctx_config_t       cfg_write_data,
+  output logic              cfg_write_timers,
 
   output logic              ctx_write,
   output logic [CTX_W-1:0]  ctx_write_ctx,
@@ -132,6 +133,7 @@ module pwe_context_registers
       cfg_write_valid        <= 1'b0;
       cfg_write_ctx          <= '0;
       cfg_write_data         <= '0;
+      cfg_write_timers       <= 1'b0;
       ctx_write              <= 1'b0;
       ctx_write_ctx          <= '0;
       ctx_write_control_word <= 1'b0;
@@ -198,8 +200,9 @@ module pwe_context_registers
         STATE_FORWARD: begin
           if (!cfg_write_valid) begin
             cfg_write_valid <= 1'b1;
-            cfg_write_ctx   <= held_ctx;
-            cfg_write_data  <= '{
+            cfg_write_ctx    <= held_ctx;
+            cfg_write_timers <= held_offset == OFFSET_TIMERS;
+            cfg_write_data   <= '{
               enable:           new_config[0],
               sequenced:        new_config[1],
               control_word:     new_config[2],

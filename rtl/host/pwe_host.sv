@@ -34,6 +34,7 @@ module pwe_host
   input  logic                    cfg_write_ready,
   output logic [pwe_pkg::CTX_W-1:0]        cfg_write_ctx,
   output pwe_pkg::ctx_config_t             cfg_write_data,
+  output logic                    cfg_write_timers,
   output logic                    ctx_write,
   output logic [pwe_pkg::CTX_W-1:0]        ctx_write_ctx,
   output logic                    ctx_write_control_word,
@@ -49,7 +50,14 @@ module pwe_host
   output logic [1:0]              mdio_out,
   output logic [1:0]              mdio_oe,
   input  logic [1:0]              mdio_in,
-  output logic [1:0]              phy_reset_n
+  output logic [1:0]              phy_reset_n,
+
+  output logic                    trace_request,
+  input  logic                    trace_ack,
+  input  logic [31:0]             trace_read_data,
+  output logic                    bus_write,
+  output logic [23:2]             bus_address,
+  output logic [31:0]             bus_write_data
 );
 
   // Receive host frames
@@ -77,6 +85,11 @@ module pwe_host
     .reg_read_data  (reg_read_data)
   );
 
+  // Pass the held request to units with their own registers
+  assign bus_write      = reg_write;
+  assign bus_address    = reg_address[23:2];
+  assign bus_write_data = reg_write_data;
+
   // Decode and hold the global registers
   logic        context_request, context_ack, counter_request, counter_ack;
   logic [31:0] context_read_data, counter_read_data;
@@ -102,6 +115,9 @@ module pwe_host
     .context_read_data   (context_read_data),
     .counter_request     (counter_request),
     .counter_ack         (counter_ack),
+    .trace_request       (trace_request),
+    .trace_ack           (trace_ack),
+    .trace_read_data     (trace_read_data),
     .counter_read_data   (counter_read_data),
     .mdio_start          (mdio_start),
     .mdio_bus            (mdio_bus),
@@ -144,6 +160,7 @@ module pwe_host
     .cfg_write_ready        (cfg_write_ready),
     .cfg_write_ctx          (cfg_write_ctx),
     .cfg_write_data         (cfg_write_data),
+    .cfg_write_timers       (cfg_write_timers),
     .ctx_write              (ctx_write),
     .ctx_write_ctx          (ctx_write_ctx),
     .ctx_write_control_word (ctx_write_control_word),

@@ -21,6 +21,9 @@ module pwe_registers
   output logic                    counter_request,
   input  logic                    counter_ack,
   input  logic [31:0]             counter_read_data,
+  output logic                    trace_request,
+  input  logic                    trace_ack,
+  input  logic [31:0]             trace_read_data,
 
   output logic                    mdio_start,
   output logic                    mdio_bus,
@@ -56,14 +59,16 @@ module pwe_registers
   localparam int          IRQ_BITS    = 10;
 
   // Decode the region of a new request
-  logic is_context, is_counter, accept, busy;
+  logic is_context, is_counter, is_trace, accept, busy;
 
   assign is_context = reg_address[23:13] == 11'h008;
   assign is_counter = reg_address[23:14] == 10'h008;
+  assign is_trace   = reg_address[23:6] == 18'h0000C;
   assign accept     = reg_request && !busy && !reg_ack;
 
   assign context_request = accept && is_context;
   assign counter_request = accept && is_counter && !reg_write;
+  assign trace_request   = accept && is_trace;
 
   // Latch a request served here
   logic        local_pending, local_write;
@@ -81,7 +86,7 @@ module pwe_registers
       local_pending <= 1'b0;
       if (accept) begin
         busy          <= 1'b1;
-        local_pending <= !context_request && !counter_request;
+        local_pending <= !context_request && !counter_request && !trace_request;
         local_write   <= reg_write;
         local_address <= reg_address;
         local_data    <= reg_write_data;
@@ -229,6 +234,10 @@ module pwe_registers
       if (counter_ack) begin
         reg_ack       <= 1'b1;
         reg_read_data <= counter_read_data;
+      end
+      if (trace_ack) begin
+        reg_ack       <= 1'b1;
+        reg_read_data <= trace_read_data;
       end
     end
   end

@@ -21,6 +21,9 @@ module pwe_rx_port
   output logic        rxw_last,
   output logic [1:0]  rxw_bytes,
   output logic        rxw_error,
+  output logic        frame_end,
+  output logic [2:0]  frame_end_flags,
+  output logic [10:0] frame_end_bytes,
 
   output logic        clock_present,
   output logic        port_in_reset,
@@ -302,6 +305,11 @@ module pwe_rx_port
   end
 
   assign take = rxw_valid && rxw_ready;
+
+  // report each frame end on the word stream
+  assign frame_end       = take && rxw_last;
+  assign frame_end_flags = {abort_pending, rxw_error && rxw_data[0], rxw_error};
+  assign frame_end_bytes = abort_pending ? frame_length : frame_length + 11'(rxw_bytes) + 11'd1;
 
   // count frames as the core takes them
   always_ff @(posedge clk_core or negedge rst_core_n) begin

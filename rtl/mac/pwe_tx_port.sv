@@ -19,6 +19,8 @@ module pwe_tx_port
   input  logic        txw_error,
   output logic        tx_port_reset,
   output logic        frame_sent,
+  output logic [10:0] sent_bytes,
+  output logic        sent_bad_fcs,
 
   output logic [7:0]  tx_data,
   output logic        tx_en,
@@ -335,6 +337,10 @@ module pwe_tx_port
       done_bad   <= bad_fcs;
     end
   end
+
+  // frame report for the trace
+  assign sent_bytes   = done_bytes;
+  assign sent_bad_fcs = done_bad;
 
   // count frames in the core
   // The end report is held for a whole frame time, far longer than the

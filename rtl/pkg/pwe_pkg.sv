@@ -167,4 +167,14 @@ package pwe_pkg;
     logic [LEN_W-1:0]  length;
   } ingress_t;
 
+  // trace record without its stamp, record bits [71:68] and [41:0]
+  typedef struct packed {
+    logic [3:0]        kind;
+    logic [CTX_W-1:0]  context_id;
+    logic [SLOT_W-1:0] slot;
+    logic [SEQ_W-1:0]  sequence_number;
+    logic [PORT_W-1:0] port;
+    logic [LEN_W-1:0]  detail;
+  } trace_event_t;
+
 endpackage

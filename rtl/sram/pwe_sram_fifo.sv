@@ -32,7 +32,8 @@ module pwe_sram_fifo #(
   endfunction
 
   logic [PW-1:0] write_pointer, write_gray, read_gray_sync, read_seen;
-  logic [PW-1:0] read_pointer, read_pointer_next, read_gray, read_gray_next;
+  logic [DEPTH_LOG2-1:0] read_pointer;
+  logic [PW-1:0] read_pointer_next, read_gray, read_gray_next;
   logic [PW-1:0] write_gray_sync, write_seen_gray;
   logic          write_accept, fetch, data_valid, filled;
 
@@ -70,7 +71,7 @@ module pwe_sram_fifo #(
     .write_data    (write_data),
     .read_clk      (read_clk),
     .read_enable   (fetch),
-    .read_address  (read_pointer[DEPTH_LOG2-1:0]),
+    .read_address  (read_pointer),
     .read_data     (read_data)
   );
 
@@ -97,7 +98,7 @@ module pwe_sram_fifo #(
       write_seen_gray <= write_gray_sync;
       filled          <= fetch ? write_seen_gray != read_gray_next : write_seen_gray != read_gray;
       if (fetch) begin
-        read_pointer      <= read_pointer_next;
+        read_pointer      <= read_pointer_next[DEPTH_LOG2-1:0];
         read_pointer_next <= read_pointer_next + 1'b1;
         read_gray         <= read_gray_next;
         read_gray_next    <= gray_encode(read_pointer_next + 1'b1);

@@ -60,8 +60,9 @@ module pwe_subsystem
   // timebase
   logic              tick;
   logic [TIME_W-1:0] now;
+  logic [5:0]        cycle;
 
-  pwe_timebase timebase (.clk(clk_core), .rst_n(rst_core_n), .tick(tick), .now(now));
+  pwe_timebase timebase (.clk(clk_core), .rst_n(rst_core_n), .tick(tick), .now(now), .cycle(cycle));
 
   // host registers
   logic [19:0]             label_base;
@@ -80,6 +81,10 @@ module pwe_subsystem
   logic                    cfg_write_valid, cfg_write_ready;
   logic [CTX_W-1:0]        cfg_write_ctx;
   ctx_config_t             cfg_write_data;
+  logic                    cfg_write_timers;
+  logic                    trace_request, trace_ack, bus_write;
+  logic [31:0]             trace_read_data, bus_write_data;
+  logic [23:2]             bus_address;
   logic                    ctx_write, ctx_write_control_word;
   logic [CTX_W-1:0]        ctx_write_ctx;
   logic                    status_request_valid, status_request_ready;
@@ -116,6 +121,7 @@ module pwe_subsystem
     .cfg_write_ready        (cfg_write_ready),
     .cfg_write_ctx          (cfg_write_ctx),
     .cfg_write_data         (cfg_write_data),
+    .cfg_write_timers       (cfg_write_timers),
     .ctx_write              (ctx_write),
     .ctx_write_ctx          (ctx_write_ctx),
     .ctx_write_control_word (ctx_write_control_word),
@@ -130,7 +136,13 @@ module pwe_subsystem
     .mdio_out               (mdio_out),
     .mdio_oe                (mdio_oe),
     .mdio_in                (mdio_in),
-    .phy_reset_n            (phy_rst_n)
+    .phy_reset_n            (phy_rst_n),
+    .trace_request          (trace_request),
+    .trace_ack              (trace_ack),
+    .trace_read_data        (trace_read_data),
+    .bus_write              (bus_write),
+    .bus_address            (bus_address),
+    .bus_write_data         (bus_write_data)
   );
 
   // receive ports, 0 to 3 network, 4 to 7 attachment
@@ -139,6 +151,9 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0][1:0]  rxw_bytes;
   logic [MAC_PORTS-1:0]       rx_clock_present, rx_port_in_reset;
   logic [31:0]                rx_counters [MAC_PORTS][6];
+  logic [MAC_PORTS-1:0]       rx_end_valid;
+  logic [MAC_PORTS-1:0][2:0]  rx_end_flags;
+  logic [MAC_PORTS-1:0][10:0] rx_end_bytes;
 
   for (genvar m = 0; m < MAC_PORTS; m++) begin : rx_port
     pwe_rx_port #(.FIFO_DEPTH_LOG2(m < NET_PORTS ? 11 : 10)) port (
@@ -158,6 +173,9 @@ module pwe_subsystem
       .clock_present      (rx_clock_present[m]),
       .port_in_reset      (rx_port_in_reset[m]),
       .clock_lost         (clock_lost[m]),
+      .frame_end          (rx_end_valid[m]),
+      .frame_end_flags    (rx_end_flags[m]),
+      .frame_end_bytes    (rx_end_bytes[m]),
       .counters           (rx_counters[m])
     );
   end
@@ -172,6 +190,8 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0]       tx_port_reset, tx_frame_sent;
   logic [31:0]                tx_counters [MAC_PORTS][3];
   logic [MAC_PORTS-1:0][31:0] tx_reset_discards;
+  logic [MAC_PORTS-1:0][10:0] tx_sent_bytes;
+  logic [MAC_PORTS-1:0]       tx_sent_bad_fcs;
 
   for (genvar m = 0; m < MAC_PORTS; m++) begin : tx_port
     pwe_tx_port #(.FIFO_DEPTH_LOG2(10)) port (
@@ -191,6 +211,8 @@ module pwe_subsystem
       .tx_data            (tx_data[m]),
       .tx_en              (tx_en[m]),
       .tx_er              (tx_er[m]),
+      .sent_bytes         (tx_sent_bytes[m]),
+      .sent_bad_fcs       (tx_sent_bad_fcs[m]),
       .counters           (tx_counters[m])
     );
   end
@@ -387,6 +409,9 @@ module pwe_subsystem
   logic [CTX_W-1:0]     shadow_ctx;
   timer_shadow_t        shadow_data;
 
+  logic [1:0]           engine_trace_valid;
+  trace_event_t         engine_trace_event [2];
+
   pwe_engine engine (
     .clk                   (clk_core),
     .rst_n                 (rst_core_n),
@@ -421,13 +446,16 @@ module pwe_subsystem
     .cfg_write_ready       (cfg_write_ready),
     .cfg_write_ctx         (cfg_write_ctx),
     .cfg_write_data        (cfg_write_data),
+    .cfg_write_timers      (cfg_write_timers),
     .status_request_valid  (status_request_valid),
     .status_request_ready  (status_request_ready),
     .status_request_ctx    (status_request_ctx),
     .status_response_valid (status_response_valid),
     .status_response_data  (status_response_data),
     .ctx_count_valid       (ctx_count_valid),
-    .ctx_count             (ctx_count)
+    .ctx_count             (ctx_count),
+    .trace_valid           (engine_trace_valid),
+    .trace_event           (engine_trace_event)
   );
 
   // release scanners
@@ -511,20 +539,45 @@ module pwe_subsystem
   // parity errors seen on the core side
   assign parity_fault = |reader_parity_error;
 
-  // bridge domain, idle until trace capture is built
+  // trace capture and the bridge domain
   pwe_reset_sync usb_reset (
     .clk(clk_usb), .rst_n_in(rst_por_n & ~port_reset[16]), .rst_n_out(rst_usb_n)
   );
 
-  assign usb_data_out = '0;
-  assign usb_data_oe  = 1'b0;
-  assign usb_rd_n     = 1'b1;
-  assign usb_wr_n     = 1'b1;
-  assign usb_oe_n     = 1'b1;
-  assign usb_siwu_n   = 1'b1;
+  pwe_trace trace (
+    .clk_core        (clk_core),
+    .rst_n           (rst_core_n),
+    .now             (now),
+    .cycle           (cycle),
+    .engine_valid    (engine_trace_valid),
+    .engine_event    (engine_trace_event),
+    .rx_end_valid    (rx_end_valid),
+    .rx_end_flags    (rx_end_flags),
+    .rx_end_bytes    (rx_end_bytes),
+    .tx_sent_valid   (tx_frame_sent),
+    .tx_sent_bad_fcs (tx_sent_bad_fcs),
+    .tx_sent_bytes   (tx_sent_bytes),
+    .trace_request   (trace_request),
+    .reg_write       (bus_write),
+    .reg_address     (bus_address),
+    .reg_write_data  (bus_write_data),
+    .trace_ack       (trace_ack),
+    .trace_read_data (trace_read_data),
+    .clk_usb         (clk_usb),
+    .rst_usb_n       (rst_usb_n),
+    .usb_data_in     (usb_data_in),
+    .usb_data_out    (usb_data_out),
+    .usb_data_oe     (usb_data_oe),
+    .usb_rxf_n       (usb_rxf_n),
+    .usb_txe_n       (usb_txe_n),
+    .usb_rd_n        (usb_rd_n),
+    .usb_wr_n        (usb_wr_n),
+    .usb_oe_n        (usb_oe_n),
+    .usb_siwu_n      (usb_siwu_n)
+  );
 
   logic unused;
-  assign unused = ^{tick, scan_enable, usb_data_in, usb_rxf_n, usb_txe_n, sram_parity_error,
+  assign unused = ^{tick, scan_enable, sram_parity_error,
                     rxw_valid[MAC_PORTS-1:NET_PORTS], rxw_data[MAC_PORTS-1:NET_PORTS],
                     rxw_last[MAC_PORTS-1:NET_PORTS], rxw_bytes[MAC_PORTS-1:NET_PORTS],
                     rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0]};

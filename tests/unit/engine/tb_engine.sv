@@ -56,6 +56,9 @@ module tb_engine;
   logic [31:0]               status_response_data;
   logic                      ctx_count_valid;
   ctx_count_t                ctx_count;
+  logic                      cfg_write_timers = 1'b0;
+  logic [1:0]                trace_valid;
+  trace_event_t              trace_event [2];
 
   pwe_engine dut (.*);
 
