@@ -201,7 +201,8 @@ requirements and the specification alone.
        packet behind it was never released.
      - serious
      - A read done of the head slot arms the wait through a follow-on event.
-     - Murphi context model, engine unit test
+     - Murphi context model, engine unit test, case
+       ``murphi_read_done_arms_loss_wait``
    * - V4
      - A commit of the head slot changed none of the listed shadow fields,
        so the scanner never saw the present head.

@@ -679,28 +679,32 @@ Decisions on the sequencing rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models needed the following rules, which this guide did not state or
-stated in a way that fails. The first three were found as counterexamples,
-and each has a directed test sketch in ``tests/cases/murphi``.
+stated in a way that fails. The first three were found as counterexamples.
+Each counterexample is an engine unit test and a top-level case, named in
+parentheses below.
 
 - An unsequenced context cannot tell a full ring from an empty one by *H* =
   *T*. When slot *H* is empty, *H* steps forward while *H* differs from *T* or
   any slot is filling or present. Stepping only while *H* differs from *T*
   let a new arrival into the aborted head slot leave before 15 older packets
-  (``unsequenced_full_ring``). Stepping only while a later slot is in use
-  left *H* on an empty slot behind *T*, so the packet that wrapped round to
-  it left first (``unsequenced_empty_head``).
+  (``murphi_unsequenced_full_ring``). Stepping only while a later slot is
+  in use left *H* on an empty slot behind *T*, so the packet that wrapped
+  round to it left first (``murphi_unsequenced_empty_head``).
 - A read done that empties the head slot arms the loss wait in the same way
   as a release, skip or abort. Without it, a lap commit that moves the head
   onto a slot still being read leaves a present packet behind a missing head
   with no wait armed, and that packet stays until the missing sequence
-  arrives (``read_done_arms_loss_wait``).
+  arrives (``murphi_read_done_arms_loss_wait``).
 - A loss wait that is armed stays armed while a late head fills, so an abort
   of that head can be skipped as soon as the old wait has expired. A good
-  commit of the head clears the wait (``head_commit_clears_wait``), and so
-  does a disable, because a disabled context skips at once
-  (``disable_with_armed_wait``). The timer shadow shows the wait as armed
-  only while the head is empty, to keep the scanner from sending a skip
-  request on every sweep while the head fills.
+  commit of the head clears the wait (``murphi_head_commit_clears_wait``),
+  and so does a disable, because a disabled context skips at once
+  (``murphi_disable_with_armed_wait``). The timer shadow shows the wait as
+  armed only while the head is empty, to keep the scanner from sending a
+  skip request on every sweep while the head fills. Note that the RTL sends
+  the same frames when either of these two clears is left out, because the
+  release after the head commit and the drain skip clear the wait as well,
+  so the context protocol model is their only check.
 - Every loss wait is armed by a follow-on, with the commit time of the first
   present slot behind the head. A commit behind an empty, unarmed head
   issues that follow-on. A follow-on that finds the wait armed does nothing.

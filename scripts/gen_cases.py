@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pwe_model import constants as c  # noqa: E402
-from pwe_model.build import CaseBuilder, config_word  # noqa: E402
+from pwe_model.build import CaseBuilder, config_word, next_hop_words, return_word  # noqa: E402
 from pwe_model.case import run_records, run_streams, write_expect  # noqa: E402
 from pwe_model.records import parse_stimulus_text  # noqa: E402
 
@@ -429,6 +429,285 @@ def case_second_gap(builder, rng):
     finish(builder, 80 * US)
 
 
+# protocol model counterexamples
+
+def case_murphi_full_ring(builder, rng):
+    builder.setup()
+    builder.context(5, port=1, sequenced=False)
+    start_after(builder, builder.host_free + US)
+
+    # hold slot H with a long frame that aborts
+    start, last_in = builder.pw(0, 5, 1, c.SLOT_BYTES, badfcs=True)
+
+    # fill the other 15 slots before the abort, so T wraps onto H
+    # The first header ends 1.3 us after the long frame's, after its latest
+    # allocation. With allocations under 0.65 us the last of the 15 is
+    # allocated at least 1.1 us before the earliest abort.
+    builder.wait(1, start + 1.3 * US)
+    send(builder, 1, 5, range(2, 17), 38, first_gap=0)
+
+    # take slot T once the abort has emptied it
+    builder.pw(2, 5, 17, 100, time=last_in + 4 * US)
+    finish(builder, 30 * US)
+
+
+def case_murphi_empty_head(builder, rng):
+    builder.setup()
+    builder.context(5, port=1, sequenced=False)
+    start_after(builder, builder.host_free + US)
+
+    # A takes slot 0 and B slot 1, and B aborts first
+    start, last_in = builder.pw(0, 5, 1, c.SLOT_BYTES, badfcs=True)
+    builder.pw(1, 5, 2, 38, time=start + 1.3 * US, badfcs=True)
+
+    # hold attachment port 1 while the ring wraps
+    builder.write(c.REG_PORT_PAUSE, 1 << (c.NET_PORTS + 1), start)
+
+    # send 15 packets after A's abort, the last of them into slot 0
+    # Headers on different ports are 1.2 us apart, more than the spread of
+    # the allocation latency, so the arrival order is fixed.
+    time = last_in + 4 * US
+    for index, sequence in enumerate(range(3, 18)):
+        port = 1 + index % 3
+        builder.pw(port, 5, sequence, 100, time=max(time, builder.free(port)))
+        time += 1.2 * US
+
+    # resume once every packet has committed
+    resume = builder.write(c.REG_PORT_PAUSE, 0, builder.last_in + 3 * US)
+    start_after(builder, resume)
+    finish(builder, 40 * US)
+
+
+def case_murphi_read_done(builder, rng):
+    builder.setup()
+    builder.context(5, port=1, loss=30)
+    builder.context(6, port=1, loss=30)
+    effect = builder.write(c.REG_PORT_PAUSE, 1 << (c.NET_PORTS + 1), builder.host_free)
+    start_after(builder, effect + US)
+
+    # stall the reader of attachment port 1 on its fifth long frame
+    send(builder, 2, 6, [1], PAUSED_PAYLOAD)
+    builder.wait(3, builder.free(2))
+    for sequence in range(2, PAUSED_READ + 2):
+        builder.pw(2 + sequence % 2, 6, sequence, PAUSED_PAYLOAD)
+
+    # release 100 behind it, so its slot stays reading
+    builder.wait(0, max(builder.free(2), builder.free(3)) + 3 * US)
+    builder.pw(0, 5, 100, 100)
+
+    # lap commit of 131 skips 101 to 115 and moves the head onto 100's slot
+    _, last_in = builder.pw(3, 5, 131, 100, time=builder.free(0) + 3 * US)
+
+    # resume, so the read done of 100 leaves a missing head with 131 behind it
+    resume = builder.write(c.REG_PORT_PAUSE, 0, last_in + 3 * US)
+    start_after(builder, resume)
+    finish(builder, 60 * US)
+
+
+def case_murphi_head_commit(builder, rng):
+    builder.setup()
+    builder.context(5, port=1, loss=5)
+    start_after(builder, builder.host_free + US)
+
+    # 21 is missing, so the commit of 22 arms a 5 us wait
+    last_in = send(builder, 0, 5, [20, 22], 100)[-1][1]
+
+    # 21 fills from before the earliest expiry until after the latest
+    # Its header ends 3 us after the last byte of 22, once the wait is armed
+    # and at least 1.2 us ahead of any expiry. Its commit comes at least
+    # 4 us after the latest expiry seen by a scanner. The RTL sends the same
+    # frames without the clear at the head commit, because the release that
+    # follows it clears the wait as well.
+    header_ns = (c.PREAMBLE_BYTES + 22) * c.BYTE_NS
+    builder.pw(1, 5, 21, 1500, time=last_in + 3 * US - header_ns)
+    finish(builder, 30 * US)
+
+
+def case_murphi_disable(builder, rng):
+    builder.setup()
+    builder.context(5, port=1, loss=200)
+    start_after(builder, builder.host_free + US)
+
+    # 11 is missing, so the commit of 12 arms the wait
+    # The wait of 200 us outlasts the case, so only the drain can send 12.
+    send(builder, 0, 5, [10, 12], 100)
+
+    # disable while a late 11 with a bad FCS fills the head
+    # The RTL sends the same frames without the clear at the disable,
+    # because the drain skip ignores the wait and clears it.
+    start, last_in = builder.pw(1, 5, 11, 1500, time=builder.free(0) + 3 * US, badfcs=True)
+    builder.write(c.REG_CONTEXT + 16 * 5, config_word(enable=False, port=1), start)
+
+    # read CTX_STATUS once the drain has skipped 11 and sent 12
+    builder.read(c.REG_CONTEXT + 16 * 5 + 12, last_in + 5 * US)
+    finish(builder, 30 * US)
+
+
+# return direction
+
+def return_setup(builder, tagged=(), ports=range(c.NET_PORTS), ttl=None, traffic_class=0):
+    """source and next-hop addresses of the network ports, labels pushed"""
+    for port in ports:
+        builder.write(c.REG_PORT_MAC + 16 * port + 4, 0x00000100 + port)
+        high, low = next_hop_words(port, 0x100 + 0x2A * port if port in tagged else None)
+        builder.write(c.REG_NEXT_HOP + 16 * port, high)
+        if port % 2 == 0:
+            builder.write(c.REG_NEXT_HOP + 16 * port + 4, low)
+    if ttl is not None:
+        builder.return_labels(ttl, traffic_class)
+
+
+def start_return(builder, time):
+    for port in range(c.ATT_PORTS):
+        builder.att_free[port] = max(builder.att_free[port], time)
+
+
+def case_return_headers(builder, rng):
+    return_setup(builder, tagged=(1, 3), ttl=0x3C, traffic_class=5)
+
+    # every header variant: tag by network port, tunnel and control word by context
+    variants = [
+        (400, 0, True, True, True), (401, 0, False, False, True),
+        (402, 1, True, False, True), (403, 1, False, True, True),
+        (404, 2, False, True, False), (405, 2, True, False, True),
+        (406, 3, True, True, False), (407, 3, False, False, True),
+    ]
+    for context, port, tunnel, cw, sequenced in variants:
+        builder.return_context(context, 0x8000 + 0x101 * context, port, sequenced=sequenced,
+                               cw=cw, tunnel=0x20000 + context if tunnel else None)
+
+    # each attachment port feeds two network ports, each network port hears two
+    sources = {}
+    for index, (context, port, *_) in enumerate(variants):
+        attachment = (index // 2 + index % 2) % c.ATT_PORTS
+        vlan = 10 + 17 * index if attachment in sources else 0
+        builder.vlan_map(attachment, vlan, context)
+        sources.setdefault(attachment, []).append(vlan)
+    start_return(builder, builder.host_free + US)
+
+    # untagged, priority-tagged and tagged frames of odd lengths
+    for round_index in range(3):
+        for attachment, vlans in sources.items():
+            length = rng.choice([60, 61, 63, 127, 301, 515]) + round_index
+            if round_index == 1:
+                builder.send_att(attachment, length, vlan=0, priority=5)
+            else:
+                builder.send_att(attachment, length)
+            builder.send_att(attachment, length + 2 * attachment + 1, vlan=vlans[1],
+                             priority=round_index)
+        start_return(builder, max(builder.att_free) + 2 * US)
+    finish(builder, 30 * US)
+
+
+def case_return_drops(builder, rng):
+    return_setup(builder, tagged=(2,), ports=(2,))
+    builder.return_context(410, 0x9410, 2, tunnel=0x9001)
+    builder.return_context(411, 0x9411, 2, enable=False)
+    builder.vlan_map(1, 0, 410)
+    builder.vlan_map(1, 20, 411)
+    builder.vlan_map(1, 30, 410, valid=False)
+    start_return(builder, builder.host_free + US)
+
+    # good frames between the drops show that no drop takes a number
+    frames = [
+        (100, {}), (100, {"badfcs": True}), (100, {}), (200, {"rxer": True}), (100, {}),
+        (59, {}), (100, {}), (1597, {}), (100, {}),
+        (1537, {}), (1596, {}), (1536, {}), (1533, {}), (60, {}),
+        (100, {"vlan": 40}), (100, {"vlan": 30}), (100, {"vlan": 20}),
+        (100, {"vlan": 40, "badfcs": True}), (1540, {"vlan": 40}), (80, {"vlan": 20, "rxer": True}),
+        (90, {"vlan": 0, "priority": 3}), (100, {}),
+    ]
+    for length, options in frames:
+        flags = {key: options[key] for key in ("badfcs", "rxer") if key in options}
+        builder.send_att(1, length, vlan=options.get("vlan"), priority=options.get("priority", 0),
+                         gap=rng.randrange(0, 200), **flags)
+    finish(builder, 30 * US)
+
+
+def case_return_numbering(builder, rng):
+    return_setup(builder, ports=(1,))
+    builder.return_context(420, 0xA420, 1)
+    builder.return_context(421, 0xA421, 1, sequenced=False)
+    builder.vlan_map(2, 5, 420)
+    builder.vlan_map(2, 6, 421)
+    start_return(builder, builder.host_free + US)
+
+    def burst(count, vlan=5):
+        for _ in range(count):
+            builder.send_att(2, rng.choice([64, 100, 333]), vlan=vlan)
+        return max(builder.att_free) + 5 * US
+
+    def host(address, value, time):
+        effect = builder.write(address, value, time)
+        start_return(builder, effect + 2 * US)
+
+    sequence = c.REG_RETURN + 8 * 420 + 4
+    enabled = return_word(0xA420, 1)
+    quiet = burst(3)
+    burst(2, vlan=6)
+    quiet = max(builder.att_free) + 5 * US
+    builder.read(sequence, quiet)
+    builder.read(c.REG_RETURN + 8 * 421 + 4, quiet)
+    host(sequence, 1000, builder.host_free)
+    quiet = burst(2)
+    host(sequence, 65534, quiet)
+    quiet = burst(4)
+    builder.read(sequence, quiet)
+    host(c.REG_CONTEXT + 16 * 420 + 8, enabled & ~(1 << 24), builder.host_free)
+    quiet = burst(1)
+    host(c.REG_CONTEXT + 16 * 420 + 8, enabled, quiet)
+    quiet = burst(2)
+    host(sequence, 0, quiet)
+    burst(1)
+    burst(1, vlan=6)
+    finish(builder, 30 * US)
+
+
+def case_r6_return_overload(builder, rng):
+    return_setup(builder, tagged=(0,), ports=(0, 3))
+    builder.return_context(430, 0xB430, 0, tunnel=0xB000)
+    builder.return_context(431, 0xB431, 3)
+    builder.return_context(432, 0xB432, 0)
+    builder.vlan_map(0, 0, 430)
+    builder.vlan_map(3, 0, 431)
+    builder.vlan_map(1, 0, 432)
+    start_return(builder, builder.host_free + US)
+
+    # 128-byte frames back to back, 162 bytes each on the network port, and a
+    # second encapsulator asking for the same room once the FIFO is full
+    for index in range(200):
+        start, _ = builder.send_att(0, 124)
+        if index % 20 == 0:
+            builder.send_att(3, rng.choice([124, 300]), time=max(builder.att_free[3], start))
+        if index in (140, 155, 170, 185):
+            builder.send_att(1, 124, time=max(builder.att_free[1], start + rng.randrange(600)))
+    finish(builder, 45 * US)
+
+
+def case_both_directions(builder, rng):
+    builder.setup()
+    builder.context(450, port=1, loss=40)
+    builder.context(451, port=3, loss=40, jitter=3)
+    for port in (0, 2):
+        builder.next_hop(port, vlan=0x123 if port else None)
+    builder.return_context(452, 0xC452, 0, tunnel=0xC000)
+    builder.return_context(453, 0xC453, 2)
+    builder.vlan_map(1, 0, 452)
+    builder.vlan_map(3, 7, 453)
+    begin = builder.host_free + US
+    start_after(builder, begin)
+    start_return(builder, begin)
+
+    # network frames in and return frames out at once
+    send(builder, 0, 450, [1, 2, 4, 3] + list(range(5, 10)), 200, first_gap=3 * US)
+    send(builder, 2, 451, range(1, 10), 120, first_gap=3 * US)
+    until = max(builder.free(0), builder.free(2))
+    while max(builder.att_free[1], builder.att_free[3]) < until:
+        builder.send_att(1, rng.choice([64, 128, 500]))
+        builder.send_att(3, rng.choice([64, 200]), vlan=7, gap=rng.randrange(40))
+    finish(builder, 40 * US)
+
+
 # resets
 
 def background(builder, contexts, until, step=6 * US):
@@ -463,12 +742,37 @@ def reset_case(domain):
         background(builder, others, begin + 60 * US)
         bit = {"rx": 1 << mac, "tx": 1 << (8 + mac), "usb": 1 << 16}[kind]
         held = quiet is not None and kind == "tx"
+        returning = None
+        if kind == "tx" and mac < c.NET_PORTS:
+            returning = (mac, mac)
+        elif kind == "rx" and mac >= c.NET_PORTS:
+            returning = (mac - c.NET_PORTS, mac - c.NET_PORTS)
+        if returning is not None:
+            attachment, network = returning
+            builder.next_hop(network)
+            builder.return_context(185, 0xD185, network)
+            builder.vlan_map(attachment, 0, 185)
+            start_return(builder, builder.host_free + US)
+            begin = max(begin, builder.host_free + 20 * US)
+            while max(builder.att_free) < begin - 10 * US:
+                builder.send_att(attachment, rng.choice([64, 150, 400]), gap=rng.randrange(200))
         if held:
             # hold frame 3 in the paused reader, so the reset discards it
             pause = builder.write(c.REG_PORT_PAUSE, 1 << mac, builder.free(quiet) + 10 * US)
             builder.pw(quiet, 180 + quiet, 3, 100, time=max(pause + US, builder.free(quiet)))
             begin = max(begin, builder.free(quiet) + 8 * US)
         assert_time = builder.write(c.REG_PORT_RESET, bit, begin)
+        if returning is not None and kind == "rx":
+            # a long frame cut by the reset, then frames into the port in reset
+            builder.send_att(attachment, 1000, time=assert_time - 4 * US)
+            start_return(builder, assert_time + 2 * US)
+            builder.send_att(attachment, 100)
+            builder.send_att(attachment, 300, gap=100)
+        elif returning is not None:
+            # frames refused while the network transmit port is in reset
+            start_return(builder, assert_time + 2 * US)
+            for _ in range(3):
+                builder.send_att(attachment, rng.choice([64, 150]), gap=250)
         release = builder.write(c.REG_PORT_RESET, 0, assert_time + 20 * US)
         if held:
             release = builder.write(c.REG_PORT_PAUSE, 0, release)
@@ -483,6 +787,10 @@ def reset_case(domain):
             builder.pw(quiet, 180 + quiet, retry, 100, time=after)
             settle(builder, quiet)
             send(builder, quiet, 180 + quiet, [retry + 1, retry + 2], 100, first_gap=0)
+        if returning is not None:
+            start_return(builder, release + c.RESET_END_MAX_NS + 2 * US)
+            for _ in range(4):
+                builder.send_att(attachment, rng.choice([64, 150, 400]), gap=rng.randrange(200))
         builder.read(c.REG_PORT_STATUS, release)
         builder.read(c.REG_ID, builder.host_free)
         finish(builder, 40 * US)
@@ -530,7 +838,17 @@ SHORT = {
     "badfcs_window_fill": case_badfcs_window,
     "unsequenced_abort": case_unsequenced_abort,
     "second_gap_loss_wait": case_second_gap,
+    "murphi_unsequenced_full_ring": case_murphi_full_ring,
+    "murphi_unsequenced_empty_head": case_murphi_empty_head,
+    "murphi_read_done_arms_loss_wait": case_murphi_read_done,
+    "murphi_head_commit_clears_wait": case_murphi_head_commit,
+    "murphi_disable_with_armed_wait": case_murphi_disable,
     "clock_stop_mid_frame": case_clock_stop,
+    "return_headers": case_return_headers,
+    "return_drops": case_return_drops,
+    "return_numbering": case_return_numbering,
+    "r6_return_overload": case_r6_return_overload,
+    "both_directions": case_both_directions,
 }
 for _mac in range(c.MAC_PORTS):
     SHORT[f"reset_rx{_mac}"] = reset_case(("rx", _mac))
@@ -579,6 +897,7 @@ def write_case(directory, name, build, seed, check, digest=False):
                  [f"pwe_model from stimulus.txt, written by scripts/gen_cases.py seed {seed}"])
     frames = sum(len(frames) for frames in outcome.frames.values())
     frames += sum(count for count, _ in outcome.result.digests.values())
+    frames += sum(len(frames) for frames in outcome.net_frames.values())
     return len(records), frames
 
 

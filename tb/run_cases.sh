@@ -39,7 +39,7 @@ if [ -f "$cases_dir/$set_name.list" ]; then
 else
   cases=$(cd "$cases_dir" && for entry in */; do
     entry=${entry%/}
-    if [ "$set_name" = short ] && { [ "$entry" = full_line_rate ] || [ "$entry" = murphi ]; }; then
+    if [ "$set_name" = short ] && [ "$entry" = full_line_rate ]; then
       continue
     fi
     echo "$entry"
