@@ -381,6 +381,9 @@ Return register port (register decoder to return unit)
    ``return_request`` for one cycle for ``RETURN_LABELS``, ``NEXT_HOP``,
    the encapsulator counters, ``CTX_RETURN``, the return registers and the
    VLAN maps, and the return unit answers every request within 24 cycles.
+   A write of ``CTX_RETURN``, ``RET_TUNNEL`` or ``RET_SEQUENCE`` in the
+   10.24 µs clear after a core reset waits until the clear has ended, as
+   every context register write does.
 
 Host register bus (SPI slave to register decoder)
    ``reg_request``, ``reg_write``, ``reg_address[23:0]``,
@@ -440,6 +443,10 @@ requests of the four classifiers are served round robin.
        gives it number 1.
    * - a ``VLAN_MAP`` write and a frame end that looks up the same entry
      - The order is free.
+   * - a ``NEXT_HOP`` or ``RETURN_LABELS`` write while a frame is being
+       sent on the port
+     - The frame can carry a mix of old and new fields. You should change
+       these registers only while the port sends nothing.
    * - a ``RET_SEQUENCE`` read or write while a frame of the context is
        admitted
      - The order is free. A read returns the number before or after the

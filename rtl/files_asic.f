@@ -25,6 +25,11 @@ rtl/release/pwe_scanner.sv
 rtl/release/pwe_scan_arbiter.sv
 rtl/release/pwe_release_queue.sv
 rtl/release/pwe_egress_reader.sv
+rtl/return/pwe_return_pkg.sv
+rtl/return/pwe_return_table.sv
+rtl/return/pwe_encapsulator.sv
+rtl/return/pwe_return_port.sv
+rtl/return/pwe_return.sv
 rtl/host/pwe_spi_slave.sv
 rtl/host/pwe_registers.sv
 rtl/host/pwe_context_registers.sv

@@ -4,7 +4,7 @@
 import os
 import sys
 
-UNITS = ["mac", "classify", "sram", "engine", "release", "host", "trace"]
+UNITS = ["mac", "classify", "sram", "engine", "release", "return", "host", "trace"]
 WRAPPERS = ["pwe_ram_1r1w.sv", "pwe_ram_1r1w_2c.sv", "pwe_clock_gate.sv", "pwe_clock_divider.sv"]
 
 

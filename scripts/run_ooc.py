@@ -19,6 +19,8 @@ UNITS = [
     ("pwe_scanner", {"clk": 67}, "rtl/release/files.f"),
     ("pwe_egress_reader", {"clk": 67}, "rtl/release/files.f"),
     ("pwe_release_queue", {"clk": 67}, "rtl/release/files.f"),
+    ("pwe_encapsulator", {"clk": 67}, "rtl/return/files.f"),
+    ("pwe_return", {"clk_core": 67}, "rtl/return/files.f"),
     ("pwe_host", {"clk_core": 67}, "rtl/host/files.f"),
     ("pwe_trace", {"clk_core": 67, "clk_usb": 80}, "rtl/trace/files.f"),
 ]

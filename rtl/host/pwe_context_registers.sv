@@ -33,7 +33,6 @@ module pwe_context_registers
 
   localparam logic [1:0] OFFSET_CONFIG = 2'd0;
   localparam logic [1:0] OFFSET_TIMERS = 2'd1;
-  localparam logic [1:0] OFFSET_RETURN = 2'd2;
   localparam logic [1:0] OFFSET_STATUS = 2'd3;
 
   // enable, sequenced, control word, attachment port, resync threshold
@@ -63,10 +62,10 @@ module pwe_context_registers
   // Keep the shadow in RAM
   logic [CONFIG_W-1:0] held_config;
   logic                clearing, start;
-  logic                config_write, timers_write, return_write, shadow_read;
+  logic                config_write, timers_write, shadow_read;
   logic [CTX_W-1:0]    shadow_address;
   logic [CONFIG_W-1:0] config_read;
-  logic [31:0]         timers_read, return_read;
+  logic [31:0]         timers_read;
 
   assign held_config    = {held_data[15:8], held_data[5:4], held_data[2:0]};
   assign clearing       = state == STATE_CLEAR;
@@ -74,7 +73,6 @@ module pwe_context_registers
   assign shadow_address = clearing ? clear_ctx : held_ctx;
   assign config_write   = clearing || (start && held_write && held_offset == OFFSET_CONFIG);
   assign timers_write   = clearing || (start && held_write && held_offset == OFFSET_TIMERS);
-  assign return_write   = clearing || (start && held_write && held_offset == OFFSET_RETURN);
   assign shadow_read    = start;
 
   pwe_ram_1r1w #(.WIDTH(CONFIG_W), .DEPTH(CONTEXTS)) config_shadow (
@@ -95,16 +93,6 @@ module pwe_context_registers
     .read_enable   (shadow_read),
     .read_address  (held_ctx),
     .read_data     (timers_read)
-  );
-
-  pwe_ram_1r1w #(.WIDTH(32), .DEPTH(CONTEXTS)) return_shadow (
-    .clk           (clk),
-    .write_enable  (return_write),
-    .write_address (shadow_address),
-    .write_data    (clearing ? '0 : held_data),
-    .read_enable   (shadow_read),
-    .read_address  (held_ctx),
-    .read_data     (return_read)
   );
 
   // Build the engine's view from the shadow and the new value
@@ -193,7 +181,7 @@ module pwe_context_registers
           unique case (held_offset)
             OFFSET_CONFIG: read_data <= config_word(config_read);
             OFFSET_TIMERS: read_data <= timers_read;
-            default:       read_data <= return_read;
+            default:       read_data <= '0;
           endcase
         end
 

@@ -46,6 +46,10 @@ module pwe_host
   input  logic                    ctx_count_valid,
   input  pwe_pkg::ctx_count_t              ctx_count,
 
+  output logic                    return_request,
+  input  logic                    return_ack,
+  input  logic [31:0]             return_read_data,
+
   output logic [1:0]              mdc,
   output logic [1:0]              mdio_out,
   output logic [1:0]              mdio_oe,
@@ -119,6 +123,9 @@ module pwe_host
     .trace_ack           (trace_ack),
     .trace_read_data     (trace_read_data),
     .counter_read_data   (counter_read_data),
+    .return_request      (return_request),
+    .return_ack          (return_ack),
+    .return_read_data    (return_read_data),
     .mdio_start          (mdio_start),
     .mdio_bus            (mdio_bus),
     .mdio_op             (mdio_op),

@@ -21,6 +21,9 @@ module pwe_registers
   output logic                    counter_request,
   input  logic                    counter_ack,
   input  logic [31:0]             counter_read_data,
+  output logic                    return_request,
+  input  logic                    return_ack,
+  input  logic [31:0]             return_read_data,
   output logic                    trace_request,
   input  logic                    trace_ack,
   input  logic [31:0]             trace_read_data,
@@ -59,15 +62,24 @@ module pwe_registers
   localparam int          IRQ_BITS    = 10;
 
   // Decode the region of a new request
-  logic is_context, is_counter, is_trace, accept, busy;
+  // RETURN_LABELS, NEXT_HOP, the encapsulator counters, CTX_RETURN, the
+  // return registers and the VLAN maps belong to the return unit.
+  logic is_context, is_counter, is_return, is_trace, accept, busy;
 
-  assign is_context = reg_address[23:13] == 11'h008;
+  assign is_return  = reg_address[23:2] == 22'h000009 ||
+                      (reg_address[23:8] == 16'h0001 && reg_address[7:6] == 2'b00 && reg_address[3]) ||
+                      reg_address[23:8] == 16'h0030 ||
+                      (reg_address[23:13] == 11'h008 && reg_address[3:2] == 2'b10) ||
+                      reg_address[23:12] == 12'h030 ||
+                      reg_address[23:16] == 8'h04;
+  assign is_context = reg_address[23:13] == 11'h008 && !is_return;
   assign is_counter = reg_address[23:14] == 10'h008;
   assign is_trace   = reg_address[23:6] == 18'h0000C;
   assign accept     = reg_request && !busy && !reg_ack;
 
   assign context_request = accept && is_context;
   assign counter_request = accept && is_counter && !reg_write;
+  assign return_request  = accept && is_return;
   assign trace_request   = accept && is_trace;
 
   // Latch a request served here
@@ -86,7 +98,7 @@ module pwe_registers
       local_pending <= 1'b0;
       if (accept) begin
         busy          <= 1'b1;
-        local_pending <= !context_request && !counter_request && !trace_request;
+        local_pending <= !context_request && !counter_request && !trace_request && !return_request;
         local_write   <= reg_write;
         local_address <= reg_address;
         local_data    <= reg_write_data;
@@ -234,6 +246,10 @@ module pwe_registers
       if (counter_ack) begin
         reg_ack       <= 1'b1;
         reg_read_data <= counter_read_data;
+      end
+      if (return_ack) begin
+        reg_ack       <= 1'b1;
+        reg_read_data <= return_read_data;
       end
       if (trace_ack) begin
         reg_ack       <= 1'b1;

@@ -19,6 +19,7 @@ module pwe_tx_port
   input  logic        txw_error,
   output logic        tx_port_reset,
   output logic        frame_sent,
+  output logic [FIFO_DEPTH_LOG2:0] tx_free,
   output logic [10:0] sent_bytes,
   output logic        sent_bad_fcs,
 
@@ -68,7 +69,6 @@ module pwe_tx_port
 
   // accept words from the core
   logic        fifo_write_ready, accept;
-  logic [PW-1:0] unused_write_free;
 
   assign txw_ready = fifo_write_ready && !tx_port_reset;
   assign accept    = txw_valid && txw_ready;
@@ -101,7 +101,7 @@ module pwe_tx_port
     .write_valid (txw_valid && !tx_port_reset),
     .write_ready (fifo_write_ready),
     .write_data  ({txw_last, txw_error, txw_bytes, txw_data}),
-    .write_free  (unused_write_free),
+    .write_free  (tx_free),
     .read_clk    (clk_tx),
     .read_rst_n  (rst_tx_n),
     .read_valid  (fifo_read_valid),

@@ -94,6 +94,8 @@ module pwe_subsystem
   logic                    ctx_count_valid;
   ctx_count_t              ctx_count;
   logic [ATT_PORTS-1:0][4:0] credits;
+  logic                    return_request, return_ack;
+  logic [31:0]             return_read_data;
 
   pwe_host host (
     .clk_core               (clk_core),
@@ -132,6 +134,9 @@ module pwe_subsystem
     .status_response_data   (status_response_data),
     .ctx_count_valid        (ctx_count_valid),
     .ctx_count              (ctx_count),
+    .return_request         (return_request),
+    .return_ack             (return_ack),
+    .return_read_data       (return_read_data),
     .mdc                    (mdc),
     .mdio_out               (mdio_out),
     .mdio_oe                (mdio_oe),
@@ -180,9 +185,6 @@ module pwe_subsystem
     );
   end
 
-  // drain attachment receive traffic until the return direction is built
-  assign rxw_ready[MAC_PORTS-1:NET_PORTS] = '1;
-
   // transmit ports
   logic [MAC_PORTS-1:0]       txw_valid, txw_ready, txw_last, txw_error;
   logic [MAC_PORTS-1:0][31:0] txw_data;
@@ -190,6 +192,7 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0]       tx_port_reset, tx_frame_sent;
   logic [31:0]                tx_counters [MAC_PORTS][3];
   logic [MAC_PORTS-1:0][31:0] tx_reset_discards;
+  logic [MAC_PORTS-1:0][10:0] tx_free;
   logic [MAC_PORTS-1:0][10:0] tx_sent_bytes;
   logic [MAC_PORTS-1:0]       tx_sent_bad_fcs;
 
@@ -208,6 +211,7 @@ module pwe_subsystem
       .txw_error          (txw_error[m]),
       .tx_port_reset      (tx_port_reset[m]),
       .frame_sent         (tx_frame_sent[m]),
+      .tx_free            (tx_free[m]),
       .tx_data            (tx_data[m]),
       .tx_en              (tx_en[m]),
       .tx_er              (tx_er[m]),
@@ -217,13 +221,34 @@ module pwe_subsystem
     );
   end
 
-  // hold network transmit idle until the return direction is built
-  assign txw_valid[NET_PORTS-1:0] = '0;
-  assign txw_data[NET_PORTS-1:0]  = '0;
-  assign txw_last[NET_PORTS-1:0]  = '0;
-  assign txw_bytes[NET_PORTS-1:0] = '0;
-  assign txw_error[NET_PORTS-1:0] = '0;
-  assign tx_reset_discards[NET_PORTS-1:0] = '0;
+  // return direction, attachment receive to network transmit
+  pwe_return return_path (
+    .clk_core          (clk_core),
+    .rst_n             (rst_core_n),
+    .rxw_valid         (rxw_valid[MAC_PORTS-1:NET_PORTS]),
+    .rxw_ready         (rxw_ready[MAC_PORTS-1:NET_PORTS]),
+    .rxw_data          (rxw_data[MAC_PORTS-1:NET_PORTS]),
+    .rxw_last          (rxw_last[MAC_PORTS-1:NET_PORTS]),
+    .rxw_bytes         (rxw_bytes[MAC_PORTS-1:NET_PORTS]),
+    .rxw_error         (rxw_error[MAC_PORTS-1:NET_PORTS]),
+    .txw_valid         (txw_valid[NET_PORTS-1:0]),
+    .txw_ready         (txw_ready[NET_PORTS-1:0]),
+    .txw_data          (txw_data[NET_PORTS-1:0]),
+    .txw_last          (txw_last[NET_PORTS-1:0]),
+    .txw_bytes         (txw_bytes[NET_PORTS-1:0]),
+    .txw_error         (txw_error[NET_PORTS-1:0]),
+    .tx_free           (tx_free[NET_PORTS-1:0]),
+    .tx_port_reset     (tx_port_reset[NET_PORTS-1:0]),
+    .tx_frame_sent     (tx_frame_sent[NET_PORTS-1:0]),
+    .tx_reset_discards (tx_reset_discards[NET_PORTS-1:0]),
+    .port_mac          (port_mac),
+    .return_request    (return_request),
+    .reg_write         (bus_write),
+    .reg_address       (bus_address),
+    .reg_write_data    (bus_write_data),
+    .return_ack        (return_ack),
+    .return_read_data  (return_read_data)
+  );
 
   // gather port counters and status
   for (genvar m = 0; m < MAC_PORTS; m++) begin : port_counters
@@ -578,8 +603,6 @@ module pwe_subsystem
 
   logic unused;
   assign unused = ^{tick, scan_enable, sram_parity_error,
-                    rxw_valid[MAC_PORTS-1:NET_PORTS], rxw_data[MAC_PORTS-1:NET_PORTS],
-                    rxw_last[MAC_PORTS-1:NET_PORTS], rxw_bytes[MAC_PORTS-1:NET_PORTS],
-                    rxw_error[MAC_PORTS-1:NET_PORTS], txw_ready[NET_PORTS-1:0]};
+                    tx_free[MAC_PORTS-1:NET_PORTS]};
 
 endmodule

@@ -68,6 +68,26 @@ module tb_host;
   ctx_count_t              ctx_count = '0;
   logic [1:0]              mdc, mdio_out, mdio_oe, mdio_in, phy_reset_n;
 
+  // return unit stand-in, keeps CTX_RETURN and reads the rest as zero
+  logic        return_request, return_write, return_ack = 1'b0;
+  logic [23:2] return_address;
+  logic [31:0] return_write_data, return_read_data = '0;
+  logic [31:0] return_words [512];
+
+  initial foreach (return_words[c]) return_words[c] = '0;
+
+  always @(posedge clk_core) begin
+    return_ack <= 1'b0;
+    if (return_request) begin
+      return_ack       <= 1'b1;
+      return_read_data <= '0;
+      if (return_address[23:13] == 11'h008 && return_address[3:2] == 2'b10) begin
+        if (return_write) return_words[return_address[12:4]] <= return_write_data;
+        else              return_read_data <= return_words[return_address[12:4]];
+      end
+    end
+  end
+
   pwe_host dut (
     .clk_core               (clk_core),
     .rst_n                  (rst_n),
@@ -104,6 +124,12 @@ module tb_host;
     .status_response_data   (status_response_data),
     .ctx_count_valid        (ctx_count_valid),
     .ctx_count              (ctx_count),
+    .return_request         (return_request),
+    .bus_write              (return_write),
+    .bus_address            (return_address),
+    .bus_write_data         (return_write_data),
+    .return_ack             (return_ack),
+    .return_read_data       (return_read_data),
     .mdc                    (mdc),
     .mdio_out               (mdio_out),
     .mdio_oe                (mdio_oe),
