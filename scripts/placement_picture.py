@@ -3,6 +3,7 @@
 
 import collections
 import os
+import re
 import subprocess
 import sys
 
@@ -17,10 +18,25 @@ UNITS = [
     ("scanner[", "#8c564b", "scanners"),
     ("egress[", "#e377c2", "egress readers"),
     ("host.", "#bcbd22", "host"),
+    ("return_path.", "#8c6d31", "return direction"),
+    ("trace.", "#393b79", "trace capture"),
 ]
 
 
-def unit_of(name):
+UNKNOWN = "#d9d9d9"
+
+# Yosys names a mapped cell after a net next to it, and those names follow
+# chains of nets into other units. Only block RAMs and flip-flops named after
+# their own Q net carry their unit reliably, so other cells count as unknown.
+OWN_NAME = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
+DERIVED = re.compile(r"[$]|_(LUT4|CCU2C|TRELLIS_FF|PFUMX|L6MUX21|DPR16X4|TRELLIS_RAMW)(_|$)")
+
+
+def unit_of(name, kind):
+    register = OWN_NAME.sub("", name)
+    own = kind == "TRELLIS_FF" and register != name and not DERIVED.search(register)
+    if kind != "DP16KD" and not own:
+        return UNKNOWN
     for key, colour, _ in UNITS:
         if f"subsystem.{key}" in name:
             return colour
@@ -35,15 +51,17 @@ def main():
         x, y, kind, name = line.rstrip("\n").split("\t", 3)
         x, y = int(x), int(y)
         width, height = max(width, x + 1), max(height, y + 1)
-        tiles[(x, y)][unit_of(name)] += 1
+        tiles[(x, y)][unit_of(name, kind)] += 1
     scale = 6
     parts = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale}" '
-             f'height="{height * scale + 20 * len(UNITS)}">',
+             f'height="{height * scale + 20 * len(UNITS) + 20}">',
              f'<rect width="100%" height="100%" fill="white"/>']
     for (x, y), counts in tiles.items():
-        colour = counts.most_common(1)[0][0]
+        known = [entry for entry in counts.most_common() if entry[0] != UNKNOWN]
+        colour = known[0][0] if known else UNKNOWN
         parts.append(f'<rect x="{x * scale}" y="{y * scale}" width="{scale}" height="{scale}" fill="{colour}"/>')
-    for index, (_, colour, label) in enumerate(UNITS):
+    legend = UNITS + [("", UNKNOWN, "unit not told by the cell's name")]
+    for index, (_, colour, label) in enumerate(legend):
         top = height * scale + 20 * index + 4
         parts.append(f'<rect x="4" y="{top}" width="12" height="12" fill="{colour}"/>')
         parts.append(f'<text x="22" y="{top + 11}" font-size="12" font-family="sans-serif">{label}</text>')
