@@ -1,8 +1,8 @@
 #!/bin/sh
 # Top-level testbench on the synthesized netlist
-# usage: tb/smoke_netlist.sh [-j JSON] [CASE]
+# usage: tb/smoke_netlist.sh [-j JSON] [CASE...]
 #   -j    netlist of make synth, build/synth/pwe_fpga_top.json unless given
-#   CASE  test case, host_config unless given
+#   CASE  test cases, host_config, reorder_a and return_headers unless given
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 json=$root/build/synth/pwe_fpga_top.json
@@ -13,7 +13,7 @@ while getopts "j:" option; do
   esac
 done
 shift $((OPTIND - 1))
-case_name=${1:-host_config}
+cases=${*:-host_config reorder_a return_headers}
 top=pwe_fpga_top
 cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
 out=$root/build/testbench/netlist-$top
@@ -79,5 +79,18 @@ if missing:
     sys.exit(1)
 EOF
 
-# run the case through the same testbench, with the cell models of the list
-SRAM_CLOCK_PHASE="" TB_CELLS="" "$root/tb/run_case.sh" -l "$out/netlist.f" -t "$top" "$case_name"
+# run the cases through the same testbench, with the cell models of the list
+build_option=""
+failed=0
+for case_name in $cases; do
+  if SRAM_CLOCK_PHASE="" TB_CELLS="" "$root/tb/run_case.sh" $build_option -l "$out/netlist.f" -t "$top" "$case_name"; then
+    echo "smoke_netlist: PASS $case_name"
+  else
+    echo "smoke_netlist: FAIL $case_name"
+    failed=$((failed + 1))
+  fi
+  build_option=-s
+done
+count=$(echo $cases | wc -w)
+echo "$((count - failed)) passed, $failed failed"
+[ "$failed" -eq 0 ]

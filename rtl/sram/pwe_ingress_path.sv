@@ -48,11 +48,17 @@ module pwe_ingress_path
 
   // pick round robin after the last port served
   always_comb begin
+    // Keep the index in an unsigned variable. A size cast keeps the sign of
+    // the int sum, so synthesis would see ports 2 and 3 as the out-of-range
+    // indexes -2 and -1.
+    logic [PORT_W-1:0] candidate;
+
     grant = '0;
     for (int step = NET_PORTS; step >= 1; step--) begin
-      if (eligible[PORT_W'(int'(last_port) + step)]) begin
+      candidate = PORT_W'(int'(last_port) + step);
+      if (eligible[candidate]) begin
         grant = '0;
-        grant[PORT_W'(int'(last_port) + step)] = 1'b1;
+        grant[candidate] = 1'b1;
       end
     end
   end
