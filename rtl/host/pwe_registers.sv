@@ -194,14 +194,33 @@ module pwe_registers
   end
 
   // Select a MAC or classifier counter
-  // The selects are decoded one-hot when the request is taken, which keeps
-  // the wide AND-OR mux behind them to about three quarters of a mux tree.
-  localparam int MAC_TOTAL        = pwe_pkg::MAC_PORTS * MAC_COUNTERS;
-  localparam int CLASSIFIER_TOTAL = pwe_pkg::NET_PORTS * CLASSIFIER_COUNTERS;
+  // Each unit's counters are first narrowed to one word in a register of
+  // their own, from the address that the SPI slave holds with the request,
+  // so only one word per unit travels to the decoder. A single mux over all
+  // 136 counters drew them together and congested the routing around it.
+  logic [pwe_pkg::MAC_PORTS-1:0][31:0] mac_word;
+  logic [pwe_pkg::NET_PORTS-1:0][31:0] classifier_word;
+  logic [pwe_pkg::MAC_PORTS-1:0]       mac_select;
+  logic [pwe_pkg::NET_PORTS-1:0]       classifier_select;
+  logic [31:0]                         counter_read;
 
-  logic [MAC_TOTAL-1:0]        mac_select;
-  logic [CLASSIFIER_TOTAL-1:0] classifier_select;
-  logic [31:0]                 counter_read;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_word        <= '0;
+      classifier_word <= '0;
+    end else begin
+      for (int m = 0; m < pwe_pkg::MAC_PORTS; m++) begin
+        mac_word[m] <= '0;
+        for (int n = 0; n < MAC_COUNTERS; n++)
+          if (reg_address[5:2] == 4'(n)) mac_word[m] <= mac_counters[m * MAC_COUNTERS + n];
+      end
+      for (int p = 0; p < pwe_pkg::NET_PORTS; p++) begin
+        classifier_word[p] <= '0;
+        for (int n = 0; n < CLASSIFIER_COUNTERS; n++)
+          if (reg_address[5:2] == 4'(n)) classifier_word[p] <= classifier_counters[p * CLASSIFIER_COUNTERS + n];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,21 +228,19 @@ module pwe_registers
       classifier_select <= '0;
     end else if (accept) begin
       for (int m = 0; m < pwe_pkg::MAC_PORTS; m++)
-        for (int n = 0; n < MAC_COUNTERS; n++)
-          mac_select[m * MAC_COUNTERS + n] <= reg_address[23:9] == 15'h0008
-                                              && reg_address[8:6] == 3'(m) && reg_address[5:2] == 4'(n);
+        mac_select[m] <= reg_address[23:9] == 15'h0008 && reg_address[8:6] == 3'(m)
+                         && reg_address[5:2] < 4'(MAC_COUNTERS);
       for (int p = 0; p < pwe_pkg::NET_PORTS; p++)
-        for (int n = 0; n < CLASSIFIER_COUNTERS; n++)
-          classifier_select[p * CLASSIFIER_COUNTERS + n] <= reg_address[23:8] == 16'h0020
-                                              && reg_address[7:6] == 2'(p) && reg_address[5:2] == 4'(n);
+        classifier_select[p] <= reg_address[23:8] == 16'h0020 && reg_address[7:6] == 2'(p)
+                                && reg_address[5:2] < 4'(CLASSIFIER_COUNTERS);
     end
   end
 
   always_comb begin
     counter_read = '0;
-    for (int i = 0; i < MAC_TOTAL; i++) counter_read |= mac_counters[i] & {32{mac_select[i]}};
-    for (int i = 0; i < CLASSIFIER_TOTAL; i++)
-      counter_read |= classifier_counters[i] & {32{classifier_select[i]}};
+    for (int m = 0; m < pwe_pkg::MAC_PORTS; m++) counter_read |= mac_word[m] & {32{mac_select[m]}};
+    for (int p = 0; p < pwe_pkg::NET_PORTS; p++)
+      counter_read |= classifier_word[p] & {32{classifier_select[p]}};
   end
 
   // Answer the request
