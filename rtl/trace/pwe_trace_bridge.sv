@@ -124,7 +124,22 @@ module pwe_trace_bridge
 
   assign taken      = !usb_wr_n && !txe_seen;
   assign answer_arm = arm_request != arm_answer && state != BRIDGE_GAP && state != BRIDGE_SEND;
-  assign start      = view_valid && !arm_outstanding && arm_request == arm_answer;
+  assign start      = view_valid && view_settled && !arm_outstanding && arm_request == arm_answer;
+
+  // Start no command until the counts behind a new view have settled
+  // The held and unread counts trail the view by two cycles, and the write
+  // pointer needs the synchronizer after a usb reset, so a status byte
+  // waiting at the release would otherwise report the old capture's count.
+  logic [2:0] settle;
+  logic       view_settled;
+
+  assign view_settled = settle == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                          settle <= '0;
+    else if (view_toggle != view_answer) settle <= '0;
+    else if (!view_settled)              settle <= settle + 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

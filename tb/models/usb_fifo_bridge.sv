@@ -27,6 +27,7 @@ module usb_fifo_bridge (
   byte unsigned to_device [$];
   byte unsigned from_device [$];
   bit           host_paused = 1'b0;
+  bit           txe_before = 1'b1;
 
   logic         drive_enable = 1'b0;
   logic [7:0]   drive_data = 8'h00;
@@ -88,11 +89,14 @@ module usb_fifo_bridge (
       error(name, $sformatf("strobe setup of %0.3f ns", $realtime - strobe_change));
     if (rd_n === 1'b0 && rxf_n)
       error(name, "RD# low while RXF# is high");
-    if (wr_n === 1'b0 && txe_n)
-      error(name, "WR# low while TXE# is high");
+    // A write may meet a rising TXE#, which takes no byte, but never one
+    // that was already high at the edge before.
+    if (wr_n === 1'b0 && txe_before)
+      error(name, "WR# low although TXE# was high at the edge before");
     if (wr_n === 1'b0 && oe_n === 1'b0)
       error(name, "WR# and OE# low together");
 
+    txe_before = txe_n;
     take_read = rd_n === 1'b0 && !rxf_n && oe_n === 1'b0;
     take_write = wr_n === 1'b0 && !txe_n;
     if (take_write) begin
