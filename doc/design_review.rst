@@ -64,9 +64,10 @@ Architecture review
      - Return frames took sequence numbers and were dropped later at the
        network queue, so the far end saw gaps.
      - serious
-     - Admission before numbering, for a maximum encapsulated frame.
-       The return direction is not built yet.
-     - not covered yet, listed in the README
+     - Admission before numbering. The encapsulator buffers the whole
+       frame and admits it only when the network transmit FIFO has room
+       for all of it, and only an admitted frame takes a number.
+     - case ``r6_return_overload``, return unit test
    * - R7
      - Crossings bounded by the destination period let Gray pointer bits
        arrive out of order.
@@ -96,7 +97,7 @@ Architecture review
    * - R11
      - The encapsulator's block RAMs could not hold a direct VLAN map.
      - minor
-     - About 3 block RAMs per encapsulator are booked. Not built yet.
+     - Three 4K x 4 block RAMs per encapsulator hold the map.
      - utilization of the full place and route
 
 Second review
@@ -142,9 +143,10 @@ Second review
        number and was then dropped, and two ports could both pass a room
        check for one frame.
      - serious
-     - To be settled with the return direction: reserve room at admission
-       and number a frame only once its FCS is good. Not built yet.
-     - not covered yet, listed in the README
+     - A frame is numbered only after its FCS is checked, at admission.
+       Each network port is granted to one encapsulator for a whole frame,
+       so no two room checks can count the same room.
+     - case ``r6_return_overload``, return unit test
    * - S5
      - RGMII receive data without input delay misses hold, because the
        receive clock reaches the IDDRX1F through its buffer and the primary
@@ -257,3 +259,46 @@ requirements and the specification alone.
      - Frame-end order is MAC error, length field, oversize, undersize. A
        stack without a pseudowire label is a stack error.
      - classifier unit test
+
+Review of the return direction
+------------------------------
+
+Buffering whole frames in the encapsulator changed the return direction of
+the architecture, which streamed frames through. The design was reviewed
+again from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - Four attachment ports send 128-byte frames at line rate, all mapped
+       to network port 0. Each encapsulator waits for the grant behind the
+       other three, its ring and the receive FIFO fill, and the receive MAC
+       then drops whole frames at its FIFO. Part of the excess is counted
+       in MAC counter 4 instead of encapsulator counter 6.
+     - minor
+     - None. Neither drop takes a number, so the far end sees no gap, and
+       every dropped frame is counted once. The specification says where
+       the excess is counted.
+     - return unit test
+   * - W2
+     - A frame waiting for a busy network port holds back the later frames
+       of its attachment port for other network ports.
+     - minor
+     - None. The wait is at most three frames of the other encapsulators
+       (23.5 µs), which the ring and the receive FIFO absorb.
+     - ``doc/budgets.rst``, return unit test
+   * - W3
+     - A return enable written while a frame of the context waits for its
+       grant gives that frame number 1, although it ended before the
+       write.
+     - minor
+     - The outcome is defined in the interface guide.
+     - return unit test
+

@@ -141,13 +141,17 @@ Admission and numbering
 Each network port takes one encapsulated frame at a time. The four
 encapsulators ask for it round robin by frame, and an encapsulator sends
 its frames in the order they arrived. When an encapsulator is granted the
-port, it checks the room in the port's transmit FIFO. If the FIFO has room
+port, it checks the room in the port's transmit FIFO of 1,024 words. If the
+FIFO has room
 for the whole encapsulated frame and the transmit port is not in reset, the
 frame is admitted. It then takes the context's next sequence number and is
 written into the FIFO at one word per cycle. Otherwise the frame is refused,
 dropped whole and counted, and it takes no number. Because no other
 encapsulator writes the FIFO while the port is granted, an admitted frame
-always fits.
+always fits. When several attachment ports overload one network port, an
+encapsulator can wait long enough for its frame buffer and its receive FIFO
+to fill, and the receive MAC then drops whole frames at its FIFO (MAC
+counter 4). Neither drop takes a number.
 
 The architecture reserves room for a maximum encapsulated frame at
 admission, because a frame streamed through would have to be numbered
@@ -158,8 +162,9 @@ a frame whose FCS is good.
 The next sequence number of a context is set to 1 when a write sets
 ``CTX_RETURN`` enable in a context where it was clear, or to the value
 written to ``RET_SEQUENCE``, and it steps by one at every admitted frame,
-from 65,535 to 1. A context with ``sequenced``
-clear sends 0 in every control word and keeps its next number unchanged.
+from 65,535 to 1. A context with ``sequenced`` clear sends 0 in every
+control word and keeps its next number unchanged. A sequenced context with
+``control word`` clear sends no number, but its number still steps.
 
 The return direction adds 18 to 30 bytes to a frame. A network port
 therefore cannot carry a full attachment port of short frames. A 128-byte
@@ -216,7 +221,9 @@ port is in reset, every frame granted that port is refused. If the reset
 starts while an admitted frame is being written, the encapsulator discards
 the rest of the frame and counts it in MAC counter 9 of the port, as the
 egress reader does on an attachment port. That frame keeps its number, so
-the far end sees a gap, as it does for any frame lost on the wire. A core
+the far end sees a gap, as it does for any frame lost on the wire. Every
+admitted frame that has not been sent when the reset starts, whole in the
+FIFO or cut on the wire, is counted in MAC counter 9 once the reset ends. A core
 reset clears the return configuration and the sequence numbers in 512
 cycles (10.24 µs) and the VLAN maps in 4,096 cycles (81.92 µs). Frames that
 end meanwhile are dropped as having no map entry.

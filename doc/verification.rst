@@ -58,7 +58,13 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
    * - ``att_frame PORT BYTES LAST_IN``
      - next frame expected on attachment port PORT, whose network frame's last byte was in at LAST_IN, or ``-`` if its latency is not checked
    * - ``net_frame PORT BYTES``
-     - next frame expected on network port PORT
+     - next frame expected on network port PORT, in order among the frames of its context
+   * - ``net_stream PORT CONTEXT ATT HEADER FIRST``
+     - network port PORT is overloaded, and frames of CONTEXT from attachment port ATT leave it with HEADER (destination address to pseudowire label) in front. FIRST is the sequence number of the first frame sent, 0 for an unsequenced context, or ``-`` without a control word
+   * - ``net_offer CONTEXT BYTES``
+     - next attachment frame of CONTEXT offered to its overloaded port, without its FCS
+   * - ``counter_observed ADDRESS BASE RULE CONTEXT...``
+     - register read at the end whose value follows from the frames seen on overloaded ports, see `Return direction`_
    * - ``att_digest PORT COUNT SHA256``
      - in place of ``att_frame`` records for a stream, the count and SHA-256 of the frames expected on PORT
    * - ``read ADDRESS VALUE``
@@ -85,3 +91,71 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - counter read at the end
    * - ``error TEXT``
      - a model on the pins saw a protocol, timing or contention fault
+
+Return direction
+----------------
+
+The checker compares the frames of each network port with the model's
+``net_frame`` records byte for byte, and every frame must have a good FCS.
+The frames of one context must come in the expected order, while frames of
+different contexts on one port may interleave in any order, because the
+encapsulators are granted a port round robin and their timing is not
+modelled to the cycle.
+
+Which frames a network port refuses depends on the exact fill of its
+transmit FIFO, so the model first tries to prove that no frame can be
+refused. It bounds the time at which each frame can be admitted, from its
+frame end to the longest wait behind its own encapsulator's previous frame
+and one frame of every other encapsulator that may wait for the port at the
+same time. From these windows it bounds
+the backlog of the port's transmit FIFO, with the MAC sending at line rate
+after a start latency of 2.5 µs. A port whose backlog stays under 1,000 of
+its 1,024 words cannot refuse, and its frames are listed exactly. Any other
+port is overloaded. Its frames are described by ``net_stream`` and
+``net_offer`` records, and the checker accepts any set of refusals that
+keeps these rules:
+
+1. Every frame carries the header of one offered context and a good FCS.
+2. The sent frames of a context carry consecutive sequence numbers from
+   FIRST (65,535 is followed by 1), or 0 throughout for an unsequenced
+   context, so a gap or a repeat fails.
+3. The payload of each sent frame is the next offered payload of its
+   context that was not refused, so the sent payloads are the offered ones
+   in order with some left out.
+4. Each ``counter_observed`` counter equals BASE plus a figure from the
+   frames seen of the listed contexts, as below. Counters 1 and 6 of an
+   attachment port then add up to the frames offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RULE
+     - Figure added to BASE
+     - Used for
+   * - ``sent``
+     - frames seen
+     - encapsulator counter 1, MAC counter 6 of the network port
+   * - ``refused``
+     - frames offered less frames seen
+     - encapsulator counter 6
+   * - ``bytes``
+     - bytes seen, destination address to FCS
+     - MAC counter 7 of the network port
+   * - ``next``
+     - frames seen, counted on from BASE in the sequence space
+     - ``RET_SEQUENCE`` of a sequenced context
+
+A case with attachment frames reads the MAC, classifier and encapsulator
+counters only of the ports that carry frames, because the SPI reads of the
+others would take half of its run time. Every frame seen on a network port
+is still checked against the expectation, so a frame on the wrong port
+fails.
+
+The model refuses a case as unsupported where the specification leaves an
+outcome free or where it cannot bound one. This covers a host write of a
+return register, a VLAN map entry or a header register that may meet a
+frame which reads it, a ``RET_SEQUENCE`` access that may meet an admission
+of its context, frames of two attachment ports that may meet at the
+admission of one context, a transmit reset of a network port with a return
+frame in its FIFO, a receive reset near the start or end of an attachment
+frame, and a frame buffer that may fill.

@@ -296,7 +296,10 @@ module tb_top;
         "latency_limit":
           if (fields.size() == 2 && parse_number(fields[1], value)) latency_limit = real'(value);
           else stimulus_fault(path, line_number, "bad latency_limit record");
-        "net_frame": ;
+        "counter_observed":
+          if (fields.size() >= 5 && parse_number(fields[1], value)) counter_address.push_back(value);
+          else stimulus_fault(path, line_number, "bad counter_observed record");
+        "net_frame", "net_stream", "net_offer": ;
         default: stimulus_fault(path, line_number, {"unknown record ", fields[0]});
       endcase
     end

@@ -1,7 +1,7 @@
 # Stimulus builder for generated and unit test cases
 
 from . import constants as c
-from .frames import control_word, mac_bytes, payload_bytes, pw_frame
+from .frames import TPID_VLAN, control_word, mac_bytes, payload_bytes, pw_frame
 from .records import format_time, parse_stimulus_text
 
 LABEL_BASE = 0x1000
@@ -20,6 +20,29 @@ def config_word(enable=True, sequenced=True, cw=True, port=0, resync=0):
             | (resync & 0xFF) << 8)
 
 
+def next_hop_words(port, vlan=None):
+    high = 0x0210 + port
+    if vlan is not None:
+        high |= 1 << 31 | (vlan & 0xFFF) << 16
+    return high, 0x00000A00 + 16 * port
+
+
+def return_word(label, port=0, enable=True, sequenced=True, cw=True, tunnel=False):
+    return ((label & 0xFFFFF) | (port & 3) << 20 | int(enable) << 24 | int(sequenced) << 25
+            | int(cw) << 26 | int(tunnel) << 27)
+
+
+def att_bytes(length, salt, vlan=None, priority=0):
+    """attachment frame of length bytes without FCS, tagged if vlan is given"""
+    tail = (salt & 0xFFFF).to_bytes(2, "big")
+    frame = bytearray.fromhex("020000aa") + tail + bytearray.fromhex("020000bb") + tail
+    if vlan is not None:
+        frame += TPID_VLAN.to_bytes(2, "big") + ((priority & 7) << 13 | vlan & 0xFFF).to_bytes(2, "big")
+    frame += c.ETHERTYPE_IPV4.to_bytes(2, "big")
+    frame += bytes((11 * i + salt) & 0xFF for i in range(max(0, length - len(frame))))
+    return bytes(frame[:length])
+
+
 class CaseBuilder:
     """collects stimulus records and keeps ports and the host bus legal"""
 
@@ -28,6 +51,7 @@ class CaseBuilder:
         self.records = []
         self.host_free = 0.0
         self.port_free = [0.0] * c.NET_PORTS
+        self.att_free = [0.0] * c.ATT_PORTS
         self.last_in = 0.0
         self.salt = 0
 
@@ -66,6 +90,30 @@ class CaseBuilder:
         return self.write(c.REG_CONTEXT + 16 * index,
                           config_word(enable, sequenced, cw, port, resync), time)
 
+    # return configuration
+
+    def next_hop(self, port, vlan=None, time=0.0):
+        high, low = next_hop_words(port, vlan)
+        self.write(c.REG_NEXT_HOP + 16 * port, high, time)
+        return self.write(c.REG_NEXT_HOP + 16 * port + 4, low, time)
+
+    def return_labels(self, ttl=64, traffic_class=0, time=0.0):
+        return self.write(c.REG_RETURN_LABELS, (traffic_class & 7) << 8 | ttl & 0xFF, time)
+
+    def return_context(self, index, label, port=0, enable=True, sequenced=True, cw=True,
+                       tunnel=None, time=0.0):
+        if tunnel is not None:
+            self.write(c.REG_RETURN + 8 * index, tunnel, time)
+        return self.write(c.REG_CONTEXT + 16 * index + 8,
+                          return_word(label, port, enable, sequenced, cw, tunnel is not None),
+                          time)
+
+    def vlan_map(self, port, vlan, context, valid=True, time=0.0):
+        """VLAN map writes wait for the clear of the maps after reset"""
+        value = int(valid) << 15 | context & 0x1FF
+        time = max(time, self.host_free, c.RETURN_CLEAR_NS)
+        return self.write(c.REG_VLAN_MAP + 16384 * port + 4 * vlan, value, time)
+
     # frames
 
     def net(self, port, frame, time=None, badfcs=False, rxer=False, gap=0):
@@ -78,6 +126,24 @@ class CaseBuilder:
         self.port_free[port] = last_in + c.GAP_BYTES * c.BYTE_NS
         self.last_in = max(self.last_in, last_in)
         return start, last_in
+
+    def att(self, port, frame, time=None, badfcs=False, rxer=False, gap=0):
+        start = self.att_free[port] + gap * c.BYTE_NS if time is None else time
+        if start < self.att_free[port]:
+            raise ValueError(f"frame on attachment port {port} at {start} overlaps the previous one")
+        flags = (" badfcs" if badfcs else "") + (" rxer" if rxer else "")
+        self.records.append((start, f"att {format_time(start)} {port} {frame.hex()}{flags}"))
+        last_in = start + (c.PREAMBLE_BYTES + len(frame) + c.FCS_BYTES) * c.BYTE_NS
+        self.att_free[port] = last_in + c.GAP_BYTES * c.BYTE_NS
+        self.last_in = max(self.last_in, last_in)
+        return start, last_in
+
+    def att_frame(self, length, vlan=None, priority=0):
+        self.salt += 1
+        return att_bytes(length, self.salt, vlan, priority)
+
+    def send_att(self, port, length, vlan=None, priority=0, time=None, gap=0, **flags):
+        return self.att(port, self.att_frame(length, vlan, priority), time, gap=gap, **flags)
 
     def pw_frame(self, port, context, sequence, payload=64, labels=None, cw=True, vlan=None,
                  length_field=0, first_nibble=0, fragment=0, destination=None, ethertype=0x8847):

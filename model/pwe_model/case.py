@@ -29,6 +29,14 @@ class Frame:
         self.checked = prompt
 
 
+class NetFrame:
+    __slots__ = ("port", "data", "ident", "context", "att", "first_out")
+
+    def __init__(self, port, entry):
+        self.port = port
+        self.data, self.ident, self.context, self.att, self.first_out = entry
+
+
 class Outcome:
     """nominal result of a case with the ambiguities that the corners found"""
 
@@ -37,6 +45,8 @@ class Outcome:
         self.runs = runs
         self.frames = {port: [Frame(port, entry) for entry in result.frames[port]]
                        for port in range(c.ATT_PORTS)}
+        self.net_frames = {port: [NetFrame(port, entry) for entry in result.net_frames[port]]
+                           for port in range(c.NET_PORTS)}
         self.ambiguities = []
         self.unsupported = list(result.unsupported)
         self.free_counters = set()
@@ -55,7 +65,15 @@ def context_order(result):
     for port in range(c.ATT_PORTS):
         for entry in result.frames[port]:
             order.setdefault((port, entry[3]), []).append(entry[2])
+    for port in range(c.NET_PORTS):
+        for entry in result.net_frames[port]:
+            order.setdefault((f"n{port}", entry[2]), []).append((entry[1], entry[0]))
     return order
+
+
+def overload_view(result):
+    return {port: [(s["context"], s["att"], s["header"], s["first"], s["offers"])
+                   for s in streams] for port, streams in result.overload.items()}
 
 
 def compare(outcome, timing, other, limit=20):
@@ -79,10 +97,15 @@ def compare(outcome, timing, other, limit=20):
                          f"{theirs!r} here")
     mine = context_order(nominal)
     theirs = context_order(other)
-    for key in sorted(set(mine) | set(theirs)):
+    for key in sorted(set(mine) | set(theirs), key=str):
         if mine.get(key) != theirs.get(key):
-            found.append(f"[{timing.name}] attachment port {key[0]} context {key[1]} "
-                         "sends its frames in another order")
+            side = "network" if str(key[0]).startswith("n") else "attachment"
+            found.append(f"[{timing.name}] {side} port {str(key[0]).lstrip('n')} context "
+                         f"{key[1]} sends other frames or another order")
+    if overload_view(nominal) != overload_view(other):
+        found.append(f"[{timing.name}] the overloaded network ports or their offers differ")
+    if nominal.observed_counters != other.observed_counters:
+        found.append(f"[{timing.name}] the counter rules of the overloaded ports differ")
     for index, (read, other_read) in enumerate(zip(nominal.reads, other.reads)):
         if read != other_read:
             found.append(f"[{timing.name}] read {index} of {read[0]:#08x} gives "
@@ -157,6 +180,14 @@ def expect_lines(outcome, latency_limit=DEFAULT_LATENCY_LIMIT_NS):
         for frame in outcome.frames[port]:
             last_in = f"{frame.last_in:.0f}" if frame.checked else "-"
             lines.append(f"att_frame {port} {frame.data.hex()} {last_in}")
+    for port in range(c.NET_PORTS):
+        for frame in outcome.net_frames[port]:
+            lines.append(f"net_frame {port} {frame.data.hex()}")
+        for stream in result.overload.get(port, []):
+            lines.append(f"net_stream {port} {stream['context']} {stream['att']} "
+                         f"{stream['header'].hex()} {stream['first']}")
+            for payload in stream["offers"]:
+                lines.append(f"net_offer {stream['context']} {payload.hex()}")
     for address, value in result.reads:
         lines.append(f"read {address:#08x} {value}")
     for address, value in result.counters:
@@ -164,6 +195,9 @@ def expect_lines(outcome, latency_limit=DEFAULT_LATENCY_LIMIT_NS):
             lines.append(f"# counter {address:#08x} depends on latencies, nominal {value}")
         else:
             lines.append(f"counter {address:#08x} {value}")
+    for address, base, kind, contexts in result.observed_counters:
+        lines.append(f"counter_observed {address:#08x} {base} {kind} "
+                     + " ".join(str(context) for context in contexts))
     return lines
 
 
@@ -185,8 +219,38 @@ def observed_lines(outcome):
     for port in range(c.ATT_PORTS):
         for frame in outcome.frames[port]:
             lines.append(f"att_frame {port} {frame.first_out:.0f} {frame.data.hex()} 1")
+    for port in range(c.NET_PORTS):
+        for entry in result.net_frames[port] + result.overload_sent.get(port, []):
+            lines.append(f"net_frame {port} {entry[4]:.0f} {entry[0].hex()} 1")
     for index, (address, value) in enumerate(result.reads):
         lines.append(f"read {index} {address:#08x} {value}")
     for address, value in result.counters:
         lines.append(f"counter {address:#08x} {value}")
+    for address, _, _, _ in result.observed_counters:
+        lines.append(f"counter {address:#08x} {observed_value(result, address)}")
     return lines
+
+
+def observed_value(result, address):
+    """value of a counter rule in the nominal run"""
+    for rule_address, base, kind, contexts in result.observed_counters:
+        if rule_address != address:
+            continue
+        sent = [entry for port in result.overload_sent for entry in result.overload_sent[port]
+                if entry[2] in contexts]
+        offered = sum(len(stream["offers"]) for port in result.overload
+                      for stream in result.overload[port] if stream["context"] in contexts)
+        return apply_rule(base, kind, len(sent), offered, sum(len(e[0]) + 4 for e in sent))
+    raise KeyError(address)
+
+
+def apply_rule(base, kind, sent, offered, sent_bytes):
+    if kind == "sent":
+        return base + sent
+    if kind == "refused":
+        return base + offered - sent
+    if kind == "bytes":
+        return base + sent_bytes
+    if kind == "next":
+        return (base - 1 + sent) % c.SEQUENCE_SPAN + 1
+    raise ValueError(f"unknown counter rule {kind}")

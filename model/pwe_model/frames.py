@@ -11,8 +11,9 @@ def mac_bytes(high, low):
     return (high & 0xFFFF).to_bytes(2, "big") + (low & 0xFFFFFFFF).to_bytes(4, "big")
 
 
-def label_entry(label, bottom, ttl=64):
-    return ((label & 0xFFFFF) << 12 | (bottom & 1) << 8 | (ttl & 0xFF)).to_bytes(4, "big")
+def label_entry(label, bottom, ttl=64, traffic_class=0):
+    return ((label & 0xFFFFF) << 12 | (traffic_class & 7) << 9 | (bottom & 1) << 8
+            | (ttl & 0xFF)).to_bytes(4, "big")
 
 
 def control_word(sequence, length=0, first_nibble=0, fragment=0, flags=0):

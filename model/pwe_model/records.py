@@ -142,12 +142,35 @@ def parse_stimulus_text(text):
 
 
 @dataclass
+class Stream:
+    port: int
+    context: int
+    att: int
+    header: bytes
+    first: int = None
+    offers: list = field(default_factory=list)
+
+
+@dataclass
 class Expect:
     frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
+    net_frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
+    streams: dict = field(default_factory=dict)
     digests: dict = field(default_factory=dict)
     counters: list = field(default_factory=list)
+    observed_counters: list = field(default_factory=list)
     reads: list = field(default_factory=list)
     latency_limit: float = None
+
+
+COUNTER_RULES = ("sent", "refused", "bytes", "next")
+
+
+def parse_port(text):
+    port = parse_number(text)
+    if not 0 <= port < 4:
+        raise RecordError(f"port {port} out of range")
+    return port
 
 
 def read_expect(path):
@@ -167,8 +190,29 @@ def read_expect(path):
                 expect.reads.append((parse_number(fields[1]), parse_number(fields[2])))
             elif kind == "latency_limit" and len(fields) == 2:
                 expect.latency_limit = parse_time(fields[1])
-            elif kind == "net_frame":
-                raise RecordError("net_frame is not expected while the return direction is not built")
+            elif kind == "net_frame" and len(fields) == 3:
+                expect.net_frames[parse_port(fields[1])].append(parse_bytes(fields[2]))
+            elif kind == "net_stream" and len(fields) == 6:
+                context = parse_number(fields[2])
+                if context in expect.streams:
+                    raise RecordError(f"second net_stream of context {context}")
+                first = None if fields[5] == "-" else parse_number(fields[5])
+                expect.streams[context] = Stream(parse_port(fields[1]), context,
+                                                 parse_port(fields[3]), parse_bytes(fields[4]),
+                                                 first)
+            elif kind == "net_offer" and len(fields) == 3:
+                context = parse_number(fields[1])
+                if context not in expect.streams:
+                    raise RecordError(f"net_offer of context {context} before its net_stream")
+                expect.streams[context].offers.append(parse_bytes(fields[2]))
+            elif kind == "counter_observed" and len(fields) >= 5:
+                if fields[3] not in COUNTER_RULES:
+                    raise RecordError(f"unknown counter rule {fields[3]!r}")
+                contexts = [parse_number(field) for field in fields[4:]]
+                if any(context not in expect.streams for context in contexts):
+                    raise RecordError("counter_observed names a context without net_stream")
+                expect.observed_counters.append(
+                    (parse_number(fields[1]), parse_number(fields[2]), fields[3], contexts))
             else:
                 raise RecordError(f"unparsable record {text[:60]!r}")
         except (RecordError, KeyError) as error:
@@ -179,7 +223,7 @@ def read_expect(path):
 @dataclass
 class Observed:
     frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
-    net_frames: list = field(default_factory=list)
+    net_frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
     counters: dict = field(default_factory=dict)
     reads: list = field(default_factory=list)
     errors: list = field(default_factory=list)
@@ -198,7 +242,11 @@ def read_observed(path):
                 observed.frames[port].append(
                     (parse_time(fields[2]), parse_bytes(fields[3]), fields[4] == "1", number))
             elif kind == "net_frame" and len(fields) == 5:
-                observed.net_frames.append((parse_number(fields[1]), number))
+                port = parse_port(fields[1])
+                if fields[4] not in ("0", "1"):
+                    raise RecordError("FCS_OK must be 0 or 1")
+                observed.net_frames[port].append(
+                    (parse_time(fields[2]), parse_bytes(fields[3]), fields[4] == "1", number))
             elif kind == "counter" and len(fields) == 3:
                 observed.counters[parse_number(fields[1])] = parse_number(fields[2])
             elif kind == "read" and len(fields) == 4:

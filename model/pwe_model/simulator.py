@@ -8,6 +8,7 @@ from collections import deque
 from . import constants as c
 from .frames import end_reason, frame_ns, mac_bytes, stream_frame, walk_header
 from .records import RecordError
+from .returns import ReturnDirection
 from .timing import Timing
 
 ACCEPT = "accept"
@@ -214,6 +215,10 @@ class Result:
         self.latency_limit = None
         self.last_activity = 0.0
         self.end = None
+        self.net_frames = {port: [] for port in range(c.NET_PORTS)}
+        self.overload = {}
+        self.overload_sent = {}
+        self.observed_counters = []
 
 
 class Simulator:
@@ -239,6 +244,8 @@ class Simulator:
         self.result = Result()
         self.hashes = {}
         self.hash_counts = {}
+        self.returns = ReturnDirection(self)
+        self.network_ports = set()
 
     # event queue
 
@@ -248,6 +255,9 @@ class Simulator:
 
     def unsupported(self, text):
         self.result.unsupported.append(f"{self.now:.0f} ns: {text}")
+
+    def model_error(self, text):
+        return ModelError(text)
 
     def log(self, text):
         if self.trace:
@@ -275,6 +285,8 @@ class Simulator:
         if len(ends) != 1:
             raise ModelError("the stimulus needs exactly one end record")
         self.result.end = ends[0].time
+        resets = 0
+        reset_set = [None] * c.NET_PORTS
         for record in self.records:
             if record.kind in ("write", "read"):
                 start = max(record.time, host_free)
@@ -283,6 +295,18 @@ class Simulator:
                 if record.kind == "write":
                     effect = start + bits * c.SPI_BIT_NS + self.timing.draw("host")
                     self.at(effect, self.host_write, record.address, record.data)
+                    window = (start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
+                              start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                    self.returns.write_windows.append((window, record.address, record.data))
+                    if record.address == c.REG_PORT_RESET:
+                        for port in range(c.NET_PORTS):
+                            bit = 1 << (8 + port)
+                            if record.data & bit and not resets & bit:
+                                reset_set[port] = window
+                            elif resets & bit and not record.data & bit:
+                                self.returns.net_reset_windows[port].append(
+                                    (reset_set[port], (window[0], window[1] + c.RESET_END_MAX_NS)))
+                        resets = record.data
                     if record.address == c.REG_LABEL_BASE:
                         label_base = record.data & 0xFFFFF
                     for port in range(c.NET_PORTS):
@@ -292,25 +316,34 @@ class Simulator:
                             mac_low[port] = record.data
                 else:
                     sample = start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + self.timing.draw("host")
+                    self.returns.read_windows.append(
+                        ((start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MIN_NS,
+                          start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MAX_NS),
+                         record.address))
                     self.result.reads.append([record.address, None])
                     self.at(sample, self.host_read, len(self.result.reads) - 1, record.address)
                 self.result.last_activity = max(self.result.last_activity, host_free)
             elif record.kind == "net":
+                self.network_ports.add(record.port)
                 packet = Packet(f"L{record.line}", record.line, record.port, record.time,
                                 record.frame, record.badfcs, record.rxer)
                 self.receive[record.port].sources.append(iter([packet]))
             elif record.kind == "stream":
+                self.network_ports.add(record.port)
                 destination = mac_bytes(mac_high[record.port], mac_low[record.port])
                 self.receive[record.port].sources.append(
                     self.stream_packets(record, destination, label_base))
             elif record.kind == "att":
-                self.unsupported(f"line {record.line}: att frames need the return direction, "
-                                 "which the model does not build")
+                self.returns.add(record)
             elif record.kind == "clock_stop":
                 self.at(record.time, self.clock_stop, record.port, record.duration)
             elif record.kind == "drift":
                 pass
+        self.returns.prepare()
         for port in range(c.NET_PORTS):
+            if reset_set[port] is not None and resets >> (8 + port) & 1:
+                self.returns.net_reset_windows[port].append(
+                    (reset_set[port], (self.result.end, self.result.end)))
             sources = self.receive[port].sources
             merged = heapq.merge(*sources, key=lambda packet: packet.start) if sources else iter(())
             self.receive[port].sources = merged
@@ -361,14 +394,18 @@ class Simulator:
         if c.REG_CONTEXT <= address < c.REG_CONTEXT + 16 * c.CONTEXTS:
             context = self.contexts[(address - c.REG_CONTEXT) // 16]
             offset = (address - c.REG_CONTEXT) % 16
-            context.configured = True
             if offset == 0:
+                context.configured = True
                 self.write_config(context, data & c.CTX_CONFIG_MASK)
             elif offset == 4:
+                context.configured = True
                 context.timers = data
                 self.schedule_scan(context)
             elif offset == 8:
-                context.ret = data
+                self.returns.write_ctx_return(context, data)
+            return
+        if self.returns.owns(address):
+            self.returns.write(address, data)
             return
         if address == c.REG_IRQ_STATUS:
             self.irq_status &= ~data
@@ -392,6 +429,8 @@ class Simulator:
                     self.try_start(port)
 
     def register_value(self, address):
+        if self.returns.owns(address):
+            return self.returns.register_value(address)
         if address == c.REG_ID:
             return c.ID_VALUE
         if address == c.REG_VERSION:
@@ -482,6 +521,10 @@ class Simulator:
                 receive.register_reset = False
                 if not receive.clock_lost:
                     receive.reset_until = self.now + self.timing.draw("reset_end")
+        for port in range(c.NET_PORTS):
+            bit = 1 << (8 + port)
+            if new & bit and not old & bit:
+                self.returns.net_reset(port)
         for port in range(c.ATT_PORTS):
             bit = 1 << (8 + 4 + port)
             if new & bit and not old & bit:
@@ -492,6 +535,7 @@ class Simulator:
     def rx_reset(self, mac):
         """flush a receive port, ending the frame that the core is reading"""
         if mac >= c.NET_PORTS:
+            self.returns.rx_reset(mac - c.NET_PORTS)
             return
         receive = self.receive[mac]
         for packet in list(receive.fifo):
@@ -520,6 +564,9 @@ class Simulator:
         if duration * 1.0 < c.CLOCK_LOSS_MAX_NS + 500:
             self.unsupported(f"clock stop of MAC {mac} shorter than the supervisor's detection")
         back = self.now + duration
+        if mac >= c.NET_PORTS and any(frame.sfd <= self.now + 1000 and self.now < frame.last_in
+                                      for frame in self.returns.frames if frame.port == mac - 4):
+            self.unsupported(f"clock stop of MAC {mac} meets an attachment frame")
         self.at(loss, self.clock_lost, mac)
         self.at(back, self.clock_back, mac, back + self.timing.draw("clock_back"))
         for packet in list(receive.fifo):
@@ -1186,12 +1233,29 @@ class Simulator:
         if self.result.last_activity > self.result.end:
             self.unsupported(f"traffic runs until {self.result.last_activity:.0f} ns, "
                              f"after the end at {self.result.end:.0f} ns")
+        self.returns.finish()
         self.now = self.result.end
+        # A case with return traffic reads the counters only of the ports
+        # that carry frames. The others cannot move, and their SPI reads
+        # would take half of the run.
         addresses = []
+        everything = not self.returns.frames
+        attached = {frame.port for frame in self.returns.frames}
+        targets = {frame.net_port for frame in self.returns.frames if frame.net_port is not None}
         for mac in range(c.MAC_PORTS):
-            addresses += [c.REG_MAC_COUNTERS + 64 * mac + 4 * n for n in range(c.MAC_COUNTERS)]
+            if mac < c.NET_PORTS:
+                receives, sends = mac in self.network_ports, mac in targets
+            else:
+                receives, sends = mac - c.NET_PORTS in attached, bool(self.network_ports)
+            base = c.REG_MAC_COUNTERS + 64 * mac
+            if everything or receives:
+                addresses += [base + 4 * n for n in range(c.MAC_TX_FRAMES)]
+            if everything or sends:
+                addresses += [base + 4 * n for n in range(c.MAC_TX_FRAMES, c.MAC_COUNTERS)]
         for port in range(c.NET_PORTS):
-            addresses += [c.REG_CLASS_COUNTERS + 64 * port + 4 * n for n in range(c.CLS_COUNTERS)]
+            if everything or port in self.network_ports:
+                addresses += [c.REG_CLASS_COUNTERS + 64 * port + 4 * n
+                              for n in range(c.CLS_COUNTERS)]
         for context in self.contexts:
             if context.configured:
                 base = c.REG_CONTEXT_COUNTERS + 32 * context.index
@@ -1199,7 +1263,18 @@ class Simulator:
                 if context.sequenced:
                     addresses.append(c.REG_CONTEXT + 16 * context.index + 12)
         addresses += [c.REG_ENGINE_STATUS, c.REG_PORT_STATUS, c.REG_IRQ_STATUS]
-        self.result.counters = [(address, self.register_value(address)) for address in addresses]
+        if self.returns.used:
+            for port in range(c.ATT_PORTS):
+                if everything or port in attached:
+                    addresses += [c.REG_ENCAP_COUNTERS + 64 * port + 4 * n
+                                  for n in range(c.ENC_COUNTERS)]
+            for index in sorted(self.returns.returned):
+                addresses += [c.REG_RETURN + 8 * index, c.REG_RETURN + 8 * index + 4]
+        rules = self.returns.counter_rules()
+        self.result.counters = [(address, self.register_value(address)) for address in addresses
+                                if address not in rules]
+        self.result.observed_counters = [(address,) + rules[address] for address in addresses
+                                         if address in rules]
         for port, digest in self.hashes.items():
             self.result.digests[port] = (self.hash_counts[port], digest.hexdigest())
 

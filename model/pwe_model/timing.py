@@ -17,6 +17,7 @@ class Timing:
         self.name = name
         self.choice = dict(choice or {})
         self.random = random.Random(seed)
+        self.return_random = random.Random(None if seed is None else seed + 1)
         self.tick_phase = tick_phase
         self.scan_phase = tuple(scan_phase)
 
@@ -28,16 +29,21 @@ class Timing:
         if how == "max":
             return high
         if how == "random":
-            pick = self.random.random()
+            # The return direction draws from its own stream, so its events
+            # leave the draws of the network direction as they were.
+            source = self.return_random if kind in RETURN_KINDS else self.random
+            pick = source.random()
             if pick < 0.2:
                 return low
             if pick > 0.8:
                 return high
-            return self.random.uniform(low, high)
+            return source.uniform(low, high)
         return (low + high) / 2
 
 
-KINDS = ("alloc", "commit", "read", "host", "clock_loss", "clock_back", "reset_end", "hold")
+RETURN_KINDS = ("encap_end", "grant", "net_start")
+KINDS = ("alloc", "commit", "read", "host", "clock_loss", "clock_back", "reset_end", "hold",
+         "encap_end", "grant", "net_start")
 
 
 def corners(random_runs=6, seed=1):
@@ -55,6 +61,8 @@ def corners(random_runs=6, seed=1):
                        tick_phase=500.0, scan_phase=(640.0,) * 4))
     runs.append(Timing("commit min read max", {"commit": "min", "read": "max"},
                        tick_phase=250.0, scan_phase=(320.0, 960.0, 0.0, 1200.0)))
+    runs.append(Timing("return early", {"encap_end": "min", "grant": "min", "net_start": "max"}))
+    runs.append(Timing("return late", {"encap_end": "max", "grant": "max", "net_start": "min"}))
     picker = random.Random(seed)
     for index in range(random_runs):
         runs.append(Timing(f"random {index}", {k: "random" for k in KINDS},

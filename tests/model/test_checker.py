@@ -7,6 +7,7 @@ import sys
 import pytest
 
 from conftest import ROOT, US, start
+from pwe_model import constants as c
 from pwe_model.build import CaseBuilder
 from pwe_model.case import observed_lines, run_records, write_expect
 
@@ -186,3 +187,147 @@ def test_fails_on_an_ambiguous_case(tmp_path):
     code, output = check(folder, observed_lines(outcome), tmp_path)
     assert code == 1
     assert "ambiguous" in output
+
+
+# return direction
+
+@pytest.fixture(scope="module")
+def return_case(tmp_path_factory):
+    builder = CaseBuilder()
+    builder.setup()
+    builder.write(c.REG_NEXT_HOP, 0x0210)
+    builder.write(c.REG_NEXT_HOP + 32, 0x0212)
+    builder.return_context(60, 0x600, port=0, tunnel=0x6000)
+    builder.return_context(61, 0x610, port=2)
+    builder.vlan_map(0, 0, 60)
+    builder.vlan_map(1, 0, 61)
+    for port in range(c.ATT_PORTS):
+        builder.att_free[port] = builder.host_free + US
+    for index in range(200):
+        builder.send_att(0, 124)
+        if index % 25 == 0:
+            builder.send_att(1, 200, time=max(builder.att_free[0], builder.att_free[1]))
+    builder.end(builder.last_in + 60 * US)
+    folder = tmp_path_factory.mktemp("return") / "case"
+    folder.mkdir()
+    (folder / "stimulus.txt").write_text(builder.text(["generator: test_checker"]))
+    outcome = run_records(builder.parsed())
+    assert outcome.valid, outcome.problems()
+    assert sorted(outcome.result.overload) == [0]
+    write_expect(folder / "expect.txt", outcome, ["test"])
+    return folder, observed_lines(outcome)
+
+
+def net_lines(lines, port):
+    return [i for i, line in enumerate(lines) if line.startswith(f"net_frame {port} ")]
+
+
+def test_return_passes_on_the_nominal_observation(return_case, tmp_path):
+    folder, lines = return_case
+    code, output = check(folder, list(lines), tmp_path)
+    assert code == 0
+    assert "network port 0 is overloaded" in output
+
+
+def test_return_fails_on_a_wrong_byte_on_an_exact_port(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    index = net_lines(lines, 2)[3]
+    fields = lines[index].split(" ")
+    data = bytearray.fromhex(fields[3])
+    data[40] ^= 0x01
+    fields[3] = data.hex()
+    lines[index] = " ".join(fields)
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "unexpected frame on network port 2" in output
+
+
+def test_return_fails_on_a_missing_frame_on_an_exact_port(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    del lines[net_lines(lines, 2)[-1]]
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "missing frame" in output
+
+
+def test_return_fails_on_a_bad_fcs(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    index = net_lines(lines, 0)[5]
+    lines[index] = lines[index][:-1] + "0"
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "bad FCS" in output
+
+
+def test_return_fails_on_a_planted_gap(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    del lines[net_lines(lines, 0)[50]]
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "(a gap or a repeat)" in output
+
+
+def test_return_fails_on_a_wrong_byte_on_an_overloaded_port(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    index = net_lines(lines, 0)[70]
+    fields = lines[index].split(" ")
+    data = bytearray.fromhex(fields[3])
+    data[-1] ^= 0x80
+    fields[3] = data.hex()
+    lines[index] = " ".join(fields)
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "is not one of the offered frames" in output
+
+
+def test_return_fails_on_payloads_out_of_order(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    first, second = net_lines(lines, 0)[10:12]
+    frames = [lines[index].split(" ") for index in (first, second)]
+
+    # swap the payloads behind the 30 bytes of header and control word
+    payloads = [fields[3][60:] for fields in frames]
+    frames[0][3] = frames[0][3][:60] + payloads[1]
+    frames[1][3] = frames[1][3][:60] + payloads[0]
+    lines[first], lines[second] = (" ".join(fields) for fields in frames)
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "is not one of the offered frames" in output
+
+
+def test_return_fails_on_a_wrong_refusal_count(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    address = f"counter {c.REG_ENCAP_COUNTERS + 4 * c.ENC_REFUSED:#08x} "
+    index = next(i for i, line in enumerate(lines) if line.startswith(address))
+    value = int(lines[index].split(" ")[2])
+    lines[index] = f"{address}{value + 1}"
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "from the observed frames (refused)" in output
+
+
+def test_return_fails_on_a_sent_count_that_misses_the_frames(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    address = f"counter {c.REG_MAC_COUNTERS + 4 * c.MAC_TX_FRAMES:#08x} "
+    index = next(i for i, line in enumerate(lines) if line.startswith(address))
+    lines[index] = f"{address}{int(lines[index].split(' ')[2]) - 1}"
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "from the observed frames (sent)" in output
+
+
+def test_return_fails_on_an_unknown_header(return_case, tmp_path):
+    folder, lines = return_case
+    lines = list(lines)
+    lines.append("net_frame 0 1000 " + "ab" * 80 + " 1")
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "header of no offered context" in output

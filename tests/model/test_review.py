@@ -4,11 +4,11 @@ import os
 import random
 import sys
 
-import pytest
 
 from conftest import ROOT, US, Run, settle, start
 from pwe_model import constants as c
 from pwe_model.build import CaseBuilder, config_word
+from pwe_model.case import observed_value
 
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import gen_cases  # noqa: E402
@@ -71,16 +71,23 @@ def test_r5_reading_slot_is_not_a_duplicate():
     assert run.sequences(2, 131) == [0, 5, 0]
 
 
-@pytest.mark.xfail(reason="the return direction is not built in the model", strict=True)
 def test_r6_refused_return_frames_take_no_sequence():
-    builder = CaseBuilder()
-    builder.setup()
-    builder.context(140, port=0)
-    start(builder)
-    builder.raw(builder.free(0), f"att {builder.free(0):.0f} 0 {bytes(60).hex()}")
-    builder.end(builder.last_in + 50 * US)
-    run = Run(builder)
-    assert run.outcome.valid, run.outcome.problems()
+    run = directed("r6_return_overload")
+    result = run.result
+    assert sorted(result.overload) == [0], "only the line-rate network port is overloaded"
+    streams = {stream["context"]: stream for stream in result.overload[0]}
+    assert sorted(streams) == [430, 432]
+    for context, offset, port in ((430, 26, 0), (432, 22, 1)):
+        sent = [entry for entry in result.overload_sent[0] if entry[2] == context]
+        numbers = [int.from_bytes(entry[0][offset:offset + 4], "big") for entry in sent]
+        assert numbers == list(range(1, len(sent) + 1)), "no gap in the sent numbers"
+        refused = observed_value(result, c.REG_ENCAP_COUNTERS + 64 * port + 4 * c.ENC_REFUSED)
+        assert len(sent) + refused == len(streams[context]["offers"])
+    refused = observed_value(result, c.REG_ENCAP_COUNTERS + 4 * c.ENC_REFUSED)
+    assert len(streams[430]["offers"]) == 200 and refused > 0
+    sent = observed_value(result, c.REG_MAC_COUNTERS + 4 * c.MAC_TX_FRAMES)
+    assert sent == len(result.overload_sent[0])
+    assert len(run.outcome.net_frames[3]) == 10, "the light port keeps exact frames"
 
 
 def test_minimum_burst_is_dropped_whole_behind_a_stall():
