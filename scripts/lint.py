@@ -34,7 +34,24 @@ def main():
             failed += 1
         else:
             print(f"lint: {title}: clean")
-    print(f"{len(TARGETS) - failed} passed, {failed} failed")
+    # elaborate with the synthesis front end too, which is stricter than
+    # Verilator about declaration order and signed indexes
+    for title, file_list, top in TARGETS:
+        files = read_list(file_list)
+        script = ("read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v flow/ecp5_io_cells.sv "
+                  + " ".join(files) + f" --top {top}")
+        print(f"lint: {title}, yosys-slang", flush=True)
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        messages = [line for line in (result.stdout + result.stderr).splitlines()
+                    if "error" in line.lower() or "warning" in line.lower()]
+        for line in messages[:40]:
+            print("  " + line)
+        if result.returncode != 0 or messages:
+            print(f"lint: {title}, yosys-slang: {len(messages)} messages, exit {result.returncode}")
+            failed += 1
+        else:
+            print(f"lint: {title}, yosys-slang: clean")
+    print(f"{2 * len(TARGETS) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

@@ -111,21 +111,6 @@ module pwe_trace_bridge
 
   assign buffer_address = ADDRESS_W'(view.first + read_count);
 
-  // Read commands and send responses
-
-  bridge_state_e        state;
-  logic [1:0]           byte_index;
-  logic [7:0]           command;
-  logic [15:0]          requested, count;
-  logic [POINTER_W-1:0] units_left;
-  logic [3:0]           unit_byte;
-  logic [RECORD_W-1:0]  shift;
-  logic                 taken, answer_arm, start;
-
-  assign taken      = !usb_wr_n && !txe_seen;
-  assign answer_arm = arm_request != arm_answer && state != BRIDGE_GAP && state != BRIDGE_SEND;
-  assign start      = view_valid && view_settled && !arm_outstanding && arm_request == arm_answer;
-
   // Start no command until the counts behind a new view have settled
   // The held and unread counts trail the view by two cycles, and the write
   // pointer needs the synchronizer after a usb reset, so a status byte
@@ -140,6 +125,21 @@ module pwe_trace_bridge
     else if (view_toggle != view_answer) settle <= '0;
     else if (!view_settled)              settle <= settle + 1'b1;
   end
+
+  // Read commands and send responses
+
+  bridge_state_e        state;
+  logic [1:0]           byte_index;
+  logic [7:0]           command;
+  logic [15:0]          requested, count;
+  logic [POINTER_W-1:0] units_left;
+  logic [3:0]           unit_byte;
+  logic [RECORD_W-1:0]  shift;
+  logic                 taken, answer_arm, start;
+
+  assign taken      = !usb_wr_n && !txe_seen;
+  assign answer_arm = arm_request != arm_answer && state != BRIDGE_GAP && state != BRIDGE_SEND;
+  assign start      = view_valid && view_settled && !arm_outstanding && arm_request == arm_answer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
