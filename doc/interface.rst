@@ -491,6 +491,9 @@ the margins given in the Budgets guide (SPI).
 Register map
 ------------
 
+Every register and field reads 0 after a core reset unless its row gives
+another value, and bits that no field names read as 0.
+
 .. list-table:: Global registers
    :header-rows: 1
 
@@ -730,7 +733,7 @@ request, and of no later entry.
    * - 4
      - ``RET_SEQUENCE``
      - RW
-     - ``[15:0]`` sequence number of the context's next admitted frame, a write of 0 sets 1
+     - ``[15:0]`` sequence number of the context's next admitted frame, a write of 0 sets 1. It reads 0 after a core reset until the context is enabled or the register is written
 
 .. list-table:: VLAN map, ``0x040000`` + 16384 *a* + 4 *v*
    :header-rows: 1

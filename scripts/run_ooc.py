@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Time every unit alone, out of context, about a third above its clock."""
+"""Time every unit alone, or the units named, out of context, about a third above its clock."""
 
 import concurrent.futures
 import os
@@ -75,9 +75,14 @@ def main():
     build = os.environ.get("BUILD", "build")
     jobs = int(os.environ.get("JOBS", "8"))
     failed = passed = 0
+    chosen = sys.argv[1:]
+    unknown = [name for name in chosen if name not in [unit for unit, _, _ in UNITS]]
+    if unknown:
+        sys.exit(f"ooc: no unit {', '.join(unknown)}")
+    selected = [entry for entry in UNITS if not chosen or entry[0] in chosen]
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         futures = [pool.submit(run_unit, unit, clocks, unit_list, build)
-                   for unit, clocks, unit_list in UNITS]
+                   for unit, clocks, unit_list in selected]
         results = [future.result() for future in futures]
     print("ooc: unit                LUT     FF  DP16KD  clock: reached / target MHz")
     for unit, result, problem in results:

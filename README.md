@@ -6,7 +6,10 @@ gigabit MPLS network ports are terminated into four gigabit attachment ports.
 A packet's label stack is walked to one of 512 pseudowire contexts, its
 control word's sequence number places its payload in one of the context's 16
 slots in three external SRAMs, and payloads are released in order with loss
-skipping.
+skipping. In the return direction, attachment frames are mapped to a context
+by their outer VLAN and leave on a network port with labels and a sequenced
+control word pushed in front. Trace capture records every sequencing event
+and frame end and is read back through a USB FIFO bridge.
 
 `pwe_subsystem` is the ASIC deliverable and holds no FPGA primitive. Its
 memories, clock gates and clock divider are wrappers with an ASIC side
@@ -36,7 +39,9 @@ registers and the pins.
 | `rtl/sram` | SRAM controllers, ingress write path, read path |
 | `rtl/engine` | sequence and slot read-modify-write engine |
 | `rtl/release` | release scanners, release queues, egress readers |
+| `rtl/return` | encapsulators, return table and network port arbiters of the return direction |
 | `rtl/host` | SPI register bus, statistics, MDIO master |
+| `rtl/trace` | trace capture and the USB FIFO bridge interface |
 | `rtl/subsystem`, `rtl/fpga` | `pwe_subsystem`, `pwe_fpga_top` |
 | `flow` | pin plan generator and LPF, synthesis script, post-route crossing and placement script |
 | `model` | bit-exact Python reference model |
