@@ -46,7 +46,7 @@ Clock plan
    * - ``clk_usb``
      - 60 MHz
      - bridge clock on a bank 4 pin
-     - bridge interface (idle until trace capture is built)
+     - bridge interface and the read side of trace capture
    * - ``mdc``
      - 2.5 MHz
      - clock divider from ``clk_core``
@@ -150,7 +150,7 @@ transfer while the logic behind it is in reset.
    * - usb
      - ``rst_por_n``, ``PORT_RESET[16]``
      - ``pwe_reset_sync`` on ``clk_usb``
-     - The bridge strobes stay high.
+     - The bridge strobes stay high and no byte is taken or sent. The capture in the core goes on, and the read-out starts again at the first record of the capture. The core sends its capture view again after the reset, and a command waiting in the bridge at the release is answered from that view.
    * - mdc (ASIC side only)
      - ``rst_por_n``
      - ``pwe_reset_sync`` on MDC, from the core reset
@@ -299,6 +299,41 @@ arrive out of order.
      - 16.7 ns
    * - ``clk_core``
      - ``clk_usb``
+     - trace buffer write pointer (14 bits)
+     - Gray pointer, two flops
+     - 16.7 ns
+   * - ``clk_usb``
+     - ``clk_core``
+     - records read in the capture (14 bits), back to 0 at a rewind, an arm or a usb reset
+     - Gray count, two flops, used when two samples agree
+     - 16.7 ns
+   * - ``clk_core``
+     - ``clk_usb``
+     - capture view (state, first record, trigger position and flags, arm and command done)
+     - held stable while a toggle announces it, toggle on two flops
+     - 16.7 ns
+   * - ``clk_usb``
+     - ``clk_core``
+     - view answer, arm answer
+     - toggles, two flops
+     - 16.7 ns
+   * - ``clk_core``
+     - ``clk_usb``
+     - arm request
+     - toggle, two flops
+     - 16.7 ns
+   * - ``clk_usb``
+     - ``clk_core``
+     - bridge command (arm, disarm, trigger), its 2-bit code held stable
+     - toggle, two flops
+     - 16.7 ns
+   * - ``clk_tx``
+     - ``clk_core``
+     - transmit report into trace capture (length, bad FCS)
+     - sampled on the report pulse, as the counters do
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_usb``
      - ``PORT_RESET[16]``
      - asynchronous assert, two-flop release
      - none, reset input
@@ -321,12 +356,14 @@ arrive out of order.
 Each receive row applies to all eight receive ports, each transmit row to all
 eight transmit ports and each SRAM row to all three controllers. The two
 MDIO rows exist only on the ASIC side, because on the FPGA both ends run on
-``clk_core``.
+``clk_core``. The trace buffer is a dual-clock RAM written on ``clk_core``
+and read on ``clk_usb``, and a record is read only after the write pointer
+that covers it has crossed.
 
 Routed delay check
 ~~~~~~~~~~~~~~~~~~
 
-``flow/crossings.py`` runs inside nextpnr after every place and route
+``flow/post_route.py`` runs inside nextpnr after every place and route
 (``make pnr``). It lists every path from a flip-flop on one clock to the data
 input of a flip-flop on another, directly or through one LUT, with its routed
 delay and its bound, and writes them to ``crossings.txt`` in the seed's build
