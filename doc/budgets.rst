@@ -394,9 +394,11 @@ Resources
 ~~~~~~~~~
 
 The figures below come from the out-of-context runs of each unit
-(``make ooc``, seed 1, clocks a third above their real frequency). LUT4 is
-the count of TRELLIS_COMB cells. The figures of the whole design are to be
-filled from the place and route record in ``runs/``.
+(``scripts/run_ooc.py``, seed 1, clocks a third above their real
+frequency), recorded in ``runs/03-out-of-context.md`` and, for the return
+direction, trace capture, the host and the memory path as they are now, in
+``runs/09-netlist-smoke-and-new-units.md``. LUT4 is the count of
+TRELLIS_COMB cells. The engine figure predates its trace outputs.
 
 .. list-table:: Resources per unit against the plan
    :header-rows: 1
@@ -410,65 +412,65 @@ filled from the place and route record in ``runs/``.
      - Plan RAMs
    * - MAC receive
      - 8
-     - 433 each
-     - 550 each
+     - 840 each
+     - 572 each
      - 4 (network) or 2 (attachment) each
      -
      -
    * - MAC transmit
      - 8
-     - 299 each
-     - 439 each
+     - 555 each
+     - 463 each
      - 2 each
      -
      -
    * - MACs together
      -
-     - 5,856
-     - 7,912
+     - 11,160
+     - 8,280
      - 40
      - 16,000
      - 32
    * - classifier
      - 4
-     - 1,211 each
-     - 812 each
+     - 1,200 each
+     - 817 each
      - 1 each
      - 6,000
      - 8
    * - SRAM controller
      - 3
-     - 588 each
-     - 704 each
+     - 569 each
+     - 727 each
      - 4 each
      -
      -
    * - ingress path
      - 1
-     - 521
+     - 813
      - 35
      - 0
      -
      -
    * - read path
      - 1
-     - 198
+     - 258
      - 115
      - 0
      -
      -
    * - memory path together
      -
-     - 2,483
-     - 2,262
+     - 2,778
+     - 2,331
      - 12
      - 4,500
      - 12
    * - sequence engine
      - 1
-     - being written
-     -
-     -
+     - 2,966
+     - 1,603
+     - 21
      - 4,000
      - 21
    * - scanner
@@ -480,8 +482,8 @@ filled from the place and route record in ``runs/``.
      -
    * - egress reader
      - 4
-     - 724 each
-     - 135 each
+     - 763 each
+     - 147 each
      - 3 each
      -
      -
@@ -494,41 +496,44 @@ filled from the place and route record in ``runs/``.
      -
    * - release together
      -
-     - 12,924
-     - 4,716
+     - 13,080
+     - 4,764
      - 40
      - 8,000
      - 8
-   * - encapsulation
-     - 4
-     - not built
-     -
-     -
+   * - return direction
+     - 1 (4 encapsulators)
+     - 7,613
+     - 3,435
+     - 22
      - 6,000
      - 12
    * - host bus and statistics
      - 1
-     - 5,918
-     - 2,067
-     - 11
+     - 6,018
+     - 2,326
+     - 10
      - 3,000
      - 5
    * - trace capture and bridge
      - 1
-     - not built
-     -
-     -
+     - 2,658
+     - 1,128
+     - 32
      - 2,500
      - 32
 
-The units built so far take 32,025 LUT4, 20,205 FF and 107 DP16KD, against
-37,500 LUTs and 65 block RAMs planned for them. Logic as a whole is under
-the plan, although the host takes twice its estimate and the release unit
-62 % more. Block RAM is 42 over the plan, mostly in the scanners' timer shadows (24 against
-8), the egress readers' row buffers (12) and the 2,048-word network receive
-FIFOs (8 more). With the remaining units at their plan the design needs about
-45,500 of 83,640 LUTs and 172 of 208 block RAMs, against 130 booked. The
-scanner and host figures are the first place to recover block RAM.
+The units add up to about 51,100 LUT4 and 181 DP16KD against 51,000 LUTs
+and 122 block RAMs planned. Logic as a whole is at the plan, although the
+host takes twice its estimate, the release unit 64% more and the return
+direction 27% more, because the MACs and classifiers take less. Block RAM
+is 59 over the plan, mostly in the scanners'
+timer shadows (24 against 8), the egress readers' row buffers (12), the
+2,048-word network receive FIFOs (8 more), the return direction's frame
+buffers (8) and the network transmit FIFOs, which the plan counted with the
+MACs. The whole design's figures after packing are in the place and route
+record in ``runs/``. The scanner and host figures are the first place to
+recover block RAM.
 
 Pins
 ~~~~
