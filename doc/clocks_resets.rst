@@ -370,6 +370,5 @@ delay and its bound, and writes them to ``crossings.txt`` in the seed's build
 folder. A path over its bound, or between clocks it does not know, is
 reported as a failure. Asynchronous reset inputs and RAM paths are not listed. A path
 that continues through a carry chain, such as the transmit report into its
-counters, is measured only up to its first LUT. The figures of each release
-are recorded with its place and route run in ``runs/``, to be filled from the
-first full place and route.
+counters, is measured only up to its first LUT. The figures of each place
+and route run are recorded with it in ``runs/``.

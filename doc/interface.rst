@@ -1037,13 +1037,7 @@ Bits that the table does not name read as zero, and so do the addresses
 from ``0x000324`` to ``0x00033F``. A masked record is neither written nor
 seen by the trigger. ``TRACE_TRIGGER`` and ``TRACE_MASK`` take effect for the
 next record, and ``TRACE_PRE`` and ``TRACE_POST`` at the next arm. A core
-reset leaves the capture idle and every register at its reset value. Until
-the unit is built, the whole block reads as zero and writes to it are
-ignored.
-
-Trace capture is not built yet, and until it is the bridge pins are held
-idle, with ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` high
-and ``usb_data`` not driven.
+reset leaves the capture idle and every register at its reset value.
 
 USB bridge command protocol
 ---------------------------
@@ -1244,7 +1238,3 @@ held in reset.
 The reset is released synchronously to ``usb_clk``. A byte that waits in the
 bridge at the release is taken as the first byte of a command, and
 ``usb_oe_n`` goes low at the earliest in the second cycle after the release.
-
-The bridge logic is not built yet, and until it is ``usb_rd_n``,
-``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` are held high and ``usb_data``
-is not driven.
