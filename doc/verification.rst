@@ -39,6 +39,8 @@ Times are nanoseconds of simulation time after the testbench has released
      - receive clock of MAC runs PPM parts per million fast (negative slow) from T
    * - ``stream T PORT COUNT LENGTH CONTEXT_FIRST CONTEXT_COUNT``
      - COUNT frames of LENGTH bytes including the FCS into network port PORT at line rate, frame *k* starting at T + *k* (LENGTH + 20) x 8 ns, cycling through CONTEXT_COUNT contexts from CONTEXT_FIRST. The frame bytes are given in ``model/README.rst``
+   * - ``usb T BYTES``
+     - bytes that the host PC puts into the USB bridge at time T, as one hexadecimal string (``520000`` is a read of every record)
    * - ``end T``
      - the testbench reads the counters listed in ``expect.txt``, writes them to ``observed.txt`` and stops, no earlier than T
 
@@ -73,6 +75,10 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - register read at the end and its value
    * - ``latency_limit NS``
      - largest allowed time from LAST_IN to the first byte out, beyond the context's jitter delay
+   * - ``trace_response COMMAND COUNT STATE LEFT POSITION START``
+     - next bridge response, with its header fields (STATE is header byte 4) and START, the record of the capture that its first record is
+   * - ``trace_record INDEX OFFSET KIND CONTEXT SLOT SEQUENCE PORT DETAIL``
+     - a record that the model writes near the trigger, INDEX records after the trigger record (0 is the trigger), OFFSET nanoseconds after it
 
 ``observed.txt``, written by the testbench:
 
@@ -89,6 +95,8 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - result of a ``read`` record
    * - ``counter ADDRESS VALUE``
      - counter read at the end
+   * - ``usb_in FIRST BYTES``
+     - bytes that the design sent through the bridge, the first at FIRST. A pause of more than 1 µs starts a new record
    * - ``error TEXT``
      - a model on the pins saw a protocol, timing or contention fault
 
@@ -145,11 +153,11 @@ keeps these rules:
      - frames seen, counted on from BASE in the sequence space
      - ``RET_SEQUENCE`` of a sequenced context
 
-A case with attachment frames reads the MAC, classifier and encapsulator
-counters only of the ports that carry frames, because the SPI reads of the
-others would take half of its run time. Every frame seen on a network port
-is still checked against the expectation, so a frame on the wrong port
-fails.
+A case with attachment frames or a trace capture reads the MAC, classifier
+and encapsulator counters only of the ports that carry frames, because the
+SPI reads of the others would take half of its run time. Every frame seen on
+a network port is still checked against the expectation, so a frame on the
+wrong port fails.
 
 The model refuses a case as unsupported where the specification leaves an
 outcome free or where it cannot bound one. This covers a host write of a
@@ -159,3 +167,57 @@ of its context, frames of two attachment ports that may meet at the
 admission of one context, a transmit reset of a network port with a return
 frame in its FIFO, a receive reset near the start or end of an attachment
 frame, and a frame buffer that may fill.
+
+Trace capture
+-------------
+
+The host PC side of the trace capture is the ``usb`` stimulus record. The
+testbench puts its bytes into the bridge model at the given time, and the
+design's answers come back as ``usb_in`` records. The model parses the same
+bytes as commands and keeps a capture of its own, from the arm to the
+trigger and the records after it. It predicts the response headers and the
+trace registers exactly, but not the stamps or the order of records of
+different units that fall close together, because those depend on the
+latencies of the RTL.
+
+The checker splits the ``usb_in`` bytes into responses and checks the
+following:
+
+1. Every header has the command, record count, state byte, records left and
+   trigger position of its ``trace_response`` record, and a read after a
+   rewind gives the same bytes as the first read of those records.
+2. Every record has a kind that is written (1 to 13), a cycle from 0 to 49
+   and zero in every field that its kind does not name.
+3. Stamps never decrease along the capture, modulo the wrap of the 20-bit
+   time.
+4. The record at the trigger position equals the ``trace_record`` of index
+   0, field for field (for a sequence gap, a skip of the configured context
+   with the missing sequence as the first sequence skipped and the number
+   skipped as detail).
+5. The records are split into tracks whose order the latencies cannot
+   change: the engine records of one kind and context, and the frame ends of
+   one kind and port. The records of a track before the trigger must be the
+   last ones of the model's track before it, and those after the trigger the
+   first ones after it, field for field. Each stamp must lie within 5 µs of
+   the model's time for that record, both counted from the trigger.
+6. Every record of the model that lies more than 5 µs inside the first and
+   last stamps of the capture must have been read.
+
+A case is refused when a trace command or a write of ``TRACE_TRIGGER`` or
+``TRACE_MASK`` may meet a record, or when the capture may hold a kind that
+the model does not write. The model writes kinds 1 to 3, 5 to 10 and 13,
+and no record of an aborted commit, of a frame with a MAC error or of
+the return direction. An allocation retry depends on the latencies in the
+same way as classifier counter 13, so the ambiguity check refuses a case in
+which one may fall inside the capture.
+
+The ``trace_gap`` case arms the capture through the bridge with
+``TRACE_PRE`` and ``TRACE_POST`` at 32, a trigger on a skip of context 300
+and read done records masked. Context 300 misses sequence 7 while context
+301 runs on another port, and the commit of sequence 8 starts a loss wait of
+20 µs that ends in the trigger. Once the capture has stopped, the case sends
+a status command, a read of every record, a read that finds nothing left, a
+rewind and a read of 4 records. It then reads ``TRACE_STATUS``,
+``TRACE_POSITION``, ``TRACE_WRITTEN``, ``TRACE_LOST``, ``TRACE_TRIGGER`` and
+``TRACE_MASK``. The generator refuses the case unless the commit of sequence
+8 lies among the records kept before the trigger.

@@ -16,8 +16,16 @@ from pwe_model.case import (ORDER_MARGIN_NS, apply_rule, expect_lines, run_recor
 from pwe_model.records import (RecordError, read_expect, read_lines, read_observed,  # noqa: E402
                                read_stimulus)
 from pwe_model.simulator import ModelError  # noqa: E402
+from pwe_model.trace import (NAMED_FIELDS, decode_record, split_responses,  # noqa: E402
+                             stamp_offset, track)
 
 SHOW = 20
+
+# Largest distance between a record's stamp and the model's time for it,
+# both taken from the trigger record, and the margin inside the ends of a
+# capture over which every expected record must have been kept.
+STAMP_TOLERANCE_NS = 5000
+FIELD_NAMES = ("context", "slot", "sequence", "port", "detail")
 
 
 class Report:
@@ -184,6 +192,122 @@ def check_digest(report, port, count, digest, observed):
     return len(observed)
 
 
+def describe(fields):
+    kind, context, slot, sequence, port, detail = fields
+    return (f"kind {kind} context {context} slot {slot} sequence {sequence} port {port} "
+            f"detail {detail}")
+
+
+def check_responses(report, expected, responses):
+    """header fields of every response, and records that repeat after a rewind"""
+    capture = []
+    if len(responses) != len(expected):
+        report.fail(f"{len(responses)} bridge responses seen, {len(expected)} expected")
+    for number, (response, want) in enumerate(zip(responses, expected)):
+        code, count, status, remaining, position, start = want
+        seen = (response["command"], response["count"], response["status"],
+                response["remaining"], response["position"])
+        if seen != (code, count, status, remaining, position):
+            report.fail(f"bridge response {number} has command {seen[0]:#04x}, {seen[1]} records, "
+                        f"state byte {seen[2]:#04x}, {seen[3]} left, trigger at {seen[4]}; "
+                        f"expected {code:#04x}, {count}, {status:#04x}, {remaining}, {position}")
+        for offset, data in enumerate(response["records"]):
+            index = start + offset
+            if index < len(capture):
+                if capture[index] != data:
+                    report.fail(f"bridge response {number}: record {index} differs from the "
+                                "same record read before")
+            elif index == len(capture):
+                capture.append(data)
+            else:
+                report.fail(f"bridge response {number} starts at record {start}, after "
+                            f"{len(capture)} records read")
+                break
+    return capture
+
+
+def check_record_fields(report, index, record):
+    if record.kind not in NAMED_FIELDS:
+        report.fail(f"trace record {index} has kind {record.kind}, which is never written")
+        return
+    if record.cycle > 49:
+        report.fail(f"trace record {index} has cycle {record.cycle}")
+    for name in FIELD_NAMES:
+        if name not in NAMED_FIELDS[record.kind] and getattr(record, name):
+            report.fail(f"trace record {index} of kind {record.kind} has {name} "
+                        f"{getattr(record, name)}, which must be zero")
+
+
+def check_trace(report, expect, observed):
+    data = b"".join(chunk for _, chunk, _ in observed.usb)
+    if not expect.trace_responses and not data:
+        return 0
+    responses, fault = split_responses(data)
+    if fault:
+        report.fail(f"bridge bytes: {fault}")
+    capture = check_responses(report, expect.trace_responses, responses)
+    records = [decode_record(data) for data in capture]
+    report.note(f"compared {len(responses)} bridge responses, {len(records)} trace records read")
+    if not expect.trace_records:
+        return len(responses)
+
+    # kinds, fields and stamp order
+    for index, record in enumerate(records):
+        check_record_fields(report, index, record)
+        if index and stamp_offset(record.stamp, records[index - 1].stamp) < 0:
+            report.fail(f"trace record {index} is stamped before record {index - 1}")
+
+    # trigger record
+    position = expect.trace_responses[-1][4]
+    trigger = next((fields for index, _, fields in expect.trace_records if index == 0), None)
+    if position >= len(records):
+        report.fail(f"trigger position {position} is beyond the {len(records)} records read")
+        return len(responses)
+    if records[position].fields() != trigger:
+        report.fail(f"trigger record {position} is {describe(records[position].fields())}, "
+                    f"expected {describe(trigger)}")
+    reference = records[position].stamp
+
+    # each track a suffix of the model's records before the trigger and a prefix after it
+    wanted = {}
+    for index, offset, fields in expect.trace_records:
+        if index:
+            wanted.setdefault(track(fields), ([], []))[index > 0].append((offset, fields))
+    seen = {}
+    for index, record in enumerate(records):
+        if index != position:
+            offset = stamp_offset(record.stamp, reference) * c.CORE_CYCLE_NS
+            seen.setdefault(track(record.fields()), ([], []))[index > position].append(
+                (offset, record.fields(), index))
+    first = stamp_offset(records[0].stamp, reference) * c.CORE_CYCLE_NS
+    last = stamp_offset(records[-1].stamp, reference) * c.CORE_CYCLE_NS
+    for key in sorted(set(wanted) | set(seen)):
+        for after in (False, True):
+            side = "after" if after else "before"
+            model = wanted.get(key, ([], []))[after]
+            mine = seen.get(key, ([], []))[after]
+            if len(mine) > len(model):
+                report.fail(f"{len(mine)} trace records of track {key} {side} the trigger, "
+                            f"the model has {len(model)}")
+                continue
+            pairs = zip(mine, model[:len(mine)] if after else model[len(model) - len(mine):])
+            for (offset, fields, index), (model_offset, model_fields) in pairs:
+                if fields != model_fields:
+                    report.fail(f"trace record {index} is {describe(fields)}, the model has "
+                                f"{describe(model_fields)} there")
+                elif abs(offset - model_offset) > STAMP_TOLERANCE_NS:
+                    report.fail(f"trace record {index} ({describe(fields)}) is stamped "
+                                f"{offset} ns from the trigger, the model {model_offset} ns")
+            if after:
+                inside = [f for o, f in model if o <= last - STAMP_TOLERANCE_NS]
+            else:
+                inside = [f for o, f in model if o >= first + STAMP_TOLERANCE_NS]
+            if len(inside) > len(mine):
+                report.fail(f"track {key} has {len(mine)} records {side} the trigger, the "
+                            f"model {len(inside)} inside the capture")
+    return len(responses)
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare observed.txt with the expected results")
     parser.add_argument("case", help="case folder with stimulus.txt and expect.txt")
@@ -273,6 +397,7 @@ def main():
                         f"expected {address:#08x} {value:#x}")
     report.note(f"compared {len(expect.counters) + len(expect.observed_counters)} counters "
                 f"and {len(expect.reads)} reads")
+    check_trace(report, expect, observed)
 
     if report.failures:
         print(f"check_case: {name}: FAILED with {report.failures} mismatches")

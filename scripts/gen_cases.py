@@ -817,6 +817,79 @@ def case_clock_stop(builder, rng):
     finish(builder, 60 * US)
 
 
+# trace capture
+
+TRACE_CONTEXT = 300
+TRACE_KEPT = 32
+
+
+def usb(builder, time, data):
+    builder.raw(time, f"usb {time:.0f} {data}")
+    return time
+
+
+def case_trace_gap(builder, rng):
+    builder.setup(ports=(0, 2))
+    builder.context(TRACE_CONTEXT, port=1, loss=20)
+    builder.context(TRACE_CONTEXT + 1, port=3, loss=50)
+
+    # trigger on a skip of one context, read done records masked
+    builder.write(c.REG_TRACE_TRIGGER, 1 << 17 | TRACE_CONTEXT)
+    builder.write(c.REG_TRACE_PRE, TRACE_KEPT)
+    builder.write(c.REG_TRACE_POST, TRACE_KEPT)
+    builder.write(c.REG_TRACE_MASK, c.TRACE_MASK_RESET & ~(1 << c.TRACE_READ_DONE))
+    arm = usb(builder, builder.host_free + 2 * US, "41")
+    start_after(builder, arm + c.USB_COMMAND_MAX_NS + 2 * US)
+
+    # in-order traffic on two contexts, then a gap at sequence 7
+    step = 6 * US + rng.randrange(4) * 100
+    for sequence in range(1, 7):
+        builder.pw(0, TRACE_CONTEXT, sequence, 100, time=builder.free(0))
+        if sequence <= 3:
+            builder.pw(2, TRACE_CONTEXT + 1, sequence, 120, time=builder.free(0) + step / 2)
+        builder.wait(0, builder.free(0) + step)
+    builder.pw(0, TRACE_CONTEXT, 8, 100)
+    gap_end = builder.pw(0, TRACE_CONTEXT, 9, 100)[1]
+
+    # one frame of the other context while the loss wait runs, none near its expiry
+    builder.pw(2, TRACE_CONTEXT + 1, 4, 120, time=gap_end + 8 * US)
+    builder.wait(0, gap_end + 32 * US)
+    builder.wait(2, gap_end + 34 * US)
+    for sequence in range(10, 16):
+        builder.pw(0, TRACE_CONTEXT, sequence, 100)
+        if sequence < 14:
+            builder.pw(2, TRACE_CONTEXT + 1, sequence - 5, 120)
+        builder.wait(0, builder.free(0) + 5 * US)
+        builder.wait(2, builder.free(0) + 2 * US)
+
+    # read the capture back once it has stopped, then read it again from the start
+    read = builder.last_in + 25 * US
+    usb(builder, read, "53")
+    usb(builder, read + 5 * US, "520000")
+    usb(builder, read + 20 * US, "520000")
+    usb(builder, read + 25 * US, "5a")
+    usb(builder, read + 28 * US, "520004")
+    done = read + 35 * US
+    for address in (c.REG_TRACE_STATUS, c.REG_TRACE_POSITION, c.REG_TRACE_WRITTEN,
+                    c.REG_TRACE_LOST, c.REG_TRACE_TRIGGER, c.REG_TRACE_MASK):
+        builder.read(address, done)
+    builder.end(builder.host_free + 20 * US)
+
+
+def check_trace_gap(outcome):
+    """the commit behind the gap must sit well inside the kept records before the trigger"""
+    window = outcome.result.trace_window
+    trigger = [fields for index, _, fields in window if index == 0]
+    if not trigger or trigger[0][:2] != (c.TRACE_SKIP, TRACE_CONTEXT) or trigger[0][3] != 7:
+        raise SystemExit(f"gen_cases: trace_gap triggers on {trigger}, not the skip of 7")
+
+    # every commit behind the gap leaves E at the missing sequence
+    commits = [index for index, _, fields in window
+               if fields[:2] == (c.TRACE_COMMIT, TRACE_CONTEXT) and fields[3] == 7 and index < 0]
+    if not commits or commits[0] < 8 - TRACE_KEPT:
+        raise SystemExit("gen_cases: trace_gap keeps no commit behind the gap before the trigger")
+
+
 SHORT = {
     "reorder_a": case_reorder,
     "reorder_b": case_reorder,
@@ -849,11 +922,15 @@ SHORT = {
     "return_numbering": case_return_numbering,
     "r6_return_overload": case_r6_return_overload,
     "both_directions": case_both_directions,
+    "trace_gap": case_trace_gap,
 }
 for _mac in range(c.MAC_PORTS):
     SHORT[f"reset_rx{_mac}"] = reset_case(("rx", _mac))
     SHORT[f"reset_tx{_mac}"] = reset_case(("tx", _mac))
 SHORT["reset_usb"] = reset_case(("usb", 0))
+
+
+CHECKS = {"trace_gap": check_trace_gap}
 
 
 def case_full(builder, rng, count=1000000):
@@ -889,6 +966,8 @@ def write_case(directory, name, build, seed, check, digest=False):
         for problem in outcome.problems():
             print(f"gen_cases: {name}: {problem}")
         raise SystemExit(f"gen_cases: {name} has no unambiguous variant in {ATTEMPTS} attempts")
+    if name in CHECKS:
+        CHECKS[name](outcome)
     folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "stimulus.txt"), "w") as handle:

@@ -102,6 +102,16 @@ module tb_top;
   longint  expected_read_address [$];
   longint  expected_read_value [$];
 
+  // bridge bytes from the host PC, and runs of bytes that the design sends back
+  realtime usb_time [$];
+  string   usb_hex [$];
+  byte unsigned usb_in [$];
+  realtime usb_in_first = 0.0;
+  realtime usb_in_last = 0.0;
+
+  // A pause this long ends a run of bridge bytes in observed.txt.
+  localparam realtime USB_IDLE = 1000.0;
+
   realtime end_time = -1.0;
   bit      stimulus_loaded = 1'b0;
   bit      end_reached = 1'b0;
@@ -224,6 +234,15 @@ module tb_top;
           clock_value[value].push_back(fields[3].atoreal());
         end
         "end": end_time = start;
+        "usb": begin
+          byte unsigned data [$];
+          if (fields.size() != 3 || !hex_to_bytes(fields[2], data) || data.size() == 0) begin
+            stimulus_fault(path, line_number, "bad usb record");
+            continue;
+          end
+          usb_time.push_back(start);
+          usb_hex.push_back(fields[2]);
+        end
         "stream": begin
           longint stream_fields [5];
           bit     good = fields.size() == 7;
@@ -299,7 +318,7 @@ module tb_top;
         "counter_observed":
           if (fields.size() >= 5 && parse_number(fields[1], value)) counter_address.push_back(value);
           else stimulus_fault(path, line_number, "bad counter_observed record");
-        "net_frame", "net_stream", "net_offer": ;
+        "net_frame", "net_stream", "net_offer", "trace_response", "trace_record": ;
         default: stimulus_fault(path, line_number, {"unknown record ", fields[0]});
       endcase
     end
@@ -434,6 +453,43 @@ module tb_top;
     host_done = 1'b1;
   end
 
+  // bytes to the bridge in file order
+  initial begin : usb_commands
+    byte unsigned data [$];
+    wait (started);
+    for (int i = 0; i < usb_time.size(); i++) begin
+      if (time_zero + usb_time[i] > $realtime) #(time_zero + usb_time[i] - $realtime);
+      void'(hex_to_bytes(usb_hex[i], data));
+      foreach (data[j]) bridge.send_to_device(data[j]);
+      $display("[%0.3f ns] usb: %0d bytes to the bridge, %s", now_ns(), data.size(), usb_hex[i]);
+    end
+  end
+
+  // collect the bytes that the design sends through the bridge
+  function automatic void flush_usb();
+    if (usb_in.size() == 0) return;
+    $display("[%0.3f ns] usb: %0d bytes from the design since %0.0f ns", now_ns(), usb_in.size(),
+             usb_in_first);
+    if (observed_fd != 0)
+      $fdisplay(observed_fd, "usb_in %0d %s", longint'(usb_in_first),
+                bytes_to_hex(usb_in, usb_in.size()));
+    usb_in.delete();
+  endfunction
+
+  initial begin : usb_responses
+    wait (started);
+    forever begin
+      @(negedge usb_clk);
+      if (bridge.from_device.size() > 0) begin
+        if (usb_in.size() == 0) usb_in_first = now_ns();
+        usb_in_last = now_ns();
+        while (bridge.from_device.size() > 0) usb_in.push_back(bridge.from_device.pop_front());
+      end else if (usb_in.size() > 0 && now_ns() - usb_in_last > USB_IDLE) begin
+        flush_usb();
+      end
+    end
+  end
+
   // progress report
   initial begin : progress
     realtime interval = 100000.0;
@@ -476,6 +532,7 @@ module tb_top;
     if (host.accesses > 0)
       $display("testbench: %0d host accesses, MISO stable %0.1f ns before a sampling edge at least",
                host.accesses, host.miso_margin);
+    flush_usb();
     $display("testbench: %0d errors", error_count);
     report_rates();
     if (observed_fd != 0) $fclose(observed_fd);

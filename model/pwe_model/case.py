@@ -6,8 +6,12 @@ from . import constants as c
 from .records import read_stimulus
 from .simulator import ModelError, simulate
 from .timing import Timing, corners
+from .trace import encode_record, encode_response
 
 ORDER_MARGIN_NS = 1000
+
+# core cycles from reset to case time zero, for stamps made up from model times
+STAMP_BASE = 7 * 50 + 13
 
 # How many packets waited for an allocation retry depends on the latencies
 # even where every frame and every other counter does not, so a case may
@@ -104,6 +108,9 @@ def compare(outcome, timing, other, limit=20):
                          f"{key[1]} sends other frames or another order")
     if overload_view(nominal) != overload_view(other):
         found.append(f"[{timing.name}] the overloaded network ports or their offers differ")
+    if nominal.trace_signature != other.trace_signature:
+        found.append(f"[{timing.name}] the trace capture, its records near the trigger or its "
+                     "responses differ")
     if nominal.observed_counters != other.observed_counters:
         found.append(f"[{timing.name}] the counter rules of the overloaded ports differ")
     for index, (read, other_read) in enumerate(zip(nominal.reads, other.reads)):
@@ -190,6 +197,11 @@ def expect_lines(outcome, latency_limit=DEFAULT_LATENCY_LIMIT_NS):
                 lines.append(f"net_offer {stream['context']} {payload.hex()}")
     for address, value in result.reads:
         lines.append(f"read {address:#08x} {value}")
+    for code, count, state, remaining, position, start in result.trace_responses:
+        lines.append(f"trace_response {code:#04x} {count} {state:#04x} {remaining} {position} "
+                     f"{start}")
+    for index, offset, fields in result.trace_window:
+        lines.append(f"trace_record {index} {offset} " + " ".join(str(f) for f in fields))
     for address, value in result.counters:
         if address in outcome.free_counters:
             lines.append(f"# counter {address:#08x} depends on latencies, nominal {value}")
@@ -224,6 +236,13 @@ def observed_lines(outcome):
             lines.append(f"net_frame {port} {entry[4]:.0f} {entry[0].hex()} 1")
     for index, (address, value) in enumerate(result.reads):
         lines.append(f"read {index} {address:#08x} {value}")
+    for index, (code, count, state, remaining, position, start) in enumerate(
+            result.trace_responses):
+        records = [encode_record(round(record.time / c.CORE_CYCLE_NS) + STAMP_BASE,
+                                 record.fields())
+                   for record in result.trace_held[start:start + count]]
+        data = encode_response(code, records, state, remaining, position)
+        lines.append(f"usb_in {index} {data.hex()}")
     for address, value in result.counters:
         lines.append(f"counter {address:#08x} {value}")
     for address, _, _, _ in result.observed_counters:

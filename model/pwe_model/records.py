@@ -62,7 +62,7 @@ class Record:
 
 STIMULUS_FIELDS = {
     "write": (4, 4), "read": (3, 3), "net": (4, 6), "att": (4, 6),
-    "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 7),
+    "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 7), "usb": (3, 3),
 }
 
 
@@ -93,6 +93,10 @@ def parse_stimulus_line(text, number):
                     raise RecordError(f"unknown flag {flag!r}")
             if not 0 <= record.port < 4:
                 raise RecordError("port out of range")
+        elif kind == "usb":
+            record.frame = parse_bytes(fields[2])
+            if not record.frame:
+                raise RecordError("no bridge bytes")
         elif kind == "clock_stop":
             record.port = parse_number(fields[2])
             record.duration = parse_time(fields[3])
@@ -161,6 +165,8 @@ class Expect:
     observed_counters: list = field(default_factory=list)
     reads: list = field(default_factory=list)
     latency_limit: float = None
+    trace_responses: list = field(default_factory=list)
+    trace_records: list = field(default_factory=list)
 
 
 COUNTER_RULES = ("sent", "refused", "bytes", "next")
@@ -190,6 +196,11 @@ def read_expect(path):
                 expect.reads.append((parse_number(fields[1]), parse_number(fields[2])))
             elif kind == "latency_limit" and len(fields) == 2:
                 expect.latency_limit = parse_time(fields[1])
+            elif kind == "trace_response" and len(fields) == 7:
+                expect.trace_responses.append(tuple(parse_number(f) for f in fields[1:]))
+            elif kind == "trace_record" and len(fields) == 9:
+                values = tuple(parse_number(f) for f in fields[1:])
+                expect.trace_records.append((values[0], values[1], values[2:]))
             elif kind == "net_frame" and len(fields) == 3:
                 expect.net_frames[parse_port(fields[1])].append(parse_bytes(fields[2]))
             elif kind == "net_stream" and len(fields) == 6:
@@ -227,6 +238,7 @@ class Observed:
     counters: dict = field(default_factory=dict)
     reads: list = field(default_factory=list)
     errors: list = field(default_factory=list)
+    usb: list = field(default_factory=list)
 
 
 def read_observed(path):
@@ -251,6 +263,8 @@ def read_observed(path):
                 observed.counters[parse_number(fields[1])] = parse_number(fields[2])
             elif kind == "read" and len(fields) == 4:
                 observed.reads.append((parse_number(fields[2]), parse_number(fields[3]), number))
+            elif kind == "usb_in" and len(fields) == 3:
+                observed.usb.append((parse_time(fields[1]), parse_bytes(fields[2]), number))
             elif kind == "error" and len(fields) >= 2:
                 observed.errors.append((" ".join(fields[1:]), number))
             else:

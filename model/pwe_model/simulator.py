@@ -10,6 +10,7 @@ from .frames import end_reason, frame_ns, mac_bytes, stream_frame, walk_header
 from .records import RecordError
 from .returns import ReturnDirection
 from .timing import Timing
+from .trace import TraceCapture
 
 ACCEPT = "accept"
 DUPLICATE = "duplicate"
@@ -18,6 +19,10 @@ OUT_OF_WINDOW = "out of window"
 SEQUENCE_ERROR = "sequence error"
 DISABLED = "disabled"
 RETRY = "retry"
+
+# alloc_outcome_e, as allocation and verdict trace records carry it
+OUTCOME_CODE = {ACCEPT: 0, DUPLICATE: 1, LATE: 2, OUT_OF_WINDOW: 3, SEQUENCE_ERROR: 4,
+                DISABLED: 5, RETRY: 6}
 
 WORD_NS = 4 * c.BYTE_NS
 
@@ -219,6 +224,10 @@ class Result:
         self.overload = {}
         self.overload_sent = {}
         self.observed_counters = []
+        self.trace_responses = []
+        self.trace_window = []
+        self.trace_held = []
+        self.trace_signature = None
 
 
 class Simulator:
@@ -246,6 +255,7 @@ class Simulator:
         self.hash_counts = {}
         self.returns = ReturnDirection(self)
         self.network_ports = set()
+        self.capture = TraceCapture(self)
 
     # event queue
 
@@ -294,7 +304,13 @@ class Simulator:
                 host_free = start + bits * c.SPI_BIT_NS + c.SPI_GAP_NS
                 if record.kind == "write":
                     effect = start + bits * c.SPI_BIT_NS + self.timing.draw("host")
-                    self.at(effect, self.host_write, record.address, record.data)
+                    if c.REG_TRACE_COMMAND <= record.address < c.REG_TRACE_END:
+                        self.capture.used = True
+                        self.at(effect, self.trace_write, record.address, record.data,
+                                start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
+                                start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                    else:
+                        self.at(effect, self.host_write, record.address, record.data)
                     window = (start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
                               start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
                     self.returns.write_windows.append((window, record.address, record.data))
@@ -339,6 +355,11 @@ class Simulator:
                 self.at(record.time, self.clock_stop, record.port, record.duration)
             elif record.kind == "drift":
                 pass
+            elif record.kind == "usb":
+                self.capture.used = True
+                earliest = record.time + c.USB_COMMAND_MIN_NS
+                latest = record.time + c.USB_COMMAND_MAX_NS
+                self.at((earliest + latest) / 2, self.usb_bytes, record.frame, earliest, latest)
         self.returns.prepare()
         for port in range(c.NET_PORTS):
             if reset_set[port] is not None and resets >> (8 + port) & 1:
@@ -403,6 +424,10 @@ class Simulator:
                 self.schedule_scan(context)
             elif offset == 8:
                 self.returns.write_ctx_return(context, data)
+            if offset in (0, 4):
+                self.capture.record(c.TRACE_HOST_WRITE, context.index, 0,
+                                    self.expected_field(context), context.port,
+                                    int(offset == 4) | int(context.enabled) << 1)
             return
         if self.returns.owns(address):
             self.returns.write(address, data)
@@ -428,7 +453,25 @@ class Simulator:
                 if old >> (4 + port) & 1 and not data >> (4 + port) & 1:
                     self.try_start(port)
 
+    def trace_write(self, address, data, earliest, latest):
+        self.log(f"write {address:#08x} {data:#010x}")
+        if address in (c.REG_TRACE_COMMAND, c.REG_TRACE_TRIGGER, c.REG_TRACE_MASK):
+            self.capture.settle(earliest, latest, address == c.REG_TRACE_COMMAND)
+        self.capture.host_write(address, data & 0xFFFFFFFF)
+
+    def usb_bytes(self, data, earliest, latest):
+        self.log(f"bridge bytes {data.hex()}")
+        self.capture.settle(earliest, latest, True)
+        self.capture.usb_bytes(data)
+
+    def expected_field(self, context):
+        if context.sequenced and context.synchronized:
+            return context.expected
+        return 0
+
     def register_value(self, address):
+        if c.REG_TRACE_COMMAND <= address < c.REG_TRACE_END:
+            return self.capture.register_value(address)
         if self.returns.owns(address):
             return self.returns.register_value(address)
         if address == c.REG_ID:
@@ -634,6 +677,10 @@ class Simulator:
             return
         counters = self.mac_counters[packet.port]
         n = len(packet.frame) + c.FCS_BYTES
+        if packet.mac_error:
+            self.capture.unpredictable(c.TRACE_NET_RX_END, "frame end with a MAC error")
+        else:
+            self.capture.record(c.TRACE_NET_RX_END, port=packet.port, detail=len(packet.frame))
         if packet.rxer or n < c.MIN_FRAME_BYTES or n > c.MAX_FRAME_BYTES:
             counters[c.MAC_RX_FORMAT] += 1
         elif packet.badfcs:
@@ -694,6 +741,9 @@ class Simulator:
     def allocation(self, packet, final):
         port = packet.port
         outcome = self.allocate(packet, final)
+        self.capture.record(c.TRACE_ALLOCATION, packet.context,
+                            packet.slot if outcome == ACCEPT else 0, packet.sequence, port,
+                            OUTCOME_CODE[outcome] | int(final) << 3)
         self.log(f"{packet.ident} ctx {packet.context} seq {packet.sequence} alloc "
                  f"{outcome}{' final' if final else ''}")
         if outcome == RETRY:
@@ -734,6 +784,9 @@ class Simulator:
         port = packet.port
         if packet.walk is not None and packet.walk.reason is None and not packet.walk.truncated:
             reason, length = end_reason(packet.walk, packet.stored, packet.mac_error)
+            if not packet.good:
+                self.capture.record(c.TRACE_VERDICT, packet.context, port=port,
+                                    detail=OUTCOME_CODE[packet.drop] | int(reason is None) << 3)
             if packet.good:
                 packet.good = reason is None
                 if reason is None:
@@ -867,6 +920,7 @@ class Simulator:
 
         # abort
         if not packet.good:
+            self.capture.unpredictable(c.TRACE_ABORT, "commit abort")
             context.state[slot] = c.EMPTY
             if context.first_pending == slot:
                 context.first_pending = None
@@ -890,6 +944,8 @@ class Simulator:
             k = (slot - context.head) % c.SLOTS
             if all(context.state[context.slot_at(j)] == c.EMPTY for j in range(k)):
                 context.counters[c.CTX_SKIPPED] += k + 1
+                self.capture.record(c.TRACE_SKIP, context.index, context.head, context.expected,
+                                    context.port, k + 1)
                 self.advance(context, k + 1)
                 self.make_present(context, slot, packet)
             else:
@@ -898,6 +954,11 @@ class Simulator:
                 self.set_disposition(packet, "out of window at commit")
         else:
             self.make_present(context, slot, packet)
+        if context.state[slot] == c.PRESENT:
+            self.capture.record(c.TRACE_COMMIT, context.index, slot, self.expected_field(context),
+                                context.port, packet.length)
+        else:
+            self.capture.unpredictable(c.TRACE_COMMIT, "lap commit out of window")
         self.after_event(context)
 
     def after_event(self, context):
@@ -982,6 +1043,8 @@ class Simulator:
         prompt = (idle and self.now - due <= c.SWEEP_NS + 4 * c.CORE_CYCLE_NS
                   and packet.commit_time - packet.last_in <= c.COMMIT_MAX_NS + c.TICK_NS)
         transmit.queue.append(Entry(packet, context.index, slot, self.now, context.jitter, prompt))
+        self.capture.record(c.TRACE_RELEASE, context.index, slot, self.expected_field(context),
+                            port, len(packet.payload))
         self.advance(context, 1)
         if not context.sequenced:
             self.step_head(context)
@@ -996,10 +1059,12 @@ class Simulator:
         if context.state[context.head] != c.EMPTY or not self.expired(context):
             return False
         skipped = 0
+        head, first = context.head, context.expected
         while context.state[context.head] == c.EMPTY and skipped < c.SLOTS:
             self.advance(context, 1)
             skipped += 1
         context.counters[c.CTX_SKIPPED] += skipped
+        self.capture.record(c.TRACE_SKIP, context.index, head, first, context.port, skipped)
         self.log(f"ctx {context.index} loss wait expired, skipped {skipped}")
         self.arm_loss_wait(context)
         self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
@@ -1016,6 +1081,7 @@ class Simulator:
         if context.enabled or not context.sequenced or not context.synchronized:
             return
         moved = 0
+        head, first = context.head, context.expected
         while context.state[context.head] == c.EMPTY and moved < c.SLOTS:
             behind = [context.state[context.slot_at(d)] for d in range(1, c.SLOTS)]
             if not any(state in (c.FILLING, c.PRESENT) for state in behind):
@@ -1024,6 +1090,7 @@ class Simulator:
             moved += 1
         if moved:
             context.counters[c.CTX_SKIPPED] += moved
+            self.capture.record(c.TRACE_SKIP, context.index, head, first, context.port, moved)
             self.arm_loss_wait(context)
             self.at(self.now + c.ENGINE_STEP_NS, self.follow_on, context.index)
 
@@ -1165,6 +1232,7 @@ class Simulator:
         context.state[slot] = c.EMPTY
         context.packet[slot] = None
         context.hold_failed = False
+        self.capture.record(c.TRACE_READ_DONE, index, slot, 0, context.port)
         self.arm_loss_wait(context)
         self.schedule_scan(context)
 
@@ -1203,6 +1271,10 @@ class Simulator:
         transmit.on_wire_until = self.now + wire - c.GAP_BYTES * c.BYTE_NS
         self.mac_counters[mac][c.MAC_TX_FRAMES] += 1
         self.mac_counters[mac][c.MAC_TX_BYTES] += len(data) + c.FCS_BYTES
+        if self.capture.used:
+            self.at(self.now + (c.PREAMBLE_BYTES + len(data) + c.FCS_BYTES) * c.BYTE_NS,
+                    self.capture.record, c.TRACE_ATT_TX_SENT, 0, 0, 0, port,
+                    len(data) + c.FCS_BYTES)
         self.set_disposition(packet, f"sent on port {port}")
         first_out = self.now + c.PREAMBLE_BYTES * c.BYTE_NS
         self.activity(transmit.free)
@@ -1234,12 +1306,20 @@ class Simulator:
             self.unsupported(f"traffic runs until {self.result.last_activity:.0f} ns, "
                              f"after the end at {self.result.end:.0f} ns")
         self.returns.finish()
+        if self.capture.used and self.returns.frames:
+            self.unsupported("trace capture with attachment frames, whose records are not modelled")
+        if self.capture.partial:
+            self.unsupported("bridge bytes end inside a read command")
+        self.result.trace_responses = self.capture.responses
+        self.result.trace_window = self.capture.window()
+        self.result.trace_held = self.capture.held_records()
+        self.result.trace_signature = self.capture.signature()
         self.now = self.result.end
-        # A case with return traffic reads the counters only of the ports
-        # that carry frames. The others cannot move, and their SPI reads
-        # would take half of the run.
+        # A case with return traffic or a trace capture reads the counters
+        # only of the ports that carry frames. The others cannot move, and
+        # their SPI reads would take half of the run.
         addresses = []
-        everything = not self.returns.frames
+        everything = not self.returns.frames and not self.capture.used
         attached = {frame.port for frame in self.returns.frames}
         targets = {frame.net_port for frame in self.returns.frames if frame.net_port is not None}
         for mac in range(c.MAC_PORTS):

@@ -331,3 +331,239 @@ def test_return_fails_on_an_unknown_header(return_case, tmp_path):
     code, output = check(folder, lines, tmp_path)
     assert code == 1
     assert "header of no offered context" in output
+
+
+# trace capture read back through the bridge
+
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from gen_cases import SHORT, write_case  # noqa: E402
+from pwe_model.records import read_stimulus  # noqa: E402
+from pwe_model.trace import (decode_record, encode_record, encode_response,  # noqa: E402
+                             split_responses)
+
+
+@pytest.fixture(scope="module")
+def trace_case(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("trace")
+    write_case(str(folder), "trace_gap", SHORT["trace_gap"], 1, True)
+    outcome = run_records(read_stimulus(str(folder / "trace_gap" / "stimulus.txt")), check=False)
+    return folder / "trace_gap", observed_lines(outcome)
+
+
+def responses_of(lines):
+    data = b"".join(bytes.fromhex(line.split(" ")[2]) for line in lines
+                    if line.startswith("usb_in"))
+    responses, fault = split_responses(data)
+    assert fault is None
+    return responses
+
+
+def with_responses(lines, responses):
+    """observed lines with the bridge bytes replaced, one usb_in line per response"""
+    kept = [line for line in lines if not line.startswith("usb_in")]
+    for index, response in enumerate(responses):
+        data = encode_response(response["command"], response["records"], response["status"],
+                               response["remaining"], response["position"])
+        kept.append(f"usb_in {index} {data.hex()}")
+    return kept
+
+
+def edit_record(record, **fields):
+    decoded = decode_record(record)
+    values = dict(kind=decoded.kind, context=decoded.context, slot=decoded.slot,
+                  sequence=decoded.sequence, port=decoded.port, detail=decoded.detail)
+    stamp = fields.pop("stamp", decoded.stamp)
+    values.update(fields)
+    return encode_record(stamp, (values["kind"], values["context"], values["slot"],
+                                 values["sequence"], values["port"], values["detail"]))
+
+
+def first_read(responses):
+    return next(r for r in responses if r["command"] == c.USB_READ and r["count"])
+
+
+def find(records, kind, context=None, after=None):
+    for index, record in enumerate(records):
+        decoded = decode_record(record)
+        if decoded.kind == kind and (context is None or decoded.context == context) and (
+                after is None or index > after):
+            return index
+    raise AssertionError(f"no record of kind {kind}")
+
+
+def test_trace_passes_on_the_nominal_observation(trace_case, tmp_path):
+    folder, lines = trace_case
+    code, output = check(folder, lines, tmp_path)
+    assert code == 0
+    assert "65 trace records read" in output
+
+
+def test_trace_fails_on_a_wrong_header(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    responses[0]["status"] = c.TRACE_TRIGGERED | 4
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "bridge response 0 has command" in output
+
+
+def test_trace_fails_on_a_missing_response(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    del responses[2]
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "3 bridge responses seen, 4 expected" in output
+
+
+def test_trace_fails_on_a_cut_response(trace_case, tmp_path):
+    folder, lines = trace_case
+    index = [i for i, line in enumerate(lines) if line.startswith("usb_in")][-1]
+    lines = list(lines)
+    lines[index] = lines[index][:-18]
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "cut short" in output
+
+
+def test_trace_fails_on_a_wrong_trigger_record(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    read = first_read(responses)
+    position = read["position"]
+    read["records"][position] = edit_record(read["records"][position], sequence=8)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "trigger record 32 is kind 6" in output
+
+
+def test_trace_fails_on_stamps_out_of_order(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    records = first_read(responses)["records"]
+    earlier = decode_record(records[9]).stamp - 3
+    records[10] = edit_record(records[10], stamp=earlier)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "trace record 10 is stamped before record 9" in output
+
+
+def test_trace_fails_on_a_field_that_must_be_zero(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    records = first_read(responses)["records"]
+    index = find(records, c.TRACE_NET_RX_END)
+    records[index] = edit_record(records[index], context=300)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert f"trace record {index} of kind 10 has context 300" in output
+
+
+def test_trace_fails_on_a_kind_never_written(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    records = first_read(responses)["records"]
+    records[3] = edit_record(records[3], kind=14)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "trace record 3 has kind 14" in output
+
+
+def test_trace_fails_on_releases_out_of_order(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    read = first_read(responses)
+    records = read["records"]
+    first = find(records, c.TRACE_RELEASE, 300, after=read["position"])
+    second = find(records, c.TRACE_RELEASE, 300, after=first)
+    one, two = decode_record(records[first]), decode_record(records[second])
+    records[first] = edit_record(records[first], slot=two.slot, sequence=two.sequence)
+    records[second] = edit_record(records[second], slot=one.slot, sequence=one.sequence)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert f"trace record {first} is kind 5 context 300" in output
+
+
+def test_trace_fails_on_a_wrong_frame_end_length(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    records = first_read(responses)["records"]
+    index = find(records, c.TRACE_ATT_TX_SENT)
+    records[index] = edit_record(records[index], detail=decode_record(records[index]).detail + 4)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert f"trace record {index} is kind 13" in output
+
+
+def test_trace_fails_on_a_record_left_out(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    read = first_read(responses)
+    records = [decode_record(record) for record in read["records"]]
+
+    # drop the newest record of a track that ends well inside the capture
+    tracks = set()
+    for index in range(len(records) - 1, read["position"], -1):
+        record = records[index]
+        key = (record.kind, record.context, record.port)
+        if key not in tracks and records[-1].stamp - record.stamp > 300:
+            break
+        tracks.add(key)
+    del read["records"][index]
+    read["count"] -= 1
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "inside the capture" in output
+
+
+def test_trace_fails_on_a_stamp_far_from_the_model(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    read = first_read(responses)
+    records = read["records"]
+    position = read["position"]
+    index = position + 1
+    late = decode_record(records[index + 1]).stamp
+    records[index] = edit_record(records[index], stamp=late)
+    for later in range(index + 1, len(records)):
+        stamp = decode_record(records[later]).stamp
+        records[later] = edit_record(records[later], stamp=max(stamp, late))
+    shifted = decode_record(records[position]).stamp + 400
+    records[index] = edit_record(records[index], stamp=shifted)
+    for later in range(index + 1, len(records)):
+        stamp = decode_record(records[later]).stamp
+        records[later] = edit_record(records[later], stamp=max(stamp, shifted))
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert f"trace record {index} (kind 5" in output and "is stamped" in output
+
+
+def test_trace_fails_when_a_rewound_read_differs(trace_case, tmp_path):
+    folder, lines = trace_case
+    responses = responses_of(lines)
+    last = responses[-1]
+    last["records"][2] = edit_record(last["records"][2], detail=1)
+    code, output = check(folder, with_responses(lines, responses), tmp_path)
+    assert code == 1
+    assert "record 2 differs from the same record read before" in output
+
+
+def test_trace_fails_on_a_wrong_written_count(trace_case, tmp_path):
+    folder, lines = trace_case
+    index = next(i for i, line in enumerate(lines) if " 0x00031c " in line)
+    fields = lines[index].split(" ")
+    fields[3] = str(int(fields[3]) + 1)
+    lines = list(lines)
+    lines[index] = " ".join(fields)
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "read 0x00031c" in output
+
+
+def test_fails_on_bridge_bytes_that_no_command_asked_for(case, tmp_path):
+    folder, lines = case
+    lines = lines + ["usb_in 1000 a553000000000000"]
+    code, output = check(folder, lines, tmp_path)
+    assert code == 1
+    assert "bytes after response 0 are no header" in output or "bridge responses seen" in output
