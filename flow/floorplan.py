@@ -115,7 +115,7 @@ for name, cell in cells.items():
     source = ""
     for key, value in cell.attrs:
         if key == "src":
-            source = value.as_string()
+            source = str(value)
     if not source.startswith(PORT_FILES):
         continue
     region = "left" if int(match.group(2)) < 4 else "right"
