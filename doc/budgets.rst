@@ -253,8 +253,10 @@ held frame (at most 400 words), so a network FIFO holds at most 900 words and
 admits every frame through one hold. The classifier then drains the backlog
 at 50 M words/s against at most 31.25 M words/s coming in. The hold-failed
 flag of the specification keeps one context from holding its port again
-before a read done. Attachment words are taken at once until the return
-direction is built.
+before a read done. An attachment FIFO is emptied by its encapsulator, which
+writes its frame buffer at one word per cycle and stops only when the buffer
+is full or for at least 7 cycles at each frame end (Return direction
+below).
 
 Transmit start and egress reader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,8 +11,13 @@ port in sequence order, and an egress reader streams them out. In the return
 direction, an attachment frame is mapped to a context and leaves on a
 network port with labels and a sequenced control word pushed in front.
 
+Trace capture keeps a record of every sequencing event and frame end in a
+buffer that you read through a USB FIFO bridge, so that a loss or a skip can
+be seen in the order it happened.
+
 The register-level and port-level view is in the interface guide
-(``doc/interface.rst``). This guide gives the behaviour behind it.
+(``doc/interface.rst``), which also gives the trace record format and the
+bridge protocol. This guide gives the behaviour behind it.
 
 Frames in the network direction
 -------------------------------

@@ -65,17 +65,17 @@ yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog must be on PATH.
 |---|---|
 | `make ci` | every CI check, one after another |
 | `make pins` | checks `flow/pwe.lpf` against the plan in `flow/pins.py` |
-| `make lint` | Verilator lint of both wrapper sides and the top level |
+| `make lint` | Verilator lint and yosys-slang elaboration of both wrapper sides and the top level |
 | `make test-model`, `make test-unit`, `make test-short` | model tests, unit testbenches, short top-level cases |
 | `make mutants` | plants the faults of `tests/mutants.tsv` and checks that each is caught |
 | `make synth`, `make pack` | `synth_ecp5` of `pwe_fpga_top`, nextpnr packing |
 | `make pnr` | place and route of the committed seed 3 (`SEED=n` for another), timing and crossing summary |
 | `make pnr-seeds` | seeds 3 (the committed seed), 1, 2 and 4 side by side, summary of all four |
 | `make bitstream` | `ecppack` of the routed design |
-| `make ooc` | every unit timed alone out of context |
+| `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model` | the Murphi protocol models |
 | `make test-full` | the full-length line-rate run |
-| `make netlist-smoke`, `make xcheck`, `make coverage` | netlist smoke test, four-state run, line coverage |
+| `make netlist-smoke`, `make xcheck`, `make coverage` | netlist smoke test (three cases that use every port), four-state run, line coverage |
 | `make release` | every result above from an empty build folder |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` can
@@ -88,45 +88,45 @@ named in `runs/`. What is not listed as met is open.
 
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
-| Units 1 to 6 and 8 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs) | built | 38,401 TRELLIS_COMB and 20,326 FF of 83,640, 120 of 208 DP16KD, 319 of 365 pins, every SRAM and DDR register in its I/O cell | 2fb3e47 seed 3, `runs/07-pnr-floorplan-seeds.md` |
-| Return direction (unit 7) and trace capture with the USB bridge (unit 9) | not built | interfaces specified only | |
-| Short top-level testbench against the reference model | met | 38 of 38 cases, 428 s | c5dc4f3, `runs/04-short-set.md`; again 38 of 38 at 02a64c9 |
+| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 50,785 TRELLIS_COMB and 26,697 FF of 83,640, 181 of 208 DP16KD, 319 of 365 pins, every SRAM and DDR register in its I/O cell | 49da360 seed 4, `runs/10-pnr-full-design.md` |
+| Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 409 s | 9963cc0, CI dry run |
+| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
+| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured; budget worst case 5.53 us with a jitter delay above 0 | bd43689, CI case `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | cut at 32.2 ms: 108,388 frames in at line rate (844,600 per port per second), 108,376 out, no error; the full length needs about 27 hours of simulation | c5dc4f3, `runs/05-full-length-partial.md` |
-| Protocol models | met | 10.4 M and 6.8 M states, no counterexample | `make model`, `doc/specification.rst` |
-| Every unit timed out of context a third above its clock | 10 of 11 met | SRAM controller 196.9 MHz against 200 MHz | c5dc4f3, `runs/03-out-of-context.md` |
-| Every clock met in the full design, hold too, on the committed seed and one of three others | not met | committed seed 3 meets every clock: clk_core 60.5, clk_sram 170.7, clk_tx 133.9, receive clocks 151.2 to 161.6 MHz, no hold violation; seed 4 misses clk_sram (137.7) and clk_tx (124.6); seeds 1 and 2 did not finish routing in the session | 2fb3e47, `runs/07-pnr-floorplan-seeds.md` |
-| Every crossing bounded by the shorter period in routed delay | met | 650 paths, longest 3.20 ns against 8 ns | 2fb3e47 seed 3, `runs/07-pnr-floorplan-seeds.md` |
+| Protocol models | met | 10.4 M and 6.8 M states, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
+| Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
+PNR_ROWS
 | Every pin with its site and I/O standard | met | 319 pins, `make pins` | every CI run |
-| Four-state run, no unknown control output after reset | met | 0 unknown samples over 20 us | c5dc4f3, `runs/06-release-checks.md` |
-| Netlist smoke test | not met | 8 of 20 frames of host_config out, 22 mismatches; cause not found | c5dc4f3, `runs/06-release-checks.md` |
-| Line coverage of the RTL by the testbench, 90% | met | 94.9%, 1,884 of 1,986 lines | c5dc4f3, `runs/06-release-checks.md` |
+| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 49da360 RTL, `make xcheck` |
+| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used | 49da360, `runs/10-pnr-full-design.md` |
+| Line coverage of the RTL by the testbench, 90% | met | 95.7%, 2,691 of 2,812 lines, 49 cases | 9963cc0, `make coverage` |
 | Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent | every CI run |
-| Model tests, unit testbenches | met | 94 model tests (1 expected failure, the return direction), 151 unit checks | every CI run |
-| Bitstream packs | met | `ecppack --compress`, 1.15 MB | 2fb3e47 seed 3 |
-| CI | met | 15 passed, 0 failed, 13 min 17 s in a fresh clone with an empty HOME | 6a5d206 |
+| Model tests, unit testbenches | met | 141 model tests, 233 unit checks (the trace and return testbenches count their two wrapper sides and their checks) | 9963cc0, CI dry run |
+| CI | met | 15 passed, 0 failed, 21 min 8 s in a fresh clone with an empty HOME, with place and route running beside it | 9963cc0 |
 
 ## Known issues
 
-1. The return direction (encapsulation toward the network, unit 7) is not built. The network transmit ports stay idle and attachment receive frames are counted and dropped. Review cases R6 and S4 are not covered, and the reference model has no return direction (its R6 test is an expected failure).
-2. Trace capture and the USB FIFO bridge (unit 9) are not built. The bridge pins are held idle. Their registers, record format and command protocol are specified in `doc/interface.rst`, and the trace proof (trigger on a gap, read back through the bridge) is not done.
-3. The later change, stepping over an entropy label pair, is not made.
-4. The full-length run has not been completed. The testbench simulates about 0.7 ms of traffic per minute, so one million packets per port at line rate (1.18 s) takes about 27 hours. It was run once for 45 minutes (`runs/05-full-length-partial.md`).
-5. The latency budget for a 1,518-byte in-sequence frame with a jitter delay above 0 is 5.53 us worst case against 5 us, because the 1 us timer rounding and the 1.28 us scanner sweep add to the memory waits (`doc/budgets.rst`). Measured cases use a jitter delay of 0. Finer commit timestamps would remove most of the rounding.
-6. The SRAM controller reaches 196.9 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. The full design meets 150 MHz.
-7. Units are larger than the plan: the host 5,918 LUTs and 11 block RAMs against 3,000 and 5, the release unit about 13,000 LUTs and 40 block RAMs against 8,000 and 8, and the MACs 40 block RAMs against 32. The design fits at 120 of 208 block RAMs.
+1. The later change, stepping over an entropy label pair, is not made.
+2. The full-length run has not been completed. The testbench simulates about 0.7 ms of traffic per minute, so one million packets per port at line rate (1.18 s) takes about 27 hours. It was run once for 45 minutes (`runs/05-full-length-partial.md`), before the return direction and trace capture were built.
+3. The latency budget for a 1,518-byte in-sequence frame with a jitter delay above 0 is 5.53 us worst case against 5 us, because the 1 us timer rounding and the 1.28 us scanner sweep add to the memory waits (`doc/budgets.rst`). Measured cases use a jitter delay of 0. Finer commit timestamps would remove most of the rounding.
+4. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. The full design meets 150 MHz on the seeds that finish.
+5. PNR_ISSUE
+6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
+7. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the release unit about 13,100 LUTs and 40 block RAMs against 8,000 and 8, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. The design uses 181 of 208 block RAMs against 122 planned, which leaves little room for the later change.
 8. The engine does not forward from its write-back stage to its decide stage. It stalls one cycle between back-to-back events of one context instead, so one context takes at most one event every two cycles. The pipeline model was changed to match.
 9. After the 20-bit microsecond timer wraps (1.05 s), a head that has waited that long for a release credit is refused by the engine's own due check for up to its jitter delay, although the scanner still shows it due. Neither model covers timer wrap.
-10. The receive MAC counts a frame aborted by a receive reset only if the core was reading it. Frames on the wire during the reset, complete frames flushed unread, an admission drop in flight when the reset starts, and a frame without a 0x55 preamble byte are not counted.
+10. The receive MAC counts a frame aborted by a receive reset only if the core was reading it. Frames on the wire during the reset, complete frames flushed unread, an admission drop in flight when the reset starts, and a frame without a 0x55 preamble byte are not counted. This holds for the attachment ports of the return direction too.
 11. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
 12. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
 13. nextpnr prints hold violations only when it finds some. No planted hold violation has been shown to be reported, so "no hold violation" rests on the absence of that message.
 14. The crossing report follows at most one LUT between two flip-flops, so a longer path into a counter is measured only to its first cell.
 15. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
-16. After reset, the engine, the classifiers and the host clear their context tables for 10.24 us. A host access to context registers in that time is held, and a CTX_STATUS read then misses the SPI dummy byte.
+16. After reset, the engine, the classifiers, the host and the return table clear their context tables for 10.24 us, and the VLAN maps for 81.92 us. A host access to context registers in the first time is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write in the second is ignored.
 17. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
 18. The SPI MISO output enable is a combinational path from the chip-select pin.
-19. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons.
+19. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
 20. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
-21. The netlist smoke test fails (`runs/06-release-checks.md`). Probes localize it: in the synthesized netlist the egress reader of attachment port 3 takes one release and its SRAM read request is never granted by the read path, so no read done returns, the context never drains, a later re-enable is refused and the last four arrivals are dropped as disabled. The block RAM and distributed RAM models check out against yosys's mapping. Whether the reader's request or the read path's round-robin grant is mis-synthesized, or the RTL relies on an undefined value that the RTL simulation resolves kindly, was not settled.
-22. Of the four place and route seeds of the final design, only the committed seed 3 meets every clock. Seed 4 misses clk_sram at 137.7 MHz (SRAM write FIFO read flags) and clk_tx at 124.6 MHz (a transmit port's reset synchronizer placed across the die), and seeds 1 and 2 had not finished routing after 30 minutes (`runs/07-pnr-floorplan-seeds.md`). Binding every edge unit's reset synchronizer to its region is the next fix.
+21. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
+22. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, records still queued when a capture stops are dropped without being counted, and the record contents of errored receive frame ends, aborted commits and padded transmitted frames are not pinned down in the interface guide and are not checked at the pins. The usb-side synchronizers are not bound to bank 4 in the floorplan.
+23. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.

@@ -48,9 +48,14 @@ placer, one seed, clocks a third above their targets:
 | pwe_ingress_path | 813 | 35 | 0 | clk 109.3 / 67 | met |
 | pwe_read_path | 258 | 115 | 0 | clk 148.7 / 67 | met |
 | pwe_sram_ctrl | 569 | 727 | 4 | clk_sram 192.6 / 200, clk_core 193.7 / 67 | missed |
+| pwe_engine | 3,130 | 1,697 | 21 | clk 73.8 / 67 | met |
+| pwe_rx_port | 859 | 572 | 2 | clk_rx 175.2 / 167, clk_core 124.6 / 67 | met |
+| pwe_tx_port | 580 | 463 | 2 | clk_tx 185.2 / 167, clk_core 156.6 / 67 | met |
 
-The SRAM controller stays below its out-of-context aim, as in run 03
-(196.9 MHz then). The other units of run 03 did not change. The return
+The engine and the MAC ports were run again because trace capture added
+outputs to them (the engine reached 80.2 MHz in run 03). The SRAM
+controller stays below its out-of-context aim, as in run 03 (196.9 MHz
+then). The other units of run 03 did not change. The return
 unit's 7,613 LUTs exceed the 6,000 planned, partly because each
 encapsulator keeps its seven 32-bit counters in flip-flops.
 
