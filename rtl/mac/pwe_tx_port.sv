@@ -321,8 +321,8 @@ module pwe_tx_port
   // The report is reset only with the core, so that a frame that ends just
   // before a port reset still reaches the counters and the reader.
   logic        rst_report_n;
-  logic [10:0] done_bytes;
-  logic        done_bad;
+  logic [10:0] done_bytes, report_bytes;
+  logic        done_bad, report_bad;
 
   pwe_reset_sync report_reset (
     .clk(clk_tx), .rst_n_in(rst_core_n), .rst_n_out(rst_report_n)
@@ -339,8 +339,23 @@ module pwe_tx_port
   end
 
   // frame report for the trace
-  assign sent_bytes   = done_bytes;
-  assign sent_bad_fcs = done_bad;
+  // Copy the report once more before it leaves for the core. The copy is
+  // the only load of the report registers, so the counters and trace
+  // capture far away no longer draw the frame logic toward them, and it
+  // settles one transmit cycle after the report, long before the pulse
+  // reaches the core.
+  always_ff @(posedge clk_tx or negedge rst_report_n) begin
+    if (!rst_report_n) begin
+      report_bytes <= '0;
+      report_bad   <= 1'b0;
+    end else begin
+      report_bytes <= done_bytes;
+      report_bad   <= done_bad;
+    end
+  end
+
+  assign sent_bytes   = report_bytes;
+  assign sent_bad_fcs = report_bad;
 
   // count frames in the core
   // The end report is held for a whole frame time, far longer than the
@@ -359,8 +374,8 @@ module pwe_tx_port
       for (int i = 0; i < 3; i++) counters[i] <= '0;
     end else if (frame_sent) begin
       counters[0] <= counters[0] + 1'b1;
-      counters[1] <= counters[1] + 32'(done_bytes);
-      counters[2] <= counters[2] + 32'(done_bad);
+      counters[1] <= counters[1] + 32'(report_bytes);
+      counters[2] <= counters[2] + 32'(report_bad);
     end
   end
 
