@@ -79,7 +79,7 @@ ooc:
 
 # verification outside CI
 model:
-	$(MAKE) -C formal/murphi model
+	$(MAKE) -C formal/murphi model BUILD=$(abspath $(BUILD))/murphi
 
 netlist-smoke: synth
 	tb/smoke_netlist.sh
