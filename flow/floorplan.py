@@ -67,7 +67,6 @@ for name, cell in ctx.cells:
 # following D inputs back through flip-flops. A synchronizer with fewer than
 # two stages found stops the run, so a renamed or merged chain cannot
 # silently lose its binding.
-bound = set()
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
@@ -97,32 +96,5 @@ for instance, output, region in SYNCHRONIZERS:
         if cells[name].bel is None:
             ctx.constrainCellToRegion(name, region)
             counts[region] += 1
-            bound.add(name)
-
-# bind the flip-flops of every MAC port to its edge
-# Cells are picked by the RTL file in their src attribute and by the port
-# in their name. Without this, the transmit report registers, whose loads sit
-# in the core, drew a port's byte counter across the die (run 10, seed 4).
-PORT_FILES = ("rtl/mac/pwe_tx_port.sv", "rtl/mac/pwe_rx_port.sv")
-port_name = re.compile(r"^subsystem\.(tx|rx)_port\[(\d)\]\.")
-port_cells = 0
-for name, cell in cells.items():
-    if cell.type != "TRELLIS_FF" or cell.bel is not None or name in bound:
-        continue
-    match = port_name.match(name)
-    if match is None:
-        continue
-    source = ""
-    for key, value in cell.attrs:
-        if key == "src":
-            source = str(value)
-    if not source.startswith(PORT_FILES):
-        continue
-    region = "left" if int(match.group(2)) < 4 else "right"
-    ctx.constrainCellToRegion(name, region)
-    counts[region] += 1
-    port_cells += 1
-if port_cells == 0:
-    raise RuntimeError("floorplan: no flip-flop of a MAC port found")
 
 print("floorplan: " + ", ".join(f"{count} cells in {region}" for region, count in counts.items()))
