@@ -96,7 +96,9 @@ named in `runs/`. What is not listed as met is open.
 | Full-length run, one million 128-byte packets per port | open | cut at 32.2 ms: 108,388 frames in at line rate (844,600 per port per second), 108,376 out, no error; the full length needs about 27 hours of simulation | c5dc4f3, `runs/05-full-length-partial.md` |
 | Protocol models | met | 10.4 M and 6.8 M states, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
 | Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
-PNR_ROWS
+| Every clock met in the full design, hold too, on the committed seed and one of three others | not met | best finished run, seed 4 at 49da360: clk_core 56.5, clk_sram 174.6, receive clocks 141.1 to 159.6, usb_clk 80.4 MHz, no hold violation reported, clk_tx 115.0 MHz missed (addressed in RTL at 9b080f0); in each round most seeds did not finish routing; the four seeds of 9b080f0 were stopped after 31 to 33 minutes of routing | `runs/10-pnr-full-design.md` |
+| Every crossing bounded by the shorter period in routed delay | met | 948 paths, longest 3.14 ns against 8 ns | 49da360 seed 4, `runs/10-pnr-full-design.md` |
+| Bitstream packs | met | `ecppack --compress`, 1.48 MB, from the seed 4 routing that misses clk_tx | 49da360 seed 4 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins` | every CI run |
 | Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 49da360 RTL, `make xcheck` |
 | Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used | 49da360, `runs/10-pnr-full-design.md` |
@@ -111,7 +113,7 @@ PNR_ROWS
 2. The full-length run has not been completed. The testbench simulates about 0.7 ms of traffic per minute, so one million packets per port at line rate (1.18 s) takes about 27 hours. It was run once for 45 minutes (`runs/05-full-length-partial.md`), before the return direction and trace capture were built.
 3. The latency budget for a 1,518-byte in-sequence frame with a jitter delay above 0 is 5.53 us worst case against 5 us, because the 1 us timer rounding and the 1.28 us scanner sweep add to the memory waits (`doc/budgets.rst`). Measured cases use a jitter delay of 0. Finer commit timestamps would remove most of the rounding.
 4. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. The full design meets 150 MHz on the seeds that finish.
-5. PNR_ISSUE
+5. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 7. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the release unit about 13,100 LUTs and 40 block RAMs against 8,000 and 8, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. The design uses 181 of 208 block RAMs against 122 planned, which leaves little room for the later change.
 8. The engine does not forward from its write-back stage to its decide stage. It stalls one cycle between back-to-back events of one context instead, so one context takes at most one event every two cycles. The pipeline model was changed to match.
