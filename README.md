@@ -89,12 +89,12 @@ named in `runs/`. What is not listed as met is open.
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
 | Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 50,785 TRELLIS_COMB and 26,697 FF of 83,640, 181 of 208 DP16KD, 319 of 365 pins, every SRAM and DDR register in its I/O cell | 49da360 seed 4, `runs/10-pnr-full-design.md` |
-| Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 409 s | 9963cc0, CI dry run |
+| Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 409 s | 9963cc0, CI dry run; again 49 of 49 at 9b080f0 |
 | Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured; budget worst case 5.53 us with a jitter delay above 0 | bd43689, CI case `r10_latency`; `doc/budgets.rst` |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured over the 10 checked frames; budget worst case 5.53 us with a jitter delay above 0 | 9b080f0 (and bd43689), CI case `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | cut at 32.2 ms: 108,388 frames in at line rate (844,600 per port per second), 108,376 out, no error; the full length needs about 27 hours of simulation | c5dc4f3, `runs/05-full-length-partial.md` |
-| Protocol models | met | 10.4 M and 6.8 M states, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
+| Protocol models | met | 10.4 M and 6.8 M states, no counterexample; their five counterexamples are top-level cases | 3e289b7 `make model`, `doc/specification.rst` |
 | Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
 | Every clock met in the full design, hold too, on the committed seed and one of three others | not met | best finished run, seed 4 at 49da360: clk_core 56.5, clk_sram 174.6, receive clocks 141.1 to 159.6, usb_clk 80.4 MHz, no hold violation reported, clk_tx 115.0 MHz missed (addressed in RTL at 9b080f0); in each round most seeds did not finish routing; the four seeds of 9b080f0 were stopped after 31 to 33 minutes of routing | `runs/10-pnr-full-design.md` |
 | Every crossing bounded by the shorter period in routed delay | met | 948 paths, longest 3.14 ns against 8 ns | 49da360 seed 4, `runs/10-pnr-full-design.md` |
