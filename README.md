@@ -112,7 +112,7 @@ named in `runs/`. What is not listed as met is open.
 1. The later change, stepping over an entropy label pair, is not made.
 2. The full-length run has not been completed. The testbench simulates about 0.7 ms of traffic per minute, so one million packets per port at line rate (1.18 s) takes about 27 hours. It was run once for 45 minutes (`runs/05-full-length-partial.md`), before the return direction and trace capture were built.
 3. The latency budget for a 1,518-byte in-sequence frame with a jitter delay above 0 is 5.53 us worst case against 5 us, because the 1 us timer rounding and the 1.28 us scanner sweep add to the memory waits (`doc/budgets.rst`). Measured cases use a jitter delay of 0. Finer commit timestamps would remove most of the rounding.
-4. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. The full design meets 150 MHz on the seeds that finish.
+4. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. In the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
 5. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 7. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the release unit about 13,100 LUTs and 40 block RAMs against 8,000 and 8, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. The design uses 181 of 208 block RAMs against 122 planned, which leaves little room for the later change.
@@ -124,7 +124,7 @@ named in `runs/`. What is not listed as met is open.
 13. nextpnr prints hold violations only when it finds some. No planted hold violation has been shown to be reported, so "no hold violation" rests on the absence of that message.
 14. The crossing report follows at most one LUT between two flip-flops, so a longer path into a counter is measured only to its first cell.
 15. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
-16. After reset, the engine, the classifiers, the host and the return table clear their context tables for 10.24 us, and the VLAN maps for 81.92 us. A host access to context registers in the first time is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write in the second is ignored.
+16. After reset, the engine, the classifiers, the host and the return table clear their context tables in 10.24 us, and the VLAN maps are cleared in 81.92 us. A context register access during the first clear is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write during the second is ignored.
 17. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
 18. The SPI MISO output enable is a combinational path from the chip-select pin.
 19. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
