@@ -89,7 +89,7 @@ named in `runs/`. What is not listed as met is open.
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
 | Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 50,785 TRELLIS_COMB and 26,697 FF of 83,640, 181 of 208 DP16KD, 319 of 365 pins, every SRAM and DDR register in its I/O cell | 49da360 seed 4, `runs/10-pnr-full-design.md` |
-| Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 409 s | 9963cc0, CI dry run; again 49 of 49 at 9b080f0 |
+| Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 284 s | ec2e835, CI dry run; also at 9963cc0 and 9b080f0 |
 | Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured over the 10 checked frames; budget worst case 5.53 us with a jitter delay above 0 | 9b080f0 (and bd43689), CI case `r10_latency`; `doc/budgets.rst` |
@@ -104,8 +104,8 @@ named in `runs/`. What is not listed as met is open.
 | Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used | 49da360, `runs/10-pnr-full-design.md` |
 | Line coverage of the RTL by the testbench, 90% | met | 95.7%, 2,691 of 2,812 lines, 49 cases | 9963cc0, `make coverage` |
 | Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent | every CI run |
-| Model tests, unit testbenches | met | 141 model tests, 233 unit checks (the trace and return testbenches count their two wrapper sides and their checks) | 9963cc0, CI dry run |
-| CI | met | 15 passed, 0 failed, 21 min 8 s in a fresh clone with an empty HOME, with place and route running beside it | 9963cc0 |
+| Model tests, unit testbenches | met | 141 model tests, 233 unit checks (the trace and return testbenches count their two wrapper sides and their checks) | ec2e835, CI dry run |
+| CI | met | 15 passed, 0 failed, 17 min in a fresh clone with an empty HOME (21 min at 9963cc0 with place and route running beside it) | ec2e835 |
 
 ## Known issues
 
