@@ -11,17 +11,36 @@ foreach line [split [read $list] "\n"] {
 close $list
 
 # read the design with the device's primitives as black boxes
-read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v flow/ecp5_io_cells.sv {*}$files --top pwe_fpga_top
+read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v flow/ecp5_io_cells.sv {*}$files \
+  --top pwe_fpga_top --keep-hierarchy
+hierarchy -top pwe_fpga_top
+
+# keep one module per unit instance
+# Every cell of a unit then carries the instance path in its name, which the
+# floorplan and the placement picture read. The units were sized out of
+# context, so only logic across their boundaries goes unoptimized.
+tee -q -o $build/synth/modules.txt ls
+set modules [open $build/synth/modules.txt]
+foreach line [split [read $modules] "\n"] {
+  set name [string trim $line]
+  if {[regexp {\$pwe_fpga_top\.subsystem\.[a-z_]+(\[[0-9]+\]\.[a-z_]+)?$} $name]} {
+    setattr -mod -set keep_hierarchy 1 $name
+  }
+}
+close $modules
 
 # map to the device
-# Keep the three SRAM reset synchronizers apart. They share their input, so
-# opt_merge would make one of them, and the floorplan binds each to its
-# controller's edge.
 synth_ecp5 -nowidelut -top pwe_fpga_top -run begin:coarse
 yosys proc
 yosys flatten
-yosys setattr -set keep 1 c:*device_reset*
-synth_ecp5 -nowidelut -top pwe_fpga_top -run coarse: -json $build/synth/pwe_fpga_top.json
+synth_ecp5 -nowidelut -top pwe_fpga_top -run coarse:
+
+# flatten the units for place and route
+setattr -mod -unset keep_hierarchy *
+flatten
+delete {t:$scopeinfo}
+opt_clean
+write_json $build/synth/pwe_fpga_top.json
 
 # report
 tee -o $build/synth/utilization.txt stat

@@ -24,23 +24,21 @@ UNITS = [
 
 
 UNKNOWN = "#d9d9d9"
-
-# Yosys names a mapped cell after a net next to it, and those names follow
-# chains of nets into other units. Only block RAMs and flip-flops named after
-# their own Q net carry their unit reliably, so other cells count as unknown.
-OWN_NAME = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
-DERIVED = re.compile(r"[$]|_(LUT4|CCU2C|TRELLIS_FF|PFUMX|L6MUX21|DPR16X4|TRELLIS_RAMW)(_|$)")
+PINS = "#999999"
 
 
+# Synthesis keeps one module per unit instance until the end, so every cell
+# of a unit carries the instance path in its name. Cells that the packer adds
+# (carry feed-ins) have no path.
 def unit_of(name, kind):
-    register = OWN_NAME.sub("", name)
-    own = kind == "TRELLIS_FF" and register != name and not DERIVED.search(register)
-    if kind != "DP16KD" and not own:
-        return UNKNOWN
     for key, colour, _ in UNITS:
-        if f"subsystem.{key}" in name:
+        if name.startswith(f"subsystem.{key}"):
             return colour
-    return "#999999"
+    if name.startswith("subsystem."):
+        return PINS
+    if name.startswith("$nextpnr"):
+        return UNKNOWN
+    return PINS
 
 
 def main():
@@ -54,13 +52,13 @@ def main():
         tiles[(x, y)][unit_of(name, kind)] += 1
     scale = 6
     parts = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale}" '
-             f'height="{height * scale + 20 * len(UNITS) + 20}">',
+             f'height="{height * scale + 20 * len(UNITS) + 40}">',
              f'<rect width="100%" height="100%" fill="white"/>']
     for (x, y), counts in tiles.items():
-        known = [entry for entry in counts.most_common() if entry[0] != UNKNOWN]
-        colour = known[0][0] if known else UNKNOWN
+        colour = counts.most_common(1)[0][0]
         parts.append(f'<rect x="{x * scale}" y="{y * scale}" width="{scale}" height="{scale}" fill="{colour}"/>')
-    legend = UNITS + [("", UNKNOWN, "unit not told by the cell's name")]
+    legend = UNITS + [("", PINS, "I/O cells, clocks, resets and timebase"),
+                      ("", UNKNOWN, "cells added by the packer")]
     for index, (_, colour, label) in enumerate(legend):
         top = height * scale + 20 * index + 4
         parts.append(f'<rect x="4" y="{top}" width="12" height="12" fill="{colour}"/>')

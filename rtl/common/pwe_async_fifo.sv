@@ -43,8 +43,10 @@ module pwe_async_fifo #(
     else              read_seen <= from_gray(read_gray_sync);
   end
 
+  // Decide full by comparing pointers, so the accept path has no carry chain
   assign write_free   = PW'(2 ** DEPTH_LOG2) - (write_pointer - read_seen);
-  assign write_ready  = write_free != '0;
+  assign write_ready  = !((write_pointer[DEPTH_LOG2] != read_seen[DEPTH_LOG2]) &&
+                          (write_pointer[DEPTH_LOG2-1:0] == read_seen[DEPTH_LOG2-1:0]));
   assign write_accept = write_valid && write_ready;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin

@@ -112,7 +112,7 @@ module pwe_tx_port
 
   // decide when a frame may start
   logic          pause_tx, deep_enough, frame_ready, start;
-  logic [PW-1:0] frames_gray_tx, frames_written_tx, frames_read;
+  logic [PW-1:0] frames_gray_tx, frames_read, frames_read_gray;
 
   pwe_bit_sync pause_to_tx (
     .clk(clk_tx), .rst_n(rst_tx_n), .d(pause), .q(pause_tx)
@@ -123,16 +123,14 @@ module pwe_tx_port
   );
 
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
-      frames_written_tx <= '0;
-      deep_enough       <= 1'b0;
-    end else begin
-      frames_written_tx <= PW'(from_gray(12'(frames_gray_tx)));
-      deep_enough       <= read_count >= PW'(THRESHOLD_WORDS);
-    end
+    if (!rst_tx_n) deep_enough <= 1'b0;
+    else           deep_enough <= read_count >= PW'(THRESHOLD_WORDS);
   end
 
-  assign frame_ready = frames_written_tx != frames_read;
+  // Compare the frame counts in Gray code, which avoids a decode chain in
+  // the transmit clock
+  assign frames_read_gray = PW'(to_gray(12'(frames_read)));
+  assign frame_ready      = frames_gray_tx != frames_read_gray;
 
   // frame sequencer
   tx_state_e   state;
