@@ -302,3 +302,42 @@ again from the requirements and the specification alone.
      - The outcome is defined in the interface guide.
      - return unit test
 
+The engine later took events of one context in consecutive cycles instead of
+holding the second for one cycle, with forwarding from stage C into the
+stage C registers of the event behind. That changed the pipeline of the
+architecture, and its failing cases were worked through again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Two allocations of one unsequenced context are taken in consecutive
+       cycles. Without the word bypass the second decides on the word read
+       before the first reserved slot *T*, both are given that slot, and two
+       frames are written into it.
+     - serious
+     - The word decided at stage C is loaded into the stage C registers of
+       an event of the same context right behind, and its slot flags, head
+       and offset are derived again from it.
+     - engine unit tests ``forwarding_back_to_back`` and
+       ``same_context_line_rate`` with the fault ``no_decide_forwarding``,
+       pipeline model, case ``same_context_line_rate``
+   * - F2
+     - Four network ports send 128-byte frames of one pseudowire back to
+       back. A release moves *E* from 20 to 21 while the allocation of 36
+       is read. Stage B placed 36 one lap ahead (16 from 20), but it is 15
+       from 21 and in the window. It is held, or reserved one lap ahead so
+       that its commit skips the sequences before it.
+     - serious
+     - Stage B keeps the window slot, which the advance does not move, and
+       stage C lowers the distance band by the advance of the event ahead.
+       An unsynchronized context is measured from its first sequence, which
+       its first commit makes *E*.
+     - engine unit tests ``forwarding_back_to_back`` and
+       ``same_context_line_rate``, case ``same_context_line_rate``

@@ -537,13 +537,16 @@ protocol model, and that the follow-on queue never overflows.
 It uses one context, one classifier with one allocation, one commit and one
 verdict outstanding, one release credit, a jitter delay of 0 and a context
 that is enabled sequenced only, and it lets at most one source raise a
-request between two clock edges. Because there is one context, the hold at
-stage A applies after every issued event, so events issue at most every
-second cycle. The context number compare of the hold and of the forwarding
-paths is therefore not exercised, nor are two events of different contexts
-in consecutive cycles. Status requests, configuration fields other than
-``enable`` and ``sequenced``, the table clear after reset, counters and
-timer shadow contents are left out.
+request between two clock edges. Events issue in consecutive cycles, and
+stage C decides on the word and descriptor of stage R whenever stage R
+holds an event, which is the forwarding of the engine for one context. The
+model keeps whole words, so the slot flags, the head offset and the window
+band that the RTL derives again at stage C are not modelled, and the
+engine unit tests check them. Because there is one context, the context
+number compare of the forwarding paths is not exercised, nor are two events
+of different contexts in consecutive cycles. Status requests, configuration
+fields other than ``enable`` and ``sequenced``, the table clear after
+reset, counters and timer shadow contents are left out.
 
 Run results
 ~~~~~~~~~~~
@@ -560,16 +563,23 @@ Run results
      - 92,607,369
      - 129 to 166 s
    * - ``engine_pipeline.m``
-     - 6,808,311
-     - 28,494,771
-     - 51 to 59 s
+     - more than 10,530,000, not finished
+     - not reported
+     - stopped at 600 s
 
 The run times were taken on a shared 15-thread host under a load of 10 to 50,
 so expect less on an idle machine. The make target allows each model 600 s
-before it fails.
+before it fails. The pipeline model with the forwarding into stage C was run
+on two threads under a load of about 30 and had explored 10,530,000 states,
+with about 200,000 still queued and no error, when it was stopped. It must
+be cut down to finish within five minutes. The context protocol model was
+not run again, since it did not change.
 
 Each model was run with a planted fault, and passed again once it was
-removed:
+removed. The pipeline faults other than the first were planted before the
+forwarding into stage C, when the model still finished, and have not been
+run on the current model. The first was run on the current model, which has
+not finished without it (below).
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +599,7 @@ removed:
    * - a read done does not clear the hold-failed flag
      - protocol
      - no error, 11,578,422 states, because the flag only turns holds into drops
-   * - no hold at stage A for the context of stage B
+   * - no forwarding from stage R to stage C
      - pipeline
      - context word at stage C differs from the reference, 6 steps
    * - no forwarding from the result register to stage B
@@ -623,9 +633,9 @@ slot.
        Addresses the context word RAM with the context and the descriptor
        RAM with the context and slot.
    * - B, read
-     - Takes the RAM data, or the newer word and descriptor from the result
-       or older register (below), and registers it with what can be derived
-       from it without a priority encoder.
+     - Takes the RAM data, or the newer word and descriptor from stage C,
+       the result register or the older register (below), and registers it
+       with what can be derived from it without a priority encoder.
    * - C, decide
      - Applies the context rules to the registers of stage B only. Reads and
        spends the release credit of the port.
@@ -635,8 +645,9 @@ slot.
        response, puts a follow-on into the follow-on queue, and writes the
        timer shadow and the counter increments.
 
-Stage B takes the word by context number, and the descriptor by context and
-slot, from the newest source that holds it.
+Events of one context can issue in consecutive cycles. Stage B takes the
+word by context number, and the descriptor by context and slot, from the
+newest source that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -645,8 +656,9 @@ slot, from the newest source that holds it.
      - Source
      - Consumer
    * - 1 cycle
-     - none
-     - the event is held at stage A instead
+     - stage C, the word that the result register is about to take, and the
+       descriptor that it writes (length and event time)
+     - stage C registers of the event behind
    * - 2 cycles
      - result register, in stage R
      - stage B
@@ -654,18 +666,36 @@ slot, from the newest source that holds it.
      - older register, the word and descriptor written at the last edge
      - stage B
 
-There is no path into stage C. Instead, stage A holds its winner for one
-cycle when stage B holds an event of the same context, and nothing else is
-taken in that cycle. The older register is needed because a RAM read and a
-write of the same address at the same edge return the old data. If the RAM
-wrapper returns the new data instead, the path does no harm.
+The event one cycle ahead is decided while the event behind it is in stage
+B, so its result is loaded into the stage C registers of the event behind
+at the same edge as into the result register. The event behind therefore
+decides on the state that the event ahead writes back, including the slot
+states, the loss wait and its start, and a descriptor written by a good
+commit. The flags of the slot states, the head and the event's offset from
+it are derived again from that word. The age of the head and of the loss
+wait are taken from the forwarded descriptor and word at the time of the
+event behind.
+
+The window lookup of an allocation is the longest path of stage B, so it
+stays on the word read without the event ahead and is corrected at stage C.
+While a context is unsynchronized its window is measured from the first
+sequence, which the first commit makes the expected sequence. Every other
+change of the expected sequence moves the head by the same amount, from 1
+for a release to 16 for a lap commit at offset 15, so the window slot of an
+arrival does not move. Stage C then lowers the distance band by at most one
+using the low 4 bits of the distance and that advance, and reads the slot
+state and lap bit from the forwarded word. An arrival that the advance
+passes is late.
+
+The older register is needed because a RAM read and a write of the same
+address at the same edge return the old data. If the RAM wrapper returns
+the new data instead, the path does no harm.
 
 The follow-on queue is 4 entries deep. Stage A takes an event other than a
 follow-on only while the queue's entries plus the valid events in stages B,
 C and R plus one do not exceed 4, because every event can add one
 follow-on. A follow-on takes out as much as it can put in, so it is taken
-whenever it wins arbitration and no hold applies. The context hold and this
-room check are the only stalls. Credit returns from the readers are added
+whenever it wins arbitration. This room check is the only stall. Credit returns from the readers are added
 to the credit counts at the next clock edge and do not enter the pipeline.
 
 Only a follow-on releases a packet, because only a follow-on names the slot

@@ -395,6 +395,22 @@ def case_r10(builder, rng):
     finish(builder)
 
 
+def case_same_context_line_rate(builder, rng):
+    builder.setup()
+    builder.context(240, port=2, loss=100)
+    start_after(builder, builder.host_free + US)
+    send(builder, 0, 240, [1], 98)
+    sequence = 2
+    for burst in range(3):
+        together = max(builder.free(port) for port in range(c.NET_PORTS)) + 25 * US
+        start_after(builder, together)
+        for _ in range(3):
+            for port in range(c.NET_PORTS):
+                builder.pw(port, 240, sequence, 98)
+                sequence += 1
+    finish(builder)
+
+
 def case_badfcs_window(builder, rng):
     builder.setup()
     builder.context(150, port=3, loss=200)
@@ -908,6 +924,7 @@ SHORT = {
     "r4_disable_enable": case_r4,
     "r5_pause_sequence_zero": case_r5,
     "r10_latency": case_r10,
+    "same_context_line_rate": case_same_context_line_rate,
     "badfcs_window_fill": case_badfcs_window,
     "unsequenced_abort": case_unsequenced_abort,
     "second_gap_loss_wait": case_second_gap,

@@ -675,11 +675,6 @@ begin
   granted := false;
   room := follow_count + in_flight() + 1 <= FOLLOW_DEPTH;
 
-  -- hold the winner while stage B has its context, there is one context
-  if s1.valid then
-    return;
-  endif;
-
   if room & reader_phase = READER_DONE then
     e := blank_event(EV_READ_DONE);
     e.slot := reader_entry.slot;
@@ -870,18 +865,24 @@ begin
   clear_stage(next2);
   clear_stage(next3);
 
-  -- stage C, decide from the registers of stage B
+  -- stage C, decide on the word forwarded from stage R, there is one context
   if s2.valid then
     word := s2.word;
+    if s3.valid then
+      word := s3.word;
+    endif;
     if word != reference then
       error "pipelined context word differs from the reference";
     endif;
     slot_descriptor := 0;
     if s2.event.kind = EV_FOLLOW_ON & word.slot[s2.event.slot].state = PRESENT then
-      if isundefined(s2.descriptor) then
+      if s3.valid & s3.effect.write_descriptor & s3.event.slot = s2.event.slot then
+        slot_descriptor := s3.event.sequence;
+      elsif isundefined(s2.descriptor) then
         error "pipelined descriptor was never written";
+      else
+        slot_descriptor := s2.descriptor;
       endif;
-      slot_descriptor := s2.descriptor;
       if slot_descriptor != reference_descriptor[s2.event.slot] then
         error "pipelined descriptor differs from the reference";
       endif;

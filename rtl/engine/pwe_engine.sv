@@ -164,7 +164,7 @@ module pwe_engine
   logic [NET_PORTS-1:0] allocation_grant;
   logic [1:0]           allocation_index, read_done_index, verdict_index;
   logic                 pick_read_done, pick_commit, pick_verdict, pick_allocation, pick_follow;
-  logic                 pick_scan, pick_config, pick_status, hazard;
+  logic                 pick_scan, pick_config, pick_status;
   logic                 take_read_done, take_commit, take_verdict, take_allocation;
   logic                 take_scan, take_config, take_status;
 
@@ -195,19 +195,15 @@ module pwe_engine
                       !cfg_write_valid && status_request_valid;
   end
 
-  // Hold the winner for one cycle if the event just issued has its context,
-  // because stage B must see that event's result in a register.
-  assign hazard = valid_b && event_a.ctx == event_b.ctx;
-
   always_comb begin
-    take_read_done  = pick_read_done && !hazard;
-    take_commit     = pick_commit && !hazard;
-    take_verdict    = pick_verdict && !hazard;
-    take_allocation = pick_allocation && !hazard;
-    follow_issue    = pick_follow && !hazard;
-    take_scan       = pick_scan && !hazard;
-    take_config     = pick_config && !hazard;
-    take_status     = pick_status && !hazard;
+    take_read_done  = pick_read_done;
+    take_commit     = pick_commit;
+    take_verdict    = pick_verdict;
+    take_allocation = pick_allocation;
+    follow_issue    = pick_follow;
+    take_scan       = pick_scan;
+    take_config     = pick_config;
+    take_status     = pick_status;
   end
 
   always_comb begin
@@ -347,28 +343,45 @@ module pwe_engine
   logic [SLOT_W-1:0]    older_descriptor_slot;
   descriptor_t          older_descriptor;
 
-  context_word_t        word_b;
-  descriptor_t          descriptor_b;
+  context_word_t        word_newer, word_read, word_b;
+  descriptor_t          descriptor_newer, descriptor_b;
+  logic                 word_hit, descriptor_hit, forward_b, descriptor_forward_b;
+  logic [SEQ_W-1:0]     base_newer, base_ram, base_b;
+  context_word_t        word_ram;
+  descriptor_t          descriptor_write_data;
+  logic                 descriptor_write;
 
+  // Pick among the registers first, so that the RAM data passes one mux only
   always_comb begin
-    if (result_valid && result_ctx == event_b.ctx)     word_b = result_word;
-    else if (older_valid && older_ctx == event_b.ctx)  word_b = older_word;
-    else                                               word_b = context_word_t'(ram_word);
+    word_ram = context_word_t'(ram_word);
+    word_hit = (result_valid && result_ctx == event_b.ctx) || (older_valid && older_ctx == event_b.ctx);
+    if (result_valid && result_ctx == event_b.ctx) word_newer = result_word;
+    else                                           word_newer = older_word;
+    word_read = word_hit ? word_newer : word_ram;
 
+    descriptor_hit = (result_descriptor_write && result_ctx == event_b.ctx &&
+                      result_descriptor_slot == event_b.slot) ||
+                     (older_descriptor_write && older_ctx == event_b.ctx &&
+                      older_descriptor_slot == event_b.slot);
     if (result_descriptor_write && result_ctx == event_b.ctx && result_descriptor_slot == event_b.slot)
-      descriptor_b = result_descriptor;
-    else if (older_descriptor_write && older_ctx == event_b.ctx && older_descriptor_slot == event_b.slot)
-      descriptor_b = older_descriptor;
+      descriptor_newer = result_descriptor;
     else
-      descriptor_b = descriptor_t'(ram_descriptor);
+      descriptor_newer = older_descriptor;
   end
 
-  // Flag the slot states
-  logic [SLOTS-1:0][1:0] state_b;
-  logic [SLOTS-1:0]      lap_b, used_slot_b, present_slot_b, pending_slot_b;
+  // Measure the window from the first sequence while unsynchronized, so that
+  // a first commit just ahead leaves every window slot where it was.
+  assign base_newer = word_newer.synchronized ? word_newer.expected : word_newer.first_sequence;
+  assign base_ram   = word_ram.synchronized ? word_ram.expected : word_ram.first_sequence;
+  assign base_b     = word_hit ? base_newer : base_ram;
 
-  assign state_b = word_b.state;
-  assign lap_b   = word_b.lap;
+  // Flag the slot states
+  logic [SLOTS-1:0][1:0] state_b, state_read;
+  logic [SLOTS-1:0]      lap_read, used_slot_b, present_slot_b, pending_slot_b;
+
+  assign state_b    = word_b.state;
+  assign state_read = word_read.state;
+  assign lap_read   = word_read.lap;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -383,15 +396,15 @@ module pwe_engine
   logic [SEQ_W:0]    ahead_sum;
   logic [SEQ_W-1:0]  behind_sum;
 
-  assign ahead_sum  = {1'b0, event_b.sequence_number} + {1'b0, ~word_b.expected} + 1'b1;
-  assign behind_sum = event_b.sequence_number + ~word_b.expected;
+  assign ahead_sum  = {1'b0, event_b.sequence_number} + {1'b0, ~base_b} + 1'b1;
+  assign behind_sum = event_b.sequence_number + ~base_b;
 
   // Look up the window slot for both candidates here, from the low bits that
   // leave the carry chain first, and pick one in stage C.
   logic [SLOT_W-1:0] slot_ahead, slot_behind;
 
-  assign slot_ahead  = word_b.head + ahead_sum[SLOT_W-1:0];
-  assign slot_behind = word_b.head + behind_sum[SLOT_W-1:0];
+  assign slot_ahead  = word_read.head + ahead_sum[SLOT_W-1:0];
+  assign slot_behind = word_read.head + behind_sum[SLOT_W-1:0];
 
   // Register the table rows and what can be derived from them without a
   // priority encoder, because the RAM output already takes a third of the
@@ -402,7 +415,7 @@ module pwe_engine
   logic [SLOTS-1:0]      present_slot, used, present, pending;
   logic [1:0]            head_state;
   logic [SLOTS-1:0]      head_select, event_select;
-  logic [SEQ_W-1:0]      distance;
+  logic [SEQ_W-1:0]      distance_read;
   logic [1:0]            state_ahead, state_behind;
   logic [SLOTS-1:0]      select_ahead, select_behind, through_ahead, through_behind;
   logic                  ahead, lap_ahead, lap_behind;
@@ -421,12 +434,12 @@ module pwe_engine
     pending        <= rotate_flags(pending_slot_b, word_b.head);
     head_state     <= state_b[word_b.head];
     all_empty      <= used_slot_b == '0;
-    distance       <= ahead_sum[SEQ_W] ? ahead_sum[SEQ_W-1:0] : behind_sum;
+    distance_read  <= ahead_sum[SEQ_W] ? ahead_sum[SEQ_W-1:0] : behind_sum;
     ahead          <= ahead_sum[SEQ_W];
-    state_ahead    <= state_b[slot_ahead];
-    state_behind   <= state_b[slot_behind];
-    lap_ahead      <= lap_b[slot_ahead];
-    lap_behind     <= lap_b[slot_behind];
+    state_ahead    <= state_read[slot_ahead];
+    state_behind   <= state_read[slot_behind];
+    lap_ahead      <= lap_read[slot_ahead];
+    lap_behind     <= lap_read[slot_behind];
     select_ahead   <= decode(slot_ahead);
     select_behind  <= decode(slot_behind);
     through_ahead  <= through(ahead_sum[SLOT_W-1:0]);
@@ -436,7 +449,55 @@ module pwe_engine
     event_select   <= decode(event_b.slot);
   end
 
+  // Mark events forwarded from stage C
+
+  // The window moves with the expected sequence of the event ahead, which
+  // the window lookup of stage B did not see. Its slots stay where they are,
+  // so stage C only lowers the distance band and reads the slot again from
+  // the forwarded word.
+  logic              forwarded, band_step;
+  logic [SLOT_W:0]   advance;
+  logic [SLOT_W-1:0] offset_ahead, offset_behind, shifted_offset;
+
+  // Compare the low bits of both candidates, a borrow steps one band down
+  assign offset_ahead  = ahead_sum[SLOT_W-1:0] - advance[SLOT_W-1:0];
+  assign offset_behind = behind_sum[SLOT_W-1:0] - advance[SLOT_W-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forwarded <= 1'b0;
+      band_step <= 1'b0;
+    end else begin
+      forwarded <= forward_b;
+      band_step <= forward_b && (advance[SLOT_W] ||
+                                 (ahead_sum[SEQ_W] ? ahead_sum[SLOT_W-1:0] < advance[SLOT_W-1:0]
+                                                   : behind_sum[SLOT_W-1:0] < advance[SLOT_W-1:0]));
+    end
+  end
+
+  always_ff @(posedge clk) shifted_offset <= ahead_sum[SEQ_W] ? offset_ahead : offset_behind;
+
   // Decide the event, stage C
+
+  function automatic logic [1:0] pick_state(logic [SLOTS-1:0][1:0] state, logic [SLOTS-1:0] select);
+    logic [1:0] value;
+    value = '0;
+    for (int s = 0; s < SLOTS; s++) if (select[s]) value = value | state[s];
+    return value;
+  endfunction
+
+  // Band the distance after the advance without a carry chain. An advance
+  // of at most 16 lowers the band by at most one, and a distance that drops
+  // below 0 wraps into the late band.
+  logic              band_window, band_lap, band_late;
+
+  always_comb begin
+    band_window = band_step ? distance_read[SEQ_W-1:SLOT_W] == 1 : distance_read[SEQ_W-1:SLOT_W] == 0;
+    band_lap    = band_step ? distance_read[SEQ_W-1:SLOT_W] == 2 : distance_read[SEQ_W-1:SLOT_W] == 1;
+    band_late   = band_step ? distance_read[SEQ_W-1:SLOT_W] == 0 ||
+                              (distance_read[SEQ_W-1] && distance_read[SEQ_W-2:SLOT_W] != '0)
+                            : distance_read[SEQ_W-1];
+  end
 
   logic [SLOTS-1:0]  window_select, window_through;
   logic [SEQ_W-1:0]  expected_step, expected_skip, expected_lap;
@@ -445,10 +506,10 @@ module pwe_engine
   logic              window_lap, head_empty, head_present, head_sequenced;
   logic              due, expired, credit_ok, release_ok;
 
-  assign window_state     = ahead ? state_ahead : state_behind;
-  assign window_lap       = ahead ? lap_ahead : lap_behind;
-  assign window_through   = ahead ? through_ahead : through_behind;
   assign window_select    = ahead ? select_ahead : select_behind;
+  assign window_state     = forwarded ? pick_state(word.state, window_select) : ahead ? state_ahead : state_behind;
+  assign window_lap       = forwarded ? (word.lap & window_select) != '0 : ahead ? lap_ahead : lap_behind;
+  assign window_through   = forwarded ? through(shifted_offset) : ahead ? through_ahead : through_behind;
   assign head_empty       = !used[0];
   assign head_present     = present[0];
   assign head_sequenced   = !word.sequenced || word.synchronized;
@@ -469,7 +530,7 @@ module pwe_engine
   // Apply the event
   alloc_outcome_e                         outcome;
   logic [SLOT_W-1:0]                      answer_slot;
-  logic                                   release_valid, descriptor_write, head_moved, time_known;
+  logic                                   release_valid, head_moved, time_known;
   logic                                   count_valid;
   logic [CTX_COUNTERS-1:0][CTX_INC_W-1:0] increment;
   follow_mode_e                           follow_mode;
@@ -491,6 +552,7 @@ module pwe_engine
     count_valid      = 1'b0;
     increment        = '0;
     follow_mode      = FOLLOW_NONE;
+    advance          = '0;
     hold             = 1'b0;
     accept           = 1'b0;
     lap              = 1'b0;
@@ -527,7 +589,7 @@ module pwe_engine
             next.first_pending  = 1'b1;
             next.first_sequence = event_c.sequence_number;
           end
-        end else if (distance[SEQ_W-1:SLOT_W] == '0) begin
+        end else if (band_window) begin
           target = window_select;
           case (slot_state_e'(window_state))
             SLOT_EMPTY:   accept = 1'b1;
@@ -536,7 +598,7 @@ module pwe_engine
             SLOT_PRESENT: outcome = ALLOC_DUPLICATE;
             default:      hold = 1'b1;
           endcase
-        end else if (distance[SEQ_W-1:SLOT_W+1] == '0) begin
+        end else if (band_lap) begin
           target = window_select;
           if (word.lap != '0) begin
             hold = 1'b1;
@@ -546,7 +608,7 @@ module pwe_engine
           end else begin
             hold = 1'b1;
           end
-        end else if (!distance[SEQ_W-1]) begin
+        end else if (!band_late) begin
           outcome = ALLOC_OUT_OF_WINDOW;
         end else begin
           outcome = ALLOC_LATE;
@@ -623,6 +685,7 @@ module pwe_engine
           if ((used & below(event_offset)) == '0) begin
             next.head       = event_c.slot + 1'b1;
             next.expected   = expected_lap;
+            advance         = {1'b0, event_offset} + 1'b1;
             next.loss_armed = 1'b0;
             state_value     = SLOT_PRESENT;
             descriptor_write = 1'b1;
@@ -667,6 +730,7 @@ module pwe_engine
             if (word.sequenced) begin
               next.head     = word.head + 1'b1;
               next.expected = expected_step;
+              advance       = (SLOT_W + 1)'(1);
             end else begin
               next.head     = unsequenced_head;
             end
@@ -683,6 +747,7 @@ module pwe_engine
           end else if (event_offset == '0 && pending != '0) begin
             next.head       = word.head + first_used;
             next.expected   = expected_skip;
+            advance         = {1'b0, first_used};
             next.loss_armed = 1'b0;
             head_moved      = 1'b1;
             count_valid     = 1'b1;
@@ -700,6 +765,7 @@ module pwe_engine
           if (used != '0) begin
             next.head       = word.head + first_used;
             next.expected   = expected_skip;
+            advance         = {1'b0, first_used};
             next.loss_armed = 1'b0;
             head_moved      = 1'b1;
             count_valid     = 1'b1;
@@ -742,6 +808,23 @@ module pwe_engine
     next.state      = state_next;
     next.lap        = (word.lap & ~lap_clear) | lap_set;
     next.generation = word.generation ^ head_moved;
+  end
+
+  // Forward into stage B
+
+  // An event of the same context one cycle ahead is still in stage C, so its
+  // word and descriptor are taken from there into the stage C registers. The
+  // window lookups of stage B stay on the read word, because they are the
+  // longest paths of that stage, and are corrected at stage C.
+  assign forward_b            = valid_c && event_c.ctx == event_b.ctx;
+  assign descriptor_forward_b = forward_b && descriptor_write && event_c.slot == event_b.slot;
+  assign descriptor_write_data = '{length: event_c.length, commit_time: event_time};
+
+  always_comb begin
+    word_b = forward_b ? next : word_read;
+    if (descriptor_forward_b) descriptor_b = descriptor_write_data;
+    else if (descriptor_hit)  descriptor_b = descriptor_newer;
+    else                      descriptor_b = descriptor_t'(ram_descriptor);
   end
 
   // Describe the event for the trace

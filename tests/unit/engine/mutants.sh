@@ -10,9 +10,11 @@ mkdir -p "$out"
 
 # name, pattern of the line to change, replacement
 mutants='
-no_result_forwarding#if (result_valid && result_ctx == event_b.ctx)#if (1'"'"'b0)
-no_older_forwarding#else if (older_valid && older_ctx == event_b.ctx)#else if (1'"'"'b0)
-no_hazard_stall#assign hazard = valid_b && event_a.ctx == event_b.ctx;#assign hazard = 1'"'"'b0;
+no_result_forwarding#if (result_valid && result_ctx == event_b.ctx) word_newer#if (1'"'"'b0) word_newer
+no_older_forwarding# || (older_valid && older_ctx == event_b.ctx);#;
+no_decide_forwarding#assign forward_b            = valid_c && event_c.ctx == event_b.ctx;#assign forward_b            = 1'"'"'b0;
+no_descriptor_forwarding#assign descriptor_forward_b = forward_b#assign descriptor_forward_b = 1'"'"'b0
+no_window_shift#band_step <= forward_b && (#band_step <= 1'"'"'b0 \&\& (
 no_credit_check#assign credit_ok        = credits\[word.att_port\] != '"'"'0;#assign credit_ok        = 1'"'"'b1;
 no_hold_failed#if (hold && (event_c.final_request || word.hold_failed))#if (hold \&\& event_c.final_request)
 no_full_ring_step#assign unsequenced_head = (pending\[SLOTS-1:1\] != '"'"'0)#assign unsequenced_head = (pending[SLOTS-1:1] != '"'"'0 \&\& word.tail != word.head)

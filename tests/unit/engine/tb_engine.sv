@@ -335,6 +335,9 @@ module tb_engine;
   int            counted [CONTEXTS][CTX_COUNTERS];
   int            queue_fill [4];
   longint        last_activity = 0;
+  int            back_to_back [8][8];
+  bit            previous_found = 1'b0;
+  event_t        previous_event;
   int            reset_age = 0;
   logic [TIME_W-1:0] event_time;
 
@@ -445,6 +448,12 @@ module tb_engine;
         check_order(chosen.kind);
         last_activity = cycle;
       end
+
+      // Count events taken right behind one of the same context
+      if (found != 0 && previous_found && previous_event.ctx == chosen.ctx)
+        back_to_back[previous_event.kind][chosen.kind]++;
+      previous_found = found != 0;
+      previous_event = chosen;
 
       // Decide the oldest event in the reference
       if (taken[DECIDE_DELAY - 1].valid) begin
@@ -646,6 +655,7 @@ module tb_engine;
       for (int n = 0; n < CTX_COUNTERS; n++) counted[c][n] = 0;
       for (int n = 0; n < 8; n++) outcome_count[c][n] = 0;
     end
+    foreach (back_to_back[a, b]) back_to_back[a][b] = 0;
     max_retries = 50;
     retry_min = 14;
     retry_max = 16;
@@ -1141,8 +1151,44 @@ module tb_engine;
       if (q % 5 == 0) arrive(q % 4, 91, q, q % 7 != 0, 0);
     end
     wait_stimulus();
+    expect_back_to_back();
     finish_test("forwarding_back_to_back");
   endtask
+
+  // Four classifiers on one context at line rate, with chained releases
+  task automatic test_same_context_line_rate();
+    int want [$];
+    restart();
+    active = '{92};
+    commit_latency_min = 2;
+    commit_latency_max = 6;
+    commit_stall = 0;
+    reader_take_max = 1;
+    reader_read_min = 4;
+    reader_read_max = 8;
+    host_config(92, 1, 1, 2, 0, 60000);
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int q = 1; q <= 12; q++) arrive((q - 1) % 4, 92, 12 * burst + q, 1'b1, 3);
+      wait_stimulus();
+    end
+    wait_quiet();
+    range_list(want, 1, 48);
+    expect_released(92, want);
+    expect_counts(92, 48, 48, 0);
+    expect_back_to_back();
+    finish_test("same_context_line_rate");
+  endtask
+
+  // Check that events of one context were taken in consecutive cycles
+  function automatic void expect_back_to_back();
+    int total;
+    total = 0;
+    foreach (back_to_back[a, b]) total += back_to_back[a][b];
+    $display("  back to back: %0d pairs, follow-on after follow-on %0d, allocation after follow-on %0d, allocation after commit %0d, commit after commit %0d",
+             total, back_to_back[EVENT_FOLLOW_ON][EVENT_FOLLOW_ON], back_to_back[EVENT_FOLLOW_ON][EVENT_ALLOCATE],
+             back_to_back[EVENT_COMMIT][EVENT_ALLOCATE], back_to_back[EVENT_COMMIT][EVENT_COMMIT]);
+    if (total == 0) fail("no two events of one context were taken in consecutive cycles");
+  endfunction
 
   // An arrival on a lap-reserved slot waits for the lap commit
   task automatic test_lap_hold();
@@ -1378,6 +1424,7 @@ module tb_engine;
     if (selected("reading_head_present")) test_reading_head_present();
     if (selected("wrap")) test_wrap();
     if (selected("forwarding")) test_forwarding();
+    if (selected("same_context")) test_same_context_line_rate();
     if (selected("lap_hold")) test_lap_hold();
     if (selected("resync")) test_resync();
     if (selected("murphi")) test_unsequenced_full_ring();

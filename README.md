@@ -94,7 +94,7 @@ named in `runs/`. What is not listed as met is open.
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured over the 10 checked frames; budget worst case 5.53 us with a jitter delay above 0 | 9b080f0 (and bd43689), CI case `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | cut at 32.2 ms: 108,388 frames in at line rate (844,600 per port per second), 108,376 out, no error; the full length needs about 27 hours of simulation | c5dc4f3, `runs/05-full-length-partial.md` |
-| Protocol models | met | 10.4 M and 6.8 M states, no counterexample; their five counterexamples are top-level cases | 3e289b7 `make model`, `doc/specification.rst` |
+| Protocol models | open | context protocol 10.4 M states, no counterexample (3e289b7); the pipeline model with forwarding into stage C stopped at 600 s after 10.5 M states with no error; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
 | Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
 | Every clock met in the full design, hold too, on the committed seed and one of three others | not met | best finished run, seed 4 at 49da360: clk_core 56.5, clk_sram 174.6, receive clocks 141.1 to 159.6, usb_clk 80.4 MHz, no hold violation reported, clk_tx 115.0 MHz missed (addressed in RTL at 9b080f0); in each round most seeds did not finish routing; the four seeds of 9b080f0 were stopped after 31 to 33 minutes of routing | `runs/10-pnr-full-design.md` |
 | Every crossing bounded by the shorter period in routed delay | met | 948 paths, longest 3.14 ns against 8 ns | 49da360 seed 4, `runs/10-pnr-full-design.md` |
@@ -116,19 +116,19 @@ named in `runs/`. What is not listed as met is open.
 5. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 7. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the release unit about 13,100 LUTs and 40 block RAMs against 8,000 and 8, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. The design uses 181 of 208 block RAMs against 122 planned, which leaves little room for the later change.
-8. The engine does not forward from its write-back stage to its decide stage. It stalls one cycle between back-to-back events of one context instead, so one context takes at most one event every two cycles. The pipeline model was changed to match.
-9. After the 20-bit microsecond timer wraps (1.05 s), a head that has waited that long for a release credit is refused by the engine's own due check for up to its jitter delay, although the scanner still shows it due. Neither model covers timer wrap.
-10. The receive MAC counts a frame aborted by a receive reset only if the core was reading it. Frames on the wire during the reset, complete frames flushed unread, an admission drop in flight when the reset starts, and a frame without a 0x55 preamble byte are not counted. This holds for the attachment ports of the return direction too.
-11. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
-12. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
-13. nextpnr prints hold violations only when it finds some. No planted hold violation has been shown to be reported, so "no hold violation" rests on the absence of that message.
-14. The crossing report follows at most one LUT between two flip-flops, so a longer path into a counter is measured only to its first cell.
-15. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
-16. After reset, the engine, the classifiers, the host and the return table clear their context tables in 10.24 us, and the VLAN maps are cleared in 81.92 us. A context register access during the first clear is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write during the second is ignored.
-17. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
-18. The SPI MISO output enable is a combinational path from the chip-select pin.
-19. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
-20. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
-21. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
-22. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, records still queued when a capture stops are dropped without being counted, and the record contents of errored receive frame ends, aborted commits and padded transmitted frames are not pinned down in the interface guide and are not checked at the pins. The usb-side synchronizers are not bound to bank 4 in the floorplan.
-23. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.
+8. After the 20-bit microsecond timer wraps (1.05 s), a head that has waited that long for a release credit is refused by the engine's own due check for up to its jitter delay, although the scanner still shows it due. Neither model covers timer wrap.
+9. The receive MAC counts a frame aborted by a receive reset only if the core was reading it. Frames on the wire during the reset, complete frames flushed unread, an admission drop in flight when the reset starts, and a frame without a 0x55 preamble byte are not counted. This holds for the attachment ports of the return direction too.
+10. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
+11. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
+12. nextpnr prints hold violations only when it finds some. No planted hold violation has been shown to be reported, so "no hold violation" rests on the absence of that message.
+13. The crossing report follows at most one LUT between two flip-flops, so a longer path into a counter is measured only to its first cell.
+14. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
+15. After reset, the engine, the classifiers, the host and the return table clear their context tables in 10.24 us, and the VLAN maps are cleared in 81.92 us. A context register access during the first clear is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write during the second is ignored.
+16. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
+17. The SPI MISO output enable is a combinational path from the chip-select pin.
+18. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
+19. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
+20. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
+21. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, records still queued when a capture stops are dropped without being counted, and the record contents of errored receive frame ends, aborted commits and padded transmitted frames are not pinned down in the interface guide and are not checked at the pins. The usb-side synchronizers are not bound to bank 4 in the floorplan.
+22. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.
+23. The engine pipeline model with the forwarding into stage C does not finish within the 600 s of `make model` (10.5 M states explored and about 200,000 queued on two threads under load, no error), so it is not yet cut down to the five minutes that a model may take.
