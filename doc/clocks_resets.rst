@@ -142,7 +142,7 @@ transfer while the logic behind it is in reset.
    * - receive port *m*
      - ``rst_por_n``, ``PORT_RESET[m]``, loss of ``clk_rx[m]``
      - The core register ``port_enable`` asserts the reset of the receive side asynchronously, and ``pwe_reset_sync`` on ``clk_rx[m]`` releases it. The core keeps ``port_enable`` low until it has seen the receive side in reset, so a short request still resets both sides.
-     - The MAC and both sides of its FIFO are flushed. ``rxw_valid`` stays low until both sides are out of reset. A frame the core was reading is closed with an error word and counted in MAC counter 5.
+     - The MAC and both sides of its FIFO are flushed. ``rxw_valid`` stays low until both sides are out of reset. A frame the core was reading is closed with an error word and counted in MAC counter 5, and every other frame the reset meets is counted in MAC counter 10. The MAC counters and the receive side's line accounting are not reset.
    * - transmit port *m*
      - ``rst_por_n``, ``PORT_RESET[8 + m]``
      - as for a receive port, on ``clk_tx``
@@ -204,8 +204,13 @@ arrive out of order.
      - 8 ns
    * - ``clk_rx[m]``
      - ``clk_core``
-     - frame dropped at admission (MAC counter 4)
+     - frame dropped at admission, burst lost to a reset, preamble fault (MAC counters 4, 10 and 11), one synchronizer each
      - toggle pulse synchronizer, pulses at least 16 receive cycles apart
+     - 8 ns
+   * - ``clk_rx[m]``
+     - ``clk_core``
+     - count of frames taken up (12 bits network, 11 bits attachment)
+     - Gray count, two flops
      - 8 ns
    * - ``clk_rx[m]``
      - ``clk_core``

@@ -603,6 +603,57 @@ another value, and bits that no field names read as 0.
      - frames sent with an inverted FCS (underrun or error)
    * - 9
      - frames discarded by a transmit port reset
+   * - 10
+     - frames discarded by a receive port reset
+   * - 11
+     - frames dropped for their preamble
+
+Every burst that receive port *m* sees on its line with its clock running is
+counted exactly once, in counter 0, 2, 3, 4, 5, 10 or 11. A burst is taken up
+at its SFD, which must follow one or more 0x55 bytes and nothing else. A
+burst that starts with another byte, has another byte before the SFD, or ends
+before an SFD is dropped and counted in counter 11. A frame taken up without
+room in the FIFO is dropped whole and counted in counter 4. A frame taken up
+is counted once the core reads its last word (counters 0, 2 and 3), or when a
+port reset cuts it (counter 5 or 10, below).
+
+All twelve counters are registers on ``clk_core`` and are reset only by a
+core reset, so you can read them at any time, also while a port is held in
+reset or has lost its clock. A receive port reset leaves them as they are.
+The receive side passes its events to them through synchronizers that a port
+reset does not clear, and each event reaches its counter within 0.5 µs of the
+burst end or the reset that decides it. An event still on its way when the
+clock stops reaches its counter once the clock runs again, before the port
+leaves reset.
+
+.. list-table:: How a receive port reset counts the frames it meets
+   :header-rows: 1
+
+   * - Frame at the reset
+     - Counted in
+   * - being read by the core
+     - 5, when the core takes the error word that closes it
+   * - taken up and not yet read by the core, complete or still arriving
+     - 10, when both sides of the port are in reset
+   * - dropped at the FIFO, its count still on its way
+     - 4
+   * - on the line, not yet at its SFD when the reset starts
+     - 10, at the end of the burst
+   * - starting while the port is in reset, or running when it ends
+     - 10, at the end of the burst
+   * - sent while the receive clock is stopped
+     - nowhere, because the line carries nothing
+
+After a reset the MAC takes up nothing before it has seen a gap on its
+line, so a frame that runs across the end of the reset is counted in counter
+10 and never delivered in part.
+With a lost clock, the frame cut by the stop is counted by the first row that
+applies to it, and frames sent in the 100 µs before the port is released are
+counted in counter 10. A transmit port reset counts its frames in counter 9,
+as the transmit word stream states. The refusals, unclaimed bursts and
+preamble faults of one port are each passed on one per 16 receive cycles, with
+up to three waiting. More than three of one kind closer together than that,
+which only a line without the minimum gap can bring, are not all counted.
 
 .. list-table:: Classifier counters, ``0x002000`` + 64 *p* + 4 *n*, read only, 32 bits, wrapping
    :header-rows: 1

@@ -26,7 +26,9 @@ Receive MAC
 ~~~~~~~~~~~
 
 The receive MAC takes one byte per ``clk_rx`` cycle, strips the preamble and
-start delimiter, checks the FCS and strips it. It writes the frame into its
+start delimiter, checks the FCS and strips it. A frame whose preamble holds a
+byte other than 0x55, or which has no preamble byte before its start
+delimiter, is dropped and counted in MAC counter 11. It writes the frame into its
 receive FIFO as 32-bit words. A frame is admitted to the FIFO only if, at its
 start delimiter, the FIFO has room for a frame of 1,600 bytes. Otherwise the
 whole frame is dropped and counted, so the core never sees part of a frame
@@ -822,7 +824,7 @@ FIFOs with Gray-coded pointers or in a request and acknowledge handshake.
      - everything, including all context state and every port
    * - receive port *m*
      - ``rst_por_n``, ``PORT_RESET[m]``, loss of ``clk_rx[m]``
-     - the MAC and its FIFO are flushed. A frame the core is reading is ended with its error flag, aborted and counted in MAC counter 5. Frames on the wire during the reset, and complete frames flushed before the core read them, are not counted. The FIFO accepts nothing until the reset has ended in both clock domains
+     - the MAC and its FIFO are flushed. A frame the core is reading is ended with its error flag, aborted and counted in MAC counter 5. Frames flushed before the core read them, frames on the wire during the reset and a frame that runs across its end are counted in MAC counter 10, as the Interfaces guide (MAC counters) gives. The FIFO accepts nothing until the reset has ended in both clock domains
    * - transmit port *m*
      - ``rst_por_n``, ``PORT_RESET[8 + m]``
      - the MAC and its FIFO are flushed, ``txw_ready`` is low, and the egress reader discards the rest of its current frame, frees its slot and counts it in MAC counter 9. Later releases wait in the release queue until the reset ends, and the next frame starts clean. On a network port the encapsulator discards the rest of its frame in the same way and refuses new frames until the reset ends. A frame already on the wire is cut

@@ -29,9 +29,9 @@ Times are nanoseconds of simulation time after the testbench has released
      - host SPI write, started at time T or as soon as the previous host access ends
    * - ``read T ADDRESS``
      - host SPI read, its result written to ``observed.txt``
-   * - ``net T PORT BYTES [badfcs] [rxer]``
-     - frame into network port PORT, its preamble starting at T. ``badfcs`` inverts the FCS, ``rxer`` asserts RX_ER in the middle of the frame
-   * - ``att T PORT BYTES [badfcs] [rxer]``
+   * - ``net T PORT BYTES [badfcs] [rxer] [nopreamble | badpreamble]``
+     - frame into network port PORT, its preamble starting at T. ``badfcs`` inverts the FCS, ``rxer`` asserts RX_ER in the middle of the frame, ``nopreamble`` sends the SFD alone, and ``badpreamble`` sends 0x5D as the fourth preamble byte
+   * - ``att T PORT BYTES [badfcs] [rxer] [nopreamble | badpreamble]``
      - frame into attachment port PORT
    * - ``clock_stop T MAC DURATION``
      - receive clock of MAC stops at T for DURATION nanoseconds, ending any frame in progress

@@ -833,6 +833,63 @@ def case_clock_stop(builder, rng):
     finish(builder, 60 * US)
 
 
+def case_mac_discards(builder, rng):
+    """every frame a receive MAC drops or loses to a reset, read back over SPI"""
+    builder.setup()
+    builder.context(195, port=0, loss=50)
+    builder.context(197, port=2, loss=50)
+    return_setup(builder, ports=(1,))
+    builder.return_context(196, 0xD196, 1)
+    builder.vlan_map(1, 0, 196)
+    start_after(builder, builder.host_free + US)
+    start_return(builder, builder.host_free + US)
+
+    # frames without a proper preamble between good ones
+    send(builder, 0, 195, [1, 2], 100)
+    for preamble in ("nopreamble", "badpreamble"):
+        settle(builder, 0, 2 * US)
+        builder.pw(0, 195, 3, 100, preamble=preamble)
+    settle(builder, 0, 2 * US)
+    send(builder, 0, 195, [3, 4], 100, first_gap=0)
+    for length, preamble in ((100, ""), (300, "nopreamble"), (200, "badpreamble"), (150, "")):
+        builder.send_att(1, length, preamble=preamble, gap=rng.randrange(50, 200))
+    send(builder, 2, 197, [1, 2], 120)
+
+    # reset network port 0 and attachment port 1 in mid-frame, with frames
+    # arriving while they are held and one across the release
+    begin = max(builder.free(0), builder.att_free[1], builder.host_free) + 12 * US
+    assert_time = builder.write(c.REG_PORT_RESET, 1 << 0 | 1 << 5, begin)
+    builder.pw(0, 195, 5, 1400, time=max(builder.free(0), assert_time - 4 * US))
+    builder.send_att(1, 1000, time=max(builder.att_free[1], assert_time - 4 * US))
+    for sequence in (6, 7):
+        builder.pw(0, 195, sequence, 100, gap=rng.randrange(20, 200))
+        builder.send_att(1, rng.choice([64, 150, 300]), gap=rng.randrange(20, 200))
+    for counter in (c.MAC_RX_RESET_ABORT, c.MAC_RX_RESET_DISCARD):
+        builder.read(c.REG_MAC_COUNTERS + 4 * counter, max(builder.free(0), builder.att_free[1]) + 3 * US)
+    release = builder.write(c.REG_PORT_RESET, 0, builder.host_free + 8 * US)
+    builder.pw(0, 195, 8, 600, time=max(builder.free(0), release - 2 * US))
+    builder.send_att(1, 600, time=max(builder.att_free[1], release - 2 * US))
+    settle(builder, 0)
+    send(builder, 0, 195, range(5, 9), 100, first_gap=0)
+    start_return(builder, release + c.RESET_END_MAX_NS + 2 * US)
+    for _ in range(3):
+        builder.send_att(1, rng.choice([64, 150, 400]), gap=rng.randrange(200))
+
+    # lose the clock of network port 2 in mid-frame, and send frames while it is held
+    start, _ = builder.pw(2, 197, 3, 1000, time=max(builder.free(2), assert_time))
+    stop = start + 4 * US
+    builder.raw(stop, f"clock_stop {stop:.0f} 2 {30 * US:.0f}")
+    for offset in (40, 60):
+        builder.pw(2, 197, 4, 200, time=stop + offset * US)
+    address = c.REG_MAC_COUNTERS + 64 * 2
+    for counter in (c.MAC_RX_RESET_ABORT, c.MAC_RX_RESET_DISCARD):
+        builder.read(address + 4 * counter, stop + 80 * US)
+    builder.read(c.REG_PORT_STATUS, stop + 80 * US)
+    builder.wait(2, stop + 30 * US + c.CLOCK_BACK_MAX_NS + 20 * US)
+    send(builder, 2, 197, range(3, 7), 120, first_gap=0)
+    finish(builder, 40 * US)
+
+
 # trace capture
 
 TRACE_CONTEXT = 300
@@ -934,6 +991,7 @@ SHORT = {
     "murphi_head_commit_clears_wait": case_murphi_head_commit,
     "murphi_disable_with_armed_wait": case_murphi_disable,
     "clock_stop_mid_frame": case_clock_stop,
+    "mac_discards": case_mac_discards,
     "return_headers": case_return_headers,
     "return_drops": case_return_drops,
     "return_numbering": case_return_numbering,

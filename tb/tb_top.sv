@@ -72,6 +72,7 @@ module tb_top;
   string   frame_hex [8][$];
   bit      frame_bad_fcs [8][$];
   bit      frame_rx_error [8][$];
+  int      frame_preamble [8][$];
   int      frame_line [8][$];
   bit      feed_done [8];
 
@@ -208,6 +209,7 @@ module tb_top;
           int  mac;
           bit  bad_fcs = 1'b0;
           bit  rx_error = 1'b0;
+          int  preamble = 0;
           if (fields.size() < 4 || !parse_number(fields[2], value) || value < 0 || value > 3) begin
             stimulus_fault(path, line_number, "bad frame record");
             continue;
@@ -216,12 +218,15 @@ module tb_top;
           for (int i = 4; i < fields.size(); i++) begin
             if (fields[i] == "badfcs") bad_fcs = 1'b1;
             else if (fields[i] == "rxer") rx_error = 1'b1;
+            else if (fields[i] == "nopreamble" && preamble == 0) preamble = 1;
+            else if (fields[i] == "badpreamble" && preamble == 0) preamble = 2;
             else stimulus_fault(path, line_number, {"unknown frame flag ", fields[i]});
           end
           frame_time[mac].push_back(start);
           frame_hex[mac].push_back(fields[3]);
           frame_bad_fcs[mac].push_back(bad_fcs);
           frame_rx_error[mac].push_back(rx_error);
+          frame_preamble[mac].push_back(preamble);
           frame_line[mac].push_back(line_number);
         end
         "clock_stop", "drift": begin
@@ -385,9 +390,9 @@ module tb_top;
           file_next++;
           void'(hex_to_bytes(frame_hex[m][index], data));
           if (m < 4) net[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
-                                                 frame_rx_error[m][index]);
+                                                 frame_rx_error[m][index], frame_preamble[m][index]);
           else       att[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
-                                                 frame_rx_error[m][index]);
+                                                 frame_rx_error[m][index], frame_preamble[m][index]);
         end else begin
           index = streams[chosen];
           k = stream_next[chosen];

@@ -116,22 +116,24 @@ class CaseBuilder:
 
     # frames
 
-    def net(self, port, frame, time=None, badfcs=False, rxer=False, gap=0):
+    def net(self, port, frame, time=None, badfcs=False, rxer=False, gap=0, preamble=""):
         start = self.port_free[port] + gap * c.BYTE_NS if time is None else time
         if start < self.port_free[port]:
             raise ValueError(f"frame on port {port} at {start} overlaps the previous one")
         flags = (" badfcs" if badfcs else "") + (" rxer" if rxer else "")
+        flags += f" {preamble}" if preamble else ""
         self.records.append((start, f"net {format_time(start)} {port} {frame.hex()}{flags}"))
         last_in = start + (c.PREAMBLE_BYTES + len(frame) + c.FCS_BYTES) * c.BYTE_NS
         self.port_free[port] = last_in + c.GAP_BYTES * c.BYTE_NS
         self.last_in = max(self.last_in, last_in)
         return start, last_in
 
-    def att(self, port, frame, time=None, badfcs=False, rxer=False, gap=0):
+    def att(self, port, frame, time=None, badfcs=False, rxer=False, gap=0, preamble=""):
         start = self.att_free[port] + gap * c.BYTE_NS if time is None else time
         if start < self.att_free[port]:
             raise ValueError(f"frame on attachment port {port} at {start} overlaps the previous one")
         flags = (" badfcs" if badfcs else "") + (" rxer" if rxer else "")
+        flags += f" {preamble}" if preamble else ""
         self.records.append((start, f"att {format_time(start)} {port} {frame.hex()}{flags}"))
         last_in = start + (c.PREAMBLE_BYTES + len(frame) + c.FCS_BYTES) * c.BYTE_NS
         self.att_free[port] = last_in + c.GAP_BYTES * c.BYTE_NS
@@ -155,9 +157,9 @@ class CaseBuilder:
         return pw_frame(destination or port_mac(port), stack, payload, word, vlan, ethertype)
 
     def pw(self, port, context, sequence, payload=64, time=None, gap=0, badfcs=False,
-           rxer=False, **options):
+           rxer=False, preamble="", **options):
         frame = self.pw_frame(port, context, sequence, payload, **options)
-        return self.net(port, frame, time, badfcs, rxer, gap)
+        return self.net(port, frame, time, badfcs, rxer, gap, preamble)
 
     def free(self, port):
         return self.port_free[port]

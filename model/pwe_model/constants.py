@@ -43,6 +43,7 @@ CLOCK_BACK_MIN_NS = 100000  # clock back to port release
 CLOCK_BACK_MAX_NS = 102000
 RESET_END_MIN_NS = 0      # PORT_RESET cleared to port accepting
 RESET_END_MAX_NS = 200
+CLOCK_STOP_MARGIN_NS = 100  # frame start kept this far from a clock stop or restart
 ENCAP_END_MIN_NS = 100    # last byte into an attachment port to the encapsulator's decision
 ENCAP_END_MAX_NS = 1000
 GRANT_MIN_NS = 40         # frame ready, or network port free, to its admission decision
@@ -147,7 +148,11 @@ MAC_TX_FRAMES = 6
 MAC_TX_BYTES = 7
 MAC_TX_BAD = 8
 MAC_TX_RESET_DISCARD = 9
-MAC_COUNTERS = 10
+MAC_RX_RESET_DISCARD = 10
+MAC_RX_PREAMBLE = 11
+MAC_COUNTERS = 12
+MAC_RX_COUNTERS = (0, 1, 2, 3, 4, 5, 10, 11)
+MAC_TX_COUNTERS = (6, 7, 8, 9)
 
 # classifier counters
 CLS_SEEN = 0

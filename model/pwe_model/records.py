@@ -52,6 +52,7 @@ class Record:
     frame: bytes = b""
     badfcs: bool = False
     rxer: bool = False
+    preamble: str = ""
     duration: float = 0.0
     ppm: float = 0.0
     count: int = 0
@@ -61,7 +62,7 @@ class Record:
 
 
 STIMULUS_FIELDS = {
-    "write": (4, 4), "read": (3, 3), "net": (4, 6), "att": (4, 6),
+    "write": (4, 4), "read": (3, 3), "net": (4, 7), "att": (4, 7),
     "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 7), "usb": (3, 3),
 }
 
@@ -89,6 +90,8 @@ def parse_stimulus_line(text, number):
                     record.badfcs = True
                 elif flag == "rxer":
                     record.rxer = True
+                elif flag in ("nopreamble", "badpreamble") and not record.preamble:
+                    record.preamble = flag
                 else:
                     raise RecordError(f"unknown flag {flag!r}")
             if not 0 <= record.port < 4:

@@ -25,10 +25,11 @@ class AttFrame:
     __slots__ = ("ident", "line", "port", "start", "frame", "badfcs", "rxer", "last_in", "cut",
                  "mac_error", "ended", "reason", "context", "net_port", "header", "cw",
                  "sequenced", "sequence", "early", "late", "done", "end_early", "end_late",
-                 "refused_by_reset", "outcome", "lookup", "mapped", "disposition")
+                 "refused_by_reset", "outcome", "lookup", "mapped", "disposition", "preamble")
 
-    def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False):
+    def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False, preamble=""):
         self.ident = ident
+        self.preamble = preamble
         self.line = line
         self.port = port
         self.start = start
@@ -130,7 +131,7 @@ class ReturnDirection:
 
     def add(self, record):
         frame = AttFrame(f"A{record.line}", record.line, record.port, record.time, record.frame,
-                         record.badfcs, record.rxer)
+                         record.badfcs, record.rxer, record.preamble)
         self.frames.append(frame)
         self.used = True
         self.sim.at(frame.sfd, self.frame_start, frame)
@@ -223,8 +224,7 @@ class ReturnDirection:
         sim = self.sim
         mac = c.NET_PORTS + frame.port
         sim.activity(frame.last_in)
-        if sim.receive[mac].clock_stopped or sim.rx_in_reset(mac):
-            sim.set_disposition(frame, "ignored in reset")
+        if not sim.rx_line_claims(mac, frame):
             return
         self.arriving[frame.port].append(frame)
         sim.at(frame.last_in, self.frame_in, frame)

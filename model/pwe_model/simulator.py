@@ -43,10 +43,12 @@ class Packet:
                  "end", "cut", "stored", "mac_error", "walk", "context", "slot", "sequence",
                  "first_retry", "good", "length",
                  "payload", "commit_time", "release_time", "disposition", "lap", "drain_from",
-                 "drop", "started", "flushed")
+                 "drop", "started", "flushed", "preamble", "end_counter")
 
-    def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False):
+    def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False, preamble=""):
         self.ident = ident
+        self.preamble = preamble
+        self.end_counter = None
         self.line = line
         self.port = port
         self.start = start
@@ -206,6 +208,8 @@ class Receive:
         self.register_reset = False
         self.clock_lost = False
         self.clock_stopped = False
+        self.released_at = None
+        self.stops = []
         self.sources = []
 
 
@@ -342,7 +346,7 @@ class Simulator:
             elif record.kind == "net":
                 self.network_ports.add(record.port)
                 packet = Packet(f"L{record.line}", record.line, record.port, record.time,
-                                record.frame, record.badfcs, record.rxer)
+                                record.frame, record.badfcs, record.rxer, record.preamble)
                 self.receive[record.port].sources.append(iter([packet]))
             elif record.kind == "stream":
                 self.network_ports.add(record.port)
@@ -535,7 +539,7 @@ class Simulator:
     def port_status(self):
         value = 0
         for mac, receive in enumerate(self.receive):
-            if not receive.clock_stopped:
+            if not receive.clock_lost:
                 value |= 1 << mac
             if self.rx_in_reset(mac):
                 value |= 1 << (8 + mac)
@@ -564,6 +568,7 @@ class Simulator:
                 receive.register_reset = False
                 if not receive.clock_lost:
                     receive.reset_until = self.now + self.timing.draw("reset_end")
+                    receive.released_at = receive.reset_until
         for port in range(c.NET_PORTS):
             bit = 1 << (8 + port)
             if new & bit and not old & bit:
@@ -590,11 +595,14 @@ class Simulator:
                 # end the frame the core is reading with its error flag
                 packet.end = min(packet.end, self.now) if arriving else packet.end
                 packet.mac_error = True
+                self.uncount_end(packet)
                 self.mac_counters[mac][c.MAC_RX_RESET_ABORT] += 1
                 continue
 
-            # flush a frame the core has not started, without a count
+            # flush a frame the core has not started
             packet.flushed = True
+            self.uncount_end(packet)
+            self.mac_counters[mac][c.MAC_RX_RESET_DISCARD] += 1
             receive.fifo.remove(packet)
             if packet in receive.waiting_walk:
                 receive.waiting_walk.remove(packet)
@@ -607,6 +615,7 @@ class Simulator:
         if duration * 1.0 < c.CLOCK_LOSS_MAX_NS + 500:
             self.unsupported(f"clock stop of MAC {mac} shorter than the supervisor's detection")
         back = self.now + duration
+        receive.stops.append((self.now, back))
         if mac >= c.NET_PORTS and any(frame.sfd <= self.now + 1000 and self.now < frame.last_in
                                       for frame in self.returns.frames if frame.port == mac - 4):
             self.unsupported(f"clock stop of MAC {mac} meets an attachment frame")
@@ -638,7 +647,40 @@ class Simulator:
         receive = self.receive[mac]
         receive.clock_lost = False
         receive.reset_until = None
+        receive.released_at = self.now
         self.activity(self.now)
+
+    def rx_line_claims(self, mac, frame):
+        """whether the receive MAC takes up a frame at its SFD, counting those it cannot"""
+        receive = self.receive[mac]
+        for stop, back in receive.stops:
+            for edge in (stop, back):
+                if abs(frame.start - edge) < c.CLOCK_STOP_MARGIN_NS:
+                    self.unsupported(f"{frame.ident} starts next to a clock stop or restart "
+                                     f"of MAC {mac}")
+            if stop <= frame.start < back:
+                self.set_disposition(frame, "not on the line, receive clock stopped")
+                return False
+        cut = any(frame.start < stop <= frame.sfd for stop, _ in receive.stops)
+        hidden = receive.released_at is not None and frame.start < receive.released_at
+        if cut or hidden or receive.clock_stopped or self.rx_in_reset(mac):
+            # the port reset hides the frame's start, so the MAC never takes it up
+            self.mac_counters[mac][c.MAC_RX_RESET_DISCARD] += 1
+            self.set_disposition(frame, "discarded by receive reset")
+            return False
+        if frame.preamble:
+            self.mac_counters[mac][c.MAC_RX_PREAMBLE] += 1
+            self.set_disposition(frame, "preamble fault")
+            return False
+        return True
+
+    def uncount_end(self, packet):
+        """take back the frame-end count of a frame the core never read to its end"""
+        if packet.end_counter is not None:
+            self.mac_counters[packet.port][packet.end_counter] -= 1
+            if packet.end_counter == c.MAC_RX_GOOD:
+                self.mac_counters[packet.port][c.MAC_RX_BYTES] -= len(packet.frame) + c.FCS_BYTES
+            packet.end_counter = None
 
     # receive MAC and FIFO
 
@@ -657,8 +699,7 @@ class Simulator:
         receive = self.receive[port]
         self.next_frame(port, packet)
         self.activity(packet.last_in)
-        if receive.clock_stopped or self.rx_in_reset(port):
-            self.set_disposition(packet, "ignored in reset")
+        if not self.rx_line_claims(port, packet):
             return
         if c.RX_FIFO_BYTES - self.fifo_level(receive) < c.RX_ADMIT_BYTES:
             self.mac_counters[port][c.MAC_RX_FIFO_DROP] += 1
@@ -682,12 +723,13 @@ class Simulator:
         else:
             self.capture.record(c.TRACE_NET_RX_END, port=packet.port, detail=len(packet.frame))
         if packet.rxer or n < c.MIN_FRAME_BYTES or n > c.MAX_FRAME_BYTES:
-            counters[c.MAC_RX_FORMAT] += 1
+            packet.end_counter = c.MAC_RX_FORMAT
         elif packet.badfcs:
-            counters[c.MAC_RX_BAD_FCS] += 1
+            packet.end_counter = c.MAC_RX_BAD_FCS
         else:
-            counters[c.MAC_RX_GOOD] += 1
+            packet.end_counter = c.MAC_RX_GOOD
             counters[c.MAC_RX_BYTES] += n
+        counters[packet.end_counter] += 1
 
     # classifier
 
@@ -1328,10 +1370,12 @@ class Simulator:
             else:
                 receives, sends = mac - c.NET_PORTS in attached, bool(self.network_ports)
             base = c.REG_MAC_COUNTERS + 64 * mac
+            chosen = set()
             if everything or receives:
-                addresses += [base + 4 * n for n in range(c.MAC_TX_FRAMES)]
+                chosen |= set(c.MAC_RX_COUNTERS)
             if everything or sends:
-                addresses += [base + 4 * n for n in range(c.MAC_TX_FRAMES, c.MAC_COUNTERS)]
+                chosen |= set(c.MAC_TX_COUNTERS)
+            addresses += [base + 4 * n for n in sorted(chosen)]
         for port in range(c.NET_PORTS):
             if everything or port in self.network_ports:
                 addresses += [c.REG_CLASS_COUNTERS + 64 * port + 4 * n

@@ -2,7 +2,7 @@
 
 module pwe_host
 #(
-  parameter int MAC_COUNTERS        = 10,
+  parameter int MAC_COUNTERS        = 12,
   parameter int CLASSIFIER_COUNTERS = 14
 ) (
   input  logic                    clk_core,

@@ -7,6 +7,7 @@ module pwe_rx_clock_supervisor #(
   input  logic clk_rx,
   input  logic clk_core,
   input  logic rst_core_n,
+  output logic rst_alive_n,
   output logic clock_present,
   output logic clock_lost
 );
@@ -17,7 +18,6 @@ module pwe_rx_clock_supervisor #(
   localparam int SILENCE_W     = $clog2(LOST_CYCLES + 1);
   localparam int STEADY_W      = $clog2(STEADY_CYCLES + 1);
 
-  logic                 rst_alive_n;
   logic [4:0]           divider;
   logic                 alive, alive_seen;
   logic [SILENCE_W-1:0] silence;
@@ -27,6 +27,7 @@ module pwe_rx_clock_supervisor #(
   // divide the receive clock by 32
   // The divider has its own reset from the core so that it keeps running
   // while the port is held in reset, which is when the supervisor needs it.
+  // The port's frame accounting shares that reset.
   pwe_reset_sync alive_reset (
     .clk(clk_rx), .rst_n_in(rst_core_n), .rst_n_out(rst_alive_n)
   );

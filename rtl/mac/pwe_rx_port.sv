@@ -28,7 +28,7 @@ module pwe_rx_port
   output logic        clock_present,
   output logic        port_in_reset,
   output logic        clock_lost,
-  output logic [31:0] counters [6]
+  output logic [31:0] counters [8]
 );
 
   localparam int PW          = FIFO_DEPTH_LOG2 + 1;
@@ -51,12 +51,13 @@ module pwe_rx_port
   /* verilator lint_off SYNCASYNCNET */
   logic port_enable, rst_rx_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic rx_released;
+  logic rx_released, rst_alive_n;
 
   pwe_rx_clock_supervisor supervisor (
     .clk_rx        (clk_rx),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
+    .rst_alive_n   (rst_alive_n),
     .clock_present (clock_present),
     .clock_lost    (clock_lost)
   );
@@ -77,11 +78,13 @@ module pwe_rx_port
   assign port_in_reset = !port_enable || !rx_released;
 
   // register the line
+  // The line register and the frame accounting are reset with the core
+  // only, so they keep seeing the line while the port is held in reset.
   logic [7:0] line_data;
   logic       line_dv, line_er;
 
-  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
-    if (!rst_rx_n) begin
+  always_ff @(posedge clk_rx or negedge rst_alive_n) begin
+    if (!rst_alive_n) begin
       line_data <= '0;
       line_dv   <= 1'b0;
       line_er   <= 1'b0;
@@ -102,7 +105,7 @@ module pwe_rx_port
   logic [31:0] part_word, full_word;
   logic [1:0]  part_count;
   logic        full_valid;
-  logic        room, drop_event;
+  logic        room, start_delimiter, admit, refuse, preamble_fault;
   logic        fifo_write_valid;
   logic [35:0] fifo_write_data;
   logic [PW-1:0] write_free;
@@ -116,6 +119,17 @@ module pwe_rx_port
   assign emit      = rx_state == RX_DATA && line_dv && tail_count == 3'd4 &&
                      kept_bytes != 11'(MAX_FRAME_BYTES);
   assign emit_byte = tail[31:24];
+
+  // judge the start of a burst
+  // A burst must open with one or more 0x55 bytes and then the SFD. Any
+  // other burst is dropped as a preamble fault, a burst of preamble alone
+  // included.
+  assign start_delimiter = rx_state == RX_PREAMBLE && line_dv && line_data == 8'hD5;
+  assign admit           = start_delimiter && room;
+  assign refuse          = start_delimiter && !room;
+  assign preamble_fault  = line_dv ? (rx_state == RX_IDLE && line_data != 8'h55) ||
+                                     (rx_state == RX_PREAMBLE && line_data != 8'hD5 && line_data != 8'h55)
+                                   : rx_state == RX_PREAMBLE;
 
   // judge the frame at its end
   assign length_error = frame_bytes < 11'(MIN_FRAME) || frame_bytes > 11'(MAX_FRAME_BYTES) || line_error;
@@ -152,12 +166,10 @@ module pwe_rx_port
       part_count       <= '0;
       full_word        <= '0;
       full_valid       <= 1'b0;
-      drop_event       <= 1'b0;
       fifo_write_valid <= 1'b0;
       fifo_write_data  <= '0;
       room             <= 1'b0;
     end else begin
-      drop_event       <= 1'b0;
       fifo_write_valid <= 1'b0;
       room             <= write_free >= PW'(FRAME_WORDS);
 
@@ -185,12 +197,7 @@ module pwe_rx_port
             part_word   <= '0;
             part_count  <= '0;
             full_valid  <= 1'b0;
-            if (room) begin
-              rx_state <= RX_DATA;
-            end else begin
-              rx_state   <= RX_DROP;
-              drop_event <= 1'b1;
-            end
+            rx_state    <= room ? RX_DATA : RX_DROP;
           end else if (line_data != 8'h55) begin
             rx_state <= RX_DROP;
           end
@@ -254,40 +261,88 @@ module pwe_rx_port
     .read_count  (unused_read_count)
   );
 
-  // pace the drop events for the pulse synchronizer
-  logic [3:0] drops_pending, pace;
-  logic       drop_send, drop_pulse, drop_seen;
+  // claim every burst on the line
+  // Each burst is claimed once, by admission, a refusal or a preamble
+  // fault. A burst that ends unclaimed was cut or hidden by a port reset.
+  // The claims are decoded from registers on the port reset, which is
+  // asserted asynchronously. The transmit port's frame report samples its
+  // sequencer in the same way.
+  logic burst_open, burst_claimed, line_discard;
 
-  assign drop_send = drops_pending != '0 && pace == '0;
+  assign line_discard = burst_open && !line_dv && !burst_claimed && !preamble_fault;
 
-  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
-    if (!rst_rx_n) begin
-      drops_pending <= '0;
-      pace          <= '0;
-      drop_pulse    <= 1'b0;
+  always_ff @(posedge clk_rx or negedge rst_alive_n) begin
+    if (!rst_alive_n) begin
+      burst_open    <= 1'b0;
+      burst_claimed <= 1'b0;
     end else begin
-      pace       <= pace + 1'b1;
-      drop_pulse <= drop_send;
-      if (drop_event && (drops_pending != '1 || drop_send)) begin
-        if (!drop_send) drops_pending <= drops_pending + 1'b1;
-      end else if (drop_send) begin
-        drops_pending <= drops_pending - 1'b1;
+      burst_open    <= line_dv;
+      burst_claimed <= line_dv && (burst_claimed || admit || refuse || preamble_fault);
+    end
+  end
+
+  // count admitted frames for the core, as a Gray count
+  logic [PW-1:0] admitted, admitted_gray, admitted_sync;
+
+  always_ff @(posedge clk_rx or negedge rst_alive_n) begin
+    if (!rst_alive_n) begin
+      admitted      <= '0;
+      admitted_gray <= '0;
+    end else if (admit) begin
+      admitted      <= admitted + 1'b1;
+      admitted_gray <= PW'(to_gray(12'(admitted + 1'b1)));
+    end
+  end
+
+  pwe_bit_sync #(.WIDTH(PW)) admitted_to_core (
+    .clk(clk_core), .rst_n(rst_core_n), .d(admitted_gray), .q(admitted_sync)
+  );
+
+  // pace the line events for the pulse synchronizers
+  // Events are refusals, unclaimed bursts and preamble faults, in that
+  // order. Up to three of each wait, so on a line with the minimum gap
+  // none is lost. An event that waits while the receive clock is stopped
+  // reaches the core once the clock runs again.
+  localparam int EVENTS = 3;
+  logic [EVENTS-1:0]      event_now, event_send, event_pulse, event_seen;
+  logic [EVENTS-1:0][1:0] pending;
+  logic [3:0]             pace;
+
+  assign event_now = {preamble_fault, line_discard, refuse};
+
+  always_ff @(posedge clk_rx or negedge rst_alive_n) begin
+    if (!rst_alive_n) begin
+      pending     <= '0;
+      pace        <= '0;
+      event_pulse <= '0;
+    end else begin
+      pace        <= pace + 1'b1;
+      event_pulse <= event_send;
+      for (int e = 0; e < EVENTS; e++) begin
+        if (event_now[e] && !event_send[e] && pending[e] != '1) pending[e] <= pending[e] + 1'b1;
+        else if (!event_now[e] && event_send[e])                pending[e] <= pending[e] - 1'b1;
       end
     end
   end
 
-  pwe_pulse_sync drop_to_core (
-    .source_clk   (clk_rx),
-    .source_rst_n (rst_rx_n),
-    .source_pulse (drop_pulse),
-    .dest_clk     (clk_core),
-    .dest_rst_n   (port_enable),
-    .dest_pulse   (drop_seen)
-  );
+  for (genvar e = 0; e < EVENTS; e++) begin : line_event
+    assign event_send[e] = pending[e] != '0 && pace == '0;
+
+    pwe_pulse_sync to_core (
+      .source_clk   (clk_rx),
+      .source_rst_n (rst_alive_n),
+      .source_pulse (event_pulse[e]),
+      .dest_clk     (clk_core),
+      .dest_rst_n   (rst_core_n),
+      .dest_pulse   (event_seen[e])
+    );
+  end
 
   // word stream, with an error word to close a frame cut by a reset
   logic        in_frame, abort_pending, take;
   logic [10:0] frame_length;
+  logic        held, held_seen, flush_due;
+  logic [PW-1:0] admitted_core, closed, flushed;
 
   always_comb begin
     if (abort_pending) begin
@@ -311,13 +366,37 @@ module pwe_rx_port
   assign frame_end_flags = {abort_pending, rxw_error && rxw_data[0], rxw_error};
   assign frame_end_bytes = abort_pending ? frame_length : frame_length + 11'(rxw_bytes) + 11'd1;
 
+  // count the frames flushed by a port reset
+  // A frame is closed by its last word or when its abort is decided. Once
+  // both sides are in reset the admitted count has stopped, and a cycle
+  // later its crossing has settled. Every admitted frame not closed then
+  // has been flushed.
+  assign held          = !port_enable && !rx_released;
+  assign admitted_core = PW'(from_gray(12'(admitted_sync)));
+  assign flushed       = admitted_core - closed;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      held_seen <= 1'b0;
+      flush_due <= 1'b0;
+      closed    <= '0;
+    end else begin
+      held_seen <= held;
+      flush_due <= held && !held_seen;
+      if (flush_due)
+        closed <= admitted_core;
+      else if ((take && rxw_last && !abort_pending) || (!take && !port_enable && in_frame && !abort_pending))
+        closed <= closed + 1'b1;
+    end
+  end
+
   // count frames as the core takes them
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_frame      <= 1'b0;
       abort_pending <= 1'b0;
       frame_length  <= '0;
-      for (int i = 0; i < 6; i++) counters[i] <= '0;
+      for (int i = 0; i < 8; i++) counters[i] <= '0;
     end else begin
       if (take) begin
         if (abort_pending) begin
@@ -344,7 +423,10 @@ module pwe_rx_port
         abort_pending <= 1'b1;
       end
 
-      if (drop_seen) counters[4] <= counters[4] + 1'b1;
+      if (event_seen[0]) counters[4] <= counters[4] + 1'b1;
+      if (flush_due || event_seen[1])
+        counters[6] <= counters[6] + 32'(flush_due ? flushed : '0) + 32'(event_seen[1]);
+      if (event_seen[2]) counters[7] <= counters[7] + 1'b1;
     end
   end
 

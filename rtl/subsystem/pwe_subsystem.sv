@@ -75,7 +75,7 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0]    clock_lost;
   logic                    parity_fault;
 
-  logic [MAC_PORTS*10-1:0][31:0] mac_counters;
+  logic [MAC_PORTS*12-1:0][31:0] mac_counters;
   logic [NET_PORTS*14-1:0][31:0] classifier_counters;
 
   logic                    cfg_write_valid, cfg_write_ready;
@@ -155,7 +155,7 @@ module pwe_subsystem
   logic [MAC_PORTS-1:0][31:0] rxw_data;
   logic [MAC_PORTS-1:0][1:0]  rxw_bytes;
   logic [MAC_PORTS-1:0]       rx_clock_present, rx_port_in_reset;
-  logic [31:0]                rx_counters [MAC_PORTS][6];
+  logic [31:0]                rx_counters [MAC_PORTS][8];
   logic [MAC_PORTS-1:0]       rx_end_valid;
   logic [MAC_PORTS-1:0][2:0]  rx_end_flags;
   logic [MAC_PORTS-1:0][10:0] rx_end_bytes;
@@ -253,12 +253,14 @@ module pwe_subsystem
   // gather port counters and status
   for (genvar m = 0; m < MAC_PORTS; m++) begin : port_counters
     for (genvar n = 0; n < 6; n++) begin : rx
-      assign mac_counters[m * 10 + n] = rx_counters[m][n];
+      assign mac_counters[m * 12 + n] = rx_counters[m][n];
     end
     for (genvar n = 0; n < 3; n++) begin : tx
-      assign mac_counters[m * 10 + 6 + n] = tx_counters[m][n];
+      assign mac_counters[m * 12 + 6 + n] = tx_counters[m][n];
     end
-    assign mac_counters[m * 10 + 9] = tx_reset_discards[m];
+    assign mac_counters[m * 12 + 9]  = tx_reset_discards[m];
+    assign mac_counters[m * 12 + 10] = rx_counters[m][6];
+    assign mac_counters[m * 12 + 11] = rx_counters[m][7];
   end
 
   logic rst_usb_n, usb_in_reset;

@@ -39,6 +39,7 @@ module rgmii_phy #(
   byte unsigned queue_data [$][$];
   bit          queue_bad_fcs [$];
   bit          queue_rx_error [$];
+  int          queue_preamble [$];
 
   // receive clock state
   real         ppm = 0.0;
@@ -72,12 +73,14 @@ module rgmii_phy #(
     queue_bytes(start, data, bad_fcs, rx_error);
   endfunction
 
+  // preamble 1 sends the SFD alone, 2 a preamble with one byte other than 0x55
   function automatic void queue_bytes(realtime start, byte unsigned data[$], bit bad_fcs,
-                                      bit rx_error);
+                                      bit rx_error, int preamble = 0);
     queue_start.push_back(start);
     queue_data.push_back(data);
     queue_bad_fcs.push_back(bad_fcs);
     queue_rx_error.push_back(rx_error);
+    queue_preamble.push_back(preamble);
   endfunction
 
   function automatic int queued();
@@ -104,15 +107,17 @@ module rgmii_phy #(
     logic [31:0] fcs;
     bit bad_fcs = queue_bad_fcs.pop_front();
     bit rx_error = queue_rx_error.pop_front();
+    int preamble = queue_preamble.pop_front();
     void'(queue_start.pop_front());
     fcs = crc32(data, data.size());
     if (bad_fcs) fcs = ~fcs;
     symbols.delete();
-    repeat (7) symbols.push_back(8'h55);
+    if (preamble != 1) repeat (7) symbols.push_back(8'h55);
+    if (preamble == 2) symbols[3] = 8'h5d;
     symbols.push_back(8'hd5);
     foreach (data[i]) symbols.push_back(data[i]);
     for (int i = 0; i < 4; i++) symbols.push_back(fcs[8*i +: 8]);
-    error_index = rx_error ? 8 + data.size() / 2 : -1;
+    error_index = rx_error ? symbols.size() - data.size() - 4 + data.size() / 2 : -1;
     frame_in(NETWORK, PORT, now_ns(), symbols.size());
   endfunction
 
@@ -167,6 +172,7 @@ module rgmii_phy #(
         void'(queue_data.pop_front());
         void'(queue_bad_fcs.pop_front());
         void'(queue_rx_error.pop_front());
+        void'(queue_preamble.pop_front());
       end
 
       // choose the byte of this cycle

@@ -215,6 +215,7 @@ def test_receive_reset_cuts_the_frame_in_progress():
     assert run.mac(7, c.MAC_RX_RESET_ABORT) == 1
     assert run.encap(3, c.ENC_MAC_ERROR) == 1
     assert run.encap(3, c.ENC_SEEN) == 3, "the frame into the port in reset is not seen"
+    assert run.mac(7, c.MAC_RX_RESET_DISCARD) == 1
     assert [sequence_of(frame, 22) for frame in run.net(1)] == [1, 2]
 
 

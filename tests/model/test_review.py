@@ -182,6 +182,57 @@ def test_transmit_reset_discards_the_held_frame_and_later_releases_wait():
     assert run.values[c.REG_ENGINE_STATUS] == 0x10101010
 
 
+def test_mac_counts_every_discarded_frame_once():
+    run = directed("mac_discards")
+    for mac, abort, discard, preamble in ((0, 1, 3, 2), (2, 1, 2, 0), (5, 1, 3, 2)):
+        assert run.mac(mac, c.MAC_RX_RESET_ABORT) == abort
+        assert run.mac(mac, c.MAC_RX_RESET_DISCARD) == discard
+        assert run.mac(mac, c.MAC_RX_PREAMBLE) == preamble
+    assert run.mac(0, c.MAC_RX_GOOD) == 8
+    assert run.sequences(0, 195) == list(range(1, 9))
+    assert run.sequences(2, 197) == list(range(1, 7))
+
+
+def test_receive_reset_counts_frames_flushed_and_hidden(builder):
+    builder.context(16, port=0, loss=50)
+    start(builder)
+    builder.pw(1, 16, 1, 100)
+    settle(builder, 1)
+    begin, last_in = builder.pw(1, 16, 2, 1492)
+    effect = builder.write(c.REG_PORT_RESET, 1 << 1, begin + US)
+    builder.pw(1, 16, 3, 100, time=last_in + 2 * US)
+    release = builder.write(c.REG_PORT_RESET, 0, builder.free(1) + 2 * US)
+    builder.pw(1, 16, 4, 800, time=release - 3 * US)
+    settle(builder, 1)
+    for sequence in (2, 3, 4):
+        builder.pw(1, 16, sequence, 100)
+    assert effect < last_in - 2 * US
+    builder.end(builder.last_in + 40 * US)
+    run = Run(builder, check=True)
+    assert run.outcome.valid, run.outcome.problems()
+    assert run.mac(1, c.MAC_RX_RESET_ABORT) == 1
+    assert run.mac(1, c.MAC_RX_RESET_DISCARD) == 2, "a frame in reset and one across its end"
+    assert run.mac(1, c.MAC_RX_GOOD) == 4
+    assert run.sequences(0) == [1, 2, 3, 4]
+
+
+def test_frame_without_preamble_is_counted_and_dropped(builder):
+    builder.context(17, port=0, loss=50)
+    start(builder)
+    builder.pw(2, 17, 1, 100, preamble="nopreamble")
+    settle(builder, 2)
+    builder.pw(2, 17, 1, 100, preamble="badpreamble")
+    settle(builder, 2)
+    builder.pw(2, 17, 1, 100)
+    builder.end(builder.last_in + 40 * US)
+    run = Run(builder, check=True)
+    assert run.outcome.valid, run.outcome.problems()
+    assert run.mac(2, c.MAC_RX_PREAMBLE) == 2
+    assert run.mac(2, c.MAC_RX_GOOD) == 1
+    assert run.classifier(2, c.CLS_SEEN) == 1
+    assert run.sequences(0) == [1]
+
+
 def test_receive_reset_ends_the_frame_being_read(builder):
     builder.context(15, port=0, loss=50)
     start(builder)

@@ -5,7 +5,7 @@
 module tb_host;
   import pwe_pkg::*;
 
-  localparam int MAC_COUNTERS        = 10;
+  localparam int MAC_COUNTERS        = 12;
   localparam int CLASSIFIER_COUNTERS = 14;
 
   localparam logic [23:0] ADDRESS_ID             = 24'h000000;

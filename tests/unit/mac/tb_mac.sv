@@ -90,7 +90,7 @@ module tb_mac;
   logic [31:0] rxw_data;
   logic [1:0]  rxw_bytes;
   logic        clock_present, port_in_reset, clock_lost;
-  logic [31:0] rx_counters [6];
+  logic [31:0] rx_counters [8];
   logic        txw_valid = 1'b0, txw_ready, txw_last = 1'b0, txw_error = 1'b0;
   logic [31:0] txw_data = '0;
   logic [1:0]  txw_bytes = '0;
@@ -114,12 +114,14 @@ module tb_mac;
 
   // expected totals
   longint good_frames, good_bytes, fcs_errors, length_errors, drops, aborts;
+  longint reset_discards, preamble_faults;
   longint sent_frames, sent_bytes, sent_inverted, cut_frames, lost_pulses, sent_reports;
   realtime last_activity;
 
   task automatic clear_totals();
     good_frames = 0; good_bytes = 0; fcs_errors = 0; length_errors = 0;
     drops = 0; aborts = 0; sent_frames = 0; sent_bytes = 0; sent_inverted = 0;
+    reset_discards = 0; preamble_faults = 0;
     sent_reports = 0;
   endtask
 
@@ -455,6 +457,14 @@ module tb_mac;
     return line_frame;
   endfunction
 
+  // a burst with the given bytes ahead of the frame in place of the preamble and SFD
+  function automatic WireFrame wire_with_head(byte unsigned head[$], byte unsigned data[$]);
+    WireFrame line_frame = wire_of(data, 1'b0, 0);
+    void'(line_frame.bytes.pop_front());
+    for (int i = head.size() - 1; i >= 0; i--) line_frame.bytes.push_front(head[i]);
+    return line_frame;
+  endfunction
+
   task automatic inject(byte unsigned data[$], bit bad_fcs, int error_at = -1,
                         int preamble = 7, bit expected = 1'b1);
     WireFrame line_frame;
@@ -496,7 +506,7 @@ module tb_mac;
   endtask
 
   task automatic check_counters();
-    longint expected [6];
+    longint expected [8];
     if (allow_drops) begin
       drops += rx_expected.size();
       rx_expected = {};
@@ -505,17 +515,19 @@ module tb_mac;
     if (tx_expected.size() != 0 && !tx_loose) fail($sformatf("%0d written frames never sent", tx_expected.size()));
     rx_expected = {};
     tx_expected = {};
-    expected = '{good_frames, good_bytes, fcs_errors, length_errors, drops, aborts};
-    for (int i = 0; i < 6; i++)
+    expected = '{good_frames, good_bytes, fcs_errors, length_errors, drops, aborts,
+                 reset_discards, preamble_faults};
+    for (int i = 0; i < 8; i++)
       if (rx_counters[i] != 32'(expected[i]))
         fail($sformatf("receive counter %0d is %0d, expected %0d", i, rx_counters[i], expected[i]));
     if (tx_counters[0] != 32'(sent_frames)) fail($sformatf("frames sent %0d, expected %0d", tx_counters[0], sent_frames));
     if (tx_counters[1] != 32'(sent_bytes)) fail($sformatf("bytes sent %0d, expected %0d", tx_counters[1], sent_bytes));
     if (tx_counters[2] != 32'(sent_inverted)) fail($sformatf("inverted %0d, expected %0d", tx_counters[2], sent_inverted));
     if (sent_reports != sent_frames) fail($sformatf("%0d frames reported sent, expected %0d", sent_reports, sent_frames));
-    $display("[%t] counters rx %0d %0d %0d %0d %0d %0d, tx %0d %0d %0d", $time,
+    $display("[%t] counters rx %0d %0d %0d %0d %0d %0d %0d %0d, tx %0d %0d %0d", $time,
              rx_counters[0], rx_counters[1], rx_counters[2], rx_counters[3], rx_counters[4],
-             rx_counters[5], tx_counters[0], tx_counters[1], tx_counters[2]);
+             rx_counters[5], rx_counters[6], rx_counters[7],
+             tx_counters[0], tx_counters[1], tx_counters[2]);
   endtask
 
   task automatic send_random(int count, int shortest, int longest, int error_percent = 0);
@@ -532,6 +544,7 @@ module tb_mac;
     realtime stop_time, restart_time;
     byte unsigned data[$];
     Frame frame;
+    WireFrame line_frame;
     int lost_before, count, cut_before;
 
     $timeformat(-9, 0, " ns", 12);
@@ -573,9 +586,15 @@ module tb_mac;
         default: inject(data, 1'b0);
       endcase
     end
-    // a bad preamble is ignored
+    // drop and count bursts with a bad preamble or none
     data = random_frame(100).data;
     rx_wire.push_back(wire_of(data, 1'b0, 0));
+    rx_wire.push_back(wire_with_head('{8'h55, 8'h55, 8'h55, 8'h5D, 8'h55, 8'h55, 8'h55, 8'hD5}, data));
+    rx_wire.push_back(wire_with_head('{8'hAA, 8'hAA, 8'hAA, 8'hAA, 8'hAA, 8'hAA, 8'hAA, 8'hD5}, data));
+    line_frame = new();
+    repeat (8) line_frame.bytes.push_back(8'h55);
+    rx_wire.push_back(line_frame);
+    preamble_faults += 4;
     inject(random_frame(64).data, 1'b0);
     wait_quiet();
     check_counters();
@@ -636,6 +655,46 @@ module tb_mac;
     rx_loose = 1'b0;
     rx_expected = {};
     inject(random_frame(64).data, 1'b0);
+    wait_quiet();
+    check_counters();
+    end_phase();
+
+    // Stall the reader, fill the FIFO until frames are refused, and reset
+    // the port at the last refusal. Every frame flushed, on the line during
+    // the reset or across its end must be counted once.
+    begin_phase("receive reset with frames waiting and on the line");
+    reader_percent = 0;
+    count = (2 ** RX_DEPTH_LOG2 - 399) / 15 + 1;
+    for (int i = 0; i < count + 3; i++) rx_wire.push_back(wire_of(random_frame(60).data, 1'b0));
+    for (int i = 0; i < 3; i++) @(posedge clk_rx iff rx_port.refuse);
+    @(posedge clk_core) rx_reset_request <= 1'b1;
+    @(negedge rx_port.rst_rx_n);
+    if (rx_port.pending[0] == '0 && !rx_port.event_pulse[0] && rx_port.line_event[0].to_core.toggle ==
+        rx_port.line_event[0].to_core.toggle_seen)
+      fail("the last refusal had reached the core before the reset, so it was not in flight");
+    drops += 3;
+    reset_discards += count;
+    wait (rx_wire.size() == 0 && drive_frame == null);
+    for (int i = 0; i < 5; i++) rx_wire.push_back(wire_of(random_frame(200).data, 1'b0));
+    reset_discards += 5;
+    wait (rx_wire.size() == 0 && drive_frame == null);
+    rx_wire.push_back(wire_of(random_frame(1500).data, 1'b0));
+    wait (drive_frame != null && drive_index > 100);
+    @(posedge clk_core) rx_reset_request <= 1'b0;
+    reset_discards += 1;
+    wait_quiet();
+    // cut a long preamble with a short reset, which the port leaves in the same burst
+    rx_wire.push_back(wire_of(random_frame(300).data, 1'b0, 60));
+    wait (drive_frame != null && drive_index == 12);
+    @(posedge clk_core) rx_reset_request <= 1'b1;
+    @(posedge clk_core) rx_reset_request <= 1'b0;
+    wait (port_in_reset);
+    wait (!port_in_reset);
+    if (!(drive_frame != null && drive_index < 60)) fail("the reset did not end inside the preamble");
+    reset_discards += 1;
+    wait_quiet();
+    reader_percent = 100;
+    for (int i = 0; i < 3; i++) inject(random_frame($urandom_range(600, 60)).data, 1'b0);
     wait_quiet();
     check_counters();
     end_phase();
@@ -736,6 +795,37 @@ module tb_mac;
     rx_expected = {};
     rx_loose = 1'b0;
     for (int i = 0; i < 5; i++) inject(random_frame($urandom_range(600, 60)).data, 1'b0);
+    wait_quiet();
+    check_counters();
+    end_phase();
+
+    // Stop the clock inside a preamble, with the reader stalled behind a
+    // waiting frame, and send frames while the port is held after the
+    // clock is back.
+    begin_phase("receive clock stop in a preamble and while held");
+    reader_percent = 0;
+    rx_wire.push_back(wire_of(random_frame(400).data, 1'b0));
+    rx_wire.push_back(wire_of(random_frame(300).data, 1'b0, 40));
+    wait (drive_frame != null && rx_wire.size() == 0 && drive_index == 20);
+    rx_stopped = 1'b1;
+    drive_abandon = 1'b1;
+    reset_discards += 2;
+    #5000.0;
+    if (!port_in_reset) fail("port not in reset with its clock stopped");
+    if (rx_counters[6] != 32'(reset_discards - 1))
+      fail($sformatf("flushed frame not counted while the clock is stopped, counter %0d", rx_counters[6]));
+    rx_stopped = 1'b0;
+    #2000.0;
+    for (int i = 0; i < 3; i++) rx_wire.push_back(wire_of(random_frame(500).data, 1'b0));
+    reset_discards += 3;
+    wait (rx_wire.size() == 0 && drive_frame == null);
+    #2000.0;
+    if (!port_in_reset) fail("port left reset before its clock was steady");
+    if (rx_counters[6] != 32'(reset_discards))
+      fail($sformatf("frames on the line in reset not counted, counter %0d", rx_counters[6]));
+    wait_port_up();
+    reader_percent = 100;
+    for (int i = 0; i < 3; i++) inject(random_frame($urandom_range(600, 60)).data, 1'b0);
     wait_quiet();
     check_counters();
     end_phase();
