@@ -64,6 +64,8 @@ module pwe_sram_fifo #(
   );
 
   // storage
+  logic [WIDTH-1:0] ram_data;
+
   pwe_ram_1r1w_2c #(.WIDTH(WIDTH), .DEPTH(2 ** DEPTH_LOG2)) storage (
     .write_clk     (write_clk),
     .write_enable  (write_accept),
@@ -72,17 +74,23 @@ module pwe_sram_fifo #(
     .read_clk      (read_clk),
     .read_enable   (fetch),
     .read_address  (read_pointer),
-    .read_data     (read_data)
+    .read_data     (ram_data)
   );
 
-  // read side, the RAM output register is the head of the FIFO
+  // read side
+  // The block RAM output goes straight into a head register, because its
+  // clock-to-output delay alone takes most of a 200 MHz cycle. The RAM
+  // output and the head register form a two-entry prefetch.
   // The fill test compares Gray codes, because a Gray decode maps to a
   // chain of one LUT per bit, too slow for the SRAM clock.
+  logic ram_valid, head_load;
+
   pwe_bit_sync #(.WIDTH(PW)) write_gray_to_read (
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync)
   );
 
-  assign fetch      = filled && (!data_valid || read_ready);
+  assign head_load  = ram_valid && (!data_valid || read_ready);
+  assign fetch      = filled && (!ram_valid || head_load);
   assign read_valid = data_valid;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -93,6 +101,7 @@ module pwe_sram_fifo #(
       read_gray_next    <= gray_encode(PW'(1));
       write_seen_gray   <= '0;
       filled            <= 1'b0;
+      ram_valid         <= 1'b0;
       data_valid        <= 1'b0;
     end else begin
       write_seen_gray <= write_gray_sync;
@@ -102,11 +111,16 @@ module pwe_sram_fifo #(
         read_pointer_next <= read_pointer_next + 1'b1;
         read_gray         <= read_gray_next;
         read_gray_next    <= gray_encode(read_pointer_next + 1'b1);
-        data_valid        <= 1'b1;
-      end else if (read_ready) begin
-        data_valid        <= 1'b0;
       end
+      if (fetch)          ram_valid <= 1'b1;
+      else if (head_load) ram_valid <= 1'b0;
+      if (head_load)       data_valid <= 1'b1;
+      else if (read_ready) data_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (head_load) read_data <= ram_data;
   end
 
 endmodule
