@@ -6,13 +6,13 @@ SEED ?= 3
 SEEDS ?= 3 1 2 4
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 
-.PHONY: mutants all ci lint test-model test-unit test-short test-full synth pack pnr pnr-seeds \
+.PHONY: mutants all ci lint test-model test-unit test-short test-flow test-full synth pack pnr pnr-seeds \
         bitstream ooc model netlist-smoke xcheck coverage pins release clean
 
 all: ci
 
 # checks run by CI
-ci: pins lint test-model test-unit test-short synth pack mutants
+ci: pins lint test-model test-unit test-short test-flow synth pack mutants
 
 pins:
 	$(PYTHON) flow/pins.py --check
@@ -31,6 +31,9 @@ test-short:
 
 test-full:
 	tb/run_cases.sh full
+
+test-flow:
+	$(PYTHON) tests/flow/run.py
 
 mutants:
 	$(PYTHON) scripts/mutants.py run
@@ -56,7 +59,8 @@ $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config: FORCE synth
 	  flow/floorplan.py flow/post_route.py -- \
 	  $(NEXTPNR) --json $(BUILD)/synth/pwe_fpga_top.json --lpf flow/pwe.lpf --seed $(SEED) \
 	  --pre-place flow/floorplan.py --post-route flow/post_route.py \
-	  --report $(BUILD)/pnr/seed$(SEED)/report.json --textcfg $@ \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
+	  --sdf $(BUILD)/pnr/seed$(SEED)/timing.sdf --textcfg $@ \
 	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 

@@ -192,171 +192,217 @@ arrive out of order.
      - What, per instance
      - Synchronization
      - Bound
+     - Report rows
    * - ``clk_rx[m]``
      - ``clk_core``
      - receive FIFO write pointer (12 bits network, 11 bits attachment)
      - Gray pointer, two flops
      - 8 ns
+     - ``rx_port[*].port.fifo.* -> rx_port[*].port.fifo.write_gray_to_read.chain*``
    * - ``clk_core``
      - ``clk_rx[m]``
      - receive FIFO read pointer
      - Gray pointer, two flops
      - 8 ns
+     - ``rx_port[*].port.fifo.* -> rx_port[*].port.fifo.read_gray_to_write.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
      - frame dropped at admission, burst lost to a reset, preamble fault (MAC counters 4, 10 and 11), one synchronizer each
      - toggle pulse synchronizer, pulses at least 16 receive cycles apart
      - 8 ns
+     - ``rx_port[*].port.drop_to_core.* -> rx_port[*].port.drop_to_core.sync.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
      - count of frames taken up (12 bits network, 11 bits attachment)
      - Gray count, two flops
      - 8 ns
+     - ``rx_port[*].port.* -> rx_port[*].port.admitted_to_core.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
      - clock-alive toggle of the supervisor
      - two flops
      - 8 ns
+     - ``rx_port[*].port.supervisor.* -> rx_port[*].port.supervisor.alive_to_core.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
      - reset state of the receive side
      - two flops
      - 8 ns
+     - ``rx_port[*].port.* -> rx_port[*].port.rx_reset_to_core.chain*``
    * - ``clk_core``
      - ``clk_rx[m]``
      - port reset request, supervisor divider reset
      - asynchronous assert, two-flop release
      - none, reset input
+     - ``* -> rx_port[*].port.rx_reset.chain*`` ``* -> rx_port[*].port.drop_to_core.source_rst_n*`` ``* -> rx_port[*].port.supervisor.alive_reset.chain*``
    * - ``clk_core``
      - ``clk_tx``
      - transmit FIFO write pointer (11 bits)
      - Gray pointer, two flops
      - 8 ns
+     - ``tx_port[*].port.fifo.* -> tx_port[*].port.fifo.write_gray_to_read.chain*``
    * - ``clk_tx``
      - ``clk_core``
      - transmit FIFO read pointer
      - Gray pointer, two flops
      - 8 ns
+     - ``tx_port[*].port.fifo.* -> tx_port[*].port.fifo.read_gray_to_write.chain*``
    * - ``clk_core``
      - ``clk_tx``
      - count of complete frames (11 bits), two core cycles behind the write pointer
      - Gray count, two flops
      - 8 ns
+     - ``tx_port[*].port.* -> tx_port[*].port.frames_to_tx.chain*``
    * - ``clk_core``
      - ``clk_tx``
      - ``PORT_PAUSE[m]``, quasi-static
      - two flops
      - 8 ns
+     - ``* -> tx_port[*].port.pause_to_tx.chain*``
    * - ``clk_tx``
      - ``clk_core``
      - reset state of the transmit side
      - two flops
      - 8 ns
+     - ``tx_port[*].port.* -> tx_port[*].port.tx_reset_to_core.chain*``
    * - ``clk_tx``
      - ``clk_core``
      - per-frame transmit report pulse
      - toggle pulse synchronizer
      - 8 ns
+     - ``tx_port[*].port.done_to_core.* -> tx_port[*].port.done_to_core.sync.chain*``
    * - ``clk_tx``
      - ``clk_core``
      - per-frame transmit report (length, bad FCS), held for a frame time
      - sampled on the report pulse
      - 8 ns
+     - ``tx_port[*].port.report_* -> tx_port[*].port.*`` ``tx_port[*].port.report_* -> egress[*].reader.*`` ``tx_port[*].port.report_* -> return_path.network[*].port.*``
    * - ``clk_core``
      - ``clk_tx``
      - core reset of the transmit report, which a port reset does not clear
      - asynchronous assert, two-flop release
-     - 8 ns
+     - none, reset input
+     - ``* -> tx_port[*].port.report_reset.chain*``
    * - ``clk_core``
      - ``clk_tx``
      - port reset request
      - asynchronous assert, two-flop release
      - none, reset input
+     - ``* -> tx_port[*].port.tx_reset.chain*`` ``* -> tx_port[*].port.fifo.read_rst_n*``
    * - ``clk_core``
      - ``clk_sram``
      - write queue write pointer (10 bits), read command queue write pointer (6 bits), return queue read pointer (10 bits)
      - Gray pointers, two flops
      - 6.67 ns
+     - ``sram[*].controller.write_fifo.* -> sram[*].controller.write_fifo.write_gray_to_read.chain*`` ``sram[*].controller.command_fifo.* -> sram[*].controller.command_fifo.write_gray_to_read.chain*`` ``sram[*].controller.return_fifo.* -> sram[*].controller.return_fifo.read_gray_to_write.chain*``
    * - ``clk_sram``
      - ``clk_core``
      - write queue read pointer, read command queue read pointer, return queue write pointer
      - Gray pointers, two flops
      - 6.67 ns
+     - ``sram[*].controller.write_fifo.* -> sram[*].controller.write_fifo.read_gray_to_write.chain*`` ``sram[*].controller.command_fifo.* -> sram[*].controller.command_fifo.read_gray_to_write.chain*`` ``sram[*].controller.return_fifo.* -> sram[*].controller.return_fifo.write_gray_to_read.chain*``
    * - ``clk_sram``
      - ``clk_core``
      - returned commit markers (5 bits)
      - Gray count, two flops
      - 6.67 ns
+     - ``sram[*].controller.* -> sram[*].controller.marker_sync.chain*``
    * - ``clk_core``
      - ``clk_sram``
      - acknowledged commit markers (5 bits)
      - Gray count, two flops
      - 6.67 ns
+     - ``sram[*].controller.* -> sram[*].controller.marker_ack_sync.chain*``
    * - ``clk_sram``
      - ``clk_core``
      - SRAM side out of reset
      - two flops
      - 6.67 ns
+     - ``sram[*].controller.* -> sram[*].controller.sram_running_sync.chain*``
    * - ``clk_usb``
      - ``clk_core``
      - USB domain in reset (``PORT_STATUS[24]``)
      - two flops
      - 16.7 ns
+     - ``* -> usb_reset_state.chain*``
    * - ``clk_core``
      - ``clk_usb``
      - trace buffer write pointer (14 bits)
      - Gray pointer, two flops
      - 16.7 ns
+     - ``trace.capture.* -> trace.write_gray_to_usb.chain*``
    * - ``clk_usb``
      - ``clk_core``
      - records read in the capture (14 bits), back to 0 at a rewind, an arm or a usb reset
      - Gray count, two flops, used when two samples agree
      - 16.7 ns
+     - ``trace.bridge.* -> trace.read_count_to_core.chain*``
    * - ``clk_core``
      - ``clk_usb``
      - capture view (state, first record, trigger position and flags, arm and command done)
      - held stable while a toggle announces it, toggle on two flops
      - 16.7 ns
+     - ``trace.capture.view* -> trace.*`` ``trace.capture.view* -> usb_*``
    * - ``clk_usb``
      - ``clk_core``
      - view answer, arm answer
      - toggles, two flops
      - 16.7 ns
+     - ``trace.bridge.* -> trace.view_answer_to_core.chain*`` ``trace.bridge.* -> trace.arm_answer_to_core.chain*``
    * - ``clk_core``
      - ``clk_usb``
      - arm request
      - toggle, two flops
      - 16.7 ns
+     - ``trace.capture.* -> trace.arm_request_to_usb.chain*``
    * - ``clk_usb``
      - ``clk_core``
      - bridge command (arm, disarm, trigger), its 2-bit code held stable
      - toggle, two flops
      - 16.7 ns
+     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.capture.command_* -> trace.*`` ``trace.capture.command_* -> host.registers.*``
    * - ``clk_tx``
      - ``clk_core``
      - transmit report into trace capture (length, bad FCS)
      - sampled on the report pulse, as the counters do
      - 8 ns
+     - ``tx_port[*].port.report_* -> trace.capture.*``
    * - ``clk_core``
      - ``clk_usb``
      - ``PORT_RESET[16]``
      - asynchronous assert, two-flop release
      - none, reset input
+     - ``* -> usb_reset.chain*``
    * - pins
      - ``clk_core``
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - two flops
      - none, asynchronous inputs
+     - ``spi_* -> *pin_sync.chain*``
    * - ``clk_core``
      - ``mdc`` (ASIC side)
      - MDIO start toggle, command fields held while busy
      - two flops for the toggle
      - 20 ns
+     - none, ASIC side only
    * - ``mdc`` (ASIC side)
      - ``clk_core``
      - MDIO done toggle, read data held until the next command
      - two flops for the toggle, data sampled on it
      - 20 ns
+     - none, ASIC side only
+   * - pins
+     - every clock
+     - ``rst_n`` and the PLL lock, into every reset synchronizer
+     - asynchronous assert, two-flop release
+     - none, reset input
+     - ``rst_n* -> *``
+   * - every write clock
+     - every read clock
+     - storage RAM of every dual-clock FIFO and of the trace buffer
+     - a word is read only after its write pointer has crossed
+     - none
+     - ``*fifo.storage.* -> *`` ``trace.buffer.* -> trace.buffer.*``
 
 Each receive row applies to all eight receive ports, each transmit row to all
 eight transmit ports and each SRAM row to all three controllers. The two
@@ -369,11 +415,103 @@ Routed delay check
 ~~~~~~~~~~~~~~~~~~
 
 ``flow/post_route.py`` runs inside nextpnr after every place and route
-(``make pnr``). It lists every path from a flip-flop on one clock to the data
-input of a flip-flop on another, directly or through one LUT, with its routed
-delay and its bound, and writes them to ``crossings.txt`` in the seed's build
-folder. A path over its bound, or between clocks it does not know, is
-reported as a failure. Asynchronous reset inputs and RAM paths are not listed. A path
-that continues through a carry chain, such as the transmit report into its
-counters, is measured only up to its first LUT. The figures of each place
-and route run are recorded with it in ``runs/``.
+(``make pnr``) and writes ``crossings.txt`` to the seed's build folder. It
+walks the routed netlist once. Every register output starts a path: a
+flip-flop, a block RAM output on the clock of its port, an I/O register, the
+write clock of a distributed RAM, and an input pin. The path is followed
+through any number of LUTs, carry cells and distributed RAM read ports to
+every register input on another clock. The inputs are the data, enable and
+synchronous reset pins of a flip-flop, the pins of a block RAM port on that
+port's clock, the data pins of an I/O register and the write pins of a
+distributed RAM. Each row gives the longest path from one source to one
+destination, measured as the sum of the routed net delays and an upper bound
+of every cell delay on the way, including the clock-to-out of the source.
+
+.. list-table:: Cell delay bounds, speed grade 8
+   :header-rows: 1
+
+   * - Cell and arc
+     - Bound
+   * - flip-flop clock to Q
+     - 0.40 ns
+   * - LUT input to F
+     - 0.20 ns
+   * - LUT input to the wide multiplexer output, carry input to F
+     - 0.35 ns to 0.36 ns
+   * - carry cell input to carry output
+     - 0.40 ns
+   * - carry input to carry output
+     - 0.07 ns
+   * - block RAM clock to output
+     - 4.40 ns
+   * - I/O register clock to output
+     - 0.55 ns
+   * - distributed RAM write clock to F
+     - 4.40 ns, assumed
+
+The flow self-test compares every bound with the largest figure of its arc
+that nextpnr writes into its SDF file for a small design. nextpnr has no
+arc from the write clock of a distributed RAM to its output, so that bound
+is taken as the block RAM's, which no fabric cell reaches.
+
+.. list-table:: Kinds of crossing row
+   :header-rows: 1
+
+   * - Kind
+     - Destination
+     - Bound
+   * - ``sync``
+     - the first flop of a synchronizer, which has no enable and whose output feeds only data inputs of flip-flops on its own clock that have no enable either
+     - the shorter of the two periods
+   * - ``data``
+     - any other register input, such as data sampled on an announcing toggle
+     - the shorter of the two periods
+   * - ``reset``
+     - an asynchronous reset pin
+     - none
+   * - ``ram``
+     - a RAM written on one clock and read on another (block RAM with ``CLKA`` and ``CLKB`` on two clocks, or a distributed RAM read into another clock)
+     - none, the word is read only after its pointer has crossed
+
+Input pins are reported only where they reach a synchronizer or a reset.
+Other input pins belong to synchronous interfaces, whose timing is in the
+Budgets guide. ``scripts/timing_report.py`` checks the rows against the
+Clock crossings table above. A row must match the Report rows pattern of a
+listed crossing (``source -> destination``, with ``*`` for any text and a
+match at any level of the instance path), and every pattern must match at
+least one row, or the summary fails. A ``sync`` row that passes through a
+LUT fails unless it matches the table below, which gives the reason why
+that logic cannot glitch.
+
+.. list-table:: Logic in front of a synchronizer
+   :header-rows: 1
+
+   * - Report rows
+     - Proof
+   * - ``* -> usb_reset_state.chain*``
+     - The LUT inverts the last flop of the USB reset synchronizer and has no other input, so its output changes exactly once for each change of that flop.
+
+Hold
+~~~~
+
+nextpnr 0.11.1 prints hold violations only when it finds some, as
+``N Hold/min time violations`` followed by one path report per violation
+whose last line, ``hold``, gives the slack. Its analysis includes the routed
+delay of the clock to every register. The summary therefore computes the
+worst hold slack of every clock from nextpnr's own figures. It takes the
+least arrival time of every register input from the detailed timing report
+(``--detailed-timing-report``) and subtracts the routed clock delay and the
+hold time of that input from the SDF file (``--sdf``), which is the rule
+that nextpnr applies. Each violation that nextpnr lists is computed again
+the same way, and the two figures must agree within 0.015 ns. A net that
+carries arrivals of two clocks is charged with the smaller one.
+
+nextpnr 0.11.1 applies the delay between related clocks (two clocks with one
+common driver, for example a clock taken through a LUT) with the wrong sign.
+It reports a hold violation where the launch clock is the late one and
+misses the real one where the capture clock is late. The summary fails on
+any path between related clocks, which nextpnr shows as a ``clk-to-clk``
+step. In this design every clock is a PLL output or a pin, so no two clocks
+are related.
+
+The figures of each place and route run are recorded with it in ``runs/``.

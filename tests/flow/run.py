@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+# Self-test of the place and route checks
+
+import ast
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+BUILD = os.path.join(os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build"))), "flow-test")
+NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8"]
+REPORT = [sys.executable, os.path.join(ROOT, "scripts", "timing_report.py")]
+TIME_LIMIT = 120
+
+results = []
+
+
+def step(message):
+    print(f"flow: {message}", flush=True)
+
+
+def record(name, ok, detail=""):
+    results.append(ok)
+    print(f"flow: case {name} {'passed' if ok else 'FAILED'}{': ' + detail if detail else ''}", flush=True)
+
+
+def run(command, **options):
+    return subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT, **options)
+
+
+def place_and_route(name, design, top, lpf, define=None):
+    folder = os.path.join(BUILD, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    netlist = os.path.join(folder, "synth.json")
+    step(f"{name}: synthesis of {os.path.basename(design)}{' with ' + define if define else ''}")
+    cells = os.path.join(ROOT, "flow", "ecp5_io_cells.sv")
+    read = f"read_verilog -lib {cells}; read_verilog {'-D' + define + ' ' if define else ''}{design}"
+    synthesis = run(["yosys", "-q", "-p", f"{read}; synth_ecp5 -top {top} -json {netlist}"])
+    if synthesis.returncode != 0:
+        raise RuntimeError(f"yosys failed on {design}: {synthesis.stderr[-2000:]}")
+    step(f"{name}: place and route")
+    environment = dict(os.environ, CROSSINGS_REPORT=os.path.join(folder, "crossings.txt"))
+    command = NEXTPNR + ["--json", netlist, "--lpf", lpf, "--seed", "1",
+                         "--post-route", os.path.join(ROOT, "flow", "post_route.py"),
+                         "--report", os.path.join(folder, "report.json"), "--detailed-timing-report",
+                         "--sdf", os.path.join(folder, "timing.sdf"),
+                         "--textcfg", os.path.join(folder, "top.config"),
+                         "--log", os.path.join(folder, "nextpnr.log")]
+    routing = run(command, env=environment)
+    log = open(os.path.join(folder, "nextpnr.log")).read()
+    if "Info: Program finished normally." not in log:
+        raise RuntimeError(f"nextpnr did not finish on {design}: {routing.stderr[-2000:]}")
+    return folder
+
+
+def summary(folders, crossing_list):
+    folders = folders if isinstance(folders, list) else [folders]
+    outcome = run(REPORT + ["--crossing-list", crossing_list] + folders)
+    return outcome.returncode, outcome.stdout + outcome.stderr
+
+
+def expect(name, folders, crossing_list, passes, needles=()):
+    code, text = summary(folders, crossing_list)
+    missing = [needle for needle in needles if needle not in text]
+    ok = (code == 0) == passes and not missing and "Traceback" not in text
+    detail = ""
+    if not ok:
+        detail = f"exit {code}, missing {missing}\n{text}"
+    record(name, ok, detail)
+    return text
+
+
+def broken_copy(source, name, change):
+    folder = os.path.join(BUILD, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(source, folder)
+    change(folder)
+    return folder
+
+
+def edit(path, function):
+    text = open(path).read()
+    open(path, "w").write(function(text))
+
+
+def check_cell_bounds(folder):
+    # every arc that nextpnr writes must stay under the bound post_route.py uses
+    source = open(os.path.join(ROOT, "flow", "post_route.py")).read()
+    tables = {}
+    for node in ast.parse(source).body:
+        if isinstance(node, ast.Assign) and getattr(node.targets[0], "id", "") in ("LAUNCH_DELAY", "LOGIC_DELAY"):
+            tables[node.targets[0].id] = ast.literal_eval(node.value)
+    text = open(os.path.join(folder, "timing.sdf")).read()
+    problems = []
+    checked = 0
+    for block in text.split("(CELL\n")[1:]:
+        cell_type = re.search(r'CELLTYPE "([^"]+)"', block).group(1)
+        for start, end, triple in re.findall(r"\(IOPATH (\S+) (\S+) \(([\d.:]+)\)", block):
+            worst = float(triple.split(":")[-1]) / 1000.0
+            if cell_type in ("DCCA", "TRELLIS_RAMW"):
+                bound = 0.05
+            elif cell_type == "TRELLIS_COMB":
+                bound = tables["LOGIC_DELAY"].get((start, end))
+            elif cell_type == "DP16KD":
+                bound = tables["LAUNCH_DELAY"].get((cell_type, end[:2]))
+            else:
+                bound = tables["LAUNCH_DELAY"].get((cell_type, end.rstrip("0123456789")))
+            checked += 1
+            if bound is None or worst > bound:
+                problems.append(f"{cell_type} {start} -> {end}: {worst:.3f} ns against {bound}")
+    return checked, sorted(set(problems))
+
+
+def main():
+    started = time.time()
+    os.makedirs(BUILD, exist_ok=True)
+    for tool in ("yosys", "nextpnr-ecp5"):
+        if shutil.which(tool) is None:
+            record(f"tool {tool}", False, "not on PATH")
+            print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
+            sys.exit(1)
+
+    crossing_design = os.path.join(HERE, "crossing_top.v")
+    crossing_lpf = os.path.join(HERE, "crossing_top.lpf")
+    crossing_list = os.path.join(HERE, "crossing_list.rst")
+    hold_design = os.path.join(HERE, "hold_top.v")
+    hold_lpf = os.path.join(HERE, "hold_top.lpf")
+    hold_list = os.path.join(HERE, "hold_list.rst")
+    try:
+        good = place_and_route("good", crossing_design, "crossing_top", crossing_lpf)
+        bad = place_and_route("bad_crossing", crossing_design, "crossing_top", crossing_lpf, "BAD_CROSSING")
+        hold = place_and_route("hold_plant", hold_design, "hold_top", hold_lpf)
+        late = place_and_route("hold_late_capture", hold_design, "hold_top", hold_lpf, "LATE_CAPTURE")
+    except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
+        record("place and route of the test designs", False, str(error))
+        print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
+        sys.exit(1)
+
+    # the good design passes, with a hold figure per clock
+    text = expect("good design passes", good, crossing_list, True,
+                  ["hold clk_core ", "hold clk_tx ", "1 passed, 0 failed"])
+    kinds = {line.split()[2] for line in open(os.path.join(good, "crossings.txt")) if not line.startswith("#")}
+    record("crossing kinds seen", {"sync", "data", "ram", "reset"} <= kinds, f"kinds {sorted(kinds)}")
+    rows = [line.split() for line in open(os.path.join(good, "crossings.txt")) if not line.startswith("#")]
+    wanted = {
+        "block RAM input on the other port's clock": lambda row: row[2] == "data" and row[7] == "block_cells.0.0",
+        "block RAM output into another clock": lambda row: row[2] == "data" and row[6] == "block_cells.0.0",
+        "block RAM on two clocks": lambda row: row[2] == "ram" and row[6] == "block_cells.0.0",
+        "distributed RAM read into another clock": lambda row: row[2] == "ram" and "DPRAM" in row[6],
+        "input DDR register into another clock": lambda row: row[6] == "ddr_in$tr_io$IOL",
+        "output DDR register from another clock": lambda row: row[7] == "ddr_out$tr_io$IOL",
+        "input register into another clock": lambda row: row[6] == "single_in$tr_io$IOL",
+        "output register from another clock": lambda row: row[7] == "single_out$tr_io$IOL",
+    }
+    for name, test in wanted.items():
+        record(f"row for {name}", any(test(row) for row in rows))
+    deep = [row for row in rows if int(row[8]) > 3]
+    record("paths through more than three cells measured to their end", bool(deep), f"{len(deep)} rows")
+    checked, problems = check_cell_bounds(good)
+    record("cell delay bounds cover the SDF arcs", checked > 0 and not problems,
+           f"{checked} arcs checked" + ("; " + "; ".join(problems) if problems else ""))
+
+    # planted faults in the design
+    expect("logic in front of a synchronizer fails", bad, crossing_list, False,
+           ["logic in front of a synchronizer: ", "0 passed, 1 failed"])
+    text = expect("planted hold violation fails", hold, hold_list, False,
+                  ["1 hold violations", "recomputed", "0 passed, 1 failed"])
+    log = open(os.path.join(hold, "nextpnr.log")).read()
+    record("nextpnr reports the planted hold violation",
+           "1 Hold/min time violations" in log and "the figures disagree" not in text)
+    expect("late capture clock fails as related clocks", late, hold_list, False,
+           ["paths between related clocks", "0 passed, 1 failed"])
+    record("nextpnr 0.11.1 is silent on the late capture clock",
+           "Hold/min time violation" not in open(os.path.join(late, "nextpnr.log")).read())
+
+    # broken run folders
+    def truncate_log(folder):
+        path = os.path.join(folder, "nextpnr.log")
+        lines = open(path).read().splitlines()
+        cut = max(index for index, line in enumerate(lines) if line.startswith("Info: Routing complete."))
+        open(path, "w").write("\n".join(lines[:cut + 3]) + "\n")
+
+    expect("truncated log fails", broken_copy(good, "truncated_log", truncate_log), crossing_list, False,
+           ["nextpnr did not finish", "no clock figures after routing"])
+    expect("missing report.json fails",
+           broken_copy(good, "missing_report", lambda folder: os.remove(os.path.join(folder, "report.json"))),
+           crossing_list, False, ["cannot read report.json"])
+    expect("missing SDF file fails",
+           broken_copy(good, "missing_sdf", lambda folder: os.remove(os.path.join(folder, "timing.sdf"))),
+           crossing_list, False, ["cannot read the SDF file", "hold slack could not be computed"])
+
+    def rename_clock(folder):
+        for name in ("nextpnr.log", "report.json"):
+            edit(os.path.join(folder, name), lambda text: text.replace("clk_tx", "clk_spare"))
+
+    expect("unknown clock name fails", broken_copy(good, "unknown_clock", rename_clock), crossing_list, False,
+           ["unknown clock clk_spare"])
+
+    def unparsed_line(folder):
+        edit(os.path.join(folder, "nextpnr.log"),
+             lambda text: re.sub(r"(Max frequency for clock\s+'[^']+': )([\d.]+)( MHz \(PASS)",
+                                 r"\1fast\3", text))
+
+    expect("unparsed clock line fails", broken_copy(good, "unparsed_line", unparsed_line), crossing_list, False,
+           ["unparsed clock line"])
+
+    def unfinished(folder):
+        path = os.path.join(folder, "nextpnr.log")
+        lines = open(path).read().splitlines()
+        cut = min(index for index, line in enumerate(lines) if line.startswith("Info: Routing.."))
+        open(path, "w").write("\n".join(lines[:cut + 2]) + "\n")
+        for name in ("report.json", "timing.sdf", "crossings.txt", "top.config"):
+            os.remove(os.path.join(folder, name))
+
+    expect("seed that did not finish fails", broken_copy(good, "unfinished", unfinished), crossing_list, False,
+           ["nextpnr did not finish", "routing did not complete", "no crossing report"])
+
+    def cut_crossings(folder):
+        edit(os.path.join(folder, "crossings.txt"), lambda text: "\n".join(text.splitlines()[:-1]) + "\n")
+
+    expect("crossing report without summary fails", broken_copy(good, "crossings_cut", cut_crossings),
+           crossing_list, False, ["crossing report has no summary line"])
+
+    # crossing list against the rows
+    extra = os.path.join(BUILD, "list_extra.rst")
+    edit_text = open(crossing_list).read().replace(
+        "     - ``toggle_a* -> toggle_sync*``", "     - ``toggle_a* -> toggle_sync*`` ``spare* -> spare*``")
+    open(extra, "w").write(edit_text)
+    expect("listed crossing without rows fails", good, extra, False,
+           ["listed crossing has no report rows: spare* -> spare*"])
+    short = os.path.join(BUILD, "list_short.rst")
+    open(short, "w").write(open(crossing_list).read().replace("``toggle_a* -> toggle_sync*``", "none, removed"))
+    expect("row without a listed crossing fails", good, short, False,
+           ["crossing not in the list: clk_tx to clk_core sync toggle_a"])
+
+    # the project's own list reads without a problem
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import timing_report
+    problems = []
+    listed = timing_report.read_crossing_list(os.path.join(ROOT, "doc", "clocks_resets.rst"), problems)
+    record("doc/clocks_resets.rst crossing list reads", listed is not None and not problems,
+           f"{len(listed['entries']) if listed else 0} patterns" + ("; " + "; ".join(problems) if problems else ""))
+
+    elapsed = time.time() - started
+    record("self-test time", elapsed < TIME_LIMIT, f"{elapsed:.0f} s")
+    print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
+    sys.exit(0 if all(results) else 1)
+
+
+if __name__ == "__main__":
+    main()

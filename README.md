@@ -57,9 +57,10 @@ The test command that CI runs is
 
 It installs what it needs (pytest, make, librsvg2-bin) and runs the pin plan
 check, lint, the model's tests, the unit testbenches, the short top-level
-testbench, the planted-fault check, and in the background synthesis and
-packing for the device. It ends with a line `N passed, N failed`. The tools
-yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog must be on PATH.
+testbench, the flow self-test, the planted-fault check, and in the background
+synthesis and packing for the device. It ends with a line `N passed, N
+failed`. The tools yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog
+must be on PATH.
 
 | Target | What it does |
 |---|---|
@@ -67,6 +68,7 @@ yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog must be on PATH.
 | `make pins` | checks `flow/pwe.lpf` against the plan in `flow/pins.py` |
 | `make lint` | Verilator lint and yosys-slang elaboration of both wrapper sides and the top level |
 | `make test-model`, `make test-unit`, `make test-short` | model tests, unit testbenches, short top-level cases |
+| `make test-flow` | self-test of the timing, hold and crossing checks on small routed designs with planted faults |
 | `make mutants` | plants the faults of `tests/mutants.tsv` and checks that each is caught |
 | `make synth`, `make pack` | `synth_ecp5` of `pwe_fpga_top`, nextpnr packing |
 | `make pnr` | place and route of the committed seed 3 (`SEED=n` for another), timing and crossing summary |
@@ -120,8 +122,8 @@ named in `runs/`. What is not listed as met is open.
 9. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well. The full-length case was not regenerated, so it does not read MAC counters 10 and 11.
 10. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
 11. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
-12. nextpnr prints hold violations only when it finds some. No planted hold violation has been shown to be reported, so "no hold violation" rests on the absence of that message.
-13. The crossing report follows at most one LUT between two flip-flops, so a longer path into a counter is measured only to its first cell.
+12. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
+13. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
 14. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
 15. After reset, the engine, the classifiers, the host and the return table clear their context tables in 10.24 us, and the VLAN maps are cleared in 81.92 us. A context register access during the first clear is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write during the second is ignored.
 16. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
