@@ -41,12 +41,20 @@ module pwe_scan_arbiter
     if (held) grant = held_grant;
   end
 
-  assign out_valid = |in_valid;
-  assign out_req   = in_req[grant];
+  // Pass the winner through a two-entry output buffer, so that neither the
+  // request nor the engine's ready crosses between the scanners and the
+  // engine in one cycle.
+  logic      pick_valid, accept, skid_valid, main_valid;
+  scan_req_t skid_req, main_req;
+
+  assign pick_valid = |in_valid;
+  assign accept     = pick_valid && !skid_valid;
+  assign out_valid  = main_valid;
+  assign out_req    = main_req;
 
   always_comb begin
     in_ready        = '0;
-    in_ready[grant] = out_ready;
+    in_ready[grant] = !skid_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,11 +62,28 @@ module pwe_scan_arbiter
       last_grant <= IW'(INPUTS - 1);
       held_grant <= '0;
       held       <= 1'b0;
-    end else if (out_valid) begin
-      held       <= !out_ready;
+    end else if (pick_valid) begin
+      held       <= !accept;
       held_grant <= grant;
-      if (out_ready) last_grant <= grant;
+      if (accept) last_grant <= grant;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!main_valid || out_ready) begin
+      main_valid <= skid_valid || accept;
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_valid || out_ready) main_req <= skid_valid ? skid_req : in_req[grant];
+    if (main_valid && !out_ready && accept) skid_req <= in_req[grant];
   end
 
 endmodule
