@@ -29,8 +29,9 @@ test-unit:
 test-short:
 	tb/run_cases.sh short
 
+# The full-length run builds the two-state pin models and the model code at -O2.
 test-full:
-	tb/run_cases.sh full
+	TB_OPT_FAST=-O2 tb/run_cases.sh -j 1 -p -d TB_LIGHT_PINS full +progress_ports +progress_ns=5000000
 
 test-flow:
 	$(PYTHON) tests/flow/run.py

@@ -37,8 +37,10 @@ Times are nanoseconds of simulation time after the testbench has released
      - receive clock of MAC stops at T for DURATION nanoseconds, ending any frame in progress
    * - ``drift T MAC PPM``
      - receive clock of MAC runs PPM parts per million fast (negative slow) from T
-   * - ``stream T PORT COUNT LENGTH CONTEXT_FIRST CONTEXT_COUNT``
-     - COUNT frames of LENGTH bytes including the FCS into network port PORT at line rate, frame *k* starting at T + *k* (LENGTH + 20) x 8 ns, cycling through CONTEXT_COUNT contexts from CONTEXT_FIRST. The frame bytes are given in ``model/README.rst``
+   * - ``stream T PORT COUNT LENGTH CONTEXT_FIRST CONTEXT_COUNT [PERIOD]``
+     - COUNT frames of LENGTH bytes including the FCS into network port PORT at line rate, frame *k* starting at T + *k* (LENGTH + 20) x 8 ns, cycling through CONTEXT_COUNT contexts from CONTEXT_FIRST. With PERIOD, every PERIOD frames of a context carry one swap, loss with a duplicate, or late packet. The frame bytes and the impairments are given in ``model/README.rst``
+   * - ``att_stream T PORT COUNT LENGTH INTERVAL``
+     - COUNT untagged frames of LENGTH bytes including the FCS into attachment port PORT, frame *k* starting at T + *k* INTERVAL ns
    * - ``usb T BYTES``
      - bytes that the host PC puts into the USB bridge at time T, as one hexadecimal string (``520000`` is a read of every record)
    * - ``end T``
@@ -69,6 +71,8 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - register read at the end whose value follows from the frames seen on overloaded ports, see `Return direction`_
    * - ``att_digest PORT COUNT SHA256``
      - in place of ``att_frame`` records for a stream, the count and SHA-256 of the frames expected on PORT
+   * - ``net_digest PORT COUNT SHA256``
+     - in place of ``net_frame`` records for an ``att_stream``, the count and SHA-256 of the frames expected on network port PORT
    * - ``read ADDRESS VALUE``
      - expected result of the next ``read`` record, in file order
    * - ``counter ADDRESS VALUE``
@@ -91,6 +95,8 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - frame seen on attachment port PORT, its first byte after the preamble at FIRST_OUT, FCS_OK 1 or 0
    * - ``net_frame PORT FIRST_OUT BYTES FCS_OK``
      - frame seen on network port PORT
+   * - ``att_digest PORT COUNT SHA256``, ``net_digest PORT COUNT SHA256``
+     - written at the end in place of the frames of a port that ``expect.txt`` checks by digest. A frame with a bad FCS on such a port is an ``error`` record
    * - ``read T ADDRESS VALUE``
      - result of a ``read`` record
    * - ``counter ADDRESS VALUE``
@@ -99,6 +105,49 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - bytes that the design sent through the bridge, the first at FIRST. A pause of more than 1 µs starts a new record
    * - ``error TEXT``
      - a model on the pins saw a protocol, timing or contention fault
+
+Full-length run
+---------------
+
+``make test-full`` runs the case of ``tests/cases/full.list``. Each
+network port receives one million 128-byte frames at line rate, one context
+per port, with one impairment in every 2,000 packets (a swap, a loss with a
+duplicate, or a packet 30 slots late) and a sequence wrap every 65,535
+packets. Each attachment port sends 870,588 untagged 128-byte frames
+alongside, one every 1,360 ns. They leave their network port as 150-byte
+frames, so that port carries them at its line rate. The case simulates
+1.184 s of traffic.
+
+The target builds the testbench with ``TB_LIGHT_PINS`` and the model code at
+``-O2``. ``TB_LIGHT_PINS`` changes the pin models in three ways:
+
+1. The SRAM data bus is a two-state net. Each pad carries the FPGA's output
+   register, the SRAM model reads the pad's tristate register across the
+   hierarchy, and it drives the pad's input buffer in the same way. A
+   contention is reported when both sides drive.
+2. The SRAM drives read data from T_CO and holds it until the next read or
+   T_CHZ, so the window from T_CLZ and the data hold after the clock are not
+   checked.
+3. Once case time starts, each receive clock edge is made on a TXC edge and
+   the receive data changes 2 ns later, where the PHY model also samples its
+   transmit pins. The receive pins are no longer made unknown outside their
+   setup and hold window, and ``drift`` records are refused.
+
+The short set never uses the define, so it still checks the timing of both
+interfaces. The testbench hashes the frames of every port that the case
+checks by digest and writes the digest instead of the frames. For each
+stream packet it also times the first byte out against the last byte in and
+prints the latency summary twice, over every frame and over frames clear of
+an impairment. A skip releases up to 16 packets at once, and the attachment
+port needs about 75 frame times to work off that backlog, so frames from
+offset 10 to 199 of each block are counted as near an impairment.
+
+``run_case.sh -p`` copies the progress lines to ``progress.log`` with the
+wall-clock time as they come. The run writes a progress line every 5 ms of
+simulated time with the frames in and out of each port. After the
+simulation, the checker runs the model once more on the whole case and on a
+shortened copy with its corner timings, which takes about as long as the
+generator did. ``runs/11-full-length.md`` has the speed and the last run.
 
 Return direction
 ----------------

@@ -179,6 +179,18 @@ def check_overloaded_port(report, port, streams, observed, tally):
     return sum(tally[stream.context][0] for stream in streams)
 
 
+def check_written_digest(report, side, port, count, digest, written):
+    """a digest that the testbench wrote in place of the frames"""
+    seen_count, seen_digest, line = written
+    if seen_count != count:
+        report.fail(f"observed line {line}: {side} port {port} sent {seen_count} frames, "
+                    f"expected {count}")
+    elif seen_digest != digest:
+        report.fail(f"observed line {line}: {side} port {port} frames differ from the "
+                    "expected digest")
+    return seen_count
+
+
 def check_digest(report, port, count, digest, observed):
     hasher = hashlib.sha256()
     for _, data, fcs_ok, line in observed:
@@ -331,7 +343,7 @@ def main():
     report.note(f"read {len(records)} stimulus records and the observed results")
 
     # rerun the model
-    digest = bool(expect.digests)
+    digest = bool(expect.digests or expect.net_digests)
     try:
         outcome = run_streams(records) if digest else run_records(records)
     except ModelError as error:
@@ -353,7 +365,13 @@ def main():
     # frames
     frames = 0
     for port in range(c.ATT_PORTS):
-        if port in expect.digests:
+        if port in expect.digests and ("att", port) in observed.digests:
+            count, value = expect.digests[port]
+            frames += check_written_digest(report, "attachment", port, count, value,
+                                           observed.digests[("att", port)])
+            if observed.frames[port]:
+                report.fail(f"attachment port {port} has frames beside its digest")
+        elif port in expect.digests:
             count, value = expect.digests[port]
             frames += check_digest(report, port, count, value, observed.frames[port])
         else:
@@ -362,7 +380,16 @@ def main():
     tally = {context: [0, 0] for context in expect.streams}
     for port in range(c.NET_PORTS):
         streams = [stream for stream in expect.streams.values() if stream.port == port]
-        if streams:
+        if port in expect.net_digests:
+            count, value = expect.net_digests[port]
+            if ("net", port) in observed.digests:
+                frames += check_written_digest(report, "network", port, count, value,
+                                               observed.digests[("net", port)])
+            else:
+                report.fail(f"network port {port} has no digest in the observed results")
+            if observed.net_frames[port]:
+                report.fail(f"network port {port} has frames beside its digest")
+        elif streams:
             frames += check_overloaded_port(report, port, streams, observed.net_frames[port],
                                             tally)
             report.note(f"network port {port} is overloaded, checked "

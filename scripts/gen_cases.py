@@ -1008,15 +1008,29 @@ SHORT["reset_usb"] = reset_case(("usb", 0))
 CHECKS = {"trace_gap": check_trace_gap}
 
 
+# One impairment in every this many packets of a full-length stream
+FULL_PERIOD = 2000
+
+
 def case_full(builder, rng, count=1000000):
     builder.setup()
     for port in range(c.NET_PORTS):
         builder.context(200 + port, port=port, loss=100)
+        builder.next_hop(port)
+        builder.return_context(200 + port, 0xC000 + port, port)
+    for port in range(c.ATT_PORTS):
+        builder.vlan_map(port, 0, 200 + port)
     start = builder.host_free + 2 * US
     wire = (8 + 128 + 12) * c.BYTE_NS
+
+    # Return frames of 128 bytes leave as 150 bytes, so each attachment port
+    # sends one every 170 byte times, the rate of its network port.
+    interval = (8 + 150 + 12) * c.BYTE_NS
+    returns = count * wire // interval
     for port in range(c.NET_PORTS):
-        builder.raw(start, f"stream {start:.0f} {port} {count} 128 {200 + port} 1")
-    builder.end(start + count * wire + 200 * US)
+        builder.raw(start, f"stream {start:.0f} {port} {count} 128 {200 + port} 1 {FULL_PERIOD}")
+        builder.raw(start, f"att_stream {start:.0f} {port} {returns} 128 {interval}")
+    builder.end(start + max(count * wire, returns * interval) + 200 * US)
 
 
 # writing

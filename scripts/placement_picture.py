@@ -18,7 +18,7 @@ UNITS = [
     ("scanner[", "#8c564b", "scanners"),
     ("egress[", "#e377c2", "egress readers"),
     ("host.", "#bcbd22", "host"),
-    ("return_path.", "#8c6d31", "return direction"),
+    ("return_path.", "#ffd700", "return direction"),
     ("trace.", "#393b79", "trace capture"),
 ]
 

@@ -10,6 +10,7 @@ shift 2
 [ $# -gt 0 ] && shift
 library=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
 # The netlist run sets TB_CELLS empty and lists its cell models itself.
+# TB_OPT_FAST sets the C++ optimization of the model, Verilator's own unless set.
 cells=${TB_CELLS-$library/cells_sim.v}
 
 # check the inputs
@@ -57,7 +58,10 @@ stamp="$out/obj/tb_top"
 phase=""
 [ -n "${SRAM_CLOCK_PHASE-34}" ] && phase="+define+SRAM_CLOCK_PHASE=${SRAM_CLOCK_PHASE-34}"
 
-echo "$top $phase $design $* $bench" > "$out/sources.new"
+make_flags=""
+[ -n "${TB_OPT_FAST-}" ] && make_flags="OPT_FAST=$TB_OPT_FAST"
+
+echo "$top $phase $make_flags $design $* $bench" > "$out/sources.new"
 if [ -x "$stamp" ] && cmp -s "$out/sources.new" "$out/sources.txt" &&
    [ -z "$(find $design $bench "$list" -newer "$stamp" 2>/dev/null | head -n 1)" ]; then
   echo "build: $stamp is up to date"
@@ -70,7 +74,7 @@ if ! verilator --binary --timing -j 0 --build-jobs "$(nproc)" \
     --timescale-override 1ns/1fs --x-assign unique --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_top +define+PWE_TOP=$top +define+NO_INCLUDES $phase \
-    -I"$library" --Mdir "$out/obj" -o tb_top "$@" \
+    -I"$library" --Mdir "$out/obj" -o tb_top ${make_flags:+-MAKEFLAGS "$make_flags"} "$@" \
     $cells $design $bench > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -n 20 >&2
   echo "build: failed, see $out/build.log" >&2

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Run one test case through the top-level testbench
-# usage: tb/run_case.sh [-l FILELIST] [-t TOP] [-c CASE_DIR] [-n] [-s] [-b BUILD] CASE [SIMULATOR_ARGUMENT...]
+# usage: tb/run_case.sh [-l FILELIST] [-t TOP] [-c CASE_DIR] [-n] [-s] [-p] [-b BUILD] CASE [SIMULATOR_ARGUMENT...]
 #   -l  file list, rtl/files_fpga.f unless given (rtl/files_asic.f builds the ASIC side)
 #   -t  top-level module, pwe_fpga_top unless given
 #   -c  folder of the case files, tests/cases/CASE unless given
 #   -n  leave out scripts/check_case.py, for self-tests that check on their own
 #   -s  skip the build, which tb/run_cases.sh has done already
+#   -p  copy the progress lines to progress.log as they come, each with the wall-clock time
 #   -b  build folder, build/testbench/LIST-TOP unless given
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -15,13 +16,15 @@ case_dir=""
 check=1
 build_first=1
 build=""
-while getopts "l:t:c:nsb:" option; do
+progress=0
+while getopts "l:t:c:nspb:" option; do
   case $option in
     l) list=$OPTARG ;;
     t) top=$OPTARG ;;
     c) case_dir=$OPTARG ;;
     n) check=0 ;;
     s) build_first=0 ;;
+    p) progress=1 ;;
     b) build=$OPTARG ;;
     *) exit 2 ;;
   esac
@@ -55,8 +58,23 @@ observed=$out/observed.txt
 rm -f "$observed"
 echo "run_case: running $case_name, log in $out/sim.log"
 status=0
-"$build/obj/tb_top" +case_dir="$case_dir" +observed="$observed" \
-  +verilator+seed+1 +verilator+rand+reset+2 "$@" > "$out/sim.log" 2>&1 || status=$?
+if [ $progress -eq 0 ]; then
+  "$build/obj/tb_top" +case_dir="$case_dir" +observed="$observed" \
+    +verilator+seed+1 +verilator+rand+reset+2 "$@" > "$out/sim.log" 2>&1 || status=$?
+else
+  : > "$out/sim.log"
+  "$build/obj/tb_top" +case_dir="$case_dir" +observed="$observed" \
+    +verilator+seed+1 +verilator+rand+reset+2 "$@" > "$out/sim.log" 2>&1 &
+  simulation=$!
+  echo "run_case: simulation $simulation, progress in $out/progress.log"
+  tail --pid=$simulation -n +1 -F "$out/sim.log" 2>/dev/null | while IFS= read -r line; do
+    case $line in
+      *progress:*|*testbench:*|*Verilator:*|*latency*) echo "$(date '+%F %T') $line" ;;
+    esac
+  done > "$out/progress.log" &
+  wait $simulation || status=$?
+  wait
+fi
 grep -E 'testbench:|progress:|watchdog|error' "$out/sim.log" | head -n 40 || true
 sed -n '/^Port /,$p' "$out/sim.log" | grep -v '^- ' || true
 if [ $status -ne 0 ] || ! grep -q 'testbench: run complete' "$out/sim.log"; then

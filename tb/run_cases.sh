@@ -1,11 +1,13 @@
 #!/bin/bash
 # Run a set of test cases through the top-level testbench
-# usage: tb/run_cases.sh [-l FILELIST] [-j JOBS] [-d DEFINE] [-c] SET [SIMULATOR_ARGUMENT...]
+# usage: tb/run_cases.sh [-l FILELIST] [-j JOBS] [-d DEFINE] [-c] [-p] SET [SIMULATOR_ARGUMENT...]
 #   SET  short or full, the cases named in tests/cases/SET.list
 #   -l   file list, rtl/files_fpga.f unless given
 #   -j   cases run at once, 8 unless given
 #   -d   Verilog define for a diagnostic build, NAME or NAME=VALUE, repeatable
 #   -c   build with line coverage, each case writing its coverage.dat
+#   -p   log each case's progress lines with the wall-clock time
+# The testbench is built under $BUILD/testbench, build/ unless BUILD is set.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 list=$root/rtl/files_fpga.f
@@ -14,12 +16,14 @@ jobs=8
 defines=""
 variant=""
 coverage=0
-while getopts "l:j:d:c" option; do
+progress=""
+while getopts "l:j:d:cp" option; do
   case $option in
     l) list=$(cd "$(dirname "$OPTARG")" && pwd)/$(basename "$OPTARG") ;;
     j) jobs=$OPTARG ;;
     c) coverage=1; defines="$defines --coverage-line"; variant="$variant-coverage" ;;
     d) defines="$defines +define+$OPTARG"; variant="$variant-$(echo "$OPTARG" | tr -c 'A-Za-z0-9\n' '_')" ;;
+    p) progress=-p ;;
     *) exit 2 ;;
   esac
 done
@@ -61,7 +65,9 @@ echo "run_cases: $count cases of the $set_name set from $source_text, $jobs at o
 
 # build once
 start=$(date +%s)
-build=$root/build/testbench/$(basename "$list" .f)-$top$variant
+build_root=${BUILD:-$root/build}
+case $build_root in /*) ;; *) build_root=$PWD/$build_root ;; esac
+build=$build_root/testbench/$(basename "$list" .f)-$top$variant
 # shellcheck disable=SC2086
 if ! "$root/tb/build.sh" "$build" "$list" "$top" $defines; then
   echo "run_cases: FAIL, the testbench does not build"
@@ -73,14 +79,15 @@ echo "run_cases: build took $(( $(date +%s) - start )) s"
 results=$build/results-$set_name
 rm -rf "$results"
 mkdir -p "$results"
-export root list top results build coverage
+export root list top results build coverage progress
 run_one() {
   name=$1
   shift
   begin=$(date +%s)
   mkdir -p "$results/$name"
   [ "$coverage" -eq 0 ] || set -- "$@" "+verilator+coverage+file+$results/$name/coverage.dat"
-  if "$root/tb/run_case.sh" -s -b "$build" -l "$list" -t "$top" "$name" +quiet "$@" \
+  # shellcheck disable=SC2086
+  if "$root/tb/run_case.sh" -s $progress -b "$build" -l "$list" -t "$top" "$name" +quiet "$@" \
       > "$results/$name/run.log" 2>&1; then
     verdict=PASS
   else

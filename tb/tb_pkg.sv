@@ -2,6 +2,8 @@
 
 package tb_pkg;
 
+  typedef class sha256;
+
   // run state
   realtime time_zero = 0.0;
   bit      started   = 1'b0;
@@ -34,8 +36,25 @@ package tb_pkg;
   longint  latency_over  = 0;
   bit      print_latency = 1'b1;
 
-  // ports checked by digest, whose frames are written but not printed
+  // Ports checked by digest. The testbench hashes their frames as the model
+  // does and writes the digest in place of the frames, index 0 network.
   bit      digest_port [4];
+  bit      net_digest_port [4];
+  sha256   digest [2][4];
+  longint  digest_count [2][4];
+
+  // Last byte in of each stream packet by context and sequence, kept until
+  // its frame leaves, for the latency of ports checked by digest. A packet
+  // whose slot lies near an impairment is left out of the prompt figures.
+  // The 16 packets that a skip releases at once keep the attachment port busy
+  // for about 75 packets after it, so near means offsets 10 to 199.
+  realtime stream_last_in [int];
+  bit      stream_prompt [int];
+  longint  stream_latency_count [2];
+  realtime stream_latency_sum [2];
+  realtime stream_latency_max [2];
+  longint  stream_latency_over [2];
+  longint  stream_latency_unmatched = 0;
 
   function automatic realtime now_ns();
     return $realtime - time_zero;
@@ -69,6 +88,101 @@ package tb_pkg;
     return 8'hxx;
 `endif
   endfunction
+
+  // SHA-256 of a byte stream, for the digests of long runs
+  localparam logic [31:0] SHA256_K [64] = '{
+    32'h428a2f98, 32'h71374491, 32'hb5c0fbcf, 32'he9b5dba5, 32'h3956c25b, 32'h59f111f1,
+    32'h923f82a4, 32'hab1c5ed5, 32'hd807aa98, 32'h12835b01, 32'h243185be, 32'h550c7dc3,
+    32'h72be5d74, 32'h80deb1fe, 32'h9bdc06a7, 32'hc19bf174, 32'he49b69c1, 32'hefbe4786,
+    32'h0fc19dc6, 32'h240ca1cc, 32'h2de92c6f, 32'h4a7484aa, 32'h5cb0a9dc, 32'h76f988da,
+    32'h983e5152, 32'ha831c66d, 32'hb00327c8, 32'hbf597fc7, 32'hc6e00bf3, 32'hd5a79147,
+    32'h06ca6351, 32'h14292967, 32'h27b70a85, 32'h2e1b2138, 32'h4d2c6dfc, 32'h53380d13,
+    32'h650a7354, 32'h766a0abb, 32'h81c2c92e, 32'h92722c85, 32'ha2bfe8a1, 32'ha81a664b,
+    32'hc24b8b70, 32'hc76c51a3, 32'hd192e819, 32'hd6990624, 32'hf40e3585, 32'h106aa070,
+    32'h19a4c116, 32'h1e376c08, 32'h2748774c, 32'h34b0bcb5, 32'h391c0cb3, 32'h4ed8aa4a,
+    32'h5b9cca4f, 32'h682e6ff3, 32'h748f82ee, 32'h78a5636f, 32'h84c87814, 32'h8cc70208,
+    32'h90befffa, 32'ha4506ceb, 32'hbef9a3f7, 32'hc67178f2
+  };
+
+  class sha256;
+    logic [31:0]  state [8];
+    byte unsigned block [64];
+    int           fill;
+    longint       total;
+
+    function new();
+      state = '{32'h6a09e667, 32'hbb67ae85, 32'h3c6ef372, 32'ha54ff53a, 32'h510e527f,
+                32'h9b05688c, 32'h1f83d9ab, 32'h5be0cd19};
+      fill = 0;
+      total = 0;
+    endfunction
+
+    function void compress();
+      logic [31:0] w [64];
+      logic [31:0] a, b, c, d, e, f, g, h, t1, t2;
+      for (int i = 0; i < 16; i++)
+        w[i] = {block[4*i], block[4*i + 1], block[4*i + 2], block[4*i + 3]};
+      for (int i = 16; i < 64; i++)
+        w[i] = w[i - 16] + ({w[i - 15][6:0], w[i - 15][31:7]} ^ {w[i - 15][17:0], w[i - 15][31:18]}
+                            ^ (w[i - 15] >> 3))
+               + w[i - 7] + ({w[i - 2][16:0], w[i - 2][31:17]} ^ {w[i - 2][18:0], w[i - 2][31:19]}
+                             ^ (w[i - 2] >> 10));
+      {a, b, c, d, e, f, g, h} = {state[0], state[1], state[2], state[3], state[4], state[5],
+                                  state[6], state[7]};
+      for (int i = 0; i < 64; i++) begin
+        t1 = h + ({e[5:0], e[31:6]} ^ {e[10:0], e[31:11]} ^ {e[24:0], e[31:25]})
+             + ((e & f) ^ (~e & g)) + SHA256_K[i] + w[i];
+        t2 = ({a[1:0], a[31:2]} ^ {a[12:0], a[31:13]} ^ {a[21:0], a[31:22]})
+             + ((a & b) ^ (a & c) ^ (b & c));
+        h = g;
+        g = f;
+        f = e;
+        e = d + t1;
+        d = c;
+        c = b;
+        b = a;
+        a = t1 + t2;
+      end
+      state[0] += a;
+      state[1] += b;
+      state[2] += c;
+      state[3] += d;
+      state[4] += e;
+      state[5] += f;
+      state[6] += g;
+      state[7] += h;
+    endfunction
+
+    function void add(byte unsigned value);
+      block[fill] = value;
+      fill++;
+      total++;
+      if (fill == 64) begin
+        compress();
+        fill = 0;
+      end
+    endfunction
+
+    function void add_text(string text);
+      for (int i = 0; i < text.len(); i++) add(text.getc(i));
+    endfunction
+
+    // pad a copy, so the stream can go on after a look at its digest
+    function string hex();
+      sha256  copy = new();
+      longint bits = total * 8;
+      string  text = "";
+      copy.state = state;
+      copy.block = block;
+      copy.fill = fill;
+      copy.total = total;
+      copy.add(8'h80);
+      while (copy.fill != 56) copy.add(8'h00);
+      for (int i = 7; i >= 0; i--) copy.add(bits[8*i +: 8]);
+      for (int i = 0; i < 8; i++) text = {text, $sformatf("%08x", copy.state[i])};
+      return text;
+    endfunction
+  endclass
 
   // report a fault seen on the pins
   function automatic void error(string source, string text);
@@ -182,6 +296,50 @@ package tb_pkg;
     return 1'b1;
   endfunction
 
+  // Number of the packet sent in slot SLOT of one context of a stream, 0 on.
+  // With a period, every block of PERIOD slots has one impairment at offset
+  // 10, chosen by the block and KIND: a swap of two packets, a loss with a
+  // duplicate of the packet after it, or a packet that comes 30 slots late.
+  function automatic longint stream_number(longint slot, int period, int kind);
+    longint block;
+    longint offset;
+    longint base;
+    if (period == 0) return slot;
+    block = slot / period;
+    offset = slot % period;
+    base = block * period;
+    case ((block + kind) % 3)
+      0: if (offset == 10) return base + 11;
+         else if (offset == 11) return base + 10;
+      1: if (offset == 10) return base + 11;
+      default: if (offset >= 10 && offset < 40) return base + offset + 1;
+               else if (offset == 40) return base + 10;
+    endcase
+    return base + offset;
+  endfunction
+
+  // Frame K of an att_stream record, untagged, without its FCS
+  function automatic void att_stream_frame(input int length, input int k,
+                                           ref byte unsigned data[$]);
+    logic [15:0] salt = 16'(k);
+    data.delete();
+    data.push_back(8'h02);
+    data.push_back(8'h00);
+    data.push_back(8'h00);
+    data.push_back(8'haa);
+    data.push_back(salt[15:8]);
+    data.push_back(salt[7:0]);
+    data.push_back(8'h02);
+    data.push_back(8'h00);
+    data.push_back(8'h00);
+    data.push_back(8'hbb);
+    data.push_back(salt[15:8]);
+    data.push_back(salt[7:0]);
+    data.push_back(8'h08);
+    data.push_back(8'h00);
+    for (int i = 0; i < length - 4 - 14; i++) data.push_back(8'(11 * i + salt));
+  endfunction
+
   // Frame of a stream record, bytes destination address to the end of the
   // payload, LENGTH counting the FCS too.
   function automatic void stream_frame(input logic [47:0] destination, input int label_base,
@@ -244,14 +402,24 @@ package tb_pkg;
     out_frames[side][port]++;
     out_bytes[side][port] += length + 4;
     out_last[side][port] = first_out + (length + 4) * 8.0;
+
+    // hash a port checked by digest, timing its stream packets
+    if (network ? net_digest_port[port] : digest_port[port]) begin
+      if (digest[side][port] == null) digest[side][port] = new();
+      digest[side][port].add_text(hex);
+      digest[side][port].add(8'h0a);
+      digest_count[side][port]++;
+      if (!fcs_ok) error($sformatf("%s%0d", side_name(network), port), "frame with a bad FCS");
+      if (!network) stream_latency(first_out, hex);
+      return;
+    end
+
     if (observed_fd != 0)
       $fdisplay(observed_fd, "%s_frame %0d %0d %s %0d", side_name(network), port, first_ns, hex,
                 fcs_ok);
 
     // latency against the next expected attachment frame
-    if (!network && digest_port[port]) begin
-      // checked by digest only
-    end else if (!network) begin
+    if (!network) begin
       if (expected_last_in[port].size() == 0) begin
         if (print_latency)
           $display("[%0.3f ns] att%0d: frame of %0d bytes out, none expected", first_out, port,
@@ -276,6 +444,45 @@ package tb_pkg;
     end
   endfunction
 
+  function automatic void stream_latency(realtime first_out, string hex);
+    int      key;
+    realtime latency;
+    if (hex.len() < 8) return;
+    key = int'(hex.substr(0, 3).atohex()) * 65536 + int'(hex.substr(4, 7).atohex());
+    if (!stream_last_in.exists(key)) begin
+      stream_latency_unmatched++;
+      return;
+    end
+    latency = first_out - stream_last_in[key];
+    for (int kind = 0; kind < 2; kind++)
+      if (kind == 0 || stream_prompt[key]) begin
+        stream_latency_count[kind]++;
+        stream_latency_sum[kind] += latency;
+        if (latency > stream_latency_max[kind]) stream_latency_max[kind] = latency;
+        if (latency_limit > 0.0 && latency > latency_limit) stream_latency_over[kind]++;
+      end
+    stream_last_in.delete(key);
+    stream_prompt.delete(key);
+  endfunction
+
+  // digests in place of the frames of their ports
+  function automatic void write_digests();
+    for (int side = 0; side < 2; side++)
+      for (int port = 0; port < 4; port++)
+        if (side == 0 ? net_digest_port[port] : digest_port[port]) begin
+          string text = digest[side][port] == null ? "" : digest[side][port].hex();
+          if (digest[side][port] == null) begin
+            sha256 empty = new();
+            text = empty.hex();
+          end
+          $display("testbench: %s%0d digest of %0d frames %s", side_name(side == 0), port,
+                   digest_count[side][port], text);
+          if (observed_fd != 0)
+            $fdisplay(observed_fd, "%s_digest %0d %0d %s", side_name(side == 0), port,
+                      digest_count[side][port], text);
+        end
+  endfunction
+
   // rate table at the end of a run
   function automatic void report_rates();
     $display("Port   dir  frames      Mframes/s   Mbit/s  (destination address to FCS)");
@@ -297,6 +504,14 @@ package tb_pkg;
       $display("latency over %0d frames: mean %0.1f ns, max %0.1f ns, %0d over the limit of %0.0f ns",
                latency_count, latency_sum / latency_count, latency_max, latency_over,
                latency_limit);
+    for (int kind = 0; kind < 2; kind++)
+      if (stream_latency_count[kind] > 0)
+        $display("stream latency, %s, over %0d frames: mean %0.1f ns, max %0.1f ns, %0d over the limit of %0.0f ns",
+                 kind == 0 ? "every frame" : "frames clear of an impairment",
+                 stream_latency_count[kind], stream_latency_sum[kind] / stream_latency_count[kind],
+                 stream_latency_max[kind], stream_latency_over[kind], latency_limit);
+    if (stream_latency_unmatched > 0)
+      $display("stream latency: %0d frames matched no stream packet", stream_latency_unmatched);
   endfunction
 
 endpackage

@@ -35,7 +35,12 @@ module tb_top;
 
   // The pin models see a driver by the pull in Verilator, and a pull inside
   // a model is lost on a slice of a net, so the nets are pulled here.
-`ifdef VERILATOR
+`ifdef TB_LIGHT_PINS
+  for (genvar i = 0; i < 8; i++) begin : usb_keeper
+    pullup (usb_data[i]);
+  end
+  pulldown (spi_miso);
+`elsif VERILATOR
   for (genvar i = 0; i < 108; i++) begin : sram_keeper
     pullup (sram_dq[i / 36][i % 36]);
   end
@@ -86,6 +91,15 @@ module tb_top;
   longint  stream_destination [$];
   int      stream_label_base [$];
   int      stream_line [$];
+  int      stream_period [$];
+
+  // attachment stream records
+  realtime att_stream_time [$];
+  int      att_stream_port [$];
+  longint  att_stream_count [$];
+  int      att_stream_length [$];
+  realtime att_stream_interval [$];
+  int      att_stream_line [$];
 
   // Frames go to a PHY model this long before their start time, so a stream
   // never sits in memory as a whole.
@@ -134,11 +148,28 @@ module tb_top;
       .txc(att_txc[p]), .tx_ctl(att_tx_ctl[p]), .txd(att_txd[p]));
   end
 
+`ifdef TB_LIGHT_PINS
+  // SRAM data in two states, each pad's tristate register read and its input
+  // buffer driven across the hierarchy
+  for (genvar d = 0; d < 3; d++) begin : sram
+    wire [35:0] dq_off;
+    sram_nobl #(.DEVICE(d)) device (
+      .clk(sram_clk[d]), .ce_n(sram_ce_n[d]), .we_n(sram_we_n[d]), .adv_ld(sram_adv_ld[d]),
+      .oe_n(sram_oe_n[d]), .bw_n(sram_bw_n[d]), .a(sram_a[d]), .dq(sram_dq[d]),
+      .dq_off(dq_off));
+    for (genvar i = 0; i < 36; i++) begin : pad
+      assign dq_off[i] = dut.sram_io[d].data[i].data_off;
+      assign dut.sram_io[d].data[i].buffer.device_drive = device.driving;
+      assign dut.sram_io[d].data[i].buffer.device_data = device.drive_data[i];
+    end
+  end
+`else
   for (genvar d = 0; d < 3; d++) begin : sram
     sram_nobl #(.DEVICE(d)) device (
       .clk(sram_clk[d]), .ce_n(sram_ce_n[d]), .we_n(sram_we_n[d]), .adv_ld(sram_adv_ld[d]),
       .oe_n(sram_oe_n[d]), .bw_n(sram_bw_n[d]), .a(sram_a[d]), .dq(sram_dq[d]));
   end
+`endif
 
   spi_host host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
@@ -230,6 +261,10 @@ module tb_top;
           frame_line[mac].push_back(line_number);
         end
         "clock_stop", "drift": begin
+`ifdef TB_LIGHT_PINS
+          if (fields[0] == "drift")
+            stimulus_fault(path, line_number, "drift needs the full pin models");
+`endif
           if (fields.size() != 4 || !parse_number(fields[2], value) || value < 0 || value > 7) begin
             stimulus_fault(path, line_number, "bad clock record");
             continue;
@@ -249,12 +284,15 @@ module tb_top;
           usb_hex.push_back(fields[2]);
         end
         "stream": begin
-          longint stream_fields [5];
-          bit     good = fields.size() == 7;
-          for (int i = 0; i < 5 && good; i++) good = parse_number(fields[i + 2], stream_fields[i]);
+          longint stream_fields [6];
+          bit     good = fields.size() == 7 || fields.size() == 8;
+          stream_fields[5] = 0;
+          for (int i = 0; i + 2 < fields.size() && good; i++)
+            good = parse_number(fields[i + 2], stream_fields[i]);
           if (!good || stream_fields[0] < 0 || stream_fields[0] > 3 || stream_fields[1] < 0 ||
               stream_fields[2] < 64 || stream_fields[2] > 1600 || stream_fields[4] < 1 ||
-              stream_fields[3] < 0 || stream_fields[3] + stream_fields[4] > 512) begin
+              stream_fields[3] < 0 || stream_fields[3] + stream_fields[4] > 512 ||
+              (stream_fields[5] != 0 && stream_fields[5] < 64)) begin
             stimulus_fault(path, line_number, "bad stream record");
             continue;
           end
@@ -268,6 +306,25 @@ module tb_top;
                                         mac_low[stream_fields[0]][31:0]});
           stream_label_base.push_back(int'(label_base));
           stream_line.push_back(line_number);
+          stream_period.push_back(int'(stream_fields[5]));
+        end
+        "att_stream": begin
+          longint  att_fields [3];
+          realtime interval;
+          bit      good = fields.size() == 6 && parse_time(fields[5], interval);
+          for (int i = 0; i < 3 && good; i++) good = parse_number(fields[i + 2], att_fields[i]);
+          if (!good || att_fields[0] < 0 || att_fields[0] > 3 || att_fields[1] < 0 ||
+              att_fields[2] < 64 || att_fields[2] > 1518 ||
+              interval < (att_fields[2] + 20) * 8.0) begin
+            stimulus_fault(path, line_number, "bad att_stream record");
+            continue;
+          end
+          att_stream_time.push_back(start);
+          att_stream_port.push_back(int'(att_fields[0]));
+          att_stream_count.push_back(att_fields[1]);
+          att_stream_length.push_back(int'(att_fields[2]));
+          att_stream_interval.push_back(interval);
+          att_stream_line.push_back(line_number);
         end
         default: stimulus_fault(path, line_number, {"unknown record ", fields[0]});
       endcase
@@ -317,6 +374,12 @@ module tb_top;
             digest_port[port] = 1'b1;
           else
             stimulus_fault(path, line_number, "bad att_digest record");
+        "net_digest":
+          if (fields.size() == 4 && parse_number(fields[1], port) && port >= 0 && port < 4 &&
+              parse_number(fields[2], value) && fields[3].len() == 64)
+            net_digest_port[port] = 1'b1;
+          else
+            stimulus_fault(path, line_number, "bad net_digest record");
         "latency_limit":
           if (fields.size() == 2 && parse_number(fields[1], value)) latency_limit = real'(value);
           else stimulus_fault(path, line_number, "bad latency_limit record");
@@ -359,6 +422,12 @@ module tb_top;
             streams.push_back(i);
             stream_next.push_back(0);
           end
+      if (m >= 4)
+        foreach (att_stream_port[i])
+          if (att_stream_port[i] == m - 4) begin
+            streams.push_back(i);
+            stream_next.push_back(0);
+          end
       wait (started);
 
       forever begin
@@ -371,14 +440,24 @@ module tb_top;
           chosen = streams.size();
         end
         foreach (streams[j]) begin
+          longint count;
+          int     line;
           index = streams[j];
-          start = stream_time[index] + stream_next[j] * (stream_length[index] + 20) * 8.0;
-          if (stream_next[j] < stream_count[index] &&
+          if (m < 4) begin
+            start = stream_time[index] + stream_next[j] * (stream_length[index] + 20) * 8.0;
+            count = stream_count[index];
+            line = stream_line[index];
+          end else begin
+            start = att_stream_time[index] + stream_next[j] * att_stream_interval[index];
+            count = att_stream_count[index];
+            line = att_stream_line[index];
+          end
+          if (stream_next[j] < count &&
               (chosen < 0 || start < chosen_time ||
-               (start == chosen_time && stream_line[index] < chosen_line))) begin
+               (start == chosen_time && line < chosen_line))) begin
             chosen = j;
             chosen_time = start;
-            chosen_line = stream_line[index];
+            chosen_line = line;
           end
         end
         if (chosen < 0) break;
@@ -393,15 +472,33 @@ module tb_top;
                                                  frame_rx_error[m][index], frame_preamble[m][index]);
           else       att[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
                                                  frame_rx_error[m][index], frame_preamble[m][index]);
+        end else if (m < 4) begin
+          int     context_index;
+          longint slot;
+          int     sequence_number;
+          int     period;
+          index = streams[chosen];
+          k = stream_next[chosen];
+          stream_next[chosen] = k + 1;
+          context_index = stream_context_first[index] + int'(k % stream_context_count[index]);
+          slot = k / stream_context_count[index];
+          period = stream_period[index];
+          sequence_number = int'(stream_number(slot, period, m) % 65535) + 1;
+          stream_frame(48'(stream_destination[index]), stream_label_base[index], m,
+                       context_index, sequence_number, stream_length[index], data);
+          net[m % 4].phy.queue_bytes(chosen_time, data, 1'b0, 1'b0);
+
+          // note the last byte in for the latency
+          stream_last_in[context_index * 65536 + sequence_number] =
+            chosen_time + (stream_length[index] + 8) * 8.0;
+          stream_prompt[context_index * 65536 + sequence_number] =
+            period == 0 || slot % period < 10 || slot % period >= 200;
         end else begin
           index = streams[chosen];
           k = stream_next[chosen];
           stream_next[chosen] = k + 1;
-          stream_frame(48'(stream_destination[index]), stream_label_base[index], m,
-                       stream_context_first[index] + int'(k % stream_context_count[index]),
-                       int'((k / stream_context_count[index]) % 65535) + 1,
-                       stream_length[index], data);
-          net[m % 4].phy.queue_bytes(chosen_time, data, 1'b0, 1'b0);
+          att_stream_frame(att_stream_length[index], int'(k), data);
+          att[m % 4].phy.queue_bytes(chosen_time, data, 1'b0, 1'b0);
         end
       end
       feed_done[m] = 1'b1;
@@ -499,6 +596,7 @@ module tb_top;
   initial begin : progress
     realtime interval = 100000.0;
     string   text;
+    bit      detail = $test$plusargs("progress_ports");
     if ($value$plusargs("progress_ns=%s", text)) interval = text.atoreal();
     wait (started);
     forever begin
@@ -514,6 +612,15 @@ module tb_top;
         end
       $display("[%0.3f ns] progress: %0d frames in, %0d frames out, %0d errors", now_ns(),
                frames_in, frames_out, error_count);
+      if (detail) begin
+        text = "";
+        for (int side = 0; side < 2; side++)
+          for (int port = 0; port < 4; port++)
+            text = {text, $sformatf(" %s%0d %0d/%0d", side_name(side == 0), port,
+                                    in_frames[side][port], out_frames[side][port])};
+        $display("[%0.3f ns] progress: in/out by port%s", now_ns(), text);
+        $fflush();
+      end
     end
   end
 
@@ -538,6 +645,7 @@ module tb_top;
       $display("testbench: %0d host accesses, MISO stable %0.1f ns before a sampling edge at least",
                host.accesses, host.miso_margin);
     flush_usb();
+    write_digests();
     $display("testbench: %0d errors", error_count);
     report_rates();
     if (observed_fd != 0) $fclose(observed_fd);

@@ -158,9 +158,11 @@ def run_streams(records, probe_count=2000):
     last = 0.0
     for record in records:
         record = copy.copy(record)
-        if record.kind == "stream":
+        if record.kind in ("stream", "att_stream"):
             record.count = min(record.count, probe_count)
             wire = (c.PREAMBLE_BYTES + record.length + c.GAP_BYTES) * c.BYTE_NS
+            if record.kind == "att_stream":
+                wire = record.interval
             last = max(last, record.time + record.count * wire)
         probe.append(record)
     for record in probe:
@@ -188,6 +190,9 @@ def expect_lines(outcome, latency_limit=DEFAULT_LATENCY_LIMIT_NS):
             last_in = f"{frame.last_in:.0f}" if frame.checked else "-"
             lines.append(f"att_frame {port} {frame.data.hex()} {last_in}")
     for port in range(c.NET_PORTS):
+        if port in result.net_digests:
+            count, digest = result.net_digests[port]
+            lines.append(f"net_digest {port} {count} {digest}")
         for frame in outcome.net_frames[port]:
             lines.append(f"net_frame {port} {frame.data.hex()}")
         for stream in result.overload.get(port, []):

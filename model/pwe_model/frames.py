@@ -42,6 +42,43 @@ def pw_frame(destination, labels, payload, cw=None, vlan=None, ethertype=ETHERTY
     return bytes(frame)
 
 
+def stream_number(slot, period, kind):
+    """number of the packet sent in a slot of one context of a stream, from 0
+
+    With a period, every block of period slots has one impairment at offset
+    10, chosen by the block and kind: a swap of two packets, a loss with a
+    duplicate of the packet after it, or a packet that comes 30 slots late.
+    """
+    if not period:
+        return slot
+    block, offset = divmod(slot, period)
+    base = block * period
+    choice = (block + kind) % 3
+    if choice == 0:
+        if offset == 10:
+            return base + 11
+        if offset == 11:
+            return base + 10
+    elif choice == 1:
+        if offset == 10:
+            return base + 11
+    else:
+        if 10 <= offset < 40:
+            return base + offset + 1
+        if offset == 40:
+            return base + 10
+    return base + offset
+
+
+def att_stream_frame(length, index):
+    """frame k of an att_stream record without its FCS, untagged"""
+    salt = index & 0xFFFF
+    tail = salt.to_bytes(2, "big")
+    frame = bytes.fromhex("020000aa") + tail + bytes.fromhex("020000bb") + tail
+    frame += c.ETHERTYPE_IPV4.to_bytes(2, "big")
+    return frame + bytes((11 * i + salt) & 0xFF for i in range(length - 4 - len(frame)))
+
+
 def stream_frame(destination, label_base, port, context, sequence, length):
     """frame k of a stream record, length counted destination address to FCS"""
     header = destination + SOURCE_MAC[:5] + bytes([0x10 + port])

@@ -2,6 +2,8 @@
 
 from dataclasses import dataclass, field
 
+from . import constants as c
+
 
 class RecordError(Exception):
     pass
@@ -59,11 +61,14 @@ class Record:
     length: int = 0
     context_first: int = 0
     context_count: int = 0
+    period: int = 0
+    interval: float = 0.0
 
 
 STIMULUS_FIELDS = {
     "write": (4, 4), "read": (3, 3), "net": (4, 7), "att": (4, 7),
-    "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 7), "usb": (3, 3),
+    "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 8), "usb": (3, 3),
+    "att_stream": (6, 6),
 }
 
 
@@ -122,6 +127,22 @@ def parse_stimulus_line(text, number):
                 raise RecordError("stream length or count out of range")
             if record.context_count < 1 or record.context_first + record.context_count > 512:
                 raise RecordError("stream contexts out of range")
+            if len(fields) == 8:
+                record.period = parse_number(fields[7])
+                if record.period != 0 and record.period < 64:
+                    raise RecordError("stream impairment period below 64")
+        elif kind == "att_stream":
+            record.port = parse_number(fields[2])
+            record.count = parse_number(fields[3])
+            record.length = parse_number(fields[4])
+            record.interval = parse_time(fields[5])
+            if not 0 <= record.port < 4:
+                raise RecordError("port out of range")
+            if not 64 <= record.length <= 1518 or record.count < 0:
+                raise RecordError("stream length or count out of range")
+            wire = (c.PREAMBLE_BYTES + record.length + c.GAP_BYTES) * c.BYTE_NS
+            if record.interval < wire:
+                raise RecordError("att_stream interval shorter than the frame on the wire")
     except (RecordError, ValueError) as error:
         raise RecordError(f"line {number}: {error}") from None
     return record
@@ -164,6 +185,7 @@ class Expect:
     net_frames: dict = field(default_factory=lambda: {p: [] for p in range(4)})
     streams: dict = field(default_factory=dict)
     digests: dict = field(default_factory=dict)
+    net_digests: dict = field(default_factory=dict)
     counters: list = field(default_factory=list)
     observed_counters: list = field(default_factory=list)
     reads: list = field(default_factory=list)
@@ -193,6 +215,8 @@ def read_expect(path):
                 expect.frames[parse_number(fields[1])].append((parse_bytes(fields[2]), last_in))
             elif kind == "att_digest" and len(fields) == 4:
                 expect.digests[parse_number(fields[1])] = (parse_number(fields[2]), fields[3])
+            elif kind == "net_digest" and len(fields) == 4:
+                expect.net_digests[parse_port(fields[1])] = (parse_number(fields[2]), fields[3])
             elif kind == "counter" and len(fields) == 3:
                 expect.counters.append((parse_number(fields[1]), parse_number(fields[2])))
             elif kind == "read" and len(fields) == 3:
@@ -242,6 +266,7 @@ class Observed:
     reads: list = field(default_factory=list)
     errors: list = field(default_factory=list)
     usb: list = field(default_factory=list)
+    digests: dict = field(default_factory=dict)
 
 
 def read_observed(path):
@@ -264,6 +289,9 @@ def read_observed(path):
                     (parse_time(fields[2]), parse_bytes(fields[3]), fields[4] == "1", number))
             elif kind == "counter" and len(fields) == 3:
                 observed.counters[parse_number(fields[1])] = parse_number(fields[2])
+            elif kind in ("att_digest", "net_digest") and len(fields) == 4:
+                observed.digests[(kind[:3], parse_port(fields[1]))] = (parse_number(fields[2]),
+                                                                      fields[3], number)
             elif kind == "read" and len(fields) == 4:
                 observed.reads.append((parse_number(fields[2]), parse_number(fields[3]), number))
             elif kind == "usb_in" and len(fields) == 3:

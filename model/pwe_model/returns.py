@@ -1,9 +1,11 @@
 # Return direction: encapsulators and network transmit ports
 
+import hashlib
 from collections import deque
 
 from . import constants as c
-from .frames import ETHERTYPE_MPLS, TPID_VLAN, control_word, label_entry, mac_bytes
+from .frames import (ETHERTYPE_MPLS, TPID_VLAN, att_stream_frame, control_word, label_entry,
+                     mac_bytes)
 
 WORD_NS = 4 * c.BYTE_NS
 
@@ -25,7 +27,8 @@ class AttFrame:
     __slots__ = ("ident", "line", "port", "start", "frame", "badfcs", "rxer", "last_in", "cut",
                  "mac_error", "ended", "reason", "context", "net_port", "header", "cw",
                  "sequenced", "sequence", "early", "late", "done", "end_early", "end_late",
-                 "refused_by_reset", "outcome", "lookup", "mapped", "disposition", "preamble")
+                 "refused_by_reset", "outcome", "lookup", "mapped", "disposition", "preamble",
+                 "stream")
 
     def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False, preamble=""):
         self.ident = ident
@@ -55,6 +58,7 @@ class AttFrame:
         self.lookup = None
         self.mapped = None
         self.disposition = None
+        self.stream = None
 
     @property
     def sfd(self):
@@ -126,6 +130,12 @@ class ReturnDirection:
         self.read_windows = []
         self.used = False
         self.overloaded = {}
+        self.streams = []
+        self.stream_targets = {}
+        self.stream_spans = {}
+        self.stream_refused = 0
+        self.hashes = {}
+        self.hash_counts = {}
 
     # stimulus
 
@@ -134,6 +144,21 @@ class ReturnDirection:
                          record.badfcs, record.rxer, record.preamble)
         self.frames.append(frame)
         self.used = True
+        self.sim.at(frame.sfd, self.frame_start, frame)
+
+    def add_stream(self, record):
+        """frames of an att_stream record, each made when the one before it starts"""
+        self.used = True
+        self.streams.append(record)
+        self.stream_next(record, 0)
+
+    def stream_next(self, record, index):
+        if index >= record.count:
+            return
+        frame = AttFrame(f"A{record.line}#{index}", record.line, record.port,
+                         record.time + index * record.interval,
+                         att_stream_frame(record.length, index))
+        frame.stream = (record, index)
         self.sim.at(frame.sfd, self.frame_start, frame)
 
     def prepare(self):
@@ -223,6 +248,9 @@ class ReturnDirection:
     def frame_start(self, frame):
         sim = self.sim
         mac = c.NET_PORTS + frame.port
+        if frame.stream is not None:
+            record, index = frame.stream
+            self.stream_next(record, index + 1)
         sim.activity(frame.last_in)
         if not sim.rx_line_claims(mac, frame):
             return
@@ -311,6 +339,8 @@ class ReturnDirection:
         frame.sequenced = bool(ret >> 25 & 1)
         frame.cw = bool(ret >> 26 & 1)
         frame.header = self.header(frame.net_port, ret, self.tunnel[context.index])
+        if frame.stream is not None:
+            self.stream_frame_decided(frame)
         sim.set_disposition(frame, f"queued for network port {frame.net_port}")
         self.queue[port].append(frame)
         self.serve(port)
@@ -369,6 +399,8 @@ class ReturnDirection:
         length = frame.out_length
         room = c.NET_TX_FIFO_WORDS - network.occupancy(sim.now)
         if self.net_in_reset(net_port) or room < words(length):
+            if frame.stream is not None:
+                self.stream_refused += 1
             frame.refused_by_reset = self.net_in_reset(net_port)
             frame.outcome = "refused"
             self.counters[port][c.ENC_REFUSED] += 1
@@ -423,8 +455,13 @@ class ReturnDirection:
         mac[c.MAC_TX_BYTES] += length + c.FCS_BYTES
         first_out = sim.now + c.PREAMBLE_BYTES * c.BYTE_NS
         frame = entry.frame
-        sim.result.net_frames[net_port].append(
-            (entry.data, frame.ident, frame.context, frame.port, first_out))
+        if frame.stream is not None and not sim.keep_frames:
+            digest = self.hashes.setdefault(net_port, hashlib.sha256())
+            digest.update(entry.data.hex().encode() + b"\n")
+            self.hash_counts[net_port] = self.hash_counts.get(net_port, 0) + 1
+        else:
+            sim.result.net_frames[net_port].append(
+                (entry.data, frame.ident, frame.context, frame.port, first_out))
         sim.activity(network.line_free)
         sim.at(network.line_free, self.net_start, net_port)
 
@@ -447,6 +484,9 @@ class ReturnDirection:
         for network in self.ports:
             if any(e.started is None for e in network.fifo):
                 sim.unsupported(f"network port {network.port} still holds frames at the end")
+        self.stream_check()
+        for port, digest in self.hashes.items():
+            sim.result.net_digests[port] = (self.hash_counts[port], digest.hexdigest())
         if not self.frames:
             return
         self.windows()
@@ -456,6 +496,50 @@ class ReturnDirection:
         for net_port in range(c.NET_PORTS):
             self.bound(net_port)
         self.mark_overloaded()
+
+    # attachment streams
+
+    def stream_frame_decided(self, frame):
+        """note the network port and the span of every streamed frame"""
+        record, _ = frame.stream
+        key = (record.line, frame.net_port)
+        first, last = self.stream_spans.get(key, (frame.start, frame.last_in))
+        self.stream_spans[key] = (min(first, frame.start), max(last, frame.last_in))
+        self.stream_targets.setdefault(frame.net_port, set()).add(record.line)
+        wire = wire_ns(frame.out_length)
+        if wire > record.interval:
+            self.sim.unsupported(f"att_stream of line {record.line} sends frames of "
+                                 f"{wire:.0f} ns on network port {frame.net_port} every "
+                                 f"{record.interval:.0f} ns")
+
+    def stream_check(self):
+        """refuse a stream that the transmit FIFO might turn away
+
+        A stream alone on its network port, at no more than the port's rate and
+        clear of every host write and reset, finds at most one frame ahead of it
+        in the transmit FIFO, so none of the window analysis is needed.
+        """
+        sim = self.sim
+        if not self.streams:
+            return
+        if self.stream_refused:
+            raise sim.model_error(f"{self.stream_refused} streamed return frames were refused")
+        for net_port, lines in self.stream_targets.items():
+            if len(lines) > 1:
+                sim.unsupported(f"network port {net_port} carries more than one att_stream")
+            if any(f.net_port == net_port for f in self.passed()):
+                sim.unsupported(f"network port {net_port} carries an att_stream and other "
+                                "return frames")
+        for (line, net_port), (first, last) in self.stream_spans.items():
+            for (early, late), address, _ in self.write_windows:
+                if early <= last + c.ENCAP_END_MAX_NS and first <= late:
+                    sim.unsupported(f"host write of {address:#08x} meets the att_stream of "
+                                    f"line {line}")
+                    break
+            for first_reset, second_reset in self.net_reset_windows[net_port]:
+                if first_reset[0] <= last and first <= second_reset[1]:
+                    sim.unsupported(f"transmit reset of network port {net_port} meets the "
+                                    f"att_stream of line {line}")
 
     def passed(self):
         return [f for f in self.frames if f.ended and f.reason is None]

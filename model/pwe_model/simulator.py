@@ -6,7 +6,7 @@ import math
 from collections import deque
 
 from . import constants as c
-from .frames import end_reason, frame_ns, mac_bytes, stream_frame, walk_header
+from .frames import end_reason, frame_ns, mac_bytes, stream_frame, stream_number, walk_header
 from .records import RecordError
 from .returns import ReturnDirection
 from .timing import Timing
@@ -225,6 +225,7 @@ class Result:
         self.last_activity = 0.0
         self.end = None
         self.net_frames = {port: [] for port in range(c.NET_PORTS)}
+        self.net_digests = {}
         self.overload = {}
         self.overload_sent = {}
         self.observed_counters = []
@@ -355,6 +356,8 @@ class Simulator:
                     self.stream_packets(record, destination, label_base))
             elif record.kind == "att":
                 self.returns.add(record)
+            elif record.kind == "att_stream":
+                self.returns.add_stream(record)
             elif record.kind == "clock_stop":
                 self.at(record.time, self.clock_stop, record.port, record.duration)
             elif record.kind == "drift":
@@ -378,7 +381,8 @@ class Simulator:
         wire = (c.PREAMBLE_BYTES + record.length + c.GAP_BYTES) * c.BYTE_NS
         for index in range(record.count):
             context = record.context_first + index % record.context_count
-            sequence = (index // record.context_count) % c.SEQUENCE_SPAN + 1
+            number = stream_number(index // record.context_count, record.period, record.port)
+            sequence = number % c.SEQUENCE_SPAN + 1
             frame = stream_frame(destination, label_base, record.port, context, sequence,
                                  record.length)
             yield Packet(f"L{record.line}#{index}", record.line, record.port,
@@ -1361,9 +1365,11 @@ class Simulator:
         # only of the ports that carry frames. The others cannot move, and
         # their SPI reads would take half of the run.
         addresses = []
-        everything = not self.returns.frames and not self.capture.used
+        everything = not self.returns.frames and not self.returns.streams and not self.capture.used
         attached = {frame.port for frame in self.returns.frames}
+        attached |= {record.port for record in self.returns.streams}
         targets = {frame.net_port for frame in self.returns.frames if frame.net_port is not None}
+        targets |= set(self.returns.stream_targets)
         for mac in range(c.MAC_PORTS):
             if mac < c.NET_PORTS:
                 receives, sends = mac in self.network_ports, mac in targets

@@ -62,6 +62,8 @@ module rgmii_phy #(
   logic [3:0]  tx_low_nibble;
   logic        tx_enable;
   realtime     tx_rise_time;
+  realtime     txc_edge = -100.0;
+  bit          rising_sampled = 1'b0;
   int          tx_idle_bytes = MIN_GAP_BYTES;
   bit          tx_seen_frame = 1'b0;
   longint      frames_received = 0;
@@ -201,6 +203,36 @@ module rgmii_phy #(
         end
       end
 
+`ifdef TB_LIGHT_PINS
+      // Once the run has started, make each receive edge on a TXC edge and
+      // put the next nibble on the pins at the transmit sampling point, 2 ns
+      // later, where this loop also samples the transmit pins. Every step of
+      // the model then falls on a time step that the design has anyway.
+      if (started) begin
+        #(TX_CLOCK_DELAY);
+        if ($realtime - txc_edge < TX_CLOCK_DELAY + 0.0001) begin
+          if (txc) begin
+            sample_rising();
+            rising_sampled = 1'b1;
+          end else if (rising_sampled) begin
+            sample_falling();
+          end
+        end
+        if (rxc == 1'b0) begin
+          rxd = current[3:0];
+          rx_ctl = data_valid;
+        end else begin
+          rxd = current[7:4];
+          rx_ctl = data_valid ^ data_error;
+        end
+        @(txc);
+        txc_edge = $realtime;
+        rxc = ~rxc;
+        edge_time = $realtime + NOMINAL_HALF;
+        continue;
+      end
+`endif
+
       // put the nibble on the pins, make the edge, then leave the pins undefined
       #(edge_time - RX_SETUP - $realtime);
       if (rxc == 1'b0) begin
@@ -256,19 +288,29 @@ module rgmii_phy #(
   endfunction
 
   // sample on both edges of the delayed clock
-  always @(posedge txc) begin
-    #(TX_CLOCK_DELAY);
+  function automatic void sample_rising();
     check_setup();
     tx_low_nibble = txd;
     tx_enable = tx_ctl;
     tx_rise_time = $realtime - TX_CLOCK_DELAY;
+  endfunction
+
+  function automatic void sample_falling();
+    check_setup();
+    if (started) transmit_byte({txd, tx_low_nibble}, tx_enable, tx_enable ^ tx_ctl, tx_rise_time);
+  endfunction
+
+`ifndef TB_LIGHT_PINS
+  always @(posedge txc) begin
+    #(TX_CLOCK_DELAY);
+    sample_rising();
   end
 
   always @(negedge txc) begin
     #(TX_CLOCK_DELAY);
-    check_setup();
-    if (started) transmit_byte({txd, tx_low_nibble}, tx_enable, tx_enable ^ tx_ctl, tx_rise_time);
+    sample_falling();
   end
+`endif
 
   function automatic void transmit_byte(byte unsigned value, bit enable, bit tx_error,
                                         realtime edge_time);

@@ -10,7 +10,12 @@ module sram_nobl #(
   input  logic        oe_n,
   input  logic [3:0]  bw_n,
   input  logic [19:0] a,
+`ifdef TB_LIGHT_PINS
+  input  wire  [35:0] dq,
+  input  wire  [35:0] dq_off
+`else
   inout  wire  [35:0] dq
+`endif
 );
 
   import tb_pkg::*;
@@ -55,7 +60,16 @@ module sram_nobl #(
   int          oe_token = 0;
   wire         driving = drive_enable && output_enable;
 
+`ifdef TB_LIGHT_PINS
+  // Two-state bus for the long runs. DQ carries the FPGA's output registers
+  // and DQ_OFF its tristate registers, and the testbench top hands DRIVING
+  // and DRIVE_DATA back to the FPGA's input buffers. An undriven bit reads as
+  // 1, as the pull-ups make it in the tristate form.
+  wire  [35:0] bus = driving ? drive_data : dq | dq_off;
+  wire         bus_driven = ~&dq_off;
+`else
   assign dq = driving ? drive_data : 36'bz;
+  wire  [35:0] bus = dq;
 
   // An undriven bit reads as 0 in Verilator, so a pull-up there makes the idle
   // bus all ones. No word with even byte parity is all ones, so any word the
@@ -68,6 +82,7 @@ module sram_nobl #(
   wire         bus_driven = dq !== {36{1'b1}};
 `else
   wire         bus_driven = dq !== {36{1'bz}};
+`endif
 `endif
 
   // timing check state
@@ -122,7 +137,7 @@ module sram_nobl #(
     address_change = $realtime;
   end
 
-  always @(dq) begin
+  always @(bus) begin
     if (!driving) begin
       if (checking() && data_used && $realtime - last_rise < T_HOLD)
         error(name, $sformatf("write data hold of %0.3f ns", $realtime - last_rise));
@@ -139,7 +154,11 @@ module sram_nobl #(
 
   // a second driver shows as a value other than the own
   function automatic void check_value();
+`ifdef TB_LIGHT_PINS
+    if (driving && checking() && bus_driven)
+`else
     if (driving && checking() && dq !== drive_data)
+`endif
       error(name, "bus contention, DQ differs from the read data being driven");
   endfunction
 
@@ -240,8 +259,8 @@ module sram_nobl #(
     end
     for (int i = 0; i < 4; i++)
       if (!bytes[i]) begin
-        word[8*i +: 8] = dq[8*i +: 8];
-        word[32 + i] = dq[32 + i];
+        word[8*i +: 8] = bus[8*i +: 8];
+        word[32 + i] = bus[32 + i];
       end
     memory[address] = word;
     writes++;
@@ -250,6 +269,24 @@ module sram_nobl #(
   task automatic start_read(logic [19:0] address);
     logic [35:0] value = peek(address);
     drive_token++;
+`ifdef TB_LIGHT_PINS
+    // Turn on with valid data at T_CO, which leaves the low-impedance window
+    // from T_CLZ unchecked but saves two time steps of every read.
+    fork
+      begin
+        int token = drive_token;
+        #(T_CO);
+        if (token == drive_token) begin
+          if (!drive_enable) begin
+            if (checking()) turn_on("a read");
+            drive_enable = 1'b1;
+          end
+          drive_data = value;
+          check_value();
+        end
+      end
+    join_none
+`else
     fork
       begin
         int token = drive_token;
@@ -267,9 +304,26 @@ module sram_nobl #(
         end
       end
     join_none
+`endif
   endtask
 
   task automatic end_read(bit read_follows);
+`ifdef TB_LIGHT_PINS
+    // hold the data until the next read or the release at T_CHZ
+    if (read_follows) return;
+    fork
+      begin
+        int token = drive_token;
+        #(T_CHZ);
+        if (token == drive_token) begin
+          bit was_driving = driving;
+          drive_enable = 1'b0;
+          if (was_driving && checking() && bus_driven)
+            error(name, "bus contention, DQ driven by the FPGA when a read ends");
+        end
+      end
+    join_none
+`else
     fork
       begin
         int token = drive_token;
@@ -285,6 +339,7 @@ module sram_nobl #(
         end
       end
     join_none
+`endif
   endtask
 
 endmodule

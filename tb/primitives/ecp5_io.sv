@@ -1,5 +1,20 @@
 // ECP5 I/O buffer and I/O register models
 
+`ifdef TB_LIGHT_PINS
+// Two-state pad for the long runs. B always carries I, and the testbench top
+// sets the far end's drive on DEVICE_DRIVE and DEVICE_DATA.
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+  logic device_drive;
+  logic device_data;
+  assign B = I;
+  assign O = device_drive ? device_data : T ? 1'b1 : I;
+endmodule
+`else
 module BB (
   input  I,
   input  T,
@@ -9,6 +24,7 @@ module BB (
   assign B = T ? 1'bz : I;
   assign O = B;
 endmodule
+`endif
 
 module IB (
   input  I,

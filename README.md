@@ -76,7 +76,7 @@ must be on PATH.
 | `make bitstream` | `ecppack` of the routed design |
 | `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model` | the Murphi protocol models |
-| `make test-full` | the full-length line-rate run |
+| `make test-full` | the full-length run, both directions at line rate with impairments, two-state pin models |
 | `make netlist-smoke`, `make xcheck`, `make coverage` | netlist smoke test (three cases that use every port), four-state run, line coverage |
 | `make release` | every result above from an empty build folder |
 
@@ -95,7 +95,7 @@ named in `runs/`. What is not listed as met is open.
 | Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured over the 10 checked frames; budget worst case 5.53 us with a jitter delay above 0 | 9b080f0 (and bd43689), CI case `r10_latency`; `doc/budgets.rst` |
-| Full-length run, one million 128-byte packets per port | open | cut at 32.2 ms: 108,388 frames in at line rate (844,600 per port per second), 108,376 out, no error; the full length needs about 27 hours of simulation | c5dc4f3, `runs/05-full-length-partial.md` |
+| Full-length run, one million 128-byte packets per port | open | testbench 7.3 times faster than in run 05 (77 to 100 µs of traffic per wall second), so the full case takes about 3.5 to 4.3 hours; its first run, with return traffic and impairments, had no error and no lost frame at the first sequence wraps when recorded | `runs/11-full-length.md` |
 | Protocol models | open | context protocol 10.4 M states, no counterexample (3e289b7); the pipeline model with forwarding into stage C stopped at 600 s after 10.5 M states with no error; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
 | Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
 | Every clock met in the full design, hold too, on the committed seed and one of three others | not met | best finished run, seed 4 at 49da360: clk_core 56.5, clk_sram 174.6, receive clocks 141.1 to 159.6, usb_clk 80.4 MHz, no hold violation reported, clk_tx 115.0 MHz missed (addressed in RTL at 9b080f0); in each round most seeds did not finish routing; the four seeds of 9b080f0 were stopped after 31 to 33 minutes of routing | `runs/10-pnr-full-design.md` |
@@ -112,7 +112,7 @@ named in `runs/`. What is not listed as met is open.
 ## Known issues
 
 1. The later change, stepping over an entropy label pair, is not made.
-2. The full-length run has not been completed. The testbench simulates about 0.7 ms of traffic per minute, so one million packets per port at line rate (1.18 s) takes about 27 hours. It was run once for 45 minutes (`runs/05-full-length-partial.md`), before the return direction and trace capture were built.
+2. The full-length run has not yet been shown to its end in a record. With the two-state pin models it simulates 4.6 to 6 ms of traffic per minute, so the 1.184 s case takes about 3.5 to 4.3 hours, and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Those pin models leave the SRAM read turn-on window and the RGMII receive hold unchecked, which only the short set checks.
 3. The latency budget for a 1,518-byte in-sequence frame with a jitter delay above 0 is 5.53 us worst case against 5 us, because the 1 us timer rounding and the 1.28 us scanner sweep add to the memory waits (`doc/budgets.rst`). Measured cases use a jitter delay of 0. Finer commit timestamps would remove most of the rounding.
 4. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. In the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
 5. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
