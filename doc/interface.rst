@@ -380,10 +380,14 @@ Return register port (register decoder to return unit)
    register bus held until the acknowledge. The decoder pulses
    ``return_request`` for one cycle for ``RETURN_LABELS``, ``NEXT_HOP``,
    the encapsulator counters, ``CTX_RETURN``, the return registers and the
-   VLAN maps, and the return unit answers every request within 24 cycles.
-   A write of ``CTX_RETURN``, ``RET_TUNNEL`` or ``RET_SEQUENCE`` in the
-   10.24 µs clear after a core reset waits until the clear has ended, as
-   every context register write does.
+   VLAN maps, and the return unit answers every request within 24 cycles,
+   also during its clears after a core reset. ``return_refused[0]`` is set
+   with ``return_ack`` when the return table refused the write (a
+   ``CTX_RETURN``, ``RET_TUNNEL`` or ``RET_SEQUENCE`` write in the table
+   clear), and ``return_refused[1]`` when a VLAN map refused it (a
+   ``VLAN_MAP`` write in the map clear). ``return_clearing[0]`` is high
+   while the return table is cleared, and ``return_clearing[1]`` while any
+   VLAN map is.
 
 Host register bus (SPI slave to register decoder)
    ``reg_request``, ``reg_write``, ``reg_address[23:0]``,
@@ -451,6 +455,18 @@ requests of the four classifiers are served round robin.
        admitted
      - The order is free. A read returns the number before or after the
        admission, and a write is applied before or after it.
+   * - a context register, context counter or return register access
+       during the context clear after a core reset
+     - A read returns 0, ``CTX_STATUS`` included. A write of
+       ``CTX_CONFIG``, ``CTX_TIMERS``, ``CTX_RETURN``, ``RET_TUNNEL`` or
+       ``RET_SEQUENCE`` is refused and sets ``TABLE_STATUS[8]``. Both are
+       answered within the SPI frame (see Register map).
+   * - a ``VLAN_MAP`` access during the map clear after a core reset
+     - A read returns 0. A write is refused and sets ``TABLE_STATUS[9]``.
+   * - an access at the cycle in which a clear ends
+     - The access is either refused or served. ``TABLE_STATUS`` read
+       after it shows which, because a refusal sets its bit before the
+       access is acknowledged.
 
 SPI frame
 ---------
@@ -482,8 +498,11 @@ The address steps by 4 after every word, for as long as ``spi_cs_n`` stays
 low. A write takes effect when its fourth byte has been received. A frame
 with another command byte is ignored to its end.
 
-MISO is driven from the eighth rising ``spi_sck`` edge of the dummy byte
-until ``spi_cs_n`` rises. Each bit steps 40 to 60 ns after a rising
+During the table clears after a core reset, every access that a clear
+would delay is answered at once, a read with a fixed value and a write by
+a refusal (see Register map), so the read data is ready before the dummy
+byte ends. MISO is driven from the eighth rising ``spi_sck`` edge of the
+dummy byte until ``spi_cs_n`` rises. Each bit steps 40 to 60 ns after a rising
 ``spi_sck`` edge, because the core sees the edge through its synchronizer,
 and the host samples it on the next rising edge. This works at 10 MHz with
 the margins given in the Budgets guide (SPI).
@@ -561,6 +580,10 @@ another value, and bits that no field names read as 0.
      - ``PHY_RESET``
      - RW
      - ``[0]`` network PHYs, ``[1]`` attachment PHYs, reset while 1, 1 after reset
+   * - ``0x00005C``
+     - ``TABLE_STATUS``
+     - RO, RW1C
+     - ``[0]`` context tables clearing, ``[1]`` VLAN maps clearing, ``[8]`` a context or return register write was refused (RW1C), ``[9]`` a ``VLAN_MAP`` write was refused (RW1C), ``0x00000003`` after reset
    * - ``0x000100`` + 16 *p*
      - ``PORT_MAC_HIGH[p]``
      - RW
@@ -807,15 +830,39 @@ fields take effect for the next frame that ends on the attachment port.
 ``enable`` is held off until the context has drained. ``CTX_STATUS[0]``
 shows whether the context is enabled.
 
-After a core reset the host clears the context registers and counters in
-512 core cycles (10.24 µs). Reads of ``CTX_CONFIG``, ``CTX_TIMERS``,
-``CTX_RETURN``, the return registers and the context counters return 0
-meanwhile. Writes to the
-context registers and reads of ``CTX_STATUS`` wait until the clear has
-ended, which is longer than a dummy byte, so you should wait 10.24 µs after
-reset before you write a context register or read ``CTX_STATUS``. The VLAN
-maps are cleared in 4,096 core cycles (81.92 µs). A ``VLAN_MAP`` write in
-that time is ignored, and a read returns 0.
+After a core reset the context tables are cleared in 512 core cycles
+(10.24 µs) and the VLAN maps in 4,096 core cycles (81.92 µs), and
+``TABLE_STATUS[0]`` and ``TABLE_STATUS[1]`` stay set until the clears have
+ended. A clear cannot be held up by an access, and waiting for it would
+outlast the SPI frame, so every access it would delay is answered at once:
+
+.. list-table:: Accesses during the clears after a core reset
+   :header-rows: 1
+
+   * - Access
+     - While ``TABLE_STATUS[0]`` is set
+     - While ``TABLE_STATUS[1]`` is set
+   * - read of ``CTX_CONFIG``, ``CTX_TIMERS``, ``CTX_RETURN``, ``CTX_STATUS``, a context counter, ``RET_TUNNEL`` or ``RET_SEQUENCE``
+     - returns 0
+     - served
+   * - write of ``CTX_CONFIG``, ``CTX_TIMERS``, ``CTX_RETURN``, ``RET_TUNNEL`` or ``RET_SEQUENCE``
+     - ignored, sets ``TABLE_STATUS[8]``
+     - served
+   * - read of ``VLAN_MAP``
+     - returns 0
+     - returns 0
+   * - write of ``VLAN_MAP``
+     - ignored, sets ``TABLE_STATUS[9]``
+     - ignored, sets ``TABLE_STATUS[9]``
+
+``CTX_STATUS`` reads 0 during the clear, so its drained bit is clear until
+the context can be enabled. Firmware should therefore wait until
+``TABLE_STATUS[0]`` is clear before it configures a context and until
+``TABLE_STATUS[1]`` is clear before it writes the VLAN maps. After
+configuring, it can check that bits 8 and 9 are clear, and it clears them
+by writing 1 to them. A refusal that meets such a write in the same cycle
+leaves its bit set. Attachment frames that end during the map clear are
+dropped as having no map entry.
 
 A write to ``MDIO_COMMAND`` while it reads as busy is ignored, its other
 fields included. Both MDC pins run at 2.5 MHz at all times, and MDIO is

@@ -232,8 +232,9 @@ the far end sees a gap, as it does for any frame lost on the wire. Every
 admitted frame that has not been sent when the reset starts, whole in the
 FIFO or cut on the wire, is counted in MAC counter 9 once the reset ends. A core
 reset clears the return configuration and the sequence numbers in 512
-cycles (10.24 µs) and the VLAN maps in 4,096 cycles (81.92 µs). Frames that
-end meanwhile are dropped as having no map entry.
+cycles (10.24 µs) and the VLAN maps in 4,096 cycles (81.92 µs). Host writes
+to them meanwhile are refused, and frames that end during the map clear are
+dropped as having no map entry.
 
 Sequencing
 ----------

@@ -215,7 +215,8 @@ frame which reads it, a ``RET_SEQUENCE`` access that may meet an admission
 of its context, frames of two attachment ports that may meet at the
 admission of one context, a transmit reset of a network port with a return
 frame in its FIFO, a receive reset near the start or end of an attachment
-frame, and a frame buffer that may fill.
+frame, a frame buffer that may fill, and a host access that may meet the
+end of a table clear after reset.
 
 Trace capture
 -------------

@@ -724,6 +724,50 @@ def case_both_directions(builder, rng):
     finish(builder, 40 * US)
 
 
+# table clears after reset
+
+def case_clear_ctx_status(builder, rng):
+    # CTX_STATUS inside the context clear, then the clears seen from TABLE_STATUS
+    builder.read(c.REG_CONTEXT + 16 * 40 + 12, 0)
+    builder.read(c.REG_TABLE_STATUS, 0)
+    builder.setup()
+    builder.context(40, port=1, loss=30)
+    builder.read(c.REG_CONTEXT + 16 * 40 + 12, builder.host_free)
+    start_after(builder, builder.host_free + US)
+    send(builder, 0, 40, [1, 2, 4, 3, 5], rng.choice([64, 100, 200]))
+    builder.read(c.REG_CONTEXT + 16 * 40 + 12, builder.free(0) + 20 * US)
+    builder.read(c.REG_TABLE_STATUS, builder.host_free)
+    builder.end(builder.host_free + 10 * US)
+
+
+def case_clear_vlan_map(builder, rng):
+    # CTX_RETURN inside the context clear and VLAN_MAP inside the map clear, both refused
+    entry = c.REG_VLAN_MAP + 16384 + 4 * 25
+    builder.write(c.REG_CONTEXT + 16 * 460 + 8, return_word(0xC460, 2), 0)
+    return_setup(builder, ports=(2,))
+    builder.return_context(460, 0xC460, 2)
+    builder.vlan_map(1, 25, 460, time=builder.host_free, after_clear=False)
+    builder.read(c.REG_TABLE_STATUS, builder.host_free)
+    builder.read(entry, builder.host_free)
+
+    # after the clear the entry is still invalid, so the frame is dropped
+    quiet = builder.read(c.REG_TABLE_STATUS, c.RETURN_CLEAR_NS)
+    start_return(builder, quiet)
+    _, last_in = builder.send_att(1, rng.choice([64, 100, 300]), vlan=25)
+    builder.write(c.REG_TABLE_STATUS, c.TABLE_CONTEXT_REFUSED | c.TABLE_MAP_REFUSED,
+                  last_in + 5 * US)
+    builder.read(c.REG_TABLE_STATUS, builder.host_free)
+
+    # written again, the entry maps the next frames
+    builder.vlan_map(1, 25, 460, time=builder.host_free)
+    effect = builder.read(entry, builder.host_free)
+    start_return(builder, effect + 2 * US)
+    for _ in range(3):
+        builder.send_att(1, rng.choice([64, 100, 300]), vlan=25, gap=rng.randrange(200))
+    builder.read(c.REG_TABLE_STATUS, max(builder.att_free) + 10 * US)
+    builder.end(builder.host_free + 30 * US)
+
+
 # resets
 
 def background(builder, contexts, until, step=6 * US):
@@ -998,6 +1042,8 @@ SHORT = {
     "r6_return_overload": case_r6_return_overload,
     "both_directions": case_both_directions,
     "trace_gap": case_trace_gap,
+    "clear_ctx_status": case_clear_ctx_status,
+    "clear_vlan_map": case_clear_vlan_map,
 }
 for _mac in range(c.MAC_PORTS):
     SHORT[f"reset_rx{_mac}"] = reset_case(("rx", _mac))

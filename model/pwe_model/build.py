@@ -108,10 +108,11 @@ class CaseBuilder:
                           return_word(label, port, enable, sequenced, cw, tunnel is not None),
                           time)
 
-    def vlan_map(self, port, vlan, context, valid=True, time=0.0):
-        """VLAN map writes wait for the clear of the maps after reset"""
+    def vlan_map(self, port, vlan, context, valid=True, time=0.0, after_clear=True):
+        """VLAN map writes wait for the clear of the maps after reset unless told not to"""
         value = int(valid) << 15 | context & 0x1FF
-        time = max(time, self.host_free, c.RETURN_CLEAR_NS)
+        if after_clear:
+            time = max(time, self.host_free, c.RETURN_CLEAR_NS)
         return self.write(c.REG_VLAN_MAP + 16384 * port + 4 * vlan, value, time)
 
     # frames

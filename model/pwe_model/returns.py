@@ -206,9 +206,6 @@ class ReturnDirection:
         if c.REG_VLAN_MAP <= address < c.REG_VLAN_MAP + 16384 * c.ATT_PORTS:
             port, offset = divmod(address - c.REG_VLAN_MAP, 16384)
             self.used = True
-            if sim.now < c.RETURN_CLEAR_NS:
-                sim.unsupported(f"VLAN_MAP write at {sim.now:.0f} ns may meet the clear "
-                                "after reset")
             self.vlan_map[port][offset // 4] = data & c.VLAN_MAP_MASK
             return
 
@@ -239,8 +236,6 @@ class ReturnDirection:
             index, offset = divmod(address - c.REG_RETURN, 8)
             return self.tunnel[index] if offset == 0 else self.next[index]
         port, offset = divmod(address - c.REG_VLAN_MAP, 16384)
-        if sim.now < c.RETURN_CLEAR_NS:
-            return None
         return self.vlan_map[port].get(offset // 4, 0)
 
     # attachment receive MAC

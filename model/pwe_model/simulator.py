@@ -146,6 +146,26 @@ class Context:
                 | self.head << 4 | (self.expected & 0xFFFF) << 16)
 
 
+def clear_phase(window, end_min, end_max):
+    """whether an access window lies in a clear whose end lies in the bounds"""
+    earliest, latest = window
+    if latest < end_min:
+        return "during"
+    if earliest > end_max:
+        return "after"
+    return "ambiguous"
+
+
+def context_table_address(address):
+    """context registers and context counters"""
+    return (c.REG_CONTEXT <= address < c.REG_CONTEXT + 16 * c.CONTEXTS
+            or c.REG_CONTEXT_COUNTERS <= address < c.REG_CONTEXT_COUNTERS + 32 * c.CONTEXTS)
+
+
+def map_address(address):
+    return c.REG_VLAN_MAP <= address < c.REG_VLAN_MAP + 16384 * c.ATT_PORTS
+
+
 def next_sequence(sequence, step=1):
     return (sequence - 1 + step) % c.SEQUENCE_SPAN + 1
 
@@ -254,6 +274,7 @@ class Simulator:
         self.receive = [Receive(mac) for mac in range(c.MAC_PORTS)]
         self.registers = {c.REG_PHY_RESET: 3}
         self.irq_status = 0
+        self.table_refused = 0
         self.last_commit = 0.0
         self.result = Result()
         self.hashes = {}
@@ -309,6 +330,16 @@ class Simulator:
                 host_free = start + bits * c.SPI_BIT_NS + c.SPI_GAP_NS
                 if record.kind == "write":
                     effect = start + bits * c.SPI_BIT_NS + self.timing.draw("host")
+                    window = (start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
+                              start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                    phase = self.write_clear_phase(record.address, window)
+                    if phase == "ambiguous":
+                        self.unsupported(f"line {record.line}: write of {record.address:#08x} "
+                                         "may meet the end of a clear after reset")
+                    if phase == "during":
+                        self.at(effect, self.refuse_write, record.address)
+                        self.result.last_activity = max(self.result.last_activity, host_free)
+                        continue
                     if c.REG_TRACE_COMMAND <= record.address < c.REG_TRACE_END:
                         self.capture.used = True
                         self.at(effect, self.trace_write, record.address, record.data,
@@ -316,8 +347,6 @@ class Simulator:
                                 start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
                     else:
                         self.at(effect, self.host_write, record.address, record.data)
-                    window = (start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
-                              start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
                     self.returns.write_windows.append((window, record.address, record.data))
                     if record.address == c.REG_PORT_RESET:
                         for port in range(c.NET_PORTS):
@@ -342,7 +371,12 @@ class Simulator:
                           start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MAX_NS),
                          record.address))
                     self.result.reads.append([record.address, None])
-                    self.at(sample, self.host_read, len(self.result.reads) - 1, record.address)
+                    request = (start + c.SPI_READ_REQUEST_BITS * c.SPI_BIT_NS + c.HOST_MIN_NS,
+                               start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                    phases = (clear_phase(request, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS),
+                              clear_phase(request, c.MAP_CLEAR_MIN_NS, c.MAP_CLEAR_MAX_NS))
+                    self.at(sample, self.host_read, len(self.result.reads) - 1, record.address,
+                            phases)
                 self.result.last_activity = max(self.result.last_activity, host_free)
             elif record.kind == "net":
                 self.network_ports.add(record.port)
@@ -417,6 +451,20 @@ class Simulator:
 
     # host registers
 
+    def write_clear_phase(self, address, window):
+        """where a write falls against the clear that refuses it, None if none does"""
+        if context_table_address(address) and (address - c.REG_CONTEXT) % 16 != 12:
+            return clear_phase(window, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS)
+        if c.REG_RETURN <= address < c.REG_RETURN + 8 * c.CONTEXTS:
+            return clear_phase(window, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS)
+        if map_address(address):
+            return clear_phase(window, c.MAP_CLEAR_MIN_NS, c.MAP_CLEAR_MAX_NS)
+        return None
+
+    def refuse_write(self, address):
+        self.log(f"write {address:#08x} refused in a clear after reset")
+        self.table_refused |= c.TABLE_MAP_REFUSED if map_address(address) else c.TABLE_CONTEXT_REFUSED
+
     def host_write(self, address, data):
         self.log(f"write {address:#08x} {data:#010x}")
         data &= 0xFFFFFFFF
@@ -442,6 +490,9 @@ class Simulator:
             return
         if address == c.REG_IRQ_STATUS:
             self.irq_status &= ~data
+            return
+        if address == c.REG_TABLE_STATUS:
+            self.table_refused &= ~data
             return
         if address in (c.REG_ID, c.REG_VERSION, c.REG_TIME, c.REG_PORT_STATUS,
                        c.REG_ENGINE_STATUS, c.REG_MDIO_READ_DATA):
@@ -534,11 +585,29 @@ class Simulator:
             return self.contexts[index].counters[offset // 4] & 0xFFFFFFFF
         return 0
 
-    def host_read(self, index, address):
-        value = self.register_value(address)
+    def host_read(self, index, address, phases=("after", "after")):
+        context_phase, map_phase = phases
+        if address == c.REG_TABLE_STATUS:
+            if "ambiguous" in phases:
+                self.unsupported(f"read of TABLE_STATUS may meet the end of a clear after reset")
+            value = (int(context_phase == "during") | int(map_phase == "during") << 1
+                     | self.table_refused)
+        elif context_table_address(address) or c.REG_RETURN <= address < c.REG_RETURN + 8 * c.CONTEXTS:
+            value = self.cleared_value(address, context_phase)
+        elif map_address(address):
+            value = self.cleared_value(address, map_phase)
+        else:
+            value = self.register_value(address)
         if value is None:
             self.unsupported(f"read of {address:#08x} has no predictable value")
         self.result.reads[index][1] = value
+
+    def cleared_value(self, address, phase):
+        """a table register reads 0 during its clear, CTX_STATUS included"""
+        if phase == "ambiguous":
+            self.unsupported(f"read of {address:#08x} may meet the end of a clear after reset")
+            return None
+        return 0 if phase == "during" else self.register_value(address)
 
     def port_status(self):
         value = 0

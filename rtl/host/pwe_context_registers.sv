@@ -13,6 +13,8 @@ module pwe_context_registers
   input  logic [31:0]       request_data,
   output logic              ack,
   output logic [31:0]       read_data,
+  output logic              refused,
+  output logic              clearing,
 
   output logic              cfg_write_valid,
   input  logic              cfg_write_ready,
@@ -61,7 +63,7 @@ module pwe_context_registers
 
   // Keep the shadow in RAM
   logic [CONFIG_W-1:0] held_config;
-  logic                clearing, start;
+  logic                start;
   logic                config_write, timers_write, shadow_read;
   logic [CTX_W-1:0]    shadow_address;
   logic [CONFIG_W-1:0] config_read;
@@ -103,8 +105,9 @@ module pwe_context_registers
   assign new_timers = held_offset == OFFSET_TIMERS ? held_data : timers_read;
 
   // Serve one request at a time
-  // A request during the clear after reset is held until the clear ends,
-  // except a read of a shadow register, which is zero then.
+  // Every request during the clear after reset is answered at once, because
+  // holding it would outlast the SPI dummy byte. Reads give 0, CTX_STATUS
+  // included, and a write of CTX_CONFIG or CTX_TIMERS is refused.
   logic request_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,6 +121,7 @@ module pwe_context_registers
       held_data              <= '0;
       ack                    <= 1'b0;
       read_data              <= '0;
+      refused                <= 1'b0;
       cfg_write_valid        <= 1'b0;
       cfg_write_ctx          <= '0;
       cfg_write_data         <= '0;
@@ -129,6 +133,7 @@ module pwe_context_registers
       status_request_ctx     <= '0;
     end else begin
       ack       <= 1'b0;
+      refused   <= 1'b0;
       ctx_write <= 1'b0;
 
       if (request) begin
@@ -143,10 +148,12 @@ module pwe_context_registers
         STATE_CLEAR: begin
           clear_ctx <= clear_ctx + 1'b1;
           if (clear_ctx == CTX_W'(CONTEXTS - 1)) state <= STATE_IDLE;
-          if (request && !request_write && request_offset != OFFSET_STATUS) begin
+          if (request) begin
             request_held <= 1'b0;
             ack          <= 1'b1;
             read_data    <= '0;
+            refused      <= request_write &&
+                            (request_offset == OFFSET_CONFIG || request_offset == OFFSET_TIMERS);
           end
         end
 

@@ -49,6 +49,8 @@ module pwe_host
   output logic                    return_request,
   input  logic                    return_ack,
   input  logic [31:0]             return_read_data,
+  input  logic [1:0]              return_refused,
+  input  logic [1:0]              return_clearing,
 
   output logic [1:0]              mdc,
   output logic [1:0]              mdio_out,
@@ -95,7 +97,8 @@ module pwe_host
   assign bus_write_data = reg_write_data;
 
   // Decode and hold the global registers
-  logic        context_request, context_ack, counter_request, counter_ack;
+  logic        context_request, context_ack, context_refused, context_clearing;
+  logic        counter_request, counter_ack;
   logic [31:0] context_read_data, counter_read_data;
   logic        mdio_start, mdio_bus, mdio_busy, mdio_done;
   logic [1:0]  mdio_op;
@@ -117,6 +120,8 @@ module pwe_host
     .context_request     (context_request),
     .context_ack         (context_ack),
     .context_read_data   (context_read_data),
+    .context_refused     (context_refused),
+    .context_clearing    (context_clearing),
     .counter_request     (counter_request),
     .counter_ack         (counter_ack),
     .trace_request       (trace_request),
@@ -126,6 +131,8 @@ module pwe_host
     .return_request      (return_request),
     .return_ack          (return_ack),
     .return_read_data    (return_read_data),
+    .return_refused      (return_refused),
+    .return_clearing     (return_clearing),
     .mdio_start          (mdio_start),
     .mdio_bus            (mdio_bus),
     .mdio_op             (mdio_op),
@@ -163,6 +170,8 @@ module pwe_host
     .request_data           (reg_write_data),
     .ack                    (context_ack),
     .read_data              (context_read_data),
+    .refused                (context_refused),
+    .clearing               (context_clearing),
     .cfg_write_valid        (cfg_write_valid),
     .cfg_write_ready        (cfg_write_ready),
     .cfg_write_ctx          (cfg_write_ctx),

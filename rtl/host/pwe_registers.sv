@@ -18,12 +18,16 @@ module pwe_registers
   output logic                    context_request,
   input  logic                    context_ack,
   input  logic [31:0]             context_read_data,
+  input  logic                    context_refused,
+  input  logic                    context_clearing,
   output logic                    counter_request,
   input  logic                    counter_ack,
   input  logic [31:0]             counter_read_data,
   output logic                    return_request,
   input  logic                    return_ack,
   input  logic [31:0]             return_read_data,
+  input  logic [1:0]              return_refused,
+  input  logic [1:0]              return_clearing,
   output logic                    trace_request,
   input  logic                    trace_ack,
   input  logic [31:0]             trace_read_data,
@@ -167,6 +171,24 @@ module pwe_registers
     end
   end
 
+  // Note the clears after reset and the writes they refused
+  // A refusal that meets a write of 1 to its bit stays set.
+  logic [1:0] table_clearing, table_refused, refused_set;
+
+  assign table_clearing = {return_clearing[1], context_clearing || return_clearing[0]};
+  assign refused_set    = {return_ack && return_refused[1],
+                           (context_ack && context_refused) || (return_ack && return_refused[0])};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_refused <= '0;
+    end else if (global_write && global_offset == 12'h05C) begin
+      table_refused <= (table_refused & ~local_data[9:8]) | refused_set;
+    end else begin
+      table_refused <= table_refused | refused_set;
+    end
+  end
+
   // Read back a global register
   logic [31:0] global_read;
 
@@ -187,6 +209,7 @@ module pwe_registers
       12'h050: global_read = {mdio_busy, 2'd0, mdio_command};
       12'h054: global_read = 32'(mdio_last_read);
       12'h058: global_read = 32'(phy_reset);
+      12'h05C: global_read = {22'd0, table_refused, 6'd0, table_clearing};
       12'h1?0: if (global_offset[7:6] == 2'b00) global_read = 32'(port_mac[global_offset[5:4]][47:32]);
       12'h1?4: if (global_offset[7:6] == 2'b00) global_read = port_mac[global_offset[5:4]][31:0];
       default: global_read = '0;

@@ -46,7 +46,9 @@ module pwe_encapsulator
   input  logic [MAP_LOG2-1:0]            map_index,
   input  logic [31:0]                    map_write_data,
   output logic                           map_done,
+  output logic                           map_refused,
   output logic [31:0]                    map_read_data,
+  output logic                           map_clearing,
 
   output logic [ENCAP_COUNTERS-1:0][31:0] counters
 );
@@ -98,7 +100,7 @@ module pwe_encapsulator
   );
 
   // VLAN map
-  logic                map_clearing, map_ram_write, map_ram_read, lookup_issue, host_reading;
+  logic                map_ram_write, map_ram_read, lookup_issue, host_reading;
   logic                host_start, host_read_issue;
   logic [MAP_LOG2-1:0] clear_index, frame_vlan;
   logic [9:0]          map_entry;
@@ -119,13 +121,16 @@ module pwe_encapsulator
     .read_data     (map_entry)
   );
 
-  // clear the map after reset, the host sees zero meanwhile
+  // Clear the map after reset
+  // The host reads zero meanwhile, and its writes are refused because the
+  // clear owns the write port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_clearing  <= 1'b1;
       clear_index   <= '0;
       host_reading  <= 1'b0;
       map_done      <= 1'b0;
+      map_refused   <= 1'b0;
       map_read_data <= '0;
     end else begin
       if (map_clearing) begin
@@ -134,12 +139,14 @@ module pwe_encapsulator
       end
 
       map_done     <= 1'b0;
+      map_refused  <= 1'b0;
       host_reading <= host_read_issue;
       if (host_reading) begin
         map_done      <= 1'b1;
         map_read_data <= {16'd0, map_entry[9], 6'd0, map_entry[8:0]};
       end else if (host_start && (map_write || map_clearing)) begin
         map_done      <= 1'b1;
+        map_refused   <= map_write && map_clearing;
         map_read_data <= '0;
       end
     end

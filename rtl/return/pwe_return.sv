@@ -31,7 +31,9 @@ module pwe_return
   input  logic [23:2]            reg_address,
   input  logic [31:0]            reg_write_data,
   output logic                   return_ack,
-  output logic [31:0]            return_read_data
+  output logic [31:0]            return_read_data,
+  output logic [1:0]             return_refused,
+  output logic [1:0]             return_clearing
 );
 
   localparam int A = ENCAPSULATORS;
@@ -110,13 +112,16 @@ module pwe_return
   end
 
   // Pass table and map accesses on
-  logic                     table_request, table_done;
+  // Bit 0 of return_refused and return_clearing belongs to the return
+  // table, bit 1 to the VLAN maps.
+  logic                     table_request, table_done, table_refused, table_clearing;
   logic [31:0]              table_read_data;
-  logic [A-1:0]             map_request, map_done;
+  logic [A-1:0]             map_request, map_done, map_refused, map_clearing;
   logic [A-1:0][31:0]       map_read_data;
   logic [1:0]               map_port;
 
-  assign map_port = held_address[15:14];
+  assign map_port        = held_address[15:14];
+  assign return_clearing = {|map_clearing, table_clearing};
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,8 +129,10 @@ module pwe_return
       map_request      <= '0;
       return_ack       <= 1'b0;
       return_read_data <= '0;
+      return_refused   <= '0;
     end else begin
-      return_ack <= 1'b0;
+      return_ack     <= 1'b0;
+      return_refused <= '0;
 
       if (started) begin
         if (is_return || is_register) begin
@@ -139,16 +146,18 @@ module pwe_return
       end
 
       if (table_done) begin
-        table_request    <= 1'b0;
-        return_ack       <= 1'b1;
-        return_read_data <= held_write ? '0 : table_read_data;
+        table_request     <= 1'b0;
+        return_ack        <= 1'b1;
+        return_read_data  <= held_write ? '0 : table_read_data;
+        return_refused[0] <= table_refused;
       end
 
       for (int a = 0; a < A; a++) begin
         if (map_done[a]) begin
-          map_request[a]   <= 1'b0;
-          return_ack       <= 1'b1;
-          return_read_data <= held_write ? '0 : map_read_data[a];
+          map_request[a]    <= 1'b0;
+          return_ack        <= 1'b1;
+          return_read_data  <= held_write ? '0 : map_read_data[a];
+          return_refused[1] <= map_refused[a];
         end
       end
     end
@@ -180,7 +189,9 @@ module pwe_return
     .host_ctx        (is_return ? held_address[12:4] : held_address[11:3]),
     .host_write_data (held_data),
     .host_done       (table_done),
-    .host_read_data  (table_read_data)
+    .host_refused    (table_refused),
+    .host_read_data  (table_read_data),
+    .clearing        (table_clearing)
   );
 
   // Encapsulators, one per attachment port
@@ -244,7 +255,9 @@ module pwe_return
       .map_index      (held_address[13:2]),
       .map_write_data (held_data),
       .map_done       (map_done[a]),
+      .map_refused    (map_refused[a]),
       .map_read_data  (map_read_data[a]),
+      .map_clearing   (map_clearing[a]),
       .counters       (counters[a])
     );
   end

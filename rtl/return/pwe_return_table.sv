@@ -19,7 +19,9 @@ module pwe_return_table
   input  logic [CTX_W-1:0]                 host_ctx,
   input  logic [31:0]                      host_write_data,
   output logic                             host_done,
-  output logic [31:0]                      host_read_data
+  output logic                             host_refused,
+  output logic [31:0]                      host_read_data,
+  output logic                             clearing
 );
 
   localparam int USER_W = $clog2(TABLE_USERS);
@@ -130,18 +132,20 @@ module pwe_return_table
   assign write_entry  = state == TABLE_CLEAR ? '0 : updated;
 
   // Answer the user
-  // Reads during the clear answer zero at once. Writes wait for the end of
-  // the clear, as writes to the context registers do.
-  logic host_clear_read;
+  // Every host access during the clear is answered at once, a read with 0
+  // and a write refused, as the context registers answer theirs.
+  logic host_during_clear;
 
-  assign host_clear_read = state == TABLE_CLEAR && host_request && !host_write;
+  assign clearing          = state == TABLE_CLEAR;
+  assign host_during_clear = clearing && host_request;
+  assign host_refused      = host_during_clear && host_write;
 
   always_comb begin
     done = '0;
     if (state == TABLE_ACCESS && !access_host) done[access_user] = 1'b1;
   end
 
-  assign host_done = (state == TABLE_ACCESS && access_host) || host_clear_read;
+  assign host_done = (state == TABLE_ACCESS && access_host) || host_during_clear;
 
   always_comb begin
     host_read_data = '0;

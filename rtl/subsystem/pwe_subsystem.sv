@@ -96,6 +96,7 @@ module pwe_subsystem
   logic [ATT_PORTS-1:0][4:0] credits;
   logic                    return_request, return_ack;
   logic [31:0]             return_read_data;
+  logic [1:0]              return_refused, return_clearing;
 
   pwe_host host (
     .clk_core               (clk_core),
@@ -137,6 +138,8 @@ module pwe_subsystem
     .return_request         (return_request),
     .return_ack             (return_ack),
     .return_read_data       (return_read_data),
+    .return_refused         (return_refused),
+    .return_clearing        (return_clearing),
     .mdc                    (mdc),
     .mdio_out               (mdio_out),
     .mdio_oe                (mdio_oe),
@@ -247,7 +250,9 @@ module pwe_subsystem
     .reg_address       (bus_address),
     .reg_write_data    (bus_write_data),
     .return_ack        (return_ack),
-    .return_read_data  (return_read_data)
+    .return_read_data  (return_read_data),
+    .return_refused    (return_refused),
+    .return_clearing   (return_clearing)
   );
 
   // gather port counters and status

@@ -87,6 +87,8 @@ for target in $targets; do
         "read_pending \&\& ahead == '0 \&\& !clearing" 'read_pending \&\& !clearing' || status=1
       mutant mdio_late_sample rtl/host/pwe_mdio_master.sv \
         'localparam int SAMPLE_FIRST     = 49;' 'localparam int SAMPLE_FIRST     = 50;' || status=1
+      mutant clear_write_not_refused rtl/host/pwe_context_registers.sv \
+        'refused      <= request_write \&\&' 'refused      <= !request_write \&\&' || status=1
       ;;
     *)
       echo "run: unknown target $target"; status=1 ;;

@@ -22,11 +22,14 @@ module tb_host;
   localparam logic [23:0] ADDRESS_MDIO_COMMAND   = 24'h000050;
   localparam logic [23:0] ADDRESS_MDIO_READ_DATA = 24'h000054;
   localparam logic [23:0] ADDRESS_PHY_RESET      = 24'h000058;
+  localparam logic [23:0] ADDRESS_TABLE_STATUS   = 24'h00005C;
   localparam logic [23:0] ADDRESS_PORT_MAC       = 24'h000100;
   localparam logic [23:0] ADDRESS_MAC_COUNTERS   = 24'h001000;
   localparam logic [23:0] ADDRESS_CLASSIFIER     = 24'h002000;
   localparam logic [23:0] ADDRESS_CONTEXT        = 24'h010000;
   localparam logic [23:0] ADDRESS_CTX_COUNTERS   = 24'h020000;
+  localparam logic [23:0] ADDRESS_VLAN_MAP       = 24'h040000;
+  localparam int          MAP_CLEAR_CYCLES       = 4096;
 
   // Clock, reset and time
   logic clk_core = 1'b0;
@@ -68,23 +71,39 @@ module tb_host;
   ctx_count_t              ctx_count = '0;
   logic [1:0]              mdc, mdio_out, mdio_oe, mdio_in, phy_reset_n;
 
-  // return unit stand-in, keeps CTX_RETURN and reads the rest as zero
+  // Return unit stand-in
+  // It keeps CTX_RETURN, reads the rest as zero, and clears its table and
+  // maps after reset as the return unit does, refusing writes meanwhile.
   logic        return_request, return_write, return_ack = 1'b0;
   logic [23:2] return_address;
   logic [31:0] return_write_data, return_read_data = '0;
+  logic [1:0]  return_refused = '0, return_clearing;
   logic [31:0] return_words [512];
+  longint      return_clear_cycle = 0;
 
   initial foreach (return_words[c]) return_words[c] = '0;
 
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) return_clear_cycle <= 0;
+    else if (return_clear_cycle < MAP_CLEAR_CYCLES) return_clear_cycle <= return_clear_cycle + 1;
+  end
+
+  assign return_clearing = {return_clear_cycle < MAP_CLEAR_CYCLES, return_clear_cycle < CONTEXTS};
+
   always @(posedge clk_core) begin
-    return_ack <= 1'b0;
+    return_ack     <= 1'b0;
+    return_refused <= '0;
+    if (!rst_n) foreach (return_words[c]) return_words[c] <= '0;
     if (return_request) begin
       return_ack       <= 1'b1;
       return_read_data <= '0;
       if (return_address[23:13] == 11'h008 && return_address[3:2] == 2'b10) begin
-        if (return_write) return_words[return_address[12:4]] <= return_write_data;
-        else              return_read_data <= return_words[return_address[12:4]];
+        if (return_write && return_clearing[0]) return_refused[0] <= 1'b1;
+        else if (return_write) return_words[return_address[12:4]] <= return_write_data;
+        else if (!return_clearing[0]) return_read_data <= return_words[return_address[12:4]];
       end
+      if (return_address[23:16] == 8'h04 && return_write && return_clearing[1])
+        return_refused[1] <= 1'b1;
     end
   end
 
@@ -130,6 +149,8 @@ module tb_host;
     .bus_write_data         (return_write_data),
     .return_ack             (return_ack),
     .return_read_data       (return_read_data),
+    .return_refused         (return_refused),
+    .return_clearing        (return_clearing),
     .mdc                    (mdc),
     .mdio_out               (mdio_out),
     .mdio_oe                (mdio_oe),
@@ -273,6 +294,10 @@ module tb_host;
   endfunction
 
   always @(negedge clk_core) status_request_ready <= ($urandom_range(0, 2) == 0);
+
+  int status_requests = 0;
+
+  always @(posedge clk_core) if (status_request_valid && status_request_ready) status_requests++;
 
   initial begin
     forever begin
@@ -818,7 +843,7 @@ module tb_host;
     expect_register("CTX_TIMERS read while clearing", ADDRESS_CONTEXT + 24'd16 * 24'd5 + 24'd4, 32'd0);
     write_register(ADDRESS_CONTEXT + 24'd16 * 24'd9 + 24'd8, 32'h0BAD_F00D);
     wait_clear();
-    expect_register("CTX_RETURN written during clear", ADDRESS_CONTEXT + 24'd16 * 24'd9 + 24'd8, 32'h0BAD_F00D);
+    expect_register("CTX_RETURN written after the clear", ADDRESS_CONTEXT + 24'd16 * 24'd9 + 24'd8, 32'h0BAD_F00D);
     expect_register("CTX_TIMERS cleared", ADDRESS_CONTEXT + 24'd16 * 24'd5 + 24'd4, 32'd0);
     expect_register("LABEL_BASE cleared", ADDRESS_LABEL_BASE, 32'd0);
     expect_register("cut frame ignored", ADDRESS_LABEL_BASE, 32'd0);
@@ -831,6 +856,85 @@ module tb_host;
     spi_read(ADDRESS_CTX_COUNTERS + 24'd32 * 24'd9, CTX_COUNTERS, words);
     for (int n = 0; n < CTX_COUNTERS; n++)
       check($sformatf("ctx 9 counter %0d, increment in the first cycle", n), words[n], 32'(n + 1));
+  endtask
+
+  // Leave the SPI synchronizers a few cycles, a frame begun in reset is ignored
+  task automatic reset_for_clear();
+    reset_unit(2);
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // Every access in the clear after reset must be answered within its SPI
+  // frame. A frame fits the 512-cycle clear only once, so each round below
+  // resets the unit and makes its one access straight away.
+  task automatic test_clear_after_reset();
+    logic [31:0]      data;
+    logic [31:0]      words[$];
+    int               requests;
+    logic [CTX_W-1:0] c = 9'd9;
+    logic [23:0]      base = ADDRESS_CONTEXT + 24'(16 * c);
+    $display("test: accesses during the clears after reset");
+
+    // status of the clears, then the context clear over
+    reset_for_clear();
+    expect_register("TABLE_STATUS during both clears", ADDRESS_TABLE_STATUS, 32'h0000_0003);
+    wait_clear();
+    expect_register("TABLE_STATUS during the map clear", ADDRESS_TABLE_STATUS, 32'h0000_0002);
+
+    // CTX_STATUS during the clear reads 0 without asking the engine
+    reset_for_clear();
+    requests = status_requests;
+    expect_register("CTX_STATUS during the clear", base + 24'd12, 32'd0);
+    check("CTX_STATUS during the clear not sent to the engine", 32'(status_requests - requests), 32'd0);
+    wait_clear();
+    expect_register("CTX_STATUS after the clear", base + 24'd12, status_of(c));
+    check("CTX_STATUS after the clear sent to the engine", 32'(status_requests - requests), 32'd1);
+
+    // a CTX_CONFIG write during the clear is refused, and the next frame is served
+    reset_for_clear();
+    config_log = {};
+    classifier_log = {};
+    spi_write(base, '{32'h0000_0037});
+    spi_read(base, 2, words);
+    check("CTX_CONFIG after a refused write", words[0], 32'd0);
+    check("CTX_TIMERS after a refused write", words[1], 32'd0);
+    wait_clear();
+    check("refused CTX_CONFIG not sent to the engine", 32'(config_log.size()), 32'd0);
+    check("refused CTX_CONFIG not sent to the classifiers", 32'(classifier_log.size()), 32'd0);
+    expect_register("CTX_CONFIG refused", base, 32'd0);
+    expect_register("TABLE_STATUS shows the refusal", ADDRESS_TABLE_STATUS, 32'h0000_0102);
+    write_register(ADDRESS_TABLE_STATUS, 32'h0000_0200);
+    expect_register("TABLE_STATUS keeps a bit written with 0", ADDRESS_TABLE_STATUS, 32'h0000_0102);
+    write_register(ADDRESS_TABLE_STATUS, 32'h0000_0100);
+    expect_register("TABLE_STATUS refusal cleared", ADDRESS_TABLE_STATUS, 32'h0000_0002);
+    write_register(base, 32'h0000_0037);
+    check_config("CTX_CONFIG after the clear", c, 32'h0000_0037, 32'd0);
+
+    // a CTX_TIMERS write during the clear is refused as well
+    reset_for_clear();
+    config_log = {};
+    write_register(base + 24'd4, 32'h0010_0020);
+    wait_clear();
+    check("refused CTX_TIMERS not sent to the engine", 32'(config_log.size()), 32'd0);
+    expect_register("CTX_TIMERS refused", base + 24'd4, 32'd0);
+    expect_register("TABLE_STATUS after a refused CTX_TIMERS", ADDRESS_TABLE_STATUS, 32'h0000_0102);
+
+    // refusals reported by the return unit
+    reset_for_clear();
+    write_register(base + 24'd8, 32'h0100_1234);
+    wait_clear();
+    expect_register("CTX_RETURN refused", base + 24'd8, 32'd0);
+    expect_register("TABLE_STATUS after a refused CTX_RETURN", ADDRESS_TABLE_STATUS, 32'h0000_0102);
+    write_register(ADDRESS_TABLE_STATUS, 32'h0000_0300);
+    write_register(ADDRESS_VLAN_MAP + 24'd4 * 24'd7, 32'h0000_8009);
+    expect_register("TABLE_STATUS after a refused VLAN_MAP", ADDRESS_TABLE_STATUS, 32'h0000_0202);
+    while (return_clearing[1]) @(posedge clk_core);
+    expect_register("TABLE_STATUS after the map clear", ADDRESS_TABLE_STATUS, 32'h0000_0200);
+    write_register(ADDRESS_TABLE_STATUS, 32'h0000_0200);
+    expect_register("TABLE_STATUS idle", ADDRESS_TABLE_STATUS, 32'd0);
+    write_register(base + 24'd8, 32'h0100_1234);
+    expect_register("CTX_RETURN after the clear", base + 24'd8, 32'h0100_1234);
+    expect_register("TABLE_STATUS after a good write", ADDRESS_TABLE_STATUS, 32'd0);
   endtask
 
   // Watchdog
@@ -857,6 +961,7 @@ module tb_host;
     test_context_counters();
     test_mdio();
     test_reset_mid_traffic();
+    test_clear_after_reset();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

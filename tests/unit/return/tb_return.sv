@@ -79,6 +79,7 @@ module tb_return;
   logic [31:0]      reg_write_data = '0;
   logic             return_ack;
   logic [31:0]      return_read_data;
+  logic [1:0]       return_refused, return_clearing;
 
   logic [3:0]       tx_room = '0;
 
@@ -112,7 +113,9 @@ module tb_return;
     .reg_address       (reg_address),
     .reg_write_data    (reg_write_data),
     .return_ack        (return_ack),
-    .return_read_data  (return_read_data)
+    .return_read_data  (return_read_data),
+    .return_refused    (return_refused),
+    .return_clearing   (return_clearing)
   );
 
   // Frames and their scoreboard entries
@@ -208,6 +211,15 @@ module tb_return;
     return cycle - release_cycle < MAP_CLEAR;
   endfunction
 
+  function automatic bit table_clearing();
+    return cycle - release_cycle < CONFIG_CLEAR;
+  endfunction
+
+  // return table registers, CTX_RETURN among the context registers
+  function automatic bit table_address(logic [23:0] address);
+    return (address[23:13] == 11'h008 && address[3:0] == 4'h8) || address[23:12] == 12'h030;
+  endfunction
+
   // Receive side model, one attachment MAC and its FIFO per port
   typedef struct packed {
     longint      at;
@@ -261,6 +273,7 @@ module tb_return;
   // Register port monitor
   int          ack_total = 0;
   logic [31:0] ack_data;
+  logic [1:0]  ack_refused;
   longint      ack_cycle, request_cycle;
   bit          request_open = 1'b0;
   bit          ack_before = 1'b0;
@@ -560,8 +573,12 @@ module tb_return;
       expect_that("reg_ack_timing", !ack_before, "acknowledge longer than one cycle");
       request_open = 1'b0;
       ack_data     = return_read_data;
+      ack_refused  = return_refused;
       ack_cycle    = cycle;
       ack_total++;
+    end else if (rst_n) begin
+      expect_that("clear_write_refusal", return_refused === 2'b00,
+                  $sformatf("return_refused %b without an acknowledge", return_refused));
     end
     ack_before = return_ack === 1'b1;
 
@@ -795,6 +812,8 @@ module tb_return;
       shadow_next_hop_high[address[5:4]] = data & MASK_NEXT_HOP_HIGH;
     else if (address[23:8] == 16'h0001 && address[7:6] == 2'b00 && address[3:2] == 2'b11)
       shadow_next_hop_low[address[5:4]] = data;
+    else if (table_address(address) && table_clearing())
+      ;
     else if (address[23:13] == 11'h008 && address[3:0] == 4'h8) begin
       context_number = address[12:4];
       if (!shadow_ctx_return[context_number][24] && data[24]) next_sequence[context_number] = 1;
@@ -807,9 +826,15 @@ module tb_return;
       shadow_map[address[15:14]][address[13:2]] = data[15:0] & 16'h81FF;
   endfunction
 
+  // Every write in a clear is refused, and no other
   task automatic write_register(input logic [23:0] address, input logic [31:0] data);
     logic [31:0] ignored;
+    logic [1:0]  refusal;
+    refusal = {address[23:16] == 8'h04 && map_clearing(), table_address(address) && table_clearing()};
     access(1'b1, address, data, ignored);
+    expect_that("clear_write_refusal", ack_refused === refusal,
+                $sformatf("write of 0x%06x at cycle %0d after reset gives return_refused %b, expected %b",
+                          address, cycle - release_cycle, ack_refused, refusal));
     apply_write(address, data);
   endtask
 
@@ -918,6 +943,11 @@ module tb_return;
     tx_port_reset = 4'h0;
 
     // reads and writes during the clears
+    expect_that("clear_status", return_clearing === 2'b11,
+                $sformatf("return_clearing %b in the table clear", return_clearing));
+    write_register(ctx_return_address(5), 32'h0100_5005);
+    write_register(tunnel_address(5), 32'h0005_5005);
+    write_register(sequence_address(5), 32'h0000_1234);
     read_expect("reg_clear_reads", ctx_return_address(5), 0, '1);
     read_expect("reg_clear_reads", tunnel_address(5), 0, '1);
     read_expect("reg_clear_reads", sequence_address(5), 0, '1);
@@ -933,13 +963,18 @@ module tb_return;
     read_expect("vlan_clear_writes", map_address(1, 7), 0, '1);
     read_expect("reg_clear_reads", map_address(3, 4095), 0, '1);
     while (cycle - release_cycle < CONFIG_CLEAR + SETTLE_CYCLES) @(negedge clk_core);
-    read_expect("reg_clear_reads", ctx_return_address(5), 0, '1);
-    read_expect("reg_clear_reads", sequence_address(5), 0, '1);
+    expect_that("clear_status", return_clearing === 2'b10,
+                $sformatf("return_clearing %b in the map clear", return_clearing));
+    read_expect("clear_write_refusal", ctx_return_address(5), 0, '1);
+    read_expect("clear_write_refusal", tunnel_address(5), 0, '1);
+    read_expect("clear_write_refusal", sequence_address(5), 0, '1);
     read_expect("reg_clear_reads", map_address(2, 9), 0, '1);
     while (cycle - release_cycle < MAP_CLEAR - 40) @(negedge clk_core);
     write_register(map_address(2, 9), 32'h0000_8107);
     read_expect("vlan_clear_writes", map_address(2, 9), 0, '1);
     while (cycle - release_cycle < MAP_CLEAR + SETTLE_CYCLES) @(negedge clk_core);
+    expect_that("clear_status", return_clearing === 2'b00,
+                $sformatf("return_clearing %b after both clears", return_clearing));
     read_expect("vlan_clear_writes", map_address(1, 7), 0, '1);
     read_expect("vlan_clear_writes", map_address(2, 9), 0, '1);
     write_register(map_address(1, 7), 32'h0000_8005);
@@ -1378,7 +1413,8 @@ module tb_return;
                          "admission_exact_room", "refusal_justified", "round_robin", "encapsulator_order",
                          "r6_line_rate", "tx_reset_mid_frame", "tx_reset_first_cycle", "tx_reset_discards",
                          "throughput", "config_at_frame_end", "core_reset_mid_traffic", "admission_fits",
-                         "tx_word_per_cycle", "tx_no_underrun", "tx_protocol", "frame_match", "testbench_setup"};
+                         "tx_word_per_cycle", "tx_no_underrun", "tx_protocol", "frame_match", "testbench_setup",
+                         "clear_write_refusal", "clear_status"};
     foreach (checks[i]) declare(checks[i]);
     for (int p = 0; p < PORTS; p++) begin
       tx_sent_at[p] = -1;

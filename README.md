@@ -125,7 +125,7 @@ named in `runs/`. What is not listed as met is open.
 12. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
 13. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
 14. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
-15. After reset, the engine, the classifiers, the host and the return table clear their context tables in 10.24 us, and the VLAN maps are cleared in 81.92 us. A context register access during the first clear is held, so a CTX_STATUS read then misses the SPI dummy byte, and a VLAN_MAP write during the second is ignored.
+15. Outside the clears after reset, a CTX_STATUS read and a CTX_CONFIG or CTX_TIMERS write are served by the engine only in a cycle in which no other event is offered, scanner requests and follow-on events included. No bound on that wait has been shown, so under heavy release traffic a CTX_STATUS read may still miss the SPI dummy byte (about 36 core cycles at 10 MHz), and the SPI slave then drops the next request. Accesses during the clears are answered at once and are tested at the pins (`clear_ctx_status`, `clear_vlan_map`).
 16. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
 17. The SPI MISO output enable is a combinational path from the chip-select pin.
 18. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
