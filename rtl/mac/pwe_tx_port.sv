@@ -127,10 +127,20 @@ module pwe_tx_port
     else           deep_enough <= read_count >= PW'(THRESHOLD_WORDS);
   end
 
-  // Compare the frame counts in Gray code, which avoids a decode chain in
-  // the transmit clock
-  assign frames_read_gray = PW'(to_gray(12'(frames_read)));
-  assign frame_ready      = frames_gray_tx != frames_read_gray;
+  // Compare the frame counts in Gray code and in registers, two cycles
+  // behind frames_read. A frame start is held for those two cycles after
+  // frames_read moves, so a frame that was just read never looks ready.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      frames_read_gray <= '0;
+      frame_ready      <= 1'b0;
+    end else begin
+      frames_read_gray <= PW'(to_gray(12'(frames_read)));
+      frame_ready      <= frames_gray_tx != frames_read_gray;
+    end
+  end
 
   // frame sequencer
   tx_state_e   state;
@@ -168,7 +178,8 @@ module pwe_tx_port
     end
   end
 
-  assign start     = !skip_rest && !pause_tx && head_valid && (frame_ready || deep_enough);
+  assign start     = !skip_rest && !pause_tx && head_valid && settle == '0 &&
+                     (frame_ready || deep_enough);
   assign word_done = byte_index == word_end;
 
   always_comb begin
@@ -192,6 +203,7 @@ module pwe_tx_port
       bad_fcs     <= 1'b0;
       skip_rest   <= 1'b0;
       frames_read <= '0;
+      settle      <= '0;
       a_en        <= 1'b0;
       a_crc_start <= 1'b0;
       a_crc       <= 1'b0;
@@ -206,6 +218,7 @@ module pwe_tx_port
       a_crc       <= 1'b0;
       a_fcs       <= 1'b0;
       done_pulse  <= 1'b0;
+      if (settle != '0) settle <= settle - 1'b1;
 
       case (state)
         // drop the rest of a frame that ran dry, then wait for the next
@@ -214,6 +227,7 @@ module pwe_tx_port
             if (head_valid && head_last) begin
               skip_rest   <= 1'b0;
               frames_read <= frames_read + 1'b1;
+              settle      <= 2'd3;
             end
           end else if (start) begin
             state       <= TX_PREAMBLE;
@@ -257,6 +271,7 @@ module pwe_tx_port
               if (word_last) begin
                 bad_fcs     <= bad_fcs | word_error;
                 frames_read <= frames_read + 1'b1;
+                settle      <= 2'd3;
               end else begin
                 bad_fcs   <= 1'b1;
                 skip_rest <= 1'b1;
