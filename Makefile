@@ -5,6 +5,7 @@ PYTHON ?= python3
 SEED ?= 3
 SEEDS ?= 3 1 2 4
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
+PNR_THREADS ?= 3
 
 .PHONY: mutants all ci lint test-model test-unit test-short test-flow test-full synth pack pnr pnr-seeds \
         bitstream ooc model netlist-smoke xcheck coverage pins release clean
@@ -55,19 +56,20 @@ pack: synth
 
 $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config: FORCE synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	CROSSINGS_REPORT=$(BUILD)/pnr/seed$(SEED)/crossings.txt \
+	CROSSINGS_REPORT=$(BUILD)/pnr/seed$(SEED)/crossings.txt PLACEMENT_DUMP=$(BUILD)/pnr/seed$(SEED) \
 	$(PYTHON) scripts/stage.py pnr-seed$(SEED) $@ $(BUILD)/synth/pwe_fpga_top.json flow/pwe.lpf \
-	  flow/floorplan.py flow/post_route.py -- \
+	  flow/floorplan.py flow/dump_placement.py flow/post_route.py -- \
 	  $(NEXTPNR) --json $(BUILD)/synth/pwe_fpga_top.json --lpf flow/pwe.lpf --seed $(SEED) \
-	  --pre-place flow/floorplan.py --post-route flow/post_route.py \
+	  --router router2 --threads $(PNR_THREADS) \
+	  --pre-place flow/floorplan.py --pre-route flow/dump_placement.py --post-route flow/post_route.py \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
 	  --sdf $(BUILD)/pnr/seed$(SEED)/timing.sdf --textcfg $@ \
-	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
 pnr: $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config
-	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr/seed$(SEED)
 	$(PYTHON) scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/placement.tsv $(BUILD)/pnr/seed$(SEED)/placement.png
+	$(PYTHON) scripts/congestion_map.py $(BUILD)/pnr/seed$(SEED) > $(BUILD)/pnr/seed$(SEED)/congestion.txt
+	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr/seed$(SEED)
 
 pnr-seeds: synth
 	-$(MAKE) -k -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))

@@ -295,7 +295,9 @@ Latency
 The requirement is 5 µs from the last byte in to the first byte out, beyond
 the context's jitter delay, for an in-sequence packet whose attachment port is
 idle. The steps below are upper bounds with the other three attachment ports
-busy. Frames carry two labels and a control word (payload of *n* - 30 bytes).
+busy, which is the case of four network ports ending frames together, each
+the in-sequence head of a context on its own attachment port. Frames carry
+two labels and a control word (payload of *n* - 30 bytes).
 
 .. list-table:: Latency, last byte in to first byte out
    :header-rows: 1
@@ -318,48 +320,84 @@ busy. Frames carry two labels and a control word (payload of *n* - 30 bytes).
    * - 5. release queue to egress reader, read command into the controllers
      - 0.10 µs
      - 0.10 µs
-   * - 6. wait behind three bursts and one write batch (82 sram cycles)
-     - 0.55 µs
-     - 0.55 µs
+   * - 6. first row behind three other readers' bursts of 16 rows at the row join (48 core cycles)
+     - 0.96 µs
+     - 0.96 µs
    * - 7. NoBL pipeline, capture, return crossing, row join
      - 0.15 µs
      - 0.15 µs
-   * - 8. transmit FIFO fill (25 words, or 64 words)
+   * - 8. transmit FIFO fill, 25 words, or 64 words with three other bursts between (25 or 83 core cycles)
      - 0.50 µs
-     - 1.28 µs
+     - 1.66 µs
    * - 9. start decision crossing, preamble, line pipeline
      - 0.16 µs
      - 0.13 µs
    * - Total, jitter delay 0
-     - 2.44 µs
-     - 3.19 µs
-   * - 10. timer rounding, jitter delay above 0 only
-     - 1.00 µs
-     - 1.00 µs
-   * - 11. scanner sweep and request, jitter delay above 0 only
-     - 1.34 µs
-     - 1.34 µs
+     - 2.85 µs
+     - 3.98 µs
+   * - 10. release timer rounding, jitter delay above 0 only (4 core cycles)
+     - 0.08 µs
+     - 0.08 µs
+   * - 11. scanner sweep, request and scan event, jitter delay above 0 only (40 core cycles)
+     - 0.80 µs
+     - 0.80 µs
    * - Total, jitter delay above 0
-     - 4.78 µs
-     - 5.53 µs
+     - 3.73 µs
+     - 4.86 µs
+
+The read path joins one row of the three devices per core cycle and serves
+the four readers round robin by burst, so the join and not the devices sets
+steps 6 and 8. The devices return rows three times as fast, which hides the
+write batch that step 6 also waits for at each device. A 1,518-byte frame
+starts once 64 words (22 rows) are in the transmit FIFO. Its reader gets 16
+rows in its first burst and writes them in 48 cycles, one word per cycle,
+while the other three readers take 48 cycles of the join. The last 6 rows
+follow in its second burst, and 18 more words end the fill 83 cycles after
+its first row.
 
 With a jitter delay of 0 the commit that makes the head due releases it at
 once, so no sweep and no rounding are paid. With a jitter delay above 0 the
-head becomes due only at the first 1 µs tick at which the time since its
-commit exceeds the delay, up to 1 µs late. The scanner then sees it within
-one sweep of 64 cycles (1.28 µs), and its request reaches the engine in 3
-cycles.
+head is due once the release timer, which counts sixteenths of a
+microsecond, has passed its commit time by more than the delay. The timer
+steps every third or fourth core cycle, so the head is due at most 4 cycles
+after its delay has passed (step 10). The engine writes the head's deadline
+(commit time plus delay plus one step) into the timer shadow at the commit.
+A scanner evaluates four contexts per cycle and sweeps its 128 contexts in 32
+cycles, so it reaches the deadline within 32 cycles. Its request takes 2
+cycles to its queue and the scanner arbiter, waits at most 4 cycles for the
+engine (other scanners and higher-priority events), and the scan event and
+the follow-on that releases take 2 more cycles than the chained release of
+step 4 (step 11).
 
-Every case with a jitter delay of 0 meets 5 µs with at least 1.8 µs to spare.
-With a jitter delay, the 128-byte frame meets it with 0.22 µs to spare, but
-the 1,518-byte frame exceeds it by 0.53 µs when steps 3 and 6 both take their
-bounds. With no other reader active, steps 3, 6 and 7 shrink to about
-0.45 µs together, and the 1,518-byte frame takes about 4.8 µs. The four-port
-case (``r10_latency``) runs with a jitter delay of 0. The 1,518-byte case
-with a jitter delay is open until the release of a due head no longer waits
-for the whole-microsecond tick and the sweep. The measured figure of case
-``r10_latency`` is 3.63 µs, and the partial full-length run is in
-``runs/05-full-length-partial.md``.
+Both frame sizes meet 5 µs with and without a jitter delay, the 1,518-byte
+frame with a jitter delay by 0.14 µs. Without contention, steps 6 and 8 shrink
+to about 0.45 µs and 1.28 µs.
+
+.. list-table:: Measured latency beyond the jitter delay, uncommitted work at 040934c
+   :header-rows: 1
+
+   * - Case
+     - Jitter delays
+     - Frames checked
+     - Worst
+   * - ``r10_latency``
+     - 0
+     - 10
+     - 3.63 µs (1,518 bytes)
+   * - ``latency_jitter``
+     - 1, 13 and 100 µs
+     - 60
+     - 4.32 µs (1,518 bytes)
+
+Case ``latency_jitter`` ends frames of 128 and 1,518 bytes on the four
+network ports together, for four contexts on four attachment ports, for each
+jitter delay in turn. The four contexts share one row of one scanner, so all
+four are requested from the same sweep. The delay of 13 µs is a multiple of
+neither the 0.64 µs sweep nor the 4-cycle timer step, so the deadline falls
+at a different point of the sweep for each context. The checker applies the
+5 µs limit to every frame that the model finds in sequence on an idle port,
+and prints the number of frames checked and the worst figure. The partial
+full-length run is in ``runs/05-full-length-partial.md``.
 
 Return direction
 ~~~~~~~~~~~~~~~~
@@ -400,8 +438,9 @@ The figures below come from the out-of-context runs of each unit
 (``scripts/run_ooc.py``, seed 1, clocks a third above their real
 frequency), recorded in ``runs/03-out-of-context.md`` and, for the return
 direction, trace capture, the host and the memory path as they are now, in
-``runs/09-netlist-smoke-and-new-units.md``. LUT4 is the count of
-TRELLIS_COMB cells. The engine figure predates its trace outputs.
+``runs/09-netlist-smoke-and-new-units.md``, and for the engine and the
+scanner with the release timer in ``runs/12-release-timer-out-of-context.md``.
+LUT4 is the count of TRELLIS_COMB cells.
 
 .. list-table:: Resources per unit against the plan
    :header-rows: 1
@@ -471,16 +510,16 @@ TRELLIS_COMB cells. The engine figure predates its trace outputs.
      - 12
    * - sequence engine
      - 1
-     - 2,966
-     - 1,603
+     - 3,328
+     - 1,715
      - 21
      - 4,000
      - 21
    * - scanner
      - 4
-     - 2,468 each
-     - 1,032 each
-     - 6 each
+     - 901 each
+     - 300 each
+     - 4 each
      -
      -
    * - egress reader
@@ -499,9 +538,9 @@ TRELLIS_COMB cells. The engine figure predates its trace outputs.
      -
    * - release together
      -
-     - 13,080
-     - 4,764
-     - 40
+     - 6,812
+     - 1,836
+     - 32
      - 8,000
      - 8
    * - return direction
@@ -526,17 +565,17 @@ TRELLIS_COMB cells. The engine figure predates its trace outputs.
      - 2,500
      - 32
 
-The units add up to about 51,100 LUT4 and 181 DP16KD against 51,000 LUTs
-and 122 block RAMs planned. Logic as a whole is at the plan, although the
-host takes twice its estimate, the release unit 64% more and the return
-direction 27% more, because the MACs and classifiers take less. Block RAM
-is 59 over the plan, mostly in the scanners'
-timer shadows (24 against 8), the egress readers' row buffers (12), the
+The units add up to about 45,200 LUT4 and 173 DP16KD against 51,000 LUTs
+and 122 block RAMs planned. Logic as a whole is under the plan, although the
+host takes twice its estimate and the return direction 27% more, because the
+MACs, the classifiers and the release unit take less. Block RAM
+is 51 over the plan, mostly in the scanners'
+timer shadows (16 against 8), the egress readers' row buffers (12), the
 2,048-word network receive FIFOs (8 more), the return direction's frame
 buffers (8) and the network transmit FIFOs, which the plan counted with the
 MACs. The whole design's figures after packing are in the place and route
-record in ``runs/``. The scanner and host figures are the first place to
-recover block RAM.
+record in ``runs/``. The host figures are the first place to recover more
+block RAM.
 
 Pins
 ~~~~

@@ -341,3 +341,52 @@ architecture, and its failing cases were worked through again.
        its first commit makes *E*.
      - engine unit tests ``forwarding_back_to_back`` and
        ``same_context_line_rate``, case ``same_context_line_rate``
+
+Release timer and scanner shadow
+--------------------------------
+
+The release timer, the timer shadow and the scanner sweep were changed
+after the design had been built, which changes the architecture. The rows
+below give the cases that the change removes, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Four network ports end 1,518-byte frames together, each the
+       in-sequence head of a context with a jitter delay of 1 µs on its own
+       attachment port. The head is due only at the first 1 µs tick past its
+       delay, the scanner reaches it up to 64 cycles later, and the frame
+       leaves 5.53 µs after its delay.
+     - serious
+     - A release timer in sixteenths of a microsecond, a shadow that holds
+       the head's deadline, and a sweep of four contexts per cycle (32
+       cycles). The bound is 4.86 µs (Budgets, Latency).
+     - case ``latency_jitter``, scanner unit test
+   * - T2
+     - A head waits 1.1 s for a credit on a paused attachment port. After
+       the 20-bit timer wraps, the engine's due check finds it not yet due
+       for up to its jitter delay, and packets behind it are refused in the
+       same way when they become the head.
+     - serious
+     - A head found due without a credit is marked ready until it moves,
+       and a scrub caps the age of every present slot at half the timer
+       span before it can wrap. Armed loss waits start at most ``loss wait``
+       ago.
+     - engine unit test ``timer_wrap``, scanner unit test
+   * - T3
+     - The four scanners took 9,872 LUT4, 4,128 FF and 24 DP16KD, with flag
+       arrays in flip-flops and 128:1 read multiplexers, in a design that
+       does not route for congestion.
+     - minor
+     - The scanner keeps no per-context state, because the ready mark and
+       the deadline make each evaluation stateless. The four take 3,604
+       LUT4, 1,200 FF and 16 DP16KD.
+     - ``runs/12-release-timer-out-of-context.md``; the full place and route
+       is not yet run

@@ -343,12 +343,16 @@ Read done (egress reader to engine), type ``read_done_t``
    One per released packet once its last row has returned from the SRAMs.
 
 Scanner requests (scanner to engine), type ``scan_req_t``
-   A release (``skip`` low) or skip (``skip`` high) hint for one context.
+   A release (``skip`` low) or skip (``skip`` high) hint for one context,
+   or with ``scrub`` high an age scrub of slot ``slot`` of the context.
 
 Timer shadow (engine to scanners), type ``timer_shadow_t``
-   ``shadow_write``, ``shadow_ctx`` and ``shadow_data``. The engine writes a
-   context's shadow whenever an event changes its head, its loss wait or its
-   configuration.
+   ``shadow_write``, ``shadow_ctx`` and ``shadow_data`` (head present, loss
+   armed, ready, 21-bit deadline, attachment port). The engine writes a
+   context's shadow whenever an event changes its head, marks it ready, or
+   changes its loss wait or its configuration. Each scanner clears its
+   shadows in the 32 cycles after reset, and a write in that time is lost.
+   The engine writes none before its own table clear of 512 cycles ends.
 
 Context counters (engine to statistics), type ``ctx_count_t``
    One entry per engine event with any counter to add, holding the increment

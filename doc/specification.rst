@@ -269,9 +269,14 @@ event per cycle in a pipeline with forwarding. A context holds:
    * - bad run
      - consecutive late or out-of-window arrivals while all slots are empty
 
-A slot descriptor holds the payload length and the commit time. Times are
-20-bit counts of a 1 µs tick derived from the core clock, and every time
-comparison is made modulo 2\ :sup:`20`.
+A slot descriptor holds the payload length and the commit time. The engine
+and the scanners time heads and loss waits with the release timer, a 21-bit
+count of sixteenths of a microsecond that steps every third or fourth core
+cycle, 16 times in each 1 µs tick of ``TIME``, and whose top 17 bits are
+the low 17 bits of ``TIME``. It wraps after 131 ms. Every age is taken modulo 2\ :sup:`21`, and
+the design keeps every age that it compares below half the span (65.5 ms),
+which is more than the longest jitter delay or loss wait (65,535 µs). How it
+does that is given under Release and Loss wait below.
 
 The sequence space has 65,535 values, 1 to 65,535, and 65,535 is followed
 by 1. The distance *d* of sequence *q* from *E* is *q* - *E* if *q* >= *E*,
@@ -368,7 +373,8 @@ Release
 
 A head is missing when its slot is empty. A filling or reading head is not
 missing. A present head is due when its jitter delay is 0, or when the time
-since its commit is greater than the jitter delay. A due head is released if
+since its commit is greater than the jitter delay, counted in sixteenths of
+a microsecond, or when the engine has marked it ready. A due head is released if
 its attachment port has a release credit. The release moves the slot to
 reading, pushes a release entry, spends a credit and advances *E* and *H*.
 The engine then puts a follow-on release event for the same context into its
@@ -379,15 +385,58 @@ starts such a chain too, so an in-sequence packet with a jitter delay of 0
 does not wait for a sweep.
 
 Each scanner owns 128 contexts (context *c* belongs to scanner *c* mod 4)
-and reads the timer shadow of two of them per cycle, so a sweep takes 64
-cycles. A due present head becomes a release request and an expired loss
-wait a skip request, each only while the attachment port has a credit. The
-engine checks every request against its own state, so a stale request does
-nothing. A head that became due stays due for the scanner until the shadow
-shows another head, even after the 20-bit timer wraps. The engine writes a
-context's shadow whenever the head moves, the head slot's state or commit
-time changes, the loss wait is armed or disarmed, or the configuration
-changes.
+and reads the timer shadow of four of them per cycle, one from each of four
+banks, so a sweep takes 32 cycles (0.64 µs). The shadow of a context holds:
+
+.. list-table:: Timer shadow, 26 bits
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - head present
+     - 1
+     - the head is present and its commit time is known
+   * - loss armed
+     - 1
+     - the head is empty and its loss wait is armed
+   * - ready
+     - 1
+     - the present head is due whatever the time (jitter delay 0, or marked ready)
+   * - deadline
+     - 21
+     - the first release timer value at which the head is due (commit time
+       plus the jitter delay plus one step) or the loss wait has expired
+       (start plus the wait plus one step)
+   * - attachment port
+     - 2
+     - the port whose credit a release needs
+
+A deadline is reached while the timer is less than half its span past it. A
+due head becomes a release request while its port has a credit, and also
+without one when it is due by its deadline and not yet ready. An expired loss
+wait becomes a skip request whatever the credits, because a skip spends
+none. The scanner keeps no other state, so it repeats a request on every
+sweep until the shadow changes, and a request waits in a queue of 4 for its
+bank. A row is read only while every bank queue has room for it and for the
+rows still in the scanner pipeline. The engine checks every request against
+its own state, so a stale request does nothing.
+
+A follow-on that finds the head due but no credit for its port marks the
+head ready in the context word, and the next head move clears the mark. The
+shadow then shows the head as ready, so it stays due for the scanner and the
+engine however long the port is without credit, also across timer wraps.
+The engine writes a context's shadow whenever the head moves, the head
+slot's state or commit time changes, the head is marked ready, the loss wait
+is armed or disarmed, or the configuration changes.
+
+Each scanner also sends a scrub request every 512 cycles, for the next of
+its 2,048 slots in turn, so every slot is visited every 21 ms. The engine
+takes it as a scanner request for that slot. If the slot is present and its
+age is at least half the timer span, the engine writes its commit time as
+exactly half a span ago. Such a slot is due whatever its jitter delay, and
+it stays due until the next visit, so a packet that waited behind a head
+without credit is released at once when it becomes the head.
 
 Loss wait
 ~~~~~~~~~
@@ -398,8 +447,11 @@ sequence order. Whenever an event leaves the head missing and unarmed with a
 present slot behind it, a follow-on event reads that slot's commit time and
 arms the wait. The events are a commit, an abort, a release, a skip, a lap
 commit and a read done of the head slot. Once armed, the start stays until
-the head moves, and every move disarms it. The wait has expired when
-the time since the start is greater than ``loss wait``. A skip request then
+the head moves, and every move disarms it. If the start is already more than
+``loss wait`` ago when the wait is armed, the start is set to ``loss wait``
+and one step ago, so the shadow's deadline is reached at once and lies within
+half the timer span. The wait has expired when the time since the start is
+greater than ``loss wait``, counted in sixteenths of a microsecond. A skip request then
 skips every missing head up to the first slot that is filling, present or
 reading, counts each sequence passed, and re-arms or chains as above.
 
@@ -520,7 +572,7 @@ context sends no verdict, since the engine ignores it. A newer follow-on
 replaces one that is still waiting. This is safe because every follow-on is
 checked against the current word, and an event that changes its target
 issues its own. The model leaves out the per-context counters (the skipped
-count is not checked), the 20-bit timer wrap, more than one context on a
+count is not checked), the wrap of the release timer, more than one context on a
 port, a change of ``sequenced`` while the context is enabled, and livelock,
 since only states in which nothing can move are caught. The hold-failed flag
 only turns a hold into a drop, so a fault in it is not seen by these checks.
@@ -705,7 +757,8 @@ Only a follow-on releases a packet, because only a follow-on names the slot
 whose descriptor (length and commit time) stage C needs. A scanner request
 reads the context word and, if the head is present, issues a follow-on for
 the head slot. If the head is missing and its wait armed and expired, it
-skips instead. A follow-on names the head, to be released if it is due and
+skips instead. A scrub request names a slot, changes nothing but that slot's
+commit time and plans no follow-on. A follow-on names the head, to be released if it is due and
 the port has a credit, or to be skipped in a disabled context, or it names
 the first present slot behind an empty head, to arm the loss wait with that
 slot's commit time. At stage C the engine works out the target again from
@@ -779,12 +832,11 @@ parentheses below.
 - A lap reservation whose slot has become the head commits at distance 16,
   so it skips one sequence.
 
-One rule remains open. The scanner keeps a head due after the 20-bit timer
-wraps, but the engine's own check, time since commit greater than the jitter
-delay modulo 2\ :sup:`20`, turns false again about 1.05 s after the commit.
-A head that waits that long for a credit would then be refused for up to
-its jitter delay after each wrap. The models treat a due head as due until it is released.
-The engine must do the same, for example by saturating the age of the head.
+The models treat a due head as due until it is released, and an expired
+wait as expired until the head moves. The engine keeps to that across timer
+wraps with the ready mark and the scrub (see Release), which the models
+leave out because their time is abstract. The engine unit test
+``timer_wrap`` covers it.
 
 Clocks and resets
 -----------------

@@ -78,7 +78,7 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
    * - ``counter ADDRESS VALUE``
      - register read at the end and its value
    * - ``latency_limit NS``
-     - largest allowed time from LAST_IN to the first byte out, beyond the context's jitter delay
+     - largest allowed time from LAST_IN to the first byte out, beyond the context's jitter delay. The checker prints how many frames it checked and the worst time beyond the delay
    * - ``trace_response COMMAND COUNT STATE LEFT POSITION START``
      - next bridge response, with its header fields (STATE is header byte 4) and START, the record of the capture that its first record is
    * - ``trace_record INDEX OFFSET KIND CONTEXT SLOT SEQUENCE PORT DETAIL``

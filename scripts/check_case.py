@@ -32,6 +32,7 @@ class Report:
     def __init__(self, name):
         self.name = name
         self.failures = 0
+        self.latencies = []
 
     def fail(self, text):
         self.failures += 1
@@ -87,6 +88,7 @@ def check_port(report, port, expected, observed, latency_limit):
         if latency_limit is not None and found.checked:
             latency = first_out - found.last_in
             allowed = latency_limit + found.jitter * c.TICK_NS
+            report.latencies.append((latency - found.jitter * c.TICK_NS, found.ident, len(data)))
             if latency > allowed:
                 report.fail(f"observed line {line}: latency {latency:.0f} ns of {found.ident} "
                             f"exceeds {allowed:.0f} ns")
@@ -399,6 +401,10 @@ def main():
             frames += check_net_port(report, port, outcome.net_frames[port],
                                      observed.net_frames[port])
     report.note(f"compared {frames} frames")
+    if report.latencies:
+        worst, ident, length = max(report.latencies)
+        report.note(f"latency beyond the jitter delay: {len(report.latencies)} frames checked, "
+                    f"worst {worst:.0f} ns ({ident}, {length}-byte payload)")
 
     # counters and reads
     for address, value in expect.counters:

@@ -411,6 +411,29 @@ def case_same_context_line_rate(builder, rng):
     finish(builder)
 
 
+def case_latency_jitter(builder, rng):
+    """four ports release together after each jitter delay, one scanner row"""
+    builder.setup()
+    delays = (1, 13, 100)
+    for group, delay in enumerate(delays):
+        for port in range(c.NET_PORTS):
+            builder.context(192 + 16 * group + 4 * port, port=port, loss=400, jitter=delay)
+    start_after(builder, builder.host_free + US)
+    for group, delay in enumerate(delays):
+        for port in range(c.NET_PORTS):
+            send(builder, port, 192 + 16 * group + 4 * port, [1], 102)
+        sequence = 2
+        for payload in (102, 1518 - 26, 102, 1518 - 26):
+            # let the attachment ports drain a long frame, so each one is idle
+            gap = 16 * US if payload == 102 and sequence > 2 else 2 * US
+            together = max(builder.free(port) for port in range(c.NET_PORTS)) + gap
+            for port in range(c.NET_PORTS):
+                builder.pw(port, 192 + 16 * group + 4 * port, sequence, payload, time=together)
+            sequence += 1
+        start_after(builder, max(builder.free(port) for port in range(c.NET_PORTS)) + delay * US + 20 * US)
+    finish(builder, 150 * US)
+
+
 def case_badfcs_window(builder, rng):
     builder.setup()
     builder.context(150, port=3, loss=200)
@@ -1026,6 +1049,7 @@ SHORT = {
     "r5_pause_sequence_zero": case_r5,
     "r10_latency": case_r10,
     "same_context_line_rate": case_same_context_line_rate,
+    "latency_jitter": case_latency_jitter,
     "badfcs_window_fill": case_badfcs_window,
     "unsequenced_abort": case_unsequenced_abort,
     "second_gap_loss_wait": case_second_gap,

@@ -15,7 +15,6 @@ MIN_LENGTH_FIELD = 18
 LABEL_BASE_MIN = 16
 LABEL_BASE_MAX = (1 << 20) - 512
 SEQUENCE_SPAN = 65535
-TIME_MASK = (1 << 20) - 1
 
 # wire timing
 BYTE_NS = 8
@@ -24,7 +23,15 @@ FCS_BYTES = 4
 GAP_BYTES = 12
 CORE_CYCLE_NS = 20
 TICK_NS = 1000
-SWEEP_NS = 64 * CORE_CYCLE_NS
+CYCLES_PER_TICK = TICK_NS // CORE_CYCLE_NS
+
+# The release timer steps 16 times per microsecond tick, at the first core
+# cycle of each sixteenth, and is compared without wrapping (the RTL keeps
+# every age below half its 21-bit span). A scanner sweeps its 128 contexts
+# four at a time in 32 cycles.
+TIMER_STEPS = 16
+SWEEP_ROWS = 32
+SWEEP_NS = SWEEP_ROWS * CORE_CYCLE_NS
 
 # Bounds of the latencies the RTL may take, in ns. Every event time of the
 # model is drawn inside these bounds. The nominal run takes the middle, and

@@ -304,11 +304,24 @@ class Simulator:
     def tick(self, time):
         return int(math.floor((time + self.timing.tick_phase) / c.TICK_NS))
 
-    def tick_start(self, tick):
-        return tick * c.TICK_NS - self.timing.tick_phase
+    def step(self, time):
+        """release timer value at a time, without wrap"""
+        shifted = time + self.timing.tick_phase
+        tick = math.floor(shifted / c.TICK_NS)
+        cycle = math.floor((shifted - tick * c.TICK_NS) / c.CORE_CYCLE_NS)
+        return tick * c.TIMER_STEPS + cycle * c.TIMER_STEPS // c.CYCLES_PER_TICK
 
-    def elapsed_ticks(self, now, since):
-        return (self.tick(now) - self.tick(since)) & c.TIME_MASK
+    def step_start(self, step):
+        tick, fraction = divmod(step, c.TIMER_STEPS)
+        cycle = -(-fraction * c.CYCLES_PER_TICK // c.TIMER_STEPS)
+        return tick * c.TICK_NS + cycle * c.CORE_CYCLE_NS - self.timing.tick_phase
+
+    def elapsed_steps(self, now, since):
+        return self.step(now) - self.step(since)
+
+    def due_time(self, commit_time, delay):
+        """first time at which more than delay microseconds have passed"""
+        return self.step_start(self.step(commit_time) + delay * c.TIMER_STEPS + 1)
 
     # setup
 
@@ -1128,10 +1141,10 @@ class Simulator:
     def due(self, context, slot):
         if context.jitter == 0:
             return True
-        return self.elapsed_ticks(self.now, context.commit_time[slot]) > context.jitter
+        return self.elapsed_steps(self.now, context.commit_time[slot]) > context.jitter * c.TIMER_STEPS
 
     def expired(self, context):
-        return self.elapsed_ticks(self.now, context.loss_start) > context.loss_wait
+        return self.elapsed_steps(self.now, context.loss_start) > context.loss_wait * c.TIMER_STEPS
 
     def try_release(self, context):
         slot = context.head
@@ -1154,7 +1167,7 @@ class Simulator:
         if context.jitter == 0:
             due = context.commit_time[slot]
         else:
-            due = self.tick_start(self.tick(context.commit_time[slot]) + context.jitter + 1)
+            due = self.due_time(context.commit_time[slot], context.jitter)
         prompt = (idle and self.now - due <= c.SWEEP_NS + 4 * c.CORE_CYCLE_NS
                   and packet.commit_time - packet.last_in <= c.COMMIT_MAX_NS + c.TICK_NS)
         transmit.queue.append(Entry(packet, context.index, slot, self.now, context.jitter, prompt))
@@ -1236,7 +1249,7 @@ class Simulator:
     # scanners
 
     def visit_time(self, index, earliest):
-        offset = self.timing.scan_phase[index % 4] + (index // 8) * c.CORE_CYCLE_NS
+        offset = self.timing.scan_phase[index % 4] + (index // 16) * c.CORE_CYCLE_NS
         k = math.ceil((earliest - offset) / c.SWEEP_NS - 1e-9)
         return offset + k * c.SWEEP_NS
 
@@ -1248,9 +1261,9 @@ class Simulator:
         if state == c.PRESENT:
             if context.jitter == 0:
                 return context.commit_time[slot]
-            return self.tick_start(self.tick(context.commit_time[slot]) + context.jitter + 1)
+            return self.due_time(context.commit_time[slot], context.jitter)
         if state == c.EMPTY and context.sequenced and context.loss_armed:
-            return self.tick_start(self.tick(context.loss_start) + context.loss_wait + 1)
+            return self.due_time(context.loss_start, context.loss_wait)
         return None
 
     def schedule_scan(self, context):
@@ -1271,8 +1284,9 @@ class Simulator:
         if when > self.now:
             self.schedule_scan(context)
             return
+        # A skip needs no credit, a release waits for one
         port = context.port
-        if self.credits[port] == 0:
+        if context.state[context.head] == c.PRESENT and self.credits[port] == 0:
             self.waiting[port].add(index)
             return
         self.at(self.now + 2 * c.CORE_CYCLE_NS, self.scan_request, index)

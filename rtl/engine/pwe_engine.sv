@@ -7,7 +7,7 @@ module pwe_engine
   input  logic                          clk,
   input  logic                          rst_n,
 
-  input  logic [TIME_W-1:0]             now,
+  input  logic [TIMER_W-1:0]            now,
 
   input  logic [NET_PORTS-1:0]          alloc_req_valid,
   output logic [NET_PORTS-1:0]          alloc_req_ready,
@@ -65,6 +65,13 @@ module pwe_engine
   localparam int DESCRIPTOR_W = $bits(descriptor_t);
   localparam int FOLLOW_LOG2  = 2;
   localparam int FOLLOW_DEPTH = 2 ** FOLLOW_LOG2;
+  localparam int AGE_LIMIT    = 2 ** (TIMER_W - 1);
+
+  // Convert a delay in microseconds to timer steps
+
+  function automatic logic [TIMER_W-1:0] timer_span(logic [15:0] microseconds);
+    return TIMER_W'({microseconds, TIMER_FRACTION_W'(0)});
+  endfunction
 
   // Index slots from the head
 
@@ -266,8 +273,10 @@ module pwe_engine
       event_a.ctx  = follow_head.ctx;
       event_a.slot = follow_head.slot;
     end else if (pick_scan) begin
-      event_a.kind = EVENT_SCAN;
-      event_a.ctx  = scan_req.ctx;
+      event_a.kind  = EVENT_SCAN;
+      event_a.ctx   = scan_req.ctx;
+      event_a.slot  = scan_req.slot;
+      event_a.scrub = scan_req.scrub;
     end else if (pick_config) begin
       event_a.kind    = EVENT_CONFIG;
       event_a.ctx     = cfg_write_ctx;
@@ -409,7 +418,7 @@ module pwe_engine
   // Register the table rows and what can be derived from them without a
   // priority encoder, because the RAM output already takes a third of the
   // cycle.
-  logic [TIME_W-1:0]     event_time, head_elapsed, loss_elapsed;
+  logic [TIMER_W-1:0]    event_time, head_elapsed, loss_elapsed;
   context_word_t         word;
   descriptor_t           descriptor;
   logic [SLOTS-1:0]      present_slot, used, present, pending;
@@ -520,8 +529,9 @@ module pwe_engine
   assign expected_step    = sequence_add(word.expected, 1);
   assign expected_skip    = sequence_add(word.expected, {1'b0, first_used});
   assign expected_lap     = sequence_add(word.expected, {1'b0, event_offset} + 1'b1);
-  assign due              = word.jitter_delay == '0 || head_elapsed > TIME_W'(word.jitter_delay);
-  assign expired          = loss_elapsed > TIME_W'(word.loss_wait);
+  assign due              = word.head_ready || word.jitter_delay == '0 ||
+                            head_elapsed > timer_span(word.jitter_delay);
+  assign expired          = loss_elapsed > timer_span(word.loss_wait);
   assign credit_ok        = credits[word.att_port] != '0;
   assign release_ok       = head_present && head_sequenced && event_offset == '0 && due && credit_ok;
 
@@ -736,13 +746,20 @@ module pwe_engine
             end
           end else begin
             time_known = 1'b1;
+
+            // keep a due head due while it waits for a credit, however long
+            if (due) next.head_ready = 1'b1;
           end
         end else if (word.sequenced && word.synchronized && head_empty) begin
           if (word.enabled) begin
+            // A start older than the wait is moved up to just expired, so
+            // the scanner's deadline compare stays inside half the timer span.
             if (!word.loss_armed && event_offset != '0 && (present_slot & event_select) != '0 &&
                 first_present == event_offset) begin
               next.loss_armed = 1'b1;
-              next.loss_start = descriptor.commit_time;
+              next.loss_start = head_elapsed > timer_span(word.loss_wait)
+                              ? event_time - timer_span(word.loss_wait) - 1'b1
+                              : descriptor.commit_time;
             end
           end else if (event_offset == '0 && pending != '0) begin
             next.head       = word.head + first_used;
@@ -757,9 +774,11 @@ module pwe_engine
         end
       end
 
-      // check a scanner hint against the context
+      // check a scanner hint against the context, or cap the age of a slot
       EVENT_SCAN: begin
-        if (head_present && head_sequenced) begin
+        if (event_c.scrub) begin
+          descriptor_write = (present_slot & event_select) != '0 && head_elapsed >= TIMER_W'(AGE_LIMIT);
+        end else if (head_present && head_sequenced) begin
           follow_mode = FOLLOW_ANY;
         end else if (word.sequenced && word.synchronized && word.loss_armed && head_empty && expired) begin
           if (used != '0) begin
@@ -807,7 +826,7 @@ module pwe_engine
     for (int s = 0; s < SLOTS; s++) state_next[s] = state_mask[s] ? state_value : state_now[s];
     next.state      = state_next;
     next.lap        = (word.lap & ~lap_clear) | lap_set;
-    next.generation = word.generation ^ head_moved;
+    if (head_moved) next.head_ready = 1'b0;
   end
 
   // Forward into stage B
@@ -910,7 +929,7 @@ module pwe_engine
 
       EVENT_SCAN: begin
         trace_first = skip_record;
-        trace_keep  = {1'b0, scan_skip};
+        trace_keep  = {1'b0, scan_skip && !event_c.scrub};
       end
 
       EVENT_CONFIG: begin
@@ -947,10 +966,10 @@ module pwe_engine
   follow_mode_e         result_follow_mode;
   logic [SLOT_W-1:0]    result_commit_slot;
   logic                 result_head_moved, result_time_known;
-  logic [TIME_W-1:0]    result_known_time;
+  logic [TIMER_W-1:0]   result_known_time;
   logic [1:0]           result_old_head_state;
   logic                 result_old_armed;
-  logic [TIME_W-1:0]    result_old_start;
+  logic [TIMER_W-1:0]   result_old_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -978,8 +997,8 @@ module pwe_engine
     result_ctx                 <= event_c.ctx;
     result_word                <= next;
     result_descriptor_slot     <= event_c.slot;
-    result_descriptor.length   <= event_c.length;
-    result_descriptor.commit_time <= event_time;
+    result_descriptor.length   <= event_c.scrub ? descriptor.length : event_c.length;
+    result_descriptor.commit_time <= event_c.scrub ? event_time - TIMER_W'(AGE_LIMIT) : event_time;
     result_source              <= event_c.source;
     result_response.outcome    <= outcome;
     result_response.slot       <= answer_slot;
@@ -1099,16 +1118,19 @@ module pwe_engine
   // without it shows no head, and the follow-on that every such write plans
   // writes the head in full. The wait shows as armed only behind an empty
   // head, so a filling head draws no skip requests.
+  logic [TIMER_W-1:0] result_delay, result_wait;
+
+  assign result_delay = timer_span(result_word.jitter_delay);
+  assign result_wait  = timer_span(result_word.loss_wait);
+
   always_ff @(posedge clk) begin
-    shadow_ctx                    <= result_ctx;
-    shadow_data.head_present      <= result_present[0] && result_time_known;
-    shadow_data.head_commit_time  <= result_known_time;
-    shadow_data.jitter_delay      <= result_word.jitter_delay;
-    shadow_data.loss_armed        <= result_word.loss_armed && result_head_empty;
-    shadow_data.loss_start        <= result_word.loss_start;
-    shadow_data.loss_wait         <= result_word.loss_wait;
-    shadow_data.att_port          <= result_word.att_port;
-    shadow_data.generation        <= result_word.generation;
+    shadow_ctx                <= result_ctx;
+    shadow_data.head_present  <= result_present[0] && result_time_known;
+    shadow_data.loss_armed    <= result_word.loss_armed && result_head_empty;
+    shadow_data.ready         <= result_present[0] && (result_word.head_ready || result_word.jitter_delay == '0);
+    shadow_data.deadline      <= result_present[0] ? result_known_time + result_delay + 1'b1
+                                                   : result_word.loss_start + result_wait + 1'b1;
+    shadow_data.att_port      <= result_word.att_port;
   end
 
 endmodule

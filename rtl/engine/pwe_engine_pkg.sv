@@ -22,17 +22,17 @@ package pwe_engine_pkg;
     logic                       first_pending;
     logic [SEQ_W-1:0]           first_sequence;
     logic                       loss_armed;
-    logic [TIME_W-1:0]          loss_start;
+    logic [TIMER_W-1:0]         loss_start;
     logic [7:0]                 bad_run;
     logic                       hold_failed;
     logic                       resync_armed;
-    logic                       generation;
+    logic                       head_ready;
   } context_word_t;
 
   // slot descriptor, one table row per context and slot
   typedef struct packed {
     logic [LEN_W-1:0]           length;
-    logic [TIME_W-1:0]          commit_time;
+    logic [TIMER_W-1:0]         commit_time;
   } descriptor_t;
 
   // event kinds in arbitration order
@@ -57,6 +57,7 @@ package pwe_engine_pkg;
     logic [LEN_W-1:0]           length;
     alloc_outcome_e             outcome;
     logic [1:0]                 source;
+    logic                       scrub;
     ctx_config_t                setting;
   } event_t;
 

@@ -28,6 +28,12 @@ package pwe_pkg;
   localparam int TIME_W   = 20;
   localparam int PORT_W   = 2;
 
+  // Release timer of the engine and scanners, in sixteenths of a microsecond.
+  // Half its span (65.5 ms) must exceed the longest jitter delay and loss
+  // wait, because every age compare relies on it.
+  localparam int TIMER_FRACTION_W = 4;
+  localparam int TIMER_W          = 21;
+
   // row address in every device: context, slot, row
   function automatic logic [SRAM_AW-1:0] row_address(logic [CTX_W-1:0] ctx,
                                                       logic [SLOT_W-1:0] slot,
@@ -121,9 +127,11 @@ package pwe_pkg;
     logic [SLOT_W-1:0] slot;
   } read_done_t;
 
-  // scanner request, a hint the engine checks
+  // scanner request, a hint the engine checks, or an age scrub of one slot
   typedef struct packed {
     logic [CTX_W-1:0]  ctx;
+    logic [SLOT_W-1:0] slot;
+    logic              scrub;
     logic              skip;
   } scan_req_t;
 
@@ -140,14 +148,11 @@ package pwe_pkg;
 
   // timer shadow that the engine writes for the scanners
   typedef struct packed {
-    logic              head_present;
-    logic [TIME_W-1:0] head_commit_time;
-    logic [15:0]       jitter_delay;
-    logic              loss_armed;
-    logic [TIME_W-1:0] loss_start;
-    logic [15:0]       loss_wait;
-    logic [PORT_W-1:0] att_port;
-    logic              generation;
+    logic               head_present;
+    logic               loss_armed;
+    logic               ready;
+    logic [TIMER_W-1:0] deadline;
+    logic [PORT_W-1:0]  att_port;
   } timer_shadow_t;
 
   // per-context counter increments from one engine event

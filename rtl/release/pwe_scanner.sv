@@ -3,12 +3,13 @@
 module pwe_scanner
   import pwe_pkg::*;
 #(
-  parameter int INDEX = 0
+  parameter int INDEX          = 0,
+  parameter int SCRUB_INTERVAL = 512
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [TIME_W-1:0]     now,
+  input  logic [TIMER_W-1:0]    now,
   input  logic [ATT_PORTS-1:0]  credit_available,
 
   input  logic                  shadow_write,
@@ -20,12 +21,13 @@ module pwe_scanner
   output scan_req_t             scan_req
 );
 
-  localparam int LOCAL_W     = CTX_W - 2;
-  localparam int ADDRESS_W   = LOCAL_W - 1;
-  localparam int LOCALS      = 2 ** LOCAL_W;
-  localparam int ROWS        = LOCALS / 2;
-  localparam int QUEUE_LOG2  = 3;
-  localparam int QUEUE_DEPTH = 2 ** QUEUE_LOG2;
+  localparam int LOCAL_W   = CTX_W - 2;
+  localparam int BANK_W    = 2;
+  localparam int BANKS     = 2 ** BANK_W;
+  localparam int ADDRESS_W = LOCAL_W - BANK_W;
+  localparam int ROWS      = 2 ** ADDRESS_W;
+  localparam int SCRUB_W   = $clog2(SCRUB_INTERVAL);
+  localparam int QUEUE_LOG2 = 2;
 
   // Own shadow writes
 
@@ -43,93 +45,51 @@ module pwe_scanner
     write_data  <= shadow_data;
   end
 
-  // Per-context flags in flops, by bank and address
-  logic [1:0][ROWS-1:0] written, generation, due_sticky, expired_sticky;
-
   logic [ADDRESS_W-1:0] write_address;
-  logic                 write_bank;
-  logic                 write_clears_due, write_clears_expired;
+  logic [BANK_W-1:0]    write_bank;
 
-  assign write_address = write_local[LOCAL_W-1:1];
-  assign write_bank    = write_local[0];
+  assign write_address = write_local[LOCAL_W-1:BANK_W];
+  assign write_bank    = write_local[BANK_W-1:0];
 
-  // A new generation means a new head or a new loss wait, so the sticky
-  // bits of the old one no longer apply.
-  always_comb begin
-    logic new_generation;
-    new_generation       = !written[write_bank][write_address] ||
-                           (write_data.generation != generation[write_bank][write_address]);
-    write_clears_due     = new_generation || !write_data.head_present;
-    write_clears_expired = new_generation || !write_data.loss_armed;
-  end
-
-  // Sweep issue
-
-  logic [ADDRESS_W-1:0] sweep_address;
-  logic                 issue;
-  logic [QUEUE_LOG2:0]  queue_count;
-  logic [QUEUE_LOG2:0]  reserved;
-
-  logic                 b_valid, c_valid;
-  logic [ADDRESS_W-1:0] b_address, c_address;
-  logic [1:0]           d_request;
-
-  // Issue a read only if the queue can take both of its requests, counting
-  // every request still in the pipeline.
-  assign reserved = queue_count
-                  + (QUEUE_LOG2 + 1)'(d_request[0]) + (QUEUE_LOG2 + 1)'(d_request[1])
-                  + (QUEUE_LOG2 + 1)'({b_valid, 1'b0}) + (QUEUE_LOG2 + 1)'({c_valid, 1'b0});
-  assign issue    = reserved <= (QUEUE_LOG2 + 1)'(QUEUE_DEPTH - 2);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) sweep_address <= '0;
-    else if (issue) sweep_address <= sweep_address + 1'b1;
-  end
-
-  // Shadow banks, even and odd local contexts
-
-  timer_shadow_t        bank_data   [2];
-  logic          [1:0]  early_hit;
-  timer_shadow_t        early_data;
-  timer_shadow_t        c_data      [2];
-
-  for (genvar bank = 0; bank < 2; bank++) begin : banks
-    pwe_ram_1r1w #(
-      .WIDTH ($bits(timer_shadow_t)),
-      .DEPTH (ROWS)
-    ) shadow (
-      .clk           (clk),
-      .write_enable  (write_valid && (write_bank == 1'(bank))),
-      .write_address (write_address),
-      .write_data    (write_data),
-      .read_enable   (issue),
-      .read_address  (sweep_address),
-      .read_data     (bank_data[bank])
-    );
-
-    // The RAM returns old data for a write in the read cycle, so keep that
-    // write and use it instead.
-    always_ff @(posedge clk) begin
-      early_hit[bank] <= write_valid && (write_local == {sweep_address, 1'(bank)});
-    end
-
-    // Take the newest shadow into stage C
-    always_ff @(posedge clk) begin
-      if (write_valid && (write_local == {b_address, 1'(bank)})) c_data[bank] <= write_data;
-      else if (early_hit[bank])                                 c_data[bank] <= early_data;
-      else                                                      c_data[bank] <= bank_data[bank];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    early_data <= write_data;
-  end
+  // Clear the shadows after reset. The engine writes none before it has
+  // cleared its own table, which takes longer.
+  logic                 clearing;
+  logic [ADDRESS_W-1:0] clear_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid <= 1'b0;
-      c_valid <= 1'b0;
+      clearing      <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == ADDRESS_W'(ROWS - 1)) clearing <= 1'b0;
+    end
+  end
+
+  // Sweep one row of every bank per cycle
+
+  logic [ADDRESS_W-1:0]            sweep_address, b_address, c_address;
+  logic                            b_valid, c_valid, issue;
+  logic [BANKS-1:0][QUEUE_LOG2:0]  queue_count;
+  logic [BANKS-1:0]                queue_room;
+
+  // Issue a row only if every bank queue can take a request from it and
+  // from each row still in the pipeline.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      queue_room[bank] = queue_count[bank] + (QUEUE_LOG2 + 1)'(b_valid) + (QUEUE_LOG2 + 1)'(c_valid) <
+                         (QUEUE_LOG2 + 1)'(2 ** QUEUE_LOG2);
+  end
+
+  assign issue = !clearing && (queue_room == '1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_address <= '0;
+      b_valid       <= 1'b0;
+      c_valid       <= 1'b0;
     end else begin
+      if (issue) sweep_address <= sweep_address + 1'b1;
       b_valid <= issue;
       c_valid <= b_valid;
     end
@@ -140,126 +100,136 @@ module pwe_scanner
     c_address <= b_address;
   end
 
-  // Evaluate two contexts in stage C
+  // Shadow banks
 
-  logic      [1:0] c_due, c_expired, c_request;
-  scan_req_t [1:0] c_req;
+  timer_shadow_t        bank_data [BANKS];
+  timer_shadow_t        c_data    [BANKS];
+  logic [BANKS-1:0]     early_hit;
+  timer_shadow_t        early_data;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : evaluate
-    logic [LOCAL_W-1:0] index;
-    logic               hit;
-    timer_shadow_t      shadow;
-    logic [TIME_W-1:0]  head_elapsed, loss_elapsed;
-    logic               known, due_sticky_now, expired_sticky_now;
-    logic               due_now, expired_now;
-
-    assign index  = {c_address, 1'(bank)};
-    assign hit    = write_valid && (write_local == index);
-    assign shadow = hit ? write_data : c_data[bank];
-    assign known  = written[bank][c_address] || hit;
-
-    // A write in this cycle clears the sticky bits before they are used
-    assign due_sticky_now     = due_sticky[bank][c_address]     && !(hit && write_clears_due);
-    assign expired_sticky_now = expired_sticky[bank][c_address] && !(hit && write_clears_expired);
-
-    // Compare elapsed times modulo 2^20
-    assign head_elapsed = now - shadow.head_commit_time;
-    assign loss_elapsed = now - shadow.loss_start;
-    assign due_now      = (shadow.jitter_delay == '0) || (head_elapsed > TIME_W'(shadow.jitter_delay));
-    assign expired_now  = loss_elapsed > TIME_W'(shadow.loss_wait);
-
-    assign c_due[bank]     = c_valid && known && shadow.head_present &&
-                             (due_now || due_sticky_now);
-    assign c_expired[bank] = c_valid && known && shadow.loss_armed &&
-                             (expired_now || expired_sticky_now);
-    assign c_request[bank] = (c_due[bank] || c_expired[bank]) &&
-                             credit_available[shadow.att_port];
-
-    assign c_req[bank].ctx  = {index, 2'(INDEX)};
-    assign c_req[bank].skip = !c_due[bank];
-
-    logic unused_generation;
-    assign unused_generation = shadow.generation;
+  always_ff @(posedge clk) begin
+    early_data <= write_data;
   end
 
-  // Update flags
+  for (genvar bank = 0; bank < BANKS; bank++) begin : banks
+    pwe_ram_1r1w #(
+      .WIDTH ($bits(timer_shadow_t)),
+      .DEPTH (ROWS)
+    ) shadow (
+      .clk           (clk),
+      .write_enable  (clearing || (write_valid && write_bank == BANK_W'(bank))),
+      .write_address (clearing ? clear_address : write_address),
+      .write_data    (clearing ? timer_shadow_t'('0) : write_data),
+      .read_enable   (issue),
+      .read_address  (sweep_address),
+      .read_data     (bank_data[bank])
+    );
 
-  logic [ROWS-1:0] evaluate_select, write_select;
+    // The RAM returns old data for a write in the read cycle, so keep that
+    // write and use it instead.
+    always_ff @(posedge clk) begin
+      early_hit[bank] <= write_valid && (write_local == {sweep_address, BANK_W'(bank)});
+    end
 
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      evaluate_select[row] = c_valid && (c_address == ADDRESS_W'(row));
-      write_select[row]    = write_valid && (write_address == ADDRESS_W'(row));
+    // Take the newest shadow into stage C
+    always_ff @(posedge clk) begin
+      if (write_valid && (write_local == {b_address, BANK_W'(bank)})) c_data[bank] <= write_data;
+      else if (early_hit[bank])                                     c_data[bank] <= early_data;
+      else                                                          c_data[bank] <= bank_data[bank];
     end
   end
 
+  // Evaluate one context per bank in stage C
+
+  logic [BANKS-1:0]                  c_request, c_skip;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : evaluate
+    logic [LOCAL_W-1:0] index;
+    timer_shadow_t      shadow;
+    logic [TIMER_W-1:0] past;
+    logic               reached, due, expired;
+
+    assign index  = {c_address, BANK_W'(bank)};
+    assign shadow = (write_valid && write_local == index) ? write_data : c_data[bank];
+
+    // The deadline is reached while now is less than half the timer span
+    // past it. The engine marks a head ready long before that ends.
+    assign past    = now - shadow.deadline;
+    assign reached = !past[TIMER_W-1];
+    assign due     = shadow.head_present && (shadow.ready || reached);
+    assign expired = shadow.loss_armed && reached;
+
+    // A head that has just become due is reported without a credit too, so
+    // the engine marks it ready.
+    assign c_request[bank] = c_valid &&
+                             ((due && (credit_available[shadow.att_port] || !shadow.ready)) || expired);
+
+    assign c_skip[bank] = !due;
+  end
+
+  // Queue the row and hint of each request in its bank
+
+  logic      [BANKS:0] source_valid, source_ready;
+  scan_req_t [BANKS:0] source_req;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : queues
+    logic                 write_ready_unused;
+    logic [ADDRESS_W:0]   queued;
+
+    pwe_sync_fifo #(
+      .WIDTH      (ADDRESS_W + 1),
+      .DEPTH_LOG2 (QUEUE_LOG2)
+    ) queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .flush       (1'b0),
+      .write_valid (c_request[bank]),
+      .write_ready (write_ready_unused),
+      .write_data  ({c_address, c_skip[bank]}),
+      .read_valid  (source_valid[bank]),
+      .read_ready  (source_ready[bank]),
+      .read_data   (queued),
+      .count       (queue_count[bank])
+    );
+
+    assign source_req[bank] = '{ctx: {queued[ADDRESS_W:1], BANK_W'(bank), 2'(INDEX)}, slot: '0,
+                                scrub: 1'b0, skip: queued[0]};
+  end
+
+  // Scrub one slot every interval, so no slot's age passes half the span
+
+  logic [SCRUB_W-1:0]          scrub_wait;
+  logic [LOCAL_W+SLOT_W-1:0]   scrub_slot;
+  logic                        scrub_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written        <= '0;
-      generation     <= '0;
-      due_sticky     <= '0;
-      expired_sticky <= '0;
+      scrub_wait    <= '0;
+      scrub_slot    <= '0;
+      scrub_pending <= 1'b0;
     end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int row = 0; row < ROWS; row++) begin
-          if (write_select[row] && (write_bank == 1'(bank))) begin
-            written[bank][row]    <= 1'b1;
-            generation[bank][row] <= write_data.generation;
-          end
-
-          // The evaluation wins, because it has already seen a write in its
-          // own cycle.
-          if (evaluate_select[row]) begin
-            due_sticky[bank][row]     <= c_due[bank];
-            expired_sticky[bank][row] <= c_expired[bank];
-          end else if (write_select[row] && (write_bank == 1'(bank))) begin
-            if (write_clears_due)     due_sticky[bank][row]     <= 1'b0;
-            if (write_clears_expired) expired_sticky[bank][row] <= 1'b0;
-          end
-        end
+      if (!scrub_pending) scrub_wait <= scrub_wait + 1'b1;
+      if (!scrub_pending && scrub_wait == SCRUB_W'(SCRUB_INTERVAL - 1)) scrub_pending <= 1'b1;
+      if (source_valid[BANKS] && source_ready[BANKS]) begin
+        scrub_pending <= 1'b0;
+        scrub_slot    <= scrub_slot + 1'b1;
       end
     end
   end
 
-  // Stage D
+  assign source_valid[BANKS] = scrub_pending;
+  assign source_req[BANKS]   = '{ctx: {scrub_slot[LOCAL_W+SLOT_W-1:SLOT_W], 2'(INDEX)},
+                                 slot: scrub_slot[SLOT_W-1:0], scrub: 1'b1, skip: 1'b0};
 
-  scan_req_t [1:0] d_req;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) d_request <= '0;
-    else        d_request <= c_request;
-  end
-
-  always_ff @(posedge clk) begin
-    d_req <= c_req;
-  end
-
-  // Request queue, two pushes and one pop per cycle
-
-  scan_req_t [QUEUE_DEPTH-1:0] queue;
-  logic      [QUEUE_LOG2:0]    queue_write, queue_read;
-
-  always_ff @(posedge clk) begin
-    if (d_request[0]) begin
-      queue[queue_write[QUEUE_LOG2-1:0]] <= d_req[0];
-      if (d_request[1]) queue[QUEUE_LOG2'(queue_write + 1'b1)] <= d_req[1];
-    end else if (d_request[1]) begin
-      queue[queue_write[QUEUE_LOG2-1:0]] <= d_req[1];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-    end else begin
-      queue_write <= queue_write + (QUEUE_LOG2 + 1)'(d_request[0]) + (QUEUE_LOG2 + 1)'(d_request[1]);
-      if (scan_req_valid && scan_req_ready) queue_read <= queue_read + 1'b1;
-    end
-  end
-
-  assign queue_count    = queue_write - queue_read;
-  assign scan_req_valid = queue_count != '0;
-  assign scan_req       = queue[queue_read[QUEUE_LOG2-1:0]];
+  pwe_scan_arbiter #(.INPUTS(BANKS + 1)) merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (source_valid),
+    .in_ready  (source_ready),
+    .in_req    (source_req),
+    .out_valid (scan_req_valid),
+    .out_ready (scan_req_ready),
+    .out_req   (scan_req)
+  );
 
 endmodule

@@ -58,11 +58,16 @@ module pwe_subsystem
   pwe_reset_sync core_reset (.clk(clk_core), .rst_n_in(rst_por_n), .rst_n_out(rst_core_n));
 
   // timebase
-  logic              tick;
-  logic [TIME_W-1:0] now;
-  logic [5:0]        cycle;
+  logic               tick;
+  logic [TIME_W-1:0]  now;
+  logic [5:0]         cycle;
+  logic [TIMER_W-1:0] timer;
 
-  pwe_timebase timebase (.clk(clk_core), .rst_n(rst_core_n), .tick(tick), .now(now), .cycle(cycle));
+  pwe_timebase #(
+    .TIME_WIDTH     (TIME_W),
+    .FRACTION_WIDTH (TIMER_FRACTION_W),
+    .TIMER_WIDTH    (TIMER_W)
+  ) timebase (.clk(clk_core), .rst_n(rst_core_n), .tick(tick), .now(now), .cycle(cycle), .timer(timer));
 
   // host registers
   logic [19:0]             label_base;
@@ -447,7 +452,7 @@ module pwe_subsystem
   pwe_engine engine (
     .clk                   (clk_core),
     .rst_n                 (rst_core_n),
-    .now                   (now),
+    .now                   (timer),
     .alloc_req_valid       (alloc_req_valid),
     .alloc_req_ready       (alloc_req_ready),
     .alloc_req             (alloc_req),
@@ -498,7 +503,7 @@ module pwe_subsystem
     pwe_scanner #(.INDEX(s)) sweep (
       .clk              (clk_core),
       .rst_n            (rst_core_n),
-      .now              (now),
+      .now              (timer),
       .credit_available (credit_available),
       .shadow_write     (shadow_write),
       .shadow_ctx       (shadow_ctx),

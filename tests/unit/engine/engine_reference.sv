@@ -24,6 +24,7 @@ package engine_reference;
     int             length;
     alloc_outcome_e outcome;
     int             source;
+    bit             scrub;
     ctx_config_t    setting;
   } event_t;
 
@@ -49,6 +50,7 @@ package engine_reference;
     int bad_run;
     bit hold_failed;
     bit resync_armed;
+    bit head_ready;
   } context_t;
 
   typedef enum int { PLAN_NONE, PLAN_RELEASE, PLAN_ARM, PLAN_DRAIN } plan_kind_e;
@@ -103,6 +105,7 @@ package engine_reference;
       contexts[c].bad_run        = 0;
       contexts[c].hold_failed    = 0;
       contexts[c].resync_armed   = 0;
+      contexts[c].head_ready     = 0;
       for (int s = 0; s < SLOTS; s++) begin
         contexts[c].state[s]       = SLOT_EMPTY;
         contexts[c].lap[s]         = 0;
@@ -138,8 +141,17 @@ package engine_reference;
     return 0;
   endfunction
 
+  // Times count sixteenths of a microsecond and wrap at 2^21
+
+  localparam int TIMER_MASK = (1 << TIMER_W) - 1;
+  localparam int AGE_LIMIT  = 1 << (TIMER_W - 1);
+
   function automatic int elapsed(int now, int since);
-    return (now - since) & ((1 << TIME_W) - 1);
+    return (now - since) & TIMER_MASK;
+  endfunction
+
+  function automatic int steps(int microseconds);
+    return microseconds * (1 << TIMER_FRACTION_W);
   endfunction
 
   function automatic void error(string text);
@@ -186,6 +198,7 @@ package engine_reference;
 
   function automatic void advance(int c, int count);
     contexts[c].head = (contexts[c].head + count) % SLOTS;
+    contexts[c].head_ready = 0;
     if (contexts[c].sequenced) contexts[c].expected = next_sequence(contexts[c].expected, count);
     contexts[c].loss_armed = 0;
   endfunction
@@ -212,9 +225,11 @@ package engine_reference;
       state = contexts[c].state[slot_at(c, d)];
       if (state == SLOT_FILLING || state == SLOT_PRESENT) begin
         contexts[c].head = slot_at(c, d);
+        contexts[c].head_ready = 0;
         return;
       end
     end
+    if (contexts[c].head != contexts[c].tail) contexts[c].head_ready = 0;
     contexts[c].head = contexts[c].tail;
   endfunction
 
@@ -414,7 +429,8 @@ package engine_reference;
   function automatic bit due(int c, int now);
     int s;
     s = contexts[c].head;
-    return contexts[c].jitter == 0 || elapsed(now, contexts[c].commit_time[s]) > contexts[c].jitter;
+    return contexts[c].head_ready || contexts[c].jitter == 0 ||
+           elapsed(now, contexts[c].commit_time[s]) > steps(contexts[c].jitter);
   endfunction
 
   function automatic void follow_plan(int c, ref effect_t x);
@@ -438,8 +454,13 @@ package engine_reference;
       PLAN_RELEASE: begin
         s = contexts[c].head;
         port = contexts[c].port;
-        if (!due(c, now) || credits[port] == 0) return;
+        // a head found due without a credit stays due
+        if (!due(c, now) || credits[port] == 0) begin
+          if (due(c, now)) contexts[c].head_ready = 1;
+          return;
+        end
         contexts[c].state[s] = SLOT_READING;
+        contexts[c].head_ready = 0;
         credits[port]--;
         x.push         = 1;
         x.port         = port;
@@ -452,8 +473,12 @@ package engine_reference;
         follow_plan(c, x);
       end
       PLAN_ARM: begin
+        // a start older than the wait moves up to just expired
         contexts[c].loss_armed = 1;
-        contexts[c].loss_start = contexts[c].commit_time[e.slot];
+        if (elapsed(now, contexts[c].commit_time[e.slot]) > steps(contexts[c].loss_wait))
+          contexts[c].loss_start = (now - steps(contexts[c].loss_wait) - 1) & TIMER_MASK;
+        else
+          contexts[c].loss_start = contexts[c].commit_time[e.slot];
       end
       default: begin
         x.increment[CTX_CNT_SKIPPED] = skip_missing(c);
@@ -467,13 +492,19 @@ package engine_reference;
     plan_t current;
     c = e.ctx;
     current = plan(c);
-    if (current.kind == PLAN_RELEASE) begin
+
+    // cap the age of a present slot at half the timer span
+    if (e.scrub) begin
+      if (contexts[c].state[e.slot] == SLOT_PRESENT &&
+          elapsed(now, contexts[c].commit_time[e.slot]) >= AGE_LIMIT)
+        contexts[c].commit_time[e.slot] = (now - AGE_LIMIT) & TIMER_MASK;
+    end else if (current.kind == PLAN_RELEASE) begin
       x.follow      = 1;
       x.follow_ctx  = c;
       x.follow_slot = current.slot;
     end else if (contexts[c].sequenced && contexts[c].synchronized && contexts[c].loss_armed &&
                  contexts[c].state[contexts[c].head] == SLOT_EMPTY &&
-                 elapsed(now, contexts[c].loss_start) > contexts[c].loss_wait) begin
+                 elapsed(now, contexts[c].loss_start) > steps(contexts[c].loss_wait)) begin
       x.increment[CTX_CNT_SKIPPED] = skip_missing(c);
       follow_plan(c, x);
     end

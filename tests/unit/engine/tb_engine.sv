@@ -19,7 +19,7 @@ module tb_engine;
 
   // Engine ports
 
-  logic [TIME_W-1:0]         now = '0;
+  logic [TIMER_W-1:0]        now = '0;
   logic [3:0]                alloc_req_valid = '0, alloc_final = '0;
   logic [3:0]                alloc_req_ready;
   alloc_req_t                alloc_req [4];
@@ -86,7 +86,7 @@ module tb_engine;
   always @(negedge clk) begin
     if (tick_count + 1 >= tick_cycles) begin
       tick_count = 0;
-      now = now + 1'b1;
+      now = now + TIMER_W'(1 << TIMER_FRACTION_W);
     end else begin
       tick_count++;
     end
@@ -244,20 +244,24 @@ module tb_engine;
   bit            shadow_known [CONTEXTS];
   int            scan_pointer = 0;
 
+  // A head due by its time is reported without a credit too, so the engine
+  // marks it ready.
   function automatic bit shadow_wants(int c);
     timer_shadow_t s;
-    bit due_now, expired_now;
+    logic [TIMER_W-1:0] past;
+    bit reached, due_now, expired_now;
     if (!shadow_known[c]) return 1'b0;
     s = shadow_table[c];
-    due_now = s.head_present &&
-              (s.jitter_delay == 0 || TIME_W'(now - s.head_commit_time) > TIME_W'(s.jitter_delay));
-    expired_now = s.loss_armed && TIME_W'(now - s.loss_start) > TIME_W'(s.loss_wait);
-    return (due_now || expired_now) && credit_available[s.att_port];
+    past = now - s.deadline;
+    reached = !past[TIMER_W-1];
+    due_now = s.head_present && (s.ready || reached);
+    expired_now = s.loss_armed && reached;
+    return (due_now && (credit_available[s.att_port] || !s.ready)) || expired_now;
   endfunction
 
-  task automatic send_scan(int c, bit skip);
+  task automatic send_scan(int c, bit skip, bit scrub = 1'b0, int slot = 0);
     scan_req_valid = 1'b1;
-    scan_req = '{ctx: CTX_W'(c), skip: skip};
+    scan_req = '{ctx: CTX_W'(c), slot: SLOT_W'(slot), scrub: scrub, skip: skip};
     do @(posedge clk); while (!scan_req_ready);
     @(negedge clk);
     scan_req_valid = 1'b0;
@@ -272,6 +276,7 @@ module tb_engine;
         c = active[$urandom_range(active.size() - 1, 0)];
         send_scan(c, 1'($urandom_range(1, 0)));
         if ($urandom_range(1, 0) == 0) send_scan(c, 1'($urandom_range(1, 0)));
+        if ($urandom_range(3, 0) == 0) send_scan(c, 1'b0, 1'b1, $urandom_range(SLOTS - 1, 0));
         continue;
       end
       scan_pointer = (scan_pointer + 1) % active.size();
@@ -339,7 +344,7 @@ module tb_engine;
   bit            previous_found = 1'b0;
   event_t        previous_event;
   int            reset_age = 0;
-  logic [TIME_W-1:0] event_time;
+  logic [TIMER_W-1:0] event_time;
 
   function automatic event_t blank_event(event_kind_e kind);
     event_t e;
@@ -352,6 +357,7 @@ module tb_engine;
     e.length        = 0;
     e.outcome       = ALLOC_ACCEPT;
     e.source        = 0;
+    e.scrub         = 0;
     e.setting       = '0;
     return e;
   endfunction
@@ -430,6 +436,8 @@ module tb_engine;
       if (scan_req_valid && scan_req_ready) begin
         e = blank_event(EVENT_SCAN);
         e.ctx = scan_req.ctx;
+        e.slot = scan_req.slot;
+        e.scrub = scan_req.scrub;
         take(found, chosen, e);
       end
       if (cfg_write_valid && cfg_write_ready) begin
@@ -713,6 +721,8 @@ module tb_engine;
       if (w.synchronized != `EXPECTED.synchronized || w.first_pending != `EXPECTED.first_pending ||
           (`EXPECTED.first_pending && int'(w.first_sequence) != `EXPECTED.first_sequence))
         fail($sformatf("context %0d synchronization differs", c));
+      if (w.head_ready != `EXPECTED.head_ready)
+        fail($sformatf("context %0d head ready %0d, expected %0d", c, w.head_ready, `EXPECTED.head_ready));
       if (w.loss_armed != `EXPECTED.loss_armed ||
           (`EXPECTED.loss_armed && int'(w.loss_start) != `EXPECTED.loss_start))
         fail($sformatf("context %0d loss wait %0d/%0d, expected %0d/%0d", c, w.loss_armed,
@@ -729,11 +739,13 @@ module tb_engine;
       if (!shadow_known[c]) begin
         fail($sformatf("context %0d has no shadow", c));
       end else if (s.head_present != present ||
-                   (present && int'(s.head_commit_time) != `EXPECTED.commit_time[`EXPECTED.head]) ||
+                   (present && int'(s.deadline) != ((`EXPECTED.commit_time[`EXPECTED.head] +
+                                                     `EXPECTED.jitter * 16 + 1) & ((1 << TIMER_W) - 1))) ||
+                   (present && s.ready != (`EXPECTED.head_ready || `EXPECTED.jitter == 0)) ||
                    s.loss_armed != (`EXPECTED.loss_armed && `EXPECTED.state[`EXPECTED.head] == SLOT_EMPTY) ||
-                   (s.loss_armed && int'(s.loss_start) != `EXPECTED.loss_start) ||
-                   int'(s.jitter_delay) != `EXPECTED.jitter || int'(s.loss_wait) != `EXPECTED.loss_wait ||
-                   int'(s.att_port) != `EXPECTED.port) begin
+                   (s.loss_armed && int'(s.deadline) != ((`EXPECTED.loss_start + `EXPECTED.loss_wait * 16 + 1) &
+                                                         ((1 << TIMER_W) - 1))) ||
+                   (!present && s.ready) || int'(s.att_port) != `EXPECTED.port) begin
         fail($sformatf("context %0d shadow %p does not match its head", c, s));
       end
     end
@@ -1116,7 +1128,7 @@ module tb_engine;
   task automatic test_wrap();
     int want [$];
     restart();
-    now = 20'hFFFC0;
+    now = TIMER_W'(21'h1FFC00);
     active = '{80};
     host_config(80, 1, 1, 0, 5, 60000);
     stream(0, 80, 65530, 65535, 2);
@@ -1130,6 +1142,65 @@ module tb_engine;
     expect_released(80, want);
     expect_counts(80, 11, 11, 0, 0, 1);
     finish_test("sequence_wrap");
+  endtask
+
+  // A due head and the packets behind it wait for a credit across two wraps
+  // of the timer and leave at once when the credit returns
+  task automatic test_timer_wrap();
+    int          want [$];
+    logic [TIMER_W-1:0] committed;
+    longint      jump, resumed;
+    context_word_t word;
+    restart();
+    active = '{120, 121};
+    host_config(121, 1, 1, 1, 0, 60000);
+    host_config(120, 1, 1, 1, 1000, 60000);
+
+    // spend every credit of port 1 on context 121
+    paused[1] = 1'b1;
+    stream(0, 121, 1, 16, 2);
+    wait_stimulus();
+    wait_cycles(400);
+    if (int'(credits[1]) != 0) fail($sformatf("port 1 has %0d credits", credits[1]));
+
+    stream(1, 120, 1, 4, 2);
+    wait_stimulus();
+    committed = now;
+
+    // outwait the jitter delay of 1,000 us (4,000 cycles)
+    wait_cycles(4400);
+    word = context_word_t'(dut.context_ram.cells[120]);
+    if (!word.head_ready) fail("the due head of context 120 is not ready");
+
+    // Move the timer on by two wraps less the age of the packets plus 2,000
+    // steps, so an unchecked age compare would find them 4,000 steps short of
+    // due. Every slot is scrubbed between jumps of at most a quarter span.
+    jump = (longint'(1) << (TIMER_W + 1)) - longint'(TIMER_W'(now - committed)) + 2000;
+    while (jump > 0) begin
+      longint step;
+      step = jump > (longint'(1) << (TIMER_W - 2)) ? (longint'(1) << (TIMER_W - 2)) : jump;
+      @(negedge clk);
+      #1 now = now + TIMER_W'(step);
+      jump -= step;
+      foreach (active[k]) for (int slot = 0; slot < SLOTS; slot++) send_scan(active[k], 1'b0, 1'b1, slot);
+    end
+
+    // the credit returns, and context 120 must not wait for its jitter delay again
+    resumed = cycle;
+    paused[1] = 1'b0;
+    while (released[120].size() < 4 && cycle - resumed < 3000) @(negedge clk);
+    if (released[120].size() < 4)
+      fail($sformatf("context 120 released %0d of 4 in 3,000 cycles after the credit returned",
+                     released[120].size()));
+    else
+      $display("  context 120 released 4 packets %0d cycles after the credit returned", cycle - resumed);
+    wait_quiet();
+    range_list(want, 1, 16);
+    expect_released(121, want);
+    want.delete();
+    range_list(want, 1, 4);
+    expect_released(120, want);
+    finish_test("timer_wrap");
   endtask
 
   // Back-to-back events of one context through every forwarding path
@@ -1423,6 +1494,7 @@ module tb_engine;
     if (selected("reading_head")) test_reading_head();
     if (selected("reading_head_present")) test_reading_head_present();
     if (selected("wrap")) test_wrap();
+    if (selected("timer_wrap")) test_timer_wrap();
     if (selected("forwarding")) test_forwarding();
     if (selected("same_context")) test_same_context_line_rate();
     if (selected("lap_hold")) test_lap_hold();

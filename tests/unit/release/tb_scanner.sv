@@ -6,11 +6,14 @@ module tb_scanner;
   import pwe_pkg::*;
 
   localparam int SCANNERS = 4;
-  localparam int TIME_MASK = (1 << TIME_W) - 1;
+  localparam int SCRUB_INTERVAL = 64;
+  localparam int ROWS = 32;
+  localparam longint TIMER_MASK = (longint'(1) << TIMER_W) - 1;
+  localparam longint HALF = longint'(1) << (TIMER_W - 1);
 
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
-  logic [TIME_W-1:0]    now = '0;
+  logic [TIMER_W-1:0]   now = '0;
   logic [ATT_PORTS-1:0] credit_available = '1;
   logic                 shadow_write = 1'b0;
   logic [CTX_W-1:0]     shadow_ctx = '0;
@@ -27,7 +30,7 @@ module tb_scanner;
   always #10 clk = !clk;
 
   for (genvar i = 0; i < SCANNERS; i++) begin : scanners
-    pwe_scanner #(.INDEX(i)) scanner (
+    pwe_scanner #(.INDEX(i), .SCRUB_INTERVAL(SCRUB_INTERVAL)) scanner (
       .clk              (clk),
       .rst_n            (rst_n),
       .now              (now),
@@ -58,48 +61,30 @@ module tb_scanner;
   // Reference of the due and expiry rules
 
   timer_shadow_t ref_shadow [CONTEXTS];
-  bit            ref_written [CONTEXTS];
-  bit            ref_generation [CONTEXTS];
-  bit            ref_due_sticky [CONTEXTS];
-  bit            ref_expired_sticky [CONTEXTS];
   int            expected_kind [CONTEXTS];
   int            seen [CONTEXTS];
 
   int passed = 0;
   int failed = 0;
 
-  function automatic int elapsed(logic [TIME_W-1:0] start);
-    return (int'(now) - int'(start)) & TIME_MASK;
-  endfunction
-
-  function automatic bit due_now(timer_shadow_t s);
-    return (s.jitter_delay == 0) || (elapsed(s.head_commit_time) > int'(s.jitter_delay));
-  endfunction
-
-  function automatic bit expired_now(timer_shadow_t s);
-    return elapsed(s.loss_start) > int'(s.loss_wait);
+  // a deadline is reached for half the timer span after it
+  function automatic bit reached(logic [TIMER_W-1:0] deadline);
+    return ((longint'(now) - longint'(deadline)) & TIMER_MASK) < HALF;
   endfunction
 
   task automatic ref_write(int c, timer_shadow_t s);
-    bit fresh;
-    fresh = !ref_written[c] || (ref_generation[c] != s.generation);
-    if (fresh || !s.head_present) ref_due_sticky[c] = 0;
-    if (fresh || !s.loss_armed)   ref_expired_sticky[c] = 0;
-    ref_written[c]    = 1;
-    ref_generation[c] = s.generation;
-    ref_shadow[c]     = s;
+    ref_shadow[c] = s;
   endtask
 
   task automatic ref_evaluate();
     for (int c = 0; c < CONTEXTS; c++) begin
       timer_shadow_t s;
+      bit due, expired;
       s = ref_shadow[c];
-      ref_due_sticky[c]     = ref_written[c] && s.head_present && (due_now(s) || ref_due_sticky[c]);
-      ref_expired_sticky[c] = ref_written[c] && s.loss_armed && (expired_now(s) || ref_expired_sticky[c]);
-      if (!credit_available[s.att_port]) expected_kind[c] = 0;
-      else if (ref_due_sticky[c])        expected_kind[c] = 1;
-      else if (ref_expired_sticky[c])    expected_kind[c] = 2;
-      else                               expected_kind[c] = 0;
+      due     = s.head_present && (s.ready || reached(s.deadline));
+      expired = s.loss_armed && reached(s.deadline);
+      if ((due && (credit_available[s.att_port] || !s.ready)) || expired) expected_kind[c] = due ? 1 : 2;
+      else                                                                expected_kind[c] = 0;
     end
   endtask
 
@@ -117,7 +102,7 @@ module tb_scanner;
     do begin
       @(posedge clk);
       done = 1;
-      for (int i = 0; i < SCANNERS; i++) if (issues[i] < start[i] + 64 * n) done = 0;
+      for (int i = 0; i < SCANNERS; i++) if (issues[i] < start[i] + ROWS * n) done = 0;
     end while (!done);
     wait_cycles(6);
   endtask
@@ -131,49 +116,48 @@ module tb_scanner;
     shadow_write = 1'b0;
   endtask
 
-  // Random shadows near the due and expiry edges
-
-  function automatic logic [TIME_W-1:0] start_before(int wait_us);
-    int delta;
-    case ($urandom_range(0, 5))
-      0: delta = wait_us;
-      1: delta = wait_us + 1;
-      2: delta = (wait_us > 0) ? wait_us - 1 : 0;
-      3: delta = $urandom_range(0, TIME_MASK);
-      4: delta = TIME_MASK - $urandom_range(0, 3);
-      default: delta = wait_us + 2;
-    endcase
-    return TIME_W'(int'(now) - delta);
-  endfunction
-
-  function automatic logic [15:0] random_wait();
-    case ($urandom_range(0, 4))
-      0: return 16'd0;
-      1: return 16'd1;
-      2: return 16'hffff;
-      default: return 16'($urandom_range(1, 3000));
-    endcase
-  endfunction
-
-  function automatic timer_shadow_t random_shadow(int c);
+  function automatic timer_shadow_t shadow_of(bit head, bit armed, bit ready, longint deadline, int port);
     timer_shadow_t s;
-    s.head_present     = $urandom_range(0, 1);
-    s.jitter_delay     = random_wait();
-    s.head_commit_time = start_before(int'(s.jitter_delay));
-    s.loss_armed       = ($urandom_range(0, 9) < (s.head_present ? 1 : 6));
-    s.loss_wait        = random_wait();
-    s.loss_start       = start_before(int'(s.loss_wait));
-    s.att_port         = PORT_W'($urandom_range(0, 3));
-    s.generation       = ($urandom_range(0, 2) == 0) ? !ref_generation[c] : ref_generation[c];
+    s = '0;
+    s.head_present = head;
+    s.loss_armed   = armed;
+    s.ready        = ready;
+    s.deadline     = TIMER_W'(deadline);
+    s.att_port     = PORT_W'(port);
     return s;
   endfunction
 
-  // Request monitor
+  // Random shadows near the deadline and near half a span past it
+
+  function automatic longint random_deadline();
+    case ($urandom_range(0, 6))
+      0: return longint'(now);
+      1: return longint'(now) + 1;
+      2: return longint'(now) - 1;
+      3: return longint'(now) - HALF + 1;
+      4: return longint'(now) - HALF;
+      5: return longint'(now) + longint'($urandom_range(1, 200));
+      default: return longint'($urandom_range(0, 32'(TIMER_MASK)));
+    endcase
+  endfunction
+
+  function automatic timer_shadow_t random_shadow();
+    bit head;
+    head = $urandom_range(0, 1);
+    return shadow_of(head, $urandom_range(0, 9) < (head ? 1 : 6), head && $urandom_range(0, 2) == 0,
+                     random_deadline(), $urandom_range(0, 3));
+  endfunction
+
+  // Request monitor, with the scrub order of every scanner
 
   bit checking = 0;
   bit logging  = 0;
   bit held     = 0;
   scan_req_t held_req;
+  int scrub_next [SCANNERS];
+  int scrubs [SCANNERS];
+
+  initial for (int i = 0; i < SCANNERS; i++) begin scrub_next[i] = 0; scrubs[i] = 0; end
 
   always @(posedge clk) begin
     // a stalled request must stay put
@@ -184,7 +168,17 @@ module tb_scanner;
     held     <= out_valid && !out_ready;
     held_req <= out_req;
 
-    if (out_valid && out_ready) begin
+    if (out_valid && out_ready && out_req.scrub) begin
+      int i, position;
+      i = out_req.ctx % SCANNERS;
+      position = (out_req.ctx / SCANNERS) * SLOTS + out_req.slot;
+      if (position != scrub_next[i]) begin
+        $display("FAIL scanner %0d scrubbed ctx %0d slot %0d out of order", i, out_req.ctx, out_req.slot);
+        failed++;
+      end
+      scrub_next[i] = (position + 1) % (CONTEXTS / SCANNERS * SLOTS);
+      scrubs[i]++;
+    end else if (out_valid && out_ready) begin
       if (logging) seen[out_req.ctx]++;
       if (checking && expected_kind[out_req.ctx] != (out_req.skip ? 2 : 1)) begin
         $display("FAIL ctx %0d requested %s, expected kind %0d at now %0d", out_req.ctx,
@@ -210,8 +204,9 @@ module tb_scanner;
     int bad;
     int expected_total;
     int mode;
+    // drain requests made from older shadows, up to 17 per scanner
     ready_mode = 0;
-    wait_cycles(64);
+    wait_cycles(3 * ROWS);
     ref_evaluate();
     for (int c = 0; c < CONTEXTS; c++) seen[c] = 0;
     for (int i = 0; i < SCANNERS; i++) start[i] = issues[i];
@@ -221,7 +216,7 @@ module tb_scanner;
     ready_mode = mode;
     wait_sweeps(2);
     ready_mode = 0;
-    wait_cycles(64);
+    wait_cycles(3 * ROWS);
     logging  = 0;
     checking = 0;
 
@@ -229,7 +224,7 @@ module tb_scanner;
     expected_total = 0;
     for (int c = 0; c < CONTEXTS; c++) begin
       int sweeps;
-      sweeps = (issues[c % SCANNERS] - start[c % SCANNERS] + 63) / 64;
+      sweeps = (issues[c % SCANNERS] - start[c % SCANNERS] + ROWS - 1) / ROWS;
       if (expected_kind[c] != 0) expected_total++;
       if (expected_kind[c] != 0 && seen[c] < 2) begin
         if (bad < 5) $display("FAIL %s: ctx %0d kind %0d requested %0d times in two sweeps", name, c, expected_kind[c], seen[c]);
@@ -248,58 +243,57 @@ module tb_scanner;
     end
   endtask
 
+  task automatic expect_kind(int c, int kind, string name);
+    if (expected_kind[c] != kind) begin
+      $display("FAIL %s: reference kind of ctx %0d is %0d, expected %0d", name, c, expected_kind[c], kind);
+      failed++;
+    end
+  endtask
+
   // Directed cases
 
   task automatic directed();
-    timer_shadow_t s;
-    now = TIME_W'(1000);
+    now = TIMER_W'(16000);
     wait_sweeps(1);
 
-    // ctx 5 due after 100 us, ctx 6 with no jitter, ctx 7 loss wait of 60 us
-    s = '0;
-    s.head_present = 1; s.head_commit_time = TIME_W'(1000); s.jitter_delay = 16'd100; s.att_port = 2'd1;
-    ref_write(5, s); write_shadow(5, s);
-    s.jitter_delay = 16'd0;
-    ref_write(6, s); write_shadow(6, s);
-    s = '0;
-    s.loss_armed = 1; s.loss_start = TIME_W'(1000); s.loss_wait = 16'd60; s.att_port = 2'd3;
-    ref_write(7, s); write_shadow(7, s);
+    // ctx 5 due at 17,601, ctx 6 ready, ctx 7 loss wait ending at 16,961
+    ref_write(5, shadow_of(1, 0, 0, 17601, 1)); write_shadow(5, ref_shadow[5]);
+    ref_write(6, shadow_of(1, 0, 1, 0, 1));     write_shadow(6, ref_shadow[6]);
+    ref_write(7, shadow_of(0, 1, 0, 16961, 3)); write_shadow(7, ref_shadow[7]);
     check_window("directed start");
-    if (expected_kind[5] != 0 || expected_kind[6] != 1 || expected_kind[7] != 0) begin
-      $display("FAIL directed reference at start"); failed++;
-    end
+    expect_kind(5, 0, "start"); expect_kind(6, 1, "start"); expect_kind(7, 0, "start");
 
-    // elapsed equal to the wait is not yet due
-    now = TIME_W'(1100);
+    // one step before the deadline is not yet due
+    now = TIMER_W'(17600);
     wait_sweeps(1);
-    check_window("directed at the edge");
-    if (expected_kind[5] != 0) begin $display("FAIL directed edge"); failed++; end
+    check_window("directed one step early");
+    expect_kind(5, 0, "early"); expect_kind(7, 2, "early");
 
-    now = TIME_W'(1101);
+    now = TIMER_W'(17601);
     wait_sweeps(1);
-    check_window("directed past the edge");
-    if (expected_kind[5] != 1 || expected_kind[7] != 2) begin $display("FAIL directed due"); failed++; end
+    check_window("directed at the deadline");
+    expect_kind(5, 1, "deadline");
 
-    // the 20-bit wrap keeps both due and expired
-    now = TIME_W'(1000 + 50);
+    // across the wrap of the timer, up to half a span past the deadline
+    now = TIMER_W'(17601 + HALF - 1);
     wait_sweeps(1);
-    check_window("directed after wrap");
-    if (expected_kind[5] != 1 || expected_kind[7] != 2) begin $display("FAIL directed wrap"); failed++; end
+    check_window("directed half a span less one past the deadline");
+    expect_kind(5, 1, "before half"); expect_kind(7, 0, "before half");
 
-    // same generation keeps it, a new generation clears it
-    s = ref_shadow[5]; s.jitter_delay = 16'd200;
-    ref_write(5, s); write_shadow(5, s);
-    s = ref_shadow[7]; s.generation = !s.generation;
-    ref_write(7, s); write_shadow(7, s);
-    check_window("directed rewrite");
-    if (expected_kind[5] != 1 || expected_kind[7] != 0) begin $display("FAIL directed rewrite"); failed++; end
+    now = TIMER_W'(17601 + HALF);
+    wait_sweeps(1);
+    check_window("directed half a span past the deadline");
+    expect_kind(5, 0, "half"); expect_kind(6, 1, "half");
 
-    // no credit, no request, but still due once the credit is back
+    // a ready head waits for a credit, a head due by time and a wait do not
+    ref_write(8, shadow_of(1, 0, 0, longint'(now) - 5, 1)); write_shadow(8, ref_shadow[8]);
+    ref_write(9, shadow_of(0, 1, 0, longint'(now) - 5, 1)); write_shadow(9, ref_shadow[9]);
     credit_available = 4'b1101;
     check_window("directed without credit");
+    expect_kind(6, 0, "no credit"); expect_kind(8, 1, "no credit"); expect_kind(9, 2, "no credit");
     credit_available = 4'b1111;
     check_window("directed credit back");
-    if (expected_kind[5] != 1) begin $display("FAIL directed credit"); failed++; end
+    expect_kind(6, 1, "credit back");
   endtask
 
   // A write that meets the sweep read of its own context, at offsets from
@@ -308,28 +302,22 @@ module tb_scanner;
     for (int k = -1; k <= 2; k++) begin
       for (int trial = 0; trial < 4; trial++) begin
         int c, address;
-        timer_shadow_t s;
         c = 4 * $urandom_range(20, 127);
-        address = (c / 4) / 2;
-        s = '0;
-        s.head_present = 1; s.att_port = 2'd0; s.generation = ref_generation[c];
-        ref_write(c, s); write_shadow(c, s);
+        address = (c / 4) / 4;
+        ref_write(c, shadow_of(1, 0, 1, 0, 0)); write_shadow(c, ref_shadow[c]);
         wait_sweeps(1);
 
         // a new head that is not yet due
-        s.generation = !s.generation;
-        s.jitter_delay = 16'hffff;
-        s.head_commit_time = now;
-        ref_write(c, s);
-        do @(negedge clk); while (int'(scanners[0].scanner.sweep_address) != ((address - 1 + k) & 63));
+        ref_write(c, shadow_of(1, 0, 0, longint'(now) + 100000, 0));
+        do @(negedge clk); while (int'(scanners[0].scanner.sweep_address) != ((address - 1 + k) & (ROWS - 1)));
         shadow_write = 1'b1;
         shadow_ctx   = CTX_W'(c);
-        shadow_data  = s;
+        shadow_data  = ref_shadow[c];
         @(negedge clk);
         shadow_write = 1'b0;
         wait_sweeps(1);
         check_window($sformatf("write at offset %0d from the read of ctx %0d", k, c));
-        if (expected_kind[c] != 0) begin $display("FAIL collision reference"); failed++; end
+        expect_kind(c, 0, "collision");
       end
     end
   endtask
@@ -342,10 +330,10 @@ module tb_scanner;
 
     // move the time and let one sweep see the old shadows
     case ($urandom_range(0, 3))
-      0: now = now + TIME_W'($urandom_range(1, 200));
-      1: now = now + TIME_W'($urandom_range(1 << 19, TIME_MASK));
-      2: now = TIME_W'($urandom_range(0, TIME_MASK));
-      default: now = now + TIME_W'($urandom_range(1, 70000));
+      0: now = now + TIMER_W'($urandom_range(1, 200));
+      1: now = now + TIMER_W'($urandom_range(32'(HALF), 32'(TIMER_MASK)));
+      2: now = TIMER_W'($urandom_range(0, 32'(TIMER_MASK)));
+      default: now = now + TIMER_W'($urandom_range(1, 70000));
     endcase
     credit_available = 4'($urandom_range(0, 15)) | 4'($urandom_range(0, 15));
     ready_mode = $urandom_range(0, 2);
@@ -357,15 +345,13 @@ module tb_scanner;
     count = $urandom_range(0, 80);
     for (int k = 0; k < count; k++) begin
       int c;
-      timer_shadow_t s;
       do c = $urandom_range(0, CONTEXTS - 1); while (taken[c]);
       taken[c] = 1;
-      s = random_shadow(c);
-      ref_write(c, s);
+      ref_write(c, random_shadow());
       @(negedge clk);
       shadow_write = 1'b1;
       shadow_ctx   = CTX_W'(c);
-      shadow_data  = s;
+      shadow_data  = ref_shadow[c];
       if ($urandom_range(0, 2) == 0) begin
         @(negedge clk);
         shadow_write = 1'b0;
@@ -378,33 +364,47 @@ module tb_scanner;
     check_window($sformatf("random phase %0d with %0d writes", phase, count));
   endtask
 
+  // Every scanner scrubs in order, at least one slot in two intervals while
+  // the consumer is slow
+  task automatic check_scrubs(longint cycles);
+    int bad;
+    bad = 0;
+    for (int i = 0; i < SCANNERS; i++) begin
+      if (scrubs[i] < cycles / SCRUB_INTERVAL / 2) begin
+        $display("FAIL scanner %0d scrubbed %0d slots in %0d cycles", i, scrubs[i], cycles);
+        bad++;
+      end
+    end
+    if (bad == 0) begin
+      passed++;
+      $display("pass scrubs: %0d, %0d, %0d and %0d slots in %0d cycles, each in order", scrubs[0], scrubs[1],
+               scrubs[2], scrubs[3], cycles);
+    end else begin
+      failed++;
+    end
+  endtask
+
+  longint cycles = 0;
+  always @(posedge clk) if (rst_n) cycles <= cycles + 1;
+
   initial begin
     $display("tb_scanner: start");
-    for (int c = 0; c < CONTEXTS; c++) begin
-      ref_written[c] = 0; ref_generation[c] = 0;
-      ref_due_sticky[c] = 0; ref_expired_sticky[c] = 0;
-      ref_shadow[c] = '0;
-    end
+    for (int c = 0; c < CONTEXTS; c++) ref_shadow[c] = '0;
     wait_cycles(3);
 
-    // write in the first cycle after reset
+    // the clear after reset takes 32 cycles, so write once it has ended
     @(negedge clk);
     rst_n = 1'b1;
-    begin
-      timer_shadow_t s;
-      s = '0;
-      s.head_present = 1; s.att_port = 2'd0;
-      ref_write(1, s);
-      shadow_write = 1'b1; shadow_ctx = 9'd1; shadow_data = s;
-      @(negedge clk);
-      shadow_write = 1'b0;
-    end
-    check_window("write in the first cycle after reset");
-    if (expected_kind[1] != 1) begin $display("FAIL reset write reference"); failed++; end
+    wait_cycles(ROWS);
+    ref_write(1, shadow_of(1, 0, 1, 0, 0));
+    write_shadow(1, ref_shadow[1]);
+    check_window("write after the clear");
+    expect_kind(1, 1, "first write");
 
     directed();
     collisions();
     for (int phase = 0; phase < 60; phase++) random_phase(phase);
+    check_scrubs(cycles);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

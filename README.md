@@ -94,7 +94,7 @@ named in `runs/`. What is not listed as met is open.
 | Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 284 s | ec2e835, CI dry run; also at 9963cc0 and 9b080f0 |
 | Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in test, one budget case open | 1,518-byte frames on four ports together: max 3.63 us measured over the 10 checked frames; budget worst case 5.53 us with a jitter delay above 0 | 9b080f0 (and bd43689), CI case `r10_latency`; `doc/budgets.rst` |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.32 us beyond the delay over 60 checked frames (case `latency_jitter`); jitter delay 0: worst 3.63 us over 10 checked frames (case `r10_latency`); budget 3.73 and 4.86 us with a jitter delay | uncommitted work at 040934c, CI cases `latency_jitter` and `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | testbench 7.3 times faster than in run 05 (77 to 100 µs of traffic per wall second), so the full case takes about 3.5 to 4.3 hours; its first run, with return traffic and impairments, had no error and no lost frame at the first sequence wraps when recorded | `runs/11-full-length.md` |
 | Protocol models | open | context protocol 10.4 M states, no counterexample (3e289b7); the pipeline model with forwarding into stage C stopped at 600 s after 10.5 M states with no error; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
 | Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
@@ -113,24 +113,23 @@ named in `runs/`. What is not listed as met is open.
 
 1. The later change, stepping over an entropy label pair, is not made.
 2. The full-length run has not yet been shown to its end in a record. With the two-state pin models it simulates 4.6 to 6 ms of traffic per minute, so the 1.184 s case takes about 3.5 to 4.3 hours, and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Those pin models leave the SRAM read turn-on window and the RGMII receive hold unchecked, which only the short set checks.
-3. The latency budget for a 1,518-byte in-sequence frame with a jitter delay above 0 is 5.53 us worst case against 5 us, because the 1 us timer rounding and the 1.28 us scanner sweep add to the memory waits (`doc/budgets.rst`). Measured cases use a jitter delay of 0. Finer commit timestamps would remove most of the rounding.
-4. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. In the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
-5. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
-6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
-7. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the release unit about 13,100 LUTs and 40 block RAMs against 8,000 and 8, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. The design uses 181 of 208 block RAMs against 122 planned, which leaves little room for the later change.
-8. After the 20-bit microsecond timer wraps (1.05 s), a head that has waited that long for a release credit is refused by the engine's own due check for up to its jitter delay, although the scanner still shows it due. Neither model covers timer wrap.
-9. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well. The full-length case was not regenerated, so it does not read MAC counters 10 and 11.
-10. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
-11. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
-12. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
-13. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
-14. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
-15. Outside the clears after reset, a CTX_STATUS read and a CTX_CONFIG or CTX_TIMERS write are served by the engine only in a cycle in which no other event is offered, scanner requests and follow-on events included. No bound on that wait has been shown, so under heavy release traffic a CTX_STATUS read may still miss the SPI dummy byte (about 36 core cycles at 10 MHz), and the SPI slave then drops the next request. Accesses during the clears are answered at once and are tested at the pins (`clear_ctx_status`, `clear_vlan_map`).
-16. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
-17. The SPI MISO output enable is a combinational path from the chip-select pin.
-18. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
-19. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
-20. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
-21. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, records still queued when a capture stops are dropped without being counted, and the record contents of errored receive frame ends, aborted commits and padded transmitted frames are not pinned down in the interface guide and are not checked at the pins. The usb-side synchronizers are not bound to bank 4 in the floorplan.
-22. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.
-23. The engine pipeline model with the forwarding into stage C does not finish within the 600 s of `make model` (10.5 M states explored and about 200,000 queued on two threads under load, no error), so it is not yet cut down to the five minutes that a model may take.
+3. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. In the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
+4. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
+5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
+6. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. Out of context the release unit now takes about 6,800 LUTs, under its 8,000, but 32 block RAMs against 8. The design used 181 of 208 block RAMs against 122 planned at 49da360, and the release timer change saves 8 of them, which still leaves little room for the later change.
+7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well. The full-length case was not regenerated, so it does not read MAC counters 10 and 11.
+8. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
+9. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
+10. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
+11. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
+12. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
+13. Outside the clears after reset, a CTX_STATUS read and a CTX_CONFIG or CTX_TIMERS write are served by the engine only in a cycle in which no other event is offered, scanner requests and follow-on events included. No bound on that wait has been shown, so under heavy release traffic a CTX_STATUS read may still miss the SPI dummy byte (about 36 core cycles at 10 MHz), and the SPI slave then drops the next request. Accesses during the clears are answered at once and are tested at the pins (`clear_ctx_status`, `clear_vlan_map`).
+14. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
+15. The SPI MISO output enable is a combinational path from the chip-select pin.
+16. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
+17. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
+18. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
+19. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, records still queued when a capture stops are dropped without being counted, and the record contents of errored receive frame ends, aborted commits and padded transmitted frames are not pinned down in the interface guide and are not checked at the pins. The usb-side synchronizers are not bound to bank 4 in the floorplan.
+20. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.
+21. The engine pipeline model with the forwarding into stage C does not finish within the 600 s of `make model` (10.5 M states explored and about 200,000 queued on two threads under load, no error), so it is not yet cut down to the five minutes that a model may take.
+22. The release timer change (uncommitted work at 040934c: a timer of sixteenths of a microsecond, a deadline shadow and scanners without per-context flags) has been timed out of context only (`runs/12-release-timer-out-of-context.md`). The full design has not been synthesized, placed and routed with it, so its effect on congestion and on the device totals is not shown.
