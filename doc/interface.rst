@@ -444,17 +444,18 @@ requests of the four classifiers are served round robin.
    * - frames of two attachment ports mapped to one context
      - The order is free. Each frame takes the next number at its
        admission, so the numbers follow the admission order.
-   * - a ``CTX_RETURN`` write while a frame of the context waits for its
-       network port
-     - The frame keeps the configuration read at its frame end. It takes
-       its number at admission, so an enable that restarts the context
-       gives it number 1.
-   * - a ``VLAN_MAP`` write and a frame end that looks up the same entry
-     - The order is free.
-   * - a ``NEXT_HOP`` or ``RETURN_LABELS`` write while a frame is being
-       sent on the port
-     - The frame can carry a mix of old and new fields. You should change
-       these registers only while the port sends nothing.
+   * - a ``CTX_RETURN``, ``RET_TUNNEL``, ``NEXT_HOP``, ``PORT_MAC`` or
+       ``RETURN_LABELS`` write while a frame that uses it waits for its
+       network port or is being sent
+     - The frame keeps every field as it stood in the cycle in which its
+       return table row was read at its frame end. A write applied after
+       that cycle changes only frames that end later. The frame takes its
+       number at admission, so an enable that restarts the context gives
+       it number 1.
+   * - a ``VLAN_MAP`` write and a frame end of the same attachment port
+     - The write is held from the frame's map read until its table row has
+       been read, so the frame sees the entry that it was mapped by
+       together with every other field at that cycle.
    * - a ``RET_SEQUENCE`` read or write while a frame of the context is
        admitted
      - The order is free. A read returns the number before or after the
@@ -827,8 +828,13 @@ The return direction uses its own enable, ``sequenced`` and ``control word``
 bits in ``CTX_RETURN``, so the two directions of a pseudowire are
 configured apart. A write that sets ``CTX_RETURN`` enable in a context where
 it was clear sets ``RET_SEQUENCE`` to 1. A write of ``RET_SEQUENCE`` lets
-you restore a context's numbering, for example after moving it. Other
-fields take effect for the next frame that ends on the attachment port.
+you restore a context's numbering, for example after moving it. Every other
+field of a return frame, from ``VLAN_MAP``, ``CTX_RETURN``, ``RET_TUNNEL``,
+``RETURN_LABELS`` and the ``NEXT_HOP`` and ``PORT_MAC`` of its network port,
+is taken at the frame end, so a write takes effect for the frames that end
+on the attachment port after it. A change that spans two registers, such as
+a new next-hop address, reaches the frames that end between the two writes
+half done.
 
 ``CTX_CONFIG`` reads back what was last written, also while a set
 ``enable`` is held off until the context has drained. ``CTX_STATUS[0]``
@@ -1007,6 +1013,39 @@ record is also zero while the context is unsequenced or unsynchronized.
      - *m* - 4
      - as kind 12
 
+A receive frame end with an error sets its flags as below. Its detail
+counts the bytes before the FCS that the MAC passed on, at most 1,600, so a
+frame with a bad FCS or RX_ER reports its length without the FCS. A frame
+of 4 bytes or fewer reports 1, because its closing word still carries one
+byte.
+
+.. list-table:: Receive frame ends with an error
+   :header-rows: 1
+
+   * - Frame
+     - Flags in the slot field
+     - Detail
+   * - bad FCS, length 64 to 1,600 bytes with FCS, no RX_ER
+     - 1
+     - bytes before the FCS
+   * - under 64 or over 1,600 bytes with FCS, or RX_ER during the frame
+     - 3
+     - bytes before the FCS, at most 1,600
+   * - closed by a port reset
+     - 5
+     - bytes of the words that the core took before the reset, a multiple of 4
+
+A commit abort record carries the slot that was filling, *E* as a commit
+good record would carry it, the attachment port and the payload length
+that the classifier found at the frame end. That length is the control
+word's length field minus 4 when the field is not 0, and otherwise the
+bytes after the header up to the FCS, counted as kind 10 counts them. The
+closing word of a frame cut by a port reset counts as 4 bytes.
+
+A transmit record counts the frame as it was sent, pad included, so a
+payload shorter than 60 bytes reports 64. Only the attachment ports pad,
+because every encapsulated frame is longer than 60 bytes.
+
 Kinds 0, 14 and 15 are never written. The context field holds the event's
 context for kinds 1 to 8. An engine record is stamped in the cycle in which
 the engine writes the event back. A lap commit that skips sequences writes a
@@ -1022,12 +1061,22 @@ Buffer
 The core writes at most one record per cycle into the buffer. Records of
 one cycle are queued in a fixed order: the engine's records, the receive
 frame ends of MAC 0 to 7, the transmit frame ends of MAC 0 to 7 and a host
-trigger record. The queue holds 16 records. A record that finds it full is
-lost, counted in ``TRACE_LOST`` and not seen by the trigger. Stamps therefore
-never decrease along the buffer, apart from the wrap of the 20-bit time.
-Traffic at full line rate in the network direction gives six records per
-frame (allocation, commit, release, read done and two frame ends), about 20
-million records per second, so the buffer then spans about 0.4 ms.
+trigger record. The queue holds 16 records. A record is queued when the
+records in the queue at the start of its cycle and the records of its cycle
+ahead of it number fewer than 16. The record that leaves the queue in that
+cycle does not make room, so the decision does not wait for the drain. A
+record that finds the queue full is lost, counted in ``TRACE_LOST`` and not
+seen by the trigger. Stamps therefore never decrease along the buffer,
+apart from the wrap of the 20-bit time. Traffic at full line rate in the
+network direction gives six records per frame (allocation, commit,
+release, read done and two frame ends), about 20 million records per
+second, so the buffer then spans about 0.4 ms.
+
+Records taken while a capture runs but not yet written when it stops are
+dropped and counted in ``TRACE_DROPPED``. These are the records queued
+behind the last one written, for example the commit good record of a lap
+commit whose skip record stops a capture with ``TRACE_POST`` at 0, and the
+records of events in the next few cycles.
 
 The buffer is written in the core domain and read in the usb domain. The
 write pointer crosses to the usb domain, and the read pointer back to the
@@ -1134,9 +1183,13 @@ Registers
      - ``TRACE_LOST``
      - RO
      - records lost at the queue since the arm, 32 bits, wrapping
+   * - ``0x000324``
+     - ``TRACE_DROPPED``
+     - RO
+     - ``[7:0]`` records dropped when the capture stopped, since the arm
 
 Bits that the table does not name read as zero, and so do the addresses
-from ``0x000324`` to ``0x00033F``. A masked record is neither written nor
+from ``0x000328`` to ``0x00033F``. A masked record is neither written nor
 seen by the trigger. ``TRACE_TRIGGER`` and ``TRACE_MASK`` take effect for the
 next record, and ``TRACE_PRE`` and ``TRACE_POST`` at the next arm. A core
 reset leaves the capture idle and every register at its reset value.

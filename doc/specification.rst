@@ -121,8 +121,9 @@ Frame buffer and checks
 
 The encapsulator writes every word of the receive word stream into a frame
 buffer of 1,024 words, a ring that holds two frames of the longest length
-that the MAC delivers (1,600 bytes). When the ring is full the encapsulator
-stops taking words, and the MAC's receive FIFO holds the rest. The frame's
+that the MAC delivers (1,600 bytes), each behind six descriptor words. When
+the ring is full the encapsulator stops taking words, and the MAC's receive
+FIFO holds the rest. The frame's
 outer VLAN is taken from bytes 12 to 15. If they carry TPID ``0x8100``, the
 map index is the VLAN ID (bits 11 to 0 of the tag), otherwise it is 0, so
 untagged and priority-tagged frames share entry 0. The frame, tag included,
@@ -138,9 +139,30 @@ dropped frame once under the first reason found:
 3. The ``VLAN_MAP`` entry of the map index is not valid.
 4. The context's ``CTX_RETURN`` enable is clear.
 
-A frame that passes is queued for its network port with the context's
-return configuration as it was read at the frame end. Frames shorter than
-60 bytes never pass, because the MAC flags them.
+Frames shorter than 60 bytes never pass, because the MAC flags them.
+
+Fields taken at the frame end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every field of a frame's header is taken at one point, the cycle in which
+the frame's return table row is read after its last word. The row gives the
+``CTX_RETURN`` settings and the ``RET_TUNNEL`` label. In the same cycle the
+encapsulator copies ``RETURN_LABELS`` and the ``NEXT_HOP`` and ``PORT_MAC``
+of the frame's network port. All of them are written into the frame's
+descriptor words in the ring, and the frame is sent from that copy, so a
+host write never reaches a frame that has already ended, however long it
+waits for its network port.
+
+The ``VLAN_MAP`` entry is read at least two cycles before the table row. A
+host write to the same attachment port's map is held while a frame end is
+between the two reads, so the entry that chose the context is still the
+current one when the other fields are taken. The hold lasts at most the
+wait for the table, which serves the host and eight users, two cycles each.
+
+Only the sequence number is taken later, at admission, because a refused
+frame must not take one. A write of ``RET_SEQUENCE``, or one that sets
+``CTX_RETURN`` enable, therefore reaches the frames of the context that are
+admitted after it, including those that ended before it.
 
 Admission and numbering
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -255,11 +255,28 @@ following:
 
 A case is refused when a trace command or a write of ``TRACE_TRIGGER`` or
 ``TRACE_MASK`` may meet a record, or when the capture may hold a kind that
-the model does not write. The model writes kinds 1 to 3, 5 to 10 and 13,
-and no record of an aborted commit, of a frame with a MAC error or of
-the return direction. An allocation retry depends on the latencies in the
+the model does not write. The model writes kinds 1 to 10 and 13, and no
+record of a frame cut by a port reset, of its aborted commit or of the
+return direction. It counts as dropped the records of the stopping event
+that follow the record that stops a capture, and refuses a case that reads
+``TRACE_DROPPED`` after a record within 1 µs of the stop. An allocation retry depends on the latencies in the
 same way as classifier counter 13, so the ambiguity check refuses a case in
 which one may fall inside the capture.
+
+The ``trace_records`` case stops its capture at the skip record of a lap
+commit with ``TRACE_POST`` at 0, so the commit good record of the same cycle
+is dropped and ``TRACE_DROPPED`` reads 1. Before the trigger the capture
+holds frame ends with a bad FCS and with RX_ER, the commit aborts they
+cause, and the records of two payloads padded to 64 bytes on the attachment
+port. The case reads every record through the bridge and then the trace
+registers.
+
+The ``return_field_writes`` case writes, one at a time, ``NEXT_HOP`` high and
+low, ``RETURN_LABELS``, ``PORT_MAC``, ``RET_TUNNEL``, ``CTX_RETURN`` and
+``VLAN_MAP`` while the frames of one context wait behind a long frame of the
+same attachment port. Each write lands between two frame ends, and the model
+gives the frames that ended before it the old fields although they are sent
+after it.
 
 The ``trace_gap`` case arms the capture through the bridge with
 ``TRACE_PRE`` and ``TRACE_POST`` at 32, a trigger on a skip of context 300

@@ -702,6 +702,35 @@ def case_return_numbering(builder, rng):
     finish(builder, 30 * US)
 
 
+def case_return_field_writes(builder, rng):
+    return_setup(builder, tagged=(1,), ports=(1,), ttl=0x40, traffic_class=1)
+    builder.return_context(440, 0xD440, 1, tunnel=0xD000)
+    builder.return_context(442, 0xD442, 1, sequenced=False)
+    builder.vlan_map(0, 0, 440)
+    start_return(builder, builder.host_free + US)
+
+    # one write per block, each changing a field of the frames still waiting
+    writes = [
+        lambda time: builder.write(c.REG_NEXT_HOP + 16, 0x00000311, time),
+        lambda time: builder.write(c.REG_NEXT_HOP + 16 + 4, 0x00000B11, time),
+        lambda time: builder.return_labels(0x21, 6, time),
+        lambda time: builder.write(c.REG_PORT_MAC + 16 + 4, 0x00000111, time),
+        lambda time: builder.write(c.REG_RETURN + 8 * 440, 0xD001, time),
+        lambda time: builder.write(c.REG_CONTEXT + 16 * 440 + 8, return_word(0xD441, 1), time),
+        lambda time: builder.vlan_map(0, 0, 442, time=time),
+    ]
+    spi = c.SPI_WRITE_BITS * c.SPI_BIT_NS
+    for write in writes:
+        # a long frame holds the encapsulator, so the short ones queue behind it
+        builder.send_att(0, 1400 + rng.randrange(100))
+        ends = [builder.send_att(0, 200 + rng.randrange(8))[1] for _ in range(5)]
+
+        # land the write between the first two short frame ends
+        middle = (ends[0] + c.ENCAP_END_MAX_NS + ends[1] + c.ENCAP_END_MIN_NS) / 2
+        write(middle - spi - (c.HOST_MIN_NS + c.HOST_MAX_NS) / 2)
+    finish(builder, 30 * US)
+
+
 def case_r6_return_overload(builder, rng):
     return_setup(builder, tagged=(0,), ports=(0, 3))
     builder.return_context(430, 0xB430, 0, tunnel=0xB000)
@@ -1016,6 +1045,59 @@ def case_trace_gap(builder, rng):
     builder.end(builder.host_free + 20 * US)
 
 
+RECORDS_CONTEXT = 320
+
+
+def case_trace_records(builder, rng):
+    builder.setup(ports=(0,))
+    builder.context(RECORDS_CONTEXT, port=1, loss=20)
+
+    # stop at the skip of a lap commit, so that its commit record is dropped
+    builder.write(c.REG_TRACE_TRIGGER, 1 << 17 | RECORDS_CONTEXT)
+    builder.write(c.REG_TRACE_PRE, 64)
+    builder.write(c.REG_TRACE_POST, 0)
+    arm = usb(builder, builder.host_free + 2 * US, "41")
+    start_after(builder, arm + c.USB_COMMAND_MAX_NS + 2 * US)
+
+    # padded releases, and frame ends with a bad FCS and with RX_ER that abort their commit
+    step = 8 * US + rng.randrange(4) * 100
+    frames = [(1, 40, {}), (2, 100 + rng.randrange(8), {"badfcs": True}),
+              (2, 80 + rng.randrange(8), {"rxer": True}), (2, 50, {}), (3, 100, {})]
+    for sequence, payload, flags in frames:
+        builder.pw(0, RECORDS_CONTEXT, sequence, payload, **flags)
+        builder.wait(0, builder.free(0) + step)
+
+    # sixteen ahead of the expected sequence 4
+    builder.pw(0, RECORDS_CONTEXT, 20, 100)
+
+    # read the capture back, then the counters
+    read = builder.last_in + 60 * US
+    usb(builder, read, "53")
+    usb(builder, read + 5 * US, "520000")
+    done = read + 20 * US
+    for address in (c.REG_TRACE_STATUS, c.REG_TRACE_POSITION, c.REG_TRACE_WRITTEN,
+                    c.REG_TRACE_LOST, c.REG_TRACE_DROPPED):
+        builder.read(address, done)
+    builder.end(builder.host_free + 20 * US)
+
+
+def check_trace_records(outcome):
+    """the capture holds every record kind that the case is meant to show"""
+    held = [entry.fields() for entry in outcome.result.trace_held]
+    wanted = {
+        "bad FCS frame end": lambda f: f[0] == c.TRACE_NET_RX_END and f[2] == 1,
+        "RX_ER frame end": lambda f: f[0] == c.TRACE_NET_RX_END and f[2] == 3,
+        "aborted commit": lambda f: f[0] == c.TRACE_ABORT and f[1] == RECORDS_CONTEXT,
+        "padded frame sent": lambda f: f[0] == c.TRACE_ATT_TX_SENT and f[5] == 64,
+        "lap skip": lambda f: f[0] == c.TRACE_SKIP and f[1] == RECORDS_CONTEXT,
+    }
+    for name, test in wanted.items():
+        if not any(test(fields) for fields in held):
+            raise SystemExit(f"gen_cases: trace_records holds no {name} record")
+    if held[-1][0] != c.TRACE_SKIP:
+        raise SystemExit("gen_cases: trace_records does not stop at the lap skip")
+
+
 def check_trace_gap(outcome):
     """the commit behind the gap must sit well inside the kept records before the trigger"""
     window = outcome.result.trace_window
@@ -1064,10 +1146,12 @@ SHORT = {
     "return_drops": case_return_drops,
     "return_numbering": case_return_numbering,
     "r6_return_overload": case_r6_return_overload,
+    "return_field_writes": case_return_field_writes,
     "both_directions": case_both_directions,
     "trace_gap": case_trace_gap,
     "clear_ctx_status": case_clear_ctx_status,
     "clear_vlan_map": case_clear_vlan_map,
+    "trace_records": case_trace_records,
 }
 for _mac in range(c.MAC_PORTS):
     SHORT[f"reset_rx{_mac}"] = reset_case(("rx", _mac))
@@ -1075,7 +1159,7 @@ for _mac in range(c.MAC_PORTS):
 SHORT["reset_usb"] = reset_case(("usb", 0))
 
 
-CHECKS = {"trace_gap": check_trace_gap}
+CHECKS = {"trace_gap": check_trace_gap, "trace_records": check_trace_records}
 
 
 # One impairment in every this many packets of a full-length stream

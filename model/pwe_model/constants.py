@@ -95,6 +95,7 @@ TX_START_WORDS = 64
 
 # return direction
 RING_WORDS = 1024
+RING_DESCRIPTOR_WORDS = 6   # ahead of every frame in the encapsulator ring
 NET_TX_FIFO_WORDS = 1024
 NET_TX_ROOM_SLACK_WORDS = 24
 NET_SERVICE_LATENCY_NS = 2500
@@ -227,6 +228,7 @@ REG_TRACE_MASK = 0x000314
 REG_TRACE_POSITION = 0x000318
 REG_TRACE_WRITTEN = 0x00031C
 REG_TRACE_LOST = 0x000320
+REG_TRACE_DROPPED = 0x000324
 REG_TRACE_END = 0x000340
 TRACE_RECORDS = 8192
 TRACE_TRIGGER_RESET = 0x00030000
@@ -234,6 +236,10 @@ TRACE_PRE_RESET = 4095
 TRACE_POST_RESET = 4096
 TRACE_MASK_RESET = 0x0000FFFE
 TRACE_STAMP_SPAN = 50 * (1 << 20)
+# A record of an event this soon after the one that stops a capture may
+# still be on its way through the queue, so whether it is dropped or never
+# taken depends on exact latencies.
+TRACE_STOP_DRAIN_NS = 1000
 
 # trace record kinds
 TRACE_ALLOCATION = 1

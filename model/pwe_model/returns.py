@@ -66,7 +66,7 @@ class AttFrame:
 
     @property
     def ring_words(self):
-        return words(min(len(self.frame), c.MAX_FRAME_BYTES))
+        return words(min(len(self.frame), c.MAX_FRAME_BYTES)) + c.RING_DESCRIPTOR_WORDS
 
     @property
     def out_length(self):
@@ -128,6 +128,7 @@ class ReturnDirection:
         self.net_reset_windows = [[] for _ in range(c.NET_PORTS)]
         self.write_windows = []
         self.read_windows = []
+        self.enabling = []
         self.used = False
         self.overloaded = {}
         self.streams = []
@@ -213,6 +214,7 @@ class ReturnDirection:
         self.used = True
         self.returned.add(context.index)
         if data >> 24 & 1 and not context.ret >> 24 & 1:
+            self.enabling.append(self.sim.now)
             self.next[context.index] = 1
             self.renumber(context.index)
         context.ret = data & c.CTX_RETURN_MASK
@@ -600,11 +602,11 @@ class ReturnDirection:
 
     def race_check(self):
         """host writes clear of the frames that read what they change"""
-        headers = set()
+        headers = {}
         for port in range(c.NET_PORTS):
-            headers |= {c.REG_NEXT_HOP + 16 * port, c.REG_NEXT_HOP + 16 * port + 4,
-                        c.REG_PORT_MAC + 16 * port, c.REG_PORT_MAC + 16 * port + 4}
-        headers.add(c.REG_RETURN_LABELS)
+            headers[port] = {c.REG_NEXT_HOP + 16 * port, c.REG_NEXT_HOP + 16 * port + 4,
+                             c.REG_PORT_MAC + 16 * port, c.REG_PORT_MAC + 16 * port + 4,
+                             c.REG_RETURN_LABELS}
         for (early, late), address in self.read_windows:
             for frame in self.passed():
                 if address == c.REG_RETURN + 8 * frame.context + 4 and \
@@ -636,10 +638,14 @@ class ReturnDirection:
                 if frame.reason is not None:
                     continue
                 context = frame.context
-                if address in headers and frame.end_early <= late and early <= frame.done:
-                    self.sim.unsupported(f"header register write may meet {frame.ident}")
-                if address in (c.REG_CONTEXT + 16 * context + 8, c.REG_RETURN + 8 * context + 4) \
-                        and frame.early <= late and early <= frame.late:
+                if address in headers[frame.net_port] and ends:
+                    self.sim.unsupported(f"header register write may meet the frame end of "
+                                         f"{frame.ident}")
+                # a CTX_RETURN write renumbers only when it sets a clear enable
+                numbering = address == c.REG_RETURN + 8 * context + 4 or (
+                    address == c.REG_CONTEXT + 16 * context + 8
+                    and any(early <= time <= late for time in self.enabling))
+                if numbering and frame.early <= late and early <= frame.late:
                     self.sim.unsupported(f"numbering write may meet the admission of "
                                          f"{frame.ident}")
 

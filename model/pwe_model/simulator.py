@@ -40,7 +40,7 @@ class ModelError(Exception):
 
 class Packet:
     __slots__ = ("ident", "line", "port", "start", "frame", "badfcs", "rxer", "last_in",
-                 "end", "cut", "stored", "mac_error", "walk", "context", "slot", "sequence",
+                 "end", "cut", "stored", "mac_error", "abort_length", "walk", "context", "slot", "sequence",
                  "first_retry", "good", "length",
                  "payload", "commit_time", "release_time", "disposition", "lap", "drain_from",
                  "drop", "started", "flushed", "preamble", "end_counter")
@@ -59,6 +59,7 @@ class Packet:
         self.end = self.last_in
         self.cut = False
         self.stored = min(len(frame), c.MAX_FRAME_BYTES)
+        self.abort_length = 0
         self.walk = None
         self.context = None
         self.slot = None
@@ -679,6 +680,7 @@ class Simulator:
                 packet.stored = min(packet.stored, int((self.now - packet.sfd) / c.BYTE_NS))
             if packet.started:
                 # end the frame the core is reading with its error flag
+                self.capture.unpredictable(c.TRACE_NET_RX_END, "frame closed by a port reset")
                 packet.end = min(packet.end, self.now) if arriving else packet.end
                 packet.mac_error = True
                 self.uncount_end(packet)
@@ -805,7 +807,10 @@ class Simulator:
         counters = self.mac_counters[packet.port]
         n = len(packet.frame) + c.FCS_BYTES
         if packet.mac_error:
-            self.capture.unpredictable(c.TRACE_NET_RX_END, "frame end with a MAC error")
+            # the closing word carries one byte when the frame had none before its FCS
+            length_error = packet.rxer or n < c.MIN_FRAME_BYTES or n > c.MAX_FRAME_BYTES
+            self.capture.record(c.TRACE_NET_RX_END, slot=3 if length_error else 1,
+                                port=packet.port, detail=packet.stored or 1)
         else:
             self.capture.record(c.TRACE_NET_RX_END, port=packet.port, detail=len(packet.frame))
         if packet.rxer or n < c.MIN_FRAME_BYTES or n > c.MAX_FRAME_BYTES:
@@ -925,6 +930,7 @@ class Simulator:
                 else:
                     self.class_counters[port][reason] += 1
                     self.set_disposition(packet, f"abort {reason}")
+                    packet.abort_length = self.abort_length(packet)
                 commit = max(self.now + self.timing.draw("commit"), self.last_commit)
                 self.last_commit = commit
                 self.at(commit, self.commit, packet)
@@ -937,6 +943,14 @@ class Simulator:
                 self.class_counters[port][c.CLS_ENGINE_DROP] += 1
                 self.verdict(self.contexts[packet.context], packet.drop)
         packet.frame = b""
+
+    def abort_length(self, packet):
+        """payload length of an aborted packet as the classifier takes it"""
+        if packet.cut:
+            self.capture.unpredictable(c.TRACE_ABORT, "commit abort of a frame cut short")
+        if packet.walk.cw_length:
+            return (packet.walk.cw_length - 4) & 0x7FF
+        return min(packet.stored - packet.walk.header, 0x7FF)
 
     # engine: allocation
 
@@ -1048,12 +1062,13 @@ class Simulator:
 
         # abort
         if not packet.good:
-            self.capture.unpredictable(c.TRACE_ABORT, "commit abort")
             context.state[slot] = c.EMPTY
             if context.first_pending == slot:
                 context.first_pending = None
             if not context.sequenced:
                 self.step_head(context)
+            self.capture.record(c.TRACE_ABORT, context.index, slot, self.expected_field(context),
+                                context.port, packet.abort_length)
             self.after_event(context)
             return
 

@@ -68,6 +68,9 @@ class TraceCapture:
         self.position = 0
         self.host_triggered = False
         self.written = 0
+        self.dropped = 0
+        self.dropped_known = True
+        self.stop_time = None
         self.read_position = 0
         self.responses = []
         self.partial = b""
@@ -99,6 +102,8 @@ class TraceCapture:
         # reach past the end of a capture cut at another point by other latencies.
         if self.state == c.TRACE_STOPPED and self.trigger_index is not None:
             self.timeline.append(entry)
+        if self.state == c.TRACE_STOPPED and self.stop_time is not None:
+            self.drop_after_stop(now)
         if self.state not in (c.TRACE_ARMED, c.TRACE_TRIGGERED):
             return
         self.records.append(entry)
@@ -107,7 +112,7 @@ class TraceCapture:
         if self.state == c.TRACE_TRIGGERED:
             self.after += 1
             if self.after >= self.post:
-                self.state = c.TRACE_STOPPED
+                self.stop(now)
             return
         if self.matches(entry):
             self.trigger_index = len(self.records) - 1
@@ -115,9 +120,23 @@ class TraceCapture:
             self.kept_from = self.trigger_index - self.position
             self.host_triggered = kind == c.TRACE_HOST_TRIGGER
             self.after = 0
-            self.state = c.TRACE_STOPPED if self.post == 0 else c.TRACE_TRIGGERED
+            if self.post == 0:
+                self.stop(now)
+            else:
+                self.state = c.TRACE_TRIGGERED
             return
         self.kept_from = max(0, len(self.records) - self.kept)
+
+    def stop(self, now):
+        self.state = c.TRACE_STOPPED
+        self.stop_time = now
+
+    def drop_after_stop(self, now):
+        """records of the stopping event itself are queued behind it and dropped"""
+        if now == self.stop_time:
+            self.dropped += 1
+        elif now <= self.stop_time + c.TRACE_STOP_DRAIN_NS:
+            self.dropped_known = False
 
     def matches(self, entry):
         if entry.kind == c.TRACE_HOST_TRIGGER:
@@ -160,6 +179,9 @@ class TraceCapture:
         self.position = 0
         self.host_triggered = False
         self.written = 0
+        self.dropped = 0
+        self.dropped_known = True
+        self.stop_time = None
         self.read_position = 0
 
     def disarm(self):
@@ -224,6 +246,11 @@ class TraceCapture:
             return position | (self.held() - self.read_position) << 16
         if address == c.REG_TRACE_WRITTEN:
             return self.written
+        if address == c.REG_TRACE_DROPPED:
+            if not self.dropped_known:
+                self.unsupported("TRACE_DROPPED read after a record that may meet the stop "
+                                 "of the capture")
+            return self.dropped
         return 0
 
     # expectation

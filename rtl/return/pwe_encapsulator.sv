@@ -1,7 +1,7 @@
 // Encapsulator of one attachment port
 
 module pwe_encapsulator
-  import pwe_pkg::CTX_W, pwe_pkg::SEQ_W, pwe_pkg::PORT_W, pwe_pkg::NET_PORTS;
+  import pwe_pkg::CTX_W, pwe_pkg::SEQ_W, pwe_pkg::PORT_W;
   import pwe_return_pkg::*;
 (
   input  logic                           clk,
@@ -21,6 +21,7 @@ module pwe_encapsulator
   output logic [CTX_W-1:0]               take_ctx,
   input  logic                           take_done,
   input  return_entry_t                  table_entry,
+  input  header_t                        frame_header,
 
   output logic                           port_request,
   output logic [PORT_W-1:0]              port_select,
@@ -35,11 +36,6 @@ module pwe_encapsulator
   output logic [31:0]                    txw_data,
   output logic                           txw_last,
   output logic [1:0]                     txw_bytes,
-  output logic                           txw_header,
-  output logic [1:0]                     txw_step,
-
-  input  logic [NET_PORTS-1:0]           port_tagged,
-  input  logic [10:0]                    return_labels,
 
   input  logic                           map_request,
   input  logic                           map_write,
@@ -54,6 +50,7 @@ module pwe_encapsulator
 );
 
   localparam int PW = RING_LOG2 + 1;
+  localparam int DW = DESCRIPTOR_WORDS;
 
   typedef enum logic [2:0] {
     W_RECEIVE,
@@ -67,8 +64,7 @@ module pwe_encapsulator
 
   typedef enum logic [3:0] {
     S_IDLE,
-    S_DESC0,
-    S_DESC1,
+    S_DESCRIBE,
     S_PREPARE,
     S_REQUEST,
     S_TAKE,
@@ -105,8 +101,13 @@ module pwe_encapsulator
   logic [MAP_LOG2-1:0] clear_index, frame_vlan;
   logic [9:0]          map_entry;
 
+  // Hold a host write while a frame end looks up the map and the table,
+  // so that the frame sees the map as it stands when its row is read.
+  logic frame_lookup;
+
+  assign frame_lookup    = write_state inside {W_CHECK, W_MAP, W_TABLE};
   assign lookup_issue    = write_state == W_CHECK;
-  assign host_start      = map_request && !map_done && !host_reading;
+  assign host_start      = map_request && !map_done && !host_reading && !(map_write && frame_lookup);
   assign host_read_issue = host_start && !map_write && !map_clearing && !lookup_issue;
   assign map_ram_write   = map_clearing || (host_start && map_write);
   assign map_ram_read    = lookup_issue || host_read_issue;
@@ -153,7 +154,7 @@ module pwe_encapsulator
   end
 
   // Receive frames into the ring
-  // Each frame starts with two reserved words for its descriptor. Words
+  // Each frame starts with six reserved words for its descriptor. Words
   // past the longest payload are taken but not stored, because such a
   // frame is dropped anyway.
   logic [PW-1:0]        write_pointer, frame_start, free_pointer, ring_used;
@@ -163,13 +164,16 @@ module pwe_encapsulator
   logic [RING_LOG2-1:0] frames_ready;
   return_settings_t     frame_settings;
   logic [19:0]          frame_tunnel;
+  header_t              frame_fields;
+  logic [2:0]           describe_word;
   descriptor_t          written;
+  logic [35:0]          written_word;
 
   assign ring_used = write_pointer - free_pointer;
   assign keep_word = word_index != 9'(PAYLOAD_WORDS);
   assign rxw_ready = running && write_state == W_RECEIVE && (!keep_word || !ring_used[RING_LOG2]);
   assign accept    = rxw_valid && rxw_ready;
-  assign commit    = write_state == W_DESCRIBE;
+  assign commit    = write_state == W_DESCRIBE && describe_word == 3'(DW - 1);
 
   assign lookup_request = write_state == W_TABLE;
 
@@ -179,21 +183,26 @@ module pwe_encapsulator
     bytes:        frame_bytes,
     ctx:          lookup_ctx,
     settings:     frame_settings,
-    tunnel_label: frame_tunnel
+    tunnel_label: frame_tunnel,
+    header:       frame_fields
   };
+
+  // Pick the descriptor word by compare, because a variable part-select
+  // of the whole descriptor is built as a wide shifter.
+  always_comb begin
+    written_word = '0;
+    for (int w = 0; w < DW; w++)
+      if (describe_word == 3'(w)) written_word = written[36 * (DW - 1 - w) +: 36];
+  end
 
   always_comb begin
     ring_write         = accept && keep_word;
     ring_write_address = write_pointer[RING_LOG2-1:0];
     ring_write_data    = {4'd0, rxw_data};
-    if (write_state == W_DECIDE) begin
-      ring_write         = frame_settings.enable;
-      ring_write_address = frame_start[RING_LOG2-1:0];
-      ring_write_data    = written[71:36];
-    end else if (write_state == W_DESCRIBE) begin
-      ring_write         = 1'b1;
-      ring_write_address = frame_start[RING_LOG2-1:0] + 1'b1;
-      ring_write_data    = written[35:0];
+    if (write_state == W_DECIDE || write_state == W_DESCRIBE) begin
+      ring_write         = write_state == W_DESCRIBE || frame_settings.enable;
+      ring_write_address = frame_start[RING_LOG2-1:0] + RING_LOG2'(describe_word);
+      ring_write_data    = written_word;
     end
   end
 
@@ -206,7 +215,7 @@ module pwe_encapsulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state   <= W_RECEIVE;
-      write_pointer <= PW'(2);
+      write_pointer <= PW'(DW);
       frame_start   <= '0;
       word_index    <= '0;
       frame_vlan    <= '0;
@@ -217,6 +226,8 @@ module pwe_encapsulator
       lookup_ctx    <= '0;
       frame_settings <= '0;
       frame_tunnel  <= '0;
+      frame_fields  <= '0;
+      describe_word <= '0;
     end else begin
       unique case (write_state)
         W_RECEIVE: begin
@@ -242,7 +253,7 @@ module pwe_encapsulator
           frame_vlan  <= '0;
           write_state <= W_MAP;
           if (frame_error || frame_long) begin
-            write_pointer <= frame_start + PW'(2);
+            write_pointer <= frame_start + PW'(DW);
             write_state   <= W_RECEIVE;
           end
         end
@@ -251,7 +262,7 @@ module pwe_encapsulator
           lookup_ctx  <= map_entry[8:0];
           write_state <= W_TABLE;
           if (map_clearing || !map_entry[9]) begin
-            write_pointer <= frame_start + PW'(2);
+            write_pointer <= frame_start + PW'(DW);
             write_state   <= W_RECEIVE;
           end
         end
@@ -260,26 +271,33 @@ module pwe_encapsulator
           if (lookup_done) begin
             frame_settings <= table_entry.settings;
             frame_tunnel   <= table_entry.tunnel_label;
+            frame_fields   <= frame_header;
             write_state <= W_DECIDE;
           end
         end
 
         W_DECIDE: begin
-          write_state <= W_DESCRIBE;
+          write_state   <= W_DESCRIBE;
+          describe_word <= 3'd1;
           if (!frame_settings.enable) begin
-            write_pointer <= frame_start + PW'(2);
+            describe_word <= '0;
+            write_pointer <= frame_start + PW'(DW);
             write_state   <= W_RECEIVE;
           end
         end
 
         W_DESCRIBE: begin
-          frame_start <= write_pointer;
-          write_state <= W_RESERVE;
+          describe_word <= describe_word + 1'b1;
+          if (commit) begin
+            describe_word <= '0;
+            frame_start   <= write_pointer;
+            write_state   <= W_RESERVE;
+          end
         end
 
         default: begin
-          if (ring_used <= PW'(2 ** RING_LOG2 - 2)) begin
-            write_pointer <= write_pointer + PW'(2);
+          if (ring_used <= PW'(2 ** RING_LOG2 - DW)) begin
+            write_pointer <= write_pointer + PW'(DW);
             write_state   <= W_RECEIVE;
           end
         end
@@ -320,16 +338,16 @@ module pwe_encapsulator
   logic [PW-1:0] fetch_pointer;
   logic [31:0]   prefetch_head;
   logic [2:0]    prefetch_count;
+  logic [2:0]    read_word;
 
   assign fetch_issue = fetch_left != '0 && send_state != S_DISCARD &&
                        (prefetch_count + 3'(fetch_inflight)) < 3'd4;
   assign take_frame  = send_state == S_IDLE && frames_ready != '0;
-  assign ring_read   = fetch_issue || take_frame || send_state == S_DESC0;
+  assign ring_read   = fetch_issue || take_frame || (send_state == S_DESCRIBE && read_word != 3'(DW));
 
   always_comb begin
-    if (fetch_left != '0)             ring_read_address = fetch_pointer[RING_LOG2-1:0];
-    else if (send_state == S_DESC0)   ring_read_address = free_pointer[RING_LOG2-1:0] + 1'b1;
-    else                              ring_read_address = free_pointer[RING_LOG2-1:0];
+    if (fetch_left != '0) ring_read_address = fetch_pointer[RING_LOG2-1:0];
+    else                  ring_read_address = free_pointer[RING_LOG2-1:0] + RING_LOG2'(read_word);
   end
 
   pwe_sync_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) prefetch (
@@ -347,7 +365,6 @@ module pwe_encapsulator
 
   // Send frames to their network port
   descriptor_t      frame;
-  logic [35:0]      upper;
   logic             frame_tagged;
   logic [10:0]      labels;
   logic [8:0]       out_words, payload_left;
@@ -364,8 +381,6 @@ module pwe_encapsulator
   assign take_ctx     = frame.ctx;
 
   assign accepted   = txw_valid && txw_ready;
-  assign txw_header = send_state == S_HEADER;
-  assign txw_step   = step;
   assign finish   = accepted && txw_last;
   assign abort    = port_in_reset &&
                     send_state inside {S_LOAD, S_HEADER, S_FIELDS, S_PAYLOAD, S_TAIL};
@@ -376,10 +391,9 @@ module pwe_encapsulator
   assign prefetch_pop   = send_state == S_PAYLOAD && accepted;
 
   // Header words
-  // The network port fills in the addresses and the tag, so only the step
-  // is sent for them. The fields after the EtherType are shifted by two
-  // bytes like the payload.
-  logic [31:0] tunnel_entry, label_entry, control_word, field_word;
+  // The fields after the EtherType are shifted by two bytes like the
+  // payload.
+  logic [31:0] address_word, tunnel_entry, label_entry, control_word, field_word;
   logic [1:0]  aligned_last, field_last;
 
   assign tunnel_entry = {frame.tunnel_label, labels[10:8], 1'b0, labels[7:0]};
@@ -387,6 +401,15 @@ module pwe_encapsulator
   assign control_word = {16'd0, number};
   assign aligned_last = frame_tagged ? 2'd3 : 2'd2;
   assign field_last   = 2'(frame.settings.tunnel) + 2'(frame.settings.control_word);
+
+  always_comb begin
+    unique case (step)
+      2'd0:    address_word = frame.header.next_hop.address[47:16];
+      2'd1:    address_word = {frame.header.next_hop.address[15:0], frame.header.source[47:32]};
+      2'd2:    address_word = frame.header.source[31:0];
+      default: address_word = {16'h8100, 4'd0, frame.header.next_hop.vlan};
+    endcase
+  end
 
   always_comb begin
     unique case (step)
@@ -404,6 +427,7 @@ module pwe_encapsulator
     unique case (send_state)
       S_HEADER: begin
         txw_valid = 1'b1;
+        txw_data  = address_word;
       end
       S_FIELDS: begin
         txw_valid = 1'b1;
@@ -432,7 +456,7 @@ module pwe_encapsulator
       fetch_pointer  <= '0;
       fetch_inflight <= 1'b0;
       frame          <= '0;
-      upper          <= '0;
+      read_word      <= '0;
       frame_tagged   <= 1'b0;
       labels         <= '0;
       out_words      <= '0;
@@ -448,23 +472,28 @@ module pwe_encapsulator
       end
 
       unique case (send_state)
-        S_IDLE:  if (take_frame) send_state <= S_DESC0;
-
-        S_DESC0: begin
-          upper      <= ring_read_data;
-          send_state <= S_DESC1;
+        S_IDLE: begin
+          if (take_frame) begin
+            read_word  <= 3'd1;
+            send_state <= S_DESCRIBE;
+          end
         end
 
-        S_DESC1: begin
-          frame      <= {upper, ring_read_data};
-          send_state <= S_PREPARE;
+        // shift the descriptor in, one ring word per cycle
+        S_DESCRIBE: begin
+          frame     <= {frame[36 * DW - 37:0], ring_read_data};
+          read_word <= read_word + 1'b1;
+          if (read_word == 3'(DW)) begin
+            read_word  <= '0;
+            send_state <= S_PREPARE;
+          end
         end
 
-        // fix the header of the frame and its length on the wire
+        // fix the length of the frame on the wire
         S_PREPARE: begin
-          frame_tagged <= port_tagged[frame.settings.port];
-          labels       <= return_labels;
-          out_words    <= 9'd4 + 9'(port_tagged[frame.settings.port]) + 9'(frame.settings.tunnel)
+          frame_tagged <= frame.header.next_hop.vlan_tagged;
+          labels       <= frame.header.labels;
+          out_words    <= 9'd4 + 9'(frame.header.next_hop.vlan_tagged) + 9'(frame.settings.tunnel)
                           + 9'(frame.settings.control_word) + frame.words + 9'(frame.bytes[1]);
           send_state   <= S_REQUEST;
         end
@@ -473,12 +502,12 @@ module pwe_encapsulator
           if (port_granted) begin
             if (room) begin
               fetch_left    <= frame.words;
-              fetch_pointer <= free_pointer + PW'(2);
+              fetch_pointer <= free_pointer + PW'(DW);
               payload_left  <= frame.words;
               number        <= '0;
               send_state    <= frame.settings.sequenced ? S_TAKE : S_LOAD;
             end else begin
-              free_pointer  <= free_pointer + PW'(2) + PW'(frame.words);
+              free_pointer  <= free_pointer + PW'(DW) + PW'(frame.words);
               send_state    <= S_IDLE;
             end
           end
@@ -544,7 +573,7 @@ module pwe_encapsulator
       endcase
 
       if ((finish && !abort) || (send_state == S_DISCARD && !fetch_inflight))
-        free_pointer <= free_pointer + PW'(2) + PW'(frame.words);
+        free_pointer <= free_pointer + PW'(DW) + PW'(frame.words);
     end
   end
 

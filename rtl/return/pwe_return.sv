@@ -194,15 +194,22 @@ module pwe_return
     .clearing        (table_clearing)
   );
 
+  // Offer the header registers of the port in the row being read
+  // Only one table access is served at a time, so every encapsulator
+  // takes its frame's header from this one selection.
+  header_t frame_header;
+
+  assign frame_header = '{labels:   return_labels,
+                          next_hop: next_hop[table_entry.settings.port],
+                          source:   port_mac[table_entry.settings.port]};
+
   // Encapsulators, one per attachment port
   logic [A-1:0]                   port_request, port_granted, port_in_reset, port_admit, port_release;
   logic [A-1:0][1:0]              port_select;
   logic [A-1:0][RING_LOG2:0]      port_room;
   logic [A-1:0]                   encap_valid, encap_ready, encap_last;
   logic [A-1:0][31:0]             encap_data;
-  logic [A-1:0][1:0]              encap_bytes, encap_step;
-  logic [A-1:0]                   encap_header;
-  logic [NET_PORTS-1:0]           port_tagged;
+  logic [A-1:0][1:0]              encap_bytes;
   logic [NET_PORTS-1:0]           active, in_ready;
   logic [NET_PORTS-1:0][1:0]      owner;
   logic [NET_PORTS-1:0][RING_LOG2:0] room;
@@ -234,6 +241,7 @@ module pwe_return
       .take_ctx       (user_ctx[2 * a + 1]),
       .take_done      (user_done[2 * a + 1]),
       .table_entry    (table_entry),
+      .frame_header   (frame_header),
       .port_request   (port_request[a]),
       .port_select    (port_select[a]),
       .port_granted   (port_granted[a]),
@@ -246,10 +254,6 @@ module pwe_return
       .txw_data       (encap_data[a]),
       .txw_last       (encap_last[a]),
       .txw_bytes      (encap_bytes[a]),
-      .txw_header     (encap_header[a]),
-      .txw_step       (encap_step[a]),
-      .port_tagged    (port_tagged),
-      .return_labels  (return_labels),
       .map_request    (map_request[a]),
       .map_write      (held_write),
       .map_index      (held_address[13:2]),
@@ -270,8 +274,6 @@ module pwe_return
       assign for_port[a] = port_select[a] == 2'(n);
     end
 
-    assign port_tagged[n] = next_hop[n].vlan_tagged;
-
     pwe_return_port port (
       .clk               (clk_core),
       .rst_n             (rst_n),
@@ -286,10 +288,6 @@ module pwe_return
       .in_data           (encap_data),
       .in_last           (encap_last),
       .in_bytes          (encap_bytes),
-      .in_header         (encap_header),
-      .in_step           (encap_step),
-      .next_hop          (next_hop[n]),
-      .port_mac          (port_mac[n]),
       .txw_valid         (txw_valid[n]),
       .txw_ready         (txw_ready[n]),
       .txw_data          (txw_data[n]),

@@ -9,6 +9,7 @@ package pwe_return_pkg;
   localparam int ENCAP_COUNTERS = 7;
   localparam int PAYLOAD_WORDS  = 384;  // 1,536 bytes
   localparam int TABLE_USERS    = 2 * ENCAPSULATORS;
+  localparam int DESCRIPTOR_WORDS = 6;
 
   // CTX_RETURN fields, in register order from bit 27 down
   typedef struct packed {
@@ -27,22 +28,30 @@ package pwe_return_pkg;
     logic [SEQ_W-1:0]  next_number;
   } return_entry_t;
 
-  // frame descriptor, kept in the two ring words ahead of the payload
-  typedef struct packed {
-    logic [5:0]        spare;
-    logic [8:0]        words;
-    logic [1:0]        bytes;
-    logic [CTX_W-1:0]  ctx;
-    return_settings_t  settings;
-    logic [19:0]       tunnel_label;
-  } descriptor_t;
-
   // NEXT_HOP of one network port
   typedef struct packed {
     logic              vlan_tagged;
     logic [11:0]       vlan;
     logic [47:0]       address;
   } next_hop_t;
+
+  // header registers of a frame's network port, taken with its table row
+  typedef struct packed {
+    logic [10:0]       labels;
+    next_hop_t         next_hop;
+    logic [47:0]       source;
+  } header_t;
+
+  // frame descriptor, kept in the six ring words ahead of the payload
+  typedef struct packed {
+    logic [29:0]       spare;
+    logic [8:0]        words;
+    logic [1:0]        bytes;
+    logic [CTX_W-1:0]  ctx;
+    return_settings_t  settings;
+    logic [19:0]       tunnel_label;
+    header_t           header;
+  } descriptor_t;
 
   // counter indices
   localparam int COUNT_SEEN     = 0;

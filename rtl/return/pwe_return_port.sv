@@ -1,7 +1,7 @@
 // Network port of the return direction
 
 module pwe_return_port
-  import pwe_return_pkg::ENCAPSULATORS, pwe_return_pkg::RING_LOG2, pwe_return_pkg::next_hop_t;
+  import pwe_return_pkg::ENCAPSULATORS, pwe_return_pkg::RING_LOG2;
 (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -18,10 +18,6 @@ module pwe_return_port
   input  logic [ENCAPSULATORS-1:0][31:0] in_data,
   input  logic [ENCAPSULATORS-1:0]       in_last,
   input  logic [ENCAPSULATORS-1:0][1:0]  in_bytes,
-  input  logic [ENCAPSULATORS-1:0]       in_header,
-  input  logic [ENCAPSULATORS-1:0][1:0]  in_step,
-  input  next_hop_t                      next_hop,
-  input  logic [47:0]                    port_mac,
 
   output logic                           txw_valid,
   input  logic                           txw_ready,
@@ -63,20 +59,6 @@ module pwe_return_port
     end
   end
 
-  // Fill in the addresses and the tag
-  logic [31:0] header_word, word;
-
-  always_comb begin
-    unique case (in_step[owner])
-      2'd0:    header_word = next_hop.address[47:16];
-      2'd1:    header_word = {next_hop.address[15:0], port_mac[47:32]};
-      2'd2:    header_word = port_mac[31:0];
-      default: header_word = {16'h8100, 4'd0, next_hop.vlan};
-    endcase
-  end
-
-  assign word = in_header[owner] ? header_word : in_data[owner];
-
   // Register the stream toward the MAC
   // The buffer is emptied while the port is in reset, because the words of
   // a frame cut by the reset must not reach the MAC after it.
@@ -89,7 +71,7 @@ module pwe_return_port
     .flush       (tx_port_reset),
     .write_valid (active && in_valid[owner]),
     .write_ready (buffer_ready),
-    .write_data  ({in_last[owner], in_bytes[owner], word}),
+    .write_data  ({in_last[owner], in_bytes[owner], in_data[owner]}),
     .read_valid  (txw_valid),
     .read_ready  (txw_ready),
     .read_data   ({txw_last, txw_bytes, txw_data}),
@@ -124,8 +106,5 @@ module pwe_return_port
       if (settle) tx_reset_discards <= tx_reset_discards + 32'(unsent);
     end
   end
-
-  logic unused;
-  assign unused = next_hop.vlan_tagged;
 
 endmodule

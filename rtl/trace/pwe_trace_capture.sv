@@ -68,6 +68,7 @@ module pwe_trace_capture
   logic [ADDRESS_W-1:0] pre_limit, post_left, trigger_position;
   logic                 trigger_held, host_triggered, records_lost;
   logic [31:0]          written, lost;
+  logic [7:0]           dropped;
 
   assign capturing = state == CAPTURE_ARMED || state == CAPTURE_TRIGGERED;
 
@@ -347,6 +348,7 @@ module pwe_trace_capture
       records_lost     <= 1'b0;
       written          <= '0;
       lost             <= '0;
+      dropped          <= '0;
     end else if (arm_go) begin
       // keep the last P records before the trigger, P = min(TRACE_PRE, 8191 - TRACE_POST)
       state            <= CAPTURE_ARMED;
@@ -360,11 +362,15 @@ module pwe_trace_capture
       records_lost     <= 1'b0;
       written          <= '0;
       lost             <= '0;
+      dropped          <= '0;
     end else begin
       if (offered != accepted) begin
         lost         <= lost + 32'(offered - accepted);
         records_lost <= 1'b1;
       end
+
+      // count the records still on their way when the capture stopped
+      if (record_valid && !buffer_write) dropped <= dropped + 1'b1;
 
       if (disarm_go && capturing) begin
         state <= CAPTURE_STOPPED;
@@ -455,6 +461,7 @@ module pwe_trace_capture
           4'd6: trace_read_data <= {2'b00, unread, 3'b000, trigger_position};
           4'd7: trace_read_data <= written;
           4'd8: trace_read_data <= lost;
+          4'd9: trace_read_data <= 32'(dropped);
           default: ;
         endcase
       end

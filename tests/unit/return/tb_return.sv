@@ -83,8 +83,13 @@ module tb_return;
 
   logic [3:0]       tx_room = '0;
 
+  function automatic logic [47:0] usual_mac(int n);
+    return {40'h02_50_57_45_A0, 8'(16 * n + 1)};
+  endfunction
+
+  initial for (int n = 0; n < PORTS; n++) port_mac[n] = usual_mac(n);
+
   for (genvar n = 0; n < PORTS; n++) begin : network
-    assign port_mac[n]  = {40'h02_50_57_45_A0, 8'(16 * n + 1)};
     assign txw_ready[n] = !tx_port_reset[n] && tx_room[n];
   end
 
@@ -1381,6 +1386,42 @@ module tb_return;
     check_counters("config_at_frame_end");
   endtask
 
+  // Header registers and the map written while a frame waits for its port
+  task automatic test_header_at_frame_end();
+    AttachmentFrame waiting, later;
+    longint start;
+    int waited = 0;
+    $display("test: header registers and map taken at the frame end");
+    set_context(290, 20'h0D290, 2, 1, 0, 1, 1, 20'h0D2F0);
+    set_context(291, 20'h0D291, 2, 1, 0, 1, 0);
+    set_context(292, 20'h0D292, 2, 1, 0, 0, 0);
+    map_vlan(1, 90, 290);
+    map_vlan(0, 91, 291);
+    send(make_frame(0, 1536, TAGGED, 91, 0, "header_at_frame_end", OUTCOME_SENT));
+    start = rx_line_free[0];
+    waiting = make_frame(1, 70, TAGGED, 90, 0, "header_at_frame_end", OUTCOME_SENT);
+    send(waiting, start + 100);
+    while (waiting.end_cycle < 0 && waited < 100_000) begin
+      waited++;
+      @(negedge clk_core);
+    end
+    wait_cycles(8);
+
+    // change every field of the waiting frame's header and its mapping
+    write_register(ADDRESS_NEXT_HOP_HIGH + 24'h20, 32'h8765_1357);
+    write_register(ADDRESS_NEXT_HOP_LOW + 24'h20, 32'h2468_ACE0);
+    write_register(ADDRESS_RETURN_LABELS, 32'h0000_0211);
+    write_register(tunnel_address(290), 32'h0D2F1);
+    map_vlan(1, 90, 292);
+    port_mac[2] = 48'h0A_0B_0C_0D_0E_0F;
+    expect_that("header_at_frame_end", observing[2], "long frame is not being written while the short one waits");
+    later = make_frame(1, 71, TAGGED, 90, 0, "header_at_frame_end", OUTCOME_SENT);
+    send(later);
+    wait_quiet("header_at_frame_end");
+    check_counters("header_at_frame_end");
+    port_mac[2] = usual_mac(2);
+  endtask
+
   // Core reset in the middle of traffic on all four ports
   task automatic test_core_reset_mid_traffic();
     int waited = 0;
@@ -1412,7 +1453,7 @@ module tb_return;
                          "sequence_wrap", "unsequenced", "drop_order", "counter_sum", "tx_reset_refusal",
                          "admission_exact_room", "refusal_justified", "round_robin", "encapsulator_order",
                          "r6_line_rate", "tx_reset_mid_frame", "tx_reset_first_cycle", "tx_reset_discards",
-                         "throughput", "config_at_frame_end", "core_reset_mid_traffic", "admission_fits",
+                         "throughput", "config_at_frame_end", "header_at_frame_end", "core_reset_mid_traffic", "admission_fits",
                          "tx_word_per_cycle", "tx_no_underrun", "tx_protocol", "frame_match", "testbench_setup",
                          "clear_write_refusal", "clear_status"};
     foreach (checks[i]) declare(checks[i]);
@@ -1440,6 +1481,7 @@ module tb_return;
     test_tx_reset_mid_frame();
     test_throughput();
     test_config_at_frame_end();
+    test_header_at_frame_end();
     test_core_reset_mid_traffic();
 
     finished = 1'b1;

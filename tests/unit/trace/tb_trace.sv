@@ -14,6 +14,7 @@ module tb_trace;
   localparam logic [23:0] ADDRESS_POSITION = 24'h000318;
   localparam logic [23:0] ADDRESS_WRITTEN  = 24'h00031C;
   localparam logic [23:0] ADDRESS_LOST     = 24'h000320;
+  localparam logic [23:0] ADDRESS_DROPPED  = 24'h000324;
 
   localparam int BUFFER_RECORDS = 8192;
   localparam int QUEUE_RECORDS  = 16;
@@ -880,7 +881,8 @@ module tb_trace;
     expect_register("TRACE_POSITION after reset", ADDRESS_POSITION, 32'h0);
     expect_register("TRACE_WRITTEN after reset", ADDRESS_WRITTEN, 32'h0);
     expect_register("TRACE_LOST after reset", ADDRESS_LOST, 32'h0);
-    for (int a = 'h324; a <= 'h33C; a += 4)
+    expect_register("TRACE_DROPPED after reset", ADDRESS_DROPPED, 32'h0);
+    for (int a = 'h328; a <= 'h33C; a += 4)
       expect_register($sformatf("unlisted 0x%06x after reset", a), 24'(a), 32'h0);
   endtask
 
@@ -905,12 +907,14 @@ module tb_trace;
     write_register(ADDRESS_POSITION, 32'hFFFF_FFFF);
     write_register(ADDRESS_WRITTEN, 32'hFFFF_FFFF);
     write_register(ADDRESS_LOST, 32'hFFFF_FFFF);
-    for (int a = 'h324; a <= 'h33C; a += 4) write_register(24'(a), 32'hFFFF_FFFF);
+    write_register(ADDRESS_DROPPED, 32'hFFFF_FFFF);
+    for (int a = 'h328; a <= 'h33C; a += 4) write_register(24'(a), 32'hFFFF_FFFF);
     expect_register("TRACE_STATUS ignores a write", ADDRESS_STATUS, 32'h0);
     expect_register("TRACE_POSITION ignores a write", ADDRESS_POSITION, 32'h0);
     expect_register("TRACE_WRITTEN ignores a write", ADDRESS_WRITTEN, 32'h0);
     expect_register("TRACE_LOST ignores a write", ADDRESS_LOST, 32'h0);
-    for (int a = 'h324; a <= 'h33C; a += 4)
+    expect_register("TRACE_DROPPED ignores a write", ADDRESS_DROPPED, 32'h0);
+    for (int a = 'h328; a <= 'h33C; a += 4)
       expect_register($sformatf("unlisted 0x%06x ignores a write", a), 24'(a), 32'h0);
 
     // a command with more than one bit set, or none, does nothing
@@ -1467,6 +1471,52 @@ module tb_trace;
     recording = 1'b0;
   endtask
 
+  // Records queued behind the last one of a capture
+  task automatic test_stop_drops();
+    cycle_plan_t entry;
+    logic [31:0] lost, written, dropped, status;
+    $display("tb_trace: records dropped when the capture stops");
+    write_register(ADDRESS_TRIGGER, 32'h0003_0000);
+    write_register(ADDRESS_PRE, 32'd100);
+    write_register(ADDRESS_POST, 32'd2);
+    arm_by_register("stop drops");
+    recording = 1'b0;
+
+    // a matching skip leads a cycle of 18 records, two of which find the queue full
+    entry = empty_cycle();
+    entry.engine_valid = 2'b11;
+    entry.engine0 = random_engine(6, 77);
+    entry.engine1 = random_engine(7);
+    entry.rx_valid = 8'hFF;
+    entry.tx_valid = 8'hFF;
+    for (int m = 0; m < 8; m++) begin
+      entry.rx_flags[m] = 3'($urandom);
+      entry.rx_bytes[m] = 11'(m);
+      entry.tx_bytes[m] = 11'(m + 8);
+    end
+    plan.push_back(entry);
+    wait_plan();
+    repeat (40) @(posedge clk_core);
+    read_register(ADDRESS_STATUS, status);
+    check("stop drops: capture stopped", status[1:0], STATE_STOPPED);
+    read_register(ADDRESS_WRITTEN, written);
+    read_register(ADDRESS_LOST, lost);
+    read_register(ADDRESS_DROPPED, dropped);
+    check("stop drops: trigger and two more written", written, 3);
+    check("stop drops: two lost at the full queue", lost, 2);
+    check("stop drops: the rest of the queue dropped", dropped, 13);
+
+    // an arm clears the count
+    arm_by_register("stop drops rearm");
+    read_register(ADDRESS_DROPPED, dropped);
+    check("stop drops: cleared by the arm", dropped, 0);
+    disarm_by_register();
+    write_register(ADDRESS_TRIGGER, 32'h0003_0000);
+    write_register(ADDRESS_PRE, 32'd4095);
+    write_register(ADDRESS_POST, 32'd4096);
+    recording = 1'b0;
+  endtask
+
   // Commands during a response
   task automatic test_during_response();
     logic [31:0] status;
@@ -1690,6 +1740,7 @@ module tb_trace;
     if (wanted("disarm")) test_disarm();
     if (wanted("mask")) test_mask();
     if (wanted("queue")) test_queue();
+    if (wanted("stop_drops")) test_stop_drops();
     if (wanted("during_response")) test_during_response();
     if (wanted("read_while_triggered")) test_read_while_triggered();
     if (wanted("wrap")) test_wrap();

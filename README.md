@@ -129,7 +129,7 @@ named in `runs/`. What is not listed as met is open.
 16. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
 17. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
 18. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
-19. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, records still queued when a capture stops are dropped without being counted, and the record contents of errored receive frame ends, aborted commits and padded transmitted frames are not pinned down in the interface guide and are not checked at the pins. The usb-side synchronizers are not bound to bank 4 in the floorplan.
+19. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
 20. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.
 21. The engine pipeline model with the forwarding into stage C does not finish within the 600 s of `make model` (10.5 M states explored and about 200,000 queued on two threads under load, no error), so it is not yet cut down to the five minutes that a model may take.
 22. The release timer change (uncommitted work at 040934c: a timer of sixteenths of a microsecond, a deadline shadow and scanners without per-context flags) has been timed out of context only (`runs/12-release-timer-out-of-context.md`). The full design has not been synthesized, placed and routed with it, so its effect on congestion and on the device totals is not shown.
