@@ -8,6 +8,7 @@ rtl/common/pwe_sync_fifo.sv
 rtl/common/pwe_timebase.sv
 rtl/wrap/fpga/pwe_ram_1r1w.sv
 rtl/wrap/fpga/pwe_ram_1r1w_2c.sv
+rtl/wrap/fpga/pwe_ram_1r1w_2c_reg.sv
 rtl/wrap/fpga/pwe_clock_gate.sv
 rtl/wrap/fpga/pwe_clock_divider.sv
 rtl/mac/pwe_mac_pkg.sv

@@ -5,7 +5,8 @@ import os
 import sys
 
 UNITS = ["mac", "classify", "sram", "engine", "release", "return", "host", "trace"]
-WRAPPERS = ["pwe_ram_1r1w.sv", "pwe_ram_1r1w_2c.sv", "pwe_clock_gate.sv", "pwe_clock_divider.sv"]
+WRAPPERS = ["pwe_ram_1r1w.sv", "pwe_ram_1r1w_2c.sv", "pwe_ram_1r1w_2c_reg.sv", "pwe_clock_gate.sv",
+            "pwe_clock_divider.sv"]
 
 
 def read_list(path):

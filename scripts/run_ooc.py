@@ -39,14 +39,15 @@ def run_unit(unit, clocks, unit_list, build):
     os.makedirs(folder, exist_ok=True)
     files = read_list("rtl/files_common.f")
     files += [f"rtl/wrap/fpga/{name}" for name in
-              ("pwe_ram_1r1w.sv", "pwe_ram_1r1w_2c.sv", "pwe_clock_gate.sv", "pwe_clock_divider.sv")]
+              ("pwe_ram_1r1w.sv", "pwe_ram_1r1w_2c.sv", "pwe_ram_1r1w_2c_reg.sv", "pwe_clock_gate.sv",
+               "pwe_clock_divider.sv")]
     if not os.path.exists(unit_list):
         return unit, None, f"{unit_list} does not exist"
     files += read_list(unit_list)
     netlist = os.path.join(folder, f"{unit}.json")
     synth = subprocess.run(
         ["yosys", "-q", "-l", os.path.join(folder, "yosys.log"), "-p",
-         f"read_slang --top {unit} {' '.join(files)}; synth_ecp5 -nowidelut -top {unit} -json {netlist}"],
+         f"read_slang -v flow/ecp5_io_cells.sv --top {unit} {' '.join(files)}; synth_ecp5 -nowidelut -top {unit} -json {netlist}"],
         capture_output=True, text=True)
     if synth.returncode != 0:
         return unit, None, f"synthesis failed, see {folder}/yosys.log"

@@ -9,9 +9,11 @@ top=${3:-pwe_fpga_top}
 shift 2
 [ $# -gt 0 ] && shift
 library=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
-# The netlist run sets TB_CELLS empty and lists its cell models itself.
+# The block RAM wrappers place DP16KD cells, which the yosys library has
+# only as a black box, so the RTL runs take the testbench's model. The
+# netlist run sets TB_CELLS empty and lists its cell models itself.
 # TB_OPT_FAST sets the C++ optimization of the model, Verilator's own unless set.
-cells=${TB_CELLS-$library/cells_sim.v}
+cells=${TB_CELLS-$root/tb/primitives/ecp5_bram.sv}
 
 # check the inputs
 if [ ! -f "$list" ]; then
@@ -19,7 +21,7 @@ if [ ! -f "$list" ]; then
   exit 1
 fi
 if [ -n "$cells" ] && [ ! -f "$cells" ]; then
-  echo "build: yosys ECP5 simulation cells $cells not found" >&2
+  echo "build: cell models $cells not found" >&2
   exit 1
 fi
 
@@ -61,9 +63,9 @@ phase=""
 make_flags=""
 [ -n "${TB_OPT_FAST-}" ] && make_flags="OPT_FAST=$TB_OPT_FAST"
 
-echo "$top $phase $make_flags $design $* $bench" > "$out/sources.new"
+echo "$top $phase $make_flags $cells $design $* $bench" > "$out/sources.new"
 if [ -x "$stamp" ] && cmp -s "$out/sources.new" "$out/sources.txt" &&
-   [ -z "$(find $design $bench "$list" -newer "$stamp" 2>/dev/null | head -n 1)" ]; then
+   [ -z "$(find $cells $design $bench "$list" -newer "$stamp" 2>/dev/null | head -n 1)" ]; then
   echo "build: $stamp is up to date"
   exit 0
 fi

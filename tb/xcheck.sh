@@ -45,7 +45,8 @@ grep "= [0-9]*'hx;" "$out/elaborated.v" | sed 's/^ *assign /xcheck:   /' | head 
 echo "xcheck: compiling with Icarus"
 if ! iverilog -g2012 -DXCHECK ${XCHECK_DEFINES:-} -DPWE_TOP=$top -s xcheck_top \
     -o "$out/xcheck.vvp" "$root/tb/xcheck_timescale.sv" "$root/tb/primitives/ecp5_pll.sv" \
-    "$root/tb/primitives/ecp5_ddr.sv" "$root/tb/primitives/ecp5_io.sv" "$out/elaborated.v" \
+    "$root/tb/primitives/ecp5_ddr.sv" "$root/tb/primitives/ecp5_io.sv" \
+    "$root/tb/primitives/ecp5_bram.sv" "$out/elaborated.v" \
     "$root/tb/xcheck_top.sv" > "$out/compile.log" 2>&1; then
   grep -v 'Static variable initialization' "$out/compile.log" | head -n 20 >&2
   echo "xcheck: FAIL, Icarus cannot compile the design, see $out/compile.log" >&2

@@ -64,27 +64,26 @@ module pwe_sram_fifo #(
   );
 
   // storage
-  logic [WIDTH-1:0] ram_data;
+  // The head register of the FIFO is the RAM's own output register, loaded
+  // by head_load, because the block RAM's clock-to-output delay takes most
+  // of a 200 MHz cycle. The RAM read and the head form a two-entry prefetch.
+  logic ram_valid, head_load;
 
-  pwe_ram_1r1w_2c #(.WIDTH(WIDTH), .DEPTH(2 ** DEPTH_LOG2)) storage (
-    .write_clk     (write_clk),
-    .write_enable  (write_accept),
-    .write_address (write_pointer[DEPTH_LOG2-1:0]),
-    .write_data    (write_data),
-    .read_clk      (read_clk),
-    .read_enable   (fetch),
-    .read_address  (read_pointer),
-    .read_data     (ram_data)
+  pwe_ram_1r1w_2c_reg #(.WIDTH(WIDTH), .DEPTH(2 ** DEPTH_LOG2)) storage (
+    .write_clk          (write_clk),
+    .write_enable       (write_accept),
+    .write_address      (write_pointer[DEPTH_LOG2-1:0]),
+    .write_data         (write_data),
+    .read_clk           (read_clk),
+    .read_enable        (fetch),
+    .read_address       (read_pointer),
+    .read_output_enable (head_load),
+    .read_data          (read_data)
   );
 
   // read side
-  // The block RAM output goes straight into a head register, because its
-  // clock-to-output delay alone takes most of a 200 MHz cycle. The RAM
-  // output and the head register form a two-entry prefetch.
   // The fill test compares Gray codes, because a Gray decode maps to a
   // chain of one LUT per bit, too slow for the SRAM clock.
-  logic ram_valid, head_load;
-
   pwe_bit_sync #(.WIDTH(PW)) write_gray_to_read (
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync)
   );
@@ -117,10 +116,6 @@ module pwe_sram_fifo #(
       if (head_load)       data_valid <= 1'b1;
       else if (read_ready) data_valid <= 1'b0;
     end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (head_load) read_data <= ram_data;
   end
 
 endmodule

@@ -4,7 +4,9 @@
 // needs this model. It follows the block RAM mapping of yosys: widths 1 to
 // 18 on either port, 36 for a pseudo dual-port write on A and read on B,
 // byte enables on the low address bits at widths 18 and 36, and the
-// three write modes. Collisions between the ports are not modelled.
+// three write modes. In a 36-bit read both halves of the output register
+// run on port B's clock, enable and reset, as nextpnr maps a PDPW16KD.
+// Collisions between the ports are not modelled.
 module DP16KD #(
   parameter DATA_WIDTH_A = 18,
   parameter DATA_WIDTH_B = 18,
@@ -263,8 +265,10 @@ module DP16KD #(
         latch_a <= read_word(DATA_WIDTH_A, address_a);
       end
     end
-    if (RSTA) register_a <= 18'd0;
-    else if (OCEA) register_a <= latch_a;
+    if (DATA_WIDTH_B != 36) begin
+      if (RSTA) register_a <= 18'd0;
+      else if (OCEA) register_a <= latch_a;
+    end
   end
 
   // port B, which also drives port A's outputs on a 36-bit read
@@ -283,8 +287,13 @@ module DP16KD #(
         latch_b <= read_word(DATA_WIDTH_B, address_b);
       end
     end
-    if (RSTB) register_b <= 18'd0;
-    else if (OCEB) register_b <= latch_b;
+    if (RSTB) begin
+      register_b <= 18'd0;
+      if (DATA_WIDTH_B == 36) register_a <= 18'd0;
+    end else if (OCEB) begin
+      register_b <= latch_b;
+      if (DATA_WIDTH_B == 36) register_a <= latch_a;
+    end
   end
 
   // asynchronous resets of the outputs
@@ -298,6 +307,10 @@ module DP16KD #(
     if (RESETMODE == "ASYNC") begin
       latch_b = 18'd0;
       register_b = 18'd0;
+      if (DATA_WIDTH_B == 36) begin
+        latch_a = 18'd0;
+        register_a = 18'd0;
+      end
     end
 
 endmodule

@@ -9,6 +9,7 @@ mkdir -p "$out"
 
 sources="$root/rtl/pkg/pwe_pkg.sv $(sed "s|^|$root/|" "$root/rtl/files_common.f" | grep -v pwe_pkg.sv)
   $root/rtl/wrap/asic/pwe_ram_1r1w.sv $root/rtl/wrap/asic/pwe_ram_1r1w_2c.sv
+  $root/rtl/wrap/asic/pwe_ram_1r1w_2c_reg.sv
   $(sed "s|^rtl/sram|$rtl_dir|" "$root/rtl/sram/files.f")
   $here/sram_model.sv $here/tb_memory.sv"
 
@@ -19,11 +20,13 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_
 
 passed=0
 failed=0
+program=$out/obj/tb_memory
 run_case() {
   name=$1; shift
   echo "run: $name"
-  if "$out/obj/tb_memory" "$@" > "$out/$name.log" 2>&1; then :; fi
-  grep -E "^tb: (PASS|FAIL|load|  device|  [0-9]|  longest|  first|seed|random|reset)" "$out/$name.log" || true
+  if "$program" "$@" > "$out/$name.log" 2>&1; then :; fi
+  grep -E "^tb: (PASS|FAIL|load|  device|  [0-9]|  longest|  first|seed|random|reset|write clock|[0-9]+ x [0-9]+ error)" \
+    "$out/$name.log" || true
   result=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/$name.log" | tail -n 1)
   if [ -z "$result" ]; then
     echo "run: $name ended without a result"
@@ -43,6 +46,24 @@ fi
 run_case seed2 +seed=2 +verilator+seed+2 +core_period=19.37 +sram_period=6.581
 run_case seed3 +seed=3 +verilator+seed+3 +core_period=20.61 +sram_period=6.917
 run_case slow_sram +seed=4 +verilator+seed+4 +core_period=20.0 +sram_period=13.1 +no_load
+
+# Registered RAM wrapper, FPGA side on the DP16KD model against the ASIC
+# side. The FPGA side is renamed so that both sides build together.
+fpga_ram=${FPGA_RAM:-$root/rtl/wrap/fpga/pwe_ram_1r1w_2c_reg.sv}
+echo "run: building the registered RAM testbench"
+sed 's/^module pwe_ram_1r1w_2c_reg\b/module fpga_ram_1r1w_2c_reg/' "$fpga_ram" > "$out/fpga_ram_1r1w_2c_reg.sv"
+if grep -q '^module fpga_ram_1r1w_2c_reg' "$out/fpga_ram_1r1w_2c_reg.sv" &&
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_ram_reg \
+     -Mdir "$out/ram_reg_obj" -o tb_ram_reg "$root/rtl/wrap/asic/pwe_ram_1r1w_2c_reg.sv" \
+     "$out/fpga_ram_1r1w_2c_reg.sv" "$root/tb/primitives/ecp5_bram.sv" "$here/tb_ram_reg.sv" \
+     > "$out/ram_reg_build.log" 2>&1; then
+  program=$out/ram_reg_obj/tb_ram_reg
+  run_case ram_reg_fast_read +verilator+seed+5
+  run_case ram_reg_slow_read +verilator+seed+6 +write_half_ps=3334 +read_half_ps=10000
+else
+  echo "run: registered RAM testbench build failed, see $out/ram_reg_build.log"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -97,7 +97,7 @@ named in `runs/`. What is not listed as met is open.
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.32 us beyond the delay over 60 checked frames (case `latency_jitter`); jitter delay 0: worst 3.63 us over 10 checked frames (case `r10_latency`); budget 3.73 and 4.86 us with a jitter delay | uncommitted work at 040934c, CI cases `latency_jitter` and `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | testbench 7.3 times faster than in run 05 (77 to 100 µs of traffic per wall second), so the full case takes about 3.5 to 4.3 hours; its first run, with return traffic and impairments, had no error and no lost frame at the first sequence wraps when recorded | `runs/11-full-length.md` |
 | Protocol models | open | context protocol 10.4 M states, no counterexample (3e289b7); the pipeline model with forwarding into stage C stopped at 600 s after 10.5 M states with no error; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
-| Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 192.6 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md` |
+| Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 199.7 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md`, `runs/11-sram-output-register.md` |
 | Every clock met in the full design, hold too, on the committed seed and one of three others | not met | best finished run, seed 4 at 49da360: clk_core 56.5, clk_sram 174.6, receive clocks 141.1 to 159.6, usb_clk 80.4 MHz, no hold violation reported, clk_tx 115.0 MHz missed (addressed in RTL at 9b080f0); in each round most seeds did not finish routing; the four seeds of 9b080f0 were stopped after 31 to 33 minutes of routing | `runs/10-pnr-full-design.md` |
 | Every crossing bounded by the shorter period in routed delay | met | 948 paths, longest 3.14 ns against 8 ns | 49da360 seed 4, `runs/10-pnr-full-design.md` |
 | Bitstream packs | met | `ecppack --compress`, 1.48 MB, from the seed 4 routing that misses clk_tx | 49da360 seed 4 |
@@ -113,7 +113,7 @@ named in `runs/`. What is not listed as met is open.
 
 1. The later change, stepping over an entropy label pair, is not made.
 2. The full-length run has not yet been shown to its end in a record. With the two-state pin models it simulates 4.6 to 6 ms of traffic per minute, so the 1.184 s case takes about 3.5 to 4.3 hours, and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Those pin models leave the SRAM read turn-on window and the RGMII receive hold unchecked, which only the short set checks.
-3. The SRAM controller reaches 192.6 MHz out of context against the 200 MHz aim, limited by the unregistered block RAM output. In the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
+3. The SRAM controller reaches 199.7 MHz out of context against the 200 MHz aim (`runs/11-sram-output-register.md`). Its queues now use the block RAM output register, and the worst path runs from the read issue through the command queue's pop to the block RAM read enable. Before that change, in the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
 4. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 6. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. Out of context the release unit now takes about 6,800 LUTs, under its 8,000, but 32 block RAMs against 8. The design used 181 of 208 block RAMs against 122 planned at 49da360, and the release timer change saves 8 of them, which still leaves little room for the later change.
