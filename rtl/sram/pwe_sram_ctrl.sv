@@ -160,22 +160,39 @@ module pwe_sram_ctrl
   logic [4:0]           burst_remaining;
   logic [PORT_W-1:0]    burst_tag;
 
-  // Hold the command in a register before it becomes the burst, because
-  // the block RAM has no output register and leaves no time for logic.
+  // Move the command through a spare register before it becomes the next
+  // burst, so the queue's pop depends on registers alone and not on the
+  // read issue. A command then takes at least two cycles, and a burst at
+  // least one.
+  logic                 spare_valid, next_load;
+  logic [COMMAND_W-1:0] spare_command;
+
   assign next_rows   = next_command[PORT_W +: 5];
   assign next_take   = next_valid && return_room &&
                        (!burst_active || (issue_read && burst_last));
-  assign command_pop = command_valid && (!next_valid || next_take);
+  assign next_load   = spare_valid && (!next_valid || next_take);
+  assign command_pop = command_valid && !spare_valid;
 
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
-      next_valid   <= 1'b0;
-      next_command <= '0;
-    end else if (command_pop) begin
-      next_valid   <= 1'b1;
-      next_command <= command;
-    end else if (next_take) begin
-      next_valid   <= 1'b0;
+      spare_valid   <= 1'b0;
+      spare_command <= '0;
+      next_valid    <= 1'b0;
+      next_command  <= '0;
+    end else begin
+      if (command_pop) begin
+        spare_valid   <= 1'b1;
+        spare_command <= command;
+      end else if (next_load) begin
+        spare_valid   <= 1'b0;
+      end
+
+      if (next_load) begin
+        next_valid   <= 1'b1;
+        next_command <= spare_command;
+      end else if (next_take) begin
+        next_valid   <= 1'b0;
+      end
     end
   end
 
