@@ -325,9 +325,10 @@ architecture, and its failing cases were worked through again.
      - The word decided at stage C is loaded into the stage C registers of
        an event of the same context right behind, and its slot flags, head
        and offset are derived again from it.
-     - engine unit tests ``forwarding_back_to_back`` and
-       ``same_context_line_rate`` with the fault ``no_decide_forwarding``,
-       pipeline model, case ``same_context_line_rate``
+     - engine unit tests ``forwarding_back_to_back``,
+       ``same_context_line_rate`` and ``back_to_back_focus`` with the fault
+       ``no_decide_forwarding``, pipeline model, case
+       ``same_context_line_rate``
    * - F2
      - Four network ports send 128-byte frames of one pseudowire back to
        back. A release moves *E* from 20 to 21 while the allocation of 36
@@ -341,6 +342,75 @@ architecture, and its failing cases were worked through again.
        its first commit makes *E*.
      - engine unit tests ``forwarding_back_to_back`` and
        ``same_context_line_rate``, case ``same_context_line_rate``
+
+The forwarding was then reviewed again from the specification. Every ordered
+pair and triple of event kinds on one context (read done, commit, verdict,
+allocation, follow-on, scanner request, configuration write, status request)
+was worked through the stages cycle by cycle. No case was found in which the
+event behind decides on a stale field, takes the descriptor of another slot or
+applies a window move twice. The rows below are the cases that the design
+handles but that no test covered, shown by removing the logic that handles
+them. The engine unit tests ``back_to_back_pairs`` and
+``back_to_back_triples`` now drive every pair and triple in consecutive
+cycles on each start state that allows it, and ``back_to_back_focus`` drives
+the cases below and checks the answer that the specification gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F3
+     - An empty context takes an arrival at distance 16, reserved one lap
+       ahead in slot *H*, and in the next cycle an arrival at distance 0,
+       which falls on the same slot. Stage C must hold the second arrival
+       because the slot's lap bit is set. Read from the window lookup of
+       stage B, the lap bit is clear, and the arrival is dropped as a
+       duplicate although the slot holds the packet one lap later.
+     - minor
+     - None in the design, since stage C reads the lap bit again from the
+       forwarded word. No engine unit test failed when that read was
+       removed.
+     - engine unit tests ``back_to_back_focus`` and
+       ``back_to_back_triples``
+   * - F4
+     - A lap commit at offset 1 moves *E* and *H* by 2, and in the next
+       cycle an arrival 18 ahead of the old *E* is taken. It is 16 ahead of
+       the new *E*, so only the new head slot must be empty for a lap
+       reservation. With the range of stage B (offsets 0 to 2 from the new
+       head) a filling slot is counted, and the arrival is held and then
+       dropped as out of window.
+     - minor
+     - None in the design, since stage C builds the range from the offset
+       lowered by the advance. No engine unit test failed when the range of
+       stage B was used.
+     - engine unit test ``back_to_back_focus``
+   * - F5
+     - The descriptor bypass from stage C is needed only when a follow-on
+       names the slot of a good commit one cycle ahead. The follow-on was
+       planned while that slot was present, so the slot must have been
+       released, read, reserved and committed again while the follow-on
+       waited in the queue. The engine unit tests, the new ones included,
+       pass with the bypass removed (the planted fault
+       ``no_descriptor_forwarding``).
+     - minor
+     - None. The bypass is kept, because the pipeline model found the same
+       sequence for the result register.
+     - pipeline model only, which does not yet finish
+   * - F6
+     - A host write that lengthens the loss wait, or that enables a drained
+       context with a new ``sequenced``, is taken one cycle ahead of a
+       scanner request or an allocation of the context. The event behind
+       must use the new field, so the scan skips nothing and the arrival of
+       sequence 0 is accepted. With either field left out of the bypass,
+       the earlier engine tests failed on one seed of three only.
+     - minor
+     - None in the design, since the whole word is forwarded.
+     - engine unit test ``back_to_back_focus``
 
 Release timer and scanner shadow
 --------------------------------

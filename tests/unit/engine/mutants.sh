@@ -15,6 +15,8 @@ no_older_forwarding# || (older_valid && older_ctx == event_b.ctx);#;
 no_decide_forwarding#assign forward_b            = valid_c && event_c.ctx == event_b.ctx;#assign forward_b            = 1'"'"'b0;
 no_descriptor_forwarding#assign descriptor_forward_b = forward_b#assign descriptor_forward_b = 1'"'"'b0
 no_window_shift#band_step <= forward_b && (#band_step <= 1'"'"'b0 \&\& (
+no_lap_reread#assign window_lap       = forwarded ?#assign window_lap       = 1'"'"'b0 ?
+no_range_shift#assign window_through   = forwarded ?#assign window_through   = 1'"'"'b0 ?
 no_credit_check#assign credit_ok        = credits\[word.att_port\] != '"'"'0;#assign credit_ok        = 1'"'"'b1;
 no_hold_failed#if (hold && (event_c.final_request || word.hold_failed))#if (hold \&\& event_c.final_request)
 no_full_ring_step#assign unsequenced_head = (pending\[SLOTS-1:1\] != '"'"'0)#assign unsequenced_head = (pending[SLOTS-1:1] != '"'"'0 \&\& word.tail != word.head)

@@ -102,6 +102,7 @@ module tb_engine;
   int  reader_take_max = 6;
   int  reader_read_min = 2, reader_read_max = 20;
   bit  scan_noise = 1'b1;
+  bit  manual = 1'b0;
   bit  paused [4] = '{default: 1'b0};
   int  active [$];
 
@@ -219,7 +220,7 @@ module tb_engine;
     release_t entry;
     forever begin
       @(negedge clk);
-      if (!rst_n || paused[p] || reader_queue[p].size() == 0) continue;
+      if (!rst_n || manual || paused[p] || reader_queue[p].size() == 0) continue;
       reader_busy[p] = 1'b1;
       repeat ($urandom_range(reader_take_max, 0)) @(negedge clk);
       while (paused[p]) @(negedge clk);
@@ -271,7 +272,7 @@ module tb_engine;
     int c;
     forever begin
       @(negedge clk);
-      if (!rst_n || active.size() == 0) continue;
+      if (!rst_n || manual || active.size() == 0) continue;
       if (scan_noise && $urandom_range(11, 0) == 0) begin
         c = active[$urandom_range(active.size() - 1, 0)];
         send_scan(c, 1'($urandom_range(1, 0)));
@@ -343,6 +344,16 @@ module tb_engine;
   int            back_to_back [8][8];
   bit            previous_found = 1'b0;
   event_t        previous_event;
+
+  typedef struct {
+    longint      cycle;
+    event_kind_e kind;
+    int          ctx;
+  } take_record_t;
+
+  take_record_t  take_log [$];
+  int            reading_slots [CONTEXTS][$];
+  alloc_outcome_e manual_answer [4];
   int            reset_age = 0;
   logic [TIMER_W-1:0] event_time;
 
@@ -462,6 +473,7 @@ module tb_engine;
         back_to_back[previous_event.kind][chosen.kind]++;
       previous_found = found != 0;
       previous_event = chosen;
+      if (found != 0 && manual) take_log.push_back('{cycle: cycle, kind: chosen.kind, ctx: chosen.ctx});
 
       // Decide the oldest event in the reference
       if (taken[DECIDE_DELAY - 1].valid) begin
@@ -504,6 +516,7 @@ module tb_engine;
       for (int i = 0; i < 4; i++) begin
         if (alloc_rsp_valid[i]) begin
           last_activity = cycle;
+          manual_answer[i] = alloc_rsp[i].outcome;
           if (expected_rsp[i].size() == 0) begin
             fail($sformatf("unexpected allocation answer on classifier %0d", i));
           end else begin
@@ -658,12 +671,15 @@ module tb_engine;
     active.delete();
     for (int c = 0; c < CONTEXTS; c++) begin
       released[c].delete();
+      reading_slots[c].delete();
       shadow_known[c] = 1'b0;
       retry_answers[c] = 0;
       for (int n = 0; n < CTX_COUNTERS; n++) counted[c][n] = 0;
       for (int n = 0; n < 8; n++) outcome_count[c][n] = 0;
     end
     foreach (back_to_back[a, b]) back_to_back[a][b] = 0;
+    take_log.delete();
+    manual = 1'b0;
     max_retries = 50;
     retry_min = 14;
     retry_max = 16;
@@ -1261,6 +1277,567 @@ module tb_engine;
     if (total == 0) fail("no two events of one context were taken in consecutive cycles");
   endfunction
 
+  // Pairs and triples of events of one context, driven cycle by cycle
+
+  localparam int HEAD_PRESENT = 0;
+  localparam int HEAD_MISSING = 1;
+  localparam int LAP_PENDING  = 2;
+  localparam int ALL_EMPTY    = 3;
+  localparam int UNSEQUENCED  = 4;
+  localparam int FIRST_ONLY   = 5;
+  localparam int UNARMED      = 6;
+  localparam int VARIANTS     = 7;
+  localparam int LONG_WAIT    = 60000;
+
+  string variant_names [VARIANTS] = '{"present head", "missing head", "lap reservation", "empty context",
+                                      "unsequenced context", "first packet filling", "unarmed missing head"};
+  int    covered_pairs [8][8];
+  int    covered_triples [8][8][8];
+  bit    manual_returning = 1'b0;
+
+  // Take every release entry at once and return its credit, but keep its
+  // read done for a later event of the test
+  task automatic manual_reader();
+    release_t entry;
+    forever begin
+      @(negedge clk);
+      if (!manual) begin
+        if (manual_returning) credit_return = '0;
+        manual_returning = 1'b0;
+        continue;
+      end
+      manual_returning = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        credit_return[p] = 1'b0;
+        if (reader_queue[p].size() != 0) begin
+          entry = reader_queue[p].pop_front();
+          reading_slots[entry.ctx].push_back(int'(entry.slot));
+          credit_return[p] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  function automatic event_t request(event_kind_e kind, int c);
+    event_t e;
+    e = blank_event(kind);
+    e.ctx = c;
+    return e;
+  endfunction
+
+  function automatic ctx_config_t setting(int c, bit enable, int jitter, int loss_wait, int threshold,
+                                          bit sequenced = 1'b1, int port = -1);
+    return '{enable: enable, sequenced: sequenced, control_word: 1'b1, att_port: PORT_W'(port < 0 ? c % 4 : port),
+             resync_threshold: 8'(threshold), jitter_delay: 16'(jitter), loss_wait: 16'(loss_wait)};
+  endfunction
+
+  function automatic int variant_loss_wait(int variant);
+    return variant == HEAD_MISSING || variant == UNARMED ? 2 : LONG_WAIT;
+  endfunction
+
+  // Raise or drop the valid of an event on its own port
+  function automatic void present(event_t e, bit on);
+    case (e.kind)
+      EVENT_READ_DONE: begin
+        read_done_valid[e.source] = on;
+        read_done[e.source] = '{ctx: CTX_W'(e.ctx), slot: SLOT_W'(e.slot)};
+      end
+      EVENT_COMMIT: begin
+        commit_valid = on;
+        commit = '{ctx: CTX_W'(e.ctx), slot: SLOT_W'(e.slot), good: e.good, length: LEN_W'(e.length)};
+      end
+      EVENT_VERDICT: begin
+        verdict_valid[e.source] = on;
+        verdict[e.source] = '{ctx: CTX_W'(e.ctx), outcome: e.outcome, good: e.good};
+      end
+      EVENT_ALLOCATE: begin
+        alloc_req_valid[e.source] = on;
+        alloc_req[e.source] = '{ctx: CTX_W'(e.ctx), seq: SEQ_W'(e.sequence_number)};
+        alloc_final[e.source] = e.final_request;
+      end
+      EVENT_SCAN: begin
+        scan_req_valid = on;
+        scan_req = '{ctx: CTX_W'(e.ctx), skip: 1'b0};
+      end
+      EVENT_CONFIG: begin
+        cfg_write_valid = on;
+        cfg_write_ctx = CTX_W'(e.ctx);
+        cfg_write_data = e.setting;
+      end
+      EVENT_STATUS: begin
+        status_request_valid = on;
+        status_request_ctx = CTX_W'(e.ctx);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit accepted(event_t e);
+    case (e.kind)
+      EVENT_READ_DONE: return read_done_ready[e.source];
+      EVENT_COMMIT:    return commit_ready;
+      EVENT_VERDICT:   return verdict_ready[e.source];
+      EVENT_ALLOCATE:  return alloc_req_ready[e.source];
+      EVENT_SCAN:      return scan_req_ready;
+      EVENT_CONFIG:    return cfg_write_ready;
+      EVENT_STATUS:    return status_request_ready;
+      default:         return 1'b0;
+    endcase
+  endfunction
+
+  task automatic drive(event_t e);
+    @(negedge clk);
+    present(e, 1'b1);
+    do @(posedge clk); while (!accepted(e));
+    @(negedge clk);
+    present(e, 1'b0);
+  endtask
+
+  // Wait until nothing is in flight in the engine or toward the reader
+  task automatic settle();
+    int calm;
+    longint start;
+    calm = 0;
+    start = cycle;
+    while (calm < 8) begin
+      @(negedge clk);
+      if (dut.valid_b || dut.valid_c || dut.result_valid || dut.follow_valid || credit_return != '0 ||
+          reader_queue[0].size() != 0 || reader_queue[1].size() != 0 ||
+          reader_queue[2].size() != 0 || reader_queue[3].size() != 0)
+        calm = 0;
+      else
+        calm++;
+      if (cycle - start > 2000) begin
+        fail("the engine did not settle");
+        break;
+      end
+    end
+  endtask
+
+  task automatic drive_allocation(int c, int number, output int slot);
+    event_t     e;
+    alloc_rsp_t answer;
+    e = request(EVENT_ALLOCATE, c);
+    e.sequence_number = number;
+    drive(e);
+    do @(posedge clk); while (!alloc_rsp_valid[0]);
+    answer = alloc_rsp[0];
+    slot = int'(answer.slot);
+    if (answer.outcome != ALLOC_ACCEPT)
+      fail($sformatf("setup of context %0d: sequence %0d answered %s", c, number, answer.outcome.name()));
+  endtask
+
+  task automatic drive_commit(int c, int slot, int length);
+    event_t e;
+    e = request(EVENT_COMMIT, c);
+    e.slot = slot;
+    e.good = 1'b1;
+    e.length = length;
+    drive(e);
+  endtask
+
+  // Build the state a scenario starts from, and give its expected sequence
+  task automatic build_state(int c, int variant, output int expected);
+    int     first, slot, loss_wait, threshold;
+    event_t e;
+    first = c % 8 == 0 ? 65533 : 1 + (c * 2741) % 65535;
+    loss_wait = variant_loss_wait(variant);
+    threshold = variant == ALL_EMPTY ? 2 : 0;
+    e = request(EVENT_CONFIG, c);
+    e.setting = setting(c, 1'b1, 0, loss_wait, threshold, variant != UNSEQUENCED);
+    drive(e);
+
+    // Leave the first packet filling at the head of a fresh context
+    if (variant == FIRST_ONLY) begin
+      drive_allocation(c, first, slot);
+      expected = first;
+      settle();
+      return;
+    end
+
+    // Release three packets and keep their reads open
+    for (int k = 0; k < 3; k++) begin
+      drive_allocation(c, next_sequence(first, k), slot);
+      drive_commit(c, slot, 100 + k);
+      settle();
+    end
+    expected = next_sequence(first, 3);
+
+    case (variant)
+      // two present slots at the head, three filling behind them
+      HEAD_PRESENT, UNSEQUENCED: begin
+        e.setting = setting(c, 1'b1, LONG_WAIT, loss_wait, threshold, variant != UNSEQUENCED);
+        drive(e);
+        for (int d = 0; d < 2; d++) begin
+          drive_allocation(c, next_sequence(expected, d), slot);
+          drive_commit(c, slot, 200 + d);
+        end
+        for (int d = 2; d < 5; d++) drive_allocation(c, next_sequence(expected, d), slot);
+      end
+
+      // the head lost and six packets filling behind it, so no wait is armed
+      UNARMED: begin
+        for (int d = 1; d < 7; d++) drive_allocation(c, next_sequence(expected, d), slot);
+      end
+
+      // the head lost, its loss wait expired, one present and three filling behind
+      HEAD_MISSING: begin
+        drive_allocation(c, next_sequence(expected, 1), slot);
+        drive_commit(c, slot, 300);
+        for (int d = 2; d < 5; d++) drive_allocation(c, next_sequence(expected, d), slot);
+        settle();
+        wait_cycles(40);
+      end
+
+      // a lap reservation at distance 17 behind an empty head, an armed wait
+      LAP_PENDING: begin
+        for (int d = 3; d < 6; d++) drive_allocation(c, next_sequence(expected, d), slot);
+        drive_commit(c, slot, 400);
+        settle();
+        drive_allocation(c, next_sequence(expected, 17), slot);
+      end
+
+      // nothing in use, one late packet counted toward a resync threshold of 2
+      default: begin
+        settle();
+        while (reading_slots[c].size() != 0) begin
+          e = request(EVENT_READ_DONE, c);
+          e.source = c % 4;
+          e.slot = reading_slots[c].pop_front();
+          drive(e);
+        end
+        e = request(EVENT_VERDICT, c);
+        e.outcome = ALLOC_LATE;
+        e.good = 1'b1;
+        drive(e);
+      end
+    endcase
+    settle();
+  endtask
+
+  // Pick the event of one position, spreading the choices over the scenarios
+  function automatic event_t scenario_request(int c, int variant, event_kind_e kind, int scenario, int position,
+                                              int expected, int filling [$], int reading [$]);
+    alloc_outcome_e outcomes [4] = '{ALLOC_LATE, ALLOC_OUT_OF_WINDOW, ALLOC_DUPLICATE, ALLOC_SEQUENCE_ERROR};
+    int             offsets [11] = '{16, 0, 18, 5, 2, 65534, 40, -1, 17, 15, 1};
+    event_t         e;
+    int             choice, pick;
+    e = request(kind, c);
+    choice = scenario + position;
+    case (kind)
+      EVENT_READ_DONE: begin
+        e.source = c % 4;
+        e.slot = reading[position];
+      end
+
+      // commit from the back of the list where planners commit from its front
+      EVENT_COMMIT: begin
+        if (variant == UNARMED) e.slot = filling[filling.size() - 1 - position];
+        else                    e.slot = filling[(scenario + position) % filling.size()];
+        e.good = choice % 4 != 3;
+        e.length = 64 + (scenario * 7 + position) % 1400;
+      end
+      EVENT_VERDICT: begin
+        e.source = position;
+        e.outcome = outcomes[choice % 4];
+        e.good = choice % 5 != 4;
+      end
+
+      // every position takes the same sequence in even scenarios
+      EVENT_ALLOCATE: begin
+        e.source = position;
+        pick = scenario % 2 == 0 ? (scenario / 2) % 11 : (scenario / 2 + position) % 11;
+        e.sequence_number = offsets[pick] < 0 ? 0 : next_sequence(expected, offsets[pick]);
+        e.final_request = offsets[pick] == 17;
+      end
+
+      // change the timers and the port, and sometimes disable
+      EVENT_CONFIG: begin
+        e.setting = setting(c, choice % 7 != 6, choice % 2 == 0 ? 0 : LONG_WAIT,
+                            choice % 3 != 1 ? variant_loss_wait(variant) :
+                            variant_loss_wait(variant) == 2 ? LONG_WAIT : 2,
+                            variant == ALL_EMPTY ? 2 : 0, variant != UNSEQUENCED,
+                            (c + (choice % 5 == 2)) % 4);
+      end
+      default: ;
+    endcase
+    return e;
+  endfunction
+
+  // An event whose follow-on is issued four cycles after it
+  function automatic event_t planner(int c, int variant, int scenario, int position, int filling [$]);
+    event_t e;
+    if (variant == HEAD_MISSING) return request(EVENT_SCAN, c);
+    if (variant == UNARMED) begin
+      e = request(EVENT_COMMIT, c);
+      e.slot = filling[position];
+      e.good = 1'b1;
+      e.length = 500 + position;
+      return e;
+    end
+    e = request(EVENT_CONFIG, c);
+    e.setting = setting(c, 1'b1, scenario % 2 == 0 ? 0 : LONG_WAIT, LONG_WAIT, 0, variant != UNSEQUENCED);
+    return e;
+  endfunction
+
+  function automatic bit fits(event_kind_e kinds [$], int variant);
+    int commits;
+    commits = 0;
+    foreach (kinds[i]) begin
+      commits += kinds[i] == EVENT_COMMIT;
+      if (kinds[i] == EVENT_FOLLOW_ON &&
+          !(variant inside {HEAD_PRESENT, HEAD_MISSING, UNSEQUENCED, UNARMED})) return 1'b0;
+      if (kinds[i] == EVENT_READ_DONE && variant inside {ALL_EMPTY, FIRST_ONLY}) return 1'b0;
+      if (kinds[i] == EVENT_COMMIT && variant == ALL_EMPTY) return 1'b0;
+    end
+    return variant != FIRST_ONLY || commits <= 1;
+  endfunction
+
+  // Issue the events of a scenario in consecutive cycles and check the context after it
+  task automatic run_scenario(int c, int variant, event_kind_e kinds [$], int scenario, string title = "",
+                              int focus = 0);
+    event_t timeline [7];
+    bit     used [7];
+    int     expected, first, errors_before, saved [$];
+    int     filling [$];
+    string  name;
+    bit     found;
+
+    name = title;
+    if (name == "") foreach (kinds[i]) name = {name, i == 0 ? "" : ", ", kinds[i].name()};
+    name = $sformatf("%s on a context with %s", name, variant_names[variant]);
+    errors_before = errors;
+    build_state(c, variant, expected);
+
+    for (int d = 0; d < SLOTS; d++) begin
+      int s;
+      s = (engine_reference::contexts[c].head + d) % SLOTS;
+      if (engine_reference::contexts[c].state[s] == SLOT_FILLING) filling.push_back(s);
+    end
+
+    // Place a follow-on's planner four cycles ahead of it
+    foreach (used[k]) used[k] = 1'b0;
+    first = 4;
+    foreach (kinds[i]) begin
+      if (kinds[i] == EVENT_FOLLOW_ON) begin
+        timeline[i] = planner(c, variant, scenario, i, filling);
+        used[i] = 1'b1;
+        if (i < first) first = i;
+      end else begin
+        timeline[i + 4] = scenario_request(c, variant, kinds[i], scenario, i, expected, filling, reading_slots[c]);
+        used[i + 4] = 1'b1;
+      end
+    end
+    if (focus != 0) focus_requests(focus, c, expected, filling, timeline);
+
+    // Forget the reads that the scenario ends
+    foreach (kinds[i]) begin
+      if (kinds[i] == EVENT_READ_DONE) begin
+        foreach (reading_slots[c][k]) begin
+          if (reading_slots[c][k] == timeline[i + 4].slot) begin
+            reading_slots[c].delete(k);
+            break;
+          end
+        end
+      end
+    end
+
+    // Raise each event for exactly its own cycle
+    take_log.delete();
+    for (int k = first; k < 4 + kinds.size(); k++) begin
+      @(negedge clk);
+      if (k > first && used[k - 1]) present(timeline[k - 1], 1'b0);
+      if (used[k]) present(timeline[k], 1'b1);
+      @(posedge clk);
+      if (used[k] && !accepted(timeline[k])) begin
+        fail($sformatf("%s: event %0d was not taken in its cycle", name, k - 4));
+        do @(posedge clk); while (!accepted(timeline[k]));
+      end
+    end
+    @(negedge clk);
+    if (used[3 + kinds.size()]) present(timeline[3 + kinds.size()], 1'b0);
+    settle();
+
+    // Check that the engine took them back to back
+    found = 1'b0;
+    for (int j = 0; j + kinds.size() <= take_log.size(); j++) begin
+      bit same;
+      same = 1'b1;
+      foreach (kinds[i])
+        if (take_log[j + i].ctx != c || take_log[j + i].kind != kinds[i] ||
+            take_log[j + i].cycle != take_log[j].cycle + i) same = 1'b0;
+      found |= same;
+    end
+    if (!found) begin
+      fail($sformatf("%s was not taken in consecutive cycles", name));
+    end else if (kinds.size() == 2) begin
+      covered_pairs[kinds[0]][kinds[1]]++;
+    end else begin
+      covered_triples[kinds[0]][kinds[1]][kinds[2]]++;
+    end
+
+    if (focus != 0) check_focus(focus, c, name);
+    saved = active;
+    active = '{c};
+    check_contexts();
+    active = saved;
+    if (errors != errors_before) $display("  in %s, context %0d", name, c);
+  endtask
+
+  // Read every slot left open and hand the context back to the normal drivers
+  task automatic end_batch(string name);
+    event_t e;
+    bit     open;
+    do begin
+      settle();
+      open = 1'b0;
+      foreach (active[k]) begin
+        while (reading_slots[active[k]].size() != 0) begin
+          e = request(EVENT_READ_DONE, active[k]);
+          e.source = active[k] % 4;
+          e.slot = reading_slots[active[k]].pop_front();
+          drive(e);
+          open = 1'b1;
+        end
+      end
+    end while (open);
+    manual = 1'b0;
+    finish_test(name);
+  endtask
+
+  // Every ordered pair or triple of event kinds on one context, on each start state it can meet
+  task automatic test_back_to_back_kinds(int length);
+    event_kind_e kinds [$];
+    int          scenario, next_context, batch, missing, done;
+    string       name;
+    name = length == 2 ? "back_to_back_pairs" : "back_to_back_triples";
+    scenario = 0;
+    batch = 0;
+    done = 0;
+    next_context = CONTEXTS;
+    for (int code = 0; code < (1 << (3 * length)); code++) begin
+      kinds.delete();
+      for (int i = length - 1; i >= 0; i--) kinds.push_back(event_kind_e'((code >> (3 * i)) & 7));
+      for (int variant = 0; variant < VARIANTS; variant++) begin
+        if (!fits(kinds, variant)) continue;
+
+        // Use a fresh context for each scenario, and restart when all are used
+        if (next_context == CONTEXTS) begin
+          if (batch != 0) end_batch($sformatf("%s_%0d", name, batch));
+          batch++;
+          restart();
+          manual = 1'b1;
+          next_context = 0;
+          $display("  %s: batch %0d from scenario %0d", name, batch, scenario);
+        end
+        run_scenario(next_context, variant, kinds, scenario);
+        active.push_back(next_context);
+        next_context++;
+        scenario++;
+      end
+    end
+
+    // Count the kinds that never met back to back
+    missing = 0;
+    for (int a = 0; a < 8; a++)
+      for (int b = 0; b < 8; b++)
+        if (length == 2) begin
+          done += covered_pairs[a][b] != 0;
+          missing += covered_pairs[a][b] == 0;
+        end else begin
+          for (int d = 0; d < 8; d++) begin
+            done += covered_triples[a][b][d] != 0;
+            missing += covered_triples[a][b][d] == 0;
+          end
+        end
+    $display("  %s: %0d scenarios, %0d of %0d orders taken back to back", name, scenario, done, done + missing);
+    if (missing != 0) fail($sformatf("%0d orders of event kinds never met back to back", missing));
+    end_batch($sformatf("%s_%0d", name, batch));
+  endtask
+
+  // Set the events of a focused case, whose answers the specification fixes
+  function automatic void focus_requests(int focus, int c, int expected, int filling [$], ref event_t timeline [7]);
+    for (int k = 4; k < 7; k++) timeline[k].final_request = 1'b0;
+    case (focus)
+      1: begin
+        timeline[4].sequence_number = next_sequence(expected, 16);
+        timeline[5].sequence_number = expected;
+      end
+      2, 5: begin
+        timeline[4].slot = filling[0];
+        timeline[4].good = 1'b1;
+        timeline[5].sequence_number = next_sequence(expected, focus == 2 ? 18 : 5);
+      end
+      3: begin
+        timeline[0].setting.jitter_delay = '0;
+        timeline[5].sequence_number = expected;
+      end
+      4: timeline[5].sequence_number = next_sequence(expected, 16);
+      7: begin
+        timeline[1].setting.jitter_delay = 16'(LONG_WAIT);
+        timeline[4].setting = setting(c, 1'b1, 0, LONG_WAIT, 0, 1'b1, (c + 1) % 4);
+      end
+      8: timeline[4].setting = setting(c, 1'b1, 0, LONG_WAIT, 0);
+      10: begin
+        timeline[4].setting = setting(c, 1'b0, 0, LONG_WAIT, 2);
+        timeline[5].setting = setting(c, 1'b1, 0, LONG_WAIT, 2, 1'b0);
+        timeline[6].sequence_number = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_focus(int focus, int c, string name);
+    alloc_outcome_e want;
+    int             source;
+    source = 1;
+    case (focus)
+      1:       want = ALLOC_RETRY;
+      3:       want = ALLOC_LATE;
+      6, 7, 8: source = -1;
+      10: begin
+        source = 2;
+        want = ALLOC_ACCEPT;
+      end
+      default: want = ALLOC_ACCEPT;
+    endcase
+    if (source >= 0 && manual_answer[source] != want)
+      fail($sformatf("%s: answer %s, expected %s", name, manual_answer[source].name(), want.name()));
+    if ((focus == 6 || focus == 8) && counted[c][CTX_CNT_SKIPPED] != 0)
+      fail($sformatf("%s: a head was skipped before its loss wait expired", name));
+
+    // Three releases of the setup, then the chain of both present slots
+    if (focus == 7 && counted[c][CTX_CNT_RELEASED] != 5)
+      fail($sformatf("%s: %0d releases, expected 5", name, counted[c][CTX_CNT_RELEASED]));
+  endfunction
+
+  task automatic test_back_to_back_focus();
+    restart();
+    manual = 1'b1;
+    run_scenario(1, ALL_EMPTY, '{EVENT_ALLOCATE, EVENT_ALLOCATE}, 0,
+                 "lap reservation at 16, then an arrival at 0 on its slot", 1);
+    run_scenario(2, LAP_PENDING, '{EVENT_COMMIT, EVENT_ALLOCATE}, 0,
+                 "lap commit moving the window by 2, then an arrival 18 ahead of the old head", 2);
+    run_scenario(3, HEAD_PRESENT, '{EVENT_FOLLOW_ON, EVENT_ALLOCATE}, 0,
+                 "release, then an arrival of the released sequence", 3);
+    run_scenario(4, HEAD_MISSING, '{EVENT_SCAN, EVENT_ALLOCATE}, 0,
+                 "skip of the missing head, then an arrival 16 ahead of it", 4);
+    run_scenario(5, FIRST_ONLY, '{EVENT_COMMIT, EVENT_ALLOCATE}, 0,
+                 "first commit, then an arrival 5 ahead of it", 5);
+    run_scenario(6, UNARMED, '{EVENT_FOLLOW_ON, EVENT_SCAN}, 0,
+                 "loss wait armed, then a scan", 6);
+    run_scenario(7, HEAD_PRESENT, '{EVENT_CONFIG, EVENT_FOLLOW_ON}, 1,
+                 "jitter delay 0 and a new port, then a release", 7);
+    run_scenario(8, HEAD_MISSING, '{EVENT_CONFIG, EVENT_SCAN}, 0,
+                 "loss wait lengthened, then a scan", 8);
+    run_scenario(9, UNSEQUENCED, '{EVENT_ALLOCATE, EVENT_ALLOCATE}, 0,
+                 "two arrivals", 9);
+    run_scenario(10, ALL_EMPTY, '{EVENT_CONFIG, EVENT_CONFIG, EVENT_ALLOCATE}, 0,
+                 "disable, enable unsequenced, then an arrival of sequence 0", 10);
+    active = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    end_batch("back_to_back_focus");
+  endtask
+
   // An arrival on a lap-reserved slot waits for the lap commit
   task automatic test_lap_hold();
     restart();
@@ -1478,6 +2055,7 @@ module tb_engine;
       reader(2);
       reader(3);
       scanner();
+      manual_reader();
     join_none
 
     if (selected("in_order")) test_in_order();
@@ -1497,6 +2075,9 @@ module tb_engine;
     if (selected("timer_wrap")) test_timer_wrap();
     if (selected("forwarding")) test_forwarding();
     if (selected("same_context")) test_same_context_line_rate();
+    if (selected("back_to_back")) test_back_to_back_kinds(2);
+    if (selected("back_to_back")) test_back_to_back_kinds(3);
+    if (selected("back_to_back")) test_back_to_back_focus();
     if (selected("lap_hold")) test_lap_hold();
     if (selected("resync")) test_resync();
     if (selected("murphi")) test_unsequenced_full_ring();

@@ -1,0 +1,83 @@
+# Run 15: routing congestion, router2 and the unit floorplan
+
+In rounds 1 to 3 (`runs/10-pnr-full-design.md`) most seeds did not finish
+routing with router1. This record gives the cause found in the router's and
+the placement's own figures, the fixes that followed, and the rounds that
+closed the image. Every run uses `--placer static` and one seed per run,
+side by side, on a machine that other jobs kept at a load of 15 to 35.
+
+## Cause
+
+Router1 was not stuck on a few nets. In round 3 seed 1 it routed 209,194
+arcs and still had 186,972 left after 2,011 s, ripping up about half of
+what it routed:
+
+    Info:      70000 |    21874      48125 |  426   574 |    186972|      56.87    2011.35|
+
+router2 with the same placement (commit 9b080f0, seed 1, `--threads 4`)
+negotiated the same overuse away in 78 passes and 310 s:
+
+    Info:     iter=1 wires=800852 overused=55207 overuse=66202 archfail=NA
+    Info:     iter=78 wires=846503 overused=0 overuse=0 archfail=0
+    Info: Router2 time 309.80s
+
+So the demand fits the device, and router1's arc-by-arc rip-up did not
+converge on it. `--tmg-ripup` with router2 removed the overuse too but kept
+ripping up 200 to 260 nets for timing after 250 passes; it was stopped after
+25 minutes and is not used.
+
+Where the demand comes from was read from a placement dump
+(`flow/dump_placement.py`, run by nextpnr before routing) with
+`scripts/congestion_map.py`, which spreads each net's half-perimeter over its
+bounding box and names the unit of every cell. The names are reliable only
+since synthesis keeps one module per unit instance until the end
+(`flow/synth.tcl`, commit 4e659d2): 35,443 LUT4 and 27,687 FF against
+34,386 and 27,201 when flattened first. Every cell in the placement
+pictures below is coloured by its unit.
+
+| Run | Commit, floorplan | Units in the hottest 200 tiles | Nets there |
+|---|---|---|---|
+| h1 | 4e659d2, RAMs of MACs and SRAM at the edges | return direction 60%, read path 5%, host 5%, engine 5% | read path `row_data`, return table entry, VLAN map read addresses, frame ring data |
+| A | ac15aa1, same | scanners 60% (four), host 7%, ingress 7% | scanner shadow RAM outputs and `early_data` |
+| B | ac15aa1, RAMs of each unit in one row stretch | scanner 3 and 2 50%, engine 22% | scanner shadow RAM outputs, engine `shadow_data` |
+| D1 | 78ce7d1, unit boxes and RAM rows | return direction 39%, trace 13% | return table, egress `head_row` |
+
+Block RAM is 181 of 208 sites in four rows (y 22, 46, 70 and 82). Left free,
+the placer spread the RAMs of the return direction over row 46 from x 19 to
+118 and those of one scanner over x 40 to 102, so their address and data
+buses crossed the die. The four scanners held 24 of those RAMs and about
+10,000 LUTs. The release timer change (commit 7a7b66d) cut each scanner to
+901 LUT4, 300 FF and 4 DP16KD, and the design went from 36,533 to 31,319
+LUT4 and from 181 to 173 block RAMs.
+
+## Paths that failed once routing finished
+
+| Clock | Worst path | Fix |
+|---|---|---|
+| clk_tx 103.2 MHz | an 11-deep XOR chain decoding the transmit frame count (9b080f0) | compare in Gray code (4e659d2), then in registers with the start held three cycles (713b8dd) |
+| clk_rx 124.5 MHz | async FIFO full through two subtractions into the RAM enable | full by pointer compare (4e659d2) |
+| clk_sram 112.3 MHz | SRAM 2 controller drawn out over 40 columns along its pins | controllers bound whole to a box at their control pins |
+| clk_rx 93.8 to 121.4 MHz | frame-start logic of a receive port pulled toward its Gray count's synchronizer in the core | MAC ports bound whole next to their pins |
+| clk_core 45.1 MHz | scanner queue, scan arbiter and the engine's RAM addresses in one cycle (22.2 ns) | two-entry buffer at the arbiter output (78ce7d1) |
+| clk_sram, out of context 188.9 MHz | DP16KD clock-to-output 4.26 ns plus route | block RAM output register (b09cb7f, 713b8dd) |
+
+## Rounds
+
+Round 5 compared the old floorplan with RAM row stretches for every unit,
+round 6 bound the MAC ports and SRAM controllers whole (`FLOORPLAN_RAM_ROWS`
+adds RAM row stretches for the middle units).
+
+| Run | Commit | Floorplan | Router2 | clk_core | clk_sram | clk_tx | receive | usb_clk |
+|---|---|---|---|---|---|---|---|---|
+| A seed 1 | ac15aa1 | RAMs at edges | 47 passes, 281 s | 50.54 | 122.97 | 131.03 | clk_rx[3] 121.37 | 72.08 |
+| B seed 1 | ac15aa1 | RAM rows | 44 passes, 328 s | 45.07 | 156.42 | 118.55 | clk_rx[0] 93.84 | 76.53 |
+| C1 seed 1 | 78ce7d1 | unit boxes | 315 s | 54.38 | 145.86 | 130.89 | clk_rx[2] 118.55 | 83.29 |
+| C2 seed 2 | 78ce7d1 | unit boxes | 280 s | 52.88 | 155.74 | 122.99 | all met, 128.9 or more | 83.19 |
+| D1 seed 1 | 78ce7d1 | unit boxes, RAM rows | 250 s | 50.75 | 156.20 | 122.14 | all met, 135.3 or more | 69.33 |
+
+Figures in MHz against 50, 150, 125, 125 and 60.
+
+## What was not checked
+
+The hold figures and crossing rows of rounds 5 and 6 come from the earlier
+crossing script, so they are not summarized here.
