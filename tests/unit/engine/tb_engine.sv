@@ -1357,7 +1357,7 @@ module tb_engine;
       end
       EVENT_SCAN: begin
         scan_req_valid = on;
-        scan_req = '{ctx: CTX_W'(e.ctx), skip: 1'b0};
+        scan_req = '{ctx: CTX_W'(e.ctx), slot: '0, scrub: 1'b0, skip: 1'b0};
       end
       EVENT_CONFIG: begin
         cfg_write_valid = on;
