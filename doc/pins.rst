@@ -163,15 +163,52 @@ and fails if that differs from the committed LPF. CI runs it as ``make pins``.
 Floorplan
 ---------
 
-The floorplan keeps each unit next to its pins. The network MACs and
-SRAM 0 with its controller belong at the left edge, the attachment MACs and
-SRAM 1 at the right edge and SRAM 2 along the top. The 96-bit ingress row
-path and the read return path cross between the two sides, and both are
-registered at their ends (the two-entry device buffers of the ingress path
-and the return FIFOs of the controllers).
+``flow/floorplan.py`` runs in nextpnr before placement and binds whole units
+to regions by the instance path that every cell name starts with. Synthesis
+keeps one module per unit instance until the end, so these names are
+reliable. The regions are given in tiles, x across from the left edge and y
+down from the top edge, and block RAM lies in four rows at y 22, 46, 70 and
+82.
 
-No placement constraint is applied yet, and the placer is free to put every
-unit anywhere. The first full place and route (``make pnr``) writes the
-placement picture ``placement.svg`` into the seed's build folder, which will
-show where the units landed. Its record in ``runs/`` will say whether any
-region constraint is needed.
+.. list-table:: Floorplan regions
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x, y)
+     - Units
+     - Reason
+   * - ``sram_left``
+     - 1 to 14, 1 to 22
+     - SRAM 0 controller
+     - beside the control and address pins of SRAM 0, which start at y 11
+   * - ``sram_top``
+     - 34 to 58, 1 to 22
+     - SRAM 2 controller
+     - at the middle of the address pins of SRAM 2 on the top edge
+   * - ``sram_right``
+     - 112 to 125, 1 to 22
+     - SRAM 1 controller
+     - beside the control and address pins of SRAM 1
+   * - ``port_left_0`` to ``port_left_3``
+     - columns 1 to 34, rows around y 23 to 68
+     - network receive and transmit port *n*
+     - next to the port's RGMII pins and the RAM row nearest to them
+   * - ``port_right_0`` to ``port_right_3``
+     - columns 92 to 125, rows around y 23 to 68
+     - attachment receive and transmit port *n*
+     - as for the network ports
+
+The data pins of each SRAM spread along a whole edge, and an unbound
+controller was drawn out over 40 columns and missed the SRAM clock. An
+unbound receive port let its frame-start logic follow its Gray count toward
+the synchronizer in the core and missed its receive clock. The classifiers,
+the ingress and read paths, the engine, the release unit, the return
+direction, the host and trace capture are left free. Binding their block
+RAMs to row stretches pulled the engine's RAMs 40 rows away from its logic
+and missed the core clock, so it is not done. The 96-bit ingress row path
+and the read return path cross between the two sides, and both are
+registered at their ends (the two-entry device buffers of the ingress path
+and the return FIFOs of the controllers). The script fails if a region
+binds nothing or holds more block RAMs than it has sites. The run record
+``runs/15-congestion-and-closure.md`` gives the rounds that chose these
+regions and the placement picture of the closing run.
