@@ -434,13 +434,10 @@ The VLAN maps take 3 block RAMs per port (4,096 entries of 10 bits as three
 Resources
 ~~~~~~~~~
 
-The figures below come from the out-of-context runs of each unit
-(``scripts/run_ooc.py``, seed 1, clocks a third above their real
-frequency), recorded in ``runs/03-out-of-context.md`` and, for the return
-direction, trace capture, the host and the memory path as they are now, in
-``runs/09-netlist-smoke-and-new-units.md``, and for the engine and the
-scanner with the release timer in ``runs/12-release-timer-out-of-context.md``.
-LUT4 is the count of TRELLIS_COMB cells.
+The figures below come from the out-of-context runs of each unit at commit
+b27bfcd (``make ooc``, seed 1, clocks a third above their real frequency,
+every unit met), recorded in ``runs/15-congestion-and-closure.md``. LUT4 is
+the count of TRELLIS_COMB cells.
 
 .. list-table:: Resources per unit against the plan
    :header-rows: 1
@@ -454,22 +451,22 @@ LUT4 is the count of TRELLIS_COMB cells.
      - Plan RAMs
    * - MAC receive
      - 8
-     - 840 each
-     - 572 each
+     - 1,042 each
+     - 706 each
      - 4 (network) or 2 (attachment) each
      -
      -
    * - MAC transmit
      - 8
-     - 555 each
-     - 463 each
+     - 579 each
+     - 478 each
      - 2 each
      -
      -
    * - MACs together
      -
-     - 11,160
-     - 8,280
+     - 12,968
+     - 9,472
      - 40
      - 16,000
      - 32
@@ -482,8 +479,8 @@ LUT4 is the count of TRELLIS_COMB cells.
      - 8
    * - SRAM controller
      - 3
-     - 569 each
-     - 727 each
+     - 575 each
+     - 758 each
      - 4 each
      -
      -
@@ -503,22 +500,22 @@ LUT4 is the count of TRELLIS_COMB cells.
      -
    * - memory path together
      -
-     - 2,778
-     - 2,331
+     - 2,796
+     - 2,424
      - 12
      - 4,500
      - 12
    * - sequence engine
      - 1
-     - 3,328
-     - 1,715
+     - 3,617
+     - 1,721
      - 21
      - 4,000
      - 21
    * - scanner
      - 4
-     - 901 each
-     - 300 each
+     - 953 each
+     - 338 each
      - 4 each
      -
      -
@@ -538,44 +535,45 @@ LUT4 is the count of TRELLIS_COMB cells.
      -
    * - release together
      -
-     - 6,812
-     - 1,836
+     - 7,020
+     - 1,988
      - 32
      - 8,000
      - 8
    * - return direction
-     - 1 (4 encapsulators)
-     - 7,613
-     - 3,435
+     - 1 (4 encapsulators of 1,301)
+     - 8,415
+     - 4,305
      - 22
      - 6,000
      - 12
    * - host bus and statistics
      - 1
-     - 6,018
-     - 2,326
+     - 6,416
+     - 2,329
      - 10
      - 3,000
      - 5
    * - trace capture and bridge
      - 1
-     - 2,658
-     - 1,128
+     - 2,722
+     - 1,136
      - 32
      - 2,500
      - 32
 
-The units add up to about 45,200 LUT4 and 173 DP16KD against 51,000 LUTs
-and 122 block RAMs planned. Logic as a whole is under the plan, although the
-host takes twice its estimate and the return direction 27% more, because the
-MACs, the classifiers and the release unit take less. Block RAM
-is 51 over the plan, mostly in the scanners'
-timer shadows (16 against 8), the egress readers' row buffers (12), the
-2,048-word network receive FIFOs (8 more), the return direction's frame
-buffers (8) and the network transmit FIFOs, which the plan counted with the
-MACs. The whole design's figures after packing are in the place and route
-record in ``runs/``. The host figures are the first place to recover more
-block RAM.
+The units add up to about 48,800 LUT4 and 173 DP16KD against 51,000 LUTs
+and 122 block RAMs planned. Logic as a whole is under the plan. The host
+takes about twice its estimate, because every unit's counters are kept in
+flip-flops behind a register mux narrowed per unit, and the return
+direction takes 40% more, because each encapsulator buffers whole frames,
+holds a 4,096-entry VLAN map and copies every header field at the frame end.
+Block RAM is 51 over the plan, mostly in the release unit (32 against 8:
+the scanners' deadline shadows, 16, the egress readers' row buffers, 12, and
+the release queues, 4), the 2,048-word network receive FIFOs (8 more than
+the plan's MAC figure) and the return direction's frame buffers and VLAN
+maps (10 more). The whole design's figures after packing are in the place
+and route record.
 
 Pins
 ~~~~

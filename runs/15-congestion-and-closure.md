@@ -74,10 +74,43 @@ adds RAM row stretches for the middle units).
 | C1 seed 1 | 78ce7d1 | unit boxes | 315 s | 54.38 | 145.86 | 130.89 | clk_rx[2] 118.55 | 83.29 |
 | C2 seed 2 | 78ce7d1 | unit boxes | 280 s | 52.88 | 155.74 | 122.99 | all met, 128.9 or more | 83.19 |
 | D1 seed 1 | 78ce7d1 | unit boxes, RAM rows | 250 s | 50.75 | 156.20 | 122.14 | all met, 135.3 or more | 69.33 |
+| E1 seed 1 | 61e62bf | unit boxes | 299 s | 52.55 | 144.20 | 145.73 | all met, 134.4 or more | 87.44 |
+| E2 seed 2 | 61e62bf | unit boxes | 274 s | 54.77 | 148.65 | 148.04 | all met, 129.0 or more | 86.99 |
+| F1 seed 1 | 61e62bf | unit boxes, RAM rows | 255 s | 49.49 | 160.08 | 152.79 | all met, 133.0 or more | 75.48 |
 
-Figures in MHz against 50, 150, 125, 125 and 60.
+Figures in MHz against 50, 150, 125, 125 and 60. Round 7 (61e62bf) has the
+smaller scanners and the registered transmit start, which lifted clk_tx from
+122 to 146 to 153 MHz. Its two seeds with unit boxes missed only clk_sram,
+on the SRAM command queue's pop behind the read issue (6.73 ns in seed 2),
+which 713b8dd removes. The seed with RAM rows missed only clk_core: the
+engine's event selection reached its descriptor RAM, bound to row 70, over
+4.62 ns of routing from logic placed near row 22, so RAM rows were dropped.
 
 ## What was not checked
 
 The hold figures and crossing rows of rounds 5 and 6 come from the earlier
 crossing script, so they are not summarized here.
+
+## Every unit out of context, b27bfcd
+
+`make ooc` (seed 1, clocks a third above their real frequency, four units
+at a time) met every clock of every unit:
+
+    ooc: pwe_rx_port          1042    706      2  clk_core 114.2/67  clk_rx 188.7/167  met
+    ooc: pwe_tx_port           579    478      2  clk_core 233.3/67  clk_tx 194.9/167  met
+    ooc: pwe_classifier       1200    817      1  clk_core 96.7/67  met
+    ooc: pwe_sram_ctrl         575    758      4  clk_core 236.9/67  clk_sram 225.8/200  met
+    ooc: pwe_ingress_path      813     35      0  clk 109.3/67  met
+    ooc: pwe_read_path         258    115      0  clk 148.7/67  met
+    ooc: pwe_engine           3617   1721     21  clk 69.6/67  met
+    ooc: pwe_scanner           953    338      4  clk 77.6/67  met
+    ooc: pwe_egress_reader     763    147      3  clk 83.7/67  met
+    ooc: pwe_release_queue      39     12      1  clk 229.5/67  met
+    ooc: pwe_encapsulator     1301    920      5  clk 123.5/67  met
+    ooc: pwe_return           8415   4305     22  clk_core 89.6/67  met
+    ooc: pwe_host             6416   2329     10  clk_core 103.5/67  met
+    ooc: pwe_trace            2722   1136     32  clk_core 75.3/67  clk_usb 108.2/80  met
+    14 passed, 0 failed
+
+The engine keeps the least margin (69.6 MHz against 66.7), on its decide
+stage after the forwarding.
