@@ -210,7 +210,7 @@ arrive out of order.
      - frame dropped at admission, burst lost to a reset, preamble fault (MAC counters 4, 10 and 11), one synchronizer each
      - toggle pulse synchronizer, pulses at least 16 receive cycles apart
      - 8 ns
-     - ``rx_port[*].port.drop_to_core.* -> rx_port[*].port.drop_to_core.sync.chain*``
+     - ``rx_port[*].port.line_event[*].to_core.* -> rx_port[*].port.line_event[*].to_core.sync.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
      - count of frames taken up (12 bits network, 11 bits attachment)
@@ -234,7 +234,7 @@ arrive out of order.
      - port reset request, supervisor divider reset
      - asynchronous assert, two-flop release
      - none, reset input
-     - ``* -> rx_port[*].port.rx_reset.chain*`` ``* -> rx_port[*].port.drop_to_core.source_rst_n*`` ``* -> rx_port[*].port.supervisor.alive_reset.chain*``
+     - ``* -> rx_port[*].port.rx_reset.chain*`` ``* -> rx_port[*].port.fifo.read_gray_to_write.rst_n*`` ``* -> rx_port[*].port.supervisor.alive_reset.chain*``
    * - ``clk_core``
      - ``clk_tx``
      - transmit FIFO write pointer (11 bits)
@@ -276,7 +276,7 @@ arrive out of order.
      - per-frame transmit report (length, bad FCS), held for a frame time
      - sampled on the report pulse
      - 8 ns
-     - ``tx_port[*].port.report_* -> tx_port[*].port.*`` ``tx_port[*].port.report_* -> egress[*].reader.*`` ``tx_port[*].port.report_* -> return_path.network[*].port.*``
+     - ``tx_port[*].port.sent_* -> tx_port[*].port.counters*``
    * - ``clk_core``
      - ``clk_tx``
      - core reset of the transmit report, which a port reset does not clear
@@ -342,7 +342,7 @@ arrive out of order.
      - capture view (state, first record, trigger position and flags, arm and command done)
      - held stable while a toggle announces it, toggle on two flops
      - 16.7 ns
-     - ``trace.capture.view* -> trace.*`` ``trace.capture.view* -> usb_*``
+     - ``trace.capture.view* -> trace.*``
    * - ``clk_usb``
      - ``clk_core``
      - view answer, arm answer
@@ -360,13 +360,13 @@ arrive out of order.
      - bridge command (arm, disarm, trigger), its 2-bit code held stable
      - toggle, two flops
      - 16.7 ns
-     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.capture.command_* -> trace.*`` ``trace.capture.command_* -> host.registers.*``
+     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.bridge.command_code* -> trace.*``
    * - ``clk_tx``
      - ``clk_core``
      - transmit report into trace capture (length, bad FCS)
      - sampled on the report pulse, as the counters do
      - 8 ns
-     - ``tx_port[*].port.report_* -> trace.capture.*``
+     - ``tx_port[*].port.sent_* -> trace.capture.*``
    * - ``clk_core``
      - ``clk_usb``
      - ``PORT_RESET[16]``
@@ -488,7 +488,7 @@ that logic cannot glitch.
 
    * - Report rows
      - Proof
-   * - ``* -> usb_reset_state.chain*``
+   * - ``* -> usb_reset_state.chain*`` ``* -> trace.usb_reset_to_core.chain*``
      - The LUT inverts the last flop of the USB reset synchronizer and has no other input, so its output changes exactly once for each change of that flop.
 
 Hold

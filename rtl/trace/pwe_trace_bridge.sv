@@ -26,6 +26,7 @@ module pwe_trace_bridge
   input  logic                 arm_request,
   output logic                 arm_answer,
   output logic                 command_toggle,
+  (* fsm_encoding = "none" *)
   output bridge_command_e      command_code
 );
 
