@@ -399,6 +399,119 @@ at a different point of the sweep for each context. The checker applies the
 and prints the number of frames checked and the worst figure. The partial
 full-length run is in ``runs/05-full-length-partial.md``.
 
+Model bounds
+~~~~~~~~~~~~
+
+The reference model does not time the RTL to the cycle. It draws each
+latency below between a least and a greatest value, and a case is kept only
+if every draw gives the same frames, reads and counters. Each bound is
+counted from the RTL in cycles of the clock named, with the worst wait
+behind other traffic. Clock phases between domains are taken at their
+worst, and the figures are rounded outward. The values sit in
+``model/pwe_model/constants.py``.
+
+.. list-table:: Latency bounds of the reference model
+   :header-rows: 1
+
+   * - Bound
+     - From, to
+     - RTL path
+     - Least
+     - Greatest
+     - Derivation
+   * - ``alloc``
+     - last header byte on the wire, or the end of the previous frame's
+       drain, to the allocation answer
+     - ``pwe_rx_port``, ``pwe_async_fifo``, ``pwe_classifier`` (walk to
+       ``REQUEST``), ``pwe_engine`` stages A to R
+     - 0.14 µs
+     - 0.70 µs
+     - The word closing the header is written 6 to 8 rx cycles after its
+       last byte, because the MAC holds 4 bytes back for the FCS. It
+       crosses in 1 rx and 4 to 5 core cycles and is answered 4 core
+       cycles after the request. The engine serves read dones, commits and
+       verdicts ahead of allocations and the four classifiers round robin,
+       so a request can wait for 4 read dones, 4 commits, 4 verdicts, 3
+       allocations and 4 cycles of follow-on room, 19 cycles in all.
+   * - ``commit``
+     - last byte on the wire, or the end of the drain, to the commit at
+       engine stage C
+     - ``pwe_rx_port``, ``pwe_classifier`` (``TAIL``), ``pwe_ingress_path``,
+       ``pwe_sram_ctrl`` markers, ``pwe_engine``
+     - 0.30 µs
+     - 0.90 µs
+     - Without other traffic the path takes about 17 core and 8 rx or sram
+       cycles (0.34 µs). The greatest value is latency steps 1 to 3 above
+       (0.74 µs) plus 4 read dones ahead of the commit and stages A to C
+       (6 cycles).
+   * - ``read``
+     - release to the first row back at the egress reader
+     - ``pwe_release_queue``, ``pwe_egress_reader``, ``pwe_read_path``,
+       ``pwe_sram_ctrl``
+     - 0.20 µs
+     - 1.21 µs
+     - Latency steps 5 to 7 above, with three other readers' bursts of 16
+       rows ahead at the row join. Without them the read command crosses
+       to the sram clock, the NoBL pipeline and capture take 4 sram cycles
+       and the rows cross back, about 13 core cycles.
+   * - ``host``
+     - last SPI clock edge of a write, or of the dummy byte of a read, to
+       its effect
+     - ``pwe_spi_slave``, ``pwe_registers``, ``pwe_return_table``
+     - 0.04 µs
+     - 0.44 µs
+     - SCK passes a two-flop synchronizer and the request is registered, 2
+       to 4 core cycles. The return table serves the host and eight users
+       two cycles each, so a write of ``CTX_RETURN``, ``VLAN_MAP`` or a
+       header register can wait 18 cycles more.
+   * - ``config``
+     - the same, for ``CTX_CONFIG``, ``CTX_TIMERS`` and ``CTX_STATUS``
+     - ``pwe_spi_slave``, ``pwe_context_registers``, ``pwe_engine``
+     - 0.10 µs
+     - 0.60 µs
+     - 5 core cycles to the engine and 2 stages. The engine takes the
+       request only in a cycle in which no other event is offered, which
+       the RTL does not bound (see the README, known issues). The
+       greatest value allows 22 such cycles, which is assumed.
+   * - ``clock_loss``
+     - receive clock stop to the port reset
+     - ``pwe_rx_clock_supervisor``, ``pwe_rx_port``
+     - 1.95 µs
+     - 2.10 µs
+     - The divided clock toggles every 16 rx cycles (128 ns), so its last
+       toggle is up to 128 ns before the stop. It is seen 2 to 3 core
+       cycles later, the port is declared lost 100 cycles after that, and
+       the port enable falls 2 cycles later.
+   * - ``clock_back``
+     - receive clock restart to the port release
+     - ``pwe_rx_clock_supervisor``, ``pwe_rx_port``
+     - 100.09 µs
+     - 100.26 µs
+     - The first toggle comes 1 to 16 rx cycles after the restart. The
+       supervisor counts 5,000 core cycles without a gap and 4 cycles of
+       synchronizer and registers, and the port reset leaves the rx domain
+       through 2 rx flops.
+   * - ``reset_end``
+     - ``PORT_RESET`` bit cleared to the port taking frames
+     - ``pwe_rx_port``, ``pwe_reset_sync``
+     - 0.02 µs
+     - 0.06 µs
+     - The port enable is registered in 1 core cycle and released into the
+       rx domain through 2 rx flops.
+
+The bounds of the return direction (``encap_end``, ``grant`` and
+``net_start``), the room of an attachment port (``hold``) and the bridge
+command latency keep their earlier values and have not yet been counted
+from the RTL in this way.
+
+The model starts the header walk of a frame only once the previous frame of
+the port has drained, at one word per core cycle, because the classifier
+reads the words in order. When four ports drain a backlog at once, the
+ingress arbiter gives each port one row in four cycles, which is 0.75 words
+per cycle. The model does not slow the drain for that, so a case that holds
+an allocation on several ports at once can see the RTL later than the
+model.
+
 Return direction
 ~~~~~~~~~~~~~~~~
 

@@ -76,7 +76,8 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
    * - ``read ADDRESS VALUE``
      - expected result of the next ``read`` record, in file order
    * - ``counter ADDRESS VALUE``
-     - register read at the end and its value
+     - register read at the end and its value, or ``LOW..HIGH`` for a counter
+       that the checker bounds (see `Classifier counter 13`_)
    * - ``latency_limit NS``
      - largest allowed time from LAST_IN to the first byte out, beyond the context's jitter delay. The checker prints how many frames it checked and the worst time beyond the delay
    * - ``trace_response COMMAND COUNT STATE LEFT POSITION START``
@@ -105,6 +106,22 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - bytes that the design sent through the bridge, the first at FIRST. A pause of more than 1 µs starts a new record
    * - ``error TEXT``
      - a model on the pins saw a protocol, timing or contention fault
+
+Classifier counter 13
+---------------------
+
+Classifier counter 13 counts packets that waited for an allocation retry.
+A retry happens when an arrival meets a slot that is still being read, a
+pending first packet or a pending lap reservation, and whether it meets one
+depends on the exact read, commit and allocation latencies, while the
+packet's outcome does not. The counter is therefore bounded, not compared
+exactly. The model writes the least and greatest value of its nominal and
+corner runs as ``counter ADDRESS LOW..HIGH``, and the checker fails a value
+outside that range. Where every run agrees, the counter is compared exactly.
+Note that the corner runs sample the latency bounds, so the range is only as
+wide as the runs found it. The full-length case takes the range from a
+shortened copy, which says nothing of the whole run, so there the counter is
+left as a comment.
 
 Full-length run
 ---------------

@@ -412,6 +412,12 @@ def main():
             report.fail(f"counter {address:#08x} not read")
         elif observed.counters[address] != value:
             report.fail(f"counter {address:#08x} is {observed.counters[address]}, expected {value}")
+    for address, low, high in expect.counter_ranges:
+        if address not in observed.counters:
+            report.fail(f"counter {address:#08x} not read")
+        elif not low <= observed.counters[address] <= high:
+            report.fail(f"counter {address:#08x} is {observed.counters[address]}, expected "
+                        f"{low} to {high}")
     for address, base, kind, contexts in expect.observed_counters:
         sent = sum(tally[context][0] for context in contexts)
         sent_bytes = sum(tally[context][1] for context in contexts)
@@ -428,7 +434,8 @@ def main():
         if seen_address != address or seen_value != value:
             report.fail(f"observed line {line}: read {seen_address:#08x} gives {seen_value:#x}, "
                         f"expected {address:#08x} {value:#x}")
-    report.note(f"compared {len(expect.counters) + len(expect.observed_counters)} counters "
+    compared = len(expect.counters) + len(expect.counter_ranges) + len(expect.observed_counters)
+    report.note(f"compared {compared} counters "
                 f"and {len(expect.reads)} reads")
     check_trace(report, expect, observed)
 

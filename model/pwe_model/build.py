@@ -3,6 +3,7 @@
 from . import constants as c
 from .frames import TPID_VLAN, control_word, mac_bytes, payload_bytes, pw_frame
 from .records import format_time, parse_stimulus_text
+from .simulator import engine_address
 
 LABEL_BASE = 0x1000
 
@@ -65,7 +66,8 @@ class CaseBuilder:
             self.records.append((time, f"write {format_time(time)} {address:#08x} {data:#010x}"))
         else:
             self.records.append((time, f"read {format_time(time)} {address:#08x}"))
-        return start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS
+        kind = "config" if engine_address(address) else "host"
+        return start + bits * c.SPI_BIT_NS + c.BOUNDS[kind][1]
 
     def write(self, address, data, time=0.0):
         """returns the latest time at which the write has taken effect"""

@@ -14,8 +14,8 @@ ORDER_MARGIN_NS = 1000
 STAMP_BASE = 7 * 50 + 13
 
 # How many packets waited for an allocation retry depends on the latencies
-# even where every frame and every other counter does not, so a case may
-# leave it unchecked.
+# even where every frame and every other counter does not, so a case bounds
+# it by the least and greatest value of its timing runs.
 TIMING_COUNTERS = {c.REG_CLASS_COUNTERS + 64 * port + 4 * c.CLS_RETRIED
                    for port in range(c.NET_PORTS)}
 DEFAULT_LATENCY_LIMIT_NS = 5000
@@ -54,6 +54,8 @@ class Outcome:
         self.ambiguities = []
         self.unsupported = list(result.unsupported)
         self.free_counters = set()
+        self.counter_ranges = {address: (value, value) for address, value in result.counters
+                               if address in TIMING_COUNTERS}
 
     @property
     def valid(self):
@@ -89,8 +91,10 @@ def compare(outcome, timing, other, limit=20):
             found.append(f"[{timing.name}] {text}")
     counters = dict(other.counters)
     for address, value in nominal.counters:
-        if counters.get(address) != value and address in TIMING_COUNTERS:
-            outcome.free_counters.add(address)
+        if address in TIMING_COUNTERS and counters.get(address) is not None:
+            low, high = outcome.counter_ranges[address]
+            theirs = counters[address]
+            outcome.counter_ranges[address] = (min(low, theirs), max(high, theirs))
         elif counters.get(address) != value:
             found.append(f"[{timing.name}] counter {address:#08x} is {value} nominal, "
                          f"{counters.get(address)} here")
@@ -172,7 +176,8 @@ def run_streams(records, probe_count=2000):
     outcome = run_records(records, check=False, keep_frames=False)
     outcome.ambiguities += [f"probe of {probe_count} packets: {text}" for text in checked.ambiguities]
     outcome.unsupported += [f"probe of {probe_count} packets: {text}" for text in checked.unsupported]
-    outcome.free_counters |= checked.free_counters
+    outcome.free_counters |= {address for address, (low, high) in checked.counter_ranges.items()
+                              if low != high}
     outcome.runs += checked.runs
     return outcome
 
@@ -208,8 +213,11 @@ def expect_lines(outcome, latency_limit=DEFAULT_LATENCY_LIMIT_NS):
     for index, offset, fields in result.trace_window:
         lines.append(f"trace_record {index} {offset} " + " ".join(str(f) for f in fields))
     for address, value in result.counters:
+        low, high = outcome.counter_ranges.get(address, (value, value))
         if address in outcome.free_counters:
             lines.append(f"# counter {address:#08x} depends on latencies, nominal {value}")
+        elif low != high:
+            lines.append(f"counter {address:#08x} {low}..{high}")
         else:
             lines.append(f"counter {address:#08x} {value}")
     for address, base, kind, contexts in result.observed_counters:

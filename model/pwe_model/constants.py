@@ -36,20 +36,23 @@ SWEEP_NS = SWEEP_ROWS * CORE_CYCLE_NS
 # Bounds of the latencies the RTL may take, in ns. Every event time of the
 # model is drawn inside these bounds. The nominal run takes the middle, and
 # the corner runs of the ambiguity check take the ends and random points.
-ALLOC_MIN_NS = 100        # header end to allocation decision
-ALLOC_MAX_NS = 1000
-COMMIT_MIN_NS = 200       # last byte in to commit in the engine
-COMMIT_MAX_NS = 2000
-READ_MIN_NS = 100         # release to the first row back, idle port
-READ_MAX_NS = 1000
-HOST_MIN_NS = 0           # last SPI bit of a write to its effect
-HOST_MAX_NS = 200
-CLOCK_LOSS_MIN_NS = 2000  # last receive clock edge to port reset
+# The Budgets guide (Model bounds) derives each one from the RTL.
+ALLOC_MIN_NS = 140        # header end, or end of the previous drain, to allocation decision
+ALLOC_MAX_NS = 700
+COMMIT_MIN_NS = 300       # last byte in, or end of the drain, to commit in the engine
+COMMIT_MAX_NS = 900
+READ_MIN_NS = 200         # release to the first row back, idle port
+READ_MAX_NS = 1210
+HOST_MIN_NS = 40          # last SPI bit of a write to its effect
+HOST_MAX_NS = 440
+CONFIG_MIN_NS = 100       # last SPI bit of a CTX_CONFIG or CTX_TIMERS write to its effect
+CONFIG_MAX_NS = 600
+CLOCK_LOSS_MIN_NS = 1950  # receive clock stop to port reset
 CLOCK_LOSS_MAX_NS = 2100
-CLOCK_BACK_MIN_NS = 100000  # clock back to port release
-CLOCK_BACK_MAX_NS = 102000
-RESET_END_MIN_NS = 0      # PORT_RESET cleared to port accepting
-RESET_END_MAX_NS = 200
+CLOCK_BACK_MIN_NS = 100090  # clock back to port release
+CLOCK_BACK_MAX_NS = 100260
+RESET_END_MIN_NS = 20     # PORT_RESET cleared to port accepting
+RESET_END_MAX_NS = 60
 CLOCK_STOP_MARGIN_NS = 100  # frame start kept this far from a clock stop or restart
 ENCAP_END_MIN_NS = 100    # last byte into an attachment port to the encapsulator's decision
 ENCAP_END_MAX_NS = 1000
@@ -69,6 +72,7 @@ BOUNDS = {
     "commit": (COMMIT_MIN_NS, COMMIT_MAX_NS),
     "read": (READ_MIN_NS, READ_MAX_NS),
     "host": (HOST_MIN_NS, HOST_MAX_NS),
+    "config": (CONFIG_MIN_NS, CONFIG_MAX_NS),
     "clock_loss": (CLOCK_LOSS_MIN_NS, CLOCK_LOSS_MAX_NS),
     "clock_back": (CLOCK_BACK_MIN_NS, CLOCK_BACK_MAX_NS),
     "reset_end": (RESET_END_MIN_NS, RESET_END_MAX_NS),

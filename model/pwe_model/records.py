@@ -187,6 +187,7 @@ class Expect:
     digests: dict = field(default_factory=dict)
     net_digests: dict = field(default_factory=dict)
     counters: list = field(default_factory=list)
+    counter_ranges: list = field(default_factory=list)
     observed_counters: list = field(default_factory=list)
     reads: list = field(default_factory=list)
     latency_limit: float = None
@@ -217,6 +218,11 @@ def read_expect(path):
                 expect.digests[parse_number(fields[1])] = (parse_number(fields[2]), fields[3])
             elif kind == "net_digest" and len(fields) == 4:
                 expect.net_digests[parse_port(fields[1])] = (parse_number(fields[2]), fields[3])
+            elif kind == "counter" and len(fields) == 3 and ".." in fields[2]:
+                low, high = (parse_number(text) for text in fields[2].split("..", 1))
+                if low > high:
+                    raise RecordError(f"counter range {fields[2]} is empty")
+                expect.counter_ranges.append((parse_number(fields[1]), low, high))
             elif kind == "counter" and len(fields) == 3:
                 expect.counters.append((parse_number(fields[1]), parse_number(fields[2])))
             elif kind == "read" and len(fields) == 3:

@@ -163,6 +163,12 @@ def context_table_address(address):
             or c.REG_CONTEXT_COUNTERS <= address < c.REG_CONTEXT_COUNTERS + 32 * c.CONTEXTS)
 
 
+def engine_address(address):
+    """CTX_CONFIG, CTX_TIMERS and CTX_STATUS, which wait for a free engine cycle"""
+    return (c.REG_CONTEXT <= address < c.REG_CONTEXT + 16 * c.CONTEXTS
+            and (address - c.REG_CONTEXT) % 16 != 8)
+
+
 def map_address(address):
     return c.REG_VLAN_MAP <= address < c.REG_VLAN_MAP + 16384 * c.ATT_PORTS
 
@@ -342,10 +348,11 @@ class Simulator:
                 start = max(record.time, host_free)
                 bits = c.SPI_WRITE_BITS if record.kind == "write" else c.SPI_READ_BITS
                 host_free = start + bits * c.SPI_BIT_NS + c.SPI_GAP_NS
+                kind = "config" if engine_address(record.address) else "host"
+                low, high = c.BOUNDS[kind]
                 if record.kind == "write":
-                    effect = start + bits * c.SPI_BIT_NS + self.timing.draw("host")
-                    window = (start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
-                              start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                    effect = start + bits * c.SPI_BIT_NS + self.timing.draw(kind)
+                    window = (start + bits * c.SPI_BIT_NS + low, start + bits * c.SPI_BIT_NS + high)
                     phase = self.write_clear_phase(record.address, window)
                     if phase == "ambiguous":
                         self.unsupported(f"line {record.line}: write of {record.address:#08x} "
@@ -357,8 +364,7 @@ class Simulator:
                     if c.REG_TRACE_COMMAND <= record.address < c.REG_TRACE_END:
                         self.capture.used = True
                         self.at(effect, self.trace_write, record.address, record.data,
-                                start + bits * c.SPI_BIT_NS + c.HOST_MIN_NS,
-                                start + bits * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                                *window)
                     else:
                         self.at(effect, self.host_write, record.address, record.data)
                     self.returns.write_windows.append((window, record.address, record.data))
@@ -379,14 +385,14 @@ class Simulator:
                         if record.address == c.REG_PORT_MAC + 16 * port + 4:
                             mac_low[port] = record.data
                 else:
-                    sample = start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + self.timing.draw("host")
+                    sample = start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + self.timing.draw(kind)
                     self.returns.read_windows.append(
-                        ((start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MIN_NS,
-                          start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MAX_NS),
+                        ((start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + low,
+                          start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + high),
                          record.address))
                     self.result.reads.append([record.address, None])
-                    request = (start + c.SPI_READ_REQUEST_BITS * c.SPI_BIT_NS + c.HOST_MIN_NS,
-                               start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + c.HOST_MAX_NS)
+                    request = (start + c.SPI_READ_REQUEST_BITS * c.SPI_BIT_NS + low,
+                               start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + high)
                     phases = (clear_phase(request, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS),
                               clear_phase(request, c.MAP_CLEAR_MIN_NS, c.MAP_CLEAR_MAX_NS))
                     self.at(sample, self.host_read, len(self.result.reads) - 1, record.address,
@@ -903,7 +909,9 @@ class Simulator:
         packet.drain_from = max(time, receive.drained)
         done = max(packet.end, packet.drain_from + packet.stored * c.FIFO_READ_NS_PER_BYTE)
         receive.drained = done
-        receive.free = time + c.CORE_CYCLE_NS
+        # The RTL walks the next header only after the last word of this
+        # frame, so a backlog behind a hold delays it by the drain.
+        receive.free = max(time + c.CORE_CYCLE_NS, done)
         self.at(done, self.packet_end, packet)
         self.classifier_next(packet.port)
 

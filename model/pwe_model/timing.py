@@ -42,7 +42,7 @@ class Timing:
 
 
 RETURN_KINDS = ("encap_end", "grant", "net_start")
-KINDS = ("alloc", "commit", "read", "host", "clock_loss", "clock_back", "reset_end", "hold",
+KINDS = ("alloc", "commit", "read", "host", "config", "clock_loss", "clock_back", "reset_end", "hold",
          "encap_end", "grant", "net_start")
 
 
@@ -52,7 +52,7 @@ def corners(random_runs=6, seed=1):
     runs.append(Timing("all min", {k: "min" for k in KINDS}))
     runs.append(Timing("all max", {k: "max" for k in KINDS}, tick_phase=999.0,
                        scan_phase=(1270.0,) * 4))
-    for kind in ("alloc", "commit", "read", "host", "hold"):
+    for kind in ("alloc", "commit", "read", "host", "config", "hold"):
         runs.append(Timing(f"{kind} min", {kind: "min"}))
         runs.append(Timing(f"{kind} max", {kind: "max"}))
     runs.append(Timing("alloc min commit max", {"alloc": "min", "commit": "max"}))

@@ -567,3 +567,32 @@ def test_fails_on_bridge_bytes_that_no_command_asked_for(case, tmp_path):
     code, output = check(folder, lines, tmp_path)
     assert code == 1
     assert "bytes after response 0 are no header" in output or "bridge responses seen" in output
+
+
+# counter 13 bounded by the timing runs
+
+def test_bounds_the_retried_counter(tmp_path):
+    builder = CaseBuilder()
+    builder.setup()
+    builder.context(8, port=0, loss=50)
+    start(builder)
+    builder.pw(0, 8, 1, 1000)
+    builder.pw(0, 8, 2, 40)
+    builder.end(builder.last_in + 50 * US)
+    folder = tmp_path / "retried"
+    folder.mkdir()
+    (folder / "stimulus.txt").write_text(builder.text())
+    outcome = run_records(builder.parsed())
+    assert outcome.valid, outcome.problems()
+    write_expect(folder / "expect.txt", outcome, ["test"])
+    address = c.REG_CLASS_COUNTERS + 4 * c.CLS_RETRIED
+    assert f"counter {address:#08x} 0..1" in (folder / "expect.txt").read_text()
+    lines = observed_lines(outcome)
+    index = next(i for i, line in enumerate(lines) if line.startswith(f"counter {address:#08x}"))
+
+    # take each end of the range, then a value past it
+    for value, passes in ((0, True), (1, True), (2, False)):
+        lines[index] = f"counter {address:#08x} {value}"
+        code, output = check(folder, lines, tmp_path)
+        assert (code == 0) == passes, output
+    assert "expected 0 to 1" in output

@@ -122,12 +122,13 @@ def test_window_full_skips_at_the_lap_commit(builder):
 def test_first_packet_holds_the_next_arrival(builder):
     builder.context(8, port=0, loss=50)
     start(builder)
-    builder.pw(0, 8, 1, 1000)
-    builder.pw(0, 8, 2, 40)
+    # send the second packet on another port while the first is still filling
+    first, _ = builder.pw(0, 8, 1, 1000)
+    builder.pw(1, 8, 2, 40, time=first + 2 * US)
     builder.end(builder.last_in + 50 * US)
     run = Run(builder, check=True)
     assert run.outcome.valid, run.outcome.problems()
-    assert run.classifier(0, c.CLS_RETRIED) == 1
+    assert run.classifier(1, c.CLS_RETRIED) == 1
     assert run.sequences(0) == [1, 2]
 
 

@@ -122,7 +122,7 @@ named in `runs/`. What is not listed as met is open.
 9. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
 10. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
 11. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
-12. Classifier counter 13 (packets that waited for a retry) depends on exact latencies and is left out of the comparison where the model's corner runs disagree.
+12. Classifier counter 13 (packets that waited for a retry) depends on exact latencies, so the checker bounds it by the least and greatest value of the model's timing runs instead of comparing it exactly (`doc/verification.rst`). The range is only as wide as the corner runs found it, and the full-length case leaves the counter unchecked.
 13. Outside the clears after reset, a CTX_STATUS read and a CTX_CONFIG or CTX_TIMERS write are served by the engine only in a cycle in which no other event is offered, scanner requests and follow-on events included. No bound on that wait has been shown, so under heavy release traffic a CTX_STATUS read may still miss the SPI dummy byte (about 36 core cycles at 10 MHz), and the SPI slave then drops the next request. Accesses during the clears are answered at once and are tested at the pins (`clear_ctx_status`, `clear_vlan_map`).
 14. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
 15. The SPI MISO output enable is a combinational path from the chip-select pin.
@@ -130,6 +130,6 @@ named in `runs/`. What is not listed as met is open.
 17. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
 18. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
 19. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
-20. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`, which are placeholders rather than RTL figures.
+20. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. The bounds of the network direction, the host bus and the receive clock supervisor are derived from the RTL (`doc/budgets.rst`, Model bounds), but the wait of a context register access for a free engine cycle is assumed (issue 13), and the return direction, transmit room and bridge command bounds are still placeholders. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75.
 21. The engine pipeline model with the forwarding into stage C does not finish within the 600 s of `make model` (10.5 M states explored and about 200,000 queued on two threads under load, no error), so it is not yet cut down to the five minutes that a model may take.
 22. The release timer change (uncommitted work at 040934c: a timer of sixteenths of a microsecond, a deadline shadow and scanners without per-context flags) has been timed out of context only (`runs/12-release-timer-out-of-context.md`). The full design has not been synthesized, placed and routed with it, so its effect on congestion and on the device totals is not shown.
