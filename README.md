@@ -43,7 +43,7 @@ registers and the pins.
 | `rtl/host` | SPI register bus, statistics, MDIO master |
 | `rtl/trace` | trace capture and the USB FIFO bridge interface |
 | `rtl/subsystem`, `rtl/fpga` | `pwe_subsystem`, `pwe_fpga_top` |
-| `flow` | pin plan generator and LPF, synthesis script, post-route crossing and placement script |
+| `flow` | pin plan generator and LPF, synthesis script, floorplan, placement dump, post-route crossing and placement script |
 | `model` | bit-exact Python reference model |
 | `formal/murphi` | protocol models |
 | `tb` | top-level testbench, pin models, primitive models |
