@@ -517,7 +517,9 @@ Protocol models
 The sequencing rules and the engine pipeline that carries them are checked
 by two Murphi models in ``formal/murphi``. You run both with ``make model``,
 which needs ``rumur`` and a C compiler and fails if either model reports an
-error, a deadlock or does not finish. Both models contain the same context
+error, a deadlock or does not finish. The checker runs on every hardware
+thread unless you set ``MODEL_THREADS`` (for example ``make model
+MODEL_THREADS=4``). Both models contain the same context
 rules, the decide step of every engine event, between the markers ``begin
 context rules`` and ``end context rules``. The make target refuses to run if
 the two copies differ, so a change to a rule must be made in both files.
@@ -611,17 +613,66 @@ the word or descriptor that reaches stage C differs from the reference, and
 it checks the same ownership, credit, data and order properties as the
 protocol model, and that the follow-on queue never overflows.
 
-It uses one context, one classifier with one allocation, one commit and one
-verdict outstanding, one release credit, a jitter delay of 0 and a context
-that is enabled sequenced only, and it lets at most one source raise a
-request between two clock edges. Events issue in consecutive cycles, and
-stage C decides on the word and descriptor of stage R whenever stage R
-holds an event, which is the forwarding of the engine for one context. The
-model keeps whole words, so the slot flags, the head offset and the window
-band that the RTL derives again at stage C are not modelled, and the
+It uses the following sizes. The context is enabled sequenced only, and at
+most one source raises a request between two clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - slots per context, sequence space
+     - 3, 1 to 13
+     - 16, 1 to 65,535
+   * - contexts
+     - 1
+     - 512
+   * - release credits
+     - 1
+     - 16
+   * - classifiers, packets each from allocation to commit or verdict
+     - 1, 1
+     - 4, 1 or more
+   * - follow-on queue
+     - 4
+     - 4
+   * - resync threshold
+     - 2
+     - configured
+   * - jitter delay
+     - 0
+     - configured
+
+Events issue in consecutive cycles, and stage C decides on the word and
+descriptor of stage R whenever stage R holds an event, which is the
+forwarding of the engine for one context.
+
+Two steps keep the state count down without leaving anything out. First,
+every register field that the next clock edge does not read is undefined.
+These are the word of stage C while stage R holds an event, the word of
+stage B while stage R or the older register holds one, the older register
+where stage R covers it, the event in stage R apart from an allocation or a
+descriptor write, the descriptor of a slot that is not present, the payload
+and tag of a finished read, and the last released sequence while the
+context is unsynchronized or disabled and drained. Second, the slot numbers
+are rotated after each edge so that the head of the reference is slot 0, in
+the same way as the sequence space is rotated so that it expects sequence 1.
+The rules use slot numbers only relative to the head, so a rotated state
+behaves exactly like the original. The undefined fields divide the states
+by 4.1 and the rotation by exactly 3, so the model keeps the sizes above
+and finishes within five minutes.
+
+The model keeps whole words, so the slot flags, the head offset and the
+window band that the RTL derives again at stage C are not modelled, and the
 engine unit tests check them. Because there is one context, the context
-number compare of the forwarding paths is not exercised, nor are two events
-of different contexts in consecutive cycles. Status requests, configuration
+number compare of the forwarding paths is not exercised, nor are two
+contexts alternating in consecutive cycles. The engine unit test
+``forwarding_back_to_back`` interleaves two contexts for that. No
+descriptor forwarding path is reached either. Every follow-on that finds
+its slot present at stage C entered stage A after the commit of that slot
+was written back, so it read the descriptor from the RAM. Those paths are
+left to the engine unit tests. Status requests, configuration
 fields other than ``enable`` and ``sequenced``, the table clear after
 reset, counters and timer shadow contents are left out.
 
@@ -638,25 +689,22 @@ Run results
    * - ``context_protocol.m``
      - 10,449,282
      - 92,607,369
-     - 129 to 166 s
+     - 276 s
    * - ``engine_pipeline.m``
-     - more than 10,530,000, not finished
-     - not reported
-     - stopped at 600 s
+     - 2,966,915
+     - 14,584,217
+     - 108 s
 
-The run times were taken on a shared 15-thread host under a load of 10 to 50,
-so expect less on an idle machine. The make target allows each model 600 s
-before it fails. The pipeline model with the forwarding into stage C was run
-on two threads under a load of about 30 and had explored 10,530,000 states,
-with about 200,000 still queued and no error, when it was stopped. It must
-be cut down to finish within five minutes. The context protocol model was
-not run again, since it did not change.
+Both were run by ``make model MODEL_THREADS=4`` on a shared 15-thread host
+under a load of 15 to 29, so expect less on an idle machine or with every
+thread. The make target allows each model 600 s before it fails. Before the
+undefined fields and the slot rotation, the pipeline model explored 36,228,912
+states and fired 179,771,301 rules in 535 s on every thread.
 
 Each model was run with a planted fault, and passed again once it was
-removed. The pipeline faults other than the first were planted before the
-forwarding into stage C, when the model still finished, and have not been
-run on the current model. The first was run on the current model, which has
-not finished without it (below).
+removed. The pipeline faults were run on the current model, the forwarding
+faults with the undefining of the stage registers taken out, because a
+faulty path reads registers that the correct one does not.
 
 .. list-table::
    :header-rows: 1
@@ -676,21 +724,37 @@ not finished without it (below).
    * - a read done does not clear the hold-failed flag
      - protocol
      - no error, 11,578,422 states, because the flag only turns holds into drops
-   * - no forwarding from stage R to stage C
-     - pipeline
-     - context word at stage C differs from the reference, 6 steps
-   * - no forwarding from the result register to stage B
+   * - no forwarding of the word or descriptor from stage R to stage C
      - pipeline
      - context word at stage C differs from the reference, 5 steps
-   * - no forwarding from the older register to stage B
+   * - no window shift, an allocation takes its distance band from the
+       expected sequence and head read at stage B
+     - pipeline
+     - released payload is not the expected sequence, 30 steps, after a lap
+       commit moved the window by 2 one cycle ahead of the allocation
+   * - no forwarding from the result register to stage B
      - pipeline
      - context word at stage C differs from the reference, 6 steps
-   * - no descriptor forwarding from the result register to stage B
+   * - no forwarding from the older register to stage B
      - pipeline
-     - descriptor at stage C was never written, 74 steps
+     - context word at stage C differs from the reference, 7 steps
+   * - no descriptor forwarding from stage R to stage C, from the result
+       register or from the older register to stage B (three runs)
+     - pipeline
+     - no error, 5,971,116 states each, because no descriptor forwarding
+       path is reached
    * - stage A takes events without checking the follow-on queue room
      - pipeline
-     - follow-on queue overflow, 45 steps
+     - no error, 3,428,261 states, because one context with one classifier
+       never fills the queue
+
+A run that failed whenever a descriptor forwarding path was taken finished
+without error, on the current model and on the model before the reduction
+(36,228,912 states). The room fault was also missed by the model before the
+reduction, run with 2 slots. Both results therefore come with the
+forwarding into stage C and not from the reduction. They were caught
+(in 74 and 45 steps) while the engine still held the second of two
+back-to-back events.
 
 Engine pipeline
 ~~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@
 
 BUILD ?= $(CURDIR)/../../build/murphi
 MODELS = context_protocol engine_pipeline
-MODEL_TIMEOUT ?= 600
+MODEL_TIMEOUT ?= 300
+MODEL_THREADS ?= 0
 CFLAGS = -O2 -mcx16
 
 .PHONY: all model rules clean
@@ -35,7 +36,7 @@ $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
 	@command -v rumur > /dev/null || { echo "model: rumur not found"; exit 1; }
 	@echo "model: generating $*"
-	rumur --pack-state off --set-capacity 2000000000 $(CURDIR)/$< --output $@
+	rumur --threads $(MODEL_THREADS) --pack-state off --set-capacity 2000000000 $(CURDIR)/$< --output $@
 
 $(BUILD)/%: $(BUILD)/%.c
 	cc $(CFLAGS) -o $@ $< -lpthread

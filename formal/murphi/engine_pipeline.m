@@ -506,10 +506,12 @@ type
     tag: seq_t;
   end;
 
+  slot_sequences_t: array [slot_t] of seq_t;
+
 var
   -- engine tables and registers
   table: context_word_t;
-  descriptor: array [slot_t] of seq_t;
+  descriptor: slot_sequences_t;
   credit: credit_t;
   -- stages B, C and R, and the older register
   s1: stage_t;
@@ -521,7 +523,7 @@ var
 
   -- one event at a time, updated at the decide stage
   reference: context_word_t;
-  reference_descriptor: array [slot_t] of seq_t;
+  reference_descriptor: slot_sequences_t;
 
   -- sources, each holding one offered event
   classifier_phase: classifier_phase_t;
@@ -540,7 +542,7 @@ var
   host_event: event_t;
 
   -- memory, release queue and reader
-  payload: array [slot_t] of seq_t;
+  payload: slot_sequences_t;
   queue: array [queue_index_t] of entry_t;
   queue_count: 0..CREDITS;
   reader_phase: reader_phase_t;
@@ -554,8 +556,8 @@ function blank_event(kind: event_kind_t): event_t;
 var
   e: event_t;
 begin
+  undefine e;
   e.kind := kind;
-  e.slot := 0;
   e.sequence := 0;
   e.final := false;
   e.good := false;
@@ -604,11 +606,61 @@ begin
   endif;
 end;
 
+function turn(s: slot_t; k: slot_t): slot_t;
+begin
+  return (s + SLOTS - k) % SLOTS;
+end;
+
+procedure turn_field(var s: slot_t; k: slot_t);
+begin
+  if !isundefined(s) then
+    s := turn(s, k);
+  endif;
+end;
+
+procedure turn_sequences(var a: slot_sequences_t; k: slot_t);
+var
+  old: slot_sequences_t;
+begin
+  old := a;
+  for s: slot_t do
+    if isundefined(old[s]) then
+      undefine a[turn(s, k)];
+    else
+      a[turn(s, k)] := old[s];
+    endif;
+  endfor;
+end;
+
+procedure turn_word(var w: context_word_t; k: slot_t);
+var
+  old: context_word_t;
+begin
+  old := w;
+  for s: slot_t do
+    w.slot[turn(s, k)] := old.slot[s];
+  endfor;
+  turn_field(w.head, k);
+  turn_field(w.tail, k);
+end;
+
+procedure turn_stage(var s: stage_t; k: slot_t);
+begin
+  if s.valid then
+    turn_word(s.word, k);
+    turn_field(s.event.slot, k);
+    turn_field(s.effect.slot, k);
+    turn_field(s.effect.push_slot, k);
+    turn_field(s.effect.follow_slot, k);
+  endif;
+end;
+
 -- Shift every sequence and tag so that the reference expects sequence 1. The
 -- rules are invariant under a rotation of the sequence space.
 procedure canonical();
 var
   k: distance_t;
+  head: slot_t;
 begin
   k := 0;
   if !reference.sequenced then
@@ -639,6 +691,30 @@ begin
     rotate_field(reader_entry.tag, k);
     rotate_field(last_released, k);
   endif;
+
+  -- Turn every slot number so that the reference head is slot 0. The rules
+  -- see slot numbers only relative to the head.
+  head := reference.head;
+  if head != 0 then
+    turn_word(table, head);
+    turn_word(reference, head);
+    turn_stage(s1, head);
+    turn_stage(s2, head);
+    turn_stage(s3, head);
+    turn_stage(written, head);
+    turn_sequences(descriptor, head);
+    turn_sequences(reference_descriptor, head);
+    turn_sequences(payload, head);
+    for i: follow_index_t do
+      turn_field(follow[i], head);
+    endfor;
+    for i: queue_index_t do
+      turn_field(queue[i].slot, head);
+    endfor;
+    turn_field(reader_entry.slot, head);
+    turn_field(classifier_slot, head);
+    turn_field(packet_end_slot, head);
+  endif;
 end;
 
 function arrival_sequence(d: arrival_t): seq_t;
@@ -665,6 +741,69 @@ begin
   if s2.valid then n := n + 1; endif;
   if s3.valid then n := n + 1; endif;
   return n;
+end;
+
+function writes_descriptor(s: stage_t; slot: slot_t): boolean;
+begin
+  return s.valid & s.effect.write_descriptor & s.event.slot = slot;
+end;
+
+function answers_allocation(s: stage_t): boolean;
+begin
+  return s.valid & !isundefined(s.event.kind) & s.event.kind = EV_ALLOCATE;
+end;
+
+-- drop what the next edge does not read, so equal machines are one state
+procedure clear_idle();
+var
+  slot: slot_t;
+  sequence: seq_t;
+begin
+  -- stage C takes the word of stage R
+  if s3.valid then
+    undefine s2.word;
+    if s2.valid & s2.event.kind = EV_FOLLOW_ON & writes_descriptor(s3, s2.event.slot) then
+      undefine s2.descriptor;
+    endif;
+  endif;
+
+  -- stage B takes the word of stage R or the older register
+  if s1.valid then
+    if s3.valid | written.valid then
+      undefine s1.word;
+    endif;
+    if s1.event.kind = EV_FOLLOW_ON &
+       (writes_descriptor(s3, s1.event.slot) | writes_descriptor(written, s1.event.slot)) then
+      undefine s1.descriptor;
+    endif;
+  endif;
+
+  -- the older register counts only where stage R does not cover it
+  if written.valid then
+    if s1.event.kind = EV_FOLLOW_ON & writes_descriptor(written, s1.event.slot) &
+       !writes_descriptor(s3, s1.event.slot) then
+      slot := written.event.slot;
+      sequence := written.event.sequence;
+      undefine written.event;
+      written.event.slot := slot;
+      written.event.sequence := sequence;
+    else
+      undefine written.event;
+      written.effect.write_descriptor := false;
+    endif;
+    if s3.valid then
+      undefine written.word;
+      if !written.effect.write_descriptor then
+        clear_stage(written);
+      endif;
+    endif;
+  endif;
+
+  -- every release follows a restart, which clears the last release
+  if (reference.sequenced & !reference.synchronized) |
+     (!reference.enabled & all_empty(reference)) then
+    last_released := 0;
+  endif;
 end;
 
 -- stage A, one event a cycle by priority
@@ -704,6 +843,8 @@ begin
     e.sequence := classifier_sequence;
     e.final := classifier_final;
     classifier_phase := WAITING;
+    undefine classifier_sequence;
+    undefine classifier_final;
     granted := true;
   elsif follow_count > 0 then
     e := blank_event(EV_FOLLOW_ON);
@@ -734,7 +875,7 @@ var
   x: effect_t;
 begin
   x := s.effect;
-  if s.event.kind = EV_ALLOCATE then
+  if answers_allocation(s) then
     if classifier_phase != WAITING then
       error "allocation response without a request";
     endif;
@@ -867,16 +1008,17 @@ begin
 
   -- stage C, decide on the word forwarded from stage R, there is one context
   if s2.valid then
-    word := s2.word;
     if s3.valid then
       word := s3.word;
+    else
+      word := s2.word;
     endif;
     if word != reference then
       error "pipelined context word differs from the reference";
     endif;
     slot_descriptor := 0;
     if s2.event.kind = EV_FOLLOW_ON & word.slot[s2.event.slot].state = PRESENT then
-      if s3.valid & s3.effect.write_descriptor & s3.event.slot = s2.event.slot then
+      if writes_descriptor(s3, s2.event.slot) then
         slot_descriptor := s3.event.sequence;
       elsif isundefined(s2.descriptor) then
         error "pipelined descriptor was never written";
@@ -893,7 +1035,7 @@ begin
       reference_descriptor[s2.event.slot] := s2.event.sequence;
     endif;
     for s: slot_t do
-      if word.slot[s].state = EMPTY | word.slot[s].state = FILLING then
+      if word.slot[s].state != PRESENT then
         undefine reference_descriptor[s];
       endif;
     endfor;
@@ -921,6 +1063,18 @@ begin
       undefine next3.effect.slot;
       undefine next3.effect.tag;
     endif;
+    if !x.follow then
+      undefine next3.effect.follow_slot;
+    endif;
+
+    -- keep only what stage R and the forwarding paths read of the event
+    if s2.event.kind != EV_ALLOCATE then
+      undefine next3.event;
+      if x.write_descriptor then
+        next3.event.slot := s2.event.slot;
+        next3.event.sequence := s2.event.sequence;
+      endif;
+    endif;
   endif;
 
   -- stage B, RAM data or the newer word from the result or older register
@@ -931,11 +1085,12 @@ begin
     elsif written.valid then
       next2.word := written.word;
     endif;
-    if s3.valid & s3.effect.write_descriptor & s3.event.slot = s1.event.slot then
-      next2.descriptor := s3.event.sequence;
-    elsif written.valid & written.effect.write_descriptor &
-          written.event.slot = s1.event.slot then
-      next2.descriptor := written.event.sequence;
+    if s1.event.kind = EV_FOLLOW_ON then
+      if writes_descriptor(s3, s1.event.slot) then
+        next2.descriptor := s3.event.sequence;
+      elsif writes_descriptor(written, s1.event.slot) then
+        next2.descriptor := written.event.sequence;
+      endif;
     endif;
   endif;
 
@@ -961,7 +1116,7 @@ begin
   written := s3;
   s3_wrote := s3.valid & s3.effect.write_descriptor;
   for s: slot_t do
-    if table.slot[s].state = EMPTY | table.slot[s].state = FILLING then
+    if table.slot[s].state != PRESENT then
       undefine descriptor[s];
     endif;
     if reference.slot[s].state = EMPTY then
@@ -984,6 +1139,7 @@ begin
   if !s1.valid then
     clear_stage(written);
   endif;
+  clear_idle();
   canonical();
 end;
 
@@ -1087,6 +1243,8 @@ begin
     error "payload read back is not the released packet";
   endif;
   reader_phase := READER_DONE;
+  undefine payload[reader_entry.slot];
+  undefine reader_entry.tag;
   tick();
 end;
 
@@ -1151,8 +1309,7 @@ begin
   if packet_end & packet_end_slot = s then n := n + 1; endif;
   if s1.valid & s1.event.kind = EV_COMMIT & s1.event.slot = s then n := n + 1; endif;
   if s2.valid & s2.event.kind = EV_COMMIT & s2.event.slot = s then n := n + 1; endif;
-  if s3.valid & s3.event.kind = EV_ALLOCATE & s3.effect.outcome = ACCEPT &
-     s3.effect.slot = s then
+  if answers_allocation(s3) & s3.effect.outcome = ACCEPT & s3.effect.slot = s then
     n := n + 1;
   endif;
   return n;
