@@ -697,7 +697,7 @@ Run results
 
 Both were run by ``make model MODEL_THREADS=4`` on a shared 15-thread host
 under a load of 15 to 29, so expect less on an idle machine or with every
-thread. The make target allows each model 600 s before it fails. Before the
+thread. The make target allows each model 300 s before it fails. Before the
 undefined fields and the slot rotation, the pipeline model explored 36,228,912
 states and fired 179,771,301 rules in 535 s on every thread.
 
