@@ -134,7 +134,7 @@ transfer while the logic behind it is in reset.
    * - core
      - ``rst_por_n``
      - ``pwe_reset_sync`` on ``clk_core``
-     - Every core unit starts empty. The classifiers clear their context table in 512 cycles with ``rxw_ready`` low. The host, the engine and the return table clear their context tables in 512 cycles (10.24 µs) and the encapsulators their VLAN maps in 4,096 cycles (81.92 µs). Meanwhile reads of those tables return 0, ``CTX_STATUS`` included, writes to them are refused, and ``TABLE_STATUS`` shows both (Interfaces guide, Register map).
+     - Every core unit starts empty, also after a board reset in mid-traffic, which loses every frame in flight as the specification (Board reset) gives. The classifiers clear their context table in 512 cycles with ``rxw_ready`` low. The host, the engine and the return table clear their context tables in 512 cycles (10.24 µs) and the encapsulators their VLAN maps in 4,096 cycles (81.92 µs). Meanwhile reads of those tables return 0, ``CTX_STATUS`` included, writes to them are refused, and ``TABLE_STATUS`` shows both (Interfaces guide, Register map).
    * - sram
      - ``rst_por_n``
      - ``pwe_reset_sync`` on ``clk_sram``

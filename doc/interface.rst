@@ -478,7 +478,9 @@ SPI frame
 
 The host bus is SPI mode 0, most significant bit first, at up to 10 MHz. The
 core samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` through two-flop
-synchronizers. A frame starts when ``spi_cs_n`` falls.
+synchronizers. A frame starts when ``spi_cs_n`` falls. The chip select
+synchronizer resets to active, so a frame whose ``spi_cs_n`` falls during a
+core reset or in the first core cycle after it is ignored to its end.
 
 .. list-table:: SPI frame
    :header-rows: 1
@@ -668,6 +670,8 @@ leaves reset.
    * - on the line, not yet at its SFD when the reset starts
      - 10, at the end of the burst
    * - starting while the port is in reset, or running when it ends
+     - 10, at the end of the burst
+   * - its first preamble byte at the MAC in the first receive cycle after the reset
      - 10, at the end of the burst
    * - sent while the receive clock is stopped
      - nowhere, because the line carries nothing
@@ -1391,5 +1395,7 @@ so you should purge the bridge's buffers from the host PC while the domain is
 held in reset.
 
 The reset is released synchronously to ``usb_clk``. A byte that waits in the
-bridge at the release is taken as the first byte of a command, and
-``usb_oe_n`` goes low at the earliest in the second cycle after the release.
+bridge at the release is taken as the first byte of a command once the
+bridge holds the capture view that the core sends again after the reset.
+``usb_oe_n`` then goes low from the second to the tenth cycle after the
+release, cycle 1 being the one that the releasing edge begins.

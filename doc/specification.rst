@@ -960,7 +960,7 @@ FIFOs with Gray-coded pointers or in a request and acknowledge handshake.
      - Effect
    * - core and sram
      - ``rst_por_n``
-     - everything, including all context state and every port
+     - everything, including all context state and every port, as below
    * - receive port *m*
      - ``rst_por_n``, ``PORT_RESET[m]``, loss of ``clk_rx[m]``
      - the MAC and its FIFO are flushed. A frame the core is reading is ended with its error flag, aborted and counted in MAC counter 5. Frames flushed before the core read them, frames on the wire during the reset and a frame that runs across its end are counted in MAC counter 10, as the Interfaces guide (MAC counters) gives. The FIFO accepts nothing until the reset has ended in both clock domains
@@ -974,3 +974,68 @@ FIFOs with Gray-coded pointers or in a request and acknowledge handshake.
 A receive clock is supervised from the core. If ``clk_rx[m]`` shows no edge
 for 2 µs, port *m* is held in reset. Once the clock has toggled steadily for
 100 µs the port is released, without any reset of the core.
+
+Board reset
+~~~~~~~~~~~
+
+A board reset (``rst_n`` low) resets every domain at once, also in the middle
+of traffic. Every frame in flight is lost and counted nowhere: frames on a
+receive line or in a receive FIFO, packets filling or present in a slot,
+released packets that have not started on the wire, and return frames in an
+encapsulator or a network transmit FIFO. A frame on a transmit line is cut.
+Every counter, context, slot state, release credit, VLAN map entry and
+register returns to its reset value. ``TIME`` and the release timer start
+again from 0 in the first core cycle out of reset, and the scanners start a
+new sweep there. The payload in the SRAMs is left as it is. A write command
+that the reset cuts before its data cycle writes one undriven word, which no
+context owns afterwards.
+
+After the release the host configures the subsystem again. The context tables
+are cleared in 10.24 µs and the VLAN maps in 81.92 µs, as after power-up.
+Meanwhile ``TABLE_STATUS`` shows the clears, reads of the tables return 0 and
+writes to them are refused and flagged, as the Interfaces guide (Register map)
+gives. A frame that arrives before ``PORT_MAC`` is written again is dropped
+for its destination, and its context counts start from the first packet after
+the context is enabled.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first cycle of a domain is the first edge of its clock at which its
+logic is out of reset. An access in that cycle has the following outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Access in the first cycle
+     - Outcome
+   * - core and sram
+     - an SPI frame whose ``spi_cs_n`` falls in the first core cycle
+     - ignored to its end, as a frame begun during reset, because the chip
+       select synchronizer resets to active and a frame starts only at a
+       falling edge that the core has seen
+   * - core and sram
+     - an SRAM access
+     - cannot happen, because the controllers hold ``wr_ready`` and
+       ``rd_ready`` low until their sram side runs and the classifiers hold
+       ``rxw_ready`` low during the clear of their tables
+   * - receive port *m*
+     - a frame whose first preamble byte reaches the MAC in its first
+       receive cycle
+     - not taken up and counted in MAC counter 10, because the MAC takes up
+       a frame only after it has seen an idle line out of reset. A frame
+       whose first byte comes one cycle later is taken up.
+   * - transmit port *m*, attachment
+     - a release entry that waited in the release queue through the reset
+     - taken by the egress reader in the first core cycle in which the port
+       is out of reset
+   * - transmit port *m*, network
+     - a return frame granted the port in the first core cycle
+     - admitted, as in any later cycle
+   * - usb
+     - a command byte that waits in the bridge at the release
+     - taken as the first byte of a command once the bridge holds the
+       capture view that the core sends again after the reset, with
+       ``usb_oe_n`` low from the second to the tenth cycle after the release,
+       and answered from that view

@@ -25,13 +25,13 @@ Times are nanoseconds of simulation time after the testbench has released
 
    * - Record
      - Meaning
-   * - ``write T ADDRESS DATA``
-     - host SPI write, started at time T or as soon as the previous host access ends
+   * - ``write T ADDRESS DATA [release]``
+     - host SPI write, started at time T or as soon as the previous host access ends. With ``release``, T lies inside a ``board_reset`` and the write starts with ``spi_cs_n`` falling in the first core cycle after it
    * - ``read T ADDRESS``
      - host SPI read, its result written to ``observed.txt``
-   * - ``net T PORT BYTES [badfcs] [rxer] [nopreamble | badpreamble]``
-     - frame into network port PORT, its preamble starting at T. ``badfcs`` inverts the FCS, ``rxer`` asserts RX_ER in the middle of the frame, ``nopreamble`` sends the SFD alone, and ``badpreamble`` sends 0x5D as the fourth preamble byte
-   * - ``att T PORT BYTES [badfcs] [rxer] [nopreamble | badpreamble]``
+   * - ``net T PORT BYTES [badfcs] [rxer] [nopreamble | badpreamble] [release]``
+     - frame into network port PORT, its preamble starting at T. ``badfcs`` inverts the FCS, ``rxer`` asserts RX_ER in the middle of the frame, ``nopreamble`` sends the SFD alone, and ``badpreamble`` sends 0x5D as the fourth preamble byte. With ``release``, T lies inside a reset of the port, and the first preamble byte reaches the MAC in its first receive cycle after that reset
+   * - ``att T PORT BYTES [badfcs] [rxer] [nopreamble | badpreamble] [release]``
      - frame into attachment port PORT
    * - ``clock_stop T MAC DURATION``
      - receive clock of MAC stops at T for DURATION nanoseconds, ending any frame in progress
@@ -41,10 +41,35 @@ Times are nanoseconds of simulation time after the testbench has released
      - COUNT frames of LENGTH bytes including the FCS into network port PORT at line rate, frame *k* starting at T + *k* (LENGTH + 20) x 8 ns, cycling through CONTEXT_COUNT contexts from CONTEXT_FIRST. With PERIOD, every PERIOD frames of a context carry one swap, loss with a duplicate, or late packet. The frame bytes and the impairments are given in ``model/README.rst``
    * - ``att_stream T PORT COUNT LENGTH INTERVAL``
      - COUNT untagged frames of LENGTH bytes including the FCS into attachment port PORT, frame *k* starting at T + *k* INTERVAL ns
+   * - ``board_reset T DURATION``
+     - ``rst_n`` is pulled low at T for DURATION nanoseconds. The PLL stays locked, so case time runs on
    * - ``usb T BYTES``
      - bytes that the host PC puts into the USB bridge at time T, as one hexadecimal string (``520000`` is a read of every record)
    * - ``end T``
      - the testbench reads the counters listed in ``expect.txt``, writes them to ``observed.txt`` and stops, no earlier than T
+
+The testbench places a ``release`` access from the design's own reset. For
+a receive port it waits for the port's reset request in the core
+(``rx_port[m].port.port_reset_request``) to drop. The core then raises
+``port_enable`` one core cycle later, and the receive reset synchronizer lets
+go at the second receive edge after that, so the testbench knows the MAC's
+first edge out of reset about 20 ns ahead and puts the first preamble byte
+on the pins three receive edges before it (the IDDRX1F capture, its output
+register and the MAC's line register). It then checks at that edge that the
+MAC's ``line_dv`` shows the first preamble byte and showed nothing at the
+edge before, and reports an error otherwise. ``+release_shift=N`` moves the
+byte N receive cycles later, which makes the check fail. A ``release``
+write waits for the core reset ``rst_core_n`` to rise and drops
+``spi_cs_n`` at once.
+
+The testbench also checks two first cycles that the stimulus does not
+place. At the end of every transmit reset of an attachment port, a release
+entry that waits in the queue must be taken by the egress reader in the
+first core cycle out of reset. At the end of every usb reset, a byte that
+waits in the bridge must bring ``usb_oe_n`` low within ten cycles. A board
+reset cuts the SRAM write that is between its command and its data cycle,
+so the SRAM model's complaint of an undriven write within 20 ns of the reset
+is printed and not counted.
 
 The generator places every frame so that its preamble starts no earlier than
 12 byte times after the previous frame's last FCS byte on the same port, so

@@ -11,7 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pwe_model import constants as c  # noqa: E402
-from pwe_model.build import CaseBuilder, config_word, next_hop_words, return_word  # noqa: E402
+from pwe_model.build import (CaseBuilder, config_word, next_hop_words, port_mac_words,  # noqa: E402
+                             return_word)
 from pwe_model.case import run_records, run_streams, write_expect  # noqa: E402
 from pwe_model.records import parse_stimulus_text  # noqa: E402
 
@@ -880,6 +881,9 @@ def reset_case(domain):
             start_return(builder, assert_time + 2 * US)
             builder.send_att(attachment, 100)
             builder.send_att(attachment, 300, gap=100)
+            first_cycle = assert_time + 12 * US
+            builder.raw(first_cycle, f"att {first_cycle:.0f} {attachment} "
+                        f"{builder.att_frame(100).hex()} release")
         elif returning is not None:
             # frames refused while the network transmit port is in reset
             start_return(builder, assert_time + 2 * US)
@@ -888,12 +892,20 @@ def reset_case(domain):
         release = builder.write(c.REG_PORT_RESET, 0, assert_time + 20 * US)
         if held:
             release = builder.write(c.REG_PORT_PAUSE, 0, release)
+        if kind == "usb":
+            # a status command waits in the bridge for the release
+            usb(builder, assert_time + 10 * US, "53")
         if quiet is not None:
             builder.pw(quiet, 180 + quiet, 3 if kind == "rx" else 4, 100,
                        time=assert_time + 8 * US)
             retry = 3 if kind == "rx" else 5
             if kind == "rx":
-                after = release + c.RESET_END_MAX_NS + 300
+                # a frame whose preamble reaches the MAC in its first cycle
+                # out of reset, which it does not take up
+                first_cycle = assert_time + 12 * US
+                frame = builder.pw_frame(quiet, 180 + quiet, 3, 100)
+                builder.raw(first_cycle, f"net {first_cycle:.0f} {quiet} {frame.hex()} release")
+                after = release + c.RESET_END_MAX_NS + 1500
             else:
                 after = release + 100
             builder.pw(quiet, 180 + quiet, retry, 100, time=after)
@@ -926,6 +938,152 @@ def case_clock_stop(builder, rng):
     builder.wait(1, stop + duration + 160 * US)
     send(builder, 1, 191, range(4, 10), 200, first_gap=0)
     builder.raw(stop + 10, f"drift {stop + 10:.0f} 2 80")
+    finish(builder, 60 * US)
+
+
+def case_core_reset(builder, rng):
+    """board reset in mid-traffic of both directions, then setup again and traffic checked"""
+    def configure():
+        now = builder.host_free
+        builder.write(c.REG_LABEL_BASE, builder.label_base, now)
+        for port in range(c.NET_PORTS):
+            high, low = port_mac_words(port)
+            builder.write(c.REG_PORT_MAC + 16 * port, high, now)
+            builder.write(c.REG_PORT_MAC + 16 * port + 4, low, now)
+        builder.next_hop(0, time=now)
+        builder.next_hop(2, vlan=0x2C, time=now)
+
+    def contexts(time):
+        builder.context(460, port=0, loss=50, time=time)
+        builder.context(461, port=1, loss=50, time=time)
+        builder.context(462, port=2, loss=50, jitter=15, time=time)
+        builder.context(463, port=3, loss=50, time=time)
+        builder.return_context(464, 0xE464, 0, tunnel=0xE000, time=time)
+        builder.return_context(465, 0xE465, 2, time=time)
+
+    def maps(time):
+        builder.vlan_map(1, 0, 464, time=time)
+        return builder.vlan_map(3, 9, 465, time=time)
+
+    # a VLAN_MAP write refused in the first map clear, whose flag the board reset clears
+    builder.vlan_map(0, 5, 464, after_clear=False)
+    configure()
+    contexts(builder.host_free)
+    begin = maps(builder.host_free) + US
+    start_after(builder, begin)
+    start_return(builder, begin)
+    builder.read(c.REG_TABLE_STATUS, begin)
+
+    # traffic in both directions up to the reset
+    # Context 462 holds each frame for 15 us, so its last three are present
+    # in their slots when the reset comes and are lost.
+    reset = begin + 50 * US
+    sequences = {}
+    for port, context in enumerate(range(460, 464)):
+        last = reset - (30 if context == 462 else 14) * US
+        sequences[context] = send_until(builder, port, context, 1, last, rng)
+    for index in range(3):
+        builder.pw(2, 462, sequences[462] + index, 100,
+                   time=max(builder.free(2), reset - 12 * US + 3 * US * index))
+    while max(builder.att_free[1], builder.att_free[3]) < reset - 14 * US:
+        builder.send_att(1, rng.choice([64, 128, 300]), gap=rng.randrange(40))
+        builder.send_att(3, rng.choice([64, 200]), vlan=9, gap=rng.randrange(40))
+
+    # frames cut by the reset, and one that arrives while it is held
+    length = 10 * US
+    builder.pw(0, 460, sequences[460], 1000, time=reset - US)
+    builder.send_att(3, 700, vlan=9, time=reset - 2 * US)
+    builder.pw(1, 461, sequences[461], 100, time=reset + 2 * US)
+    builder.raw(reset, f"board_reset {reset:.0f} {length:.0f}")
+    release = reset + length
+
+    # a write whose chip select falls in the first core cycle out of reset is ignored
+    builder.raw(reset + US, f"write {reset + US:.0f} {c.REG_LABEL_BASE:#08x} 0x00012345 release")
+    builder.host_free = release + c.CORE_RELEASE_MAX_NS + c.SPI_WRITE_BITS * c.SPI_BIT_NS \
+        + c.SPI_GAP_NS
+
+    # what the host sees while the VLAN maps are cleared again
+    # The first access after the ignored write cannot be placed clear of the
+    # end of the context clear, so it reads a register outside the tables.
+    # The frame comes before PORT_MAC is written again, so the classifier
+    # drops it for its destination.
+    now = builder.host_free
+    builder.pw(0, 460, 200, 100, time=now)
+    for address in (c.REG_LABEL_BASE, c.REG_TABLE_STATUS, c.REG_CONTEXT + 16 * 462,
+                    c.REG_CONTEXT_COUNTERS + 32 * 462, c.REG_VLAN_MAP + 16384 * 1):
+        builder.read(address, now)
+    builder.vlan_map(3, 9, 465, time=now, after_clear=False)
+    builder.read(c.REG_TABLE_STATUS, now)
+    builder.read(c.REG_PORT_STATUS, now)
+
+    # set up again, then traffic in both directions checked
+    configure()
+    contexts(max(builder.host_free, release + 12 * US))
+    cleared = max(builder.host_free, release + c.BOARD_MAP_CLEAR_MAX_NS + US)
+    builder.read(c.REG_VLAN_MAP + 16384 * 3 + 4 * 9, cleared)
+    builder.write(c.REG_TABLE_STATUS, c.TABLE_CONTEXT_REFUSED | c.TABLE_MAP_REFUSED,
+                  builder.host_free)
+    restart = maps(builder.host_free) + US
+    start_after(builder, restart)
+    start_return(builder, restart)
+    for port, context in enumerate(range(460, 464)):
+        send_until(builder, port, context, 300, restart + 20 * US, rng)
+    while max(builder.att_free[1], builder.att_free[3]) < restart + 20 * US:
+        builder.send_att(1, rng.choice([64, 128, 300]), gap=rng.randrange(40))
+        builder.send_att(3, rng.choice([64, 200]), vlan=9, gap=rng.randrange(40))
+    builder.read(c.REG_CONTEXT + 16 * 462 + 12, builder.last_in + 25 * US)
+    builder.read(c.REG_TABLE_STATUS, builder.host_free)
+    builder.end(max(builder.last_in + 40 * US, builder.host_free + 10 * US))
+
+
+def send_until(builder, port, context, first, last, rng):
+    """frames of one context, one every few microseconds, the first committed alone"""
+    sequence = first
+    while builder.free(port) < last:
+        builder.pw(port, context, sequence, rng.choice([64, 100, 200]))
+        pause = 3 if sequence == first else 4 + rng.randrange(3)
+        builder.wait(port, builder.free(port) + pause * US)
+        sequence += 1
+    return sequence
+
+
+def case_clock_loss_line_rate(builder, rng):
+    """network port 1 loses its receive clock while the other seven ports run at line rate"""
+    builder.setup()
+    for port in range(c.NET_PORTS):
+        builder.context(470 + port, port=port, loss=50)
+        builder.return_context(474 + port, 0xF474 + port, port)
+    for port in range(c.ATT_PORTS):
+        builder.vlan_map(port, 0, 474 + port)
+    begin = builder.host_free + US
+    start_after(builder, begin)
+    start_return(builder, begin)
+
+    # a long frame cut by the clock stop
+    send(builder, 1, 471, [1, 2], 200)
+    start, _ = builder.pw(1, 471, 3, 1000)
+    stop = start + 4 * US
+    duration = 10 * US
+    builder.raw(stop, f"clock_stop {stop:.0f} 1 {duration:.0f}")
+    back = stop + duration
+
+    # 128-byte frames back to back on the other seven ports through the loss
+    first = stop - 5 * US
+    until = back + c.CLOCK_BACK_MAX_NS + 5 * US
+    wire = (c.PREAMBLE_BYTES + 128 + c.GAP_BYTES) * c.BYTE_NS
+    count = int((until - first) // wire)
+    for port in (0, 2, 3):
+        builder.raw(first, f"stream {first:.0f} {port} {count} 128 {470 + port} 1")
+        builder.wait(port, first + count * wire)
+        builder.last_in = max(builder.last_in, first + count * wire)
+    for port in range(c.ATT_PORTS):
+        builder.att_free[port] = max(builder.att_free[port], first)
+        while builder.att_free[port] < until:
+            builder.send_att(port, 124)
+
+    # frames into port 1 once it is back
+    builder.wait(1, back + c.CLOCK_BACK_MAX_NS + US)
+    send(builder, 1, 471, range(4, 12), 200, first_gap=0)
     finish(builder, 60 * US)
 
 
@@ -1142,6 +1300,8 @@ SHORT = {
     "murphi_disable_with_armed_wait": case_murphi_disable,
     "clock_stop_mid_frame": case_clock_stop,
     "mac_discards": case_mac_discards,
+    "clock_loss_line_rate": case_clock_loss_line_rate,
+    "reset_core_mid_traffic": case_core_reset,
     "return_headers": case_return_headers,
     "return_drops": case_return_drops,
     "return_numbering": case_return_numbering,

@@ -50,7 +50,8 @@ fi
 
 bench="$root/tb/tb_pkg.sv $root/tb/primitives/ecp5_pll.sv $root/tb/primitives/ecp5_ddr.sv
   $root/tb/primitives/ecp5_io.sv $root/tb/models/rgmii_phy.sv $root/tb/models/sram_nobl.sv
-  $root/tb/models/spi_host.sv $root/tb/models/usb_fifo_bridge.sv $root/tb/tb_top.sv"
+  $root/tb/models/spi_host.sv $root/tb/models/usb_fifo_bridge.sv $root/tb/tb_resets.sv
+  $root/tb/tb_top.sv"
 
 # skip the build when nothing changed
 mkdir -p "$out"
@@ -59,6 +60,9 @@ stamp="$out/obj/tb_top"
 # leading by 1.0 ns (34 eighths); an empty SRAM_CLOCK_PHASE leaves the top's own.
 phase=""
 [ -n "${SRAM_CLOCK_PHASE-34}" ] && phase="+define+SRAM_CLOCK_PHASE=${SRAM_CLOCK_PHASE-34}"
+# The testbench looks at resets inside the RTL to place first-cycle accesses,
+# which a netlist does not have, so the netlist run sets TB_PROBES=0.
+[ "${TB_PROBES-1}" = 1 ] && phase="$phase +define+RTL_PROBES"
 
 make_flags=""
 [ -n "${TB_OPT_FAST-}" ] && make_flags="OPT_FAST=$TB_OPT_FAST"

@@ -83,7 +83,7 @@ EOF
 build_option=""
 failed=0
 for case_name in $cases; do
-  if SRAM_CLOCK_PHASE="" TB_CELLS="" "$root/tb/run_case.sh" $build_option -l "$out/netlist.f" -t "$top" "$case_name"; then
+  if SRAM_CLOCK_PHASE="" TB_CELLS="" TB_PROBES=0 "$root/tb/run_case.sh" $build_option -l "$out/netlist.f" -t "$top" "$case_name"; then
     echo "smoke_netlist: PASS $case_name"
   else
     echo "smoke_netlist: FAIL $case_name"

@@ -79,6 +79,7 @@ module tb_top;
   bit      frame_rx_error [8][$];
   int      frame_preamble [8][$];
   int      frame_line [8][$];
+  bit      frame_release [8][$];
   bit      feed_done [8];
 
   // stream records, with the addresses written before them in file order
@@ -110,6 +111,7 @@ module tb_top;
   bit      mac_done [8];
 
   bit      host_is_read [$];
+  bit      host_at_release [$];
   realtime host_time [$];
   longint  host_address [$];
   longint  host_data [$];
@@ -126,6 +128,10 @@ module tb_top;
 
   // A pause this long ends a run of bridge bytes in observed.txt.
   localparam realtime USB_IDLE = 1000.0;
+
+  // board reset pulses in the middle of a case
+  realtime board_reset_time [$];
+  realtime board_reset_length [$];
 
   realtime end_time = -1.0;
   bit      stimulus_loaded = 1'b0;
@@ -212,11 +218,13 @@ module tb_top;
       case (fields[0])
         "write", "read": begin
           bit is_read = fields[0] == "read";
-          if (fields.size() != (is_read ? 3 : 4) || !parse_number(fields[2], value)) begin
+          bit at_release = !is_read && fields.size() == 5 && fields[4] == "release";
+          if (fields.size() != (is_read ? 3 : 4) + at_release || !parse_number(fields[2], value)) begin
             stimulus_fault(path, line_number, "bad host record");
             continue;
           end
           host_is_read.push_back(is_read);
+          host_at_release.push_back(at_release);
           host_time.push_back(start);
           host_address.push_back(value);
           if (is_read) begin
@@ -241,6 +249,7 @@ module tb_top;
           bit  bad_fcs = 1'b0;
           bit  rx_error = 1'b0;
           int  preamble = 0;
+          bit  at_release = 1'b0;
           if (fields.size() < 4 || !parse_number(fields[2], value) || value < 0 || value > 3) begin
             stimulus_fault(path, line_number, "bad frame record");
             continue;
@@ -251,6 +260,7 @@ module tb_top;
             else if (fields[i] == "rxer") rx_error = 1'b1;
             else if (fields[i] == "nopreamble" && preamble == 0) preamble = 1;
             else if (fields[i] == "badpreamble" && preamble == 0) preamble = 2;
+            else if (fields[i] == "release") at_release = 1'b1;
             else stimulus_fault(path, line_number, {"unknown frame flag ", fields[i]});
           end
           frame_time[mac].push_back(start);
@@ -259,6 +269,7 @@ module tb_top;
           frame_rx_error[mac].push_back(rx_error);
           frame_preamble[mac].push_back(preamble);
           frame_line[mac].push_back(line_number);
+          frame_release[mac].push_back(at_release);
         end
         "clock_stop", "drift": begin
 `ifdef TB_LIGHT_PINS
@@ -272,6 +283,15 @@ module tb_top;
           clock_time[value].push_back(start);
           clock_is_stop[value].push_back(fields[0] == "clock_stop");
           clock_value[value].push_back(fields[3].atoreal());
+        end
+        "board_reset": begin
+          realtime length;
+          if (fields.size() != 3 || !parse_time(fields[2], length) || length <= 0.0) begin
+            stimulus_fault(path, line_number, "bad board_reset record");
+            continue;
+          end
+          board_reset_time.push_back(start);
+          board_reset_length.push_back(length);
         end
         "end": end_time = start;
         "usb": begin
@@ -461,10 +481,23 @@ module tb_top;
           end
         end
         if (chosen < 0) break;
-        if (time_zero + chosen_time - FEED_LEAD > $realtime)
+        if (chosen == streams.size() && frame_release[m][order[file_next]]) begin
+          if (time_zero + chosen_time > $realtime) #(time_zero + chosen_time - $realtime);
+        end else if (time_zero + chosen_time - FEED_LEAD > $realtime) begin
           #(time_zero + chosen_time - FEED_LEAD - $realtime);
+        end
 
-        if (chosen == streams.size()) begin
+        if (chosen == streams.size() && frame_release[m][order[file_next]]) begin
+          index = order[file_next];
+          file_next++;
+          void'(hex_to_bytes(frame_hex[m][index], data));
+          resets.wait_request(m);
+          chosen_time = resets.release_edge(m) - time_zero;
+          if (m < 4) net[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
+                                                 frame_rx_error[m][index], frame_preamble[m][index]);
+          else       att[m % 4].phy.queue_bytes(chosen_time, data, frame_bad_fcs[m][index],
+                                                 frame_rx_error[m][index], frame_preamble[m][index]);
+        end else if (chosen == streams.size()) begin
           index = order[file_next];
           file_next++;
           void'(hex_to_bytes(frame_hex[m][index], data));
@@ -505,6 +538,9 @@ module tb_top;
     end
   end
 
+  // first cycles after resets, watched inside the design
+  tb_resets resets ();
+
   // clock events of one MAC
   for (genvar m = 0; m < 8; m++) begin : mac
     initial begin
@@ -528,13 +564,33 @@ module tb_top;
     end
   end
 
+  // pull the board reset pin in mid-case
+  // The PLL is not reset by rst_n, so it stays locked and case time runs on.
+  initial begin : board_resets
+    wait (started);
+    foreach (board_reset_time[i]) begin
+      if (time_zero + board_reset_time[i] > $realtime)
+        #(time_zero + board_reset_time[i] - $realtime);
+      rst_n = 1'b0;
+      board_reset_at = now_ns();
+      $display("[%0.3f ns] testbench: board reset asserted for %0.0f ns", now_ns(),
+               board_reset_length[i]);
+      #(board_reset_length[i]);
+      rst_n = 1'b1;
+      $display("[%0.3f ns] testbench: board reset released", now_ns());
+    end
+  end
+
   // host accesses in file order
+  // A release write starts its chip select in the first core cycle after the
+  // board reset that runs at its time.
   initial begin : host_accesses
     logic [31:0] data;
     int          read_index = 0;
     wait (started);
     for (int i = 0; i < host_time.size(); i++) begin
       if (time_zero + host_time[i] > $realtime) #(time_zero + host_time[i] - $realtime);
+      if (host_at_release[i]) resets.wait_core_release();
       if (host_is_read[i]) begin
         host.read(24'(host_address[i]), data);
         if (observed_fd != 0)

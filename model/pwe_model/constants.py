@@ -54,6 +54,9 @@ CLOCK_BACK_MAX_NS = 100260
 RESET_END_MIN_NS = 20     # PORT_RESET cleared to port accepting
 RESET_END_MAX_NS = 60
 CLOCK_STOP_MARGIN_NS = 100  # frame start kept this far from a clock stop or restart
+CORE_RELEASE_MIN_NS = 40  # rst_n released to the core out of reset
+CORE_RELEASE_MAX_NS = 100
+CORE_RESET_MARGIN_NS = 500  # frames and host frames kept this far from a board reset release
 ENCAP_END_MIN_NS = 100    # last byte into an attachment port to the encapsulator's decision
 ENCAP_END_MAX_NS = 1000
 GRANT_MIN_NS = 40         # frame ready, or network port free, to its admission decision
@@ -76,6 +79,7 @@ BOUNDS = {
     "clock_loss": (CLOCK_LOSS_MIN_NS, CLOCK_LOSS_MAX_NS),
     "clock_back": (CLOCK_BACK_MIN_NS, CLOCK_BACK_MAX_NS),
     "reset_end": (RESET_END_MIN_NS, RESET_END_MAX_NS),
+    "core_release": (CORE_RELEASE_MIN_NS, CORE_RELEASE_MAX_NS),
     "hold": (TX_HOLD_MIN_WORDS, TX_HOLD_MAX_WORDS),
     "encap_end": (ENCAP_END_MIN_NS, ENCAP_END_MAX_NS),
     "grant": (GRANT_MIN_NS, GRANT_MAX_NS),
@@ -113,6 +117,14 @@ CONTEXT_CLEAR_MIN_NS = CONTEXTS * CORE_CYCLE_NS - 300
 CONTEXT_CLEAR_MAX_NS = CONTEXTS * CORE_CYCLE_NS
 MAP_CLEAR_MIN_NS = VLANS * CORE_CYCLE_NS - 300
 MAP_CLEAR_MAX_NS = VLANS * CORE_CYCLE_NS
+
+# Ends of the same clears after a board reset, from the rise of rst_n. The
+# core leaves reset CORE_RELEASE after it, and 300 ns is added either side.
+BOARD_CONTEXT_CLEAR_MIN_NS = CORE_RELEASE_MIN_NS + CONTEXTS * CORE_CYCLE_NS - 300
+BOARD_CONTEXT_CLEAR_MAX_NS = CORE_RELEASE_MAX_NS + CONTEXTS * CORE_CYCLE_NS + 300
+BOARD_MAP_CLEAR_MIN_NS = CORE_RELEASE_MIN_NS + VLANS * CORE_CYCLE_NS - 300
+BOARD_MAP_CLEAR_MAX_NS = CORE_RELEASE_MAX_NS + VLANS * CORE_CYCLE_NS + 300
+
 ETHERTYPE_IPV4 = 0x0800
 
 # host SPI at 10 MHz

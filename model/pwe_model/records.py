@@ -63,12 +63,13 @@ class Record:
     context_count: int = 0
     period: int = 0
     interval: float = 0.0
+    release: bool = False
 
 
 STIMULUS_FIELDS = {
-    "write": (4, 4), "read": (3, 3), "net": (4, 7), "att": (4, 7),
+    "write": (4, 5), "read": (3, 3), "net": (4, 7), "att": (4, 7),
     "clock_stop": (4, 4), "drift": (4, 4), "end": (2, 2), "stream": (7, 8), "usb": (3, 3),
-    "att_stream": (6, 6),
+    "att_stream": (6, 6), "board_reset": (3, 3),
 }
 
 
@@ -85,6 +86,10 @@ def parse_stimulus_line(text, number):
         if kind == "write":
             record.address = parse_number(fields[2])
             record.data = parse_number(fields[3])
+            if len(fields) == 5:
+                if fields[4] != "release":
+                    raise RecordError(f"unknown flag {fields[4]!r}")
+                record.release = True
         elif kind == "read":
             record.address = parse_number(fields[2])
         elif kind in ("net", "att"):
@@ -97,6 +102,8 @@ def parse_stimulus_line(text, number):
                     record.rxer = True
                 elif flag in ("nopreamble", "badpreamble") and not record.preamble:
                     record.preamble = flag
+                elif flag == "release":
+                    record.release = True
                 else:
                     raise RecordError(f"unknown flag {flag!r}")
             if not 0 <= record.port < 4:
@@ -110,6 +117,10 @@ def parse_stimulus_line(text, number):
             record.duration = parse_time(fields[3])
             if not 0 <= record.port < 8:
                 raise RecordError("MAC out of range")
+        elif kind == "board_reset":
+            record.duration = parse_time(fields[2])
+            if record.duration <= 0:
+                raise RecordError("board reset of no length")
         elif kind == "drift":
             record.port = parse_number(fields[2])
             record.ppm = float(fields[3])

@@ -28,7 +28,7 @@ class AttFrame:
                  "mac_error", "ended", "reason", "context", "net_port", "header", "cw",
                  "sequenced", "sequence", "early", "late", "done", "end_early", "end_late",
                  "refused_by_reset", "outcome", "lookup", "mapped", "disposition", "preamble",
-                 "stream")
+                 "stream", "release")
 
     def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False, preamble=""):
         self.ident = ident
@@ -59,6 +59,7 @@ class AttFrame:
         self.mapped = None
         self.disposition = None
         self.stream = None
+        self.release = False
 
     @property
     def sfd(self):
@@ -143,6 +144,7 @@ class ReturnDirection:
     def add(self, record):
         frame = AttFrame(f"A{record.line}", record.line, record.port, record.time, record.frame,
                          record.badfcs, record.rxer, record.preamble)
+        frame.release = record.release
         self.frames.append(frame)
         self.used = True
         self.sim.at(frame.sfd, self.frame_start, frame)
@@ -289,6 +291,32 @@ class ReturnDirection:
             frame.end_late = sim.now + c.ENCAP_END_MAX_NS
             sim.mac_counters[c.NET_PORTS + port][c.MAC_RX_RESET_ABORT] += 1
             self.end_after(frame)
+
+    def core_reset(self):
+        """lose every frame in flight and clear the maps, numbers and counters"""
+        sim = self.sim
+        for frame in self.frames:
+            if frame in self.arriving[frame.port] or \
+                    (frame.ended and frame.reason is None and frame.outcome is None):
+                frame.ended = True
+                frame.reason = "reset"
+                sim.set_disposition(frame, "lost to board reset")
+        for network in self.ports:
+            for entry in network.fifo:
+                if entry.started is None:
+                    entry.frame.reason = "reset"
+                    sim.set_disposition(entry.frame, "lost to board reset")
+        self.arriving = [[] for _ in range(c.ATT_PORTS)]
+        self.queue = [deque() for _ in range(c.ATT_PORTS)]
+        self.encap_busy = [False] * c.ATT_PORTS
+        self.last_end = [0.0] * c.ATT_PORTS
+        self.ports = [NetPort(port) for port in range(c.NET_PORTS)]
+        self.counters = [[0] * c.ENC_COUNTERS for _ in range(c.ATT_PORTS)]
+        self.vlan_map = [dict() for _ in range(c.ATT_PORTS)]
+        self.tunnel = [0] * c.CONTEXTS
+        self.next = [0] * c.CONTEXTS
+        self.first_attempt = {}
+        self.renumbered = set()
 
     def end_after(self, frame):
         """frame ends are decided in arrival order"""

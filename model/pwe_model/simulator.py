@@ -10,7 +10,7 @@ from .frames import end_reason, frame_ns, mac_bytes, stream_frame, stream_number
 from .records import RecordError
 from .returns import ReturnDirection
 from .timing import Timing
-from .trace import TraceCapture
+from .trace import TraceCapture, parse_commands
 
 ACCEPT = "accept"
 DUPLICATE = "duplicate"
@@ -43,7 +43,7 @@ class Packet:
                  "end", "cut", "stored", "mac_error", "abort_length", "walk", "context", "slot", "sequence",
                  "first_retry", "good", "length",
                  "payload", "commit_time", "release_time", "disposition", "lap", "drain_from",
-                 "drop", "started", "flushed", "preamble", "end_counter")
+                 "drop", "started", "flushed", "preamble", "end_counter", "release")
 
     def __init__(self, ident, line, port, start, frame, badfcs=False, rxer=False, preamble=""):
         self.ident = ident
@@ -74,6 +74,7 @@ class Packet:
         self.drop = None
         self.started = False
         self.flushed = False
+        self.release = False
 
     @property
     def sfd(self):
@@ -289,6 +290,8 @@ class Simulator:
         self.returns = ReturnDirection(self)
         self.network_ports = set()
         self.capture = TraceCapture(self)
+        self.origin = 0.0
+        self.core_resets = []
 
     # event queue
 
@@ -309,11 +312,11 @@ class Simulator:
     # tick arithmetic
 
     def tick(self, time):
-        return int(math.floor((time + self.timing.tick_phase) / c.TICK_NS))
+        return int(math.floor((time - self.origin + self.timing.tick_phase) / c.TICK_NS))
 
     def step(self, time):
         """release timer value at a time, without wrap"""
-        shifted = time + self.timing.tick_phase
+        shifted = time - self.origin + self.timing.tick_phase
         tick = math.floor(shifted / c.TICK_NS)
         cycle = math.floor((shifted - tick * c.TICK_NS) / c.CORE_CYCLE_NS)
         return tick * c.TIMER_STEPS + cycle * c.TIMER_STEPS // c.CYCLES_PER_TICK
@@ -321,7 +324,7 @@ class Simulator:
     def step_start(self, step):
         tick, fraction = divmod(step, c.TIMER_STEPS)
         cycle = -(-fraction * c.CYCLES_PER_TICK // c.TIMER_STEPS)
-        return tick * c.TICK_NS + cycle * c.CORE_CYCLE_NS - self.timing.tick_phase
+        return tick * c.TICK_NS + cycle * c.CORE_CYCLE_NS - self.timing.tick_phase + self.origin
 
     def elapsed_steps(self, now, since):
         return self.step(now) - self.step(since)
@@ -343,11 +346,29 @@ class Simulator:
         self.result.end = ends[0].time
         resets = 0
         reset_set = [None] * c.NET_PORTS
+        host_frames = []
         for record in self.records:
+            if record.kind == "board_reset":
+                release = record.time + record.duration
+                self.core_resets.append((record.time, release))
+                self.at(record.time, self.core_reset, release)
+        for record in self.records:
+            if record.kind == "write" and record.release:
+                # The chip select falls in the first core cycle after the
+                # board reset, while the slave still takes it as active
+                # from its reset, so the frame is ignored.
+                window = [release for begin, release in self.core_resets
+                          if begin <= record.time < release]
+                if not window or record.time < host_free:
+                    raise ModelError(f"line {record.line}: release write outside a board reset")
+                start = window[0] + c.CORE_RELEASE_MAX_NS
+                host_free = start + c.SPI_WRITE_BITS * c.SPI_BIT_NS + c.SPI_GAP_NS
+                continue
             if record.kind in ("write", "read"):
                 start = max(record.time, host_free)
                 bits = c.SPI_WRITE_BITS if record.kind == "write" else c.SPI_READ_BITS
                 host_free = start + bits * c.SPI_BIT_NS + c.SPI_GAP_NS
+                host_frames.append((start, start + bits * c.SPI_BIT_NS, record))
                 kind = "config" if engine_address(record.address) else "host"
                 low, high = c.BOUNDS[kind]
                 if record.kind == "write":
@@ -393,8 +414,8 @@ class Simulator:
                     self.result.reads.append([record.address, None])
                     request = (start + c.SPI_READ_REQUEST_BITS * c.SPI_BIT_NS + low,
                                start + c.SPI_READ_SAMPLE_BITS * c.SPI_BIT_NS + high)
-                    phases = (clear_phase(request, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS),
-                              clear_phase(request, c.MAP_CLEAR_MIN_NS, c.MAP_CLEAR_MAX_NS))
+                    context_end, map_end = self.clear_ends(request[0])
+                    phases = (clear_phase(request, *context_end), clear_phase(request, *map_end))
                     self.at(sample, self.host_read, len(self.result.reads) - 1, record.address,
                             phases)
                 self.result.last_activity = max(self.result.last_activity, host_free)
@@ -402,6 +423,7 @@ class Simulator:
                 self.network_ports.add(record.port)
                 packet = Packet(f"L{record.line}", record.line, record.port, record.time,
                                 record.frame, record.badfcs, record.rxer, record.preamble)
+                packet.release = record.release
                 self.receive[record.port].sources.append(iter([packet]))
             elif record.kind == "stream":
                 self.network_ports.add(record.port)
@@ -416,11 +438,14 @@ class Simulator:
                 self.at(record.time, self.clock_stop, record.port, record.duration)
             elif record.kind == "drift":
                 pass
+            elif record.kind == "board_reset":
+                pass
             elif record.kind == "usb":
                 self.capture.used = True
                 earliest = record.time + c.USB_COMMAND_MIN_NS
                 latest = record.time + c.USB_COMMAND_MAX_NS
                 self.at((earliest + latest) / 2, self.usb_bytes, record.frame, earliest, latest)
+        self.check_host_resets(host_frames)
         self.returns.prepare()
         for port in range(c.NET_PORTS):
             if reset_set[port] is not None and resets >> (8 + port) & 1:
@@ -471,14 +496,25 @@ class Simulator:
 
     # host registers
 
+    def clear_ends(self, time):
+        """bounds of the ends of the context and map clears after the last reset before time"""
+        releases = [release for begin, release in self.core_resets if begin <= time]
+        if not releases:
+            return ((c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS),
+                    (c.MAP_CLEAR_MIN_NS, c.MAP_CLEAR_MAX_NS))
+        release = max(releases)
+        return ((release + c.BOARD_CONTEXT_CLEAR_MIN_NS, release + c.BOARD_CONTEXT_CLEAR_MAX_NS),
+                (release + c.BOARD_MAP_CLEAR_MIN_NS, release + c.BOARD_MAP_CLEAR_MAX_NS))
+
     def write_clear_phase(self, address, window):
         """where a write falls against the clear that refuses it, None if none does"""
+        context_end, map_end = self.clear_ends(window[0])
         if context_table_address(address) and (address - c.REG_CONTEXT) % 16 != 12:
-            return clear_phase(window, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS)
+            return clear_phase(window, *context_end)
         if c.REG_RETURN <= address < c.REG_RETURN + 8 * c.CONTEXTS:
-            return clear_phase(window, c.CONTEXT_CLEAR_MIN_NS, c.CONTEXT_CLEAR_MAX_NS)
+            return clear_phase(window, *context_end)
         if map_address(address):
-            return clear_phase(window, c.MAP_CLEAR_MIN_NS, c.MAP_CLEAR_MAX_NS)
+            return clear_phase(window, *map_end)
         return None
 
     def refuse_write(self, address):
@@ -540,7 +576,11 @@ class Simulator:
 
     def usb_bytes(self, data, earliest, latest):
         self.log(f"bridge bytes {data.hex()}")
-        self.capture.settle(earliest, latest, True)
+
+        # a status or read command leaves an idle capture as it is
+        commands, _ = parse_commands(self.capture.partial + data)
+        changes = any(code not in (c.USB_STATUS, c.USB_READ) for code, _ in commands)
+        self.capture.settle(earliest, latest, changes)
         self.capture.usb_bytes(data)
 
     def expected_field(self, context):
@@ -640,6 +680,96 @@ class Simulator:
         value |= (resets >> 8 & 0xFF) << 16
         value |= (resets >> 16 & 1) << 24
         return value
+
+    # board reset
+
+    def check_host_resets(self, host_frames):
+        """SPI frames clear of every board reset"""
+        for begin, release in self.core_resets:
+            settled = release + c.CORE_RELEASE_MAX_NS + c.CORE_RESET_MARGIN_NS
+            for start, end, record in host_frames:
+                if start < settled and end > begin:
+                    self.unsupported(f"host {record.kind} of line {record.line} meets the "
+                                     "board reset")
+
+    def in_core_reset(self, frame):
+        """whether a frame on a receive line meets a board reset, which loses it"""
+        for begin, release in self.core_resets:
+            settled = release + c.CORE_RELEASE_MAX_NS + c.CORE_RESET_MARGIN_NS
+            if frame.last_in <= begin or frame.start >= settled:
+                continue
+            if frame.last_in > release - c.CORE_RESET_MARGIN_NS:
+                self.unsupported(f"{frame.ident} runs across the end of the board reset")
+            return True
+        return False
+
+    def core_reset(self, release):
+        """rst_n pulled low: every domain restarts and whatever is in flight is lost"""
+        self.log("board reset")
+        for port, transmit in enumerate(self.transmit):
+            if transmit.on_wire_until > self.now:
+                self.unsupported(f"board reset cuts a frame on attachment port {port}")
+        for network in self.returns.ports:
+            if network.line_free - c.GAP_BYTES * c.BYTE_NS > self.now:
+                self.unsupported(f"board reset cuts a frame on network port {network.port}")
+        if self.capture.used:
+            self.unsupported("board reset with a trace capture, which the model does not reset")
+        if self.returns.overloaded:
+            self.unsupported("board reset with an overloaded network port")
+        if self.returns.streams:
+            self.unsupported("board reset with an att_stream")
+        for receive in self.receive:
+            for stop, back in receive.stops:
+                if stop < release + c.CLOCK_BACK_MAX_NS and back > self.now - c.CLOCK_LOSS_MAX_NS:
+                    self.unsupported(f"board reset meets a clock stop of MAC {receive.mac}")
+
+        # lose the frames in flight
+        lost = "lost to board reset"
+        for receive in self.receive:
+            for packet in receive.fifo:
+                self.set_disposition(packet, lost)
+        for context in self.contexts:
+            for slot, packet in enumerate(context.packet):
+                if packet is not None and context.state[slot] in (c.FILLING, c.PRESENT):
+                    self.set_disposition(packet, lost)
+        for transmit in self.transmit:
+            entries = list(transmit.queue) + list(transmit.held)
+            if transmit.fetching is not None:
+                entries.append(transmit.fetching)
+            for entry in entries:
+                self.set_disposition(entry.packet, lost)
+        self.returns.core_reset()
+
+        # keep only the events of the stimulus
+        keep = {self.frame_start, self.returns.frame_start, self.host_write, self.host_read,
+                self.refuse_write, self.trace_write, self.usb_bytes, self.clock_stop,
+                self.core_reset}
+        self.queue = [event for event in self.queue if event[2] in keep]
+        heapq.heapify(self.queue)
+
+        # every table, counter and register back to its reset value
+        configured = [context.configured for context in self.contexts]
+        self.contexts = [Context(index) for index in range(c.CONTEXTS)]
+        for context, flag in zip(self.contexts, configured):
+            context.configured = flag
+        self.mac_counters = [[0] * c.MAC_COUNTERS for _ in range(c.MAC_PORTS)]
+        self.class_counters = [[0] * c.CLS_COUNTERS for _ in range(c.NET_PORTS)]
+        self.credits = [c.RELEASE_CREDITS] * c.ATT_PORTS
+        self.waiting = [set() for _ in range(c.ATT_PORTS)]
+        capacity = self.transmit[0].capacity
+        self.transmit = [Transmit(port, capacity) for port in range(c.ATT_PORTS)]
+        for mac, old in enumerate(self.receive):
+            receive = Receive(mac)
+            receive.sources = old.sources
+            receive.stops = old.stops
+            self.receive[mac] = receive
+        self.registers = {c.REG_PHY_RESET: 3}
+        self.irq_status = 0
+        self.table_refused = 0
+        self.last_commit = 0.0
+
+        # the timer and the scanner sweeps start again at the release
+        self.origin = release + self.timing.draw("core_release")
 
     # receive resets and clocks
 
@@ -747,6 +877,17 @@ class Simulator:
     def rx_line_claims(self, mac, frame):
         """whether the receive MAC takes up a frame at its SFD, counting those it cannot"""
         receive = self.receive[mac]
+        if frame.release:
+            # The MAC waits for an idle line after reset, and this preamble
+            # is already there in its first cycle.
+            if not self.rx_in_reset(mac):
+                self.unsupported(f"{frame.ident} is a release frame outside a port reset")
+            self.mac_counters[mac][c.MAC_RX_RESET_DISCARD] += 1
+            self.set_disposition(frame, "first cycle after the port reset")
+            return False
+        if self.in_core_reset(frame):
+            self.set_disposition(frame, "lost to board reset")
+            return False
         for stop, back in receive.stops:
             for edge in (stop, back):
                 if abs(frame.start - edge) < c.CLOCK_STOP_MARGIN_NS:
@@ -1272,7 +1413,7 @@ class Simulator:
     # scanners
 
     def visit_time(self, index, earliest):
-        offset = self.timing.scan_phase[index % 4] + (index // 16) * c.CORE_CYCLE_NS
+        offset = self.origin + self.timing.scan_phase[index % 4] + (index // 16) * c.CORE_CYCLE_NS
         k = math.ceil((earliest - offset) / c.SWEEP_NS - 1e-9)
         return offset + k * c.SWEEP_NS
 

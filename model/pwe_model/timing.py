@@ -43,7 +43,7 @@ class Timing:
 
 RETURN_KINDS = ("encap_end", "grant", "net_start")
 KINDS = ("alloc", "commit", "read", "host", "config", "clock_loss", "clock_back", "reset_end", "hold",
-         "encap_end", "grant", "net_start")
+         "encap_end", "grant", "net_start", "core_release")
 
 
 def corners(random_runs=6, seed=1):

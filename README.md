@@ -94,6 +94,8 @@ named in `runs/`. What is not listed as met is open.
 | Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 284 s | ec2e835, CI dry run; also at 9963cc0 and 9b080f0 |
 | Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
+| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame. The port leaves reset 100.19 us after the clock returns and takes up the first frame offered after that, 103.08 us after the return (offered after the model's 102 us bound). During the loss the other seven ports carry 128-byte frames at line rate (0.845 Mframes/s each): 3 x 103 network frames out on attachment ports 0, 2 and 3 and 4 x 104 return frames out on the four network ports, none dropped or refused, every frame and all 224 counters as the model gives | case `clock_loss_line_rate`, outside CI (113 s on a quiet machine, 225 s with three cases at once under load) |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`: each port reset alone in mid-traffic. `reset_core_mid_traffic`: a 10 us board reset with traffic in both directions, six frames in flight lost, frames after it, 185 counters and 11 reads checked, among them `TABLE_STATUS` through the map clear after the reset (0x2, then 0x202 after a refused `VLAN_MAP` write, the flag refused before the reset gone). First cycle placed at the pins for every receive port (frame not taken up, MAC counter 10) and the core (SPI write ignored), and checked in the design for the attachment transmit ports (waiting release taken) and usb (waiting byte, usb_oe_n low in cycle 5) | short set cases; known issue 8 |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.32 us beyond the delay over 60 checked frames (case `latency_jitter`); jitter delay 0: worst 3.63 us over 10 checked frames (case `r10_latency`); budget 3.73 and 4.86 us with a jitter delay | uncommitted work at 040934c, CI cases `latency_jitter` and `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | testbench 7.3 times faster than in run 05 (77 to 100 µs of traffic per wall second), so the full case takes about 3.5 to 4.3 hours; its first run, with return traffic and impairments, had no error and no lost frame at the first sequence wraps when recorded | `runs/11-full-length.md` |
 | Protocol models | met | context protocol 10.4 M states in 276 s, pipeline model with forwarding into stage C 2.97 M states in 108 s, both on 4 threads, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
@@ -118,7 +120,7 @@ named in `runs/`. What is not listed as met is open.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 6. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. Out of context the release unit now takes about 6,800 LUTs, under its 8,000, but 32 block RAMs against 8. The design used 181 of 208 block RAMs against 122 planned at 49da360, and the release timer change saves 8 of them, which still leaves little room for the later change.
 7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well. The full-length case was not regenerated, so it does not read MAC counters 10 and 11.
-8. A reset of the core and SRAM group in mid-traffic is tested in the unit testbenches only, because the reference model has no core reset. The top-level reset cases make their first access within about a microsecond after a reset ends; accesses in the first cycle after a reset are made in the unit testbenches.
+8. An access in the first cycle after a reset is placed at the pins for every receive port and for the core (an SPI write), and checked inside the design for the attachment transmit ports (a waiting release entry) and the usb domain (a waiting bridge byte). The first cycle of a network transmit port, an admission of a return frame, cannot be placed from the pins and is not tested at the top level, and an SRAM access cannot happen in the first SRAM cycle. The reference model refuses a board reset that would cut a frame on a transmit line or that meets a trace capture, a clock stop, an `att_stream` or an overloaded network port, so those cases are not tested. The SPI write in the first core cycle after a board reset occupies the bus until 6.9 us after the release, so no later access can be placed clear of the end of the 10.24 us context clear, and a context register write refused in that clear is tested in the model unit tests only. A case that places a first-cycle access needs the RTL's reset names, so the netlist smoke test cannot run one.
 9. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
 10. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
 11. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
