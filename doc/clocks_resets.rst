@@ -360,7 +360,7 @@ arrive out of order.
      - bridge command (arm, disarm, trigger), its 2-bit code held stable
      - toggle, two flops
      - 16.7 ns
-     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.bridge.command_code* -> trace.*``
+     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.bridge.* -> trace.capture.*`` ``trace.bridge.* -> trace.buffer.*``
    * - ``clk_tx``
      - ``clk_core``
      - transmit report into trace capture (length, bad FCS)
@@ -372,7 +372,7 @@ arrive out of order.
      - ``PORT_RESET[16]``
      - asynchronous assert, two-flop release
      - none, reset input
-     - ``* -> usb_reset.chain*``
+     - ``* -> usb_reset.chain*`` ``* -> usb_reset.rst_n_out*``
    * - pins
      - ``clk_core``
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``

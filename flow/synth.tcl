@@ -15,15 +15,17 @@ read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v flow/ecp5_io_cells.sv {*
   --top pwe_fpga_top --keep-hierarchy
 hierarchy -top pwe_fpga_top
 
-# keep one module per unit instance
+# keep one module per unit instance, and the USB bridge
 # Every cell of a unit then carries the instance path in its name, which the
-# floorplan and the placement picture read. The units were sized out of
-# context, so only logic across their boundaries goes unoptimized.
+# floorplan, the placement picture and the crossing list read. The units were
+# sized out of context, so only logic across their boundaries goes
+# unoptimized. The bridge is kept apart so that its registers that cross to
+# the core are named after it.
 tee -q -o $build/synth/modules.txt ls
 set modules [open $build/synth/modules.txt]
 foreach line [split [read $modules] "\n"] {
   set name [string trim $line]
-  if {[regexp {\$pwe_fpga_top\.subsystem\.[a-z_]+(\[[0-9]+\]\.[a-z_]+)?$} $name]} {
+  if {[regexp {\$pwe_fpga_top\.subsystem\.([a-z_]+(\[[0-9]+\]\.[a-z_]+)?|trace\.bridge)$} $name]} {
     setattr -mod -set keep_hierarchy 1 $name
   }
 }
