@@ -7,8 +7,8 @@ SEEDS ?= 3 1 2 4
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 PNR_THREADS ?= 3
 
-.PHONY: mutants all ci lint test-model test-unit test-short test-flow test-full synth pack pnr pnr-seeds \
-        bitstream ooc model netlist-smoke xcheck coverage pins release clean
+.PHONY: mutants all ci lint test-model test-unit test-short test-flow test-full test-corners synth \
+        pack pnr pnr-seeds bitstream ooc model netlist-smoke xcheck coverage pins release clean
 
 all: ci
 
@@ -31,8 +31,14 @@ test-short:
 	tb/run_cases.sh short
 
 # The full-length run builds the two-state pin models and the model code at -O2.
+# Those pin models have no delay, so the SRAM clock leads by 1.0 ns (34 eighths).
 test-full:
-	TB_OPT_FAST=-O2 tb/run_cases.sh -j 1 -p -d TB_LIGHT_PINS full +progress_ports +progress_ns=5000000
+	SRAM_CLOCK_PHASE=34 TB_OPT_FAST=-O2 tb/run_cases.sh -j 1 -p -d TB_LIGHT_PINS full \
+	  +progress_ports +progress_ns=5000000
+
+test-corners:
+	tb/run_cases.sh -d IO_DELAY_MIN corners
+	tb/run_cases.sh -d IO_DELAY_MAX corners
 
 test-flow:
 	$(PYTHON) tests/flow/run.py
@@ -98,7 +104,7 @@ coverage:
 	tb/coverage.sh
 
 # every result from committed files, from an empty build folder
-release: ci model ooc pnr-seeds bitstream test-full netlist-smoke xcheck coverage
+release: ci model ooc pnr-seeds bitstream test-full test-corners netlist-smoke xcheck coverage
 
 clean:
 	rm -rf $(BUILD)/*

@@ -706,8 +706,10 @@ The PHYs add the receive clock delay, so data arrives centred on RXC with at
 least 1.0 ns of setup and 1.0 ns of hold at the pins on both edges. RXC
 enters on a PCLK pin and reaches the IDDRX1F cells through the primary clock
 network. Every data and control pin passes a DELAYG in ``SCLK_CENTERED``
-mode, which delays the data by the clock insertion, so the window at the pins
-is the window at the register.
+mode with ``DEL_VALUE`` left at 0, because that mode sets a delay of its own
+and ignores the value. The delay matches the clock insertion, so the window
+at the pins is the window at the register. The testbench takes both the
+delay and the insertion as 35 taps of 25 ps, 0.875 ns (assumed).
 
 .. list-table:: RGMII receive at 125 MHz (4 ns per half period)
    :header-rows: 1
@@ -725,17 +727,26 @@ is the window at the register.
      - 0.5 ns
      - 0.5 ns
 
-The testbench PHY model drives data with exactly the minimum setup and hold,
-but its DELAYG and clock tree have no delay, so only place and route with the
-datasheet figures can confirm this margin.
+Within the PHY's clock skew the data can change anywhere between 1.0 ns
+after one edge and 1.0 ns before the next. At the minimum delay it changes
+as early as the hold allows, which leaves 0.5 ns of hold margin and 2.4 ns of
+setup margin in the testbench, and at the maximum delay the other way round.
+The testbench runs both ends, and a build without a corner holds each nibble
+for exactly 1.0 ns either side, so both margins are 0.5 ns at once
+(Verification guide, Pin models). The match between the DELAYG and the clock
+insertion is part of the 0.5 ns input requirement, which only place and
+route with the datasheet figures can confirm.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
 
 Data, control and TXC are launched by ODDRX1F cells on the 125 MHz transmit
-clock, edge aligned, and the PHY delays TXC by 2.0 ns (assumed). The skew
-between TXC and any data pin is taken as 0.3 ns in the FPGA (assumed) and
-0.1 ns on the board (assumed).
+clock, edge aligned. TXC comes from an ODDRX1F with D0 at 1 and D1 at 0, the
+same cell and clock as the data, so the image puts no skew of its own between
+them, and the PHY delays TXC by 2.0 ns (assumed). The skew between TXC and
+any data pin is taken as 0.3 ns in the FPGA (assumed) and 0.1 ns on the board
+(assumed). The testbench puts the data 0.4 ns early at the minimum delay and
+0.4 ns late at the maximum.
 
 .. list-table:: RGMII transmit at 125 MHz
    :header-rows: 1
@@ -820,15 +831,41 @@ and the data add their delays on the way back.
      - 0.97
 
 Every margin is at least zero for *P* from -3.30 to -1.33 ns. The budget picks
-``SRAM_CLOCK_PHASE`` = 26, a delay of 4.33 ns, which is a lead of 2.33 ns.
-That is the middle of the window and balances read setup against read hold,
-the two tightest paths. The top level then sets ``CLKOS3_CPHASE`` to 7 and
-``CLKOS3_FPHASE`` to 2. The SRAM self-test of the testbench assumes a lead of
-about 1.0 ns (setting 34), which leaves no write hold and a negative read
-setup with these figures. The committed default of 0 misses write hold and
-read setup, so you must build the board image with 26 until the datasheet
-figures of the chosen parts move the window. At setting 26, φ in the turnaround table lies between -0.33
-and 1.67 ns.
+``SRAM_CLOCK_PHASE`` = 26, a delay of 26 x 0.167 = 4.33 ns, which is a lead
+of 6.67 - 4.33 = 2.33 ns. That is the middle of the window and balances read
+setup against read hold, the two tightest paths. The top level then sets
+``CLKOS3_CPHASE`` to 4 + 26 / 8 = 7 and ``CLKOS3_FPHASE`` to 26 mod 8 = 2.
+This is the default of ``pwe_fpga_top``, and the testbench runs it. You must
+move it only when the datasheet figures of the chosen parts move the window.
+At setting 26, φ in the turnaround table lies between -0.33 and 1.67 ns.
+
+Each path is worst at one end of the output delay and skew. The testbench
+takes one end of every range per build (Verification guide, Pin models),
+with the forwarded clock 0.5 ns ahead of the other pins at the minimum delay
+and 0.5 ns behind them at the maximum. The margins at setting 26 are then as
+follows.
+
+.. list-table:: SRAM margins at setting 26 in the testbench corners (ns)
+   :header-rows: 1
+
+   * - Path
+     - Minimum delay (clock 1.5, other pins 2.0)
+     - Maximum delay (clock 3.5, other pins 3.0)
+   * - command and write data setup at the device
+     - 2.33
+     - 3.33
+   * - command and write data hold at the device
+     - 2.33
+     - 1.33
+   * - read data setup at the FPGA
+     - 3.00
+     - 1.00
+   * - read data hold at the FPGA
+     - 0.97
+     - 2.97
+
+The worst figure of each path is the one in the table above. Setting 34,
+for example, would leave -0.33 ns of read setup at the maximum delay.
 
 SPI
 ~~~

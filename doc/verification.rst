@@ -8,6 +8,122 @@ test case is a folder under ``tests/cases/`` written by the traffic
 generator, and the checker compares what the testbench saw with what the
 model expects.
 
+Pin models
+----------
+
+The I/O cell models in ``tb/primitives``, the board models in ``tb/models``
+and the testbench top carry the assumed figures of the Budgets guide
+(External interfaces) as transport delays, so the testbench runs the
+image's own SRAM clock phase, ``SRAM_CLOCK_PHASE`` 26. The figures are set
+in ``tb/primitives/ecp5_timing.sv``. A build takes the middle of every
+range, and a build with the define ``IO_DELAY_MIN`` or ``IO_DELAY_MAX`` puts
+every range at that end.
+
+.. list-table:: Pin model figures (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Applied in
+     - ``IO_DELAY_MIN``
+     - Middle
+     - ``IO_DELAY_MAX``
+   * - ODDRX1F clock to pin (forwarded SRAM clock, RGMII transmit)
+     - ``tb_top.sv``
+     - 1.5
+     - 2.5
+     - 3.5
+   * - SRAM address, control and data output registers, clock to pin
+     - ``tb_top.sv``
+     - 2.0
+     - 2.5
+     - 3.0
+   * - SRAM data driver disable after the clock
+     - ``tb_top.sv``
+     - 4.5
+     - 4.5
+     - 4.5
+   * - input register setup and hold at the pin (SRAM data, RGMII receive)
+     - ``ecp5_io.sv``
+     - 0.5, 0.5
+     - 0.5, 0.5
+     - 0.5, 0.5
+   * - DELAYG in ``SCLK_CENTERED`` mode, and the RXC clock tree that it matches
+     - ``ecp5_ddr.sv``
+     - 0.875 each
+     - 0.875 each
+     - 0.875 each
+   * - SRAM tCO, tDOH, tCLZ, tCHZ
+     - ``sram_nobl.sv``
+     - 3.0, 1.3, 1.0, 3.0
+     - 3.0, 1.3, 1.0, 3.0
+     - 3.0, 1.3, 1.0, 3.0
+   * - SRAM board flight, each way
+     - ``sram_nobl.sv``
+     - 0.5
+     - 0.5
+     - 0.5
+   * - receive data valid before and after RXC at the PHY pins
+     - ``rgmii_phy.sv``
+     - 2.9, 1.0
+     - 1.0, 1.0
+     - 1.0, 2.9
+   * - transmit data against TXC at the PHY
+     - ``rgmii_phy.sv``
+     - 0.4 early
+     - 0
+     - 0.4 late
+
+Every output of one kind on one clock has the same delay, and every input
+register of a bus has the same clock, so the testbench top delays each group
+of pins as one vector (``ecp5_output_delay``) and checks each bus with one
+window check (``ecp5_input_window``). The delayed groups are the 48 RGMII
+transmit pins, the three forwarded SRAM clocks, and the address and control
+pins, the data pins and the output enables of each SRAM. One check covers
+the 36 data inputs of each SRAM, another the five receive pins of each RGMII
+port. The SRAM data bus is a two-state net. The top reads each pad's
+tristate register across the hierarchy and hands the value at the pins,
+from whichever side drives, to the pad's input buffer. A model with a delay
+and a check in every register made a short case 2.5 times slower than
+without pin timing, while the model per group is faster than the old
+delay-free one, because resolving the tristate net of 108 pads took 40 % of
+the run time (``runs/14-pin-timing-models.md``).
+
+A change inside an input window is a ``pin_timing`` error, which fails the
+case. The window is checked at the pins. That holds while the DELAYG delays
+the data by the RXC clock insertion, as ``SCLK_CENTERED`` mode makes it, and
+the DELAYG model stops the run for any other delay. The PHY model leaves its
+receive pins unknown outside the valid window. The SRAM model works at the
+FPGA pins. Its clock and inputs arrive over traces of one length, so the
+flight shifts them alike, but its drive reaches the FPGA pins a round trip
+(1.0 ns) after its clock. It checks that the FPGA does not drive when it
+turns on, at its own pins, and that the FPGA does not drive before its drive
+has left the FPGA pins. Those are the worse ends of the two turnarounds.
+
+The models differ from the budget in four places:
+
+1. The FPGA driver turns on with its data, at the output delay, not at the
+   budget's tON of 0, so the read to write margin in the testbench is larger
+   by that delay.
+2. The testbench cannot reach the pads of the synthesized netlist, whose
+   SRAM I/O registers are plain TRELLIS_FF cells. ``tb/smoke_netlist.sh``
+   therefore builds with ``IO_DELAY_NONE``, which leaves out the FPGA output
+   delays and keeps the SRAM data bus a tristate net, and moves the
+   forwarded clock to 34 eighths, where a bus without FPGA delays works. The
+   netlist run checks the RGMII receive windows but not the SRAM pin timing.
+   The stand-in top of the testbench self-test (``tb/selftest``) builds the
+   same way.
+3. The RGMII traces are taken as matched, so their flight is left out.
+4. The light pin models of the full-length run (``TB_LIGHT_PINS``) have no
+   delays and no window checks, so that run keeps the SRAM clock at 34
+   eighths.
+
+The short set runs the middle. You run the corners with ``make
+test-corners``, which builds each end and runs the cases of
+``tests/cases/corners.list`` (``both_directions`` for SRAM writes and reads
+and the receive and transmit pins of both sides, ``return_headers`` for the
+receive pins of every attachment port). A diagnostic build can move the SRAM
+clock with ``SRAM_CLOCK_PHASE=N tb/run_cases.sh ...``.
+
 Test case files
 ---------------
 
@@ -160,17 +276,15 @@ alongside, one every 1,360 ns. They leave their network port as 150-byte
 frames, so that port carries them at its line rate. The case simulates
 1.184 s of traffic.
 
-The target builds the testbench with ``TB_LIGHT_PINS`` and the model code at
-``-O2``. ``TB_LIGHT_PINS`` changes the pin models in three ways:
+The target builds the testbench with ``TB_LIGHT_PINS``, the model code at
+``-O2`` and the SRAM clock at 34 eighths. ``TB_LIGHT_PINS`` leaves out every
+pin delay and window check of the Pin models section, the SRAM board
+flight among them, and changes the pin models in two more ways:
 
-1. The SRAM data bus is a two-state net. Each pad carries the FPGA's output
-   register, the SRAM model reads the pad's tristate register across the
-   hierarchy, and it drives the pad's input buffer in the same way. A
-   contention is reported when both sides drive.
-2. The SRAM drives read data from T_CO and holds it until the next read or
+1. The SRAM drives read data from T_CO and holds it until the next read or
    T_CHZ, so the window from T_CLZ and the data hold after the clock are not
    checked.
-3. Once case time starts, each receive clock edge is made on a TXC edge and
+2. Once case time starts, each receive clock edge is made on a TXC edge and
    the receive data changes 2 ns later, where the PHY model also samples its
    transmit pins. The receive pins are no longer made unknown outside their
    setup and hold window, and ``drift`` records are refused.

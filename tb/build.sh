@@ -48,18 +48,17 @@ if [ -z "$design" ]; then
   exit 1
 fi
 
-bench="$root/tb/tb_pkg.sv $root/tb/primitives/ecp5_pll.sv $root/tb/primitives/ecp5_ddr.sv
-  $root/tb/primitives/ecp5_io.sv $root/tb/models/rgmii_phy.sv $root/tb/models/sram_nobl.sv
-  $root/tb/models/spi_host.sv $root/tb/models/usb_fifo_bridge.sv $root/tb/tb_resets.sv
-  $root/tb/tb_top.sv"
+bench="$root/tb/tb_pkg.sv $root/tb/primitives/ecp5_timing.sv $root/tb/primitives/ecp5_pll.sv
+  $root/tb/primitives/ecp5_ddr.sv $root/tb/primitives/ecp5_io.sv $root/tb/models/rgmii_phy.sv $root/tb/models/sram_nobl.sv
+  $root/tb/models/spi_host.sv $root/tb/models/usb_fifo_bridge.sv $root/tb/tb_resets.sv $root/tb/tb_top.sv"
 
 # skip the build when nothing changed
 mkdir -p "$out"
 stamp="$out/obj/tb_top"
-# The I/O cell models have no delay, so the RTL is built with the SRAM clock
-# leading by 1.0 ns (34 eighths); an empty SRAM_CLOCK_PHASE leaves the top's own.
+# The top runs at its own SRAM clock phase unless SRAM_CLOCK_PHASE (in
+# eighths of a VCO period) moves it.
 phase=""
-[ -n "${SRAM_CLOCK_PHASE-34}" ] && phase="+define+SRAM_CLOCK_PHASE=${SRAM_CLOCK_PHASE-34}"
+[ -n "${SRAM_CLOCK_PHASE-}" ] && phase="+define+SRAM_CLOCK_PHASE=$SRAM_CLOCK_PHASE"
 # The testbench looks at resets inside the RTL to place first-cycle accesses,
 # which a netlist does not have, so the netlist run sets TB_PROBES=0.
 [ "${TB_PROBES-1}" = 1 ] && phase="$phase +define+RTL_PROBES"

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Run a set of test cases through the top-level testbench
 # usage: tb/run_cases.sh [-l FILELIST] [-j JOBS] [-d DEFINE] [-c] [-p] SET [SIMULATOR_ARGUMENT...]
-#   SET  short or full, the cases named in tests/cases/SET.list
+#   SET  short, full or another set, the cases named in tests/cases/SET.list
 #   -l   file list, rtl/files_fpga.f unless given
 #   -j   cases run at once, 8 unless given
 #   -d   Verilog define for a diagnostic build, NAME or NAME=VALUE, repeatable
@@ -28,8 +28,9 @@ while getopts "l:j:d:cp" option; do
   esac
 done
 shift $((OPTIND - 1))
-if [ $# -lt 1 ] || { [ "$1" != short ] && [ "$1" != full ]; }; then
-  echo "run_cases: give the set, short or full" >&2
+if [ $# -lt 1 ] || { [ "$1" != short ] && [ "$1" != full ] &&
+                     [ ! -f "$root/tests/cases/$1.list" ]; }; then
+  echo "run_cases: give the set, short, full or one with a list in tests/cases" >&2
   exit 2
 fi
 set_name=$1

@@ -5,7 +5,9 @@
 #   CASE  test cases, host_config, reorder_a and return_headers unless given
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-json=$root/build/synth/pwe_fpga_top.json
+build_root=${BUILD:-$root/build}
+case $build_root in /*) ;; *) build_root=$PWD/$build_root ;; esac
+json=$build_root/synth/pwe_fpga_top.json
 while getopts "j:" option; do
   case $option in
     j) json=$OPTARG ;;
@@ -16,7 +18,7 @@ shift $((OPTIND - 1))
 cases=${*:-host_config reorder_a return_headers}
 top=pwe_fpga_top
 cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
-out=$root/build/testbench/netlist-$top
+out=$build_root/testbench/netlist-$top
 mkdir -p "$out"
 if [ ! -f "$json" ]; then
   echo "smoke_netlist: FAIL, $json not found, run make synth first" >&2
@@ -32,8 +34,9 @@ if ! yosys -q -l "$out/write.log" -p "read_json $json; chtype -set ecp5_trellis_
   echo "smoke_netlist: FAIL, yosys cannot read $json" >&2
   exit 1
 fi
-# Move the forwarded SRAM clock to the phase the delay-free I/O models need
-# (34 eighths, CLKOS3_CPHASE 8), as the RTL testbench does by parameter.
+# The netlist's SRAM I/O registers are plain flip-flops without a pin delay,
+# so it runs without output delays (IO_DELAY_NONE) and with the forwarded
+# clock moved to 34 eighths (CLKOS3_CPHASE 8), where a zero-delay bus works.
 sed -i "s/CLKOS3_CPHASE(32'd[0-9]*)/CLKOS3_CPHASE(32'd8)/; s/CLKOS3_FPHASE(32'd[0-9]*)/CLKOS3_FPHASE(32'd2)/" "$out/netlist.v"
 grep -q "CLKOS3_CPHASE(32'd8)" "$out/netlist.v" || { echo "smoke_netlist: FAIL, no SRAM clock phase found in the netlist" >&2; exit 1; }
 
@@ -80,16 +83,19 @@ if missing:
 EOF
 
 # run the cases through the same testbench, with the cell models of the list
-build_option=""
+if ! SRAM_CLOCK_PHASE="" TB_CELLS="" TB_PROBES=0 "$root/tb/build.sh" "$out" "$out/netlist.f" "$top" \
+    +define+IO_DELAY_NONE; then
+  echo "smoke_netlist: FAIL, the testbench does not build around the netlist" >&2
+  exit 1
+fi
 failed=0
 for case_name in $cases; do
-  if SRAM_CLOCK_PHASE="" TB_CELLS="" TB_PROBES=0 "$root/tb/run_case.sh" $build_option -l "$out/netlist.f" -t "$top" "$case_name"; then
+  if "$root/tb/run_case.sh" -s -b "$out" -l "$out/netlist.f" -t "$top" "$case_name"; then
     echo "smoke_netlist: PASS $case_name"
   else
     echo "smoke_netlist: FAIL $case_name"
     failed=$((failed + 1))
   fi
-  build_option=-s
 done
 count=$(echo $cases | wc -w)
 echo "$((count - failed)) passed, $failed failed"

@@ -35,7 +35,7 @@ module tb_top;
 
   // The pin models see a driver by the pull in Verilator, and a pull inside
   // a model is lost on a slice of a net, so the nets are pulled here.
-`ifdef TB_LIGHT_PINS
+`ifndef IO_DELAY_NONE
   for (genvar i = 0; i < 8; i++) begin : usb_keeper
     pullup (usb_data[i]);
   end
@@ -48,6 +48,14 @@ module tb_top;
     pullup (usb_data[i]);
   end
   pulldown (spi_miso);
+`endif
+
+`ifdef TB_LIGHT_PINS
+`ifdef IO_DELAY_MIN
+  initial $fatal(1, "testbench: the light pin models have no delay corners");
+`elsif IO_DELAY_MAX
+  initial $fatal(1, "testbench: the light pin models have no delay corners");
+`endif
 `endif
 
   // The SRAM clock phase can be set for a diagnostic build.
@@ -141,39 +149,85 @@ module tb_top;
   string   observed_path;
   int      stimulus_faults = 0;
 
+  // Every transmit pin and every SRAM clock comes from an ODDRX1F, all of one
+  // kind on one clock, so each group reaches its pins through one delay.
+  wire [3:0]       net_txc_pin, net_tx_ctl_pin, att_txc_pin, att_tx_ctl_pin;
+  wire [3:0][3:0]  net_txd_pin, att_txd_pin;
+  wire [2:0]       sram_clk_pin;
+
+  ecp5_output_delay #(.WIDTH(48), .DELAY(ecp5_timing::DDR_OUTPUT_DELAY)) transmit_delay (
+    .launched({net_txc, net_tx_ctl, net_txd, att_txc, att_tx_ctl, att_txd}),
+    .pins({net_txc_pin, net_tx_ctl_pin, net_txd_pin, att_txc_pin, att_tx_ctl_pin, att_txd_pin}));
+
+  ecp5_output_delay #(.WIDTH(3), .DELAY(ecp5_timing::DDR_OUTPUT_DELAY)) sram_clock_delay (
+    .launched(sram_clk), .pins(sram_clk_pin));
+
   // models on the pins
   for (genvar p = 0; p < 4; p++) begin : net
     rgmii_phy #(.NETWORK(1'b1), .PORT(p), .START_PHASE(0.37 * p)) phy (
       .rxc(net_rxc[p]), .rx_ctl(net_rx_ctl[p]), .rxd(net_rxd[p]),
-      .txc(net_txc[p]), .tx_ctl(net_tx_ctl[p]), .txd(net_txd[p]));
+      .txc(net_txc_pin[p]), .tx_ctl(net_tx_ctl_pin[p]), .txd(net_txd_pin[p]));
+`ifndef TB_LIGHT_PINS
+    ecp5_input_window #(.WIDTH(5), .BOTH_EDGES(1'b1)) window (
+      .clock(net_rxc[p]), .pins({net_rx_ctl[p], net_rxd[p]}));
+`endif
   end
 
   for (genvar p = 0; p < 4; p++) begin : att
     rgmii_phy #(.NETWORK(1'b0), .PORT(p), .START_PHASE(1.61 + 0.29 * p)) phy (
       .rxc(att_rxc[p]), .rx_ctl(att_rx_ctl[p]), .rxd(att_rxd[p]),
-      .txc(att_txc[p]), .tx_ctl(att_tx_ctl[p]), .txd(att_txd[p]));
+      .txc(att_txc_pin[p]), .tx_ctl(att_tx_ctl_pin[p]), .txd(att_txd_pin[p]));
+`ifndef TB_LIGHT_PINS
+    ecp5_input_window #(.WIDTH(5), .BOTH_EDGES(1'b1)) window (
+      .clock(att_rxc[p]), .pins({att_rx_ctl[p], att_rxd[p]}));
+`endif
   end
 
-`ifdef TB_LIGHT_PINS
-  // SRAM data in two states, each pad's tristate register read and its input
-  // buffer driven across the hierarchy
+`ifdef IO_DELAY_NONE
   for (genvar d = 0; d < 3; d++) begin : sram
-    wire [35:0] dq_off;
     sram_nobl #(.DEVICE(d)) device (
-      .clk(sram_clk[d]), .ce_n(sram_ce_n[d]), .we_n(sram_we_n[d]), .adv_ld(sram_adv_ld[d]),
-      .oe_n(sram_oe_n[d]), .bw_n(sram_bw_n[d]), .a(sram_a[d]), .dq(sram_dq[d]),
-      .dq_off(dq_off));
-    for (genvar i = 0; i < 36; i++) begin : pad
-      assign dq_off[i] = dut.sram_io[d].data[i].data_off;
-      assign dut.sram_io[d].data[i].buffer.device_drive = device.driving;
-      assign dut.sram_io[d].data[i].buffer.device_data = device.drive_data[i];
-    end
+      .clk(sram_clk_pin[d]), .ce_n(sram_ce_n[d]), .we_n(sram_we_n[d]), .adv_ld(sram_adv_ld[d]),
+      .oe_n(sram_oe_n[d]), .bw_n(sram_bw_n[d]), .a(sram_a[d]), .dq(sram_dq[d]));
   end
 `else
+  // SRAM data in two states. Each pad's tristate register is read and its
+  // input buffer driven across the hierarchy, because resolving a tristate
+  // net of 108 pads took 40 % of the run time. Every SRAM output register has
+  // the same delay to its pin, so each bus of a device takes it as one
+  // vector, and one check covers the windows of its input registers.
   for (genvar d = 0; d < 3; d++) begin : sram
+    wire  [27:0] command = {sram_a[d], sram_bw_n[d], sram_oe_n[d], sram_adv_ld[d], sram_we_n[d],
+                            sram_ce_n[d]};
+    wire  [35:0] data = sram_dq[d];
+    wire  [35:0] off;
+    wire  [27:0] command_pins;
+    wire  [35:0] data_pins;
+    wire  [35:0] off_early, off_late, off_pins;
+
+    for (genvar i = 0; i < 36; i++) begin : pad
+      assign off[i] = dut.sram_io[d].data[i].data_off;
+      assign dut.sram_io[d].data[i].buffer.pin = device.fpga_pins[i];
+    end
+
+    // The driver turns on with its data, OUTPUT_DELAY after the clock, but
+    // lets go only OUTPUT_DISABLE after it.
+    ecp5_output_delay #(.WIDTH(28), .DELAY(ecp5_timing::OUTPUT_DELAY)) command_delay (
+      .launched(command), .pins(command_pins));
+    ecp5_output_delay #(.WIDTH(36), .DELAY(ecp5_timing::OUTPUT_DELAY)) data_delay (
+      .launched(data), .pins(data_pins));
+    ecp5_output_delay #(.WIDTH(36), .DELAY(ecp5_timing::OUTPUT_DELAY)) enable_delay (
+      .launched(off), .pins(off_early));
+    ecp5_output_delay #(.WIDTH(36), .DELAY(ecp5_timing::OUTPUT_DISABLE)) disable_delay (
+      .launched(off), .pins(off_late));
+    assign off_pins = off_early & off_late;
+
     sram_nobl #(.DEVICE(d)) device (
-      .clk(sram_clk[d]), .ce_n(sram_ce_n[d]), .we_n(sram_we_n[d]), .adv_ld(sram_adv_ld[d]),
-      .oe_n(sram_oe_n[d]), .bw_n(sram_bw_n[d]), .a(sram_a[d]), .dq(sram_dq[d]));
+      .clk(sram_clk_pin[d]), .ce_n(command_pins[0]), .we_n(command_pins[1]),
+      .adv_ld(command_pins[2]), .oe_n(command_pins[3]), .bw_n(command_pins[7:4]),
+      .a(command_pins[27:8]), .dq(data_pins), .dq_off(off_pins));
+`ifndef TB_LIGHT_PINS
+    ecp5_input_window #(.WIDTH(36)) window (.clock(dut.clk_sram), .pins(device.fpga_pins));
+`endif
   end
 `endif
 
@@ -724,6 +778,7 @@ module tb_top;
     observed_fd = $fopen(observed_path, "w");
     if (observed_fd == 0) $fatal(1, "testbench: cannot write %s", observed_path);
     $display("testbench: case %s, observed %s", case_dir, observed_path);
+    $display("testbench: pin timing at the %s corner", ecp5_timing::CORNER);
 
     load_stimulus({case_dir, "/stimulus.txt"});
     load_expect({case_dir, "/expect.txt"});

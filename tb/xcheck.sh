@@ -5,7 +5,9 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 list=${1:-$root/rtl/files_fpga.f}
 top=${2:-pwe_fpga_top}
-out=$root/build/testbench/xcheck-$(basename "$list" .f)-$top
+build_root=${BUILD:-$root/build}
+case $build_root in /*) ;; *) build_root=$PWD/$build_root ;; esac
+out=$build_root/testbench/xcheck-$(basename "$list" .f)-$top
 mkdir -p "$out"
 
 # check the inputs
@@ -44,8 +46,8 @@ grep "= [0-9]*'hx;" "$out/elaborated.v" | sed 's/^ *assign /xcheck:   /' | head 
 
 echo "xcheck: compiling with Icarus"
 if ! iverilog -g2012 -DXCHECK ${XCHECK_DEFINES:-} -DPWE_TOP=$top -s xcheck_top \
-    -o "$out/xcheck.vvp" "$root/tb/xcheck_timescale.sv" "$root/tb/primitives/ecp5_pll.sv" \
-    "$root/tb/primitives/ecp5_ddr.sv" "$root/tb/primitives/ecp5_io.sv" \
+    -o "$out/xcheck.vvp" "$root/tb/xcheck_timescale.sv" "$root/tb/primitives/ecp5_timing.sv" \
+    "$root/tb/primitives/ecp5_pll.sv" "$root/tb/primitives/ecp5_ddr.sv" "$root/tb/primitives/ecp5_io.sv" \
     "$root/tb/primitives/ecp5_bram.sv" "$out/elaborated.v" \
     "$root/tb/xcheck_top.sv" > "$out/compile.log" 2>&1; then
   grep -v 'Static variable initialization' "$out/compile.log" | head -n 20 >&2

@@ -1,8 +1,7 @@
 // Pseudowire termination FPGA top level
 
 module pwe_fpga_top #(
-  // SRAM clock phase in eighths of a VCO period (0.167 ns), chosen by the SRAM budget.
-  // The testbench sets 34 because its I/O cell models have no delay.
+  // SRAM clock phase in eighths of a VCO period (0.167 ns), chosen by the SRAM budget
   parameter int SRAM_CLOCK_PHASE = 26
 ) (
   input  logic         clk_ref,

@@ -16,12 +16,37 @@ module rgmii_phy #(
   import tb_pkg::*;
 
   // Timing of RGMII v2.0 with internal delay in the PHY, all assumed.
-  // Receive data is valid only 1.0 ns either side of each RXC edge. The PHY
-  // samples transmit data 2.0 ns after each TXC edge and needs it stable
-  // 1.0 ns either side of that point.
+  // Receive data is valid at least 1.0 ns either side of each RXC edge. A
+  // build without a corner holds it for exactly that long, so both ends of
+  // the clock skew range meet at once. At the minimum delay each nibble
+  // follows its edge by the least the hold allows, and at the maximum it
+  // comes as late as the setup allows, 0.1 ns being left for the change.
+`ifdef IO_DELAY_MIN
+  localparam realtime RX_SETUP = 2.9;
+  localparam realtime RX_HOLD = 1.0;
+`elsif IO_DELAY_MAX
+  localparam realtime RX_SETUP = 1.0;
+  localparam realtime RX_HOLD = 2.9;
+`else
   localparam realtime RX_SETUP = 1.0;
   localparam realtime RX_HOLD = 1.0;
+`endif
+
+  // The PHY samples transmit data 2.0 ns after each TXC edge and needs it
+  // stable 1.0 ns either side of that point. The skew between TXC and the
+  // data, 0.3 ns in the FPGA and 0.1 ns on the board, puts the data early
+  // at the minimum delay and late at the maximum.
   localparam realtime TX_CLOCK_DELAY = 2.0;
+`ifdef IO_DELAY_MIN
+  localparam realtime TX_CLOCK_SKEW = 0.4;
+  localparam realtime TX_DATA_SKEW = 0.0;
+`elsif IO_DELAY_MAX
+  localparam realtime TX_CLOCK_SKEW = 0.0;
+  localparam realtime TX_DATA_SKEW = 0.4;
+`else
+  localparam realtime TX_CLOCK_SKEW = 0.0;
+  localparam realtime TX_DATA_SKEW = 0.0;
+`endif
   localparam realtime TX_SETUP = 1.0;
   localparam realtime TX_HOLD = 1.0;
   localparam realtime NOMINAL_HALF = 4.0;
@@ -251,8 +276,25 @@ module rgmii_phy #(
     end
   end
 
+  // transmit pins after the skew between TXC and the data
+  logic       tx_clock;
+  logic       tx_control;
+  logic [3:0] tx_data;
+
+  if (TX_CLOCK_SKEW > 0.0) begin : clock_skew
+    always @(txc) tx_clock <= #(TX_CLOCK_SKEW) txc;
+  end else begin : clock_direct
+    assign tx_clock = txc;
+  end
+
+  if (TX_DATA_SKEW > 0.0) begin : data_skew
+    always @(tx_ctl or txd) {tx_control, tx_data} <= #(TX_DATA_SKEW) {tx_ctl, txd};
+  end else begin : data_direct
+    assign {tx_control, tx_data} = {tx_ctl, txd};
+  end
+
   // check the transmit clock
-  always @(posedge txc) begin
+  always @(posedge tx_clock) begin
     realtime low_time;
     low_time = $realtime - txc_last_fall;
     if (started && pll_locked && txc_last_fall > time_zero &&
@@ -261,7 +303,7 @@ module rgmii_phy #(
     txc_last_rise = $realtime;
   end
 
-  always @(negedge txc) begin
+  always @(negedge tx_clock) begin
     realtime high_time;
     high_time = $realtime - txc_last_rise;
     if (started && pll_locked && txc_last_rise > time_zero &&
@@ -271,7 +313,7 @@ module rgmii_phy #(
   end
 
   // check hold against the last sampling point
-  always @(tx_ctl or txd) begin
+  always @(tx_control or tx_data) begin
     if (started && $realtime - tx_last_sample < TX_HOLD)
       error(name, $sformatf("TXD or TX_CTL changed %0.3f ns after the sampling point",
                             $realtime - tx_last_sample));
@@ -282,7 +324,7 @@ module rgmii_phy #(
     if (started && $realtime - tx_last_change < TX_SETUP)
       error(name, $sformatf("TXD or TX_CTL changed %0.3f ns before the sampling point",
                             $realtime - tx_last_change));
-    if (started && (^{tx_ctl, txd} === 1'bx))
+    if (started && (^{tx_control, tx_data} === 1'bx))
       error(name, "TXD or TX_CTL unknown at the sampling point");
     tx_last_sample = $realtime;
   endfunction
@@ -290,23 +332,24 @@ module rgmii_phy #(
   // sample on both edges of the delayed clock
   function automatic void sample_rising();
     check_setup();
-    tx_low_nibble = txd;
-    tx_enable = tx_ctl;
+    tx_low_nibble = tx_data;
+    tx_enable = tx_control;
     tx_rise_time = $realtime - TX_CLOCK_DELAY;
   endfunction
 
   function automatic void sample_falling();
     check_setup();
-    if (started) transmit_byte({txd, tx_low_nibble}, tx_enable, tx_enable ^ tx_ctl, tx_rise_time);
+    if (started)
+      transmit_byte({tx_data, tx_low_nibble}, tx_enable, tx_enable ^ tx_control, tx_rise_time);
   endfunction
 
 `ifndef TB_LIGHT_PINS
-  always @(posedge txc) begin
+  always @(posedge tx_clock) begin
     #(TX_CLOCK_DELAY);
     sample_rising();
   end
 
-  always @(negedge txc) begin
+  always @(negedge tx_clock) begin
     #(TX_CLOCK_DELAY);
     sample_falling();
   end

@@ -10,11 +10,11 @@ module sram_nobl #(
   input  logic        oe_n,
   input  logic [3:0]  bw_n,
   input  logic [19:0] a,
-`ifdef TB_LIGHT_PINS
+`ifdef IO_DELAY_NONE
+  inout  wire  [35:0] dq
+`else
   input  wire  [35:0] dq,
   input  wire  [35:0] dq_off
-`else
-  inout  wire  [35:0] dq
 `endif
 );
 
@@ -25,13 +25,20 @@ module sram_nobl #(
   localparam realtime T_HOLD = 0.5;
   localparam realtime T_CO = 3.0;
   localparam realtime T_DOH = 1.3;
-  localparam realtime T_CLZ = 1.3;
+  localparam realtime T_CLZ = 1.0;
   localparam realtime T_CHZ = 3.0;
   localparam realtime T_OELZ = 0.5;
   localparam realtime T_OEHZ = 3.0;
   localparam realtime T_CYCLE_MIN = 6.0;
   localparam realtime T_HIGH_MIN = 2.2;
   localparam realtime T_LOW_MIN = 2.2;
+
+  // Board flight each way, assumed. The model works at the FPGA pins. Its
+  // clock and inputs arrive over traces of one length, so flight shifts them
+  // alike and the checks on them need no delay, but the device's drive
+  // reaches the FPGA pins a round trip after the clock left them.
+  localparam realtime FLIGHT = 0.5;
+  localparam realtime ROUND_TRIP = 2.0 * FLIGHT;
 
   // Look at the bus a little after a change of the own drive, so that the
   // net has settled in every simulator.
@@ -60,16 +67,29 @@ module sram_nobl #(
   int          oe_token = 0;
   wire         driving = drive_enable && output_enable;
 
+  // Own drive as seen at the FPGA pins, a round trip late. The light pin
+  // models of the long runs leave the flight out.
 `ifdef TB_LIGHT_PINS
-  // Two-state bus for the long runs. DQ carries the FPGA's output registers
-  // and DQ_OFF its tristate registers, and the testbench top hands DRIVING
-  // and DRIVE_DATA back to the FPGA's input buffers. An undriven bit reads as
-  // 1, as the pull-ups make it in the tristate form.
-  wire  [35:0] bus = driving ? drive_data : dq | dq_off;
-  wire         bus_driven = ~&dq_off;
+  wire         pin_enable = driving;
+  wire  [35:0] pin_data = drive_data;
+  localparam realtime OWN_DELAY = 0.0;
 `else
-  assign dq = driving ? drive_data : 36'bz;
+  logic        pin_enable = 1'b0;
+  logic [35:0] pin_data;
+  localparam realtime OWN_DELAY = ROUND_TRIP;
+
+  // The own drive changes at least 1.7 ns apart, more than the round trip,
+  // which a delayed assignment in Verilator needs to keep each value.
+  always @(driving) pin_enable <= #(ROUND_TRIP) driving;
+  always @(drive_data) pin_data <= #(ROUND_TRIP) drive_data;
+`endif
+
+`ifdef IO_DELAY_NONE
+  // Tristate bus at the FPGA pins, where the own drive shows a round trip
+  // late.
+  assign dq = pin_enable ? pin_data : 36'bz;
   wire  [35:0] bus = dq;
+  wire         bus_own = pin_enable;
 
   // An undriven bit reads as 0 in Verilator, so a pull-up there makes the idle
   // bus all ones. No word with even byte parity is all ones, so any word the
@@ -83,6 +103,15 @@ module sram_nobl #(
 `else
   wire         bus_driven = dq !== {36{1'bz}};
 `endif
+`else
+  // Two-state bus. DQ carries the FPGA's output registers and DQ_OFF its
+  // tristate registers as seen at the pins, and the testbench top hands
+  // FPGA_PINS to the FPGA's input buffers. An undriven bit reads as 1, as
+  // the pull-ups make it in the tristate form.
+  wire  [35:0] bus = driving ? drive_data : dq | dq_off;
+  wire  [35:0] fpga_pins = pin_enable ? pin_data : dq | dq_off;
+  wire         bus_driven = ~&dq_off;
+  wire         bus_own = driving;
 `endif
 
   // timing check state
@@ -138,7 +167,7 @@ module sram_nobl #(
   end
 
   always @(bus) begin
-    if (!driving) begin
+    if (!bus_own) begin
       if (checking() && data_used && $realtime - last_rise < T_HOLD)
         error(name, $sformatf("write data hold of %0.3f ns", $realtime - last_rise));
       data_change = $realtime;
@@ -147,24 +176,26 @@ module sram_nobl #(
 
   // turn the driver on or off, checking that nobody else drives
   task automatic turn_on(string cause);
-    if (output_enable && bus_driven)
+    if (output_enable && !bus_own && bus_driven)
       error(name, $sformatf("bus contention, DQ driven by the FPGA when %s turns the SRAM on",
                             cause));
   endtask
 
   // a second driver shows as a value other than the own
   function automatic void check_value();
-`ifdef TB_LIGHT_PINS
-    if (driving && checking() && bus_driven)
+`ifdef IO_DELAY_NONE
+    if (pin_enable && checking() && dq !== pin_data)
 `else
-    if (driving && checking() && dq !== drive_data)
+    if (pin_enable && checking() && bus_driven)
 `endif
       error(name, "bus contention, DQ differs from the read data being driven");
   endfunction
 
+  // The FPGA must not drive before the own drive has left its pins, which
+  // is the worse end for a read followed by a write.
   task automatic check_released(string cause);
-    #(SETTLE);
-    if (!driving && bus_driven)
+    #(OWN_DELAY + SETTLE);
+    if (!pin_enable && bus_driven)
       error(name, $sformatf("bus contention, DQ driven by the FPGA before %s turned the SRAM off",
                             cause));
   endtask
@@ -178,7 +209,7 @@ module sram_nobl #(
       if (asserted) begin
         #(T_OELZ);
         if (token == oe_token && !output_enable) begin
-          if (drive_enable && checking() && bus_driven)
+          if (drive_enable && checking() && !bus_own && bus_driven)
             error(name, "bus contention, DQ driven by the FPGA when OE_n turns the SRAM on");
           output_enable = 1'b1;
         end
@@ -299,7 +330,7 @@ module sram_nobl #(
         #(T_CO - T_CLZ);
         if (token == drive_token) begin
           drive_data = value;
-          #(SETTLE);
+          #(ROUND_TRIP + SETTLE);
           check_value();
         end
       end

@@ -1,5 +1,6 @@
 // ECP5 DDR I/O register models
 
+// The testbench top checks the window of each receive port at its pins.
 module IDDRX1F #(parameter GSR = "ENABLED") (
   input  D,
   input  SCLK,
@@ -33,6 +34,7 @@ module IDDRX1F #(parameter GSR = "ENABLED") (
 
 endmodule
 
+// The testbench top delays the pins of all cells on one clock together.
 module ODDRX1F #(parameter GSR = "ENABLED") (
   input  SCLK,
   input  RST,
@@ -58,8 +60,9 @@ module ODDRX1F #(parameter GSR = "ENABLED") (
 
 endmodule
 
-// Input delay. The clock-tree insertion that SCLK_CENTERED matches is not
-// modelled on the clock path, so the data delay is left out here too.
+// Input delay. The testbench checks the receive windows at the pins, which
+// holds while the data delay matches the PCLK clock insertion, as
+// SCLK_CENTERED makes it, so any other delay stops the run.
 module DELAYG #(
   parameter DEL_MODE  = "USER_DEFINED",
   parameter DEL_VALUE = 0
@@ -67,5 +70,19 @@ module DELAYG #(
   input  A,
   output Z
 );
+
+  import ecp5_timing::*;
+
+  localparam realtime DELAY = DEL_MODE == "SCLK_CENTERED" ? CLOCK_INSERTION : DEL_VALUE * DELAY_TAP;
+
+  initial begin
+    if (DEL_MODE != "SCLK_CENTERED" && DEL_MODE != "USER_DEFINED")
+      $fatal(1, "DELAYG: mode %s is not modelled", DEL_MODE);
+    if (DELAY != CLOCK_INSERTION)
+      $fatal(1, "DELAYG: a delay of %0.3f ns, other than the clock insertion, is not modelled",
+             DELAY);
+  end
+
   assign Z = A;
+
 endmodule

@@ -1,30 +1,26 @@
 // ECP5 I/O buffer and I/O register models
 
-`ifdef TB_LIGHT_PINS
-// Two-state pad for the long runs. B always carries I, and the testbench top
-// sets the far end's drive on DEVICE_DRIVE and DEVICE_DATA.
+// Two-state pad. B always carries I, and the testbench top sets PIN to the
+// value at the pin, from both drivers. The four-state run and IO_DELAY_NONE
+// builds keep a tristate pad.
 module BB (
   input  I,
   input  T,
   output O,
   inout  B
 );
-  logic device_drive;
-  logic device_data;
-  assign B = I;
-  assign O = device_drive ? device_data : T ? 1'b1 : I;
+  import ecp5_timing::*;
+
+  logic pin;
+
+  if (TRISTATE_PADS) begin : tristate
+    assign B = T ? 1'bz : I;
+    assign O = B;
+  end else begin : two_state
+    assign B = I;
+    assign O = pin;
+  end
 endmodule
-`else
-module BB (
-  input  I,
-  input  T,
-  output O,
-  inout  B
-);
-  assign B = T ? 1'bz : I;
-  assign O = B;
-endmodule
-`endif
 
 module IB (
   input  I,
@@ -50,6 +46,7 @@ endmodule
 
 // One body for the eight flavours. A register starts at its set or reset
 // value because the global set and reset initializes it after configuration.
+// The testbench top takes the pin delays and windows of a bus together.
 module ecp5_io_register #(
   parameter bit SET = 1'b0,
   parameter bit ASYNC = 1'b1
@@ -115,6 +112,84 @@ endmodule
 module OFS1P3JX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
   ecp5_io_register #(.SET(1'b1), .ASYNC(1'b0)) register (
     .clock(SCLK), .enable(SP), .force_value(PD), .d(D), .q(Q));
+endmodule
+
+// Transport delay from the output registers of one bus to their pins. One
+// process sends the changes from a queue, because in Verilator both a
+// delayed nonblocking assignment and a forked delay took a later value when
+// the next change came within the delay, and a fork on every change of a
+// clock did not converge.
+module ecp5_output_delay #(
+  parameter int      WIDTH = 1,
+  parameter realtime DELAY = 0.0
+) (
+  input  [WIDTH-1:0]       launched,
+  output logic [WIDTH-1:0] pins
+);
+
+  if (DELAY > 0.0) begin : late
+    realtime          due [$];
+    logic [WIDTH-1:0] queued [$];
+    event             changed;
+
+    initial pins = '0;
+
+    always @(launched) begin
+      due.push_back($realtime + DELAY);
+      queued.push_back(launched);
+      -> changed;
+    end
+
+    initial forever begin
+      if (due.size() == 0) @(changed);
+      #(due[0] - $realtime);
+      pins = queued.pop_front();
+      void'(due.pop_front());
+    end
+  end else begin : direct
+    assign pins = launched;
+  end
+
+endmodule
+
+// Setup and hold of the input registers of one bus at their pins. Every
+// register of the bus shares the clock, so one check covers them all, which
+// costs far less than a check in each register.
+module ecp5_input_window #(
+  parameter int WIDTH = 1,
+  parameter bit BOTH_EDGES = 1'b0
+) (
+  input             clock,
+  input [WIDTH-1:0] pins
+);
+  import ecp5_timing::*;
+
+  realtime last_edge = -100.0;
+  realtime last_change = -100.0;
+  string   name = $sformatf("%m");
+
+  function automatic void take_edge(string edge_name);
+    if (checking() && $realtime - last_change < INPUT_SETUP)
+      violation(name, $sformatf("input changed %0.3f ns before the %s clock edge",
+                                $realtime - last_change, edge_name));
+    last_edge = $realtime;
+  endfunction
+
+  // setup before every sampling edge
+  always @(posedge clock) take_edge("rising");
+
+  if (BOTH_EDGES) begin : falling
+    always @(negedge clock) take_edge("falling");
+  end
+
+  // hold after the last edge
+  always @(pins) begin
+    if (checking() && $realtime - last_edge < INPUT_HOLD)
+      violation(name, $sformatf("input changed %0.3f ns after the clock edge",
+                                $realtime - last_edge));
+    last_change = $realtime;
+  end
+
 endmodule
 
 // TRELLIS_IO for the netlist run. The yosys model compares T with z, which

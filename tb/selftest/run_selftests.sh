@@ -3,7 +3,9 @@
 # usage: tb/selftest/run_selftests.sh
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/testbench/selftest
+build_root=${BUILD:-$root/build}
+case $build_root in /*) ;; *) build_root=$PWD/$build_root ;; esac
+out=$build_root/testbench/selftest
 mkdir -p "$out"
 failed=0
 
@@ -26,8 +28,8 @@ result() {
   fi
 }
 
-# SRAM model against a driver with planted faults
-if verilate sram_check --top-module sram_check_tb "$root/tb/tb_pkg.sv" \
+# SRAM model on a tristate bus against a driver with planted faults
+if verilate sram_check --top-module sram_check_tb +define+IO_DELAY_NONE "$root/tb/tb_pkg.sv" \
     "$root/tb/models/sram_nobl.sv" "$root/tb/selftest/sram_check_tb.sv"; then
   (cd "$out" && ./sram_check/sim +verilator+rand+reset+2 > sram_check.log 2>&1)
   result "sram checks" pass $?
@@ -71,12 +73,13 @@ for delay in 2.0 0.5; do
   fi
 done
 
-# harness around the stand-in top level
+# Harness around the stand-in top level, whose pads the testbench cannot
+# reach, so it runs without FPGA output delays as the netlist does.
 python3 "$root/tb/selftest/make_case.py" "$out/loopback_case"
 for turnaround in 2 0; do
   name=loopback_$turnaround
   if "$root/tb/build.sh" "$out/$name" "$root/tb/selftest/loopback.f" loopback_top \
-      +define+LOOPBACK_TURNAROUND=$turnaround; then
+      +define+LOOPBACK_TURNAROUND=$turnaround +define+IO_DELAY_NONE; then
     # The reference times count from lock, with no settling time.
     "$out/$name/obj/tb_top" +case_dir="$out/loopback_case" +observed="$out/$name.observed.txt" \
       +verilator+rand+reset+2 +settle_ns=0 > "$out/$name.log" 2>&1

@@ -100,7 +100,10 @@ module sram_check_tb;
     add(IDLE, 0);
     add(WRITE, 20'h00012, 36'h0_0000_00ff);
     add(READ, 20'h00012);
-    run(1.0, 1.0);
+
+    // Release the write data 0.8 ns after the edge, before the read that
+    // follows turns the SRAM on at tCLZ (1.0 ns).
+    run(1.0, 0.8);
     expect_errors("clean traffic", "", errors_before);
     if (read_back[0] !== 36'h1_2345_6789 || read_back[1] !== 36'h8_9abc_def0 ||
         read_back[3] !== 36'h0_0000_00ff) begin

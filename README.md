@@ -77,6 +77,7 @@ must be on PATH.
 | `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model` | the Murphi protocol models |
 | `make test-full` | the full-length run, both directions at line rate with impairments, two-state pin models |
+| `make test-corners` | the cases of `tests/cases/corners.list` with every pin delay at its minimum, then at its maximum |
 | `make netlist-smoke`, `make xcheck`, `make coverage` | netlist smoke test (three cases that use every port), four-state run, line coverage |
 | `make release` | every result above from an empty build folder |
 
@@ -121,7 +122,7 @@ named in `runs/`. What is not listed as met is open.
 6. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. Out of context the release unit now takes about 6,800 LUTs, under its 8,000, but 32 block RAMs against 8. The design used 181 of 208 block RAMs against 122 planned at 49da360, and the release timer change saves 8 of them, which still leaves little room for the later change.
 7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well. The full-length case was not regenerated, so it does not read MAC counters 10 and 11.
 8. An access in the first cycle after a reset is placed at the pins for every receive port and for the core (an SPI write), and checked inside the design for the attachment transmit ports (a waiting release entry) and the usb domain (a waiting bridge byte). The first cycle of a network transmit port, an admission of a return frame, cannot be placed from the pins and is not tested at the top level, and an SRAM access cannot happen in the first SRAM cycle. The reference model refuses a board reset that would cut a frame on a transmit line or that meets a trace capture, a clock stop, an `att_stream` or an overloaded network port, so those cases are not tested. The SPI write in the first core cycle after a board reset occupies the bus until 6.9 us after the release, so no later access can be placed clear of the end of the 10.24 us context clear, and a context register write refused in that clear is tested in the model unit tests only. A case that places a first-cycle access needs the RTL's reset names, so the netlist smoke test cannot run one.
-9. The testbench models the I/O cells without delay, so it runs with an SRAM clock phase of 34 eighths while the budget picks 26 for the board. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`.
+9. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`. The testbench's pin models carry these figures and run the board's SRAM clock phase of 26 eighths at both ends of each range (`make test-corners`), but only the chosen parts' datasheets and place and route can confirm the margins. The pin models turn the FPGA's DQ driver on at its output delay rather than the budget's 0 ns. The netlist smoke test runs without FPGA output delays at an SRAM clock phase of 34, because the netlist's I/O registers are plain flip-flops, and so does the full-length run, whose two-state pin models have no delays (`doc/verification.rst`, Pin models).
 10. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
 11. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
 12. Classifier counter 13 (packets that waited for a retry) depends on exact latencies, so the checker bounds it by the least and greatest value of the model's timing runs instead of comparing it exactly (`doc/verification.rst`). The range is only as wide as the corner runs found it, and the full-length case leaves the counter unchecked.
