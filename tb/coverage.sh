@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 threshold=${1:-90}
 list=${2:-$root/rtl/files_fpga.f}
 top=pwe_fpga_top
-build=$root/build/testbench/$(basename "$list" .f)-$top-coverage
+build=${BUILD:-$root/build}/testbench/$(basename "$list" .f)-$top-coverage
 if ! echo "$threshold" | grep -Eq '^[0-9]+(\.[0-9]+)?$'; then
   echo "coverage: FAIL, threshold $threshold is not a number" >&2
   exit 2
