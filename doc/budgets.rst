@@ -338,12 +338,12 @@ two labels and a control word (payload of *n* - 30 bytes).
    * - 10. release timer rounding, jitter delay above 0 only (4 core cycles)
      - 0.08 µs
      - 0.08 µs
-   * - 11. scanner sweep, request and scan event, jitter delay above 0 only (40 core cycles)
-     - 0.80 µs
-     - 0.80 µs
+   * - 11. scanner sweep, request and scan event, jitter delay above 0 only (42 core cycles)
+     - 0.84 µs
+     - 0.84 µs
    * - Total, jitter delay above 0
-     - 3.73 µs
-     - 4.86 µs
+     - 3.77 µs
+     - 4.90 µs
 
 The read path joins one row of the three devices per core cycle and serves
 the four readers round robin by burst, so the join and not the devices sets
@@ -363,14 +363,18 @@ steps every third or fourth core cycle, so the head is due at most 4 cycles
 after its delay has passed (step 10). The engine writes the head's deadline
 (commit time plus delay plus one step) into the timer shadow at the commit.
 A scanner evaluates four contexts per cycle and sweeps its 128 contexts in 32
-cycles, so it reaches the deadline within 32 cycles. Its request takes 2
-cycles to its queue and the scanner arbiter, waits at most 4 cycles for the
-engine (other scanners and higher-priority events), and the scan event and
-the follow-on that releases take 2 more cycles than the chained release of
-step 4 (step 11).
+cycles, so it evaluates a context at most 31 cycles after its deadline is
+reached. The request passes its bank queue, the scanner's arbiter and the
+arbiter of the four scanners in 3 cycles, and then waits up to 7 cycles for
+the engine. The four contexts of the latency case can share one row, so
+their requests reach the scanner's arbiter together. If it grants its scrub
+after the third of them, the follow-ons of the first three are taken ahead
+of the fourth request. The scan event and the follow-on that releases take
+one cycle more than the chained release of step 4, so step 11 is 31 + 3 +
+7 + 1 cycles.
 
 Both frame sizes meet 5 µs with and without a jitter delay, the 1,518-byte
-frame with a jitter delay by 0.14 µs. Without contention, steps 6 and 8 shrink
+frame with a jitter delay by 0.10 µs. Without contention, steps 6 and 8 shrink
 to about 0.45 µs and 1.28 µs.
 
 .. list-table:: Measured latency beyond the jitter delay, uncommitted work at 040934c

@@ -437,7 +437,7 @@ below give the cases that the change removes, in the same form.
      - serious
      - A release timer in sixteenths of a microsecond, a shadow that holds
        the head's deadline, and a sweep of four contexts per cycle (32
-       cycles). The bound is 4.86 µs (Budgets, Latency).
+       cycles). The bound is 4.90 µs (Budgets, Latency).
      - case ``latency_jitter``, scanner unit test
    * - T2
      - A head waits 1.1 s for a credit on a paused attachment port. After
@@ -460,3 +460,49 @@ below give the cases that the change removes, in the same form.
        LUT4, 1,200 FF and 16 DP16KD.
      - ``runs/12-release-timer-out-of-context.md``; the full place and route
        is not yet run
+
+The change was then reviewed again from the specification alone, by someone
+who had no part in it. The timer wrap, a head that waits longer than the
+timer span for a credit, a loss wait armed after its present slot has aged
+past the wait, a scrub next to a release or commit of the same context, a
+shadow write during the scanner's clear after reset and a deadline equal to
+the current time were worked through the engine and the scanners cycle by
+cycle, and the latency steps were counted again. Only the two rows below
+were found. The wrap, the deadline boundary and the writes around the clear
+behave as specified, and engine unit test ``deadline_at_timer_wrap`` and the
+scanner unit test now check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T4
+     - A head waits 70 ms for a credit on a paused attachment port with two
+       packets behind it. When the credit returns, the scrub of the next slot
+       is taken one cycle ahead of the follow-on that the head's release
+       planned for that slot. The follow-on took the scrub's descriptor from
+       stage C with length 0 and the current time as commit time, so the
+       slot was held for its whole jitter delay. A head marked ready, or with
+       a jitter delay of 0, was released with length 0 in the same way, and
+       a loss wait armed behind such a scrub started now instead of at once.
+     - serious
+     - The stage C bypass gives the event behind exactly the descriptor that
+       the result register writes, which for a scrub keeps the length.
+     - engine unit test ``scrub_meets_release``, and a check of every
+       release length against its commit in all engine unit tests
+   * - T5
+     - The four contexts of the latency case share one scanner row, so
+       their requests reach the scanner's arbiter together. When it grants
+       its scrub after the third, the follow-ons of the first three are
+       taken ahead of the fourth request, which waits 7 cycles for the
+       engine instead of 4. Step 11 is then 42 cycles, and the 1,518-byte
+       frame leaves 4.90 µs after its delay.
+     - minor
+     - None in the design, since 5 µs is still met. The budget counts the
+       7 cycles.
+     - Budgets (Latency)

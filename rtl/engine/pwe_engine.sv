@@ -837,7 +837,14 @@ module pwe_engine
   // longest paths of that stage, and are corrected at stage C.
   assign forward_b            = valid_c && event_c.ctx == event_b.ctx;
   assign descriptor_forward_b = forward_b && descriptor_write && event_c.slot == event_b.slot;
-  assign descriptor_write_data = '{length: event_c.length, commit_time: event_time};
+
+  // A scrub keeps the length and moves only the commit time. The event behind
+  // takes the same descriptor as the result register.
+  always_comb begin
+    descriptor_write_data = '{length: event_c.length, commit_time: event_time};
+    if (event_c.scrub) descriptor_write_data = '{length: descriptor.length,
+                                                 commit_time: event_time - TIMER_W'(AGE_LIMIT)};
+  end
 
   always_comb begin
     word_b = forward_b ? next : word_read;
@@ -997,8 +1004,7 @@ module pwe_engine
     result_ctx                 <= event_c.ctx;
     result_word                <= next;
     result_descriptor_slot     <= event_c.slot;
-    result_descriptor.length   <= event_c.scrub ? descriptor.length : event_c.length;
-    result_descriptor.commit_time <= event_c.scrub ? event_time - TIMER_W'(AGE_LIMIT) : event_time;
+    result_descriptor          <= descriptor_write_data;
     result_source              <= event_c.source;
     result_response.outcome    <= outcome;
     result_response.slot       <= answer_slot;

@@ -1219,6 +1219,238 @@ module tb_engine;
     finish_test("timer_wrap");
   endtask
 
+  // Release timer cases, each checked against the rule of the specification
+
+  localparam longint TIMER_SPAN = longint'(1) << TIMER_W;
+  localparam longint HALF_SPAN  = longint'(1) << (TIMER_W - 1);
+
+  // Check every release entry against the length that its slot committed
+  int committed_length [CONTEXTS][SLOTS];
+
+  always @(posedge clk) begin
+    if (rst_n && release_push != 0 &&
+        int'(release_data.length) != committed_length[release_data.ctx][release_data.slot])
+      fail($sformatf("release of context %0d slot %0d carries length %0d, committed with %0d",
+                     release_data.ctx, release_data.slot, release_data.length,
+                     committed_length[release_data.ctx][release_data.slot]));
+    if (rst_n && commit_valid && commit_ready && commit.good)
+      committed_length[commit.ctx][commit.slot] = int'(commit.length);
+  end
+
+  // Set the timer between two edges. A test that sets it stops the tick first.
+  task automatic set_time(longint value);
+    @(negedge clk);
+    #1 now = TIMER_W'(value);
+  endtask
+
+  function automatic bit deadline_reached(logic [TIMER_W-1:0] deadline);
+    return ((longint'(now) - longint'(deadline)) & (TIMER_SPAN - 1)) < HALF_SPAN;
+  endfunction
+
+  // Offer a scanner request for exactly one cycle, called just after a falling edge
+  task automatic offer_scan(int c, bit scrub, int slot);
+    scan_req_valid = 1'b1;
+    scan_req = '{ctx: CTX_W'(c), slot: SLOT_W'(slot), scrub: scrub, skip: 1'b0};
+    @(posedge clk);
+    if (!scan_req_ready)
+      fail($sformatf("%s of context %0d was not taken in its cycle", scrub ? "scrub" : "scan request", c));
+    @(negedge clk);
+    scan_req_valid = 1'b0;
+  endtask
+
+  // A scan request, then after some idle cycles a scrub of one slot
+  task automatic scan_then_scrub(int c, int idle, int slot);
+    take_log.delete();
+    @(negedge clk);
+    offer_scan(c, 1'b0, 0);
+    repeat (idle) @(negedge clk);
+    offer_scan(c, 1'b1, slot);
+    settle();
+  endtask
+
+  function automatic bit taken_after(event_kind_e first, event_kind_e second, int c);
+    for (int j = 0; j + 1 < take_log.size(); j++)
+      if (take_log[j].kind == first && take_log[j].ctx == c && take_log[j + 1].kind == second &&
+          take_log[j + 1].ctx == c && take_log[j + 1].cycle == take_log[j].cycle + 1) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void expect_armed_now(int c, string name);
+    timer_shadow_t s;
+    s = shadow_table[c];
+    if (!s.loss_armed || !deadline_reached(s.deadline))
+      fail($sformatf("%s: context %0d shows loss armed %0d with deadline %0d at %0d, expected it reached",
+                     name, c, s.loss_armed, s.deadline, now));
+  endfunction
+
+  // Heads that waited for a credit past half the timer span, met by scrubs
+  task automatic test_scrub_meets_release();
+    int want [$];
+    int filler, ahead, chain, arm, plain, young;
+    context_word_t word;
+    restart();
+    filler = 130;
+    ahead  = 131;
+    chain  = 132;
+    arm    = 133;
+    plain  = 134;
+    young  = 135;
+    active = '{filler, ahead, chain, arm, plain, young};
+    host_config(filler, 1, 1, 1, 0, 60000);
+    host_config(ahead, 1, 1, 1, 5, 60000);
+    host_config(chain, 1, 1, 1, 5, 60000);
+    host_config(arm, 1, 1, 1, 5, 100);
+    host_config(plain, 1, 1, 1, 5, 100);
+    host_config(young, 1, 1, 1, 5, 10);
+
+    // spend every credit of port 1
+    paused[1] = 1'b1;
+    stream(0, filler, 1, 16, 2);
+    wait_stimulus();
+    wait_cycles(200);
+    if (int'(credits[1]) != 0) fail($sformatf("port 1 has %0d credits", credits[1]));
+
+    // heads due without a credit, with sequence 2 lost on three contexts
+    stream(1, ahead, 1, 2, 2);
+    stream(2, chain, 1, 3, 2);
+    stream(3, arm, 1, 3, 2, '{2});
+    stream(3, plain, 1, 3, 2, '{2});
+    stream(3, young, 1, 3, 2, '{2});
+    wait_stimulus();
+    wait_cycles(400);
+    foreach (active[k]) begin
+      word = context_word_t'(dut.context_ram.cells[active[k]]);
+      if (active[k] != filler && !word.head_ready)
+        fail($sformatf("the due head of context %0d is not marked ready", active[k]));
+    end
+
+    // Quiet the scanner model before the credits come back, so that only the
+    // requests below release anything.
+    scan_noise = 1'b0;
+    wait_cycles(20);
+    manual = 1'b1;
+    settle();
+    if (int'(credits[1]) != RELEASE_CREDITS) fail($sformatf("port 1 has %0d credits back", credits[1]));
+    foreach (active[k])
+      if (active[k] != filler && released[active[k]].size() != 0)
+        fail($sformatf("context %0d was released before its request", active[k]));
+
+    // a wait armed after its present slot aged past the wait has expired at once
+    @(negedge clk);
+    offer_scan(young, 1'b0, 0);
+    settle();
+    expect_armed_now(young, "start older than the wait");
+    @(negedge clk);
+    offer_scan(young, 1'b0, 0);
+    settle();
+    want = '{1, 3};
+    expect_released(young, want);
+
+    // age every slot past half the timer span and stop the timer
+    tick_cycles = 1 << 30;
+    set_time(longint'(now) + HALF_SPAN + 4000);
+
+    // release of the head right behind a scrub of the head slot
+    scan_then_scrub(ahead, 2, engine_reference::contexts[ahead].head);
+    if (!taken_after(EVENT_SCAN, EVENT_FOLLOW_ON, ahead)) fail("the release did not follow the head scrub");
+    want = '{1, 2};
+    expect_released(ahead, want);
+
+    // chained release right behind a scrub of the new head
+    scan_then_scrub(chain, 6, (engine_reference::contexts[chain].head + 1) % SLOTS);
+    if (!taken_after(EVENT_SCAN, EVENT_FOLLOW_ON, chain)) fail("the chained release did not follow the scrub");
+    want = '{1, 2, 3};
+    expect_released(chain, want);
+
+    // loss wait armed right behind a scrub of its present slot
+    scan_then_scrub(arm, 6, (engine_reference::contexts[arm].head + 2) % SLOTS);
+    if (!taken_after(EVENT_SCAN, EVENT_FOLLOW_ON, arm)) fail("the loss-wait arming did not follow the scrub");
+    expect_armed_now(arm, "arming behind a scrub");
+    @(negedge clk);
+    offer_scan(arm, 1'b0, 0);
+    settle();
+    want = '{1, 3};
+    expect_released(arm, want);
+
+    // the same without a scrub
+    @(negedge clk);
+    offer_scan(plain, 1'b0, 0);
+    settle();
+    expect_armed_now(plain, "arming past half the span");
+    @(negedge clk);
+    offer_scan(plain, 1'b0, 0);
+    settle();
+    want = '{1, 3};
+    expect_released(plain, want);
+
+    expect_counts(ahead, 2, 2, 0);
+    expect_counts(chain, 3, 3, 0);
+    expect_counts(arm, 2, 2, 1);
+    expect_counts(plain, 2, 2, 1);
+    expect_counts(young, 2, 2, 1);
+    paused[1] = 1'b0;
+    end_batch("scrub_meets_release");
+  endtask
+
+  // Deadlines of a head and of a loss wait one step either side, across the wrap
+  task automatic test_deadline_at_wrap();
+    int  want [$];
+    longint start;
+    restart();
+    manual = 1'b1;
+    tick_cycles = 1 << 30;
+    active = '{140, 141};
+    host_config(140, 1, 1, 2, 1, 60000);
+    host_config(141, 1, 1, 3, 0, 2);
+    start = TIMER_SPAN - 10;
+    set_time(start);
+    arrive(0, 140, 1);
+    stream(1, 141, 1, 3, 2, '{2});
+    wait_stimulus();
+    settle();
+
+    // commit time plus the delay plus one step
+    if (released[140].size() != 0) fail("context 140 was released before its jitter delay");
+    if (!shadow_table[140].head_present || longint'(shadow_table[140].deadline) != (start + 17) % TIMER_SPAN)
+      fail($sformatf("context 140 shadow %p, expected the deadline %0d", shadow_table[140], (start + 17) % TIMER_SPAN));
+    if (!shadow_table[141].loss_armed || longint'(shadow_table[141].deadline) != (start + 33) % TIMER_SPAN)
+      fail($sformatf("context 141 shadow %p, expected the deadline %0d", shadow_table[141], (start + 33) % TIMER_SPAN));
+
+    // a request before the wrap, inside the delay and the wait, changes nothing
+    set_time(start + 9);
+    offer_scan(140, 1'b0, 0);
+    offer_scan(141, 1'b0, 0);
+    settle();
+    if (released[140].size() != 0) fail("context 140 was released before the timer wrapped");
+    if (counted[141][CTX_CNT_SKIPPED] != 0) fail("context 141 skipped before the timer wrapped");
+
+    // one step before each deadline a request changes nothing
+    set_time(start + 16);
+    offer_scan(140, 1'b0, 0);
+    settle();
+    if (released[140].size() != 0) fail("context 140 was released at its jitter delay, one step early");
+
+    set_time(start + 17);
+    offer_scan(140, 1'b0, 0);
+    settle();
+    want = '{1};
+    expect_released(140, want);
+
+    set_time(start + 32);
+    offer_scan(141, 1'b0, 0);
+    settle();
+    if (counted[141][CTX_CNT_SKIPPED] != 0) fail("context 141 skipped at its loss wait, one step early");
+
+    set_time(start + 33);
+    offer_scan(141, 1'b0, 0);
+    settle();
+    want = '{1, 3};
+    expect_released(141, want);
+    expect_counts(140, 1, 1, 0);
+    expect_counts(141, 2, 2, 1);
+    end_batch("deadline_at_timer_wrap");
+  endtask
+
   // Back-to-back events of one context through every forwarding path
   task automatic test_forwarding();
     restart();
@@ -2073,6 +2305,8 @@ module tb_engine;
     if (selected("reading_head_present")) test_reading_head_present();
     if (selected("wrap")) test_wrap();
     if (selected("timer_wrap")) test_timer_wrap();
+    if (selected("release_timer")) test_scrub_meets_release();
+    if (selected("release_timer")) test_deadline_at_wrap();
     if (selected("forwarding")) test_forwarding();
     if (selected("same_context")) test_same_context_line_rate();
     if (selected("back_to_back")) test_back_to_back_kinds(2);

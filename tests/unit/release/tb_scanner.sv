@@ -296,6 +296,32 @@ module tb_scanner;
     expect_kind(6, 1, "credit back");
   endtask
 
+  // Deadlines one step either side of the timer wrap
+  task automatic wrap_cases();
+    ref_write(20, shadow_of(1, 0, 0, TIMER_MASK - 1, 2)); write_shadow(20, ref_shadow[20]);
+    ref_write(24, shadow_of(0, 1, 0, 3, 0));              write_shadow(24, ref_shadow[24]);
+
+    now = TIMER_W'(TIMER_MASK - 2);
+    wait_sweeps(1);
+    check_window("wrap, one step before a head deadline");
+    expect_kind(20, 0, "head early"); expect_kind(24, 0, "wait early");
+
+    now = TIMER_W'(TIMER_MASK - 1);
+    wait_sweeps(1);
+    check_window("wrap, at a head deadline");
+    expect_kind(20, 1, "head deadline");
+
+    now = TIMER_W'(2);
+    wait_sweeps(1);
+    check_window("wrap, one step before a loss-wait deadline past the wrap");
+    expect_kind(20, 1, "head past wrap"); expect_kind(24, 0, "wait past wrap early");
+
+    now = TIMER_W'(3);
+    wait_sweeps(1);
+    check_window("wrap, at a loss-wait deadline past the wrap");
+    expect_kind(24, 2, "wait deadline");
+  endtask
+
   // A write that meets the sweep read of its own context, at offsets from
   // one cycle before the read to the evaluation cycle
   task automatic collisions();
@@ -384,6 +410,38 @@ module tb_scanner;
     end
   endtask
 
+  // A shadow write in the clear after reset is lost, and one right after it is kept
+  task automatic reset_clear();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    for (int c = 0; c < CONTEXTS; c++) ref_shadow[c] = '0;
+    for (int i = 0; i < SCANNERS; i++) scrub_next[i] = 0;
+    credit_available = '1;
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // write in the tenth cycle of the clear
+    repeat (9) @(negedge clk);
+    shadow_write = 1'b1;
+    shadow_ctx   = CTX_W'(2);
+    shadow_data  = shadow_of(1, 0, 1, 0, 0);
+    @(negedge clk);
+    shadow_write = 1'b0;
+
+    // write in the first cycle after the 32 of the clear
+    repeat (22) @(negedge clk);
+    ref_write(3, shadow_of(1, 0, 1, 0, 0));
+    shadow_write = 1'b1;
+    shadow_ctx   = CTX_W'(3);
+    shadow_data  = ref_shadow[3];
+    @(negedge clk);
+    shadow_write = 1'b0;
+
+    check_window("reset, writes in and right after the clear");
+    expect_kind(2, 0, "write in the clear"); expect_kind(3, 1, "write after the clear");
+  endtask
+
   longint cycles = 0;
   always @(posedge clk) if (rst_n) cycles <= cycles + 1;
 
@@ -402,9 +460,11 @@ module tb_scanner;
     expect_kind(1, 1, "first write");
 
     directed();
+    wrap_cases();
     collisions();
     for (int phase = 0; phase < 60; phase++) random_phase(phase);
     check_scrubs(cycles);
+    reset_clear();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -97,7 +97,7 @@ named in `runs/`. What is not listed as met is open.
 | Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame. The port leaves reset 100.19 us after the clock returns and takes up the first frame offered after that, 103.08 us after the return (offered after the model's 102 us bound). During the loss the other seven ports carry 128-byte frames at line rate (0.845 Mframes/s each): 3 x 103 network frames out on attachment ports 0, 2 and 3 and 4 x 104 return frames out on the four network ports, none dropped or refused, every frame and all 224 counters as the model gives | case `clock_loss_line_rate`, outside CI (113 s on a quiet machine, 225 s with three cases at once under load) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`: each port reset alone in mid-traffic. `reset_core_mid_traffic`: a 10 us board reset with traffic in both directions, six frames in flight lost, frames after it, 185 counters and 11 reads checked, among them `TABLE_STATUS` through the map clear after the reset (0x2, then 0x202 after a refused `VLAN_MAP` write, the flag refused before the reset gone). First cycle placed at the pins for every receive port (frame not taken up, MAC counter 10) and the core (SPI write ignored), and checked in the design for the attachment transmit ports (waiting release taken) and usb (waiting byte, usb_oe_n low in cycle 5) | short set cases; known issue 8 |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.32 us beyond the delay over 60 checked frames (case `latency_jitter`); jitter delay 0: worst 3.63 us over 10 checked frames (case `r10_latency`); budget 3.73 and 4.86 us with a jitter delay | uncommitted work at 040934c, CI cases `latency_jitter` and `r10_latency`; `doc/budgets.rst` |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.32 us beyond the delay over 60 checked frames (case `latency_jitter`); jitter delay 0: worst 3.63 us over 10 checked frames (case `r10_latency`); budget 3.77 and 4.90 us with a jitter delay | uncommitted work at 040934c, CI cases `latency_jitter` and `r10_latency`; `doc/budgets.rst` |
 | Full-length run, one million 128-byte packets per port | open | testbench 7.3 times faster than in run 05 (77 to 100 µs of traffic per wall second), so the full case takes about 3.5 to 4.3 hours; its first run, with return traffic and impairments, had no error and no lost frame at the first sequence wraps when recorded | `runs/11-full-length.md` |
 | Protocol models | met | context protocol 10.4 M states in 276 s, pipeline model with forwarding into stage C 2.97 M states in 108 s, both on 4 threads, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
 | Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 199.7 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md`, `runs/11-sram-output-register.md` |
