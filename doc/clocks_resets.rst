@@ -360,7 +360,7 @@ arrive out of order.
      - bridge command (arm, disarm, trigger), its 2-bit code held stable
      - toggle, two flops
      - 16.7 ns
-     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.bridge.* -> trace.capture.*`` ``trace.bridge.* -> trace.buffer.*``
+     - ``trace.bridge.* -> trace.command_toggle_to_core.chain*`` ``trace.bridge.command_code* -> trace.*``
    * - ``clk_tx``
      - ``clk_core``
      - transmit report into trace capture (length, bad FCS)

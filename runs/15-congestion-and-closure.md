@@ -86,10 +86,79 @@ which 713b8dd removes. The seed with RAM rows missed only clk_core: the
 engine's event selection reached its descriptor RAM, bound to row 70, over
 4.62 ns of routing from logic placed near row 22, so RAM rows were dropped.
 
+Round 8 (b27bfcd) ran `make pnr-seeds` from an empty build folder with the
+floorplan and router2 committed. Seeds 1, 3 and 4 met every clock and seed
+2 missed clk_sram (135.80) and clk_core (44.59). Every hold slack was
+positive (worst 0.327 ns, clk_core) and every crossing was within its
+bound, but the summary failed on the crossing list, whose patterns still
+had the names of the flattened netlist and lacked the receive line events.
+The list was brought to the routed names (f39b86f). Round 9 (f39b86f) met
+every clock on seeds 1, 2 and 4 (seed 3 missed clk_sram, 142.09 MHz) and
+showed that the bridge's command code flip-flops still took their names from
+neighbouring nets, so 309 rows matched no listed crossing. The bridge is now
+kept as a module through synthesis (62f0f63).
+
+| Round, commit | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 8, b27bfcd | all clocks met | clk_sram 135.80, clk_core 44.59 | all clocks met | all clocks met |
+| 9, f39b86f | all clocks met | all clocks met | clk_sram 142.09 | all clocks met |
+
+Router2 took 224 to 712 s a seed in rounds 8 and 9, with four seeds side
+by side on three threads each; a whole `make pnr-seeds` took 30 minutes
+including synthesis.
+
+## Closing round, f73f6e1
+
+Round 11 ran `make pnr-seeds` from an empty build folder at f73f6e1, with
+the bridge kept as a module and the scrub descriptor fix of the engine, in
+25 min 41 s including synthesis. Packing gives 49,000 TRELLIS_COMB and
+26,774 FF of 83,640, 173 of 208 DP16KD and 319 of 365 pins. Router2 took
+262 to 302 s a seed and 48 to 63 passes. The crossing list's bridge command
+pattern was then narrowed to the code's own name and the summary read again
+(`scripts/timing_report.py` on each seed's folder).
+
+| Clock, target MHz | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| clk_core, 50 | 56.54 | 55.65 | 53.38 | 56.46 |
+| clk_sram, 150 | 155.35 | 167.59 | 168.01 | 156.96 |
+| clk_tx, 125 | 151.77 | 146.54 | 144.68 | 131.11 |
+| network receive, 125 | 129.79 to 159.54 | 139.14 to 145.33 | 124.10 (clk_rx[2], missed) to 155.67 | 120.06 (clk_rx[2], missed) to 145.48 |
+| attachment receive, 125 | 145.90 to 160.93 | 152.70 to 157.58 | 125.82 to 157.21 | 145.96 to 157.55 |
+| usb_clk, 60 | 101.11 | 73.42 | 99.66 | 86.16 |
+| worst hold slack | 0.408 ns | 0.327 ns | 0.327 ns | 0.408 ns |
+| summary | every check met | every check met | one clock missed | one clock missed |
+
+Seeds 3 and 4 miss only the receive clock of network port 2, on the frame
+start logic of its receive port (8.06 ns, of which 2.19 ns logic):
+
+    logic 0.18 7.94 subsystem.rx_port[2].port.admit_LUT4_Z_D_TRELLIS_FF_Q_DI_CCU2C_COUT_A1_...
+    setup 0.00 8.06 subsystem.rx_port[2].port.admit_LUT4_Z_D_...
+
+The committed seed became 1, and seed 2 is the other seed that meets every
+check. In seed 1 every hold slack is positive (0.408 ns on every clock),
+and the crossing report lists 4,083 rows, each matched to a listed
+crossing and within its bound; the longest are 6.01 ns (usb_clk to
+clk_core, 16.67 ns bound), 4.61 ns (clk_tx to clk_core, 8 ns) and 3.95 ns
+(clk_core to clk_tx, 8 ns). `ecppack --compress` packs it into 1.42 MB.
+The placement of seed 1, every cell coloured by its unit, is
+`15-placement-seed1-closing.png`. Its hottest tiles lie along block RAM row
+22 in the middle, where the read path, the ingress path, the engine and
+the egress readers meet.
+
+| | Round 3 (9b080f0, router1) | Round 11 (f73f6e1, router2) |
+|---|---|---|
+| TRELLIS_COMB, FF, DP16KD | 50,785, 26,697, 181 | 49,000, 26,774, 173 |
+| seeds that finished routing | 0 of 4 after 31 to 33 min | 4 of 4, 262 to 302 s |
+| seeds that meet every clock | none | seeds 1 and 2 |
+| hold | not reported | worst 0.327 ns, computed per clock |
+| crossings | 948 rows through at most one LUT | 4,083 rows followed to their end, all listed |
+
 ## What was not checked
 
-The hold figures and crossing rows of rounds 5 and 6 come from the earlier
-crossing script, so they are not summarized here.
+The hold figures and crossing rows of rounds 5 to 7 come from the earlier
+crossing script, so they are not summarized here. The congestion estimate
+spreads each net over its bounding box and does not know the device's wire
+types; router2's own heatmap was read only for the first diagnosis run.
 
 ## Every unit out of context, b27bfcd
 
