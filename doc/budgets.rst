@@ -377,7 +377,7 @@ Both frame sizes meet 5 µs with and without a jitter delay, the 1,518-byte
 frame with a jitter delay by 0.10 µs. Without contention, steps 6 and 8 shrink
 to about 0.45 µs and 1.28 µs.
 
-.. list-table:: Measured latency beyond the jitter delay, uncommitted work at 040934c
+.. list-table:: Measured latency beyond the jitter delay, short set in the CI run of f73f6e1
    :header-rows: 1
 
    * - Case
@@ -386,12 +386,16 @@ to about 0.45 µs and 1.28 µs.
      - Worst
    * - ``r10_latency``
      - 0
-     - 10
-     - 3.63 µs (1,518 bytes)
+     - 12
+     - 3.68 µs (1,518 bytes)
    * - ``latency_jitter``
      - 1, 13 and 100 µs
      - 60
-     - 4.32 µs (1,518 bytes)
+     - 4.40 µs (1,518 bytes)
+   * - ``same_context_line_rate``
+     - 0
+     - 4
+     - 1.71 µs (128 bytes)
 
 Case ``latency_jitter`` ends frames of 128 and 1,518 bytes on the four
 network ports together, for four contexts on four attachment ports, for each
