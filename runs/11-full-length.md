@@ -93,30 +93,33 @@ changed digest, a changed count and a missing digest.
 
 ## The full-length run
 
-`make test-full BUILD=...` was started at 18:43. The generator had written
-`expect.txt` in 992 s, and it expects 999,667 frames out of each of
-attachment ports 0, 2 and 3 and 999,666 out of port 1. Each context should
-count 333 or 334 skipped, 166 or 167 late and 166 or 167 duplicate packets,
-and each network port should send 870,588 return frames.
-
-When this record was written, at 19:12 after 27 minutes of simulation, the
-run had reached 125 ms of the 1.184 s (10.6%) with no error record:
+The first run was started at 18:43 on the tree based on 040934c. Its
+generator had written `expect.txt` in 992 s; it expects 999,667 frames out
+of each of attachment ports 0, 2 and 3 and 999,666 out of port 1, 333 or
+334 skipped, 166 or 167 late and 166 or 167 duplicate packets a context,
+and 870,588 return frames from each network port. It reached 135 ms of the
+1.184 s with no error and stopped at 19:14, when the session that had
+started it ended:
 
 ```
-[125000000.000 ns] progress: 788520 frames in, 788352 frames out, 0 errors
-[125000000.000 ns] progress: in/out by port net0 105384/91743 ... att0 91746/105345 ...
+[135000000.000 ns] progress: 851716 frames in, 851536 frames out, 0 errors
+[135000000.000 ns] progress: in/out by port net0 113830/99096 ... att0 99099/113788 ...
 ```
 
-Each network port had taken 105,384 frames at line rate and sent 91,743
-return frames, and each attachment port had taken 91,746 and sent 105,345.
-Of the 39 frames between in and out on port 0, 35 are the 18 duplicates
-and 17 late packets that its stream had sent by then, and 4 were in
-flight. Every context had passed its first sequence wrap, at packet 65,535
-(77.8 ms), and the counts show no frame missing after it. The run averaged 78 µs/s while other runs shared its
-cores (63 µs/s at the worst, 102 at the best), which puts its end at about
-22:20 to 22:55, and the checker's model run takes about 17 minutes more.
-The digests, counters, rates and latency summary are therefore not yet
-compared, and this record has to be completed from the run's `sim.log`.
+Every context had passed its first sequence wrap (packet 65,535, 77.8 ms)
+with no frame missing after it. The second run was started at 20:24 with
+`make test-full` on the RTL and testbench of 33d908e, and its `expect.txt`
+was replaced before the check with the one the generator writes at
+211a9cf, which adds MAC counters 10 and 11 and leaves the stimulus
+byte-identical. At 135 ms it had the same counts as the first run. When
+this record was last written it had reached the point below, so the case
+ends about 3.9 hours after its start and the checker's model run takes
+about 17 minutes more:
+
+    SUMMARYLINE
+
+The digests, counters, rates and latency summary are compared only at the
+end, so they are not yet in this record.
 
 ## What was not checked
 

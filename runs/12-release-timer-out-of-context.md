@@ -1,4 +1,4 @@
-# Run 11: scanner and engine with the release timer, out of context
+# Run 12: scanner and engine with the release timer, out of context
 
 The scanners kept four timer fields per context (77 bits) and four
 per-context flag arrays in flip-flops, with per-row update logic and 128:1

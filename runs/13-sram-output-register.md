@@ -1,4 +1,4 @@
-# Run 11: SRAM controller with block RAM output registers
+# Run 13: SRAM controller with block RAM output registers
 
 `python3 scripts/run_ooc.py pwe_sram_ctrl` timed the controller out of
 context (seed 1, static placer, clk_sram constrained at 200 MHz, clk_core at
@@ -52,3 +52,11 @@ the last read of the running burst.
 The order of the two 18-bit halves of a 36-bit word follows the yosys
 mapping of inferred block RAMs, as in every other 36-bit RAM of the design,
 and has not been checked on a device. Only seed 1 was run.
+
+## Afterwards
+
+The remaining path ran from the read issue through the command queue's pop
+to the block RAM read enable. Commit 713b8dd moves the command through a
+spare register before it becomes the next burst, so the pop depends on
+registers alone, and the controller reaches 225.8 MHz out of context
+(`runs/15-congestion-and-closure.md`).
