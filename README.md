@@ -91,48 +91,53 @@ named in `runs/`. What is not listed as met is open.
 
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
-| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 50,785 TRELLIS_COMB and 26,697 FF of 83,640, 181 of 208 DP16KD, 319 of 365 pins, every SRAM and DDR register in its I/O cell | 49da360 seed 4, `runs/10-pnr-full-design.md` |
-| Short top-level testbench against the reference model | met | 49 of 49 cases, both directions and the trace proof, 284 s | ec2e835, CI dry run; also at 9963cc0 and 9b080f0 |
-| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives | 9963cc0 |
-| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 8c43554, 9963cc0 |
+| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 49,000 TRELLIS_COMB and 26,774 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | f73f6e1 seed 1, `runs/15-congestion-and-closure.md` |
+| Every clock met in the full design, hold too, on the committed seed and one of three others | met | seeds 1 (committed) and 2 meet clk_core (56.54, 55.65), clk_sram (155.35, 167.59), clk_tx (151.77, 146.54), every receive clock (129.79 and 139.14 or more) and usb_clk (101.11, 73.42 MHz); seeds 3 and 4 miss only clk_rx[2] (124.10, 120.06 MHz); router2, 262 to 302 s a seed | f73f6e1, `make pnr-seeds`, `runs/15-congestion-and-closure.md` |
+| Hold on every clock | met | worst slack per clock computed from nextpnr's detailed report and SDF: 0.408 ns on every clock of seed 1, 0.327 ns worst of seed 2; a planted hold violation fails the summary in `make test-flow` | f73f6e1 seeds 1 and 2 |
+| Every crossing listed, synchronized and bounded in routed delay | met | 4,083 rows followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` and within the shorter period, longest 6.01 ns (usb_clk to clk_core, 16.67 ns bound) and 4.61 ns (clk_tx to clk_core, 8 ns); a planted bad crossing fails in `make test-flow` | f73f6e1 seed 1 |
+| Bitstream packs | met | `ecppack --compress`, 1.42 MB | f73f6e1 seed 1 |
+| Every unit timed out of context a third above its clock | 13 of 14 met | every unit but the engine at b27bfcd (SRAM controller 225.8 MHz against 200); engine 64.9 MHz against 66.7 at f73f6e1 (known issue 5) | b27bfcd and f73f6e1, `make ooc`, `runs/15-congestion-and-closure.md` |
+| Short top-level testbench against the reference model | met | 57 of 57 cases, both directions, the trace proof and every reset, 587 s at 8 at once | f73f6e1, CI dry run |
+| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | f73f6e1, CI dry run |
+| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | f73f6e1, CI dry run |
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame. The port leaves reset 100.19 us after the clock returns and takes up the first frame offered after that, 103.08 us after the return (offered after the model's 102 us bound). During the loss the other seven ports carry 128-byte frames at line rate (0.845 Mframes/s each): 3 x 103 network frames out on attachment ports 0, 2 and 3 and 4 x 104 return frames out on the four network ports, none dropped or refused, every frame and all 224 counters as the model gives | case `clock_loss_line_rate`, outside CI (113 s on a quiet machine, 225 s with three cases at once under load) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`: each port reset alone in mid-traffic. `reset_core_mid_traffic`: a 10 us board reset with traffic in both directions, six frames in flight lost, frames after it, 185 counters and 11 reads checked, among them `TABLE_STATUS` through the map clear after the reset (0x2, then 0x202 after a refused `VLAN_MAP` write, the flag refused before the reset gone). First cycle placed at the pins for every receive port (frame not taken up, MAC counter 10) and the core (SPI write ignored), and checked in the design for the attachment transmit ports (waiting release taken) and usb (waiting byte, usb_oe_n low in cycle 5) | short set cases; known issue 8 |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.32 us beyond the delay over 60 checked frames (case `latency_jitter`); jitter delay 0: worst 3.63 us over 10 checked frames (case `r10_latency`); budget 3.77 and 4.90 us with a jitter delay | uncommitted work at 040934c, CI cases `latency_jitter` and `r10_latency`; `doc/budgets.rst` |
-| Full-length run, one million 128-byte packets per port | open | testbench 7.3 times faster than in run 05 (77 to 100 µs of traffic per wall second), so the full case takes about 3.5 to 4.3 hours; its first run, with return traffic and impairments, had no error and no lost frame at the first sequence wraps when recorded | `runs/11-full-length.md` |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.40 us beyond the delay over 60 checked frames (`latency_jitter`); jitter delay 0: worst 3.68 us over 12 frames (`r10_latency`); one pseudowire from all four network ports back to back: 1.71 us over 4 frames (`same_context_line_rate`); budget 3.77 and 4.90 us with a jitter delay | f73f6e1, CI dry run; `doc/budgets.rst` |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments | open, running | second run at 22:35, 670 ms of the 1,184 ms (57%) with no error: 4,232,676 frames in and 4,231,895 out, each network port 565,688 in and 492,478 return frames out, each attachment port 492,481 in and 565,496 out, at about 85 us of traffic per wall second; the first stopped at 135 ms with its session; the case ends after this landing | 33d908e RTL and testbench (the RTL differs from the final one by the bridge's encoding attribute and the scrub descriptor fix), `runs/11-full-length.md` |
+| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | every RTL run uses phase 26 with the budget's pin delays; both_directions and return_headers pass with every pin delay at its minimum and at its maximum, and at phase 34 the maximum corner fails on the SRAM read window as the budget's arithmetic says | `make test-corners`, `runs/14-pin-timing-models.md` |
 | Protocol models | met | context protocol 10.4 M states in 276 s, pipeline model with forwarding into stage C 2.97 M states in 108 s, both on 4 threads, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
-| Every unit timed out of context a third above its clock | 13 of 14 met | SRAM controller 199.7 MHz against 200 MHz | `runs/03-out-of-context.md`, `runs/09-netlist-smoke-and-new-units.md`, `runs/11-sram-output-register.md` |
-| Every clock met in the full design, hold too, on the committed seed and one of three others | not met | best finished run, seed 4 at 49da360: clk_core 56.5, clk_sram 174.6, receive clocks 141.1 to 159.6, usb_clk 80.4 MHz, no hold violation reported, clk_tx 115.0 MHz missed (addressed in RTL at 9b080f0); in each round most seeds did not finish routing; the four seeds of 9b080f0 were stopped after 31 to 33 minutes of routing | `runs/10-pnr-full-design.md` |
-| Every crossing bounded by the shorter period in routed delay | met | 948 paths, longest 3.14 ns against 8 ns | 49da360 seed 4, `runs/10-pnr-full-design.md` |
-| Bitstream packs | met | `ecppack --compress`, 1.48 MB, from the seed 4 routing that misses clk_tx | 49da360 seed 4 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins` | every CI run |
-| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 49da360 RTL, `make xcheck` |
-| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used | 49da360, `runs/10-pnr-full-design.md` |
-| Line coverage of the RTL by the testbench, 90% | met | 95.7%, 2,691 of 2,812 lines, 49 cases | 9963cc0, `make coverage` |
-| Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent | every CI run |
-| Model tests, unit testbenches | met | 141 model tests, 233 unit checks (the trace and return testbenches count their two wrapper sides and their checks) | ec2e835, CI dry run |
-| CI | met | 15 passed, 0 failed, 17 min in a fresh clone with an empty HOME (21 min at 9963cc0 with place and route running beside it) | ec2e835 |
+| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | ea6f44a, `make xcheck` |
+| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used, 38 min | f73f6e1 netlist, `make netlist-smoke` at ea6f44a |
+| Line coverage of the RTL by the testbench, 90% | met | 96.2%, 2,821 of 2,932 lines, 57 cases | ea6f44a, `make coverage` |
+| Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent | f73f6e1, CI dry run |
+| Model tests, unit testbenches, flow self-test | met | 156 model tests, 285 unit checks (the trace and return testbenches count their two wrapper sides and their checks), 28 flow cases | f73f6e1, CI dry run |
+| CI | met, over its aim | 16 passed, 0 failed, 25 min 9 s in a fresh clone with an empty HOME, with four place and route seeds and the full-length run beside it (17 min at ec2e835 on a quieter machine) | f73f6e1 |
 
 ## Known issues
 
 1. The later change, stepping over an entropy label pair, is not made.
-2. The full-length run has not yet been shown to its end in a record. With the two-state pin models it simulates 4.6 to 6 ms of traffic per minute, so the 1.184 s case takes about 3.5 to 4.3 hours, and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Those pin models leave the SRAM read turn-on window and the RGMII receive hold unchecked, which only the short set checks.
-3. The SRAM controller reaches 199.7 MHz out of context against the 200 MHz aim (`runs/11-sram-output-register.md`). Its queues now use the block RAM output register, and the worst path runs from the read issue through the command queue's pop to the block RAM read enable. Before that change, in the full design clk_sram was met by one finished seed (174.6 MHz) and missed by two others (146.7 and 135.0 MHz, runs 08 and 10), on paths inside SRAM controllers spread along a long edge.
-4. Place and route of the full design does not yet meet every clock on the committed seed and one of three others (`runs/10-pnr-full-design.md`). The design is congested, so the router decides whether a seed finishes: in three rounds of four seeds, most did not finish routing with router1 in 26 to 48 minutes, and router2 did not converge on an earlier design (`runs/08-floorplan-synchronizers.md`). The best finished run, seed 4 at 49da360, misses only clk_tx (115.0 MHz), on a transmit port's report registers drawn across the die toward the counters and trace capture. Commit 9b080f0 copies the report once more at the port to remove that path. Its four seeds were stopped after 31 to 33 minutes of routing with 172,000 to 196,000 arcs left, so the fix is not yet shown in a routed design. Binding every MAC port's flip-flops to its edge made routing worse and was taken out. The committed seed stays 3.
-5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
-6. Units are larger than the plan: the host 6,018 LUTs and 10 block RAMs against 3,000 and 5, the return direction 7,613 LUTs and 22 block RAMs against 6,000 and 12. Out of context the release unit now takes about 6,800 LUTs, under its 8,000, but 32 block RAMs against 8. The design used 181 of 208 block RAMs against 122 planned at 49da360, and the release timer change saves 8 of them, which still leaves little room for the later change.
-7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well. The full-length case was not regenerated, so it does not read MAC counters 10 and 11.
-8. An access in the first cycle after a reset is placed at the pins for every receive port and for the core (an SPI write), and checked inside the design for the attachment transmit ports (a waiting release entry) and the usb domain (a waiting bridge byte). The first cycle of a network transmit port, an admission of a return frame, cannot be placed from the pins and is not tested at the top level, and an SRAM access cannot happen in the first SRAM cycle. The reference model refuses a board reset that would cut a frame on a transmit line or that meets a trace capture, a clock stop, an `att_stream` or an overloaded network port, so those cases are not tested. The SPI write in the first core cycle after a board reset occupies the bus until 6.9 us after the release, so no later access can be placed clear of the end of the 10.24 us context clear, and a context register write refused in that clear is tested in the model unit tests only. A case that places a first-cycle access needs the RTL's reset names, so the netlist smoke test cannot run one.
-9. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`. The testbench's pin models carry these figures and run the board's SRAM clock phase of 26 eighths at both ends of each range (`make test-corners`), but only the chosen parts' datasheets and place and route can confirm the margins. The pin models turn the FPGA's DQ driver on at its output delay rather than the budget's 0 ns. The netlist smoke test runs without FPGA output delays at an SRAM clock phase of 34, because the netlist's I/O registers are plain flip-flops, and so does the full-length run, whose two-state pin models have no delays (`doc/verification.rst`, Pin models).
-10. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. Its hold figures for each clock are computed from nextpnr's detailed timing report and SDF file, and they reproduce the violations nextpnr lists in the flow self-test, but they have not yet been taken from a routed full design.
-11. The crossing report now follows every path to its end and covers block RAM, I/O registers, resets and distributed RAM, but it has not yet been run on a routed full design. A run of it on the placed full netlist of ec2e835 before routing, with estimated delays, listed 3,790 rows in 21 s, all within their bounds. Six usb-to-core rows into trace capture match no Report rows pattern in `doc/clocks_resets.rst` (sources named `trace.capture.arm_request*` and `trace.capture.state*`, through one or two LUTs, one of them into `trace.arm_answer_to_core.chain`), so the summary of a routed run will fail on them until they are explained and listed or fixed.
-12. Classifier counter 13 (packets that waited for a retry) depends on exact latencies, so the checker bounds it by the least and greatest value of the model's timing runs instead of comparing it exactly (`doc/verification.rst`). The range is only as wide as the corner runs found it, and the full-length case leaves the counter unchecked.
-13. Outside the clears after reset, a CTX_STATUS read and a CTX_CONFIG or CTX_TIMERS write are served by the engine only in a cycle in which no other event is offered, scanner requests and follow-on events included. No bound on that wait has been shown, so under heavy release traffic a CTX_STATUS read may still miss the SPI dummy byte (about 36 core cycles at 10 MHz), and the SPI slave then drops the next request. Accesses during the clears are answered at once and are tested at the pins (`clear_ctx_status`, `clear_vlan_map`).
-14. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
-15. The SPI MISO output enable is a combinational path from the chip-select pin.
-16. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
-17. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
-18. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
-19. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
-20. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. The bounds of the network direction, the host bus and the receive clock supervisor are derived from the RTL (`doc/budgets.rst`, Model bounds), but the wait of a context register access for a free engine cycle is assumed (issue 13), and the return direction, transmit room and bridge command bounds are still placeholders. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75.
-21. The engine pipeline model reaches no descriptor forwarding path and never fills its follow-on queue, so it misses planted faults in those paths and in the room check of stage A.
-22. The release timer change (uncommitted work at 040934c: a timer of sixteenths of a microsecond, a deadline shadow and scanners without per-context flags) has been timed out of context only (`runs/12-release-timer-out-of-context.md`). The full design has not been synthesized, placed and routed with it, so its effect on congestion and on the device totals is not shown.
+2. Release 1.0 is not tagged. `make release` runs the full-length case, which takes about 3.9 hours of simulation, and it was not run from an empty build folder at one commit. The figures in the status table come from the separate runs named in each row, most of them at the final RTL.
+3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e with the expected results of the final model, had reached, at 22:35, 670 ms of the 1,184 ms (57%) with no error: 4,232,676 frames in and 4,231,895 out, each network port 565,688 in and 492,478 return frames out, each attachment port 492,481 in and 565,496 out, at about 85 us of traffic per wall second, when this landed, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
+4. In the closing round seeds 3 and 4 miss network port 2's receive clock (124.10 and 120.06 MHz) on the frame-start logic of its receive port, a carry chain behind the admission decision (8.06 ns), while seeds 1 and 2 meet every clock (`runs/15-congestion-and-closure.md`). Seed 1 was made the committed seed after that round. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
+5. The sequence engine reaches 64.9 MHz out of context at f73f6e1 against the 66.7 MHz that a third above its clock asks (69.6 MHz at b27bfcd, before the scrub descriptor fix moved its placement). The worst path runs from the context RAM's unregistered output through the forwarding mux and the window sum to the slot flags of stage B. In the full design clk_core keeps about 10% of margin. Every other unit meets a third above its clock (`runs/15-congestion-and-closure.md`).
+6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
+7. Units are larger than the plan: the host 6,416 LUTs and 10 block RAMs against 3,000 and 5, the return direction 8,415 LUTs and 22 block RAMs against 6,000 and 12, and the release unit 32 block RAMs against 8. The design uses 173 of 208 block RAMs against 122 planned, which leaves 35 for the later change. The resource table in `doc/budgets.rst` gives the reasons.
+8. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well.
+9. An access in the first cycle after a reset is placed at the pins for every receive port and for the core (an SPI write), and checked inside the design for the attachment transmit ports (a waiting release entry) and the usb domain (a waiting bridge byte). The first cycle of a network transmit port, an admission of a return frame, cannot be placed from the pins and is not tested at the top level, and an SRAM access cannot happen in the first SRAM cycle. The reference model refuses a board reset that would cut a frame on a transmit line or that meets a trace capture, a clock stop, an `att_stream` or an overloaded network port, so those cases are not tested. The SPI write in the first core cycle after a board reset occupies the bus until 6.9 us after the release, so no later access can be placed clear of the end of the 10.24 us context clear, and a context register write refused in that clear is tested in the model unit tests only. A case that places a first-cycle access needs the RTL's reset names, so the netlist smoke test cannot run one.
+10. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`. The testbench's pin models carry these figures and run the board's SRAM clock phase of 26 eighths at both ends of each range (`make test-corners`), but only the chosen parts' datasheets and place and route can confirm the margins. The pin models turn the FPGA's DQ driver on at its output delay rather than the budget's 0 ns. The netlist smoke test runs without FPGA output delays at an SRAM clock phase of 34, because the netlist's I/O registers are plain flip-flops, and so does the full-length run, whose two-state pin models have no delays (`doc/verification.rst`, Pin models).
+11. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. nextpnr prints no hold figure unless it finds a violation, so the summary computes each clock's worst hold slack from nextpnr's detailed timing report and SDF file; that computation reproduces the violations nextpnr lists in the flow self-test.
+12. The crossing list matches report rows by cell name only, not by clock pair, and some names come from nets rather than registers (`sent_*` for the transmit report, `fifo.read_gray_to_write.rst_n*` for the receive reset's last flop). The bridge command's pattern accepts any path from the USB bridge into trace capture or the trace buffer, not only the 2-bit code, so an unsynchronized bridge output added there would pass the check.
+13. Classifier counter 13 (packets that waited for a retry) depends on exact latencies, so the checker bounds it by the least and greatest value of the model's timing runs instead of comparing it exactly (`doc/verification.rst`). The range is only as wide as the corner runs found it, and the full-length case leaves the counter unchecked.
+14. Outside the clears after reset, a CTX_STATUS read and a CTX_CONFIG or CTX_TIMERS write are served by the engine only in a cycle in which no other event is offered, scanner requests and follow-on events included. No bound on that wait has been shown, so under heavy release traffic a CTX_STATUS read may still miss the SPI dummy byte (about 36 core cycles at 10 MHz), and the SPI slave then drops the next request. Accesses during the clears are answered at once and are tested at the pins (`clear_ctx_status`, `clear_vlan_map`).
+15. `rtl/sram/pwe_sram_fifo.sv` repeats `pwe_async_fifo` with registered flags, kept because the SRAM side needed them at 150 MHz.
+16. The SPI MISO output enable is a combinational path from the chip-select pin.
+17. Planted faults 2 and 5 in `tests/mutants.tsv` are equivalent (reset values that no check can observe) and are listed with their reasons. Two rules found by the context protocol model, that a good head commit and a disable clear an armed loss wait, change no output at the pins or in the engine unit test, so only the model checks them.
+18. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
+19. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
+20. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
+21. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. The bounds of the network direction, the host bus and the receive clock supervisor are derived from the RTL (`doc/budgets.rst`, Model bounds), but the wait of a context register access for a free engine cycle is assumed (issue 13), and the return direction, transmit room and bridge command bounds are still placeholders. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75.
+22. The engine pipeline model reaches no descriptor forwarding path and never fills its follow-on queue, so it misses planted faults in those paths and in the room check of stage A. The engine unit tests do not catch the missing descriptor bypass from stage C either (review row F5), so that path is checked by neither.
+23. The latency budget's scanner step (42 cycles) holds in the budget's own case. Allocations or commits of other contexts landing in the same cycles could add up to about 8 cycles more and bring the 1,518-byte bound with a jitter delay near 5 us; no case shows that.
+24. The testbench's PLL model puts clk_tx 1.333 ns and clk_core 13.333 ns after clk_sram, while `doc/clocks_resets.rst` gives these settings zero phase. Which of the two matches the device was not checked.
+25. `tb/selftest/run_selftests.sh` (SRAM and PHY model self-tests and two loopbacks) passes, but no make target or CI step runs it.
