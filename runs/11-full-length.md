@@ -114,9 +114,9 @@ was replaced before the check with the one the generator writes at
 byte-identical. At 135 ms it had the same counts as the first run. When
 this record was last written it had reached the point below, so the case
 ends about 3.9 hours after its start and the checker's model run takes
-about 17 minutes more:
+about 17 minutes more.
 
-    SUMMARYLINE
+At 22:55, 755 ms of the 1,184 ms (64%) with no error: 4,769,836 frames in and 4,768,962 out, each network port 637,478 in and 554,978 return frames out, each attachment port 554,981 in and 637,263 out, at about 83 us of traffic per wall second.
 
 The digests, counters, rates and latency summary are compared only at the
 end, so they are not yet in this record.
