@@ -9,8 +9,8 @@ scanner keeps no per-context state and sweeps four banks of 32 rows, and
 the engine marks a due head ready and caps slot ages by a scrub request.
 
 `scripts/run_ooc.py pwe_scanner pwe_engine`, seed 1, 67 MHz target, FPGA
-wrappers. Before is a clean export of 040934c, after is the uncommitted work
-at 040934c.
+wrappers. Before is a clean export of 040934c, after is the work at
+040934c that was committed as 7a7b66d.
 
 | Unit | LUT4 (TRELLIS_COMB) | FF | DP16KD | Reached / aimed |
 |---|---|---|---|---|
