@@ -118,7 +118,7 @@ named in `runs/`. What is not listed as met is open.
 
 1. The later change, stepping over an entropy label pair, is not made.
 2. Release 1.0 is not tagged. `make release` runs the full-length case, which takes about 3.9 hours of simulation, and it was not run from an empty build folder at one commit. The figures in the status table come from the separate runs named in each row, most of them at the final RTL.
-3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e with the expected results of the final model, had reached, at 22:35, 670 ms of the 1,184 ms (57%) with no error: 4,232,676 frames in and 4,231,895 out, each network port 565,688 in and 492,478 return frames out, each attachment port 492,481 in and 565,496 out, at about 85 us of traffic per wall second, when this landed, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. Since the model's bounds were derived from the RTL (0b109f1), the generator rejects the full case as ambiguous: with every bound at its maximum the model's network port 0 takes 1,823 of the first 2,000 probe frames, in two attempts of two. The committed expected results are therefore those of the model at 211a9cf, and `make test-full` at the final commit will fail at its check, which reruns the current model, until the bounds or the case are reworked. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
+3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e with the expected results of the final model, had reached, at 22:35, 670 ms of the 1,184 ms (57%) with no error: 4,232,676 frames in and 4,231,895 out, each network port 565,688 in and 492,478 return frames out, each attachment port 492,481 in and 565,496 out, at about 85 us of traffic per wall second, when this landed, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. Since the model's bounds were derived from the RTL (0b109f1), the generator rejects the full case as ambiguous: with every bound at its maximum the model's network port 0 takes 1,823 of the first 2,000 probe frames, in both attempts that ran before the generator was stopped. The committed expected results are therefore those of the model at 211a9cf, and `make test-full` at the final commit will fail at its check, which reruns the current model, until the bounds or the case are reworked. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
 4. In the closing round seeds 3 and 4 miss network port 2's receive clock (124.10 and 120.06 MHz) on the frame-start logic of its receive port, a carry chain behind the admission decision (8.06 ns), while seeds 1 and 2 meet every clock (`runs/15-congestion-and-closure.md`). Seed 1 was made the committed seed after that round. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
 5. The sequence engine reaches 64.9 MHz out of context at f73f6e1 against the 66.7 MHz that a third above its clock asks (69.6 MHz at b27bfcd, before the scrub descriptor fix moved its placement). The worst path runs from the context RAM's unregistered output through the forwarding mux and the window sum to the slot flags of stage B. In the full design clk_core keeps about 10% of margin. Every other unit meets a third above its clock (`runs/15-congestion-and-closure.md`).
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
