@@ -103,7 +103,7 @@ named in `runs/`. What is not listed as met is open.
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame. The port leaves reset 100.19 us after the clock returns and takes up the first frame offered after that, 103.08 us after the return (offered after the model's 102 us bound). During the loss the other seven ports carry 128-byte frames at line rate (0.845 Mframes/s each): 3 x 103 network frames out on attachment ports 0, 2 and 3 and 4 x 104 return frames out on the four network ports, none dropped or refused, every frame and all 224 counters as the model gives | case `clock_loss_line_rate`, outside CI (113 s on a quiet machine, 225 s with three cases at once under load) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`: each port reset alone in mid-traffic. `reset_core_mid_traffic`: a 10 us board reset with traffic in both directions, six frames in flight lost, frames after it, 185 counters and 11 reads checked, among them `TABLE_STATUS` through the map clear after the reset (0x2, then 0x202 after a refused `VLAN_MAP` write, the flag refused before the reset gone). First cycle placed at the pins for every receive port (frame not taken up, MAC counter 10) and the core (SPI write ignored), and checked in the design for the attachment transmit ports (waiting release taken) and usb (waiting byte, usb_oe_n low in cycle 5) | short set cases; known issue 8 |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.40 us beyond the delay over 60 checked frames (`latency_jitter`); jitter delay 0: worst 3.68 us over 12 frames (`r10_latency`); one pseudowire from all four network ports back to back: 1.71 us over 4 frames (`same_context_line_rate`); budget 3.77 and 4.90 us with a jitter delay | f73f6e1, CI dry run; `doc/budgets.rst` |
-| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments | open, running | second run at 22:35, 670 ms of the 1,184 ms (57%) with no error: 4,232,676 frames in and 4,231,895 out, each network port 565,688 in and 492,478 return frames out, each attachment port 492,481 in and 565,496 out, at about 85 us of traffic per wall second; the first stopped at 135 ms with its session; the case ends after this landing | 33d908e RTL and testbench (the RTL differs from the final one by the bridge's encoding attribute and the scrub descriptor fix), `runs/11-full-length.md` |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments | open, running | second run at 23:12, 855 ms of the 1,184 ms (72%) with no error: 5,401,795 frames in and 5,400,807 out, each network port 721,938 in and 628,508 return frames out, each attachment port 628,511 in and 721,694 out, at about 85 us of traffic per wall second; the first stopped at 135 ms with its session; the case ends after this landing | 33d908e RTL and testbench (the RTL differs from the final one by the bridge's encoding attribute and the scrub descriptor fix), `runs/11-full-length.md` |
 | Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | every RTL run uses phase 26 with the budget's pin delays; both_directions and return_headers pass with every pin delay at its minimum and at its maximum, and at phase 34 the maximum corner fails on the SRAM read window as the budget's arithmetic says | `make test-corners`, `runs/14-pin-timing-models.md` |
 | Protocol models | met | context protocol 10.4 M states in 276 s, pipeline model with forwarding into stage C 2.97 M states in 108 s, both on 4 threads, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins` | every CI run |
@@ -118,7 +118,7 @@ named in `runs/`. What is not listed as met is open.
 
 1. The later change, stepping over an entropy label pair, is not made.
 2. Release 1.0 is not tagged. `make release` runs the full-length case, which takes about 3.9 hours of simulation, and it was not run from an empty build folder at one commit. The figures in the status table come from the separate runs named in each row, most of them at the final RTL.
-3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e with the expected results of the final model, had reached, at 22:35, 670 ms of the 1,184 ms (57%) with no error: 4,232,676 frames in and 4,231,895 out, each network port 565,688 in and 492,478 return frames out, each attachment port 492,481 in and 565,496 out, at about 85 us of traffic per wall second, when this landed, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. Since the model's bounds were derived from the RTL (0b109f1), the generator rejects the full case as ambiguous: with every bound at its maximum the model's network port 0 takes 1,823 of the first 2,000 probe frames, in both attempts that ran before the generator was stopped. The committed expected results are therefore those of the model at 211a9cf, and `make test-full` at the final commit will fail at its check, which reruns the current model, until the bounds or the case are reworked. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
+3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e with the expected results of the final model, had reached, at 23:12, 855 ms of the 1,184 ms (72%) with no error: 5,401,795 frames in and 5,400,807 out, each network port 721,938 in and 628,508 return frames out, each attachment port 628,511 in and 721,694 out, at about 85 us of traffic per wall second, when this landed, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. Since the model's bounds were derived from the RTL (0b109f1), the generator rejects the full case as ambiguous: with every bound at its maximum the model's network port 0 takes 1,823 of the first 2,000 probe frames, in both attempts that ran before the generator was stopped. The committed expected results are therefore those of the model at 211a9cf, and `make test-full` at the final commit will fail at its check, which reruns the current model, until the bounds or the case are reworked. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
 4. In the closing round seeds 3 and 4 miss network port 2's receive clock (124.10 and 120.06 MHz) on the frame-start logic of its receive port, a carry chain behind the admission decision (8.06 ns), while seeds 1 and 2 meet every clock (`runs/15-congestion-and-closure.md`). Seed 1 was made the committed seed after that round. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
 5. The sequence engine reaches 64.9 MHz out of context at f73f6e1 against the 66.7 MHz that a third above its clock asks (69.6 MHz at b27bfcd, before the scrub descriptor fix moved its placement). The worst path runs from the context RAM's unregistered output through the forwarding mux and the window sum to the slot flags of stage B. In the full design clk_core keeps about 10% of margin. Every other unit meets a third above its clock (`runs/15-congestion-and-closure.md`).
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.

@@ -116,7 +116,7 @@ this record was last written it had reached the point below, so the case
 ends about 3.9 hours after its start and the checker's model run takes
 about 17 minutes more.
 
-At 22:55, 755 ms of the 1,184 ms (64%) with no error: 4,769,836 frames in and 4,768,962 out, each network port 637,478 in and 554,978 return frames out, each attachment port 554,981 in and 637,263 out, at about 83 us of traffic per wall second.
+At 23:12, 855 ms of the 1,184 ms (72%) with no error: 5,401,795 frames in and 5,400,807 out, each network port 721,938 in and 628,508 return frames out, each attachment port 628,511 in and 721,694 out, at about 85 us of traffic per wall second.
 
 The digests, counters, rates and latency summary are compared only at the
 end, so they are not yet in this record.
