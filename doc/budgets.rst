@@ -427,20 +427,35 @@ worst, and the figures are rounded outward. The values sit in
      - Least
      - Greatest
      - Derivation
-   * - ``alloc``
-     - last header byte on the wire, or the end of the previous frame's
-       drain, to the allocation answer
-     - ``pwe_rx_port``, ``pwe_async_fifo``, ``pwe_classifier`` (walk to
-       ``REQUEST``), ``pwe_engine`` stages A to R
-     - 0.14 µs
-     - 0.70 µs
+   * - ``alloc_wire``
+     - last header byte on the wire to the word that closes the header in
+       the classifier
+     - ``pwe_rx_port``, ``pwe_async_fifo``
+     - 0.06 µs
+     - 0.16 µs
      - The word closing the header is written 6 to 8 rx cycles after its
        last byte, because the MAC holds 4 bytes back for the FCS. It
-       crosses in 1 rx and 4 to 5 core cycles and is answered 4 core
-       cycles after the request. The engine serves read dones, commits and
-       verdicts ahead of allocations and the four classifiers round robin,
-       so a request can wait for 4 read dones, 4 commits, 4 verdicts, 3
-       allocations and 4 cycles of follow-on room, 19 cycles in all.
+       crosses in 1 rx and 4 to 5 core cycles. Behind a backlog the header
+       is already in the FIFO and this part does not apply.
+   * - ``alloc``
+     - the later of the end of ``alloc_wire`` and the end of the previous
+       frame's drain, to the allocation answer
+     - ``pwe_classifier`` (walk to ``REQUEST``), ``pwe_engine`` stages A
+       to R
+     - 0.08 µs
+     - 0.54 µs
+     - The classifier spends 3 cycles, and 1 more for a context without a
+       control word, around the request (Classifier guide, Rate), and the
+       answer comes 4 core cycles after the request. The engine serves
+       read dones, commits and verdicts ahead of allocations and the four
+       classifiers round robin, so a request can wait for 4 read dones, 4
+       commits, 4 verdicts, 3 allocations and 4 cycles of follow-on room,
+       19 cycles in all: 27 cycles at most. The least value counts the
+       answer alone. Together the two parts span 0.14 to 0.70 µs, the
+       single bound used before; a corner that names the allocation moves
+       both parts. With the drain of one word per core cycle, a 128-byte
+       frame costs the model at most 1.18 µs of its 1.184 µs line time
+       behind a backlog.
    * - ``commit``
      - last byte on the wire, or the end of the drain, to the commit at
        engine stage C

@@ -37,8 +37,10 @@ SWEEP_NS = SWEEP_ROWS * CORE_CYCLE_NS
 # model is drawn inside these bounds. The nominal run takes the middle, and
 # the corner runs of the ambiguity check take the ends and random points.
 # The Budgets guide (Model bounds) derives each one from the RTL.
-ALLOC_MIN_NS = 140        # header end, or end of the previous drain, to allocation decision
-ALLOC_MAX_NS = 700
+ALLOC_WIRE_MIN_NS = 60    # last header byte on the wire to its word in the classifier
+ALLOC_WIRE_MAX_NS = 160
+ALLOC_MIN_NS = 80         # header word in the classifier, or end of the previous drain, to
+ALLOC_MAX_NS = 540        # the allocation decision
 COMMIT_MIN_NS = 300       # last byte in, or end of the drain, to commit in the engine
 COMMIT_MAX_NS = 900
 READ_MIN_NS = 200         # release to the first row back, idle port
@@ -71,6 +73,7 @@ TX_HOLD_MIN_WORDS = 1016
 TX_HOLD_MAX_WORDS = 1024 + 64 * 3
 
 BOUNDS = {
+    "alloc_wire": (ALLOC_WIRE_MIN_NS, ALLOC_WIRE_MAX_NS),
     "alloc": (ALLOC_MIN_NS, ALLOC_MAX_NS),
     "commit": (COMMIT_MIN_NS, COMMIT_MAX_NS),
     "read": (READ_MIN_NS, READ_MAX_NS),

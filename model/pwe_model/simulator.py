@@ -1010,7 +1010,9 @@ class Simulator:
             return
         packet.context = walk.context
         packet.sequence = walk.sequence
-        header_in = max(packet.arrived(walk.header), self.now)
+        # The wire part of the latency applies only to a header that is still
+        # arriving: behind a backlog the header words are already in the FIFO.
+        header_in = max(packet.arrived(walk.header) + self.timing.draw("alloc_wire"), self.now)
         self.at(header_in + self.timing.draw("alloc"), self.allocation, packet, False)
 
     def set_disposition(self, packet, text):

@@ -23,7 +23,9 @@ class Timing:
 
     def draw(self, kind):
         low, high = c.BOUNDS[kind]
-        how = self.choice.get(kind, "mid")
+        # The two parts of the allocation latency move together in a corner
+        # that names only the allocation.
+        how = self.choice.get(kind, self.choice.get(LINKED.get(kind), "mid"))
         if how == "min":
             return low
         if how == "max":
@@ -42,7 +44,8 @@ class Timing:
 
 
 RETURN_KINDS = ("encap_end", "grant", "net_start")
-KINDS = ("alloc", "commit", "read", "host", "config", "clock_loss", "clock_back", "reset_end", "hold",
+LINKED = {"alloc_wire": "alloc"}
+KINDS = ("alloc_wire", "alloc", "commit", "read", "host", "config", "clock_loss", "clock_back", "reset_end", "hold",
          "encap_end", "grant", "net_start", "core_release")
 
 

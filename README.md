@@ -56,8 +56,8 @@ The test command that CI runs is
     bash .ci/run
 
 It installs what it needs (pytest, make, librsvg2-bin) and runs the pin plan
-check, lint, the model's tests, the unit testbenches, the short top-level
-testbench, the flow self-test, the planted-fault check, and in the background
+check, lint, the model's tests, the unit testbenches (beside the other
+checks), the testbench's self-test, the short top-level testbench, the flow self-test, the planted-fault check, and in the background
 synthesis and packing for the device. It ends with a line `N passed, N
 failed`. The tools yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog
 must be on PATH.
@@ -68,6 +68,7 @@ must be on PATH.
 | `make pins` | checks `flow/pwe.lpf` against the plan in `flow/pins.py` |
 | `make lint` | Verilator lint and yosys-slang elaboration of both wrapper sides and the top level |
 | `make test-model`, `make test-unit`, `make test-short` | model tests, unit testbenches, short top-level cases |
+| `make test-tb` | self-test of the testbench: SRAM, block RAM and PHY models with planted faults, and a loopback harness |
 | `make test-flow` | self-test of the timing, hold and crossing checks on small routed designs with planted faults |
 | `make mutants` | plants the faults of `tests/mutants.tsv` and checks that each is caught |
 | `make synth`, `make pack` | `synth_ecp5` of `pwe_fpga_top`, nextpnr packing |
@@ -79,7 +80,7 @@ must be on PATH.
 | `make test-full` | the full-length run, both directions at line rate with impairments, two-state pin models |
 | `make test-corners` | the cases of `tests/cases/corners.list` with every pin delay at its minimum, then at its maximum |
 | `make netlist-smoke`, `make xcheck`, `make coverage` | netlist smoke test (three cases that use every port), four-state run, line coverage |
-| `make release` | every result above from an empty build folder |
+| `make release` | every result above from an empty build folder, the full-length run beside the others |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` can
 be a link to a folder elsewhere.
@@ -118,7 +119,7 @@ named in `runs/`. What is not listed as met is open.
 
 1. The later change, stepping over an entropy label pair, is not made.
 2. Release 1.0 is not tagged. `make release` runs the full-length case, which takes about 3.9 hours of simulation, and it was not run from an empty build folder at one commit. The figures in the status table come from the separate runs named in each row, most of them at the final RTL.
-3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e with the expected results of the final model, had reached, at 23:12, 855 ms of the 1,184 ms (72%) with no error: 5,401,795 frames in and 5,400,807 out, each network port 721,938 in and 628,508 return frames out, each attachment port 628,511 in and 721,694 out, at about 85 us of traffic per wall second, when this landed, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. Since the model's bounds were derived from the RTL (0b109f1), the generator rejects the full case as ambiguous: with every bound at its maximum the model's network port 0 takes 1,823 of the first 2,000 probe frames, in both attempts that ran before the generator was stopped. The committed expected results are therefore those of the model at 211a9cf, and `make test-full` at the final commit will fail at its check, which reruns the current model, until the bounds or the case are reworked. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
+3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e, had reached 855 ms of the 1,184 ms (72%) with no error when its session ended: 5,401,795 frames in and 5,400,807 out, at about 85 us of traffic per wall second, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. The model had rejected the full case as ambiguous since its bounds were derived from the RTL, because it applied the whole allocation latency, the header's way in from the wire included, to a frame whose header was already waiting in the FIFO, so at the greatest bound a classifier behind a backlog needed 1.34 us for a 128-byte frame of 1.184 us. The bound is now split into its wire part and its answer part (`doc/budgets.rst`, Model bounds), the case is accepted again at its first attempt, and the regenerated expected results are identical to the committed ones. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
 4. In the closing round seeds 3 and 4 miss network port 2's receive clock (124.10 and 120.06 MHz) on the frame-start logic of its receive port, a carry chain behind the admission decision (8.06 ns), while seeds 1 and 2 meet every clock (`runs/15-congestion-and-closure.md`). Seed 1 was made the committed seed after that round. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
 5. The sequence engine reaches 64.9 MHz out of context at f73f6e1 against the 66.7 MHz that a third above its clock asks (69.6 MHz at b27bfcd, before the scrub descriptor fix moved its placement). The worst path runs from the context RAM's unregistered output through the forwarding mux and the window sum to the slot flags of stage B. In the full design clk_core keeps about 10% of margin. Every other unit meets a third above its clock (`runs/15-congestion-and-closure.md`).
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
@@ -136,8 +137,7 @@ named in `runs/`. What is not listed as met is open.
 18. The testbench's own latency summary counts every frame, including those held by a jitter delay or a loss wait, and reports them over the limit; the checker applies the limit only to in-sequence frames to an idle port, as the requirement states.
 19. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). A NEXT_HOP or RETURN_LABELS write while a frame is sent can give that frame a mix of old and new fields. The model refuses cases in which a host write may meet a frame that reads what it changes, so such races are tested only in the return unit testbench.
 20. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
-21. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. The bounds of the network direction, the host bus and the receive clock supervisor are derived from the RTL (`doc/budgets.rst`, Model bounds), but the wait of a context register access for a free engine cycle is assumed (issue 13), and the return direction, transmit room and bridge command bounds are still placeholders. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75.
+21. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. The bounds of the network direction, the host bus and the receive clock supervisor are derived from the RTL (`doc/budgets.rst`, Model bounds), but the wait of a context register access for a free engine cycle is assumed (known issue 14), and the return direction, transmit room and bridge command bounds are still placeholders. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75.
 22. The engine pipeline model reaches no descriptor forwarding path and never fills its follow-on queue, so it misses planted faults in those paths and in the room check of stage A. The engine unit tests do not catch the missing descriptor bypass from stage C either (review row F5), so that path is checked by neither.
 23. The latency budget's scanner step (42 cycles) holds in the budget's own case. Allocations or commits of other contexts landing in the same cycles could add up to about 8 cycles more and bring the 1,518-byte bound with a jitter delay near 5 us; no case shows that.
 24. The testbench's PLL model puts clk_tx 1.333 ns and clk_core 13.333 ns after clk_sram, while `doc/clocks_resets.rst` gives these settings zero phase. Which of the two matches the device was not checked.
-25. `tb/selftest/run_selftests.sh` (SRAM and PHY model self-tests and two loopbacks) passes, but no make target or CI step runs it.
