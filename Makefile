@@ -7,13 +7,13 @@ SEEDS ?= 1 2 3 4
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 PNR_THREADS ?= 3
 
-.PHONY: mutants all ci lint test-model test-unit test-short test-flow test-full test-corners synth \
-        pack pnr pnr-seeds bitstream ooc model netlist-smoke xcheck coverage pins release clean
+.PHONY: mutants all ci lint test-model test-unit test-tb test-short test-flow test-full test-corners synth \
+        pack pnr pnr-seeds bitstream ooc model netlist-smoke xcheck coverage pins release release-full release-checks clean
 
 all: ci
 
 # checks run by CI
-ci: pins lint test-model test-unit test-short test-flow synth pack mutants
+ci: pins lint test-model test-unit test-tb test-short test-flow synth pack mutants
 
 pins:
 	$(PYTHON) flow/pins.py --check
@@ -26,6 +26,9 @@ test-model:
 
 test-unit:
 	$(PYTHON) scripts/run_unit_tests.py
+
+test-tb:
+	tb/selftest/run_selftests.sh
 
 test-short:
 	tb/run_cases.sh short
@@ -103,8 +106,21 @@ xcheck:
 coverage:
 	tb/coverage.sh
 
-# every result from committed files, from an empty build folder
-release: ci model ooc pnr-seeds bitstream test-full test-corners netlist-smoke xcheck coverage
+# every result from committed files, from an empty build folder. The
+# full-length run takes about four hours on one core, so the other checks run
+# beside it at a lower priority. The target fails if any check fails.
+release:
+	$(MAKE) -k -j2 release-full release-checks
+
+release-full: test-full
+
+release-checks:
+	status=0; \
+	renice -n 10 $$$$ > /dev/null; \
+	$(MAKE) -k ci model ooc || status=1; \
+	$(MAKE) -k pnr-seeds || status=1; \
+	$(MAKE) -k bitstream test-corners netlist-smoke xcheck coverage || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

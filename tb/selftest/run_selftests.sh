@@ -74,11 +74,12 @@ for delay in 2.0 0.5; do
 done
 
 # Harness around the stand-in top level, whose pads the testbench cannot
-# reach, so it runs without FPGA output delays as the netlist does.
+# reach, so it runs without FPGA output delays as the netlist does. The
+# stand-in has none of the subsystem's signals that the probes watch.
 python3 "$root/tb/selftest/make_case.py" "$out/loopback_case"
 for turnaround in 2 0; do
   name=loopback_$turnaround
-  if "$root/tb/build.sh" "$out/$name" "$root/tb/selftest/loopback.f" loopback_top \
+  if TB_PROBES=0 "$root/tb/build.sh" "$out/$name" "$root/tb/selftest/loopback.f" loopback_top \
       +define+LOOPBACK_TURNAROUND=$turnaround +define+IO_DELAY_NONE; then
     # The reference times count from lock, with no settling time.
     "$out/$name/obj/tb_top" +case_dir="$out/loopback_case" +observed="$out/$name.observed.txt" \
