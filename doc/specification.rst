@@ -790,6 +790,12 @@ Events of one context can issue in consecutive cycles. Stage B takes the
 word by context number, and the descriptor by context and slot, from the
 newest source that holds it.
 
+The context word keeps a slot origin, the head less the low four bits of the
+window base, and stage C writes it again with every word. Stage B finds an
+arrival's window slot as the origin plus the low bits of its sequence
+number, because the distance from the window base would come out of the
+context RAM too late for the slot lookup.
+
 .. list-table::
    :header-rows: 1
 

@@ -408,12 +408,13 @@ module pwe_engine
   assign ahead_sum  = {1'b0, event_b.sequence_number} + {1'b0, ~base_b} + 1'b1;
   assign behind_sum = event_b.sequence_number + ~base_b;
 
-  // Look up the window slot for both candidates here, from the low bits that
-  // leave the carry chain first, and pick one in stage C.
+  // Look up the window slot for both candidates here and pick one in stage
+  // C. The slot is formed from the stored origin and the sequence, because
+  // the distance sum leaves the RAM output too late for the lookup.
   logic [SLOT_W-1:0] slot_ahead, slot_behind;
 
-  assign slot_ahead  = word_read.head + ahead_sum[SLOT_W-1:0];
-  assign slot_behind = word_read.head + behind_sum[SLOT_W-1:0];
+  assign slot_ahead  = word_read.origin + event_b.sequence_number[SLOT_W-1:0];
+  assign slot_behind = slot_ahead - 1'b1;
 
   // Register the table rows and what can be derived from them without a
   // priority encoder, because the RAM output already takes a third of the
@@ -827,6 +828,7 @@ module pwe_engine
     next.state      = state_next;
     next.lap        = (word.lap & ~lap_clear) | lap_set;
     if (head_moved) next.head_ready = 1'b0;
+    next.origin     = next.head - (next.synchronized ? next.expected[SLOT_W-1:0] : next.first_sequence[SLOT_W-1:0]);
   end
 
   // Forward into stage B

@@ -14,6 +14,9 @@ package pwe_engine_pkg;
     logic [SEQ_W-1:0]           expected;
     logic [SLOT_W-1:0]          head;
     logic [SLOT_W-1:0]          tail;
+    // head less the low bits of the window base, kept so that stage B
+    // finds the window slot of an arrival without the distance subtraction
+    logic [SLOT_W-1:0]          origin;
     logic [SLOTS-1:0][1:0]      state;
     logic [SLOTS-1:0]           lap;
     /* verilator lint_off SYMRSVDWORD */
