@@ -390,17 +390,21 @@ the cases below and checks the answer that the specification gives.
        stage B was used.
      - engine unit test ``back_to_back_focus``
    * - F5
-     - The descriptor bypass from stage C is needed only when a follow-on
-       names the slot of a good commit one cycle ahead. The follow-on was
-       planned while that slot was present, so the slot must have been
-       released, read, reserved and committed again while the follow-on
-       waited in the queue. The engine unit tests, the new ones included,
-       pass with the bypass removed (the planted fault
+     - The descriptor bypass from stage C is needed when a scrub of a slot
+       is taken one cycle behind the good commit that refills it, and the
+       slot's previous packet committed at least half the timer span
+       earlier. Read from the table, the old descriptor is old enough to be
+       scrubbed, and the new packet is rewritten with the old length and a
+       commit time half a span ago. A follow-on cannot name the slot of a
+       commit one cycle ahead, because the slot would have to be released,
+       read, reserved and committed again while the follow-on waited, and
+       the room check issues a waiting follow-on within 16 cycles. The
+       engine unit tests passed with the bypass removed (the planted fault
        ``no_descriptor_forwarding``).
      - minor
-     - None. The bypass is kept, because the pipeline model found the same
-       sequence for the result register.
-     - pipeline model only, which does not yet finish
+     - None in the design, since the bypass gives the scrub the descriptor
+       that the commit writes.
+     - engine unit test ``scrub_behind_commit``
    * - F6
      - A host write that lengthens the loss wait, or that enables a drained
        context with a new ``sequenced``, is taken one cycle ahead of a

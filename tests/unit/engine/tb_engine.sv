@@ -1451,6 +1451,69 @@ module tb_engine;
     end_batch("deadline_at_timer_wrap");
   endtask
 
+  // A scrub of a slot taken one cycle behind the commit that refills it. The
+  // slot's previous packet committed more than half the timer span earlier,
+  // so a scrub that read the descriptor table instead of the commit ahead
+  // would rewrite the new packet with the old length and an old time.
+  task automatic test_scrub_behind_commit();
+    int     want [$];
+    int     c, slot;
+    longint start, gap;
+    event_t e;
+    restart();
+    c = 150;
+    active = '{c};
+    manual = 1'b1;
+    tick_cycles = 1 << 30;
+    start = longint'(now);
+    gap = HALF_SPAN / SLOTS + 256;
+    host_config(c, 1, 1, c % 4, 0, 60000);
+
+    // carry sequences 1 to 16 through every slot, one packet every 4.1 ms
+    for (int q = 1; q <= SLOTS; q++) begin
+      set_time(start + q * gap);
+      drive_allocation(c, q, slot);
+      slot_sequence[c][slot] = q;
+      drive_commit(c, slot, 100 + q);
+      settle();
+      e = request(EVENT_READ_DONE, c);
+      e.source = c % 4;
+      e.slot = reading_slots[c].pop_front();
+      drive(e);
+    end
+
+    // refill slot 0, whose descriptor is now older than half the span
+    set_time(start + (SLOTS + 1) * gap);
+    drive_allocation(c, SLOTS + 1, slot);
+    if (slot != 0) fail($sformatf("sequence %0d was given slot %0d, expected 0", SLOTS + 1, slot));
+    slot_sequence[c][slot] = SLOTS + 1;
+
+    // offer the scrub with the commit, so it is taken in the next cycle
+    e = request(EVENT_COMMIT, c);
+    e.slot = slot;
+    e.good = 1'b1;
+    e.length = 1200;
+    @(negedge clk);
+    present(e, 1'b1);
+    scan_req_valid = 1'b1;
+    scan_req = '{ctx: CTX_W'(c), slot: SLOT_W'(slot), scrub: 1'b1, skip: 1'b0};
+    @(posedge clk);
+    if (!commit_ready) fail("the commit was not taken in its cycle");
+    @(negedge clk);
+    present(e, 1'b0);
+    @(posedge clk);
+    if (!scan_req_ready) fail("the scrub was not taken right behind the commit");
+    @(negedge clk);
+    scan_req_valid = 1'b0;
+    settle();
+
+    // check that the new packet leaves at once with its own length
+    range_list(want, 1, SLOTS + 1);
+    expect_released(c, want);
+    expect_counts(c, SLOTS + 1, SLOTS + 1, 0);
+    end_batch("scrub_behind_commit");
+  endtask
+
   // Back-to-back events of one context through every forwarding path
   task automatic test_forwarding();
     restart();
@@ -2307,6 +2370,7 @@ module tb_engine;
     if (selected("timer_wrap")) test_timer_wrap();
     if (selected("release_timer")) test_scrub_meets_release();
     if (selected("release_timer")) test_deadline_at_wrap();
+    if (selected("release_timer")) test_scrub_behind_commit();
     if (selected("forwarding")) test_forwarding();
     if (selected("same_context")) test_same_context_line_rate();
     if (selected("back_to_back")) test_back_to_back_kinds(2);
