@@ -521,11 +521,111 @@ worst, and the figures are rounded outward. The values sit in
      - 0.06 µs
      - The port enable is registered in 1 core cycle and released into the
        rx domain through 2 rx flops.
+   * - ``encap_end``
+     - last byte of an attachment frame on the wire, or its receive reset,
+       to the encapsulator's decision (end word taken to descriptor
+       committed)
+     - ``pwe_rx_port``, ``pwe_async_fifo``, ``pwe_encapsulator``
+       (``W_RECEIVE`` to ``W_DESCRIBE``), ``pwe_return_table``
+     - 0.06 µs
+     - 1.0 µs
+     - The end word is written 4 to 5 rx cycles after the last byte and
+       taken 4 to 6 core cycles later, the sixth when the word before it
+       was written less than a core cycle earlier (0.11 to 0.16 µs). The
+       map read, the table row and the descriptor take 10 cycles more, and
+       the lookup can wait 16 cycles behind the host and the seven other
+       table users, so the descriptor is committed 0.31 to 0.68 µs after
+       the last byte. A 64-byte frame that ends behind the decision of the
+       previous one waits up to 0.17 µs longer. A receive reset reaches the
+       encapsulator as an end word 3 core cycles after ``PORT_RESET``
+       changes, which sets the least value (0.10 µs before).
+   * - ``grant``
+     - commit of the frame, or the release of its network port or
+       encapsulator as the model times it, to the admission (room check,
+       and the number taken for a sequenced context)
+     - ``pwe_encapsulator`` (``S_IDLE`` to ``S_TAKE``),
+       ``pwe_return_port``, ``pwe_return_table``
+     - 0.02 µs
+     - 0.34 µs
+     - After the commit the send side reads the six descriptor words and
+       requests the port, which grants it a cycle later, 10 core cycles in
+       all, and the number follows 2 cycles later. The model releases the
+       port one cycle per word after the admission and the RTL one cycle
+       later, so a frame of another encapsulator is admitted 3 cycles after
+       the release, or 1 cycle after a refusal. The next frame of the same
+       encapsulator reads its descriptor only then and is admitted 11
+       cycles after the release. The take can wait 16 cycles in the return
+       table, which gives 13 + 16 cycles (0.58 µs). The model takes 0.34
+       µs, a wait behind its own lookup and one host access, for the reason
+       below (0.04 to 0.30 µs before).
+   * - ``net_start``
+     - admission plus one core cycle for each of the first 64 words, to the
+       first preamble byte at the pins
+     - ``pwe_encapsulator``, ``pwe_return_port``, ``pwe_tx_port``
+     - 0.1 µs
+     - 0.4 µs
+     - The words reach the transmit FIFO 2 cycles behind the model,
+       through the send states and the port's buffer. The MAC counts the
+       words behind its head register, so a longer frame starts on its 65th
+       word, which reaches the DDR register 0 to 1 and 7 tx cycles later. A
+       frame of up to 64 words starts on its frame count, 2 core cycles, 0
+       to 1 and 6 tx cycles after its last word. With 1.5 to 3.5 ns to the
+       pins (assumed) that is 0.12 to 0.14 µs, and the values are kept.
+   * - ``hold``
+     - words of taken frames that an attachment port holds when its reader
+       stops taking rows
+     - ``pwe_egress_reader``, ``pwe_tx_port``, ``pwe_async_fifo``
+     - 1,016 words
+     - 1,216 words
+     - The transmit FIFO holds 1,024 words between its pointers and 2 in
+       its RAM output and head registers, and the row buffer holds 64 rows
+       of 3 words. A port that is sending also holds the word on the line
+       and the bytes behind it, which the model counts as unsent, 1 word at
+       most. The reader sees room 3 to 4 core cycles late, 3 words of the
+       line. A frame that fits the FIFO is therefore always read (1,023
+       words), and one that ends past 1,220 words never is. The model keeps 1,216 words, because with 1,220 the nominal run of ``min_burst_drop`` changes the order of two contexts on a paused port while no corner run marks the case ambiguous, and the RTL gives the order of 1,216.
+   * - bridge command (``USB_COMMAND_MIN_NS`` and ``USB_COMMAND_MAX_NS``)
+     - bytes into the bridge to the command's effect, in the event times of
+       the trace records it meets
+     - ``pwe_trace_bridge``, synchronizers in ``pwe_trace``,
+       ``pwe_trace_capture``
+     - -0.40 µs
+     - 1.5 µs
+     - The FPGA sees RXF# after the bridge's next clock edge and takes the
+       command byte 3 usb cycles later (0.05 to 0.07 µs, with up to 4.2 ns
+       of clock insertion). A trigger or disarm acts 2 to 3 core cycles
+       after that, and an arm after a round trip to the bridge and back
+       (0.16 to 0.24 µs, 0.26 µs when a register command meets it). A
+       record reaches the buffer 3 to 19 core cycles after its event, so a
+       disarm drops records of events from 0.31 µs before its bytes. A
+       status or read command counts the records written before its first
+       or third usb cycle, which can leave out events up to 0.38 µs before
+       its bytes. A read that waits for a settled capture view acts at most
+       about 0.3 µs after its bytes, and the greatest value keeps its
+       margin (0.05 µs least before).
 
-The bounds of the return direction (``encap_end``, ``grant`` and
-``net_start``), the room of an attachment port (``hold``) and the bridge
-command latency keep their earlier values and have not yet been counted
-from the RTL in this way.
+These counts are read from the RTL. The uncontended cycles of
+``encap_end``, ``grant`` and ``net_start`` and the room of a paused port
+were also confirmed in a Verilator simulation of those units alone, at one
+phase between the core and tx clocks.
+
+The return bounds hold while the encapsulator keeps up with its port. Its
+write side spends 11 core cycles and the table wait on every frame end, so
+it keeps up with frames of 128 bytes and more at line rate, and with
+shorter frames that arrive at least 0.84 µs apart. The window analysis of
+the return direction adds the greatest ``grant`` for every frame of a
+chain, although its 16 cycles of table wait need every other table user
+and the host ahead of one take. With 0.58 µs a port that receives
+128-byte frames at line rate into one network port falls behind in that
+analysis, so its frame buffer can no longer be shown not to fill
+(``r6_return_overload`` is then rejected). The model therefore uses 0.34
+µs, and a frame whose take waits longer behind the other table users is
+outside its bounds.
+
+The egress reader also takes no release entry while eight taken frames
+wait behind the frame that it writes into the transmit FIFO. The model
+does not count that, so a paused port that holds more than nine frames past
+its FIFO can differ from the model.
 
 The model starts the header walk of a frame only once the previous frame of
 the port has drained, at one word per core cycle, because the classifier

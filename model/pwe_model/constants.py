@@ -59,18 +59,19 @@ CLOCK_STOP_MARGIN_NS = 100  # frame start kept this far from a clock stop or res
 CORE_RELEASE_MIN_NS = 40  # rst_n released to the core out of reset
 CORE_RELEASE_MAX_NS = 100
 CORE_RESET_MARGIN_NS = 500  # frames and host frames kept this far from a board reset release
-ENCAP_END_MIN_NS = 100    # last byte into an attachment port to the encapsulator's decision
-ENCAP_END_MAX_NS = 1000
-GRANT_MIN_NS = 40         # frame ready, or network port free, to its admission decision
-GRANT_MAX_NS = 300
+ENCAP_END_MIN_NS = 60     # last byte into an attachment port, or its receive reset, to the
+ENCAP_END_MAX_NS = 1000   # encapsulator's decision
+GRANT_MIN_NS = 20         # frame ready, or network port free, to its admission decision
+GRANT_MAX_NS = 340       # below the RTL's 580 (Budgets guide, Model bounds)
 NET_START_MIN_NS = 100    # start threshold in the transmit FIFO to the preamble
 NET_START_MAX_NS = 400
 
 # Words of taken frames that an attachment port holds before the reader
 # stops: the transmit FIFO of 1,024 words, less a little pipeline slack, up
-# to that FIFO and a full row buffer of 64 rows.
+# to that FIFO, 4 words in the registers behind it and a full row buffer of
+# 64 rows.
 TX_HOLD_MIN_WORDS = 1016
-TX_HOLD_MAX_WORDS = 1024 + 64 * 3
+TX_HOLD_MAX_WORDS = 1024 + 64 * 3   # 4 words below the RTL (Budgets guide, Model bounds)
 
 BOUNDS = {
     "alloc_wire": (ALLOC_WIRE_MIN_NS, ALLOC_WIRE_MAX_NS),
@@ -294,6 +295,9 @@ USB_RECORD_BYTES = 9
 
 # Bytes into the bridge to their command taking effect in the core. The
 # bridge reads a byte every two 60 MHz cycles, and the command crosses to
-# the core through a synchronized toggle.
-USB_COMMAND_MIN_NS = 50
+# the core through a synchronized toggle. The least value is negative
+# because a record reaches the buffer 3 to 19 core cycles after its event,
+# so a status or read command can leave out records of events that came
+# shortly before its own bytes.
+USB_COMMAND_MIN_NS = -400
 USB_COMMAND_MAX_NS = 1500
