@@ -25,11 +25,12 @@ module pwe_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction, because the running form of the decode
+  // was mapped as a chain of 12 LUTs in series.
   function automatic logic [PW-1:0] from_gray(logic [PW-1:0] value);
     logic [PW-1:0] result;
-    result[PW-1] = value[PW-1];
-    for (int position = PW - 2; position >= 0; position--)
-      result[position] = result[position+1] ^ value[position];
+    for (int position = 0; position < PW; position++)
+      result[position] = ^(value >> position);
     return result;
   endfunction
 

@@ -33,6 +33,7 @@ module pwe_rx_port
 
   localparam int PW          = FIFO_DEPTH_LOG2 + 1;
   localparam int FRAME_WORDS = MAX_FRAME_BYTES / 4;
+  localparam logic [PW-1:0] FRAME_LIMIT = PW'(FRAME_WORDS);
   localparam int MIN_FRAME   = 64;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
@@ -80,18 +81,25 @@ module pwe_rx_port
   // register the line
   // The line register and the frame accounting are reset with the core
   // only, so they keep seeing the line while the port is held in reset.
+  // The preamble and SFD bytes are recognized ahead of the register, to
+  // keep the byte compare off the admission and byte packing paths.
   logic [7:0] line_data;
   logic       line_dv, line_er;
+  logic       line_preamble, line_sfd;
 
   always_ff @(posedge clk_rx or negedge rst_alive_n) begin
     if (!rst_alive_n) begin
-      line_data <= '0;
-      line_dv   <= 1'b0;
-      line_er   <= 1'b0;
+      line_data     <= '0;
+      line_dv       <= 1'b0;
+      line_er       <= 1'b0;
+      line_preamble <= 1'b0;
+      line_sfd      <= 1'b0;
     end else begin
-      line_data <= rx_data;
-      line_dv   <= rx_dv;
-      line_er   <= rx_er;
+      line_data     <= rx_data;
+      line_dv       <= rx_dv;
+      line_er       <= rx_er;
+      line_preamble <= rx_data == 8'h55;
+      line_sfd      <= rx_data == 8'hD5;
     end
   end
 
@@ -115,6 +123,17 @@ module pwe_rx_port
   logic [31:0] end_data;
   logic [1:0]  end_bytes;
 
+  // judge the room for a whole frame
+  // The compare with the constant limit is built bit by bit. A compare
+  // operator becomes a carry chain in series with the FIFO's own
+  // subtraction, which is too slow for the receive clock.
+  function automatic logic frame_fits(logic [PW-1:0] free);
+    logic fits;
+    fits = 1'b1;
+    for (int i = 0; i < PW; i++) fits = FRAME_LIMIT[i] ? free[i] && fits : free[i] || fits;
+    return fits;
+  endfunction
+
   // pass a byte on once four newer bytes have arrived, to strip the FCS
   assign emit      = rx_state == RX_DATA && line_dv && tail_count == 3'd4 &&
                      kept_bytes != 11'(MAX_FRAME_BYTES);
@@ -124,11 +143,11 @@ module pwe_rx_port
   // A burst must open with one or more 0x55 bytes and then the SFD. Any
   // other burst is dropped as a preamble fault, a burst of preamble alone
   // included.
-  assign start_delimiter = rx_state == RX_PREAMBLE && line_dv && line_data == 8'hD5;
+  assign start_delimiter = rx_state == RX_PREAMBLE && line_dv && line_sfd;
   assign admit           = start_delimiter && room;
   assign refuse          = start_delimiter && !room;
-  assign preamble_fault  = line_dv ? (rx_state == RX_IDLE && line_data != 8'h55) ||
-                                     (rx_state == RX_PREAMBLE && line_data != 8'hD5 && line_data != 8'h55)
+  assign preamble_fault  = line_dv ? (rx_state == RX_IDLE && !line_preamble) ||
+                                     (rx_state == RX_PREAMBLE && !line_sfd && !line_preamble)
                                    : rx_state == RX_PREAMBLE;
 
   // judge the frame at its end
@@ -171,7 +190,7 @@ module pwe_rx_port
       room             <= 1'b0;
     end else begin
       fifo_write_valid <= 1'b0;
-      room             <= write_free >= PW'(FRAME_WORDS);
+      room             <= frame_fits(write_free);
 
       case (rx_state)
         // wait for a gap after reset or a dropped frame
@@ -181,7 +200,7 @@ module pwe_rx_port
 
         RX_IDLE: begin
           line_error <= line_er;
-          if (line_dv) rx_state <= line_data == 8'h55 ? RX_PREAMBLE : RX_DROP;
+          if (line_dv) rx_state <= line_preamble ? RX_PREAMBLE : RX_DROP;
         end
 
         // admit the frame at its SFD
@@ -189,7 +208,7 @@ module pwe_rx_port
           line_error <= line_error | line_er;
           if (!line_dv) begin
             rx_state <= RX_IDLE;
-          end else if (line_data == 8'hD5) begin
+          end else if (line_sfd) begin
             crc         <= '1;
             frame_bytes <= '0;
             kept_bytes  <= '0;
@@ -198,7 +217,7 @@ module pwe_rx_port
             part_count  <= '0;
             full_valid  <= 1'b0;
             rx_state    <= room ? RX_DATA : RX_DROP;
-          end else if (line_data != 8'h55) begin
+          end else if (!line_preamble) begin
             rx_state <= RX_DROP;
           end
         end
