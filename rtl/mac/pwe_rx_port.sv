@@ -107,6 +107,7 @@ module pwe_rx_port
   rx_state_e   rx_state;
   logic [31:0] crc;
   logic [10:0] frame_bytes, kept_bytes;
+  logic        frame_short, frame_long;
   logic        line_error;
   logic [31:0] tail;
   logic [2:0]  tail_count;
@@ -151,7 +152,7 @@ module pwe_rx_port
                                    : rx_state == RX_PREAMBLE;
 
   // judge the frame at its end
-  assign length_error = frame_bytes < 11'(MIN_FRAME) || frame_bytes > 11'(MAX_FRAME_BYTES) || line_error;
+  assign length_error = frame_short || frame_long || line_error;
   assign fcs_error    = crc != CRC_RESIDUE;
 
   always_comb begin
@@ -177,6 +178,8 @@ module pwe_rx_port
       rx_state         <= RX_WAIT;
       crc              <= '1;
       frame_bytes      <= '0;
+      frame_short      <= 1'b1;
+      frame_long       <= 1'b0;
       kept_bytes       <= '0;
       line_error       <= 1'b0;
       tail             <= '0;
@@ -211,6 +214,8 @@ module pwe_rx_port
           end else if (line_sfd) begin
             crc         <= '1;
             frame_bytes <= '0;
+            frame_short <= 1'b1;
+            frame_long  <= 1'b0;
             kept_bytes  <= '0;
             tail_count  <= '0;
             part_word   <= '0;
@@ -227,7 +232,12 @@ module pwe_rx_port
             crc        <= crc_step(crc, line_data);
             line_error <= line_error | line_er;
             tail       <= {tail[23:0], line_data};
-            if (frame_bytes != '1)    frame_bytes <= frame_bytes + 1'b1;
+            // keep the length limits beside the count, off the frame end path
+            if (frame_bytes != '1) begin
+              frame_bytes <= frame_bytes + 1'b1;
+              frame_short <= frame_bytes < 11'(MIN_FRAME - 1);
+              frame_long  <= frame_bytes >= 11'(MAX_FRAME_BYTES);
+            end
             if (tail_count != 3'd4) tail_count  <= tail_count + 1'b1;
 
             // pack bytes, holding back each full word until the next byte
