@@ -2,8 +2,8 @@
 
 export BUILD ?= build
 PYTHON ?= python3
-SEED ?= 1
-SEEDS ?= 1 2 3 4
+SEED ?= 3
+SEEDS ?= 3 1 2 4
 NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 PNR_THREADS ?= 3
 

@@ -72,8 +72,8 @@ must be on PATH.
 | `make test-flow` | self-test of the timing, hold and crossing checks on small routed designs with planted faults |
 | `make mutants` | plants the faults of `tests/mutants.tsv` and checks that each is caught |
 | `make synth`, `make pack` | `synth_ecp5` of `pwe_fpga_top`, nextpnr packing |
-| `make pnr` | place and route of the committed seed 1 (`SEED=n` for another), timing and crossing summary |
-| `make pnr-seeds` | seeds 1 (the committed seed), 2, 3 and 4 side by side, summary of all four |
+| `make pnr` | place and route of the committed seed 3 (`SEED=n` for another), timing and crossing summary |
+| `make pnr-seeds` | seeds 3 (the committed seed), 1, 2 and 4 side by side, summary of all four |
 | `make bitstream` | `ecppack` of the routed design |
 | `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model` | the Murphi protocol models |
