@@ -87,39 +87,41 @@ be a link to a folder elsewhere.
 
 ## Status
 
-Figures below come from the commit named with them and the run record
-named in `runs/`. What is not listed as met is open.
+Release 1.0 is `make release` run at 99d1cea from an empty build folder
+(`runs/16-release-1.0.md`), and the tag v1.0 adds this status to that
+commit. Figures below come from that run unless a row names another
+commit and run. What is not listed as met is open.
 
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
-| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 49,000 TRELLIS_COMB and 26,774 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | f73f6e1 seed 1, `runs/15-congestion-and-closure.md` |
-| Every clock met in the full design, hold too, on the committed seed and one of three others | met | seeds 1 (committed) and 2 meet clk_core (56.54, 55.65), clk_sram (155.35, 167.59), clk_tx (151.77, 146.54), every receive clock (129.79 and 139.14 or more) and usb_clk (101.11, 73.42 MHz); seeds 3 and 4 miss only clk_rx[2] (124.10, 120.06 MHz); router2, 262 to 302 s a seed | f73f6e1, `make pnr-seeds`, `runs/15-congestion-and-closure.md` |
-| Hold on every clock | met | worst slack per clock computed from nextpnr's detailed report and SDF: 0.408 ns on every clock of seed 1, 0.327 ns worst of seed 2; a planted hold violation fails the summary in `make test-flow` | f73f6e1 seeds 1 and 2 |
-| Every crossing listed, synchronized and bounded in routed delay | met | 4,083 rows followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` and within the shorter period, longest 6.01 ns (usb_clk to clk_core, 16.67 ns bound) and 4.61 ns (clk_tx to clk_core, 8 ns); a planted bad crossing fails in `make test-flow` | f73f6e1 seed 1 |
-| Bitstream packs | met | `ecppack --compress`, 1.42 MB | f73f6e1 seed 1 |
-| Every unit timed out of context a third above its clock | 13 of 14 met | every unit but the engine at b27bfcd (SRAM controller 225.8 MHz against 200); engine 64.9 MHz against 66.7 at f73f6e1 (known issue 5) | b27bfcd and f73f6e1, `make ooc`, `runs/15-congestion-and-closure.md` |
-| Short top-level testbench against the reference model | met | 57 of 57 cases, both directions, the trace proof and every reset, 587 s at 8 at once | f73f6e1, CI dry run |
-| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | f73f6e1, CI dry run |
-| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | f73f6e1, CI dry run |
+| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 49,000 TRELLIS_COMB and 26,774 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 99d1cea seed 1, `runs/16-release-1.0.md` |
+| Every clock met in the full design, hold too, on the committed seed and one of three others | met | seeds 1 (committed) and 2 meet clk_core (56.54, 55.65), clk_sram (155.35, 167.59), clk_tx (151.77, 146.54), every receive clock (129.79 and 139.14 or more) and usb_clk (101.11, 73.42 MHz); seeds 3 and 4 miss only clk_rx[2] (124.10, 120.06 MHz); router2, 4 to 5 min a seed | 99d1cea, `make pnr-seeds`, `runs/16-release-1.0.md` |
+| Hold on every clock | met | worst slack per clock computed from nextpnr's detailed report and SDF: 0.408 ns on every clock of seed 1, 0.327 ns worst of seed 2; a planted hold violation fails the summary in `make test-flow` | 99d1cea seeds 1 and 2 |
+| Every crossing listed, synchronized and bounded in routed delay | met | 4,083 rows followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` and within the shorter period, longest 6.01 ns (usb_clk to clk_core, 16.67 ns bound) and 4.61 ns (clk_tx to clk_core, 8 ns); a planted bad crossing fails in `make test-flow` | 99d1cea seed 1 |
+| Bitstream packs | met | `ecppack --compress`, 1,421,644 bytes | 99d1cea seed 1 |
+| Every unit timed out of context a third above its clock | 13 of 14 met | every unit but the engine (SRAM controller 225.8 MHz against 200); engine 64.9 MHz against 66.7 (known issue 5) | 99d1cea, `make ooc` |
+| Short top-level testbench against the reference model | met | 57 of 57 cases, both directions, the trace proof and every reset, 802 s at 8 at once beside the release's other runs | 99d1cea |
+| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 99d1cea |
+| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 99d1cea |
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame. The port leaves reset 100.19 us after the clock returns and takes up the first frame offered after that, 103.08 us after the return (offered after the model's 102 us bound). During the loss the other seven ports carry 128-byte frames at line rate (0.845 Mframes/s each): 3 x 103 network frames out on attachment ports 0, 2 and 3 and 4 x 104 return frames out on the four network ports, none dropped or refused, every frame and all 224 counters as the model gives | case `clock_loss_line_rate`, outside CI (113 s on a quiet machine, 225 s with three cases at once under load) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`: each port reset alone in mid-traffic. `reset_core_mid_traffic`: a 10 us board reset with traffic in both directions, six frames in flight lost, frames after it, 185 counters and 11 reads checked, among them `TABLE_STATUS` through the map clear after the reset (0x2, then 0x202 after a refused `VLAN_MAP` write, the flag refused before the reset gone). First cycle placed at the pins for every receive port (frame not taken up, MAC counter 10) and the core (SPI write ignored), and checked in the design for the attachment transmit ports (waiting release taken) and usb (waiting byte, usb_oe_n low in cycle 5) | short set cases; known issue 8 |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.40 us beyond the delay over 60 checked frames (`latency_jitter`); jitter delay 0: worst 3.68 us over 12 frames (`r10_latency`); one pseudowire from all four network ports back to back: 1.71 us over 4 frames (`same_context_line_rate`); budget 3.77 and 4.90 us with a jitter delay | f73f6e1, CI dry run; `doc/budgets.rst` |
-| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments | open, running | second run at 23:12, 855 ms of the 1,184 ms (72%) with no error: 5,401,795 frames in and 5,400,807 out, each network port 721,938 in and 628,508 return frames out, each attachment port 628,511 in and 721,694 out, at about 85 us of traffic per wall second; the first stopped at 135 ms with its session; the case ends after this landing | 33d908e RTL and testbench (the RTL differs from the final one by the bridge's encoding attribute and the scrub descriptor fix), `runs/11-full-length.md` |
-| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | every RTL run uses phase 26 with the budget's pin delays; both_directions and return_headers pass with every pin delay at its minimum and at its maximum, and at phase 34 the maximum corner fails on the SRAM read window as the budget's arithmetic says | `make test-corners`, `runs/14-pin-timing-models.md` |
-| Protocol models | met | context protocol 10.4 M states in 276 s, pipeline model with forwarding into stage C 2.97 M states in 108 s, both on 4 threads, no counterexample; their five counterexamples are top-level cases | `make model`, `doc/specification.rst` |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met | 128 and 1,518-byte frames on four ports together, jitter delays of 1, 13 and 100 us: worst 4.40 us beyond the delay over 60 checked frames (`latency_jitter`); jitter delay 0: worst 3.68 us over 12 frames (`r10_latency`); one pseudowire from all four network ports back to back: 1.71 us over 4 frames (`same_context_line_rate`); budget 3.77 and 4.90 us with a jitter delay | 99d1cea; `doc/budgets.rst` |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s with one impairment in every 2,000 packets of a context, 3,998,667 frames out of the attachment ports, and 870,588 return frames into each attachment port, every one sent on its network port; the digests of every port, 223 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.99 us mean and 2.29 us worst from last byte in to first byte out; 3 h 31 min of simulation at 93.8 us of traffic per second | 99d1cea, `make test-full`, `runs/16-release-1.0.md` |
+| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | every RTL run uses phase 26 with the budget's pin delays; both_directions and return_headers pass with every pin delay at its minimum and at its maximum, and at phase 34 the maximum corner fails on the SRAM read window as the budget's arithmetic says | 99d1cea `make test-corners`, `runs/14-pin-timing-models.md` |
+| Protocol models | met | context protocol 10.4 M states in 132 s, pipeline model with forwarding into stage C 2.97 M states in 49 s, both on 4 threads, no counterexample; their five counterexamples are top-level cases | 99d1cea, `make model`, `doc/specification.rst` |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins` | every CI run |
-| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | ea6f44a, `make xcheck` |
-| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used, 38 min | f73f6e1 netlist, `make netlist-smoke` at ea6f44a |
-| Line coverage of the RTL by the testbench, 90% | met | 96.2%, 2,821 of 2,932 lines, 57 cases | ea6f44a, `make coverage` |
-| Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent | f73f6e1, CI dry run |
-| Model tests, unit testbenches, flow self-test | met | 156 model tests, 285 unit checks (the trace and return testbenches count their two wrapper sides and their checks), 28 flow cases | f73f6e1, CI dry run |
-| CI | met, over its aim | 16 passed, 0 failed, 25 min 9 s in a fresh clone with an empty HOME, with four place and route seeds and the full-length run beside it (17 min at ec2e835 on a quieter machine) | f73f6e1 |
+| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 99d1cea, `make xcheck` |
+| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist, every port used | 99d1cea, `make netlist-smoke` |
+| Line coverage of the RTL by the testbench, 90% | met | 96.2%, 2,821 of 2,932 lines, 57 cases | 99d1cea, `make coverage` |
+| Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent | 99d1cea |
+| Model tests, unit testbenches, testbench self-test, flow self-test | met | 156 model tests, 285 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY and loopback checks, 28 flow cases | 99d1cea |
+| CI | met in `make ci` | every step of CI passed within `make release`; the last dry run of `.ci/run` in a fresh clone with an empty HOME is that of f73f6e1 (16 passed, 0 failed, 25 min 9 s under load) | 99d1cea, f73f6e1 |
 
 ## Known issues
 
 1. The later change, stepping over an entropy label pair, is not made.
-2. Release 1.0 is not tagged. `make release` runs the full-length case, which takes about 3.9 hours of simulation, and it was not run from an empty build folder at one commit. The figures in the status table come from the separate runs named in each row, most of them at the final RTL.
-3. The full-length run has not finished in a record. A first run stopped at 135 ms when the session that started it ended. A second run, on the RTL and testbench of 33d908e, had reached 855 ms of the 1,184 ms (72%) with no error when its session ended: 5,401,795 frames in and 5,400,807 out, at about 85 us of traffic per wall second, so the whole case takes about 3.9 hours and the checker's model run about 17 minutes more (`runs/11-full-length.md`). Its digests, counters, rates and latency summary are compared only at the end. The model had rejected the full case as ambiguous since its bounds were derived from the RTL, because it applied the whole allocation latency, the header's way in from the wire included, to a frame whose header was already waiting in the FIFO, so at the greatest bound a classifier behind a backlog needed 1.34 us for a 128-byte frame of 1.184 us. The bound is now split into its wire part and its answer part (`doc/budgets.rst`, Model bounds), the case is accepted again at its first attempt, and the regenerated expected results are identical to the committed ones. The light pin models it uses leave the SRAM read turn-on window and the RGMII receive hold unchecked, which the short set checks.
+2. `make release` at 99d1cea ends with an error, because `make ooc` fails on the engine (known issue 5); every other part of it passed (`runs/16-release-1.0.md`). The tag v1.0 is that commit with this status and the run record added.
+3. The full-length run passed (`runs/16-release-1.0.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 13). Frames behind an impairment wait for the missing packet, up to 21.4 us, and are not held to the 5 us limit, as the requirement states.
 4. In the closing round seeds 3 and 4 miss network port 2's receive clock (124.10 and 120.06 MHz) on the frame-start logic of its receive port, a carry chain behind the admission decision (8.06 ns), while seeds 1 and 2 meet every clock (`runs/15-congestion-and-closure.md`). Seed 1 was made the committed seed after that round. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
 5. The sequence engine reaches 64.9 MHz out of context at f73f6e1 against the 66.7 MHz that a third above its clock asks (69.6 MHz at b27bfcd, before the scrub descriptor fix moved its placement). The worst path runs from the context RAM's unregistered output through the forwarding mux and the window sum to the slot flags of stage B. In the full design clk_core keeps about 10% of margin. Every other unit meets a third above its clock (`runs/15-congestion-and-closure.md`).
 6. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
