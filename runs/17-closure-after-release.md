@@ -61,6 +61,11 @@ decodes equal at 11 and 12 bits.
 | 95d19a4 | 1,034 | 708 | 160.9, missed on the length compare |
 | bdcd504 | 1,039 | 710 | 187.7 |
 
+`make ooc` at bdcd504 meets every unit a third above its clock: 14 of 14,
+the engine at 67.2 MHz, the receive port at 187.7 (clk_rx) and 119.2
+(clk_core) MHz, the transmit port at 180.3 and 211.5 MHz, the others as at
+99d1cea.
+
 ## Place and route
 
 A first round at 95d19a4 ran with two threads a seed instead of the flow's
