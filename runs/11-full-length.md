@@ -119,7 +119,9 @@ about 17 minutes more.
 At 23:12, 855 ms of the 1,184 ms (72%) with no error: 5,401,795 frames in and 5,400,807 out, each network port 721,938 in and 628,508 return frames out, each attachment port 628,511 in and 721,694 out, at about 85 us of traffic per wall second.
 
 The digests, counters, rates and latency summary are compared only at the
-end, so they are not yet in this record.
+end, so they are not in this record. The second run ended with its session.
+The whole case ran to its end and passed in the release run at 99d1cea,
+in 12,647 s of simulation at 93.8 us a second (`16-release-1.0.md`).
 
 ## What was not checked
 
