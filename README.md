@@ -116,7 +116,7 @@ is open.
 | Line coverage of the RTL by the testbench, 90% | met at 1.0 | 96.2%, 2,821 of 2,932 lines, 57 cases; not run since | 99d1cea, `make coverage` |
 | Planted faults caught by CI, one of them in the flow | met | 4 of 4 run (one in `flow/pins.py`), 2 more listed as equivalent; outside CI, the engine's own 10 planted faults (`tests/unit/engine/mutants.sh`) all caught | bdcd504 CI dry run |
 | Model tests, unit testbenches, testbench self-test, flow self-test | met | 156 model tests, 288 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY and loopback checks, 28 flow cases | bdcd504 CI dry run |
-| CI | met | 17 passed, 0 failed, 16 min 34 s in a fresh clone with an empty HOME, at low priority beside the full-length run | bdcd504 |
+| CI | met | 17 passed, 0 failed, 16 min 51 s in a fresh clone with an empty HOME on a quiet machine (16 min 34 s at bdcd504 at low priority beside the full-length run); the unit tests take 530 s beside the short set's 462 s, and synthesis and pack 1,004 s in the background | 42b168a |
 
 ## Known issues
 
