@@ -146,32 +146,64 @@ module pwe_sram_ctrl
   );
 
   // stage the next write or marker
-  logic               stage_valid, stage_marker;
+  // The stage holds a write (stage_write) or a marker (stage_mark), each
+  // a register of its own, so the issue terms below take one input for what
+  // waits in the stage instead of a valid bit and a kind.
+  logic               stage_valid, stage_write, stage_mark;
   logic [SRAM_AW-1:0] stage_address;
   logic [31:0]        stage_data;
   logic               marker_room;
-  logic               issue_write, issue_read, marker_done, stage_free;
+  logic               marker_done;
+  // keep: these nets stay as mapped nets, so logic mapping cannot deepen
+  // the issue terms to the depth of the controller's slowest cone (see
+  // "choose the direction" below)
+  (* keep *) logic    issue_write, issue_read, stage_free;
 
-  assign marker_done    = stage_valid && stage_marker && marker_room;
+  assign stage_valid    = stage_write || stage_mark;
+  assign marker_done    = stage_mark && marker_room;
   assign stage_free     = !stage_valid || issue_write || marker_done;
-  assign write_head_pop = write_head_valid && stage_free;
+
+  // Pop the write queue into a spare entry whenever that is empty, so the
+  // queue's pop depends on registers alone and not on the write issue. The
+  // stage takes the spare first, else the queue head, so a write still
+  // moves from the queue to the stage in one cycle.
+  logic               spare_write_valid, stage_load;
+  logic [WRITE_W-1:0] spare_write, stage_source;
+
+  assign write_head_pop = write_head_valid && !spare_write_valid;
+  assign stage_source   = spare_write_valid ? spare_write : write_head;
+  assign stage_load     = stage_free && (spare_write_valid || write_head_valid);
 
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
-      stage_valid   <= 1'b0;
-      stage_marker  <= 1'b0;
+      spare_write_valid <= 1'b0;
+      spare_write       <= '0;
+    end else begin
+      if (write_head_pop && !stage_free) spare_write_valid <= 1'b1;
+      else if (stage_free)               spare_write_valid <= 1'b0;
+      if (!spare_write_valid)            spare_write       <= write_head;
+    end
+  end
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) begin
+      stage_write   <= 1'b0;
+      stage_mark    <= 1'b0;
       stage_address <= '0;
       stage_data    <= '0;
-    end else if (write_head_pop) begin
-      stage_valid <= 1'b1;
-      {stage_marker, stage_address, stage_data} <= write_head;
+    end else if (stage_load) begin
+      stage_write <= !stage_source[WRITE_W-1];
+      stage_mark  <= stage_source[WRITE_W-1];
+      {stage_address, stage_data} <= stage_source[WRITE_W-2:0];
     end else if (stage_free) begin
-      stage_valid <= 1'b0;
+      stage_write <= 1'b0;
+      stage_mark  <= 1'b0;
     end
   end
 
   // next read command
-  logic                 next_valid, next_take;
+  logic                 next_valid;
+  (* keep *) logic      next_take, last_read;
   logic [COMMAND_W-1:0] next_command;
   logic [4:0]           next_rows;
   logic                 burst_active, burst_fresh, burst_last, burst_taken, return_room;
@@ -187,8 +219,7 @@ module pwe_sram_ctrl
   logic [COMMAND_W-1:0] spare_command;
 
   assign next_rows   = next_command[PORT_W +: 5];
-  assign next_take   = next_valid && return_room &&
-                       (!burst_active || (issue_read && burst_last));
+  assign next_take   = next_valid && return_room && (!burst_active || last_read);
   assign next_load   = spare_valid && (!next_valid || next_take);
   assign command_pop = command_valid && !spare_valid;
 
@@ -243,24 +274,37 @@ module pwe_sram_ctrl
   logic [BATCH_W-1:0] batch_count, batch_next;
   logic               write_waiting, write_backlog, write_limit, read_limit;
   logic               read_waiting, to_read, to_write;
+  logic               fresh_limit, fresh_next, read_limit_next;
 
-  assign write_waiting = stage_valid && !stage_marker;
-  assign write_backlog = stage_valid || write_head_valid;
+  assign write_waiting = stage_write;
+  assign write_backlog = stage_valid || spare_write_valid || write_head_valid;
   assign read_waiting  = burst_active;
 
+  // fresh_limit is burst_fresh && read_limit, kept as one register so that
+  // the read issue is a function of four registers, one LUT deep, and the
+  // next command's take two. The read issue feeds the burst registers'
+  // enables and the command address, so each level here is a route across
+  // the controller's region (the read issue path limited clk_sram in the
+  // placed image).
   assign issue_write = !mode_read && write_waiting && !(read_waiting && write_limit);
   assign to_read     = !mode_read && read_waiting && (!write_backlog || write_limit);
 
-  assign issue_read  = mode_read && read_waiting &&
-                       !(burst_fresh && write_waiting && read_limit);
-  assign to_write    = mode_read && write_waiting &&
-                       (!read_waiting || (burst_fresh && read_limit));
+  assign issue_read  = mode_read && read_waiting && !(fresh_limit && write_waiting);
+  assign to_write    = mode_read && write_waiting && (!read_waiting || fresh_limit);
+
+  // last_read: the read issued now, if any, ends the burst. The burst's
+  // activity is implied by the issue and left out (next_take tests it), so
+  // the term takes four registers.
+  assign last_read   = burst_last && mode_read && !(fresh_limit && write_waiting);
 
   always_comb begin
     batch_next = batch_count;
     if (to_read || to_write)                                   batch_next = '0;
     else if ((issue_write || issue_read) && batch_count != '1) batch_next = batch_count + 1'b1;
   end
+
+  assign read_limit_next = batch_next >= BATCH_W'(READ_BATCH);
+  assign fresh_next      = next_take || (burst_fresh && !issue_read);
 
   // The cycle of a direction change never carries an access, so every
   // change leaves one idle cycle on the bus.
@@ -270,13 +314,25 @@ module pwe_sram_ctrl
       batch_count <= '0;
       write_limit <= 1'b0;
       read_limit  <= 1'b0;
+      fresh_limit <= 1'b0;
     end else begin
       if (to_read || to_write) mode_read <= to_read;
       batch_count <= batch_next;
       write_limit <= batch_next >= BATCH_W'(WRITE_BATCH);
-      read_limit  <= batch_next >= BATCH_W'(READ_BATCH);
+      read_limit  <= read_limit_next;
+      fresh_limit <= fresh_next && read_limit_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // The split registers must always equal the terms that they replace.
+  always_ff @(posedge clk_sram) begin
+    if (sram_running && fresh_limit != (burst_fresh && read_limit))
+      $error("pwe_sram_ctrl: fresh_limit differs from burst_fresh && read_limit");
+    if (sram_running && stage_write && stage_mark)
+      $error("pwe_sram_ctrl: the stage holds a write and a marker at once");
+  end
+`endif
 
   // register the command
   logic               command_write, command_read;
@@ -604,7 +660,7 @@ module pwe_sram_ctrl
     if (!rst_sram_n) begin
       sram_idle <= 1'b0;
     end else begin
-      sram_idle <= !write_head_valid && !stage_valid && !command_valid && !spare_valid &&
+      sram_idle <= !write_head_valid && !spare_write_valid && !stage_valid && !command_valid && !spare_valid &&
                    !next_valid && !burst_active && !command_write && !command_read &&
                    !write_data_valid[0] && !write_data_valid[1] && !sram_dq_oe && read_track == '0 &&
                    !capture_valid && !return_write &&

@@ -47,9 +47,9 @@ module pwe_sram_test
     return {value[34:32], value[0], (value[31:0] >> 1) ^ (value[0] ? LFSR_TAPS : 32'h0)};
   endfunction
 
-  function automatic logic [SRAM_DW-1:0] sequence_start(logic walking, logic [31:0] value);
+  function automatic logic [SRAM_DW-1:0] sequence_start(logic walking, logic zero, logic [31:0] value);
     if (walking) return SRAM_DW'(1);
-    return {4'h0, value == '0 ? 32'd1 : value};
+    return {4'h0, zero ? 32'd1 : value};
   endfunction
 
   function automatic logic [SRAM_DW-1:0] pattern_word(logic [1:0] kind, logic [SRAM_AW-1:0] address,
@@ -72,7 +72,7 @@ module pwe_sram_test
   logic               next_final, run_final;
   logic [4:0]         next_final_index, run_final_index, run_index;
   logic [SRAM_DW-1:0] write_sequence;
-  logic               run_end;
+  logic               seed_zero, run_end;
 
   assign run_end = run_index == run_final_index;
 
@@ -108,6 +108,7 @@ module pwe_sram_test
       run_index       <= '0;
       issue_address   <= '0;
       write_sequence  <= SRAM_DW'(1);
+      seed_zero       <= 1'b0;
       active          <= 1'b0;
       running         <= 1'b0;
       finish_toggle   <= 1'b0;
@@ -133,12 +134,15 @@ module pwe_sram_test
           state          <= SETUP;
         end
 
-        // load the generators, then wait for the first run's length
+        // Load the generators a cycle after the seed's zero test, which
+        // would otherwise lie in series with the load.
         SETUP: begin
           if (setup_count == '1) begin
-            next_start     <= config_first;
-            write_sequence <= sequence_start(config_pattern[0], config_seed);
+            next_start <= config_first;
+            seed_zero  <= config_seed == '0;
           end
+          if (setup_count == 2'd2)
+            write_sequence <= sequence_start(config_pattern[0], seed_zero, config_seed);
           setup_count <= setup_count - 1'b1;
           if (setup_count == '0) state <= TO_WRITE;
         end
@@ -212,9 +216,9 @@ module pwe_sram_test
     if (!rst_n) begin
       check_address  <= '0;
       check_sequence <= SRAM_DW'(1);
-    end else if (state == SETUP && setup_count == '1) begin
+    end else if (state == SETUP && setup_count == 2'd2) begin
       check_address  <= config_first;
-      check_sequence <= sequence_start(config_pattern[0], config_seed);
+      check_sequence <= sequence_start(config_pattern[0], seed_zero, config_seed);
     end else if (capture_valid) begin
       check_address  <= check_address + 1'b1;
       check_sequence <= sequence_step(config_pattern[0], check_sequence);
