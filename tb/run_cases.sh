@@ -3,7 +3,7 @@
 # usage: tb/run_cases.sh [-l FILELIST] [-j JOBS] [-d DEFINE] [-c] [-p] SET [SIMULATOR_ARGUMENT...]
 #   SET  short, full or another set, the cases named in tests/cases/SET.list
 #   -l   file list, rtl/files_fpga.f unless given
-#   -j   cases run at once, 8 unless given
+#   -j   cases run at once, $CASE_JOBS or 8 unless given
 #   -d   Verilog define for a diagnostic build, NAME or NAME=VALUE, repeatable
 #   -c   build with line coverage, each case writing its coverage.dat
 #   -p   log each case's progress lines with the wall-clock time
@@ -12,7 +12,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 list=$root/rtl/files_fpga.f
 top=pwe_fpga_top
-jobs=8
+jobs=${CASE_JOBS:-8}
 defines=""
 variant=""
 coverage=0
