@@ -100,6 +100,10 @@ plant scan_ages_late pwe_engine.sv \
   "s/localparam int SCAN_PATIENCE = 2;/localparam int SCAN_PATIENCE = 3;/"
 plant follow_never_ages pwe_engine.sv \
   "s/follow_aged <= follow_wait == 2'(FOLLOW_PATIENCE - 1);/follow_aged <= 1'b0;/"
+plant scan_limit_high pwe_engine.sv \
+  "s/scan_room     = !clearing \&\& follow_claims < (QUEUE_LOG2 + 1)'(2 \* FOLLOW_DEPTH - 1);/scan_room     = !clearing \&\& follow_claims < (QUEUE_LOG2 + 1)'(2 * FOLLOW_DEPTH);/"
+plant scan_limit_low pwe_engine.sv \
+  "s/scan_room     = !clearing \&\& follow_claims < (QUEUE_LOG2 + 1)'(2 \* FOLLOW_DEPTH - 1);/scan_room     = !clearing \&\& follow_claims < (QUEUE_LOG2 + 1)'(2 * FOLLOW_DEPTH - 2);/"
 
 # Read-done skid buffer
 plant buffer_ready_combinational pwe_read_done_buffer.sv \

@@ -2668,23 +2668,24 @@ module tb_engine;
     end
   endtask
 
-  // Hold 15 present packets behind a missing sequence 2 on each context, one per port
+  // Hold 15 present packets behind a missing sequence 2 on each context, the
+  // contexts taking the ports and classifiers in turn
   task automatic hold_behind_gap(int chains [$]);
     event_t e;
-    foreach (chains[k]) host_config(chains[k], 1, 1, k, 0, 2);
+    foreach (chains[k]) host_config(chains[k], 1, 1, k % 4, 0, 2);
 
     // Release sequence 1 and free its slot, so 3 to 17 fill every other slot
-    foreach (chains[k]) arrive(k, chains[k], 1, 1'b1, 2);
+    foreach (chains[k]) arrive(k % 4, chains[k], 1, 1'b1, 2);
     wait_stimulus();
     settle();
     foreach (chains[k]) begin
       e = request(EVENT_READ_DONE, chains[k]);
-      e.source = k;
+      e.source = k % 4;
       e.slot = reading_slots[chains[k]].pop_front();
       drive(e);
     end
 
-    foreach (chains[k]) stream(k, chains[k], 3, 17, 2);
+    foreach (chains[k]) stream(k % 4, chains[k], 3, 17, 2);
     wait_stimulus();
     settle();
     wait_cycles(40);
@@ -2741,6 +2742,130 @@ module tb_engine;
       expect_counts(chains[k], 16, 16, 1);
     end
     end_batch("forced_host_grant");
+  endtask
+
+  // Aged scanner requests at the follow-on claim limit
+
+  // The room check counts 4 of the 8 queue entries. An aged scanner request
+  // may take claims up to one short of all 8, and a forced host write the last.
+  localparam int ROOM_ENTRIES     = 4;
+  localparam int SCAN_CLAIM_LIMIT = 2 * ROOM_ENTRIES - 1;
+
+  bit claim_watch = 1'b0;
+  int claim_history [3];
+  int claim_scan_age, claim_host_age, claim_peak;
+  int limit_waits, full_waits, below_limit_takes, host_ahead_of_scan, host_ahead_with_room;
+
+  // Recount the claims from the queue and the events taken in the last three
+  // cycles, then check the aged scanner request against the limit
+  always @(posedge clk) begin
+    int claims;
+    bit aged, host_first, host_taken, scan_taken, claiming;
+    if (!rst_n || !claim_watch) begin
+      claim_history = '{default: 0};
+      claim_scan_age = 0;
+      claim_host_age = 0;
+    end else begin
+      claims = int'(dut.follow_count) + claim_history[0] + claim_history[1] + claim_history[2];
+      if (claims != int'(dut.follow_claims))
+        fail($sformatf("the engine counts %0d follow-on claims, the recount %0d", dut.follow_claims, claims));
+      if (claims > 2 * ROOM_ENTRIES) fail($sformatf("%0d follow-on claims held", claims));
+      if (claims > claim_peak) claim_peak = claims;
+
+      scan_taken = scan_req_valid && scan_req_ready;
+      host_taken = (cfg_write_valid && cfg_write_ready) || (status_request_valid && status_request_ready);
+      aged       = scan_req_valid && claim_scan_age >= SCAN_PATIENCE;
+      host_first = claim_host_age >= HOST_WAIT &&
+                   (cfg_write_valid ? claims < 2 * ROOM_ENTRIES : status_request_valid);
+
+      // Check the forced host access, then the aged request either side of the limit
+      if (host_first) begin
+        if (!host_taken || scan_taken)
+          fail($sformatf("a host access waiting %0d cycles was not taken first", claim_host_age));
+        else if (aged && claims < SCAN_CLAIM_LIMIT)
+          host_ahead_with_room++;
+        else if (aged)
+          host_ahead_of_scan++;
+      end else if (aged && claims >= SCAN_CLAIM_LIMIT) begin
+        if (scan_taken) fail($sformatf("an aged scanner request was taken at %0d claims", claims));
+        if (claims == SCAN_CLAIM_LIMIT) limit_waits++;
+        else full_waits++;
+      end else if (aged) begin
+        if (!scan_taken) fail($sformatf("an aged scanner request waited at %0d claims", claims));
+        else if (claims == SCAN_CLAIM_LIMIT - 1) below_limit_takes++;
+      end
+
+      // Move the claims and ages on to the next cycle
+      claiming = (read_done_valid & read_done_ready) != '0 || (commit_valid && commit_ready) ||
+                 dut.follow_issue || scan_taken || (cfg_write_valid && cfg_write_ready);
+      claim_history[2] = claim_history[1];
+      claim_history[1] = claim_history[0];
+      claim_history[0] = int'(claiming);
+      claim_scan_age = scan_req_valid && !scan_taken ? claim_scan_age + 1 : 0;
+      claim_host_age = (cfg_write_valid || status_request_valid) && !host_taken ? claim_host_age + 1 : 0;
+    end
+  end
+
+  // Start twelve release chains in one sweep, so that aged scanner requests
+  // meet seven and eight claims, with host accesses forced throughout
+  task automatic test_scan_claim_limit();
+    int          chains [$];
+    int          want [$];
+    int          idle;
+    bit          sweep_done;
+    logic [31:0] value;
+    restart();
+    manual = 1'b1;
+    for (int c = 240; c < 252; c++) chains.push_back(c);
+    idle = 252;
+    active = chains;
+    active.push_back(idle);
+    host_config(idle, 1, 1, 0, 0, 2);
+    hold_behind_gap(chains);
+
+    // Watch the sweep and the chains it starts
+    claim_peak = 0;
+    limit_waits = 0;
+    full_waits = 0;
+    below_limit_takes = 0;
+    host_ahead_of_scan = 0;
+    host_ahead_with_room = 0;
+    sweep_done = 1'b0;
+    @(negedge clk);
+    claim_watch = 1'b1;
+    fork
+      begin
+        scan_together(chains);
+        sweep_done = 1'b1;
+      end
+      begin
+        for (int n = 0; !sweep_done; n++) begin
+          if (n % 8 == 7) host_config(idle, 1, 1, 0, 0, 2);
+          else host_status(chains[n % chains.size()], value);
+        end
+      end
+    join
+    settle();
+    claim_watch = 1'b0;
+
+    $display("  scan claim limit: an aged scanner request waited %0d cycles at %0d claims and %0d at %0d, and was taken %0d times at %0d",
+             limit_waits, SCAN_CLAIM_LIMIT, full_waits, 2 * ROOM_ENTRIES, below_limit_takes, SCAN_CLAIM_LIMIT - 1);
+    $display("  scan claim limit: forced host accesses went ahead of an aged scanner request in %0d cycles below %0d claims and %0d at or above, at most %0d claims",
+             host_ahead_with_room, SCAN_CLAIM_LIMIT, host_ahead_of_scan, claim_peak);
+    if (limit_waits == 0)
+      fail($sformatf("no aged scanner request waited at %0d claims", SCAN_CLAIM_LIMIT));
+    if (below_limit_takes == 0)
+      fail($sformatf("no aged scanner request was taken at %0d claims", SCAN_CLAIM_LIMIT - 1));
+    if (host_ahead_with_room == 0)
+      fail($sformatf("no forced host access met an aged scanner request below %0d claims", SCAN_CLAIM_LIMIT));
+
+    // Every release of every chain came out in order
+    range_list(want, 1, 17, '{2});
+    foreach (chains[k]) begin
+      expect_released(chains[k], want);
+      expect_counts(chains[k], 16, 16, 1);
+    end
+    end_batch("scan_claim_limit");
   endtask
 
   // Read-done buffers filled and emptied on every port
@@ -3302,6 +3427,7 @@ module tb_engine;
     if (selected("murphi")) test_head_commit_clears_wait();
     if (selected("murphi")) test_disable_with_armed_wait();
     if (selected("forced_host_grant")) test_forced_host_grant();
+    if (selected("scan_claim_limit")) test_scan_claim_limit();
     if (selected("read_done_buffer")) test_read_done_buffer_alone();
     if (selected("read_done_buffer")) test_read_done_buffer();
     if (selected("maintenance")) test_maintenance_allocation();
