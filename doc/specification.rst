@@ -997,9 +997,9 @@ are also left out, with the test that covers each.
      - context protocol model, engine unit tests
    * - a follow-on queue of 4 counted entries, and the spare entry in use
      - engine unit test ``forced_host_grant``
-   * - the limit of seven claims of an aged scanner request, which neither
-       the model at its size nor any test reaches
-     - none
+   * - the limit of seven claims of an aged scanner request, which the
+       model at its size does not reach
+     - engine unit test ``scan_claim_limit``
    * - scrubs of slots other than that of a waiting commit, and the age
        compare of a scrub
      - engine unit test ``scrub_behind_commit``
@@ -1358,11 +1358,11 @@ The follow-on queue holds twice the 4 entries that the room check counts,
 and an aged scanner request may claim up to seven of them, which leaves the
 last to a forced host write. Four release chains can keep the room check
 failing for about 60 cycles, which an aged request would otherwise wait
-out. An aged request that finds seven claims held is not taken, and the
-next event in the order that can go is taken instead. A scanner request
-is therefore taken at most 2 cycles after it is first offered, plus one
-cycle for each cycle in which seven claims are held or a forced host access
-is taken. A follow-on head is issued at most 3 cycles after it becomes
+out. An aged request that finds seven claims held, or eight after a forced
+host write, is not taken, and the next event in the order that can go is
+taken instead. A scanner request is therefore taken at most 2 cycles after
+it is first offered, plus one cycle for each cycle in which seven or more
+claims are held or a forced host access is taken. A follow-on head is issued at most 3 cycles after it becomes
 valid, plus one cycle for each forced host access. It waits 2 cycles to age
 and at most one more behind an aged scanner request, because a request
 taken aged leaves the next one to start its age at 0. The engine unit test
@@ -1371,6 +1371,17 @@ Under the continuous mix of allocations, verdicts, read dones, commits and
 chained releases of ``aged_events``, the longest scanner request wait was
 13 cycles (11 of them with the room check failing) and the longest
 follow-on wait was 3 cycles.
+
+The unit test ``scan_claim_limit`` starts twelve release chains in one
+sweep of scanner requests while the host reads status back to back. Each
+chain holds one claim, so the sweep's aged requests raise the count to seven
+and then wait for a chain to end. The test recounts the claims from the
+queue and the events taken, and checks every cycle with an aged request
+offered against the limit. It fails unless an aged request waited at seven
+claims, was taken at six, and was passed by a forced host access below
+seven. It reports 88 cycles of waiting at seven claims, 3 at eight after a
+forced write, 6 requests taken at six and one forced host access ahead of
+an aged request below seven.
 
 Forced host grant
 ~~~~~~~~~~~~~~~~~
