@@ -8,7 +8,7 @@ NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 PNR_THREADS ?= 3
 
 .PHONY: mutants all ci regmap regmap-check regmap-c lint test-model test-unit test-tb test-short test-flow test-full test-corners test-release-cases synth \
-        pack pnr-tools pnr pnr-seeds reader-paths bitstream-tools bitstream ooc model model-faults memtest-full netlist-smoke xcheck coverage pins release release-full release-checks clean
+        pack pnr-tools pnr pnr-seeds reader-paths bitstream-tools bitstream ooc model model-faults memtest-full unit-mutants netlist-smoke xcheck coverage pins release release-full release-checks clean
 
 all: ci
 
@@ -164,7 +164,7 @@ coverage:
 # full-length run takes about four hours on one core, so the other checks run
 # beside it at a lower priority. The target fails if any check fails.
 release:
-	$(MAKE) -k -j2 release-full release-checks
+	$(MAKE) -k -j3 release-full release-checks unit-mutants
 
 release-full: test-full
 
@@ -175,6 +175,14 @@ release-checks:
 	$(MAKE) -k pnr-seeds || status=1; \
 	$(MAKE) -k reader-paths || status=1; \
 	$(MAKE) -k bitstream test-corners test-release-cases netlist-smoke xcheck coverage || status=1; \
+	exit $$status
+
+# planted faults of the engine's and the memory path's unit tests, outside CI
+# for their length (each fault builds its testbench again)
+unit-mutants:
+	status=0; \
+	tests/unit/engine/mutants.sh || status=1; \
+	tests/unit/memory/mutants.sh || status=1; \
 	exit $$status
 
 # Memory test unit: one full pass of every pattern over all three devices

@@ -424,7 +424,7 @@ arrive out of order.
      - memory test pattern, first and last word and seed, held by the host block from start to done
      - sampled a cycle after the start toggle has crossed
      - 6.67 ns
-     - ``* -> sram[*].controller.test.config_*`` ``* -> sram[*].controller.test_pattern*`` ``* -> sram[*].controller.test_last*`` ``* -> sram[*].controller.test_seed*``
+     - ``host.maintenance_registers.test_pattern* -> sram[*].controller.test*`` ``host.maintenance_registers.test_first* -> sram[*].controller.test*`` ``host.maintenance_registers.test_last* -> sram[*].controller.test*`` ``host.maintenance_registers.test_seed* -> sram[*].controller.test*``
    * - ``clk_sram``
      - ``clk_core``
      - memory test finish toggle

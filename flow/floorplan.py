@@ -10,12 +10,14 @@
 # into the core and missed the receive clock by 4 ns.
 # SRAM controllers are bound whole beside their control and address pins,
 # because their data pins spread along a whole edge and an unbound
-# controller was drawn out over 40 columns.
+# controller was drawn out over 40 columns. The side regions are 17 columns
+# wide, 3 more than before the memory test units, and overlap the corner of
+# the first port regions, because at 14 the placer's legalisation failed.
 # The middle units are left free. Binding their block RAMs to one row
 # stretch each pulled the engine's RAMs 40 rows from its logic.
 REGIONS = {
-    "sram_left": (1, 1, 14, 22),
-    "sram_right": (112, 1, 125, 22),
+    "sram_left": (1, 1, 17, 22),
+    "sram_right": (109, 1, 125, 22),
     "sram_top": (34, 1, 58, 22),
     "port_left_1": (15, 16, 34, 34),
     "port_left_0": (1, 33, 34, 47),

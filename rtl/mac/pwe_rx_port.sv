@@ -111,6 +111,7 @@ module pwe_rx_port
   logic        line_error;
   logic [31:0] tail;
   logic [2:0]  tail_count;
+  logic        tail_full, keep_room;
   logic [31:0] part_word, full_word;
   logic [1:0]  part_count;
   logic        full_valid;
@@ -135,9 +136,11 @@ module pwe_rx_port
     return fits;
   endfunction
 
-  // pass a byte on once four newer bytes have arrived, to strip the FCS
-  assign emit      = rx_state == RX_DATA && line_dv && tail_count == 3'd4 &&
-                     kept_bytes != 11'(MAX_FRAME_BYTES);
+  // Pass a byte on once four newer bytes have arrived, to strip the FCS.
+  // tail_full and keep_room are the count compares kept as registers,
+  // because this term enables the FIFO word and missed the receive clock
+  // on some placements.
+  assign emit      = rx_state == RX_DATA && line_dv && tail_full && keep_room;
   assign emit_byte = tail[31:24];
 
   // judge the start of a burst
@@ -181,9 +184,11 @@ module pwe_rx_port
       frame_short      <= 1'b1;
       frame_long       <= 1'b0;
       kept_bytes       <= '0;
+      keep_room        <= 1'b1;
       line_error       <= 1'b0;
       tail             <= '0;
       tail_count       <= '0;
+      tail_full        <= 1'b0;
       part_word        <= '0;
       part_count       <= '0;
       full_word        <= '0;
@@ -217,7 +222,9 @@ module pwe_rx_port
             frame_short <= 1'b1;
             frame_long  <= 1'b0;
             kept_bytes  <= '0;
+            keep_room   <= 1'b1;
             tail_count  <= '0;
+            tail_full   <= 1'b0;
             part_word   <= '0;
             part_count  <= '0;
             full_valid  <= 1'b0;
@@ -238,11 +245,15 @@ module pwe_rx_port
               frame_short <= frame_bytes < 11'(MIN_FRAME - 1);
               frame_long  <= frame_bytes >= 11'(MAX_FRAME_BYTES);
             end
-            if (tail_count != 3'd4) tail_count  <= tail_count + 1'b1;
+            if (tail_count != 3'd4) begin
+              tail_count <= tail_count + 1'b1;
+              tail_full  <= tail_count == 3'd3;
+            end
 
             // pack bytes, holding back each full word until the next byte
             if (emit) begin
               kept_bytes <= kept_bytes + 1'b1;
+              keep_room  <= kept_bytes != 11'(MAX_FRAME_BYTES - 1);
               part_count <= part_count + 1'b1;
               part_word[{~part_count, 3'b000} +: 8] <= emit_byte;
               if (part_count == 2'd3) begin
@@ -458,5 +469,24 @@ module pwe_rx_port
       if (event_seen[2]) counters[7] <= counters[7] + 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the count flags against the compares that they replace, once a
+  // reset has been seen.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (reset_seen && rst_rx_n && tail_full != (tail_count == 3'd4))
+      $error("pwe_rx_port: tail_full differs from tail_count == 4");
+    if (reset_seen && rst_rx_n && keep_room != (kept_bytes != 11'(MAX_FRAME_BYTES)))
+      $error("pwe_rx_port: keep_room differs from the kept byte count");
+  end
+`endif
 
 endmodule

@@ -167,12 +167,12 @@ module pwe_sram_ctrl
   // queue's pop depends on registers alone and not on the write issue. The
   // stage takes the spare first, else the queue head, so a write still
   // moves from the queue to the stage in one cycle.
-  logic               spare_write_valid, stage_load;
+  logic               spare_write_valid, stage_ready;
   logic [WRITE_W-1:0] spare_write, stage_source;
 
   assign write_head_pop = write_head_valid && !spare_write_valid;
   assign stage_source   = spare_write_valid ? spare_write : write_head;
-  assign stage_load     = stage_free && (spare_write_valid || write_head_valid);
+  assign stage_ready    = spare_write_valid || write_head_valid;
 
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
@@ -185,19 +185,19 @@ module pwe_sram_ctrl
     end
   end
 
+  // The address and data load on every free cycle, even with nothing to
+  // take, because the flags then mark the stage empty. Their enable is then
+  // stage_free itself, one level less than the take.
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
       stage_write   <= 1'b0;
       stage_mark    <= 1'b0;
       stage_address <= '0;
       stage_data    <= '0;
-    end else if (stage_load) begin
-      stage_write <= !stage_source[WRITE_W-1];
-      stage_mark  <= stage_source[WRITE_W-1];
-      {stage_address, stage_data} <= stage_source[WRITE_W-2:0];
     end else if (stage_free) begin
-      stage_write <= 1'b0;
-      stage_mark  <= 1'b0;
+      stage_write <= stage_ready && !stage_source[WRITE_W-1];
+      stage_mark  <= stage_ready && stage_source[WRITE_W-1];
+      {stage_address, stage_data} <= stage_source[WRITE_W-2:0];
     end
   end
 
@@ -325,11 +325,21 @@ module pwe_sram_ctrl
   end
 
 `ifndef SYNTHESIS
-  // The split registers must always equal the terms that they replace.
+  // Check that the split registers equal the terms that they replace. The
+  // check starts once a reset has been seen, because a simulation whose
+  // reset is low from time 0 applies it only at the first clock edge.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk_sram or negedge rst_sram_n) begin
+    if (!rst_sram_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk_sram) begin
-    if (sram_running && fresh_limit != (burst_fresh && read_limit))
+    if (reset_seen && sram_running && fresh_limit != (burst_fresh && read_limit))
       $error("pwe_sram_ctrl: fresh_limit differs from burst_fresh && read_limit");
-    if (sram_running && stage_write && stage_mark)
+    if (reset_seen && sram_running && stage_write && stage_mark)
       $error("pwe_sram_ctrl: the stage holds a write and a marker at once");
   end
 `endif

@@ -225,30 +225,33 @@ module pwe_sram_test
     end
   end
 
-  // compare all 36 lanes, then act on a registered verdict
+  // Compare all 36 lanes, then act on a registered verdict. The compare
+  // register keeps the lane differences rather than the expected word, so
+  // the verdict is one OR tree over registers; the expected word of a
+  // failure is rebuilt from the difference and the received word.
   logic               compare_valid, wrong;
-  logic [SRAM_DW-1:0] compare_expected, compare_received, wrong_expected, wrong_received;
+  logic [SRAM_DW-1:0] compare_difference, compare_received, wrong_difference, wrong_received;
   logic [SRAM_AW-1:0] compare_address, wrong_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_valid    <= 1'b0;
-      compare_expected <= '0;
-      compare_received <= '0;
-      compare_address  <= '0;
-      wrong            <= 1'b0;
-      wrong_expected   <= '0;
-      wrong_received   <= '0;
-      wrong_address    <= '0;
+      compare_valid      <= 1'b0;
+      compare_difference <= '0;
+      compare_received   <= '0;
+      compare_address    <= '0;
+      wrong              <= 1'b0;
+      wrong_difference   <= '0;
+      wrong_received     <= '0;
+      wrong_address      <= '0;
     end else begin
-      compare_valid    <= capture_valid;
-      compare_expected <= pattern_word(config_pattern, check_address, check_sequence);
-      compare_received <= capture_data;
-      compare_address  <= check_address;
-      wrong            <= compare_valid && compare_expected != compare_received;
-      wrong_expected   <= compare_expected;
-      wrong_received   <= compare_received;
-      wrong_address    <= compare_address;
+      compare_valid      <= capture_valid;
+      compare_difference <= pattern_word(config_pattern, check_address, check_sequence) ^ capture_data;
+      compare_received   <= capture_data;
+      compare_address    <= check_address;
+      wrong              <= compare_valid && compare_difference != '0;
+      wrong_difference   <= compare_difference;
+      wrong_received     <= compare_received;
+      wrong_address      <= compare_address;
     end
   end
 
@@ -277,11 +280,11 @@ module pwe_sram_test
       fail_valid <= 1'b0;
     end else if (wrong) begin
       if (errors != '1) errors <= errors + 1'b1;
-      lanes <= lanes | (wrong_expected ^ wrong_received);
+      lanes <= lanes | wrong_difference;
       if (!fail_valid) begin
         fail_valid    <= 1'b1;
         fail_address  <= wrong_address;
-        fail_expected <= wrong_expected;
+        fail_expected <= wrong_difference ^ wrong_received;
         fail_received <= wrong_received;
       end
     end

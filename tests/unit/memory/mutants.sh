@@ -77,13 +77,13 @@ mutant fifo_one_short pwe_sram_fifo.sv \
 
 # memory test unit
 mutant compare_32_lanes pwe_sram_test.sv \
-  "wrong            <= compare_valid && compare_expected != compare_received;" \
-  "wrong            <= compare_valid && compare_expected[31:0] != compare_received[31:0];"
+  "wrong              <= compare_valid && compare_difference != '0;" \
+  "wrong              <= compare_valid && compare_difference[31:0] != '0;"
 mutant compare_sequence_frozen pwe_sram_test.sv \
   "check_sequence <= sequence_step(config_pattern[0], check_sequence);" \
   "check_sequence <= check_sequence;"
 mutant seed_zero_kept pwe_sram_test.sv \
-  "return {4'h0, value == '0 ? 32'd1 : value};" \
+  "return {4'h0, zero ? 32'd1 : value};" \
   "return {4'h0, value};"
 mutant abort_ignored pwe_sram_test.sv \
   "if (run_final || abort) begin" \
