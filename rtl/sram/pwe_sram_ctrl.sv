@@ -68,10 +68,11 @@ module pwe_sram_ctrl
   localparam int MARKER_W    = 5;
   localparam int BATCH_W     = $clog2(WRITE_BATCH > READ_BATCH ? WRITE_BATCH : READ_BATCH) + 1;
 
-  // Keep room for three commands of the largest row count and one word,
-  // because a command is reserved a cycle after it is taken, the room figure
-  // is a cycle older still, and the free count lags its last write.
-  localparam int RETURN_MARGIN = 96;
+  // Keep room for four commands of the largest row count and one word,
+  // because a command is reserved a cycle after it is taken, the headroom
+  // and the room figure are each a cycle older still, and the free count
+  // lags its last write.
+  localparam int RETURN_MARGIN = 128;
 
   function automatic logic [MARKER_W-1:0] to_gray(logic [MARKER_W-1:0] value);
     return value ^ (value >> 1);
@@ -506,7 +507,7 @@ module pwe_sram_ctrl
   end
 
   // reserve return space per command
-  logic [RETURN_LOG2:0] reserved, reserved_next;
+  logic [RETURN_LOG2:0] reserved, reserved_next, headroom;
 
   assign reserved_next = reserved
                        + (burst_taken ? (RETURN_LOG2 + 1)'(burst_remaining) : '0)
@@ -516,11 +517,13 @@ module pwe_sram_ctrl
     if (!rst_sram_n) begin
       burst_taken <= 1'b0;
       reserved    <= '0;
+      headroom    <= '0;
       return_room <= 1'b0;
     end else begin
       burst_taken <= next_take;
       reserved    <= reserved_next;
-      return_room <= (return_free - reserved) >= (RETURN_LOG2 + 1)'(RETURN_MARGIN);
+      headroom    <= return_free - reserved;
+      return_room <= headroom >= (RETURN_LOG2 + 1)'(RETURN_MARGIN);
     end
   end
 
@@ -664,18 +667,23 @@ module pwe_sram_ctrl
   end
 
   // sram side of the idle flag
-  logic sram_idle, sram_idle_core;
+  // The terms are gathered in three registers and then joined, a cycle
+  // later than in one step, which the core side's filter covers.
+  logic sram_idle, sram_idle_core, idle_issue, idle_bus, idle_return;
 
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
-      sram_idle <= 1'b0;
+      idle_issue  <= 1'b0;
+      idle_bus    <= 1'b0;
+      idle_return <= 1'b0;
+      sram_idle   <= 1'b0;
     end else begin
-      sram_idle <= !write_head_valid && !spare_write_valid && !stage_valid && !command_valid && !spare_valid &&
-                   !next_valid && !burst_active && !command_write && !command_read &&
-                   !write_data_valid[0] && !write_data_valid[1] && !sram_dq_oe && read_track == '0 &&
-                   !capture_valid && !return_write &&
-                   return_free == (RETURN_LOG2 + 1)'(2 ** RETURN_LOG2) &&
-                   marker_count == marker_acked && !test_busy;
+      idle_issue  <= !write_head_valid && !spare_write_valid && !stage_valid && !command_valid &&
+                     !spare_valid && !next_valid && !burst_active && !command_write && !command_read;
+      idle_bus    <= !write_data_valid[0] && !write_data_valid[1] && !sram_dq_oe && read_track == '0 &&
+                     !capture_valid && !return_write && !test_busy;
+      idle_return <= return_free == (RETURN_LOG2 + 1)'(2 ** RETURN_LOG2) && marker_count == marker_acked;
+      sram_idle   <= idle_issue && idle_bus && idle_return;
     end
   end
 

@@ -66,7 +66,7 @@ mutant no_parity_check pwe_sram_ctrl.sv \
   "parity_error(capture_data)" \
   "1'b0"
 mutant no_return_room pwe_sram_ctrl.sv \
-  "return_room <= (return_free - reserved) >= (RETURN_LOG2 + 1)'(RETURN_MARGIN);" \
+  "return_room <= headroom >= (RETURN_LOG2 + 1)'(RETURN_MARGIN);" \
   "return_room <= 1'b1;"
 mutant commit_without_markers pwe_ingress_path.sv \
   "assign commit_valid = pending_valid && (&marker_seen);" \

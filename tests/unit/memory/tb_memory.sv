@@ -541,7 +541,8 @@ module tb_memory;
         $display("tb:   %0d, %0d and %0d words held in the return queues",
                  512 - int'(device[0].ctrl.return_free), 512 - int'(device[1].ctrl.return_free),
                  512 - int'(device[2].ctrl.return_free));
-        if (512 - int'(device[0].ctrl.return_free) < 400) error("return queue 0 not filled");
+        // the controller stops within its 128-word margin of a full queue
+        if (512 - int'(device[0].ctrl.return_free) < 380) error("return queue 0 not filled");
         @(negedge clk_core);
         release ret_valid;
       end
