@@ -239,7 +239,8 @@ module pwe_fpga_top
   logic [2:0][3:0]   sram_bw_n_core;
   logic [2:0][19:0]  sram_addr_core;
   logic [2:0][35:0]  sram_dq_out_core, sram_dq_in_core;
-  logic [2:0]        sram_dq_oe_core;
+  logic [2:0]        sram_dq_oe_unused;
+  logic [2:0][3:0]   sram_dq_off_core;
 
   for (genvar d = 0; d < 3; d++) begin : sram_io
     logic [27:0] command_core, command_pins;
@@ -268,7 +269,7 @@ module pwe_fpga_top
       (* keep *)
       OFS1P3DX #(.GSR("DISABLED")) off_register (
         .SCLK(clk_sram), .SP(1'b1), .CD(1'b0),
-        .D(~sram_dq_oe_core[d]), .Q(data_off)
+        .D(sram_dq_off_core[d][bit_index / 9]), .Q(data_off)
       );
       IFS1P3DX #(.GSR("DISABLED")) in_register (
         .SCLK(clk_sram), .SP(1'b1), .CD(1'b0),
@@ -326,7 +327,8 @@ module pwe_fpga_top
     .sram_bw_n        (sram_bw_n_core),
     .sram_addr        (sram_addr_core),
     .sram_dq_out      (sram_dq_out_core),
-    .sram_dq_oe       (sram_dq_oe_core),
+    .sram_dq_oe       (sram_dq_oe_unused),
+    .sram_dq_off      (sram_dq_off_core),
     .sram_dq_in       (sram_dq_in_core),
     .mdc              (mdc),
     .mdio_out         (mdio_out),

@@ -58,6 +58,7 @@ module pwe_sram_ctrl
   output logic [SRAM_AW-1:0]  sram_addr,
   output logic [SRAM_DW-1:0]  sram_dq_out,
   output logic                sram_dq_oe,
+  output logic [3:0]          sram_dq_off,
   input  logic [SRAM_DW-1:0]  sram_dq_in
 );
 
@@ -448,6 +449,17 @@ module pwe_sram_ctrl
   always_ff @(posedge clk_sram) begin
     write_data_valid[1] <= write_data_valid[0];
     sram_dq_oe <= write_data_valid[1];
+  end
+
+  // Copy the enable, inverted, once per nine data lanes, for I/O cells whose
+  // tristate input is active high. Each copy can sit by its own pins, which
+  // spread along a whole edge of the FPGA, and needs no inverter there.
+  for (genvar group = 0; group < 4; group++) begin : dq_off_copy
+    (* keep *) logic copy;
+
+    always_ff @(posedge clk_sram) copy <= !write_data_valid[1];
+
+    assign sram_dq_off[group] = copy;
   end
 
   // The data registers have no reset, so the reset release does not have to

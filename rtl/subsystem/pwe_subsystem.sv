@@ -28,6 +28,7 @@ module pwe_subsystem
   output logic [2:0][19:0]     sram_addr,
   output logic [2:0][35:0]     sram_dq_out,
   output logic [2:0]           sram_dq_oe,
+  output logic [2:0][3:0]      sram_dq_off,
   input  logic [2:0][35:0]     sram_dq_in,
 
   output logic [1:0]           mdc,
@@ -469,6 +470,7 @@ module pwe_subsystem
       .sram_addr          (sram_addr[d]),
       .sram_dq_out        (sram_dq_out[d]),
       .sram_dq_oe         (sram_dq_oe[d]),
+      .sram_dq_off        (sram_dq_off[d]),
       .sram_dq_in         (sram_dq_in[d])
     );
   end
