@@ -563,6 +563,12 @@ taken, and the measured follow-on waits behind at most three chain
 follow-ons. That adds 12 + 3 cycles, and a 1,518-byte frame with a jitter
 delay stays at 4.50 µs.
 
+The count does not cover seven or more chains under way at once. Each holds
+one follow-on claim, so together they can hold the seven claims at which an
+aged scanner request waits for a chain to end. The engine unit test
+``scan_claim_limit`` starts twelve chains in one sweep and measures 88
+cycles of aged requests waiting at seven claims.
+
 Both frame sizes meet 5 µs with and without a jitter delay. Without
 contention, steps 6 and 8 shrink to about 0.45 µs and 0.96 µs.
 

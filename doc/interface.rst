@@ -311,6 +311,11 @@ Subsystem ports
      - out
      - ``clk_sram``
      - write data and its output enable, one per device
+   * - ``sram_dq_off[d][3:0]``
+     - 4 per device
+     - out
+     - ``clk_sram``
+     - the inverse of ``sram_dq_oe``, one copy per nine data lanes (group *g* for lanes 9\ *g* to 9\ *g* + 8), for I/O cells with an active-high tristate input
    * - ``sram_dq_in[d][35:0]``
      - 36 per device
      - in

@@ -178,16 +178,16 @@ down from the top edge, and block RAM lies in four rows at y 22, 46, 70 and
      - Units
      - Reason
    * - ``sram_left``
-     - 1 to 14, 1 to 22
-     - SRAM 0 controller
+     - 1 to 17, 1 to 22
+     - SRAM 0 controller and its memory test unit
      - beside the control and address pins of SRAM 0, which start at y 11
    * - ``sram_top``
      - 34 to 58, 1 to 22
-     - SRAM 2 controller
+     - SRAM 2 controller and its memory test unit
      - at the middle of the address pins of SRAM 2 on the top edge
    * - ``sram_right``
-     - 112 to 125, 1 to 22
-     - SRAM 1 controller
+     - 109 to 125, 1 to 22
+     - SRAM 1 controller and its memory test unit
      - beside the control and address pins of SRAM 1
    * - ``port_left_0`` to ``port_left_3``
      - columns 1 to 34, rows around y 23 to 68
@@ -199,7 +199,13 @@ down from the top edge, and block RAM lies in four rows at y 22, 46, 70 and
      - as for the network ports
 
 The data pins of each SRAM spread along a whole edge, and an unbound
-controller was drawn out over 40 columns and missed the SRAM clock. An
+controller was drawn out over 40 columns and missed the SRAM clock. The side
+regions were 14 columns wide until the memory test units joined the
+controllers, when the placer could no longer legalise them. At 17 columns
+they overlap the corners of ``port_left_1`` and ``port_right_1`` (rows 16
+to 22). The controller keeps four copies of the data output disable, one
+per group of nine data pins, because a single enable missed the SRAM clock
+on its way to the pins at the far end of an edge. An
 unbound receive port let its frame-start logic follow its Gray count toward
 the synchronizer in the core and missed its receive clock. The classifiers,
 the ingress and read paths, the engine, the release unit, the return
