@@ -58,8 +58,10 @@ The test command that CI runs is
     bash .ci/run
 
 It installs what it needs (pytest, make, librsvg2-bin) and runs the pin plan
-check, lint, the model's tests, the unit testbenches (beside the other
-checks), the testbench's self-test, the short top-level testbench, the flow self-test, the planted-fault check, and in the background
+check, lint, the model's tests, the short top-level testbench (the longest
+cases first, as many at once as the cores less four, 4 to 12, or
+`CASE_JOBS`), the flow self-test and the planted-fault check, and in the
+background the unit testbenches followed by the testbench's self-test, and
 synthesis and packing for the device. It ends with a line `N passed, N
 failed`. The tools yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog
 must be on PATH. `make pnr` also needs rsvg-convert (librsvg2-bin) for the
@@ -87,6 +89,7 @@ Icarus Verilog.
 | `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model`, `make model-faults` | the Murphi protocol models, and the faults planted in them (each must be caught) |
 | `make regmap`, `make regmap-check`, `make regmap-c` | write the register map's C header, guide tables, RTL package and model constants from `regmap/pwe_registers.toml`, check that the committed ones and the RTL's and model's constants agree with it, and build a C program against the header |
+| `make unit-mutants` | the planted faults of the engine's and the memory path's unit tests (`tests/unit/engine/mutants.sh`, `tests/unit/memory/mutants.sh`), each must be caught |
 | `make memtest-full` | one full pass of every memory test pattern over all three SRAM devices (1M words each), three controllers and SRAM models in Verilator |
 | `make test-release-cases` | the top-level cases kept outside CI for their length (`tests/cases/release.list`) |
 | `make test-full` | the full-length run, both directions at line rate with impairments, two-state pin models |
@@ -99,66 +102,60 @@ be a link to a folder elsewhere.
 
 ## Status
 
-Main carries the bring-up work and the latency changes meant for release
-1.2: memory maintenance, an SRAM memory test per controller, the run-time
-SRAM clock phase and RGMII receive delay, one register map with its C
-header, a programmer's guide, and a latency bound under 4.8 us on paper.
-Release 1.2 is not made, because `make release` has not run on this work,
-and the image meets every clock only on the committed seed (known issue 3).
-The rows that name 7b20e56 give release 1.1's figures; main has changed
-since, and the checks that have run again on it name their commit and
-`runs/20-bring-up-and-latency.md`. Release 1.1 is tag v1.1, commit 00e6259
-on main, which is 7b20e56 with its status and run record
-(`runs/19-release-1.1.md`). Release 1.0 is tag v1.0, commit a14fb35 on
-branch release-1.0 (`runs/16-release-1.0.md`). What is not listed as met is
-open.
+The release 1.2 candidate is commit 2a0ae3d on main. It adds to release 1.1
+memory maintenance, an SRAM memory test per controller, the run-time SRAM
+clock phase and RGMII receive delay, one register map with its C header, a
+programmer's guide, and a latency bound under 4.8 us on paper, and the
+image meets every clock again on the committed seed and one other.
+`make release` ran on 2a0ae3d from an empty build folder
+(`runs/21-closure-and-release-1.2.md`), and every part that had ended when
+this status was written passed. Release 1.2 is not made, because the
+full-length run had not ended (known issue 1), so no tag is set. Every
+figure below comes from that run unless the row names another. Release 1.1
+is tag v1.1, commit 00e6259 (`runs/19-release-1.1.md`), and release 1.0 is
+tag v1.0, commit a14fb35 on branch release-1.0 (`runs/16-release-1.0.md`).
+What is not listed as met is open.
 
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
-| Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | built | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passed, the test on idle with 0 errors | 592abed `make test-release-cases`; unit tests at 7ca1ba2 |
-| SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | built | memory unit tests 43 passed (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test), 7 planted faults in the test unit caught; `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern against 14.42 derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | memory tests at 592abed; `memtest-full` at 6abbbe4; cases in the 576cd4c CI dry run, `runs/20-bring-up-and-latency.md` |
-| Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | `make test-tb` at 06d305b; case at 009a809 |
-| Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit to +8 taps; each as expected, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 and -33 to +9 at the middle | 592abed `make test-corners`; 009a809 |
-| One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | every `make test-model` (`tests/model/test_regmap.py`) |
-| Latency bound at most 4.8 us on paper under full ingress load (row B5) | met on paper | recount in `doc/budgets.rst` (Latency): 5.22 us for 1,518 bytes with a jitter delay at release 1.1, 4.52 us now, with aged scanner requests and follow-ons, a transmit start of 48 words and one read burst in flight per egress reader; `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames, 6.87 us on the release 1.1 RTL; `latency_jitter` 4.08 us, `r10_latency` 3.36 us | 576cd4c CI dry run, `runs/20-bring-up-and-latency.md` |
-| Image closed again with the bring-up logic | not met | seed 3 (committed) meets every clock, hold and crossing (clk_core 52.32, clk_sram 151.68 MHz, 4,803 crossing rows); seeds 1, 2 and 4 miss clk_sram at 138.91, 148.90 and 131.39 MHz (known issue 3) | 592abed `make pnr-seeds`, run A of `runs/20-bring-up-and-latency.md` |
-| Bring-up logic within its estimate of 2,000 LUTs | not met | 54,051 TRELLIS_COMB against 50,103 at release 1.1, 3,948 more; the three test units take about 2,000 of them | 592abed seed 3 |
-| Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 79.0 MHz (4,279 LUT4), SRAM controller with its test unit 208.7 MHz on clk_sram (1,257 LUT4), host 102.2 (7,508), egress reader 85.8, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 6abbbe4 `make ooc`, `runs/20-bring-up-and-latency.md` |
-| Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 281 s on 6 threads, engine pipeline 6,775,264 states in 74 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught after one was dropped as equivalent | `make model` on the models of 4bd2222; `make model-faults` at 592abed and again with the final list at 6abbbe4 |
-| A planted fault's time-out counted as a miss | met | `scripts/mutants.py` counts a time-out as missed (model test `test_mutants_script.py`, which fails on the old script); planted fault 1 now ends the classifier test with failures in 4 s | db415be |
-| CI on this work | met, over its 20-minute aim under load | 17 passed, 0 failed in 27 min 40 s in a fresh clone with an empty HOME, beside place and route and the corner runs: 69 of 69 short cases (five bring-up and maintenance cases and `latency_worst_case` among them) in 1,163 s, 325 model tests, the unit tests in 396 s, the flow self-test, 6 of 6 planted faults, synthesis and pack in 1,656 s | 576cd4c CI dry run, `runs/20-bring-up-and-latency.md` |
-| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 50,103 TRELLIS_COMB and 27,023 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 7b20e56 `make pack`, release 1.1 |
-| Entropy label pair (RFC 6790) in the label-stack walk | built | specified in `doc/specification.rst` (Label-stack walk) and `doc/interface.rst`, modelled, built in the classifier; cases `entropy_positions`, `entropy_malformed`, `entropy_line_rate`, `entropy_min_burst`, `runt_in_header` in the short set and the pair on a share of every network port's frames in the full-length case; planted fault 7 in the walk's entropy step and 8 elsewhere in the walk | 7b20e56, release 1.1 |
-| Classifier growth with the pair, at most a tenth | met | 1,282 LUT4 each against 1,200 at 674ea27 (6.8%), 852 FF against 817, both at seed 1 with the same script and settings | 674ea27 and 7b20e56, `scripts/run_ooc.py pwe_classifier`, `runs/19-release-1.1.md` |
-| Every clock met in the full design, hold too, on the committed seed and one of three others | met | seeds 3 (committed), 1 and 4 meet clk_core (54.15, 54.54, 53.15), clk_sram (171.38, 165.73, 152.53), clk_tx (149.88, 148.81, 146.20), every receive clock (137.32, 139.20 and 143.74 MHz or more) and usb_clk (89.22, 90.09, 84.53 MHz); seed 2 misses clk_rx[1] (119.96 MHz, known issue 3); router2, 156 to 184 s a seed | 7b20e56 `make pnr-seeds`, release 1.1 |
-| Hold on every clock | met | worst slack per clock computed from nextpnr's detailed report and SDF: 0.327 ns worst on each seed (a FIFO block RAM address), 0.408 ns on most clocks; a planted hold violation fails the summary in `make test-flow` | 7b20e56 seeds 3, 1 and 4, release 1.1 |
-| Every crossing listed, synchronized and bounded in routed delay | met | 4,083 rows followed to their end on each seed, every one matched to a crossing of `doc/clocks_resets.rst` by cells and clock pair and within the shorter period, longest on seed 3 5.87 ns (usb_clk to clk_core, 16.67 ns bound) and 4.69 ns (clk_tx to clk_core, 8 ns); an unsynchronized bridge output into trace capture and a row on the wrong clock pair fail in `make test-flow` | 7b20e56 seed 3, release 1.1 |
-| No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.58 ns (buffer to engine, seed 4) and 6.69 ns (reader to buffer, seed 3) against worst clk_core paths of 18.33 to 18.85 ns, which run from a reader's fetch count into the read path's arbitration on all four seeds (known issue 3) | 7b20e56, `scripts/path_groups.py`, `runs/19-release-1.1.md` |
-| Bitstream packs | met | `ecppack --compress`, 1,438,721 bytes | 7b20e56 seed 3, release 1.1 |
-| Every unit timed out of context a third above its clock | met | all 14 units; the engine at 74.2 MHz against 66.7 (74.3 and 77.6 on seeds 2 and 3, known issue 4), the receive port at 187.7 against 167, the SRAM controller at 206.6 against 200 | 7b20e56 `make ooc`, release 1.1 |
-| Forced host grant: a context register access answered within the dummy byte under any traffic (review row E1) | met | `host_access_release_chains`: four release chains of 15 packets expire in one sweep while CTX_STATUS reads and CTX_CONFIG writes run back to back; longest register answer 16 core cycles against 36, host access at the engine 8, allocation 7 (69 before verdicts and allocations stopped waiting for follow-on room), outputs and counters as the model gives | 7b20e56 release 1.1 (short set) |
-| Short top-level testbench against the reference model | met | 63 of 63 cases, both directions, the trace proof, every reset and the entropy label pair, 477 s at 8 at once | 7b20e56 `make ci`, release 1.1 |
-| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 7b20e56 release 1.1 |
-| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 7b20e56 release 1.1 |
-| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met at 1.0 | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame and takes up the first frame offered 103.08 us after the return, while the other seven ports carry 128-byte frames at line rate, none dropped, every frame and 224 counters as the model gives; outside CI and not run since release 1.0's commit | 99d1cea, case `clock_loss_line_rate` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`, `reset_core_mid_traffic` (a 10 us board reset with traffic in both directions; a write already at the SRAM pins gets its data, 0ffe498); first cycle placed at the pins for every receive port and the core, and checked in the design for the attachment transmit ports and usb | 7b20e56 release 1.1; known issues 7 and 8 |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_jitter` 128 and 1,518-byte frames on four ports, jitter delays 1, 13 and 100 us: 4.40 us worst beyond the delay over 60 checked frames; `r10_latency` (jitter delay 0): 3.68 us over 12 frames; `same_context_line_rate`: one pseudowire from all four network ports back to back, 1.73 us over 4 frames; `latency_under_load` (outside CI): 3.56 us worst over 32 frames with four network ports at line rate; budget 3.77 and 4.90 us with a jitter delay, 5.08 us under load (known issue 21) | 7b20e56 release 1.1; `latency_under_load` at 998c5a3, `runs/19-release-1.1.md`; `doc/budgets.rst` |
-| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 227 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.85 us mean and 2.18 us worst from last byte in to first byte out; 8,883 s of simulation at 133.5 us of traffic per second | 7b20e56 `make test-full`, release 1.1 |
-| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | both_directions and return_headers pass with every pin delay at its minimum and at its maximum | 7b20e56 `make test-corners`, release 1.1 |
-| Protocol models | met | context protocol 10,449,282 states in 57 s, engine pipeline with the forced grant and the room rule of verdicts and allocations 10,358,331 states in 58 s, on every core, no counterexample | 7b20e56 `make model`, release 1.1 |
-| Every pin with its site and I/O standard | met | 319 pins, `make pins` | every CI run |
-| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 7b20e56 `make xcheck`, release 1.1; again at 6abbbe4 |
-| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,050 LUT4, 30,810 FF, 173 DP16KD, 40 DELAYF as mapped), every port used | 6abbbe4 `make netlist-smoke`; 7b20e56 at release 1.1 |
-| Line coverage of the RTL by the testbench, 90% | met | 97.6%, 3,488 of 3,575 lines, 69 cases | 6abbbe4 `make coverage`; 96.4% at release 1.1 |
-| Planted faults caught by CI, one of them in the flow | met | 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI, the engine's 15 planted faults (`tests/unit/engine/mutants.sh`) and the memory path's 7 (`tests/unit/memory/mutants.sh`) all caught | 7b20e56 release 1.1; the engine's and the memory path's at 7b20e56's RTL, `runs/19-release-1.1.md` |
-| Model tests, unit testbenches, testbench self-test, flow self-test | met | 276 model tests, 303 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY and loopback checks, 31 flow cases | 7b20e56 release 1.1 |
-| CI | met | 17 passed, 0 failed, 13 min 41 s in a fresh clone with an empty HOME, beside the release's netlist smoke test and full-length run; the short set 395 s at 8 at once, the unit tests 324 s beside it, synthesis and pack 818 s in the background; 17 passed, 0 failed in 13 min 2 s at d19d9b1 (this status) on a quiet machine | 7b20e56 and d19d9b1 CI dry runs, `runs/19-release-1.1.md` |
+| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 54,365 TRELLIS_COMB and 30,607 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 2a0ae3d `make pack`, release 1.2 |
+| Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 2a0ae3d, release 1.2 |
+| SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 2a0ae3d, release 1.2 |
+| Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 2a0ae3d, release 1.2 |
+| Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 2a0ae3d `make test-corners` and `make ci`, release 1.2 |
+| One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 2a0ae3d, release 1.2 (every `make test-model`) |
+| Latency bound at most 4.8 us on paper under full ingress load (row B5) | met on paper | recount in `doc/budgets.rst` (Latency): 5.22 us for 1,518 bytes with a jitter delay at release 1.1, 4.52 us now, with aged scanner requests and follow-ons, a transmit start of 48 words and one read burst in flight per egress reader; seven or more release chains at once are outside the count (known issue 21) | `doc/budgets.rst` |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames, 6.87 us on the release 1.1 RTL; `latency_jitter` (1,518 and 128-byte frames, jitter delays 1, 13 and 100 us) 4.08 us over 60 frames; `r10_latency` (jitter delay 0) 3.36 us over 12; `same_context_line_rate` 1.73 us over 4; `latency_under_load` (outside CI) 2.96 us worst over 31 frames with four network ports at line rate | 2a0ae3d, release 1.2 |
+| Image closed with the bring-up logic: every clock with hold on the committed seed and one of three others, all four reported | met | seeds 3 (committed) and 2 meet every clock and hold: clk_sram 155.13 and 163.51 MHz, clk_core 52.90 and 52.38, clk_tx 136.63 and 145.48, every receive clock 141.28 and 146.03 MHz or more, usb_clk 81.79 and 81.09; seeds 1 and 4 miss clk_sram at 146.74 and 145.45 MHz (known issue 3); worst hold slack 0.327 ns on every seed (a FIFO block RAM address); router2, `--placer static` | 2a0ae3d `make pnr-seeds`, release 1.2; known issue 3 |
+| Every crossing listed, synchronized and bounded in routed delay | met | 4,801 rows on seed 3 followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` by cells and clock pair and within the shorter period, the phase-step handshake and the delay offsets among them; longest 6.68 ns (usb_clk to clk_core, 16.67 ns bound), 4.89 ns (clk_core to clk_tx, 8 ns) and 3.69 ns (clk_core to clk_sram, 6.67 ns) | 2a0ae3d, release 1.2 |
+| No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.61 ns (buffer to engine, seed 1) and 5.89 ns (reader to buffer, seed 1) against worst clk_core paths of 18.51 to 19.09 ns, which run from a reader's fetch count into the read path on all four seeds | 2a0ae3d `make reader-paths`, release 1.2 |
+| Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them | 2a0ae3d, release 1.2 |
+| Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 79.0 MHz (4,279 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 183.1 on clk_rx, host 102.2 (7,508), egress reader 85.8, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 2a0ae3d `make ooc`, release 1.2 |
+| Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 138 s, engine pipeline 6,775,264 states in 40 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 2a0ae3d `make model`, `make model-faults`, release 1.2 |
+| Bitstream packs | met | `ecppack --compress`, 1,520,754 bytes | 2a0ae3d seed 3, release 1.2 |
+| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 2a0ae3d `make test-corners`, release 1.2 |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | not finished | had reached 750 ms of its 1,184 ms of traffic with 0 errors, 633,255 frames into each network port, when this status was written (known issue 1); release 1.1 passed it at 7b20e56 with 0 errors in 8,883 s | 2a0ae3d `make test-full`, release 1.2 |
+| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.34 us after its clock returns; 721 frames and 235 counters as the model gives | 2a0ae3d `make test-release-cases`, release 1.2 |
+| Short top-level testbench against the reference model | met | 69 of 69 cases, both directions, the trace proof, every reset, the entropy label pair, bring-up and maintenance, 1,022 s at 8 at once beside the full-length run | 2a0ae3d `make ci`, release 1.2 |
+| Forced host grant: a context register access answered within the dummy byte under any traffic (review row E1) | met | `host_access_release_chains`: four release chains of 15 packets expire in one sweep while CTX_STATUS reads and CTX_CONFIG writes run back to back; longest register answer 16 core cycles against 36, host access at the engine 8, allocation 8 | 2a0ae3d, release 1.2 (short set) |
+| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 2a0ae3d, release 1.2 (short set) |
+| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 2a0ae3d, release 1.2 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`, `reset_core_mid_traffic` (a 10 us board reset with traffic in both directions; a write already at the SRAM pins gets its data); first cycle placed at the pins for every receive port and the core, and checked in the design for the attachment transmit ports and usb | 2a0ae3d, release 1.2 (short set); known issues 7 and 8 |
+| Entropy label pair (RFC 6790) in the label-stack walk | built | specified in `doc/specification.rst` (Label-stack walk) and `doc/interface.rst`, modelled, built in the classifier; cases `entropy_positions`, `entropy_malformed`, `entropy_line_rate`, `entropy_min_burst`, `runt_in_header` in the short set and the pair on a share of every network port's frames in the full-length case; planted fault 7 in the walk's entropy step and 8 elsewhere in the walk | 2a0ae3d, release 1.2 |
+| Classifier growth with the pair, at most a tenth | met | 1,282 LUT4 each against 1,200 at 674ea27 (6.8%), 852 FF against 817, both at seed 1 with the same script and settings | 674ea27 and 7b20e56, `runs/19-release-1.1.md` |
+| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 2a0ae3d `make xcheck`, release 1.2 |
+| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,384 LUT4, 31,015 FF, 173 DP16KD, 40 DELAYF as mapped), every port used, in the run by hand beside the release; the release's own run was still building its testbench at this status | 2a0ae3d `make netlist-smoke` by hand in the release's build folder |
+| Line coverage of the RTL by the testbench, 90% | met | 97.6%, 3,530 of 3,617 lines, 69 cases | 2a0ae3d `make coverage`, release 1.2 |
+| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 2a0ae3d `make ci` and `make unit-mutants`, release 1.2 |
+| Model tests, unit testbenches, testbench self-test, flow self-test | met | 325 model tests, 330 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, 31 flow cases | 2a0ae3d `make ci`, release 1.2 |
+| Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
+| CI under 20 minutes | open | not measured on this commit; the CI of the previous landing (51a3fc9) passed 17 of 17 in 1,469 s. The short set now runs longest first with the cores less four at once and the testbench self-test beside it; in `make release` the short set took 1,022 s at 8 at once beside the full-length run, against 1,163 s in the dry run of 576cd4c | 51a3fc9 landing CI; 2a0ae3d `make ci`, release 1.2 |
 
 ## Known issues
 
-1. Release 1.2 is not made. `make release` has not run on the bring-up work, so the full-length run has not run on it, and the other checks ran one by one at the commits that the status names (`runs/20-bring-up-and-latency.md`), not from an empty build folder at one commit. `make release` now runs every case outside CI (`tests/cases/release.list`, checked by a model test that fails on a case folder in no list), the full memory test, the planted faults of the protocol models and `make reader-paths`. Release 1.1's `make release` at 7b20e56 passed every part; release 1.0 (99d1cea) ended with an error because `make ooc` failed on the engine there (64.9 MHz against 66.7).
+1. Release 1.2 is not made. `make release` ran on 2a0ae3d from an empty build folder, from 03:59 UTC, with every case outside CI (`tests/cases/release.list`), the bring-up case at both pin-delay corners, the full memory test, the planted faults of the protocol models and of the engine's and memory path's unit tests, and `make reader-paths`. Every part that had ended when this status was written passed. The full-length run ran at about half of release 1.1's speed beside the other checks and had reached 750 ms of its 1,184 ms of traffic with 0 errors by then, so its end is not part of this record and no tag is set. A first `make release`, on ad16561, was stopped after its CI part because place and route at that commit (run I) met the bar on one seed only. Test-release-cases, the netlist smoke test, the four-state run and coverage also ran once by hand in the same build folder beside the release and passed, with the same figures as the release's own runs where those had ended; the release's own netlist smoke test was still building its testbench. Release 1.1's `make release` at 7b20e56 passed every part.
 2. The full-length run passed at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
-3. Place and route at 592abed (run A): seed 3, the committed seed, meets every clock, hold and crossing, with clk_sram at 151.68 MHz (1.1% margin) and clk_core at 52.32 MHz. Seeds 1, 2 and 4 miss clk_sram at 138.91, 148.90 and 131.39 MHz, so the bar of the committed seed and one of three others is not met. Their worst paths are the SRAM controller's own read issue (to_read, next_take, issue_read) with 5.4 to 6.5 ns of routing, in floorplan regions whose cells the memory test units doubled; release 1.1 reached 152.53 to 171.38 MHz there. Leaving the test units free of the regions (run B) missed clk_sram on every seed, and regions of their own (runs C and D) stopped the placer's legalisation, so the floorplan is that of run A (`runs/20-bring-up-and-latency.md`). At release 1.1 seed 2 missed clk_rx[1] on one net of the receive port's write-data path (`rtl/mac/pwe_rx_port.sv` line 247), and a first run of this work missed clk_rx[0] on seed 3 by 0.11 MHz on the same path. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
+3. Place and route at 2a0ae3d (run J of `runs/21-closure-and-release-1.2.md`): seeds 3 (the committed seed) and 2 meet every clock, hold and crossing, and seeds 1 and 4 miss clk_sram at 146.74 and 145.45 MHz. clk_sram keeps 3.4% on the committed seed, so its margin is thin. Its worst paths now have two or three LUTs and 6 to 7 ns of routing in the SRAM floorplan regions, which the memory test units filled, and the next step is fewer cells there (the test unit's compare and failure registers hold about 300 flip-flops). The side SRAM regions were widened from 14 to 17 columns, because the placer could not legalise them, and overlap the corners of `port_left_1` and `port_right_1`. The receive port's write-data path, which missed at release 1.1 and in the first run of the bring-up work, takes registered count flags now and met on every seed of runs I and J. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
 4. The sequence engine reaches 79.0 MHz out of context against 66.7 at ead8b1b and takes 4,279 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 6. Units are larger than the plan: the host 6,496 LUTs and 10 block RAMs against 3,000 and 5, the return direction 8,415 LUTs and 22 block RAMs against 6,000 and 12, and the release unit 32 block RAMs against 8. The design uses 173 of 208 block RAMs against 122 planned. The resource table in `doc/budgets.rst` gives the reasons.
@@ -175,15 +172,18 @@ open.
 17. Return direction: when several attachment ports overload one network port, part of the excess is dropped at the attachment receive FIFO (MAC counter 4) instead of being refused by the encapsulator (counter 6), and a frame waiting for a busy network port holds back its port's later frames for other network ports (review rows W1 and W2). Every return field of a frame is taken in the cycle of its frame end (`return_field_writes`), so a host write never gives a frame a mix of old and new fields. The model refuses a case in which a host write may land within its latency bounds of a frame end that reads what it changes. Writes made while an ended frame waits for its network port are tested in the return unit testbench (`header_at_frame_end`, `config_at_frame_end`), and a write in the very cycle of a frame end is tested nowhere.
 18. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
 19. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. Every bound is now counted from the RTL (`doc/budgets.rst`, Model bounds), with these exceptions. The allocation bound keeps the 28 cycles counted when an allocation also waited for follow-on room, 4 more than the 24 counted now. The return direction's admission bound is 0.34 us in the model against 0.58 us counted, because the window analysis of the return direction adds the greatest value to every frame of a chain, and with 0.58 us it can no longer show that a 128-byte stream at line rate leaves the frame buffer room (`r6_return_overload` is then rejected); a take that waits behind more than one other table user is outside the model's bounds. The room of a paused attachment port is 1,216 words in the model against 1,220 counted: with 1,220 the nominal run of `min_burst_drop` puts two contexts on a paused port in another order, which the RTL does not give, while no corner run marks the case ambiguous, so the ambiguity check does not cover a frame that ends within a few words of the room. The counts of the return direction were confirmed in a simulation of those units alone at one clock phase, the others are read from the RTL. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75. The model does not know that the egress reader takes no release entry while eight taken frames wait behind the one it writes, so a paused port holding more than nine frames past its FIFO can differ from the model, and the encapsulator keeps up only with frames of 128 bytes and more at line rate or shorter frames at least 0.84 us apart, which the model does not show for longer bursts of 64-byte frames.
-20. The engine pipeline model runs at 2 slots per context and a follow-on queue of 2 counted entries plus 2 extra, so that it ends within its time limit; with 3 slots it passed 26 M states in 560 s without ending. Cover properties show that it reaches every descriptor forwarding path, through a scrub behind the commit that fills its slot, and a full follow-on queue, and `make model-faults` catches faults planted in those paths and in stage A's room check. At that size it never reaches the limit of seven claims that an aged scanner request may use, and neither does the engine unit test: a fault that lets the request ignore that limit was caught by neither, so the limit is checked by no test. The context protocol model checks that a head held in maintenance is released after the bit clears only as the absence of a deadlock, because rumur's liveness proof did not end in 10 minutes. The context protocol model took 281 s on 6 threads beside place and route, near its 300 s limit, and 177 s on 15 threads.
-21. The latency bound is counted in the Budgets guide (Latency) with every event class that can be served ahead of a scanner request and of its releasing follow-on: at most 4.52 us beyond the jitter delay for every row under four network ports of good or late 128-byte frames. The count assumes load contexts with a jitter delay of 0, at most one frame per port in a wait, and fewer than seven follow-on claims when an aged request comes (known issue 20). `latency_worst_case` lines the deadline up with the worst point of the sweep on the assumption that case time zero is core edge 8 and that a commit comes 340 ns after the last byte in; if a change moves the commit by more than about six cycles the worst point falls outside its twelve rounds, and nothing in CI checks the alignment.
+20. The engine pipeline model runs at 2 slots per context and a follow-on queue of 2 counted entries plus 2 extra, so that it ends within its time limit; with 3 slots it passed 26 M states in 560 s without ending. Cover properties show that it reaches every descriptor forwarding path, through a scrub behind the commit that fills its slot, and a full follow-on queue, and `make model-faults` catches faults planted in those paths and in stage A's room check. At that size it never reaches the limit of seven claims that an aged scanner request may use. The engine unit test `scan_claim_limit` reaches it: twelve release chains started in one sweep hold an aged request at seven claims for 88 cycles and at eight (after a forced write) for 3, and the test fails on the limit planted one higher or one lower. A forced host access ahead of an aged request below seven claims happens there in one cycle only. The context protocol model checks that a head held in maintenance is released after the bit clears only as the absence of a deadlock, because rumur's liveness proof did not end in 10 minutes. The context protocol model took 281 s on 6 threads beside place and route, near its 300 s limit, and 177 s on 15 threads.
+21. The latency bound is counted in the Budgets guide (Latency) with every event class that can be served ahead of a scanner request and of its releasing follow-on: at most 4.52 us beyond the jitter delay for every row under four network ports of good or late 128-byte frames. The count assumes load contexts with a jitter delay of 0, at most one frame per port in a wait, and fewer than seven follow-on claims when an aged request comes. Seven or more release chains under way at once break that assumption: `scan_claim_limit` holds aged requests at seven claims while twelve chains run (known issue 20), and no latency case measures a frame behind such a sweep. `latency_worst_case` lines the deadline up with the worst point of the sweep on the assumption that case time zero is core edge 8 and that a commit comes 340 ns after the last byte in; if a change moves the commit by more than about six cycles the worst point falls outside its twelve rounds, and nothing in CI checks the alignment.
 22. The testbench's PLL model and `doc/clocks_resets.rst` both give clk_tx and clk_core zero phase against clk_sram, counting a coarse phase of the divider minus one as zero. The vendor documents read here do not settle whether the device follows that reading or counts CPHASE from a common start, and no board measurement has been made. The two readings differ by one CLKOP period for every output at once, so no figure of the design depends on it (Clocks and resets guide, Phase of the outputs).
 23. A board reset that lands in the setup window of the `clk_sram` edge that moves a write command into the SRAM I/O register can split the command from its data: the SRAM then writes an undriven word, or the data is driven on an idle bus. Outside that window a write that has reached the I/O register gets its data (0ffe498, `doc/clocks_resets.rst`, Resets). Neither outcome matters after a board reset, which makes the payload memory meaningless, and no test places a reset inside the window.
 24. SRAM clock phase at run time: the ECP5 sysCLOCK PLL usage guide does not settle the dynamic phase protocol. The image assumes that the static CLKOS3 CPHASE and FPHASE still set the start with `DPHASE_SOURCE` enabled, that PHASESEL 2'b10 selects CLKOS3, that PHASEDIR 0 delays the output, that the falling edge of PHASESTEP moves it by one eighth of the VCO period (0.167 ns) with 5 ns of pulse and setup, that PHASELOADREG is not needed, that 40 steps give the same waveform back and that the phase survives a loss of lock; a step in progress when lock is lost still finishes, and if the PLL ignored it the count would be off by one. It also assumes that the pipelined SRAMs take a stretched clock without a command, and it acknowledges a host step only after 10 us of settling, an assumed figure. A board measurement must time CLKOS3 against CLKOP after a few steps each way.
 25. RGMII receive delay at run time: the image assumes that a DELAYF in `SCLK_CENTERED` mode moves from its start as in `USER_DEFINED`, that LOADN returns it to that start, that DIRECTION 0 adds delay with the tap taken on the falling edge of MOVE, that CFLAG rises with the move that reaches tap 0 or 127, and 25 ps a tap. nextpnr 0.11.1 writes 39 taps for `SCLK_CENTERED`, while the testbench's DELAYF model starts at 35, so on the device the range would be -39 to +88 taps. The testbench's DELAYF cannot sample earlier, so at an earlier offset the PHY model spoils a nibble that misses the input register's window instead. CFLAG and the DELAYF control pins are not in the routed crossing report and are listed without report patterns. A board measurement must confirm these figures.
 26. The reference model does not predict reads of the new registers, which cases check with `check_read` and `poll` records, nor the effect of `phy_skew` and `sram_fault` on frames. It runs only the records after the barrier behind a sweep, and the checker leaves out the counters of a swept port.
 27. While aged scanner requests and aged follow-ons both keep coming, an allocation waiting behind every other source can be answered up to 1.12 us after its header, where the model keeps 0.56 us, the most that keeps 128-byte frames at line rate. A case that met more aged events at once than the model's bound could see the RTL answer later than every model draw.
-28. Memory idle is latched after the busy conditions have read 0 for 16 core cycles in a row, which rests on the engine pipeline and every hand-off between units showing their work within 16 cycles, and a test counts as running for 32 core cycles after its start, until the controller's own flag has crossed back. The controller's idle flag needs its inputs empty for 4 core cycles, a filter that is argued, not proven. A test start in a cycle with an abort ignores the abort, and a test started while a controller is not idle would drop its queued command, which only the host block's rule prevents.
-29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
+28. Memory idle is latched after the busy conditions have read 0 for 16 core cycles in a row, which rests on the engine pipeline and every hand-off between units showing their work within 16 cycles, and a test counts as running for 32 core cycles after its start, until the controller's own flag has crossed back. The controller's idle flag needs its inputs empty for 4 core cycles, a filter that is argued, not proven; the sram side now gathers its terms in three registers before the flag, one clk_sram cycle more inside that filter. A test start in a cycle with an abort ignores the abort, and a test started while a controller is not idle would drop its queued command, which only the host block's rule prevents.
+29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. The return queue's room check keeps 128 words in hand (96 at release 1.1), because its headroom is now a register of its own, so a stalled read path holds about 389 of 512 words. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write and is taken to fall inside the step; a build with `TB_BRINGUP_PROBES` shows it, and that build was not run.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
+32. CI took 1,469 s at the landing of 51a3fc9, over its 20-minute aim, and has not been timed since the short set was reordered and the testbench self-test moved beside it.
+33. The terms that were split into registers of their own to shorten paths (`fresh_limit`, the write stage's flags and the receive port's `tail_full` and `keep_room`) are checked against the terms they replace by simulation assertions in every unit and top-level run, not by a formal equivalence check. The return queue's headroom register and the idle terms gathered in three registers add a cycle of lag that the margin (128 words) and the idle filter are argued to cover.
+34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
