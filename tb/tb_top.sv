@@ -157,6 +157,15 @@ module tb_top;
   realtime board_reset_time [$];
   realtime board_reset_length [$];
 
+  // alignment checks of the engine's commits, the scanners' requests and
+  // the core edge at a case time, in file order
+  string   alignment_kind [$];
+  realtime alignment_time [$];
+  int      alignment_context [$];
+  int      alignment_value [$];
+  realtime alignment_tolerance [$];
+  int      alignment_line [$];
+
   realtime end_time = -1.0;
   bit      stimulus_loaded = 1'b0;
   bit      end_reached = 1'b0;
@@ -442,6 +451,29 @@ module tb_top;
             continue;
           end
           add_host("barrier", start, 0, 0, 0, 0, 0.0, 1'b0);
+        end
+        "check_commit", "check_request", "check_edge": begin
+          longint  check_fields [2] = '{0, 0};
+          realtime tolerance = 0.0;
+          bit      is_edge = fields[0] == "check_edge";
+          bit      good = fields.size() == (is_edge ? 3 : 5);
+          for (int i = 0; i < (is_edge ? 1 : 2) && good; i++)
+            good = parse_number(fields[i + 2], check_fields[i]);
+          if (good && !is_edge) good = parse_time(fields[4], tolerance);
+          if (!good || check_fields[0] < 0 || check_fields[1] < 0 ||
+              (!is_edge && (check_fields[0] > 511 || check_fields[1] > 65535))) begin
+            stimulus_fault(path, line_number, {"bad ", fields[0], " record"});
+            continue;
+          end
+`ifndef RTL_PROBES
+          stimulus_fault(path, line_number, {fields[0], " needs the RTL probes, which this build leaves out"});
+`endif
+          alignment_kind.push_back(fields[0]);
+          alignment_time.push_back(start);
+          alignment_context.push_back(is_edge ? 0 : int'(check_fields[0]));
+          alignment_value.push_back(int'(is_edge ? check_fields[0] : check_fields[1]));
+          alignment_tolerance.push_back(tolerance);
+          alignment_line.push_back(line_number);
         end
         "sram_fault": begin
           longint fault_fields [3];
@@ -1329,8 +1361,171 @@ module tb_top;
     $display("testbench: %0d cycles of host access behind follow-on events, %0d late answers",
              host_cycles_behind_follow_on, late_answers);
   endfunction
+
+  // alignment of commits, scanner requests and core edges
+  localparam realtime CORE_PERIOD = 20.0;
+
+  bit      alignment_done [];
+  bit      alignment_armed [];
+  int      alignment_offset [];
+
+  // Take a scanner request where the row evaluation queues it, because the
+  // arbiters behind the scanner hold it for as long as the engine is busy.
+  logic [3:0][3:0] scan_found;
+  logic [3:0][4:0] scan_row;
+
+  for (genvar s = 0; s < 4; s++) begin : scan_probe
+    assign scan_found[s] = dut.subsystem.scanner[s].sweep.c_request;
+    assign scan_row[s] = dut.subsystem.scanner[s].sweep.c_address;
+  end
+
+  function automatic string alignment_name(int i);
+    if (alignment_kind[i] == "check_edge")
+      return $sformatf("check_edge at %0.0f ns (line %0d)", alignment_time[i], alignment_line[i]);
+    return $sformatf("%s of context %0d sequence %0d at %0.0f ns (line %0d)", alignment_kind[i],
+                     alignment_context[i], alignment_value[i], alignment_time[i], alignment_line[i]);
+  endfunction
+
+  // judge one commit or request against its record
+  function automatic void alignment_seen(int i, realtime seen);
+    int offset = int'((seen - alignment_time[i]) / CORE_PERIOD);
+    alignment_done[i] = 1'b1;
+    alignment_offset[i] = offset;
+    if (observed_fd != 0)
+      $fdisplay(observed_fd, "%s %0.0f %0d %0d", alignment_kind[i], seen, alignment_context[i],
+                alignment_value[i]);
+    if (seen - alignment_time[i] > alignment_tolerance[i] ||
+        alignment_time[i] - seen > alignment_tolerance[i])
+      error("alignment", $sformatf("%s seen at %0.0f ns, %0d cycles off, beyond %0.0f ns",
+                                   alignment_name(i), seen, offset, alignment_tolerance[i]));
+    else
+      note("alignment", $sformatf("%s seen %0d cycles off", alignment_name(i), offset));
+  endfunction
+
+  initial begin : alignment
+    int      asked_context [4];
+    int      asked_sequence [4];
+    int      slot_sequence [int];
+    int      edge_number = -1;
+    longint  cycle = 0;
+    longint  zero = -1;
+    realtime last_time = 0.0;
+    int      last_edge = -1;
+    bit      core_running;
+    bit      committed;
+    int      commit_context;
+    int      commit_slot;
+    logic [3:0][3:0] found;
+    logic [3:0][4:0] row;
+    int      measured;
+    int      key;
+    realtime seen;
+    bit      late;
+    int      number;
+    realtime at;
+    wait (stimulus_loaded);
+    alignment_done = new[alignment_kind.size()];
+    alignment_armed = new[alignment_kind.size()];
+    alignment_offset = new[alignment_kind.size()];
+    if (alignment_kind.size() > 0) forever begin
+      @(negedge dut.subsystem.clk_core);
+      core_running = dut.subsystem.rst_core_n;
+
+      // A commit names its slot and not its sequence, so keep the sequence
+      // of every accepted allocation by slot, the answers first.
+      for (int p = 0; p < 4; p++) begin
+        if (dut.subsystem.engine.alloc_rsp_valid[p] &&
+            dut.subsystem.engine.alloc_rsp[p].outcome == pwe_pkg::ALLOC_ACCEPT)
+          slot_sequence[16 * asked_context[p] + int'(dut.subsystem.engine.alloc_rsp[p].slot)] =
+            asked_sequence[p];
+        if (dut.subsystem.engine.alloc_req_valid[p] && dut.subsystem.engine.alloc_req_ready[p]) begin
+          asked_context[p] = int'(dut.subsystem.engine.alloc_req[p].ctx);
+          asked_sequence[p] = int'(dut.subsystem.engine.alloc_req[p].seq);
+        end
+      end
+
+      // sample the commit and the scanner requests of this cycle
+      committed = dut.subsystem.engine.commit_valid && dut.subsystem.engine.commit_ready;
+      commit_context = int'(dut.subsystem.engine.commit.ctx);
+      commit_slot = int'(dut.subsystem.engine.commit.slot);
+      found = scan_found;
+      row = scan_row;
+
+      // count the edge that ends the cycle, 0 being the first out of reset
+      @(posedge dut.subsystem.clk_core);
+      cycle++;
+      edge_number = core_running ? edge_number + 1 : -1;
+
+      // An edge at exactly case time zero can run ahead of the main
+      // sequence that starts the case, so take the last edge if it was.
+      if (zero < 0 && started) zero = last_time >= time_zero ? cycle - 1 : cycle;
+
+      // time the cycle in whole periods from the edge at case time zero
+      seen = (cycle - zero) * CORE_PERIOD;
+
+      if (zero >= 0) foreach (alignment_kind[i]) begin
+        if (alignment_done[i]) continue;
+        case (alignment_kind[i])
+          "check_edge":
+            if (seen >= alignment_time[i]) begin
+              late = seen - CORE_PERIOD >= alignment_time[i];
+              number = late ? last_edge : edge_number;
+              at = late ? seen - CORE_PERIOD : seen;
+              alignment_done[i] = 1'b1;
+              alignment_offset[i] = number - alignment_value[i];
+              if (observed_fd != 0) $fdisplay(observed_fd, "check_edge %0.0f %0d", at, number);
+              if (number != alignment_value[i])
+                error("alignment", $sformatf("%s found core edge %0d after the core reset, expected %0d",
+                                             alignment_name(i), number, alignment_value[i]));
+              else
+                note("alignment", $sformatf("case time %0.0f ns is core edge %0d after the core reset",
+                                            at, number));
+            end
+          "check_commit", "check_request": begin
+            measured = alignment_context[i];
+            key = 16 * commit_context + commit_slot;
+            if (committed && commit_context == measured && slot_sequence.exists(key) &&
+                slot_sequence[key] == alignment_value[i]) begin
+              if (alignment_kind[i] == "check_commit") alignment_seen(i, seen);
+              else alignment_armed[i] = 1'b1;
+            end else if (alignment_armed[i] && found[measured % 4][measured / 4 % 4] &&
+                         int'(row[measured % 4]) == measured / 16) begin
+              alignment_seen(i, seen);
+            end
+          end
+          default: ;
+        endcase
+      end
+      last_time = $realtime;
+      last_edge = edge_number;
+    end
+  end
+
+  // fail every check that saw nothing, and print the spread of the offsets
+  function automatic void report_alignment();
+    string kinds [3] = '{"check_edge", "check_commit", "check_request"};
+    foreach (alignment_kind[i])
+      if (!alignment_done[i]) error("alignment", $sformatf("%s never seen", alignment_name(i)));
+    foreach (kinds[k]) begin
+      int count = 0;
+      int low = 0;
+      int high = 0;
+      foreach (alignment_kind[i]) begin
+        if (alignment_kind[i] != kinds[k] || !alignment_done[i]) continue;
+        if (count == 0 || alignment_offset[i] < low) low = alignment_offset[i];
+        if (count == 0 || alignment_offset[i] > high) high = alignment_offset[i];
+        count++;
+      end
+      if (count > 0)
+        $display("testbench: %0d %s records seen, offsets %0d to %0d cycles", count, kinds[k],
+                 low, high);
+    end
+  endfunction
 `else
   function automatic void report_waits();
+  endfunction
+
+  function automatic void report_alignment();
   endfunction
 `endif
 
@@ -1353,6 +1548,7 @@ module tb_top;
       $display("testbench: %0d host accesses, MISO stable %0.1f ns before a sampling edge at least",
                host.accesses, host.miso_margin);
     report_waits();
+    report_alignment();
     flush_usb();
     write_digests();
     $display("testbench: %0d errors", error_count);

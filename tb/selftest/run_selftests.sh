@@ -157,6 +157,24 @@ for turnaround in 2 0; do
   fi
 done
 
+# The alignment checks watch the engine, so a build without the RTL probes
+# must refuse them rather than pass them unseen.
+if [ -x "$out/loopback_2/obj/tb_top" ]; then
+  mkdir -p "$out/alignment_case"
+  cp "$out/loopback_case/expect.txt" "$out/alignment_case/"
+  { cat "$out/loopback_case/stimulus.txt"; echo "check_commit 20000 5 2 40"; } \
+    > "$out/alignment_case/stimulus.txt"
+  "$out/loopback_2/obj/tb_top" +case_dir="$out/alignment_case" \
+    +observed="$out/alignment.observed.txt" +verilator+rand+reset+2 +settle_ns=0 \
+    > "$out/alignment.log" 2>&1
+  status=$?
+  grep -m 1 'needs the RTL probes' "$out/alignment.log" || status=0
+  result "loopback refusing check_commit without the RTL probes" fail $status
+else
+  echo "selftest: loopback_2 was not built, so the refusal of check_commit is not run"
+  failed=1
+fi
+
 if [ $failed -ne 0 ]; then
   echo "selftest: FAIL"
   exit 1
