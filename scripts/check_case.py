@@ -33,9 +33,11 @@ FIELD_NAMES = ("context", "slot", "sequence", "port", "detail")
 # records after the last barrier, because the bring-up before it has no
 # traffic that the model must know of.
 TESTBENCH_RECORDS = ("poll", "check_read", "phase_sweep", "delay_sweep", "sram_fault",
-                     "phy_skew", "barrier")
+                     "phy_skew", "barrier", "check_commit", "check_request", "check_edge")
 EXPECT_RECORDS = ("phase_window_expect", "delay_window_expect", "lane_fault")
-OBSERVED_RECORDS = ("poll", "check_read", "phase_window", "delay_window", "corner")
+ALIGNMENT_RECORDS = ("check_commit", "check_request", "check_edge")
+OBSERVED_RECORDS = ("poll", "check_read", "phase_window", "delay_window",
+                    "corner") + ALIGNMENT_RECORDS
 CORNERS = ("middle", "minimum", "maximum")
 
 # MEM_TEST registers of device d at 0x000200 + 32 d
@@ -225,9 +227,51 @@ def check_lane_faults(report, bringup):
             report.note(f"device {device} reports lanes {lanes:09x} first failing at {first:#07x}")
 
 
+def check_alignment(report, bringup):
+    """commit, request and core edge of each alignment record against its result"""
+    asked = [(number, fields) for number, fields in bringup.stimulus
+             if fields[0] in ALIGNMENT_RECORDS]
+    if not asked:
+        return
+    results = {}
+    for line, fields in bringup.observed:
+        if fields[0] in ALIGNMENT_RECORDS:
+            key = (fields[0],) if fields[0] == "check_edge" else tuple(fields[:1] + fields[2:4])
+            results.setdefault(key, deque()).append((line, fields))
+    offsets = {kind: [] for kind in ALIGNMENT_RECORDS}
+    for number, fields in asked:
+        kind = fields[0]
+        key = (kind,) if kind == "check_edge" else tuple(fields[:1] + fields[2:4])
+        if not results.get(key):
+            report.fail(f"stimulus line {number}: {' '.join(fields)} has no result")
+            continue
+        line, result = results[key].popleft()
+        expected, seen = float(fields[1]), float(result[1])
+        if kind == "check_edge":
+            edge = int(result[2], 0)
+            offsets[kind].append(edge - int(fields[2], 0))
+            if edge != int(fields[2], 0):
+                report.fail(f"observed line {line}: case time {seen:.0f} ns is core edge {edge} "
+                            f"after the core reset, the case assumes edge {fields[2]}")
+            continue
+        offset = seen - expected
+        offsets[kind].append(round(offset / c.CORE_CYCLE_NS))
+        if abs(offset) > float(fields[4]):
+            report.fail(f"observed line {line}: {kind} of context {fields[2]} sequence "
+                        f"{fields[3]} at {seen:.0f} ns, expected at {expected:.0f} ns within "
+                        f"{float(fields[4]):.0f} ns")
+    for key, left in results.items():
+        for line, _ in left:
+            report.fail(f"observed line {line}: {key[0]} result without its record")
+    summary = [f"{len(values)} {kind} offsets {min(values)} to {max(values)} cycles"
+               for kind, values in offsets.items() if values]
+    report.note("alignment: " + (", ".join(summary) or "no results"))
+
+
 def check_bringup(report, bringup):
     check_host_records(report, bringup)
     check_lane_faults(report, bringup)
+    check_alignment(report, bringup)
     sweeps = bringup.of(bringup.stimulus, "phase_sweep") + bringup.of(bringup.stimulus, "delay_sweep")
     if not sweeps:
         return

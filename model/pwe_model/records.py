@@ -82,11 +82,12 @@ STIMULUS_FIELDS = {
     "att_stream": (6, 6), "board_reset": (3, 3),
     "poll": (6, 6), "check_read": (5, 5), "phase_sweep": (3, 3), "delay_sweep": (4, 4),
     "sram_fault": (6, 6), "phy_skew": (4, 4), "barrier": (2, 2),
+    "check_commit": (5, 5), "check_request": (5, 5), "check_edge": (3, 3),
 }
 
 # Records that the testbench carries out and the model does not predict
 BRING_UP_RECORDS = ("poll", "check_read", "phase_sweep", "delay_sweep", "sram_fault", "phy_skew",
-                    "barrier")
+                    "barrier", "check_commit", "check_request", "check_edge")
 
 
 def parse_stimulus_line(text, number):
@@ -168,6 +169,14 @@ def parse_stimulus_line(text, number):
             record.value = parse_number(fields[4])
             if kind == "poll":
                 record.timeout = parse_time(fields[5])
+        elif kind in ("check_commit", "check_request"):
+            record.context_first = parse_number(fields[2])
+            record.value = parse_number(fields[3])
+            record.timeout = parse_time(fields[4])
+            if not 0 <= record.context_first < c.CONTEXTS or not 0 <= record.value <= 0xFFFF:
+                raise RecordError("context or sequence out of range")
+        elif kind == "check_edge":
+            record.count = parse_number(fields[2])
         elif kind == "phase_sweep":
             record.count = parse_number(fields[2])
         elif kind == "delay_sweep":
@@ -339,6 +348,7 @@ class Observed:
     digests: dict = field(default_factory=dict)
     polls: list = field(default_factory=list)
     windows: list = field(default_factory=list)
+    alignments: list = field(default_factory=list)
 
 
 def read_observed(path):
@@ -369,6 +379,12 @@ def read_observed(path):
             elif kind in ("poll", "check_read") and len(fields) == 4:
                 observed.polls.append((kind, parse_time(fields[1]), parse_number(fields[2]),
                                        parse_number(fields[3]), number))
+            elif kind in ("check_commit", "check_request") and len(fields) == 4:
+                observed.alignments.append((kind, parse_time(fields[1]), parse_number(fields[2]),
+                                            parse_number(fields[3]), number))
+            elif kind == "check_edge" and len(fields) == 3:
+                observed.alignments.append((kind, parse_time(fields[1]), 0, parse_number(fields[2]),
+                                            number))
             elif kind == "phase_window" and len(fields) == 4:
                 observed.windows.append((kind, None) + tuple(parse_signed(f) for f in fields[1:]))
             elif kind == "delay_window" and len(fields) == 7:
