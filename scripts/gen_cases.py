@@ -602,6 +602,13 @@ WORST_ROUNDS = 12           # rows either side of the worst, each with its own c
 WORST_SPACING = 64 * US     # a multiple of 16 us, where the timer steps and the sweep repeat
 WORST_CHAIN = 12            # present packets behind each missing chain head
 WORST_LIMIT_NS = 4800
+WORST_SEQUENCE = 2          # sequence of each measured frame, after one that synchronizes
+
+# The testbench checks each measured commit and the row evaluation that
+# requests its release against the times assumed here, and the core edge at
+# case time zero. Two cycles either way catch a drift long before it moves
+# the worst point out of the twelve rounds, which takes about six.
+WORST_TOLERANCE_NS = 2 * c.CORE_CYCLE_NS
 LONG_PAYLOAD = 1518 - 26
 SHORT_PAYLOAD = 102
 
@@ -667,6 +674,9 @@ def case_latency_worst_case(builder, rng):
     worst_row = (reach - 1 - SWEEP_FIRST_EDGE) % c.SWEEP_ROWS
     rows = [(worst_row + index - WORST_ROUNDS // 2) % c.SWEEP_ROWS for index in range(WORST_ROUNDS)]
 
+    # check the core edge at case time zero
+    builder.raw(0, f"check_edge 0 {CASE_ZERO_EDGE}")
+
     # One measured context in each of those rows, all in scanner 0 and each
     # on the attachment port of its row number. Chain, good and late
     # contexts sit in the other scanners.
@@ -702,7 +712,14 @@ def case_latency_worst_case(builder, rng):
         port = row % c.ATT_PORTS
         busy = [other for other in range(c.ATT_PORTS) if other != port]
         offset = round_index * WORST_SPACING // c.CORE_CYCLE_NS
-        request = time_of(evaluation_edge(row, reach + offset) + SCAN_PATH_EDGES)
+        evaluation = evaluation_edge(row, reach + offset)
+        request = time_of(evaluation + SCAN_PATH_EDGES)
+
+        # check the commit and the row evaluation that this round is timed from
+        commit = time_of(edge_of(last_in + WORST_COMMIT_NS))
+        for kind, time in (("check_commit", commit), ("check_request", time_of(evaluation))):
+            builder.raw(time, f"{kind} {format_time(time)} {measured[row]} {WORST_SEQUENCE} "
+                              f"{format_time(WORST_TOLERANCE_NS)}")
 
         # fill each busy port's chain, clear of the measured frame's end
         for other in busy:
@@ -712,7 +729,8 @@ def case_latency_worst_case(builder, rng):
                 time = builder.pw(other, context, sequence, SHORT_PAYLOAD, time=time)[1] + gap
 
         # measured frame on the network port of its own number
-        builder.pw(port, measured[row], 2, LONG_PAYLOAD, time=last_in - frame_wire(LONG_PAYLOAD))
+        builder.pw(port, measured[row], WORST_SEQUENCE, LONG_PAYLOAD,
+                   time=last_in - frame_wire(LONG_PAYLOAD))
 
         # Start the three chains about 10 cycles before the request, each
         # behind a long missing head that fills its reader's bursts.

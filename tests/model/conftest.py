@@ -55,3 +55,15 @@ def start(builder, gap=US):
 
 def settle(builder, port, gap=4 * US):
     builder.wait(port, builder.free(port) + gap)
+
+
+def on_time(stimulus_lines):
+    """results of the alignment records, each seen exactly when its record expects it"""
+    lines = []
+    for _, text in stimulus_lines:
+        fields = text.split(" ")
+        if fields[0] in ("check_commit", "check_request"):
+            lines.append(" ".join(fields[:4]))
+        elif fields[0] == "check_edge":
+            lines.append(" ".join(fields[:3]))
+    return lines

@@ -7,9 +7,10 @@ import sys
 
 import pytest
 
-from conftest import ROOT
+from conftest import ROOT, on_time
 from pwe_model import constants as c
 from pwe_model.case import observed_lines, run_case
+from pwe_model.records import read_lines
 
 CHECKER = os.path.join(ROOT, "scripts", "check_case.py")
 CASE = os.path.join(ROOT, "tests", "cases", "latency_worst_case")
@@ -21,7 +22,7 @@ LATENCY_NS = 4300
 
 @pytest.fixture(scope="module")
 def worst_case(tmp_path_factory):
-    """the committed case and an observation of its nominal run with every checked frame late"""
+    """the committed case, observed with every checked frame late and every commit on time"""
     outcome = run_case(os.path.join(CASE, "stimulus.txt"))
     assert outcome.valid, outcome.problems()
     late = {}
@@ -37,6 +38,7 @@ def worst_case(tmp_path_factory):
         if fields[0] == "att_frame" and (int(fields[1]), fields[3]) in late:
             fields[2] = f"{late[(int(fields[1]), fields[3])]:.0f}"
         lines.append(" ".join(fields))
+    lines += on_time(read_lines(os.path.join(CASE, "stimulus.txt")))
     folder = tmp_path_factory.mktemp("worst")
     observed = folder / "observed.txt"
     observed.write_text("\n".join(lines) + "\n")
