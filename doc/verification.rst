@@ -205,6 +205,12 @@ Times are nanoseconds of simulation time after the testbench has released
      - the receive data and control of MAC lag its RXC by PS picoseconds from T, up to 1,000 either way
    * - ``barrier T``
      - the testbench checks that every host record before it is done by T, and writes an ``error`` record otherwise
+   * - ``check_commit T CONTEXT SEQUENCE TOLERANCE``
+     - the engine takes the commit of packet SEQUENCE of CONTEXT in the core cycle that ends at T, within TOLERANCE ns, and the testbench writes an ``error`` record otherwise or if it never comes. It needs a build with ``RTL_PROBES``, see `Worst sweep point`_
+   * - ``check_request T CONTEXT SEQUENCE TOLERANCE``
+     - after that commit, the scanner of CONTEXT first finds the head due and queues its request in the cycle that ends at T, within TOLERANCE ns. It needs ``RTL_PROBES``
+   * - ``check_edge T EDGE``
+     - the first core clock edge at or after T is edge EDGE after the core reset, an ``error`` record otherwise. It needs ``RTL_PROBES``
 
 The testbench places a ``release`` access from the design's own reset. For
 a receive port it waits for the port's reset request in the core
@@ -305,6 +311,10 @@ leaves the PHY at T + (8 + *n* + 4) x 8 ns.
      - result of a delay sweep in taps, a limit flag set where CFLAG stopped that side
    * - ``corner NAME``
      - pin delay corner of the build, written when the case has a sweep
+   * - ``check_commit T CONTEXT SEQUENCE``, ``check_request T CONTEXT SEQUENCE``
+     - the core edge that ended the cycle of the commit or of the row evaluation, in whole core periods from case time zero
+   * - ``check_edge T EDGE``
+     - the core edge found at T, counted from the core reset
 
 Host answers and engine waits
 -----------------------------
@@ -365,14 +375,15 @@ phase is fixed from reset. The four scanners and the release timer leave
 reset in the same core cycle. A scanner first clears its 32 shadow rows,
 one per cycle, and then issues one row per cycle, so row *a* (contexts
 16 *a* to 16 *a* + 15) is evaluated in the cycle that ends at core edge
-2 + *a* + 32 *n*, counted from the first edge after the core reset. The
-sweep only slips if a bank queue holds two requests, which an engine that
-takes an aged request within a few cycles never lets happen. Case time zero
-is core edge 8. The timer steps 16 times in every 50 cycles, in a pattern
-that restarts with each microsecond, and a head committed in a cycle whose
-timer value is *t* is due once the timer reaches *t* + 16 *D* + 1 for a
-delay of *D* µs. The worst point is a row evaluated in the cycle before
-that, because the request then waits a whole sweep.
+2 + *a* + 32 *n*. Edge 0 is the first edge at which the core is out of
+reset, which is the scanners' first clear step. The sweep only slips if a
+bank queue holds two requests, which an engine that takes an aged request
+within a few cycles never lets happen. Case time zero is core edge 8. The
+timer steps 16 times in every 50 cycles, in a pattern that restarts with
+each microsecond, and a head committed in a cycle whose timer value is *t*
+is due once the timer reaches *t* + 16 *D* + 1 for a delay of *D* µs. The
+worst point is a row evaluated in the cycle before that, because the
+request then waits a whole sweep.
 
 The generator computes the timer and the sweep cycle by cycle
 (``timer_at``, ``reach_edge`` and ``evaluation_edge`` in
@@ -385,8 +396,47 @@ round. The seventh round then meets the worst point, and one of the twelve
 still does if the commit moves by up to six cycles. The chain heads and the
 load frames of each round are placed from the request cycle of its own
 row, with the scanner's request offered to the engine 3 cycles after the
-evaluation. If a change moves the commit latency further, you correct
-``WORST_COMMIT_NS`` and regenerate the case.
+evaluation.
+
+The case checks these assumptions in every run. The generator writes
+``check_edge 0 8`` and, for each measured frame, a ``check_commit`` record
+with the commit cycle that it assumed and a ``check_request`` record with
+the cycle in which it expects the frame's row to be evaluated with the head
+due. The testbench follows each packet from its allocation, whose answer
+names the slot, to the engine's commit handshake. It takes the request
+where the scanner queues it, because the arbiters behind the scanner can
+hold a request for several cycles while the engine serves the load. Its
+times are whole core periods from the edge at case time zero. A commit or
+an evaluation more than 40 ns (two cycles) away from its record, or one
+never seen, is an ``error`` record and fails the case. Two cycles is a third
+of the drift that moves the worst point out of the twelve rounds. An
+evaluation that misses its record by a whole sweep (32 cycles) shows that
+the deadline has moved by a timer step.
+
+The core edge at case time zero is checked directly and exactly by
+``check_edge``, because the evaluation check would let a shift of one or
+two edges pass inside its tolerance. The evaluation check covers the rest
+of the sweep phase: the clear length, the scanner pipeline and any slip.
+The testbench prints each offset as it is seen and their spread at the end.
+The checker compares the results with the records again, fails a record
+without a result, and prints the spread.
+
+The three records need the probes, so a build without ``RTL_PROBES`` (the
+netlist smoke test) rejects the case files with an error instead of
+skipping the checks. The testbench's self-test runs the stand-in top,
+which is built without probes, on a case with a ``check_commit`` record and
+passes only if the case is rejected.
+
+In the run of ``runs/22-latency-alignment-check.md`` every commit and every
+evaluation of the case was seen on its record's cycle, and case time zero
+was core edge 8. A copy of the case written with ``WORST_COMMIT_NS`` 200 ns
+(10 cycles) later failed every ``check_commit`` record 10 cycles early and
+seven ``check_request`` records a sweep early, and
+``tests/model/test_alignment.py`` repeats that disagreement on the checker.
+If the case fails on these errors after a change, you set
+``WORST_COMMIT_NS`` to the commit latency that the offsets show, or correct
+the sweep constants, and regenerate the case with ``scripts/gen_cases.py
+--only latency_worst_case``.
 
 Memory maintenance
 ------------------
