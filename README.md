@@ -149,7 +149,7 @@ What is not listed as met is open.
 | Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 2a0ae3d `make ci` and `make unit-mutants`, release 1.2 |
 | Model tests, unit testbenches, testbench self-test, flow self-test | met | 325 model tests, 330 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, 31 flow cases | 2a0ae3d `make ci`, release 1.2 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
-| CI under 20 minutes | open | not measured on this commit; the CI of the previous landing (51a3fc9) passed 17 of 17 in 1,469 s. The short set now runs longest first with the cores less four at once and the testbench self-test beside it; in `make release` the short set took 1,022 s at 8 at once beside the full-length run, against 1,163 s in the dry run of 576cd4c | 51a3fc9 landing CI; 2a0ae3d `make ci`, release 1.2 |
+| CI under 20 minutes | met | the CI of the landing of 9c50627 passed in 1,163 s (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 9c50627 landing CI |
 
 ## Known issues
 
@@ -173,7 +173,7 @@ What is not listed as met is open.
 18. Trace capture: whether the 16-record queue is full is judged at the start of a cycle, so the record that leaves in that cycle makes no room. This is kept, because counting it would put the drain on the path that decides which records are kept, and the rule is given in the interface guide. After a disarm the model gives 0 for `TRACE_DROPPED`, which holds only if no record is on its way at the disarm. After a stop by `TRACE_POST` it counts the later records of the stopping event and refuses a case that reads the counter after a record within 1 us of the stop. Records of frames cut by a port reset, and their aborted commits, are not modelled. The usb-side synchronizers are not bound to bank 4 in the floorplan.
 19. The reference model and the checker need a case's host writes, trace commands and return frames to stay clear of each other by the latency bounds in `model/pwe_model/constants.py`. Every bound is now counted from the RTL (`doc/budgets.rst`, Model bounds), with these exceptions. The allocation bound keeps the 28 cycles counted when an allocation also waited for follow-on room, 4 more than the 24 counted now. The return direction's admission bound is 0.34 us in the model against 0.58 us counted, because the window analysis of the return direction adds the greatest value to every frame of a chain, and with 0.58 us it can no longer show that a 128-byte stream at line rate leaves the frame buffer room (`r6_return_overload` is then rejected); a take that waits behind more than one other table user is outside the model's bounds. The room of a paused attachment port is 1,216 words in the model against 1,220 counted: with 1,220 the nominal run of `min_burst_drop` puts two contexts on a paused port in another order, which the RTL does not give, while no corner run marks the case ambiguous, so the ambiguity check does not cover a frame that ends within a few words of the room. The counts of the return direction were confirmed in a simulation of those units alone at one clock phase, the others are read from the RTL. The model drains a classifier backlog at one word per cycle, while four ports draining together get 0.75. The model does not know that the egress reader takes no release entry while eight taken frames wait behind the one it writes, so a paused port holding more than nine frames past its FIFO can differ from the model, and the encapsulator keeps up only with frames of 128 bytes and more at line rate or shorter frames at least 0.84 us apart, which the model does not show for longer bursts of 64-byte frames.
 20. The engine pipeline model runs at 2 slots per context and a follow-on queue of 2 counted entries plus 2 extra, so that it ends within its time limit; with 3 slots it passed 26 M states in 560 s without ending. Cover properties show that it reaches every descriptor forwarding path, through a scrub behind the commit that fills its slot, and a full follow-on queue, and `make model-faults` catches faults planted in those paths and in stage A's room check. At that size it never reaches the limit of seven claims that an aged scanner request may use. The engine unit test `scan_claim_limit` reaches it: twelve release chains started in one sweep hold an aged request at seven claims for 88 cycles and at eight (after a forced write) for 3, and the test fails on the limit planted one higher or one lower. A forced host access ahead of an aged request below seven claims happens there in one cycle only. The context protocol model checks that a head held in maintenance is released after the bit clears only as the absence of a deadlock, because rumur's liveness proof did not end in 10 minutes. The context protocol model took 281 s on 6 threads beside place and route, near its 300 s limit, and 177 s on 15 threads.
-21. The latency bound is counted in the Budgets guide (Latency) with every event class that can be served ahead of a scanner request and of its releasing follow-on: at most 4.52 us beyond the jitter delay for every row under four network ports of good or late 128-byte frames. The count assumes load contexts with a jitter delay of 0, at most one frame per port in a wait, and fewer than seven follow-on claims when an aged request comes. Seven or more release chains under way at once break that assumption: `scan_claim_limit` holds aged requests at seven claims while twelve chains run (known issue 20), and no latency case measures a frame behind such a sweep. `latency_worst_case` lines the deadline up with the worst point of the sweep on the assumption that case time zero is core edge 8 and that a commit comes 340 ns after the last byte in; if a change moves the commit by more than about six cycles the worst point falls outside its twelve rounds, and nothing in CI checks the alignment.
+21. The latency bound is counted in the Budgets guide (Latency) with every event class that can be served ahead of a scanner request and of its releasing follow-on: at most 4.52 us beyond the jitter delay for every row under four network ports of good or late 128-byte frames. The count assumes load contexts with a jitter delay of 0, at most one frame per port in a wait, and fewer than seven follow-on claims when an aged request comes. Seven or more release chains under way at once break that assumption: `scan_claim_limit` holds aged requests at seven claims while twelve chains run (known issue 20), and no latency case measures a frame behind such a sweep. `latency_worst_case` lines the deadline up with the worst point of the sweep on the assumption that case time zero is core edge 8 and that a commit comes 340 ns after the last byte in. The case checks both in every run, the core edge exactly and each measured commit and row evaluation within two cycles, so a change that moves either fails the case long before the worst point leaves its twelve rounds, which takes about six cycles. At 29b153b every check fell on its cycle (`runs/22-latency-alignment-check.md`).
 22. The testbench's PLL model and `doc/clocks_resets.rst` both give clk_tx and clk_core zero phase against clk_sram, counting a coarse phase of the divider minus one as zero. The vendor documents read here do not settle whether the device follows that reading or counts CPHASE from a common start, and no board measurement has been made. The two readings differ by one CLKOP period for every output at once, so no figure of the design depends on it (Clocks and resets guide, Phase of the outputs).
 23. A board reset that lands in the setup window of the `clk_sram` edge that moves a write command into the SRAM I/O register can split the command from its data: the SRAM then writes an undriven word, or the data is driven on an idle bus. Outside that window a write that has reached the I/O register gets its data (0ffe498, `doc/clocks_resets.rst`, Resets). Neither outcome matters after a board reset, which makes the payload memory meaningless, and no test places a reset inside the window.
 24. SRAM clock phase at run time: the ECP5 sysCLOCK PLL usage guide does not settle the dynamic phase protocol. The image assumes that the static CLKOS3 CPHASE and FPHASE still set the start with `DPHASE_SOURCE` enabled, that PHASESEL 2'b10 selects CLKOS3, that PHASEDIR 0 delays the output, that the falling edge of PHASESTEP moves it by one eighth of the VCO period (0.167 ns) with 5 ns of pulse and setup, that PHASELOADREG is not needed, that 40 steps give the same waveform back and that the phase survives a loss of lock; a step in progress when lock is lost still finishes, and if the PLL ignored it the count would be off by one. It also assumes that the pipelined SRAMs take a stretched clock without a command, and it acknowledges a host step only after 10 us of settling, an assumed figure. A board measurement must time CLKOS3 against CLKOP after a few steps each way.
@@ -184,6 +184,6 @@ What is not listed as met is open.
 29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. The return queue's room check keeps 128 words in hand (96 at release 1.1), because its headroom is now a register of its own, so a stalled read path holds about 389 of 512 words. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write and is taken to fall inside the step; a build with `TB_BRINGUP_PROBES` shows it, and that build was not run.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
-32. CI took 1,469 s at the landing of 51a3fc9, over its 20-minute aim, and has not been timed since the short set was reordered and the testbench self-test moved beside it.
+32. CI took 1,163 s at the landing of 9c50627, under its 20-minute aim by 37 s, so a slower machine or a longer short set can take it over.
 33. The terms that were split into registers of their own to shorten paths (`fresh_limit`, the write stage's flags and the receive port's `tail_full` and `keep_room`) are checked against the terms they replace by simulation assertions in every unit and top-level run, not by a formal equivalence check. The return queue's headroom register and the idle terms gathered in three registers add a cycle of lag that the margin (128 words) and the idle filter are argued to cover.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
