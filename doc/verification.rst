@@ -582,6 +582,8 @@ second board reset of ``b4_reset_in_sweep`` falls 400 ns after the chip
 select of the step's write rises, which is meant to lie inside the step. A
 build with ``TB_BRINGUP_PROBES`` prints the subsystem's phase step request
 and acknowledge at every board reset, so you can confirm it from the log.
+At 71449e5 the first reset met no step and the second met the request
+high and the acknowledge low, so it fell inside the step.
 
 Classifier counter 13
 ---------------------

@@ -182,7 +182,7 @@ What is not listed as met is open.
 27. While aged scanner requests and aged follow-ons both keep coming, an allocation waiting behind every other source can be answered up to 1.12 us after its header, where the model keeps 0.56 us, the most that keeps 128-byte frames at line rate. A case that met more aged events at once than the model's bound could see the RTL answer later than every model draw.
 28. Memory idle is latched after the busy conditions have read 0 for 16 core cycles in a row, which rests on the engine pipeline and every hand-off between units showing their work within 16 cycles, and a test counts as running for 32 core cycles after its start, until the controller's own flag has crossed back. The controller's idle flag needs its inputs empty for 4 core cycles, a filter that is argued, not proven; the sram side now gathers its terms in three registers before the flag, one clk_sram cycle more inside that filter. A test start in a cycle with an abort ignores the abort, and a test started while a controller is not idle would drop its queued command, which only the host block's rule prevents.
 29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. The return queue's room check keeps 128 words in hand (96 at release 1.1), because its headroom is now a register of its own, so a stalled read path holds about 389 of 512 words. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
-30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write and is taken to fall inside the step; a build with `TB_BRINGUP_PROBES` shows it, and that build was not run.
+30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write. A build with `TB_BRINGUP_PROBES` run at 71449e5 showed that it met the phase step request high and its acknowledge low, inside the step, but that build is not part of CI or `make release`, so a later change of the step's timing would go unseen.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
 32. CI took 1,163 s at the landing of 9c50627, under its 20-minute aim by 37 s, so a slower machine or a longer short set can take it over.
 33. The terms that were split into registers of their own to shorten paths (`fresh_limit`, the write stage's flags and the receive port's `tail_full` and `keep_room`) are checked against the terms they replace by simulation assertions in every unit and top-level run, not by a formal equivalence check. The return queue's headroom register and the idle terms gathered in three registers add a cycle of lag that the margin (128 words) and the idle filter are argued to cover.
