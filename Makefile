@@ -8,7 +8,7 @@ NEXTPNR = nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 PNR_THREADS ?= 3
 
 .PHONY: mutants all ci regmap regmap-check regmap-c lint test-model test-unit test-tb test-short test-flow test-full test-corners test-release-cases synth \
-        pack pnr-tools pnr pnr-seeds reader-paths bitstream-tools bitstream ooc model model-faults formal-retime memtest-full unit-mutants netlist-smoke xcheck coverage pins release release-full release-checks clean
+        pack pnr-tools pnr pnr-seeds reader-paths bitstream-tools bitstream ooc model model-faults formal-retime formal-retime-faults memtest-full unit-mutants netlist-smoke xcheck coverage pins release release-full release-checks clean
 
 all: ci
 
@@ -151,11 +151,14 @@ model:
 model-faults:
 	$(MAKE) -C formal/murphi model-faults BUILD=$(abspath $(BUILD))/murphi
 
-# retiming proofs, FORMAL_JOBS sby runs at once
+# retiming proofs and their planted faults, FORMAL_JOBS sby runs at once
 FORMAL_JOBS ?= 3
 
 formal-retime:
 	$(PYTHON) formal/retime/run_proofs.py --build $(abspath $(BUILD))/retime --jobs $(FORMAL_JOBS)
+
+formal-retime-faults:
+	$(PYTHON) formal/retime/plant_faults.py --build $(abspath $(BUILD))/retime-faults --jobs $(FORMAL_JOBS)
 
 netlist-smoke: synth
 	tb/smoke_netlist.sh
