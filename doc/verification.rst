@@ -730,3 +730,190 @@ rewind and a read of 4 records. It then reads ``TRACE_STATUS``,
 ``TRACE_POSITION``, ``TRACE_WRITTEN``, ``TRACE_LOST``, ``TRACE_TRIGGER`` and
 ``TRACE_MASK``. The generator refuses the case unless the commit of sequence
 8 lies among the records kept before the trigger.
+
+Retiming proofs
+---------------
+
+Several terms were split into registers of their own to shorten paths. The
+SymbiYosys proofs in ``formal/retime`` show that each such register equals
+the term that it replaces in every reachable state, and that the return
+queue's registered headroom never lets a return word meet a queue without
+room. Each task runs in ``mode prove``, so it passes only when the
+k-induction closes, not just when a bounded check finds no failure.
+
+.. list-table:: Proof tasks
+   :header-rows: 1
+
+   * - Task
+     - Unit
+     - Property
+   * - ``fresh_limit``
+     - ``pwe_sram_ctrl``
+     - ``fresh_limit == (burst_fresh && read_limit)``
+   * - ``stage_one_kind``
+     - ``pwe_sram_ctrl``
+     - ``stage_write`` and ``stage_mark`` are never both set
+   * - ``dq_off_copies``
+     - ``pwe_sram_ctrl``
+     - each bit of ``sram_dq_off`` equals ``!sram_dq_oe`` from the first ``clk_sram`` edge on
+   * - ``return_queue``
+     - ``pwe_sram_ctrl``
+     - every ``return_write`` finds the queue's ``write_ready`` and a queue that is not full
+   * - ``tail_full``
+     - ``pwe_rx_port``
+     - ``tail_full == (tail_count == 4)``
+   * - ``keep_room``
+     - ``pwe_rx_port``
+     - ``keep_room == (kept_bytes != MAX_FRAME_BYTES)``
+
+The first three controller terms and both receive port terms are proven in
+every state, reset included, which is stronger than the simulation
+assertions in the RTL. Those start only once a reset has been seen and, for
+``fresh_limit``, while ``sram_running`` is set.
+
+The return queue property needs invariants of its own, and each is an
+assert of the same task, so it is proven along with the property. The
+queue's pointers, their Gray copies on the other side and the read side's
+pointers lie in order behind the write pointer, at most 512 words apart.
+The words in flight from a taken command never exceed the reserved count.
+The words held, reserved and about to be reserved never exceed 511. The
+headroom register and the room flag bound that sum from one and two cycles
+back, allowing one word and one 31-row command per cycle of lag, so the
+room flag set means at most 447 words are held or reserved. With the margin
+of 128 words the sum stays within 509, two words inside the bound.
+
+Model and assumptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The proofs run with ``multiclock on``. ``clk_sram`` (or ``clk_rx`` for the
+receive port) toggles at every step of the global clock, and ``clk_core`` is
+a free input, so every ratio and phase of the two clocks is covered with up
+to one core edge per fast cycle. A synchronizer takes the exact value of its
+input at an edge, as in RTL simulation, so metastability is not modelled.
+
+1. The board reset ``rst_por_n`` is asserted in the first step and is free
+   after that, so a reset can come at any step. It clears both domains at
+   once, and each domain is released by a two-stage synchronizer. The
+   subsystem gives each SRAM device a longer chain, which only delays the
+   SRAM side's release, and the free core clock already covers either order
+   of the two releases.
+2. Every other input of the unit is free at every step. This includes
+   ``port_reset_request`` and the whole receive line of the port.
+3. The RAMs (``pwe_ram_1r1w_2c``, ``pwe_ram_1r1w_2c_reg``) and the memory test
+   unit (``pwe_sram_test``) are black boxes whose outputs are free. The
+   proofs therefore hold for any memory contents, any command rows read back
+   from the command queue and any behaviour of the test unit, including test
+   commands that cut the controller's own reads.
+
+Every task runs with depth 4, two fast clock cycles, and every induction
+closes at one step. The table gives the run times on a machine shared with
+a release run, with the proofs at ``nice``. The five short tasks come from
+``make formal-retime`` at commit 190d5e5. The ``return_queue`` task of that
+run, which shared the machine with the fault run below, had not ended after
+40 minutes when this section was written, so its row comes from the run
+before it, with the same proof files and two tasks at a time. Its limit is
+therefore 3,600 s, and the other tasks have 300 s or 600 s.
+
+.. list-table:: Run of ``make formal-retime``
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Run time
+   * - ``fresh_limit``
+     - passed
+     - 2 s
+   * - ``stage_one_kind``
+     - passed
+     - 2 s
+   * - ``dq_off_copies``
+     - passed
+     - 1 s
+   * - ``return_queue``
+     - passed
+     - 1,802 s
+   * - ``tail_full``
+     - passed
+     - 1 s
+   * - ``keep_room``
+     - passed
+     - 1 s
+
+Note that the idle flag's terms, which are gathered in three registers and
+joined a cycle later, are not covered by these proofs. The core side's idle
+filter is still argued to cover that cycle.
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+You run every task with ``make formal-retime``. It needs ``sby``, ``yosys``
+with its built-in ``read_slang`` and ``yices-smt2`` on the path, runs three
+tasks at a time (``FORMAL_JOBS``), and writes each task's folder and log to
+``build/retime``. It prints one line per task and ends with the number of
+passed and failed tasks. A task that fails, times out, ends undecided or
+errors, or whose folder has no status file, counts as failed, and the target
+then fails. You run one task with ``python3 formal/retime/run_proofs.py
+--build build/retime return_queue``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make formal-retime-faults`` copies the RTL and the proofs into
+``build/retime-faults``, plants one fault per property and runs the basecase
+of the task (``mode bmc``) deep enough to reach it. A fault counts as caught
+only when the task fails on its own assert in a trace from reset. A run that
+times out or ends undecided is a miss.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Task
+     - Depth
+     - Result
+   * - ``fresh_limit_term``
+     - ``fresh_limit`` loads ``fresh_next`` alone
+     - ``fresh_limit``
+     - 60
+     - caught at step 31
+   * - ``stage_both_kinds``
+     - ``stage_mark`` loads ``stage_ready`` alone
+     - ``stage_one_kind``
+     - 60
+     - caught at step 27
+   * - ``dq_off_inverted_copy``
+     - copy 2 of ``sram_dq_off`` inverted
+     - ``dq_off_copies``
+     - 8
+     - caught at step 1
+   * - ``return_margin_zero``
+     - ``RETURN_MARGIN`` 0
+     - ``return_queue``
+     - 600
+     - missed, time-out after 1,200 s
+   * - ``tail_full_count``
+     - ``tail_full`` set at a count of 2
+     - ``tail_full``
+     - 40
+     - caught at step 21
+   * - ``keep_room_low_bits``
+     - ``keep_room`` compares the low 4 bits of ``kept_bytes``
+     - ``keep_room``
+     - 80
+     - caught at step 55
+
+A margin fault shows only once the return queue is nearly full. With a
+31-row read offered in every cycle and no returned word taken, the queue
+gains one word per cycle from about cycle 25, so its first refused write
+comes near cycle 540. The fault's run defines ``FILL_RETURN_QUEUE``, which
+holds the inputs to that schedule (no write, no test, no reset after the
+first step), and ``ONE_CLOCK``, which runs both domains on one clock so that
+a step is a cycle. It checks only ``return_taken`` and starts checking at
+step 560.
+
+The margin fault is still a miss. Its single check at step 560 did not end
+within the limit of 1,200 s, and an ABC ``bmc3`` run of the same model
+timed out after 20 minutes as well, so ``make formal-retime-faults`` ends
+with ``5 passed, 1 failed`` and fails. The ``return_queue`` proof itself
+holds with the margin of 128 words.
