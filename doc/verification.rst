@@ -809,10 +809,10 @@ Every task runs with depth 4, two fast clock cycles, and every induction
 closes at one step. The table gives the run times on a machine shared with
 a release run, with the proofs at ``nice``. The five short tasks come from
 ``make formal-retime`` at commit 190d5e5. The ``return_queue`` task of that
-run, which shared the machine with the fault run below, had not ended after
-40 minutes when this section was written, so its row comes from the run
-before it, with the same proof files and two tasks at a time. Its limit is
-therefore 3,600 s, and the other tasks have 300 s or 600 s.
+run, which shared the machine with the fault run below, timed out at its
+limit of 3,600 s, and that run ended with ``5 passed, 1 failed``. The row
+below comes from the run before it, with the same proof files and two tasks
+at a time. The other tasks have limits of 300 s or 600 s.
 
 .. list-table:: Run of ``make formal-retime``
    :header-rows: 1
