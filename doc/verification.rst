@@ -892,6 +892,11 @@ times out or ends undecided is a miss.
      - ``return_queue``
      - 600
      - missed, time-out after 1,200 s
+   * - ``return_headroom_unreserved``
+     - ``headroom`` loads ``return_free`` without the reserved words
+     - ``return_queue``
+     - 60
+     - caught at step 39 by ``return_headroom``
    * - ``tail_full_count``
      - ``tail_full`` set at a count of 2
      - ``tail_full``
@@ -912,8 +917,15 @@ first step), and ``ONE_CLOCK``, which runs both domains on one clock so that
 a step is a cycle. It checks only ``return_taken`` and starts checking at
 step 560.
 
+The fault in the headroom register is caught by the task's own headroom
+invariant within 40 steps, so the ``return_queue`` task is seen to fail on a
+fault of the retimed term. It does not show that the task would fail on an
+overflow itself, which only the margin fault reaches.
+
 The margin fault is still a miss. Its single check at step 560 did not end
 within the limit of 1,200 s, and an ABC ``bmc3`` run of the same model
-timed out after 20 minutes as well, so ``make formal-retime-faults`` ends
-with ``5 passed, 1 failed`` and fails. The ``return_queue`` proof itself
+timed out after 20 minutes as well, and so did an ABC ``sim3`` random
+simulation of 600 steps after 1,000 s, so ``make formal-retime-faults`` ends
+with ``6 passed, 1 failed`` and fails (1,204 s for the seven faults of the
+table above, three at a time). The ``return_queue`` proof itself
 holds with the margin of 128 words.

@@ -54,6 +54,11 @@ FAULTS = [
       "  localparam int RETURN_MARGIN = 0;"),
      "sram_ctrl", "return_queue", 600, FILL_EDITS, "return_taken"),
 
+    ("return_headroom_unreserved", "rtl/sram/pwe_sram_ctrl.sv",
+     ("      headroom    <= return_free - reserved;",
+      "      headroom    <= return_free;"),
+     "sram_ctrl", "return_queue", 60, [], "return_headroom"),
+
     ("tail_full_count", "rtl/mac/pwe_rx_port.sv",
      ("              tail_full  <= tail_count == 3'd3;",
       "              tail_full  <= tail_count == 3'd2;"),
