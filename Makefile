@@ -180,7 +180,7 @@ release-full: test-full
 release-checks:
 	status=0; \
 	renice -n 10 $$$$ > /dev/null; \
-	$(MAKE) -k ci model model-faults ooc memtest-full || status=1; \
+	$(MAKE) -k ci model model-faults formal-retime formal-retime-faults ooc memtest-full || status=1; \
 	$(MAKE) -k pnr-seeds || status=1; \
 	$(MAKE) -k reader-paths || status=1; \
 	$(MAKE) -k bitstream test-corners test-release-cases netlist-smoke xcheck coverage || status=1; \

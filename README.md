@@ -47,7 +47,7 @@ registers and the pins.
 | `regmap`, `sw` | the register map, and the C header generated from it with a small program that uses it |
 | `flow` | pin plan generator and LPF, synthesis script, floorplan, placement dump, post-route crossing and placement script |
 | `model` | bit-exact Python reference model |
-| `formal/murphi` | protocol models |
+| `formal/murphi`, `formal/retime` | protocol models, retiming proofs |
 | `tb` | top-level testbench, pin models, primitive models |
 | `tests` | model tests, unit testbenches, generated cases, planted faults |
 
@@ -69,7 +69,7 @@ placement picture and a nextpnr-ecp5 built with Python. It checks for these,
 yosys and the Python modules of its scripts before synthesis starts, and stops
 with the name of the one that is missing. `make bitstream` checks for ecppack
 the same way. `make model` needs rumur (Debian package `rumur`) and a C
-compiler, and `make coverage` and `make xcheck` need only Verilator and
+compiler, `make formal-retime` needs sby and yices-smt2, and `make coverage` and `make xcheck` need only Verilator and
 Icarus Verilog.
 
 | Target | What it does |
@@ -88,6 +88,7 @@ Icarus Verilog.
 | `make bitstream` | `ecppack` of the routed design |
 | `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model`, `make model-faults` | the Murphi protocol models, and the faults planted in them (each must be caught) |
+| `make formal-retime`, `make formal-retime-faults` | SymbiYosys proofs that the terms split into registers of their own equal the terms they replace, and the faults planted in them (each must be caught) |
 | `make regmap`, `make regmap-check`, `make regmap-c` | write the register map's C header, guide tables, RTL package and model constants from `regmap/pwe_registers.toml`, check that the committed ones and the RTL's and model's constants agree with it, and build a C program against the header |
 | `make unit-mutants` | the planted faults of the engine's and the memory path's unit tests (`tests/unit/engine/mutants.sh`, `tests/unit/memory/mutants.sh`), each must be caught |
 | `make memtest-full` | one full pass of every memory test pattern over all three SRAM devices (1M words each), three controllers and SRAM models in Verilator |
