@@ -186,5 +186,5 @@ What is not listed as met is open.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write. A build with `TB_BRINGUP_PROBES` run at 71449e5 showed that it met the phase step request high and its acknowledge low, inside the step, but that build is not part of CI or `make release`, so a later change of the step's timing would go unseen.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
 32. CI took 1,163 s at the landing of 9c50627, under its 20-minute aim by 37 s, so a slower machine or a longer short set can take it over.
-33. The terms that were split into registers of their own to shorten paths (`fresh_limit`, the write stage's flags and the receive port's `tail_full` and `keep_room`) are checked against the terms they replace by simulation assertions in every unit and top-level run, not by a formal equivalence check. The return queue's headroom register and the idle terms gathered in three registers add a cycle of lag that the margin (128 words) and the idle filter are argued to cover.
+33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit twice (the last at 12:06 UTC on 23 December, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
