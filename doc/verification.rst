@@ -904,7 +904,8 @@ tasks at a time (``FORMAL_JOBS``), and writes each task's folder and log to
 ``build/retime``. It prints one line per task and ends with the number of
 passed and failed tasks. A task that fails, times out, ends undecided or
 errors, or whose folder has no status file, counts as failed, and the target
-then fails. You run one task with ``python3 formal/retime/run_proofs.py
+then fails. ``make release`` runs both targets, and CI runs neither, for
+the length of the return queue proof. You run one task with ``python3 formal/retime/run_proofs.py
 --build build/retime return_queue``.
 
 Planted faults
