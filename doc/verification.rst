@@ -905,8 +905,8 @@ tasks at a time (``FORMAL_JOBS``), and writes each task's folder and log to
 passed and failed tasks. A task that fails, times out, ends undecided or
 errors, or whose folder has no status file, counts as failed, and the target
 then fails. ``make release`` runs both targets, and CI runs neither, for
-the length of the return queue proof. You run one task with ``python3 formal/retime/run_proofs.py
---build build/retime return_queue``.
+the length of the return queue proof. You run one task with
+``python3 formal/retime/run_proofs.py --build build/retime return_queue``.
 
 Planted faults
 ~~~~~~~~~~~~~~
