@@ -27,6 +27,7 @@ fi
 
 # collect design files, paths relative to the repository root
 design=""
+files=""
 missing=0
 while IFS= read -r line || [ -n "$line" ]; do
   line=$(echo "$line" | sed 's/#.*//; s/^[ \t]*//; s/[ \t]*$//')
@@ -41,6 +42,7 @@ while IFS= read -r line || [ -n "$line" ]; do
     missing=1
   fi
   design="$design $path"
+  files="$files $path"
 done < "$list"
 [ $missing -eq 0 ] || exit 1
 if [ -z "$design" ]; then
@@ -68,9 +70,13 @@ phase="$phase +define+TB_SRAM_FAULTS"
 make_flags=""
 [ -n "${TB_OPT_FAST-}" ] && make_flags="OPT_FAST=$TB_OPT_FAST"
 
-echo "$top $phase $make_flags $cells $design $* $bench" > "$out/sources.new"
-if [ -x "$stamp" ] && cmp -s "$out/sources.new" "$out/sources.txt" &&
-   [ -z "$(find $cells $design $bench "$list" -newer "$stamp" 2>/dev/null | head -n 1)" ]; then
+# Compare the content of the inputs, not their dates, so that a checkout
+# laid again over an old build folder does not rebuild.
+{
+  echo "$top $phase $make_flags $cells $design $* $bench"
+  sha256sum $cells $files $bench "$list" "$0"
+} > "$out/sources.new"
+if [ -x "$stamp" ] && cmp -s "$out/sources.new" "$out/sources.txt"; then
   echo "build: $stamp is up to date"
   exit 0
 fi
