@@ -102,59 +102,59 @@ be a link to a folder elsewhere.
 
 ## Status
 
-The release 1.2 candidate is commit 2a0ae3d on main. It adds to release 1.1
-memory maintenance, an SRAM memory test per controller, the run-time SRAM
-clock phase and RGMII receive delay, one register map with its C header, a
-programmer's guide, and a latency bound under 4.8 us on paper, and the
-image meets every clock again on the committed seed and one other.
-`make release` ran on 2a0ae3d from an empty build folder
-(`runs/21-closure-and-release-1.2.md`), and every part that had ended when
-this status was written passed. Release 1.2 is not made, because the
-full-length run had not ended (known issue 1), so no tag is set. Every
-figure below comes from that run unless the row names another. Release 1.1
-is tag v1.1, commit 00e6259 (`runs/19-release-1.1.md`), and release 1.0 is
-tag v1.0, commit a14fb35 on branch release-1.0 (`runs/16-release-1.0.md`).
+Release 1.2 is tag v1.2. `make release` ran at 9c50627 in a fresh clone
+with an empty build folder, from 08:02 to 14:40 UTC on 23 December 2026,
+and every part passed (`runs/23-release-1.2.md`). The RTL, flow and tests of
+9c50627 are those of 2a0ae3d, and the two commits between them change only
+the README and the run records. It adds to release 1.1 memory maintenance,
+an SRAM memory test per controller, the run-time SRAM clock phase and RGMII
+receive delay, one register map with its C header, a programmer's guide,
+and a latency bound under 4.8 us on paper, and the image meets every clock
+again on the committed seed and one other. Every figure below comes from
+that run unless the row names another. Release 1.1 is tag v1.1, commit
+00e6259 (`runs/19-release-1.1.md`), and release 1.0 is tag v1.0, commit
+a14fb35 (`runs/16-release-1.0.md`). Each tag is on main.
 What is not listed as met is open.
 
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
-| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 54,365 TRELLIS_COMB and 30,607 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 2a0ae3d `make pack`, release 1.2 |
-| Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 2a0ae3d, release 1.2 |
-| SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 2a0ae3d, release 1.2 |
-| Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 2a0ae3d, release 1.2 |
-| Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 2a0ae3d `make test-corners` and `make ci`, release 1.2 |
-| One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 2a0ae3d, release 1.2 (every `make test-model`) |
+| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 54,365 TRELLIS_COMB and 30,607 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 9c50627 `make pack`, release 1.2 |
+| Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 9c50627, release 1.2 |
+| SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 9c50627, release 1.2 |
+| Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 9c50627, release 1.2 |
+| Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 9c50627 `make test-corners` and `make ci`, release 1.2 |
+| One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 9c50627, release 1.2 (every `make test-model`) |
 | Latency bound at most 4.8 us on paper under full ingress load (row B5) | met on paper | recount in `doc/budgets.rst` (Latency): 5.22 us for 1,518 bytes with a jitter delay at release 1.1, 4.52 us now, with aged scanner requests and follow-ons, a transmit start of 48 words and one read burst in flight per egress reader; seven or more release chains at once are outside the count (known issue 21) | `doc/budgets.rst` |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames, 6.87 us on the release 1.1 RTL; `latency_jitter` (1,518 and 128-byte frames, jitter delays 1, 13 and 100 us) 4.08 us over 60 frames; `r10_latency` (jitter delay 0) 3.36 us over 12; `same_context_line_rate` 1.73 us over 4; `latency_under_load` (outside CI) 2.96 us worst over 31 frames with four network ports at line rate | 2a0ae3d, release 1.2 |
-| Image closed with the bring-up logic: every clock with hold on the committed seed and one of three others, all four reported | met | seeds 3 (committed) and 2 meet every clock and hold: clk_sram 155.13 and 163.51 MHz, clk_core 52.90 and 52.38, clk_tx 136.63 and 145.48, every receive clock 141.28 and 146.03 MHz or more, usb_clk 81.79 and 81.09; seeds 1 and 4 miss clk_sram at 146.74 and 145.45 MHz (known issue 3); worst hold slack 0.327 ns on every seed (a FIFO block RAM address); router2, `--placer static` | 2a0ae3d `make pnr-seeds`, release 1.2; known issue 3 |
-| Every crossing listed, synchronized and bounded in routed delay | met | 4,801 rows on seed 3 followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` by cells and clock pair and within the shorter period, the phase-step handshake and the delay offsets among them; longest 6.68 ns (usb_clk to clk_core, 16.67 ns bound), 4.89 ns (clk_core to clk_tx, 8 ns) and 3.69 ns (clk_core to clk_sram, 6.67 ns) | 2a0ae3d, release 1.2 |
-| No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.61 ns (buffer to engine, seed 1) and 5.89 ns (reader to buffer, seed 1) against worst clk_core paths of 18.51 to 19.09 ns, which run from a reader's fetch count into the read path on all four seeds | 2a0ae3d `make reader-paths`, release 1.2 |
-| Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them | 2a0ae3d, release 1.2 |
-| Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 79.0 MHz (4,279 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 183.1 on clk_rx, host 102.2 (7,508), egress reader 85.8, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 2a0ae3d `make ooc`, release 1.2 |
-| Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 138 s, engine pipeline 6,775,264 states in 40 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 2a0ae3d `make model`, `make model-faults`, release 1.2 |
-| Bitstream packs | met | `ecppack --compress`, 1,520,754 bytes | 2a0ae3d seed 3, release 1.2 |
-| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 2a0ae3d `make test-corners`, release 1.2 |
-| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | not finished | had reached 750 ms of its 1,184 ms of traffic with 0 errors, 633,255 frames into each network port, when this status was written (known issue 1); release 1.1 passed it at 7b20e56 with 0 errors in 8,883 s | 2a0ae3d `make test-full`, release 1.2 |
-| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.34 us after its clock returns; 721 frames and 235 counters as the model gives | 2a0ae3d `make test-release-cases`, release 1.2 |
-| Short top-level testbench against the reference model | met | 69 of 69 cases, both directions, the trace proof, every reset, the entropy label pair, bring-up and maintenance, 1,022 s at 8 at once beside the full-length run | 2a0ae3d `make ci`, release 1.2 |
-| Forced host grant: a context register access answered within the dummy byte under any traffic (review row E1) | met | `host_access_release_chains`: four release chains of 15 packets expire in one sweep while CTX_STATUS reads and CTX_CONFIG writes run back to back; longest register answer 16 core cycles against 36, host access at the engine 8, allocation 8 | 2a0ae3d, release 1.2 (short set) |
-| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 2a0ae3d, release 1.2 (short set) |
-| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 2a0ae3d, release 1.2 |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`, `reset_core_mid_traffic` (a 10 us board reset with traffic in both directions; a write already at the SRAM pins gets its data); first cycle placed at the pins for every receive port and the core, and checked in the design for the attachment transmit ports and usb | 2a0ae3d, release 1.2 (short set); known issues 7 and 8 |
-| Entropy label pair (RFC 6790) in the label-stack walk | built | specified in `doc/specification.rst` (Label-stack walk) and `doc/interface.rst`, modelled, built in the classifier; cases `entropy_positions`, `entropy_malformed`, `entropy_line_rate`, `entropy_min_burst`, `runt_in_header` in the short set and the pair on a share of every network port's frames in the full-length case; planted fault 7 in the walk's entropy step and 8 elsewhere in the walk | 2a0ae3d, release 1.2 |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames, 6.87 us on the release 1.1 RTL; `latency_jitter` (1,518 and 128-byte frames, jitter delays 1, 13 and 100 us) 4.08 us over 60 frames; `r10_latency` (jitter delay 0) 3.36 us over 12; `same_context_line_rate` 1.73 us over 4; `latency_under_load` (outside CI) 2.96 us worst over 31 frames with four network ports at line rate | 9c50627, release 1.2 |
+| Image closed with the bring-up logic: every clock with hold on the committed seed and one of three others, all four reported | met | seeds 3 (committed) and 2 meet every clock and hold: clk_sram 155.13 and 163.51 MHz, clk_core 52.90 and 52.38, clk_tx 136.63 and 145.48, every receive clock 141.28 and 146.03 MHz or more, usb_clk 81.79 and 81.09; seeds 1 and 4 miss clk_sram at 146.74 and 145.45 MHz (known issue 3); worst hold slack 0.327 ns on every seed (a FIFO block RAM address); router2, `--placer static` | 9c50627 `make pnr-seeds`, release 1.2; known issue 3 |
+| Every crossing listed, synchronized and bounded in routed delay | met | 4,801 rows on seed 3 followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` by cells and clock pair and within the shorter period, the phase-step handshake and the delay offsets among them; longest 6.68 ns (usb_clk to clk_core, 16.67 ns bound), 4.89 ns (clk_core to clk_tx, 8 ns) and 3.69 ns (clk_core to clk_sram, 6.67 ns) | 9c50627, release 1.2 |
+| No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.61 ns (buffer to engine, seed 1) and 5.89 ns (reader to buffer, seed 1) against worst clk_core paths of 18.51 to 19.09 ns, which run from a reader's fetch count into the read path on all four seeds | 9c50627 `make reader-paths`, release 1.2 |
+| Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them | 9c50627, release 1.2 |
+| Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 79.0 MHz (4,279 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 183.1 on clk_rx, host 102.2 (7,508), egress reader 85.8, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 9c50627 `make ooc`, release 1.2 |
+| Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 184 s, engine pipeline 6,775,264 states in 64 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 9c50627 `make model`, `make model-faults`, release 1.2 |
+| Bitstream packs | met | `ecppack --compress`, 1,520,754 bytes | 9c50627 seed 3, release 1.2 |
+| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 9c50627 `make test-corners`, release 1.2 |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 22,495 s of simulation at 52.7 us of traffic per second, beside the other checks | 9c50627 `make test-full`, release 1.2 |
+| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.34 us after its clock returns; 721 frames and 235 counters as the model gives | 9c50627 `make test-release-cases`, release 1.2 |
+| Short top-level testbench against the reference model | met | 69 of 69 cases, both directions, the trace proof, every reset, the entropy label pair, bring-up and maintenance, 1,447 s at 8 at once beside the full-length run | 9c50627 `make ci`, release 1.2 |
+| Forced host grant: a context register access answered within the dummy byte under any traffic (review row E1) | met | `host_access_release_chains`: four release chains of 15 packets expire in one sweep while CTX_STATUS reads and CTX_CONFIG writes run back to back; longest register answer 16 core cycles against 36, host access at the engine 8, allocation 8 | 9c50627, release 1.2 (short set) |
+| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 9c50627, release 1.2 (short set) |
+| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 9c50627, release 1.2 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`, `reset_core_mid_traffic` (a 10 us board reset with traffic in both directions; a write already at the SRAM pins gets its data); first cycle placed at the pins for every receive port and the core, and checked in the design for the attachment transmit ports and usb | 9c50627, release 1.2 (short set); known issues 7 and 8 |
+| Entropy label pair (RFC 6790) in the label-stack walk | built | specified in `doc/specification.rst` (Label-stack walk) and `doc/interface.rst`, modelled, built in the classifier; cases `entropy_positions`, `entropy_malformed`, `entropy_line_rate`, `entropy_min_burst`, `runt_in_header` in the short set and the pair on a share of every network port's frames in the full-length case; planted fault 7 in the walk's entropy step and 8 elsewhere in the walk | 9c50627, release 1.2 |
 | Classifier growth with the pair, at most a tenth | met | 1,282 LUT4 each against 1,200 at 674ea27 (6.8%), 852 FF against 817, both at seed 1 with the same script and settings | 674ea27 and 7b20e56, `runs/19-release-1.1.md` |
-| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 2a0ae3d `make xcheck`, release 1.2 |
-| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,384 LUT4, 31,015 FF, 173 DP16KD, 40 DELAYF as mapped), every port used, in the run by hand beside the release; the release's own run was still building its testbench at this status | 2a0ae3d `make netlist-smoke` by hand in the release's build folder |
-| Line coverage of the RTL by the testbench, 90% | met | 97.6%, 3,530 of 3,617 lines, 69 cases | 2a0ae3d `make coverage`, release 1.2 |
-| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 2a0ae3d `make ci` and `make unit-mutants`, release 1.2 |
-| Model tests, unit testbenches, testbench self-test, flow self-test | met | 325 model tests, 330 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, 31 flow cases | 2a0ae3d `make ci`, release 1.2 |
+| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 9c50627 `make xcheck`, release 1.2 |
+| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,384 LUT4, 31,015 FF, 173 DP16KD, 40 DELAYF as mapped), every port used | 9c50627 `make netlist-smoke`, release 1.2 |
+| Line coverage of the RTL by the testbench, 90% | met | 97.6%, 3,530 of 3,617 lines, 69 cases | 9c50627 `make coverage`, release 1.2 |
+| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 9c50627 `make ci` and `make unit-mutants`, release 1.2 |
+| Model tests, unit testbenches, testbench self-test, flow self-test | met | 325 model tests, 330 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, 31 flow cases | 9c50627 `make ci`, release 1.2 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
-| CI under 20 minutes | open | not measured on this commit; the CI of the previous landing (51a3fc9) passed 17 of 17 in 1,469 s. The short set now runs longest first with the cores less four at once and the testbench self-test beside it; in `make release` the short set took 1,022 s at 8 at once beside the full-length run, against 1,163 s in the dry run of 576cd4c | 51a3fc9 landing CI; 2a0ae3d `make ci`, release 1.2 |
+| CI under 20 minutes | met | the CI of the landing of 9c50627 passed in 1,163 s (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 9c50627 landing CI |
 
 ## Known issues
 
-1. Release 1.2 is not made. `make release` ran on 2a0ae3d from an empty build folder, from 03:59 UTC, with every case outside CI (`tests/cases/release.list`), the bring-up case at both pin-delay corners, the full memory test, the planted faults of the protocol models and of the engine's and memory path's unit tests, and `make reader-paths`. Every part that had ended when this status was written passed. The full-length run ran at about half of release 1.1's speed beside the other checks and had reached 750 ms of its 1,184 ms of traffic with 0 errors by then, so its end is not part of this record and no tag is set. A first `make release`, on ad16561, was stopped after its CI part because place and route at that commit (run I) met the bar on one seed only. Test-release-cases, the netlist smoke test, the four-state run and coverage also ran once by hand in the same build folder beside the release and passed, with the same figures as the release's own runs where those had ended; the release's own netlist smoke test was still building its testbench. Release 1.1's `make release` at 7b20e56 passed every part.
-2. The full-length run passed at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
+1. The full-length run is the longest part of `make release`: at 9c50627 it took 22,495 s of simulation (23,322 s with its build and check) on a 2.0 GHz machine beside the other checks, against 8,883 s at release 1.1 on another machine, and the whole release took 6 h 37 min. Bound to one core with `taskset` it ran about a sixth faster than beside the other checks without. `make release` must therefore start early in a working day, and the full-length run is not repeated between releases.
+2. The full-length run passed at 9c50627 (`runs/23-release-1.2.md`) and at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
 3. Place and route at 2a0ae3d (run J of `runs/21-closure-and-release-1.2.md`): seeds 3 (the committed seed) and 2 meet every clock, hold and crossing, and seeds 1 and 4 miss clk_sram at 146.74 and 145.45 MHz. clk_sram keeps 3.4% on the committed seed, so its margin is thin. Its worst paths now have two or three LUTs and 6 to 7 ns of routing in the SRAM floorplan regions, which the memory test units filled, and the next step is fewer cells there (the test unit's compare and failure registers hold about 300 flip-flops). The side SRAM regions were widened from 14 to 17 columns, because the placer could not legalise them, and overlap the corners of `port_left_1` and `port_right_1`. The receive port's write-data path, which missed at release 1.1 and in the first run of the bring-up work, takes registered count flags now and met on every seed of runs I and J. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports and SRAM controllers whole; router1 did not converge on this design.
 4. The sequence engine reaches 79.0 MHz out of context against 66.7 at ead8b1b and takes 4,279 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
@@ -184,6 +184,6 @@ What is not listed as met is open.
 29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. The return queue's room check keeps 128 words in hand (96 at release 1.1), because its headroom is now a register of its own, so a stalled read path holds about 389 of 512 words. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write and is taken to fall inside the step; a build with `TB_BRINGUP_PROBES` shows it, and that build was not run.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
-32. CI took 1,469 s at the landing of 51a3fc9, over its 20-minute aim, and has not been timed since the short set was reordered and the testbench self-test moved beside it.
+32. CI took 1,163 s at the landing of 9c50627, under its 20-minute aim by 37 s, so a slower machine or a longer short set can take it over.
 33. The terms that were split into registers of their own to shorten paths (`fresh_limit`, the write stage's flags and the receive port's `tail_full` and `keep_room`) are checked against the terms they replace by simulation assertions in every unit and top-level run, not by a formal equivalence check. The return queue's headroom register and the idle terms gathered in three registers add a cycle of lag that the margin (128 words) and the idle filter are argued to cover.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
