@@ -163,7 +163,7 @@ must wait until ``TABLE_STATUS[0]`` is clear and ``VLAN_MAP`` writes until
    * - ``NEXT_HOP_HIGH[p]``, ``NEXT_HOP_LOW[p]``, ``RETURN_LABELS``
      - write the return direction's next hops and label fields
    * - ``CTX_TIMERS``, then ``CTX_CONFIG``
-     - write the jitter delay and loss wait, then the configuration with ``[0]`` (enable) set
+     - write the jitter delay and loss wait, then the configuration with ``[0]`` (enable) set. ``[15:8]`` (resync threshold) left at 0 resynchronizes a sequenced context after 8 late or out-of-window packets in a row while it holds nothing
    * - ``CTX_RETURN``, ``RET_TUNNEL``, ``VLAN_MAP[a][v]``
      - configure the return direction of the context and map its VLANs to it
    * - ``TABLE_STATUS``

@@ -459,9 +459,9 @@ packet aborts. A frame with a bad FCS therefore changes no sequence state.
    * - *d* 16 to 31, a slot at distances 0 to *d* - 16 filling or present
      - held, then out of window
    * - *d* 32 to 32,767
-     - dropped, out of window
+     - dropped, out of window, and the bad run grows (see resynchronization)
    * - *d* 32,768 to 65,534
-     - dropped, late
+     - dropped, late, and the bad run grows
 
 A held arrival is answered ``ALLOC_RETRY``. Its classifier repeats the
 request every 16 cycles and keeps its payload in the receive FIFO. After 16
@@ -506,10 +506,12 @@ it aborts, the context stays unsynchronized.
 
 A late or out-of-window drop of a good frame while all 16 slots are empty
 adds one to the bad run. A reservation, or any other good verdict, clears
-it, and a retry leaves it unchanged. When the bad run reaches a
-non-zero ``resync threshold``, the context becomes unsynchronized. Its next
-arrival is handled as a first packet, and its good commit is counted as a
-resynchronization.
+it, and a retry leaves it unchanged. When the bad run reaches the ``resync
+threshold``, or 8 where the threshold is 0, the context becomes
+unsynchronized. Its next arrival is handled as a first packet, and its good
+commit is counted as a resynchronization. A context therefore follows a far
+end that jumps beyond the window, after a long loss or a restart of its
+numbering, once that many of its packets have been dropped.
 
 Release
 ~~~~~~~

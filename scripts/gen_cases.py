@@ -460,7 +460,7 @@ def case_latency_under_load(builder, rng):
     for index, context in enumerate(loaded):
         builder.write(c.REG_CONTEXT + 16 * context, config_word(port=2 + index % 2))
     for context in late:
-        builder.write(c.REG_CONTEXT + 16 * context, config_word(port=3))
+        builder.write(c.REG_CONTEXT + 16 * context, config_word(port=3, resync=255))
     start_after(builder, builder.host_free + US)
 
     # synchronize every context
@@ -689,8 +689,9 @@ def case_latency_worst_case(builder, rng):
     for port in range(c.ATT_PORTS):
         builder.context(chains[port], port=port, loss=400)
         builder.context(good[port], port=port, loss=400)
+    # the late contexts must never resynchronize, so take the longest bad run
     for port in range(c.NET_PORTS):
-        builder.context(late[port], port=port, loss=400)
+        builder.context(late[port], port=port, loss=400, resync=255)
     start_after(builder, builder.host_free + US)
 
     # synchronize every context

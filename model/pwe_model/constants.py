@@ -6,6 +6,7 @@ ATT_PORTS = 4
 MAC_PORTS = 8
 CONTEXTS = 512
 SLOTS = 16
+RESYNC_DEFAULT = 8  # bad run that resynchronizes a context whose resync threshold is 0
 SLOT_BYTES = 1536
 RELEASE_CREDITS = 16
 MAX_FRAME_BYTES = 1600

@@ -1217,8 +1217,8 @@ class Simulator:
         context.counters[DROP_COUNTER[outcome]] += 1
         if outcome in (LATE, OUT_OF_WINDOW) and context.all_empty():
             context.bad_run += 1
-            threshold = context.resync_threshold
-            if threshold and context.bad_run >= threshold and context.synchronized:
+            threshold = context.resync_threshold or c.RESYNC_DEFAULT
+            if context.bad_run >= threshold and context.synchronized:
                 context.synchronized = False
                 context.resync_armed = True
                 context.loss_armed = False

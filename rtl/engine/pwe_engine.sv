@@ -651,6 +651,7 @@ module pwe_engine
   logic [1:0]        window_state;
   logic              window_lap, head_empty, head_present, head_sequenced;
   logic              due, expired, credit_ok, release_ok;
+  logic [7:0]        resync_limit;
 
   assign window_select    = ahead ? select_ahead : select_behind;
   assign window_state     = forwarded ? pick_state(word.state, window_select) : ahead ? state_ahead : state_behind;
@@ -670,6 +671,8 @@ module pwe_engine
                             head_elapsed > timer_span(word.jitter_delay);
   assign expired          = loss_elapsed > timer_span(word.loss_wait);
   assign credit_ok        = credits[word.att_port] != '0;
+  // a resync threshold of 0 selects the default bad run
+  assign resync_limit     = word.resync_threshold == '0 ? 8'(RESYNC_DEFAULT) : word.resync_threshold;
   assign release_ok       = head_present && head_sequenced && event_offset == '0 && due && credit_ok &&
                             !in_maintenance;
 
@@ -812,7 +815,7 @@ module pwe_engine
         if (event_c.good && (event_c.outcome == ALLOC_LATE || event_c.outcome == ALLOC_OUT_OF_WINDOW) &&
             word.enabled && word.sequenced && all_empty) begin
           run = word.bad_run == 8'hFF ? 8'hFF : word.bad_run + 1'b1;
-          if (word.resync_threshold != '0 && run >= word.resync_threshold && word.synchronized) begin
+          if (run >= resync_limit && word.synchronized) begin
             next.synchronized = 1'b0;
             next.resync_armed = 1'b1;
             next.bad_run      = '0;
@@ -959,14 +962,19 @@ module pwe_engine
         end
       end
 
-      // configure, and enable only when drained
+      // configure, and enable only when drained. A timers write carries the
+      // stored configuration too, but changes only the timers.
       EVENT_CONFIG: begin
-        next.sequenced        = event_c.setting.sequenced;
-        next.att_port         = event_c.setting.att_port;
-        next.resync_threshold = event_c.setting.resync_threshold;
         next.jitter_delay     = event_c.setting.jitter_delay;
         next.loss_wait        = event_c.setting.loss_wait;
-        if (event_c.setting.enable && !word.enabled) begin
+        if (!timers_c) begin
+          next.sequenced        = event_c.setting.sequenced;
+          next.att_port         = event_c.setting.att_port;
+          next.resync_threshold = event_c.setting.resync_threshold;
+        end
+        if (timers_c) begin
+          // leave the enable as it is
+        end else if (event_c.setting.enable && !word.enabled) begin
           if (all_empty) begin
             next.enabled       = 1'b1;
             next.synchronized  = 1'b0;

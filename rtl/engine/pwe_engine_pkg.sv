@@ -3,6 +3,9 @@
 package pwe_engine_pkg;
   import pwe_pkg::*;
 
+  // bad run that resynchronizes a context whose resync threshold is 0
+  localparam int RESYNC_DEFAULT = 8;
+
   // context word, one table row per context
   typedef struct packed {
     logic                       enabled;
