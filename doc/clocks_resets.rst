@@ -301,10 +301,10 @@ arrive out of order.
      - ``rx_port[*].port.fifo.* -> rx_port[*].port.fifo.read_gray_to_write.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
-     - frame dropped at admission, burst lost to a reset, preamble fault (MAC counters 4, 10 and 11), one synchronizer each
-     - toggle pulse synchronizer, pulses at least 16 receive cycles apart
+     - counts of frames dropped at admission, bursts lost to a reset and preamble faults (MAC counters 4, 10 and 11), 4 bits each
+     - Gray count, two flops, steps at most once every two receive cycles
      - 8 ns
-     - ``rx_port[*].port.line_event[*].to_core.* -> rx_port[*].port.line_event[*].to_core.sync.chain*``
+     - ``rx_port[*].port.* -> rx_port[*].port.line_event[*].to_core.chain*``
    * - ``clk_rx[m]``
      - ``clk_core``
      - count of frames taken up (12 bits network, 11 bits attachment)

@@ -330,7 +330,7 @@ module pwe_rx_port
       admitted_gray <= '0;
     end else if (admit) begin
       admitted      <= admitted + 1'b1;
-      admitted_gray <= PW'(to_gray(12'(admitted + 1'b1)));
+      admitted_gray <= PW'(to_gray(12'(PW'(admitted + 1'b1))));
     end
   end
 
@@ -338,44 +338,47 @@ module pwe_rx_port
     .clk(clk_core), .rst_n(rst_core_n), .d(admitted_gray), .q(admitted_sync)
   );
 
-  // pace the line events for the pulse synchronizers
+  // count the line events for the core, as Gray counts
   // Events are refusals, unclaimed bursts and preamble faults, in that
-  // order. Up to three of each wait, so on a line with the minimum gap
-  // none is lost. An event that waits while the receive clock is stopped
-  // reaches the core once the clock runs again.
-  localparam int EVENTS = 3;
-  logic [EVENTS-1:0]      event_now, event_send, event_pulse, event_seen;
-  logic [EVENTS-1:0][1:0] pending;
-  logic [3:0]             pace;
+  // order. Each kind happens at most once a burst, so its count steps at
+  // most once every two receive cycles, and the core, which samples it every
+  // 2.5 receive cycles, takes the difference from its last sample. No event
+  // is lost, whatever the gap between bursts. An event counted while the
+  // receive clock then stops reaches the core at once.
+  localparam int EVENTS  = 3;
+  localparam int EVENT_W = 4;
+  logic [EVENTS-1:0]              event_now;
+  logic [EVENTS-1:0][EVENT_W-1:0] event_count, event_gray, event_sync, event_core, event_taken,
+                                  event_new;
 
   assign event_now = {preamble_fault, line_discard, refuse};
 
   always_ff @(posedge clk_rx or negedge rst_alive_n) begin
     if (!rst_alive_n) begin
-      pending     <= '0;
-      pace        <= '0;
-      event_pulse <= '0;
+      event_count <= '0;
+      event_gray  <= '0;
     end else begin
-      pace        <= pace + 1'b1;
-      event_pulse <= event_send;
       for (int e = 0; e < EVENTS; e++) begin
-        if (event_now[e] && !event_send[e] && pending[e] != '1) pending[e] <= pending[e] + 1'b1;
-        else if (!event_now[e] && event_send[e])                pending[e] <= pending[e] - 1'b1;
+        if (event_now[e]) begin
+          event_count[e] <= event_count[e] + 1'b1;
+          event_gray[e]  <= EVENT_W'(to_gray(12'(EVENT_W'(event_count[e] + 1'b1))));
+        end
       end
     end
   end
 
   for (genvar e = 0; e < EVENTS; e++) begin : line_event
-    assign event_send[e] = pending[e] != '0 && pace == '0;
-
-    pwe_pulse_sync to_core (
-      .source_clk   (clk_rx),
-      .source_rst_n (rst_alive_n),
-      .source_pulse (event_pulse[e]),
-      .dest_clk     (clk_core),
-      .dest_rst_n   (rst_core_n),
-      .dest_pulse   (event_seen[e])
+    pwe_bit_sync #(.WIDTH(EVENT_W)) to_core (
+      .clk(clk_core), .rst_n(rst_core_n), .d(event_gray[e]), .q(event_sync[e])
     );
+
+    assign event_core[e] = EVENT_W'(from_gray(12'(event_sync[e])));
+    assign event_new[e]  = event_core[e] - event_taken[e];
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) event_taken <= '0;
+    else             event_taken <= event_core;
   end
 
   // word stream, with an error word to close a frame cut by a reset
@@ -463,10 +466,9 @@ module pwe_rx_port
         abort_pending <= 1'b1;
       end
 
-      if (event_seen[0]) counters[4] <= counters[4] + 1'b1;
-      if (flush_due || event_seen[1])
-        counters[6] <= counters[6] + 32'(flush_due ? flushed : '0) + 32'(event_seen[1]);
-      if (event_seen[2]) counters[7] <= counters[7] + 1'b1;
+      counters[4] <= counters[4] + 32'(event_new[0]);
+      counters[6] <= counters[6] + 32'(flush_due ? flushed : '0) + 32'(event_new[1]);
+      counters[7] <= counters[7] + 32'(event_new[2]);
     end
   end
 

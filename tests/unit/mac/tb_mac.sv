@@ -669,8 +669,7 @@ module tb_mac;
     for (int i = 0; i < 3; i++) @(posedge clk_rx iff rx_port.refuse);
     @(posedge clk_core) rx_reset_request <= 1'b1;
     @(negedge rx_port.rst_rx_n);
-    if (rx_port.pending[0] == '0 && !rx_port.event_pulse[0] && rx_port.line_event[0].to_core.toggle ==
-        rx_port.line_event[0].to_core.toggle_seen)
+    if (rx_port.event_taken[0] == rx_port.event_count[0])
       fail("the last refusal had reached the core before the reset, so it was not in flight");
     drops += 3;
     reset_discards += count;

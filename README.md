@@ -167,7 +167,7 @@ give their own runs. What is not listed as met is open.
 4. The sequence engine reaches 79.0 MHz out of context against 66.7 at ead8b1b and takes 4,279 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 6. Units are larger than the plan: the host 6,496 LUTs and 10 block RAMs against 3,000 and 5, the return direction 8,415 LUTs and 22 block RAMs against 6,000 and 12, and the release unit 32 block RAMs against 8. The design uses 173 of 208 block RAMs against 122 planned. The resource table in `doc/budgets.rst` gives the reasons.
-7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. An event still in the receive domain when its clock stops reaches the counters only once the clock runs again. Refusals, unclaimed bursts and preamble faults are passed one per 16 receive cycles with three waiting, so a line without the minimum gap can lose some of their counts. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well.
+7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well.
 8. An access in the first cycle after a reset is placed at the pins for every receive port and for the core (an SPI write), and checked inside the design for the attachment transmit ports (a waiting release entry) and the usb domain (a waiting bridge byte). The first cycle of a network transmit port, an admission of a return frame, cannot be placed from the pins and is not tested at the top level, and an SRAM access cannot happen in the first SRAM cycle. The reference model refuses a board reset that would cut a frame on a transmit line or that meets a trace capture, a clock stop, an `att_stream` or an overloaded network port, so those cases are not tested. The SPI write in the first core cycle after a board reset occupies the bus until 6.9 us after the release, so no later access can be placed clear of the end of the 10.24 us context clear, and a context register write refused in that clear is tested in the model unit tests only. A case that places a first-cycle access needs the RTL's reset names, so the netlist smoke test cannot run one.
 9. The RGMII and SRAM budgets rest on assumed datasheet figures, marked in `doc/budgets.rst`. The testbench's pin models carry these figures and run the board's SRAM clock phase of 26 eighths at both ends of each range (`make test-corners`), but only the chosen parts' datasheets and place and route can confirm the margins. The pin models turn the FPGA's DQ driver on at its output delay rather than the budget's 0 ns. The netlist smoke test runs without FPGA output delays at an SRAM clock phase of 34, because the netlist's I/O registers are plain flip-flops, and so does the full-length run, whose two-state pin models have no delays (`doc/verification.rst`, Pin models).
 10. nextpnr 0.11.1 applies the delay between related clocks with the wrong sign, so it would report false hold violations and miss real ones between them. The timing summary fails on any related clocks, and the design has none. nextpnr prints no hold figure unless it finds a violation, so the summary computes each clock's worst hold slack from nextpnr's detailed timing report and SDF file; that computation reproduces the violations nextpnr lists in the flow self-test.
