@@ -686,7 +686,9 @@ one row, or the summary fails. A pattern is ``source -> destination``, with
 of a crossing are every pair of a From clock and a To clock, and the report's
 clock nets are taken to the clocks of the plan by the table below. A row whose
 cells match a crossing listed for other clocks fails as a crossing on the
-wrong clocks.
+wrong clocks. The summary prints the first 20 unlisted rows, or as many as
+``CROSSING_LIST_ROWS`` gives, and counts the rest, and any unlisted row
+fails it.
 
 .. list-table:: Clock names in the crossing report
    :header-rows: 1

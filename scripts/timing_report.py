@@ -402,11 +402,13 @@ def check_crossings(rows, crossing_list, problems):
                         f"{row['source']} -> {row['destination']} matches {literal}, listed for {listed}")
     if len(wrong_clocks) > 20:
         problems.append(f"{len(wrong_clocks) - 20} more crossings on the wrong clocks")
-    for row in unlisted[:int(os.environ.get("CROSSING_LIST_ROWS", "20"))]:
+    # CROSSING_LIST_ROWS limits the rows printed, and every unlisted crossing fails
+    shown = unlisted[:max(0, int(os.environ.get("CROSSING_LIST_ROWS", "20")))]
+    for row in shown:
         problems.append(f"crossing not in the list: {clock_name(row['from'])} to {clock_name(row['to'])} "
                         f"{row['kind']} {row['source']} -> {row['destination']}")
-    if len(unlisted) > 20:
-        problems.append(f"{len(unlisted) - 20} more crossings not in the list")
+    if len(unlisted) > len(shown):
+        problems.append(f"{len(unlisted) - len(shown)} {'more ' if shown else ''}crossings not in the list")
     for literal, count in used.items():
         if count == 0:
             problems.append(f"listed crossing has no report rows: {literal}")

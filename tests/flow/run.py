@@ -69,14 +69,15 @@ def place_and_route(name, design, top, lpf, define=None):
     return folder
 
 
-def summary(folders, crossing_list):
+def summary(folders, crossing_list, environment=None):
     folders = folders if isinstance(folders, list) else [folders]
-    outcome = run(REPORT + ["--crossing-list", crossing_list] + folders)
+    outcome = run(REPORT + ["--crossing-list", crossing_list] + folders,
+                  env=dict(os.environ, **(environment or {})))
     return outcome.returncode, outcome.stdout + outcome.stderr
 
 
-def expect(name, folders, crossing_list, passes, needles=()):
-    code, text = summary(folders, crossing_list)
+def expect(name, folders, crossing_list, passes, needles=(), environment=None):
+    code, text = summary(folders, crossing_list, environment)
     missing = [needle for needle in needles if needle not in text]
     ok = (code == 0) == passes and not missing and "Traceback" not in text
     detail = ""
@@ -268,6 +269,8 @@ def main():
     open(short, "w").write(open(crossing_list).read().replace("``toggle_a* -> toggle_sync*``", "none, removed"))
     expect("row without a listed crossing fails", good, short, False,
            ["crossing not in the list: clk_tx to clk_core sync toggle_a"])
+    expect("row without a listed crossing fails with no rows printed", good, short, False,
+           ["crossings not in the list"], environment={"CROSSING_LIST_ROWS": "0"})
 
     # the project's own list reads without a problem
     sys.path.insert(0, os.path.join(ROOT, "scripts"))
