@@ -103,6 +103,7 @@ package pwe_regs_pkg;
 
   // ENGINE_STATUS
   localparam logic [23:0] ENGINE_STATUS_ADDRESS = 24'h000048;
+  localparam logic [31:0] ENGINE_STATUS_RESET = 32'h10101010;
   localparam int ENGINE_STATUS_CREDITS_0_LSB = 0;
   localparam int ENGINE_STATUS_CREDITS_0_WIDTH = 5;
   localparam int ENGINE_STATUS_CREDITS_1_LSB = 8;
