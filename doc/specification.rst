@@ -1499,10 +1499,10 @@ parentheses below.
 - An allocation for a context whose enable is clear in the engine is
   answered ``ALLOC_DISABLED``, also for a held request that retries after
   the disable.
-- ``sequenced`` (and the attachment port) take effect when the context is
-  enabled from drained. Enabling sets *T* to *H*, clears the bad run, the
-  hold-failed flag and the loss wait and leaves the context unsynchronized.
-  A write that sets ``enable`` on an enabled context changes nothing.
+- ``sequenced`` takes effect when the context is enabled from drained.
+  Enabling sets *T* to *H*, clears the bad run, the hold-failed flag and the
+  loss wait and leaves the context unsynchronized. A write that sets
+  ``enable`` on an enabled context changes nothing.
 - A lap reservation whose slot has become the head commits at distance 16,
   so it skips one sequence.
 
