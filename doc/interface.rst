@@ -574,9 +574,12 @@ inside the dummy byte.
        then dropped as late. An allocation decided first reserves the head
        and so stops the skip.
    * - a host write to a context with packets in flight
-     - A set ``enable`` is held off until the context has drained. New
-       timers, attachment port and resync threshold take effect for the next
-       event of the context. ``sequenced`` and ``control word`` must be
+     - A write that sets ``enable`` before the context has drained is not
+       applied, also not later. ``CTX_CONFIG`` reads back the enable as
+       written and ``CTX_STATUS[0]`` shows whether the context is enabled,
+       so you write ``enable`` again once ``CTX_STATUS[1]`` shows drained.
+       New timers, attachment port and resync threshold take effect for the
+       next event of the context. ``sequenced`` and ``control word`` must be
        changed only while the context is disabled and drained.
    * - a context counter read during an increment of that counter
      - The read includes every increment presented up to and including the
@@ -814,10 +817,6 @@ is taken at the frame end, so a write takes effect for the frames that end
 on the attachment port after it. A change that spans two registers, such as
 a new next-hop address, reaches the frames that end between the two writes
 half done.
-
-``CTX_CONFIG`` reads back what was last written, also while a set
-``enable`` is held off until the context has drained. ``CTX_STATUS[0]``
-shows whether the context is enabled.
 
 After a core reset the context tables are cleared in 512 core cycles
 (10.24 µs) and the VLAN maps in 4,096 core cycles (81.92 µs), and

@@ -627,10 +627,11 @@ Clearing ``enable`` drops every new arrival at once, counted by the
 classifier as context disabled. The context then drains: filling packets
 complete, a missing head with a filling or present slot behind it is
 skipped at once and counted, and present heads are released when due.
-Setting ``enable`` again takes effect only when all 16 slots are empty,
-which ``CTX_STATUS`` shows as drained. A write that sets ``enable`` before
-then leaves the context disabled but stores the other fields. An enabled
-context starts unsynchronized, keeps *E* and *H*, and sets *T* to *H*.
+A write that sets ``enable`` again enables the context only if all 16 slots
+are empty when the engine takes it, and it stores the other fields either
+way. The Interfaces guide (Requests that meet) gives what the registers
+show and when you write ``enable`` again. An enabled context starts
+unsynchronized, keeps *E* and *H*, and sets *T* to *H*.
 Writes of the timers, the attachment port and the resync threshold take
 effect for the next event of the context. ``sequenced`` and ``control
 word`` must be changed only while the context is disabled and drained.
@@ -1423,7 +1424,7 @@ next forced write always finds the spare entry free.
 
 A forced access is ordered like any other event. Its trace record, its
 timer shadow write and its follow-on come from stage R as before, and a
-write that sets ``enable`` is still held off until the context has drained,
+write that sets ``enable`` still sees whether the context has drained,
 because stage C decides it on the forwarded word of any event just ahead.
 Nothing else in the engine relies on a host access being the only event
 offered.
