@@ -169,7 +169,7 @@ parity, and every word read is compared on all 36 lanes.
    * - 1, inverse address
      - the inverse of pattern 0
    * - 2, LFSR
-     - a Galois LFSR (x^32 + x^22 + x^2 + x + 1) in lanes 31 to 0, started at the seed and stepped once per word, and its last four output bits in lanes 35 to 32. A seed of 0 is replaced by 1.
+     - a Galois LFSR (x^32 + x^22 + x^2 + x + 1) in lanes 31 to 0, shifted right once per word with toggle mask 0x80200003. Word 0 of the range is the seed, and a seed of 0 is replaced by 1. Lanes 35 to 32 hold the last four bits shifted out, the newest in lane 32, and are 0 before the first step.
    * - 3, walking one
      - a single 1 in lane *k* mod 36
 
