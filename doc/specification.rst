@@ -1571,7 +1571,9 @@ A board reset (``rst_n`` low) resets every domain at once, also in the middle
 of traffic. Every frame in flight is lost and counted nowhere: frames on a
 receive line or in a receive FIFO, packets filling or present in a slot,
 released packets that have not started on the wire, and return frames in an
-encapsulator or a network transmit FIFO. A frame on a transmit line is cut.
+encapsulator or a network transmit FIFO. A receive frame that runs across
+the end of the reset is lost as well, but counted in MAC counter 10. A frame
+on a transmit line is cut.
 Every counter, context, slot state, release credit, VLAN map entry and
 register returns to its reset value. ``TIME`` and the release timer start
 again from 0 in the first core cycle out of reset, and the scanners start a
