@@ -999,13 +999,13 @@ record is also zero while the context is unsequenced or unsynchronized.
      - the reserved slot when the outcome is accept
      - arrival's sequence
      - network port
-     - ``[2:0]`` outcome as ``alloc_outcome_e``, ``[3]`` final request
+     - ``[2:0]`` outcome (0 accept, 1 duplicate, 2 late, 3 out of window, 4 sequence error, 5 disabled, 6 retry, 7 maintenance), ``[3]`` final request
    * - 2
      - verdict
      -
      -
      - network port
-     - ``[2:0]`` outcome, ``[3]`` frame good
+     - ``[2:0]`` outcome as in kind 1, ``[3]`` frame good
    * - 3
      - commit good
      - slot
@@ -1034,7 +1034,7 @@ record is also zero while the context is unsequenced or unsynchronized.
      - read done
      - slot
      -
-     - attachment port
+     - the context's attachment port at the read done, which differs from the port of the release after a port change. The credit goes back to the port of the release.
      -
    * - 8
      - host write of ``CTX_CONFIG`` or ``CTX_TIMERS``
