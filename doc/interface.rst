@@ -449,9 +449,8 @@ Verdict (classifier to engine), type ``verdict_t``
    ``verdict_valid``, ``verdict_ready`` and ``verdict``, one per frame that
    the engine dropped at allocation, at the frame end, with the outcome and
    whether the frame's FCS and length were good. The classifier counts such
-   a drop only when it sends the verdict, under the drop reason (10 or 11)
-   for a good frame and under the frame-end reason (12, 7, 8 or 9) for a bad
-   one.
+   a drop when it sends the verdict, under the reason that the classifier
+   counters give (see Register map).
 
 Commit (ingress path to engine), type ``commit_t``
    One per accepted packet, in the order of the packet ends, once all three
@@ -776,7 +775,10 @@ the header it ends. An unflagged word stream that ends inside the header
 counts under the check it was at (destination 2, EtherType 3, label stack
 or pair 6, control word 7), which the MAC never delivers. At the frame end
 the reasons are taken in the order MAC error (12), length field (7), payload
-under 14 bytes (8) and payload over 1,536 bytes (9).
+under 14 bytes (8) and payload over 1,536 bytes (9). A frame that ends bad is
+counted under its frame-end reason whatever the engine answered, and a frame
+that the engine dropped is counted in counter 10, 11 or 15 only when it ends
+good.
 
 .. include:: register_map.rst
    :start-after: .. begin table encapsulator_counters
