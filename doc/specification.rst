@@ -490,7 +490,9 @@ On commit good:
   head. If the slots at distances 0 to *d* - 17 are all empty, the *d* - 15
   sequences from *E* are skipped and counted, *E* and *H* advance by *d* -
   15, and the slot becomes present at distance 15. Otherwise the slot is
-  emptied and the packet is counted out of window.
+  emptied and the packet is counted out of window, in context counter 4 and
+  not in counter 0. It still writes a commit good record, and the classifier
+  counts it in counter 1.
 
 On abort, the slot is emptied and nothing else changes.
 
