@@ -47,10 +47,12 @@ and checks, in order:
    is ignored.
 3. The EtherType must be ``0x8847``.
 4. The label stack is walked from the top, at most four labels. Labels 0 and
-   2 (explicit null) and the four ``TUNNEL_LABEL`` entries are popped. Any
-   other label from 0 to 15 is a reserved label and drops the frame. A label
-   in the range ``LABEL_BASE`` to ``LABEL_BASE`` + 511 is the pseudowire
-   label and selects context label - ``LABEL_BASE``. ``LABEL_BASE`` must lie
+   2 (explicit null) and the four ``TUNNEL_LABEL`` entries are popped, also
+   an entry that lies in the pseudowire range. Any other label from 0 to 15
+   is a reserved label and drops the frame as reserved (counter 4), whatever
+   its bottom-of-stack bit. A label in the range ``LABEL_BASE`` to
+   ``LABEL_BASE`` + 511 is the pseudowire label and selects context label -
+   ``LABEL_BASE``. ``LABEL_BASE`` must lie
    between 16 and 2\ :sup:`20` - 512, and the range never wraps. Any other
    label drops the frame as unknown. The pseudowire label must carry the
    bottom-of-stack bit. A fifth label, or a bottom of stack reached without
