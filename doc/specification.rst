@@ -504,7 +504,8 @@ First packet and resynchronization
 An unsynchronized context reserves slot *H* for its first arrival with a
 non-zero sequence, and records that sequence. While that packet is pending,
 every other arrival of the context is held, and its final request is dropped
-as out of window. When it
+as out of window. An arrival with sequence 0 is dropped as a sequence error
+here too, also while the first packet is pending. When the first packet
 commits good, *E* takes its sequence and the context is synchronized. When
 it aborts, the context stays unsynchronized.
 
