@@ -285,7 +285,7 @@ Subsystem ports
      - 1
      - in
      - static
-     - forces every clock gate open, tied low on the FPGA
+     - forces every clock gate open, tied low on the FPGA. The FPGA side of the clock gate passes the clock unchanged whatever ``enable`` and ``scan_enable``, and no unit instantiates a gate.
    * - ``rx_data[m][7:0]``, ``rx_dv[m]``, ``rx_er[m]``
      - 10 per MAC
      - in
