@@ -263,8 +263,11 @@ it does not change for 2 µs (100 core cycles), the clock is declared lost,
 the port is held in reset and ``IRQ_STATUS[m]`` is set. The clock is declared
 present again after 100 µs (5,000 core cycles) of toggling with no gap over
 0.5 µs, and the port then leaves reset without any reset of the core, well
-within the 1 ms that the requirements allow. The divider has its own reset
-from the core, so it keeps running while its port is held in reset.
+within the 1 ms that the requirements allow. After a core reset every
+receive clock is taken as present and its port leaves reset at once, and a
+clock that is not running then is declared lost 2 µs later. The divider has
+its own reset from the core, so it keeps running while its port is held in
+reset.
 
 Clock crossings
 ---------------
