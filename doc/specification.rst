@@ -1497,11 +1497,11 @@ parentheses below.
   that reaches the threshold makes a synchronized context unsynchronized at
   once. An unsynchronized context counts as well, and the reservation of
   its first packet clears the count.
-- A disabled context skips missing heads only while a filling or present
-  slot lies behind the head, and it counts each sequence passed. It never
-  skips toward a slot that is only being read. The skip is made by a
-  follow-on of the head, which every event that can leave the head empty
-  issues.
+- A disabled context makes no skip while only slots being read lie behind
+  its head. Once a filling or present slot lies behind the head, it skips
+  the missing head up to the first slot in use, reading included, and counts
+  each sequence passed. The skip is made by a follow-on of the head, which
+  every event that can leave the head empty issues.
 - An allocation for a context whose enable is clear in the engine is
   answered ``ALLOC_DISABLED``, also for a held request that retries after
   the disable.
