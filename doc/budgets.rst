@@ -1453,12 +1453,14 @@ MDIO
 ~~~~
 
 MDC runs at 2.5 MHz (400 ns). The PHY samples MDIO on the rising MDC edge
-with 10 ns of setup and hold, and drives read data 0 to 300 ns after it. On
-the ASIC side the master runs on MDC itself and launches MDIO on the falling
-edge, which gives 200 ns of setup and hold less the skew between the two
-pins. On the FPGA side the master runs on the core clock with an enable at
-the core edge where the registered MDC wave rises, and the output register,
-clocked on the falling core edge, changes MDIO 10 ns after MDC rises.
+with 10 ns of setup and hold, and drives read data 0 to 300 ns after it. The
+master launches MDIO at the falling MDC edge on both sides. On the ASIC side
+it runs on MDC itself, which gives 200 ns of setup and hold less the skew
+between the two pins. On the FPGA side it runs on the core clock with an
+enable at the core edge where the registered MDC wave rises, and the output
+register, clocked on the falling core edge with an enable from the edge
+where the wave falls, changes MDIO 10 ns after MDC falls. That gives 190 ns
+of setup and 210 ns of hold less the skew.
 
 .. list-table:: MDIO at 2.5 MHz
    :header-rows: 1
@@ -1468,14 +1470,10 @@ clocked on the falling core edge, changes MDIO 10 ns after MDC rises.
      - FPGA side
    * - MDIO setup at the PHY (10 ns needed)
      - 190 ns
-     - 380 ns
+     - 180 ns
    * - MDIO hold at the PHY (10 ns needed)
      - 190 ns
-     - 0 ns less the skew between the MDC and MDIO outputs
+     - 200 ns
    * - read data setup at the master (300 ns after MDC rises)
      - 100 ns less the round trip
      - 100 ns less the round trip
-
-The FPGA side does not meet the PHY hold. Its MDIO output must move to a
-core edge in the middle of the MDC high time, or to the falling MDC edge,
-before the management bus is used with real PHYs.
