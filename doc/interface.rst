@@ -285,7 +285,7 @@ Subsystem ports
      - 1
      - in
      - static
-     - forces every clock gate open, tied low on the FPGA
+     - forces every clock gate open, tied low on the FPGA. The FPGA side of the clock gate passes the clock unchanged whatever ``enable`` and ``scan_enable``, and no unit instantiates a gate.
    * - ``rx_data[m][7:0]``, ``rx_dv[m]``, ``rx_er[m]``
      - 10 per MAC
      - in
@@ -449,9 +449,8 @@ Verdict (classifier to engine), type ``verdict_t``
    ``verdict_valid``, ``verdict_ready`` and ``verdict``, one per frame that
    the engine dropped at allocation, at the frame end, with the outcome and
    whether the frame's FCS and length were good. The classifier counts such
-   a drop only when it sends the verdict, under the drop reason (10 or 11)
-   for a good frame and under the frame-end reason (12, 7, 8 or 9) for a bad
-   one.
+   a drop when it sends the verdict, under the reason that the classifier
+   counters give (see Register map).
 
 Commit (ingress path to engine), type ``commit_t``
    One per accepted packet, in the order of the packet ends, once all three
@@ -574,9 +573,12 @@ inside the dummy byte.
        then dropped as late. An allocation decided first reserves the head
        and so stops the skip.
    * - a host write to a context with packets in flight
-     - A set ``enable`` is held off until the context has drained. New
-       timers, attachment port and resync threshold take effect for the next
-       event of the context. ``sequenced`` and ``control word`` must be
+     - A write that sets ``enable`` before the context has drained is not
+       applied, also not later. ``CTX_CONFIG`` reads back the enable as
+       written and ``CTX_STATUS[0]`` shows whether the context is enabled,
+       so you write ``enable`` again once ``CTX_STATUS[1]`` shows drained.
+       New timers, attachment port and resync threshold take effect for the
+       next event of the context. ``sequenced`` and ``control word`` must be
        changed only while the context is disabled and drained.
    * - a context counter read during an increment of that counter
      - The read includes every increment presented up to and including the
@@ -773,7 +775,10 @@ the header it ends. An unflagged word stream that ends inside the header
 counts under the check it was at (destination 2, EtherType 3, label stack
 or pair 6, control word 7), which the MAC never delivers. At the frame end
 the reasons are taken in the order MAC error (12), length field (7), payload
-under 14 bytes (8) and payload over 1,536 bytes (9).
+under 14 bytes (8) and payload over 1,536 bytes (9). A frame that ends bad is
+counted under its frame-end reason whatever the engine answered, and a frame
+that the engine dropped is counted in counter 10, 11 or 15 only when it ends
+good.
 
 .. include:: register_map.rst
    :start-after: .. begin table encapsulator_counters
@@ -814,10 +819,6 @@ is taken at the frame end, so a write takes effect for the frames that end
 on the attachment port after it. A change that spans two registers, such as
 a new next-hop address, reaches the frames that end between the two writes
 half done.
-
-``CTX_CONFIG`` reads back what was last written, also while a set
-``enable`` is held off until the context has drained. ``CTX_STATUS[0]``
-shows whether the context is enabled.
 
 After a core reset the context tables are cleared in 512 core cycles
 (10.24 µs) and the VLAN maps in 4,096 core cycles (81.92 µs), and
@@ -1000,13 +1001,13 @@ record is also zero while the context is unsequenced or unsynchronized.
      - the reserved slot when the outcome is accept
      - arrival's sequence
      - network port
-     - ``[2:0]`` outcome as ``alloc_outcome_e``, ``[3]`` final request
+     - ``[2:0]`` outcome (0 accept, 1 duplicate, 2 late, 3 out of window, 4 sequence error, 5 disabled, 6 retry, 7 maintenance), ``[3]`` final request
    * - 2
      - verdict
      -
      -
      - network port
-     - ``[2:0]`` outcome, ``[3]`` frame good
+     - ``[2:0]`` outcome as in kind 1, ``[3]`` frame good
    * - 3
      - commit good
      - slot
@@ -1035,7 +1036,7 @@ record is also zero while the context is unsequenced or unsynchronized.
      - read done
      - slot
      -
-     - attachment port
+     - the context's attachment port at the read done, which differs from the port of the release after a port change. The credit goes back to the port of the release.
      -
    * - 8
      - host write of ``CTX_CONFIG`` or ``CTX_TIMERS``

@@ -47,10 +47,12 @@ and checks, in order:
    is ignored.
 3. The EtherType must be ``0x8847``.
 4. The label stack is walked from the top, at most four labels. Labels 0 and
-   2 (explicit null) and the four ``TUNNEL_LABEL`` entries are popped. Any
-   other label from 0 to 15 is a reserved label and drops the frame. A label
-   in the range ``LABEL_BASE`` to ``LABEL_BASE`` + 511 is the pseudowire
-   label and selects context label - ``LABEL_BASE``. ``LABEL_BASE`` must lie
+   2 (explicit null) and the four ``TUNNEL_LABEL`` entries are popped, also
+   an entry that lies in the pseudowire range. Any other label from 0 to 15
+   is a reserved label and drops the frame as reserved (counter 4), whatever
+   its bottom-of-stack bit. A label in the range ``LABEL_BASE`` to
+   ``LABEL_BASE`` + 511 is the pseudowire label and selects context label -
+   ``LABEL_BASE``. ``LABEL_BASE`` must lie
    between 16 and 2\ :sup:`20` - 512, and the range never wraps. Any other
    label drops the frame as unknown. The pseudowire label must carry the
    bottom-of-stack bit. A fifth label, or a bottom of stack reached without
@@ -169,7 +171,7 @@ parity, and every word read is compared on all 36 lanes.
    * - 1, inverse address
      - the inverse of pattern 0
    * - 2, LFSR
-     - a Galois LFSR (x^32 + x^22 + x^2 + x + 1) in lanes 31 to 0, started at the seed and stepped once per word, and its last four output bits in lanes 35 to 32. A seed of 0 is replaced by 1.
+     - a Galois LFSR (x^32 + x^22 + x^2 + x + 1) in lanes 31 to 0, shifted right once per word with toggle mask 0x80200003. Word 0 of the range is the seed, and a seed of 0 is replaced by 1. Lanes 35 to 32 hold the last four bits shifted out, the newest in lane 32, and are 0 before the first step.
    * - 3, walking one
      - a single 1 in lane *k* mod 36
 
@@ -490,7 +492,9 @@ On commit good:
   head. If the slots at distances 0 to *d* - 17 are all empty, the *d* - 15
   sequences from *E* are skipped and counted, *E* and *H* advance by *d* -
   15, and the slot becomes present at distance 15. Otherwise the slot is
-  emptied and the packet is counted out of window.
+  emptied and the packet is counted out of window, in context counter 4 and
+  not in counter 0. It still writes a commit good record, and the classifier
+  counts it in counter 1.
 
 On abort, the slot is emptied and nothing else changes.
 
@@ -500,7 +504,8 @@ First packet and resynchronization
 An unsynchronized context reserves slot *H* for its first arrival with a
 non-zero sequence, and records that sequence. While that packet is pending,
 every other arrival of the context is held, and its final request is dropped
-as out of window. When it
+as out of window. An arrival with sequence 0 is dropped as a sequence error
+here too, also while the first packet is pending. When the first packet
 commits good, *E* takes its sequence and the context is synchronized. When
 it aborts, the context stays unsynchronized.
 
@@ -627,10 +632,11 @@ Clearing ``enable`` drops every new arrival at once, counted by the
 classifier as context disabled. The context then drains: filling packets
 complete, a missing head with a filling or present slot behind it is
 skipped at once and counted, and present heads are released when due.
-Setting ``enable`` again takes effect only when all 16 slots are empty,
-which ``CTX_STATUS`` shows as drained. A write that sets ``enable`` before
-then leaves the context disabled but stores the other fields. An enabled
-context starts unsynchronized, keeps *E* and *H*, and sets *T* to *H*.
+A write that sets ``enable`` again enables the context only if all 16 slots
+are empty when the engine takes it, and it stores the other fields either
+way. The Interfaces guide (Requests that meet) gives what the registers
+show and when you write ``enable`` again. An enabled context starts
+unsynchronized, keeps *E* and *H*, and sets *T* to *H*.
 Writes of the timers, the attachment port and the resync threshold take
 effect for the next event of the context. ``sequenced`` and ``control
 word`` must be changed only while the context is disabled and drained.
@@ -1423,7 +1429,7 @@ next forced write always finds the spare entry free.
 
 A forced access is ordered like any other event. Its trace record, its
 timer shadow write and its follow-on come from stage R as before, and a
-write that sets ``enable`` is still held off until the context has drained,
+write that sets ``enable`` still sees whether the context has drained,
 because stage C decides it on the forwarded word of any event just ahead.
 Nothing else in the engine relies on a host access being the only event
 offered.
@@ -1491,18 +1497,18 @@ parentheses below.
   that reaches the threshold makes a synchronized context unsynchronized at
   once. An unsynchronized context counts as well, and the reservation of
   its first packet clears the count.
-- A disabled context skips missing heads only while a filling or present
-  slot lies behind the head, and it counts each sequence passed. It never
-  skips toward a slot that is only being read. The skip is made by a
-  follow-on of the head, which every event that can leave the head empty
-  issues.
+- A disabled context makes no skip while only slots being read lie behind
+  its head. Once a filling or present slot lies behind the head, it skips
+  the missing head up to the first slot in use, reading included, and counts
+  each sequence passed. The skip is made by a follow-on of the head, which
+  every event that can leave the head empty issues.
 - An allocation for a context whose enable is clear in the engine is
   answered ``ALLOC_DISABLED``, also for a held request that retries after
   the disable.
-- ``sequenced`` (and the attachment port) take effect when the context is
-  enabled from drained. Enabling sets *T* to *H*, clears the bad run, the
-  hold-failed flag and the loss wait and leaves the context unsynchronized.
-  A write that sets ``enable`` on an enabled context changes nothing.
+- ``sequenced`` takes effect when the context is enabled from drained.
+  Enabling sets *T* to *H*, clears the bad run, the hold-failed flag and the
+  loss wait and leaves the context unsynchronized. A write that sets
+  ``enable`` on an enabled context changes nothing.
 - A lap reservation whose slot has become the head commits at distance 16,
   so it skips one sequence.
 
@@ -1570,7 +1576,9 @@ A board reset (``rst_n`` low) resets every domain at once, also in the middle
 of traffic. Every frame in flight is lost and counted nowhere: frames on a
 receive line or in a receive FIFO, packets filling or present in a slot,
 released packets that have not started on the wire, and return frames in an
-encapsulator or a network transmit FIFO. A frame on a transmit line is cut.
+encapsulator or a network transmit FIFO. A receive frame that runs across
+the end of the reset is lost as well, but counted in MAC counter 10. A frame
+on a transmit line is cut.
 Every counter, context, slot state, release credit, VLAN map entry and
 register returns to its reset value. ``TIME`` and the release timer start
 again from 0 in the first core cycle out of reset, and the scanners start a
