@@ -1358,7 +1358,7 @@ valid for FOLLOW_PATIENCE = 2 cycles without being issued. Each age is a
 counter with a flag register beside it, and both restart when the item is
 taken, so the next scanner request or the next queue head starts again at
 0. An age also restarts when its source drops its valid. Because the flags
-are registers, the pick has the same depth as before. Nothing is taken
+are registers, they add no logic depth to the pick. Nothing is taken
 during the table clear after reset.
 
 An aged scanner request does not need the room check of the other events.
@@ -1428,7 +1428,7 @@ forced write. Host accesses come at most once every 160 core cycles at
 next forced write always finds the spare entry free.
 
 A forced access is ordered like any other event. Its trace record, its
-timer shadow write and its follow-on come from stage R as before, and a
+timer shadow write and its follow-on come from stage R as for any other access, and a
 write that sets ``enable`` still sees whether the context has drained,
 because stage C decides it on the forwarded word of any event just ahead.
 Nothing else in the engine relies on a host access being the only event
@@ -1441,12 +1441,12 @@ The read-done stream of each egress reader reaches the engine through a
 two-entry skid buffer (``pwe_read_done_buffer``) placed beside the engine.
 The buffer registers the reader's valid and data, and its ready toward the
 reader is a register that depends only on its own fill, so the route
-across the die is register to register in both directions. Without it, the
-pointer compare of the reader's read-done FIFO fed the engine's pick in the
-same cycle, over about 18 ns of routing on one seed of the full design. The
-engine picks from the buffer's outputs as it did from the readers.
+across the die is register to register in both directions. The pointer
+compare of the reader's read-done FIFO would otherwise feed the engine's
+pick in the same cycle, over about 18 ns of routing on one seed of the full
+design. The engine picks from the buffer's outputs.
 
-A read done now takes one more cycle to reach the engine, and the buffer
+A read done takes one cycle in the buffer on its way to the engine, and the buffer
 passes one per cycle when the engine takes one per cycle. It only adds
 room, so the reader's admission count (released packets plus entries in its
 own read-done FIFO, at most 8) still guarantees that the FIFO never fills.
