@@ -368,6 +368,35 @@ def case_r4(builder, rng):
     finish(builder)
 
 
+def case_timers_after_held_enable(builder, rng):
+    """a CTX_TIMERS write after an enable held off for the drain leaves the context disabled"""
+    builder.setup()
+    builder.context(90, port=0, jitter=30, loss=30)
+    start_after(builder, builder.host_free + US)
+    send(builder, 1, 90, [1, 2], 100)
+
+    # disable and enable at once while both packets wait out their jitter delay
+    config = c.REG_CONTEXT + 16 * 90
+    disable = builder.write(config, config_word(enable=False), builder.free(1) + 2 * US)
+    builder.write(config, config_word(), disable)
+    drained = builder.read(config + 12, builder.free(1) + 40 * US)
+    builder.pw(1, 90, 3, 100, time=max(builder.free(1), drained + US))
+
+    # write the timers alone, then frames that must still meet a disabled context
+    timers = builder.write(config + 4, 30 << 16 | 2, builder.free(1) + 4 * US)
+    builder.read(config + 12, timers + US)
+    builder.wait(1, timers + US)
+    send(builder, 1, 90, [4, 5, 6], 100, first_gap=0)
+    builder.read(config + 12, builder.free(1) + 4 * US)
+
+    # enable with CTX_CONFIG, after which the context synchronizes again
+    enable = builder.write(config, config_word(), builder.host_free + US)
+    start_after(builder, enable + US)
+    send(builder, 1, 90, range(7, 12), 100)
+    builder.read(config + 12, builder.free(1) + 10 * US)
+    finish(builder, 60 * US)
+
+
 def case_r5(builder, rng):
     builder.setup()
     builder.context(130, port=1, loss=200)
@@ -1734,6 +1763,58 @@ def case_mac_discards(builder, rng):
     finish(builder, 40 * US)
 
 
+def case_clock_loss_resync(builder, rng):
+    """a sequenced context at line rate follows its far end again after a clock loss of its port"""
+    builder.setup()
+    builder.context(476, port=1, jitter=0, loss=20)
+    first = builder.host_free + US
+
+    # Stop the clock in the payload of sequence 18. Every frame sent until
+    # the port is released is lost, so the far end comes back about 100
+    # sequences ahead, beyond the window, and the bad run of the default
+    # threshold resynchronizes the context.
+    wire = (c.PREAMBLE_BYTES + 128 + c.GAP_BYTES) * c.BYTE_NS
+    stop = first + 17 * wire + 800
+    duration = 10 * US
+    builder.raw(stop, f"clock_stop {stop:.0f} 0 {duration:.0f}")
+    until = stop + duration + c.CLOCK_BACK_MAX_NS + 150 * US
+    count = int((until - first) // wire)
+    builder.raw(first, f"stream {first:.0f} 0 {count} 128 476 1")
+    builder.wait(0, first + count * wire)
+    builder.last_in = max(builder.last_in, first + count * wire)
+    builder.read(c.REG_CONTEXT + 16 * 476 + 12, builder.last_in + 10 * US)
+    finish(builder, 40 * US)
+
+
+def case_att_reset_after_wrap(builder, rng):
+    """an attachment port reset after exactly 2,048 frames, a wrap of its admitted count"""
+    builder.setup()
+    start = builder.host_free + US
+    start_return(builder, start)
+
+    # 2,048 frames at the minimum gap, every one read by the core and
+    # dropped by the encapsulator for its unmapped VLAN
+    wire = (c.PREAMBLE_BYTES + 128 + c.GAP_BYTES) * c.BYTE_NS
+    count = 2048
+    builder.raw(start, f"att_stream {start:.0f} 2 {count} 128 {wire:.0f}")
+    builder.att_free[2] = start + count * wire
+    builder.last_in = max(builder.last_in, builder.att_free[2])
+
+    # reset the port with no frame in it, twice, ten frames between
+    address = c.REG_MAC_COUNTERS + 64 * 6
+    for round_index in range(2):
+        if round_index:
+            start_return(builder, builder.host_free + US)
+            for _ in range(10):
+                builder.send_att(2, 124)
+        quiet = max(builder.att_free[2], builder.host_free) + 10 * US
+        assert_time = builder.write(c.REG_PORT_RESET, 1 << 6, quiet)
+        release = builder.write(c.REG_PORT_RESET, 0, assert_time + 2 * US)
+        for counter in (c.MAC_RX_GOOD, c.MAC_RX_RESET_DISCARD):
+            builder.read(address + 4 * counter, release + 2 * US)
+    builder.end(builder.host_free + 10 * US)
+
+
 # entropy label pair
 
 TUNNEL = 0x300
@@ -2047,6 +2128,7 @@ SHORT = {
     "r2_port_overload": case_r2,
     "r3_late_head_expiry": case_r3,
     "r4_disable_enable": case_r4,
+    "timers_after_held_enable": case_timers_after_held_enable,
     "r5_pause_sequence_zero": case_r5,
     "r10_latency": case_r10,
     "same_context_line_rate": case_same_context_line_rate,
@@ -2062,6 +2144,8 @@ SHORT = {
     "clock_stop_mid_frame": case_clock_stop,
     "mac_discards": case_mac_discards,
     "clock_loss_line_rate": case_clock_loss_line_rate,
+    "clock_loss_resync": case_clock_loss_resync,
+    "att_reset_after_wrap": case_att_reset_after_wrap,
     "reset_core_mid_traffic": case_core_reset,
     "return_headers": case_return_headers,
     "return_drops": case_return_drops,
