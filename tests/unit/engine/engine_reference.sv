@@ -26,6 +26,7 @@ package engine_reference;
     int             source;
     bit             scrub;
     ctx_config_t    setting;
+    bit             timers;
   } event_t;
 
   typedef struct {
@@ -334,6 +335,11 @@ package engine_reference;
     x.slot     = outcome == ALLOC_ACCEPT ? s : 0;
   endfunction
 
+  // Bad run that resynchronizes a context, 8 for a threshold of 0
+  function automatic int resync_limit(int c);
+    return contexts[c].threshold == 0 ? 8 : contexts[c].threshold;
+  endfunction
+
   // Frame-end verdict of an allocation drop
 
   function automatic void verdict(event_t e, ref effect_t x);
@@ -352,8 +358,7 @@ package engine_reference;
       contexts[c].bad_run = 0;
     end else begin
       if (contexts[c].bad_run < 255) contexts[c].bad_run++;
-      if (contexts[c].threshold != 0 && contexts[c].bad_run >= contexts[c].threshold &&
-          contexts[c].synchronized) begin
+      if (contexts[c].bad_run >= resync_limit(c) && contexts[c].synchronized) begin
         contexts[c].synchronized = 0;
         contexts[c].resync_armed = 1;
         contexts[c].bad_run      = 0;
@@ -526,11 +531,18 @@ package engine_reference;
   function automatic void configure(event_t e, ref effect_t x);
     int c;
     c = e.ctx;
+    contexts[c].jitter    = e.setting.jitter_delay;
+    contexts[c].loss_wait = e.setting.loss_wait;
+
+    // take only the timers from a timers write
+    if (e.timers) begin
+      follow_plan(c, x);
+      return;
+    end
+
     contexts[c].sequenced = e.setting.sequenced;
     contexts[c].port      = e.setting.att_port;
     contexts[c].threshold = e.setting.resync_threshold;
-    contexts[c].jitter    = e.setting.jitter_delay;
-    contexts[c].loss_wait = e.setting.loss_wait;
     if (e.setting.enable && !contexts[c].enabled) begin
       if (all_empty(c)) begin
         contexts[c].enabled       = 1;

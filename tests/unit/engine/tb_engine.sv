@@ -324,6 +324,21 @@ module tb_engine;
     cfg_write_valid = 1'b0;
   endtask
 
+  // A CTX_TIMERS write carries the stored configuration with the new timers
+  task automatic host_timers(int c, ctx_config_t stored, int jitter, int loss_wait);
+    @(negedge clk);
+    cfg_write_valid = 1'b1;
+    cfg_write_timers = 1'b1;
+    cfg_write_ctx = CTX_W'(c);
+    cfg_write_data = stored;
+    cfg_write_data.jitter_delay = 16'(jitter);
+    cfg_write_data.loss_wait = 16'(loss_wait);
+    do @(posedge clk); while (!cfg_write_ready);
+    @(negedge clk);
+    cfg_write_valid = 1'b0;
+    cfg_write_timers = 1'b0;
+  endtask
+
   task automatic host_status(int c, output logic [31:0] value);
     @(negedge clk);
     status_request_valid = 1'b1;
@@ -393,6 +408,7 @@ module tb_engine;
     e.source        = 0;
     e.scrub         = 0;
     e.setting       = '0;
+    e.timers        = 0;
     return e;
   endfunction
 
@@ -784,6 +800,7 @@ module tb_engine;
         e = blank_event(EVENT_CONFIG);
         e.ctx = cfg_write_ctx;
         e.setting = cfg_write_data;
+        e.timers = cfg_write_timers;
         take(found, chosen, e);
       end
       if (status_request_valid && status_request_ready) begin
@@ -1384,6 +1401,53 @@ module tb_engine;
     expect_counts(20, 16, 16, 1);
     if (outcome_count[20][ALLOC_DISABLED] != 1) fail("the arrival while disabled was not refused");
     finish_test("r4_disable_enable");
+  endtask
+
+  // A timers write after a held-off enable leaves the context disabled, and
+  // on an enabled context it changes the timers alone
+  task automatic test_timers_write();
+    int want [$];
+    restart();
+    active = '{24};
+    host_config(24, 1, 1, 1, 0, 60000);
+    paused[1] = 1'b1;
+    stream(0, 24, 1, 3);
+    wait_stimulus();
+    host_config(24, 0, 1, 1, 0, 60000);
+    host_config(24, 1, 1, 1, 0, 60000);
+    expect_status(24, 0, 0, 1);
+    paused[1] = 1'b0;
+    wait_stimulus();
+    wait_quiet();
+    expect_status(24, 0, 1, 1);
+
+    // write the timers with the held enable in the stored configuration
+    host_timers(24, setting(24, 1, 0, 60000, 0, 1'b1, 1), 3, 50000);
+    wait_quiet();
+    expect_status(24, 0, 1, 1);
+    check_contexts();
+    arrive(0, 24, 4);
+    wait_stimulus();
+    if (outcome_count[24][ALLOC_DISABLED] != 1) fail("the arrival after the timers write was not refused");
+
+    // enable, then a timers write whose stored fields all differ
+    host_config(24, 1, 1, 1, 0, 60000);
+    expect_status(24, 1, 1, 0);
+    stream(0, 24, 100, 103);
+    wait_stimulus();
+    wait_quiet();
+    host_timers(24, setting(24, 0, 0, 0, 5, 1'b0, 3), 1, 40000);
+    wait_quiet();
+    expect_status(24, 1, 1, 1);
+    check_contexts();
+    stream(0, 24, 104, 106);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 3);
+    range_list(want, 100, 106);
+    expect_released(24, want);
+    expect_counts(24, 10, 10, 0);
+    finish_test("timers_write");
   endtask
 
   // Reading slots hold arrivals, the hold-failed flag, sequence 0
@@ -2045,6 +2109,7 @@ module tb_engine;
       end
       EVENT_CONFIG: begin
         cfg_write_valid = on;
+        cfg_write_timers = on && e.timers;
         cfg_write_ctx = CTX_W'(e.ctx);
         cfg_write_data = e.setting;
       end
@@ -2561,6 +2626,44 @@ module tb_engine;
     expect_released(100, want);
     expect_counts(100, 8, 8, 0, 0, 3, 0, 0, 1);
     finish_test("resynchronization");
+  endtask
+
+  // A threshold of 0 resynchronizes after a bad run of 8, out of window or
+  // late, and a good arrival inside the run starts it again
+  task automatic test_resync_default();
+    int want [$];
+    restart();
+    active = '{101};
+    host_config(101, 1, 1, 2, 0, 60000);
+    stream(0, 101, 1, 5);
+    wait_quiet();
+    stream(0, 101, 2000, 2006);
+    wait_stimulus();
+    arrive(0, 101, 6);
+    wait_stimulus();
+    wait_quiet();
+    expect_status(101, 1, 1, 1);
+    stream(0, 101, 1000, 1007);
+    wait_stimulus();
+    wait_quiet();
+    expect_status(101, 1, 1, 0);
+    stream(0, 101, 1008, 1010);
+    wait_stimulus();
+    wait_quiet();
+
+    // the far end restarts its numbering
+    stream(0, 101, 1, 8);
+    wait_stimulus();
+    wait_quiet();
+    stream(0, 101, 9, 11);
+    wait_stimulus();
+    wait_quiet();
+    range_list(want, 1, 6);
+    range_list(want, 1008, 1010);
+    range_list(want, 9, 11);
+    expect_released(101, want);
+    expect_counts(101, 12, 12, 0, 0, 8, 15, 0, 2);
+    finish_test("resync_default_threshold");
   endtask
 
   // Protocol model cases
@@ -3404,6 +3507,7 @@ module tb_engine;
     if (selected("r2_backlog")) test_r2_backlog();
     if (selected("r3_filling_head")) test_r3_filling_head();
     if (selected("r4_disable_enable")) test_r4_disable_enable();
+    if (selected("timers_write")) test_timers_write();
     if (selected("r5_reading_hold")) test_r5_reading_hold();
     if (selected("bad_fcs_window")) test_bad_fcs_window();
     if (selected("unsequenced_abort")) test_unsequenced_abort();
@@ -3422,6 +3526,7 @@ module tb_engine;
     if (selected("back_to_back")) test_back_to_back_focus();
     if (selected("lap_hold")) test_lap_hold();
     if (selected("resync")) test_resync();
+    if (selected("resync")) test_resync_default();
     if (selected("murphi")) test_unsequenced_full_ring();
     if (selected("murphi")) test_unsequenced_empty_head();
     if (selected("murphi")) test_head_commit_clears_wait();
