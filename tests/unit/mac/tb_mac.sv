@@ -879,6 +879,83 @@ module tb_mac;
     check_counters();
     end_phase();
 
+    // Bursts of one to three bytes, each followed by the minimum gap. A burst
+    // comes every 13 to 15 receive cycles, and each must be counted.
+    begin_phase("short bursts at the minimum gap");
+    loop_on = 1'b0;
+    for (int size = 1; size <= 3; size++) begin
+      count = size == 1 ? 30 : 100;
+      for (int i = 0; i < count; i++) begin
+        line_frame = new();
+        case (size)
+          1: line_frame.bytes = '{8'h12};
+          2: line_frame.bytes = '{8'h55, 8'h12};
+          default: line_frame.bytes = '{8'h55, 8'h55, 8'h55};
+        endcase
+        rx_wire.push_back(line_frame);
+      end
+      preamble_faults += count;
+      wait_quiet();
+      check_counters();
+    end
+
+    // refuse bursts of a preamble byte and the SFD alone at a full FIFO
+    reader_percent = 0;
+    count = (2 ** RX_DEPTH_LOG2 - 399) / 15 + 1;
+    for (int i = 0; i < count; i++) inject(random_frame(60).data, 1'b0);
+    for (int i = 0; i < 100; i++) begin
+      line_frame = new();
+      line_frame.bytes = '{8'h55, 8'hD5};
+      rx_wire.push_back(line_frame);
+    end
+    drops += 100;
+    wait (rx_wire.size() == 0 && drive_frame == null);
+    #2000.0;
+    reader_percent = 100;
+    wait_quiet();
+    check_counters();
+
+    // send one-byte bursts to a port held in reset
+    @(posedge clk_core) rx_reset_request <= 1'b1;
+    wait (port_in_reset);
+    #1000.0;
+    for (int i = 0; i < 100; i++) begin
+      line_frame = new();
+      line_frame.bytes = '{8'h12};
+      rx_wire.push_back(line_frame);
+    end
+    reset_discards += 100;
+    wait (rx_wire.size() == 0 && drive_frame == null);
+    #1000.0;
+    @(posedge clk_core) rx_reset_request <= 1'b0;
+    wait_port_up();
+    wait_quiet();
+    check_counters();
+    end_phase();
+
+    // Take exactly one lap of the admitted-frame count, all read, then reset
+    // the port. The reset meets no frame, and again after ten more frames.
+    begin_phase("receive reset at the wrap of the admitted count");
+    @(posedge clk_core) rst_core_n <= 1'b0;
+    repeat (5) @(posedge clk_core);
+    clear_totals();
+    rst_core_n <= 1'b1;
+    wait_port_up();
+    count = 2 ** (RX_DEPTH_LOG2 + 1);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < (round == 0 ? count : 10); i++) inject(random_frame(60).data, 1'b0);
+      wait_quiet();
+      check_counters();
+      $display("[%t] %0d frames read, resetting the port", $time, rx_counters[0]);
+      @(posedge clk_core) rx_reset_request <= 1'b1;
+      #2000.0;
+      @(posedge clk_core) rx_reset_request <= 1'b0;
+      wait_port_up();
+      #1000.0;
+      check_counters();
+    end
+    end_phase();
+
     $display("tb_mac: %0d passed, %0d failed", passed, failed);
     $finish;
   end
