@@ -490,6 +490,86 @@ The clear behind the phase step is refused only while the step is still
 pending when the clear takes effect, one SPI write (6.8 µs) after the step
 was accepted.
 
+Recovery and receive counts
+---------------------------
+
+These cases and unit tests cover a sequenced context that must follow its
+far end after a long loss, a timers write that must leave the enable alone,
+and receive counts that must stay exact at the shortest bursts and at the
+wrap of the admitted-frame count.
+
+.. list-table:: Cases for recovery and receive counts
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - What must hold
+   * - ``clock_loss_resync``
+     - One sequenced context with a resync threshold of 0, a jitter delay
+       of 0 and a loss wait of 20 µs receives 128-byte frames at line rate
+       on network port 0, numbered from 1. The port's receive clock stops
+       for 10 µs in sequence 18 while the far end sends on, so the frames
+       taken up after the port is released are about 100 sequences ahead.
+     - Eight out-of-window drops, one resynchronization, and delivery in
+       order from sequence 120, 112 µs after the clock returns, with every
+       frame, read and counter as the model gives
+   * - ``timers_after_held_enable``
+     - Context 90 with a jitter delay of 30 µs holds two packets when
+       ``CTX_CONFIG`` is written with enable 0 and at once with enable 1.
+       Once it has drained, ``CTX_TIMERS`` alone is written, and frames
+       follow before and after ``CTX_CONFIG`` enables it again.
+     - ``CTX_STATUS`` reads disabled and drained before and after the
+       timers write, the four frames before the enable are dropped as
+       disabled (classifier counter 10), and those after it are delivered
+   * - ``att_reset_after_wrap``
+     - Attachment port 2 (MAC 6) receives exactly 2,048 128-byte frames at
+       the minimum gap, which the encapsulator reads and drops for their
+       unmapped VLAN. ``PORT_RESET[6]`` is then set for 2 µs, and again
+       after ten more frames.
+     - MAC counter 0 reads 2,048 and then 2,058, and MAC counter 10 reads 0
+       after each reset
+
+The PHY model sends every burst with an SFD and an FCS, so a case cannot
+place bursts of one to three bytes. They are tested only in the MAC unit
+test.
+
+.. list-table:: Unit tests for recovery and receive counts
+   :header-rows: 1
+
+   * - Test
+     - Testbench
+     - What must hold
+   * - ``resync_default_threshold``
+     - ``tests/unit/engine``
+     - With a threshold of 0, seven out-of-window drops followed by a good
+       arrival leave the context synchronized. Eight out-of-window drops,
+       and later eight late drops of a far end that restarts at 1, each
+       resynchronize it, and the packets after each run are released in
+       order
+   * - ``timers_write``
+     - ``tests/unit/engine``
+     - An event flagged by ``cfg_write_timers`` that carries a held-off
+       enable leaves the context disabled and its next arrival refused. On
+       an enabled context, one whose other fields all differ changes only
+       the jitter delay and the loss wait
+   * - ``short bursts at the minimum gap``
+     - ``tests/unit/mac``, both FIFO depths
+     - Each of 30 one-byte, 100 two-byte and 100 three-byte bursts without
+       an SFD adds one to counter 11, each of 100 bursts of one preamble
+       byte and the SFD at a full FIFO adds one to counter 4, and each of
+       100 one-byte bursts into a port held in reset adds one to counter
+       10, with 12 idle byte times after every burst
+   * - ``receive reset at the wrap of the admitted count``
+     - ``tests/unit/mac``, both FIFO depths
+     - After a core reset the port takes exactly one lap of its admitted
+       count (2,048 frames with 11-bit counts, 4,096 with 12-bit), all
+       read, and a port reset of 2 µs then leaves counter 10 at 0, and
+       again after ten more frames and a second reset
+
+The engine testbench's reference takes a resync threshold of 0 as a bad run
+of 8, and applies only the jitter delay and loss wait of an event flagged
+by ``cfg_write_timers``.
+
 Bring-up
 --------
 
