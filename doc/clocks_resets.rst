@@ -305,7 +305,7 @@ arrive out of order.
    * - ``clk_rx[m]``
      - ``clk_core``
      - counts of frames dropped at admission, bursts lost to a reset and preamble faults (MAC counters 4, 10 and 11), 4 bits each
-     - Gray count, two flops, steps at most once every two receive cycles
+     - Gray count, two flops, at most one step a receive cycle
      - 8 ns
      - ``rx_port[*].port.* -> rx_port[*].port.line_event[*].to_core.chain*``
    * - ``clk_rx[m]``

@@ -757,8 +757,7 @@ applies to it, and frames sent in the 100 µs before the port is released are
 counted in counter 10. A transmit port reset counts its frames in counter 9,
 as the transmit word stream states. The refusals, unclaimed bursts and
 preamble faults of one port cross to the core as a Gray count of each kind,
-which steps at most once a burst, so none is lost, whatever the gap between
-bursts.
+so none is lost, whatever the gap between bursts.
 
 .. include:: register_map.rst
    :start-after: .. begin table classifier_counters

@@ -340,11 +340,10 @@ module pwe_rx_port
 
   // count the line events for the core, as Gray counts
   // Events are refusals, unclaimed bursts and preamble faults, in that
-  // order. Each kind happens at most once a burst, so its count steps at
-  // most once every two receive cycles, and the core, which samples it every
-  // 2.5 receive cycles, takes the difference from its last sample. No event
-  // is lost, whatever the gap between bursts. An event counted while the
-  // receive clock then stops reaches the core at once.
+  // order. Each count steps at most once a receive cycle, and the core
+  // samples it every 2.5 receive cycles and adds the difference from its
+  // last sample, so 4 bits never lap and no event is lost, whatever the gap
+  // between bursts.
   localparam int EVENTS  = 3;
   localparam int EVENT_W = 4;
   logic [EVENTS-1:0]              event_now;
