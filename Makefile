@@ -116,11 +116,13 @@ $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config: pnr-tools FORCE synth
 pnr: $(BUILD)/pnr/seed$(SEED)/pwe_fpga_top.config
 	$(PYTHON) scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/placement.tsv $(BUILD)/pnr/seed$(SEED)/placement.png
 	$(PYTHON) scripts/congestion_map.py $(BUILD)/pnr/seed$(SEED) > $(BUILD)/pnr/seed$(SEED)/congestion.txt
-	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr/seed$(SEED)
+	status=0; $(PYTHON) scripts/timing_report.py $(BUILD)/pnr/seed$(SEED) || status=1; \
+	$(PYTHON) scripts/bridge_timing.py $(BUILD)/pnr/seed$(SEED) || status=1; exit $$status
 
 pnr-seeds: pnr-tools synth
 	-$(MAKE) -k -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
-	$(PYTHON) scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed))
+	status=0; $(PYTHON) scripts/timing_report.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) || status=1; \
+	$(PYTHON) scripts/bridge_timing.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) || status=1; exit $$status
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*

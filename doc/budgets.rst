@@ -1414,13 +1414,53 @@ USB bridge
 ~~~~~~~~~~
 
 The bridge drives a 60 MHz clock (16.67 ns) into a bank 4 pin, which has no
-PCLK, so the clock reaches the clock network through general routing with an
-insertion delay *D* that only place and route gives. The bridge logic is idle
-until trace capture is built, and the budget below is what that design will
-have to meet. The bridge figures are those of a synchronous FIFO bridge, all
-assumed: outputs valid 1.0 to 7.15 ns after its clock edge, and 7.5 ns of
-setup and 0 ns of hold on its inputs. The ECP5 output takes 1.5 to 4.0 ns at
-LVCMOS33 (assumed), and board flight is 0.5 ns each way (assumed).
+PCLK, so ``usb_clk`` reaches a DCC and the primary clock network through
+general routing. ``pwe_trace_bridge`` drives ``usb_rd_n``, ``usb_wr_n``,
+``usb_oe_n``, ``usb_data`` and the data enable from fabric flip-flops on the
+rising edge, and captures ``usb_rxf_n``, ``usb_txe_n`` and ``usb_data`` on the
+falling edge. ``usb_siwu_n`` is tied high. None of these flip-flops sits in an
+I/O cell, so each path adds fabric routing at both ends. Let *D* be the
+insertion delay from the ``usb_clk`` pin to the clock pin of a flip-flop, *Q*
+the delay from that clock pin through the flip-flop and the routing to its
+pin, and *I* the delay from an input pin to the flip-flop that captures it.
+
+.. list-table:: USB bridge figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``usb_clk`` period
+     - 16.67 ns
+   * - bridge output valid after its clock edge (assumed)
+     - 1.0 to 7.15 ns
+   * - bridge input setup (assumed)
+     - 7.5 ns
+   * - bridge input hold (assumed)
+     - 0 ns
+   * - board flight, each way (assumed)
+     - 0 to 0.5 ns
+   * - ECP5 input buffer at LVCMOS33, pin to fabric (assumed)
+     - 0.92 to 0.97 ns
+   * - ECP5 output buffer at LVCMOS33, data or enable to pin (assumed)
+     - 1.5 to 4.0 ns
+   * - DCC and primary clock network to a slice (assumed)
+     - 0.5 to 2.0 ns
+
+The bridge figures are those of a synchronous FIFO bridge. Each row below
+takes the end of the flight that hurts it. The routed part of each delay
+comes from the SDF file that nextpnr writes for the run (``timing.sdf``). It
+contains the routing from the ``usb_clk`` pad to the DCC, each flip-flop's
+clock to Q, setup and hold, the routing between the flip-flops and the I/O
+cells, and the LUT that inverts the data enable into the I/O cell. It holds
+no delay for the I/O cells themselves, and it gives 0 ns for the DCC and for
+the primary network from the DCC to every clock pin, although nextpnr's
+routing graph puts 50 ps on each global switch. The last three figures of the
+table stand in for those parts. The input buffer is the speed grade 8 figure
+of the Project Trellis timing database, which nextpnr does not apply. The
+output buffer keeps this budget's earlier output figure, now counted from
+the I/O cell's data or enable input, and it covers the database's 1.82 to
+2.19 ns for data and 2.11 to 2.54 ns for the enable. No document gives the
+DCC and the primary network.
 
 .. list-table:: USB bridge at 60 MHz
    :header-rows: 1
@@ -1429,25 +1469,38 @@ LVCMOS33 (assumed), and board flight is 0.5 ns each way (assumed).
      - Margin
      - Condition
    * - strobes and data toward the bridge, setup
-     - 16.67 - 7.5 - 1.0 - *D* - 4.0 = 4.17 - *D*
-     - *D* at most 4.17 ns
+     - 16.67 - 7.5 - 1.0 - *D* - *Q* = 8.17 - *D* - *Q*
+     - *D* + *Q* at most 8.17 ns
    * - strobes and data toward the bridge, hold
-     - 1.0 + *D* + 1.5
+     - *D* + *Q* - 0
      - always met
    * - bridge outputs captured on the rising edge, hold
-     - 0.5 - *D*
-     - fails for any routed clock
+     - 1.0 - 0.5 - *D* + *I* - hold = 0.5 - *D* + *I* - hold
+     - *D* - *I* at most 0.5 ns less the hold
    * - bridge outputs captured on the falling edge, setup
-     - 0.68 + *D*
-     - always met
+     - 8.335 - 7.15 - 0.5 + *D* - *I* - setup = 0.685 + *D* - *I* - setup
+     - *I* - *D* at most 0.685 ns less the setup
    * - bridge outputs captured on the falling edge, hold
-     - 8.84 - *D*
-     - *D* at most 8.84 ns
+     - 16.67 + 1.0 - 8.335 - 0.5 - *D* + *I* - hold = 8.835 - *D* + *I* - hold
+     - *D* - *I* at most 8.835 ns less the hold
 
-The bridge inputs must therefore be captured on the falling edge of
-``usb_clk`` (or delayed by more than *D*), and the outputs need a clock
-insertion of at most 4.17 ns. Neither is built, and the first place and
-route with the bridge will give *D*.
+*D* is taken at the flip-flop that launches or captures each path, with its
+least value where that is worse. Setup and hold are those that nextpnr gives
+for the capturing flip-flop. The bridge inputs are captured on the falling
+edge, because the rising edge would need the data routed about as long as
+the clock.
+
+``make pnr`` and ``make pnr-seeds`` run ``scripts/bridge_timing.py`` after
+the timing summary. It reads the figures from the table above and the SDF
+file of each seed. It walks from the ``usb_clk`` pad through the DCC to every
+clock pin, back from the data and enable input of each output's I/O cell to
+the flip-flops that drive it, and forward from each input pad to the
+flip-flops that capture it. It then evaluates every row for every path. A
+negative margin, an input captured on the rising edge, or a pad, flip-flop,
+figure or SDF line that it cannot find or read fails the run. As for the
+clocks, the committed seed and at least one other must pass, and every seed
+is printed (``--paths`` lists each path). The flow self-test runs the check on
+a test design on the same pins and fails it on planted faults.
 
 MDIO
 ~~~~
