@@ -2,6 +2,7 @@
 # Self-test of the place and route checks
 
 import ast
+import json
 import os
 import re
 import shutil
@@ -14,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 BUILD = os.path.join(os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build"))), "flow-test")
 NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8"]
 REPORT = [sys.executable, os.path.join(ROOT, "scripts", "timing_report.py")]
+BRIDGE = [sys.executable, os.path.join(ROOT, "scripts", "bridge_timing.py")]
 TIME_LIMIT = 120
 KEPT = {"crossing_top": ["crossing_bridge"]}
 
@@ -87,6 +89,34 @@ def expect(name, folders, crossing_list, passes, needles=(), environment=None):
     return text
 
 
+def expect_bridge(name, folder, budget, passes, needles=()):
+    outcome = run(BRIDGE + ["--budget", budget, folder])
+    text = outcome.stdout + outcome.stderr
+    missing = [needle for needle in needles if needle not in text]
+    ok = (outcome.returncode == 0) == passes and not missing and "Traceback" not in text
+    record(name, ok, f"exit {outcome.returncode}, missing {missing}\n{text}" if not ok else "")
+    return text
+
+
+def trellis_pio(kind):
+    # I/O buffer arcs of speed grade 8 from the Project Trellis database that ecppack uses
+    tool = shutil.which("ecppack")
+    if tool is None:
+        return None
+    prefix = os.path.dirname(os.path.dirname(os.path.realpath(tool)))
+    path = os.path.join(prefix, "share", "trellis", "database", "ECP5", "timing", "speed_8", "cells.json")
+    try:
+        cells = json.load(open(path))
+    except (OSError, ValueError):
+        return None
+    arcs = {}
+    for entry in cells.get(f"PIO:IOTYPE={kind}", []):
+        if entry.get("type") == "IOPath":
+            values = entry["rising"] + entry["falling"]
+            arcs[(entry["from_pin"], entry["to_pin"])] = (min(values) / 1000.0, max(values) / 1000.0)
+    return arcs
+
+
 def broken_copy(source, name, change):
     folder = os.path.join(BUILD, name)
     shutil.rmtree(folder, ignore_errors=True)
@@ -143,12 +173,18 @@ def main():
     hold_design = os.path.join(HERE, "hold_top.v")
     hold_lpf = os.path.join(HERE, "hold_top.lpf")
     hold_list = os.path.join(HERE, "hold_list.rst")
+    bridge_design = os.path.join(HERE, "bridge_top.v")
+    bridge_lpf = os.path.join(HERE, "bridge_top.lpf")
+    bridge_budget = os.path.join(HERE, "bridge_budget.rst")
+    project_budget = os.path.join(ROOT, "doc", "budgets.rst")
     try:
         good = place_and_route("good", crossing_design, "crossing_top", crossing_lpf)
         bad = place_and_route("bad_crossing", crossing_design, "crossing_top", crossing_lpf, "BAD_CROSSING")
         bridge = place_and_route("bad_bridge", crossing_design, "crossing_top", crossing_lpf, "BAD_BRIDGE")
         hold = place_and_route("hold_plant", hold_design, "hold_top", hold_lpf)
         late = place_and_route("hold_late_capture", hold_design, "hold_top", hold_lpf, "LATE_CAPTURE")
+        usb = place_and_route("bridge", bridge_design, "bridge_top", bridge_lpf)
+        rising = place_and_route("bridge_rising", bridge_design, "bridge_top", bridge_lpf, "RISING_CAPTURE")
     except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
         record("place and route of the test designs", False, str(error))
         print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
@@ -272,8 +308,70 @@ def main():
     expect("row without a listed crossing fails with no rows printed", good, short, False,
            ["crossings not in the list"], environment={"CROSSING_LIST_ROWS": "0"})
 
-    # the project's own list reads without a problem
+    # USB bridge budget on the test bridge
+    expect_bridge("bridge test design meets its figures", usb, bridge_budget, True,
+                  ["setup toward the bridge", "hold at the capture edge", "1 passed, 0 failed"])
+    text = expect_bridge("bridge test design misses the project's figures", usb, project_budget, False,
+                         ["fail: setup toward the bridge misses by", "0 passed, 1 failed"])
+    expect_bridge("inputs captured on the rising edge fail", rising, bridge_budget, False,
+                  ["is captured on the rising edge of usb_clk", "bridge outputs, hold at the capture edge misses by",
+                   "0 passed, 1 failed"])
+
+    def stretch(pattern, extra):
+        def change(folder):
+            def longer(match):
+                values = [f"{int(value) + extra}" for value in match.group(2).split(":")]
+                return f"{match.group(1)}({':'.join(values)})"
+            edit(os.path.join(folder, "timing.sdf"),
+                 lambda text: re.sub(r"(\(INTERCONNECT " + pattern + r" )\(([\d:]+)\)", longer, text))
+        return change
+
+    expect_bridge("long path to a bridge pin fails", broken_copy(usb, "bridge_long_output",
+                  stretch(r"usb_wr_n_TRELLIS_FF_Q/Q usb_wr_n\\\$tr_io/I", 20000)), bridge_budget, False,
+                  ["fail: setup toward the bridge misses by", "at usb_wr_n (from usb_wr_n_TRELLIS_FF_Q)"])
+    expect_bridge("long clock insertion fails", broken_copy(usb, "bridge_long_clock",
+                  stretch(r"usb_clk\\\$tr_io/O \S+", 18000)), bridge_budget, False,
+                  ["fail: setup toward the bridge misses by", "fail: bridge outputs, hold at the capture edge misses by"])
+    expect_bridge("missing SDF file fails the bridge check",
+                  broken_copy(usb, "bridge_no_sdf", lambda folder: os.remove(os.path.join(folder, "timing.sdf"))),
+                  bridge_budget, False, ["cannot read the SDF file", "0 passed, 1 failed"])
+
+    def cut_output(folder):
+        edit(os.path.join(folder, "timing.sdf"),
+             lambda text: re.sub(r".*\(INTERCONNECT \S+ usb_wr_n\\\$tr_io/I .*\n", "", text))
+
+    expect_bridge("bridge pin without its flip-flop fails", broken_copy(usb, "bridge_cut_output", cut_output),
+                  bridge_budget, False, ["usb_wr_n output is driven by no flip-flop"])
+    expect_bridge("missing bridge clock pad fails", broken_copy(usb, "bridge_no_clock",
+                  lambda folder: edit(os.path.join(folder, "timing.sdf"),
+                                      lambda text: text.replace("usb_clk\\$tr_io", "usb_spare\\$tr_io"))),
+                  bridge_budget, False, ["no pad cell usb_clk$tr_io"])
+    expect_bridge("unparsed SDF line fails the bridge check", broken_copy(usb, "bridge_unparsed",
+                  lambda folder: edit(os.path.join(folder, "timing.sdf"),
+                                      lambda text: re.sub(r"(INTERCONNECT \S+ usb_rd_n\\\$tr_io/I \()\d+",
+                                                          r"\1slow", text))),
+                  bridge_budget, False, ["unparsed SDF line: (INTERCONNECT"])
+    short_budget = os.path.join(BUILD, "bridge_budget_short.rst")
+    open(short_budget, "w").write(re.sub(r"   \* - DCC and primary.*\n.*\n", "", open(bridge_budget).read()))
+    expect_bridge("budget without a figure fails", usb, short_budget, False,
+                  ["budget figure missing: DCC and primary clock network to a slice (assumed)"])
+
+    # the project's figures read, and its buffer figures cover the Trellis database
     sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import bridge_timing
+    problems = []
+    figures = bridge_timing.read_figures(project_budget, problems)
+    record("doc/budgets.rst bridge figures read", figures is not None and not problems, "; ".join(problems))
+    arcs = trellis_pio("LVCMOS33")
+    wanted = {("PAD", "PADDI"): "input_buffer", ("PADDO", "PAD"): "output_buffer", ("PADDT", "PAD"): "output_buffer"}
+    uncovered = [f"{source} -> {sink} {arcs[(source, sink)]}" for (source, sink), key in wanted.items()
+                 if arcs and figures and (source, sink) in arcs
+                 and not figures[key][0] <= arcs[(source, sink)][0] <= arcs[(source, sink)][1] <= figures[key][1]]
+    record("bridge buffer figures cover the Trellis LVCMOS33 arcs",
+           bool(arcs) and figures is not None and set(wanted) <= set(arcs) and not uncovered,
+           "no Trellis timing database" if not arcs else "; ".join(uncovered))
+
+    # the project's own list reads without a problem
     import timing_report
     problems = []
     listed = timing_report.read_crossing_list(os.path.join(ROOT, "doc", "clocks_resets.rst"), problems)
