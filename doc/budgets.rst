@@ -1454,7 +1454,7 @@ clock to Q, setup and hold, the routing between the flip-flops and the I/O
 cells, and the LUT that inverts the data enable into the I/O cell. It holds
 no delay for the I/O cells themselves, and it gives 0 ns for the DCC and for
 the primary network from the DCC to every clock pin, although nextpnr's
-routing graph puts 50 ps on each global switch. The last three figures of the
+routing graph puts 50 ps on most switches of that network. The last three figures of the
 table stand in for those parts. The input buffer is the speed grade 8 figure
 of the Project Trellis timing database, which nextpnr does not apply. The
 output buffer keeps this budget's earlier output figure, now counted from

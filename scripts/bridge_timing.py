@@ -2,6 +2,7 @@
 # USB bridge timing of place and route runs
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -34,6 +35,7 @@ SDF_INTERCONNECT = re.compile(rf"^\s*\(INTERCONNECT (\S+) (\S+) {TRIPLE}(?: {TRI
 SDF_IOPATH = re.compile(rf"^\s*\(IOPATH (\S+) (\S+) {TRIPLE}(?: {TRIPLE})?\)\s*$")
 SDF_SETUPHOLD = re.compile(rf"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) "
                            rf"{TRIPLE} {TRIPLE}\)\s*$")
+MATCH_TOLERANCE = 0.015
 SDF_CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)\s*$')
 SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE ?(.*)\)\s*$")
 
@@ -155,6 +157,36 @@ def read_sdf(path, problems):
             "checks": checks, "cell_type": cell_type}
 
 
+def read_arrivals(path, problems):
+    # latest arrival at every endpoint, from nextpnr's detailed timing report
+    try:
+        report = json.load(open(path))
+        arrivals = {}
+        for net in report["detailed_net_timings"]:
+            for endpoint in net["endpoints"]:
+                key = (endpoint["cell"], endpoint["port"])
+                arrivals[key] = max(arrivals.get(key, 0.0), max(float(value) for value in endpoint["delay"]))
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        problems.append(f"cannot read the arrival times of {os.path.basename(path)}: {error}")
+        return None
+    return arrivals
+
+
+def compare(arrivals, rows, problems):
+    # the SDF walk must give nextpnr's own arrival at every bridge pin and capture pin
+    latest = {}
+    for row in rows:
+        key = (PAD.format(row["port"]), row["pin"]) if row["direction"] == "out" else (row["flop"], row["pin"])
+        latest[key] = max(latest.get(key, 0.0), row["routed"][1])
+    for (cell, port), delay in sorted(latest.items()):
+        reported = arrivals.get((cell, port))
+        if reported is None:
+            problems.append(f"report.json has no arrival at {cell}.{port}")
+        elif abs(reported - delay) > MATCH_TOLERANCE:
+            problems.append(f"report.json and the SDF file disagree at {cell}.{port}: "
+                            f"{reported:.3f} against {delay:.3f} ns")
+
+
 def flop_edge(sdf, cell):
     edges = {edge for (name, _), (edge, clock, _, _) in sdf["checks"].items() if name == cell and clock == "CLK"}
     return edges.pop() if len(edges) == 1 else None
@@ -212,7 +244,8 @@ def launches(sdf, pin, problems, seen=None):
                 previous = found.get(flop, total)
                 found[flop] = (min(previous[0], total[0]), max(previous[1], total[1]))
     else:
-        problems.append(f"{pin[0]}.{pin[1]} is driven from a {kind} cell, {cell}.{port}, which the check does not model")
+        problems.append(f"{pin[0]}.{pin[1]} is driven from a {kind} cell, {cell}.{port}, "
+                        f"which the check does not model")
     return found
 
 
@@ -315,6 +348,11 @@ def read_run(folder, figures):
             rows.append({"direction": "in", "port": port, "pin": data, "flop": flop, "edge": edge,
                          "clock_routed": clock[0], "clock": clock[1], "routed": routed, "path": path,
                          "setup": setup, "hold": hold})
+
+    # cross-check against the timing report
+    arrivals = read_arrivals(os.path.join(folder, "report.json"), problems)
+    if arrivals is not None:
+        compare(arrivals, rows, problems)
     return sdf, rows, problems
 
 

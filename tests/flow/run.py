@@ -317,21 +317,39 @@ def main():
                   ["is captured on the rising edge of usb_clk", "bridge outputs, hold at the capture edge misses by",
                    "0 passed, 1 failed"])
 
-    def stretch(pattern, extra):
+    def stretch(pattern, extra, endpoint=None):
         def change(folder):
             def longer(match):
                 values = [f"{int(value) + extra}" for value in match.group(2).split(":")]
                 return f"{match.group(1)}({':'.join(values)})"
             edit(os.path.join(folder, "timing.sdf"),
                  lambda text: re.sub(r"(\(INTERCONNECT " + pattern + r" )\(([\d:]+)\)", longer, text))
+            if endpoint is None:
+                return
+            path = os.path.join(folder, "report.json")
+            report = json.load(open(path))
+            for net in report["detailed_net_timings"]:
+                for entry in net["endpoints"]:
+                    if (entry["cell"], entry["port"]) == endpoint:
+                        entry["delay"] = [value + extra / 1000.0 for value in entry["delay"]]
+            json.dump(report, open(path, "w"))
         return change
 
-    expect_bridge("long path to a bridge pin fails", broken_copy(usb, "bridge_long_output",
-                  stretch(r"usb_wr_n_TRELLIS_FF_Q/Q usb_wr_n\\\$tr_io/I", 20000)), bridge_budget, False,
-                  ["fail: setup toward the bridge misses by", "at usb_wr_n (from usb_wr_n_TRELLIS_FF_Q)"])
+    text = expect_bridge("long path to a bridge pin fails", broken_copy(usb, "bridge_long_output",
+                         stretch(r"usb_wr_n_TRELLIS_FF_Q/Q usb_wr_n\\\$tr_io/I", 20000, ("usb_wr_n$tr_io", "I"))),
+                         bridge_budget, False,
+                         ["fail: setup toward the bridge misses by", "at usb_wr_n (from usb_wr_n_TRELLIS_FF_Q)"])
+    record("long path fails on the budget alone", "disagree" not in text)
     expect_bridge("long clock insertion fails", broken_copy(usb, "bridge_long_clock",
                   stretch(r"usb_clk\\\$tr_io/O \S+", 18000)), bridge_budget, False,
-                  ["fail: setup toward the bridge misses by", "fail: bridge outputs, hold at the capture edge misses by"])
+                  ["fail: setup toward the bridge misses by",
+                   "fail: bridge outputs, hold at the capture edge misses by"])
+    expect_bridge("SDF file against report.json fails", broken_copy(usb, "bridge_disagree",
+                  stretch(r"usb_rd_n_TRELLIS_FF_Q/Q usb_rd_n\\\$tr_io/I", 500)), bridge_budget, False,
+                  ["report.json and the SDF file disagree at usb_rd_n$tr_io.I"])
+    expect_bridge("missing report.json fails the bridge check",
+                  broken_copy(usb, "bridge_no_report", lambda folder: os.remove(os.path.join(folder, "report.json"))),
+                  bridge_budget, False, ["cannot read the arrival times of report.json"])
     expect_bridge("missing SDF file fails the bridge check",
                   broken_copy(usb, "bridge_no_sdf", lambda folder: os.remove(os.path.join(folder, "timing.sdf"))),
                   bridge_budget, False, ["cannot read the SDF file", "0 passed, 1 failed"])
