@@ -1454,13 +1454,13 @@ clock to Q, setup and hold, the routing between the flip-flops and the I/O
 cells, and the LUT that inverts the data enable into the I/O cell. It holds
 no delay for the I/O cells themselves, and it gives 0 ns for the DCC and for
 the primary network from the DCC to every clock pin, although nextpnr's
-routing graph puts 50 ps on most switches of that network. The last three figures of the
-table stand in for those parts. The input buffer is the speed grade 8 figure
-of the Project Trellis timing database, which nextpnr does not apply. The
-output buffer keeps this budget's earlier output figure, now counted from
-the I/O cell's data or enable input, and it covers the database's 1.82 to
-2.19 ns for data and 2.11 to 2.54 ns for the enable. No document gives the
-DCC and the primary network.
+routing graph puts 50 ps on most switches of that network. The last three
+figures of the table stand in for those parts. The input buffer is the speed
+grade 8 figure of the Project Trellis timing database, which nextpnr does not
+apply. The output buffer keeps this budget's earlier output figure, now
+counted from the I/O cell's data or enable input, and it covers the
+database's 1.82 to 2.19 ns for data and 2.11 to 2.54 ns for the enable. No
+document gives the DCC and the primary network.
 
 .. list-table:: USB bridge at 60 MHz
    :header-rows: 1
@@ -1495,12 +1495,88 @@ the timing summary. It reads the figures from the table above and the SDF
 file of each seed. It walks from the ``usb_clk`` pad through the DCC to every
 clock pin, back from the data and enable input of each output's I/O cell to
 the flip-flops that drive it, and forward from each input pad to the
-flip-flops that capture it. It then evaluates every row for every path. A
-negative margin, an input captured on the rising edge, or a pad, flip-flop,
-figure or SDF line that it cannot find or read fails the run. As for the
-clocks, the committed seed and at least one other must pass, and every seed
-is printed (``--paths`` lists each path). The flow self-test runs the check on
-a test design on the same pins and fails it on planted faults.
+flip-flops that capture it, and it checks the routed part of every path
+against the arrival times of ``report.json``. It then evaluates every row for
+every path. A negative margin, an input captured on the rising edge, a
+disagreement with ``report.json``, or a pad, flip-flop, figure or SDF line
+that it cannot find or read fails the run. As for the clocks, the committed
+seed and at least one other must pass, and every seed is printed
+(``--paths`` lists each path). The flow self-test runs the check on a test
+design on the same pins and fails it on planted faults.
+
+The routed image of commit cef8fbd gives the following figures, from the
+four seeds of ``make pnr-seeds`` (ns, 19 output and enable paths and 10
+input paths a seed). The routed part is what nextpnr gives, and *D*, *Q* and
+*I* add the assumed figures.
+
+.. list-table:: USB bridge on the routed image, cef8fbd
+   :header-rows: 1
+
+   * - Seed
+     - *D*, routed
+     - *D*
+     - *Q*, routed
+     - *Q*
+     - *I*
+     - Setup toward the bridge
+     - Hold toward the bridge
+     - Setup on the falling edge
+     - Hold on the falling edge
+   * - 3 (committed)
+     - 1.94 to 2.10
+     - 3.36 to 5.07
+     - 1.86 to 5.40
+     - 3.36 to 9.40
+     - 2.39 to 3.30
+     - -6.30 (``usb_data[7]``)
+     - 6.72
+     - 0.75
+     - 5.92
+   * - 1
+     - 1.94 to 2.10
+     - 3.36 to 5.07
+     - 1.43 to 3.84
+     - 2.92 to 7.84
+     - 2.17 to 2.99
+     - -4.74 (``usb_data[2]``)
+     - 6.29
+     - 1.06
+     - 5.70
+   * - 2
+     - 1.94 to 2.10
+     - 3.36 to 5.07
+     - 1.65 to 3.88
+     - 3.15 to 7.88
+     - 2.29 to 3.44
+     - -4.78 (``usb_data[4]``)
+     - 6.51
+     - 0.61
+     - 5.83
+   * - 4
+     - 1.94 to 2.10
+     - 3.36 to 5.07
+     - 1.58 to 3.72
+     - 3.08 to 7.72
+     - 1.96 to 3.21
+     - -4.62 (``usb_data[7]``)
+     - 6.44
+     - 0.84
+     - 5.49
+
+The setup toward the bridge is not met on any seed. The committed seed
+misses by 6.30 ns, because its ``usb_data`` flip-flops are placed about 80
+columns from their pins, and the best seed misses by 4.62 ns. The clock
+takes the same 1.94 to 2.10 ns of general routing to its DCC on every seed,
+and the outputs take 1.4 to 5.4 ns from their clock pins to their I/O cells.
+Even with the DCC and the network at 0 ns and the output buffer at the
+largest Trellis figures (2.19 ns for data, 2.54 ns for the enable), the
+committed seed misses by 2.49 ns and the best seed by 0.81 ns. The hold
+toward the bridge and both falling-edge rows are met on every seed, the
+falling-edge setup with the least margin (0.61 ns on seed 2). With the
+outputs and the enable in the output registers of their I/O cells, *Q* would
+be the output figure alone and the condition would return to *D* at most
+4.17 ns, which the routed 2.10 ns and the input buffer meet only while the
+DCC and the network take at most 1.1 ns.
 
 MDIO
 ~~~~
