@@ -29,22 +29,21 @@ OUTPUTS = ["usb_rd_n", "usb_wr_n", "usb_oe_n"] + [f"usb_data[{bit}]" for bit in 
 ENABLES = [f"usb_data[{bit}]" for bit in range(8)]
 INPUTS = ["usb_rxf_n", "usb_txe_n"] + [f"usb_data[{bit}]" for bit in range(8)]
 PAD = "{}$tr_io"
+MATCH_TOLERANCE = 0.015
 
-TRIPLE = r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)"
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+TRIPLE = rf"\({NUMBER}:{NUMBER}:{NUMBER}\)"
 SDF_INTERCONNECT = re.compile(rf"^\s*\(INTERCONNECT (\S+) (\S+) {TRIPLE}(?: {TRIPLE})?\)\s*$")
 SDF_IOPATH = re.compile(rf"^\s*\(IOPATH (\S+) (\S+) {TRIPLE}(?: {TRIPLE})?\)\s*$")
 SDF_SETUPHOLD = re.compile(rf"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) "
                            rf"{TRIPLE} {TRIPLE}\)\s*$")
-MATCH_TOLERANCE = 0.015
 SDF_CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)\s*$')
 SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE ?(.*)\)\s*$")
 
 
 def span(values):
     # min and max in ns of one or two SDF triples in ps
-    numbers = [float(value) for value in values if value not in (None, "")]
-    if not numbers:
-        raise ValueError("empty triple")
+    numbers = [float(value) for value in values if value is not None]
     return min(numbers) / 1000.0, max(numbers) / 1000.0
 
 
@@ -316,7 +315,7 @@ def read_run(folder, figures):
                 continue
             launch = 0.0 if edge == "posedge" else period / 2
             path = add(routed, output_buffer)
-            setup = (period - figures["bridge_setup"][1] - 2 * flight[1] - launch - clock[1][1] - path[1])
+            setup = period - figures["bridge_setup"][1] - 2 * flight[1] - launch - clock[1][1] - path[1]
             hold = launch + 2 * flight[0] + clock[1][0] + path[0] - figures["bridge_hold"][1]
             rows.append({"direction": "out", "port": port, "pin": pin, "flop": flop, "edge": edge,
                          "clock_routed": clock[0], "clock": clock[1], "routed": routed, "path": path,
