@@ -85,7 +85,7 @@ Icarus Verilog.
 | `make pnr` | place and route of the committed seed 3 (`SEED=n` for another), timing and crossing summary, USB bridge budget (`scripts/bridge_timing.py`) |
 | `make pnr-seeds` | seeds 3 (the committed seed), 1, 2 and 4 side by side, timing and bridge summary of all four |
 | `make reader-paths` | worst paths between the egress readers, their read-done skid buffers and the engine on every seed, none of them the worst clk_core path (`scripts/path_groups.py`) |
-| `make bitstream` | `ecppack` of the routed design |
+| `make bitstream` | `ecppack` of the routed design, also while a check of `make pnr` fails |
 | `make ooc` | every unit timed alone out of context (`scripts/run_ooc.py UNIT...` for some) |
 | `make model`, `make model-faults` | the Murphi protocol models, and the faults planted in them (each must be caught) |
 | `make formal-retime`, `make formal-retime-faults` | SymbiYosys proofs that the terms split into registers of their own equal the terms they replace, and the faults planted in them (each must be caught) |
@@ -195,4 +195,4 @@ give their own runs. What is not listed as met is open.
 32. CI took 1,163 s at the landing of 9c50627, under its 20-minute aim by 37 s, so a slower machine or a longer short set can take it over. A dry run of `.ci/run` at 48069c2 on ten cores of a 2.0 GHz machine, beside the release's full-length run, passed 17 of 17 in 1,911 s, with synthesis and pack (1,905 s in the background) the longest part.
 33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit twice (the last at 12:06 UTC on 23 December, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
-35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At cef8fbd the setup toward the bridge misses by 6.30 ns on the committed seed 3 and by 4.62 ns on the best seed (4), and the other rows are met. The outputs and the data enable come from fabric flip-flops, 1.4 to 5.4 ns of clock to Q and routing from their I/O cells, and the clock takes 1.94 to 2.10 ns of general routing from its bank 4 pin to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them. With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the best seed still misses by 0.81 ns. `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make bitstream` and `make release`, until the outputs and the enable sit in the output registers of their I/O cells, an RTL change, and the DCC and the network are shown to take at most 1.1 ns.
+35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At cef8fbd the setup toward the bridge misses by 6.30 ns on the committed seed 3 and by 4.62 ns on the best seed (4), and the other rows are met. The outputs and the data enable come from fabric flip-flops, 1.4 to 5.4 ns of clock to Q and routing from their I/O cells, and the clock takes 1.94 to 2.10 ns of general routing from its bank 4 pin to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them. With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the best seed still misses by 0.81 ns. `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, an RTL change, and the DCC and the network are shown to take at most 1.1 ns.
