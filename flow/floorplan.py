@@ -13,6 +13,9 @@
 # controller was drawn out over 40 columns. The side regions are 17 columns
 # wide, 3 more than before the memory test units, and overlap the corner of
 # the first port regions, because at 14 the placer's legalisation failed.
+# The USB bridge is bound beside its bank 4 pins, because its output
+# flip-flops followed the trace buffer RAMs up to 80 columns away, and the
+# bridge's setup needs the shortest route to the pins.
 # The middle units are left free. Binding their block RAMs to one row
 # stretch each pulled the engine's RAMs 40 rows from its logic.
 REGIONS = {
@@ -27,6 +30,7 @@ REGIONS = {
     "port_right_0": (100, 33, 125, 47),
     "port_right_2": (100, 46, 125, 60),
     "port_right_3": (96, 60, 125, 72),
+    "usb_bridge": (96, 76, 125, 94),
 }
 
 RULES = [
@@ -34,6 +38,7 @@ RULES = [
     ("subsystem.sram[1].", "sram_right"),
     ("subsystem.sram[2].", "sram_top"),
 ]
+RULES.append(("subsystem.trace.bridge.", "usb_bridge"))
 for port in range(8):
     side = "left" if port < 4 else "right"
     RULES.append((f"subsystem.rx_port[{port}].", f"port_{side}_{port % 4}"))
