@@ -158,7 +158,7 @@ layout exists in the tree. What is not listed as met is open.
 | Retimed terms equal the terms they replace | met except the return queue | SymbiYosys k-induction proves `fresh_limit`, the write stage's flags, the four `sram_dq_off` copies, `tail_full` and `keep_room` in every state, 1 to 2 s each, and catches a planted fault in each; the return queue proof timed out at 3,600 s in its last run (5 passed, 1 failed) and its margin fault is missed (6 passed, 1 failed), known issue 33 | 56aa5c6 and 32c048a, `make formal-retime` and `make formal-retime-faults` by hand |
 | Bitstream packs | met | `ecppack --compress`, 1,521,464 bytes | b967232 seed 3, run 25 |
 | Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 51b811b `make test-corners`, run 25 |
-| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 22,495 s of simulation at 52.7 us of traffic per second, beside the other checks | 9c50627 `make test-full`, release 1.2 |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 14,477 s of simulation at 81.8 us of traffic per second on one core beside the other checks | cef8fbd `make test-full`, run 25 |
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.35 us after its clock returns; 721 frames and 235 counters as the model gives. Case `clock_loss_resync`: a sequenced context at line rate whose network port loses its clock for 10 us comes back about 100 sequences ahead, resynchronizes after 8 drops at its resync threshold of 0, and delivers again in order about 112 us after the clock returns; 135 frames and 172 counters as the model gives | 51b811b `make test-release-cases` and `make ci`, run 25 |
 | A sequenced context follows a far end that jumps beyond its window, with the resync threshold at its reset value | met | case `clock_loss_resync` (row above); engine unit test `resync_default_threshold` on three seeds; both fail on the RTL before 09c249c | 51b811b, run 25 |
 | A `CTX_TIMERS` write leaves a held-off enable unapplied | met | case `timers_after_held_enable`: `CTX_STATUS` reads disabled and drained before and after the write, and later frames are dropped as disabled until `CTX_CONFIG` enables the context; engine unit test `timers_write`; both fail on the RTL before 09c249c | 51b811b, run 25 |
@@ -174,15 +174,15 @@ layout exists in the tree. What is not listed as met is open.
 | Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 51b811b `make xcheck`, run 25 |
 | Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,839 LUT4, 31,267 FF, 173 DP16KD, 40 DELAYF as mapped), every port used | 51b811b `make netlist-smoke`, run 25 |
 | Line coverage of the RTL by the testbench, 90% | met | 97.7%, 3,538 of 3,620 lines, 72 cases | 51b811b `make coverage`, run 25 |
-| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 9c50627 `make ci` and `make unit-mutants`, release 1.2 |
+| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 51b811b `make ci` and `make unit-mutants`, run 25 |
 | Model tests, unit testbenches, testbench self-test, flow self-test | met | 332 model tests, 340 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, at 51b811b; 47 flow cases at b967232, the USB bridge check among them, which fails on a lengthened path, a rising-edge capture, a missing pad and an unparsed line | 51b811b `make ci`, b967232 `make test-flow`, run 25 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
 | CI under 20 minutes | met | the CI of the landing of 9c50627 passed in 1,163 s; a dry run of `.ci/run` at 780a7df with an empty HOME on 13 cores beside the full-length run passed 17 of 17 in 1,191 s, the short set of 72 cases taking 964 s at 9 at once (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 9c50627 landing CI; 780a7df dry run, run 25 |
 
 ## Known issues
 
-1. The full-length run is the longest part of `make release`: at 9c50627 it took 22,495 s of simulation (23,322 s with its build and check) on a 2.0 GHz machine beside the other checks, against 8,883 s at release 1.1 on another machine, and the whole release took 6 h 37 min. Bound to one core with `taskset` it ran about a sixth faster than beside the other checks without. `make release` must therefore start early in a working day, and the full-length run is not repeated between releases.
-2. The full-length run passed at 9c50627 (`runs/23-release-1.2.md`) and at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
+1. The full-length run is the longest part of `make release`: at cef8fbd it took 14,477 s of simulation (14,761 s with its build and check) on one core of an AMD EPYC machine beside the other checks (run 25), at 9c50627 22,495 s on a 2.0 GHz machine, where the whole release took 6 h 37 min, and 8,883 s at release 1.1 on a third machine. Bound to one core with `taskset` it ran about a sixth faster than beside the other checks without. `make release` must therefore start early in a working day, and the full-length run is not repeated between releases.
+2. The full-length run passed at cef8fbd (`runs/25-defect-fixes.md`), at 9c50627 (`runs/23-release-1.2.md`) and at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
 3. Place and route at b967232 (run 25, `runs/25-defect-fixes.md`): seeds 3 (the committed seed), 1 and 2 meet every clock, hold and crossing, and seed 4 misses clk_sram at 131.77 MHz on a path of the SRAM controller's command batching with 6.5 ns of routing. The margins on the committed seed are 5.6% on clk_core, 3.7% on clk_tx and 16% on clk_sram. Before the USB bridge was bound beside its pins, seeds 3 and 2 met every clock and seeds 1 and 4 missed clk_tx (122.99 MHz, a transmit FIFO pointer compare) and att_rxc[1] (123.33 MHz, the receive port's write-data path), so which seeds close moves with any change of placement and the thin paths lie in the SRAM controllers, the transmit FIFOs and the receive write-data path. The side SRAM regions are 17 columns wide, because the placer could not legalise them at 14, and overlap the corners of `port_left_1` and `port_right_1`. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports, the SRAM controllers and the USB bridge; router1 did not converge on this design.
 4. The sequence engine reaches 77.0 MHz out of context (run 25) against 66.7 at ead8b1b and takes 4,304 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.

@@ -85,8 +85,15 @@ The placement of seed 3 at b967232 is `runs/25-placement-seed3.png`.
 | `make model`, `make model-faults` | 51b811b | 20,898,564 states in 164 s and 6,775,264 in 39 s; 6 of 6 faults caught |
 | `make ooc` | 51b811b | 16 of 16, engine 77.0 MHz, receive port 187.6 MHz on clk_rx |
 | `make memtest-full` | 51b811b | 4 of 4, 14.42 ms a pattern |
-| `make unit-mutants` | 51b811b | UNIT_MUTANTS |
-| `make test-full` | cef8fbd | FULL_RESULT |
+| `make unit-mutants` | 51b811b | engine 25 of 25 and memory path 14 of 14 planted faults caught, 6,442 s |
+| `make test-full` | cef8fbd | passed: 1,184 ms of traffic, 7,481,019 frames and 231 counters as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst; 14,477 s of simulation on one core from 01:36 to 05:42 UTC |
+
+The full-length run ended with these lines:
+
+    stream latency, frames clear of an impairment, over 3620000 frames: mean 1855.6 ns, max 2208.0 ns, 0 over the limit of 5000 ns
+    check_case: full_line_rate: compared 7481019 frames
+    check_case: full_line_rate: compared 231 counters and 0 reads
+    check_case: full_line_rate: PASSED
 
 ## Not run or not met
 
