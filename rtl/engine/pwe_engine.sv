@@ -595,6 +595,19 @@ module pwe_engine
     event_select   <= decode(event_b.slot);
   end
 
+  // The effect of a configuration event on the enable, the sequencing and
+  // the port. A CTX_TIMERS write (timers_c) carries the stored configuration
+  // but leaves all three as they are; the enable is applied only when every
+  // slot is empty.
+  logic              config_enables, config_disables, config_sequenced, config_synchronized;
+  logic [PORT_W-1:0] config_port;
+
+  assign config_enables      = !timers_c && event_c.setting.enable && !word.enabled && all_empty;
+  assign config_disables     = !timers_c && !event_c.setting.enable;
+  assign config_sequenced    = timers_c ? word.sequenced : event_c.setting.sequenced;
+  assign config_port         = timers_c ? word.att_port : event_c.setting.att_port;
+  assign config_synchronized = word.synchronized && !config_enables;
+
   // Mark events forwarded from stage C
 
   // The window moves with the expected sequence of the event ahead, which
@@ -963,30 +976,26 @@ module pwe_engine
       end
 
       // configure, and enable only when drained. A timers write carries the
-      // stored configuration too, but changes only the timers.
+      // stored configuration too, but changes only the timers. The config_
+      // terms give the effect on the enable, the sequencing and the port, and
+      // the trace record takes the same terms.
       EVENT_CONFIG: begin
         next.jitter_delay     = event_c.setting.jitter_delay;
         next.loss_wait        = event_c.setting.loss_wait;
-        if (!timers_c) begin
-          next.sequenced        = event_c.setting.sequenced;
-          next.att_port         = event_c.setting.att_port;
-          next.resync_threshold = event_c.setting.resync_threshold;
-        end
-        if (timers_c) begin
-          // leave the enable as it is
-        end else if (event_c.setting.enable && !word.enabled) begin
-          if (all_empty) begin
-            next.enabled       = 1'b1;
-            next.synchronized  = 1'b0;
-            next.first_pending = 1'b0;
-            next.loss_armed    = 1'b0;
-            next.bad_run       = '0;
-            next.resync_armed  = 1'b0;
-            next.hold_failed   = 1'b0;
-            next.tail          = word.head;
-            lap_clear          = '1;
-          end
-        end else if (!event_c.setting.enable) begin
+        next.sequenced        = config_sequenced;
+        next.att_port         = config_port;
+        if (!timers_c) next.resync_threshold = event_c.setting.resync_threshold;
+        if (config_enables) begin
+          next.enabled       = 1'b1;
+          next.synchronized  = 1'b0;
+          next.first_pending = 1'b0;
+          next.loss_armed    = 1'b0;
+          next.bad_run       = '0;
+          next.resync_armed  = 1'b0;
+          next.hold_failed   = 1'b0;
+          next.tail          = word.head;
+          lap_clear          = '1;
+        end else if (config_disables) begin
           next.enabled    = 1'b0;
           next.loss_armed = 1'b0;
         end
@@ -1068,7 +1077,7 @@ module pwe_engine
   // increment, because those end the longest paths of stage C.
   trace_event_t     trace_first, trace_second;
   logic [1:0]       trace_keep;
-  logic             lap_skip, scan_skip, drain_skip, config_synchronized;
+  logic             lap_skip, scan_skip, drain_skip;
   logic [SEQ_W-1:0] commit_sequence;
 
   assign lap_skip   = event_c.good && word.sequenced && word.synchronized && (word.lap & event_select) != '0 &&
@@ -1084,8 +1093,6 @@ module pwe_engine
     else if (lap_skip)                           commit_sequence = expected_lap;
     else                                         commit_sequence = word.expected;
   end
-
-  assign config_synchronized = word.synchronized && !(event_c.setting.enable && !word.enabled && all_empty);
 
   always_comb begin
     trace_event_t skip_record, commit_record;
@@ -1150,8 +1157,8 @@ module pwe_engine
 
       EVENT_CONFIG: begin
         trace_first = '{kind: 4'd8, context_id: event_c.ctx, slot: '0,
-                        sequence_number: event_c.setting.sequenced && config_synchronized ? word.expected : '0,
-                        port: event_c.setting.att_port, detail: LEN_W'({next.enabled, timers_c})};
+                        sequence_number: config_sequenced && config_synchronized ? word.expected : '0,
+                        port: config_port, detail: LEN_W'({next.enabled, timers_c})};
         trace_keep  = 2'b01;
       end
 
