@@ -1403,18 +1403,57 @@ module tb_engine;
     finish_test("r4_disable_enable");
   endtask
 
+  // Host write records
+
+  trace_event_t expected_host_records [$];
+
+  function automatic void expect_host_record(int c, int sequence_number, int port, bit timers, bit enabled);
+    expected_host_records.push_back('{kind: 4'd8, context_id: CTX_W'(c), slot: '0,
+                                      sequence_number: SEQ_W'(sequence_number), port: PORT_W'(port),
+                                      detail: LEN_W'({enabled, timers})});
+  endfunction
+
+  function automatic string describe_record(trace_event_t record);
+    return $sformatf("context %0d slot %0d sequence %0d port %0d detail 0x%0x", record.context_id, record.slot,
+                     record.sequence_number, record.port, record.detail);
+  endfunction
+
+  // Compare the kind 8 records taken since logging began with the expected ones, in order
+  function automatic void check_host_records();
+    trace_event_t seen [$];
+    foreach (trace_log[k]) if (trace_log[k].kind == 4'd8) seen.push_back(trace_log[k]);
+    if (seen.size() != expected_host_records.size())
+      fail($sformatf("%0d host write records, expected %0d", seen.size(), expected_host_records.size()));
+    for (int k = 0; k < seen.size() && k < expected_host_records.size(); k++)
+      if (seen[k] != expected_host_records[k])
+        fail($sformatf("host write record %0d %s, expected %s", k, describe_record(seen[k]),
+                       describe_record(expected_host_records[k])));
+  endfunction
+
   // A timers write after a held-off enable leaves the context disabled, and
-  // on an enabled context it changes the timers alone
+  // on an enabled context it changes the timers alone. The host write record
+  // of each write shows E unless the context is unsynchronized, the port and
+  // the enable as they stand after the write.
   task automatic test_timers_write();
     int want [$];
+    longint start;
     restart();
     active = '{24};
+    expected_host_records.delete();
+    trace_logging = 1'b1;
     host_config(24, 1, 1, 1, 0, 60000);
+    expect_host_record(24, 0, 1, 1'b0, 1'b1);
     paused[1] = 1'b1;
     stream(0, 24, 1, 3);
     wait_stimulus();
+
+    // let the releases of 1 to 3 move E to 4 before the disable
+    start = cycle;
+    while (released[24].size() < 3 && cycle - start < 2000) @(negedge clk);
     host_config(24, 0, 1, 1, 0, 60000);
+    expect_host_record(24, 4, 1, 1'b0, 1'b0);
     host_config(24, 1, 1, 1, 0, 60000);
+    expect_host_record(24, 4, 1, 1'b0, 1'b0);
     expect_status(24, 0, 0, 1);
     paused[1] = 1'b0;
     wait_stimulus();
@@ -1423,6 +1462,7 @@ module tb_engine;
 
     // write the timers with the held enable in the stored configuration
     host_timers(24, setting(24, 1, 0, 60000, 0, 1'b1, 1), 3, 50000);
+    expect_host_record(24, 4, 1, 1'b1, 1'b0);
     wait_quiet();
     expect_status(24, 0, 1, 1);
     check_contexts();
@@ -1432,17 +1472,21 @@ module tb_engine;
 
     // enable, then a timers write whose stored fields all differ
     host_config(24, 1, 1, 1, 0, 60000);
+    expect_host_record(24, 0, 1, 1'b0, 1'b1);
     expect_status(24, 1, 1, 0);
     stream(0, 24, 100, 103);
     wait_stimulus();
     wait_quiet();
     host_timers(24, setting(24, 0, 0, 0, 5, 1'b0, 3), 1, 40000);
+    expect_host_record(24, 104, 1, 1'b1, 1'b1);
     wait_quiet();
     expect_status(24, 1, 1, 1);
     check_contexts();
     stream(0, 24, 104, 106);
     wait_stimulus();
     wait_quiet();
+    trace_logging = 1'b0;
+    check_host_records();
     range_list(want, 1, 3);
     range_list(want, 100, 106);
     expect_released(24, want);
