@@ -92,8 +92,12 @@ class TraceCapture:
         if not self.used or not self.mask >> kind & 1:
             return
         now = self.simulator.now
-        if self.quiet_until is not None and now <= self.quiet_until and (
-                self.quiet_all or self.state in (c.TRACE_ARMED, c.TRACE_TRIGGERED)):
+
+        # A host trigger record is written by the command that set the quiet
+        # window, so it cannot meet that command.
+        quiet = self.quiet_until is not None and now <= self.quiet_until and (
+            self.quiet_all or self.state in (c.TRACE_ARMED, c.TRACE_TRIGGERED))
+        if quiet and kind != c.TRACE_HOST_TRIGGER:
             self.unsupported("a trace record may meet a trace command or register write")
         self.last_record = now
         entry = TraceRecord(now, kind, context, slot, sequence & 0xFFFF, port, detail & 0x7FF)

@@ -86,6 +86,27 @@ def test_host_trigger_and_mask(builder):
     assert values[c.REG_TRACE_WRITTEN] == 9
 
 
+def test_bridge_trigger_stops_a_capture_with_no_trigger_set(builder):
+    configure(builder, pre=c.TRACE_RECORDS - 1, post=0, trigger=0, mask=c.TRACE_MASK_RESET)
+    arm = builder.host_free + 2 * US
+    builder.raw(arm, f"usb {arm:.0f} 41")
+    start(builder, 4 * US)
+    traffic(builder, 40, range(1, 4))
+    trigger = builder.free(0) + 10 * US
+    builder.raw(trigger, f"usb {trigger:.0f} 54")
+    builder.raw(trigger + 5 * US, f"usb {trigger + 5 * US:.0f} 520000")
+    builder.end(trigger + 20 * US)
+    run = Run(builder)
+
+    # the trigger record is the command's own and meets nothing
+    assert run.result.unsupported == []
+    held = [entry.fields() for entry in run.result.trace_held]
+    assert held[-1] == (c.TRACE_HOST_TRIGGER, 0, 0, 0, 0, 1)
+    assert [fields[3] for fields in held if fields[0] == c.TRACE_RELEASE] == [1, 2, 3]
+    assert run.result.trace_responses[-1][:3] == (c.USB_READ, len(held),
+                                                  c.TRACE_STOPPED | 1 << 2 | 1 << 3)
+
+
 def test_a_command_that_may_meet_a_record_is_refused(builder):
     configure(builder, pre=4, post=2)
     start(builder, 2 * US)
