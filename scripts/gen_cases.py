@@ -368,31 +368,55 @@ def case_r4(builder, rng):
     finish(builder)
 
 
+HELD_CONTEXT = 90
+HELD_PORT = 0
+
+# sequences 1 and 2 leave in the drain, so E is 3 at the timers write
+HELD_EXPECTED = 3
+
+
 def case_timers_after_held_enable(builder, rng):
     """a CTX_TIMERS write after an enable held off for the drain leaves the context disabled"""
     builder.setup()
-    builder.context(90, port=0, jitter=30, loss=30)
+
+    # keep every record from the arm until a host trigger stops the capture
+    builder.write(c.REG_TRACE_TRIGGER, 0)
+    builder.write(c.REG_TRACE_PRE, c.TRACE_RECORDS - 1)
+    builder.write(c.REG_TRACE_POST, 0)
+    arm = usb(builder, builder.host_free + 2 * US, "41")
+    builder.context(HELD_CONTEXT, port=HELD_PORT, jitter=30, loss=30,
+                    time=arm + c.USB_COMMAND_MAX_NS + US)
     start_after(builder, builder.host_free + US)
-    send(builder, 1, 90, [1, 2], 100)
+    send(builder, 1, HELD_CONTEXT, [1, 2], 100)
 
     # disable and enable at once while both packets wait out their jitter delay
-    config = c.REG_CONTEXT + 16 * 90
+    config = c.REG_CONTEXT + 16 * HELD_CONTEXT
     disable = builder.write(config, config_word(enable=False), builder.free(1) + 2 * US)
     builder.write(config, config_word(), disable)
     drained = builder.read(config + 12, builder.free(1) + 40 * US)
-    builder.pw(1, 90, 3, 100, time=max(builder.free(1), drained + US))
+    builder.pw(1, HELD_CONTEXT, 3, 100, time=max(builder.free(1), drained + US))
 
-    # write the timers alone, then frames that must still meet a disabled context
+    # write the timers alone, stop the capture behind its record and read it back
     timers = builder.write(config + 4, 30 << 16 | 2, builder.free(1) + 4 * US)
+    trigger = usb(builder, timers + US, "54")
+    usb(builder, trigger + 5 * US, "53")
+    usb(builder, trigger + 10 * US, "520000")
+
+    # frames that must still meet a disabled context
     builder.read(config + 12, timers + US)
-    builder.wait(1, timers + US)
-    send(builder, 1, 90, [4, 5, 6], 100, first_gap=0)
+    builder.wait(1, trigger + c.USB_COMMAND_MAX_NS + US)
+    send(builder, 1, HELD_CONTEXT, [4, 5, 6], 100, first_gap=0)
     builder.read(config + 12, builder.free(1) + 4 * US)
+
+    # Mask every record before the traffic that follows, because the model
+    # compares the records after the stop between its timing runs and the
+    # commits of that traffic may see E before or after a release.
+    builder.write(c.REG_TRACE_MASK, 0, builder.host_free)
 
     # enable with CTX_CONFIG, after which the context synchronizes again
     enable = builder.write(config, config_word(), builder.host_free + US)
     start_after(builder, enable + US)
-    send(builder, 1, 90, range(7, 12), 100)
+    send(builder, 1, HELD_CONTEXT, range(7, 12), 100)
     builder.read(config + 12, builder.free(1) + 10 * US)
     finish(builder, 60 * US)
 
@@ -2098,6 +2122,20 @@ def check_trace_records(outcome):
         raise SystemExit("gen_cases: trace_records does not stop at the lap skip")
 
 
+def check_timers_after_held_enable(outcome):
+    """the capture stops at the host trigger behind the record of the timers write"""
+    held = [entry.fields() for entry in outcome.result.trace_held]
+    if not held or held[-1][0] != c.TRACE_HOST_TRIGGER:
+        raise SystemExit("gen_cases: timers_after_held_enable does not stop at the host trigger")
+
+    # the last host write is the timers write, with E although the stored enable is held off
+    writes = [fields for fields in held if fields[0] == c.TRACE_HOST_WRITE]
+    want = (c.TRACE_HOST_WRITE, HELD_CONTEXT, 0, HELD_EXPECTED, HELD_PORT, 1)
+    if not writes or writes[-1] != want:
+        raise SystemExit(f"gen_cases: timers_after_held_enable holds {writes[-1:]} as the timers "
+                         f"write record, expected {want}")
+
+
 def check_trace_gap(outcome):
     """the commit behind the gap must sit well inside the kept records before the trigger"""
     window = outcome.result.trace_window
@@ -2530,7 +2568,8 @@ SHORT["b4_reset_in_sweep"] = case_b4_reset_in_sweep
 SHORT["sram_lane_faults"] = case_sram_lane_faults
 
 
-CHECKS = {"trace_gap": check_trace_gap, "trace_records": check_trace_records}
+CHECKS = {"trace_gap": check_trace_gap, "trace_records": check_trace_records,
+          "timers_after_held_enable": check_timers_after_held_enable}
 
 # cases held to the design's latency bound rather than the requirement's
 LATENCY_LIMITS = {"latency_worst_case": WORST_LIMIT_NS}
