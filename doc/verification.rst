@@ -517,10 +517,19 @@ wrap of the admitted-frame count.
      - Context 90 with a jitter delay of 30 µs holds two packets when
        ``CTX_CONFIG`` is written with enable 0 and at once with enable 1.
        Once it has drained, ``CTX_TIMERS`` alone is written, and frames
-       follow before and after ``CTX_CONFIG`` enables it again.
+       follow before and after ``CTX_CONFIG`` enables it again. The trace
+       capture is armed through the bridge with ``TRACE_PRE`` at 8,191,
+       ``TRACE_POST`` at 0 and no trigger before the context is
+       configured, and a bridge trigger stops it after the timers write.
+       Every record is masked before the enable, because the commits after
+       it may see *E* before or after a release.
      - ``CTX_STATUS`` reads disabled and drained before and after the
        timers write, the four frames before the enable are dropped as
-       disabled (classifier counter 10), and those after it are delivered
+       disabled (classifier counter 10), and those after it are delivered.
+       The capture read through the bridge ends at the host trigger and
+       matches the model, so the record of the timers write gives sequence
+       3 (*E*), port 0 and detail 1. The generator refuses the case unless
+       the model holds that record.
    * - ``att_reset_after_wrap``
      - Attachment port 2 (MAC 6) receives exactly 2,048 128-byte frames at
        the minimum gap, which the encapsulator reads and drops for their
@@ -551,7 +560,12 @@ test.
      - An event flagged by ``cfg_write_timers`` that carries a held-off
        enable leaves the context disabled and its next arrival refused. On
        an enabled context, one whose other fields all differ changes only
-       the jitter delay and the loss wait
+       the jitter delay and the loss wait. The host write record of each of
+       the six writes gives *E* (0 while the context is unsynchronized),
+       the port and the enable after the write, with detail bit 0 set for
+       ``CTX_TIMERS``. The timers write to the drained, disabled context
+       gives sequence 4 and detail 1, and the last one sequence 104, port 1
+       and detail 3
    * - ``short bursts at the minimum gap``
      - ``tests/unit/mac``, both FIFO depths
      - Each of 30 one-byte, 100 two-byte and 100 three-byte bursts without
@@ -833,9 +847,11 @@ the model does not write. The model writes kinds 1 to 10 and 13, and no
 record of a frame cut by a port reset, of its aborted commit or of the
 return direction. It counts as dropped the records of the stopping event
 that follow the record that stops a capture, and refuses a case that reads
-``TRACE_DROPPED`` after a record within 1 µs of the stop. An allocation retry depends on the latencies in the
-same way as classifier counter 13, so the ambiguity check refuses a case in
-which one may fall inside the capture.
+``TRACE_DROPPED`` after a record within 1 µs of the stop. The host trigger
+record that a trigger command writes is not taken as meeting that command.
+An allocation retry depends on the latencies in the same way as classifier
+counter 13, so the ambiguity check refuses a case in which one may fall
+inside the capture.
 
 The ``trace_records`` case stops its capture at the skip record of a lap
 commit with ``TRACE_POST`` at 0, so the commit good record of the same cycle
