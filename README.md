@@ -139,52 +139,63 @@ retiming proofs in `formal/retime` with their planted faults, both part of
 corrections of the documents. No script or patch of a late change to a
 layout exists in the tree. What is not listed as met is open.
 
+Commit 6f0baef mends the trace record of a `CTX_TIMERS` write, which gave
+sequence 0 instead of *E* for a drained, disabled context whose stored
+configuration held an enable that had been held off, and 4db5fbd adds its
+tests. The image was laid out and checked again on that RTL (run 26,
+`runs/26-host-write-record.md`). All four seeds now meet every clock, hold
+and crossing, and the USB bridge budget is still missed (known issue 35).
+Rows that name run 26 come from it. Rows that name an earlier run were not
+run again, and the RTL they ran differs from 6f0baef in the commits listed
+above.
+
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|
-| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 54,820 TRELLIS_COMB and 30,859 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | b967232 `make pnr-seeds`, run 25 |
-| Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 51b811b `make ci` and `make test-release-cases`, run 25 |
+| Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 54,711 TRELLIS_COMB and 30,859 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 6f0baef `make pnr-seeds`, run 26 |
+| Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 4db5fbd `make ci` and `make test-release-cases`, run 26 |
 | SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 51b811b `make ci` and `make memtest-full`, run 25 |
-| Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 51b811b, run 25 |
+| Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 4db5fbd `make ci`, run 26 |
 | Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 51b811b `make test-corners` and `make ci`, run 25 |
-| One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 51b811b `make ci`, run 25 (every `make test-model`) |
+| One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 4db5fbd `make ci`, run 26 (every `make test-model`) |
 | Latency bound at most 4.8 us on paper under full ingress load (row B5) | met on paper | recount in `doc/budgets.rst` (Latency): 5.22 us for 1,518 bytes with a jitter delay at release 1.1, 4.52 us now, with aged scanner requests and follow-ons, a transmit start of 48 words and one read burst in flight per egress reader; seven or more release chains at once are outside the count (known issue 21) | `doc/budgets.rst` |
-| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames with every alignment offset 0, 6.87 us on the release 1.1 RTL; `latency_jitter` (1,518 and 128-byte frames, jitter delays 1, 13 and 100 us) 4.08 us over 60 frames; `r10_latency` (jitter delay 0) 3.36 us over 12; `same_context_line_rate` 1.73 us over 4; `latency_under_load` (outside CI) 2.96 us worst over 31 frames with four network ports at line rate | 51b811b, run 25 |
-| Image closed: every clock with hold on the committed seed and one of three others, all four reported | met | seeds 3 (committed), 1 and 2 meet every clock and hold: clk_sram 173.94, 158.53 and 169.58 MHz, clk_core 52.81, 51.10 and 54.08, clk_tx 129.63, 139.72 and 126.76, every receive clock 136.84, 136.11 and 136.65 MHz or more, usb_clk 86.07, 85.41 and 94.55; seed 4 misses clk_sram at 131.77 MHz (known issue 3); worst hold slack 0.327 ns on every seed (a FIFO block RAM address); router2, `--placer static` | b967232 `make pnr-seeds`, run 25; known issue 3 |
-| Every crossing listed, synchronized and bounded in routed delay | met | 4,873 rows on each seed followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` by cells and clock pair and within the shorter period, the receive line-event counts, the phase-step handshake and the delay offsets among them; longest on seed 3 5.97 ns (usb_clk to clk_core, 16.67 ns bound), 4.78 ns (clk_tx to clk_core, 8 ns) and 3.33 ns (clk_core to clk_sram, 6.67 ns) | b967232, run 25 |
-| No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.75 ns (buffer to engine) and 5.93 ns (reader to buffer) against worst clk_core paths of 18.49 to 19.57 ns on the four seeds | b967232 `make reader-paths`, run 25 |
-| Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB at release 1.2 against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them. The receive line-event counts add 455 more (54,820 at run 25) | 9c50627, release 1.2; b967232, run 25 |
-| Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 77.0 MHz (4,304 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 187.6 on clk_rx (1,072 LUT4), host 102.2 (7,508), egress reader 85.8, trace capture 76.9 on clk_core and 98.2 on usb_clk, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 51b811b `make ooc`, run 25 |
+| Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames with every alignment offset 0, 6.87 us on the release 1.1 RTL; `latency_jitter` (1,518 and 128-byte frames, jitter delays 1, 13 and 100 us) 4.08 us over 60 frames; `r10_latency` (jitter delay 0) 3.36 us over 12; `same_context_line_rate` 1.73 us over 4; `latency_under_load` (outside CI) 2.96 us worst over 31 frames with four network ports at line rate | 4db5fbd `make ci` and `make test-release-cases`, run 26 |
+| Image closed: every clock with hold on the committed seed and one of three others, all four reported | met | seeds 3 (committed), 1, 2 and 4 meet every clock and hold: clk_sram 160.93, 164.12, 158.63 and 154.94 MHz, clk_core 52.98, 53.56, 56.61 and 56.94, clk_tx 130.38, 151.03, 150.58 and 140.37, every receive clock 144.53, 143.51, 145.29 and 138.70 MHz or more, usb_clk 89.56, 84.05, 76.00 and 91.02; worst hold slack 0.327 ns on every seed (a FIFO block RAM address); router2, `--placer static` | 6f0baef `make pnr-seeds`, run 26; known issue 3 |
+| Every crossing listed, synchronized and bounded in routed delay | met | 4,873 rows on each seed followed to their end, every one matched to a crossing of `doc/clocks_resets.rst` by cells and clock pair and within the shorter period, the receive line-event counts, the phase-step handshake and the delay offsets among them; longest on seed 3 5.95 ns (usb_clk to clk_core, 16.67 ns bound), 4.87 ns (clk_tx to clk_core, 8 ns) and 3.85 ns (clk_core to clk_sram, 6.67 ns) | 6f0baef `make pnr-seeds`, run 26 |
+| No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.41 ns (buffer to engine) and 5.57 ns (reader to buffer) against worst clk_core paths of 17.56 to 18.88 ns on the four seeds | 6f0baef `make reader-paths`, run 26 |
+| Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB at release 1.2 against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them. The receive line-event counts add 455 more (54,820 at run 25, 54,711 at run 26) | 9c50627, release 1.2; b967232, run 25; 6f0baef, run 26 |
+| Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 78.9 MHz (4,377 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 187.6 on clk_rx (1,072 LUT4), host 102.2 (7,508), egress reader 85.8, trace capture 76.9 on clk_core and 98.2 on usb_clk, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 4db5fbd `make ooc`, run 26 |
 | Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 164 s, engine pipeline 6,775,264 states in 39 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 51b811b `make model`, `make model-faults`, run 25 |
 | Retimed terms equal the terms they replace | met except the return queue | SymbiYosys k-induction proves `fresh_limit`, the write stage's flags, the four `sram_dq_off` copies, `tail_full` and `keep_room` in every state, 1 to 2 s each, and catches a planted fault in each; the return queue proof timed out at 3,600 s in its last run (5 passed, 1 failed) and its margin fault is missed (6 passed, 1 failed), known issue 33 | 56aa5c6 and 32c048a, `make formal-retime` and `make formal-retime-faults` by hand |
-| Bitstream packs | met | `ecppack --compress`, 1,521,464 bytes | b967232 seed 3, run 25 |
+| Bitstream packs | met | `ecppack --compress`, 1,518,532 bytes | 6f0baef seed 3, run 26 |
 | Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 51b811b `make test-corners`, run 25 |
 | Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 14,477 s of simulation at 81.8 us of traffic per second on one core beside the other checks | cef8fbd `make test-full`, run 25 |
-| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.35 us after its clock returns; 721 frames and 235 counters as the model gives. Case `clock_loss_resync`: a sequenced context at line rate whose network port loses its clock for 10 us comes back about 100 sequences ahead, resynchronizes after 8 drops at its resync threshold of 0, and delivers again in order about 112 us after the clock returns; 135 frames and 172 counters as the model gives | 51b811b `make test-release-cases` and `make ci`, run 25 |
-| A sequenced context follows a far end that jumps beyond its window, with the resync threshold at its reset value | met | case `clock_loss_resync` (row above); engine unit test `resync_default_threshold` on three seeds; both fail on the RTL before 09c249c | 51b811b, run 25 |
-| A `CTX_TIMERS` write leaves a held-off enable unapplied | met | case `timers_after_held_enable`: `CTX_STATUS` reads disabled and drained before and after the write, and later frames are dropped as disabled until `CTX_CONFIG` enables the context; engine unit test `timers_write`; both fail on the RTL before 09c249c | 51b811b, run 25 |
-| Every receive line event counted at the minimum gap, and a port reset counts only the frames it meets | met | MAC unit test at both FIFO depths: 30 one-byte bursts and groups of two- and three-byte bursts at the minimum gap counted exactly in counter 11, refusals in counter 4 and bursts during a reset in counter 10; at the 11-bit count, a reset after exactly 2,048 frames and after ten more counts 0; case `att_reset_after_wrap`: MAC 6 counter 10 reads 0 after each reset; each fails on the RTL before cf5faa6 | 51b811b, run 25 |
-| USB bridge timing budget on the routed image | not met | setup toward the bridge misses by 4.17 ns on the committed seed and 3.88 ns on the best (seed 4); the hold toward the bridge and both falling-edge rows are met on every seed, the least margin 1.01 ns | b967232 `make pnr-seeds`, run 25; known issue 35 |
-| Short top-level testbench against the reference model | met | 72 of 72 cases, both directions, the trace proof, every reset, the entropy label pair, bring-up and maintenance, 731 s at 9 at once beside the full-length run | 51b811b `make ci`, run 25 |
-| Forced host grant: a context register access answered within the dummy byte under any traffic (review row E1) | met | `host_access_release_chains`: four release chains of 15 packets expire in one sweep while CTX_STATUS reads and CTX_CONFIG writes run back to back; longest register answer 16 core cycles against 36, host access at the engine 8, allocation 8 | 51b811b, run 25 (short set) |
-| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 51b811b, run 25 (short set) |
-| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 51b811b, run 25 |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`, `reset_core_mid_traffic` (a 10 us board reset with traffic in both directions; a write already at the SRAM pins gets its data); first cycle placed at the pins for every receive port and the core, and checked in the design for the attachment transmit ports and usb | 51b811b, run 25 (short set); known issues 7 and 8 |
-| Entropy label pair (RFC 6790) in the label-stack walk | built | specified in `doc/specification.rst` (Label-stack walk) and `doc/interface.rst`, modelled, built in the classifier; cases `entropy_positions`, `entropy_malformed`, `entropy_line_rate`, `entropy_min_burst`, `runt_in_header` in the short set and the pair on a share of every network port's frames in the full-length case; planted fault 7 in the walk's entropy step and 8 elsewhere in the walk | 51b811b, run 25 |
+| A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.35 us after its clock returns; 721 frames and 235 counters as the model gives. Case `clock_loss_resync`: a sequenced context at line rate whose network port loses its clock for 10 us comes back about 100 sequences ahead, resynchronizes after 8 drops at its resync threshold of 0, and delivers again in order about 112 us after the clock returns; 135 frames and 172 counters as the model gives | 4db5fbd `make test-release-cases` and `make ci`, run 26 |
+| A sequenced context follows a far end that jumps beyond its window, with the resync threshold at its reset value | met | case `clock_loss_resync` (row above); engine unit test `resync_default_threshold` on three seeds; both fail on the RTL before 09c249c | 4db5fbd `make ci`, run 26 |
+| A `CTX_TIMERS` write leaves a held-off enable unapplied | met | case `timers_after_held_enable`: `CTX_STATUS` reads disabled and drained before and after the write, and later frames are dropped as disabled until `CTX_CONFIG` enables the context; engine unit test `timers_write`; both fail on the RTL before 09c249c | 4db5fbd `make ci`, run 26 |
+| The host write record of a `CTX_TIMERS` write gives *E*, the port and the enable as they stand after the write | met | engine unit test `timers_write` checks the record of each of its six writes, the timers write to a drained, disabled context with a held-off enable among them (sequence 4, detail 1); case `timers_after_held_enable` stops its trace capture with a bridge trigger behind the timers write and reads back the record as the model gives it (sequence 3, port 0, detail 1); both fail on the RTL of 1aa3732 | 4db5fbd `make ci`, run 26 |
+| Every receive line event counted at the minimum gap, and a port reset counts only the frames it meets | met | MAC unit test at both FIFO depths: 30 one-byte bursts and groups of two- and three-byte bursts at the minimum gap counted exactly in counter 11, refusals in counter 4 and bursts during a reset in counter 10; at the 11-bit count, a reset after exactly 2,048 frames and after ten more counts 0; case `att_reset_after_wrap`: MAC 6 counter 10 reads 0 after each reset; each fails on the RTL before cf5faa6 | 4db5fbd `make ci`, run 26 |
+| USB bridge timing budget on the routed image | not met | setup toward the bridge misses by 4.26 ns on the committed seed and 4.07 ns on the best (seed 1); the hold toward the bridge and both falling-edge rows are met on every seed, the least margin 0.75 ns | 6f0baef `make pnr-seeds`, run 26; known issue 35 |
+| Short top-level testbench against the reference model | met | 72 of 72 cases, both directions, the trace proof, every reset, the entropy label pair, bring-up and maintenance, 1,142 s at 7 at once beside the full-length run and `make ooc` | 4db5fbd `make ci`, run 26 |
+| Forced host grant: a context register access answered within the dummy byte under any traffic (review row E1) | met | `host_access_release_chains`: four release chains of 15 packets expire in one sweep while CTX_STATUS reads and CTX_CONFIG writes run back to back; longest register answer 16 core cycles against 36, host access at the engine 8, allocation 8 | 4db5fbd, run 26 (short set) |
+| Trace capture proven by a trigger on a sequence gap and a read-back through the bridge | met | case `trace_gap`: trigger record, response headers and register reads as the model gives; case `trace_records`: the records of a lap-commit skip and `TRACE_DROPPED` read back the same way | 4db5fbd, run 26 (short set) |
+| Return direction: no gap at the far end from frames refused here (R6) | met | `r6_return_overload`: consecutive numbers, sent plus refused equals offered; unit test 500 frames at line rate, 450 sent, 50 refused | 4db5fbd `make ci`, run 26 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | met except a network transmit port's first cycle | `reset_rx0` to `reset_rx7`, `reset_tx0` to `reset_tx7`, `reset_usb`, `reset_core_mid_traffic` (a 10 us board reset with traffic in both directions; a write already at the SRAM pins gets its data); first cycle placed at the pins for every receive port and the core, and checked in the design for the attachment transmit ports and usb | 4db5fbd, run 26 (short set); known issues 7 and 8 |
+| Entropy label pair (RFC 6790) in the label-stack walk | built | specified in `doc/specification.rst` (Label-stack walk) and `doc/interface.rst`, modelled, built in the classifier; cases `entropy_positions`, `entropy_malformed`, `entropy_line_rate`, `entropy_min_burst`, `runt_in_header` in the short set and the pair on a share of every network port's frames in the full-length case; planted fault 7 in the walk's entropy step and 8 elsewhere in the walk | 4db5fbd `make ci`, run 26 |
 | Classifier growth with the pair, at most a tenth | met | 1,282 LUT4 each against 1,200 at 674ea27 (6.8%), 852 FF against 817, both at seed 1 with the same script and settings | 674ea27 and 7b20e56, `runs/19-release-1.1.md` |
-| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 51b811b `make xcheck`, run 25 |
-| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,839 LUT4, 31,267 FF, 173 DP16KD, 40 DELAYF as mapped), every port used | 51b811b `make netlist-smoke`, run 25 |
-| Line coverage of the RTL by the testbench, 90% | met | 97.7%, 3,538 of 3,620 lines, 72 cases | 51b811b `make coverage`, run 25 |
+| Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 6f0baef `make xcheck`, run 26 |
+| Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,730 LUT4, 31,267 FF, 173 DP16KD, 40 DELAYF as mapped), every port used | 6f0baef `make netlist-smoke`, run 26 |
+| Line coverage of the RTL by the testbench, 90% | met | 97.8%, 3,540 of 3,619 lines, 72 cases | 4db5fbd `make coverage`, run 26 |
 | Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 51b811b `make ci` and `make unit-mutants`, run 25 |
-| Model tests, unit testbenches, testbench self-test, flow self-test | met | 332 model tests, 340 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, at 51b811b; 47 flow cases at b967232, the USB bridge check among them, which fails on a lengthened path, a rising-edge capture, a missing pad and an unparsed line | 51b811b `make ci`, b967232 `make test-flow`, run 25 |
+| Model tests, unit testbenches, testbench self-test, flow self-test | met | 333 model tests, 340 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, and 47 flow cases, the USB bridge check among them, which fails on a lengthened path, a rising-edge capture, a missing pad and an unparsed line | 4db5fbd `make ci`, run 26 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
-| CI under 20 minutes | met | the CI of the landing of 9c50627 passed in 1,163 s; a dry run of `.ci/run` at 780a7df with an empty HOME on 13 cores beside the full-length run passed 17 of 17 in 1,191 s, the short set of 72 cases taking 964 s at 9 at once (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 9c50627 landing CI; 780a7df dry run, run 25 |
+| CI under 20 minutes | met | the CI of the landing of 1aa3732 passed in 1,184 s and that of 9c50627 in 1,163 s; a dry run of `.ci/run` at 780a7df with an empty HOME on 13 cores beside the full-length run passed 17 of 17 in 1,191 s, the short set of 72 cases taking 964 s at 9 at once (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 1aa3732 and 9c50627 landing CI; 780a7df dry run, run 25 |
 
 ## Known issues
 
 1. The full-length run is the longest part of `make release`: at cef8fbd it took 14,477 s of simulation (14,761 s with its build and check) on one core of an AMD EPYC machine beside the other checks (run 25), at 9c50627 22,495 s on a 2.0 GHz machine, where the whole release took 6 h 37 min, and 8,883 s at release 1.1 on a third machine. Bound to one core with `taskset` it ran about a sixth faster than beside the other checks without. `make release` must therefore start early in a working day, and the full-length run is not repeated between releases.
 2. The full-length run passed at cef8fbd (`runs/25-defect-fixes.md`), at 9c50627 (`runs/23-release-1.2.md`) and at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
-3. Place and route at b967232 (run 25, `runs/25-defect-fixes.md`): seeds 3 (the committed seed), 1 and 2 meet every clock, hold and crossing, and seed 4 misses clk_sram at 131.77 MHz on a path of the SRAM controller's command batching with 6.5 ns of routing. The margins on the committed seed are 5.6% on clk_core, 3.7% on clk_tx and 16% on clk_sram. Before the USB bridge was bound beside its pins, seeds 3 and 2 met every clock and seeds 1 and 4 missed clk_tx (122.99 MHz, a transmit FIFO pointer compare) and att_rxc[1] (123.33 MHz, the receive port's write-data path), so which seeds close moves with any change of placement and the thin paths lie in the SRAM controllers, the transmit FIFOs and the receive write-data path. The side SRAM regions are 17 columns wide, because the placer could not legalise them at 14, and overlap the corners of `port_left_1` and `port_right_1`. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports, the SRAM controllers and the USB bridge; router1 did not converge on this design.
-4. The sequence engine reaches 77.0 MHz out of context (run 25) against 66.7 at ead8b1b and takes 4,304 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
+3. Place and route at 6f0baef (run 26, `runs/26-host-write-record.md`): all four seeds meet every clock, hold and crossing. The margins on the committed seed are 6.0% on clk_core, 4.3% on clk_tx and 7.3% on clk_sram. At b967232 (run 25) seed 4 missed clk_sram at 131.77 MHz on a path of the SRAM controller's command batching with 6.5 ns of routing, and before the USB bridge was bound beside its pins seeds 1 and 4 missed clk_tx (122.99 MHz, a transmit FIFO pointer compare) and att_rxc[1] (123.33 MHz, the receive port's write-data path), so which seeds close moves with any change of placement and the thin paths lie in the SRAM controllers, the transmit FIFOs and the receive write-data path. The side SRAM regions are 17 columns wide, because the placer could not legalise them at 14, and overlap the corners of `port_left_1` and `port_right_1`. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports, the SRAM controllers and the USB bridge; router1 did not converge on this design.
+4. The sequence engine reaches 78.9 MHz out of context (run 26) against 66.7 at ead8b1b and takes 4,377 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.
 6. Units are larger than the plan: the host 6,496 LUTs and 10 block RAMs against 3,000 and 5, the return direction 8,415 LUTs and 22 block RAMs against 6,000 and 12, and the release unit 32 block RAMs against 8. The design uses 173 of 208 block RAMs against 122 planned. The resource table in `doc/budgets.rst` gives the reasons.
 7. A receive port counts every frame it meets exactly once, as the interface guide (MAC counters) gives, with these limits. The line accounting samples registers on the port reset, which is asserted asynchronously, so a reset that lands in the setup window of the clock edge that decides a frame can miscount it, a risk the transmit port's frame report takes as well.
@@ -212,8 +223,8 @@ layout exists in the tree. What is not listed as met is open.
 29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. The return queue's room check keeps 128 words in hand (96 at release 1.1), because its headroom is now a register of its own, so a stalled read path holds about 389 of 512 words. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write. A build with `TB_BRINGUP_PROBES` run at 71449e5 showed that it met the phase step request high and its acknowledge low, inside the step, but that build is not part of CI or `make release`, so a later change of the step's timing would go unseen.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
-32. CI took 1,163 s at the landing of 9c50627, and a dry run of `.ci/run` at 780a7df took 1,191 s on 13 cores of an AMD EPYC machine beside the full-length run, with synthesis and pack (1,184 s in the background) the longest part, both under the 20-minute aim by less than a minute, so a slower machine or a longer short set can take it over. A dry run at 48069c2 on ten cores of a 2.0 GHz machine took 1,911 s.
+32. CI took 1,184 s at the landing of 1aa3732 and 1,163 s at that of 9c50627, and a dry run of `.ci/run` at 780a7df took 1,191 s on 13 cores of an AMD EPYC machine beside the full-length run, with synthesis and pack (1,184 s in the background) the longest part, both under the 20-minute aim by less than a minute, so a slower machine or a longer short set can take it over. A dry run at 48069c2 on ten cores of a 2.0 GHz machine took 1,911 s.
 33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit twice (the last at 12:06 UTC on 23 December, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
-35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At b967232 the setup toward the bridge misses by 4.17 ns on the committed seed and by 3.88 ns on the best seed (4), and the other rows are met on every seed (run 25). The outputs and the data enable come from fabric flip-flops, 1.3 to 3.3 ns of clock to Q and routing from their I/O cells even with the bridge bound beside its pins (5.4 ns before), and the clock takes 1.94 to 2.10 ns of general routing from its bank 4 pin, which has no PCLK, to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them, and no document gives the DCC and network figure (0.5 to 2.0 ns assumed). With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the committed seed still misses by about 0.7 ns. `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, a change of the subsystem's bridge ports, and the DCC and the network are shown to take at most 1.1 ns, or the clock moves to a clock pin. Until then trace read-back through the bridge is not timed for the board. `make bitstream` packs the image all the same.
-36. A resync threshold of 0 selects a bad run of 8, so no setting keeps a context from resynchronizing: 8 late or out-of-window packets in a row while it holds nothing resynchronize it, also when they are stale copies, and a context that receives few packets takes 8 of them to follow its far end. The protocol models have no `CTX_TIMERS` write, so the rule that it leaves the enable alone is checked only by the engine unit test `timers_write` and the case `timers_after_held_enable`, which does not check the trace record of that write. Bursts of one to three bytes are counted exactly in the MAC unit test only, because the testbench's PHY model always sends a start delimiter and an FCS, so no top-level case can place a burst shorter than 5 bytes.
+35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At 6f0baef the setup toward the bridge misses by 4.26 ns on the committed seed and by 4.07 ns on the best seed (1), and the other rows are met on every seed (run 26). The outputs and the data enable come from fabric flip-flops, 1.2 to 3.4 ns of clock to Q and routing from their I/O cells even with the bridge bound beside its pins (5.4 ns before), and the clock takes 1.94 to 2.24 ns of general routing from its bank 4 pin, which has no PCLK, to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them, and no document gives the DCC and network figure (0.5 to 2.0 ns assumed). With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the committed seed of b967232 still missed by about 0.7 ns, and that of 6f0baef misses by 0.09 ns more with the assumed figures. `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, a change of the subsystem's bridge ports, and the DCC and the network are shown to take at most 1.1 ns, or the clock moves to a clock pin. Until then trace read-back through the bridge is not timed for the board. `make bitstream` packs the image all the same.
+36. A resync threshold of 0 selects a bad run of 8, so no setting keeps a context from resynchronizing: 8 late or out-of-window packets in a row while it holds nothing resynchronize it, also when they are stale copies, and a context that receives few packets takes 8 of them to follow its far end. The protocol models have no `CTX_TIMERS` write, so the rule that it leaves the enable alone is checked only by the engine unit test `timers_write` and the case `timers_after_held_enable`. Bursts of one to three bytes are counted exactly in the MAC unit test only, because the testbench's PHY model always sends a start delimiter and an FCS, so no top-level case can place a burst shorter than 5 bytes.
