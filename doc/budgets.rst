@@ -1504,13 +1504,13 @@ seed and at least one other must pass, and every seed is printed
 (``--paths`` lists each path). The flow self-test runs the check on a test
 design on the same pins and fails it on planted faults.
 
-The routed image of commit b967232 (run 25) gives the following figures,
+The routed image of commit 6f0baef (run 26) gives the following figures,
 from the four seeds of ``make pnr-seeds`` (ns, 19 output and enable paths
 and 10 input paths a seed). The routed part is what nextpnr gives, and *D*,
 *Q* and *I* add the assumed figures. The floorplan binds the bridge to a
 region beside its pins (``flow/floorplan.py``).
 
-.. list-table:: USB bridge on the routed image, b967232
+.. list-table:: USB bridge on the routed image, 6f0baef
    :header-rows: 1
 
    * - Seed
@@ -1526,59 +1526,58 @@ region beside its pins (``flow/floorplan.py``).
    * - 3 (committed)
      - 1.94 to 2.10
      - 3.36 to 5.07
-     - 1.58 to 3.27
-     - 3.08 to 7.27
-     - 1.95 to 3.04
-     - -4.17 (``usb_data[7]`` enable)
-     - 6.44
-     - 1.01
-     - 5.48
+     - 1.51 to 3.36
+     - 3.01 to 7.36
+     - 2.06 to 3.30
+     - -4.26 (``usb_data[4]`` enable)
+     - 6.38
+     - 0.75
+     - 5.59
    * - 1
      - 1.94 to 2.10
      - 3.36 to 5.07
-     - 1.32 to 3.15
-     - 2.82 to 7.15
-     - 1.99 to 2.99
-     - -4.06 (``usb_data[7]`` enable)
-     - 6.19
-     - 1.06
-     - 5.52
+     - 1.18 to 3.17
+     - 2.68 to 7.17
+     - 1.91 to 2.69
+     - -4.07 (``usb_data[4]`` enable)
+     - 6.04
+     - 1.36
+     - 5.44
    * - 2
      - 1.94 to 2.10
      - 3.36 to 5.07
-     - 1.36 to 2.98
-     - 2.86 to 6.98
-     - 2.01 to 3.00
-     - -3.89 (``usb_data[1]`` enable)
-     - 6.23
-     - 1.05
-     - 5.54
+     - 1.39 to 3.37
+     - 2.89 to 7.37
+     - 1.97 to 3.07
+     - -4.28 (``usb_data[7]`` enable)
+     - 6.26
+     - 0.98
+     - 5.50
    * - 4
-     - 1.94 to 2.10
-     - 3.36 to 5.07
-     - 1.36 to 2.98
-     - 2.86 to 6.98
-     - 2.10 to 2.97
-     - -3.88 (``usb_data[5]`` enable)
-     - 6.23
-     - 1.08
-     - 5.63
+     - 1.99 to 2.24
+     - 3.41 to 5.21
+     - 1.40 to 3.05
+     - 2.90 to 7.05
+     - 2.04 to 2.95
+     - -4.09 (``usb_data[2]`` enable)
+     - 6.31
+     - 1.14
+     - 5.44
 
-The setup toward the bridge is not met on any seed. It misses by 4.17 ns on
-the committed seed and by 3.88 ns on the best seed, and the worst path is
-now the data enable, which one flip-flop drives through an inverting LUT to
-all eight ``usb_data`` I/O cells. The clock takes the same 1.94 to 2.10 ns
-of general routing to its DCC on every seed, and the outputs take 1.3 to
-3.3 ns from their clock pins to their I/O cells. Even with the DCC and the
-network at 0 ns and the output buffer at the largest Trellis figures
-(2.19 ns for data, 2.54 ns for the enable), the committed seed misses by
-about 0.7 ns. The hold toward the bridge and both falling-edge rows are met
-on every seed, the falling-edge setup with the least margin (1.01 ns on
-the committed seed). With the outputs and the enable in the output
-registers of their I/O cells, *Q* would be the output figure alone and the
-condition would return to *D* at most 4.17 ns, which the routed 2.10 ns and
-the input buffer meet only while the DCC and the network take at most
-1.1 ns.
+The setup toward the bridge is not met on any seed. It misses by 4.26 ns on
+the committed seed and by 4.07 ns on the best seed, and the worst path is
+the data enable, which one flip-flop drives through an inverting LUT to all
+eight ``usb_data`` I/O cells. The clock takes 1.94 to 2.24 ns of general
+routing to its DCC, and the outputs take 1.2 to 3.4 ns from their clock
+pins to their I/O cells. Even with the DCC and the network at 0 ns and the
+output buffer at the largest Trellis figures (2.19 ns for data, 2.54 ns for
+the enable), the committed seed misses by about 0.8 ns. The hold toward the
+bridge and both falling-edge rows are met on every seed, the falling-edge
+setup with the least margin (0.75 ns on the committed seed). With the
+outputs and the enable in the output registers of their I/O cells, *Q*
+would be the output figure alone and the condition would return to *D* at
+most 4.17 ns, which the routed 2.10 ns and the input buffer meet only while
+the DCC and the network take at most 1.1 ns.
 
 MDIO
 ~~~~

@@ -226,5 +226,5 @@ above.
 32. CI took 1,184 s at the landing of 1aa3732 and 1,163 s at that of 9c50627, and a dry run of `.ci/run` at 780a7df took 1,191 s on 13 cores of an AMD EPYC machine beside the full-length run, with synthesis and pack (1,184 s in the background) the longest part, both under the 20-minute aim by less than a minute, so a slower machine or a longer short set can take it over. A dry run at 48069c2 on ten cores of a 2.0 GHz machine took 1,911 s.
 33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit twice (the last at 12:06 UTC on 23 December, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
-35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At 6f0baef the setup toward the bridge misses by 4.26 ns on the committed seed and by 4.07 ns on the best seed (1), and the other rows are met on every seed (run 26). The outputs and the data enable come from fabric flip-flops, 1.2 to 3.4 ns of clock to Q and routing from their I/O cells even with the bridge bound beside its pins (5.4 ns before), and the clock takes 1.94 to 2.24 ns of general routing from its bank 4 pin, which has no PCLK, to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them, and no document gives the DCC and network figure (0.5 to 2.0 ns assumed). With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the committed seed of b967232 still missed by about 0.7 ns, and that of 6f0baef misses by 0.09 ns more with the assumed figures. `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, a change of the subsystem's bridge ports, and the DCC and the network are shown to take at most 1.1 ns, or the clock moves to a clock pin. Until then trace read-back through the bridge is not timed for the board. `make bitstream` packs the image all the same.
+35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At 6f0baef the setup toward the bridge misses by 4.26 ns on the committed seed and by 4.07 ns on the best seed (1), and the other rows are met on every seed (run 26). The outputs and the data enable come from fabric flip-flops, 1.2 to 3.4 ns of clock to Q and routing from their I/O cells even with the bridge bound beside its pins (5.4 ns before), and the clock takes 1.94 to 2.24 ns of general routing from its bank 4 pin, which has no PCLK, to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them, and no document gives the DCC and network figure (0.5 to 2.0 ns assumed). With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the committed seed still misses by about 0.8 ns (2.0 ns of DCC and network and 1.46 ns of output buffer less than the assumed figures). `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, a change of the subsystem's bridge ports, and the DCC and the network are shown to take at most 1.1 ns, or the clock moves to a clock pin. Until then trace read-back through the bridge is not timed for the board. `make bitstream` packs the image all the same.
 36. A resync threshold of 0 selects a bad run of 8, so no setting keeps a context from resynchronizing: 8 late or out-of-window packets in a row while it holds nothing resynchronize it, also when they are stale copies, and a context that receives few packets takes 8 of them to follow its far end. The protocol models have no `CTX_TIMERS` write, so the rule that it leaves the enable alone is checked only by the engine unit test `timers_write` and the case `timers_after_held_enable`. Bursts of one to three bytes are counted exactly in the MAC unit test only, because the testbench's PHY model always sends a start delimiter and an FCS, so no top-level case can place a burst shorter than 5 bytes.
