@@ -155,7 +155,7 @@ above.
 | Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 4db5fbd `make ci` and `make test-release-cases`, run 26 |
 | SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 51b811b `make ci` and `make memtest-full`, run 25 |
 | Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 4db5fbd `make ci`, run 26 |
-| Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 51b811b `make test-corners` and `make ci`, run 25 |
+| Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 4db5fbd `make test-corners` and `make ci`, run 26 |
 | One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 4db5fbd `make ci`, run 26 (every `make test-model`) |
 | Latency bound at most 4.8 us on paper under full ingress load (row B5) | met on paper | recount in `doc/budgets.rst` (Latency): 5.22 us for 1,518 bytes with a jitter delay at release 1.1, 4.52 us now, with aged scanner requests and follow-ons, a transmit start of 48 words and one read burst in flight per egress reader; seven or more release chains at once are outside the count (known issue 21) | `doc/budgets.rst` |
 | Latency, last byte in to first byte out, 5 us beyond jitter delay | met in every case run | `latency_worst_case` (limit 4.8 us) 3.95 us worst over 56 frames with every alignment offset 0, 6.87 us on the release 1.1 RTL; `latency_jitter` (1,518 and 128-byte frames, jitter delays 1, 13 and 100 us) 4.08 us over 60 frames; `r10_latency` (jitter delay 0) 3.36 us over 12; `same_context_line_rate` 1.73 us over 4; `latency_under_load` (outside CI) 2.96 us worst over 31 frames with four network ports at line rate | 4db5fbd `make ci` and `make test-release-cases`, run 26 |
@@ -164,10 +164,10 @@ above.
 | No path between an egress reader and the engine is the worst clk_core path (review row E2) | met | no register path joins them directly; through the skid buffers the worst are 16.41 ns (buffer to engine) and 5.57 ns (reader to buffer) against worst clk_core paths of 17.56 to 18.88 ns on the four seeds | 6f0baef `make reader-paths`, run 26 |
 | Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB at release 1.2 against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them. The receive line-event counts add 455 more (54,820 at run 25, 54,711 at run 26) | 9c50627, release 1.2; b967232, run 25; 6f0baef, run 26 |
 | Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 78.9 MHz (4,377 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 187.6 on clk_rx (1,072 LUT4), host 102.2 (7,508), egress reader 85.8, trace capture 76.9 on clk_core and 98.2 on usb_clk, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 4db5fbd `make ooc`, run 26 |
-| Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 164 s, engine pipeline 6,775,264 states in 39 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 51b811b `make model`, `make model-faults`, run 25 |
+| Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 143 s, engine pipeline 6,775,264 states in 37 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 4db5fbd `make model`, `make model-faults`, run 26 |
 | Retimed terms equal the terms they replace | met except the return queue | SymbiYosys k-induction proves `fresh_limit`, the write stage's flags, the four `sram_dq_off` copies, `tail_full` and `keep_room` in every state, 1 to 2 s each, and catches a planted fault in each; the return queue proof timed out at 3,600 s in its last run (5 passed, 1 failed) and its margin fault is missed (6 passed, 1 failed), known issue 33 | 56aa5c6 and 32c048a, `make formal-retime` and `make formal-retime-faults` by hand |
 | Bitstream packs | met | `ecppack --compress`, 1,518,532 bytes | 6f0baef seed 3, run 26 |
-| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 51b811b `make test-corners`, run 25 |
+| Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 4db5fbd `make test-corners`, run 26 |
 | Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 14,477 s of simulation at 81.8 us of traffic per second on one core beside the other checks | cef8fbd `make test-full`, run 25 |
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.35 us after its clock returns; 721 frames and 235 counters as the model gives. Case `clock_loss_resync`: a sequenced context at line rate whose network port loses its clock for 10 us comes back about 100 sequences ahead, resynchronizes after 8 drops at its resync threshold of 0, and delivers again in order about 112 us after the clock returns; 135 frames and 172 counters as the model gives | 4db5fbd `make test-release-cases` and `make ci`, run 26 |
 | A sequenced context follows a far end that jumps beyond its window, with the resync threshold at its reset value | met | case `clock_loss_resync` (row above); engine unit test `resync_default_threshold` on three seeds; both fail on the RTL before 09c249c | 4db5fbd `make ci`, run 26 |

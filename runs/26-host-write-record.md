@@ -80,5 +80,13 @@ The placement of seed 3 at 6f0baef is `runs/26-placement-seed3.png`.
 
 | Part | Commit | Result |
 |---|---|---|
+| `make ci` | 4db5fbd | lint 6 of 6, 333 model tests, unit tests 340 of 340, testbench self-test passed, short set 72 of 72 in 1,142 s at 7 at once beside `make ooc` and the full-length run, flow self-test 47 of 47, planted faults 6 of 6, synthesis and pack; 2,127 s |
+| changed tests | 4db5fbd | engine `timers_write` on three seeds and case `timers_after_held_enable` (21 trace records and 2 bridge responses as the model gives) pass; both fail on the engine of 1aa3732 |
+| `make test-release-cases` | 4db5fbd | 3 of 3: `latency_under_load` 2,963 ns worst over 31 frames, `clock_loss_line_rate` 721 frames, `b1_maintenance_under_load` 3,403 ns worst |
+| `make test-corners` | 4db5fbd | both corners pass; `bringup_sequence` phase window -6 to +15 steps and delay window -33 to +84 taps at the minimum delays, -18 to +7 and the CFLAG limit to +8 at the maximum, as the budgets give |
 | `make coverage` | 6f0baef | 97.7%, 3,537 of 3,619 lines, 72 cases |
+| `make coverage` | 4db5fbd | 97.8%, 3,540 of 3,619 lines, 72 cases |
 | `make xcheck` | 6f0baef | pass, 0 unknown samples |
+| `make netlist-smoke` | 6f0baef | 3 of 3 cases on the netlist of 35,730 LUT4 and 31,267 FF |
+| `make ooc` | 4db5fbd | 16 of 16, engine 78.9 MHz with 4,377 LUT4, the other units as at run 25 |
+| `make model`, `make model-faults` | 4db5fbd | 20,898,564 states in 143 s and 6,775,264 in 37 s, every cover hit; 6 of 6 faults caught |
