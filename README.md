@@ -153,7 +153,7 @@ above.
 |---|---|---|---|
 | Units 1 to 9 at full size (512 contexts, 16 slots, 3 SRAM controllers, 8 MACs, 4 encapsulators, 8,192-record trace buffer) | built | 54,711 TRELLIS_COMB and 30,859 FF of 83,640, 173 of 208 DP16KD, 319 of 365 pins | 6f0baef `make pnr-seeds`, run 26 |
 | Memory maintenance (review row B1): allocations refused and counted in classifier counter 15, no release, memory idle latched with a status of what is not yet met, clear refused during a test or a step | met | engine unit tests `maintenance_allocation` and `maintenance_release`, host unit tests with 4 planted faults, context protocol model; case `b1_maintenance_under_load` (outside CI) passes: 68 frames, 235 counters, 9 register reads and 7 polls as the case expects | 4db5fbd `make ci` and `make test-release-cases`, run 26 |
-| SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 51b811b `make ci` and `make memtest-full`, run 25 |
+| SRAM memory test, one unit per controller on clk_sram, four patterns, error count, lane mask and first failure (rows B2, B3) | met | memory unit tests 43 of 43 (every pattern, a stuck lane and two bridged lanes reported exactly, abort, reset in a test); `make memtest-full`: every pattern over all three devices passes, 14.42 ms a pattern as derived; cases `sram_lane_faults`, `b2_test_refused_occupied`, `b3_clear_refused` pass | 4db5fbd `make ci` and `make memtest-full`, run 26 |
 | Run-time SRAM clock phase and RGMII receive delay (row B4) | built | PLL dynamic phase on CLKOS3 with the step count kept through a board reset, DELAYF on all 40 receive inputs; self-tests of both controllers against the primitive models, each failing on a planted fault; case `b4_reset_in_sweep` passes; the vendor readings are assumed (known issues 24 and 25) | 4db5fbd `make ci`, run 26 |
 | Bring-up sequence of the programmer's guide from reset over SPI, windows as the budgets give | met | `bringup_sequence` at `IO_DELAY_MIN`: phase window -6 to +15 steps and receive delay window -33 to +84 taps; at `IO_DELAY_MAX`: -18 to +7 steps and the CFLAG limit (-35) to +8 taps; each as the budgets give, traffic both ways as the model gives; `bringup_short` (CI) -12 to +12 steps and -33 to +9 taps at the middle | 4db5fbd `make test-corners` and `make ci`, run 26 |
 | One machine-readable register map, C header, guide tables, RTL and model constants | met | `regmap/pwe_registers.toml`, `scripts/regmap.py`; `make regmap-check` compares the committed files and 108 model constants and fails on three planted mismatches; `make regmap-c` builds and runs a C program on the header | 4db5fbd `make ci`, run 26 (every `make test-model`) |
@@ -165,7 +165,7 @@ above.
 | Bring-up logic within its estimate of 2,000 LUTs | not met | 54,365 TRELLIS_COMB at release 1.2 against 50,103 at release 1.1, 4,262 more; the three test units take about 2,000 of them. The receive line-event counts add 455 more (54,820 at run 25, 54,711 at run 26) | 9c50627, release 1.2; b967232, run 25; 6f0baef, run 26 |
 | Every unit, the new ones included, a third above its clock out of context | met | all 16 units; engine 78.9 MHz (4,377 LUT4), SRAM controller with its test unit 252.9 MHz on clk_sram (1,360 LUT4, 1,713 FF), receive port 187.6 on clk_rx (1,072 LUT4), host 102.2 (7,508), egress reader 85.8, trace capture 76.9 on clk_core and 98.2 on usb_clk, phase controller 121.3 against 34 on clk_ref, receive delay controller 187.6 | 4db5fbd `make ooc`, run 26 |
 | Protocol models with maintenance and the aged order | met | context protocol 20,898,564 states in 143 s, engine pipeline 6,775,264 states in 37 s with every cover hit (forwarding from stage C, the result and the older register, a full follow-on queue); 6 of 6 planted model faults caught | 4db5fbd `make model`, `make model-faults`, run 26 |
-| Retimed terms equal the terms they replace | met except the return queue | SymbiYosys k-induction proves `fresh_limit`, the write stage's flags, the four `sram_dq_off` copies, `tail_full` and `keep_room` in every state, 1 to 2 s each, and catches a planted fault in each; the return queue proof timed out at 3,600 s in its last run (5 passed, 1 failed) and its margin fault is missed (6 passed, 1 failed), known issue 33 | 56aa5c6 and 32c048a, `make formal-retime` and `make formal-retime-faults` by hand |
+| Retimed terms equal the terms they replace | met except the return queue | SymbiYosys k-induction proves `fresh_limit`, the write stage's flags, the four `sram_dq_off` copies, `tail_full` and `keep_room` in every state, 1 to 2 s each, and catches a planted fault in each; the return queue proof timed out at 3,600 s (5 passed, 1 failed) and its margin fault is missed at 1,200 s (6 passed, 1 failed), known issue 33 | 4db5fbd `make formal-retime` and `make formal-retime-faults`, run 26 |
 | Bitstream packs | met | `ecppack --compress`, 1,518,532 bytes | 6f0baef seed 3, run 26 |
 | Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 4db5fbd `make test-corners`, run 26 |
 | Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 14,477 s of simulation at 81.8 us of traffic per second on one core beside the other checks | cef8fbd `make test-full`, run 25 |
@@ -224,7 +224,7 @@ above.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write. A build with `TB_BRINGUP_PROBES` run at 71449e5 showed that it met the phase step request high and its acknowledge low, inside the step, but that build is not part of CI or `make release`, so a later change of the step's timing would go unseen.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
 32. CI took 1,184 s at the landing of 1aa3732 and 1,163 s at that of 9c50627, and a dry run of `.ci/run` at 780a7df took 1,191 s on 13 cores of an AMD EPYC machine beside the full-length run, with synthesis and pack (1,184 s in the background) the longest part, both under the 20-minute aim by less than a minute, so a slower machine or a longer short set can take it over. A dry run at 48069c2 on ten cores of a 2.0 GHz machine took 1,911 s.
-33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit twice (the last at 12:06 UTC on 23 December, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
+33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit three times (the last in run 26 at 4db5fbd, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
 35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At 6f0baef the setup toward the bridge misses by 4.26 ns on the committed seed and by 4.07 ns on the best seed (1), and the other rows are met on every seed (run 26). The outputs and the data enable come from fabric flip-flops, 1.2 to 3.4 ns of clock to Q and routing from their I/O cells even with the bridge bound beside its pins (5.4 ns before), and the clock takes 1.94 to 2.24 ns of general routing from its bank 4 pin, which has no PCLK, to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them, and no document gives the DCC and network figure (0.5 to 2.0 ns assumed). With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the committed seed still misses by about 0.8 ns (2.0 ns of DCC and network and 1.46 ns of output buffer less than the assumed figures). `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, a change of the subsystem's bridge ports, and the DCC and the network are shown to take at most 1.1 ns, or the clock moves to a clock pin. Until then trace read-back through the bridge is not timed for the board. `make bitstream` packs the image all the same.
 36. A resync threshold of 0 selects a bad run of 8, so no setting keeps a context from resynchronizing: 8 late or out-of-window packets in a row while it holds nothing resynchronize it, also when they are stale copies, and a context that receives few packets takes 8 of them to follow its far end. The protocol models have no `CTX_TIMERS` write, so the rule that it leaves the enable alone is checked only by the engine unit test `timers_write` and the case `timers_after_held_enable`. Bursts of one to three bytes are counted exactly in the MAC unit test only, because the testbench's PHY model always sends a start delimiter and an FCS, so no top-level case can place a burst shorter than 5 bytes.
