@@ -116,38 +116,33 @@ that run unless the row names another. Release 1.1 is tag v1.1, commit
 00e6259 (`runs/19-release-1.1.md`), and release 1.0 is tag v1.0, commit
 a14fb35 (`runs/16-release-1.0.md`). Each tag is on main.
 
-Commits on main after release 1.2 mend four RTL defects and two sign-off
-checks, and the image was laid out and checked again (run 25,
-`runs/25-defect-fixes.md`). A sequenced context now resynchronizes after a
-bad run of 8 when its resync threshold is 0, so it follows a far end that
-jumps beyond its window after a lost receive clock or a long loss, and a
-`CTX_TIMERS` write no longer applies an enable that was held off (09c249c).
-Receive line events cross as Gray counts, so short bursts at the minimum
-gap are all counted, and a port reset after the 2,048th frame of an
+Commits on main after release 1.2 mend five RTL defects and two sign-off
+checks. A sequenced context now resynchronizes after a bad run of 8 when
+its resync threshold is 0, so it follows a far end that jumps beyond its
+window after a lost receive clock or a long loss, and a `CTX_TIMERS` write
+changes only the timers (09c249c). Its trace record now gives *E*, the port
+and the enable as they stand after the write, where it gave sequence 0 for
+a drained, disabled context with an enable held off (6f0baef, tests in
+4db5fbd). Receive line events cross as Gray counts, so short bursts at the
+minimum gap are all counted, and a port reset after the 2,048th frame of an
 attachment port no longer counts 2,047 flushed frames (cf5faa6). An
 unlisted crossing fails the crossing check whatever `CROSSING_LIST_ROWS`
 prints (cef8fbd), and the USB bridge budget is measured from the routed
 image and checked by `make pnr` (0c2bb87), with the bridge bound beside its
-pins (b967232). The budget is not met (known issue 35). The full-length run
-ran at cef8fbd, and the other checks at 51b811b and b967232, whose RTL is
-that of cef8fbd but for one comment and an unused generated constant
-(`ENGINE_STATUS_RESET`); each row names its own. The retiming proofs were
-not run again. These commits also add the alignment check of
+pins (b967232). These commits also add the alignment check of
 `latency_worst_case` (29b153b, `runs/22-latency-alignment-check.md`), the
 retiming proofs in `formal/retime` with their planted faults, both part of
 `make release`, a testbench build skipped by the content of its inputs, and
-corrections of the documents. No script or patch of a late change to a
-layout exists in the tree. What is not listed as met is open.
+corrections of the documents.
 
-Commit 6f0baef mends the trace record of a `CTX_TIMERS` write, which gave
-sequence 0 instead of *E* for a drained, disabled context whose stored
-configuration held an enable that had been held off, and 4db5fbd adds its
-tests. The image was laid out and checked again on that RTL (run 26,
-`runs/26-host-write-record.md`). All four seeds now meet every clock, hold
-and crossing, and the USB bridge budget is still missed (known issue 35).
-Rows that name run 26 come from it. Rows that name an earlier run were not
-run again, and the RTL they ran differs from 6f0baef in the commits listed
-above.
+The image was laid out and checked again on the RTL of 6f0baef, with the
+tests of 4db5fbd (run 26, `runs/26-host-write-record.md`). All four seeds
+meet every clock, hold and crossing, and the USB bridge budget is missed on
+every seed (known issue 35). FULL_LENGTH_PENDING The other release checks ran
+as well, but not as one `make release`, so run 26 is not a release. Rows
+that name run 26 come from it, and a row that names an earlier run was not
+run again. No script or patch of a late change to a layout exists in the
+tree. What is not listed as met is open.
 
 | Requirement or check | State | Figure | Commit, run |
 |---|---|---|---|

@@ -90,3 +90,16 @@ The placement of seed 3 at 6f0baef is `runs/26-placement-seed3.png`.
 | `make netlist-smoke` | 6f0baef | 3 of 3 cases on the netlist of 35,730 LUT4 and 31,267 FF |
 | `make ooc` | 4db5fbd | 16 of 16, engine 78.9 MHz with 4,377 LUT4, the other units as at run 25 |
 | `make model`, `make model-faults` | 4db5fbd | 20,898,564 states in 143 s and 6,775,264 in 37 s, every cover hit; 6 of 6 faults caught |
+| `make memtest-full` | 4db5fbd | 4 of 4, 14.42 ms a pattern |
+| `make formal-retime` | 4db5fbd | 5 of 6: the return queue proof timed out at 3,600 s (README known issue 33) |
+| `make formal-retime-faults` | 4db5fbd | 6 of 7: the margin fault of the return queue missed at its 1,200 s limit |
+
+## Not run or not met
+
+`make release` was not run as one target; its parts ran side by side in
+two worktrees, the layout, crossing, bridge, reader-path, bitstream,
+four-state, netlist and first coverage runs at 6f0baef and the rest at
+4db5fbd, whose RTL is that of 6f0baef. The USB bridge budget is missed on
+every seed. The return queue's retiming proof and its margin fault stay
+undecided. The `make ci` time of 2,127 s was taken on a loaded machine and
+says nothing of the 20-minute aim.
