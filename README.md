@@ -180,7 +180,7 @@ tree. What is not listed as met is open.
 | Four-state run, no unknown control output after reset | met | 0 signals elaborate to x, 0 unknown samples from 40 to 60 us | 6f0baef `make xcheck`, run 26 |
 | Netlist smoke test | met | host_config, reorder_a and return_headers pass on the synthesized netlist (35,730 LUT4, 31,267 FF, 173 DP16KD, 40 DELAYF as mapped), every port used | 6f0baef `make netlist-smoke`, run 26 |
 | Line coverage of the RTL by the testbench, 90% | met | 97.8%, 3,540 of 3,619 lines, 72 cases | 4db5fbd `make coverage`, run 26 |
-| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 51b811b `make ci` and `make unit-mutants`, run 25 |
+| Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 4db5fbd `make ci` and `make unit-mutants`, run 26 |
 | Model tests, unit testbenches, testbench self-test, flow self-test | met | 333 model tests, 340 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, and 47 flow cases, the USB bridge check among them, which fails on a lengthened path, a rising-edge capture, a missing pad and an unparsed line | 4db5fbd `make ci`, run 26 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
 | CI under 20 minutes | met | the CI of the landing of 1aa3732 passed in 1,184 s and that of 9c50627 in 1,163 s; a dry run of `.ci/run` at 780a7df with an empty HOME on 13 cores beside the full-length run passed 17 of 17 in 1,191 s, the short set of 72 cases taking 964 s at 9 at once (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 1aa3732 and 9c50627 landing CI; 780a7df dry run, run 25 |

@@ -91,6 +91,7 @@ The placement of seed 3 at 6f0baef is `runs/26-placement-seed3.png`.
 | `make ooc` | 4db5fbd | 16 of 16, engine 78.9 MHz with 4,377 LUT4, the other units as at run 25 |
 | `make model`, `make model-faults` | 4db5fbd | 20,898,564 states in 143 s and 6,775,264 in 37 s, every cover hit; 6 of 6 faults caught |
 | `make memtest-full` | 4db5fbd | 4 of 4, 14.42 ms a pattern |
+| `make unit-mutants` | 4db5fbd | engine 25 of 25 and memory path 14 of 14 planted faults caught, 6,048 s |
 | `make formal-retime` | 4db5fbd | 5 of 6: the return queue proof timed out at 3,600 s (README known issue 33) |
 | `make formal-retime-faults` | 4db5fbd | 6 of 7: the margin fault of the return queue missed at its 1,200 s limit |
 
