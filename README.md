@@ -183,7 +183,7 @@ tree. What is not listed as met is open.
 | Planted faults, one of them in the flow | met | CI: 6 of 6 run (one in `flow/pins.py`, two in the label-stack walk, one of them in its entropy step), 2 more listed as equivalent; outside CI: the engine's 25 planted faults (`tests/unit/engine/mutants.sh`, `scan_limit_high` and `scan_limit_low` among them) and the memory path's 14 (`tests/unit/memory/mutants.sh`) all caught; a planted fault's time-out counts as a miss (`tests/model/test_mutants_script.py`) | 4db5fbd `make ci` and `make unit-mutants`, run 26 |
 | Model tests, unit testbenches, testbench self-test, flow self-test | met | 333 model tests, 340 unit checks (the trace and return testbenches count their two wrapper sides and their checks), the self-test's SRAM, block RAM, PHY, phase and delay controller and loopback checks, and 47 flow cases, the USB bridge check among them, which fails on a lengthened path, a rising-edge capture, a missing pad and an unparsed line | 4db5fbd `make ci`, run 26 |
 | Every pin with its site and I/O standard | met | 319 pins, `make pins`; no pin added for bring-up | every CI run |
-| CI under 20 minutes | met | the CI of the landing of 1aa3732 passed in 1,184 s and that of 9c50627 in 1,163 s; a dry run of `.ci/run` at 780a7df with an empty HOME on 13 cores beside the full-length run passed 17 of 17 in 1,191 s, the short set of 72 cases taking 964 s at 9 at once (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 1aa3732 and 9c50627 landing CI; 780a7df dry run, run 25 |
+| CI under 20 minutes | met | the CI of the landing of 1aa3732 passed in 1,184 s and that of 9c50627 in 1,163 s; a dry run of `.ci/run` at 6b92c57 with an empty HOME on 14 cores beside the full-length run passed 17 of 17 in 1,146 s, the short set of 72 cases taking 920 s at 10 at once (known issue 32); the short set runs longest first with the cores less four at once, and the testbench self-test runs beside it after the unit tests | 1aa3732 and 9c50627 landing CI; 6b92c57 dry run, run 26 |
 
 ## Known issues
 
@@ -218,7 +218,7 @@ tree. What is not listed as met is open.
 29. The memory test unit's merge register puts every SRAM access one clk_sram cycle (6.67 ns) later than at release 1.1, which the latency count takes inside its margins. The return queue's room check keeps 128 words in hand (96 at release 1.1), because its headroom is now a register of its own, so a stalled read path holds about 389 of 512 words. Pattern 0 puts address bits 15 to 0 in lanes 35 to 20, so a bridge between lane *i* and lane *i* + 20 shows only under the LFSR and walking-one patterns. The saturation of the error count is not simulated.
 30. Case `b3_clear_refused` places its maintenance clear inside a phase step only because the top level acknowledges a host step 10 us after the request. The second board reset of `b4_reset_in_sweep` is placed 400 ns after the step's write. A build with `TB_BRINGUP_PROBES` run at 71449e5 showed that it met the phase step request high and its acknowledge low, inside the step, but that build is not part of CI or `make release`, so a later change of the step's timing would go unseen.
 31. SRAM command and address hold violations in the testbench are reported but do not spoil data, so a phase sweep finds that edge through the write data, which has the same margin. The SRAM input window check also flags bus turn-on and turn-off changes that no read depends on, one step inside the budget's low edge; sweeps take them as notes.
-32. CI took 1,184 s at the landing of 1aa3732 and 1,163 s at that of 9c50627, and a dry run of `.ci/run` at 780a7df took 1,191 s on 13 cores of an AMD EPYC machine beside the full-length run, with synthesis and pack (1,184 s in the background) the longest part, both under the 20-minute aim by less than a minute, so a slower machine or a longer short set can take it over. A dry run at 48069c2 on ten cores of a 2.0 GHz machine took 1,911 s.
+32. CI took 1,184 s at the landing of 1aa3732 and 1,163 s at that of 9c50627, and a dry run of `.ci/run` at 6b92c57 took 1,146 s on 14 cores of an AMD EPYC machine beside the full-length run, with synthesis and pack (1,141 s in the background) the longest part, both under the 20-minute aim by less than a minute, so a slower machine or a longer short set can take it over. A dry run at 48069c2 on ten cores of a 2.0 GHz machine took 1,911 s.
 33. The terms that were split into registers of their own to shorten paths are proven equal to the terms that they replace by SymbiYosys k-induction (`make formal-retime`, `doc/verification.rst`, Retiming proofs): `fresh_limit`, the write stage's `stage_write` and `stage_mark` (never both set), the four `sram_dq_off` copies and the receive port's `tail_full` and `keep_room`, in every state, reset included, each in 1 to 2 s. The proof that the return queue's registered headroom leaves room for every return write is not reliable: it passed once in 1,802 s, then timed out at its 3,600 s limit three times (the last in run 26 at 4db5fbd, so `make formal-retime` ended `5 passed, 1 failed`) and at 3,000 s with yices, yices on bit-vectors and z3 side by side. Its planted fault in the headroom register is caught at step 39, but the fault that sets the margin to 0 is missed, because its overflow lies about 540 cycles from reset and neither the bounded check, ABC `bmc3` nor ABC `sim3` reached it within its limit (`make formal-retime-faults`: 6 passed, 1 failed). Both targets are in `make release`, which fails on these two misses until they are fixed. The proofs black-box the RAMs and the memory test unit, leave every input free and take synchronizers as sampling exactly, so metastability is not covered. The idle terms gathered in three registers are not proven, and the idle filter is still argued to cover their cycle of lag.
 34. `pwe_subsystem` carries `sram_dq_off`, four inverted copies of each controller's data output enable, for the FPGA's tristate registers. An ASIC pad ring would use `sram_dq_oe` and leave the copies unconnected.
 35. The USB bridge budget (`doc/budgets.rst`, USB bridge) is not met. At 6f0baef the setup toward the bridge misses by 4.26 ns on the committed seed and by 4.07 ns on the best seed (1), and the other rows are met on every seed (run 26). The outputs and the data enable come from fabric flip-flops, 1.2 to 3.4 ns of clock to Q and routing from their I/O cells even with the bridge bound beside its pins (5.4 ns before), and the clock takes 1.94 to 2.24 ns of general routing from its bank 4 pin, which has no PCLK, to its DCC. nextpnr gives no delay for the I/O buffers, the DCC and the primary network, so the budget's assumed figures stand in for them, and no document gives the DCC and network figure (0.5 to 2.0 ns assumed). With the DCC and the network at 0 ns and the Trellis database's output buffer figures, the committed seed still misses by about 0.8 ns (2.0 ns of DCC and network and 1.46 ns of output buffer less than the assumed figures). `scripts/bridge_timing.py` fails `make pnr` and `make pnr-seeds`, and with them `make release`, until the outputs and the enable sit in the output registers of their I/O cells, a change of the subsystem's bridge ports, and the DCC and the network are shown to take at most 1.1 ns, or the clock moves to a clock pin. Until then trace read-back through the bridge is not timed for the board. `make bitstream` packs the image all the same.

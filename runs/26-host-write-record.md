@@ -92,6 +92,7 @@ The placement of seed 3 at 6f0baef is `runs/26-placement-seed3.png`.
 | `make model`, `make model-faults` | 4db5fbd | 20,898,564 states in 143 s and 6,775,264 in 37 s, every cover hit; 6 of 6 faults caught |
 | `make memtest-full` | 4db5fbd | 4 of 4, 14.42 ms a pattern |
 | `make unit-mutants` | 4db5fbd | engine 25 of 25 and memory path 14 of 14 planted faults caught, 6,048 s |
+| `.ci/run`, empty HOME, fresh clone | 6b92c57 | 17 of 17 in 1,146 s on 14 cores beside the full-length run, the short set 920 s at 10 at once |
 | `make formal-retime` | 4db5fbd | 5 of 6: the return queue proof timed out at 3,600 s (README known issue 33) |
 | `make formal-retime-faults` | 4db5fbd | 6 of 7: the margin fault of the return queue missed at its 1,200 s limit |
 
