@@ -138,8 +138,10 @@ corrections of the documents.
 The image was laid out and checked again on the RTL of 6f0baef, with the
 tests of 4db5fbd (run 26, `runs/26-host-write-record.md`). All four seeds
 meet every clock, hold and crossing, and the USB bridge budget is missed on
-every seed (known issue 35). FULL_LENGTH_PENDING The other release checks ran
-as well, but not as one `make release`, so run 26 is not a release. Rows
+every seed (known issue 35). The full-length run passed. Every other part
+of `make release` ran too, and only the return queue's retiming proof and
+its margin fault failed (known issue 33), but not as one `make release`, so
+run 26 is not a release. Rows
 that name run 26 come from it, and a row that names an earlier run was not
 run again. No script or patch of a late change to a layout exists in the
 tree. What is not listed as met is open.
@@ -163,7 +165,7 @@ tree. What is not listed as met is open.
 | Retimed terms equal the terms they replace | met except the return queue | SymbiYosys k-induction proves `fresh_limit`, the write stage's flags, the four `sram_dq_off` copies, `tail_full` and `keep_room` in every state, 1 to 2 s each, and catches a planted fault in each; the return queue proof timed out at 3,600 s (5 passed, 1 failed) and its margin fault is missed at 1,200 s (6 passed, 1 failed), known issue 33 | 4db5fbd `make formal-retime` and `make formal-retime-faults`, run 26 |
 | Bitstream packs | met | `ecppack --compress`, 1,518,532 bytes | 6f0baef seed 3, run 26 |
 | Pin timing: SRAM read capture and RGMII receive at the image's own SRAM clock phase, at both ends of the assumed delays | met | `both_directions` and `return_headers` pass with every pin delay at its minimum and at its maximum | 4db5fbd `make test-corners`, run 26 |
-| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 14,477 s of simulation at 81.8 us of traffic per second on one core beside the other checks | cef8fbd `make test-full`, run 25 |
+| Full-length run, one million 128-byte packets per port, both directions at line rate with impairments, the entropy label pair on a share of every port's frames | met | 1,184 ms of traffic: 1,000,000 128-byte frames into each network port at 0.8446 Mframes/s, every second one with an entropy label pair, one impairment in every 2,000 packets of a context; 3,998,667 frames out of the attachment ports and 870,588 return frames into each attachment port, every one sent on its network port; 7,481,019 frames, 231 counters and the rates as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst from last byte in to first byte out; 14,517 s of simulation at 81.6 us of traffic per second on one core beside the other checks | 6f0baef `make test-full`, run 26 |
 | A PHY that loses its receive clock stalls no other port and resumes within 1 ms, without a core reset | met | case `clock_loss_line_rate`: network port 1 loses its receive clock for 10 us in mid-frame while the other seven ports carry 128-byte frames at line rate, and takes up the first frame offered 101.35 us after its clock returns; 721 frames and 235 counters as the model gives. Case `clock_loss_resync`: a sequenced context at line rate whose network port loses its clock for 10 us comes back about 100 sequences ahead, resynchronizes after 8 drops at its resync threshold of 0, and delivers again in order about 112 us after the clock returns; 135 frames and 172 counters as the model gives | 4db5fbd `make test-release-cases` and `make ci`, run 26 |
 | A sequenced context follows a far end that jumps beyond its window, with the resync threshold at its reset value | met | case `clock_loss_resync` (row above); engine unit test `resync_default_threshold` on three seeds; both fail on the RTL before 09c249c | 4db5fbd `make ci`, run 26 |
 | A `CTX_TIMERS` write leaves a held-off enable unapplied | met | case `timers_after_held_enable`: `CTX_STATUS` reads disabled and drained before and after the write, and later frames are dropped as disabled until `CTX_CONFIG` enables the context; engine unit test `timers_write`; both fail on the RTL before 09c249c | 4db5fbd `make ci`, run 26 |
@@ -187,8 +189,8 @@ tree. What is not listed as met is open.
 
 ## Known issues
 
-1. The full-length run is the longest part of `make release`: at cef8fbd it took 14,477 s of simulation (14,761 s with its build and check) on one core of an AMD EPYC machine beside the other checks (run 25), at 9c50627 22,495 s on a 2.0 GHz machine, where the whole release took 6 h 37 min, and 8,883 s at release 1.1 on a third machine. Bound to one core with `taskset` it ran about a sixth faster than beside the other checks without. `make release` must therefore start early in a working day, and the full-length run is not repeated between releases.
-2. The full-length run passed at cef8fbd (`runs/25-defect-fixes.md`), at 9c50627 (`runs/23-release-1.2.md`) and at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
+1. The full-length run is the longest part of `make release`: at 6f0baef it took 14,517 s of simulation (14,797 s with its build and check) on one core of an AMD EPYC machine beside the other checks (run 26), at 9c50627 22,495 s on a 2.0 GHz machine, where the whole release took 6 h 37 min, and 8,883 s at release 1.1 on a third machine. Bound to one core with `taskset` it ran about a sixth faster than beside the other checks without. `make release` must therefore start early in a working day, and the full-length run is not repeated between releases.
+2. The full-length run passed at 6f0baef (`runs/26-host-write-record.md`), at cef8fbd (`runs/25-defect-fixes.md`), at 9c50627 (`runs/23-release-1.2.md`) and at 7b20e56 (`runs/19-release-1.1.md`) on the two-state pin models at an SRAM clock phase of 34 eighths, which leave the SRAM read turn-on window and the RGMII receive hold to the short set and the corner runs. It leaves classifier counter 13 unchecked (known issue 12). Frames behind an impairment wait for the missing packet and are not held to the 5 us limit, as the requirement states.
 3. Place and route at 6f0baef (run 26, `runs/26-host-write-record.md`): all four seeds meet every clock, hold and crossing. The margins on the committed seed are 6.0% on clk_core, 4.3% on clk_tx and 7.3% on clk_sram. At b967232 (run 25) seed 4 missed clk_sram at 131.77 MHz on a path of the SRAM controller's command batching with 6.5 ns of routing, and before the USB bridge was bound beside its pins seeds 1 and 4 missed clk_tx (122.99 MHz, a transmit FIFO pointer compare) and att_rxc[1] (123.33 MHz, the receive port's write-data path), so which seeds close moves with any change of placement and the thin paths lie in the SRAM controllers, the transmit FIFOs and the receive write-data path. The side SRAM regions are 17 columns wide, because the placer could not legalise them at 14, and overlap the corners of `port_left_1` and `port_right_1`. The read-done skid buffers are not bound in the floorplan and lie by the egress readers. The image closes only with router2 and the floorplan that binds the MAC ports, the SRAM controllers and the USB bridge; router1 did not converge on this design.
 4. The sequence engine reaches 78.9 MHz out of context (run 26) against 66.7 at ead8b1b and takes 4,377 LUT4, above the plan's 4,000 for the unit: the forced host grant, the rotation of the forwarded slot flags, and now maintenance, the occupied-slot count and the aged priority.
 5. Every image built before commit 8486e31 lacked the round-robin grants of network ports 2 and 3 in the ingress path and of attachment ports 2 and 3 in the read path (`runs/09-netlist-smoke-and-new-units.md`). The utilization and timing figures of runs 01, 02, 07 and 08 come from such reduced netlists.

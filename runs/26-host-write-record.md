@@ -93,8 +93,16 @@ The placement of seed 3 at 6f0baef is `runs/26-placement-seed3.png`.
 | `make memtest-full` | 4db5fbd | 4 of 4, 14.42 ms a pattern |
 | `make unit-mutants` | 4db5fbd | engine 25 of 25 and memory path 14 of 14 planted faults caught, 6,048 s |
 | `.ci/run`, empty HOME, fresh clone | 6b92c57 | 17 of 17 in 1,146 s on 14 cores beside the full-length run, the short set 920 s at 10 at once |
+| `make test-full` | 6f0baef | passed: 1,184 ms of traffic, 7,481,019 frames and 231 counters as the model gives, 0 errors; frames clear of an impairment 1.86 us mean and 2.21 us worst; 14,517 s of simulation on one core from 06:38 to 10:44 UTC |
 | `make formal-retime` | 4db5fbd | 5 of 6: the return queue proof timed out at 3,600 s (README known issue 33) |
 | `make formal-retime-faults` | 4db5fbd | 6 of 7: the margin fault of the return queue missed at its 1,200 s limit |
+
+The full-length run ended with these lines:
+
+    stream latency, frames clear of an impairment, over 3620000 frames: mean 1855.6 ns, max 2208.0 ns, 0 over the limit of 5000 ns
+    check_case: full_line_rate: compared 7481019 frames
+    check_case: full_line_rate: compared 231 counters and 0 reads
+    check_case: full_line_rate: PASSED
 
 ## Not run or not met
 
