@@ -139,9 +139,9 @@ The image was laid out and checked again on the RTL of 6f0baef, with the
 tests of 4db5fbd (run 26, `runs/26-host-write-record.md`). All four seeds
 meet every clock, hold and crossing, and the USB bridge budget is missed on
 every seed (known issue 35). The full-length run passed. Every other part
-of `make release` ran too, and only the return queue's retiming proof and
-its margin fault failed (known issue 33), but not as one `make release`, so
-run 26 is not a release. Rows
+of `make release` ran too, and besides the bridge budget only the return
+queue's retiming proof and its margin fault failed (known issue 33). The
+parts did not run as one `make release`, so run 26 is not a release. Rows
 that name run 26 come from it, and a row that names an earlier run was not
 run again. No script or patch of a late change to a layout exists in the
 tree. What is not listed as met is open.
